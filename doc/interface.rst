@@ -1,0 +1,160 @@
+Mauke-DCT interface
+===================
+
+This note gives what is seen at the ports and in the registers of
+``mauke_dct``, fully enough to verify the block from. The arithmetic of the
+levels, costs and totals is in the plan.
+
+Ports
+-----
+
+==================  ====  =====  ========  ===============================================
+port                dir   width  clock     meaning
+==================  ====  =====  ========  ===============================================
+clk                 in    1                core clock, 142 MHz
+rst_n               in    1      async     core reset, active low, at least 200 ns
+ring_clk            in    1                register ring clock, 20 MHz, asynchronous
+ring_rst_n          in    1      async     ring reset, active low, at least 200 ns
+pp_valid            in    1      clk       a beat is offered
+pp_ready            out   1      clk       the block takes the beat offered in this cycle
+pp_data             in    32     clk       four samples, leftmost in [7:0]
+pp_qscale           in    5      clk       quantiser_scale_code, read with pp_mb_first
+pp_mb_first         in    1      clk       beat 0 of a macroblock
+pp_slice_first      in    1      clk       first macroblock of a slice, read with pp_mb_first
+pp_pic_first        in    1      clk       first macroblock of a picture, read with pp_mb_first
+pp_pic_last         in    1      clk       last macroblock of a picture, read with pp_mb_first
+lvl_valid           out   1      clk       a beat is presented, and the packer takes it
+lvl_ready           in    1      clk       low asks the block to stop presenting beats
+lvl_data            out   32     clk       two levels, [15:0] then [31:16], sign-extended
+lvl_dct_type        out   1      clk       0 frame, 1 field; valid on every beat
+lvl_mb_first        out   1      clk       first beat of a macroblock
+lvl_qscale          out   5      clk       quantiser_scale_code, with lvl_mb_first
+lvl_slice_first     out   1      clk       slice start, with lvl_mb_first
+lvl_pic_first       out   1      clk       picture start, with lvl_mb_first
+ring_in_valid       in    1      ring_clk  a frame arrives
+ring_in_data        in    32     ring_clk  frame
+ring_out_valid      out   1      ring_clk  a frame leaves
+ring_out_data       out   32     ring_clk  frame
+bist_done           out   1      ring_clk  the last BIST run has finished
+bist_fail           out   1      ring_clk  with bist_done, some macro failed
+scan_en             in    1                scan shift enable
+test_mode           in    1                test mode: reset bypass, clock gates open
+scan_in             in    8                scan chain inputs (chain 7 is the ring domain)
+scan_out            out   8                scan chain outputs, low unless test_mode is high
+==================  ====  =====  ========  ===============================================
+
+Preprocessor stream
+-------------------
+
+A beat moves in each cycle in which ``pp_valid`` and ``pp_ready`` are both
+high. Once ``pp_valid`` is high the preprocessor must hold it and the beat's
+signals until the beat moves. ``pp_ready`` is a register output. A
+macroblock is 128 beats, the first with ``pp_mb_first`` high. The order of the
+words is given in the plan (block-planar, luma then Cb then Cr).
+
+``pp_ready`` is low while both macroblock buffers are occupied, while a first
+beat waits for the stop to be released (see the plan's section on the stop),
+and during and after a core reset until the reset has been released. After a
+core reset, beats are taken and discarded until a first beat with
+``pp_pic_first``.
+
+Packer stream
+-------------
+
+Every beat presented with ``lvl_valid`` high is taken by the packer. A
+macroblock is 256 beats: words 0 to 255 of the chosen path's level buffer, in
+the block order Y0, Y1, Y2, Y3, Cb0, Cr0, Cb1, Cr1, each block as 32 beats in
+raster order (beat k of a block carries raster positions 2k and 2k + 1).
+
+From the first cycle in which ``lvl_ready`` is low, that cycle included, the
+block presents at most four beats while ``lvl_ready`` stays low. With
+``lvl_ready`` held high the stream is contiguous within a macroblock.
+
+Register ring
+-------------
+
+The ring carries one 32-bit frame a ``ring_clk`` cycle. Each node passes
+every frame on with one cycle of delay.
+
+=========  ========  =======================================================
+bits       field     meaning
+=========  ========  =======================================================
+[31]       response  0 in a request, 1 in a response
+[30]       retry     in a response: the access was not performed, send again
+[29:26]    hop       requests: the node takes a request whose hop is 0, and
+                     passes others on with hop - 1; responses pass unchanged
+[25]       write     1 write, 0 read
+[24:16]    address   register address
+[15:0]     data      write data, or read data in a response
+=========  ========  =======================================================
+
+A request with hop 0 is answered in place: the node sends a response with the
+same hop, write and address fields. Accesses cross to the core clock, so the
+first request for an access is answered with retry set while the access is
+carried out, and the host repeats the identical request until the response
+comes back without retry. That response carries the read data (the written
+data for a write). An access is performed once, however many times it is
+repeated. A request that differs from the one in progress is answered with
+retry and not started until the access in progress has completed; a completed
+access whose response is never collected is dropped when a different request
+arrives.
+
+Registers
+---------
+
+All registers are 16 bits. Commands are write-one pulses; reading CONTROL
+returns 0.
+
+=======  ================  ====  ============================================================
+address  name              mode  bits
+=======  ================  ====  ============================================================
+0x000    ID                r     0x4D44
+0x001    CONTROL           w     [0] STOP, [1] RELEASE, [2] BIST_START, [3] MATRIX_VALID,
+                                 [4] CLEAR_ERRORS
+0x002    STATUS            r     [0] DRAINED, [1] STOP_PENDING, [2] MATRICES_VALID,
+                                 [3] BIST_RUNNING, [4] BIST_DONE, [5] BIST_PASS,
+                                 [6] ERR_MATRIX, [7] ERR_BIST, [8] ERR_ALIGN, [9] PARKED
+0x003    NEXT_SETTINGS     rw    [0] alternate_scan, [1] intra_vlc_format, [2] q_scale_type,
+                                 [4:3] intra_dc_precision
+0x004    ACTIVE_SETTINGS   r     settings of the last picture admitted, same layout
+0x008    TOTAL_ZIGZAG_LO   r     bits [15:0] of the last finished picture's zigzag total
+0x009    TOTAL_ZIGZAG_HI   r     bits [31:16]
+0x00A    TOTAL_ALT_LO      r     alternate scan total, bits [15:0]
+0x00B    TOTAL_ALT_HI      r     bits [31:16]
+0x00C    TOTAL_MBS         r     macroblocks in the last finished picture
+0x010    BIST_FAIL         r     one bit per macro: [0] frame mb0, [1] frame mb1, [2] frame tr,
+                                 [3] frame rc, [4] frame lv0, [5] frame lv1, [6..11] the same
+                                 for the field path
+0x100    MATRIX            rw    0x100 + 64 c + p: reciprocal r of component c (0 luma,
+                                 1 chroma) at raster position p; drained state only
+=======  ================  ====  ============================================================
+
+Reads of unlisted addresses return 0, and writes to them do nothing.
+MATRIX reads return the frame path's word. Every register resets to 0 on a
+core reset except STATUS[0] (DRAINED), which resets to 1.
+
+Where requests meet
+-------------------
+
+* A matrix write, MATRIX_VALID or BIST_START outside the drained state is
+  dropped and sets ERR_MATRIX (matrix write, MATRIX_VALID) or ERR_BIST
+  (BIST_START). A MATRIX read outside the drained state returns 0 and sets
+  ERR_MATRIX. While BIST runs, the state is not drained for these purposes.
+* CLEAR_ERRORS in the same cycle as an event that sets an error leaves that
+  error set: the event wins.
+* STOP while stopped or already pending does nothing. RELEASE while running
+  with no stop pending does nothing. RELEASE with a stop pending cancels it.
+  STOP and RELEASE in one write: RELEASE wins (bit 1 is applied after bit 0).
+* A STOP in the middle of a picture takes effect at the input's next picture
+  boundary; the picture in progress is coded to its end.
+* NEXT_SETTINGS written in any state applies from the next macroblock with the
+  picture-start flag that is admitted after the write completes.
+* ``lvl_ready`` low in the same cycle as a decision: the read-out starts when
+  the previous macroblock has been read, whatever ``lvl_ready`` does; it only
+  delays the read address register.
+* A core reset during a ring transfer: the transfer is performed once, or is
+  answered with retry and performed when repeated. A ring reset during a
+  transfer: it is performed once or not at all; its response is lost.
+* A beat offered in the first cycle after a core reset ends is not taken
+  (``pp_ready`` rises at the earliest one cycle later). A frame arriving in the
+  first ``ring_clk`` cycle after a ring reset ends is handled normally.

@@ -1,0 +1,260 @@
+Mauke-DCT plan
+==============
+
+Mauke-DCT is the field/frame DCT decision unit of an MPEG-2 4:2:2 intra
+encoder for 1080i contribution, in IHP SG13G2 at 142 MHz. Every macroblock is
+transformed twice, once in frame line order and once in field line order, by
+two identical paths. Each path quantizes its coefficients and counts the bits
+that its levels would cost under zigzag and under alternate scan. The decision
+unit keeps the cheaper dct_type under the picture's scan, with ties going to
+frame, and streams the levels of that path to the VLC packer. It also keeps
+per-picture totals under both scans, so that the host can choose the next
+picture's scan.
+
+This document is the block's specification. The ports and registers, as seen
+from outside, are in the interface note; the unit ports are in the unit note.
+The block is implemented flat, as one level ``mauke_dct``.
+
+Data flow
+---------
+
+A macroblock arrives from the preprocessor as 128 beats of the ``pp_`` stream,
+in block-planar order: 64 luma words (16 lines of 4 words), then 32 Cb and 32
+Cr words (16 lines of 2 words). Each word holds four horizontally adjacent
+samples of one component on one line, the leftmost in bits [7:0].
+
+The input stage writes every beat into the free macroblock buffer of both
+paths in the same cycle, at the word address equal to the beat number (0 to
+127). Once a macroblock is complete in both paths it can be admitted. Both
+paths start it in the same cycle and then run in lock step at one sample a
+cycle, so a macroblock takes 512 cycles. Inside a macroblock nothing stalls.
+
+Each path reads the eight blocks in coded order (Y0, Y1, Y2, Y3, Cb0, Cr0,
+Cb1, Cr1), row by row, one 32-bit word every four cycles.
+
+================  =====================================  =====================================
+block             frame path (dct_type 0)                field path (dct_type 1)
+================  =====================================  =====================================
+Y0, Y1            luma lines 0..7, x 0..7 and x 8..15    luma lines 0, 2, .. 14, x 0..7 / 8..15
+Y2, Y3            luma lines 8..15, x 0..7 and x 8..15   luma lines 1, 3, .. 15, x 0..7 / 8..15
+Cb0, Cr0          chroma lines 0..7                      chroma lines 0, 2, .. 14
+Cb1, Cr1          chroma lines 8..15                     chroma lines 1, 3, .. 15
+================  =====================================  =====================================
+
+Luma line L, word w (0..3) is at address ``4 L + w``; Cb line L, word w (0..1)
+at ``64 + 2 L + w``; Cr at ``96 + 2 L + w``. Words 128 to 255 of the
+macroblock buffers are never written or read in normal operation.
+
+Forward DCT
+-----------
+
+The transform is separable, with the constants
+
+``C[u][x] = round(8192 * c(u) / 2 * cos((2x + 1) u pi / 16))``, with
+``c(0) = 1/sqrt(2)`` and ``c(u) = 1`` otherwise,
+
+listed in ``mauke_pkg``. ``ROW_FRAC = ROW_BITS - 11`` is the number of
+fraction bits of a row result. Rounding is half up, written ``rnd(a, s) =
+(a + 2^(s-1)) >> s`` with an arithmetic shift.
+
+* Row DCT, for block row y and sample ``s[y][x]`` (0..255):
+  ``G[y][u] = rnd(sum_x C[u][x] s[y][x], 13 - ROW_FRAC)``, a ROW_BITS signed
+  value (at most 721 in magnitude before scaling, so no clipping is needed).
+* Column DCT: ``F[v][u] = clip(rnd(sum_y C[v][y] G[y][u], 13 + ROW_FRAC),
+  -2048, 2047)``.
+
+F is the standard DCT ``1/4 c(u) c(v) sum sum f cos cos`` with no level
+shift, so the DC term is eight times the block mean. The row results are
+written to the transpose memory by rows and read by columns, with two block
+slots used in turn. Words 128 to 255 of the transpose are never used.
+
+Accuracy against a double-precision DCT, measured by the reference model on
+20,000 random blocks and on the extreme blocks (all 0, all 255, and
+checkerboards), is given in the table below. It is filled in from the model's
+``accuracy`` command.
+
+.. include:: accuracy.rst
+
+Quantization
+------------
+
+Levels are computed per coefficient, with the settings of the macroblock's
+bank and its ``quantiser_scale_code`` (0 is taken as 1).
+
+* DC (p = 0): with ``d = 3 - intra_dc_precision``,
+  ``level = clip(rnd(F, d), 0, 2^(8 + intra_dc_precision) - 1)``
+  (for d = 0 the level is F itself).
+* AC: ``qs`` is ``2 * quantiser_scale_code`` when q_scale_type is 0, and the
+  non-linear table value (1, 2, 3, 4, 5, 6, 7, 8, 10, 12, 14, 16, 18, 20, 22,
+  24, 28, 32, 36, 40, 44, 48, 52, 56, 64, 72, 80, 88, 96, 104, 112) when it is
+  1. ``rq = floor(65536 / qs + 1/2)`` (17 bits). ``r`` is the 16-bit
+  reciprocal of the matrix weight at position p for the block's component,
+  read from the reciprocal memory. Then
+  ``m = |F|``, ``p1 = (m * r) >> 6``, ``mag = min((p1 * rq + 2^21) >> 22,
+  2047)``, and the level is ``mag`` with the sign of F.
+
+The host loads ``r = min(floor(65536 / W + 1/2), 65535)`` for each weight W
+(1 to 255) of the intra and chroma intra matrices, so that ``mag`` is
+16 |F| / (W qs) rounded to the nearest integer within one unit.
+
+Levels are written to the path's level buffer for the macroblock, two levels a
+word in raster order: level at raster position p of block b goes to word
+``32 b + p / 2``, bits [15:0] for even p and [31:16] for odd p, sign-extended
+to 16 bits.
+
+Bit counting
+------------
+
+For every block the counter adds the run-level code lengths of its AC levels
+(positions 1 to 63) in scan order, under zigzag and alternate scan in
+parallel, and the end-of-block code.
+
+* The code length of a (run, |level|) pair is taken from table B.14
+  (intra_vlc_format 0) or B.15 (intra_vlc_format 1) of ISO/IEC 13818-2,
+  including the sign bit. A pair that the table does not list costs 24 bits
+  (escape, run and 12-bit level). The end-of-block code costs 2 bits in B.14
+  and 4 in B.15. The lengths are typed into ``mauke_pkg`` and into the model.
+* DC sizes are coded against the previous DC of the same component. The cost
+  of a difference ``diff`` is ``len(size) + size``, with ``size`` the number of
+  bits of ``|diff|`` (0 for 0) and ``len`` from table B.12 for luma (3, 2, 2,
+  3, 3, 4, 5, 6, 7, 8, 9, 9) or B.13 for chroma (2, 2, 2, 3, 4, 5, 6, 7, 8, 9,
+  10, 10).
+
+Inside a macroblock the counter adds the DC costs of Y1 against Y0, Y2 against
+Y1, Y3 against Y2, Cb1 against Cb0 and Cr1 against Cr0. It reports the sums
+``cost_zigzag`` and ``cost_alternate`` (AC, EOB and these DC terms), and the
+first and last DC level of each component.
+
+Decision and totals
+-------------------
+
+The decision unit holds a DC predictor per component. At a macroblock that
+carries the slice-start flag the predictors are first set to
+``2^(7 + intra_dc_precision)``. For each path it adds the cost of Y0, Cb0 and
+Cr0 against the predictors to both of its sums. Under the picture's scan (the
+bank's alternate_scan) it then picks field when the field cost is strictly
+lower than the frame cost, and frame otherwise. The predictors take the last
+DCs (Y3, Cb1, Cr1) of the chosen path.
+
+The totals add, for each scan, the lower of the two paths' full costs under
+that scan, both with the predictors of the path actually chosen before this
+macroblock. They count the bits that each scan would have cost with dct_type
+chosen for that scan. A picture ends at the decision of a macroblock that
+carries the picture-end flag, before the decision of a macroblock that carries
+the picture-start flag, or on entry to the drained state, whichever comes
+first. When a picture that holds at least one macroblock ends, its totals and
+macroblock count are copied to ``TOTAL_ZIGZAG``, ``TOTAL_ALTERNATE`` and
+``TOTAL_MBS``, and the running sums restart at zero.
+
+Read-out
+--------
+
+Once the decision for a macroblock is made and the previous read-out has
+finished, the read-out reads the chosen path's level buffer from word 0 to
+word 255 and sends one word a beat on ``lvl_data``. Blocks therefore leave in
+the order Y0, Y1, Y2, Y3, Cb0, Cr0, Cb1, Cr1, which is MPEG-2's 4:2:2 block
+order, and within a block in raster order, two levels a beat. The first beat
+of each macroblock carries ``lvl_mb_first`` with its quantiser_scale_code and
+its slice-start and picture-start flags; ``lvl_dct_type`` is valid on every
+beat. When the last word has been read the level buffer is released.
+
+The read address register advances only in cycles that follow a cycle with
+``lvl_ready`` high, and three register stages follow it (the SRAM, the DOUT
+capture register at the macro, and the output register at the east edge).
+The block therefore presents at most four beats from the first cycle with
+``lvl_ready`` low, that cycle included.
+
+Admission, pictures and the stop
+--------------------------------
+
+A complete macroblock is admitted to both paths when
+
+* the core is running (not stopped),
+* the matrices-valid bit is set,
+* the paths' readers can start it without a gap in their sample stream, and
+* the level buffer that it will fill has been released by the read-out.
+
+Level buffers and macroblock buffers are used in turn, 0 then 1. At admission
+of a macroblock that carries the picture-start flag, the next-picture settings
+are copied to the bank not in use and the bank index toggles; every macroblock
+carries its bank index to the quantizer, counter and decision. With no stall
+at the packer the admission adds no bubble, so macroblocks of one picture are
+admitted every 512 cycles.
+
+The host stops the core with the STOP command. The stop takes effect at the
+input's next picture boundary: with a stop pending, the input stage takes no
+first beat that carries the picture-start flag, and after it has taken a
+macroblock that carries the picture-end flag it takes no further first beat.
+It is then parked. The macroblocks already taken are admitted and coded as
+usual. When the input is parked, both macroblock buffers are empty, and the
+paths, the decision and the read-out are idle, the core enters the drained
+state: the picture's totals are final and DRAINED reads 1. RELEASE leaves the
+drained state (or cancels a pending stop) and admission resumes.
+
+Matrix words, MATRIX_VALID and BIST_START are accepted only in the drained
+state. At any other time they are dropped and set a sticky error bit. Since
+the macroblock buffers are empty in the drained state, no macroblock that the
+input has taken is lost to a BIST run.
+
+The core leaves reset stopped and drained, with the matrices-valid bit clear,
+and admits nothing until the host has loaded or confirmed the matrices and
+released it. After a core reset the input stage takes and discards every beat
+until a first beat that carries the picture-start flag; that beat waits until
+release. A macroblock that was partly received when the reset came is lost.
+
+Input framing
+-------------
+
+Beat 0 of a macroblock carries ``pp_mb_first`` together with the quantiser
+scale code and the slice-start, picture-start and picture-end flags. A beat
+without ``pp_mb_first`` where beat 0 is expected is taken and discarded, and a
+beat with ``pp_mb_first`` in the middle of a macroblock abandons the partial
+macroblock, is not taken in that cycle, and starts a new macroblock in the
+next. Both set the sticky ALIGN error (not during the discard after a reset).
+
+Resets and clock crossings
+--------------------------
+
+The core (``rst_n``) and the ring (``ring_rst_n``) each have a reset that is
+asserted asynchronously and released through a two-flop synchronizer of its
+own clock. Each must be held low for at least 200 ns (four ``ring_clk``
+periods, or 29 ``clk`` periods), so that the other domain sees the handshake
+line fall before the reset domain can answer again, and held data registers
+are not changed while the other side may still sample them.
+
+Every register has one owning domain. Ring accesses reach the core through a
+four-phase handshake: the ring node holds the write flag, address and data in
+registers without reset, raises ``hs_req``, and waits for ``hs_ack``; the core
+answers with ``hs_rdata`` and an abort flag in held registers and raises
+``hs_ack``. After its own reset the ring node raises no request until
+``hs_ack`` is low. After its own reset the core answers a request that is
+already high with the abort flag set and without performing it, and then waits
+for ``hs_req`` to fall. A transfer is therefore performed once with the data
+that the ring node held, or not at all, whichever domain resets; the host sees
+a retry in the second case.
+
+* A core reset alone clears every core register (settings, matrices-valid,
+  errors, totals, BIST results), loses the macroblocks in flight and returns
+  to the drained state. Reciprocal memory contents are kept but not trusted
+  (MATRIX_VALID must be written again). The ring node keeps its state.
+* A ring reset alone clears the ring node and the BIST status outputs. The
+  core keeps coding; a transfer in flight is performed once or not at all.
+* The BIST status pins follow ``bist_done`` through a synchronizer; the
+  failure flag is copied only while the synchronized done flag is high, since
+  the core holds it steady then.
+
+No port accepts a transfer while the logic behind it is in reset:
+``pp_ready`` and ``lvl_valid`` are low during a core reset, and the ring node
+drops every frame during a ring reset (``ring_out_valid`` low).
+
+Memory BIST
+-----------
+
+BIST_START, accepted in the drained state, clears the matrices-valid bit and
+the BIST results and runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down
+r1 w0; r0) on all twelve macros in parallel through their BIST ports, over
+256 addresses (the 64-word reciprocal memories take part at addresses 0 to
+63). The two-port macros are then read once more through port B, expecting
+0. MEN and BIST_MEN are low for two cycles around each change of BIST_EN. A
+run takes about 2,900 cycles. BIST_DONE then reads 1 and BIST_FAIL holds one
+bit per macro. Every word of every macro holds 0 after a run.
