@@ -258,3 +258,111 @@ r1 w0; r0) on all twelve macros in parallel through their BIST ports, over
 0. MEN and BIST_MEN are low for two cycles around each change of BIST_EN. A
 run takes about 2,900 cycles. BIST_DONE then reads 1 and BIST_FAIL holds one
 bit per macro. Every word of every macro holds 0 after a run.
+
+Clocks and modes
+----------------
+
+========  ==========  ==========================  ===============================================
+clock     port        period                      domain
+========  ==========  ==========================  ===============================================
+clk       clk         7.042 ns, 50 ns in shift    everything except the ring node
+ring_clk  ring_clk    50 ns, asynchronous         ring node and the BIST status pins
+========  ==========  ==========================  ===============================================
+
+========  ========  ========  =================================================================
+mode      clk       ring_clk  case analysis
+========  ========  ========  =================================================================
+func      7.042 ns  50 ns     ``scan_en`` 0, ``test_mode`` 0, BIST enable 0
+bist      7.042 ns  50 ns     ``scan_en`` 0, ``test_mode`` 0, BIST enable 1
+shift     50 ns     50 ns     ``scan_en`` 1, ``test_mode`` 1, ``rst_n`` 1, ``ring_rst_n`` 1
+========  ========  ========  =================================================================
+
+The macros' CLK and BIST_CLK pins are never gated, and hang on a branch of the
+``clk`` tree about 0.8 ns ahead of the register sinks. This covers the macros'
+write-side hold (0.85 to 1.03 ns at the slow corner, against about 0.35 ns of
+clock to Q) and adds the same margin to the DOUT capture registers, whose
+data arrive 5.3 to 5.5 ns after the macro clock. Each path's datapath flops
+sit behind a clock gate that is open while the path holds a macroblock, and
+the BIST engine's behind one that is open while it runs. The gates' test
+enable is ``scan_en`` or ``test_mode``.
+
+Every crossing between ``clk`` and ``ring_clk`` is a two-flop synchronizer
+(``hs_req``, ``hs_ack``, ``bist_done``) or a held register read only after
+its synchronized qualifier has risen (handshake address, data and read data,
+the BIST failure flag). The constraints bound every crossing by a maximum
+delay and no clock groups are used.
+
+Test
+----
+
+The block has full scan. Flops are swapped for scan flops after the floorplan
+and stitched by location after the first global placement, into seven chains
+in the ``clk`` domain and one in the ``ring_clk`` domain, so no chain needs a
+lockup latch. No chain ends on a synchronizer's first stage. In ``func`` and
+``bist`` the chain outputs are gated by ``test_mode``. Scan shift runs at
+20 MHz from the chip's test controller, so every port is held to the 20 ns
+budget of the ring in the ``shift`` mode. A shift simulation flushes every
+chain of the final netlist.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.3 times as wide as it is high. Utilization is
+the standard-cell area of the scan-inserted netlist plus the macro area, over
+the core area less the keep-out, and is 53% at the first floorplan. The core
+fills the die, since the macros lie flush with the die edges. With ``A_c``
+the cell area and ``A_m`` the macro area (799,035 um2 for the twelve macros),
+
+``A_die = (A_c + A_m) / (0.53 * (1 - 0.08))``, ``H = sqrt(A_die / 1.3)``,
+``W = 1.3 H``.
+
+At the planned 560,000 um2 of cells this gives 2.79 mm2, about 1,904 x
+1,464 um. The keep-out is a square of 8% of the die area (472 um a side at
+that size), centred one third of the width in from the west edge and at 40%
+of the height. It blocks placement and every layer from Metal1 to TopMetal1,
+and no strap crosses it. The outline is fixed at RTL freeze, from the
+synthesis run of that commit; the floorplan generator derives every position
+from the die size, the keep-out and the macros' LEF.
+
+======================  ========================================================  ==============
+macros                  place                                                     pins face
+======================  ========================================================  ==============
+frame u_mb0, u_mb1      north-west corner, u_mb0 at the north edge, 72 um channel  the channel
+field u_mb1, u_mb0      south-west corner, u_mb0 at the south edge, same channel   the channel
+frame u_tr              north edge, east of the buffer pair                        south
+field u_tr              south edge, east of the buffer pair                        north
+frame u_lv0, u_lv1      north-east corner, u_lv0 at the north edge, 140 um channel the channel
+field u_lv1, u_lv0      south-east corner, u_lv0 at the south edge, same channel   the channel
+frame u_rc, field u_rc  east of the keep-out, top and bottom of the region         each other
+                        between the level-buffer pairs
+======================  ========================================================  ==============
+
+The frame path takes the north band and the field path the south band. The
+quantizers, the decision and the read-out share the region east of the
+keep-out, and the ``lvl_*`` output registers sit at the east edge. The input
+stage sits on the west edge between the buffer pairs. About 320 um of the
+north edge, between the frame transpose and the level buffers, carries the
+ring, test and BIST pins. Macros keep at least 20 um of halo where they do
+not touch the die edge.
+
+Power grid
+----------
+
+The grid owns TopMetal1 and shares Metal5. Metal1 followpins feed the rows.
+Metal5 horizontal straps cross the standard cells and every macro's Metal4
+supply pins (VDD!, VDDARRAY! and VSS!), and TopMetal1 vertical straps carry
+current from the pads. The first grid is TopMetal1 4 um at a 60 um pitch and
+Metal5 2 um at a 40 um pitch for each rail. Straps stop at the keep-out's
+edge, and the block has no TopMetal2 or TopVia2 shape.
+
+VDD and VSS each enter at five TopMetal1 pads under the chip's TopMetal2
+taps, three on the north edge (at 1/6, 1/2 and 5/6 of the width) and two on
+the south edge (at 1/6 and 2/3). Sign-off's IR check is fed at these pads
+alone.
+
+Static drop is linear in current, so the requirement of 2% at 1.25 times peak
+power is 1.6% at peak power, which is the IR limit, 19 mV at the typical
+corner's 1.2 V. The electromigration target, 70% of the technology LEF's DC
+limit at 1.25 times peak power, is 56% at peak power. Peak power is that of
+the testbench's workload run (full-rate noise video at the finest quantiser
+step, both paths and the read-out busy).

@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed twice by reviewers who had only the requirements and
+the plan. Each finding below has a failing case, the fix that the plan took
+(or the reason for none), and the test or run that covers it. Runs named
+``test=...`` are runs of the top-level testbench.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Macro clocks on the path's gated clock stop while the path is idle, so
+       matrix loads, the first write after a pause, the last read-out and a
+       BIST run on an idle block hit a stopped macro and are lost silently.
+     - Macro clock pins are never gated. MEN alone keeps an idle macro
+       quiet; only datapath flops sit behind the path gates.
+     - ``test=bist`` (matrix load and BIST on an idle block, then a coded
+       picture checked against the model)
+   * - R2
+     - high
+     - Settings and matrices had no instant at which they could switch, and
+       a picture's totals were final only after the next picture started.
+     - Settings are double-buffered and each macroblock carries its bank
+       index. The stop halts the input at a picture boundary, drains, freezes
+       the totals and raises DRAINED. Matrix writes are accepted only then.
+     - ``test=pictures`` (settings and matrices changed through the stop,
+       totals per picture; matrix write outside the drained state sets
+       ERR_MATRIX)
+   * - R3
+     - high
+     - A reset of one domain left the ring and the core disagreeing, so half
+       a matrix was applied or zeros were written.
+     - One owning domain per register, held data without reset, each side
+       waits for the other's handshake line after its reset, and the core
+       answers a request that survives its reset with an abort. The core
+       leaves reset stopped.
+     - ``test=reset_core``, ``test=reset_ring``, ``test=reset_both``,
+       ``test=reset_cdc``
+   * - R4
+     - high
+     - The reciprocal macros fitted in neither band and the south-west pair
+       blocked the south band.
+     - Transposes in the edge rows, reciprocals east of the keep-out, a
+       72 um buffer channel, 320 um of the north edge left for pins. The
+       floorplan script stops when a row does not fit.
+     - The CI floorplan check and the first placement's picture and
+       congestion map in the run records
+   * - R5
+     - medium
+     - Write-side hold into the macros (0.85 to 1.03 ns at the slow corner)
+       would need 1,000 to 3,000 delay cells.
+     - Macro clock pins hang on a branch about 0.8 ns ahead of the register
+       sinks, and hold is repaired at every corner.
+     - Routed timing at every corner, with a run record of the macro paths
+   * - R6
+     - medium
+     - The packer could not place slice headers or reset its DC predictor.
+     - ``lvl_slice_first`` and ``lvl_pic_first`` go with the first beat of
+       each macroblock.
+     - Every testbench run compares both flags with the model
+   * - R7
+     - medium
+     - A BIST start in mid-macroblock changed BIST_EN under live accesses and
+       left every reciprocal at 0 without an error.
+     - BIST starts only in the drained state, MEN and BIST_MEN are low for
+       two cycles around each BIST_EN change, and the matrices-valid bit
+       blocks admission until a reload.
+     - ``test=pictures`` (BIST_START outside the drained state sets
+       ERR_BIST), ``test=bist`` (a picture after BIST without reload is not
+       admitted)
+   * - R8
+     - medium
+     - Reset synchronizers on scan chains reset every core flop during shift.
+     - With ``test_mode`` high the flops take their resets from the ports,
+       and the shift mode holds both resets inactive by case analysis.
+     - The scan shift simulation through every chain
+   * - R9
+     - low
+     - One bubble at admission, or a drain inside the measurement, fails the
+       throughput goal, which allows 0.64 cycles over 512.
+     - The figure is measured within one picture after the pipeline has
+       filled, with ``lvl_ready`` high, and admission adds no bubble.
+     - ``test=workload`` and its ``FIGURE cycles_per_mb`` line
+   * - R10
+     - low
+     - An interleaved input word layout breaks the reader's rate.
+     - The input is block-planar, four samples of one component and line a
+       word.
+     - The model and the testbench stimulus
+   * - R11
+     - low
+     - The stock grid gave about 38 mV at 1.25 times peak power against
+       24 mV allowed, and the power estimate was low.
+     - A first grid of TopMetal1 4 um at 60 um and Metal5 2 um at 40 um per
+       rail; 80 to 90 mW estimated.
+     - Sign-off's IR check fed at the ten pads, and the project's
+       electromigration script
+   * - U1
+     - none
+     - ``ROW_BITS`` could be set to reach a size.
+     - Not changed. It is chosen by cell count within 13 to 16, every value
+       meets the stated DCT accuracy, and no logic is added for size.
+     - The accuracy table of the plan and the synthesis run records
+   * - U2
+     - none
+     - The IR limit might depend on the corner of the power run.
+     - Not changed. In percent of the supply the drop hardly depends on the
+       corner; the limit stays 1.6% at sign-off's power run.
+     - Sign-off's IR check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - With a stop pending, macroblocks of the next picture were already in
+       the macroblock buffers when drained was raised, and a BIST run
+       overwrote them. After the reload they were coded from BIST data.
+     - The input takes no picture-start first beat while a stop is pending,
+       and no first beat after a picture-end macroblock. The drained state
+       requires both macroblock buffers to be empty.
+     - ``test=bist`` (stop while the next picture waits, BIST, reload,
+       release, next picture checked against the model)
+   * - S2
+     - high
+     - The block order on ``lvl_*`` was open, and processing order would swap
+       Cb1 and Cr0 against MPEG-2's 4:2:2 order.
+     - Both paths process and the read-out sends Y0, Y1, Y2, Y3, Cb0, Cr0,
+       Cb1, Cr1, and the plan defines the 0 and 1 chroma blocks for both
+       dct_types.
+     - Every testbench run (the model uses the same order)
+   * - S3
+     - medium
+     - After a core reset in mid-picture, the rest of the picture was coded
+       with reset settings and a misaligned macroblock.
+     - After a core reset the input discards beats until a picture-start
+       first beat, which waits for release.
+     - ``test=reset_core``
+   * - S4
+     - medium
+     - A stop never completed after the last picture of a sequence.
+     - A picture-end flag (``pp_pic_last``) on the first beat of the last
+       macroblock parks the input, so the stop completes once that picture
+       has been read out.
+     - ``test=stop_last``
+   * - S5
+     - medium
+     - Two readings of the per-scan totals gave opposite advice.
+     - Each total adds the cheaper path under that scan, ties to frame, with
+       the predictors of the path actually chosen.
+     - Every picture's totals compared with the model in ``test=pictures``
