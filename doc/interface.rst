@@ -28,7 +28,7 @@ lvl_ready           in    1      clk       low asks the block to stop presenting
 lvl_data            out   32     clk       two levels, [15:0] then [31:16], sign-extended
 lvl_dct_type        out   1      clk       0 frame, 1 field; valid on every beat
 lvl_mb_first        out   1      clk       first beat of a macroblock
-lvl_qscale          out   5      clk       quantiser_scale_code, with lvl_mb_first
+lvl_qscale          out   5      clk       quantiser_scale_code as received, with lvl_mb_first
 lvl_slice_first     out   1      clk       slice start, with lvl_mb_first
 lvl_pic_first       out   1      clk       picture start, with lvl_mb_first
 ring_in_valid       in    1      ring_clk  a frame arrives

@@ -68,9 +68,13 @@ shift, so the DC term is eight times the block mean. The row results are
 written to the transpose memory by rows and read by columns, with two block
 slots used in turn. Words 128 to 255 of the transpose are never used.
 
-Accuracy against a double-precision DCT, measured by the reference model on
-20,000 random blocks and on the extreme blocks (all 0, all 255, and
-checkerboards), is given in the table below. It is filled in from the model's
+The accuracy requirement is a peak error of one unit of F against a
+double-precision DCT rounded to the nearest integer, and an overall mean
+squared error below 0.07, over random and extreme blocks. Every ``ROW_BITS``
+from 13 to 16 meets it. The IEEE 1180 figures below are given for comparison
+only, since they bind a decoder's inverse DCT and not an encoder's forward
+one; the DC constant's rounding puts the DC term over their per-position
+limits at every ``ROW_BITS``. The tables come from the reference model's
 ``accuracy`` command.
 
 .. include:: accuracy.rst
@@ -129,7 +133,8 @@ Decision and totals
 -------------------
 
 The decision unit holds a DC predictor per component. At a macroblock that
-carries the slice-start flag the predictors are first set to
+carries the slice-start flag (every picture-start macroblock must carry it,
+as every MPEG-2 picture begins with a slice) the predictors are first set to
 ``2^(7 + intra_dc_precision)``. For each path it adds the cost of Y0, Cb0 and
 Cr0 against the predictors to both of its sums. Under the picture's scan (the
 bank's alternate_scan) it then picks field when the field cost is strictly
