@@ -1,0 +1,125 @@
+BUILD ?= build
+LAYPNR ?= /usr/local/bin/laypnr
+THREADS ?= 4
+SEED ?= 1
+
+TOP := mauke_dct
+RTL_PACKAGES := rtl/mauke_pkg.sv rtl/mauke_vlc_pkg.sv
+RTL_SOURCES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist \
+          RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+MACRO_LIBS := $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+# SYNTHESIS
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_SDC ?= constraints/func.sdc
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/$(TOP).v: tools/synth.tcl $(RTL_SOURCES) $(SYNTH_SDC) constraints/common.sdc
+	@mkdir -p $(SYNTH_DIR)
+	gatesyn --run-record $(SYNTH_DIR)/record.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_SOURCES) \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@sed -n '1,7p' $(SYNTH_DIR)/cells.rpt
+	@grep 'FLOW-040' $(SYNTH_DIR)/synth.log
+
+# EQUIVALENCE
+# The checker refuses inputs in its working folder and paths through links, so it runs in the real
+# folder with every input one level below. Set EQ_SCAN=1 for a netlist with stitched chains: scan_en
+# is then held low and scan_out is taken off both designs.
+EQ_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+EQ_STAGES ?= $(SYNTH_DIR)/stages
+EQ_SCAN ?= 0
+EQ_DIR := $(BUILD)/eqcheck
+EQ_REMOVE := $(if $(filter 1,$(EQ_SCAN)),--remove-port scan_out)
+EQ_LIBS := $(CELL_LIB) $(MACRO_LIBS)
+comma := ,
+EQ_LIB_LIST := $(subst ' ','$(comma) ',$(patsubst %,'%',$(EQ_LIBS)))
+
+.PHONY: equiv
+equiv: $(EQ_NETLIST)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) $(EQ_REMOVE) \
+	    -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt $(RTL_SOURCES)
+ifeq ($(EQ_SCAN),1)
+	perl -0pe 's/(module\s+$(TOP)\s*\([^;]*?)\s*,\s*scan_out\b/$$1/; s/\boutput\s+\[7:0\]\s+scan_out\s*;/wire [7:0] scan_out;/' \
+	    $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
+else
+	cp $(EQ_NETLIST) $(EQ_DIR)/in/net.v
+endif
+	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(EQ_LIB_LIST)]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'ring_clk']"; \
+	  echo "control_rule: off"; \
+	  $(if $(filter 1,$(EQ_SCAN)),echo "constants: {scan_en: 0}";) \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: eqcheck.json"; \
+	  echo "log_file: eqcheck.log"; } > $(EQ_DIR)/job.yaml
+	cd "$$(realpath $(EQ_DIR))" && start=$$(date +%s) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; } && \
+	    grep 'Verdict' run.log; echo "eqcheck took $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+
+# SIMULATION
+# A model of the clock gate cell in the bench's own folder takes the place of the kit's cell models.
+# Timing checks are off, since the SRAM models' hold checks fire on every zero-delay RTL edge.
+SIM_DIR := $(BUILD)/sim
+CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_MODELS := $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v) \
+               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SIM_FLAGS ?= --seed $(SEED) --threads $(THREADS) --cache $(SIM_DIR)/cache -nospecify
+
+UNIT_BENCHES := $(sort $(wildcard tests/unit/*_tb.sv))
+UNIT_MODELS := $(or $(wildcard tests/unit/*.v),$(CELL_MODELS))
+
+.PHONY: sim-unit
+sim-unit: $(patsubst tests/unit/%.sv,$(SIM_DIR)/unit/%.pass,$(UNIT_BENCHES))
+
+$(SIM_DIR)/unit/%.pass: tests/unit/%.sv $(RTL_SOURCES)
+	@mkdir -p $(@D)
+	poppy sim $(RTL_SOURCES) $(SRAM_MODELS) $(UNIT_MODELS) $< --top $* $(SIM_FLAGS) +seed=$(SEED) \
+	    > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	@touch $@
+
+# The runs are those that sign-off makes, one a line of plus arguments, unless BENCH_ARGS names one. As
+# in sign-off, a run passes only if it exits cleanly, its last line is BENCH PASS and no line is BENCH FAIL.
+BENCH_SOURCES := $(sort $(wildcard tb/*.sv))
+BENCH_MODELS := $(or $(wildcard tb/*.v),$(CELL_MODELS))
+BENCH_ARGS ?=
+BENCH_PERIOD ?= 7.042
+
+.PHONY: sim-bench
+sim-bench: $(RTL_SOURCES) $(BENCH_SOURCES)
+	@mkdir -p $(SIM_DIR)/bench
+	@{ if [ -n "$(BENCH_ARGS)" ]; then echo "$(BENCH_ARGS)"; \
+	   else python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'; fi; } | \
+	{ failed=0; run=0; while read -r args; do \
+	    run=$$((run + 1)); log=$(SIM_DIR)/bench/run$$run.log; \
+	    poppy sim $(RTL_SOURCES) $(SRAM_MODELS) $(BENCH_MODELS) $(BENCH_SOURCES) --top $(TOP)_tb \
+	        $(SIM_FLAGS) $$args +period_ns=$(BENCH_PERIOD) < /dev/null > $$log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ] && [ "$$(grep -v '^[[:space:]]*$$' $$log | tail -n 1)" = "BENCH PASS" ] \
+	           && ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "PASS $$args ($$log)"; grep -h '^FIGURE' $$log || true; \
+	    else echo "FAIL $$args ($$log, exit $$status)"; failed=$$((failed + 1)); fi; \
+	  done; echo "$$failed of $$run runs failed"; [ $$failed -eq 0 ]; }
+
+# TOOLS PRESENT
+.PHONY: check-tools
+check-tools:
+	@for tool in gatesyn poppy eqcheck $(LAYPNR) signoff openroad verilator yosys klayout; do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@echo "tools present"
