@@ -1,0 +1,25 @@
+# CLOCKS
+set core_period 50.0
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
+
+# MODE
+# Every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+# Clock gates are open, and the resets come straight from their ports.
+set_case_analysis 1 [get_ports test_mode]
+# The chip's test controller holds the core reset off during shift.
+set_case_analysis 1 [get_ports rst_n]
+# The chip's test controller holds the ring reset off during shift.
+set_case_analysis 1 [get_ports ring_rst_n]
+
+source [file join [file dirname [info script]] common.sdc]
+
+# PREPROCESSOR AND PACKER STREAMS
+# Shift runs at the ring's rate, so these ports get the ring's budget.
+set stream_inputs [get_ports -filter "direction == input" {pp_* lvl_*}]
+set stream_outputs [get_ports -filter "direction == output" {pp_* lvl_*}]
+set_input_delay {*}$core_outside -max 20.0 $stream_inputs
+set_input_delay {*}$core_outside -min 0.0 $stream_inputs
+set_output_delay {*}$core_outside -max 20.0 $stream_outputs
+set_output_delay {*}$core_outside -min 0.0 $stream_outputs
