@@ -1,0 +1,20 @@
+# CLOCKS
+set core_period 7.042
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
+
+# MODE
+# The layout is built against the functional budgets with scan_en, test_mode and the BIST enable left
+# free, so that shift, bist and functional paths are all repaired for setup and hold. Sign-off then
+# times each mode with its own case analysis.
+
+source [file join [file dirname [info script]] common.sdc]
+
+# STREAMS
+source [file join [file dirname [info script]] streams.sdc]
+
+# SCAN AND TEST
+# In shift these ports have 20 ns of a 50 ns period. The layout is built at the functional period, so
+# they get 40% of it instead, which keeps the scan enable tree and the chain ends timed and buffered.
+set_input_delay {*}$core_outside -max 2.8 [get_ports {scan_en test_mode scan_in[6:0]}]
+set_output_delay {*}$core_outside -max 2.8 [get_ports {scan_out[6:0]}]
