@@ -124,6 +124,14 @@ parallel, and the end-of-block code.
   3, 3, 4, 5, 6, 7, 8, 9, 9) or B.13 for chroma (2, 2, 2, 3, 4, 5, 6, 7, 8, 9,
   10, 10).
 
+The counter keeps each block's levels in a delay line of 57 entries, as 4-bit
+codes that group the magnitudes costing the same in every run of both tables
+(1 to 7 singly, 8 and 9, 10 and 11, 12 to 14, 15, 16 to 18, 19 to 31, 32 to
+40, and 41 or more). Both walks start when element 29 of the block arrives,
+the earliest point at which each scan position has arrived when it is read,
+and step one position a cycle. The result follows the last level of a
+macroblock by 34 cycles.
+
 Inside a macroblock the counter adds the DC costs of Y1 against Y0, Y2 against
 Y1, Y3 against Y2, Cb1 against Cb0 and Cr1 against Cr0. It reports the sums
 ``cost_zigzag`` and ``cost_alternate`` (AC, EOB and these DC terms), and the

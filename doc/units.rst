@@ -111,7 +111,8 @@ Path units
 
 ``bit_counter``
   ``lvl`` in, ``bank0``, ``bank1``. Outputs ``cost_valid`` (pulse, once per
-  macroblock), ``cost`` (``mb_cost_t``) and ``cost_ctx``. A run of 32
+  macroblock), ``cost`` (``mb_cost_t``) and ``cost_ctx``, valid in the
+  ``cost_valid`` cycle only. A run of 32
   or more zeros before a level is coded with an escape, like a level
   of 41 or more (saturate the stored magnitude at 41). ``cost_valid``
   follows the last ``lvl`` element of the macroblock by a fixed latency Lc of
