@@ -1,0 +1,48 @@
+FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_SCRIPTS)/..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist \
+        RM_IHPSG13_2P_256x16_c2_bm_bist \
+        RM_IHPSG13_1P_64x64_c2_bm_bist \
+        RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# DESIGN
+export DESIGN_NAME = mauke_dct
+export DESIGN_NICKNAME = mauke_dct
+export PLATFORM = ihp-sg13g2
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# LIBRARIES
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# FLOORPLAN
+# floorplan.py writes the die and core areas and the floorplan file that the hooks read.
+export FLOORPLAN_DIR ?= $(WORK_HOME)/floorplan
+export FLOORPLAN_TCL = $(FLOORPLAN_DIR)/floorplan.tcl
+-include $(FLOORPLAN_DIR)/floorplan.mk
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/hooks/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/hooks/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/hooks/post_floorplan.tcl
+export MACRO_PLACE_HALO = 10 10
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/hooks/post_macro_place.tcl
+# Rows stop this far (um) from every macro. The soft halos of the macro placer are taken out again.
+export ROW_HALO = 10
+
+# POWER GRID
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/hooks/post_pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/hooks/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/hooks/post_detail_place.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
