@@ -1,0 +1,56 @@
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+LAYPNR ?= /usr/local/bin/laypnr
+SYNTH_NETLIST ?= $(BUILD)/synth/mauke_dct.v
+FLOW_SDC ?= constraints/func.sdc
+FLOORPLAN_ARGS ?=
+PNR_THREADS = 8
+
+FLOW_DIR = $(abspath $(BUILD)/flow)
+FLOW_CONFIG = $(abspath flow/config.mk)
+FLOW_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/mauke_dct/base
+FLOW_FLOORPLAN = $(FLOW_DIR)/floorplan
+FLOORPLAN_DEF = $(FLOW_DIR)/mauke_dct.floorplan.def
+PLACED_DEF = $(FLOW_DIR)/mauke_dct.placed.def
+
+PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+LAYOUT_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+              $(foreach m,1P_256x32 2P_256x16 1P_64x64 2P_256x32,$(SRAM_LEF)/RM_IHPSG13_$(m)_c2_bm_bist.lef)
+
+# The gatesyn netlist and the flow SDC take the place of the flow's own synthesis results. -o keeps the
+# flow from remaking them, and also from seeing a new netlist, so the run folder is cleared whenever the
+# netlist or a flow source changes.
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_DIR) FLOORPLAN_DIR=$(FLOW_FLOORPLAN) \
+       OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS) PDK_ROOT=$(PDK_ROOT) \
+       SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+       -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+.PHONY: floorplan place placed-def
+
+FLOW_SOURCES = $(wildcard flow/*.mk flow/*.py flow/*.tcl flow/hooks/*.tcl constraints/*.sdc)
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FLOW_SOURCES)
+	rm -rf $(FLOW_DIR)
+	mkdir -p $(FLOW_RESULTS) $(FLOW_FLOORPLAN)
+	python3 flow/floorplan.py --lef $(LAYOUT_LEFS) --netlist $< $(FLOORPLAN_ARGS) \
+	  --tcl $(FLOW_FLOORPLAN)/floorplan.tcl --make $(FLOW_FLOORPLAN)/floorplan.mk \
+	  > $(FLOW_FLOORPLAN)/floorplan.log 2>&1; status=$$?; cat $(FLOW_FLOORPLAN)/floorplan.log; exit $$status
+	echo "source $(abspath $(FLOW_SDC))" > $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp $< $@
+
+floorplan: $(FLOW_RESULTS)/1_2_yosys.v
+	$(ORFS) floorplan
+
+# Global placement leaves repair buffers inside the keep-out, so the layout is legalized before it is checked.
+place: $(FLOW_RESULTS)/1_2_yosys.v
+	$(ORFS) place
+
+# signoff --early and the floorplan check read the layout as DEF.
+placed-def: place
+	for stage in 2_floorplan:$(FLOORPLAN_DEF) 3_place:$(PLACED_DEF); do \
+	  echo "read_db $(FLOW_RESULTS)/$${stage%%:*}.odb; write_def $${stage#*:}" > $(FLOW_DIR)/write_def.tcl; \
+	  $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) $(FLOW_DIR)/write_def.tcl || exit 1; \
+	done
