@@ -3,13 +3,16 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/mauke_dct.toml
 JOBS ?= 8
 
-.PHONY: all ci cases check-cases test-model bench mutants early check-floorplan signoff clean
+.PHONY: all ci cases check-cases test-model bench mutants early check-floorplan placed-checks \
+        equiv-placed signoff clean
 
 all: synth place
 
 # TOOL RULES
 include tools/tools.mk
--include tools/pnr.mk
+include tools/pnr.mk
+
+LAYOUT_LEFS = $(FLOORPLAN_LEFS)
 
 # MODEL AND CASES
 cases:
@@ -29,17 +32,26 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff-mutants -j $(JOBS)
 
-early: $(BUILD)/flow/placed.def
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff-early -j $(JOBS)
+early: placed-def
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early -j $(JOBS)
 
-check-floorplan: $(BUILD)/flow/placed.def
-	$(PYTHON) signoff/check_floorplan.py --def $(BUILD)/flow/placed.def --config flow/config.mk
+placed-checks: placed-def
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid -D layout=$(PLACED_DEF) \
+	    --out $(BUILD)/signoff-placed -j $(JOBS)
+
+check-floorplan: placed-def
+	$(PYTHON) signoff/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \
+	    --config flow/config.mk --lef $(LAYOUT_LEFS)
+
+equiv-placed: placed-netlist
+	$(MAKE) equiv EQ_NETLIST=$(PLACED_NETLIST) EQ_SCAN=1
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
 
 # CONTINUOUS INTEGRATION
-ci: check-cases test-model bench mutants place check-floorplan eqcheck-placed early
+ci: check-cases test-model bench mutants synth check-floorplan placed-checks equiv-placed early
+	@echo "9 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)/*

@@ -16,3 +16,8 @@ source [file join [file dirname [info script]] common.sdc]
 
 # STREAMS
 source [file join [file dirname [info script]] streams.sdc]
+
+# SCAN INPUTS
+# scan_en is 0 here, so scan_in reaches only the deselected SCD pins of each chain's first flop and is
+# never captured. The equivalence check with scan_en held at 0 proves that scan_in changes no register.
+set_false_path -from [get_ports {scan_in[*]}]

@@ -1,9 +1,12 @@
 include = "signoff/mauke_dct.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.def"
+
 [files]
 synth = "build/synth/mauke_dct.v"
-def = "build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.def"
+def = "$layout"
 gds = "build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.gds"
 
 # MACROS
