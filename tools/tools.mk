@@ -123,3 +123,11 @@ check-tools:
 	@for tool in gatesyn poppy eqcheck $(LAYPNR) signoff openroad verilator yosys klayout; do \
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 	@echo "tools present"
+
+# PLACED NETLIST
+PLACED_NETLIST = $(abspath $(BUILD)/flow/mauke_dct.placed.v)
+
+.PHONY: placed-netlist
+placed-netlist: placed-def
+	echo "read_db $(FLOW_RESULTS)/3_place.odb; write_verilog $(PLACED_NETLIST)" > $(FLOW_DIR)/write_netlist.tcl
+	$(LAYPNR) -exit -no_init -threads 4 $(FLOW_DIR)/write_netlist.tcl
