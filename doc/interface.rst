@@ -156,5 +156,7 @@ Where requests meet
   answered with retry and performed when repeated. A ring reset during a
   transfer: it is performed once or not at all; its response is lost.
 * A beat offered in the first cycle after a core reset ends is not taken
-  (``pp_ready`` rises at the earliest one cycle later). A frame arriving in the
-  first ``ring_clk`` cycle after a ring reset ends is handled normally.
+  (``pp_ready`` rises at the earliest one cycle later). The ring reset is
+  released through a two-flop synchronizer, so frames sampled at the first two
+  ``ring_clk`` edges after ``ring_rst_n`` rises are dropped, and frames from
+  the third edge on are handled normally.

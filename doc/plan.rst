@@ -269,7 +269,7 @@ r1 w0; r0) on all twelve macros in parallel through their BIST ports, over
 256 addresses (the 64-word reciprocal memories take part at addresses 0 to
 63). The two-port macros are then read once more through port B, expecting
 0. MEN and BIST_MEN are low for two cycles around each change of BIST_EN. A
-run takes about 2,900 cycles. BIST_DONE then reads 1 and BIST_FAIL holds one
+run takes 2,824 cycles. BIST_DONE then reads 1 and BIST_FAIL holds one
 bit per macro. Every word of every macro holds 0 after a run.
 
 Clocks and modes

@@ -173,7 +173,8 @@ Shared units
   ``core_bist_fail`` in (core registers); ``bist_done``, ``bist_fail`` out.
 
 ``mbist``
-  ``start`` (pulse), ``fail[11:0]`` in; ``running``, ``done``, the BIST bus
+  ``start`` (pulse), ``fail[11:0]`` in; ``running``, ``done``, ``fail_any``
+  (the OR of the fail bits, loaded when ``done`` rises), the BIST bus
   out (``bist_en``, ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_port_b``,
   ``bist_addr[7:0]``, ``bist_data``, ``bist_clear``).
 

@@ -1,0 +1,26 @@
+// Reset synchronizer with asynchronous assertion and synchronous release.
+module reset_sync (
+  input  logic clk,
+  input  logic rst_async_n,
+  input  logic test_mode,
+  output logic rst_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // In test mode the reset is taken straight from the port, so that scan
+  // shift can never reset flops through the synchronizer.
+  assign rst_n = test_mode ? rst_async_n : stage2;
+
+endmodule

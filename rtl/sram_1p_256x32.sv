@@ -1,0 +1,88 @@
+// Single-port 256x32 SRAM with its DOUT capture register and BIST compare.
+module sram_1p_256x32 (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        a_men,
+  input  logic        a_wen,
+  input  logic        a_ren,
+  input  logic [7:0]  a_addr,
+  input  logic [31:0] a_din,
+  input  logic [31:0] a_bm,
+  output logic [31:0] a_q,
+
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [7:0]  bist_addr,
+  input  logic        bist_data,
+  input  logic        bist_clear,
+  output logic        bist_fail
+);
+
+  logic [31:0] a_dout;
+  logic        bist_read;
+  logic        a_read;
+  logic        a_capture;        // DOUT holds the word read in the last cycle
+  logic [1:0]  check_stage;
+  logic [1:0]  expected_stage;
+  logic        mismatch;
+
+  // MACRO
+  RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(a_men),
+    .A_WEN(a_wen),
+    .A_REN(a_ren),
+    .A_ADDR(a_addr),
+    .A_DIN(a_din),
+    .A_DLY(1'b1),
+    .A_DOUT(a_dout),
+    .A_BM(a_bm),
+    .A_BIST_CLK(clk),
+    .A_BIST_EN(bist_en),
+    .A_BIST_MEN(bist_men),
+    .A_BIST_WEN(bist_wen),
+    .A_BIST_REN(bist_ren),
+    .A_BIST_ADDR(bist_addr),
+    .A_BIST_DIN({32{bist_data}}),
+    .A_BIST_BM({32{1'b1}})
+  );
+
+  // DOUT CAPTURE
+  assign bist_read = bist_en & bist_men & bist_ren;
+  assign a_read = bist_en ? bist_read : (a_men & a_ren);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_capture <= 1'b0;
+    end else begin
+      a_capture <= a_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (a_capture) begin
+      a_q <= a_dout;
+    end
+  end
+
+  // BIST COMPARE
+  always_ff @(posedge clk) begin
+    expected_stage <= {expected_stage[0], bist_data};
+  end
+
+  assign mismatch = check_stage[1] & (a_q != {32{expected_stage[1]}});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_stage <= 2'b00;
+      bist_fail <= 1'b0;
+    end else begin
+      check_stage <= {check_stage[0], bist_read};
+      bist_fail <= (bist_fail & ~bist_clear) | mismatch;
+    end
+  end
+
+endmodule

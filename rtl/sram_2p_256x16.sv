@@ -1,0 +1,138 @@
+// Two-port 256x16 SRAM with DOUT capture registers on both ports and BIST compare.
+module sram_2p_256x16 (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        a_men,
+  input  logic        a_wen,
+  input  logic        a_ren,
+  input  logic [7:0]  a_addr,
+  input  logic [15:0] a_din,
+  input  logic [15:0] a_bm,
+  output logic [15:0] a_q,
+
+  input  logic        b_men,
+  input  logic        b_wen,
+  input  logic        b_ren,
+  input  logic [7:0]  b_addr,
+  input  logic [15:0] b_din,
+  input  logic [15:0] b_bm,
+  output logic [15:0] b_q,
+
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic        bist_port_b,
+  input  logic [7:0]  bist_addr,
+  input  logic        bist_data,
+  input  logic        bist_clear,
+  output logic        bist_fail
+);
+
+  logic [15:0] a_dout;
+  logic [15:0] b_dout;
+  logic        bist_a_men;
+  logic        bist_a_ren;
+  logic        bist_b_men;
+  logic        bist_read;
+  logic        a_read;
+  logic        b_read;
+  logic        a_capture;
+  logic        b_capture;
+  logic [1:0]  check_stage;
+  logic [1:0]  port_b_stage;
+  logic [1:0]  expected_stage;
+  logic [15:0] checked_q;
+  logic        mismatch;
+
+  // MACRO
+  // BIST writes always go through port A. bist_port_b moves BIST reads to port B.
+  assign bist_a_men = bist_men & (bist_wen | ~bist_port_b);
+  assign bist_a_ren = bist_ren & ~bist_port_b;
+  assign bist_b_men = bist_men & bist_port_b;
+
+  RM_IHPSG13_2P_256x16_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(a_men),
+    .A_WEN(a_wen),
+    .A_REN(a_ren),
+    .A_ADDR(a_addr),
+    .A_DIN(a_din),
+    .A_DLY(1'b1),
+    .A_DOUT(a_dout),
+    .A_BM(a_bm),
+    .A_BIST_CLK(clk),
+    .A_BIST_EN(bist_en),
+    .A_BIST_MEN(bist_a_men),
+    .A_BIST_WEN(bist_wen),
+    .A_BIST_REN(bist_a_ren),
+    .A_BIST_ADDR(bist_addr),
+    .A_BIST_DIN({16{bist_data}}),
+    .A_BIST_BM({16{1'b1}}),
+    .B_CLK(clk),
+    .B_MEN(b_men),
+    .B_WEN(b_wen),
+    .B_REN(b_ren),
+    .B_ADDR(b_addr),
+    .B_DIN(b_din),
+    .B_DLY(1'b1),
+    .B_DOUT(b_dout),
+    .B_BM(b_bm),
+    .B_BIST_CLK(clk),
+    .B_BIST_EN(bist_en),
+    .B_BIST_MEN(bist_b_men),
+    .B_BIST_WEN(1'b0),
+    .B_BIST_REN(bist_ren),
+    .B_BIST_ADDR(bist_addr),
+    .B_BIST_DIN({16{1'b0}}),
+    .B_BIST_BM({16{1'b0}})
+  );
+
+  // DOUT CAPTURE
+  assign bist_read = bist_en & bist_men & bist_ren;
+  assign a_read = bist_en ? (bist_read & ~bist_port_b) : (a_men & a_ren);
+  assign b_read = bist_en ? (bist_read & bist_port_b) : (b_men & b_ren);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_capture <= 1'b0;
+      b_capture <= 1'b0;
+    end else begin
+      a_capture <= a_read;
+      b_capture <= b_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (a_capture) begin
+      a_q <= a_dout;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_capture) begin
+      b_q <= b_dout;
+    end
+  end
+
+  // BIST COMPARE
+  always_ff @(posedge clk) begin
+    expected_stage <= {expected_stage[0], bist_data};
+    port_b_stage <= {port_b_stage[0], bist_port_b};
+  end
+
+  assign checked_q = port_b_stage[1] ? b_q : a_q;
+  assign mismatch = check_stage[1] & (checked_q != {16{expected_stage[1]}});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_stage <= 2'b00;
+      bist_fail <= 1'b0;
+    end else begin
+      check_stage <= {check_stage[0], bist_read};
+      bist_fail <= (bist_fail & ~bist_clear) | mismatch;
+    end
+  end
+
+endmodule
