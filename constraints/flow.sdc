@@ -18,3 +18,7 @@ source [file join [file dirname [info script]] streams.sdc]
 # they get 40% of it instead, which keeps the scan enable tree and the chain ends timed and buffered.
 set_input_delay {*}$core_outside -max 2.8 [get_ports {scan_en test_mode scan_in[6:0]}]
 set_output_delay {*}$core_outside -max 2.8 [get_ports {scan_out[6:0]}]
+
+# test_mode reaches scan_out only through the gate at each chain end, and it is constant in every mode
+# (0 in func and bist, 1 in shift), so this path never carries a transition.
+set_false_path -from [get_ports test_mode] -to [get_ports {scan_out[*]}]

@@ -14,6 +14,7 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 
 # LIBRARIES
 export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
@@ -40,9 +41,27 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/hooks/post_pdn.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Quantizer regions and soft blockages over the routing channels come before the first global placement.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/hooks/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/hooks/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/hooks/post_detail_place.tcl
+
+# CLOCK TREE
+# Liberty allows a fanout of 8, on clock nets too. A buffer distance made the register tree 0.36 ns
+# longer than the builder's own spacing, so none is given.
+export CTS_CLUSTER_SIZE = 8
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/hooks/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/hooks/post_cts.tcl
+# Timing is repaired in the hook, once the macro branch stands and the constraints are read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC ?= $(PROJECT_DIR)/constraints/flow.sdc
+# Hold into the SRAMs needs margin at every corner.
+export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# FINISH
+# Decap cells break Metal1 spacing (M1.b) beside their neighbours, so rows are filled with plain fill.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -11,6 +11,7 @@ ASPECT = 1.3                        # width over height
 KEEPOUT_SHARE = 0.08                # of the die area
 KEEPOUT_CENTRE = (1 / 3, 0.40)      # of the width from the west, of the height from the south
 HALO = 20.0
+RC_CHANNEL = 60.0                   # between the keep-out and the reciprocal macros, a routing channel
 MB_CHANNEL = 72.0
 LV_CHANNEL = 140.0
 QUANTIZER_HEIGHT = 200.0            # least room between the two reciprocal macros
@@ -104,7 +105,7 @@ def macro_plan(width, height, keepout, sizes):
     lv_w, lv_h = sizes[LV]
 
     # Pins are on the south edge of every macro, so R0 faces south and MX north.
-    region_x = keepout[2] + HALO
+    region_x = keepout[2] + RC_CHANNEL
     region_bottom = 2 * lv_h + LV_CHANNEL + HALO
     region_top = height - 2 * lv_h - LV_CHANNEL - HALO
     places = [

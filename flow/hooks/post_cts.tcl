@@ -1,0 +1,107 @@
+set block [ord::get_db_block]
+set lead_aim 0.8
+set lead_tolerance 0.05
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Puts one more buffer of the tree's kind ahead of the given pins, which share a net.
+proc delay_pins {pins name} {
+  dict incr ::branch_delays $name
+  insert_buffer -buffer_cell $::root_cell -load_pins $pins \
+    -buffer_name ${name}_delay -net_name ${name}_delayed
+  estimate_parasitics -placement
+}
+
+proc lead_of {register_pins macro_pins} {
+  return [expr {[mean_arrival $register_pins] - [mean_arrival $macro_pins]}]
+}
+
+# MACRO CLOCK BRANCH
+# The macro clock pins hang on a tree of their own from the clock port. Its late arrival at the slow
+# corner must lead the registers' mean by 0.8 ns, which covers the macros' write-side hold and leaves
+# the same margin for DOUT capture. Buffers ahead of the shorter branch even out what the two trees miss.
+set clock_names [lsort -unique [lmap record $::macro_clock_pins {lindex $record 1}]]
+if {[llength $clock_names] != 1} {
+  error "macro clock pins come from [llength $clock_names] nets: $clock_names"
+}
+set clock_net [$block findNet [lindex $clock_names 0]]
+set root_master {}
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$iterm isInputSignal] && [get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer]} {
+    set root_master [$iterm getInst]
+  }
+}
+if {$root_master eq ""} {
+  error "no buffer of the tree hangs on [$clock_net getName]"
+}
+set ::root_cell [[$root_master getMaster] getName]
+set ::branch_delays {clk_macro 0 clk_register 0}
+
+set macro_net [odb::dbNet_create $block clk_macro]
+$macro_net setSigType CLOCK
+set macro_root [odb::dbInst_create $block [$root_master getMaster] clk_macro_root]
+[$macro_root findITerm A] connect $clock_net
+[$macro_root findITerm X] connect $macro_net
+$macro_root setLocation {*}[$root_master getLocation]
+$macro_root setPlacementStatus PLACED
+foreach record $::macro_clock_pins {
+  [lindex $record 0] connect $macro_net
+}
+clock_tree_synthesis -clk_nets clk_macro -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+
+set ::clock_tree_built 1
+source $::env(LAYOUT_SDC)
+estimate_parasitics -placement
+
+set macro_pins [lmap record $::macro_clock_pins {
+  get_pins "[[[lindex $record 0] getInst] getName]/[[[lindex $record 0] getMTerm] getName]"
+}]
+set port_name [[lindex [$clock_net getBTerms] 0] getName]
+foreach candidate [all_clocks] {
+  if {[get_full_name [get_property $candidate sources]] eq $port_name} {
+    set clock $candidate
+  }
+}
+set macro_names [lmap pin $macro_pins {get_full_name $pin}]
+set register_pins [lmap pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+  expr {[get_full_name $pin] in $macro_names ? [continue] : $pin}
+}]
+for {set round 0} {$round < 12} {incr round} {
+  set lead [lead_of $register_pins $macro_pins]
+  if {$lead > $lead_aim + $lead_tolerance} {
+    delay_pins [get_pins clk_macro_root/A] clk_macro
+  } elseif {$lead < $lead_aim - $lead_tolerance} {
+    set loads {}
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isInputSignal] && ![string match clk_macro* [[$iterm getInst] getName]]} {
+        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    delay_pins $loads clk_register
+  } else {
+    break
+  }
+}
+set lead [lead_of $register_pins $macro_pins]
+puts [format "Macro clock branch: registers %.3f ns, macros %.3f ns, lead %.3f ns,\
+  %d buffers added ahead of the macros and %d ahead of the registers." [mean_arrival $register_pins] \
+  [mean_arrival $macro_pins] $lead [dict get $::branch_delays clk_macro] [dict get $::branch_delays clk_register]]
+if {abs($lead - $lead_aim) > $lead_tolerance} {
+  error "the macro clock branch leads by $lead ns, not $lead_aim"
+}
+
+# TIMING REPAIR
+# The constraints are read again on the finished tree, so that port budgets count from its mean arrival.
+source $::env(LAYOUT_SDC)
+estimate_parasitics -placement
+report_clock_skew
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,134 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round(20.0 * $dbu)}]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_gate {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [$inst findITerm CLK] eq "NULL" && [$inst findITerm GCLK] eq "NULL"}]
+}
+
+# Returns the registers whose names begin with the unit's path, and every gate whose loads all lie
+# among them. Only registers keep their names in the flat netlist, so the unit's logic is found by its
+# fan-in.
+proc unit_cells {block path} {
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[string match "$path.*" [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      dict set members $inst 1
+    }
+  }
+
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach inst [dict keys $members] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [dict exists $members [$driver getInst]] || ![is_gate [$driver getInst]]} {
+          continue
+        }
+        set gate [$driver getInst]
+        set inside 1
+        foreach output [$gate getITerms] {
+          set out_net [$output getNet]
+          if {![$output isOutputSignal] || $out_net eq "NULL"} {
+            continue
+          }
+          if {[llength [$out_net getBTerms]] > 0} {
+            set inside 0
+          }
+          foreach load [$out_net getITerms] {
+            if {$load ne $output && ![dict exists $members [$load getInst]]} {
+              set inside 0
+            }
+          }
+        }
+        if {$inside} {
+          dict set members $gate 1
+          set grown 1
+        }
+      }
+    }
+  }
+  return [dict keys $members]
+}
+
+# Holds the cells of the unit to a box. Other cells stay out of it.
+proc unit_region {block path box} {
+  set dbu [$block getDbUnitsPerMicron]
+  set name [string map {. _} $path]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  set cells [unit_cells $block $path]
+  set area 0.0
+  foreach inst $cells {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  lassign [lmap value $box {expr {$value / double($dbu)}}] x0 y0 x1 y1
+  puts [format "Region %s: %d cells, %.0f um2, x %.1f to %.1f, y %.1f to %.1f" $name [llength $cells] $area \
+    $x0 $x1 $y0 $y1]
+}
+
+# QUANTIZER REGIONS
+# Each quantizer reads its reciprocal macro. The two macros face each other across the region east of
+# the keep-out, and each quantizer is held to its own half of the gap, under the west half of its
+# macro's pin edge. It then neither spreads round the far side of its macro nor fills the region, and
+# the east half stays free for the decision and the read-out.
+set frame_rc [$block findInst u_frame.u_rc.u_macro]
+set field_rc [$block findInst u_field.u_rc.u_macro]
+if {$frame_rc eq "NULL" || $field_rc eq "NULL"} {
+  error "the reciprocal macros u_frame.u_rc.u_macro and u_field.u_rc.u_macro are missing"
+}
+set frame_box [$frame_rc getBBox]
+set field_box [$field_rc getBBox]
+set middle_y [expr {([$frame_box yMin] + [$field_box yMax]) / 2}]
+set x0 [$frame_box xMin]
+set x1 [expr {[$frame_box xMin] + [$frame_box getDX] / 2}]
+
+foreach path {u_frame.u_quant u_field.u_quant} box [list \
+    [list $x0 $middle_y $x1 [expr {[$frame_box yMin] - $halo}]] \
+    [list $x0 [expr {[$field_box yMax] + $halo}] $x1 $middle_y]] {
+  unit_region $block $path $box
+}
+
+# ROUTING CHANNELS
+# The field band below the keep-out is too small for the whole field path, and the placer spreads the
+# field row transform into the west band. Its halves then talk through the narrow window between the
+# field buffer pair and the keep-out, which overflows in global routing. A soft blockage over the west
+# band, from the buffer pair up to the middle of the keep-out, keeps the row transform in its own band.
+# A second one keeps cells out of the channel between the keep-out and the reciprocal macros, which
+# carries the wires between the bands and the region.
+set field_mb [$block findInst u_field.u_mb1.u_macro]
+set keepout {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set keepout [$blockage getBBox]
+  }
+}
+if {$field_mb eq "NULL" || $keepout eq ""} {
+  error "the field buffer u_field.u_mb1.u_macro or the keep-out is missing"
+}
+foreach box [list \
+    [list [[$block getCoreArea] xMin] [expr {[[$field_mb getBBox] yMax] + $halo}] \
+      [$keepout xMin] [expr {([$keepout yMin] + [$keepout yMax]) / 2}]] \
+    [list [$keepout xMax] [$field_box yMin] [$frame_box xMin] [$frame_box yMax]]] {
+  set blockage [odb::dbBlockage_create $block {*}$box]
+  $blockage setSoft
+}
