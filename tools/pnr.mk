@@ -3,7 +3,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 LAYPNR ?= /usr/local/bin/laypnr
 SYNTH_NETLIST ?= $(BUILD)/synth/mauke_dct.v
-FLOW_SDC ?= constraints/func.sdc
+FLOW_SDC ?= constraints/flow.sdc
 FLOORPLAN_ARGS ?=
 PNR_THREADS = 8
 
@@ -16,7 +16,7 @@ PLACED_DEF = $(FLOW_DIR)/mauke_dct.placed.def
 
 PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
-LAYOUT_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+FLOORPLAN_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
               $(foreach m,1P_256x32 2P_256x16 1P_64x64 2P_256x32,$(SRAM_LEF)/RM_IHPSG13_$(m)_c2_bm_bist.lef)
 
 # The gatesyn netlist and the flow SDC take the place of the flow's own synthesis results. -o keeps the
@@ -25,17 +25,17 @@ LAYOUT_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_DIR) FLOORPLAN_DIR=$(FLOW_FLOORPLAN) \
        OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS) PDK_ROOT=$(PDK_ROOT) \
-       SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+       SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) LAYOUT_SDC=$(abspath $(FLOW_SDC)) \
        -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place placed-def
+.PHONY: floorplan place placed-def cts grt route finish layout-images
 
 FLOW_SOURCES = $(wildcard flow/*.mk flow/*.py flow/*.tcl flow/hooks/*.tcl constraints/*.sdc)
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FLOW_SOURCES)
 	rm -rf $(FLOW_DIR)
 	mkdir -p $(FLOW_RESULTS) $(FLOW_FLOORPLAN)
-	python3 flow/floorplan.py --lef $(LAYOUT_LEFS) --netlist $< $(FLOORPLAN_ARGS) \
+	python3 flow/floorplan.py --lef $(FLOORPLAN_LEFS) --netlist $< $(FLOORPLAN_ARGS) \
 	  --tcl $(FLOW_FLOORPLAN)/floorplan.tcl --make $(FLOW_FLOORPLAN)/floorplan.mk \
 	  > $(FLOW_FLOORPLAN)/floorplan.log 2>&1; status=$$?; cat $(FLOW_FLOORPLAN)/floorplan.log; exit $$status
 	echo "source $(abspath $(FLOW_SDC))" > $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -54,3 +54,18 @@ placed-def: place
 	  echo "read_db $(FLOW_RESULTS)/$${stage%%:*}.odb; write_def $${stage#*:}" > $(FLOW_DIR)/write_def.tcl; \
 	  $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) $(FLOW_DIR)/write_def.tcl || exit 1; \
 	done
+
+# Each later stage saves its database in the results folder, and finish also writes 6_final.def and
+# 6_final.gds there.
+cts grt route finish: $(FLOW_RESULTS)/1_2_yosys.v
+	$(ORFS) $@
+
+# Pictures of the placed and the routed layout, drawn by OpenROAD from the DEF files. The placed one
+# shows the quantizers, the decision, the read-out and the counters in colour.
+IMAGE_GROUPS = u_frame.u_quant* u_field.u_quant* u_decision* u_readout* u_frame.u_count* u_field.u_count*
+draw_layout = QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(FLOORPLAN_LEFS)" LAYOUT_DEF=$(1) LAYOUT_GROUPS="$(3)" \
+              LAYOUT_IMAGE=$(FLOW_DIR)/mauke_dct.$(2).png openroad -gui -no_init -no_splash flow/save_image.tcl
+
+layout-images: placed-def
+	$(call draw_layout,$(PLACED_DEF),placed,$(IMAGE_GROUPS))
+	$(call draw_layout,$(FLOW_RESULTS)/6_final.def,routed,)
