@@ -1,0 +1,245 @@
+// Column DCT with one multiply-accumulate lane per vertical frequency.
+module dct_col
+  import mauke_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+
+  input  logic                       colin_valid,
+  input  logic                       colin_first,
+  input  mb_ctx_t                    colin_ctx,
+  input  logic signed [ROW_BITS-1:0] colin_data,
+
+  output logic                       coef_valid,
+  output logic                       coef_first,
+  output mb_ctx_t                    coef_ctx,
+  output logic signed [11:0]         coef_data
+);
+
+  localparam int PRODUCT_BITS = ROW_BITS + 12;     // 4017 < 2^12
+  localparam int SUM_BITS = ROW_BITS + 15;         // 8 * 2896 < 2^15
+  localparam int SHIFT = COEF_FRAC + ROW_FRAC;
+  localparam int SCALED_BITS = SUM_BITS - SHIFT;
+  localparam logic signed [SUM_BITS-1:0] ROUND = SUM_BITS'(1) <<< (SHIFT - 1);
+
+  // Bank slot of each constant magnitude, in the order of the product registers
+  localparam int MAGNITUDE [7] = '{2896, 4017, 3406, 2276, 799, 3784, 1567};
+
+  function automatic int slot_of(int coef);
+    int magnitude;
+    magnitude = (coef < 0) ? -coef : coef;
+    slot_of = 0;
+    for (int k = 0; k < 7; k++) begin
+      if (MAGNITUDE[k] == magnitude) begin
+        slot_of = k;
+      end
+    end
+  endfunction
+
+  function automatic int negatives_of(int lane);
+    negatives_of = 0;
+    for (int k = 0; k < 8; k++) begin
+      if (DCT_COEF[lane][k] < 0) begin
+        negatives_of++;
+      end
+    end
+  endfunction
+
+  function automatic logic signed [11:0] clip(logic signed [SCALED_BITS-1:0] value);
+    if (value > 2047) begin
+      clip = 12'sd2047;
+    end else if (value < -2048) begin
+      clip = -12'sd2048;
+    end else begin
+      clip = value[11:0];
+    end
+  endfunction
+
+  // INPUT REGISTER
+  logic                       input_valid;
+  logic                       input_first;
+  logic [2:0]                 input_index;         // y of the registered element
+  logic signed [ROW_BITS-1:0] input_data;
+  mb_ctx_t                    ctx_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+      input_first <= 1'b0;
+      input_index <= 3'd0;
+    end else begin
+      input_valid <= colin_valid;
+      input_first <= colin_valid & colin_first;
+      if (colin_valid) begin
+        input_index <= colin_first ? 3'd0 : input_index + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    input_data <= colin_data;
+    if (colin_valid & colin_first) begin
+      ctx_q <= colin_ctx;
+    end
+  end
+
+  // PRODUCT BANK
+  // Odd multiples of the input are built from shared shift-add terms and
+  // registered at their exact widths. The seven constant magnitudes are these
+  // multiples shifted left.
+  logic signed [PRODUCT_BITS-1:0] times1;
+  logic signed [PRODUCT_BITS-1:0] times3;
+  logic signed [PRODUCT_BITS-1:0] times7;
+  logic signed [PRODUCT_BITS-1:0] times15;
+  logic signed [PRODUCT_BITS-1:0] times17;
+  logic signed [PRODUCT_BITS-1:0] times31;
+  logic signed [PRODUCT_BITS-1:0] times45;
+  logic signed [PRODUCT_BITS-1:0] times63;
+  logic signed [PRODUCT_BITS-1:0] times181;
+  logic signed [PRODUCT_BITS-1:0] times473;
+  logic signed [PRODUCT_BITS-1:0] times569;
+  logic signed [PRODUCT_BITS-1:0] times799;
+  logic signed [PRODUCT_BITS-1:0] times1567;
+  logic signed [PRODUCT_BITS-1:0] times1703;
+  logic signed [PRODUCT_BITS-1:0] times4017;
+
+  assign times1 = PRODUCT_BITS'(input_data);
+  assign times3 = (times1 <<< 1) + times1;
+  assign times7 = (times1 <<< 3) - times1;
+  assign times15 = (times1 <<< 4) - times1;
+  assign times17 = (times1 <<< 4) + times1;
+  assign times31 = (times1 <<< 5) - times1;
+  assign times63 = (times1 <<< 6) - times1;
+  assign times45 = (times3 <<< 4) - times3;
+  assign times181 = (times45 <<< 2) + times1;
+  assign times473 = (times15 <<< 5) - times7;
+  assign times569 = times473 + (times3 <<< 5);
+  assign times799 = (times3 <<< 8) + times31;
+  assign times1567 = (times3 <<< 9) + times31;
+  assign times1703 = times1567 + (times17 <<< 3);
+  assign times4017 = (times63 <<< 6) - times15;
+
+  logic                           product_valid;
+  logic                           product_first;
+  logic [2:0]                     product_index;
+  logic signed [ROW_BITS+7:0]     product181_q;
+  logic signed [ROW_BITS+11:0]    product4017_q;
+  logic signed [ROW_BITS+10:0]    product1703_q;
+  logic signed [ROW_BITS+9:0]     product569_q;
+  logic signed [ROW_BITS+9:0]     product799_q;
+  logic signed [ROW_BITS+8:0]     product473_q;
+  logic signed [ROW_BITS+10:0]    product1567_q;
+  logic signed [PRODUCT_BITS-1:0] product [7];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      product_first <= 1'b0;
+      product_index <= 3'd0;
+    end else begin
+      product_valid <= input_valid;
+      product_first <= input_first;
+      product_index <= input_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product181_q <= times181[ROW_BITS+7:0];
+    product4017_q <= times4017[ROW_BITS+11:0];
+    product1703_q <= times1703[ROW_BITS+10:0];
+    product569_q <= times569[ROW_BITS+9:0];
+    product799_q <= times799[ROW_BITS+9:0];
+    product473_q <= times473[ROW_BITS+8:0];
+    product1567_q <= times1567[ROW_BITS+10:0];
+  end
+
+  assign product[0] = {product181_q, 4'b0000};          // 2896
+  assign product[1] = product4017_q;
+  assign product[2] = {product1703_q, 1'b0};            // 3406
+  assign product[3] = {product569_q, 2'b00};            // 2276
+  assign product[4] = PRODUCT_BITS'(product799_q);
+  assign product[5] = {product473_q, 3'b000};           // 3784
+  assign product[6] = PRODUCT_BITS'(product1567_q);
+
+  // ACCUMULATION LANES
+  // A negative coefficient adds the ones' complement of its product, one less
+  // than its negation. Each lane starts a column from the rounding constant plus
+  // its count of negative coefficients, which restores the exact sum, and the
+  // result only needs an arithmetic shift. The sums run freely between columns
+  // because the first element restarts them.
+  logic signed [SUM_BITS-1:0]    sum_q [8];
+  logic signed [SCALED_BITS-1:0] scaled [8];
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    logic signed [PRODUCT_BITS-1:0] term;
+    logic                           negate;
+    logic signed [SUM_BITS-1:0]     base;
+    logic signed [SUM_BITS-1:0]     addend;
+
+    localparam logic signed [SUM_BITS-1:0] START = ROUND + SUM_BITS'(negatives_of(lane));
+
+    always_comb begin
+      term = product[0];
+      negate = 1'b0;
+      for (int y = 0; y < 8; y++) begin
+        if (product_index == 3'(y)) begin
+          term = product[slot_of(int'(DCT_COEF[lane][y]))];
+          negate = DCT_COEF[lane][y] < 0;
+        end
+      end
+    end
+
+    assign base = (product_index == 3'd0) ? START : sum_q[lane];
+    assign addend = SUM_BITS'(term) ^ {SUM_BITS{negate}};
+
+    always_ff @(posedge clk) begin
+      sum_q[lane] <= base + addend;
+    end
+
+    assign scaled[lane] = sum_q[lane][SUM_BITS-1:SHIFT];
+  end
+
+  logic mb_start;
+  logic sums_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mb_start <= 1'b0;
+      sums_ready <= 1'b0;
+    end else begin
+      if (product_valid & (product_index == 3'd0)) begin
+        mb_start <= product_first;
+      end
+      sums_ready <= product_valid & (product_index == 3'd7);
+    end
+  end
+
+  // OUTPUT SERIALIZER
+  // hold[1..7] shift towards the clipped output register. hold[7] loads every
+  // cycle, because what it takes between loads never reaches the output.
+  logic signed [SCALED_BITS-1:0] hold [1:7];
+  logic [2:0]                    out_count;
+
+  always_ff @(posedge clk) begin
+    for (int v = 1; v < 7; v++) begin
+      hold[v] <= sums_ready ? scaled[v] : hold[v+1];
+    end
+    hold[7] <= scaled[7];
+    coef_data <= clip(sums_ready ? scaled[0] : hold[1]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_valid <= 1'b0;
+      coef_first <= 1'b0;
+      out_count <= 3'd0;
+    end else begin
+      coef_valid <= sums_ready | (coef_valid & (out_count != 3'd7));
+      coef_first <= sums_ready & mb_start;
+      out_count <= sums_ready ? 3'd0 : out_count + 3'd1;
+    end
+  end
+
+  assign coef_ctx = ctx_q;
+
+endmodule
