@@ -18,7 +18,7 @@ QUANTIZER_HEIGHT = 200.0            # least room between the two reciprocal macr
 SIDE_PIN_PITCH = 5.04
 NORTH_PIN_PITCH = 2.88              # least; the stretch sets the real one
 PAD_FRACTIONS = {"north": (1 / 6, 1 / 2, 5 / 6), "south": (1 / 6, 2 / 3)}
-FROZEN_DIE = None                   # (width, height) in um once the RTL is frozen
+FROZEN_DIE = (1970.40, 1515.78)      # outline at RTL freeze, um
 CORE_MARGIN = (0.96, 3.78)          # keeps the outer rails inside the die
 
 MB = "RM_IHPSG13_1P_256x32_c2_bm_bist"

@@ -2,7 +2,7 @@
 package mauke_pkg;
 
   // SIZING
-  localparam int ROW_BITS = 15;                 // row-to-column precision, 13 to 16
+  localparam int ROW_BITS = 13;                 // row-to-column precision, 13 to 16
   localparam int ROW_FRAC = ROW_BITS - 11;      // fraction bits of a row result
   localparam int COEF_FRAC = 13;                // fraction bits of the DCT constants
 

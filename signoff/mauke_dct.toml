@@ -13,10 +13,10 @@ gds = "build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.gds"
 # Centres of the ten TopMetal1 pads. The floorplan sets them from the die width, so they move with the
 # die until the outline is frozen.
 [power]
-sources.VDD = [["TopMetal1", 328.96, 1518.34], ["TopMetal1", 988.96, 1518.34], ["TopMetal1", 1648.96, 1518.34],
-               ["TopMetal1", 328.96, 5.0], ["TopMetal1", 1348.96, 5.0]]
-sources.VSS = [["TopMetal1", 358.96, 1518.34], ["TopMetal1", 1018.96, 1518.34], ["TopMetal1", 1678.96, 1518.34],
-               ["TopMetal1", 358.96, 5.0], ["TopMetal1", 1318.96, 5.0]]
+sources.VDD = [["TopMetal1", 328.96, 1510.78], ["TopMetal1", 988.96, 1510.78], ["TopMetal1", 1648.96, 1510.78],
+               ["TopMetal1", 328.96, 5.0], ["TopMetal1", 1288.96, 5.0]]
+sources.VSS = [["TopMetal1", 298.96, 1510.78], ["TopMetal1", 958.96, 1510.78], ["TopMetal1", 1618.96, 1510.78],
+               ["TopMetal1", 298.96, 5.0], ["TopMetal1", 1318.96, 5.0]]
 
 # MACROS
 [[macro]]
