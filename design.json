@@ -28,20 +28,43 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.042, "target_ns": 7.042},
-    {"port": "ring_clk", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk",
+      "period_ns": 7.042,
+      "target_ns": 7.042
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mauke_dct_tb",
-    "files": ["tb/mauke_dct_tb.sv"],
+    "files": [
+      "tb/mauke_dct_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
       "+test=pictures",
       "+test=bist",
       "+test=reset_core",
@@ -62,7 +85,18 @@
     "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "macroblocks_per_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "macroblocks_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -131,7 +131,8 @@ address  name              mode  bits
 
 Reads of unlisted addresses return 0, and writes to them do nothing.
 MATRIX reads return the frame path's word. Every register resets to 0 on a
-core reset except STATUS[0] (DRAINED), which resets to 1.
+core reset except STATUS[0] (DRAINED) and STATUS[9] (PARKED), which reset to
+1, so STATUS reads 0x0201 after a core reset.
 
 Where requests meet
 -------------------
@@ -142,6 +143,9 @@ Where requests meet
   ERR_MATRIX. While BIST runs, the state is not drained for these purposes.
 * CLEAR_ERRORS in the same cycle as an event that sets an error leaves that
   error set: the event wins.
+* RELEASE in the drained state with MATRICES_VALID at 0 is dropped and sets
+  ERR_MATRIX, since the macroblocks taken then could never be admitted or
+  drained.
 * STOP while stopped or already pending does nothing. RELEASE while running
   with no stop pending does nothing. RELEASE with a stop pending cancels it.
   STOP and RELEASE in one write: RELEASE wins (bit 1 is applied after bit 0).

@@ -231,7 +231,7 @@ Resets and clock crossings
 The core (``rst_n``) and the ring (``ring_rst_n``) each have a reset that is
 asserted asynchronously and released through a two-flop synchronizer of its
 own clock. Each must be held low for at least 200 ns (four ``ring_clk``
-periods, or 29 ``clk`` periods), so that the other domain sees the handshake
+periods), so that the other domain sees the handshake
 line fall before the reset domain can answer again, and held data registers
 are not changed while the other side may still sample them.
 

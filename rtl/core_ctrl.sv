@@ -92,6 +92,7 @@ module core_ctrl
   logic       matrix_write;
   logic       matrix_read;
   logic       matrix_refused;
+  logic       release_refused;
   logic       bist_refused;
   logic [15:0] read_value;
 
@@ -128,7 +129,10 @@ module core_ctrl
   // While BIST runs, the state does not count as drained for matrix and BIST
   // accesses.
   assign access_ok = drained & ~bist_active;
-  assign matrix_refused = ((matrix_write | matrix_read | valid_cmd) & ~access_ok);
+  // A release with no valid matrices would fill both buffers with macroblocks that can never be
+  // admitted or drained, so it is refused like a matrix access.
+  assign release_refused = release_cmd & drained & ~matrices_valid;
+  assign matrix_refused = ((matrix_write | matrix_read | valid_cmd) & ~access_ok) | release_refused;
   assign bist_refused = bist_cmd & ~access_ok;
   assign bist_done_flag = bist_done & ~bist_active;
   assign bist_pass = bist_done_flag & ~(|bist_fail);
@@ -253,7 +257,7 @@ module core_ctrl
     end else begin
       pic_close <= 1'b0;
       if (drained) begin
-        if (release_cmd) begin
+        if (release_cmd && matrices_valid) begin
           drained <= 1'b0;
         end
       end else if (stop_pending) begin

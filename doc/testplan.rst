@@ -1,0 +1,262 @@
+Verification plan
+=================
+
+The top-level testbench ``mauke_dct_tb`` (``tb/mauke_dct_tb.sv``) checks
+``mauke_dct`` through its ports and registers alone. It was written from the
+plan and the interface note, without reference to the RTL's internals. Every
+level that leaves the block is compared with the reference model's cases in
+``tests/cases``, and every rule of the interface note that a port can show is
+checked as it happens. The block stands once, as ``dut``, with no parameter
+override and no hierarchical reference.
+
+Testbench
+---------
+
+The bench has four parts that run side by side, and a test sequence that
+drives them.
+
+* Clocks and resets. ``clk`` runs at the period given by ``+period_ns``
+  (7.042 ns in sign-off). ``ring_clk`` runs at 50 ns and starts 11.3 ns late,
+  so that its edges walk across the ``clk`` cycle. Both resets are asserted at
+  arbitrary instants, away from either clock edge.
+* Preprocessor driver. It takes beats from a queue of case lines and extra
+  beats, raises ``pp_valid`` and holds the beat until ``pp_valid`` and
+  ``pp_ready`` meet at a rising edge. While it has no beat, ``pp_data`` and the
+  flags carry random values. In random mode it inserts single gaps, bursts of
+  1 to 200 beats with gaps of up to 100 cycles, and long gaps of 20 to 200
+  cycles, changing mode every 200 to 2,000 cycles.
+* Packer monitor. Every beat with ``lvl_valid`` high is taken and compared
+  with the next expected line of ``expect.hex``: ``lvl_data``,
+  ``lvl_dct_type`` and ``lvl_mb_first`` on every beat, and ``lvl_qscale``,
+  ``lvl_slice_first`` and ``lvl_pic_first`` on first beats. A beat with no
+  macroblock expected is an error. In random mode ``lvl_ready`` is held high,
+  high 90%, 50% or 10% of cycles at random, in runs of 10 to 300 cycles high
+  and 50 to 600 low, or toggled every cycle, changing mode every 300 to 3,000
+  cycles.
+* Ring host. It drives ``ring_in_*`` and reads ``ring_out_*`` at the falling
+  edge of ``ring_clk``, half a cycle from the block's edge. An access sends a
+  request with hop 0 and repeats it after every answer with retry set, until
+  the answer comes without retry. Every answer must come in the cycle after
+  its request, with the request's hop, write and address fields, and a write
+  must be answered with its own data. No answer within eight cycles, or
+  retries beyond 64 requests, is an error, except while a ring reset that the
+  test applied is in progress.
+
+Register routines on top of the host write the settings, load a reciprocal set
+(128 MATRIX words and read-back of four of them), write MATRIX_VALID, RELEASE
+and STOP, poll STATUS, and read the totals. A schedule records, for each
+picture sent, where its beats start in the driver's count and where its
+macroblocks start in the expected output, so that a drain, a reset or a lost
+picture can be matched to the picture it ends.
+
+A picture is coded the way a host would run the block:
+
+1. In the drained state, write NEXT_SETTINGS, load the picture's reciprocal
+   set if another set is loaded, and write MATRIX_VALID if the matrices are
+   not valid.
+2. RELEASE, then STOP once the picture's eighth beat has been taken, so that
+   the stop lands inside the picture. STATUS must then show STOP_PENDING.
+3. Poll STATUS for DRAINED. The monitor must be at the end of a picture, and
+   TOTAL_ZIGZAG, TOTAL_ALT, TOTAL_MBS and ACTIVE_SETTINGS must equal that
+   picture's line of ``pictures.hex``.
+
+Expected data
+-------------
+
+``model/gen_cases.py`` writes four cases from the reference model, in the
+format of the cases' README. The bench reads them with ``$readmemh`` and takes
+the lengths from ``case.hex``.
+
+====================  ============  ========  ========  ====================================================
+case                  macroblocks   pictures  sets      content
+====================  ============  ========  ========  ====================================================
+``workload``          96            1         1         noise at quantiser_scale_code 1, four slices
+``pictures``          48            4         2         natural and interlaced content, every settings field
+                                                        in use, qscale codes 0 to 31, picture 0 without a
+                                                        picture-end flag
+``extremes``          36            3         2         flat, checkerboard, stripe and single-basis blocks,
+                                                        unit luma and heavy chroma weights
+``stop_last``         12            2         1         two short pictures with picture-end flags
+====================  ============  ========  ========  ====================================================
+
+Every picture starts with a slice, so its levels, dct_types and totals do not
+depend on what came before. A picture may therefore be sent again, skipped
+after a reset, or sent alone, and the expected output is still the model's
+output for that picture. Beats that the block must discard (framing errors,
+beats after a core reset) produce no output, so the expected output of those
+runs is a known run of whole pictures.
+
+Runs
+----
+
+Each run is one ``+test=NAME`` entry of the design description, with
+``+seed=N`` where it draws random numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 40 18
+
+   * - run
+     - drives
+     - checks
+     - covers
+   * - workload
+     - Case workload, ``pp_valid`` always high, ``lvl_ready`` high, stop
+       two macroblocks before the end.
+     - Every beat, the totals; prints ``FIGURE cycles_per_mb``.
+     - R9, the power workload
+   * - backpressure
+     - Case pictures, random ``pp_valid`` gaps and bursts, random
+       ``lvl_ready`` in six modes.
+     - Every beat, totals per picture, the four-beat rule after every fall
+       of ``lvl_ready``.
+     - plan section Read-out
+   * - pictures
+     - Case pictures, stop and drain between pictures, settings and
+       matrices changed in the drained state; matrix write and read,
+       MATRIX_VALID and BIST_START while running.
+     - Totals and ACTIVE_SETTINGS per picture; ID, CONTROL and unlisted
+       addresses; hop handling; a different request waits for the access
+       in progress; ERR_MATRIX, ERR_BIST, CLEAR_ERRORS and an error set in
+       the same write; STOP with RELEASE; a cancelled stop; dropped writes
+       leave the reciprocals unchanged.
+     - R2, R6, R7, S5
+   * - bist
+     - Reciprocal load and BIST on an idle block; RELEASE without a
+       reload; stop while the next picture's first beat is offered, then
+       BIST, reload and release.
+     - Read-back of all 128 words; BIST_RUNNING, BIST_DONE, BIST_PASS,
+       BIST_FAIL; requests during BIST dropped; zeros after BIST;
+       ``bist_done`` and ``bist_fail``, also across a ring reset and a core
+       reset; nothing admitted without valid matrices; the next picture
+       exact.
+     - R1, R7, S1
+   * - reset_core
+     - ``rst_n`` alone for 200 ns, 50 beats into an input macroblock and
+       100 beats into a read-out.
+     - Beats discarded up to the next picture start without ERR_ALIGN;
+       registers cleared; no beat taken in the first cycle; ring access in
+       the first ring cycle; reciprocals kept (MATRIX_VALID alone), then
+       reloaded; pictures after the reset exact.
+     - R3, S3
+   * - reset_ring
+     - ``ring_rst_n`` alone for 200 ns inside a NEXT_SETTINGS write, a STOP
+       and a read, with pictures running.
+     - Write performed at most once (old or new value); STOP performed once
+       or repeated; the core keeps coding and its pending stop; access in
+       the first ring cycle.
+     - R3
+   * - reset_both
+     - Start without reset from junk input and ring frames, then both
+       resets for 200 ns; later both resets at a random cycle of a picture,
+       with random traffic and ring reads.
+     - Access in the first ring cycle after both resets; no ERR_ALIGN from
+       the discard; pictures after the reset exact.
+     - R3
+   * - reset_cdc
+     - One ring access at a time, no traffic; core reset at each ``clk``
+       cycle of a write, ring reset in each half of each ``ring_clk`` cycle
+       of a write and of a BIST start.
+     - Every access completes with the right data; a reciprocal write is
+       performed with its data and not repeated after a later write;
+       NEXT_SETTINGS old or new; BIST run once or not at all, never twice.
+     - R3
+   * - extremes
+     - Case extremes.
+     - Every beat, totals per picture.
+     - plan sections Forward DCT and Quantization
+   * - stop_last
+     - Case stop_last; stop during picture 0 with the preprocessor idle
+       after it; stop after picture 1's last macroblock was taken.
+     - Drained and parked after the picture-end macroblock, no further
+       output, totals, picture 1 after release.
+     - S4
+   * - align
+     - Case pictures, picture 0 with three stray beats and first beats at
+       beats 1, 50 and 127 of a macroblock.
+     - ERR_ALIGN after each error, cleared by CLEAR_ERRORS; the picture and
+       the next one exact; totals count whole macroblocks only.
+     - plan section Input framing
+
+The workload run prints ``FIGURE cycles_per_mb``, the mean spacing of the
+first beats of macroblocks 2 to 95 of its one picture. The goal needs at most
+512.6 cycles (142 MHz over 277,000 macroblocks/s).
+
+The reset_cdc sweeps are sized from a measured write. The core reset is
+asserted 1.3 ns after each ``clk`` edge from the edge that samples the first
+request to 30 cycles past the answer, which takes in the return of the
+four-phase handshake. The ring reset is asserted 7 ns after each rising and
+each falling edge of ``ring_clk`` over the same span and three cycles more.
+
+Assertions
+----------
+
+These hold in every run, from the end of the first reset.
+
+==============================================  =========================================================
+rule                                            check
+==============================================  =========================================================
+read-out stop (four beats)                      immediate assertion: from the first cycle with ``lvl_ready``
+                                                low, that cycle included, at most four beats while it stays
+                                                low
+ports during a core reset                       ``pp_ready`` and ``lvl_valid`` low at every ``clk`` edge
+                                                with ``rst_n`` low
+first cycle after a core reset                  a beat offered then is not taken
+contiguous read-out                             no gap inside a macroblock once ``lvl_ready`` has been
+                                                high for more than eight cycles
+ports during a ring reset                       ``ring_out_valid``, ``bist_done`` and ``bist_fail`` low at
+                                                every ``ring_clk`` edge with ``ring_rst_n`` low
+known outputs                                   ``pp_ready``, ``lvl_valid``, ``ring_out_valid`` and
+                                                ``bist_done`` never unknown out of reset
+scan outputs                                    ``scan_out`` low with ``test_mode`` low
+ring answers                                    in the next cycle, same hop, write and address, first
+                                                request of every access answered with retry
+ring output                                     every frame on ``ring_out`` is one that the host asked for
+==============================================  =========================================================
+
+Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, after one ``CHECK`` line
+per step. A watchdog ends a run after 3 ms of simulated time, and every wait
+on the block has its own limit.
+
+Interpretations
+---------------
+
+Where the documents leave room, we took the reading below.
+
+* The handshake at the port decides whether a beat is taken. A first beat in
+  the middle of a macroblock is sent once, and the bench expects it to start
+  the next macroblock, whatever the input stage does inside.
+* A reset lasts exactly 200 ns, the stated minimum, which spans 28 or 29
+  rising edges of ``clk``.
+* PARKED is not compared after a reset, since the drained state implies a
+  parked input while the register table says STATUS resets to 0x0001.
+* An access ends with its answer without retry, so an identical request after
+  it starts a new access and is first answered with retry. STATUS polling
+  relies on this.
+* A frame in the first ``ring_clk`` cycle after a ring reset is one whose
+  request is sampled by the first rising edge after ``ring_rst_n`` rises.
+* A released block with no valid matrices holds the macroblocks that it has
+  taken, so it cannot drain. After the check that nothing is admitted, the
+  bist run recovers with a core reset and sends the picture again.
+* In the bist run the stop is requested while the first beat of picture 3
+  waits, and a buffer may free before the stop arrives. The settings of
+  picture 3 are written in advance and pictures 2 and 3 share a reciprocal
+  set, so the bench follows whichever picture the stop ended and still
+  checks every beat.
+* ``matrix.hex`` can hold 0xFFFF (weight 1), which equals its end mark, so the
+  reciprocal sets are read by the count in ``case.hex``.
+
+Not covered
+-----------
+
+* A failing macro. The bench has no way to corrupt a memory, so
+  ``bist_fail`` high and a nonzero BIST_FAIL are never seen here and are left
+  to the BIST engine's unit test.
+* Scan shift and ``test_mode``. The inputs stay low, and the scan shift
+  simulation flushes every chain.
+* ``ROW_BITS`` other than the built value. The cases are written for the
+  package's value.
+* A ring of more than one node. Hop handling is checked on single frames.
+* ``clk`` periods other than the one given; the figure is in cycles.
+* Resets longer than the minimum, and a ring reset inside a running matrix
+  load (ring resets fall inside single accesses).
