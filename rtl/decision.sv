@@ -196,6 +196,8 @@ module decision
   logic [1:0]  step;
   logic [7:0]  byte_zigzag;
   logic [7:0]  byte_alternate;
+  logic [7:0]  running_byte_zigzag;
+  logic [7:0]  running_byte_alternate;
   logic [8:0]  byte_sum_zigzag;
   logic [8:0]  byte_sum_alternate;
   logic        carry_zigzag;
@@ -230,8 +232,29 @@ module decision
     endcase
   end
 
-  assign byte_sum_zigzag = 9'(running_zigzag[8 * step +: 8]) + 9'(byte_zigzag) + 9'(carry_zigzag);
-  assign byte_sum_alternate = 9'(running_alternate[8 * step +: 8]) + 9'(byte_alternate) + 9'(carry_alternate);
+  always_comb begin
+    case (step)
+      2'd0: begin
+        running_byte_zigzag = running_zigzag[7:0];
+        running_byte_alternate = running_alternate[7:0];
+      end
+      2'd1: begin
+        running_byte_zigzag = running_zigzag[15:8];
+        running_byte_alternate = running_alternate[15:8];
+      end
+      2'd2: begin
+        running_byte_zigzag = running_zigzag[23:16];
+        running_byte_alternate = running_alternate[23:16];
+      end
+      default: begin
+        running_byte_zigzag = running_zigzag[31:24];
+        running_byte_alternate = running_alternate[31:24];
+      end
+    endcase
+  end
+
+  assign byte_sum_zigzag = 9'(running_byte_zigzag) + 9'(byte_zigzag) + 9'(carry_zigzag);
+  assign byte_sum_alternate = 9'(running_byte_alternate) + 9'(byte_alternate) + 9'(carry_alternate);
   assign close_running = (total_valid[1] & dec_ctx.pic_first) | pic_close;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -265,8 +288,24 @@ module decision
         step <= step + 2'd1;
         carry_zigzag <= byte_sum_zigzag[8];
         carry_alternate <= byte_sum_alternate[8];
-        running_zigzag[8 * step +: 8] <= byte_sum_zigzag[7:0];
-        running_alternate[8 * step +: 8] <= byte_sum_alternate[7:0];
+        case (step)
+          2'd0: begin
+            running_zigzag[7:0] <= byte_sum_zigzag[7:0];
+            running_alternate[7:0] <= byte_sum_alternate[7:0];
+          end
+          2'd1: begin
+            running_zigzag[15:8] <= byte_sum_zigzag[7:0];
+            running_alternate[15:8] <= byte_sum_alternate[7:0];
+          end
+          2'd2: begin
+            running_zigzag[23:16] <= byte_sum_zigzag[7:0];
+            running_alternate[23:16] <= byte_sum_alternate[7:0];
+          end
+          default: begin
+            running_zigzag[31:24] <= byte_sum_zigzag[7:0];
+            running_alternate[31:24] <= byte_sum_alternate[7:0];
+          end
+        endcase
       end
 
       if (total_valid[2]) begin

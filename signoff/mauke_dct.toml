@@ -50,3 +50,36 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and stitched into chains by the layout flow"
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.core_bist_done", "u_ctrl.hs_ack", "u_ring.hs_req"]
+reason = "handshake request and acknowledge, and the BIST done level, each enter the other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_rst_ring.stage1", "u_rst_ring.stage2"]
+reason = "the ring reset is asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core.stage1", "u_rst_core.stage2"]
+reason = "the core reset is asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.hs_addr", "u_ring.hs_wdata", "u_ring.hs_write"]
+reason = "held by the ring node while hs_req is high, and read by the core only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.hs_rdata", "u_ctrl.hs_abort"]
+reason = "held by the core while hs_ack is high, and read by the ring node only after the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.core_bist_fail"]
+reason = "changes only when BIST done rises and is held while it is high; the ring node copies it only while the synchronized done is high"
