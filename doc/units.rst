@@ -85,17 +85,21 @@ Path units
   whenever no macroblock is being read.
 
 ``dct_row``
-  ``smp`` in, ``rowc`` out. Fixed latency.
+  ``smp`` in, ``rowc`` out. Latency 11 cycles.
 
 ``transpose``
   ``rowc`` in, ``colin`` out. Drives port A (write) and port B (read) of
   u_tr: ``tr_a_men``, ``tr_a_addr[7:0]``, ``tr_a_din[15:0]`` (sign-extended
   G), ``tr_b_men``, ``tr_b_addr[7:0]``; reads ``tr_b_q[15:0]``. Address is
   ``{1'b0, slot, y[2:0], u[2:0]}`` with the block slot alternating, so words
-  128..255 are never used.
+  128..255 are never used. ``tr_a_wen`` and ``tr_b_ren`` follow the memory
+  enables. Reads trail writes by 50 cycles (any delay from 50 to 78 keeps
+  every read after its write and before the slot is reused), so the latency
+  is 53 cycles.
 
 ``dct_col``
-  ``colin`` in, ``coef`` out. Fixed latency.
+  ``colin`` in, ``coef`` out. Latency 11 cycles. The sums are wide enough
+  for the clip to be exact for any ROW_BITS input.
 
 ``quantizer``
   ``coef`` in, ``lvl`` out. Inputs ``bank0``, ``bank1`` (``pic_set_t``, the two

@@ -33,8 +33,9 @@ module transpose
 
   // WRITE PORT
   // Element index within the macroblock is {block, y, u}, and block[0] is the slot.
-  logic [8:0] write_count;
-  mb_ctx_t    ctx_q;
+  logic [8:0]                 write_count;
+  logic signed [ROW_BITS-1:0] write_data;
+  mb_ctx_t                    ctx_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -49,7 +50,7 @@ module transpose
   end
 
   always_ff @(posedge clk) begin
-    tr_a_din <= 16'(rowc_data);
+    write_data <= rowc_data;
     if (rowc_valid & rowc_first) begin
       ctx_q <= rowc_ctx;
     end
@@ -57,6 +58,7 @@ module transpose
 
   assign tr_a_wen = tr_a_men;
   assign tr_a_addr = {1'b0, write_count[6:0]};
+  assign tr_a_din = 16'(write_data);
 
   // READ PORT
   // Read index within the macroblock is {block, u, y}.
