@@ -46,8 +46,25 @@ check-floorplan: placed-def
 equiv-placed: placed-netlist
 	$(MAKE) equiv EQ_NETLIST=$(PLACED_NETLIST) EQ_SCAN=1
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
+# ELECTROMIGRATION
+# Each grid segment and via may carry 56% of its DC limit at the workload's power, which is 70% at 1.25
+# times that power. The currents come from the sign-off run's IR check on the same DEF.
+SIGNOFF_OUT ?= $(BUILD)/signoff/mauke_dct
+EM_IR_DIR ?= $(SIGNOFF_OUT)/ir
+EM_DEF ?= $(FLOW_RESULTS)/6_final.def
+
+.PHONY: check-em
+check-em:
+	$(PYTHON) signoff/check_em.py $(EM_IR_DIR)/VDD.current.csv $(EM_IR_DIR)/VSS.current.csv --def $(EM_DEF) \
+	    --tech-lef $(PLATFORM_LEF)/sg13g2_tech.lef --cell-lef $(filter-out %_tech.lef,$(FLOORPLAN_LEFS)) \
+	    --fraction 0.56
+
+# FULL SIGN-OFF
+# The layout is rebuilt from the committed sources first; the project's own netlist and grid checks
+# follow the command.
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)
+	$(MAKE) scan-shift reset-x check-em
 
 # CONTINUOUS INTEGRATION
 ci: check-cases test-model bench mutants synth check-floorplan placed-checks equiv-placed early
