@@ -131,3 +131,35 @@ PLACED_NETLIST = $(abspath $(BUILD)/flow/mauke_dct.placed.v)
 placed-netlist: placed-def
 	echo "read_db $(FLOW_RESULTS)/3_place.odb; write_verilog $(PLACED_NETLIST)" > $(FLOW_DIR)/write_netlist.tcl
 	$(LAYPNR) -exit -no_init -threads 4 $(FLOW_DIR)/write_netlist.tcl
+
+# NETLIST CHECKS
+# The routed netlist runs from X with the kit's cell and SRAM models and no timing. The scan run
+# takes its chain lengths from a trace of the same netlist, or from SCAN_CHAINS, a file that an
+# earlier trace wrote.
+CHECK_DIR := $(BUILD)/checks
+FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+SCAN_CHAINS ?=
+RESET_NETLIST ?= $(FINAL_NETLIST)
+NETLIST_SIM = poppy sim $(CELL_MODELS) $(SRAM_MODELS) -DFUNCTIONAL -nospecify --timescale 1ns/1ps \
+              --seed $(SEED) --threads $(THREADS)
+last_line = "$$(grep -v '^[[:space:]]*$$' $(1) | tail -n 1)" = "$(2)"
+
+.PHONY: scan-shift reset-x
+scan-shift:
+	@mkdir -p $(CHECK_DIR)/scan
+ifeq ($(SCAN_CHAINS),)
+	python3 signoff/scan_shift.py $(SCAN_NETLIST) --models $(CELL_MODELS) $(SRAM_MODELS) \
+	    --plusargs $(CHECK_DIR)/scan/chains.f
+endif
+	$(NETLIST_SIM) $(SCAN_NETLIST) signoff/scan_shift_tb.sv --top scan_shift_tb \
+	    -f $(or $(SCAN_CHAINS),$(CHECK_DIR)/scan/chains.f) > $(CHECK_DIR)/scan/sim.log 2>&1; status=$$?; \
+	grep -iE '^(chain|scan shift)|error' $(CHECK_DIR)/scan/sim.log; \
+	[ $$status -eq 0 ] && [ $(call last_line,$(CHECK_DIR)/scan/sim.log,SCAN SHIFT PASS) ]
+
+reset-x:
+	@mkdir -p $(CHECK_DIR)/reset
+	$(NETLIST_SIM) $(RESET_NETLIST) signoff/reset_x_tb.sv --top reset_x_tb \
+	    > $(CHECK_DIR)/reset/sim.log 2>&1; status=$$?; \
+	grep -iE '(control|data)\)|reset x|error' $(CHECK_DIR)/reset/sim.log; \
+	[ $$status -eq 0 ] && [ $(call last_line,$(CHECK_DIR)/reset/sim.log,RESET X PASS) ]
