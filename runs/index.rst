@@ -1,0 +1,20 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner in the
+functional mode unless noted; hold is the worst over corners. Area is the
+standard-cell area, macros excluded.
+
+======  =====================  ==============  ========  ========  =========  ========  ===========  ===================================
+run     stage reached          setup WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC       area (um2)   outcome
+======  =====================  ==============  ========  ========  =========  ========  ===========  ===================================
+R01     synthesis              +0.17 (est.)    --        --        --         --        556,000      ROW_BITS 13 chosen by cell count
+R02     detailed placement     -14.54          --        -0.46     43 tracks  --        683,927      scan_in false in func; quantizer
+                                                                                                     regions needed
+R03     routed GDS             +0.38           0         +0.06     3 tracks   0         683,983      channels widened; routed clean
+R04     whole sign-off         met             0         met       --         0 (main)  --           five checks failed, each mended
+R05     whole sign-off         +0.626          0         +0.054    --         0         671,718      all pass but record; EM fails
+======  =====================  ==============  ========  ========  =========  ========  ===========  ===================================
+
+Records: R01 first synthesis, R02 first placement, R03 first routed layout,
+R04 first whole sign-off run, R05 second whole sign-off run.
