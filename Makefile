@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/mauke_dct.toml
 JOBS ?= 8
 
 .PHONY: all ci cases check-cases test-model bench mutants early check-floorplan placed-checks \
-        equiv-placed signoff clean
+        equiv-placed signoff clean readme-image
 
 all: synth place
 
@@ -72,3 +72,8 @@ ci: check-cases test-model bench mutants synth check-floorplan placed-checks equ
 
 clean:
 	rm -rf $(BUILD)/*
+
+# README PICTURE
+# A small copy of the routed layout picture, committed with the README.
+readme-image: layout-images
+	convert $(FLOW_DIR)/mauke_dct.routed.png -resize 480x -colors 64 PNG8:doc/images/mauke_dct_routed.png

@@ -330,7 +330,11 @@ the cell area and ``A_m`` the macro area (799,035 um2 for the twelve macros),
 ``W = 1.3 H``.
 
 At the planned 560,000 um2 of cells this gives 2.79 mm2, about 1,904 x
-1,464 um. The keep-out is a square of 8% of the die area (472 um a side at
+1,464 um. The outline frozen at RTL freeze (commit 15eb894, ``ROW_BITS`` 13)
+is 1,970.40 x 1,515.78 um, die_area_um2 2,986,693, from 650,889 um2 of cells
+after the scan swap and 799,040 um2 of macros, at 53.11% utilization. The
+keep-out is then 488.81 um a side, at x 412.40 to 901.21 and y 361.91 to
+850.72. The keep-out is a square of 8% of the die area (472 um a side at
 that size), centred one third of the width in from the west edge and at 40%
 of the height. It blocks placement and every layer from Metal1 to TopMetal1,
 and no strap crosses it. The outline is fixed at RTL freeze, from the
