@@ -11,6 +11,7 @@ all: synth place
 # TOOL RULES
 include tools/tools.mk
 include tools/pnr.mk
+include tools/views.mk
 
 LAYOUT_LEFS = $(FLOORPLAN_LEFS)
 

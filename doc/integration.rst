@@ -8,22 +8,44 @@ its surroundings.
 Hand-off views
 --------------
 
-``make views`` builds every view from the committed sources into
-``build/views``:
+``make views`` builds the views into ``build/views`` from the routed layout
+of ``make finish`` and from the parasitics of the sign-off run on the same
+DEF. Where no such run exists, each corner gets the flow's single extraction,
+and ``parasitics.txt`` says so.
 
-=================  ==========================================================
-view               contents
-=================  ==========================================================
-``mauke_dct.gds``  layout, with the kit macros' GDS merged in
-``mauke_dct.lef``  abstract: outline, pins, obstructions and the supply pads
-``mauke_dct.v``    final netlist, scan chains stitched
-``*.spef``         parasitics at the slow (max RC) and fast (min RC) corners
-``*.lib``          timing views at the slow, typical and fast corners
-``mauke_dct.sdc``  the functional constraints, as used at sign-off
-``taps.csv``       supply pads and signal pins, with layer and position
-``ir/``, ``em/``   static IR drop and electromigration reports at the
-                   workload's power
-=================  ==========================================================
+===========================  =================================================
+view                         contents
+===========================  =================================================
+``mauke_dct.gds``            layout, with the kit's cells and SRAMs merged in
+``mauke_dct.lef``            abstract: outline, pins, supply pads and
+                             obstructions
+``mauke_dct.v``              final netlist, scan chains stitched
+``mauke_dct_CORNER.spef``    parasitics at each corner
+``mauke_dct_CORNER.lib``     timing model at each corner, functional mode
+``mauke_dct.sdc``            the functional constraints, as used at
+                             sign-off, with the files they source written in
+``taps.csv``                 supply pads and signal pins: net, direction,
+                             layer, edge and box in um
+``parasitics.txt``           where each corner's SPEF file came from
+===========================  =================================================
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
+The SRAMs' fast views, which the fast model uses, are characterized at -55 C.
+
+Each timing model is written in a session that holds its corner alone, since a
+session with several corners gives the fast model the slow clock-to-output.
+The constraints for the models leave out ``set_driving_cell``, which would add
+the driver's delay to every arc. Scan and test ports are held by case analysis
+in the functional mode and have no arcs. The models leave out the exceptions
+given with ``-to``, which are the bounds between ``clk`` and ``ring_clk``.
+
+The abstract has no obstruction over the keep-out, which the layout keeps free
+from Metal1 to TopMetal1. The SDC still sources the sign-off helper that sets
+the port delays against the registers' mean clock arrival; set
+``::clock_tree_built`` to 1 before reading it to time with propagated clocks.
+
+The static IR drop and electromigration figures come from the sign-off run and
+``make check-em``, not from this target.
 
 Placement at the top level
 --------------------------
