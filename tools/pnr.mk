@@ -30,7 +30,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 .PHONY: floorplan place placed-def cts grt route finish layout-images
 
-FLOW_SOURCES = $(wildcard flow/*.mk flow/*.py flow/*.tcl flow/hooks/*.tcl constraints/*.sdc)
+FLOW_SOURCES = $(filter-out flow/write_views.tcl flow/tap_list.py,$(wildcard flow/*.mk flow/*.py flow/*.tcl flow/hooks/*.tcl constraints/*.sdc))
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FLOW_SOURCES)
 	rm -rf $(FLOW_DIR)
