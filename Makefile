@@ -28,7 +28,7 @@ test-model:
 
 # SIGN-OFF CHECKS
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench -j $(JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff-bench -j $(JOBS)
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff-mutants -j $(JOBS)
