@@ -123,13 +123,13 @@ Each run is one ``+test=NAME`` entry of the design description, with
      - R2, R6, R7, S5
    * - bist
      - Reciprocal load and BIST on an idle block; RELEASE without a
-       reload; stop while the next picture's first beat is offered, then
+       reload, refused; reload and release; stop while the next picture's first beat is offered, then
        BIST, reload and release.
      - Read-back of all 128 words; BIST_RUNNING, BIST_DONE, BIST_PASS,
        BIST_FAIL; requests during BIST dropped; zeros after BIST;
        ``bist_done`` and ``bist_fail``, also across a ring reset and a core
-       reset; nothing admitted without valid matrices; the next picture
-       exact.
+       reset; RELEASE without valid matrices refused with ERR_MATRIX and
+       nothing admitted; the next picture exact.
      - R1, R7, S1
    * - reset_core
      - ``rst_n`` alone for 200 ns, 50 beats into an input macroblock and
@@ -234,15 +234,19 @@ Where the documents leave room, we took the reading below.
   it starts a new access and is first answered with retry. STATUS polling
   relies on this.
 * A frame in the first ``ring_clk`` cycle after a ring reset is one whose
-  request is sampled by the first rising edge after ``ring_rst_n`` rises.
-* A released block with no valid matrices holds the macroblocks that it has
-  taken, so it cannot drain. After the check that nothing is admitted, the
-  bist run recovers with a core reset and sends the picture again.
+  request is sampled by the first rising edge after ``ring_rst_n`` rises. The
+  node is still held by its release synchronizer then and drops it, as the
+  interface note says, so the ring host sends it again and the access must
+  then complete.
 * In the bist run the stop is requested while the first beat of picture 3
   waits, and a buffer may free before the stop arrives. The settings of
   picture 3 are written in advance and pictures 2 and 3 share a reciprocal
   set, so the bench follows whichever picture the stop ended and still
   checks every beat.
+* Mutants that survive the bench: the field reciprocal memory's BIST compare
+  enable and its capture enable on writes (invisible with fault-free memory
+  models), the field reader's idle flag and the frame transpose's context
+  capture condition (not yet analysed). Each needs a better test.
 * ``matrix.hex`` can hold 0xFFFF (weight 1), which equals its end mark, so the
   reciprocal sets are read by the count in ``case.hex``.
 
