@@ -3,12 +3,13 @@ import math
 import pathlib
 import sys
 import tempfile
-from dataclasses import dataclass
+from dataclasses import dataclass, field
 
 import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import mauke_model as model  # noqa: E402
+import vlc_tables  # noqa: E402
 from mauke_model import Macroblock, Settings  # noqa: E402
 
 CASES_DIR = model.ROOT / "tests" / "cases"
@@ -27,9 +28,19 @@ class Picture:
 
 
 @dataclass
+class Design:
+    picture: int
+    index: int                   # macroblock within the picture
+    dct_type: int                # path whose blocks carry the pairs
+    scan: int
+    pairs: list                  # (run, |level|) pairs of each of the eight blocks
+
+
+@dataclass
 class Case:
     matrices: list               # (luma weights, chroma weights) per set
     pictures: list
+    designs: list = field(default_factory=list)
 
 
 def macroblock(planes, qscale):
@@ -118,6 +129,148 @@ def basis_planes(luma_positions, chroma_position, amplitude):
     return luma, chroma, chroma.copy()
 
 
+# DESIGNED BLOCKS
+
+# With weights of 16 and a quantiser step of 4 the level is |F| / 4 rounded, so the rounding of
+# the samples leaves every other term at level 0.
+DESIGN_STEP = 4
+DESIGN_SPREAD = 236
+DESIGN_TRIES = 48
+DESIGN_ROUNDS = 8
+
+# past the tables: levels above each run's last entry, levels whose low six bits are those of a
+# listed level (64, 65, 129), and runs from 32 (53 and 62 share their low five bits with 21 and 30)
+ESCAPE_PAIRS = (
+    (0, 41), (0, 64), (0, 65), (0, 129), (1, 19), (1, 65), (2, 6), (3, 5), (4, 4), (6, 4),
+    (7, 3), (16, 3), (17, 2), (21, 2), (31, 2), (32, 1), (33, 1), (40, 3), (53, 1), (62, 1),
+)
+
+
+def table_pairs():
+    return sorted({(run, level) for table in vlc_tables.TABLES
+                   for run, levels in table.items() for level in levels})
+
+
+def design_basis():
+    basis = np.zeros((8, 8))
+    for u in range(8):
+        scale = 1 / math.sqrt(2) if u == 0 else 1.0
+        basis[u] = scale / 2 * np.cos((2 * np.arange(8) + 1) * u * math.pi / 16)
+    return basis
+
+
+DESIGN_BASIS = design_basis()
+
+
+def inverse_dct(coefs):
+    return DESIGN_BASIS.T @ np.asarray(coefs, dtype=float).reshape(8, 8) @ DESIGN_BASIS
+
+
+def pair_positions(pairs, scan):
+    positions = []
+    position = 0
+    for run, _ in pairs:
+        position += run + 1
+        positions.append(scan[position])
+    return positions
+
+
+def signed_levels(pairs, scan, rng):
+    """Levels in raster order with the signs that keep the block's sample spread lowest."""
+    if sum(run + 1 for run, _ in pairs) > 63:
+        return None
+    positions = pair_positions(pairs, scan)
+    shapes = np.zeros((len(pairs), 64))
+    for row, (position, (_, level)) in enumerate(zip(positions, pairs)):
+        unit = np.zeros(64)
+        unit[position] = DESIGN_STEP * level
+        shapes[row] = inverse_dct(unit).reshape(64)
+    signs = np.vstack([np.ones(len(pairs)), rng.choice([-1, 1], size=(DESIGN_TRIES, len(pairs)))])
+    ac = signs @ shapes
+    spread = ac.max(axis=1) - ac.min(axis=1)
+    best = int(spread.argmin())
+    if spread[best] > DESIGN_SPREAD:
+        return None
+    levels = np.zeros(64, dtype=np.int64)
+    for position, (_, level), sign in zip(positions, pairs, signs[best]):
+        levels[position] = int(sign) * level
+    return levels
+
+
+def pack_pairs(pairs, scan, rng):
+    """Pairs grouped into blocks, with their signed levels; larger levels first, so that they
+    take the low positions."""
+    blocks = []
+    for pair in sorted(pairs, key=lambda pair: (-pair[1], -pair[0])):
+        for block in blocks:
+            levels = signed_levels(block[0] + [pair], scan, rng)
+            if levels is not None:
+                block[0].append(pair)
+                block[1] = levels
+                break
+        else:
+            levels = signed_levels([pair], scan, rng)
+            if levels is None:
+                raise ValueError(f"pair {pair} does not fit a block")
+            blocks.append([[pair], levels])
+    return blocks
+
+
+def designed_block(levels, recips):
+    """Samples whose levels at the design step are exactly the given AC levels."""
+    target = DESIGN_STEP * levels.astype(float)
+    target[0] = 0
+    ac = inverse_dct(target)
+    values = ac + 127.5 - (ac.max() + ac.min()) / 2
+    for _ in range(DESIGN_ROUNDS):
+        samples = to_samples(values)
+        coefs = model.forward_dct(samples).reshape(64)
+        found = model.quantize_block(coefs, recips, Settings(), DESIGN_STEP // 2)
+        if (found[1:] == levels[1:]).all():
+            return samples
+        error = target - coefs
+        error[0] = 0
+        values = values + inverse_dct(error)
+    raise ArithmeticError("designed block misses its levels")
+
+
+def designed_planes(blocks, dct_type):
+    """Planes whose path dct_type reads the eight blocks in coded order."""
+    luma = np.zeros((16, 16), dtype=np.int64)
+    cb = np.zeros((16, 8), dtype=np.int64)
+    cr = np.zeros((16, 8), dtype=np.int64)
+    if dct_type:
+        top, bottom = slice(0, 16, 2), slice(1, 16, 2)
+    else:
+        top, bottom = slice(0, 8), slice(8, 16)
+    luma[top, 0:8], luma[top, 8:16], luma[bottom, 0:8], luma[bottom, 8:16] = blocks[0:4]
+    cb[top], cr[top], cb[bottom], cr[bottom] = blocks[4:8]
+    return luma, cb, cr
+
+
+def designed_macroblocks(pairs, scan_index, dct_type, rng):
+    """Planes and block pairs of macroblocks whose path dct_type sees every pair once."""
+    scan = model.SCANS[scan_index]
+    recips = np.full(64, model.reciprocal(16))
+    packed = pack_pairs(pairs, scan, rng)
+    # spare blocks repeat the long runs
+    spare = -len(packed) % 8
+    packed += pack_pairs([pair for pair in pairs if pair[0] >= 17], scan, rng)[:spare]
+    packed += [[[], None]] * (-len(packed) % 8)
+    packed = [packed[index] for index in rng.permutation(len(packed))]
+    macroblocks = []
+    for first in range(0, len(packed), 8):
+        blocks = []
+        for group, levels in packed[first:first + 8]:
+            if group:
+                blocks.append(designed_block(levels, recips))
+            else:
+                blocks.append(np.full((8, 8), int(rng.integers(64, 192))))
+        groups = [group for group, _ in packed[first:first + 8]]
+        macroblocks.append((designed_planes(blocks, dct_type), groups))
+    return macroblocks
+
+
 # CASES
 
 def workload_case():
@@ -193,14 +346,34 @@ def extremes_case():
     def build(entries):
         return [macroblock(planes, code) for planes, code in entries]
 
+    pictures = [
+        picture(Settings(0, 1, 1, 3), 0, build(unit), (0, 6)),
+        picture(Settings(1, 0, 0, 0), 1, build(coarse_linear), (0, 3)),
+        picture(Settings(0, 0, 1, 2), 1, build(coarse_nonlinear), (0, 9)),
+    ]
+
+    # every run-level pair of both tables, and escapes, in each path under the picture's scan;
+    # linear code 2 and non-linear code 4 are both a step of 4
+    designs = []
+    design_rng = np.random.default_rng(4205)
+    pairs = table_pairs() + list(ESCAPE_PAIRS)
+    for settings, code in ((Settings(1, 0, 0, 0), 2), (Settings(1, 1, 1, 1), 4),
+                           (Settings(0, 0, 1, 2), 4), (Settings(0, 1, 0, 3), 2)):
+        scan = settings.alternate_scan
+        paths = [designed_macroblocks(pairs, scan, dct_type, design_rng) for dct_type in (0, 1)]
+        macroblocks = []
+        for couple in zip(*paths):
+            for dct_type, (planes, groups) in enumerate(couple):
+                designs.append(Design(len(pictures), len(macroblocks), dct_type, scan, groups))
+                macroblocks.append(macroblock(planes, code))
+        pictures.append(picture(settings, 2, macroblocks, (0, len(macroblocks) // 2)))
+
     return Case(
         matrices=[(UNIT_LUMA_MATRIX, HEAVY_CHROMA_MATRIX),
-                  (model.DEFAULT_INTRA_MATRIX, model.DEFAULT_INTRA_MATRIX)],
-        pictures=[
-            picture(Settings(0, 1, 1, 3), 0, build(unit), (0, 6)),
-            picture(Settings(1, 0, 0, 0), 1, build(coarse_linear), (0, 3)),
-            picture(Settings(0, 0, 1, 2), 1, build(coarse_nonlinear), (0, 9)),
-        ],
+                  (model.DEFAULT_INTRA_MATRIX, model.DEFAULT_INTRA_MATRIX),
+                  (FLAT_MATRIX, FLAT_MATRIX)],
+        pictures=pictures,
+        designs=designs,
     )
 
 

@@ -5,6 +5,7 @@ import traceback
 import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import gen_cases  # noqa: E402
 import mauke_model as model  # noqa: E402
 import vlc_tables  # noqa: E402
 from mauke_model import Macroblock, MaukeDct, Settings  # noqa: E402
@@ -340,6 +341,46 @@ def read_hex(path):
     values = [int(line, 16) for line in path.read_text().split()]
     assert set(path.read_text().split()[-1]) == {"f"}
     return values[:-1]
+
+
+def scan_pairs(levels, scan):
+    pairs = []
+    run = 0
+    for position in scan[1:]:
+        level = int(levels[position])
+        if level == 0:
+            run += 1
+            continue
+        pairs.append((run, abs(level)))
+        run = 0
+    return pairs
+
+
+def test_designed_blocks_hit_targets():
+    case = gen_cases.extremes_case()
+    block = gen_cases.run_case(case)
+    first = np.cumsum([0] + [len(pic.macroblocks) for pic in case.pictures])
+    seen = {}
+    for design in case.designs:
+        result = block.results[first[design.picture] + design.index]
+        assert result.settings.alternate_scan == design.scan
+        path, other = (result.field, result.frame) if design.dct_type else (result.frame, result.field)
+        for levels, pairs in zip(path.levels, design.pairs):
+            assert scan_pairs(levels, model.SCANS[design.scan]) == pairs
+        # the path's costs reach the decision and the totals
+        assert model.full_costs(path, result.predictors)[design.scan] \
+            < model.full_costs(other, result.predictors)[design.scan]
+        assert result.dct_type == design.dct_type
+        key = (result.settings.intra_vlc_format, design.dct_type, design.scan)
+        seen.setdefault(key, set()).update(pair for pairs in design.pairs for pair in pairs)
+
+    entries = set(gen_cases.table_pairs())
+    escapes = set(gen_cases.ESCAPE_PAIRS)
+    assert all(vlc_tables.ac_bits(vlc, run, level) == vlc_tables.ESCAPE_BITS
+               for vlc in (0, 1) for run, level in escapes if run < 32)
+    assert len(seen) == 8
+    for pairs in seen.values():
+        assert entries | escapes <= pairs
 
 
 def test_case_files_round_trip():
