@@ -35,13 +35,18 @@ elements over 56% of their DC limit, worst 105% on Metal1 rails in the
 SRAM channels, 99% on the first TopVia1 of a pad strap and 92% on Metal5
 beside the south pads.
 
-Five mutants survived, and each still needs a better test.
+Five mutants survived, and each needs a better test.
 
-* A code-length table entry (run 21, level 1) that no case reaches in the
-  field path under alternate scan. Designed blocks that hit every table
-  entry in both paths would catch it.
+* A code-length table entry (run 21, level 1) that no case reached in the
+  field path under alternate scan. Designed macroblocks that reach every
+  entry of both tables under both scans in both paths were added to the
+  extremes case, and a mutant run afterwards (255 s) no longer lists it.
 * Two change only the field reciprocal memory's BIST compare enable and its
   capture enable on writes. With fault-free memory models no port shows a
   difference, and the testbench cannot plant a memory fault.
 * The field reader's idle flag inverted, and the frame transpose's context
   capture condition inverted. These are not yet analysed.
+
+At placement (after resizing and detailed placement) the layout's own
+report gave -0.004 ns of setup slack with ideal clocks, within 5% of the
+period.
