@@ -368,9 +368,26 @@ Power grid
 The grid owns TopMetal1 and shares Metal5. Metal1 followpins feed the rows.
 Metal5 horizontal straps cross the standard cells and every macro's Metal4
 supply pins (VDD!, VDDARRAY! and VSS!), and TopMetal1 vertical straps carry
-current from the pads. The first grid is TopMetal1 4 um at a 60 um pitch and
+current from the pads. The first grid was TopMetal1 4 um at a 60 um pitch and
 Metal5 2 um at a 40 um pitch for each rail. Straps stop at the keep-out's
 edge, and the block has no TopMetal2 or TopVia2 shape.
+
+The final grid keeps the TopMetal1 straps and widens the rest:
+
+* core Metal5 straps 2.6 um at 37.8 um per rail, midway between two rails,
+  so that each TopVia1 array has two rows of cuts,
+* macro Metal5 straps 2.2 um, and 4.4 um within 50 um of an edge that a pad
+  strap lands on (16 TopVia1 cuts where the pad current enters),
+* a 20 um TopMetal1 bus along the south edge that joins the south VDD pad at
+  1/6 of the width to the VDD straps under the keep-out, which end at its
+  edge and had no pad of their own,
+* a 3 um TopMetal1 bar along the keep-out's south edge that joins the VSS
+  straps under the keep-out to the full-height VSS strap west of it.
+
+Before these changes the current of the straps under the keep-out came
+sideways over Metal5 and the Metal1 rails, and 463 elements were over the
+electromigration target (run R05). The bus stays at 20 um because TopMetal1
+needs slits above 30 um.
 
 VDD and VSS each enter at five TopMetal1 pads under the chip's TopMetal2
 taps, three on the north edge (at 1/6, 1/2 and 5/6 of the width) and two on

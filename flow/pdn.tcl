@@ -13,8 +13,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 # Metal5 straps lie midway between two rails, ten rows apart for each net, because a strap that covers
-# a rail blocks the via stacks from the rails to TopMetal1.
-add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 37.8 -spacing 16.9 -offset 1.89
+# a rail blocks the via stacks from the rails to TopMetal1. At 2.6 um a strap takes two rows of TopVia1
+# cuts and leaves the rails less of the current between TopMetal1 straps. Any wider, it comes closer
+# than the Metal5 spacing to the via stacks of the other net's rails.
+add_pdn_stripe -grid core -layer Metal5 -width 2.6 -pitch 37.8 -spacing 16.3 -offset 1.89
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -spacing 26.0 -offset 28.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
@@ -26,8 +28,17 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # gets one strap for each 40 um of its height, and a VSS strap goes between each pair.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set strap_width 2.0
+set strap_width 2.2
 set rail_pitch 40.0
+
+# A supply pad's strap hands most of its current to the first macro straps that it crosses, so on a
+# macro under a pad the straps near that edge are twice as wide, with four rows of TopVia1 cuts.
+source $::env(FLOORPLAN_TCL)
+set south [expr {[[$block getDieArea] yMin] / double($dbu)}]
+set north [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set pad_strap_width 4.4
+set pad_reach 50.0
+set pad_margin 30.0
 
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -73,9 +84,24 @@ foreach inst [$block getInsts] {
   set grid macro_[$inst getId]
   set name [regsub -all {\W} [$inst getName] {\\&}]
   define_pdn_grid -macro -name $grid -instances "^$name\$" -halo 0 -starts_with POWER
+  set x0 [expr {[[$inst getBBox] xMin] / double($dbu)}]
+  set x1 [expr {[[$inst getBBox] xMax] / double($dbu)}]
+  set pad_edges {}
+  foreach record $pads {
+    lassign $record edge x
+    if {$x > $x0 - $pad_margin && $x < $x1 + $pad_margin} {
+      lappend pad_edges $edge
+    }
+  }
+
   foreach net {VDD VSS} straps [list $vdd_straps $vss_straps] {
     foreach y $straps {
-      add_pdn_stripe -grid $grid -layer Metal5 -width $strap_width -nets $net \
+      set width $strap_width
+      if {("south" in $pad_edges && $y0 + $y - $south < $pad_reach)
+          || ("north" in $pad_edges && $north - $y0 - $y < $pad_reach)} {
+        set width $pad_strap_width
+      }
+      add_pdn_stripe -grid $grid -layer Metal5 -width $width -nets $net \
         -offset $y -pitch [format %.2f $height] -number_of_straps 1
     }
   }
