@@ -15,8 +15,11 @@ R03     routed GDS             +0.38           0         +0.06     3 tracks   0 
 R04     whole sign-off         met             0         met       --         0 (main)  --           five checks failed, each mended
 R05     whole sign-off         +0.626          0         +0.054    --         0         671,718      all pass but record; EM fails
 R06     whole sign-off         +0.581          0         +0.069    --         0         666,527      grid fixed; EM passes; recorded
+R07     whole sign-off         +0.581          0         +0.069    --         0         666,527      SIGNOFF PASS (commit c9c9de9)
 ======  =====================  ==============  ========  ========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
 R04 first whole sign-off run, R05 second whole sign-off run, R06 grid for
-electromigration and the recorded run.
+electromigration and the recorded run. R07 repeated R06's run on the same
+layout with the stale pending row removed and passed; its report lines are
+in ``excerpts/r07_signoff.txt``.

@@ -10,40 +10,54 @@ about 33,000 cells and twelve SRAMs.
 
 ![Routed layout](doc/images/mauke_dct_routed.png)
 
-The picture is the routed layout of run R05 (commit dbdc83c), made by
+The picture is the routed layout of run R07 (commit c9c9de9), made by
 `make readme-image`: macros in green, the keep-out square empty.
 
 ## Status
 
-**Not signed off yet.** The second whole run of the sign-off command passed
-every check except `record`, which needs a recorded run, and the project's
-electromigration check fails. Both are listed in `signoff/pending`. RTL is
-frozen at the commit named below; the outline is fixed.
+**Signed off.** Run R07 of the sign-off command on commit c9c9de9 ended in
+`SIGNOFF PASS mauke_dct: 30 passed`, and the project's own scan shift,
+four-state reset and electromigration checks pass on the same layout.
+`signoff/pending` is empty. The kit's extra DRC rules were not run (left out
+as at a release of a design over 10,000 cells); the main rules are clean.
 
 | target (requirements) | measured | run |
 |---|---|---|
-| core clock 142 MHz, setup uncertainty 0.21 ns, slow corner, 5% OCV | +0.626 ns setup slack, worst mode | R05 |
-| hold 50 ps uncertainty, slow and fast | +0.054 ns (fast) | R05 |
-| scan shift 20 MHz, ring clock 20 MHz | +26.0 ns setup, +0.054 ns hold in shift | R05 |
-| throughput at least 277,000 MB/s | 512 cycles a macroblock, 277,344 MB/s | R05 |
-| port budgets pp_ 2.8 ns, lvl_ 3.5 ns, ring 20 ns | met (sdc, slack and clocks checks) | R05 |
+| core clock 142 MHz, setup uncertainty 0.21 ns, slow corner, 5% OCV | +0.581 ns setup slack, worst mode | R07 |
+| hold 50 ps uncertainty, slow and fast | +0.069 ns (fast) | R07 |
+| scan shift 20 MHz, ring clock 20 MHz | met in the shift mode | R07 |
+| throughput at least 277,000 MB/s | 512 cycles a macroblock, 277,344 MB/s | R07 |
+| port budgets pp_ 2.8 ns, lvl_ 3.5 ns, ring 20 ns | met (sdc, slack and clocks checks) | R07 |
 | outline rectangle 1.3:1, 53% starting utilization | 1,970.40 x 1,515.78 um, 53.11% | floorplan log |
-| keep-out 8%, one third from west, 40% up | 488.81 um square, 8.00% | floorplan check |
-| static IR drop 1.6% at peak power (2% at 1.25x) | 1.49% (17.9 mV) at 88.8 mW | R05 |
-| electromigration 56% of DC limit at peak (70% at 1.25x) | **fails**: 463 elements over, worst 105% | R05, own check |
+| keep-out 8%, one third from west, 40% up, no strap across | 488.81 um square, 8.00%, 0 supply shapes inside | floorplan check |
+| static IR drop 1.6% at peak power (2% at 1.25x) | 1.13% VSS, 0.69% VDD, at 88.9 mW | R07 |
+| electromigration 56% of DC limit at peak (70% at 1.25x) | worst 50.0% (Metal1), 0 elements over | R07, own check |
 | level read-out at most 4 cycles, four beats after ready falls | 3 cycles; at most 4 beats (assertion) | bench |
-| BIST passes on the final netlist | passes (gate-level runs of the bench) | R05 gatesim |
-| cells about 32,000 (ceiling 64,000) | 32,974 logic cells at ROW_BITS 13 | R05 |
-| DRC, LVS | 0 and clean (kit extra rules not run) | R05 |
-| coverage 90% lines and branches | 99.5% and 98.6% | R05 |
+| BIST passes on the final netlist | passes (gate-level runs of the bench) | R07 gatesim |
+| cells about 32,000 (ceiling 64,000) | 32,974 logic cells at ROW_BITS 13 | R07 |
+| DRC, LVS, antenna | clean (kit extra rules not run) | R07 |
+| coverage 90% lines and branches; mutants | 99.5% and 98.6%; 93% and 85% caught | R07 |
+| scan chains flushed; no unknown control output after reset | 8 chains pass; none unknown | own checks, R07 layout |
 
-Figures come from run R05 at commit dbdc83c unless the table says otherwise.
+Figures come from run R07 at commit c9c9de9 (report excerpts in
+`runs/excerpts`), which used the same layout as R06.
 
 **RTL freeze** is declared at commit 15eb894. The frozen outline is 1,970.40 x
 1,515.78 um (die_area_um2 2,986,693), with 53.11% utilization at the first
 floorplan as the floorplan generator measures it. From here on an RTL change
 needs a reason from a report, a review or a failing test, recorded in
 `runs/`.
+
+Open points, none of which the sign-off counts as a miss:
+
+* Four mutants survive the testbench. Two change only the field reciprocal
+  memory's BIST compare and capture enables, which no port shows with
+  fault-free memory models; two (the field reader's idle flag, the frame
+  transpose's context capture) are not yet analysed.
+* The macro clock branch leads the registers by 0.73 ns at the slow corner,
+  against the plan's 0.8 ns; hold is met at every corner.
+* The hand-off SDC sources the sign-off command's port-reference helper, and
+  the Liberty views leave out the exceptions between the two clocks.
 
 ## Using it
 
