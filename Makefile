@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/mauke_dct.toml
 JOBS ?= 8
 
-.PHONY: all ci cases check-cases test-model bench mutants early check-floorplan placed-checks \
+.PHONY: all ci release cases check-cases test-model bench mutants early check-floorplan placed-checks \
         equiv-placed signoff clean readme-image
 
 all: synth place
@@ -49,14 +49,18 @@ equiv-placed: placed-netlist
 
 # ELECTROMIGRATION
 # Each grid segment and via may carry 56% of its DC limit at the workload's power, which is 70% at 1.25
-# times that power. The currents come from the sign-off run's IR check on the same DEF.
+# times that power. The currents come from the sign-off run's IR check on the same DEF. They are kept
+# in the checks folder, since the planted grid fault of the release run reads them from there.
 SIGNOFF_OUT ?= $(BUILD)/signoff/mauke_dct
 EM_IR_DIR ?= $(SIGNOFF_OUT)/ir
+EM_DIR = $(BUILD)/checks/em
 EM_DEF ?= $(FLOW_RESULTS)/6_final.def
 
 .PHONY: check-em
 check-em:
-	$(PYTHON) signoff/check_em.py $(EM_IR_DIR)/VDD.current.csv $(EM_IR_DIR)/VSS.current.csv --def $(EM_DEF) \
+	@mkdir -p $(EM_DIR)
+	[ "$(EM_IR_DIR)" = "$(EM_DIR)" ] || cp $(EM_IR_DIR)/VDD.current.csv $(EM_IR_DIR)/VSS.current.csv $(EM_DIR)/
+	$(PYTHON) signoff/check_em.py $(EM_DIR)/VDD.current.csv $(EM_DIR)/VSS.current.csv --def $(EM_DEF) \
 	    --tech-lef $(PLATFORM_LEF)/sg13g2_tech.lef --cell-lef $(filter-out %_tech.lef,$(FLOORPLAN_LEFS)) \
 	    --fraction 0.56
 
@@ -67,9 +71,19 @@ signoff: finish
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)
 	$(MAKE) scan-shift reset-x check-em
 
+# RELEASE
+# The release bars, on the layout and the currents of the last make signoff.
+release:
+	signoff run $(SIGNOFF_CONFIG) --release -j $(JOBS) --out $(BUILD)/signoff/release
+
 # CONTINUOUS INTEGRATION
-ci: check-cases test-model bench mutants synth check-floorplan placed-checks equiv-placed early
-	@echo "9 passed, 0 failed"
+CI_STEPS = check-cases test-model bench mutants synth check-floorplan placed-checks equiv-placed early
+
+ci:
+	@done=""; for step in $(CI_STEPS); do \
+	    $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed, after:$${done:- nothing}"; exit 1; }; \
+	    done="$$done $$step"; \
+	done; echo "ci: passed$$done"
 
 clean:
 	rm -rf $(BUILD)/*

@@ -56,3 +56,9 @@ load_ff = 10
 figure = "macroblocks_per_s"
 value = "142.0e6 / bench_cycles_per_mb"
 min = 277000
+
+# OUTLINE
+[[goal]]                           # frozen at RTL freeze: 1,970.40 x 1,515.78 um, 1.3:1
+figure = "die_area_um2"
+min = 2986000
+max = 2987400

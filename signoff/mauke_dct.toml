@@ -89,3 +89,31 @@ reason = "changes only when BIST done rises and is held while it is high; the ri
 # design over 10,000 cells leaves them out as well.
 [decks]
 extra_rules = false
+
+# FAULTS
+# Each of the project's own netlist and grid checks is shown failing on a copy of the layout with one
+# planted fault.
+[[fault]]
+name = "scan_enable_tied"
+build = "python3 tests/faults/plant.py scan-enable build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.v"
+command = "make scan-shift"
+says = "SCAN SHIFT FAIL"
+needs = ["build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.v"]
+
+[[fault]]
+name = "reset_dropped"
+build = "python3 tests/faults/plant.py reset-pin build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.v"
+command = "make reset-x"
+says = "RESET X FAIL"
+needs = ["build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.v"]
+
+# The grid fault needs the currents of a sign-off run on the same layout, which make check-em keeps in
+# the checks folder after the run, so it is planted only in the release run that follows.
+[[fault]]
+name = "strap_narrowed"
+build = "python3 tests/faults/plant.py narrow-strap build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.def"
+command = "make check-em EM_IR_DIR=build/checks/em"
+says = "EM FAIL"
+needs = ["build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.def", "build/checks/em/VDD.current.csv",
+         "build/checks/em/VSS.current.csv"]
+release = true
