@@ -47,6 +47,28 @@ check-floorplan: placed-def
 equiv-placed: placed-netlist
 	$(MAKE) equiv EQ_NETLIST=$(PLACED_NETLIST) EQ_SCAN=1
 
+# FORMAL CHECKS
+# The reciprocal memory wrapper with a_ren stuck at 1 in its capture enable, against the wrapper as written.
+# The same proof must fail on a copy that drops every functional capture.
+FORMAL_RC = $(BUILD)/formal/rc_capture
+RC_READ_LINE = (a_men & a_ren);
+
+.PHONY: formal
+formal:
+	rm -rf $(FORMAL_RC)
+	mkdir -p $(FORMAL_RC)
+	cp tests/formal/rc_capture.sby tests/formal/rc_capture_miter.sv $(FORMAL_RC)/
+	cp $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(FORMAL_RC)/
+	$(PYTHON) tests/formal/copy_module.py rtl/sram_1p_64x64.sv sram_golden --out $(FORMAL_RC)/sram_golden.sv
+	$(PYTHON) tests/formal/copy_module.py rtl/sram_1p_64x64.sv sram_changed --find "$(RC_READ_LINE)" \
+	    --replace "(a_men & 1'b1);" --out $(FORMAL_RC)/sram_mutant.sv
+	$(PYTHON) tests/formal/copy_module.py rtl/sram_1p_64x64.sv sram_changed --find "$(RC_READ_LINE)" \
+	    --replace "(a_men & 1'b0);" --out $(FORMAL_RC)/sram_lost_read.sv
+	cd $(FORMAL_RC) && sby -f rc_capture.sby mutant
+	cd $(FORMAL_RC) && { sby -f rc_capture.sby lost_read || true; }
+	test "$$(cut -d' ' -f1 $(FORMAL_RC)/rc_capture_lost_read/status)" = FAIL
+
 # ELECTROMIGRATION
 # Each grid segment and via may carry 56% of its DC limit at the workload's power, which is 70% at 1.25
 # times that power. The currents come from the sign-off run's IR check on the same DEF. They are kept
@@ -77,7 +99,7 @@ release:
 	signoff run $(SIGNOFF_CONFIG) --release -j $(JOBS) --out $(BUILD)/signoff/release
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = check-cases test-model bench mutants synth check-floorplan placed-checks equiv-placed early
+CI_STEPS = check-cases test-model bench mutants formal synth check-floorplan placed-checks equiv-placed early
 
 ci:
 	@done=""; for step in $(CI_STEPS); do \

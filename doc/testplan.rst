@@ -103,8 +103,9 @@ Each run is one ``+test=NAME`` entry of the design description, with
    * - workload
      - Case workload, ``pp_valid`` always high, ``lvl_ready`` high, stop
        two macroblocks before the end.
-     - Every beat, the totals; prints ``FIGURE cycles_per_mb``.
-     - R9, the power workload
+     - Every beat, the totals, macroblocks 512 cycles apart; prints
+       ``FIGURE cycles_per_mb``.
+     - R9, the power workload, plan section Admission
    * - backpressure
      - Case pictures, random ``pp_valid`` gaps and bursts, random
        ``lvl_ready`` in six modes.
@@ -180,7 +181,10 @@ Each run is one ``+test=NAME`` entry of the design description, with
 
 The workload run prints ``FIGURE cycles_per_mb``, the mean spacing of the
 first beats of macroblocks 2 to 95 of its one picture. The goal needs at most
-512.6 cycles (142 MHz over 277,000 macroblocks/s).
+512.6 cycles (142 MHz over 277,000 macroblocks/s). With neither the input nor
+the packer stalling, the plan admits macroblocks without a bubble, so the run
+also fails when any two of these first beats are not exactly 512 cycles
+apart.
 
 The reset_cdc sweeps are sized from a measured write. The core reset is
 asserted 1.3 ns after each ``clk`` edge from the edge that samples the first
@@ -243,12 +247,106 @@ Where the documents leave room, we took the reading below.
   picture 3 are written in advance and pictures 2 and 3 share a reciprocal
   set, so the bench follows whichever picture the stop ended and still
   checks every beat.
-* Mutants that survive the bench: the field reciprocal memory's BIST compare
-  enable and its capture enable on writes (invisible with fault-free memory
-  models), the field reader's idle flag and the frame transpose's context
-  capture condition (not yet analysed). Each needs a better test.
 * ``matrix.hex`` can hold 0xFFFF (weight 1), which equals its end mark, so the
   reciprocal sets are read by the count in ``case.hex``.
+
+Mutants
+-------
+
+Sign-off run R07 left four mutants that no run caught. We settled three of
+them: one with a new check in the workload run, and two with proofs that they
+change nothing at the block's ports. Mutant numbers are those of the sign-off
+draw. With the new check, the mutant check (design, bench, coverage and
+mutants only) catches these figures on the same draw:
+
+========================  =========  ==========  ===
+draw                      R07        now         bar
+========================  =========  ==========  ===
+all modules               29 of 30   29 of 30    26
+control logic             17 of 20   18 of 20    14
+========================  =========  ==========  ===
+
+The sign-off command still lists 93 and 96 as survivors, since its own proof
+did not settle them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - mutant
+     - change
+     - result
+   * - 90
+     - ``mb_reader``, ``phase_next == 2'd3`` inverted in the field reader's
+       ``idle``
+     - Caught by the workload run (macroblocks 513 cycles apart).
+   * - 93
+     - ``transpose``, condition of the frame path's context load inverted
+     - Changes no port, proof below.
+   * - 96
+     - ``sram_1p_64x64``, ``a_ren`` stuck at 1 in the capture enable of the
+       field reciprocal memory
+     - Changes no port, proof below and ``make formal``.
+   * - 12
+     - ``sram_1p_64x64``, BIST read enable of the field reciprocal memory
+       stuck at 0 (no capture or compare in BIST)
+     - Open. With fault-free memory models every BIST read matches, and the
+       bench cannot corrupt a memory.
+
+**Mutant 90.** The mutated flag is high in phases 0 to 2 of the last word and
+low in phase 3, which is the one cycle where the unchanged frame reader's flag
+is high. Admission needs both flags, so a waiting macroblock is admitted one
+cycle late and back-to-back macroblocks come 513 cycles apart. In R07 the
+workload run printed the spacing without judging it. The check above fails on
+this mutant, both as the sign-off command runs it and with a patched copy of
+the RTL.
+
+**Mutant 93.** The transpose holds the context for the column DCT in
+``ctx_q``, loaded from ``rowc_ctx`` with the first row result. The mutant loads
+it in every cycle except that one. We count clock edges from the one that
+samples ``start``:
+
+* The row DCT loads ``rowc_ctx`` with the first sample, at edge 5, and holds
+  it until the first sample of the next macroblock. The first row result is
+  sampled at edge 16 and the first column element (``colin_first``) at edge
+  69. A probe in the simulator showed these numbers.
+* The original loads at edge 16. The mutant follows ``rowc_ctx`` one edge
+  late and has the new context from edge 6. Both hold it from edge 16 to the
+  next admission's edge 6, so they differ only in the ten cycles after edges
+  6 to 15.
+* The column DCT reads ``colin_ctx`` only with ``colin_valid`` and
+  ``colin_first``, and nothing else reads it. In those ten cycles
+  ``colin_first`` is low, because the previous macroblock's first column came
+  at its own edge 69, and the readers admit a macroblock at least 512 cycles
+  after the one before.
+* A core reset clears the valid and first flags of the reader, the row DCT and
+  the transpose, so after it a column stream starts only from a new first
+  sample. The path's clock gate stops all of these units together.
+
+So ``coef_ctx`` and everything after it are the same under any input, and the
+mutant is equivalent at the ports.
+
+**Mutant 96.** With ``a_ren`` stuck at 1, every enabled cycle of the memory
+port is captured, writes included. The kit's behavioural model changes
+``A_DOUT`` only on a read (``MEN`` and ``REN``, also as write-through), so an
+extra capture after a write reloads ``a_q`` with the data of the last read.
+``a_q`` then differs from the original only before the first read after power
+up, or after a core reset cut off a capture, and only until the next read is
+captured. The field ``a_q`` is read in exactly one cycle, two cycles after a
+read: by the quantizer's stage 3, whose result reaches the level store and the
+bit counter only with ``lvl_valid``, and by the BIST compare. The field
+``mx_q`` drives nothing.
+
+``make formal`` proves the wrapper part. It writes two copies of
+``rtl/sram_1p_64x64.sv`` into ``build/formal/rc_capture``, the original and the
+mutant, cuts the macro out of both and drives both from one instance of the
+kit's model. SymbiYosys (smtbmc with Z3) then proves by induction, from a reset
+and for any inputs, that the macro pins and ``bist_fail`` of the two copies
+are equal in every cycle, and that ``a_q`` is equal two cycles after every read
+that the macro performs. The rule also runs the proof on a copy with ``a_ren``
+stuck at 0 and fails unless that proof fails. It does: the base case finds a
+difference of ``a_q`` at step 3. The proof holds only for a macro that keeps
+``A_DOUT`` on a write without ``REN``, as the kit's model does.
 
 Not covered
 -----------

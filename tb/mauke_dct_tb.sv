@@ -964,6 +964,7 @@ module mauke_dct_tb;
   // TESTS
   task automatic test_workload();
     int     mbs;
+    int     mark;
     real    figure;
     longint shortest;
     longint longest;
@@ -989,6 +990,12 @@ module mauke_dct_tb;
       end
       $display("NOTE macroblock spacing from %0d to %0d cycles over macroblocks 2 to %0d", shortest, longest, mbs - 1);
       $display("FIGURE cycles_per_mb %0.2f", figure);
+
+      // admission without a bubble, since neither the input nor the packer stalls
+      mark = errors;
+      if (shortest != 512 || longest != 512)
+        fail($sformatf("macroblocks %0d to %0d cycles apart, expected 512", shortest, longest));
+      step_end(mark, "back-to-back macroblocks admitted every 512 cycles");
     end
   endtask
 

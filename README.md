@@ -50,10 +50,10 @@ needs a reason from a report, a review or a failing test, recorded in
 
 Open points, none of which the sign-off counts as a miss:
 
-* Four mutants survive the testbench. Two change only the field reciprocal
-  memory's BIST compare and capture enables, which no port shows with
-  fault-free memory models; two (the field reader's idle flag, the frame
-  transpose's context capture) are not yet analysed.
+* One mutant of run R07's draw survives the testbench: the field reciprocal
+  memory's BIST read enable, which no port shows with fault-free memory
+  models. Of the three others, the workload run now catches one, and two are
+  proved to change no port (`doc/testplan.rst`, section Mutants).
 * The macro clock branch leads the registers by 0.73 ns at the slow corner,
   against the plan's 0.8 ns; hold is met at every corner.
 * The hand-off SDC sources the sign-off command's port-reference helper, and
@@ -63,7 +63,8 @@ Open points, none of which the sign-off counts as a miss:
 
 | command | does |
 |---|---|
-| `make ci` | the CI checks: cases, model, bench, mutants, synthesis, flow to placement, floorplan, placement and grid checks, equivalence, early sign-off |
+| `make ci` | the CI checks: cases, model, bench, mutants, formal proof, synthesis, flow to placement, floorplan, placement and grid checks, equivalence, early sign-off |
+| `make formal` | proof that a mutant of the reciprocal memory's capture enable changes nothing that is read, in `build/formal` |
 | `make synth` | synthesis into `build/synth` |
 | `make finish` | layout to a routed, filled GDS in `build/flow` |
 | `make signoff` | rebuilds the layout, runs the whole sign-off command and the project's own checks |
@@ -76,10 +77,10 @@ The test command is `make ci` (CI runs `.ci/run`, which calls it).
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off itself),
-OpenROAD-flow-scripts, OpenROAD, Verilator, Yosys, KLayout and Python 3 with
-NumPy. Synthesis, simulation, equivalence and place and route run on the
-team's tools, which `tools/` names together with their versions; see
-`tools/README.rst`.
+OpenROAD-flow-scripts, OpenROAD, Verilator, Yosys, SymbiYosys with Z3,
+KLayout and Python 3 with NumPy. Synthesis, simulation, equivalence and place
+and route run on the team's tools, which `tools/` names together with their
+versions; see `tools/README.rst`.
 
 ## Documents
 
