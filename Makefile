@@ -98,6 +98,51 @@ signoff: finish
 release:
 	signoff run $(SIGNOFF_CONFIG) --release -j $(JOBS) --out $(BUILD)/signoff/release
 
+# TIMING RECORD
+# Worst paths of each mode and corner, and the clock arrival at every sink, on the signed-off layout
+# with sign-off's own extraction. Each corner and mode gets a session of its own. The clock tree is
+# measured in func.
+TIMING_RECORD ?= $(BUILD)/timing-record
+TIMING_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
+TIMING_MODES = func bist shift
+TIMING_THREADS = 4
+TIMING_SESSION = openroad -no_splash -no_init -threads $(TIMING_THREADS) -exit
+timing_inputs = TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_SDC=constraints/$(1).sdc TIMING_LEFS="$(FLOORPLAN_LEFS)" \
+                TIMING_LIBS="$(call corner_libs,$(2))" TIMING_NETLIST=$(TIMING_NETLIST) \
+                TIMING_SPEF=$(SIGNOFF_OUT)/parasitics/$(2).spef SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json
+
+define paths_run
+	@echo "paths: $(1) at $(2)"
+	@$(call timing_inputs,$(1),$(2)) TIMING_OUT=$(TIMING_RECORD)/paths/$(1)_$(2) $(TIMING_SESSION) flow/report_paths.tcl \
+	    > $(TIMING_RECORD)/paths/$(1)_$(2).log 2>&1 || { tail -20 $(TIMING_RECORD)/paths/$(1)_$(2).log; exit 1; }
+	@grep '^worst' $(TIMING_RECORD)/paths/$(1)_$(2).log >> $(TIMING_RECORD)/slacks.txt
+
+endef
+
+define clock_tree_run
+	@echo "clock tree: $(1)"
+	@$(call timing_inputs,func,$(1)) CLOCK_TREE_CSV=$(TIMING_RECORD)/clock/$(1).csv $(TIMING_SESSION) \
+	    flow/report_clock_tree.tcl \
+	    > $(TIMING_RECORD)/clock/$(1).log 2>&1 || { tail -20 $(TIMING_RECORD)/clock/$(1).log; exit 1; }
+	@sed -n '/^\(clk\|ring_clk\) /,$$p' $(TIMING_RECORD)/clock/$(1).log >> $(TIMING_RECORD)/clock_tree.txt
+
+endef
+
+.PHONY: timing-record timing-paths clock-tree
+timing-record: timing-paths clock-tree
+
+timing-paths:
+	rm -rf $(TIMING_RECORD)/paths $(TIMING_RECORD)/slacks.txt
+	mkdir -p $(TIMING_RECORD)/paths
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(TIMING_MODES),$(call paths_run,$(mode),$(corner))))
+	cat $(TIMING_RECORD)/slacks.txt
+
+clock-tree:
+	rm -rf $(TIMING_RECORD)/clock $(TIMING_RECORD)/clock_tree.txt
+	mkdir -p $(TIMING_RECORD)/clock
+	$(foreach corner,$(VIEW_CORNERS),$(call clock_tree_run,$(corner)))
+	cat $(TIMING_RECORD)/clock_tree.txt
+
 # CONTINUOUS INTEGRATION
 CI_STEPS = check-cases test-model bench mutants formal synth check-floorplan placed-checks equiv-placed early
 

@@ -22,4 +22,6 @@ Records: R01 first synthesis, R02 first placement, R03 first routed layout,
 R04 first whole sign-off run, R05 second whole sign-off run, R06 grid for
 electromigration and the recorded run. R07 repeated R06's run on the same
 layout with the stale pending row removed and passed; its report lines are
-in ``excerpts/r07_signoff.txt``.
+in ``excerpts/r07_signoff.txt``. R07 paths and clock tree: the worst paths of
+each mode and the clock tree of R07's layout, timed again from sign-off's
+extraction (``r07_paths_and_clock.rst``).

@@ -54,8 +54,10 @@ Open points, none of which the sign-off counts as a miss:
   memory's BIST read enable, which no port shows with fault-free memory
   models. Of the three others, the workload run now catches one, and two are
   proved to change no port (`doc/testplan.rst`, section Mutants).
-* The macro clock branch leads the registers by 0.73 ns at the slow corner,
-  against the plan's 0.8 ns; hold is met at every corner.
+* The macro clock branch leads the registers' mean arrival by 0.83 ns at the
+  slow corner (0.74 ns to the earliest register), against the plan's 0.8 ns;
+  hold is met at every corner, by 0.069 ns at the fast one
+  (`runs/r07_paths_and_clock.rst`).
 * The hand-off SDC sources the sign-off command's port-reference helper, and
   the Liberty views leave out the exceptions between the two clocks.
 
@@ -69,6 +71,7 @@ Open points, none of which the sign-off counts as a miss:
 | `make finish` | layout to a routed, filled GDS in `build/flow` |
 | `make signoff` | rebuilds the layout, runs the whole sign-off command and the project's own checks |
 | `make views` | hand-off views into `build/views` |
+| `make timing-record` | worst paths of each mode and corner, and the clock arrival at every sink, from sign-off's extraction into `build/timing-record` |
 | `make cases` | regenerates the testbench cases from the reference model |
 
 The test command is `make ci` (CI runs `.ci/run`, which calls it).
