@@ -54,6 +54,7 @@
   "bench": {
     "top": "mauke_dct_tb",
     "files": [
+      "tb/sram_fault_pkg.sv",
       "tb/mauke_dct_tb.sv"
     ],
     "inc": [],

@@ -7,7 +7,9 @@ plan and the interface note, without reference to the RTL's internals. Every
 level that leaves the block is compared with the reference model's cases in
 ``tests/cases``, and every rule of the interface note that a port can show is
 checked as it happens. The block stands once, as ``dut``, with no parameter
-override and no hierarchical reference.
+override and no hierarchical reference. The bist run names macros only as
+text, by the instance paths that the plan gives them, for the memory models
+below.
 
 Testbench
 ---------
@@ -41,6 +43,28 @@ drives them.
   must be answered with its own data. No answer within eight cycles, or
   retries beyond 64 requests, is an error, except while a ring reset that the
   test applied is in progress.
+
+The macros run on our own SRAM models (``tb/sram_models.sv``) in place of
+the kit's, in sign-off as well. At their pins they behave as the kit's
+models, and each can hold one fault that the bench sets and clears through
+variables of the package ``sram_fault_pkg`` (``tb/sram_fault_pkg.sv``). A
+model finds its macro by its own instance path (``%m``), which names the
+macro in the RTL and in both netlists. Three kinds of fault are modelled:
+
+* a stuck cell, one bit of one word, whose writes are lost and whose reads
+  return the stuck value,
+* an address decoder fault, where every access to one word reaches another
+  word instead,
+* a coupling fault, where a change of one cell sets the same bit of another
+  word to a given value.
+
+The unit testbench ``tests/unit/sram_models_tb.sv`` (``make sim-models``)
+runs each of the four models beside the kit's model with random stimulus in
+functional and BIST mode and compares the outputs at every clock edge, with
+no fault planted. It then plants each kind of fault in each model and
+requires that pair to differ, and every other pair to stay equal. It was seen
+to fail on a copy of the models whose port B write-through returned the old
+word, and on one whose BIST mux ignored BIST_BM.
 
 Register routines on top of the host write the settings, load a reciprocal set
 (128 MATRIX words and read-back of four of them), write MATRIX_VALID, RELEASE
@@ -125,12 +149,19 @@ Each run is one ``+test=NAME`` entry of the design description, with
    * - bist
      - Reciprocal load and BIST on an idle block; RELEASE without a
        reload, refused; reload and release; stop while the next picture's first beat is offered, then
-       BIST, reload and release.
+       BIST, reload and release. Then one BIST run for each fault: a stuck
+       cell in each of the 12 macros, an address decoder fault in each of
+       the 12, and a coupling fault in one macro of each of the four types
+       (frame mb0, field tr, field rc, frame lv1). Last, a BIST run with the
+       fault cleared.
      - Read-back of all 128 words; BIST_RUNNING, BIST_DONE, BIST_PASS,
        BIST_FAIL; requests during BIST dropped; zeros after BIST;
        ``bist_done`` and ``bist_fail``, also across a ring reset and a core
        reset; RELEASE without valid matrices refused with ERR_MATRIX and
-       nothing admitted; the next picture exact.
+       nothing admitted; the next picture exact. After each faulty run,
+       BIST_DONE without BIST_PASS, BIST_FAIL with the faulty macro's bit
+       and no other, ``bist_done`` and ``bist_fail`` high; after the last
+       run, BIST_PASS, BIST_FAIL zero and ``bist_fail`` low.
      - R1, R7, S1
    * - reset_core
      - ``rst_n`` alone for 200 ns, 50 beats into an input macroblock and
@@ -247,15 +278,18 @@ Where the documents leave room, we took the reading below.
   picture 3 are written in advance and pictures 2 and 3 share a reciprocal
   set, so the bench follows whichever picture the stop ended and still
   checks every beat.
+* The faults sit where the BIST compares: any word and bit of the macro
+  buffers, transposes and level buffers, and the low 32 bits of the first 64
+  words of a reciprocal memory, whose upper half is written but not compared.
 * ``matrix.hex`` can hold 0xFFFF (weight 1), which equals its end mark, so the
   reciprocal sets are read by the count in ``case.hex``.
 
 Mutants
 -------
 
-Sign-off run R07 left four mutants that no run caught. We settled three of
-them: one with a new check in the workload run, and two with proofs that they
-change nothing at the block's ports. Mutant numbers are those of the sign-off
+Sign-off run R07 left four mutants that no run caught. Two are now caught:
+one by a new check in the workload run, one by the bist run's planted memory
+faults. The other two are proved to change nothing at the block's ports. Mutant numbers are those of the sign-off
 draw. With the new check, the mutant check (design, bench, coverage and
 mutants only) catches these figures on the same draw:
 
@@ -290,8 +324,9 @@ did not settle them.
    * - 12
      - ``sram_1p_64x64``, BIST read enable of the field reciprocal memory
        stuck at 0 (no capture or compare in BIST)
-     - Open. With fault-free memory models every BIST read matches, and the
-       bench cannot corrupt a memory.
+     - Caught by the bist run's fault runs. With it, the three faults planted
+       in that memory leave STATUS at BIST_PASS, BIST_FAIL at zero and
+       ``bist_fail`` low.
 
 **Mutant 90.** The mutated flag is high in phases 0 to 2 of the last word and
 low in phase 3, which is the one cycle where the unchanged frame reader's flag
@@ -351,9 +386,9 @@ difference of ``a_q`` at step 3. The proof holds only for a macro that keeps
 Not covered
 -----------
 
-* A failing macro. The bench has no way to corrupt a memory, so
-  ``bist_fail`` high and a nonzero BIST_FAIL are never seen here and are left
-  to the BIST engine's unit test.
+* Faults in two macros at once, faults of other kinds (such as transition
+  or read-disturb faults), and faults in the upper half of a reciprocal
+  memory, which the BIST does not compare.
 * Scan shift and ``test_mode``. The inputs stay low, and the scan shift
   simulation flushes every chain.
 * ``ROW_BITS`` other than the built value. The cases are written for the

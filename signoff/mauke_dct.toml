@@ -19,17 +19,22 @@ sources.VSS = [["TopMetal1", 298.96, 1510.78], ["TopMetal1", 958.96, 1510.78], [
                ["TopMetal1", 298.96, 5.0], ["TopMetal1", 1318.96, 5.0]]
 
 # MACROS
+# Our own SRAM models behave as the kit's at the pins and take faults from the testbench's package.
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = "tb/sram_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = "tb/sram_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+model = "tb/sram_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = "tb/sram_models.sv"
 
 # MODES
 [[mode]]

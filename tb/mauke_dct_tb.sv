@@ -1274,6 +1274,43 @@ module mauke_dct_tb;
                              run_cycles));
   endtask
 
+  // MEMORY FAULTS
+  // The SRAM models take a fault from the package sram_fault_pkg and find their macro by its
+  // instance path. Macros are listed in the order of the BIST_FAIL bits, with the words and data
+  // bits that the BIST compares (the low 32 bits of the first 64 words of a reciprocal memory).
+  localparam string MACRO_NAME [12] = '{
+    "u_frame.u_mb0.u_macro", "u_frame.u_mb1.u_macro", "u_frame.u_tr.u_macro", "u_frame.u_rc.u_macro",
+    "u_frame.u_lv0.u_macro", "u_frame.u_lv1.u_macro",
+    "u_field.u_mb0.u_macro", "u_field.u_mb1.u_macro", "u_field.u_tr.u_macro", "u_field.u_rc.u_macro",
+    "u_field.u_lv0.u_macro", "u_field.u_lv1.u_macro"};
+  localparam int MACRO_WORDS [6] = '{256, 256, 256, 64, 256, 256};
+  localparam int MACRO_BITS [6] = '{32, 32, 16, 32, 32, 32};
+
+  task automatic bist_fault_run(input int macro, input sram_fault_pkg::fault_kind_t kind, input int address,
+                                input int bit_index, input bit value, input int other = 0);
+    int     mark;
+    longint start;
+    string  what;
+    mark = errors;
+    what = kind == sram_fault_pkg::FAULT_STUCK ? $sformatf("bit %0d of word %0d stuck at %0d", bit_index, address, value)
+         : kind == sram_fault_pkg::FAULT_DECODER ? $sformatf("word %0d decoded as word %0d", address, other)
+         : $sformatf("bit %0d of word %0d sets bit %0d of word %0d to %0d", bit_index, address, bit_index, other, value);
+    sram_fault_pkg::plant(MACRO_NAME[macro], kind, address, bit_index, value, other);
+    control(CMD_BIST_START);
+    start = cycle;
+    wait_status(ST_BIST_DONE, ST_BIST_DONE, 20000, "BIST with a fault");
+    reg_expect(REG_STATUS, ST_DRAINED | ST_BIST_DONE,
+               ST_DRAINED | ST_BIST_RUNNING | ST_BIST_DONE | ST_BIST_PASS | ST_ERR_BIST | ST_MATRICES_VALID,
+               "BIST result with a fault");
+    reg_expect(REG_BIST_FAIL, 16'(1 << macro), 16'hFFFF, "BIST_FAIL with a fault");
+    repeat (5) @(posedge ring_clk);
+    if (bist_done !== 1'b1 || bist_fail !== 1'b1) fail($sformatf("BIST pins done %b fail %b after a failing run",
+                                                                 bist_done, bist_fail));
+    sram_fault_pkg::clear();
+    step_end(mark, $sformatf("%s, %s: BIST fails after %0d cycles with BIST_FAIL bit %0d alone, pins done 1 fail 1",
+                             MACRO_NAME[macro], what, cycle - start, macro));
+  endtask
+
   task automatic test_bist();
     int          mark;
     int          finished;
@@ -1368,6 +1405,23 @@ module mauke_dct_tb;
     bist_run(run_cycles);
     if (finished >= 0) run_schedule(finished + 1);
     check_all_done();
+
+    // a stuck cell, then a decoder fault, in each macro in turn
+    for (int macro = 0; macro < 12; macro++)
+      bist_fault_run(macro, sram_fault_pkg::FAULT_STUCK, (37 * macro + 11) % MACRO_WORDS[macro % 6],
+                     (7 * macro + 3) % MACRO_BITS[macro % 6], macro % 2 == 0);
+    for (int macro = 0; macro < 12; macro++)
+      bist_fault_run(macro, sram_fault_pkg::FAULT_DECODER, (53 * macro + 5) % MACRO_WORDS[macro % 6], 0, 1'b0,
+                     (53 * macro + 14 + macro) % MACRO_WORDS[macro % 6]);
+
+    // a coupling fault in one macro of each type, upward and downward
+    bist_fault_run(0, sram_fault_pkg::FAULT_COUPLING, 20, 9, 1'b1, 130);
+    bist_fault_run(8, sram_fault_pkg::FAULT_COUPLING, 201, 15, 1'b0, 3);
+    bist_fault_run(9, sram_fault_pkg::FAULT_COUPLING, 12, 31, 1'b1, 40);
+    bist_fault_run(5, sram_fault_pkg::FAULT_COUPLING, 250, 0, 1'b0, 77);
+
+    // with the fault cleared the next run passes
+    bist_run(run_cycles);
   endtask
 
   task automatic test_reset_core();
