@@ -86,7 +86,7 @@ SIM_FLAGS ?= --seed $(SEED) --threads $(THREADS) --cache $(SIM_DIR)/cache -nospe
 UNIT_BENCHES := $(sort $(wildcard tests/unit/*_tb.sv))
 UNIT_MODELS := $(or $(wildcard tests/unit/*.v),$(CELL_MODELS))
 
-.PHONY: sim-unit
+.PHONY: sim-unit sim-models
 sim-unit: $(patsubst tests/unit/%.sv,$(SIM_DIR)/unit/%.pass,$(UNIT_BENCHES))
 
 $(SIM_DIR)/unit/%.pass: tests/unit/%.sv $(RTL_SOURCES)
@@ -95,21 +95,38 @@ $(SIM_DIR)/unit/%.pass: tests/unit/%.sv $(RTL_SOURCES)
 	    > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 	@touch $@
 
+# Our SRAM models against the kit's. The kit's models go into a library of their own, since the
+# module names are the same, and the bench's configuration takes them for the u_kit_* instances.
+# Sign-off compiles models with FUNCTIONAL defined, and so does this rule.
+FAULT_PACKAGE := tb/sram_fault_pkg.sv
+SRAM_OWN_MODELS := tb/sram_models.sv
+
+sim-models: $(SIM_DIR)/unit/sram_models_tb.pass
+
+$(SIM_DIR)/unit/sram_models_tb.pass: tests/unit/sram_models_tb.sv $(FAULT_PACKAGE) $(SRAM_OWN_MODELS)
+	@mkdir -p $(@D)
+	poppy sim -DFUNCTIONAL -work kit $(SRAM_MODELS) -work work $(FAULT_PACKAGE) $(SRAM_OWN_MODELS) $< \
+	    --top sram_models_cfg $(SIM_FLAGS) +seed=$(SEED) > $(@D)/sram_models_tb.log 2>&1 \
+	    || { tail -20 $(@D)/sram_models_tb.log; exit 1; }
+	@grep '^CHECK' $(@D)/sram_models_tb.log
+	@[ $(call last_line,$(@D)/sram_models_tb.log,SRAM MODELS PASS) ]
+	@touch $@
+
 # The runs are those that sign-off makes, one a line of plus arguments, unless BENCH_ARGS names one. As
 # in sign-off, a run passes only if it exits cleanly, its last line is BENCH PASS and no line is BENCH FAIL.
-BENCH_SOURCES := $(sort $(wildcard tb/*.sv))
+BENCH_SOURCES := $(filter-out $(FAULT_PACKAGE) $(SRAM_OWN_MODELS),$(sort $(wildcard tb/*.sv)))
 BENCH_MODELS := $(or $(wildcard tb/*.v),$(CELL_MODELS))
 BENCH_ARGS ?=
 BENCH_PERIOD ?= 7.042
 
 .PHONY: sim-bench
-sim-bench: $(RTL_SOURCES) $(BENCH_SOURCES)
+sim-bench: $(RTL_SOURCES) $(BENCH_SOURCES) $(FAULT_PACKAGE) $(SRAM_OWN_MODELS)
 	@mkdir -p $(SIM_DIR)/bench
 	@{ if [ -n "$(BENCH_ARGS)" ]; then echo "$(BENCH_ARGS)"; \
 	   else python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'; fi; } | \
 	{ failed=0; run=0; while read -r args; do \
 	    run=$$((run + 1)); log=$(SIM_DIR)/bench/run$$run.log; \
-	    poppy sim $(RTL_SOURCES) $(SRAM_MODELS) $(BENCH_MODELS) $(BENCH_SOURCES) --top $(TOP)_tb \
+	    poppy sim $(FAULT_PACKAGE) $(SRAM_OWN_MODELS) $(RTL_SOURCES) $(BENCH_MODELS) $(BENCH_SOURCES) --top $(TOP)_tb \
 	        $(SIM_FLAGS) $$args +period_ns=$(BENCH_PERIOD) < /dev/null > $$log 2>&1; status=$$?; \
 	    if [ $$status -eq 0 ] && [ "$$(grep -v '^[[:space:]]*$$' $$log | tail -n 1)" = "BENCH PASS" ] \
 	           && ! grep -q 'BENCH FAIL' $$log; then \
