@@ -169,3 +169,73 @@ Second review
      - Each total adds the cheaper path under that scan, ties to frame, with
        the predictors of the path actually chosen.
      - Every picture's totals compared with the model in ``test=pictures``
+
+Closure
+-------
+
+After the first signed-off run (R07), a read of the constraints, floorplan,
+grid scripts and run records found the gaps below in verification and
+record, none in the design. Each is closed by the run or check named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - low
+     - The frozen outline stood only in the floorplan script and the README,
+       so a later run could change the die unnoticed.
+     - The locked limits carry the outline as a goal on ``die_area_um2``
+       (2,986,000 to 2,987,400 um2).
+     - The goals check of every whole sign-off run
+   * - C2
+     - high
+     - No run ever saw BIST fail. A BIST that skipped one macro's compare
+       still passed (mutant 12, the field reciprocal memory's BIST read
+       enable stuck at 0).
+     - The simulations use the project's SRAM models, which take a planted
+       stuck cell, address-decoder or coupling fault. The bist run plants
+       faults in each of the twelve macros in turn and checks BIST_FAIL, the
+       status and the pins, then a fault-free pass.
+     - ``test=bist`` on the RTL and on the synthesized and final netlists
+       (gatesim); ``make sim-models`` compares the models with the kit's
+   * - C3
+     - medium
+     - Two more survivors were not analysed. One (the field reader's idle
+       flag) admits back-to-back macroblocks 513 cycles apart, which the
+       workload run printed but did not judge.
+     - The workload run fails unless macroblocks 2 to 95 are exactly 512
+       cycles apart. The frame transpose's context mutant and the
+       reciprocal capture mutant are proved to change no port.
+     - ``test=workload``; the test plan's Mutants section and ``make
+       formal``
+   * - C4
+     - medium
+     - The scan shift simulation, the four-state reset simulation and the
+       electromigration script had never been seen to fail.
+     - Planted faults in copies of the layout: a scan enable tied low, a
+       fill count without reset, a VSS strap at half width.
+     - The faults check of every sign-off run (the grid fault at the
+       release, since it reads the currents of the run before)
+   * - C5
+     - low
+     - No worst path or clock tree figure of the signed-off layout was on
+       record, and sign-off's clock figures count the registers alone.
+     - ``make timing-record`` times each mode and corner with sign-off's
+       extraction and measures insertion, skew and the macro branch's lead.
+     - ``runs/r07_paths_and_clock.rst``
+   * - C6
+     - low
+     - The kit's extra DRC rules had not run on any layout.
+     - One run of the full deck on the signed-off GDS.
+     - The DRC record in ``runs/``
+   * - C7
+     - low
+     - ``make ci`` ended with a fixed "9 passed" line whatever it ran.
+     - It prints the steps that ran, and the one that failed.
+     - CI log

@@ -383,6 +383,34 @@ stuck at 0 and fails unless that proof fails. It does: the base case finds a
 difference of ``a_q`` at step 3. The proof holds only for a macro that keeps
 ``A_DOUT`` on a write without ``REN``, as the kit's model does.
 
+Checks seen to fail
+-------------------
+
+Each check that the project writes has been run once on a bad input. The
+planted faults of the sign-off configuration repeat theirs in every whole run.
+
+==============================  ==============================================  ==============================
+check                           bad input                                       where
+==============================  ==============================================  ==============================
+floorplan check                 a misplaced pin, a flipped macro, a broken      run R02
+                                chain
+scan shift simulation           scan enable of ``u_ctrl.admit_buf`` tied low    fault ``scan_enable_tied``
+four-state reset simulation     reset of ``u_input.count`` tied inactive        fault ``reset_dropped``
+electromigration script         south VSS Metal5 strap at half width            fault ``strap_narrowed``
+                                                                                (release runs)
+reciprocal capture proof        ``a_ren`` stuck at 0 instead of 1               every ``make formal``
+SRAM model comparison           port B write-through and BIST mask broken       ``make sim-models`` record
+                                                                                below
+timing record scripts           a missing SPEF, a cut SPEF, a report without    ``runs/r07_paths_and_clock.rst``
+                                its hold figure
+bist run                        BIST read enable of a reciprocal memory         mutant 12 in the mutant check
+                                stuck at 0
+==============================  ==============================================  ==============================
+
+The SRAM model comparison failed on two temporary copies of the models, kept
+outside the repository, one whose port B write-through returned the old word
+and one whose BIST port ignored its bit mask.
+
 Not covered
 -----------
 
