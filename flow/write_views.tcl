@@ -38,4 +38,4 @@ read_spef $::env(TIMING_SPEF)
 # TIMING MODEL
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-write_timing_model -library_name mauke_dct_$::env(TIMING_CORNER) -cell_name mauke_dct $::env(TIMING_LIB)
+write_timing_model -library_name $::env(TIMING_LIBRARY) -cell_name mauke_dct $::env(TIMING_LIB)

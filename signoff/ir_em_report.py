@@ -1,0 +1,241 @@
+#!/usr/bin/env python3
+"""Static IR drop and electromigration report of the supply grid for the chip integrator."""
+
+import argparse
+import csv
+import json
+import re
+import sys
+import tomllib
+import zlib
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import check_em  # noqa: E402
+
+SUPPLY_V = 1.2              # typical corner, at which sign-off's power and IR run
+SCALE = 1.25                # the specification's margin on peak power
+DROP_LIMIT_PCT = 2.0        # at SCALE times peak power
+EM_LIMIT = 0.70             # share of the DC limit at SCALE times peak power
+PIXEL_UM = 2.0
+WORST_LISTED = 12
+
+
+class ReportError(Exception):
+    pass
+
+
+# VOLTAGES
+def read_voltages(path, net):
+    """Each cell terminal's drop from the rail's ideal level, in volts, with its place in um."""
+    names, places, drops = [], [], []
+    with open(path, newline="") as stream:
+        reader = csv.reader(stream)
+        if next(reader, None) != ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]:
+            raise ReportError(f"{path}: unexpected header")
+        for line, row in enumerate(reader, start=2):
+            try:
+                x, y, volts = float(row[3]), float(row[4]), float(row[5])
+            except (IndexError, ValueError):
+                raise ReportError(f"{path}:{line}: cannot read {','.join(row)}")
+            names.append(row[0])
+            places.append((x, y))
+            drops.append(SUPPLY_V - volts if net == "VDD" else volts)
+    if not drops:
+        raise ReportError(f"{path}: no terminals")
+    return names, np.array(places), np.array(drops)
+
+
+# PAD CURRENTS
+def pad_currents(path, boxes):
+    """Current into the grid at each pad box: the sum over the resistors that leave the box, in amperes."""
+    totals = [0.0] * len(boxes)
+    with open(path, newline="") as stream:
+        reader = csv.reader(stream)
+        if next(reader, None) != check_em.HEADER:
+            raise ReportError(f"{path}: unexpected header")
+        for line, row in enumerate(reader, start=2):
+            try:
+                x0, y0, x1, y1, amps = (float(row[i]) for i in (1, 2, 4, 5, 6))
+            except (IndexError, ValueError):
+                raise ReportError(f"{path}:{line}: cannot read {','.join(row)}")
+            for index, box in enumerate(boxes):
+                if check_em.inside(box, x0, y0) != check_em.inside(box, x1, y1):
+                    totals[index] += abs(amps)
+    return totals
+
+
+# PICTURE
+def colour(values):
+    """Blue through cyan, green and yellow to red for 0 to 1, and white above."""
+    stops = np.array([[0, 0, 128], [0, 96, 255], [0, 224, 224], [64, 224, 0], [255, 224, 0], [255, 0, 0]], float)
+    position = np.clip(values, 0, 1) * (len(stops) - 1)
+    low = np.minimum(position.astype(int), len(stops) - 2)
+    share = (position - low)[..., None]
+    rgb = stops[low] * (1 - share) + stops[low + 1] * share
+    rgb[values > 1] = 255
+    return rgb.astype(np.uint8)
+
+
+def write_png(path, image):
+    height, width, _ = image.shape
+    raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
+
+    def chunk(kind, data):
+        body = kind + data
+        return len(data).to_bytes(4, "big") + body + zlib.crc32(body).to_bytes(4, "big")
+    header = width.to_bytes(4, "big") + height.to_bytes(4, "big") + bytes([8, 2, 0, 0, 0])
+    Path(path).write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9))
+                           + chunk(b"IEND", b""))
+
+
+def draw(path, die, places, drops, full_scale, pads):
+    width = int(np.ceil((die[2] - die[0]) / PIXEL_UM))
+    height = int(np.ceil((die[3] - die[1]) / PIXEL_UM))
+    columns = np.clip(((places[:, 0] - die[0]) / PIXEL_UM).astype(int), 0, width - 1)
+    rows = np.clip(((die[3] - places[:, 1]) / PIXEL_UM).astype(int), 0, height - 1)
+    worst = np.full((height, width), -1.0)
+    np.maximum.at(worst, (rows, columns), drops / full_scale)
+
+    # Pixels between rails take the worst neighbour, so that rows of cells read as areas. Macros and
+    # the keep-out have no cell terminals and stay grey.
+    for _ in range(2):
+        padded = np.pad(worst, 1, constant_values=-1)
+        around = np.max([padded[1 + dy:height + 1 + dy, 1 + dx:width + 1 + dx]
+                         for dy in (-1, 0, 1) for dx in (-1, 0, 1)], axis=0)
+        worst = np.where(worst < 0, around, worst)
+    image = colour(worst)
+    image[worst < 0] = 64
+
+    # Pads as white squares, and a colour bar on the right with a tick at every fifth of the scale.
+    for x, y in pads:
+        column, row = int((x - die[0]) / PIXEL_UM), int((die[3] - y) / PIXEL_UM)
+        image[max(row - 4, 0):row + 5, max(column - 4, 0):column + 5] = 255
+    bar = np.zeros((height, 40, 3), np.uint8)
+    bar[:, 10:30] = colour(np.linspace(1, 0, height)[:, None].repeat(20, axis=1))
+    for tick in range(6):
+        row = min(int((1 - tick / 5) * (height - 1)), height - 1)
+        bar[row, 0:10] = 255
+    write_png(path, np.concatenate([image, bar], axis=1))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--ir", required=True, help="folder of sign-off's NET.voltage.csv and NET.current.csv")
+    parser.add_argument("--report", required=True, help="sign-off's report.json, for the power")
+    parser.add_argument("--config", required=True, help="sign-off configuration with [power] sources")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--cell-lef", nargs="+", required=True)
+    parser.add_argument("-o", "--output", required=True, type=Path)
+    args = parser.parse_args()
+    args.output.mkdir(parents=True, exist_ok=True)
+
+    try:
+        figures = json.loads(Path(args.report).read_text())["figures"]
+        power_w = figures["power_mw"] / 1e3
+        sources = tomllib.loads(Path(args.config).read_text())["power"]["sources"]
+        text = Path(args.def_file).read_text()
+        dbu = int(re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M).group(1))
+        die = [int(value) / dbu for value in re.search(
+            r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+        pins = check_em.read_pins(text, set(sources))
+        tech, tech_vias = check_em.read_tech(args.tech_lef)
+        via_defs = check_em.read_def_vias(text, tech_vias, dbu)
+        wires, placed = check_em.read_special_nets(text, set(sources), via_defs)
+        for net, shapes in pins.items():
+            wires[net].extend(shapes)
+        outlines = check_em.read_instances(text, check_em.read_cell_sizes(args.cell_lef), dbu)
+    except (OSError, KeyError, AttributeError, ValueError, tomllib.TOMLDecodeError, check_em.ParseError) as error:
+        sys.exit(f"ir_em_report: cannot read the inputs: {error}")
+
+    lines = [f"Power {power_w * 1e3:.2f} mW (sign-off's workload run, typical corner, {SUPPLY_V} V), "
+             f"{SCALE:g} times that is {power_w * SCALE * 1e3:.2f} mW.",
+             "The grid is linear, so drops and currents at 1.25x are those at peak times 1.25.", ""]
+    pad_rows = [["net", "pad", "layer", "x_um", "y_um", "current_ma", "current_ma_125", "drop_below_mv",
+                 "drop_below_mv_125"]]
+    layer_rows = [["net", "layer", "checked", "worst_pct", "worst_pct_125", "kind", "x_um", "y_um"]]
+    worst_elements = []
+    expected_a = power_w / SUPPLY_V
+
+    try:
+        for net in sorted(sources):
+            names, places, drops = read_voltages(Path(args.ir) / f"{net}.voltage.csv", net)
+            # Filler cells sit on the same rails, so the worst place is named by a cell that draws current.
+            named = np.array([not name.startswith("FILLER") for name in names])
+            worst = int(np.argmax(np.where(named, drops, -1.0)))
+            limit_v = DROP_LIMIT_PCT / 100 * SUPPLY_V
+            lines.append(f"{net}: worst drop {drops[worst] * 1e3:.2f} mV ({drops[worst] / SUPPLY_V:.3%}) at peak, "
+                         f"{drops[worst] * SCALE * 1e3:.2f} mV ({drops[worst] * SCALE / SUPPLY_V:.3%}) at 1.25x "
+                         f"against {DROP_LIMIT_PCT:g}% ({limit_v * 1e3:.1f} mV), at {names[worst]} "
+                         f"({places[worst][0]:.2f}, {places[worst][1]:.2f}); mean drop {drops.mean() * 1e3:.2f} mV "
+                         f"over {len(drops)} terminals")
+
+            # Pads
+            boxes = []
+            for layer, x, y in sources[net]:
+                found = [rect for shape_layer, rect in pins[net] if shape_layer == layer
+                         and check_em.inside(rect, round(x * dbu), round(y * dbu))]
+                if len(found) != 1:
+                    raise ReportError(f"{net} pad at ({x}, {y}) matches {len(found)} pin shapes of the DEF")
+                boxes.append(tuple(value / dbu for value in found[0]))
+            currents = pad_currents(Path(args.ir) / f"{net}.current.csv", boxes)
+            if abs(sum(currents) - expected_a) > 0.02 * expected_a:
+                raise ReportError(f"{net}: the pads carry {sum(currents) * 1e3:.2f} mA, and the power needs "
+                                  f"{expected_a * 1e3:.2f} mA")
+            for index, ((layer, x, y), amps) in enumerate(zip(sources[net], currents)):
+                below = int(np.argmin(np.hypot(places[:, 0] - x, places[:, 1] - y)))
+                pad_rows.append([net, index, layer, f"{x:.2f}", f"{y:.2f}", f"{amps * 1e3:.2f}",
+                                 f"{amps * SCALE * 1e3:.2f}", f"{drops[below] * 1e3:.2f}",
+                                 f"{drops[below] * SCALE * 1e3:.2f}"])
+
+            draw(args.output / f"{net}.png", die, places, drops, limit_v / SCALE, [(x, y) for _, x, y in sources[net]])
+
+            # Electromigration
+            results, left_out, unmatched, unused, via_count = check_em.check_net(
+                net, str(Path(args.ir) / f"{net}.current.csv"), tech, wires, placed, via_defs, outlines, dbu)
+            if unmatched or not results:
+                raise ReportError(f"{net}: {len(unmatched)} rows of the currents match no grid shape")
+            results.sort(key=lambda result: result[0], reverse=True)
+            worst_elements.extend((ratio, net, layer, where, current, limit, kind)
+                                  for ratio, layer, where, current, limit, kind in results[:WORST_LISTED])
+            order = [layer["name"] for layer in tech]
+            for layer in sorted({result[1] for result in results}, key=order.index):
+                on_layer = [result for result in results if result[1] == layer]
+                ratio, _, where, _, _, kind = on_layer[0]
+                layer_rows.append([net, layer, len(on_layer), f"{ratio:.1%}"[:-1], f"{ratio * SCALE:.1%}"[:-1], kind,
+                                   f"{where[0]:.2f}", f"{where[1]:.2f}"])
+    except (OSError, ReportError, check_em.ParseError) as error:
+        sys.exit(f"ir_em_report: {error}")
+
+    # TABLES
+    with open(args.output / "pads.csv", "w", newline="") as stream:
+        csv.writer(stream).writerows(pad_rows)
+    with open(args.output / "em_by_layer.csv", "w", newline="") as stream:
+        csv.writer(stream).writerows(layer_rows)
+
+    lines += ["", "Pads: current into the grid, and the drop of the nearest cell terminal below the pad.",
+              f"{'net':4} {'x um':>8} {'y um':>8} {'mA':>7} {'mA 1.25x':>9} {'below mV':>9} {'1.25x':>6}"]
+    lines += [f"{row[0]:4} {row[3]:>8} {row[4]:>8} {row[5]:>7} {row[6]:>9} {row[7]:>9} {row[8]:>6}" for row in pad_rows[1:]]
+    lines += ["", f"Electromigration: worst share of the technology LEF's DC limit by layer, against "
+              f"{EM_LIMIT:.0%} at 1.25x.",
+              f"{'net':4} {'layer':10} {'checked':>8} {'peak %':>7} {'1.25x %':>8}  worst element"]
+    lines += [f"{row[0]:4} {row[1]:10} {row[2]:>8} {row[3]:>7} {row[4]:>8}  {row[5]} at {row[6]}, {row[7]}"
+              for row in layer_rows[1:]]
+    worst_elements.sort(reverse=True)
+    lines += ["", f"Worst {WORST_LISTED} elements of both rails:",
+              f"{'net':4} {'layer':10} {'kind':18} {'x um':>9} {'y um':>9} {'mA':>8} {'limit mA':>9} {'peak':>6} {'1.25x':>6}"]
+    lines += [f"{net:4} {layer:10} {kind:18} {where[0]:9.2f} {where[1]:9.2f} {current:8.3f} {limit:9.3f} "
+              f"{ratio:6.1%} {ratio * SCALE:6.1%}"
+              for ratio, net, layer, where, current, limit, kind in worst_elements[:WORST_LISTED]]
+    lines += ["", f"Pictures NET.png: worst drop per {PIXEL_UM:g} um pixel, blue at 0 to red at "
+              f"{DROP_LIMIT_PCT / SCALE:g}% of {SUPPLY_V} V at peak ({DROP_LIMIT_PCT:g}% at 1.25x), white above; "
+              "grey where no cell is; pads as white squares; bar ticks at every fifth of the scale."]
+    (args.output / "report.txt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+
+
+if __name__ == "__main__":
+    main()
