@@ -137,7 +137,7 @@ sim-bench: $(RTL_SOURCES) $(BENCH_SOURCES) $(FAULT_PACKAGE) $(SRAM_OWN_MODELS)
 # TOOLS PRESENT
 .PHONY: check-tools
 check-tools:
-	@for tool in gatesyn poppy eqcheck $(LAYPNR) signoff openroad verilator yosys klayout; do \
+	@for tool in gatesyn poppy eqcheck $(LAYPNR) signoff openroad sta verilator yosys klayout; do \
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 	@echo "tools present"
 
