@@ -1,84 +1,280 @@
 Integration notes
 =================
 
-Mauke-DCT is delivered as a hard block for the encoder's top level. These
-notes say what the chip integrator receives and what the block expects from
-its surroundings.
+Mauke-DCT is delivered as a hard block for the encoder's top level, 1,970.40 x
+1,515.78 um with twelve SRAMs, a keep-out square for the chip's monitor, and
+ten TopMetal1 supply pads. These notes say what the chip integrator receives,
+how each file was made, and what the block expects from its surroundings.
 
 Hand-off views
 --------------
 
-``make views`` builds the views into ``build/views`` from the routed layout
-of ``make finish`` and from the parasitics of the sign-off run on the same
-DEF. Where no such run exists, each corner gets the flow's single extraction,
-and ``parasitics.txt`` says so.
+``make -j2 views`` builds the set into ``build/views`` from the signed-off
+layout of run R07 and from the outputs of its sign-off run. Every file below
+comes from that target.
 
-===========================  =================================================
-view                         contents
-===========================  =================================================
-``mauke_dct.gds``            layout, with the kit's cells and SRAMs merged in
-``mauke_dct.lef``            abstract: outline, pins, supply pads and
-                             obstructions
-``mauke_dct.v``              final netlist, scan chains stitched
-``mauke_dct_CORNER.spef``    parasitics at each corner
-``mauke_dct_CORNER.lib``     timing model at each corner, functional mode
-``mauke_dct.sdc``            the functional constraints, as used at
-                             sign-off, with the files they source written in
-``taps.csv``                 supply pads and signal pins: net, direction,
-                             layer, edge and box in um
-``parasitics.txt``           where each corner's SPEF file came from
-===========================  =================================================
+===============================  ===========================================================
+file                             contents and origin
+===============================  ===========================================================
+``mauke_dct.gds``                layout with the kit's cells and SRAMs merged in; the
+                                 flow's final GDS, checked to hold every SRAM with shapes
+``mauke_dct.def``                routed layout, the DEF that sign-off read
+``mauke_dct.odb``                routed database, read in by OpenROAD from that DEF
+``mauke_dct.v``                  netlist with the scan chains and the two antenna diodes,
+                                 written from the same database
+``mauke_dct.pg.v``               the same netlist with VDD and VSS connections
+``mauke_dct_CORNER.spef``        sign-off's extraction at each corner
+``mauke_dct_MODE_CORNER.sdc``    constraints of ``func``, ``bist`` and ``shift`` at each
+                                 corner, with no file sourced (see below)
+``mauke_dct_MODE_CORNER.lib``    timing model of ``func`` and of ``shift`` at each corner
+``mauke_dct.lef``                abstract: outline, pins, supply pads and obstructions
+``taps.csv``                     supply pads and signal pins: net, direction, layer, edge
+                                 and box in um
+``timing.txt``                   worst slacks of the written constraints beside sign-off's
+``ir_em/``                       IR drop and electromigration report, pad currents and a
+                                 voltage picture per rail
+``parasitics.txt``               where each SPEF file came from
+===============================  ===========================================================
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
-The SRAMs' fast views, which the fast model uses, are characterized at -55 C.
+The SRAMs' fast views, which the fast files use, are characterized at -55 C.
+Sign-off times each mode at each corner in a session of its own, with
+propagated clocks, on-chip variation, and recovery, removal and clock-gating
+checks on. The sessions below do the same.
 
-Each timing model is written in a session that holds its corner alone, since a
-session with several corners gives the fast model the slow clock-to-output.
-The constraints for the models leave out ``set_driving_cell``, which would add
-the driver's delay to every arc. Scan and test ports are held by case analysis
-in the functional mode and have no arcs. The models leave out the exceptions
-given with ``-to``, which are the bounds between ``clk`` and ``ring_clk``.
+Constraints
+-----------
 
-The abstract has no obstruction over the keep-out, which the layout keeps free
-from Metal1 to TopMetal1. The SDC still sources the sign-off helper that sets
-the port delays against the registers' mean clock arrival; set
-``::clock_tree_built`` to 1 before reading it to time with propagated clocks.
+The project's constraints (``constraints/MODE.sdc``) count every port delay
+from the clock's arrival at one register of the block, the one nearest the
+mean arrival of that clock's registers, which the sign-off command's
+``at_mean_arrival`` finds on the layout. ``flow/write_sdc.py`` writes each
+mode's constraints as a single file, with the files they source written in
+and every exception kept with its reason. The register is written out as
+``-reference_pin``, as a session that runs the original constraints on the
+routed database at that corner found it. Sign-off's session at each corner
+chooses its own register, and so does ours:
 
-The static IR drop and electromigration figures come from the sign-off run and
-``make check-em``, not from this target.
+.. list-table::
+   :header-rows: 1
 
-Placement at the top level
---------------------------
+   * - corner
+     - ``clk`` reference register
+     - ``ring_clk`` reference register
+   * - slow_1p08V_125C
+     - ``u_frame.u_lv0.b_q[11]$_DFFE_PP_``
+     - ``u_ring.hs_wdata[0]$_DFFE_PP_``
+   * - typ_1p20V_25C
+     - ``u_frame.u_count.dc_last_y[2]$_DFFE_PP_``
+     - ``u_rst_ring.stage2$_DFF_PN0_``
+   * - fast_1p32V_m40C
+     - ``u_field.u_col.product1567_q[16]$_DFF_P_``
+     - ``u_ring.hs_wdata[0]$_DFFE_PP_``
 
-* The block's outline is fixed at RTL freeze; the README gives it.
-* The preprocessor sits to the west, the packer's stream leaves at the east
-  edge, and the ring, test and BIST status pins are on the north edge.
-* The process and temperature monitor goes into the keep-out square, which
-  is free on every layer from Metal1 to TopMetal1. TopMetal2 belongs to the
-  chip and may cross the whole block.
+Each corner therefore has a file of its own. The three modes choose the same
+registers. The mean clock arrival of the ``clk`` registers is 1.715, 1.101 and
+0.745 ns at slow, typical and fast, and that of ``ring_clk`` 0.384, 0.246 and
+0.165 ns.
 
-Supply
-------
+Each written file was timed on the routed database and then read back with
+only the netlist, the Liberty files of the cells and SRAMs, and the SPEF. At
+every mode and corner the worst setup and hold slacks equal those of the
+original constraints and sign-off's in every printed digit, down to 1 fs
+(``timing.txt``). A file used at another corner than its own is close but not
+equal: the slow corner's file at the typical corner gives 2.091 ns of setup
+slack against 2.081 ns.
 
-VDD and VSS each enter at five TopMetal1 pads, three on the north edge and two
-on the south edge. The chip's TopMetal2 taps must land on them. The block's
-grid reaches no further than TopMetal1, and the IR and electromigration
-figures in the README assume current enters at these pads alone.
+Timing models
+-------------
+
+Each model is written in a session that holds one corner and one mode, since
+a session with several corners gives every model the slow clock-to-output.
+The models leave out ``set_driving_cell``, which would add the driver's delay
+to every arc. ``func`` serves for ``bist`` too, since their constraints differ
+only in the BIST enable, a register inside the block, and their worst slacks
+are equal at every corner. ``shift`` gives the arcs of ``scan_in`` and
+``scan_out``. Each model was read at the top of a small wrapper with the
+clocks of its constraints, and timed.
+
+A model cannot carry every exception:
+
+* ``rst_n`` and ``ring_rst_n`` have a bound of one core period that ignores
+  clock latency. In the ``func`` models each appears as a plain setup arc to
+  its clock, without a hold arc. The chip should bound the reset nets itself.
+* ``scan_en`` and ``test_mode`` are held by case analysis in every mode, so no
+  model has an arc for them, and no sign-off mode times a change of
+  ``scan_en``.
+* ``scan_in`` and ``scan_out`` have no arcs in the ``func`` models, where the
+  scan inputs are false paths and the outputs are held low by ``test_mode``.
+* The bounds between ``clk`` and ``ring_clk`` lie inside the block and need no
+  arc.
+
+As the model files note in their header, the early times of each output arc
+stand in a second timing group with ``sdf_cond`` set to ``1'b1``. A timer that
+reads only the first group would take late clock-to-output times for hold.
+
+Ports
+-----
+
+Port budgets are the time taken outside the block, counted from the clock's
+arrival at the reference register. Inputs are driven by ``sg13g2_buf_4``
+(clocks included), and outputs see 10 fF, or 20 fF on the ``lvl_*`` outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - clock
+     - func and bist (ns)
+     - shift (ns)
+   * - ``pp_valid``, ``pp_data``, ``pp_qscale``, ``pp_*_first``, ``pp_pic_last``
+     - in
+     - clk
+     - 2.8 max, 0 min
+     - 20 max, 0 min
+   * - ``pp_ready``
+     - out
+     - clk
+     - 2.8, 0
+     - 20, 0
+   * - ``lvl_ready``
+     - in
+     - clk
+     - 3.5, 0
+     - 20, 0
+   * - ``lvl_valid``, ``lvl_data``, ``lvl_dct_type``, ``lvl_qscale``, ``lvl_*_first``
+     - out
+     - clk
+     - 3.5, 0
+     - 20, 0
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - ring_clk
+     - 20, 0
+     - 20, 0
+   * - ``ring_out_valid``, ``ring_out_data``, ``bist_done``, ``bist_fail``
+     - out
+     - ring_clk
+     - 20, 0
+     - 20, 0
+   * - ``scan_in[6:0]``, ``scan_in[7]``
+     - in
+     - clk, ring_clk
+     - false path
+     - 20, 0
+   * - ``scan_out[6:0]``, ``scan_out[7]``
+     - out
+     - clk, ring_clk
+     - held low
+     - 20, 0
+   * - ``scan_en``, ``test_mode``
+     - in
+     - clk
+     - held at 0
+     - held at 1
+   * - ``rst_n``, ``ring_rst_n``
+     - in
+     - none
+     - 7.042 max to the synchronizer, no hold
+     - held at 1
 
 Clocks and resets
 -----------------
 
-* ``clk`` runs at 142 MHz in operation and at 20 MHz during scan shift.
-  ``ring_clk`` runs at 20 MHz and has no phase relation to ``clk``.
-* ``rst_n`` and ``ring_rst_n`` are asynchronous and must each be held low for
-  at least 200 ns. Either may be asserted alone.
-* The register ring expects the chip's ring master to repeat a request until
-  it is answered without retry.
+* ``clk`` runs at 142 MHz (7.042 ns) in operation and at 20 MHz during scan
+  shift. ``ring_clk`` runs at 20 MHz and has no phase relation to ``clk``.
+  Both have 0.21 ns of setup and 0.05 ns of hold uncertainty, and cell and
+  net delays are derated by 5% either way.
+* ``rst_n`` and ``ring_rst_n`` are asserted asynchronously, released through
+  a two-flop synchronizer of their own clock, and must each be held low for
+  at least 200 ns (four ``ring_clk`` periods). Either may be asserted alone.
+* After ``ring_rst_n`` rises, frames at the first two ``ring_clk`` edges are
+  dropped. The register ring expects the chip's ring master to repeat a
+  request until it is answered without retry.
+
+Supply
+------
+
+VDD and VSS each enter at five TopMetal1 pads, 4 x 10 um, three on the north
+edge and two on the south edge. The chip's TopMetal2 taps must land on them.
+The block's grid reaches no higher than TopMetal1, and sign-off's static IR
+analysis feeds the grid at these pads alone, at the power of the testbench's
+workload run (88.94 mW at the typical corner, the peak workload). The grid is
+linear, so every drop and current at 1.25 times that power is 1.25 times the
+figure at peak.
+
+=====  =================  ===========  ================  ===========
+net    pad centre (um)    peak (mA)    1.25x peak (mA)   drop below
+                                                         the pad (mV)
+=====  =================  ===========  ================  ===========
+VDD    328.96, 1510.78    10.69        13.36             3.05
+VDD    988.96, 1510.78    11.01        13.76             2.32
+VDD    1648.96, 1510.78   14.43        18.04             5.94
+VDD    328.96, 5.00       22.38        27.98             1.37
+VDD    1288.96, 5.00      15.59        19.49             7.31
+VSS    298.96, 1510.78    12.22        15.28             5.16
+VSS    958.96, 1510.78    15.16        18.95             2.40
+VSS    1618.96, 1510.78   16.56        20.70             7.77
+VSS    298.96, 5.00       12.12        15.15             4.94
+VSS    1318.96, 5.00      18.06        22.57             12.04
+=====  =================  ===========  ================  ===========
+
+The drop below a pad is that of the nearest cell terminal, at peak power.
+
+=====  ===================  ===================  =========================
+net    worst drop, peak     worst drop, 1.25x    place
+=====  ===================  ===================  =========================
+VDD    8.30 mV (0.69%)      10.38 mV (0.87%)     ``_47813_`` (704.12, 982.40)
+VSS    13.58 mV (1.13%)     16.98 mV (1.42%)     ``_50503_`` (786.10, 207.62)
+=====  ===================  ===================  =========================
+
+The specification allows 2% (24 mV) per rail at 1.25 times peak power. These
+drops are the block's own, from ideal pads. The chip's drop from its supply to
+the pads adds to them. If the 2% is counted at the cells, the chip may take
+13.6 mV on VDD and 7.0 mV on VSS at 1.25 times peak power.
+
+Electromigration is worst on a VSS Metal1 rail segment at (359.54, 170.10),
+50.0% of the technology LEF's DC limit at peak and 62.4% at 1.25 times peak,
+against 70%. ``ir_em/report.txt`` and ``ir_em/em_by_layer.csv`` give the
+worst element of every layer. The report is written by
+``signoff/ir_em_report.py`` from sign-off's grid analysis, with the DEF and the
+technology LEF read as ``make check-em`` reads them.
+
+Placement at the top level
+--------------------------
+
+* The outline, fixed at RTL freeze, is given in the README.
+* The preprocessor sits to the west, the packer's stream leaves at the east
+  edge, and the ring, test and BIST status pins are on the north edge.
+* The monitor goes into the keep-out, a 488.81 um square at x 412.40 to
+  901.21 and y 361.91 to 850.72. The layout keeps it free from Metal1 to
+  TopMetal1, and the abstract has no obstruction there on any layer.
+* Elsewhere the abstract's obstructions follow the block's metal, layer by
+  layer from Metal1 to TopMetal1, and leave gaps between shapes. Routing
+  through those gaps has not been checked, so chip routing over the block
+  should keep to TopMetal2, which belongs to the chip and may cross the whole
+  block.
 
 Test
 ----
 
-Eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``; chain 7 shifts on
-``ring_clk``, the others on ``clk``. Shift needs ``scan_en`` and ``test_mode``
-high with both resets inactive. Memory BIST is started and read over the ring;
-``bist_done`` and ``bist_fail`` also give the result on pins.
+Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chain 7
+shifts on ``ring_clk`` and the others on ``clk``. Shift needs ``scan_en`` and
+``test_mode`` high with both resets held inactive, and runs at 20 MHz. With
+``test_mode`` low the chain outputs are held low.
+
+Memory BIST is started over the ring with BIST_START in the drained state, and
+runs March C- on all twelve SRAMs in 2,824 ``clk`` cycles. The result is read
+over the ring (STATUS and BIST_FAIL) and is also given on ``bist_done`` and
+``bist_fail``, which are synchronized to ``ring_clk``.
+
+What the views leave out
+------------------------
+
+* No model of the ``bist`` mode and no power data in the timing models.
+* No constraints of a capture mode.
+* The router's own database (schema 0.139, which OpenROAD 26Q2 cannot read).
+* Dynamic IR drop, and the drop of the chip's own grid and package.
+* Separate extractions per corner. Sign-off's slow and fast SPEF files are
+  the nominal extraction with its capacitance scaled by 1.12 and 0.88.

@@ -24,4 +24,7 @@ electromigration and the recorded run. R07 repeated R06's run on the same
 layout with the stale pending row removed and passed; its report lines are
 in ``excerpts/r07_signoff.txt``. R07 paths and clock tree: the worst paths of
 each mode and the clock tree of R07's layout, timed again from sign-off's
-extraction (``r07_paths_and_clock.rst``).
+extraction (``r07_paths_and_clock.rst``). The hand-off views were built from
+R07's layout and sign-off outputs; ``excerpts/r07_views.txt`` gives their
+timing read-back, the IR drop and electromigration figures, and the checks
+seen to fail.

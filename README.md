@@ -50,16 +50,16 @@ needs a reason from a report, a review or a failing test, recorded in
 
 Open points, none of which the sign-off counts as a miss:
 
-* One mutant of run R07's draw survives the testbench: the field reciprocal
-  memory's BIST read enable, which no port shows with fault-free memory
-  models. Of the three others, the workload run now catches one, and two are
+* Of the four mutants that survived run R07, the bist run's planted memory
+  faults and the workload run's spacing check now catch two, and two are
   proved to change no port (`doc/testplan.rst`, section Mutants).
 * The macro clock branch leads the registers' mean arrival by 0.83 ns at the
   slow corner (0.74 ns to the earliest register), against the plan's 0.8 ns;
   hold is met at every corner, by 0.069 ns at the fast one
   (`runs/r07_paths_and_clock.rst`).
-* The hand-off SDC sources the sign-off command's port-reference helper, and
-  the Liberty views leave out the exceptions between the two clocks.
+* No sign-off mode times a change of `scan_en`, which every mode holds by
+  case analysis, and the timing models give the reset ports a plain setup arc
+  in place of their one-period bound (`doc/integration.rst`).
 
 ## Using it
 
@@ -70,7 +70,7 @@ Open points, none of which the sign-off counts as a miss:
 | `make synth` | synthesis into `build/synth` |
 | `make finish` | layout to a routed, filled GDS in `build/flow` |
 | `make signoff` | rebuilds the layout, runs the whole sign-off command and the project's own checks |
-| `make views` | hand-off views into `build/views` |
+| `make -j2 views` | hand-off views into `build/views`, timed and read back (`doc/integration.rst`) |
 | `make timing-record` | worst paths of each mode and corner, and the clock arrival at every sink, from sign-off's extraction into `build/timing-record` |
 | `make cases` | regenerates the testbench cases from the reference model |
 
@@ -80,10 +80,10 @@ The test command is `make ci` (CI runs `.ci/run`, which calls it).
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off itself),
-OpenROAD-flow-scripts, OpenROAD, Verilator, Yosys, SymbiYosys with Z3,
-KLayout and Python 3 with NumPy. Synthesis, simulation, equivalence and place
-and route run on the team's tools, which `tools/` names together with their
-versions; see `tools/README.rst`.
+OpenROAD-flow-scripts, OpenROAD, OpenSTA, Verilator, Yosys, SymbiYosys with
+Z3, KLayout and Python 3 with NumPy. Synthesis, simulation, equivalence and
+place and route run on the team's tools, which `tools/` names together with
+their versions; see `tools/README.rst`.
 
 ## Documents
 
