@@ -30,9 +30,10 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 .PHONY: floorplan place placed-def cts grt route finish layout-images
 
-# The scripts that write the hand-off views are no part of the layout.
+# The scripts that write the hand-off views and the timing record are no part of the layout.
 VIEW_SOURCES = flow/write_views.tcl flow/tap_list.py flow/write_sdc.py flow/view_timing.tcl flow/write_database.tcl \
-               flow/timing_table.py flow/model_check.tcl
+               flow/timing_table.py flow/model_check.tcl flow/timing_session.tcl flow/report_paths.tcl \
+               flow/report_clock_tree.tcl
 FLOW_SOURCES = $(filter-out $(VIEW_SOURCES),$(wildcard flow/*.mk flow/*.py flow/*.tcl flow/hooks/*.tcl constraints/*.sdc))
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FLOW_SOURCES)
