@@ -9,9 +9,9 @@ how each file was made, and what the block expects from its surroundings.
 Hand-off views
 --------------
 
-``make -j2 views`` builds the set into ``build/views`` from the signed-off
-layout of run R07 and from the outputs of its sign-off run. Every file below
-comes from that target.
+``make -j2 views`` builds the set into ``build/views`` from the layout of the
+last ``make signoff`` and from the outputs of that sign-off run. Every file
+below comes from that target. The released set was built from run R08.
 
 ===============================  ===========================================================
 file                             contents and origin

@@ -289,14 +289,13 @@ Mutants
 
 Sign-off run R07 left four mutants that no run caught. Two are now caught:
 one by a new check in the workload run, one by the bist run's planted memory
-faults. The other two are proved to change nothing at the block's ports. Mutant numbers are those of the sign-off
-draw. With the new check, the mutant check (design, bench, coverage and
-mutants only) catches these figures on the same draw:
+faults. The other two are proved to change nothing at the block's ports.
+Mutant numbers are those of the sign-off draw, which run R08 drew again:
 
 ========================  =========  ==========  ===
-draw                      R07        now         bar
+draw                      R07        R08         bar
 ========================  =========  ==========  ===
-all modules               29 of 30   29 of 30    26
+all modules               29 of 30   30 of 30    26
 control logic             17 of 20   18 of 20    14
 ========================  =========  ==========  ===
 

@@ -5,18 +5,23 @@ One row per run that decided something. Slack is at the slow corner in the
 functional mode unless noted; hold is the worst over corners. Area is the
 standard-cell area, macros excluded.
 
-======  =====================  ==============  ========  ========  =========  ========  ===========  ===================================
+======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 run     stage reached          setup WNS (ns)  TNS (ns)  hold (ns)  overflow   DRC       area (um2)   outcome
-======  =====================  ==============  ========  ========  =========  ========  ===========  ===================================
-R01     synthesis              +0.17 (est.)    --        --        --         --        556,000      ROW_BITS 13 chosen by cell count
-R02     detailed placement     -14.54          --        -0.46     43 tracks  --        683,927      scan_in false in func; quantizer
-                                                                                                     regions needed
-R03     routed GDS             +0.38           0         +0.06     3 tracks   0         683,983      channels widened; routed clean
-R04     whole sign-off         met             0         met       --         0 (main)  --           five checks failed, each mended
-R05     whole sign-off         +0.626          0         +0.054    --         0         671,718      all pass but record; EM fails
-R06     whole sign-off         +0.581          0         +0.069    --         0         666,527      grid fixed; EM passes; recorded
-R07     whole sign-off         +0.581          0         +0.069    --         0         666,527      SIGNOFF PASS (commit c9c9de9)
-======  =====================  ==============  ========  ========  =========  ========  ===========  ===================================
+======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
+R01     synthesis              +0.17 (est.)    --        --         --         --        556,000      ROW_BITS 13 chosen by cell count
+R02     detailed placement     -14.54          --        -0.46      43 tracks  --        683,927      scan_in false in func; quantizer
+                                                                                                      regions needed
+R03     routed GDS             +0.38           0         +0.06      3 tracks   0         683,983      channels widened; routed clean
+R04     whole sign-off         met             0         met        --         0 (main)  --           five checks failed, each mended
+R05     whole sign-off         +0.626          0         +0.054     --         0         671,718      all pass but record; EM fails
+R06     whole sign-off         +0.581          0         +0.069     --         0         666,527      grid fixed; EM passes; recorded
+R07     whole sign-off         +0.581          0         +0.069     --         0         666,527      SIGNOFF PASS (commit c9c9de9)
+R08     clean make signoff     +0.581          0         +0.069     --         0         666,527      SIGNOFF PASS, 31 checks, own checks
+                                                                                                      pass (commit aa49833)
+R09     release bars           +0.581          0         +0.069     --         0         666,527      SIGNOFF PASS at --release, 3 of 3
+                                                                                                      faults caught (commit aa49833)
+D01     kit's extra DRC rules  --              --        --         --         running   --           started on R07's GDS, 4 threads
+======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
 R04 first whole sign-off run, R05 second whole sign-off run, R06 grid for
@@ -28,3 +33,9 @@ extraction (``r07_paths_and_clock.rst``). The hand-off views were built from
 R07's layout and sign-off outputs; ``excerpts/r07_views.txt`` gives their
 timing read-back, the IR drop and electromigration figures, and the checks
 seen to fail.
+
+R08 (``r08_closure_run.rst``) rebuilt everything from a clean checkout with
+``make signoff`` and passed with the planted faults and the outline goal in.
+R09 (``r09_release.rst``) ran the release bars on R08's build, and the
+hand-off views were built from it. D01 is the one run of the kit's extra DRC
+rules on the signed-off GDS.
