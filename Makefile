@@ -93,6 +93,16 @@ signoff: finish
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)
 	$(MAKE) scan-shift reset-x check-em
 
+# KIT'S EXTRA DRC RULES
+# The extra rules run on one core and did not finish on the whole die in two hours, so they run on
+# twenty overlapping tiles of the final GDS. Markers next to a cut come from the cut and are left out.
+EXTRA_DRC_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc
+
+.PHONY: extra-drc
+extra-drc:
+	$(PYTHON) signoff/extra_drc_tiles.py $(FLOW_RESULTS)/6_final.gds --deck $(EXTRA_DRC_DECK) \
+	    --tiles 5x4 --overlap 10 --jobs 7 --threads 2 --out $(BUILD)/checks/extra_drc
+
 # RELEASE
 # The release bars, on the layout and the currents of the last make signoff.
 release:

@@ -278,3 +278,7 @@ What the views leave out
 * Dynamic IR drop, and the drop of the chip's own grid and package.
 * Separate extractions per corner. Sign-off's slow and fast SPEF files are
   the nominal extraction with its capacitance scaled by 1.12 and 0.88.
+* Fill. The GDS has no Activ, GatPoly or metal fill, and the kit's density
+  rules fail on the block alone (run D01). The chip's fill step must cover the
+  block outside the keep-out, and the block's timing was signed off without
+  fill.

@@ -20,7 +20,8 @@ R08     clean make signoff     +0.581          0         +0.069     --         0
                                                                                                       pass (commit aa49833)
 R09     release bars           +0.581          0         +0.069     --         0         666,527      SIGNOFF PASS at --release, 3 of 3
                                                                                                       faults caught (commit aa49833)
-D01     kit's extra DRC rules  --              --        --         --         running   --           started on R07's GDS, 4 threads
+D01     kit's extra DRC rules  --              --        --         --         0 extra   --           whole die stopped at 2 h; 20 tiles
+                                                                                                      pass; density fails (no fill)
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
@@ -37,5 +38,5 @@ seen to fail.
 R08 (``r08_closure_run.rst``) rebuilt everything from a clean checkout with
 ``make signoff`` and passed with the planted faults and the outline goal in.
 R09 (``r09_release.rst``) ran the release bars on R08's build, and the
-hand-off views were built from it. D01 is the one run of the kit's extra DRC
-rules on the signed-off GDS.
+hand-off views were built from it. D01 (``d01_extra_drc.rst``) ran the kit's
+extra DRC rules and density rules on the signed-off GDS.

@@ -43,6 +43,7 @@ and `runs/`.
 | BIST passes on the final netlist | passes, and fails naming the macro for each planted fault | R08 gatesim |
 | cells about 32,000 (ceiling 64,000) | 32,974 logic cells at ROW_BITS 13 | R08 |
 | DRC (main rules), LVS, antenna | clean | R08 |
+| DRC, the kit's extra rules | no marker, run on 20 overlapping tiles | D01 |
 | coverage 90% lines and branches; mutants 26 of 30, 14 of 20 | 99.5%, 98.6%; 30 of 30, 18 of 20 | R08 |
 | every scan chain shifts; no control output unknown after reset | 8 chains pass; none unknown | R08 own checks |
 
@@ -69,11 +70,14 @@ Closed since the first signed-off run (R07):
 
 Open points, none of which the sign-off counts as a miss:
 
-* The kit's extra DRC rules, which a release of this size leaves out, had
-  not finished on the signed-off GDS when this README was written; see the
-  D01 row of `runs/index.rst`.
-* Sign-off's DRC did not check density (its note: "density was not
-  checked").
+* The kit's extra DRC rules, which a release of this size leaves out, did not
+  finish on the whole die in two hours, in deep or in flat mode. `make
+  extra-drc` runs them on twenty overlapping tiles instead, and found no
+  marker away from the cuts (run D01, 33.5 minutes); a fault reaching over
+  8.5 um across a seam would not be seen.
+* The block carries no fill, so the kit's density rules, which sign-off does
+  not check, fail on every metal layer and on Activ (run D01). Fill is left to
+  the chip's fill step, and the block was timed without it.
 * No sign-off mode times a change of `scan_en`, which every mode holds by
   case analysis, and the timing models give the reset ports a plain setup arc
   in place of their one-period bound (`doc/integration.rst`).
@@ -95,6 +99,7 @@ Open points, none of which the sign-off counts as a miss:
 | `make signoff` | rebuilds the layout, runs the whole sign-off command and the project's own checks |
 | `make release` | the sign-off command's release bars on the last `make signoff` build, into `build/signoff/release` |
 | `make -j2 views` | hand-off views into `build/views`, timed and read back (`doc/integration.rst` lists every file) |
+| `make extra-drc` | the kit's extra DRC rules on twenty overlapping tiles of the final GDS, into `build/checks/extra_drc` |
 | `make timing-record` | worst paths of each mode and corner, and the clock arrival at every sink, from sign-off's extraction into `build/timing-record` |
 | `make cases` | regenerates the testbench cases from the reference model |
 
