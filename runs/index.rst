@@ -20,6 +20,8 @@ R08     clean make signoff     +0.581          0         +0.069     --         0
                                                                                                       pass (commit aa49833)
 R09     release bars           +0.581          0         +0.069     --         0         666,527      SIGNOFF PASS at --release, 3 of 3
                                                                                                       faults caught (commit aa49833)
+R10     release bars           +0.581          0         +0.069     --         0         666,527      SIGNOFF PASS at --release on commit
+                                                                                                      fafe659, with the density row
 D01     kit's extra DRC rules  --              --        --         --         0 extra   --           whole die stopped at 2 h; 20 tiles
                                                                                                       pass; density fails (no fill)
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
@@ -38,5 +40,7 @@ seen to fail.
 R08 (``r08_closure_run.rst``) rebuilt everything from a clean checkout with
 ``make signoff`` and passed with the planted faults and the outline goal in.
 R09 (``r09_release.rst``) ran the release bars on R08's build, and the
-hand-off views were built from it. D01 (``d01_extra_drc.rst``) ran the kit's
+hand-off views were built from it. R10 repeated the release bars on the same
+build at commit fafe659, with the project's own density row in
+``signoff/pending`` (``excerpts/r10_release.txt``). D01 (``d01_extra_drc.rst``) ran the kit's
 extra DRC rules and density rules on the signed-off GDS.

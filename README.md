@@ -27,7 +27,8 @@ planted faults caught. `make views` built the hand-off set from the same build.
 after the run, is the project's own and lists the density rules (below).
 Later commits change this README, `doc/` and
 `runs/`, add `make extra-drc` (`signoff/extra_drc_tiles.py`) and that pending row,
-none of which a step of `make signoff` reads.
+none of which a step of `make signoff` reads. At commit fafe659, with that
+row in place, `make release` on the same build passed again (run R10).
 
 | target (requirements) | measured | run |
 |---|---|---|
