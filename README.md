@@ -23,12 +23,12 @@ four-state reset and electromigration checks passed on the same layout. The
 command's release bars then ran on that build with `make release` (run R09)
 and also ended in `SIGNOFF PASS mauke_dct: 31 passed`, with all three
 planted faults caught. `make views` built the hand-off set from the same build.
-`signoff/pending` holds no row of the command's checks; its one row, added
+`signoff/pending` holds no row of the command's checks. Its one row, added
 after the run, is the project's own and lists the density rules (below).
-Later commits change this README, `doc/` and
-`runs/`, add `make extra-drc` (`signoff/extra_drc_tiles.py`) and that pending row,
-none of which a step of `make signoff` reads. At commit fafe659, with that
-row in place, `make release` on the same build passed again (run R10).
+Later commits change this README, `doc/` and `runs/`, and add `make
+extra-drc` (`signoff/extra_drc_tiles.py`) and that pending row, none of which
+a step of `make signoff` reads. At commit fafe659, with that row in place,
+`make release` on the same build passed again (run R10).
 
 | target (requirements) | measured | run |
 |---|---|---|
