@@ -230,9 +230,11 @@ module core_ctrl
       ADDR_ID: read_value = ID_VALUE;
       ADDR_STATUS: read_value = {6'd0, parked, err_align, err_bist, err_matrix, bist_pass, bist_done_flag,
                                  bist_active, matrices_valid, stop_pending, drained};
-      ADDR_NEXT_SETTINGS: read_value = {11'd0, next_settings.intra_dc_precision, next_settings.q_scale_type,
-                                        next_settings.intra_vlc_format, next_settings.alternate_scan};
-      ADDR_ACTIVE_SETTINGS: read_value = {11'd0, active_settings.intra_dc_precision, active_settings.q_scale_type,
+      ADDR_NEXT_SETTINGS: read_value = {10'd0, next_settings.frame_pred_frame_dct, next_settings.intra_dc_precision,
+                                        next_settings.q_scale_type, next_settings.intra_vlc_format,
+                                        next_settings.alternate_scan};
+      ADDR_ACTIVE_SETTINGS: read_value = {10'd0, active_settings.frame_pred_frame_dct,
+                                          active_settings.intra_dc_precision, active_settings.q_scale_type,
                                           active_settings.intra_vlc_format, active_settings.alternate_scan};
       ADDR_TOTAL_ZIGZAG_LO: read_value = total_zigzag[15:0];
       ADDR_TOTAL_ZIGZAG_HI: read_value = total_zigzag[31:16];
@@ -368,7 +370,7 @@ module core_ctrl
 
       if (perform && hs_write && (hs_addr == ADDR_NEXT_SETTINGS)) begin
         next_settings <= '{alternate_scan: hs_wdata[0], intra_vlc_format: hs_wdata[1], q_scale_type: hs_wdata[2],
-                           intra_dc_precision: hs_wdata[4:3]};
+                           intra_dc_precision: hs_wdata[4:3], frame_pred_frame_dct: hs_wdata[5]};
       end
 
       // A picture start copies the next settings into the bank not in use.

@@ -153,21 +153,25 @@ module decision
   end
 
   // CHOICE
-  // Ties go to frame.
+  // Ties go to frame. A picture with frame_pred_frame_dct set takes frame
+  // for every macroblock, and its totals count the frame path alone.
   logic [16:0] chosen_cost [2];
+  logic        field_allowed;
   logic        field_better;
   logic [16:0] lower_zigzag;
   logic [16:0] lower_alternate;
 
   assign chosen_cost[0] = settings.alternate_scan ? full_alternate[0] : full_zigzag[0];
   assign chosen_cost[1] = settings.alternate_scan ? full_alternate[1] : full_zigzag[1];
-  assign field_better = (chosen_cost[1] < chosen_cost[0]);
+  assign field_allowed = ~settings.frame_pred_frame_dct;
+  assign field_better = field_allowed & (chosen_cost[1] < chosen_cost[0]);
 
   always_ff @(posedge clk) begin
     if (stage_valid[6]) begin
       dec_field <= field_better;
-      lower_zigzag <= (full_zigzag[1] < full_zigzag[0]) ? full_zigzag[1] : full_zigzag[0];
-      lower_alternate <= (full_alternate[1] < full_alternate[0]) ? full_alternate[1] : full_alternate[0];
+      lower_zigzag <= (field_allowed && (full_zigzag[1] < full_zigzag[0])) ? full_zigzag[1] : full_zigzag[0];
+      lower_alternate <= (field_allowed && (full_alternate[1] < full_alternate[0])) ? full_alternate[1]
+                                                                                   : full_alternate[0];
     end
   end
 

@@ -8,6 +8,7 @@ package mauke_pkg;
 
   // PICTURE SETTINGS
   typedef struct packed {
+    logic       frame_pred_frame_dct;
     logic       alternate_scan;
     logic       intra_vlc_format;
     logic       q_scale_type;
