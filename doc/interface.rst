@@ -115,7 +115,7 @@ address  name              mode  bits
                                  [3] BIST_RUNNING, [4] BIST_DONE, [5] BIST_PASS,
                                  [6] ERR_MATRIX, [7] ERR_BIST, [8] ERR_ALIGN, [9] PARKED
 0x003    NEXT_SETTINGS     rw    [0] alternate_scan, [1] intra_vlc_format, [2] q_scale_type,
-                                 [4:3] intra_dc_precision
+                                 [4:3] intra_dc_precision, [5] frame_pred_frame_dct
 0x004    ACTIVE_SETTINGS   r     settings of the last picture admitted, same layout
 0x008    TOTAL_ZIGZAG_LO   r     bits [15:0] of the last finished picture's zigzag total
 0x009    TOTAL_ZIGZAG_HI   r     bits [31:16]
@@ -152,7 +152,11 @@ Where requests meet
 * A STOP in the middle of a picture takes effect at the input's next picture
   boundary; the picture in progress is coded to its end.
 * NEXT_SETTINGS written in any state applies from the next macroblock with the
-  picture-start flag that is admitted after the write completes.
+  picture-start flag that is admitted after the write completes. A write in
+  the cycle in which such a macroblock is admitted applies from the picture
+  after it. This holds for ``frame_pred_frame_dct`` as for every other bit, so
+  a write in mid-picture never changes the dct_type of the picture in
+  progress.
 * ``lvl_ready`` low in the same cycle as a decision: the read-out starts when
   the previous macroblock has been read, whatever ``lvl_ready`` does; it only
   delays the read address register.

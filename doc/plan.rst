@@ -149,15 +149,32 @@ bank's alternate_scan) it then picks field when the field cost is strictly
 lower than the frame cost, and frame otherwise. The predictors take the last
 DCs (Y3, Cb1, Cr1) of the chosen path.
 
+A picture whose bank has ``frame_pred_frame_dct`` set codes every macroblock
+with frame DCT. The host sets it for pictures whose two fields are one instant
+(film material, progressive_frame 1), for which ATSC A/53 Part 4 (section
+6.1.6) and SCTE 43 (section 7.1.6) require it. The macroblock modes of ISO/IEC
+13818-2 (section 6.2.5.1) then carry no dct_type, and frame DCT is implied.
+The decision then picks frame whatever the costs, the read-out sends the frame
+path's levels with ``lvl_dct_type`` at 0, and the predictors take the frame
+path's last DCs. The field path still runs in lock step and its levels and
+costs are dropped, so admission, the 512-cycle spacing, the stop, BIST and
+both resets behave exactly as in any other picture. A write of
+``frame_pred_frame_dct`` travels with the picture's bank like every other
+setting, so it never changes a picture already admitted.
+
 The totals add, for each scan, the lower of the two paths' full costs under
 that scan, both with the predictors of the path actually chosen before this
 macroblock. They count the bits that each scan would have cost with dct_type
-chosen for that scan. A picture ends at the decision of a macroblock that
-carries the picture-end flag, before the decision of a macroblock that carries
-the picture-start flag, or on entry to the drained state, whichever comes
-first. When a picture that holds at least one macroblock ends, its totals and
-macroblock count are copied to ``TOTAL_ZIGZAG``, ``TOTAL_ALTERNATE`` and
-``TOTAL_MBS``, and the running sums restart at zero.
+chosen for that scan. In a picture with ``frame_pred_frame_dct`` set, field
+DCT is not available to either scan, so each total adds the frame path's full
+cost under that scan, with the frame path's predictors. The totals then advise
+the next picture's scan with the costs that such a picture can actually use. A
+picture ends at the decision of a macroblock that carries the picture-end
+flag, before the decision of a macroblock that carries the picture-start flag,
+or on entry to the drained state, whichever comes first. When a picture that
+holds at least one macroblock ends, its totals and macroblock count are copied
+to ``TOTAL_ZIGZAG``, ``TOTAL_ALTERNATE`` and ``TOTAL_MBS``, and the running
+sums restart at zero.
 
 Read-out
 --------
