@@ -26,6 +26,25 @@ check-cases:
 test-model:
 	$(PYTHON) model/test_model.py
 
+# RELEASE 1.0 LAYOUT
+# The ECO of release 1.1 starts from release 1.0's routed layout. That layout is rebuilt from release
+# 1.0's own commit, taken from the repository's history, by that commit's own Makefile, so that no
+# later change to the flow can alter it. The rebuilt DEF must equal run R08's byte for byte.
+RELEASE_1_0 = aa49833
+RELEASE_1_0_DEF_SHA256 = 6b22a159be5458e7b7abde5f829e937b5497fa4d6c8f2042c3519e8530eccb87
+START_DIR = $(abspath $(BUILD))/release-1.0
+START_RESULTS = $(START_DIR)/build/flow/results/ihp-sg13g2/mauke_dct/base
+
+.PHONY: release-1.0
+release-1.0:
+	@git cat-file -e $(RELEASE_1_0)^{commit} 2> /dev/null || { echo "release-1.0: commit $(RELEASE_1_0) is not in this clone's history"; exit 1; }
+	@if [ "$$(cat $(START_DIR)/src/.commit 2> /dev/null)" != "$$(git rev-parse $(RELEASE_1_0))" ]; then \
+	    rm -rf $(START_DIR)/src && mkdir -p $(START_DIR)/src && \
+	    git archive $(RELEASE_1_0) | tar -x -C $(START_DIR)/src && git rev-parse $(RELEASE_1_0) > $(START_DIR)/src/.commit; \
+	fi
+	$(MAKE) -C $(START_DIR)/src BUILD=$(START_DIR)/build finish
+	echo "$(RELEASE_1_0_DEF_SHA256)  $(START_RESULTS)/6_final.def" | sha256sum --check
+
 # SIGN-OFF CHECKS
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff-bench -j $(JOBS)

@@ -129,7 +129,10 @@ address  name              mode  bits
                                  1 chroma) at raster position p; drained state only
 =======  ================  ====  ============================================================
 
-Reads of unlisted addresses return 0, and writes to them do nothing.
+Reads of unlisted addresses return 0, and writes to them do nothing. Unlisted
+bits of a listed register read 0 and must be written 0, and writes to
+read-only registers do nothing. Bit 5 of NEXT_SETTINGS was unlisted before
+release 1.1, so host code that wrote it as 1 now selects frame DCT.
 MATRIX reads return the frame path's word. Every register resets to 0 on a
 core reset except STATUS[0] (DRAINED) and STATUS[9] (PARKED), which reset to
 1, so STATUS reads 0x0201 after a core reset.
@@ -152,11 +155,34 @@ Where requests meet
 * A STOP in the middle of a picture takes effect at the input's next picture
   boundary; the picture in progress is coded to its end.
 * NEXT_SETTINGS written in any state applies from the next macroblock with the
-  picture-start flag that is admitted after the write completes. A write in
-  the cycle in which such a macroblock is admitted applies from the picture
-  after it. This holds for ``frame_pred_frame_dct`` as for every other bit, so
-  a write in mid-picture never changes the dct_type of the picture in
-  progress.
+  picture-start flag that is admitted after the core performs the write. A
+  write performed in the cycle in which such a macroblock is admitted applies
+  from the picture after it. This holds for ``frame_pred_frame_dct`` as for
+  every other bit, so a write in mid-picture never changes the settings of
+  the picture in progress, and every macroblock of a picture is coded with
+  one set of settings.
+* Admission is not visible at the ports, so the host places the write for
+  picture P by what it can see. A write whose response (without retry) has
+  come back before the first beat of P's first macroblock is offered on
+  ``pp_*``, and that was requested after the beat of the previous picture
+  that carries ``lvl_pic_first``, applies to P. Outside that window the
+  picture it reaches is not defined by the ports. A write in the drained
+  state always applies to the first picture admitted after RELEASE. The
+  packer needs ``frame_pred_frame_dct``, ``alternate_scan`` and the other
+  settings for its picture headers, and takes them from the host, which
+  wrote them in one of these ways.
+* A read of ACTIVE_SETTINGS performed in the cycle in which a picture-start
+  macroblock is admitted returns the settings from before that admission.
+* TOTAL_* change only at a picture end. Reading them in the drained state
+  gives one picture's figures; while pictures are running, the host reads
+  TOTAL_MBS before and after the four total words and repeats the reads if
+  the picture ended in between (two equal TOTAL_MBS readings can still
+  straddle pictures of the same size, so the drained state is the safe
+  case). The host pairs the totals with the settings that it wrote for that
+  picture.
+* A macroblock without the picture-start flag that follows a picture-end
+  macroblock is coded with the settings bank of the picture before it and
+  counted in a new picture's totals.
 * ``lvl_ready`` low in the same cycle as a decision: the read-out starts when
   the previous macroblock has been read, whatever ``lvl_ready`` does; it only
   delays the read address register.

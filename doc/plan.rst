@@ -266,7 +266,9 @@ a retry in the second case.
 * A core reset alone clears every core register (settings, matrices-valid,
   errors, totals, BIST results), loses the macroblocks in flight and returns
   to the drained state. Reciprocal memory contents are kept but not trusted
-  (MATRIX_VALID must be written again). The ring node keeps its state.
+  (MATRIX_VALID must be written again). NEXT_SETTINGS reads 0 afterwards,
+  ``frame_pred_frame_dct`` included, so the host writes it again before
+  RELEASE. The ring node keeps its state.
 * A ring reset alone clears the ring node and the BIST status outputs. The
   core keeps coding; a transfer in flight is performed once or not at all.
 * The BIST status pins follow ``bist_done`` through a synchronizer; the
