@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed twice by reviewers who had only the requirements and
-the plan. Each finding below has a failing case, the fix that the plan took
+the plan, and its change for release 1.1 once more by a reviewer who had only
+the requirements, the specification and the change. Each finding below has a failing case, the fix that the plan took
 (or the reason for none), and the test or run that covers it. Runs named
 ``test=...`` are runs of the top-level testbench.
 
@@ -239,3 +240,99 @@ record, none in the design. Each is closed by the run or check named.
      - ``make ci`` ended with a fixed "9 passed" line whatever it ran.
      - It prints the steps that ran, and the one that failed.
      - CI log
+
+Release 1.1 review
+------------------
+
+The change that adds ``frame_pred_frame_dct`` was reviewed with concrete
+cases: a write in mid-picture, a picture-start macroblock admitted in the
+cycle of the write, a stop pending, BIST after such a picture, and a core
+reset between pictures and in mid-picture. All five behave as specified. The
+review also found that two settings banks suffice for one-macroblock pictures
+with the bit alternating, since a bank is overwritten only after the
+macroblock two before it has been read out. The RTL took no change from the
+findings below; the specification did.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - N1
+     - high
+     - The level stream does not say whether a picture was coded with
+       ``frame_pred_frame_dct``, and admission is invisible at the ports, so
+       a host that writes the bit at the wrong moment (a STOP while the next
+       picture's first macroblock is already buffered) and a packer that
+       writes the picture header from it disagree with the block.
+     - No port is added, since the ECO keeps the ports of release 1.0. The
+       interface note gives the port-level window in which a write reaches
+       picture P, and the drained state as the always-safe case; the packer
+       takes the settings from the host, as for the other settings.
+     - ``test=pictures`` (writes inside the window in mid-picture, and in
+       the drained state, each picture checked against the model)
+   * - N2
+     - medium
+     - "After the write completes" was undefined at the ports: the core
+       performs the write several ``ring_clk`` cycles before the host sees
+       the response.
+     - Defined as the cycle in which the core performs the write, with the
+       window of N1 stated in port terms and one set of settings for every
+       macroblock of a picture.
+     - ``test=pictures``
+   * - N3
+     - medium
+     - TOTAL_* can't be paired with the setting that produced them, since
+       ACTIVE_SETTINGS already shows the next picture when they change.
+     - No register is added (smallest change). The interface note states
+       that the host pairs the totals with the settings it wrote for the
+       picture, and how to read them consistently.
+     - ``test=pictures`` (totals of pictures with the bit set and clear,
+       read in the drained state and checked against the model)
+   * - N4
+     - medium
+     - The change had no model or bench part, and a settings vector held in
+       five bits anywhere would drop the new bit without an error.
+     - The model, the cases and the bench follow the specification. Every
+       unit carries the settings as the package's structure type, so no
+       width is written out.
+     - ``test=pictures`` (macroblocks where field would win, coded with the
+       bit set and clear), ``make test-model``
+   * - N5
+     - low
+     - After a core reset NEXT_SETTINGS reads 0, so a host that only
+       rewrites MATRIX_VALID codes the next film picture with field DCT
+       allowed.
+     - The plan states that the host writes NEXT_SETTINGS again after a core
+       reset.
+     - ``test=reset_core`` (NEXT_SETTINGS reads 0 after the reset)
+   * - N6
+     - low
+     - Release 1.0 ignored bit 5, and no rule said what unlisted bits read or
+       what writes to read-only registers do.
+     - Unlisted bits read 0 and must be written 0; writes to read-only
+       registers do nothing; the compatibility note for bit 5 is in the
+       interface note.
+     - ``test=pictures`` (0xFFFF written to NEXT_SETTINGS reads back 0x003F)
+   * - N7
+     - low
+     - A read of ACTIVE_SETTINGS in the cycle of a picture-start admission
+       had no stated result.
+     - The interface note states that it returns the settings from before
+       the admission (the read value is taken from the bank index of that
+       cycle).
+     - Not tested at the ports, since admission is not visible there; the
+       statement rests on the read path of the control unit
+   * - N8
+     - low
+     - Older than the change: the halves of a total can come from two
+       pictures, and a macroblock without the picture-start flag after a
+       picture end keeps the previous bank.
+     - The interface note states both, and how the host reads the totals
+       consistently.
+     - Not tested; both follow from the register and bank rules that the
+       other runs cover
