@@ -283,13 +283,23 @@ def workload_case():
     )
 
 
+def frame_wins(planes, settings, weights, code):
+    """True when frame DCT costs less than field DCT under both scans, at a slice start."""
+    recips = np.array([[model.reciprocal(w) for w in weights]] * 2)
+    words = model.pack_samples(*planes)
+    predictors = (1 << (7 + settings.intra_dc_precision),) * 3
+    costs = [model.full_costs(model.run_path(words, field, settings, recips, code), predictors)
+             for field in (False, True)]
+    return all(costs[0][scan] < costs[1][scan] for scan in (0, 1))
+
+
 def pictures_case():
     rng = np.random.default_rng(4202)
     plan = [
         (Settings(0, 0, 0, 0), 0, (0, 6), False),
-        (Settings(1, 1, 1, 1), 0, (0, 4, 8), True),
+        (Settings(1, 1, 1, 1, frame_pred_frame_dct=1), 0, (0, 4, 8), True),
         (Settings(1, 0, 1, 2), 1, (0, 7), True),
-        (Settings(0, 1, 0, 3), 1, (0, 5), True),
+        (Settings(0, 1, 0, 3, frame_pred_frame_dct=1), 1, (0, 5), True),
     ]
     interlaced = ({2, 5, 9}, {1, 6, 7, 11}, {3, 4, 10}, {0, 8, 9})
 
@@ -303,6 +313,15 @@ def pictures_case():
             planes = interlaced_planes(rng) if index in interlaced[number] else natural_planes(rng)
             macroblocks.append(macroblock(planes, int(codes[12 * number + index])))
         pictures.append(picture(settings, matrix_set, macroblocks, slice_starts, pic_last))
+
+    # One macroblock that codes the same with frame_pred_frame_dct set or clear, so that a
+    # settings write racing its admission changes ACTIVE_SETTINGS alone.
+    settings = Settings(0, 0, 1, 1)
+    code = 6
+    planes = natural_planes(rng)
+    while not frame_wins(planes, settings, FLAT_MATRIX, code):
+        planes = natural_planes(rng)
+    pictures.append(picture(settings, 1, [macroblock(planes, code)]))
 
     return Case(
         matrices=[(model.DEFAULT_INTRA_MATRIX, model.DEFAULT_INTRA_MATRIX),
@@ -417,12 +436,14 @@ def run_case(case, row_bits=None):
 
 
 def case_statistics(block):
-    stats = {"frame": 0, "field": 0, "ties": 0, "run_escapes": 0, "level_escapes": 0,
+    stats = {"frame": 0, "field": 0, "ties": 0, "forced": 0, "run_escapes": 0, "level_escapes": 0,
              "run_31": 0, "eob_only": 0, "clipped": 0}
     for result in block.results:
         stats["field" if result.dct_type else "frame"] += 1
         scan_index = result.settings.alternate_scan
         stats["ties"] += result.frame_cost[scan_index] == result.field_cost[scan_index]
+        stats["forced"] += bool(result.settings.frame_pred_frame_dct
+                                and result.field_cost[scan_index] < result.frame_cost[scan_index])
         chosen = result.chosen
         stats["clipped"] += int((np.abs(chosen.levels[:, 1:]) == 2047).sum())
         for levels in chosen.levels:

@@ -97,15 +97,16 @@ class Settings:
     intra_vlc_format: int = 0
     q_scale_type: int = 0
     intra_dc_precision: int = 0
+    frame_pred_frame_dct: int = 0
 
     @classmethod
     def from_word(cls, word):
-        return cls(word & 1, (word >> 1) & 1, (word >> 2) & 1, (word >> 3) & 3)
+        return cls(word & 1, (word >> 1) & 1, (word >> 2) & 1, (word >> 3) & 3, (word >> 5) & 1)
 
     @property
     def word(self):
         return (self.alternate_scan | self.intra_vlc_format << 1 | self.q_scale_type << 2
-                | self.intra_dc_precision << 3)
+                | self.intra_dc_precision << 3 | self.frame_pred_frame_dct << 5)
 
 
 def reciprocal(weight):
@@ -396,15 +397,18 @@ class MaukeDct:
         frame_cost = full_costs(frame_path, self.predictors)
         field_cost = full_costs(field_path, self.predictors)
 
+        # no field DCT in a frame_pred_frame_dct picture
         scan = settings.alternate_scan
-        dct_type = int(field_cost[scan] < frame_cost[scan])
+        field_allowed = not settings.frame_pred_frame_dct
+        dct_type = int(field_allowed and field_cost[scan] < frame_cost[scan])
         result = MacroblockResult(mb, settings, frame_path, field_path, self.predictors,
                                   frame_cost, field_cost, dct_type)
         self.predictors = result.chosen.dc_last
 
         self.running[0] += 1
-        self.running[1] += min(frame_cost[0], field_cost[0])
-        self.running[2] += min(frame_cost[1], field_cost[1])
+        for index in (0, 1):
+            cost = min(frame_cost[index], field_cost[index]) if field_allowed else frame_cost[index]
+            self.running[1 + index] += cost
         if mb.pic_last:
             self.close_picture()
 

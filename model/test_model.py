@@ -1,3 +1,4 @@
+import dataclasses
 import pathlib
 import sys
 import traceback
@@ -287,6 +288,52 @@ def test_predictors_and_totals():
     assert (picture.mbs, picture.zigzag, picture.alternate) == (10, totals[0], totals[1])
 
 
+def test_frame_pred_frame_dct():
+    rng = np.random.default_rng(13)
+    interlaced = lambda y, x: 50 + 150 * (y % 2) + rng.integers(0, 9, size=y.shape)  # noqa: E731
+    smooth = lambda y, x: 90 + 3 * x + 2 * y + rng.integers(0, 5, size=y.shape)  # noqa: E731
+    stream = [mb_from(interlaced if index % 2 else smooth, qscale=2, pic_first=index == 0,
+                      slice_first=index == 0, pic_last=index == 5) for index in range(6)]
+
+    free = make_block(Settings(alternate_scan=1, intra_dc_precision=1))
+    forced = make_block(Settings(alternate_scan=1, intra_dc_precision=1, frame_pred_frame_dct=1))
+    for mb in stream:
+        free.push(mb)
+        forced.push(mb)
+    assert {r.dct_type for r in free.results} == {0, 1}
+
+    # frame for every macroblock, frame levels out, predictors and totals from the frame path
+    predictors = (256, 256, 256)
+    totals = [0, 0]
+    for result in forced.results:
+        assert result.dct_type == 0
+        assert all(beat.dct_type == 0 for beat in result.beats())
+        assert [beat.data for beat in result.beats()] == result.frame.words
+        assert result.predictors == predictors
+        assert result.frame_cost == model.full_costs(result.frame, predictors)
+        totals[0] += result.frame_cost[0]
+        totals[1] += result.frame_cost[1]
+        predictors = result.frame.dc_last
+    picture = forced.pictures[0]
+    assert (picture.zigzag, picture.alternate) == tuple(totals)
+    assert (picture.zigzag, picture.alternate) != (free.pictures[0].zigzag, free.pictures[0].alternate)
+    assert picture.settings.word == 0x29
+    assert Settings.from_word(0x29) == picture.settings
+
+    # a write in mid-picture waits for the next picture start
+    block = make_block(Settings(alternate_scan=1, intra_dc_precision=1))
+    for index, mb in enumerate(stream + stream):
+        if index == 2:
+            block.next_settings = Settings(alternate_scan=1, intra_dc_precision=1, frame_pred_frame_dct=1)
+        if index == 8:
+            block.next_settings = Settings(alternate_scan=1, intra_dc_precision=1)
+        block.push(mb)
+    assert [r.dct_type for r in block.results[:6]] == [r.dct_type for r in free.results]
+    assert [r.dct_type for r in block.results[6:]] == [0] * 6
+    assert block.pictures[0] == free.pictures[0]
+    assert block.pictures[1] == forced.pictures[0]
+
+
 def test_in_macroblock_dc_costs():
     block = make_block()
     result = block.push(mb_from(lambda y, x: 16 * (x // 8) + 64 * (y // 8),
@@ -383,6 +430,35 @@ def test_designed_blocks_hit_targets():
         assert entries | escapes <= pairs
 
 
+def test_pictures_case_settings():
+    case = gen_cases.pictures_case()
+    block = gen_cases.run_case(case)
+    flags = [pic.settings.frame_pred_frame_dct for pic in case.pictures]
+    assert 0 in flags[:-1] and 1 in flags[:-1]
+    assert all(a != b for a, b in zip(flags[:-2], flags[1:-1]))
+
+    first = 0
+    for pic, totals in zip(case.pictures, block.pictures):
+        results = block.results[first:first + len(pic.macroblocks)]
+        first += len(pic.macroblocks)
+        scan = pic.settings.alternate_scan
+        field_wins = [r.field_cost[scan] < r.frame_cost[scan] for r in results]
+        flipped = dataclasses.replace(pic.settings, frame_pred_frame_dct=1 - pic.settings.frame_pred_frame_dct)
+        other = gen_cases.run_case(gen_cases.Case(case.matrices, [gen_cases.Picture(
+            flipped, pic.matrix_set, pic.macroblocks)])).pictures[0]
+        if len(pic.macroblocks) == 1:
+            # the race picture codes the same either way
+            assert not any(field_wins)
+            assert (other.zigzag, other.alternate) == (totals.zigzag, totals.alternate)
+            continue
+        # field would win after macroblock 3 of every picture, so a setting applied early is seen
+        assert sum(field_wins[4:]) >= 2
+        assert other.zigzag != totals.zigzag and other.alternate != totals.alternate
+        if pic.settings.frame_pred_frame_dct:
+            assert all(r.dct_type == 0 for r in results)
+            assert sum(field_wins) >= 4
+
+
 def test_case_files_round_trip():
     folder = CASES_DIR / "stop_last"
     stim = read_hex(folder / "stim.hex")
@@ -407,7 +483,7 @@ def test_case_files_round_trip():
             matrix_set = line >> 80 & 255
             words = matrix[128 * matrix_set:128 * matrix_set + 128]
             block.load_matrix(words[:64], words[64:], matrix_set)
-            block.next_settings = Settings.from_word(line >> 88 & 31)
+            block.next_settings = Settings.from_word(line >> 88 & 63)
         block.push(mb)
     block.drain()
 
