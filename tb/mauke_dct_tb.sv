@@ -176,7 +176,7 @@ module mauke_dct_tb;
   int          picture_mbs [MAX_PICTURES];
 
   function automatic logic [15:0] picture_settings(input int picture);
-    return {11'd0, picture_mem[picture][92:88]};
+    return {10'd0, picture_mem[picture][93:88]};
   endfunction
 
   function automatic int picture_set(input int picture);
@@ -676,7 +676,9 @@ module mauke_dct_tb;
     end
   endtask
 
-  task automatic check_totals(input int picture);
+  // The totals of a finished picture, and ACTIVE_SETTINGS of the last picture admitted, which is
+  // the next one when pictures follow without a stop.
+  task automatic check_totals(input int picture, input int active_picture = -1);
     logic [15:0] zigzag_lo;
     logic [15:0] zigzag_hi;
     logic [15:0] alt_lo;
@@ -696,11 +698,12 @@ module mauke_dct_tb;
       fail($sformatf("picture %0d totals: zigzag %0d alternate %0d macroblocks %0d, expected %0d %0d %0d", picture,
                      {zigzag_hi, zigzag_lo}, {alt_hi, alt_lo}, mbs, picture_mem[picture][31:0],
                      picture_mem[picture][63:32], picture_mem[picture][79:64]));
-    if (active !== picture_settings(picture))
-      fail($sformatf("picture %0d: ACTIVE_SETTINGS %h, expected %h", picture, active, picture_settings(picture)));
-    step_end(mark, $sformatf("picture %0d totals (zigzag %0d, alternate %0d, %0d macroblocks) and settings",
+    if (active_picture < 0) active_picture = picture;
+    if (active !== picture_settings(active_picture))
+      fail($sformatf("picture %0d: ACTIVE_SETTINGS %h, expected %h", picture, active, picture_settings(active_picture)));
+    step_end(mark, $sformatf("picture %0d totals (zigzag %0d, alternate %0d, %0d macroblocks) and settings %h",
                              picture, picture_mem[picture][31:0], picture_mem[picture][63:32],
-                             picture_mem[picture][79:64]));
+                             picture_mem[picture][79:64], picture_settings(active_picture)));
   endtask
 
   // SCHEDULE
@@ -743,15 +746,24 @@ module mauke_dct_tb;
     return drive_queue.size() == 0 && !drive_holding;
   endfunction
 
-  function automatic bit entry_output_started(input int entry);
-    return monitor_pos > sched_mb_start[entry] || (monitor_pos == sched_mb_start[entry] && monitor_beat > 0);
+  function automatic bit entry_output_started(input int entry, input int mb = 0);
+    return monitor_pos > sched_mb_start[entry] + mb || (monitor_pos == sched_mb_start[entry] + mb && monitor_beat > 0);
   endfunction
 
-  task automatic wait_output_started(input int entry);
+  task automatic wait_output_started(input int entry, input int mb = 0);
     longint start;
     start = cycle;
-    while (!entry_output_started(entry) && cycle - start < 20000) @(negedge clk);
-    if (!entry_output_started(entry)) fail($sformatf("no output of picture %0d", sched_picture[entry]));
+    while (!entry_output_started(entry, mb) && cycle - start < 20000) @(negedge clk);
+    if (!entry_output_started(entry, mb)) fail($sformatf("no output of macroblock %0d of picture %0d", mb,
+                                                         sched_picture[entry]));
+  endtask
+
+  task automatic wait_output_done();
+    longint start;
+    start = cycle;
+    while ((monitor_pos < expect_queue.size() || monitor_beat != 0) && cycle - start < 20000) @(negedge clk);
+    if (monitor_pos < expect_queue.size()) fail($sformatf("%0d of %0d macroblocks came out", monitor_pos,
+                                                          expect_queue.size()));
   endtask
 
   // Stop once the given beat of the picture is in, so that the stop lands inside it.
@@ -961,10 +973,34 @@ module mauke_dct_tb;
     if (done && write && echo !== data) fail($sformatf("write of %h answered with %h", data, echo));
   endtask
 
+  // MACROBLOCK SPACING
+  // With neither the input nor the packer stalling, the plan admits the macroblocks of a picture
+  // without a bubble, so their first beats leave exactly 512 cycles apart.
+  task automatic first_beat_spacing(input int first, input int last, output longint shortest, output longint longest);
+    shortest = first_beat_cycle[first + 1] - first_beat_cycle[first];
+    longest = shortest;
+    for (int mb = first + 2; mb <= last; mb++) begin
+      if (first_beat_cycle[mb] - first_beat_cycle[mb - 1] < shortest)
+        shortest = first_beat_cycle[mb] - first_beat_cycle[mb - 1];
+      if (first_beat_cycle[mb] - first_beat_cycle[mb - 1] > longest)
+        longest = first_beat_cycle[mb] - first_beat_cycle[mb - 1];
+    end
+  endtask
+
+  task automatic check_spacing(input int first, input int last, input string what);
+    longint shortest;
+    longint longest;
+    int     mark;
+    mark = errors;
+    first_beat_spacing(first, last, shortest, longest);
+    if (shortest != 512 || longest != 512)
+      fail($sformatf("%s: macroblocks %0d to %0d cycles apart, expected 512", what, shortest, longest));
+    step_end(mark, $sformatf("%s: back-to-back macroblocks admitted every 512 cycles", what));
+  endtask
+
   // TESTS
   task automatic test_workload();
     int     mbs;
-    int     mark;
     real    figure;
     longint shortest;
     longint longest;
@@ -980,22 +1016,10 @@ module mauke_dct_tb;
       fail("workload picture too short for the figure");
     end else begin
       figure = real'(first_beat_cycle[mbs - 1] - first_beat_cycle[2]) / real'(mbs - 3);
-      shortest = first_beat_cycle[3] - first_beat_cycle[2];
-      longest = shortest;
-      for (int mb = 3; mb < mbs; mb++) begin
-        if (first_beat_cycle[mb] - first_beat_cycle[mb - 1] < shortest)
-          shortest = first_beat_cycle[mb] - first_beat_cycle[mb - 1];
-        if (first_beat_cycle[mb] - first_beat_cycle[mb - 1] > longest)
-          longest = first_beat_cycle[mb] - first_beat_cycle[mb - 1];
-      end
+      first_beat_spacing(2, mbs - 1, shortest, longest);
       $display("NOTE macroblock spacing from %0d to %0d cycles over macroblocks 2 to %0d", shortest, longest, mbs - 1);
       $display("FIGURE cycles_per_mb %0.2f", figure);
-
-      // admission without a bubble, since neither the input nor the packer stalls
-      mark = errors;
-      if (shortest != 512 || longest != 512)
-        fail($sformatf("macroblocks %0d to %0d cycles apart, expected 512", shortest, longest));
-      step_end(mark, "back-to-back macroblocks admitted every 512 cycles");
+      check_spacing(2, mbs - 1, "workload");
     end
   endtask
 
@@ -1008,8 +1032,16 @@ module mauke_dct_tb;
     for (int picture = 0; picture < picture_count; picture++) push_picture(picture);
     run_schedule(0);
     check_all_done();
+    check_ready_falls();
+  endtask
+
+  // The read-out stop assertion judges every fall of lvl_ready. A run that drives lvl_ready at
+  // random must also have seen enough falls.
+  task automatic check_ready_falls();
+    int mark;
     mark = errors;
     if (ready_falls < 50) fail($sformatf("lvl_ready fell only %0d times", ready_falls));
+    if (most_beats_after_fall > 4) fail($sformatf("%0d beats after a fall of lvl_ready", most_beats_after_fall));
     step_end(mark, $sformatf("read-out stop rule (lvl_ready fell %0d times, at most %0d beats after a fall)",
                              ready_falls, most_beats_after_fall));
   endtask
@@ -1057,51 +1089,154 @@ module mauke_dct_tb;
     step_end(mark, "a different request waits for the access in progress");
   endtask
 
+  // Settings for the next picture written while the one before it is coded: NEXT_SETTINGS reads
+  // the new value at once, ACTIVE_SETTINGS keeps the picture in progress until the next picture
+  // start, and the finished picture's totals are read while the next one runs.
+  task automatic settings_in_mid_picture(input int entry);
+    int mark;
+    int picture;
+    int next;
+    mark = errors;
+    picture = sched_picture[entry];
+    next = sched_picture[entry + 1];
+    wait_output_started(entry, 1);
+    reg_write(REG_NEXT_SETTINGS, picture_settings(next));
+    reg_expect(REG_NEXT_SETTINGS, picture_settings(next), 16'hFFFF, "NEXT_SETTINGS written in mid-picture");
+    reg_expect(REG_ACTIVE_SETTINGS, picture_settings(picture), 16'hFFFF, "ACTIVE_SETTINGS after a write in mid-picture");
+    step_end(mark, $sformatf("settings %h written during picture %0d, which keeps %h", picture_settings(next), picture,
+                             picture_settings(picture)));
+    wait_output_started(entry + 1);
+    check_totals(picture, next);
+  endtask
+
+  // A picture whose first macroblock completes at a chosen clk edge after a ring edge, while
+  // NEXT_SETTINGS is written from that ring edge on. The picture must take either the value
+  // before the write or the written one, and NEXT_SETTINGS must read the written one.
+  task automatic settings_race(input int picture, input int offset, input logic [15:0] old_value,
+                               input logic [15:0] new_value, output bit took_new);
+    int          entry;
+    int          first;
+    logic [15:0] echo;
+    logic [15:0] active;
+    bit          done;
+    longint      start;
+    wait_output_done();
+    add_entry(picture);
+    entry = sched_picture.size() - 1;
+    first = 128 * picture_first_mb[picture];
+    push_beats(first, 127);
+    start = cycle;
+    while (!driver_idle() && cycle - start < 2000) @(negedge clk);
+    if (!driver_idle()) fail("first beats of a picture not taken");
+    @(posedge ring_clk);
+    fork
+      ring_access(1'b1, REG_NEXT_SETTINGS, new_value, echo, done);
+      begin
+        repeat (offset) @(posedge clk);
+        @(negedge clk);
+        push_beats(first + 127, 128 * picture_mbs[picture] - 127);
+      end
+    join
+    if (!done || echo !== new_value) fail($sformatf("settings write of %h answered with %h", new_value, echo));
+    wait_output_started(entry);
+    reg_read(REG_ACTIVE_SETTINGS, active);
+    reg_expect(REG_NEXT_SETTINGS, new_value, 16'hFFFF, "NEXT_SETTINGS after a write racing a picture start");
+    took_new = active === new_value;
+    if (active !== old_value && active !== new_value)
+      fail($sformatf("offset %0d: ACTIVE_SETTINGS %h, expected %h or %h", offset, active, old_value, new_value));
+  endtask
+
+  // Sweep the picture start across the settings write one clk cycle at a time, from well before
+  // the write completes until the picture has taken the new value three times running. With
+  // one-cycle steps, one of them lands in the cycle in which the write completes, and that write
+  // must apply from the picture after.
+  task automatic settings_race_sweep(input int picture);
+    int          mark;
+    int          took_old;
+    int          took_new;
+    int          last_old;
+    bit          took;
+    logic [15:0] value;
+    mark = errors;
+    took_old = 0;
+    took_new = 0;
+    last_old = -1;
+    value = picture_settings(picture);
+    for (int offset = 0; offset < 48 && !(took_new >= 3 && offset > last_old + 3); offset++) begin
+      settings_race(picture, offset, value, value ^ 16'h0020, took);
+      value ^= 16'h0020;
+      if (took) begin
+        took_new++;
+      end else begin
+        took_old++;
+        last_old = offset;
+      end
+    end
+    if (took_old == 0 || took_new == 0)
+      fail($sformatf("the sweep never crossed the write (%0d old, %0d new)", took_old, took_new));
+    $display("NOTE settings race: the picture start took the old value up to offset %0d", last_old);
+    step_end(mark, $sformatf("NEXT_SETTINGS write racing a picture start: %0d pictures took the old value, %0d the new",
+                             took_old, took_new));
+  endtask
+
   task automatic test_pictures();
     int          finished;
     int          mark;
+    int          entry;
     load_case("pictures");
     power_on();
     ring_basics();
     ring_interleave();
-    for (int picture = 0; picture < picture_count - 1; picture++) push_picture(picture);
-    push_picture(picture_count - 1, 1);
 
-    // plain release
-    configure(sched_picture[0]);
+    // pictures 1, 0 and 1 back to back with lvl_ready high, each one's settings written during the
+    // picture before it
+    entry = sched_picture.size();
+    push_picture(1);
+    push_picture(0);
+    push_picture(1);
+    configure(1);
     control(CMD_RELEASE);
-    stop_picture(0);
+    settings_in_mid_picture(entry);
+    settings_in_mid_picture(entry + 1);
+    stop_picture(entry + 2);
     finish_picture(finished);
-    expect_entry(finished, 0);
+    expect_entry(finished, entry + 2);
+    for (int index = entry; index < entry + 3; index++)
+      check_spacing(sched_mb_start[index], sched_mb_start[index] + sched_mbs[index] - 1,
+                    $sformatf("picture %0d", sched_picture[index]));
 
-    // STOP and RELEASE in one write from the drained state release the core
+    // STOP and RELEASE in one write from the drained state release the core. Picture 0 has no
+    // picture-end flag, so the stop waits for the first beat of picture 2.
     mark = errors;
-    configure(sched_picture[1]);
+    entry = sched_picture.size();
+    push_picture(0);
+    push_picture(2);
+    push_picture(3, 1);
+    configure(0);
     control(CMD_STOP | CMD_RELEASE);
     reg_expect(REG_STATUS, 16'h0000, ST_DRAINED | ST_STOP_PENDING, "STOP with RELEASE");
     step_end(mark, "STOP with RELEASE from the drained state releases");
-    stop_picture(1);
+    stop_picture(entry);
     finish_picture(finished);
-    expect_entry(finished, 1);
+    expect_entry(finished, entry);
+
+    // pictures 2 and 3 back to back with random lvl_ready, the last macroblock held back
+    entry++;
+    ready_random = 1'b1;
+    configure(2);
+    control(CMD_RELEASE);
 
     // a stop cancelled by RELEASE
     mark = errors;
-    configure(sched_picture[2]);
-    control(CMD_RELEASE);
-    wait_output_started(2);
+    wait_output_started(entry);
     control(CMD_STOP);
     reg_expect(REG_STATUS, ST_STOP_PENDING, ST_STOP_PENDING | ST_DRAINED, "stop pending");
     control(CMD_RELEASE);
     reg_expect(REG_STATUS, 16'h0000, ST_STOP_PENDING | ST_DRAINED, "stop cancelled");
     step_end(mark, "RELEASE cancels a pending stop");
-    stop_picture(2);
-    finish_picture(finished);
-    expect_entry(finished, 2);
+    settings_in_mid_picture(entry);
 
     // requests outside the drained state, while the last macroblock is held back
-    configure(sched_picture[3]);
-    control(CMD_RELEASE);
-    wait_output_started(3);
     mark = errors;
     reg_write(9'(REG_MATRIX + 5), 16'h1234);
     reg_expect(REG_STATUS, ST_ERR_MATRIX, ST_ERRORS | ST_DRAINED | ST_BIST_RUNNING, "matrix write while running");
@@ -1123,16 +1258,30 @@ module mauke_dct_tb;
     reg_expect(REG_STATUS, ST_MATRICES_VALID, ST_ERRORS | ST_STOP_PENDING | ST_DRAINED | ST_MATRICES_VALID,
                "STOP with RELEASE while running");
     step_end(mark, "BIST start while running sets ERR_BIST, the error wins over CLEAR_ERRORS, STOP with RELEASE");
-    push_beats(128 * (picture_first_mb[sched_picture[3]] + picture_mbs[sched_picture[3]] - 1), 128);
-    stop_picture(3);
+    push_beats(128 * (picture_first_mb[3] + picture_mbs[3] - 1), 128);
+    stop_picture(entry + 1);
     finish_picture(finished);
-    expect_entry(finished, 3);
+    expect_entry(finished, entry + 1);
+    ready_random = 1'b0;
+    check_ready_falls();
 
     mark = errors;
     reg_expect(9'(REG_MATRIX + 5), matrix_mem[128 * loaded_set + 5], 16'hFFFF, "matrix word after a dropped write");
     reg_expect(REG_STATUS, ST_DRAINED | ST_MATRICES_VALID, ST_ERRORS | ST_DRAINED | ST_MATRICES_VALID,
                "status at the end");
     step_end(mark, "dropped writes left the reciprocals unchanged");
+
+    // a settings write racing a picture start, then the picture once more with its own settings
+    configure(4);
+    control(CMD_RELEASE);
+    settings_race_sweep(4);
+    wait_output_done();
+    reg_write(REG_NEXT_SETTINGS, picture_settings(4));
+    entry = sched_picture.size();
+    push_picture(4);
+    stop_picture(entry);
+    finish_picture(finished);
+    expect_entry(finished, entry);
     check_all_done();
   endtask
 
@@ -1504,11 +1653,11 @@ module mauke_dct_tb;
     control(CMD_RELEASE);
     stop_picture(1);
     wait_output_started(1);
-    ring_reset_during(1'b1, REG_NEXT_SETTINGS, picture_settings(sched_picture[1]) ^ 16'h0015, 1, 7.0, REG_NEXT_SETTINGS,
+    ring_reset_during(1'b1, REG_NEXT_SETTINGS, picture_settings(sched_picture[1]) ^ 16'h0035, 1, 7.0, REG_NEXT_SETTINGS,
                       done, value);
-    if (value !== picture_settings(sched_picture[1]) && value !== (picture_settings(sched_picture[1]) ^ 16'h0015))
+    if (value !== picture_settings(sched_picture[1]) && value !== (picture_settings(sched_picture[1]) ^ 16'h0035))
       fail($sformatf("NEXT_SETTINGS %h after a ring reset during its write", value));
-    if (done && value !== (picture_settings(sched_picture[1]) ^ 16'h0015))
+    if (done && value !== (picture_settings(sched_picture[1]) ^ 16'h0035))
       fail("write completed before the ring reset but not performed");
     if (value === picture_settings(sched_picture[1])) $display("NOTE settings write during a ring reset not performed");
     else $display("NOTE settings write during a ring reset performed");
@@ -1543,6 +1692,7 @@ module mauke_dct_tb;
     finish_picture(finished);
     expect_entry(finished, 3);
     step_end(mark, "ring reset during a read, ID read in the first ring cycle after it");
+    run_schedule(finished + 1);
     check_all_done();
   endtask
 
@@ -1706,7 +1856,7 @@ module mauke_dct_tb;
     performed = 0;
     cleared = 0;
     for (offset = 0; offset < span; offset++) begin
-      value = 16'(offset % 31 + 1);
+      value = 16'(offset % 63 + 1);
       fork
         ring_access(1'b1, REG_NEXT_SETTINGS, value, echo, done);
         begin
@@ -1721,8 +1871,8 @@ module mauke_dct_tb;
       if (old_value === value) performed++;
       else if (old_value === 16'h0000) cleared++;
       else fail($sformatf("offset %0d: NEXT_SETTINGS %h after writing %h", offset, old_value, value));
-      reg_write(REG_NEXT_SETTINGS, ~value & 16'h001F);
-      reg_expect(REG_NEXT_SETTINGS, ~value & 16'h001F, 16'hFFFF, $sformatf("offset %0d: next settings write", offset));
+      reg_write(REG_NEXT_SETTINGS, ~value & 16'h003F);
+      reg_expect(REG_NEXT_SETTINGS, ~value & 16'h003F, 16'hFFFF, $sformatf("offset %0d: next settings write", offset));
     end
     step_end(mark, $sformatf("core reset over a settings write: %0d kept, %0d cleared by the reset", performed,
                              cleared));
@@ -1734,7 +1884,7 @@ module mauke_dct_tb;
     for (int step = 0; step < 2 * span; step++) begin
       offset = step / 2;
       old_value = 16'(step % 15 + 1);
-      value = old_value ^ 16'h0010;
+      value = old_value ^ 16'h0030;
       reg_write(REG_NEXT_SETTINGS, old_value);
       ring_reset_during(1'b1, REG_NEXT_SETTINGS, value, offset, step % 2 != 0 ? 32.0 : 7.0, REG_NEXT_SETTINGS, done,
                         echo);
@@ -1742,8 +1892,8 @@ module mauke_dct_tb;
                                                            echo, value, old_value));
       if (done && echo !== value) fail($sformatf("offset %0d: completed write not performed", offset));
       if (echo === value) performed++;
-      reg_write(REG_NEXT_SETTINGS, 16'h001F);
-      reg_expect(REG_NEXT_SETTINGS, 16'h001F, 16'hFFFF, $sformatf("offset %0d: settings write after it", offset));
+      reg_write(REG_NEXT_SETTINGS, 16'h003F);
+      reg_expect(REG_NEXT_SETTINGS, 16'h003F, 16'hFFFF, $sformatf("offset %0d: settings write after it", offset));
     end
     step_end(mark, $sformatf("ring reset at %0d points of a settings write: %0d performed, the rest not at all",
                              2 * span, performed));
