@@ -1111,7 +1111,8 @@ module mauke_dct_tb;
 
   // A picture whose first macroblock completes at a chosen clk edge after a ring edge, while
   // NEXT_SETTINGS is written from that ring edge on. The picture must take either the value
-  // before the write or the written one, and NEXT_SETTINGS must read the written one.
+  // before the write or the written one, NEXT_SETTINGS must read the written one, and a picture
+  // after one that kept the old value must take the written one.
   task automatic settings_race(input int picture, input int offset, input logic [15:0] old_value,
                                input logic [15:0] new_value, output bit took_new);
     int          entry;
@@ -1144,6 +1145,17 @@ module mauke_dct_tb;
     took_new = active === new_value;
     if (active !== old_value && active !== new_value)
       fail($sformatf("offset %0d: ACTIVE_SETTINGS %h, expected %h or %h", offset, active, old_value, new_value));
+
+    // a write that missed the picture start applies from the next one
+    if (!took_new) begin
+      wait_output_done();
+      add_entry(picture);
+      entry = sched_picture.size() - 1;
+      push_beats(first, 128 * picture_mbs[picture]);
+      wait_output_started(entry);
+      reg_expect(REG_ACTIVE_SETTINGS, new_value, 16'hFFFF, $sformatf("offset %0d: ACTIVE_SETTINGS one picture later",
+                                                                    offset));
+    end
   endtask
 
   // Sweep the picture start across the settings write one clk cycle at a time, from well before
