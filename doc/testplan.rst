@@ -84,6 +84,10 @@ A picture is coded the way a host would run the block:
    TOTAL_ZIGZAG, TOTAL_ALT, TOTAL_MBS and ACTIVE_SETTINGS must equal that
    picture's line of ``pictures.hex``.
 
+The pictures run also codes pictures back to back. It writes each picture's
+settings while the picture before it is coded, and reads the finished
+picture's totals, and ACTIVE_SETTINGS of the next, while the next one runs.
+
 Expected data
 -------------
 
@@ -95,13 +99,24 @@ the lengths from ``case.hex``.
 case                  macroblocks   pictures  sets      content
 ====================  ============  ========  ========  ====================================================
 ``workload``          96            1         1         noise at quantiser_scale_code 1, four slices
-``pictures``          48            4         2         natural and interlaced content, every settings field
+``pictures``          49            5         2         natural and interlaced content, every settings field
                                                         in use, qscale codes 0 to 31, picture 0 without a
-                                                        picture-end flag
-``extremes``          36            3         2         flat, checkerboard, stripe and single-basis blocks,
-                                                        unit luma and heavy chroma weights
+                                                        picture-end flag, frame_pred_frame_dct in pictures
+                                                        1 and 3, picture 4 of one macroblock
+``extremes``          60            7         3         flat, checkerboard, stripe and single-basis blocks,
+                                                        unit luma and heavy chroma weights, designed blocks
+                                                        with every run-level pair of both tables
 ``stop_last``         12            2         1         two short pictures with picture-end flags
 ====================  ============  ========  ========  ====================================================
+
+In the pictures case ``frame_pred_frame_dct`` is set in pictures 1 and 3 and
+clear in pictures 0 and 2, so it changes between any two neighbours. Field
+would have won in 13 macroblocks of pictures 1 and 3, so forcing frame changes
+their output and both totals. In every picture of 12 macroblocks, field wins
+or would win in at least two macroblocks after the fourth, so a setting that
+took effect in mid-picture would show. Picture 4 is one macroblock for which
+frame costs less than field under both scans, so it codes the same with the
+bit set or clear. ``test_model.py`` checks these properties of the case.
 
 Every picture starts with a slice, so its levels, dct_types and totals do not
 depend on what came before. A picture may therefore be sent again, skipped
@@ -137,15 +152,25 @@ Each run is one ``+test=NAME`` entry of the design description, with
        of ``lvl_ready``.
      - plan section Read-out
    * - pictures
-     - Case pictures, stop and drain between pictures, settings and
-       matrices changed in the drained state; matrix write and read,
-       MATRIX_VALID and BIST_START while running.
-     - Totals and ACTIVE_SETTINGS per picture; ID, CONTROL and unlisted
-       addresses; hop handling; a different request waits for the access
-       in progress; ERR_MATRIX, ERR_BIST, CLEAR_ERRORS and an error set in
-       the same write; STOP with RELEASE; a cancelled stop; dropped writes
-       leave the reciprocals unchanged.
-     - R2, R6, R7, S5
+     - Case pictures. Pictures 1, 0 and 1 back to back with ``lvl_ready``
+       high, then 2 and 3 back to back with random ``lvl_ready``, each
+       picture's settings written while the picture before it is coded, so
+       that ``frame_pred_frame_dct`` rises and falls between pictures. Stop
+       and drain between these groups, settings and matrices changed in the
+       drained state; matrix write and read, MATRIX_VALID and BIST_START
+       while running. Last, a NEXT_SETTINGS write that toggles
+       ``frame_pred_frame_dct`` swept across the start of picture 4.
+     - Every beat and ``lvl_dct_type``; totals per picture, read while the
+       next picture runs; NEXT_SETTINGS and ACTIVE_SETTINGS read back after
+       each write in mid-picture; in the sweep, the picture takes the old or
+       the new word and the next one the new; macroblocks 512 cycles apart
+       in the first group; the four-beat rule in the second; ID, CONTROL and
+       unlisted addresses; hop handling; a different request waits for the
+       access in progress; ERR_MATRIX, ERR_BIST, CLEAR_ERRORS and an error
+       set in the same write; STOP with RELEASE; a cancelled stop; dropped
+       writes leave the reciprocals unchanged.
+     - R2, R6, R7, S5, plan section Decision and totals, interface section
+       Where requests meet
    * - bist
      - Reciprocal load and BIST on an idle block; RELEASE without a
        reload, refused; reload and release; stop while the next picture's first beat is offered, then
@@ -215,7 +240,25 @@ first beats of macroblocks 2 to 95 of its one picture. The goal needs at most
 512.6 cycles (142 MHz over 277,000 macroblocks/s). With neither the input nor
 the packer stalling, the plan admits macroblocks without a bubble, so the run
 also fails when any two of these first beats are not exactly 512 cycles
-apart.
+apart. The pictures run applies the same check to every pair of neighbouring
+macroblocks inside each picture of its first group. It does not judge the
+spacing across a picture boundary, which the plan does not fix.
+
+The settings sweep in the pictures run needs a picture start whose admission
+cycle the bench controls. With the core running and idle, the first 127
+beats of picture 4 are taken, and NEXT_SETTINGS is written from a ring edge
+on. The last beat follows a chosen number of ``clk`` edges after that ring
+edge, so the macroblock completes and is admitted at that offset. The offset
+grows by one cycle a step, from 0 until the picture has taken the new value
+three times running. After a step in which the picture kept the old value,
+picture 4 is sent once more without a write. In simulation the picture took
+the old value up to offset 7, and a probe of the core, kept outside the
+repository, showed that at offsets 6 and 7 the write completed in the
+admission cycle. The ports cannot tell such a step from a write one cycle
+later, so the run checks what they can show: the picture takes exactly the
+old or the new word, the picture after one that kept the old word takes the
+new one, NEXT_SETTINGS reads the new one, and both outcomes occur. Picture 4
+codes the same either way, so its output is checked as usual.
 
 The reset_cdc sweeps are sized from a measured write. The core reset is
 asserted 1.3 ns after each ``clk`` edge from the edge that samples the first
@@ -302,6 +345,12 @@ control logic             17 of 20   18 of 20    14
 The sign-off command still lists 93 and 96 as survivors, since its own proof
 did not settle them.
 
+On the RTL with ``frame_pred_frame_dct`` the draw is the same as in R08, and
+the check caught 29 of 30 and 18 of 20, in two runs. Mutant 9, which R08
+replaced as proved, now stays a survivor because the command's proof no
+longer settles it, and every other mutant of the draw has its R08 verdict.
+Mutant 9 changes no port either, as shown below.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 40 52
@@ -309,6 +358,10 @@ did not settle them.
    * - mutant
      - change
      - result
+   * - 9
+     - ``dct_path``, ``mb_write[1]`` stuck at 0 in ``~mb_write`` of the frame
+       path's read enable ``mb_ren``
+     - Changes no port, proof below.
    * - 90
      - ``mb_reader``, ``phase_next == 2'd3`` inverted in the field reader's
        ``idle``
@@ -326,6 +379,32 @@ did not settle them.
      - Caught by the bist run's fault runs. With it, the three faults planted
        in that memory leave STATUS at BIST_PASS, BIST_FAIL at zero and
        ``bist_fail`` low.
+
+**Mutant 9.** The frame path registers ``mb_ren[1] <= rd_en[1] &
+~mb_write[1]`` next to macroblock buffer 1, and the mutant drops the second
+term. It differs only in a cycle in which the input writes buffer 1 and the
+frame reader reads it, and there is no such cycle:
+
+* The input writes buffer 1 (``mb_write[1]``) in the cycle after it takes a
+  beat for it. It takes the first beat of a macroblock into buffer 1 only
+  while ``mb_full[1]`` is low, and the beats after it only until that
+  macroblock completes, which sets ``mb_full[1]``. An abandoned macroblock
+  never sets it.
+* The reader reads buffer 1 (``rd_en[1]``) only for a macroblock admitted
+  from it, and admission needs ``mb_full[1]``. If the macroblock completes in
+  cycle C, beat 127 is written in cycle C + 1 and the first read comes in
+  cycle C + 2 at the earliest.
+* If the last read (word 127, phase 0) comes in cycle L, ``release_buf``
+  follows it through the three stages of ``delay_last`` and its own register
+  and clears ``mb_full[1]`` at the end of cycle L + 4. No first beat is taken
+  into buffer 1 before cycle L + 5, so its next write comes in cycle L + 6 at
+  the earliest. The path's clock gate stays open from admission until the
+  macroblock's costs are out, which is long after its last read.
+* A core reset clears ``mbw_en``, ``mb_full``, the beat count and the
+  reader's ``active`` together.
+
+So ``mb_ren`` is the same in every cycle, and the mutant is equivalent at the
+ports.
 
 **Mutant 90.** The mutated flag is high in phases 0 to 2 of the last word and
 low in phase 3, which is the one cycle where the unchanged frame reader's flag
@@ -404,11 +483,37 @@ timing record scripts           a missing SPEF, a cut SPEF, a report without    
                                 its hold figure
 bist run                        BIST read enable of a reciprocal memory         mutant 12 in the mutant check
                                 stuck at 0
+model test of                   the bit ignored in the choice, in the totals,   model copies, below
+``frame_pred_frame_dct``        or in the register word
+pictures run, forced frame      the bit ignored in the decision; totals that    RTL copies, below
+                                still take the cheaper path
+pictures run, settings in       bit 5 of a write copied into the bank in use    RTL copy, below
+mid-picture
+pictures run, settings sweep    a write lost in the cycle of a picture start    RTL copy, below
+pictures run, spacing           the change of mutant 90                         RTL copy, below
+pictures run, read-out stop     ``lvl_ready`` two cycles late at the read-out   RTL copy, below
 ==============================  ==============================================  ==============================
 
 The SRAM model comparison failed on two temporary copies of the models, kept
 outside the repository, one whose port B write-through returned the old word
 and one whose BIST port ignored its bit mask.
+
+The checks of ``frame_pred_frame_dct`` failed in the same way, on copies kept
+outside the repository:
+
+* ``test_model.py`` failed its test of the rule on three copies of the model:
+  one that picks field in a picture with the bit set, one whose totals still
+  add the cheaper path, and one whose settings word drops bit 5.
+* The pictures run failed on six copies of the RTL. With the bit ignored in
+  the decision, the first forced macroblock came out as field. With totals
+  that still take the cheaper path, picture 1's zigzag total read 4444
+  instead of 6020. With bit 5 of a NEXT_SETTINGS write copied into the bank
+  in use, ACTIVE_SETTINGS read 000f in mid-picture instead of 002f. With a
+  write dropped when it completes in the cycle of a picture-start admission,
+  NEXT_SETTINGS read 000c instead of 002c at sweep offset 6, and the next
+  picture kept 000c. With the field reader's idle flag of mutant 90, the
+  macroblocks of each picture came 513 cycles apart. With ``lvl_ready``
+  registered twice before the read-out's enables, five beats followed a fall.
 
 Not covered
 -----------
