@@ -316,22 +316,22 @@ def test_frame_pred_frame_dct():
         predictors = result.frame.dc_last
     picture = forced.pictures[0]
     assert (picture.zigzag, picture.alternate) == tuple(totals)
-    assert (picture.zigzag, picture.alternate) != (free.pictures[0].zigzag, free.pictures[0].alternate)
+    unforced = free.pictures[0]
+    assert (picture.zigzag, picture.alternate) != (unforced.zigzag, unforced.alternate)
     assert picture.settings.word == 0x29
     assert Settings.from_word(0x29) == picture.settings
 
     # a write in mid-picture waits for the next picture start
-    block = make_block(Settings(alternate_scan=1, intra_dc_precision=1))
+    block = make_block(unforced.settings)
     for index, mb in enumerate(stream + stream):
         if index == 2:
-            block.next_settings = Settings(alternate_scan=1, intra_dc_precision=1, frame_pred_frame_dct=1)
+            block.next_settings = picture.settings
         if index == 8:
-            block.next_settings = Settings(alternate_scan=1, intra_dc_precision=1)
+            block.next_settings = unforced.settings
         block.push(mb)
     assert [r.dct_type for r in block.results[:6]] == [r.dct_type for r in free.results]
     assert [r.dct_type for r in block.results[6:]] == [0] * 6
-    assert block.pictures[0] == free.pictures[0]
-    assert block.pictures[1] == forced.pictures[0]
+    assert block.pictures == [unforced, picture]
 
 
 def test_in_macroblock_dc_costs():
@@ -443,7 +443,8 @@ def test_pictures_case_settings():
         first += len(pic.macroblocks)
         scan = pic.settings.alternate_scan
         field_wins = [r.field_cost[scan] < r.frame_cost[scan] for r in results]
-        flipped = dataclasses.replace(pic.settings, frame_pred_frame_dct=1 - pic.settings.frame_pred_frame_dct)
+        flag = pic.settings.frame_pred_frame_dct
+        flipped = dataclasses.replace(pic.settings, frame_pred_frame_dct=1 - flag)
         other = gen_cases.run_case(gen_cases.Case(case.matrices, [gen_cases.Picture(
             flipped, pic.matrix_set, pic.macroblocks)])).pictures[0]
         if len(pic.macroblocks) == 1:
