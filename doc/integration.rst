@@ -93,17 +93,18 @@ The models leave out ``set_driving_cell``, which would add the driver's delay
 to every arc. ``func`` serves for ``bist`` too, since their constraints differ
 only in the BIST enable, a register inside the block, and their worst slacks
 are equal at every corner. ``shift`` gives the arcs of ``scan_in`` and
-``scan_out``. Each model was read at the top of a small wrapper with the
-clocks of its constraints, and timed.
+``scan_out``, and setup and hold arcs of ``scan_en`` to both clocks. Each
+model was read at the top of a small wrapper with the clocks of its
+constraints, and timed.
 
 A model cannot carry every exception:
 
 * ``rst_n`` and ``ring_rst_n`` have a bound of one core period that ignores
   clock latency. In the ``func`` models each appears as a plain setup arc to
   its clock, without a hold arc. The chip should bound the reset nets itself.
-* ``scan_en`` and ``test_mode`` are held by case analysis in every mode, so no
-  model has an arc for them, and no sign-off mode times a change of
-  ``scan_en``.
+* ``test_mode`` is held by case analysis in every mode and ``scan_en`` in
+  ``func`` and ``bist``, so the ``func`` models have no arc for either, and no
+  model has one for ``test_mode``.
 * ``scan_in`` and ``scan_out`` have no arcs in the ``func`` models, where the
   scan inputs are false paths and the outputs are held low by ``test_mode``.
 * The bounds between ``clk`` and ``ring_clk`` lie inside the block and need no
@@ -168,7 +169,12 @@ arrival at the reference register. Inputs are driven by ``sg13g2_buf_4``
      - clk, ring_clk
      - held low
      - 20, 0
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
+     - in
+     - clk; also ring_clk in shift
+     - held at 0
+     - 20, 0 against each clock
+   * - ``test_mode``
      - in
      - clk
      - held at 0
@@ -264,6 +270,14 @@ shifts on ``ring_clk`` and the others on ``clk``. Shift needs ``scan_en`` and
 ``test_mode`` high with both resets held inactive, and runs at 20 MHz. With
 ``test_mode`` low the chain outputs are held low.
 
+The ``shift`` constraints leave ``scan_en`` free, so its own paths to the
+5,353 scan flops are timed at 50 ns, beside the shift (SCD) and capture (D)
+paths. The tester must change ``scan_en`` between 0 and 20 ns after a rising
+edge, counted against ``clk`` and ``ring_clk`` alike, because chain 7 takes it
+on ``ring_clk``. The clock gates' test enable is ``scan_en`` or
+``test_mode``, and ``test_mode`` stays high in test, so the gates stay open
+when ``scan_en`` falls for capture.
+
 Memory BIST is started over the ring with BIST_START in the drained state, and
 runs March C- on all twelve SRAMs in 2,824 ``clk`` cycles. The result is read
 over the ring (STATUS and BIST_FAIL) and is also given on ``bist_done`` and
@@ -273,7 +287,8 @@ What the views leave out
 ------------------------
 
 * No model of the ``bist`` mode and no power data in the timing models.
-* No constraints of a capture mode.
+* No constraints of an at-speed capture mode. Capture at the tester's 50 ns
+  is timed in ``shift``, where ``scan_en`` is free.
 * The router's own database (schema 0.139, which OpenROAD 26Q2 cannot read).
 * Dynamic IR drop, and the drop of the chip's own grid and package.
 * Separate extractions per corner. Sign-off's slow and fast SPEF files are
