@@ -306,8 +306,12 @@ mode      clk       ring_clk  case analysis
 ========  ========  ========  =================================================================
 func      7.042 ns  50 ns     ``scan_en`` 0, ``test_mode`` 0, BIST enable 0
 bist      7.042 ns  50 ns     ``scan_en`` 0, ``test_mode`` 0, BIST enable 1
-shift     50 ns     50 ns     ``scan_en`` 1, ``test_mode`` 1, ``rst_n`` 1, ``ring_rst_n`` 1
+shift     50 ns     50 ns     ``test_mode`` 1, ``rst_n`` 1, ``ring_rst_n`` 1; ``scan_en`` free
 ========  ========  ========  =================================================================
+
+In the shift mode ``scan_en`` is left free, so the shift paths, the capture
+paths at the tester's period and the scan enable net itself (port to every
+flop's scan enable, against both clocks) are all timed.
 
 The macros' CLK and BIST_CLK pins are never gated, and hang on a branch of the
 ``clk`` tree about 0.8 ns ahead of the register sinks. This covers the macros'
