@@ -1191,6 +1191,27 @@ module mauke_dct_tb;
                              took_old, took_new));
   endtask
 
+  // Reserved bits of NEXT_SETTINGS read 0, and writes to read-only registers are dropped. Run in
+  // the drained state after a picture, so that ACTIVE_SETTINGS and the totals are not zero, and
+  // before the next picture's settings are written.
+  task automatic register_write_rules();
+    logic [15:0] active;
+    logic [15:0] total;
+    int          mark;
+    mark = errors;
+    reg_write(REG_NEXT_SETTINGS, 16'hFFFF);
+    reg_expect(REG_NEXT_SETTINGS, 16'h003F, 16'hFFFF, "NEXT_SETTINGS after a write of ffff");
+    reg_read(REG_ACTIVE_SETTINGS, active);
+    reg_read(REG_TOTAL_ZIGZAG_LO, total);
+    reg_write(REG_ACTIVE_SETTINGS, ~active);
+    reg_write(REG_TOTAL_ZIGZAG_LO, ~total);
+    reg_expect(REG_ACTIVE_SETTINGS, active, 16'hFFFF, "ACTIVE_SETTINGS after a write to it");
+    reg_expect(REG_TOTAL_ZIGZAG_LO, total, 16'hFFFF, "TOTAL_ZIGZAG_LO after a write to it");
+    reg_expect(REG_NEXT_SETTINGS, 16'h003F, 16'hFFFF, "NEXT_SETTINGS after writes to read-only registers");
+    step_end(mark, $sformatf("ffff written to NEXT_SETTINGS reads 003f, writes to ACTIVE_SETTINGS (%h) and %0s",
+                             active, $sformatf("TOTAL_ZIGZAG_LO (%h) dropped", total)));
+  endtask
+
   task automatic test_pictures();
     int          finished;
     int          mark;
@@ -1216,6 +1237,7 @@ module mauke_dct_tb;
     for (int index = entry; index < entry + 3; index++)
       check_spacing(sched_mb_start[index], sched_mb_start[index] + sched_mbs[index] - 1,
                     $sformatf("picture %0d", sched_picture[index]));
+    register_write_rules();
 
     // STOP and RELEASE in one write from the drained state release the core. Picture 0 has no
     // picture-end flag, so the stop waits for the first beat of picture 2.
@@ -1589,17 +1611,29 @@ module mauke_dct_tb;
     int          finished;
     int          mark;
     longint      start;
-    logic [15:0] echo;
+    logic [15:0] value;
     bit          done;
     load_case("pictures");
     power_on();
-    for (int picture = 0; picture < picture_count; picture++) push_picture(picture);
 
-    // reset 50 beats into a macroblock of picture 0, with its output running
+    // Picture 3 goes first, so that the settings in use at the reset are not zero. Picture 2 follows
+    // with other settings from the same reciprocal set.
+    push_picture(3);
+    push_picture(2);
+    push_picture(0);
+    push_picture(1);
+    push_picture(4);
+
+    // reset 50 beats into a macroblock of the first picture, with its output running and
+    // NEXT_SETTINGS holding every bit
     configure(sched_picture[0]);
     control(CMD_RELEASE);
     stop_picture(0);
     wait_output_started(0);
+    reg_write(REG_NEXT_SETTINGS, 16'h003F);
+    reg_expect(REG_NEXT_SETTINGS, 16'h003F, 16'hFFFF, "NEXT_SETTINGS before a core reset");
+    reg_expect(REG_ACTIVE_SETTINGS, picture_settings(sched_picture[0]), 16'hFFFF,
+               "ACTIVE_SETTINGS before a core reset");
     start = cycle;
     while ((drive_taken - sched_beat_start[0]) % 128 != 50 && cycle - start < 20000) @(negedge clk);
     mark = errors;
@@ -1608,9 +1642,10 @@ module mauke_dct_tb;
     core_reset_begin();
     #(RESET_NS);
     rst_n = 1'b1;
-    ring_access(1'b1, REG_NEXT_SETTINGS, picture_settings(sched_picture[next_entry]), echo, done, 1'b0, 1'b1);
-    if (!done || echo !== picture_settings(sched_picture[next_entry]))
-      fail("access in the first ring cycle after a core reset not completed");
+    ring_access(1'b0, REG_NEXT_SETTINGS, 16'h0000, value, done, 1'b0, 1'b1);
+    if (!done) fail("access in the first ring cycle after a core reset not completed");
+    else if (value !== 16'h0000) fail($sformatf("NEXT_SETTINGS reads %h after a core reset, expected 0", value));
+    reg_write(REG_NEXT_SETTINGS, picture_settings(sched_picture[next_entry]));
     reg_expect(REG_NEXT_SETTINGS, picture_settings(sched_picture[next_entry]), 16'hFFFF, "settings written after reset");
     start = cycle;
     while (!(drive_holding && drive_taken == sched_beat_start[next_entry]) && cycle - start < 20000) @(negedge clk);
@@ -1620,7 +1655,8 @@ module mauke_dct_tb;
     reg_expect(REG_TOTAL_MBS, 16'h0000, 16'hFFFF, "TOTAL_MBS after a core reset");
     reg_expect(REG_TOTAL_ZIGZAG_LO, 16'h0000, 16'hFFFF, "TOTAL_ZIGZAG_LO after a core reset");
     if (first_cycle_checks < 1) fail("no beat offered in the first cycle after the reset");
-    step_end(mark, "core reset: discard up to the next picture, registers cleared, no ALIGN error, ring access at once");
+    step_end(mark, {"core reset: discard up to the next picture, registers and settings cleared, no ALIGN error, ",
+                    "ring access at once"});
 
     // reciprocals kept: MATRIX_VALID alone for the next picture
     mark = errors;
@@ -1629,7 +1665,8 @@ module mauke_dct_tb;
     stop_picture(next_entry);
     finish_picture(finished);
     expect_entry(finished, next_entry);
-    step_end(mark, "picture after a core reset codes as the model");
+    step_end(mark, $sformatf("picture after a core reset codes as the model with the settings written after it (%h)",
+                             picture_settings(sched_picture[next_entry])));
 
     // reset in the middle of a macroblock's read-out
     mark = errors;
