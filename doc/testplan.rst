@@ -158,19 +158,24 @@ Each run is one ``+test=NAME`` entry of the design description, with
        that ``frame_pred_frame_dct`` rises and falls between pictures. Stop
        and drain between these groups, settings and matrices changed in the
        drained state; matrix write and read, MATRIX_VALID and BIST_START
-       while running. Last, a NEXT_SETTINGS write that toggles
-       ``frame_pred_frame_dct`` swept across the start of picture 4.
+       while running. After the first group, 0xFFFF written to
+       NEXT_SETTINGS, and the complement of the value read to
+       ACTIVE_SETTINGS and TOTAL_ZIGZAG_LO. Last, a NEXT_SETTINGS write that
+       toggles ``frame_pred_frame_dct`` swept across the start of
+       picture 4.
      - Every beat and ``lvl_dct_type``; totals per picture, read while the
        next picture runs; NEXT_SETTINGS and ACTIVE_SETTINGS read back after
        each write in mid-picture; in the sweep, the picture takes the old or
        the new word and the next one the new; macroblocks 512 cycles apart
-       in the first group; the four-beat rule in the second; ID, CONTROL and
+       in the first group; the four-beat rule in the second; NEXT_SETTINGS
+       reads 0x003F after 0xFFFF, and the writes to the read-only registers
+       change neither them nor NEXT_SETTINGS; ID, CONTROL and
        unlisted addresses; hop handling; a different request waits for the
        access in progress; ERR_MATRIX, ERR_BIST, CLEAR_ERRORS and an error
        set in the same write; STOP with RELEASE; a cancelled stop; dropped
        writes leave the reciprocals unchanged.
-     - R2, R6, R7, S5, plan section Decision and totals, interface section
-       Where requests meet
+     - R2, R6, R7, S5, plan section Decision and totals, interface sections
+       Registers and Where requests meet
    * - bist
      - Reciprocal load and BIST on an idle block; RELEASE without a
        reload, refused; reload and release; stop while the next picture's first beat is offered, then
@@ -189,12 +194,16 @@ Each run is one ``+test=NAME`` entry of the design description, with
        run, BIST_PASS, BIST_FAIL zero and ``bist_fail`` low.
      - R1, R7, S1
    * - reset_core
-     - ``rst_n`` alone for 200 ns, 50 beats into an input macroblock and
-       100 beats into a read-out.
+     - Case pictures, pictures 3, 2, 0, 1 and 4. ``rst_n`` alone for
+       200 ns, 50 beats into an input macroblock of picture 3 with
+       NEXT_SETTINGS written to 0x003F before it, and 100 beats into a
+       read-out of picture 0.
      - Beats discarded up to the next picture start without ERR_ALIGN;
-       registers cleared; no beat taken in the first cycle; ring access in
-       the first ring cycle; reciprocals kept (MATRIX_VALID alone), then
-       reloaded; pictures after the reset exact.
+       registers cleared, NEXT_SETTINGS (read in the first ring cycle) and
+       ACTIVE_SETTINGS included; no beat taken in the first cycle;
+       reciprocals kept (MATRIX_VALID alone), then reloaded; picture 2
+       coded with the settings written after the reset; pictures after the
+       reset exact.
      - R3, S3
    * - reset_ring
      - ``ring_rst_n`` alone for 200 ns inside a NEXT_SETTINGS write, a STOP
@@ -259,6 +268,12 @@ later, so the run checks what they can show: the picture takes exactly the
 old or the new word, the picture after one that kept the old word takes the
 new one, NEXT_SETTINGS reads the new one, and both outcomes occur. Picture 4
 codes the same either way, so its output is checked as usual.
+
+The reset_core run sends picture 3 first, so that ACTIVE_SETTINGS (0x003A)
+is not zero when the first reset clears it. Picture 2 follows with 0x0015,
+which differs from both 0x003A and the pending 0x003F in
+``frame_pred_frame_dct``, and uses the same reciprocal set, so the run still
+shows that the reciprocals survive the reset.
 
 The reset_cdc sweeps are sized from a measured write. The core reset is
 asserted 1.3 ns after each ``clk`` edge from the edge that samples the first
@@ -492,6 +507,13 @@ mid-picture
 pictures run, settings sweep    a write lost in the cycle of a picture start    RTL copy, below
 pictures run, spacing           the change of mutant 90                         RTL copy, below
 pictures run, read-out stop     ``lvl_ready`` two cycles late at the read-out   RTL copy, below
+pictures run, reserved bits     reserved bits that read 1; a settings write     RTL copies and a bench copy,
+and read-only writes            decoded at 0x004 and 0x008; a write to          below
+                                ACTIVE_SETTINGS that reaches the bank in use;
+                                a wrong expected total
+reset_core run, settings        NEXT_SETTINGS or the banks kept through a       RTL copies and a bench copy,
+                                core reset; the settings after the reset        below
+                                written with bit 5 inverted
 ==============================  ==============================================  ==============================
 
 The SRAM model comparison failed on two temporary copies of the models, kept
@@ -514,6 +536,23 @@ outside the repository:
   picture kept 000c. With the field reader's idle flag of mutant 90, the
   macroblocks of each picture came 513 cycles apart. With ``lvl_ready``
   registered twice before the read-out's enables, five beats followed a fall.
+
+The checks of the settings register rules failed in the same way, on copies
+kept outside the repository:
+
+* The pictures run failed on three copies of the control unit and one of the
+  bench. With the reserved bits of NEXT_SETTINGS read as 1, it read ffff
+  after 0xFFFF. With the settings write decoded at 0x004 and 0x008 as well,
+  NEXT_SETTINGS read 003b after the writes to the read-only registers. With
+  a write to ACTIVE_SETTINGS copied into the bank in use, ACTIVE_SETTINGS
+  read 0010 instead of 002f. With the bench expecting TOTAL_ZIGZAG_LO to
+  take the complement, it read 1784 instead of e87b.
+* The reset_core run failed on two copies of the control unit and one of the
+  bench. With NEXT_SETTINGS left out of the core reset, it read 003f after
+  the reset. With the bank index and both banks reset at power-up only,
+  ACTIVE_SETTINGS read 003a after the reset. With the settings written
+  after the reset carrying bit 5 inverted and the bench still expecting
+  picture 2, its first macroblock came out as frame instead of field.
 
 Not covered
 -----------
