@@ -45,6 +45,28 @@ release-1.0:
 	$(MAKE) -C $(START_DIR)/src BUILD=$(START_DIR)/build finish
 	echo "$(RELEASE_1_0_DEF_SHA256)  $(START_RESULTS)/6_final.def" | sha256sum --check
 
+# RELEASE 1.1 LOGIC PATCH
+# The fan-in cones of the registers that the frame_pred_frame_dct change touches are copied from the
+# new synthesis into release 1.0's netlist. A synthesis of the new RTL restructures far more than the
+# change, so the patch is limited to these registers; the equivalence check proves the rest unchanged.
+# --reuse stops a cone at any gate of the routed database that already computes the same function.
+ECO_REGISTERS = u_ctrl.next_settings[5] u_ctrl.bank0[5] u_ctrl.bank1[5] u_ctrl.hs_rdata[5] u_decision.dec_field \
+                u_decision.lower_zigzag[*] u_decision.lower_alternate[*] u_decision.predictor[*]
+ECO_PATCH_DIR = $(BUILD)/eco/patch
+space := $(subst ,, )
+comma := ,
+ECO_PATCH = $(ECO_PATCH_DIR)/patch.tcl
+
+.PHONY: eco-patch equiv-patch
+eco-patch: synth release-1.0
+	$(PYTHON) flow/eco/cone_patch.py $(START_DIR)/build/synth/$(TOP).v $(SYNTH_DIR)/$(TOP).v \
+	    --database-netlist $(START_RESULTS)/6_final.v --registers '$(subst $(space),$(comma),$(strip $(ECO_REGISTERS)))' --reuse \
+	    --out $(ECO_PATCH_DIR) --patched-netlist $(ECO_PATCH_DIR)/patched.v
+
+# The patch applied to release 1.0's synthesis netlist, against the new RTL.
+equiv-patch: eco-patch
+	$(MAKE) equiv EQ_NETLIST=$(ECO_PATCH_DIR)/patched.v
+
 # SIGN-OFF CHECKS
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff-bench -j $(JOBS)
