@@ -195,7 +195,7 @@ clock-tree:
 	cat $(TIMING_RECORD)/clock_tree.txt
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = check-cases test-model sim-unit bench mutants formal synth check-floorplan placed-checks equiv-placed early
+CI_STEPS = check-cases test-model sim-unit bench mutants formal synth equiv-patch check-floorplan placed-checks equiv-placed early
 
 ci:
 	@done=""; for step in $(CI_STEPS); do \
