@@ -1,0 +1,39 @@
+# DETAILED ROUTE
+# With ECO_HOLD_WIRES set, every net that the patch left as it was is marked special for the route, so
+# that the router takes its wires as fixed metal and routes only the changed nets around them. The marks
+# come off again afterwards. A late miss is mended as at global route and the changed nets routed again.
+proc route_in_detail {block label} {
+  global eco out_dir threads route_threads
+  set held {}
+  if {[setting ECO_HOLD_WIRES 1]} {
+    set open_nets {}
+    foreach name $eco(changed_nets) {
+      dict set open_nets $name 1
+    }
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $open_nets [$net getName]]} {
+        $net setSpecial
+        lappend held $net
+      }
+    }
+    puts "Holding [llength $held] nets as fixed metal"
+  }
+  set_thread_count $route_threads
+  set failed [catch {detailed_route -output_drc $out_dir/route_drc_$label.rpt -droute_end_iter 64 -verbose 1} message]
+  set_thread_count $threads
+  foreach net $held {
+    $net clearSpecial
+  }
+  if {$failed} {
+    error "detailed route $label: $message"
+  }
+}
+
+route_in_detail $block routed
+extracted_timing routed
+for {set round 1} {$round <= [setting ECO_LATE_ROUNDS 3] && [worst_of routed] < 0} {incr round} {
+  repair_new_logic $block late_$round
+  route_in_detail $block late_$round
+  extracted_timing routed
+  set eco(late_rounds) $round
+}
