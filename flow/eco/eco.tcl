@@ -68,10 +68,25 @@ proc timing_summary {label} {
     $eco($label,slow,setup) $eco($label,fast,setup) $eco($label,slow,hold) $eco($label,fast,hold)]
 }
 
+# The kit's extraction rules are nominal only. As at sign-off, the slow corner takes their capacitance
+# times 1.12 and the fast corner times 0.88, by the unit of capacitance in a copy of the SPEF.
 proc extracted_timing {label} {
-  global rcx_rules
+  global rcx_rules out_dir
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rcx_rules -for_timing
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $out_dir/nominal.spef
+  set channel [open $out_dir/nominal.spef]
+  set text [read $channel]
+  close $channel
+  foreach {corner scale} [list slow [setting ECO_SLOW_CAP_SCALE 1.12] fast [setting ECO_FAST_CAP_SCALE 0.88]] {
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+      error "no capacitance unit of 1 PF in $out_dir/nominal.spef"
+    }
+    set channel [open $out_dir/$corner.spef w]
+    puts -nonewline $channel $scaled
+    close $channel
+    read_spef -corner $corner $out_dir/$corner.spef
+  }
   timing_summary $label
 }
 
@@ -259,7 +274,7 @@ if {[run_step global_route]} {
   estimate_parasitics -global_routing
   timing_summary global_route
   if {[worst_of global_route] < 0 || [setting ECO_REPAIR 0]} {
-    repair_new_logic $block repaired
+    repair_new_logic $block repaired [setting ECO_SETUP_MARGIN 0.5] all
     estimate_parasitics -global_routing
     timing_summary repaired
   }

@@ -16,7 +16,7 @@ proc route_changed_nets {block names} {
 # Only what the patch touched is mended. Every cell of the start layout is dont_touch for the repair,
 # so that it keeps its size and place, and the repair buffers and sizes the new cells and their nets.
 # Buffers and resized cells then take free sites as the first new cells did.
-proc repair_new_logic {block label} {
+proc repair_new_logic {block label setup_margin moves} {
   global eco
   set new_names {}
   foreach name [concat $eco(new_cells) $eco(spares)] {
@@ -41,7 +41,11 @@ proc repair_new_logic {block label} {
     dict set open_nets $name 1
   }
   foreach name [dict keys $new_names] {
-    foreach iterm [[$block findInst $name] getITerms] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL"} {
         dict set open_nets [[$iterm getNet] getName] 1
       }
@@ -59,8 +63,12 @@ proc repair_new_logic {block label} {
   foreach object [concat $held $held_nets] {
     $object setDoNotTouch 1
   }
-  repair_design
-  repair_timing -setup -skip_cell_moves -setup_margin [setting ECO_SETUP_MARGIN 0.1]
+  if {$moves eq "all"} {
+    repair_design
+    repair_timing -setup -skip_cell_moves -setup_margin $setup_margin
+  } else {
+    repair_timing -setup -skip_cell_moves -setup_margin $setup_margin -sequence $moves
+  }
   repair_timing -hold -skip_cell_moves -hold_margin [setting ECO_HOLD_MARGIN 0.0]
   foreach object [concat $held $held_nets] {
     $object setDoNotTouch 0
@@ -93,6 +101,8 @@ proc repair_new_logic {block label} {
       lappend changed_cells $inst
     }
   }
+  # Repair may also have taken new buffers out again.
+  set eco(new_cells) [lmap name $eco(new_cells) {expr {[$block findInst $name] eq "NULL" ? [continue] : $name}}]
   puts "Repair $label: [llength $changed_cells] cells added or resized"
 
   build_row_index $block
