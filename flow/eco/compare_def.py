@@ -107,15 +107,33 @@ def main():
         print(f"  moved {name}")
     print(f"wire length {start_length:.0f} um before, {final_length:.0f} um after ({final_length - start_length:+.0f} um)")
 
-    # Removed cells and nets, the nets of the start layout whose pins changed, and new objects outside the
-    # patterns eco_* and spare_*, as the frozen check prints them. Fillers are left to the check's rules.
+    # The frozen check's exceptions as a TOML entry, with names as the check prints them: removed cells
+    # and nets, the nets of the start layout whose pins changed, and new objects outside the patterns
+    # eco_* and spare_*. Fillers are left to the check's own rules.
     if args.except_out:
+        swept = [name for name in removed if name not in fillers_removed] + gone_nets
         unnamed = [name for name in new_nets + added
                    if not name.startswith(("eco_", "spare_")) and name not in fillers_added]
-        names = [name for name in removed if name not in fillers_removed] + repinned + gone_nets + unnamed
-        plain = sorted({name.replace("\\", "") for name in names})
+        groups = [("new cells and nets of the patch and of its repair, and the spare cells", ["eco_*", "spare_*"]),
+                  (f"{len(swept)} gates and nets that the patch left without a load", swept),
+                  (f"{len(repinned)} nets of the start layout whose pins the patch changed", repinned),
+                  ("new nets that carry the names of new registers", unnamed)]
+        lines = [f"# Written by flow/eco/compare_def.py from {args.start} and {args.final}", "except = ["]
+        for comment, names in groups:
+            if not names:
+                continue
+            lines.append(f"    # {comment}")
+            quoted = [f'"{name}"' for name in sorted({name.replace(chr(92), "") for name in names})]
+            row = "   "
+            for item in quoted:
+                if len(row) + len(item) + 2 > 110:
+                    lines.append(row)
+                    row = "   "
+                row += f" {item},"
+            lines.append(row)
+        lines.append("]")
         with open(args.except_out, "w") as out:
-            out.write("\n".join(plain) + "\n")
+            out.write("\n".join(lines) + "\n")
     return 0
 
 
