@@ -14,9 +14,10 @@ ECO_ROUTE_THREADS = 8
 ECO_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 
 .PHONY: eco eco-stage eco-gds eco-image eco-scan-shift
+.NOTPARALLEL: eco
 eco: eco-stage eco-gds
 	python3 flow/eco/compare_def.py $(ECO_BASE)/6_final.def $(ECO_RESULTS)/6_final.def \
-	    --summary $(ECO_RESULTS)/eco_summary.txt --except-out $(ECO_RESULTS)/frozen_except.txt > $(ECO_RESULTS)/eco_report.txt
+	    --summary $(ECO_RESULTS)/eco_summary.txt --except-out $(ECO_RESULTS)/frozen_except.toml > $(ECO_RESULTS)/eco_report.txt
 	cat $(ECO_RESULTS)/eco_report.txt
 
 eco-stage:
