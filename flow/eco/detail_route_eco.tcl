@@ -30,6 +30,14 @@ proc route_in_detail {block label} {
 }
 
 route_in_detail $block routed
+
+# ANTENNAS
+# The router cures most antenna faults itself. What is left gets metal bridges, which add no cells.
+if {[check_antennas] > 0} {
+  repair_antennas sg13g2_antennanp -jumper_only
+  route_in_detail $block antenna
+}
+
 extracted_timing routed
 for {set round 1} {$round <= [setting ECO_LATE_ROUNDS 3] && [worst_of routed] < [setting ECO_LATE_MARGIN 0.03]} {incr round} {
   repair_new_logic $block late_$round 0.1 size

@@ -4,7 +4,17 @@ global_connect
 
 # CHECKS
 check_placement -verbose
+# The start layout has one marker of its own, the VSS bar on TopMetal1 beside the keep-out's routing
+# obstruction, which the final DEF does not carry. Any other marker fails the stage.
 drt::check_drc -output_file $out_dir/final_drc.rpt
+set drc [open $out_dir/final_drc.rpt]
+set markers [regexp -all {violation type} [read $drc]]
+seek $drc 0
+set own [regexp -all {srcs: net:VSS obstruction:} [read $drc]]
+close $drc
+if {$markers > $own} {
+  error "[expr {$markers - $own}] DRC markers of the router, in $out_dir/final_drc.rpt"
+}
 set antenna_count [check_antennas -report_file $out_dir/antenna.rpt]
 set unrouted {}
 foreach net [$block getNets] {
@@ -52,9 +62,7 @@ puts $channel "spare cells [llength $eco(spares)] in $eco(spare_groups) groups"
 puts $channel "fillers taken out [llength $eco(fillers_removed)]"
 puts $channel "changed nets [llength $eco(changed_nets)]"
 puts $channel "antenna violations $antenna_count"
-set drc [open $out_dir/final_drc.rpt]
-puts $channel "router DRC markers [regexp -all {violation type} [read $drc]]"
-close $drc
+puts $channel "router DRC markers $markers, of which $own on the supply bar beside the keep-out"
 foreach label {before global_route repaired routed after} {
   if {[info exists eco($label,slow,setup)]} {
     puts $channel [format "timing %-12s setup slow %s fast %s, hold slow %s fast %s" $label \
