@@ -39,8 +39,8 @@ if {[check_antennas] > 0} {
 }
 
 extracted_timing routed
-for {set round 1} {$round <= [setting ECO_LATE_ROUNDS 3] && [worst_of routed] < [setting ECO_LATE_MARGIN 0.03]} {incr round} {
-  repair_new_logic $block late_$round 0.1 size
+for {set round 1} {$round <= [setting ECO_LATE_ROUNDS 3] && [worst_of routed] < [setting ECO_LATE_MARGIN 0.25]} {incr round} {
+  repair_new_logic $block late_$round [setting ECO_LATE_MARGIN 0.25] size
   route_in_detail $block late_$round
   extracted_timing routed
   set eco(late_rounds) $round
