@@ -39,7 +39,12 @@ if {[check_antennas] > 0} {
 }
 
 extracted_timing routed
-for {set round 1} {$round <= [setting ECO_LATE_ROUNDS 3] && [worst_of routed] < [setting ECO_LATE_MARGIN 0.25]} {incr round} {
+
+proc late_miss {} {
+  return [expr {[worst_of routed setup] < [setting ECO_LATE_MARGIN 0.25] || [worst_of routed hold] < 0}]
+}
+
+for {set round 1} {$round <= [setting ECO_LATE_ROUNDS 3] && [late_miss]} {incr round} {
   repair_new_logic $block late_$round [setting ECO_LATE_MARGIN 0.25] size
   route_in_detail $block late_$round
   extracted_timing routed

@@ -140,7 +140,7 @@ proc repair_new_logic {block label setup_margin moves} {
   route_changed_nets $block $changed
 }
 
-proc worst_of {label} {
+proc worst_of {label {kind *}} {
   global eco
-  return [tcl::mathfunc::min {*}[lmap key [array names eco $label,*] {set eco($key)}]]
+  return [tcl::mathfunc::min {*}[lmap key [array names eco $label,*,$kind] {set eco($key)}]]
 }
