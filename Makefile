@@ -8,9 +8,19 @@ JOBS ?= 8
 
 all: synth place
 
+# RELEASE 1.1 LAYOUT
+# Release 1.1 is release 1.0's routed layout with the frame_pred_frame_dct patch and spare cells put in
+# by an ECO stage, so the signed-off layout, its netlist and its GDS are the ECO's results.
+ECO_BASE = $(START_RESULTS)
+ECO_PATCH = $(ECO_PATCH_DIR)/patch.tcl
+FINAL_RESULTS = $(ECO_RESULTS)
+FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
+FINAL_SPEF = $(FINAL_RESULTS)/nominal.spef
+
 # TOOL RULES
 include tools/tools.mk
 include tools/pnr.mk
+include tools/eco.mk
 include tools/views.mk
 
 LAYOUT_LEFS = $(FLOORPLAN_LEFS)
@@ -67,6 +77,14 @@ eco-patch: synth release-1.0
 equiv-patch: eco-patch
 	$(MAKE) equiv EQ_NETLIST=$(ECO_PATCH_DIR)/patched.v
 
+# The ECO stage on the rebuilt release 1.0 layout, then the routed netlist against the new RTL.
+.PHONY: layout equiv-final
+layout: eco-patch
+	$(MAKE) eco
+
+equiv-final:
+	$(MAKE) equiv EQ_NETLIST=$(FINAL_NETLIST) EQ_SCAN=1
+
 # SIGN-OFF CHECKS
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff-bench -j $(JOBS)
@@ -117,7 +135,7 @@ formal:
 SIGNOFF_OUT ?= $(BUILD)/signoff/mauke_dct
 EM_IR_DIR ?= $(SIGNOFF_OUT)/ir
 EM_DIR = $(BUILD)/checks/em
-EM_DEF ?= $(FLOW_RESULTS)/6_final.def
+EM_DEF ?= $(FINAL_RESULTS)/6_final.def
 
 .PHONY: check-em
 check-em:
@@ -128,11 +146,13 @@ check-em:
 	    --fraction 0.56
 
 # FULL SIGN-OFF
-# The layout is rebuilt from the committed sources first; the project's own netlist and grid checks
-# follow the command.
-signoff: finish
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)
-	$(MAKE) scan-shift reset-x check-em
+# The layout is rebuilt from the committed sources first; the project's own netlist, equivalence and
+# grid checks follow the command. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+signoff: layout
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	$(MAKE) scan-shift reset-x check-em equiv-final
 
 # KIT'S EXTRA DRC RULES
 # The extra rules run on one core and did not finish on the whole die in two hours, so they run on
@@ -141,7 +161,7 @@ EXTRA_DRC_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg
 
 .PHONY: extra-drc
 extra-drc:
-	$(PYTHON) signoff/extra_drc_tiles.py $(FLOW_RESULTS)/6_final.gds --deck $(EXTRA_DRC_DECK) \
+	$(PYTHON) signoff/extra_drc_tiles.py $(FINAL_RESULTS)/6_final.gds --deck $(EXTRA_DRC_DECK) \
 	    --tiles 5x4 --overlap 10 --jobs 7 --threads 2 --out $(BUILD)/checks/extra_drc
 
 # RELEASE
@@ -207,6 +227,6 @@ clean:
 	rm -rf $(BUILD)/*
 
 # README PICTURE
-# A small copy of the routed layout picture, committed with the README.
-readme-image: layout-images
-	convert $(FLOW_DIR)/mauke_dct.routed.png -resize 480x -colors 64 PNG8:doc/images/mauke_dct_routed.png
+# A small copy of the routed layout picture with the ECO cells and spares in colour, committed with the README.
+readme-image: eco-image
+	convert $(ECO_WORK)/mauke_dct.eco.png -resize 480x -colors 64 PNG8:doc/images/mauke_dct_routed.png

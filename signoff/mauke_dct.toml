@@ -2,9 +2,9 @@ include = "signoff/mauke_dct.limits.toml"
 design = "design.json"
 
 [vars]
-layout = "build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.def"
-layout_gds = "build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.gds"
-eco_start = "build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.def"
+layout = "build/eco/flow/results/ihp-sg13g2/mauke_dct/eco/6_final.def"
+layout_gds = "build/eco/flow/results/ihp-sg13g2/mauke_dct/eco/6_final.gds"
+eco_start = "build/release-1.0/build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.def"
 
 [files]
 synth = "build/synth/mauke_dct.v"
@@ -296,25 +296,25 @@ extra_rules = false
 # planted fault.
 [[fault]]
 name = "scan_enable_tied"
-build = "python3 tests/faults/plant.py scan-enable build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.v"
+build = "python3 tests/faults/plant.py scan-enable build/eco/flow/results/ihp-sg13g2/mauke_dct/eco/6_final.v"
 command = "make scan-shift"
 says = "SCAN SHIFT FAIL"
-needs = ["build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.v"]
+needs = ["build/eco/flow/results/ihp-sg13g2/mauke_dct/eco/6_final.v"]
 
 [[fault]]
 name = "reset_dropped"
-build = "python3 tests/faults/plant.py reset-pin build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.v"
+build = "python3 tests/faults/plant.py reset-pin build/eco/flow/results/ihp-sg13g2/mauke_dct/eco/6_final.v"
 command = "make reset-x"
 says = "RESET X FAIL"
-needs = ["build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.v"]
+needs = ["build/eco/flow/results/ihp-sg13g2/mauke_dct/eco/6_final.v"]
 
 # The grid fault needs the currents of a sign-off run on the same layout, which make check-em keeps in
 # the checks folder after the run, so it is planted only in the release run that follows.
 [[fault]]
 name = "strap_narrowed"
-build = "python3 tests/faults/plant.py narrow-strap build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.def"
+build = "python3 tests/faults/plant.py narrow-strap build/eco/flow/results/ihp-sg13g2/mauke_dct/eco/6_final.def"
 command = "make check-em EM_IR_DIR=build/checks/em"
 says = "EM FAIL"
-needs = ["build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.def", "build/checks/em/VDD.current.csv",
+needs = ["build/eco/flow/results/ihp-sg13g2/mauke_dct/eco/6_final.def", "build/checks/em/VDD.current.csv",
          "build/checks/em/VSS.current.csv"]
 release = true
