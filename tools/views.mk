@@ -5,6 +5,8 @@ VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func bist shift
 MODEL_MODES = func shift
 SIGNOFF_OUT ?= $(BUILD)/signoff/mauke_dct
+FINAL_RESULTS ?= $(FLOW_RESULTS)
+FINAL_SPEF ?= $(FINAL_RESULTS)/6_final.spef
 OPENROAD ?= openroad
 STA ?= sta
 DATABASE_VIEWS = $(addprefix $(VIEWS_DIR)/mauke_dct.,odb v pg.v)
@@ -23,7 +25,7 @@ views: $(addprefix $(VIEWS_DIR)/,mauke_dct.gds mauke_dct.lef mauke_dct.def taps.
 
 # LAYOUT AND NETLIST
 # Every SRAM must be in the GDS with shapes of its own, since the flow may leave a cell empty.
-$(VIEWS_DIR)/mauke_dct.gds: $(FLOW_RESULTS)/6_final.gds
+$(VIEWS_DIR)/mauke_dct.gds: $(FINAL_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	$(PYTHON) -c 'import sys, klayout.db as db; \
 	    layout = db.Layout(); layout.read(sys.argv[1]); \
@@ -31,7 +33,7 @@ $(VIEWS_DIR)/mauke_dct.gds: $(FLOW_RESULTS)/6_final.gds
 	    sys.exit("SRAM cells missing or empty: " + " ".join(empty) if empty else 0)' $< $(MACROS)
 	cp $< $@
 
-$(VIEWS_DIR)/mauke_dct.def: $(FLOW_RESULTS)/6_final.def
+$(VIEWS_DIR)/mauke_dct.def: $(FINAL_RESULTS)/6_final.def
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -44,7 +46,7 @@ $(DATABASE_VIEWS) &: $(VIEWS_DIR)/mauke_dct.def flow/write_database.tcl
 	$(OPENROAD) -no_splash -no_init -threads $(VIEW_THREADS) -exit flow/write_database.tcl \
 	    > $(VIEWS_WORK)/database.log 2>&1 || { tail -20 $(VIEWS_WORK)/database.log; rm -f $(DATABASE_VIEWS); exit 1; }
 
-$(VIEWS_DIR)/taps.csv: $(FLOW_RESULTS)/6_final.def flow/tap_list.py
+$(VIEWS_DIR)/taps.csv: $(FINAL_RESULTS)/6_final.def flow/tap_list.py
 	@mkdir -p $(@D)
 	$(PYTHON) flow/tap_list.py $< -o $@
 
@@ -53,14 +55,14 @@ $(VIEWS_DIR)/taps.csv: $(FLOW_RESULTS)/6_final.def flow/tap_list.py
 # flow's single extraction, and parasitics.txt says so.
 SIGNOFF_PARASITICS ?= $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics $(BUILD)/signoff-full/parasitics))
 
-$(VIEWS_DIR)/mauke_dct_%.spef: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.spef \
+$(VIEWS_DIR)/mauke_dct_%.spef: $(FINAL_RESULTS)/6_final.def $(FINAL_SPEF) \
                                $(wildcard $(SIGNOFF_PARASITICS)/*.spef)
 	@mkdir -p $(@D) $(VIEWS_WORK)
 	@layout=$$(sha256sum $< | cut -d' ' -f1); source=$(SIGNOFF_PARASITICS)/$*.spef; \
 	if [ -f "$$source" ] && grep -q "$$layout" $(SIGNOFF_PARASITICS)/../report.json; then \
 	    echo "$*: sign-off extraction, $$source" > $(VIEWS_WORK)/$*.spef.source; \
 	else \
-	    source=$(FLOW_RESULTS)/6_final.spef; \
+	    source=$(FINAL_SPEF); \
 	    echo "$*: the flow's extraction, $$source; no sign-off extraction of this layout" \
 	        > $(VIEWS_WORK)/$*.spef.source; \
 	fi; \
@@ -110,7 +112,7 @@ $(VIEWS_DIR)/timing.txt: $(TIMING_RESULTS) flow/timing_table.py
 
 # ABSTRACT AND TIMING MODELS
 # laypnr reads its own database, not the hand-off one.
-$(VIEWS_DIR)/mauke_dct.lef: $(FLOW_RESULTS)/6_final.odb flow/write_views.tcl
+$(VIEWS_DIR)/mauke_dct.lef: $(FINAL_RESULTS)/6_final.odb flow/write_views.tcl
 	@mkdir -p $(@D) $(VIEWS_WORK)
 	LAYOUT_ODB=$< ABSTRACT_LEF=$@ $(LAYPNR) -exit -no_init -threads $(VIEW_THREADS) flow/write_views.tcl \
 	    > $(VIEWS_WORK)/abstract.log 2>&1 || { tail -20 $(VIEWS_WORK)/abstract.log; rm -f $@; exit 1; }
@@ -122,9 +124,9 @@ define model
 $(VIEWS_WORK)/$(1)_$(2).model.sdc: $(VIEWS_DIR)/mauke_dct_$(1)_$(2).sdc
 	grep -v '^set_driving_cell' $$< > $$@
 
-$(VIEWS_DIR)/mauke_dct_$(1)_$(2).lib: $(FLOW_RESULTS)/6_final.odb $(VIEWS_DIR)/mauke_dct_$(2).spef \
+$(VIEWS_DIR)/mauke_dct_$(1)_$(2).lib: $(FINAL_RESULTS)/6_final.odb $(VIEWS_DIR)/mauke_dct_$(2).spef \
                                       $(VIEWS_WORK)/$(1)_$(2).model.sdc flow/write_views.tcl
-	LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb TIMING_LIBRARY=mauke_dct_$(1)_$(2) TIMING_LIBS="$(call corner_libs,$(2))" \
+	LAYOUT_ODB=$(FINAL_RESULTS)/6_final.odb TIMING_LIBRARY=mauke_dct_$(1)_$(2) TIMING_LIBS="$(call corner_libs,$(2))" \
 	TIMING_SDC=$(VIEWS_WORK)/$(1)_$(2).model.sdc TIMING_SPEF=$(VIEWS_DIR)/mauke_dct_$(2).spef TIMING_LIB=$$@ \
 	$(LAYPNR) -exit -no_init -threads $(VIEW_THREADS) flow/write_views.tcl > $(VIEWS_WORK)/$(1)_$(2).model.log 2>&1 \
 	    || { tail -20 $(VIEWS_WORK)/$(1)_$(2).model.log; rm -f $$@; exit 1; }
@@ -148,8 +150,8 @@ $(VIEWS_WORK)/models.txt: $(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_
 # Sign-off's grid analysis at the workload's power, with the pads' currents, the pictures and the
 # worst elements by layer, each also at 1.25 times that power.
 $(VIEWS_DIR)/ir_em/report.txt: $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv \
-                               $(SIGNOFF_OUT)/report.json $(FLOW_RESULTS)/6_final.def $(SIGNOFF_CONFIG) \
+                               $(SIGNOFF_OUT)/report.json $(FINAL_RESULTS)/6_final.def $(SIGNOFF_CONFIG) \
                                signoff/ir_em_report.py signoff/check_em.py
 	$(PYTHON) signoff/ir_em_report.py --ir $(SIGNOFF_OUT)/ir --report $(SIGNOFF_OUT)/report.json \
-	    --config $(SIGNOFF_CONFIG) --def $(FLOW_RESULTS)/6_final.def --tech-lef $(PLATFORM_LEF)/sg13g2_tech.lef \
+	    --config $(SIGNOFF_CONFIG) --def $(FINAL_RESULTS)/6_final.def --tech-lef $(PLATFORM_LEF)/sg13g2_tech.lef \
 	    --cell-lef $(filter-out %_tech.lef,$(FLOORPLAN_LEFS)) -o $(@D) > /dev/null
