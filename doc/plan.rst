@@ -423,3 +423,64 @@ corner's 1.2 V. The electromigration target, 70% of the technology LEF's DC
 limit at 1.25 times peak power, is 56% at peak power. Peak power is that of
 the testbench's workload run (full-rate noise video at the finest quantiser
 step, both paths and the read-out busy).
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds ``frame_pred_frame_dct`` as a functional ECO on release
+1.0's routed layout. Release 1.0 (commit aa49833) is rebuilt by its own
+Makefile from that commit's sources, which ``make release-1.0`` takes from the
+repository's history, and its DEF must equal run R08's byte for byte. We keep
+no netlist or database of it in the repository, since the flow repeats it
+exactly from the sources.
+
+The logic patch is computed from two synthesis netlists. A synthesis of the
+new RTL restructures adders and multipliers far from the change (1,969 of
+18,918 register inputs differ structurally), so the patch copies only the
+fan-in cones of the registers that the change touches: ``next_settings[5]``,
+``bank0[5]`` and ``bank1[5]`` (new), the read data bit 5, ``dec_field``,
+``lower_zigzag``, ``lower_alternate`` and the DC predictors, which follow the
+choice. A cone stops at registers, macros, ports and at any gate of the routed
+layout that already computes the same function. The old cones' gates that
+lose every load are removed. The equivalence checker proves the patched
+netlist against the new RTL, and sign-off proves the routed one again.
+
+The ECO stage then works on the routed database. Every start cell stays where
+it is, locked while new cells are legalised. New cells take filler sites near
+their connections under which no Metal1 or Metal2 signal wire passes, so that
+no existing wire has to move. The three new flops are scan flops with reset,
+on their register neighbours' clock and reset nets, stitched into the nearest
+chain. Only the nets whose pins changed are routed again, with every other net
+held as fixed metal, and timing repair touches new cells only. TopMetal1 and
+the grid are not touched. Sign-off's frozen check compares the result with the
+start layout.
+
+Spare cells
+-----------
+
+The ECO stage also seeds spare cells, so that the next change can be made in
+metal alone. We size them at about one percent of the 33,834 logic cells,
+which gives 26 groups of 13 cells. Each group holds the gates that a small fix
+uses most, which are also the most common gates of the netlist, and two
+registers.
+
+===============================================  =========  ==========================
+cell                                             per group  use in a fix
+===============================================  =========  ==========================
+sg13g2_inv_1                                     2          polarity, inversion
+sg13g2_nand2_1, sg13g2_nor2_1                    2 each     gating, enables
+sg13g2_a21oi_1, sg13g2_o21ai_1, sg13g2_a22oi_1   1 each     and-or terms, select logic
+sg13g2_mux2_1                                    1          a changed select
+sg13g2_buf_2                                     1          a long or loaded net
+sg13g2_sdfrbpq_1                                 2          a register bit with reset
+===============================================  =========  ==========================
+
+The rows are cut into tiles of equal row area, 263 um apart, and each of the
+26 tiles with the most logic cells gets one group at the centre of its logic.
+The groups therefore follow the data flow, and a fix finds one within about
+190 um. Groups stay out of the keep-out, the quantizer regions, the soft
+blockages over the routing channels and the channels between facing macros.
+Every input is tied low through tie cells of at most eight loads, five per
+group, and every output is left open. Gates and ties are dont_touch; the flops
+are not, because the clock tree builder stops on a dont_touch register. Spare
+flops are on no scan chain, so a fix that uses one also stitches it in.
