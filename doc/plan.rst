@@ -436,7 +436,7 @@ exactly from the sources.
 
 The logic patch is computed from two synthesis netlists. A synthesis of the
 new RTL restructures adders and multipliers far from the change (1,969 of
-18,918 register inputs differ structurally), so the patch copies only the
+18,918 cone endpoints differ structurally), so the patch copies only the
 fan-in cones of the registers that the change touches: ``next_settings[5]``,
 ``bank0[5]`` and ``bank1[5]`` (new), the read data bit 5, ``dec_field``,
 ``lower_zigzag``, ``lower_alternate`` and the DC predictors, which follow the
