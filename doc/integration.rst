@@ -11,17 +11,21 @@ Hand-off views
 
 ``make -j2 views`` builds the set into ``build/views`` from the layout of the
 last ``make signoff`` and from the outputs of that sign-off run. Every file
-below comes from that target. The released set was built from run R08.
+below comes from that target. Release 1.1's set was built from run R11, whose
+layout is release 1.0's (run R08) with the ``frame_pred_frame_dct`` ECO and
+26 groups of spare cells (cells ``spare_*``, inputs tied low, outputs open).
+The block's ports, pins and outline are those of release 1.0.
 
 ===============================  ===========================================================
 file                             contents and origin
 ===============================  ===========================================================
 ``mauke_dct.gds``                layout with the kit's cells and SRAMs merged in; the
-                                 flow's final GDS, checked to hold every SRAM with shapes
+                                 ECO's GDS, merged as the flow merges its own, checked
+                                 to hold every SRAM with shapes
 ``mauke_dct.def``                routed layout, the DEF that sign-off read
 ``mauke_dct.odb``                routed database, read in by OpenROAD from that DEF
-``mauke_dct.v``                  netlist with the scan chains and the two antenna diodes,
-                                 written from the same database
+``mauke_dct.v``                  netlist with the scan chains, the two antenna diodes and
+                                 the spare cells, written from the same database
 ``mauke_dct.pg.v``               the same netlist with VDD and VSS connections
 ``mauke_dct_CORNER.spef``        sign-off's extraction at each corner
 ``mauke_dct_MODE_CORNER.sdc``    constraints of ``func``, ``bist`` and ``shift`` at each
