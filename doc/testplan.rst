@@ -514,6 +514,11 @@ and read-only writes            decoded at 0x004 and 0x008; a write to          
 reset_core run, settings        NEXT_SETTINGS or the banks kept through a       RTL copies and a bench copy,
                                 core reset; the settings after the reset        below
                                 written with bit 5 inverted
+ECO patch, references           two referenced registers renamed, a reused      netlist copies, below
+                                gate renamed or of another function, a
+                                floating input in a copied cone
+ECO patch, equivalence          the DC predictors left out of the patch; one    patch copies, below
+                                new inverter on the wrong net
 ==============================  ==============================================  ==============================
 
 The SRAM model comparison failed on two temporary copies of the models, kept
@@ -553,6 +558,18 @@ kept outside the repository:
   ACTIVE_SETTINGS read 003a after the reset. With the settings written
   after the reset carrying bit 5 inverted and the bench still expecting
   picture 2, its first macroblock came out as frame instead of field.
+
+The logic patch script and its proof failed on copies kept outside the
+repository. With ``u_ctrl.bank0[4]`` and ``u_decision.dec_field`` renamed in
+a copy of the routed netlist, the script stopped with the five references
+that it could not find. With one input of the ``dec_field`` cone left
+floating in a copy of the new netlist, it stopped on a net with no driver.
+Against edited copies of the routed netlist, its check of reused gates
+rejected a renamed gate, a NAND2 placed as a NOR2, and a gate whose loads
+outside the old cones had been cut. The equivalence check of the patched
+netlist gave no proof (exit 2) for a patch without the DC predictors and for
+one with an inverter on the wrong net, so ``make equiv-patch`` failed both
+times, after about seven minutes each.
 
 Not covered
 -----------
