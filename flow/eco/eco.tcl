@@ -28,6 +28,7 @@ set route_threads [setting ECO_ROUTE_THREADS 8]
 set fill_cells [setting ECO_FILL_CELLS {sg13g2_fill_1 sg13g2_fill_2}]
 set seed_spares [setting ECO_SPARES 1]
 set busy_file [setting ECO_BUSY ""]
+set ::repair_options [setting ECO_REPAIR_OPTIONS ""]
 set steps {patch place global_route detail_route finish}
 set first_step [setting ECO_FROM patch]
 if {$first_step ni $steps} {

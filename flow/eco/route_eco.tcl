@@ -65,11 +65,11 @@ proc repair_new_logic {block label setup_margin moves} {
   }
   if {$moves eq "all"} {
     repair_design
-    repair_timing -setup -skip_cell_moves -setup_margin $setup_margin
+    repair_timing -setup {*}$::repair_options -setup_margin $setup_margin
   } else {
-    repair_timing -setup -skip_cell_moves -setup_margin $setup_margin -sequence $moves
+    repair_timing -setup {*}$::repair_options -setup_margin $setup_margin -sequence $moves
   }
-  repair_timing -hold -skip_cell_moves -hold_margin [setting ECO_HOLD_MARGIN 0.0]
+  repair_timing -hold {*}$::repair_options -hold_margin [setting ECO_HOLD_MARGIN 0.0]
   foreach object [concat $held $held_nets] {
     $object setDoNotTouch 0
   }
