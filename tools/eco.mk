@@ -13,6 +13,10 @@ ECO_THREADS = 4
 ECO_ROUTE_THREADS = 8
 ECO_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 
+# laypnr's repair_timing takes -skip_cell_moves, which keeps it from moving any placed cell; OpenROAD's
+# has no such option. The stage passes ECO_REPAIR_OPTIONS to every repair_timing call.
+ECO_REPAIR_OPTIONS = -skip_cell_moves
+
 .PHONY: eco eco-stage eco-gds eco-image eco-scan-shift
 .NOTPARALLEL: eco
 eco: eco-stage eco-gds
@@ -28,7 +32,7 @@ eco-stage:
 	ECO_SDC=$(abspath $(FLOW_SDC)) ECO_BUSY=$(ECO_RESULTS)/busy_rows.tcl ECO_FROM=$(ECO_FROM) \
 	ECO_SLOW_LIBS="$(call corner_libs,slow_1p08V_125C)" ECO_FAST_LIBS="$(call corner_libs,fast_1p32V_m40C)" \
 	ECO_RC=$(ECO_PLATFORM)/setRC.tcl ECO_RCX_RULES=$(ECO_PLATFORM)/rcx_patterns.rules ECO_SPARES=$(ECO_SPARES) \
-	ECO_THREADS=$(ECO_THREADS) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
+	ECO_THREADS=$(ECO_THREADS) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)" \
 	    $(LAYPNR) -exit -no_init -threads $(ECO_THREADS) flow/eco/eco.tcl \
 	    > $(ECO_RESULTS)/eco_$(ECO_FROM).log 2>&1 || { tail -30 $(ECO_RESULTS)/eco_$(ECO_FROM).log; exit 1; }
 	grep -E '^(Patch|New flop|Placed|Spares|Timing|Checks|Global route)' $(ECO_RESULTS)/eco_$(ECO_FROM).log
