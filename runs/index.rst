@@ -24,6 +24,11 @@ R10     release bars           +0.581          0         +0.069     --         0
                                                                                                       fafe659, with the density row
 D01     kit's extra DRC rules  --              --        --         --         0 extra   --           whole die stopped at 2 h; 20 tiles
                                                                                                       pass; density fails (no fill)
+R11     ECO, clean signoff     +0.195          0         +0.069     --         0         675,490      release 1.1: SIGNOFF PASS with the
+                                                                                                      frozen check, own checks pass
+                                                                                                      (commit 019333b); recorded
+R12     release bars           +0.195          0         +0.069     --         0         675,490      SIGNOFF PASS at --release, 3 of 3
+                                                                                                      faults caught; views built
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
@@ -44,3 +49,9 @@ hand-off views were built from it. R10 repeated the release bars on the same
 build at commit fafe659, with the project's own density row in
 ``signoff/pending`` (``excerpts/r10_release.txt``). D01 (``d01_extra_drc.rst``) ran the kit's
 extra DRC rules and density rules on the signed-off GDS.
+
+R11 (``r11_eco.rst``) is release 1.1: the ``frame_pred_frame_dct`` change
+put into release 1.0's routed layout by a functional ECO with spare cells,
+from a clean checkout with ``make signoff``, and its figures recorded in
+``signoff.csv``. R12 (``r12_release.rst``) ran the release bars on R11's
+build and built the hand-off views from it.
