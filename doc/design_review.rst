@@ -175,8 +175,9 @@ Closure
 -------
 
 After the first signed-off run (R07), a read of the constraints, floorplan,
-grid scripts and run records found the gaps below in verification and
-record, none in the design. Each is closed by the run or check named.
+grid scripts and run records found the gaps C1 to C7 below in verification
+and record, none in the design. A read of release 1.0 found C8 and C9. Each
+is closed by the run or check named.
 
 .. list-table::
    :header-rows: 1
@@ -240,6 +241,22 @@ record, none in the design. Each is closed by the run or check named.
      - ``make ci`` ended with a fixed "9 passed" line whatever it ran.
      - It prints the steps that ran, and the one that failed.
      - CI log
+   * - C8
+     - medium
+     - Every mode held ``scan_en`` by case analysis, so its own net, from the
+       port to every scan flop's scan enable, was never timed, and chain 7
+       had no budget for it on ``ring_clk``.
+     - The shift mode leaves ``scan_en`` free, so shift, capture at 50 ns and
+       the scan enable net are all timed, with its 20 ns budget against both
+       clocks. The hand-off SDC and the integration notes follow.
+     - Sign-off's timing of the shift mode (run R11), the views' read-back
+       (run R12)
+   * - C9
+     - low
+     - The README called the layout "routed, filled", but the block carries
+       filler cells only and no metal fill.
+     - The README and the tools notes say filler cells, no metal fill.
+     - README
 
 Release 1.1 review
 ------------------

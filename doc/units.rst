@@ -158,7 +158,9 @@ Shared units
   ``bank1``, ``pic_close`` (pulse from core_ctrl on entering the drained state).
   Outputs ``dec_valid`` (pulse), ``dec_field``, ``dec_ctx``; totals of the last
   finished picture: ``total_zigzag[31:0]``, ``total_alternate[31:0]``,
-  ``total_mbs[15:0]``; ``idle``.
+  ``total_mbs[15:0]``; ``idle``. With the macroblock's bank's
+  ``frame_pred_frame_dct`` set, ``dec_field`` is 0 and the totals take the
+  frame path's costs.
 
 ``readout``
   ``dec_valid``/``dec_field``/``dec_ctx`` in (two-entry queue), ``lvl_ready``.
