@@ -63,8 +63,9 @@ rule and give the same DEF.
 
 The ECO's own figures, from the frozen check and the stage's report of R11:
 1,094 cells added (413 patch cells, 213 repair buffers, 468 spare cells and
-their ties), 429 gates removed, no start cell moved or resized, 1,465 nets rerouted (all of them nets
-whose pins changed), wire length 2,307,349 um before and 2,364,100 um after.
+their ties), 429 gates removed, no start cell moved or resized, 1,465 nets rerouted (756
+new, 429 removed, 280 with changed pins, none with the same pins), wire
+length 2,307,349 um before and 2,364,100 um after.
 The record is `runs/r11_eco.rst`; sign-off's report lines are in
 `runs/excerpts/r11_signoff.txt`.
 
@@ -93,9 +94,11 @@ Open points, none of which the sign-off counts as a miss:
   reset ports a plain setup arc in place of their one-period bound
   (`doc/integration.rst`).
 * Three mutants survive the bench. Mutants 93 and 96 are proved to change no
-  port (`doc/testplan.rst`, section Mutants, and `make formal`); mutant 9,
-  which R08 had set aside as proved, is again a survivor and has a written
-  proof only.
+  port (`doc/testplan.rst`, section Mutants, and `make formal`). Mutant 9
+  (a read enable of a macroblock buffer kept on during a write), which
+  sign-off's own proof settled in R08, is no longer settled by it on the new
+  RTL; the test plan proves it in writing, since no read and write of one
+  buffer ever meet.
 * The level stream does not carry the picture's settings, so the host must
   write them in the window that `doc/interface.rst` gives, and give them to
   the packer itself (review finding N1).
@@ -106,10 +109,10 @@ Open points, none of which the sign-off counts as a miss:
 
 | command | does |
 |---|---|
-| `make ci` | the CI checks: cases, model, bench, mutants, formal proof, synthesis, flow to placement, floorplan, placement and grid checks, equivalence, early sign-off |
+| `make ci` | the CI checks: cases, model, bench, mutants, formal proof, synthesis, logic patch proof, flow to placement, floorplan, placement and grid checks, equivalence, early sign-off |
 | `make formal` | proof that a mutant of the reciprocal memory's capture enable changes nothing that is read, in `build/formal` |
 | `make synth` | synthesis into `build/synth` |
-| `make finish` | the flow from the netlist to a routed GDS with filler cells (no metal fill), in `build/flow` |
+| `make finish` | the flow from the new netlist to a fresh routed GDS with filler cells (no metal fill), in `build/flow`; release 1.1 itself is `make layout` |
 | `make release-1.0` | release 1.0's layout, rebuilt from its commit in `build/release-1.0` |
 | `make layout` | release 1.1's layout: the logic patch and the ECO stage on release 1.0's layout, in `build/eco` |
 | `make equiv-patch` | the logic patch on release 1.0's netlist, proved against the new RTL |
