@@ -69,6 +69,12 @@ length 2,307,349 um before and 2,364,100 um after.
 The record is `runs/r11_eco.rst`; sign-off's report lines are in
 `runs/excerpts/r11_signoff.txt`.
 
+**RTL freeze.** Release 1.0's RTL freeze (commit 15eb894) was lifted once,
+for this change: commit 4e5abf1 changes `rtl/mauke_pkg.sv`,
+`rtl/core_ctrl.sv` and `rtl/decision.sv` for `frame_pred_frame_dct`, and the
+review rows N1 to N8 in `doc/design_review.rst` took no further RTL change.
+The RTL is frozen again at that commit, and the outline stays frozen.
+
 **Release 1.0** (commit aa49833, runs R08 and R09) stays buildable: `make
 release-1.0` takes that commit's sources from the repository's history into
 `build/release-1.0`, builds its layout with its own Makefile and checks that
