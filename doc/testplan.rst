@@ -585,3 +585,12 @@ Not covered
 * ``clk`` periods other than the one given; the figure is in cycles.
 * Resets longer than the minimum, and a ring reset inside a running matrix
   load (ring resets fall inside single accesses).
+* The ECO stage's own closing guard (router DRC markers beyond the start
+  layout's own, unrouted nets) has not been seen to fail on a planted fault.
+  Sign-off's routing, antenna and DRC checks judge the same layout, and its
+  frozen check, which failed while the router still moved untouched wires,
+  judges what the stage changed.
+* The logic patch of release 1.1 is limited to named registers. A change
+  whose effect reached a register left off the list would show only as a
+  failed equivalence proof (as the proof without the DC predictors did), not
+  as a smaller patch.
