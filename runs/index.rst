@@ -29,6 +29,8 @@ R11     ECO, clean signoff     +0.195          0         +0.069     --         0
                                                                                                       (commit 019333b); recorded
 R12     release bars           +0.195          0         +0.069     --         0         675,490      SIGNOFF PASS at --release, 3 of 3
                                                                                                       faults caught; views built
+D02     kit's extra DRC rules  --              --        --         --         0 extra   --           release 1.1's GDS: 20 tiles pass;
+                                                                                                      density fails (no fill)
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
@@ -54,4 +56,6 @@ R11 (``r11_eco.rst``) is release 1.1: the ``frame_pred_frame_dct`` change
 put into release 1.0's routed layout by a functional ECO with spare cells,
 from a clean checkout with ``make signoff``, and its figures recorded in
 ``signoff.csv``. R12 (``r12_release.rst``) ran the release bars on R11's
-build and built the hand-off views from it.
+build and built the hand-off views from it. D02
+(``d02_extra_drc.rst``) ran the kit's extra DRC rules and density rules on
+R11's GDS.

@@ -36,9 +36,9 @@ reset, electromigration and equivalence checks passed on the same layout.
 ended in `SIGNOFF PASS mauke_dct: 32 passed`, the record compared and all
 three planted faults caught, and `make -j2 views` built the hand-off set from
 it. `signoff/pending` holds no row of the command's checks; its rows are the
-project's own (below). Later commits change only documents, run records and
-the ECO's repair options, which moved from the stage's script into the make
-rule and give the same DEF.
+project's own (below). Later commits change only documents, run records,
+those own rows, and the ECO's repair options, which moved from the stage's
+script into the make rule and give the same DEF.
 
 | target (requirements) | measured | run |
 |---|---|---|
@@ -57,7 +57,7 @@ rule and give the same DEF.
 | BIST passes on the final netlist | passes, and fails naming the macro for each planted fault | R11 gatesim |
 | cells about 32,000 (ceiling 64,000) | 32,980 logic cells in the synthesis; the ECO layout adds 626 patch and repair cells and 468 spare cells and removes 429 | R11 |
 | DRC (main rules), LVS, antenna | clean | R11 |
-| DRC, the kit's extra rules | no marker on release 1.0's GDS, run on 20 overlapping tiles; not run on release 1.1's | D01 |
+| DRC, the kit's extra rules | no marker, run on 20 overlapping tiles of R11's GDS | D02 |
 | coverage 90% lines and branches; mutants 26 of 30, 14 of 20 | 99.5%, 98.6%; 29 of 30, 18 of 20 | R11 |
 | every scan chain shifts; no control output unknown after reset | 8 chains pass; none unknown | R11 own checks |
 
@@ -86,12 +86,13 @@ Open points, none of which the sign-off counts as a miss:
 
 * The block carries no fill. Its GDS has filler cells, but no metal, Activ or
   GatPoly fill, so the kit's density rules, which sign-off does not check,
-  fail on every metal layer and on Activ (run D01, Metal2 14.2% against 35%).
+  fail on every metal layer and on Activ (run D02, Metal2 14.2% against 35%).
   Fill is left to the chip's fill step, and the block was timed without it.
   The row stands in `signoff/pending`.
-* The kit's extra DRC rules ran on release 1.0's GDS only, in twenty
-  overlapping tiles (run D01; the whole die did not finish in two hours). A
-  fault reaching over 8.5 um across a seam would not be seen.
+* The kit's extra DRC rules ran in twenty overlapping tiles of the GDS (run
+  D02 on release 1.1, D01 on release 1.0), since the whole die did not finish
+  in two hours. A fault reaching over 8.5 um across a seam would not be
+  seen. The row stands in `signoff/pending`.
 * The ECO cost setup margin: the worst path now runs through the copied
   compare logic of `lower_zigzag`, +0.195 ns against +0.581 ns before. The
   ECO stage's own extraction reads about 0.2 ns more optimistic than
