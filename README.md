@@ -130,7 +130,8 @@ Open points, none of which the sign-off counts as a miss:
 | `make timing-record` | worst paths of each mode and corner, and the clock arrival at every sink, from sign-off's extraction into `build/timing-record` |
 | `make cases` | regenerates the testbench cases from the reference model |
 
-The test command is `make ci` (CI runs `.ci/run`, which calls it).
+The test command is `make ci` (CI runs `.ci/run`, which calls it). It passed
+on a clean clone of commit 07c6040 with an empty HOME in 7 minutes.
 `build/` may be a link to a cache folder.
 
 ## Tools
