@@ -174,7 +174,10 @@ flag, before the decision of a macroblock that carries the picture-start flag,
 or on entry to the drained state, whichever comes first. When a picture that
 holds at least one macroblock ends, its totals and macroblock count are copied
 to ``TOTAL_ZIGZAG``, ``TOTAL_ALTERNATE`` and ``TOTAL_MBS``, and the running
-sums restart at zero.
+sums restart at zero. The same load sets ``TOTALS_UPDATED``, which the host
+clears before it reads the totals and reads after them, so that it can tell a
+set of reads that a picture end interrupted (release 1.2). The register holds
+the flag inverted, so that its reset to 0 reads as set after a core reset.
 
 Read-out
 --------

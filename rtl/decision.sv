@@ -24,6 +24,7 @@ module decision
   output logic [31:0] total_zigzag,
   output logic [31:0] total_alternate,
   output logic [15:0] total_mbs,
+  output logic        totals_loaded,
   output logic        idle
 );
 
@@ -260,6 +261,10 @@ module decision
   assign byte_sum_zigzag = 9'(running_byte_zigzag) + 9'(byte_zigzag) + 9'(carry_zigzag);
   assign byte_sum_alternate = 9'(running_byte_alternate) + 9'(byte_alternate) + 9'(carry_alternate);
   assign close_running = (total_valid[1] & dec_ctx.pic_first) | pic_close;
+
+  // High in each cycle whose clock edge loads the totals: a picture end that closes a picture with at
+  // least one macroblock in it.
+  assign totals_loaded = (close_running & (running_mbs != 16'd0)) | (last_step & dec_ctx.pic_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

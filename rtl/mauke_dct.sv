@@ -129,6 +129,7 @@ module mauke_dct
   logic [31:0] total_zigzag;
   logic [31:0] total_alternate;
   logic [15:0] total_mbs;
+  logic        totals_loaded;
   logic        mx_en;
   logic        mx_write;
   logic [5:0]  mx_addr;
@@ -176,6 +177,7 @@ module mauke_dct
     .total_zigzag(total_zigzag),
     .total_alternate(total_alternate),
     .total_mbs(total_mbs),
+    .totals_loaded(totals_loaded),
     .mx_en(mx_en),
     .mx_write(mx_write),
     .mx_addr(mx_addr),
@@ -322,6 +324,7 @@ module mauke_dct
     .total_zigzag(total_zigzag),
     .total_alternate(total_alternate),
     .total_mbs(total_mbs),
+    .totals_loaded(totals_loaded),
     .idle(decision_idle)
   );
 
