@@ -55,6 +55,25 @@ release-1.0:
 	$(MAKE) -C $(START_DIR)/src BUILD=$(START_DIR)/build finish
 	echo "$(RELEASE_1_0_DEF_SHA256)  $(START_RESULTS)/6_final.def" | sha256sum --check
 
+# RELEASE 1.1 LAYOUT, REBUILT
+# Release 1.2 is a metal-only change on release 1.1's routed layout. That layout is rebuilt from release
+# 1.1's own commit by that commit's own Makefile (which rebuilds release 1.0 from its commit in turn,
+# from this clone's history), and its DEF must equal run R11's byte for byte.
+RELEASE_1_1 = 1071d6a
+RELEASE_1_1_DEF_SHA256 = 6bc1b05c809191cadd795e07ad14737a81a0c44667c8921cb50209c7b37f9cab
+R11_DIR = $(abspath $(BUILD))/release-1.1
+R11_RESULTS = $(R11_DIR)/build/eco/flow/results/ihp-sg13g2/mauke_dct/eco
+
+.PHONY: release-1.1
+release-1.1:
+	@git cat-file -e $(RELEASE_1_1)^{commit} 2> /dev/null || { echo "release-1.1: commit $(RELEASE_1_1) is not in this clone's history"; exit 1; }
+	@if [ "$$(cat $(R11_DIR)/src/.commit 2> /dev/null)" != "$$(git rev-parse $(RELEASE_1_1))" ]; then \
+	    rm -rf $(R11_DIR)/src && mkdir -p $(R11_DIR)/src && \
+	    git archive $(RELEASE_1_1) | tar -x -C $(R11_DIR)/src && git rev-parse $(RELEASE_1_1) > $(R11_DIR)/src/.commit; \
+	fi
+	GIT_DIR=$(abspath $(shell git rev-parse --git-common-dir)) $(MAKE) -C $(R11_DIR)/src BUILD=$(R11_DIR)/build layout
+	echo "$(RELEASE_1_1_DEF_SHA256)  $(R11_RESULTS)/6_final.def" | sha256sum --check
+
 # RELEASE 1.1 LOGIC PATCH
 # The fan-in cones of the registers that the frame_pred_frame_dct change touches are copied from the
 # new synthesis into release 1.0's netlist. A synthesis of the new RTL restructures far more than the
