@@ -353,3 +353,79 @@ findings below; the specification did.
        consistently.
      - Not tested; both follow from the register and bank rules that the
        other runs cover
+
+Release 1.2 review
+------------------
+
+The change that lets the host read the totals while pictures run was reviewed
+with the requirements, the specification and the change alone, with concrete
+cases: a picture end between the first and the last total read, in the cycle
+of the arm, and in the cycle of the STATUS read or of a total read; a core
+reset between the reads and during a transfer; a ring reset during the
+sequence; reads in the drained state, a stop that completes with a picture
+open, BIST, and a picture without macroblocks. The flag caught every set of
+reads that a load or a core reset interrupted in all of them. The load strobe
+equals the load enable of the totals, including the test for a non-zero
+macroblock count, so the ECO can take that enable from the routed netlist.
+The first version of the change named the bit TOTALS_UPDATED, set by the
+load and by a core reset; T3 turned its sense round before any layout work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - T1
+     - medium
+     - A stop that completes with a picture open closes it in the first
+       cycle in which DRAINED reads 1. A STATUS read performed in that cycle
+       returns DRAINED 1 before the load, so a host that takes the drained
+       state as final reads the previous picture's totals.
+     - The interface note states that the totals are final for every access
+       after the one that returned DRAINED 1, and that the host starts the
+       sequence after such a read.
+     - ``test=pictures`` (sequence after a completed stop, checked against
+       the model)
+   * - T2
+     - low
+     - The plan put the picture end at the decision of a picture-end
+       macroblock and before that of a picture-start macroblock, while the
+       totals load six and two cycles after those decisions.
+     - The plan gives the three instants at which a picture is closed.
+     - ``test=pictures`` (reads placed around each load)
+   * - T3
+     - medium
+     - STATUS read 0x0601 after a core reset, and bit 10 stayed 1 for host
+       code that never writes CONTROL[5], so a release 1.1 check of
+       ``STATUS == 0x0201`` failed.
+     - The bit's sense is turned round: TOTALS_STABLE is set by TOTALS_ARM
+       and cleared by a load or a core reset, and the host repeats on 0.
+       STATUS reads 0x0201 after a core reset as before, and the register
+       still resets to 0, as the spare flops do.
+     - ``test=reset_core`` (STATUS after a core reset)
+   * - T4
+     - low
+     - "A second pass nearly always succeeds" gave no rule that a bench
+       could check, and one-macroblock pictures load faster than a pass.
+     - The interface note states the rule (two passes shorter than the
+       shortest time between loads) and the drained state for streams of
+       very short pictures.
+     - ``test=pictures`` (full-rate pictures, every flagged set repeated)
+   * - T5
+     - low
+     - After a core reset the sequence accepts all-zero totals.
+     - The interface note states that TOTAL_MBS is 0 until the first load
+       after a core reset.
+     - ``test=reset_core``
+   * - T6
+     - low
+     - The text did not say which picture accepted totals belong to.
+     - The interface note states that they belong to the last picture with a
+       macroblock closed before TOTALS_ARM was performed, and that a core
+       reset also clears the flag.
+     - ``test=pictures`` (every accepted set equals one picture of the
+       model)

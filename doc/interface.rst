@@ -110,11 +110,11 @@ address  name              mode  bits
 =======  ================  ====  ============================================================
 0x000    ID                r     0x4D44
 0x001    CONTROL           w     [0] STOP, [1] RELEASE, [2] BIST_START, [3] MATRIX_VALID,
-                                 [4] CLEAR_ERRORS, [5] CLEAR_TOTALS_UPDATED
+                                 [4] CLEAR_ERRORS, [5] TOTALS_ARM
 0x002    STATUS            r     [0] DRAINED, [1] STOP_PENDING, [2] MATRICES_VALID,
                                  [3] BIST_RUNNING, [4] BIST_DONE, [5] BIST_PASS,
                                  [6] ERR_MATRIX, [7] ERR_BIST, [8] ERR_ALIGN, [9] PARKED,
-                                 [10] TOTALS_UPDATED
+                                 [10] TOTALS_STABLE
 0x003    NEXT_SETTINGS     rw    [0] alternate_scan, [1] intra_vlc_format, [2] q_scale_type,
                                  [4:3] intra_dc_precision, [5] frame_pred_frame_dct
 0x004    ACTIVE_SETTINGS   r     settings of the last picture admitted, same layout
@@ -134,38 +134,45 @@ Reads of unlisted addresses return 0, and writes to them do nothing. Unlisted
 bits of a listed register read 0 and must be written 0, and writes to
 read-only registers do nothing. Bit 5 of NEXT_SETTINGS was unlisted before
 release 1.1, so host code that wrote it as 1 now selects frame DCT. Bit 5 of
-CONTROL and bit 10 of STATUS were unlisted before release 1.2.
+CONTROL and bit 10 of STATUS were unlisted before release 1.2. TOTALS_STABLE
+reads 0 until the host first writes TOTALS_ARM, so STATUS reads as it did in
+release 1.1 for host code that never writes it.
 MATRIX reads return the frame path's word. Every register resets to 0 on a
-core reset except STATUS[0] (DRAINED), STATUS[9] (PARKED) and STATUS[10]
-(TOTALS_UPDATED), which reset to 1, so STATUS reads 0x0601 after a core reset.
+core reset except STATUS[0] (DRAINED) and STATUS[9] (PARKED), which reset to
+1, so STATUS reads 0x0201 after a core reset.
 
 Picture totals
 --------------
 
-The five TOTAL_* registers are loaded together at each picture end that
-closes a picture with at least one macroblock in it, and keep their value
-until the next such picture end. TOTALS_UPDATED is set in the same clock edge
-as that load, and by a core reset, which clears the totals. Only
-CLEAR_TOTALS_UPDATED clears it.
+The five TOTAL_* registers are loaded together when a picture that holds at
+least one macroblock is closed, and keep their value until the next such
+load. TOTAL_MBS is 0 until the first load after a core reset. TOTALS_ARM sets
+TOTALS_STABLE, and a load of the totals or a core reset clears it, so the bit
+reads 1 only if the totals have not changed since the last TOTALS_ARM.
 
 While pictures run, the host reads the totals of one picture with this
 sequence, each access starting after the response to the one before:
 
-1. Write CONTROL with bit 5 (CLEAR_TOTALS_UPDATED) set.
+1. Write CONTROL with bit 5 (TOTALS_ARM) set.
 2. Read TOTAL_ZIGZAG_LO, TOTAL_ZIGZAG_HI, TOTAL_ALT_LO, TOTAL_ALT_HI and
    TOTAL_MBS.
-3. Read STATUS. If TOTALS_UPDATED is 1, the reads may mix two pictures, so
+3. Read STATUS. If TOTALS_STABLE is 0, the reads may mix two pictures, so
    the host starts again at step 1.
 
-If TOTALS_UPDATED reads 0, no load of the totals was performed between the
-clear and the STATUS read, so all five words belong to one picture. The bit
-can also read 1 for a set of reads that is whole (a picture end in the cycle
-of the clear, for example), and the host then repeats it needlessly. A
-picture lasts far longer than a read sequence at full rate (1080i has 8,160
-macroblocks at least 512 cycles apart), so a second pass nearly always
-succeeds. The same sequence gives one picture's figures in the drained state,
-where no picture end can occur. The host pairs the totals with the settings
-that it wrote for that picture.
+If TOTALS_STABLE reads 1, neither a load of the totals nor a core reset took
+place between TOTALS_ARM and the STATUS read. All five words then belong to
+the last picture with a macroblock that was closed before TOTALS_ARM was
+performed, and the host pairs them with the settings that it wrote for that
+picture. The bit can also read 0 for a set of reads that is whole (a load in
+the cycle of TOTALS_ARM, for example), and the host then repeats it
+needlessly.
+
+A second pass always succeeds if two passes and the time between them take
+less than the shortest time between two loads. In 1080i at full rate that is
+one picture, 8,160 macroblocks at 512 cycles each (29.4 ms at 142 MHz),
+against a few microseconds for a pass. A stream of very short pictures can
+load the totals faster than a pass completes, and the host then stops the
+core and reads the totals in the drained state.
 
 Where requests meet
 -------------------
@@ -203,17 +210,21 @@ Where requests meet
   wrote them in one of these ways.
 * A read of ACTIVE_SETTINGS performed in the cycle in which a picture-start
   macroblock is admitted returns the settings from before that admission.
-* CLEAR_TOTALS_UPDATED in the same cycle as a load of the totals leaves
-  TOTALS_UPDATED set: the event wins, as for CLEAR_ERRORS. A read of STATUS
-  or of a TOTAL_* register performed in the cycle of a load returns the value
-  from before the load.
-* A core reset between the clear and the STATUS read leaves TOTALS_UPDATED
-  set, so the set of reads is repeated. A ring reset does not change
-  TOTALS_UPDATED or the totals, but the host starts the sequence again at
-  step 1, since the access in progress may have been lost. BIST, STOP,
-  RELEASE and CLEAR_ERRORS do not change it. A stop that completes with a
-  picture still open closes that picture and loads the totals, so it sets
-  TOTALS_UPDATED.
+* TOTALS_ARM in the same cycle as a load of the totals leaves TOTALS_STABLE
+  at 0, since the event wins as for CLEAR_ERRORS. A read of STATUS or of a
+  TOTAL_* register performed in the cycle of a load returns the value from
+  before the load.
+* A core reset between TOTALS_ARM and the STATUS read clears TOTALS_STABLE,
+  so the set of reads is repeated. A ring reset changes neither TOTALS_STABLE
+  nor the totals, and the host starts the sequence again at step 1, since the
+  access in progress may have been lost. BIST, STOP, RELEASE, CLEAR_ERRORS and
+  the other CONTROL bits of the same write leave TOTALS_STABLE alone.
+* A stop that completes with a picture still open closes that picture in the
+  first cycle in which DRAINED reads 1. A STATUS read performed in that cycle returns DRAINED 1 while the load is still to
+  come, so the totals are final for every access after the one that returned
+  DRAINED 1, and the host starts the sequence after such a read. No picture
+  is closed in the drained state after that cycle, and the sequence then
+  succeeds on its first pass.
 * A macroblock without the picture-start flag that follows a picture-end
   macroblock is coded with the settings bank of the picture before it and
   counted in a new picture's totals.

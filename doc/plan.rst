@@ -169,15 +169,16 @@ chosen for that scan. In a picture with ``frame_pred_frame_dct`` set, field
 DCT is not available to either scan, so each total adds the frame path's full
 cost under that scan, with the frame path's predictors. The totals then advise
 the next picture's scan with the costs that such a picture can actually use. A
-picture ends at the decision of a macroblock that carries the picture-end
-flag, before the decision of a macroblock that carries the picture-start flag,
-or on entry to the drained state, whichever comes first. When a picture that
-holds at least one macroblock ends, its totals and macroblock count are copied
-to ``TOTAL_ZIGZAG``, ``TOTAL_ALTERNATE`` and ``TOTAL_MBS``, and the running
-sums restart at zero. The same load sets ``TOTALS_UPDATED``, which the host
-clears before it reads the totals and reads after them, so that it can tell a
-set of reads that a picture end interrupted (release 1.2). The register holds
-the flag inverted, so that its reset to 0 reads as set after a core reset.
+picture is closed six cycles after the decision of a macroblock that carries
+the picture-end flag, once that macroblock's last cost byte has been added,
+two cycles after the decision of a macroblock that carries the picture-start
+flag, before its own costs are added, or in the first cycle of the drained
+state, whichever comes first. When a picture that holds at least one
+macroblock is closed, its totals and macroblock count are copied to
+``TOTAL_ZIGZAG``, ``TOTAL_ALTERNATE`` and ``TOTAL_MBS``, and the running sums
+restart at zero. The same load clears ``TOTALS_STABLE``, which the host sets
+with ``TOTALS_ARM`` before it reads the totals and reads after them, so that
+it can tell a set of reads that a picture end interrupted (release 1.2).
 
 Read-out
 --------

@@ -89,7 +89,7 @@ module core_ctrl
   logic       bist_cmd;
   logic       valid_cmd;
   logic       clear_cmd;
-  logic       clear_updated_cmd;
+  logic       arm_cmd;
   logic       access_ok;
   logic       matrix_write;
   logic       matrix_read;
@@ -113,7 +113,7 @@ module core_ctrl
   assign bist_cmd = control_write & hs_wdata[2];
   assign valid_cmd = control_write & hs_wdata[3];
   assign clear_cmd = control_write & hs_wdata[4];
-  assign clear_updated_cmd = control_write & hs_wdata[5];
+  assign arm_cmd = control_write & hs_wdata[5];
   assign matrix_write = perform & hs_write & is_matrix;
   assign matrix_read = perform & ~hs_write & is_matrix;
 
@@ -128,7 +128,7 @@ module core_ctrl
   logic err_align;
   logic bist_done_flag;
   logic bist_pass;
-  logic totals_unchanged;           // STATUS[10] TOTALS_UPDATED, inverted
+  logic totals_stable;
 
   // While BIST runs, the state does not count as drained for matrix and BIST
   // accesses.
@@ -232,7 +232,7 @@ module core_ctrl
   always_comb begin
     case (hs_addr)
       ADDR_ID: read_value = ID_VALUE;
-      ADDR_STATUS: read_value = {5'd0, ~totals_unchanged, parked, err_align, err_bist, err_matrix, bist_pass,
+      ADDR_STATUS: read_value = {5'd0, totals_stable, parked, err_align, err_bist, err_matrix, bist_pass,
                                  bist_done_flag, bist_active, matrices_valid, stop_pending, drained};
       ADDR_NEXT_SETTINGS: read_value = {10'd0, next_settings.frame_pred_frame_dct, next_settings.intra_dc_precision,
                                         next_settings.q_scale_type, next_settings.intra_vlc_format,
@@ -303,14 +303,13 @@ module core_ctrl
     end
   end
 
-  // TOTALS UPDATED
-  // The register holds the inverse of TOTALS_UPDATED, so that a core reset, which clears the totals,
-  // leaves the flag set. A load of the totals in the cycle of a clear sets it: the event wins.
+  // TOTALS STABLE
+  // A load of the totals in the cycle of TOTALS_ARM clears the flag, so that the host reads again.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      totals_unchanged <= 1'b0;
+      totals_stable <= 1'b0;
     end else begin
-      totals_unchanged <= ~totals_loaded & (totals_unchanged | clear_updated_cmd);
+      totals_stable <= ~totals_loaded & (totals_stable | arm_cmd);
     end
   end
 

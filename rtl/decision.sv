@@ -262,8 +262,7 @@ module decision
   assign byte_sum_alternate = 9'(running_byte_alternate) + 9'(byte_alternate) + 9'(carry_alternate);
   assign close_running = (total_valid[1] & dec_ctx.pic_first) | pic_close;
 
-  // High in each cycle whose clock edge loads the totals: a picture end that closes a picture with at
-  // least one macroblock in it.
+  // Picture end with at least one macroblock
   assign totals_loaded = (close_running & (running_mbs != 16'd0)) | (last_step & dec_ctx.pic_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
