@@ -22,6 +22,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/eco.mk
 include tools/views.mk
+include tools/stage_timing.mk
 
 LAYOUT_LEFS = $(FLOORPLAN_LEFS)
 
@@ -232,6 +233,15 @@ clock-tree:
 	mkdir -p $(TIMING_RECORD)/clock
 	$(foreach corner,$(VIEW_CORNERS),$(call clock_tree_run,$(corner)))
 	cat $(TIMING_RECORD)/clock_tree.txt
+
+# STAGE TIMING AGAINST SIGN-OFF
+# The worst setup and hold path of each mode and corner as an ECO stage's procs time them, beside
+# sign-off's reports of the same layout.
+STAGE_TIMING_BOUND_PS ?= 20
+
+.PHONY: stage-timing-compare
+stage-timing-compare:
+	$(PYTHON) flow/eco/timing_side_by_side.py $(STAGE_TIMING_OUT)/timing $(SIGNOFF_OUT) --bound-ps $(STAGE_TIMING_BOUND_PS)
 
 # CONTINUOUS INTEGRATION
 CI_STEPS = check-cases test-model sim-unit bench mutants formal synth equiv-patch check-floorplan placed-checks equiv-placed early
