@@ -184,6 +184,24 @@ extra-drc:
 	$(PYTHON) signoff/extra_drc_tiles.py $(FINAL_RESULTS)/6_final.gds --deck $(EXTRA_DRC_DECK) \
 	    --tiles 5x4 --overlap 10 --jobs 7 --threads 2 --out $(BUILD)/checks/extra_drc
 
+# MASK COMPARISON
+# Release 1.2 may change metal and vias only. Every layer of the final GDS is compared with release 1.1's
+# by XOR, and any difference on a front-end layer or the contacts fails. The planted run compares the
+# final GDS with a copy that has one Activ square more, and passes only if that fails.
+MASK_BEFORE ?= $(R11_RESULTS)/6_final.gds
+MASK_AFTER ?= $(FINAL_RESULTS)/6_final.gds
+MASK_DIR = $(BUILD)/checks/masks
+
+.PHONY: mask-xor mask-xor-planted
+mask-xor:
+	$(PYTHON) flow/eco/mask_xor.py $(MASK_BEFORE) $(MASK_AFTER) --jobs 4 --out $(MASK_DIR)/mask_xor.txt
+
+mask-xor-planted:
+	$(PYTHON) flow/eco/mask_xor.py $(MASK_AFTER) $(MASK_AFTER) --jobs 4 --planted-base $(MASK_DIR)/planted.gds \
+	    --out $(MASK_DIR)/planted.txt; [ $$? -eq 1 ]
+	grep -E '^1/0 +Activ.drawing +base +1 .* differs$$' $(MASK_DIR)/planted.txt
+	grep -c ' differs$$' $(MASK_DIR)/planted.txt | grep -qx 1
+
 # RELEASE
 # The release bars, on the layout and the currents of the last make signoff.
 release:
