@@ -23,6 +23,7 @@ include tools/pnr.mk
 include tools/eco.mk
 include tools/views.mk
 include tools/stage_timing.mk
+include tools/guard.mk
 
 LAYOUT_LEFS = $(FLOORPLAN_LEFS)
 
