@@ -21,6 +21,7 @@ FINAL_SPEF = $(FINAL_RESULTS)/nominal.spef
 include tools/tools.mk
 include tools/pnr.mk
 include tools/eco.mk
+include tools/metal_eco.mk
 include tools/views.mk
 include tools/stage_timing.mk
 include tools/guard.mk
@@ -75,6 +76,24 @@ release-1.1:
 	fi
 	GIT_DIR=$(abspath $(shell git rev-parse --git-common-dir)) $(MAKE) -C $(R11_DIR)/src BUILD=$(R11_DIR)/build layout
 	echo "$(RELEASE_1_1_DEF_SHA256)  $(R11_RESULTS)/6_final.def" | sha256sum --check
+
+# RELEASE 1.2 METAL ECO
+# Release 1.2 is a metal-only change on release 1.1's rebuilt layout, made with its spare cells. The
+# comparison with the start DEF fails on any cell, filler, port or supply shape that changed, and lists
+# the nets whose wiring changed and the cells whose connections changed, for the frozen check.
+METAL_ECO_BASE = $(R11_RESULTS)
+
+.PHONY: metal-eco metal-eco-compare metal-eco-scan-shift
+.NOTPARALLEL: metal-eco
+metal-eco: metal-eco-stage metal-eco-gds metal-eco-compare
+
+metal-eco-compare:
+	$(PYTHON) flow/eco/compare_def.py $(METAL_ECO_BASE)/6_final.def $(METAL_ECO_RESULTS)/6_final.def --metal-only \
+	    --summary $(METAL_ECO_RESULTS)/metal_eco_summary.txt --except-out $(METAL_ECO_RESULTS)/frozen_except.toml \
+	    > $(METAL_ECO_RESULTS)/metal_eco_report.txt; status=$$?; cat $(METAL_ECO_RESULTS)/metal_eco_report.txt; exit $$status
+
+metal-eco-scan-shift:
+	$(MAKE) scan-shift SCAN_NETLIST=$(METAL_ECO_RESULTS)/6_final.v CHECK_DIR=$(BUILD)/eco12/checks
 
 # RELEASE 1.1 LOGIC PATCH
 # The fan-in cones of the registers that the frame_pred_frame_dct change touches are copied from the
