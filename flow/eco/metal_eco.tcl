@@ -804,7 +804,6 @@ if {$step eq "timing"} {
       [join [dict get $record neighbour_arrivals] { to }] ns (slow corner)"
   }
   check_cells $block timing
-  save_step timing
   if {[llength $opened] > 0} {
     error "the patch opens timing violations: [join $opened {; }]"
   }
@@ -813,6 +812,7 @@ if {$step eq "timing"} {
       error "a path through the patch fails $kind by $eco(patch,$kind) ns; see $report"
     }
   }
+  save_step timing
 }
 
 # FINISH
