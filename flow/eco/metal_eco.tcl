@@ -67,6 +67,10 @@ if {$step eq "connect"} {
   read_db $out_dir/$previous.odb
   source $out_dir/$previous.state
 }
+# A step that runs again makes the saved results of its own and of every later step stale.
+foreach later [lrange $steps [lsearch $steps $step] end] {
+  file delete $out_dir/$later.odb $out_dir/$later.state
+}
 source $rc_file
 set block [ord::get_db_block]
 set db [ord::get_db]
