@@ -13,6 +13,13 @@ proc require_files {files} {
   }
 }
 
+proc read_text_file {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
 set job [require STAGE_TIMING_JOB]
 set work [require STAGE_TIMING_WORK]
 
@@ -137,4 +144,38 @@ foreach {side check} {max setup min hold} {
     -format full_clock_expanded -fields {slew cap fanout} -digits 4 > $out/$check.rpt
 }
 close $slacks
+
+# POINTS
+# Arrival and required times at listed nets (their driver) and pins, for the spare assignment of a patch.
+if {[info exists ::env(STAGE_TIMING_POINTS)] && $::env(STAGE_TIMING_POINTS) ne ""} {
+  set points [open $out/points.csv w]
+  foreach line [split [read_text_file $::env(STAGE_TIMING_POINTS)] \n] {
+    if {[string trim $line] eq ""} continue
+    lassign $line kind name
+    if {$kind eq "net"} {
+      set pin [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == output"]
+      if {$pin eq ""} {
+        set port [get_ports -quiet -of_objects [get_nets -quiet $name]]
+        if {$port eq ""} {
+          error "no driver of net $name"
+        }
+        puts $points "arrival,$name,0.0"
+        continue
+      }
+      set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+      puts $points "arrival,$name,$arrival"
+    } elseif {$kind eq "pin"} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        error "no pin $name"
+      }
+      set required [expr {min([get_property $pin arrival_max_rise] + [get_property $pin slack_max_rise],
+                              [get_property $pin arrival_max_fall] + [get_property $pin slack_max_fall])}]
+      puts $points "required,$name,$required"
+    } else {
+      error "cannot read the point line '$line'"
+    }
+  }
+  close $points
+}
 exit
