@@ -179,105 +179,73 @@ proc design_length {block} {
 }
 
 # GUARD
-# guard_start records the start's router markers and antenna count. guard_end fails on any marker
-# beyond those, on more antenna faults and on a signal net of two or more pins without wire.
-proc drc_markers {report} {
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  set markers {}
-  set pattern {violation type: ([^\n]*)\n[^\n]*\n\s*bbox = ([^\n]*) on Layer (\S+)}
-  foreach {- type box layer} [regexp -all -inline $pattern $text] {
-    lappend markers [list $type $layer $box]
-  }
-  return $markers
-}
+# guard_start runs the router's DRC check on the start and counts its antenna faults. guard_end reads
+# the start's markers back and fails, through route_guard.tcl, on any marker beyond them and on a signal
+# net of two or more pins without wire, and on more antenna faults than at the start.
+source $script_dir/route_guard.tcl
 
 proc guard_start {} {
   global eco out_dir
   drt::check_drc -output_file $out_dir/start_drc.rpt
-  set eco(start_markers) [drc_markers $out_dir/start_drc.rpt]
+  set eco(start_markers) [llength [guard_markers $out_dir/start_drc.rpt]]
   set eco(start_antennas) [check_antennas -report_file $out_dir/start_antenna.rpt]
-  puts "Guard start: [llength $eco(start_markers)] router markers, $eco(start_antennas) antenna violations"
-}
-
-proc unrouted_nets {block} {
-  set unrouted {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-      continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-      lappend unrouted [$net getName]
-    }
-  }
-  return $unrouted
+  puts "Guard start: $eco(start_markers) router markers, $eco(start_antennas) antenna violations"
 }
 
 proc guard_end {block} {
   global eco out_dir
+  guard_record_start $out_dir/start_drc.rpt
   drt::check_drc -output_file $out_dir/final_drc.rpt
-  set new_markers {}
-  foreach marker [drc_markers $out_dir/final_drc.rpt] {
-    if {$marker ni $eco(start_markers)} {
-      lappend new_markers $marker
-    }
-  }
+  set failed [catch {guard_check_end $out_dir/final_drc.rpt} message]
   set antennas [check_antennas -report_file $out_dir/antenna.rpt]
-  set unrouted [unrouted_nets $block]
-  set eco(guard) [list new_markers [llength $new_markers] antennas $antennas unrouted [llength $unrouted]]
-  puts "Guard: [llength $new_markers] router markers beyond the start's [llength $eco(start_markers)],\
-    $antennas antenna violations (start $eco(start_antennas)), [llength $unrouted] unrouted signal nets"
-  set faults {}
-  if {[llength $new_markers] > 0} {
-    lappend faults "[llength $new_markers] new router markers, first [lindex $new_markers 0]"
+  set eco(guard) [list new_markers [llength $::route_guard(beyond)] antennas $antennas \
+    unrouted [llength $::route_guard(unwired)]]
+  puts "Guard: [llength $::route_guard(beyond)] router markers beyond the start's $eco(start_markers),\
+    $antennas antenna violations (start $eco(start_antennas)),\
+    [llength $::route_guard(unwired)] signal nets without wire"
+  if {$failed} {
+    error $message
   }
   if {$antennas > $eco(start_antennas)} {
-    lappend faults "$antennas antenna violations against $eco(start_antennas) at the start"
-  }
-  if {[llength $unrouted] > 0} {
-    lappend faults "[llength $unrouted] unrouted signal nets, first [lrange $unrouted 0 4]"
-  }
-  if {[llength $faults] > 0} {
-    error "guard: [join $faults {; }]"
+    error "guard: $antennas antenna violations against $eco(start_antennas) at the start"
   }
 }
 
 # TIMING
-# stage_timing LABEL times the layout as it stands, into eco(LABEL,MODE,CORNER,KIND). The flow's
-# extraction is scaled as at sign-off (slow corner capacitance times 1.12, fast times 0.88, by the unit
-# of capacitance in a copy of the SPEF), and each mode is timed with its own constraints at both corners.
-proc stage_timing {label} {
-  global eco out_dir rcx_rules modes sdc_dir libraries
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $out_dir/nominal.spef
-  set channel [open $out_dir/nominal.spef]
-  set text [read $channel]
-  close $channel
-  set scales [list slow [setting METAL_ECO_SLOW_CAP_SCALE 1.12] fast [setting METAL_ECO_FAST_CAP_SCALE 0.88]]
-  foreach {corner scale} $scales {
-    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
-      error "no capacitance unit of 1 PF in $out_dir/nominal.spef"
+# signoff_timing LABEL extracts and times the layout as it stands the way sign-off does (stage_timing.tcl,
+# each mode and corner in a session of its own), into eco(LABEL,MODE,CORNER,KIND). patch_scenes then
+# loads that extraction into this session, for the paths through the patch and the clock arrivals.
+source $script_dir/stage_timing.tcl
+set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+
+proc signoff_timing {label} {
+  global eco out_dir corner_names
+  stage_parasitics $out_dir/$label
+  set result [stage_timing $out_dir/$label]
+  foreach mode [dict keys $result] {
+    dict for {corner name} $corner_names {
+      if {![dict exists $result $mode $name]} {
+        error "no $name timing of $mode for $label"
+      }
+      foreach kind {setup hold} {
+        set eco($label,$mode,$corner,$kind) [format %.3f [dict get $result $mode $name $kind]]
+      }
+      puts [format "Timing %s %-5s %-4s: setup %7s ns, hold %6s ns" $label $mode $corner \
+        $eco($label,$mode,$corner,setup) $eco($label,$mode,$corner,hold)]
     }
-    set channel [open $out_dir/$corner.spef w]
-    puts -nonewline $channel $scaled
-    close $channel
-    read_spef -name $corner $out_dir/$corner.spef
+  }
+}
+
+proc patch_scenes {label} {
+  global out_dir modes sdc_dir libraries corner_names
+  foreach corner {slow fast} {
+    read_spef -name $corner $out_dir/$label/[dict get $corner_names $corner].spef
   }
   set ::clock_tree_built 1
   foreach mode $modes {
     read_sdc -mode $mode [file join $sdc_dir $mode.sdc]
     foreach corner {slow fast} {
       define_scene ${mode}_$corner -mode $mode -liberty $libraries($corner) -spef $corner
-    }
-  }
-  foreach mode $modes {
-    foreach corner {slow fast} {
-      set eco($label,$mode,$corner,setup) [format %.3f [worst_slack -max -scene ${mode}_$corner]]
-      set eco($label,$mode,$corner,hold) [format %.3f [worst_slack -min -scene ${mode}_$corner]]
-      puts [format "Timing %s %-5s %-4s: setup %7s ns, hold %6s ns" $label $mode $corner \
-        $eco($label,$mode,$corner,setup) $eco($label,$mode,$corner,hold)]
     }
   }
 }
@@ -412,7 +380,7 @@ if {$step eq "connect"} {
   puts $channel [join [cell_records $block] \n]
   close $channel
   guard_start
-  stage_timing before
+  signoff_timing before
   set eco(design_length_before) [design_length $block]
 
   foreach name {patch_nets patch_pins patch_rewire patch_flops} {
@@ -745,10 +713,11 @@ if {$step eq "guard"} {
 # A violation that the patch opens fails the stage. It is mended in the patch, with spare buffers,
 # other spares or other wiring, never with a change to the base layers.
 if {$step eq "timing"} {
-  stage_timing after
+  signoff_timing after
+  patch_scenes after
   set opened {}
   foreach mode $modes {
-    foreach corner {slow fast} {
+    foreach corner {slow typ fast} {
       foreach kind {setup hold} {
         set before $eco(before,$mode,$corner,$kind)
         set after $eco(after,$mode,$corner,$kind)
@@ -879,11 +848,11 @@ if {$step eq "finish"} {
     puts $channel "layers of the changed nets $label: [join $layers {, }]"
   }
   puts $channel "guard: [dict get $eco(guard) new_markers] router markers beyond the start's\
-    [llength $eco(start_markers)], [dict get $eco(guard) antennas] antenna violations,\
+    $eco(start_markers), [dict get $eco(guard) antennas] antenna violations,\
     [dict get $eco(guard) unrouted] unrouted nets"
   puts $channel "timing through the patch: setup $eco(patch,setup) ns, hold $eco(patch,hold) ns"
   foreach mode $modes {
-    foreach corner {slow fast} {
+    foreach corner {slow typ fast} {
       puts $channel [format "timing %-5s %-4s setup %7s -> %7s ns, hold %6s -> %6s ns" $mode $corner \
         $eco(before,$mode,$corner,setup) $eco(after,$mode,$corner,setup) \
         $eco(before,$mode,$corner,hold) $eco(after,$mode,$corner,hold)]
