@@ -24,7 +24,7 @@ metal_eco_inputs = METAL_ECO_START=$(METAL_ECO_BASE)/6_final.odb METAL_ECO_START
 # One session: step, top layer (route only) and thread count. Its run time goes to step_times.txt.
 define metal_eco_session
 log=$(METAL_ECO_RESULTS)/metal_eco_$$step$${layer:+_$$layer}.log; start=$$(date +%s%N); \
-$(metal_eco_inputs) METAL_ECO_STEP=$$step METAL_ECO_TOP_LAYER=$$layer \
+$(metal_eco_inputs) $(STAGE_TIMING_ENV) METAL_ECO_STEP=$$step METAL_ECO_TOP_LAYER=$$layer \
     $(LAYPNR) -exit -no_init -threads $$threads flow/eco/metal_eco.tcl > $$log 2>&1; status=$$?; \
 echo "$$step$${layer:+ $$layer} $$(( ($$(date +%s%N) - start) / 1000000 )) ms exit $$status" >> $(METAL_ECO_RESULTS)/step_times.txt
 endef
