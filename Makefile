@@ -8,12 +8,13 @@ JOBS ?= 8
 
 all: synth place
 
-# RELEASE 1.1 LAYOUT
-# Release 1.1 is release 1.0's routed layout with the frame_pred_frame_dct patch and spare cells put in
-# by an ECO stage, so the signed-off layout, its netlist and its GDS are the ECO's results.
+# RELEASE 1.2 LAYOUT
+# Release 1.2 is release 1.1's routed layout with the TOTALS_STABLE patch made in metal on its spare
+# cells, so the signed-off layout, its netlist and its GDS are the metal-only ECO's results. Release
+# 1.1's own ECO (from release 1.0) is still described below; make release-1.1 runs it from its commit.
 ECO_BASE = $(START_RESULTS)
 ECO_PATCH = $(ECO_PATCH_DIR)/patch.tcl
-FINAL_RESULTS = $(ECO_RESULTS)
+FINAL_RESULTS = $(METAL_ECO_RESULTS)
 FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
 FINAL_SPEF = $(FINAL_RESULTS)/nominal.spef
 
@@ -74,7 +75,9 @@ release-1.1:
 	    rm -rf $(R11_DIR)/src && mkdir -p $(R11_DIR)/src && \
 	    git archive $(RELEASE_1_1) | tar -x -C $(R11_DIR)/src && git rev-parse $(RELEASE_1_1) > $(R11_DIR)/src/.commit; \
 	fi
-	GIT_DIR=$(abspath $(shell git rev-parse --git-common-dir)) $(MAKE) -C $(R11_DIR)/src BUILD=$(R11_DIR)/build layout
+	@if echo "$(RELEASE_1_1_DEF_SHA256)  $(R11_RESULTS)/6_final.def" | sha256sum --check --status 2> /dev/null \
+	    && [ -f $(R11_RESULTS)/6_final.gds ]; then echo "release-1.1: layout of $(RELEASE_1_1) already built"; else \
+	    GIT_DIR=$(abspath $(shell git rev-parse --git-common-dir)) $(MAKE) -C $(R11_DIR)/src BUILD=$(R11_DIR)/build layout; fi
 	echo "$(RELEASE_1_1_DEF_SHA256)  $(R11_RESULTS)/6_final.def" | sha256sum --check
 
 # RELEASE 1.2 METAL ECO
@@ -95,6 +98,24 @@ metal-eco-compare:
 metal-eco-scan-shift:
 	$(MAKE) scan-shift SCAN_NETLIST=$(METAL_ECO_RESULTS)/6_final.v CHECK_DIR=$(BUILD)/eco12/checks
 
+# RELEASE 1.2 LOGIC PATCH
+# The new synthesis is cut at nets of release 1.1's routed netlist that compute the same function, found
+# by simulation, and the logic between those nets and the changed register inputs is mapped onto the
+# spare cell types. Release 1.1 is timed first, as sign-off times it, for the arrival times at the cut
+# nets and the required times at the changed pins, which weigh the choice of spares.
+ECO12_PATCH_DIR = $(BUILD)/eco12/patch
+ECO12_START_TIMING = $(abspath $(BUILD)/eco12/start-timing)
+ECO12_SPARE_PATCH = $(PYTHON) flow/eco/spare_patch.py $(SYNTH_DIR)/$(TOP).v $(R11_RESULTS)/6_final.v \
+    --def $(R11_RESULTS)/6_final.def --out $(ECO12_PATCH_DIR)
+
+.PHONY: eco12-patch
+eco12-patch: synth release-1.1
+	$(ECO12_SPARE_PATCH) --cut-only
+	STAGE_TIMING_POINTS=$(abspath $(ECO12_PATCH_DIR)/cut_nets.txt) $(MAKE) stage-timing \
+	    STAGE_TIMING_START=$(R11_RESULTS)/6_final.odb STAGE_TIMING_OUT=$(ECO12_START_TIMING)
+	$(ECO12_SPARE_PATCH) --plan $(ECO12_PATCH_DIR)/plan.json \
+	    --slack $(ECO12_START_TIMING)/timing/func/slow_1p08V_125C/points.csv
+
 # RELEASE 1.1 LOGIC PATCH
 # The fan-in cones of the registers that the frame_pred_frame_dct change touches are copied from the
 # new synthesis into release 1.0's netlist. A synthesis of the new RTL restructures far more than the
@@ -113,14 +134,14 @@ eco-patch: synth release-1.0
 	    --database-netlist $(START_RESULTS)/6_final.v --registers '$(subst $(space),$(comma),$(strip $(ECO_REGISTERS)))' --reuse \
 	    --out $(ECO_PATCH_DIR) --patched-netlist $(ECO_PATCH_DIR)/patched.v
 
-# The patch applied to release 1.0's synthesis netlist, against the new RTL.
-equiv-patch: eco-patch
-	$(MAKE) equiv EQ_NETLIST=$(ECO_PATCH_DIR)/patched.v
+# The spare patch applied to release 1.1's routed netlist, against the new RTL.
+equiv-patch: eco12-patch
+	$(MAKE) equiv EQ_NETLIST=$(ECO12_PATCH_DIR)/patched.v EQ_SCAN=1
 
-# The ECO stage on the rebuilt release 1.0 layout, then the routed netlist against the new RTL.
+# The metal-only ECO on the rebuilt release 1.1 layout, then the routed netlist against the new RTL.
 .PHONY: layout equiv-final
-layout: eco-patch
-	$(MAKE) eco
+layout: eco12-patch
+	$(MAKE) metal-eco
 
 equiv-final:
 	$(MAKE) equiv EQ_NETLIST=$(FINAL_NETLIST) EQ_SCAN=1
