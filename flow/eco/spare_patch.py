@@ -387,26 +387,19 @@ def describe(signal):
 
 # DEF PLACES
 def read_def_places(path):
-    places = {}
-    units = 1000
-    section = None
     text = Path(path).read_text()
     match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
-    if match:
-        units = int(match.group(1))
-    component = re.compile(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.S)
-    for line in text.split(";"):
-        stripped = line.strip()
-        if stripped.startswith("COMPONENTS"):
-            section = "components"
-            stripped = stripped.split("\n", 1)[1] if "\n" in stripped else ""
-        elif stripped.startswith("END COMPONENTS"):
-            section = None
-        if section == "components":
-            found = component.search(stripped)
-            if found:
-                name = found.group(1).replace("\\", "")
-                places[name] = (int(found.group(3)) / units, int(found.group(4)) / units, found.group(2))
+    units = int(match.group(1)) if match else 1000
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if section is None:
+        raise PatchError(f"{path}: no COMPONENTS section")
+    component = re.compile(r"-\s+(\S+)\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    places = {}
+    for found in component.finditer(section.group(1)):
+        places[found.group(1).replace("\\", "")] = (int(found.group(3)) / units, int(found.group(4)) / units,
+                                                     found.group(2))
+    if not places:
+        raise PatchError(f"{path}: no placed component")
     return places
 
 
@@ -606,14 +599,23 @@ def main():
             gate["inputs"] = [("new", f"flop:{signal[1]}") if signal[0] == "new" else signal
                               for signal in gate["inputs"]]
 
+        # Latest arrival at each gate's inputs, for the weight of the wire it drives.
+        hints = {}
+        for gate in gates:
+            arrivals = [slack[0].get(signal[1], 0.0) if signal[0] == "net" else hints.get(signal[1], 0.0)
+                        for signal in gate["inputs"]]
+            hints[gate["id"]] = max(arrivals, default=0.0)
+            gate["arrival_hint"] = hints[gate["id"]]
+
         where, spares = assign_spares(gates, flops, places, old, slack, log)
 
         # Spare names and nets
         spare_of = {cell: spare[0] for cell, spare in where.items()}
         net_of = {gate["id"]: gate["net"] for gate in gates}
-        for flop in flops:
-            net_of[flop["id"]] = flop["register"]
-            new_nets.append(flop["register"])
+        # A spare flop's output net takes the register's name in the stage, which checks that it is free.
+        for number, flop in enumerate(flops, 1):
+            net_of[flop["id"]] = f"eco_q{number}"
+            new_nets.append(f"eco_q{number}")
 
         def net_name(signal):
             if signal[0] == "net":
@@ -633,14 +635,16 @@ def main():
             pins.append((spare_of[gate["id"]], SPARE_TYPES[gate["master"]][1], gate["net"]))
         for flop in flops:
             pins.append((spare_of[flop["id"]], "D", net_name(flop["d"])))
-            pins.append((spare_of[flop["id"]], "Q", flop["register"]))
+            pins.append((spare_of[flop["id"]], "Q", net_of[flop["id"]]))
         for target, _, _, _ in plans:
             if target["kind"] == "changed":
                 rewire.append((target["instance"], "D", net_name(target["result"])))
 
         write_patch(out / "patch.tcl", command, new_nets, pins, rewire, flops, spare_of)
         report = write_report(out / "patch.txt", log, plans, gates, flops, where, places, spares, pins, rewire, slack)
-        patched = apply(Netlist(arguments.release, library), pins, rewire, flops, spare_of)
+        renamed = {net_of[flop["id"]]: flop["register"] for flop in flops}
+        patched = apply(Netlist(arguments.release, library), [(cell, pin, renamed.get(net, net)) for cell, pin, net in pins],
+                        [(cell, pin, renamed.get(net, net)) for cell, pin, net in rewire], flops, spare_of)
         write_verilog(patched, out / "patched.v", command)
         print("\n".join(report))
     except PatchError as error:
