@@ -323,6 +323,10 @@ def pictures_case():
         planes = natural_planes(rng)
     pictures.append(picture(settings, 1, [macroblock(planes, code)]))
 
+    # A second one-macroblock picture with the same settings and reciprocals, which alternates with
+    # picture 4 at full rate while the host reads the totals. Its totals differ in both low words.
+    pictures.append(picture(settings, 1, [macroblock(interlaced_planes(rng), 3)]))
+
     return Case(
         matrices=[(model.DEFAULT_INTRA_MATRIX, model.DEFAULT_INTRA_MATRIX),
                   (FLAT_MATRIX, FLAT_MATRIX)],

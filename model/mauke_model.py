@@ -88,6 +88,14 @@ FIRST_BLOCK = (0, 4, 5)
 LAST_BLOCK = (3, 6, 7)
 RUN_ESCAPE = 32
 
+# registers that the totals read uses
+REG_STATUS = 0x002
+TOTAL_ADDRESSES = (0x008, 0x009, 0x00A, 0x00B, 0x00C)     # ZIGZAG_LO, _HI, ALT_LO, _HI, MBS
+CONTROL_TOTALS_ARM = 0x0020
+STATUS_DRAINED = 0x0001
+STATUS_PARKED = 0x0200
+STATUS_TOTALS_STABLE = 0x0400
+
 
 # SETTINGS
 
@@ -351,6 +359,15 @@ class PictureTotals:
     zigzag: int
     alternate: int
 
+    @property
+    def words(self):
+        """The five TOTAL_* registers in address order."""
+        return total_words(self.mbs, self.zigzag, self.alternate)
+
+
+def total_words(mbs, zigzag, alternate):
+    return (zigzag & 0xFFFF, zigzag >> 16, alternate & 0xFFFF, alternate >> 16, mbs)
+
 
 @dataclass
 class MaukeDct:
@@ -365,6 +382,9 @@ class MaukeDct:
     running: list = field(default_factory=lambda: [0, 0, 0])
     pictures: list = field(default_factory=list)
     results: list = field(default_factory=list)
+    totals: PictureTotals = None     # what TOTAL_* read; None after a core reset
+    totals_stable: bool = False
+    drained: bool = True
 
     def load_matrix(self, luma_recips, chroma_recips, matrix_set=0):
         self.recips = np.array([luma_recips, chroma_recips], dtype=np.int64)
@@ -373,9 +393,11 @@ class MaukeDct:
     def close_picture(self):
         mbs, zigzag, alternate = self.running
         if mbs:
-            self.pictures.append(PictureTotals(
+            self.totals = PictureTotals(
                 self.bank, self.bank_matrix_set, mbs & 0xFFFF, zigzag & 0xFFFFFFFF,
-                alternate & 0xFFFFFFFF))
+                alternate & 0xFFFFFFFF)
+            self.pictures.append(self.totals)
+            self.totals_stable = False
         self.running = [0, 0, 0]
 
     def push(self, mb):
@@ -415,8 +437,102 @@ class MaukeDct:
         self.results.append(result)
         return result
 
+    # A stop that completes with a picture open closes it in the first drained cycle, so a STATUS
+    # read in that cycle sees DRAINED before the load: enter_drained, then close_picture in the
+    # cycle of the next access.
     def drain(self):
+        self.enter_drained()
         self.close_picture()
+
+    def enter_drained(self):
+        self.drained = True
+
+    def release(self):
+        self.drained = False
+
+    def core_reset(self):
+        """A core reset alone: registers cleared, macroblocks in flight lost, reciprocals kept."""
+        self.next_settings = Settings()
+        self.bank = None
+        self.predictors = None
+        self.running = [0, 0, 0]
+        self.totals = None
+        self.totals_stable = False
+        self.drained = True
+
+    # REGISTERS
+    # Only DRAINED, PARKED and TOTALS_STABLE of STATUS are followed. The input is parked whenever
+    # the core is drained.
+    def status(self):
+        word = (STATUS_DRAINED | STATUS_PARKED) if self.drained else 0
+        return word | (STATUS_TOTALS_STABLE if self.totals_stable else 0)
+
+    def register(self, address):
+        if address == REG_STATUS:
+            return self.status()
+        if address in TOTAL_ADDRESSES:
+            words = self.totals.words if self.totals else (0,) * 5
+            return words[TOTAL_ADDRESSES.index(address)]
+        raise ValueError(f"register {address:#05x} is not modelled")
+
+    # An access performed in the same cycle as other events: a read returns the value from before
+    # them, and a load of the totals in the cycle of TOTALS_ARM leaves the flag clear.
+    def read(self, address, same_cycle=()):
+        value = self.register(address)
+        for event in same_cycle:
+            event(self)
+        return value
+
+    # The other CONTROL bits act on state that the model does not follow, and none of them touches
+    # TOTALS_STABLE.
+    def write_control(self, word, same_cycle=()):
+        if word & CONTROL_TOTALS_ARM:
+            self.totals_stable = True
+        for event in same_cycle:
+            event(self)
+
+
+# HOST READ OF THE TOTALS
+# One pass is the CONTROL write with TOTALS_ARM, the five TOTAL_* reads and the STATUS read. Events (picture ends, core resets) are placed by number: 2 i is the cycle of access i
+# (0 the write, 6 the STATUS read), 2 i - 1 the time before it, and AFTER_READS the time after the
+# STATUS read.
+READ_ACCESSES = 7
+AFTER_READS = 2 * READ_ACCESSES - 1
+
+
+@dataclass(frozen=True)
+class TotalsRead:
+    words: tuple                 # TOTAL_* as read, in address order
+    stable: bool                 # TOTALS_STABLE in the STATUS read that ends the pass
+
+
+def totals_pass(block, events=None):
+    events = events or {}
+
+    def happen(place):
+        for event in events.get(place, ()):
+            event(block)
+
+    words = []
+    happen(-1)
+    block.write_control(CONTROL_TOTALS_ARM, events.get(0, ()))
+    for index, address in enumerate(TOTAL_ADDRESSES, start=1):
+        happen(2 * index - 1)
+        words.append(block.read(address, events.get(2 * index, ())))
+    happen(2 * READ_ACCESSES - 3)
+    status = block.read(REG_STATUS, events.get(2 * READ_ACCESSES - 2, ()))
+    happen(AFTER_READS)
+    return TotalsRead(tuple(words), bool(status & STATUS_TOTALS_STABLE))
+
+
+def read_totals(block, passes):
+    """The host's sequence: passes, each with its own events, until TOTALS_STABLE reads 1.
+    Returns the accepted set and the number of passes it took."""
+    for count, events in enumerate(passes, start=1):
+        result = totals_pass(block, events)
+        if result.stable:
+            return result, count
+    raise RuntimeError("TOTALS_STABLE still clear after the last pass")
 
 
 # ACCURACY

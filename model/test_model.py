@@ -382,6 +382,112 @@ def test_output_beats():
     assert [b.data for b in beats] == result.chosen.words
 
 
+# REGISTERS AND THE TOTALS READ
+
+def one_mb_picture(level):
+    return mb_from(lambda y, x: level + 3 * x + (y % 2) * level // 2, qscale=2, pic_first=True,
+                   slice_first=True, pic_last=True)
+
+
+def test_status_after_reset():
+    block = make_block()
+    assert block.status() == 0x0201
+    assert block.read(model.REG_STATUS) == 0x0201
+    assert [block.read(address) for address in model.TOTAL_ADDRESSES] == [0] * 5
+
+    block.release()
+    block.push(one_mb_picture(40))
+    block.write_control(model.CONTROL_TOTALS_ARM)
+    assert block.status() == 0x0400
+    block.core_reset()
+    assert block.status() == 0x0201
+    assert block.totals is None and block.next_settings == Settings()
+
+
+def test_totals_stable_flag():
+    block = make_block()
+    block.release()
+    block.write_control(model.CONTROL_TOTALS_ARM)
+    assert block.totals_stable
+
+    # every other CONTROL bit leaves the flag as it is
+    for value in (False, True):
+        block.totals_stable = value
+        block.write_control(0x001F)
+        assert block.totals_stable == value
+
+    # a picture end loads the totals and clears the flag
+    block.push(one_mb_picture(40))
+    assert not block.totals_stable and block.totals.mbs == 1
+
+    # the event wins over TOTALS_ARM in the same cycle
+    first = mb_from(lambda y, x: 90 + 0 * x, pic_first=True, slice_first=True)
+    block.push(first)
+    block.write_control(model.CONTROL_TOTALS_ARM,
+                        [lambda b: b.push(mb_from(lambda y, x: 70 + x, pic_last=True))])
+    assert not block.totals_stable and block.totals.mbs == 2
+
+    # a stop that completes with a picture open closes it and clears the flag
+    block.write_control(model.CONTROL_TOTALS_ARM)
+    block.push(first)
+    block.drain()
+    assert not block.totals_stable and block.totals.mbs == 1
+
+    # it closes the picture in the first drained cycle: a STATUS read in that cycle sees DRAINED
+    # with the flag still set, and every later access sees the load
+    block.release()
+    block.write_control(model.CONTROL_TOTALS_ARM)
+    block.push(first)
+    block.enter_drained()
+    assert block.read(model.REG_STATUS, [model.MaukeDct.close_picture]) == 0x0601
+    assert block.status() == 0x0201 and block.totals.mbs == 1
+
+    # no picture is closed in the drained state after that, so the first pass is accepted
+    block.drain()
+    result, count = model.read_totals(block, [{}])
+    assert count == 1 and result.words == block.totals.words
+
+
+def test_totals_read_placements():
+    old, new = one_mb_picture(40), one_mb_picture(120)
+    for place in range(-1, model.AFTER_READS + 1):
+        block = make_block()
+        block.push(old)
+        before = block.totals.words
+        result = model.totals_pass(block, {place: [lambda b: b.push(new)]})
+        after = block.totals.words
+        assert before != after
+
+        # rejected from the arm's cycle to the gap before the STATUS read
+        assert result.stable == (not 0 <= place <= 2 * model.READ_ACCESSES - 3), place
+
+        # TOTAL_* read i is access i + 1, and a read in the cycle of the load returns the value
+        # from before it
+        expected = tuple(after[i] if place < 2 * (i + 1) else before[i] for i in range(5))
+        assert result.words == expected, place
+
+        # an accepted set is the last picture closed before TOTALS_ARM
+        if result.stable:
+            assert result.words == (after if place < 0 else before), place
+        if result.words not in (before, after):
+            assert not result.stable
+
+
+def test_host_read_repeats():
+    block = make_block()
+    block.push(one_mb_picture(40))
+    new = one_mb_picture(120)
+    result, count = model.read_totals(block, [{5: [lambda b: b.push(new)]}, {}])
+    assert count == 2 and result.stable
+    assert result.words == block.pictures[-1].words
+
+    # a core reset between the reads clears the flag, and the next pass reads the cleared totals,
+    # TOTAL_MBS 0 among them
+    result, count = model.read_totals(block, [{4: [model.MaukeDct.core_reset]}, {}])
+    assert count == 2 and result.words == (0,) * 5
+    assert block.status() == 0x0601
+
+
 # CASE FILES
 
 def read_hex(path):
@@ -433,21 +539,23 @@ def test_designed_blocks_hit_targets():
 def test_pictures_case_settings():
     case = gen_cases.pictures_case()
     block = gen_cases.run_case(case)
-    flags = [pic.settings.frame_pred_frame_dct for pic in case.pictures]
-    assert 0 in flags[:-1] and 1 in flags[:-1]
-    assert all(a != b for a, b in zip(flags[:-2], flags[1:-1]))
+    flags = [pic.settings.frame_pred_frame_dct for pic in case.pictures[:4]]
+    assert 0 in flags and 1 in flags
+    assert all(a != b for a, b in zip(flags[:-1], flags[1:]))
 
     first = 0
-    for pic, totals in zip(case.pictures, block.pictures):
+    for number, (pic, totals) in enumerate(zip(case.pictures, block.pictures)):
         results = block.results[first:first + len(pic.macroblocks)]
         first += len(pic.macroblocks)
+        if number == 5:
+            continue
         scan = pic.settings.alternate_scan
         field_wins = [r.field_cost[scan] < r.frame_cost[scan] for r in results]
         flag = pic.settings.frame_pred_frame_dct
         flipped = dataclasses.replace(pic.settings, frame_pred_frame_dct=1 - flag)
         other = gen_cases.run_case(gen_cases.Case(case.matrices, [gen_cases.Picture(
             flipped, pic.matrix_set, pic.macroblocks)])).pictures[0]
-        if len(pic.macroblocks) == 1:
+        if number == 4:
             # the race picture codes the same either way
             assert not any(field_wins)
             assert (other.zigzag, other.alternate) == (totals.zigzag, totals.alternate)
@@ -458,6 +566,20 @@ def test_pictures_case_settings():
         if pic.settings.frame_pred_frame_dct:
             assert all(r.dct_type == 0 for r in results)
             assert sum(field_wins) >= 4
+
+
+def test_pictures_case_totals_partners():
+    # pictures 4 and 5 alternate at full rate in the totals read sweep, so they need no settings or
+    # reciprocal change between them, and a set that mixes them must show in both low words
+    case = gen_cases.pictures_case()
+    block = gen_cases.run_case(case)
+    partners = case.pictures[4:6]
+    assert len(case.pictures) == 6
+    assert all(len(pic.macroblocks) == 1 for pic in partners)
+    assert partners[0].settings == partners[1].settings
+    assert partners[0].matrix_set == partners[1].matrix_set
+    words = [totals.words for totals in block.pictures[4:6]]
+    assert words[0][0] != words[1][0] and words[0][2] != words[1][2]
 
 
 def test_case_files_round_trip():
