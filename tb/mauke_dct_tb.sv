@@ -22,6 +22,7 @@ module mauke_dct_tb;
   localparam logic [15:0] CMD_BIST_START   = 16'h0004;
   localparam logic [15:0] CMD_MATRIX_VALID = 16'h0008;
   localparam logic [15:0] CMD_CLEAR_ERRORS = 16'h0010;
+  localparam logic [15:0] CMD_TOTALS_ARM   = 16'h0020;
 
   localparam logic [15:0] ST_DRAINED        = 16'h0001;
   localparam logic [15:0] ST_STOP_PENDING   = 16'h0002;
@@ -33,7 +34,9 @@ module mauke_dct_tb;
   localparam logic [15:0] ST_ERR_BIST       = 16'h0080;
   localparam logic [15:0] ST_ERR_ALIGN      = 16'h0100;
   localparam logic [15:0] ST_PARKED         = 16'h0200;
+  localparam logic [15:0] ST_TOTALS_STABLE  = 16'h0400;
   localparam logic [15:0] ST_ERRORS         = 16'h01C0;
+  localparam logic [15:0] ST_AFTER_RESET    = 16'h0201;
 
   localparam logic [15:0] ID_VALUE = 16'h4D44;
 
@@ -43,6 +46,7 @@ module mauke_dct_tb;
   localparam int  MAX_PICTURES = 16;
   localparam int  MAX_MATRIX   = 1024;
   localparam int  MAX_EXTRA    = 2048;
+  localparam int  MAX_QUEUE    = 1024;      // macroblocks expected in one run
   localparam int  RING_TRIES   = 64;        // requests for one access
   localparam int  RING_WAIT    = 8;         // ring cycles to wait for a response
   localparam real RESET_NS     = 200.0;     // minimum reset length of both domains
@@ -116,10 +120,11 @@ module mauke_dct_tb;
   );
 
   // CLOCKS
+  real clk_period_ns = 7.042;
+
   initial begin
-    real period_ns;
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.042;
-    forever #(period_ns / 2.0) clk = ~clk;
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 7.042;
+    forever #(clk_period_ns / 2.0) clk = ~clk;
   end
 
   initial begin
@@ -355,7 +360,8 @@ module mauke_dct_tb;
   int     monitor_pos = 0;
   int     monitor_beat = 0;
   bit     monitor_on = 0;
-  longint first_beat_cycle [MAX_BEATS / 128];
+  longint first_beat_cycle [MAX_QUEUE];
+  realtime first_beat_ns [MAX_QUEUE];
   int     beats_checked = 0;
   int     ready_high_cycles = 0;             // cycles since lvl_ready was last low
 
@@ -383,7 +389,10 @@ module mauke_dct_tb;
         end else begin
           mb = expect_queue[monitor_pos];
           compare_beat(mb, monitor_beat, out_mem[256 * mb + monitor_beat]);
-          if (monitor_beat == 0) first_beat_cycle[monitor_pos] = cycle;
+          if (monitor_beat == 0) begin
+            first_beat_cycle[monitor_pos] = cycle;
+            first_beat_ns[monitor_pos] = $realtime;
+          end
           beats_checked++;
           monitor_beat++;
           if (monitor_beat == 256) begin
@@ -455,6 +464,7 @@ module mauke_dct_tb;
   event   ring_request_sampled;
   bit     ring_busy = 0;
   longint access_cycles = 0;             // last access, clk cycles from its first request to its answer
+  realtime access_start_ns = 0.0;        // last access, half a ring cycle after its first request was sampled
   int     access_ring_cycles = 0;
   int     late_answers = 0;
   int     frames_out = 0;                // frames seen on ring_out since the first reset
@@ -536,6 +546,7 @@ module mauke_dct_tb;
           if (tries == 0) begin
             start_cycle = cycle;
             start_ring_cycle = ring_cycle;
+            access_start_ns = $realtime;
           end
 
           // the answer is due in the cycle after the request
@@ -706,6 +717,66 @@ module mauke_dct_tb;
                              picture_mem[picture][79:64], picture_settings(active_picture)));
   endtask
 
+  // TOTALS READ
+  // The host's read of one picture's totals: TOTALS_ARM, the five TOTAL_* words in address order,
+  // then STATUS, each access starting after the answer to the one before. Access 0 is the write, 1 to
+  // 5 the words and 6 the STATUS read.
+  localparam int         TOTALS_ACCESSES = 7;
+  localparam logic [8:0] TOTAL_REGISTER [5] = '{REG_TOTAL_ZIGZAG_LO, REG_TOTAL_ZIGZAG_HI, REG_TOTAL_ALT_LO,
+                                               REG_TOTAL_ALT_HI, REG_TOTAL_MBS};
+
+  logic [15:0] totals_word [5];
+  logic [15:0] totals_status = '0;
+  realtime     totals_access_ns [TOTALS_ACCESSES];
+
+  function automatic logic [15:0] picture_word(input int picture, input int index);
+    return picture_mem[picture][16 * index +: 16];
+  endfunction
+
+  task automatic totals_access(input int index, input bit immediate = 1'b0);
+    logic [15:0] value;
+    bit          done;
+    if (index == 0) begin
+      ring_access(1'b1, REG_CONTROL, CMD_TOTALS_ARM, value, done, 1'b0, immediate);
+      if (done && value !== CMD_TOTALS_ARM) fail($sformatf("TOTALS_ARM answered with %h", value));
+    end else begin
+      ring_access(1'b0, index == TOTALS_ACCESSES - 1 ? REG_STATUS : TOTAL_REGISTER[index - 1], 16'h0000, value, done,
+                  1'b0, immediate);
+      if (index == TOTALS_ACCESSES - 1) totals_status = value;
+      else totals_word[index - 1] = value;
+    end
+    totals_access_ns[index] = access_start_ns;
+  endtask
+
+  task automatic totals_pass(input bit immediate = 1'b0);
+    for (int index = 0; index < TOTALS_ACCESSES; index++) totals_access(index, immediate && index == 0);
+  endtask
+
+  // A pass with no picture closed since the last core reset: accepted, with TOTAL_MBS 0 among the zeros.
+  task automatic totals_read_zeros(input string what);
+    totals_pass();
+    for (int index = 0; index < 5; index++)
+      if (totals_word[index] !== 16'h0000)
+        fail($sformatf("%s: register %h reads %h with no picture closed", what, TOTAL_REGISTER[index],
+                       totals_word[index]));
+    if (totals_status[10] !== 1'b1) fail($sformatf("%s: STATUS %h after TOTALS_ARM", what, totals_status));
+  endtask
+
+  // In the drained state no picture is closed, so the first pass is accepted and gives the finished
+  // picture's totals.
+  task automatic totals_read_drained(input int picture);
+    int mark;
+    mark = errors;
+    totals_pass();
+    for (int index = 0; index < 5; index++)
+      if (totals_word[index] !== picture_word(picture, index))
+        fail($sformatf("drained: register %h reads %h, picture %0d has %h", TOTAL_REGISTER[index], totals_word[index],
+                       picture, picture_word(picture, index)));
+    if (totals_status[10] !== 1'b1) fail($sformatf("drained: STATUS %h after TOTALS_ARM", totals_status));
+    step_end(mark, $sformatf("one read pass in the drained state gives picture %0d's totals with TOTALS_STABLE 1",
+                             picture));
+  endtask
+
   // SCHEDULE
   // One entry per picture sent: where its beats start in the driver's count and where its
   // macroblocks start in expect_queue. An entry without expected output has no macroblocks.
@@ -717,6 +788,10 @@ module mauke_dct_tb;
   int next_entry = 0;
 
   task automatic add_entry(input int picture, input bit expected = 1'b1);
+    if (expected && expect_queue.size() + picture_mbs[picture] > MAX_QUEUE) begin
+      fail("more macroblocks expected than the monitor keeps");
+      return;
+    end
     sched_picture.push_back(picture);
     sched_mb_start.push_back(expect_queue.size());
     sched_beat_start.push_back(pushed_beats);
@@ -1212,6 +1287,277 @@ module mauke_dct_tb;
                              active, $sformatf("TOTAL_ZIGZAG_LO (%h) dropped", total)));
   endtask
 
+  // TOTALS READ SWEEP
+  // Pictures 4 and 5, one macroblock each, alternate at full rate, and the host runs one read pass
+  // against each picture end. A picture lasts 512 cycles, 72.11 ring cycles, so with the pass held
+  // to ring edges each pass can start 5.5 ns earlier against the end that it straddles than the
+  // pass before. The end therefore walks through the pass less than one clk cycle a step: before
+  // the arm, in its cycle, between each pair of accesses, in the STATUS read's cycle and after it.
+  //
+  // The offset of a pass is the start of its arm, taken as access_start_ns, less the first beat
+  // out of the picture whose end it straddles. The ends of both pictures carry one macroblock, so
+  // the HI words (0) and TOTAL_MBS (1) are the same in both, and a pass is told by its low words:
+  //   before   TOTALS_STABLE 1, both low words from the new picture
+  //   armed    TOTALS_STABLE 0, both low words new (end from the arm's cycle to the first read)
+  //   split    TOTALS_STABLE 0, TOTAL_ZIGZAG_LO old and TOTAL_ALT_LO new
+  //   late     TOTALS_STABLE 0, both low words old (end from the third read to the STATUS read)
+  //   after    TOTALS_STABLE 1, both low words old
+  // and the passes must run through these in this order.
+  localparam int      SWEEP_PASSES   = 420;
+  localparam int      SWEEP_AHEAD    = 3;       // pictures queued beyond the one swept
+  localparam int      SWEEP_TAIL     = 6;       // passes of class after that end the sweep
+  localparam realtime SWEEP_FIRST_NS = 160.0;
+  localparam int      PASS_BEFORE    = 0;
+  localparam int      PASS_ARMED     = 1;
+  localparam int      PASS_SPLIT     = 2;
+  localparam int      PASS_LATE      = 3;
+  localparam int      PASS_AFTER     = 4;
+  localparam string   PASS_NAME [5] = '{"before", "armed", "split", "late", "after"};
+
+  // The class of the pass just run against the end of the given schedule entry's picture, or -1.
+  function automatic int pass_class(input int entry);
+    int   old_picture;
+    int   new_picture;
+    bit   seen_new;
+    int   olds;
+    int   news;
+    logic [15:0] word;
+    old_picture = sched_picture[entry - 1];
+    new_picture = sched_picture[entry];
+    seen_new = 1'b0;
+    olds = 0;
+    news = 0;
+    if ((totals_status & ~ST_TOTALS_STABLE) !== ST_MATRICES_VALID) begin
+      fail($sformatf("STATUS %h while pictures run", totals_status));
+      return -1;
+    end
+    for (int index = 0; index < 5; index++) begin
+      word = totals_word[index];
+      if (word !== picture_word(old_picture, index) && word !== picture_word(new_picture, index)) begin
+        fail($sformatf("register %h reads %h, which is neither picture %0d's %h nor picture %0d's %h",
+                       TOTAL_REGISTER[index], word, old_picture, picture_word(old_picture, index), new_picture,
+                       picture_word(new_picture, index)));
+        return -1;
+      end
+      if (word === picture_word(old_picture, index) && word !== picture_word(new_picture, index)) begin
+        olds++;
+        if (seen_new) begin
+          fail($sformatf("register %h reads picture %0d's word after a read of picture %0d's", TOTAL_REGISTER[index],
+                         old_picture, new_picture));
+          return -1;
+        end
+      end
+      if (word === picture_word(new_picture, index) && word !== picture_word(old_picture, index)) begin
+        news++;
+        seen_new = 1'b1;
+      end
+    end
+    if (totals_status[10] === 1'b1) begin
+      if (olds > 0 && news > 0) begin
+        fail($sformatf("a set that mixes pictures %0d and %0d reads TOTALS_STABLE 1", old_picture, new_picture));
+        return -1;
+      end
+      return olds == 0 ? PASS_BEFORE : PASS_AFTER;
+    end
+    if (totals_status[10] !== 1'b0) begin
+      fail($sformatf("STATUS %h has an unknown TOTALS_STABLE", totals_status));
+      return -1;
+    end
+    return olds == 0 ? PASS_ARMED : news == 0 ? PASS_LATE : PASS_SPLIT;
+  endfunction
+
+  // A class spans the passes whose end lies between two accesses. Its length must match the time
+  // between their first requests, within one clk cycle at each end.
+  task automatic check_class_span(input int count, input int from, input int to, input realtime step_ns);
+    realtime span_ns;
+    real     expected;
+    real     slack;
+    span_ns = totals_access_ns[to] - totals_access_ns[from];
+    expected = span_ns / step_ns;
+    slack = clk_period_ns / step_ns + 1.0;
+    if (real'(count) < expected - slack || real'(count) > expected + slack)
+      fail($sformatf("%0d passes of one class between accesses %0d and %0d, %0.0f ns apart, expected about %0.1f",
+                     count, from, to, span_ns, expected));
+  endtask
+
+  task automatic totals_sweep();
+    int      mark;
+    int      first;
+    int      entry;
+    int      passes;
+    int      tail;
+    int      edges;
+    int      kind;
+    int      last_kind;
+    int      count [5];
+    realtime spacing;
+    realtime predicted;
+    realtime edge_ns;
+    realtime offset;
+    realtime previous;
+    realtime first_offset;
+    realtime step;
+    realtime widest;
+    realtime gaps [TOTALS_ACCESSES];
+    mark = errors;
+    configure(4);
+    first = sched_picture.size();
+    for (int index = 0; index < 2 + SWEEP_AHEAD; index++) push_picture(4 + index % 2);
+    control(CMD_RELEASE);
+    foreach (count[index]) count[index] = 0;
+    offset = SWEEP_FIRST_NS;
+    previous = SWEEP_FIRST_NS + 50.0;
+    widest = 0.0;
+    last_kind = PASS_BEFORE;
+    passes = 0;
+    tail = 0;
+    while (passes < SWEEP_PASSES && tail < SWEEP_TAIL) begin
+      entry = first + 2 + passes;
+      push_picture(4 + (entry + SWEEP_AHEAD - first) % 2);
+
+      // the latest ring edge whose pass starts at least 1 ns earlier than the pass before
+      wait_output_started(entry - 1);
+      spacing = first_beat_ns[sched_mb_start[entry - 1]] - first_beat_ns[sched_mb_start[entry - 2]];
+      predicted = first_beat_ns[sched_mb_start[entry - 1]] + spacing;
+      @(negedge ring_clk);
+      edge_ns = $realtime + RING_HALF_NS * 2.0 - predicted;
+      edges = int'($floor((offset - 1.0 - edge_ns) / (RING_HALF_NS * 2.0)));
+      if (edges < 0) begin
+        fail($sformatf("pass %0d: no ring edge left for an offset below %0.1f ns", passes, offset));
+        break;
+      end
+      repeat (edges) @(negedge ring_clk);
+      totals_pass(1'b1);
+      wait_output_started(entry);
+      offset = totals_access_ns[0] - first_beat_ns[sched_mb_start[entry]];
+
+      // the walk: every step shorter than a clk cycle, and the accesses evenly spaced in every pass
+      if (passes > 0 && (offset >= previous || previous - offset >= clk_period_ns))
+        fail($sformatf("pass %0d at offset %0.2f ns after one at %0.2f ns", passes, offset, previous));
+      if (passes > 0 && previous - offset > widest) widest = previous - offset;
+      for (int index = 1; index < TOTALS_ACCESSES; index++) begin
+        if (passes == 0) gaps[index] = totals_access_ns[index] - totals_access_ns[index - 1];
+        else if (totals_access_ns[index] - totals_access_ns[index - 1] > gaps[index] + 1.0
+                 || totals_access_ns[index] - totals_access_ns[index - 1] < gaps[index] - 1.0)
+          fail($sformatf("pass %0d: access %0d started %0.1f ns after the one before, in the first pass %0.1f ns",
+                         passes, index, totals_access_ns[index] - totals_access_ns[index - 1], gaps[index]));
+      end
+      if (passes == 0) first_offset = offset;
+      previous = offset;
+
+      kind = pass_class(entry);
+      if (kind >= 0) begin
+        if (kind < last_kind)
+          fail($sformatf("pass %0d at offset %0.2f ns is %s after a pass that was %s", passes, offset, PASS_NAME[kind],
+                         PASS_NAME[last_kind]));
+        count[kind]++;
+        last_kind = kind;
+      end
+      tail = kind == PASS_AFTER ? tail + 1 : 0;
+      passes++;
+    end
+    if (tail < SWEEP_TAIL)
+      fail($sformatf("the sweep ended after %0d passes without reaching past the STATUS read", passes));
+    foreach (count[index])
+      if (count[index] == 0) fail($sformatf("no pass of class %s", PASS_NAME[index]));
+    if (passes > 1) begin
+      step = (first_offset - offset) / real'(passes - 1);
+      check_class_span(count[PASS_ARMED], 0, 1, step);
+      check_class_span(count[PASS_SPLIT], 1, 3, step);
+      check_class_span(count[PASS_LATE], 3, TOTALS_ACCESSES - 1, step);
+    end
+    $display("NOTE totals sweep: %0d passes from offset %0.1f to %0.1f ns, widest step %0.2f ns", passes, first_offset,
+             offset, widest);
+    $display("NOTE totals sweep: %0d before, %0d armed, %0d split, %0d late, %0d after", count[PASS_BEFORE],
+             count[PASS_ARMED], count[PASS_SPLIT], count[PASS_LATE], count[PASS_AFTER]);
+    step_end(mark, {$sformatf("totals read against %0d picture ends at full rate: ", passes),
+                    "every mixed set rejected, every accepted set one picture's"});
+
+    stop_picture(sched_picture.size() - 1);
+    finish_picture(entry);
+    expect_entry(entry, sched_picture.size() - 1);
+    totals_read_drained(sched_picture[entry]);
+  endtask
+
+  // TOTALS READ LOOP
+  // Pictures 2, 3 and 2 at full rate while the host reads the totals without a pause, repeating
+  // every pass that reads TOTALS_STABLE 0. Their loads come 12 macroblocks apart, far longer than two
+  // passes, so the pass after a rejected one must be accepted. An accepted set must be the totals of
+  // the last picture closed before its TOTALS_ARM. A picture is closed within a few cycles of the
+  // first beat out of its last macroblock, so either picture is allowed within LOAD_NEAR_NS of it.
+  localparam realtime LOAD_NEAR_NS = 100.0;
+
+  function automatic bit closed_before(input int entry, input realtime time_ns);
+    int last;
+    last = sched_mb_start[entry] + sched_mbs[entry] - 1;
+    return entry_output_started(entry, sched_mbs[entry] - 1) && first_beat_ns[last] < time_ns;
+  endfunction
+
+  function automatic bit words_of(input int picture);
+    for (int index = 0; index < 5; index++)
+      if (totals_word[index] !== picture_word(picture, index)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic totals_loop();
+    int      mark;
+    int      first;
+    int      written;
+    int      closed;
+    int      passes;
+    int      rejected;
+    bit      last_rejected;
+    bit      done;
+    longint  start;
+    mark = errors;
+    first = sched_picture.size();
+    configure(2);
+    push_picture(2);
+    push_picture(3);
+    push_picture(2);
+    control(CMD_RELEASE);
+    written = 1;
+    passes = 0;
+    rejected = 0;
+    last_rejected = 1'b0;
+    done = 1'b0;
+    start = cycle;
+    while (!done && cycle - start < 40000) begin
+      // the next picture's settings, once the picture before it has started
+      if (written < 3 && entry_output_started(first + written - 1)) begin
+        reg_write(REG_NEXT_SETTINGS, picture_settings(sched_picture[first + written]));
+        written++;
+      end
+
+      totals_pass();
+      passes++;
+      if (totals_status[10] === 1'b1) begin
+        closed = first - 1;
+        while (closed < first + 2 && closed_before(closed + 1, totals_access_ns[0] - LOAD_NEAR_NS)) closed++;
+        if (words_of(sched_picture[closed])) begin
+          done = closed == first + 2;
+        end else if (!(closed < first + 2 && closed_before(closed + 1, totals_access_ns[0] + LOAD_NEAR_NS)
+                       && words_of(sched_picture[closed + 1]))) begin
+          fail($sformatf("pass %0d accepted %h %h %h %h %h, not the totals of picture %0d", passes, totals_word[0],
+                         totals_word[1], totals_word[2], totals_word[3], totals_word[4], sched_picture[closed]));
+        end
+        last_rejected = 1'b0;
+      end else begin
+        if (last_rejected) fail($sformatf("pass %0d is the second in a row with TOTALS_STABLE 0", passes));
+        last_rejected = 1'b1;
+        rejected++;
+      end
+    end
+    if (!done) fail("the totals of the last picture were never accepted");
+    if (rejected == 0) fail("no pass met a load of the totals");
+    step_end(mark, {$sformatf("%0d passes back to back over pictures 2, 3 and 2 at full rate, %0d rejected: ",
+                              passes, rejected),
+                    "each repeated once, every accepted set the last picture closed before its arm"});
+    control(CMD_STOP);
+    finish_picture(closed);
+    expect_entry(closed, first + 2);
+  endtask
+
   task automatic test_pictures();
     int          finished;
     int          mark;
@@ -1251,8 +1597,19 @@ module mauke_dct_tb;
     reg_expect(REG_STATUS, 16'h0000, ST_DRAINED | ST_STOP_PENDING, "STOP with RELEASE");
     step_end(mark, "STOP with RELEASE from the drained state releases");
     stop_picture(entry);
+
+    // Picture 0 has no picture-end flag, so no load of the totals comes between this arm and the
+    // drain, which closes the picture.
+    wait_output_started(entry);
+    control(CMD_TOTALS_ARM);
+    reg_expect(REG_STATUS, ST_STOP_PENDING | ST_TOTALS_STABLE, ST_STOP_PENDING | ST_DRAINED | ST_TOTALS_STABLE,
+               "TOTALS_ARM in picture 0");
     finish_picture(finished);
     expect_entry(finished, entry);
+    mark = errors;
+    reg_expect(REG_STATUS, ST_DRAINED, ST_DRAINED | ST_TOTALS_STABLE, "drained in picture 0");
+    step_end(mark, "a stop that completes with picture 0 open closes it and clears TOTALS_STABLE");
+    totals_read_drained(sched_picture[entry]);
 
     // pictures 2 and 3 back to back with random lvl_ready, the last macroblock held back
     entry++;
@@ -1270,7 +1627,9 @@ module mauke_dct_tb;
     step_end(mark, "RELEASE cancels a pending stop");
     settings_in_mid_picture(entry);
 
-    // requests outside the drained state, while the last macroblock is held back
+    // requests outside the drained state, while the last macroblock is held back, so that no picture
+    // ends until the TOTALS_STABLE check below
+    control(CMD_TOTALS_ARM | CMD_CLEAR_ERRORS);
     mark = errors;
     reg_write(9'(REG_MATRIX + 5), 16'h1234);
     reg_expect(REG_STATUS, ST_ERR_MATRIX, ST_ERRORS | ST_DRAINED | ST_BIST_RUNNING, "matrix write while running");
@@ -1292,6 +1651,10 @@ module mauke_dct_tb;
     reg_expect(REG_STATUS, ST_MATRICES_VALID, ST_ERRORS | ST_STOP_PENDING | ST_DRAINED | ST_MATRICES_VALID,
                "STOP with RELEASE while running");
     step_end(mark, "BIST start while running sets ERR_BIST, the error wins over CLEAR_ERRORS, STOP with RELEASE");
+    mark = errors;
+    reg_expect(REG_STATUS, ST_TOTALS_STABLE, ST_TOTALS_STABLE, "TOTALS_STABLE after other CONTROL bits");
+    step_end(mark, {"TOTALS_ARM with CLEAR_ERRORS sets TOTALS_STABLE, and STOP, RELEASE, BIST_START, MATRIX_VALID ",
+                    "and CLEAR_ERRORS leave it at 1"});
     push_beats(128 * (picture_first_mb[3] + picture_mbs[3] - 1), 128);
     stop_picture(entry + 1);
     finish_picture(finished);
@@ -1316,6 +1679,8 @@ module mauke_dct_tb;
     stop_picture(entry);
     finish_picture(finished);
     expect_entry(finished, entry);
+    totals_sweep();
+    totals_loop();
     check_all_done();
   endtask
 
@@ -1445,16 +1810,17 @@ module mauke_dct_tb;
     start = cycle;
     wait_status(ST_BIST_DONE, ST_BIST_DONE, 20000, "BIST");
     run_cycles = cycle - start;
-    reg_expect(REG_STATUS, ST_BIST_DONE | ST_BIST_PASS | ST_DRAINED,
-               ST_BIST_DONE | ST_BIST_PASS | ST_BIST_RUNNING | ST_MATRICES_VALID | ST_DRAINED, "BIST result");
+    reg_expect(REG_STATUS, ST_BIST_DONE | ST_BIST_PASS | ST_DRAINED | ST_TOTALS_STABLE,
+               ST_BIST_DONE | ST_BIST_PASS | ST_BIST_RUNNING | ST_MATRICES_VALID | ST_DRAINED | ST_TOTALS_STABLE,
+               "BIST result");
     reg_expect(REG_BIST_FAIL, 16'h0000, 16'h0FFF, "BIST_FAIL");
     repeat (5) @(posedge ring_clk);
     if (bist_done !== 1'b1 || bist_fail !== 1'b0) fail($sformatf("BIST pins done %b fail %b after a passing run",
                                                                  bist_done, bist_fail));
     loaded_set = -1;
     matrices_valid = 1'b0;
-    step_end(mark, $sformatf("BIST on the drained block passes (seen done after %0d cycles), pins done 1 fail 0",
-                             run_cycles));
+    step_end(mark, {$sformatf("BIST on the drained block passes (seen done after %0d cycles), ", run_cycles),
+                    "pins done 1 fail 0, TOTALS_STABLE still 1"});
   endtask
 
   // MEMORY FAULTS
@@ -1504,7 +1870,7 @@ module mauke_dct_tb;
     power_on();
 
     mark = errors;
-    reg_expect(REG_STATUS, ST_DRAINED, ~ST_PARKED, "status after reset");
+    reg_expect(REG_STATUS, ST_AFTER_RESET, 16'hFFFF, "status after reset");
     reg_expect(REG_ID, ID_VALUE, 16'hFFFF, "ID");
     reg_expect(REG_NEXT_SETTINGS, 16'h0000, 16'hFFFF, "NEXT_SETTINGS after reset");
     reg_expect(REG_TOTAL_MBS, 16'h0000, 16'hFFFF, "TOTAL_MBS after reset");
@@ -1523,27 +1889,28 @@ module mauke_dct_tb;
     mark = errors;
     control(CMD_BIST_START);
     start = cycle;
-    reg_expect(REG_STATUS, ST_BIST_RUNNING, ST_BIST_RUNNING | ST_BIST_DONE | ST_MATRICES_VALID, "BIST running");
+    reg_expect(REG_STATUS, ST_BIST_RUNNING, ST_BIST_RUNNING | ST_BIST_DONE | ST_MATRICES_VALID | ST_TOTALS_STABLE,
+               "BIST running");
     reg_write(REG_MATRIX, 16'h5555);
     control(CMD_BIST_START);
     control(CMD_MATRIX_VALID);
     wait_status(ST_BIST_DONE, ST_BIST_DONE, 20000, "BIST");
     run_cycles = cycle - start;
     reg_expect(REG_STATUS, ST_DRAINED | ST_BIST_DONE | ST_BIST_PASS | ST_ERR_MATRIX | ST_ERR_BIST,
-               ST_DRAINED | ST_BIST_RUNNING | ST_BIST_DONE | ST_BIST_PASS | ST_ERRORS | ST_MATRICES_VALID,
-               "after BIST");
+               ST_DRAINED | ST_BIST_RUNNING | ST_BIST_DONE | ST_BIST_PASS | ST_ERRORS | ST_MATRICES_VALID
+               | ST_TOTALS_STABLE, "after BIST");
     reg_expect(REG_BIST_FAIL, 16'h0000, 16'h0FFF, "BIST_FAIL");
     repeat (5) @(posedge ring_clk);
     if (bist_done !== 1'b1 || bist_fail !== 1'b0) fail($sformatf("BIST pins done %b fail %b", bist_done, bist_fail));
     control(CMD_CLEAR_ERRORS);
-    reg_expect(REG_STATUS, 16'h0000, ST_ERRORS, "CLEAR_ERRORS");
+    reg_expect(REG_STATUS, 16'h0000, ST_ERRORS | ST_TOTALS_STABLE, "CLEAR_ERRORS");
     for (int word = 0; word < 128; word += 63)
       reg_expect(9'(REG_MATRIX + word), 16'h0000, 16'hFFFF, "reciprocal after BIST");
     reg_expect(9'(REG_MATRIX + 127), 16'h0000, 16'hFFFF, "reciprocal after BIST");
     loaded_set = -1;
     matrices_valid = 1'b0;
-    step_end(mark, $sformatf("BIST on an idle block passes (done seen after %0d cycles), requests during it dropped",
-                             run_cycles));
+    step_end(mark, {$sformatf("BIST on an idle block passes (done seen after %0d cycles), ", run_cycles),
+                    "requests during it dropped, TOTALS_STABLE kept at 0 from the reset"});
 
     // the BIST pins follow a ring reset
     mark = errors;
@@ -1560,7 +1927,7 @@ module mauke_dct_tb;
     control(CMD_RELEASE);
     start = cycle;
     while (cycle - start < 6000) @(posedge clk);
-    reg_expect(REG_STATUS, ST_DRAINED | ST_ERR_MATRIX, ST_MATRICES_VALID | ST_DRAINED | ST_ERR_MATRIX,
+    reg_expect(REG_STATUS, ST_DRAINED | ST_ERR_MATRIX, ST_MATRICES_VALID | ST_DRAINED | ST_ERR_MATRIX | ST_TOTALS_STABLE,
                "release without reciprocals");
     if (monitor_pos != 0 || monitor_beat != 0) fail("output without valid reciprocals");
     control(CMD_CLEAR_ERRORS);
@@ -1570,6 +1937,7 @@ module mauke_dct_tb;
     mark = errors;
     run_schedule(entry);
     step_end(mark, "after a reload the picture codes as the model");
+    totals_read_drained(sched_picture[entry]);
 
     // stop while the next picture's first macroblock is offered, BIST, reload, next picture
     push_picture(2);
@@ -1585,11 +1953,14 @@ module mauke_dct_tb;
     control(CMD_STOP);
     finish_picture(finished);
     $display("NOTE the stop took effect after picture %0d", finished >= 0 ? sched_picture[finished] : -1);
+    if (finished >= 0) totals_read_drained(sched_picture[finished]);
     bist_run(run_cycles);
     if (finished >= 0) run_schedule(finished + 1);
     check_all_done();
 
-    // a stuck cell, then a decoder fault, in each macro in turn
+    // a stuck cell, then a decoder fault, in each macro in turn, with TOTALS_STABLE set for the last
+    // run's check
+    control(CMD_TOTALS_ARM);
     for (int macro = 0; macro < 12; macro++)
       bist_fault_run(macro, sram_fault_pkg::FAULT_STUCK, (37 * macro + 11) % MACRO_WORDS[macro % 6],
                      (7 * macro + 3) % MACRO_BITS[macro % 6], macro % 2 == 0);
@@ -1634,6 +2005,14 @@ module mauke_dct_tb;
     reg_expect(REG_NEXT_SETTINGS, 16'h003F, 16'hFFFF, "NEXT_SETTINGS before a core reset");
     reg_expect(REG_ACTIVE_SETTINGS, picture_settings(sched_picture[0]), 16'hFFFF,
                "ACTIVE_SETTINGS before a core reset");
+
+    // A totals read while the first picture runs, which no picture end can reach, is accepted with
+    // zeros. The next read is cut by the reset after its second word.
+    mark = errors;
+    totals_read_zeros("before the first picture end");
+    step_end(mark, "totals read before the first picture end: zeros, TOTALS_STABLE 1");
+    for (int index = 0; index < 3; index++) totals_access(index);
+
     start = cycle;
     while ((drive_taken - sched_beat_start[0]) % 128 != 50 && cycle - start < 20000) @(negedge clk);
     mark = errors;
@@ -1645,18 +2024,23 @@ module mauke_dct_tb;
     ring_access(1'b0, REG_NEXT_SETTINGS, 16'h0000, value, done, 1'b0, 1'b1);
     if (!done) fail("access in the first ring cycle after a core reset not completed");
     else if (value !== 16'h0000) fail($sformatf("NEXT_SETTINGS reads %h after a core reset, expected 0", value));
+    for (int index = 3; index < TOTALS_ACCESSES; index++) totals_access(index);
+    if (totals_status !== ST_AFTER_RESET)
+      fail($sformatf("STATUS %h after a core reset between the reads of the totals, expected %h", totals_status,
+                     ST_AFTER_RESET));
     reg_write(REG_NEXT_SETTINGS, picture_settings(sched_picture[next_entry]));
     reg_expect(REG_NEXT_SETTINGS, picture_settings(sched_picture[next_entry]), 16'hFFFF, "settings written after reset");
     start = cycle;
     while (!(drive_holding && drive_taken == sched_beat_start[next_entry]) && cycle - start < 20000) @(negedge clk);
     repeat (20) @(posedge clk);
-    reg_expect(REG_STATUS, ST_DRAINED, ~ST_PARKED, "status after a core reset");
+    reg_expect(REG_STATUS, ST_AFTER_RESET, 16'hFFFF, "status after a core reset");
     reg_expect(REG_ACTIVE_SETTINGS, 16'h0000, 16'hFFFF, "ACTIVE_SETTINGS after a core reset");
     reg_expect(REG_TOTAL_MBS, 16'h0000, 16'hFFFF, "TOTAL_MBS after a core reset");
     reg_expect(REG_TOTAL_ZIGZAG_LO, 16'h0000, 16'hFFFF, "TOTAL_ZIGZAG_LO after a core reset");
+    totals_read_zeros("after a core reset");
     if (first_cycle_checks < 1) fail("no beat offered in the first cycle after the reset");
     step_end(mark, {"core reset: discard up to the next picture, registers and settings cleared, no ALIGN error, ",
-                    "ring access at once"});
+                    "ring access at once, STATUS 0201, a totals read cut by the reset rejected, the next one zeros"});
 
     // reciprocals kept: MATRIX_VALID alone for the next picture
     mark = errors;
