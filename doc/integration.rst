@@ -203,6 +203,19 @@ Clocks and resets
   dropped. The register ring expects the chip's ring master to repeat a
   request until it is answered without retry.
 
+Host software
+-------------
+
+Release 1.2 adds TOTALS_STABLE (STATUS bit 10) and TOTALS_ARM (CONTROL bit 5).
+While pictures run, the host reads one picture's totals by writing CONTROL
+with bit 5 set, reading the four TOTAL words and TOTAL_MBS, then reading
+STATUS, and it starts again while bit 10 reads 0. The interface note gives
+the sequence in its section Picture totals, with the picture that an accepted
+set belongs to and what to do with a stream of very short pictures, and what
+a picture end, a reset or another command does to it in Where requests meet.
+Bit 10 reads 0 until the host first writes TOTALS_ARM, so STATUS reads 0x0201
+after a core reset, as in release 1.1.
+
 Supply
 ------
 

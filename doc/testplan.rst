@@ -99,10 +99,10 @@ the lengths from ``case.hex``.
 case                  macroblocks   pictures  sets      content
 ====================  ============  ========  ========  ====================================================
 ``workload``          96            1         1         noise at quantiser_scale_code 1, four slices
-``pictures``          49            5         2         natural and interlaced content, every settings field
+``pictures``          50            6         2         natural and interlaced content, every settings field
                                                         in use, qscale codes 0 to 31, picture 0 without a
                                                         picture-end flag, frame_pred_frame_dct in pictures
-                                                        1 and 3, picture 4 of one macroblock
+                                                        1 and 3, pictures 4 and 5 of one macroblock
 ``extremes``          60            7         3         flat, checkerboard, stripe and single-basis blocks,
                                                         unit luma and heavy chroma weights, designed blocks
                                                         with every run-level pair of both tables
@@ -116,7 +116,12 @@ their output and both totals. In every picture of 12 macroblocks, field wins
 or would win in at least two macroblocks after the fourth, so a setting that
 took effect in mid-picture would show. Picture 4 is one macroblock for which
 frame costs less than field under both scans, so it codes the same with the
-bit set or clear. ``test_model.py`` checks these properties of the case.
+bit set or clear. Picture 5 is one interlaced macroblock with picture 4's
+settings and reciprocal set, so the two can alternate at full rate with no
+write between them. Their zigzag totals (645 and 1,024) and alternate totals
+(675 and 1,061) differ in the low words, while the high words (0) and
+TOTAL_MBS (1) are equal. ``test_model.py`` checks these properties of the
+case.
 
 Every picture starts with a slice, so its levels, dct_types and totals do not
 depend on what came before. A picture may therefore be sent again, skipped
@@ -160,9 +165,12 @@ Each run is one ``+test=NAME`` entry of the design description, with
        drained state; matrix write and read, MATRIX_VALID and BIST_START
        while running. After the first group, 0xFFFF written to
        NEXT_SETTINGS, and the complement of the value read to
-       ACTIVE_SETTINGS and TOTAL_ZIGZAG_LO. Last, a NEXT_SETTINGS write that
+       ACTIVE_SETTINGS and TOTAL_ZIGZAG_LO. A NEXT_SETTINGS write that
        toggles ``frame_pred_frame_dct`` swept across the start of
-       picture 4.
+       picture 4. Then pictures 4 and 5 alternate at full rate with one
+       read of the totals against each picture end, swept across the read.
+       Last, pictures 2, 3 and 2 at full rate while the host reads the
+       totals back to back and repeats every rejected read.
      - Every beat and ``lvl_dct_type``; totals per picture, read while the
        next picture runs; NEXT_SETTINGS and ACTIVE_SETTINGS read back after
        each write in mid-picture; in the sweep, the picture takes the old or
@@ -173,17 +181,26 @@ Each run is one ``+test=NAME`` entry of the design description, with
        unlisted addresses; hop handling; a different request waits for the
        access in progress; ERR_MATRIX, ERR_BIST, CLEAR_ERRORS and an error
        set in the same write; STOP with RELEASE; a cancelled stop; dropped
-       writes leave the reciprocals unchanged.
+       writes leave the reciprocals unchanged; TOTALS_ARM with CLEAR_ERRORS
+       sets TOTALS_STABLE, and STOP, RELEASE, BIST_START, MATRIX_VALID and
+       CLEAR_ERRORS leave it at 1; a stop that completes with picture 0
+       open clears it, and the read after the stop gives picture 0's totals
+       on its first pass. In the totals sweep, every set that mixes two
+       pictures is rejected, every accepted set is one picture's, and the
+       reads run through the five classes in order. In the loop, the read
+       after a rejected one is accepted, and every accepted set is the last
+       picture closed before its TOTALS_ARM.
      - R2, R6, R7, S5, plan section Decision and totals, interface sections
-       Registers and Where requests meet
+       Registers, Picture totals and Where requests meet
    * - bist
      - Reciprocal load and BIST on an idle block; RELEASE without a
-       reload, refused; reload and release; stop while the next picture's first beat is offered, then
-       BIST, reload and release. Then one BIST run for each fault: a stuck
-       cell in each of the 12 macros, an address decoder fault in each of
-       the 12, and a coupling fault in one macro of each of the four types
-       (frame mb0, field tr, field rc, frame lv1). Last, a BIST run with the
-       fault cleared.
+       reload, refused; reload and release; a read of the totals in the
+       drained state; stop while the next picture's first beat is offered,
+       a read of the totals, then BIST, reload and release. Then one BIST
+       run for each fault: a stuck cell in each of the 12 macros, an
+       address decoder fault in each of the 12, and a coupling fault in one
+       macro of each of the four types (frame mb0, field tr, field rc,
+       frame lv1). Last, a BIST run with the fault cleared.
      - Read-back of all 128 words; BIST_RUNNING, BIST_DONE, BIST_PASS,
        BIST_FAIL; requests during BIST dropped; zeros after BIST;
        ``bist_done`` and ``bist_fail``, also across a ring reset and a core
@@ -191,19 +208,28 @@ Each run is one ``+test=NAME`` entry of the design description, with
        nothing admitted; the next picture exact. After each faulty run,
        BIST_DONE without BIST_PASS, BIST_FAIL with the faulty macro's bit
        and no other, ``bist_done`` and ``bist_fail`` high; after the last
-       run, BIST_PASS, BIST_FAIL zero and ``bist_fail`` low.
+       run, BIST_PASS, BIST_FAIL zero and ``bist_fail`` low. STATUS 0x0201
+       after reset; TOTALS_STABLE kept at 0 through the reciprocal load,
+       MATRIX_VALID, the BIST run, the requests dropped during it,
+       CLEAR_ERRORS and the refused RELEASE, and kept at 1 through the
+       last 30 BIST runs; the drained reads give the finished picture's
+       totals on their first pass.
      - R1, R7, S1
    * - reset_core
      - Case pictures, pictures 3, 2, 0, 1 and 4. ``rst_n`` alone for
        200 ns, 50 beats into an input macroblock of picture 3 with
        NEXT_SETTINGS written to 0x003F before it, and 100 beats into a
-       read-out of picture 0.
+       read-out of picture 0. Before the first reset, one whole read of the
+       totals and one that the reset cuts after TOTAL_ZIGZAG_HI.
      - Beats discarded up to the next picture start without ERR_ALIGN;
        registers cleared, NEXT_SETTINGS (read in the first ring cycle) and
        ACTIVE_SETTINGS included; no beat taken in the first cycle;
        reciprocals kept (MATRIX_VALID alone), then reloaded; picture 2
        coded with the settings written after the reset; pictures after the
-       reset exact.
+       reset exact. The whole read is accepted with zeros; the cut one ends
+       with STATUS 0x0201, so it is rejected; STATUS reads 0x0201 again
+       once the discard is over, and a read then is accepted with zeros,
+       TOTAL_MBS included.
      - R3, S3
    * - reset_ring
      - ``ring_rst_n`` alone for 200 ns inside a NEXT_SETTINGS write, a STOP
@@ -269,6 +295,70 @@ old or the new word, the picture after one that kept the old word takes the
 new one, NEXT_SETTINGS reads the new one, and both outcomes occur. Picture 4
 codes the same either way, so its output is checked as usual.
 
+The totals sweep in the pictures run places a picture end at every point of
+the host's read of the totals (interface note, section Picture totals):
+TOTALS_ARM, the five TOTAL_* words, then STATUS. Pictures 4 and 5 alternate at
+full rate, so a picture is closed every 512 cycles, and the host runs one read
+against each end. A read starts at a ring edge, and 512 cycles are 72.11 ring
+cycles, so each read can start 5.50 ns earlier than the one before, counted
+from the first beat out of the picture whose end it straddles. That is less
+than one ``clk`` cycle, so the end walks through the read one cycle or less at
+a time. The first read starts about 150 ns after that beat, where the end
+comes before the arm, and the sweep stops six reads after the end has passed
+the STATUS read. It took 361 reads in simulation, about 185,000 cycles. A read
+takes 2.1 us and these loads come 3.6 us apart, so the sweep does not repeat
+its rejected reads (interface note, same section). The loop after it does.
+
+The high words of both pictures are 0 and TOTAL_MBS is 1, so a read is told
+by its two low words and by TOTALS_STABLE. "Old" is the picture before the
+end, "new" the picture that ends.
+
+=========  ==============  ===============================  =====================================  =====
+class      TOTALS_STABLE   TOTAL_ZIGZAG_LO, TOTAL_ALT_LO    picture end                            reads
+=========  ==============  ===============================  =====================================  =====
+before     1               new, new                         before the arm's cycle                 28
+armed      0               new, new                         from the arm's cycle to the first      54
+                                                            read
+split      0               old, new                         from the first read's cycle to the     109
+                                                            third read
+late       0               old, old                         from the third read's cycle to the     164
+                                                            STATUS read
+after      1               old, old                         in the STATUS read's cycle or later    6
+=========  ==============  ===============================  =====================================  =====
+
+The run fails on a set that mixes the two pictures and reads TOTALS_STABLE 1,
+on a word of neither picture, on a word of the old picture read after one of
+the new, and on STATUS bits other than MATRICES_VALID and TOTALS_STABLE. It
+also fails when a read does not start earlier than the one before by less
+than a ``clk`` cycle, when the accesses of a read are not spaced as in the
+first read, when a class is missing or the classes come out of this order,
+and when the armed, split or late reads do not span the time between the
+first requests of the accesses that bound them (300, 600 and 900 ns) within
+one ``clk`` cycle at either end. Every accepted set is therefore the totals
+of the last picture closed before the arm, every set that a load interrupted
+is rejected, and the flag covers the whole read from the arm to the STATUS
+read.
+
+The ports cannot tell which read had the end in the arm's cycle, or in the
+STATUS read's cycle. A probe of the core, kept outside the repository,
+recorded the ``clk`` edge of every access and of every load of the totals.
+Every offset of the load from the arm, from 22 cycles before it to 259 after
+it, occurred. The 29th read had the load in the arm's cycle and read
+TOTALS_STABLE 0, and the 356th had it in the STATUS read's cycle and read 1.
+TOTALS_STABLE read 0 in exactly the reads whose load came from the arm's
+cycle up to the cycle before the STATUS read, and the reads with the load in
+the cycle of TOTAL_ZIGZAG_LO or TOTAL_ALT_LO returned the old word there.
+
+The loop that closes the pictures run codes pictures 2, 3 and 2 at full rate,
+whose loads come 6,144 cycles (43 us) apart, and reads the totals back to
+back, repeating every read that returns TOTALS_STABLE 0, as host software
+does. Two reads take 4.3 us, so the read after a rejected one must be
+accepted. The bench takes a picture as closed from the first beat out of its
+last macroblock, within 100 ns either way, and an accepted set must be the
+totals of the last picture so closed before the read's TOTALS_ARM. The loop
+ends once picture 2's second totals are accepted. In simulation it ran 64
+reads, three of them rejected and each followed by an accepted one.
+
 The reset_core run sends picture 3 first, so that ACTIVE_SETTINGS (0x003A)
 is not zero when the first reset clears it. Picture 2 follows with 0x0015,
 which differs from both 0x003A and the pending 0x003F in
@@ -321,8 +411,8 @@ Where the documents leave room, we took the reading below.
   the next macroblock, whatever the input stage does inside.
 * A reset lasts exactly 200 ns, the stated minimum, which spans 28 or 29
   rising edges of ``clk``.
-* PARKED is not compared after a reset, since the drained state implies a
-  parked input while the register table says STATUS resets to 0x0001.
+* STATUS is compared whole after a reset (0x0201, with DRAINED and PARKED
+  set), since the register table gives every bit's reset value.
 * An access ends with its answer without retry, so an identical request after
   it starts a new access and is first answered with retry. STATUS polling
   relies on this.
@@ -365,6 +455,12 @@ the check caught 29 of 30 and 18 of 20, in two runs. Mutant 9, which R08
 replaced as proved, now stays a survivor because the command's proof no
 longer settles it, and every other mutant of the draw has its R08 verdict.
 Mutant 9 changes no port either, as shown below.
+
+On the release 1.2 RTL, with ``TOTALS_STABLE``, the draw and every verdict
+are again those of release 1.1: 29 of 30 and 18 of 20, with 9, 93 and 96
+left. No mutant of the draw lies in the new flag or its load strobe, so the
+checks of the flag were shown to fail on the RTL copies under Checks seen to
+fail.
 
 .. list-table::
    :header-rows: 1
@@ -519,6 +615,26 @@ ECO patch, references           two referenced registers renamed, a reused      
                                 floating input in a copied cone
 ECO patch, equivalence          the DC predictors left out of the patch; one    patch copies, below
                                 new inverter on the wrong net
+model test of                   the flag left set by a core reset, set after a  model copies, below
+``TOTALS_STABLE``               load in its cycle, or kept by a drain; a read
+                                in a load's cycle that returns the new word;
+                                CLEAR_ERRORS that sets the flag; picture 5 on
+                                another reciprocal set
+bist and reset_core runs,       ``TOTALS_STABLE`` reset to 1                    RTL copy, below
+STATUS 0x0201 after reset, a
+read cut by a core reset
+bist and pictures runs, other   CLEAR_ERRORS that sets the flag; BIST_START or  RTL copies, below
+CONTROL bits and BIST           RELEASE that clears it
+drained reads, reads with no    TOTALS_ARM decoded to nothing                   RTL copy, below
+picture closed
+pictures run, stop with         the drain's load left out of the flag; no load  RTL copies, below
+picture 0 open                  that clears the flag
+pictures run, totals sweep      no load that clears the flag; TOTALS_ARM        RTL and bench copies, below
+                                decoded to nothing; STATUS bit 10 eight cycles
+                                late; reads 55.5 ns apart; the arm written to
+                                an unlisted address
+pictures run, totals loop       no load that clears the flag; TOTALS_ARM        RTL copies, below
+                                decoded to nothing
 ==============================  ==============================================  ==============================
 
 The SRAM model comparison failed on two temporary copies of the models, kept
@@ -571,6 +687,44 @@ netlist gave no proof (exit 2) for a patch without the DC predictors and for
 one with an inverter on the wrong net, so ``make equiv-patch`` failed both
 times, after about seven minutes each.
 
+The checks of ``TOTALS_STABLE`` failed in the same way, on copies kept
+outside the repository:
+
+* ``test_model.py`` failed on six copies of the model. With the flag left
+  set by a core reset, ``test_status_after_reset`` and
+  ``test_host_read_repeats`` failed. With TOTALS_ARM applied after a load in
+  its cycle, and with a read in the cycle of a load that returned the new
+  word, ``test_totals_stable_flag`` and ``test_totals_read_placements``
+  failed. A drain that closed a picture but kept the flag, and CLEAR_ERRORS
+  that also set it, each failed ``test_totals_stable_flag``, and picture 5
+  on reciprocal set 0 failed ``test_pictures_case_totals_partners``.
+* The bench failed on eight copies of the RTL. With the flag reset to 1,
+  STATUS read 0601 after power-up in the bist run, and the reset_core run's
+  read cut by the core reset ended with 0601. With TOTALS_ARM decoded to
+  nothing, STATUS read 0006 after the arm in picture 0, the drained reads
+  and the reads with no picture closed ended with TOTALS_STABLE 0, the sweep
+  ran its 420 reads with none of class before or after, and the loop found
+  two rejected reads in a row. With the flag blind to every load, the drain
+  of picture 0 left it at 1 (STATUS 0605), the sweep found a set that mixed
+  pictures 5 and 4 with TOTALS_STABLE 1, and the loop rejected no read.
+  With only the drain's load left out, the picture 0 check alone failed.
+  With CLEAR_ERRORS setting the flag, STATUS read 0631 after CLEAR_ERRORS in
+  the bist run. With BIST_START clearing it, the BIST result read 0231, and
+  with RELEASE clearing it, the pictures run read 0004 after the other
+  CONTROL bits. With STATUS bit 10 taken eight cycles late, the late class
+  held 154 reads against 163.5 expected.
+* The pictures run failed on two copies of the bench. With each read
+  started at least 6 ns earlier than the one before, the second read came
+  55.5 ns earlier than the first. With the arm written to an unlisted
+  address, the sweep ran 420 reads with none of class before or after, and
+  the loop rejected all of its 134 reads.
+
+A ninth RTL copy, in which TOTALS_ARM wins over a load in its cycle, passed
+every run. The read with the load in the arm's cycle moved from class armed
+to class before (29 and 53 reads against 28 and 54), which the span check
+allows. That set is whole, so the host reads one picture either way, and
+only the model test and the probe show the rule.
+
 Not covered
 -----------
 
@@ -590,6 +744,13 @@ Not covered
   Sign-off's routing, antenna and DRC checks judge the same layout, and its
   frozen check, which failed while the router still moved untouched wires,
   judges what the stage changed.
+* TOTALS_ARM in the cycle of a load, at the ports (above).
+* ``TOTALS_STABLE`` across a ring reset. The interface note says that a
+  ring reset leaves it and the totals alone, and no run reads it around one.
+* In the totals sweep the high words and TOTAL_MBS of pictures 4 and 5 are
+  equal, so the words cannot tell an end just before TOTAL_ZIGZAG_HI from
+  one just after it, nor place an end among the last three reads. The spans
+  of the split and late classes cover those reads together.
 * The logic patch of release 1.1 is limited to named registers. A change
   whose effect reached a register left off the list would show only as a
   failed equivalence proof (as the proof without the DC predictors did), not
