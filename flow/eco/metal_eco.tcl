@@ -608,6 +608,7 @@ if {$step eq "connect"} {
   check_cells $block connect
 
   set eco(changed_nets) [lsort [dict keys $eco(changed_nets)]]
+
   set eco(cut_ties) [lsort [dict keys $eco(cut_ties)]]
   set eco(spares) [lsort [dict keys $eco(spares)]]
   set eco(changed_length_before) [total_length $eco(changed_nets)]
@@ -644,9 +645,12 @@ if {$step eq "route"} {
   set held {}
   set failed [catch {
     source $script_dir/../hooks/fastroute.tcl
+    # A changed net of the start is routed again whole. Kept, its wire is replaced by the router all the
+    # same (tried on release 1.2's patch), so it is destroyed here and its layers stay known.
     global_route -start_incremental
     foreach name $eco(changed_nets) {
       set net [$block findNet $name]
+      dict set before_use $name [wire_use $net]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
@@ -673,7 +677,20 @@ if {$step eq "route"} {
     exit 3
   }
 
-  set violations [llength [drc_markers $out_dir/route_$top_layer.rpt]]
+  # The start's own markers (the VSS bar on TopMetal1 beside the keep-out) are not the route's.
+  set allowed [dict create]
+  foreach marker [guard_markers $out_dir/start_drc.rpt] {
+    dict incr allowed [guard_marker_key $marker]
+  }
+  set violations 0
+  foreach marker [guard_markers $out_dir/route_$top_layer.rpt] {
+    set key [guard_marker_key $marker]
+    if {[dict exists $allowed $key] && [dict get $allowed $key] > 0} {
+      dict incr allowed $key -1
+    } else {
+      incr violations
+    }
+  }
   set opens {}
   set high {}
   set use {}
@@ -685,7 +702,8 @@ if {$step eq "route"} {
     dict for {layer amount} [wire_use $net] {
       dict incr use $layer $amount
       set tech_layer [$tech findLayer $layer]
-      if {[$tech_layer getType] eq "ROUTING" && [$tech_layer getRoutingLevel] > $top_level} {
+      set old_amount [expr {[dict exists $before_use $name $layer] ? [dict get $before_use $name $layer] : 0}]
+      if {[$tech_layer getType] eq "ROUTING" && [$tech_layer getRoutingLevel] > $top_level && $amount > $old_amount} {
         lappend high $name
       }
     }
