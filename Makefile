@@ -213,7 +213,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	$(MAKE) scan-shift reset-x check-em equiv-final
+	$(MAKE) scan-shift reset-x check-em equiv-final mask-xor
 
 # KIT'S EXTRA DRC RULES
 # The extra rules run on one core and did not finish on the whole die in two hours, so they run on
@@ -315,6 +315,15 @@ clean:
 	rm -rf $(BUILD)/*
 
 # README PICTURE
-# A small copy of the routed layout picture with the ECO cells and spares in colour, committed with the README.
-readme-image: eco-image
-	convert $(ECO_WORK)/mauke_dct.eco.png -resize 480x -colors 64 PNG8:doc/images/mauke_dct_routed.png
+# The metal-only ECO's layout with every spare in yellow, the used spares in red and the patch's nets in
+# cyan; a small copy is committed with the README.
+.PHONY: metal-eco-image
+metal-eco-image:
+	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(FLOORPLAN_LEFS)" LAYOUT_DEF=$(METAL_ECO_RESULTS)/6_final.def \
+	LAYOUT_USED="$$(awk '/^  spare_/ {print $$1}' $(METAL_ECO_RESULTS)/metal_eco_summary.txt)" \
+	LAYOUT_NETS="$$(sed -n 's/^changed nets [0-9]*: //p' $(METAL_ECO_RESULTS)/metal_eco_summary.txt)" \
+	LAYOUT_TARGETS="$$(sed -n 's|^  \(.*\)/[A-Z0-9]* -> .* (rewired)$$|\1|p' $(ECO12_PATCH_DIR)/patch.txt)" \
+	LAYOUT_IMAGE=$(METAL_ECO_WORK)/mauke_dct.eco12.png LAYOUT_ZOOM=$(METAL_ECO_WORK)/mauke_dct.eco12_patch.png openroad -gui -no_init -no_splash flow/eco/metal_eco_image.tcl
+
+readme-image: metal-eco-image
+	convert $(METAL_ECO_WORK)/mauke_dct.eco12.png -resize 480x -colors 64 PNG8:doc/images/mauke_dct_routed.png
