@@ -459,6 +459,36 @@ held as fixed metal, and timing repair touches new cells only. TopMetal1 and
 the grid are not touched. Sign-off's frozen check compares the result with the
 start layout.
 
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds ``TOTALS_STABLE`` and ``TOTALS_ARM`` in metal alone, on
+release 1.1's routed layout and its spare cells. Release 1.1 (commit 1071d6a)
+is rebuilt by its own Makefile, which rebuilds release 1.0 in turn, and its
+DEF must equal run R11's byte for byte. Every base layer stays as it was: no
+cell is added, removed, moved or resized, and the fillers stay.
+
+The logic patch is cut from a synthesis of the new RTL at nets of release
+1.1's routed netlist that compute the same function. Both netlists are
+simulated over 262,144 random patterns with the same values on registers,
+ports and macro outputs, half of them in batches where every input leans the
+same way so that a full address compare still occurs. A register whose data
+function differs, or that is new, is a target. For each target we take the
+smallest set of release nets (and the new register's output) over which the
+new function is a function at all, and map it onto the spare types with the
+fewest gates. The equivalence checker then proves the patched netlist against
+the new RTL, so a wrong choice of nets cannot pass. Each patch cell takes the
+free spare of its type that is nearest its connections, each connection
+weighed by the slack of its path in release 1.1's timing.
+
+The ECO stage cuts the used spare inputs from their ties, connects them, and
+hangs the spare flop on the nearest leaf of the core clock tree, on the core
+reset and on ``scan_en``, and into the nearest scan chain of its clock. Only
+the patch's nets, the nets that gained or lost a pin and the cut tie nets are
+routed, on the lowest top layer that routes them clean, with every other net
+held as fixed metal. The stage times the layout as sign-off does, with the
+LEF's cut resistances, one mode and corner at a time.
+
 Spare cells
 -----------
 
