@@ -213,7 +213,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	$(MAKE) scan-shift reset-x check-em equiv-final mask-xor
+	$(MAKE) scan-shift reset-x check-em equiv-final mask-xor mask-xor-planted guard-test metal-eco-timing-compare
 
 # KIT'S EXTRA DRC RULES
 # The extra rules run on one core and did not finish on the whole die in two hours, so they run on
@@ -297,6 +297,13 @@ clock-tree:
 # The worst setup and hold path of each mode and corner as an ECO stage's procs time them, beside
 # sign-off's reports of the same layout.
 STAGE_TIMING_BOUND_PS ?= 20
+
+# The metal-only stage's own timing of its result, beside sign-off's.
+.PHONY: metal-eco-timing-compare
+metal-eco-timing-compare:
+	$(PYTHON) flow/eco/timing_side_by_side.py $(METAL_ECO_RESULTS)/after/timing $(SIGNOFF_OUT) \
+	    --bound-ps $(STAGE_TIMING_BOUND_PS) > $(METAL_ECO_RESULTS)/timing_side_by_side.txt; status=$$?; \
+	    cat $(METAL_ECO_RESULTS)/timing_side_by_side.txt; exit $$status
 
 .PHONY: stage-timing-compare
 stage-timing-compare:
