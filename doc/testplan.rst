@@ -719,6 +719,26 @@ outside the repository:
   address, the sweep ran 420 reads with none of class before or after, and
   the loop rejected all of its 134 reads.
 
+The checks of release 1.2's metal-only flow failed on planted inputs too:
+
+==============================  ==============================================  ==============================
+check                           bad input                                       where
+==============================  ==============================================  ==============================
+mask compare                    one Activ square added to the final GDS         every ``make signoff``
+                                                                                (``mask-xor-planted``)
+route guard                     one net's wire destroyed; a Metal3 strap        every ``make signoff``
+                                across a neighbouring net                       (``guard-test``)
+stage timing beside sign-off    release 1.1's layout timed with the stage's     run R13 notes
+                                old parasitics; a cut path report; a missing
+                                mode
+metal-only compare              a cell moved one site; a moved component or a   copies outside the repository
+                                changed supply stripe in the DEF
+metal-only stage                a start cell named as a spare; slow-corner      copies outside the repository
+                                capacitance times 2.5 (opens a violation)
+equivalence of the spare patch  a patch with no TOTALS_STABLE term in           copy outside the repository
+                                ``hs_rdata[10]``
+==============================  ==============================================  ==============================
+
 A ninth RTL copy, in which TOTALS_ARM wins over a load in its cycle, passed
 every run. The read with the load in the arm's cycle moved from class armed
 to class before (29 and 53 reads against 28 and 54), which the span check
@@ -739,11 +759,8 @@ Not covered
 * ``clk`` periods other than the one given; the figure is in cycles.
 * Resets longer than the minimum, and a ring reset inside a running matrix
   load (ring resets fall inside single accesses).
-* The ECO stage's own closing guard (router DRC markers beyond the start
-  layout's own, unrouted nets) has not been seen to fail on a planted fault.
-  Sign-off's routing, antenna and DRC checks judge the same layout, and its
-  frozen check, which failed while the router still moved untouched wires,
-  judges what the stage changed.
+* The closing guard of release 1.1's ECO stage was never planted. The
+  metal-only stage of release 1.2 uses the route guard below, which was.
 * TOTALS_ARM in the cycle of a load, at the ports (above).
 * ``TOTALS_STABLE`` across a ring reset. The interface note says that a
   ring reset leaves it and the totals alone, and no run reads it around one.
@@ -751,6 +768,10 @@ Not covered
   equal, so the words cannot tell an end just before TOTAL_ZIGZAG_HI from
   one just after it, nor place an end among the last three reads. The spans
   of the split and late classes cover those reads together.
+* The spare patch's choice of cut nets rests on random patterns (262,144).
+  A wrong choice fails the equivalence proof of the patched netlist, so it
+  cannot reach a layout, but a rarely sensitised difference could also make
+  the script miss a changed register, which the proof would then report.
 * The logic patch of release 1.1 is limited to named registers. A change
   whose effect reached a register left off the list would show only as a
   failed equivalence proof (as the proof without the DC predictors did), not
