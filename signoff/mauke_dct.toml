@@ -23,7 +23,7 @@ keep = ["ports", "base_layers", "placement", "clock_tree", "pins", "pin_order", 
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
 except = [
     # the spare flop, the one new sink of the core clock tree
-    "spare_03_sdfrbpq_1_0",
+    "spare_16_sdfrbpq_1_0",
 ]
 reason = "a metal-only patch on release 1.1's spare cells: the used spares' nets, the cut tie nets, the spare flop's clock, reset, scan enable and chain, and the two rewired release pins change; nothing else"
 

@@ -464,9 +464,22 @@ def assign_spares(gates, flops, places, old, slack, log, candidates_per_cell=10)
                 cost += factor * min(abs(x - px) + abs(y - py) for px, py in points)
         return cost
 
+    # Candidates are ranked by the wires to release cells. A cell with none (a flop between patch gates)
+    # is ranked by those of the cells it links to, as if it stood beside them.
+    neighbours = {cell: set() for cell in cells}
+    for first, second, _ in links:
+        if first in neighbours and second in neighbours:
+            neighbours[first].add(second)
+            neighbours[second].add(first)
+
+    def rank_cost(cell, x, y):
+        if fixed_terms[cell]:
+            return fixed_cost(cell, x, y)
+        return sum(fixed_cost(other, x, y) for other in neighbours[cell])
+
     options = {}
     for cell in cells:
-        ranked = sorted(spares.get(masters[cell], []), key=lambda spare: fixed_cost(cell, spare[1], spare[2]))
+        ranked = sorted(spares.get(masters[cell], []), key=lambda spare: rank_cost(cell, spare[1], spare[2]))
         if not ranked:
             raise PatchError(f"no spare cell of type {masters[cell]}")
         options[cell] = ranked[:candidates_per_cell]
