@@ -150,15 +150,17 @@ Shared units
 ``core_ctrl``
   The core side of the ring handshake and every core-owned register: the
   next and active settings banks, stop and drain state, matrices-valid bit,
-  sticky errors, admission, matrix writes and reads, BIST start. See the
-  plan's sections on admission, the stop and the register map.
+  sticky errors, TOTALS_STABLE (cleared by ``totals_loaded``), admission,
+  matrix writes and reads, BIST start. See the plan's sections on admission,
+  the stop and the register map.
 
 ``decision``
   Frame and field ``cost_valid``/``cost``/``cost_ctx`` (same cycle), ``bank0``,
   ``bank1``, ``pic_close`` (pulse from core_ctrl on entering the drained state).
   Outputs ``dec_valid`` (pulse), ``dec_field``, ``dec_ctx``; totals of the last
   finished picture: ``total_zigzag[31:0]``, ``total_alternate[31:0]``,
-  ``total_mbs[15:0]``; ``idle``. With the macroblock's bank's
+  ``total_mbs[15:0]``; ``totals_loaded``, high in each cycle whose edge loads
+  them; ``idle``. With the macroblock's bank's
   ``frame_pred_frame_dct`` set, ``dec_field`` is 0 and the totals take the
   frame path's costs.
 
