@@ -31,6 +31,11 @@ R12     release bars           +0.195          0         +0.069     --         0
                                                                                                       faults caught; views built
 D02     kit's extra DRC rules  --              --        --         --         0 extra   --           release 1.1's GDS: 20 tiles pass;
                                                                                                       density fails (no fill)
+R13     metal ECO, clean       +0.195          0         +0.069     --         0         675,490      release 1.2 first pass: SIGNOFF PASS
+        signoff                                                                                       (commit c985953); spares 400 um apart
+R14     metal ECO, clean       +0.195          0         +0.069     --         0         675,490      release 1.2: SIGNOFF PASS, frozen
+        signoff                                                                                       with base layers, own checks pass
+                                                                                                      (commit 7039e37); recorded
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
@@ -59,3 +64,10 @@ from a clean checkout with ``make signoff``, and its figures recorded in
 build and built the hand-off views from it. D02
 (``d02_extra_drc.rst``) ran the kit's extra DRC rules and density rules on
 R11's GDS.
+
+R13 and R14 (``r14_metal_eco.rst``) are release 1.2: TOTALS_STABLE made in
+metal alone on release 1.1's spare cells, each from a clean checkout with
+``make signoff``. R14 has the spare assignment's fix and its figures are
+recorded in ``signoff.csv``. ``r13_stage_timing_notes.txt`` finds why release
+1.1's ECO stage read timing 0.2 ns better than sign-off, and shows the new
+stage procs equal to sign-off on release 1.1's layout.

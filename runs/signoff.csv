@@ -3,14 +3,14 @@ mauke_dct,bench_cycles_per_mb,512
 mauke_dct,cell_area_um2,675490
 mauke_dct,core_area_um2,2.9689e+06
 mauke_dct,die_area_um2,2.98669e+06
-mauke_dct,excepted_endpoints,11232
+mauke_dct,excepted_endpoints,11240
 mauke_dct,exceptions,19
-mauke_dct,hold_slack_ns,0.069059
+mauke_dct,hold_slack_ns,0.069089
 mauke_dct,macroblocks_per_s,277344
 mauke_dct,max_delays_ns,57.042
 mauke_dct,period_ns,7.042
-mauke_dct,power_mw,89.0545
-mauke_dct,setup_slack_ns,0.195207
-mauke_dct,synth_cells,34039
-mauke_dct,timed_endpoints,43120
-mauke_dct,wire_length_um,2.3641e+06
+mauke_dct,power_mw,89.0651
+mauke_dct,setup_slack_ns,0.195012
+mauke_dct,synth_cells,33995
+mauke_dct,timed_endpoints,43129
+mauke_dct,wire_length_um,2.36779e+06
