@@ -489,6 +489,11 @@ routed, on the lowest top layer that routes them clean, with every other net
 held as fixed metal. The stage times the layout as sign-off does, with the
 LEF's cut resistances, one mode and corner at a time.
 
+The change took one flop and five gates (nor2, inv, o21ai and two mux2) from
+groups 8 and 16, next to the register file, and left 332 of the 338 spare
+cells. A group holds one mux2, so the second came from the neighbouring
+group, 190 um away, with 1.7 ns of setup slack to spare on the patch's paths.
+
 Spare cells
 -----------
 
