@@ -16,7 +16,7 @@ ECO_BASE = $(START_RESULTS)
 ECO_PATCH = $(ECO_PATCH_DIR)/patch.tcl
 FINAL_RESULTS = $(METAL_ECO_RESULTS)
 FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
-FINAL_SPEF = $(FINAL_RESULTS)/nominal.spef
+FINAL_SPEF = $(FINAL_RESULTS)/after/timing/nominal.spef
 
 # TOOL RULES
 include tools/tools.mk
