@@ -99,7 +99,7 @@ bank and its ``quantiser_scale_code`` (0 is taken as 1).
 
 The host loads ``r = min(floor(65536 / W + 1/2), 65535)`` for each weight W
 (1 to 255) of the intra and chroma intra matrices, so that ``mag`` is
-16 |F| / (W qs) rounded to the nearest integer within one unit.
+``16 |F| / (W qs)`` rounded to the nearest integer within one unit.
 
 Levels are written to the path's level buffer for the macroblock, two levels a
 word in raster order: level at raster position p of block b goes to word
@@ -113,7 +113,7 @@ For every block the counter adds the run-level code lengths of its AC levels
 (positions 1 to 63) in scan order, under zigzag and alternate scan in
 parallel, and the end-of-block code.
 
-* The code length of a (run, |level|) pair is taken from table B.14
+* The code length of a (run, ``|level|``) pair is taken from table B.14
   (intra_vlc_format 0) or B.15 (intra_vlc_format 1) of ISO/IEC 13818-2,
   including the sign bit. A pair that the table does not list costs 24 bits
   (escape, run and 12-bit level). The end-of-block code costs 2 bits in B.14
@@ -368,18 +368,18 @@ and no strap crosses it. The outline is fixed at RTL freeze, from the
 synthesis run of that commit; the floorplan generator derives every position
 from the die size, the keep-out and the macros' LEF.
 
-======================  ========================================================  ==============
-macros                  place                                                     pins face
-======================  ========================================================  ==============
-frame u_mb0, u_mb1      north-west corner, u_mb0 at the north edge, 72 um channel  the channel
-field u_mb1, u_mb0      south-west corner, u_mb0 at the south edge, same channel   the channel
-frame u_tr              north edge, east of the buffer pair                        south
-field u_tr              south edge, east of the buffer pair                        north
-frame u_lv0, u_lv1      north-east corner, u_lv0 at the north edge, 140 um channel the channel
-field u_lv1, u_lv0      south-east corner, u_lv0 at the south edge, same channel   the channel
-frame u_rc, field u_rc  east of the keep-out, top and bottom of the region         each other
+======================  ===========================================================  ==============
+macros                  place                                                        pins face
+======================  ===========================================================  ==============
+frame u_mb0, u_mb1      north-west corner, u_mb0 at the north edge, 72 um channel    the channel
+field u_mb1, u_mb0      south-west corner, u_mb0 at the south edge, same channel     the channel
+frame u_tr              north edge, east of the buffer pair                          south
+field u_tr              south edge, east of the buffer pair                          north
+frame u_lv0, u_lv1      north-east corner, u_lv0 at the north edge, 140 um channel   the channel
+field u_lv1, u_lv0      south-east corner, u_lv0 at the south edge, same channel     the channel
+frame u_rc, field u_rc  east of the keep-out, top and bottom of the region           each other
                         between the level-buffer pairs
-======================  ========================================================  ==============
+======================  ===========================================================  ==============
 
 The frame path takes the north band and the field path the south band. The
 quantizers, the decision and the read-out share the region east of the
