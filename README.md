@@ -10,77 +10,84 @@ about 33,000 cells and twelve SRAMs.
 
 ![Routed layout](doc/images/mauke_dct_routed.png)
 
-The picture is the routed layout of run R11, drawn by `make readme-image`:
-the cells of the release 1.1 ECO in magenta, the spare cells in yellow, SRAMs
-in green, the keep-out square empty.
+The picture is the routed layout of run R14, drawn by `make readme-image`:
+the spare cells in yellow, the six that release 1.2 uses in red, the patch's
+nets in cyan, SRAMs in green, the keep-out square empty.
 
-## Release 1.1
+## Release 1.2
 
-**Signed off.** Release 1.1 adds the picture setting `frame_pred_frame_dct`
-(NEXT_SETTINGS bit 5). In a picture whose two fields are one instant the host
-sets it, and the block then codes every macroblock with frame DCT, sends the
-frame path's levels with `lvl_dct_type` at 0, and counts the frame path alone
-in the totals. The change went in as a functional ECO on release 1.0's routed
-layout, which kept its ports, pins, outline, placement and clock tree and
-every unchanged wire, and the same ECO seeded 26 groups of spare cells. The
-shift mode now also times `scan_en` itself.
+**Signed off.** Release 1.2 lets the host read the picture totals while
+pictures run. TOTALS_ARM (CONTROL bit 5) sets TOTALS_STABLE (STATUS bit 10),
+and a load of the totals or a core reset clears it, so a host that arms,
+reads the five TOTAL words and then STATUS knows whether a picture end
+interrupted the reads (`doc/interface.rst`, section Picture totals). STATUS
+still reads 0x0201 after a core reset. The change went in as a metal-only ECO
+on release 1.1's routed layout, on its spare cells: no cell was added,
+removed, moved or resized, the fillers stayed, and only metal and via masks
+changed.
 
-A clean checkout of commit 019333b, with an empty build folder, was taken
-through `make signoff SIGNOFF_FLAGS=--record` (run R11). It rebuilt release
-1.0's layout from its commit (the DEF equal to R08's), synthesized the new
-RTL, wrote and applied the logic patch, ran the ECO stage and the whole
-sign-off command, which ended in `SIGNOFF PASS mauke_dct: 31 passed` with the
-frozen check, the lock and the outline goal in. The scan shift, four-state
-reset, electromigration and equivalence checks passed on the same layout.
-`make release` on that build (run R12) ran the command's release bars and
-ended in `SIGNOFF PASS mauke_dct: 32 passed`, the record compared and all
-three planted faults caught, and `make -j2 views` built the hand-off set from
-it. `signoff/pending` holds no row of the command's checks; its rows are the
-project's own (below). Later commits change only documents, run records,
-those own rows, and the ECO's repair options, which moved from the stage's
-script into the make rule and give the same DEF.
+A clean checkout of commit 7039e37, with an empty build folder, was taken
+through `make signoff SIGNOFF_FLAGS=--record` (run R14, 30 minutes). It
+rebuilt release 1.1 from its commit (and release 1.0 inside it), both DEFs
+equal to R11's and R08's, synthesized the new RTL, cut the patch onto spare
+cells, ran the metal-only stage and the whole sign-off command, which ended in
+`SIGNOFF PASS mauke_dct: 31 passed` with the frozen check passing (base
+layers, placement, clock tree with its one new sink, ports, pins, outline and
+the top layers kept), the lock and the outline goal in. The scan shift,
+four-state reset, electromigration, routed-netlist equivalence and mask
+checks passed on the same layout, and the planted mask and guard tests failed
+as they must. `make release` on that build (run R15) ran the command's
+release bars and ended in `SIGNOFF PASS mauke_dct: 32 passed`, the record
+compared and all three planted faults caught, and `make -j2 views` built the
+hand-off set from it and read its timing back within 2 ps of sign-off.
+`signoff/pending` holds no row of the command's checks; its rows are the
+project's own (below).
 
 | target (requirements) | measured | run |
 |---|---|---|
-| core clock 142 MHz, setup uncertainty 0.21 ns, slow corner, 5% OCV | +0.195 ns setup slack (func and bist; +0.581 before the ECO) | R11 |
-| hold 50 ps uncertainty, slow and fast | +0.069 ns (fast), +0.235 ns (slow) | R11 |
-| scan shift 20 MHz, ring clock 20 MHz | shift mode +25.96 ns setup, +0.069 ns hold, `scan_en` timed | R11 |
-| modes functional, scan shift, memory BIST | all three timed at slow, typical and fast | R11 |
-| throughput at least 277,000 macroblocks/s | 512 cycles a macroblock, 277,344 macroblocks/s | R11 |
-| port budgets pp_ 2.8 ns, lvl_ 3.5 ns, ring 20 ns | met; written into the hand-off SDC | R11 |
-| outline rectangle 1.3:1, 53% starting utilization, frozen | 1,970.40 x 1,515.78 um, unchanged by the ECO (frozen check) | R11 |
+| core clock 142 MHz, setup uncertainty 0.21 ns, slow corner, 5% OCV | +0.195 ns setup slack (func and bist), as before the ECO; +1.748 ns through the patch | R14 |
+| hold 50 ps uncertainty, slow and fast | +0.069 ns (fast), +0.235 ns (slow); +0.240 ns through the patch | R14 |
+| scan shift 20 MHz, ring clock 20 MHz | shift mode +25.96 ns setup, +0.069 ns hold, `scan_en` timed | R14 |
+| modes functional, scan shift, memory BIST | all three timed at slow, typical and fast | R14 |
+| throughput at least 277,000 macroblocks/s | 512 cycles a macroblock, 277,344 macroblocks/s | R14 |
+| port budgets pp_ 2.8 ns, lvl_ 3.5 ns, ring 20 ns | met; written into the hand-off SDC | R14 |
+| outline rectangle 1.3:1, 53% starting utilization, frozen | 1,970.40 x 1,515.78 um, unchanged (frozen check) | R14 |
 | keep-out 8%, a third in from the west, 40% up, no strap across | 488.81 um square, 8.00%, no supply shape inside | floorplan check, CI |
-| signals Metal1 to Metal5, grid on TopMetal1, TopMetal2 free | signal wires on Metal2 to Metal5 only; grid untouched by the ECO | R11 |
-| static IR drop 2% per rail at 1.25 times peak power | VSS 1.42%, VDD 0.87% (1.13% and 0.69% at 89.1 mW) | R11 |
-| electromigration 70% of DC limit at 1.25 times peak power | worst 62.5% (VSS Metal1; 50.0% at peak) | R11 |
-| level read-out at most 4 cycles | 3 cycles; at most 4 beats after ready falls (assertion) | R11 bench |
-| BIST passes on the final netlist | passes, and fails naming the macro for each planted fault | R11 gatesim |
-| cells about 32,000 (ceiling 64,000) | 32,980 logic cells in the synthesis; the ECO layout adds 626 patch and repair cells and 468 spare cells and removes 429 | R11 |
-| DRC (main rules), LVS, antenna | clean | R11 |
-| DRC, the kit's extra rules | no marker, run on 20 overlapping tiles of R11's GDS | D02 |
-| coverage 90% lines and branches; mutants 26 of 30, 14 of 20 | 99.5%, 98.6%; 29 of 30, 18 of 20 | R11 |
-| every scan chain shifts; no control output unknown after reset | 8 chains pass; none unknown | R11 own checks |
+| signals Metal1 to Metal5, grid on TopMetal1, TopMetal2 free | signal wires on Metal2 to Metal5 only; TopMetal1 and its vias unchanged by the ECO | R14 |
+| static IR drop 2% per rail at 1.25 times peak power | VSS 1.42%, VDD 0.87% (1.13% and 0.69% at 89.1 mW) | R14 |
+| electromigration 70% of DC limit at 1.25 times peak power | worst 62.5% (VSS Metal1; 50.0% at peak) | R14 |
+| level read-out at most 4 cycles | 3 cycles; at most 4 beats after ready falls (assertion) | R14 bench |
+| BIST passes on the final netlist | passes, and fails naming the macro for each planted fault | R14 gatesim |
+| cells about 32,000 (ceiling 64,000) | 32,927 logic cells in the new synthesis; the layout is release 1.1's cell for cell | R14 |
+| DRC (main rules), LVS, antenna | clean | R14 |
+| DRC, the kit's extra rules | no marker, run on 20 overlapping tiles of release 1.1's GDS; not run on release 1.2's | D02 |
+| coverage 90% lines and branches; mutants 26 of 30, 14 of 20 | 99.5%, 98.6%; 29 of 30, 18 of 20 | R14 |
+| every scan chain shifts; no control output unknown after reset | 8 chains pass (chain 5 one flop longer); none unknown | R14 own checks |
 
-The ECO's own figures, from the frozen check and the stage's report of R11:
-1,094 cells added (413 patch cells, 213 repair buffers, 468 spare cells and
-their ties), 429 gates removed, no start cell moved or resized, 1,465 nets rerouted (756
-new, 429 removed, 280 with changed pins, none with the same pins), wire
-length 2,307,349 um before and 2,364,100 um after.
-The record is `runs/r11_eco.rst`; sign-off's report lines are in
-`runs/excerpts/r11_signoff.txt`.
+The ECO's own figures (frozen check and stage report of R14): cells added,
+removed, resized and moved all 0; 21 nets rerouted; six spare cells used
+(nor2, inv, o21ai and mux2 of group 8, mux2 and flop of group 16) and 332 of
+338 left, 24 groups whole; wire length 2,364,100 um before and 2,367,791 um
+after. The masks that changed are Metal2 to Metal5 and Via1 to Via4; the
+front end, the contacts, Metal1, TopVia1 and TopMetal1 are unchanged (`make
+mask-xor`). The stage times its result as sign-off does, and its figures for
+the worst path of every mode and corner equal sign-off's (0.0 ps apart).
+The record is `runs/r14_metal_eco.rst`; sign-off's report lines are in
+`runs/excerpts/r14_signoff.txt`.
 
-**RTL freeze.** Release 1.0's RTL freeze (commit 15eb894) was lifted once,
-for this change: commit 4e5abf1 changes `rtl/mauke_pkg.sv`,
-`rtl/core_ctrl.sv` and `rtl/decision.sv` for `frame_pred_frame_dct`, and the
-review rows N1 to N8 in `doc/design_review.rst` took no further RTL change.
-The RTL is frozen again at that commit, and the outline stays frozen.
+**RTL freeze.** The RTL freeze was lifted for this change: commits 10c0a53
+and 899f6d0 change `rtl/core_ctrl.sv`, `rtl/decision.sv` and
+`rtl/mauke_dct.sv` for TOTALS_STABLE, with the review rows T1 to T6 in
+`doc/design_review.rst` (T3 turned the bit's sense round before any layout
+work). The RTL is frozen again at 899f6d0, and the outline stays frozen.
 
-**Release 1.0** (commit aa49833, runs R08 and R09) stays buildable: `make
-release-1.0` takes that commit's sources from the repository's history into
-`build/release-1.0`, builds its layout with its own Makefile and checks that
-the DEF equals R08's byte for byte. For its full sign-off, check out aa49833
-and run `make signoff`. The repository keeps no netlist or database of it,
-since the flow repeats it exactly.
+**Earlier releases** stay buildable. `make release-1.1` takes commit 1071d6a
+from the repository's history into `build/release-1.1`, builds its layout
+with its own Makefile (which rebuilds release 1.0 from commit aa49833 in
+turn) and checks the DEF against R11's SHA-256; `make release-1.0` does the
+same for release 1.0 alone against R08's. For either release's full sign-off,
+check out its commit and run `make signoff`. The repository keeps no netlist
+or database of them, since the flow repeats them exactly.
 
 Open points, none of which the sign-off counts as a miss:
 
@@ -89,26 +96,31 @@ Open points, none of which the sign-off counts as a miss:
   fail on every metal layer and on Activ (run D02, Metal2 14.2% against 35%).
   Fill is left to the chip's fill step, and the block was timed without it.
   The row stands in `signoff/pending`.
-* The kit's extra DRC rules ran in twenty overlapping tiles of the GDS (run
-  D02 on release 1.1, D01 on release 1.0), since the whole die did not finish
-  in two hours. A fault reaching over 8.5 um across a seam would not be
-  seen. The row stands in `signoff/pending`.
-* The ECO cost setup margin: the worst path now runs through the copied
-  compare logic of `lower_zigzag`, +0.195 ns against +0.581 ns before. The
-  ECO stage's own extraction reads about 0.2 ns more optimistic than
-  sign-off's, so its repair aims at +0.25 ns.
+* The kit's extra DRC rules ran in twenty overlapping tiles of release 1.1's
+  GDS (run D02), since the whole die did not finish in two hours, and were not
+  run on release 1.2's. A fault reaching over 8.5 um across a seam would not
+  be seen. The row stands in `signoff/pending`.
+* Metal4, Metal5, Via3 and Via4 changed although the patch's new wiring is on
+  Metal2 and Metal3: the router lays every net whose pins changed again whole,
+  and seven such nets (two cut nets, `u_ring.hs_wdata[5]`, a scan chain net
+  and three tie nets) had segments up there. Keeping their wires was tried,
+  and the router replaced them all the same.
+* Release 1.1's ECO cost setup margin: the worst path runs through its copied
+  logic, +0.195 ns against +0.581 ns in release 1.0. Release 1.2 left the
+  worst slack of every mode and corner as it was.
 * No mode constrains an at-speed capture, and the timing models give the
   reset ports a plain setup arc in place of their one-period bound
   (`doc/integration.rst`).
 * Three mutants survive the bench. Mutants 93 and 96 are proved to change no
-  port (`doc/testplan.rst`, section Mutants, and `make formal`). Mutant 9
-  (a read enable of a macroblock buffer kept on during a write), which
-  sign-off's own proof settled in R08, is no longer settled by it on the new
-  RTL; the test plan proves it in writing, since no read and write of one
+  port (`doc/testplan.rst`, section Mutants, and `make formal`). Mutant 9 has
+  a written proof in the test plan, since no read and write of one macroblock
   buffer ever meet.
 * The level stream does not carry the picture's settings, so the host must
   write them in the window that `doc/interface.rst` gives, and give them to
   the packer itself (review finding N1).
+* At the ports, no run shows that a load wins over TOTALS_ARM in the same
+  cycle (the set is whole either way), and no run reads TOTALS_STABLE around a
+  ring reset; `doc/testplan.rst` lists both.
 * Sign-off's slow and fast extraction is the kit's nominal rule deck with
   capacitance scaled by 1.12 and 0.88, so corner RC is an estimate.
 
@@ -116,13 +128,15 @@ Open points, none of which the sign-off counts as a miss:
 
 | command | does |
 |---|---|
-| `make ci` | the CI checks: cases, model, bench, mutants, formal proof, synthesis, logic patch proof, flow to placement, floorplan, placement and grid checks, equivalence, early sign-off |
+| `make ci` | the CI checks: cases, model, bench, mutants, formal proof, synthesis, release 1.1 rebuilt and the spare patch proved, flow to placement, floorplan, placement and grid checks, equivalence, early sign-off |
 | `make formal` | proof that a mutant of the reciprocal memory's capture enable changes nothing that is read, in `build/formal` |
 | `make synth` | synthesis into `build/synth` |
-| `make finish` | the flow from the new netlist to a fresh routed GDS with filler cells (no metal fill), in `build/flow`; release 1.1 itself is `make layout` |
+| `make finish` | the flow from the new netlist to a fresh routed GDS with filler cells (no metal fill), in `build/flow`; release 1.2 itself is `make layout` |
 | `make release-1.0` | release 1.0's layout, rebuilt from its commit in `build/release-1.0` |
-| `make layout` | release 1.1's layout: the logic patch and the ECO stage on release 1.0's layout, in `build/eco` |
-| `make equiv-patch` | the logic patch on release 1.0's netlist, proved against the new RTL |
+| `make release-1.1` | release 1.1's layout, rebuilt from its commit (release 1.0 inside it) in `build/release-1.1` |
+| `make layout` | release 1.2's layout: the spare patch and the metal-only stage on release 1.1's layout, in `build/eco12` |
+| `make equiv-patch` | the spare patch on release 1.1's routed netlist, proved against the new RTL |
+| `make mask-xor` | every GDS layer against release 1.1's; fails on any front-end or contact change |
 | `make signoff` | rebuilds the layout, runs the whole sign-off command and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make release` | the sign-off command's release bars on the last `make signoff` build, into `build/signoff/release` |
 | `make -j2 views` | hand-off views into `build/views`, timed and read back (`doc/integration.rst` lists every file) |
@@ -131,7 +145,8 @@ Open points, none of which the sign-off counts as a miss:
 | `make cases` | regenerates the testbench cases from the reference model |
 
 The test command is `make ci` (CI runs `.ci/run`, which calls it). It passed
-on a clean clone of commit 07c6040 with an empty HOME in 7 minutes.
+on a clean clone of commit c985953 with an empty HOME in 12 minutes, which
+include the rebuild of release 1.1 for the patch proof.
 `build/` may be a link to a cache folder.
 
 ## Tools
