@@ -194,10 +194,11 @@ def find_targets(new, old, new_sim, old_sim):
 
 
 # CUT POINTS
-def signature_index(old, old_sim):
-    """Every net of the release netlist by its words and by their complement."""
+def signature_index(old, old_sim, upper=frozenset()):
+    """Every net of the release netlist by its words and by their complement. Of nets with equal words,
+    one without wire above Metal3 is preferred."""
     index = {}
-    for net in sorted(old.drivers):
+    for net in sorted(old.drivers, key=lambda name: (name in upper, name)):
         if net in CONST_NETS or is_clock_net(old, net) or net.startswith("spare_"):
             continue
         words = old_sim.value(net)
@@ -306,7 +307,7 @@ def map_function(care, value, count, limit=MAX_GATES):
 
 
 # PATCH LOGIC
-def patch_target(target, new, old, new_sim, old_sim, index, new_registers, log):
+def patch_target(target, new, old, new_sim, old_sim, index, new_registers, log, avoid=frozenset()):
     """Cut a target's new function at release nets of equal function and map the rest onto spare types."""
     target_bits = bits(new_sim.value(target["net"]))
 
@@ -325,11 +326,13 @@ def patch_target(target, new, old, new_sim, old_sim, index, new_registers, log):
             if match is None:
                 continue
             signal = ("net", match[0], 0)
+            if match[0] in avoid:
+                continue
         if signal[:2] in seen:
             continue
         seen.add(signal[:2])
         candidates.append((signal, depth, net))
-    if target["kind"] == "changed":
+    if target["kind"] == "changed" and target["old_net"] not in avoid:
         candidates.insert(0, (("net", target["old_net"], 0), 0, None))
     candidates = candidates[:POOL_LIMIT]
 
@@ -403,6 +406,22 @@ def read_def_places(path):
     return places
 
 
+def read_upper_nets(path):
+    """Nets of a routed DEF with wire or vias above Metal3. Such a net, once its pins change, is routed
+    again whole, and the masks of those layers change with it."""
+    text = Path(path).read_text()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if section is None:
+        raise PatchError(f"{path}: no NETS section")
+    upper = set()
+    pattern = re.compile(r"(?:ROUTED|NEW)\s+(?:Metal4|Metal5|TopMetal)|\b(?:Via3|Via4|TopVia)\w*")
+    for item in section.group(1).split(";"):
+        match = re.match(r"\s*-\s+(\S+)", item)
+        if match and pattern.search(item):
+            upper.add(match.group(1).replace("\\", ""))
+    return upper
+
+
 def read_slack(path):
     arrival, required = {}, {}
     for line in Path(path).read_text().splitlines():
@@ -416,15 +435,20 @@ def read_slack(path):
 
 
 # SPARE ASSIGNMENT
-def assign_spares(gates, flops, places, old, slack, log, candidates_per_cell=10):
+def assign_spares(gates, flops, places, old, slack, log, upper=frozenset(), candidates_per_cell=10):
     """Each patch cell to a free spare of its type, nearest its connections, each connection weighed by the
     estimated slack of the path through it (less slack, more weight)."""
     arrival, required = slack
     spares = {}
+    # A spare whose input ties have wire above Metal3 is used only if no other of its type is left.
     for name, (x, y, master) in places.items():
         found = SPARE_NAME.match(name)
         if found and (master in SPARE_TYPES or master == SPARE_FLOP):
-            spares.setdefault(master, []).append((name, x, y, int(found.group(1))))
+            ties = {net for pin, net in old.instances[name].pins.items() if old.instances[name].direction(pin) == "input"}
+            spares.setdefault(master, []).append((name, x, y, int(found.group(1)), bool(ties & upper)))
+    for master, found in spares.items():
+        if any(not spare[4] for spare in found):
+            spares[master] = [spare for spare in found if not spare[4]]
 
     def pins_at(net):
         points = []
@@ -539,8 +563,9 @@ def main():
         log.append(f"Targets: {len(targets)}")
         for target in targets:
             log.append(f"  {target['kind']:<8} {target['register']}")
-        index = signature_index(old, old_sim)
-        log.append(f"Release nets with words: {len(index) // 2}")
+        upper = read_upper_nets(arguments.def_file)
+        index = signature_index(old, old_sim, upper)
+        log.append(f"Release nets with words: {len(index) // 2}; {len(upper)} nets have wire above Metal3")
 
         # Cut and map each target
         plans = []
@@ -553,10 +578,16 @@ def main():
                       tuple(table)) for target, support, steps, table in saved["plans"]]
         else:
             first_line = len(log)
+            # Cut nets with wire above Metal3 are taken only where no other cut serves.
             for target in targets:
                 log.append(f"Target {target['register']}")
-                support, steps, gates, table = patch_target(target, new, old, new_sim, old_sim, index, new_registers,
-                                                            log)
+                try:
+                    support, steps, gates, table = patch_target(target, new, old, new_sim, old_sim, index,
+                                                                new_registers, log, avoid=upper)
+                except PatchError:
+                    log.append("  no cut without wire above Metal3; such nets allowed")
+                    support, steps, gates, table = patch_target(target, new, old, new_sim, old_sim, index,
+                                                                new_registers, log)
                 plans.append((target, support, steps, table))
             (out / "plan.json").write_text(json.dumps({"targets": targets, "log": log[first_line:],
                                                        "plans": plans}, indent=1) + "\n")
@@ -620,7 +651,7 @@ def main():
             hints[gate["id"]] = max(arrivals, default=0.0)
             gate["arrival_hint"] = hints[gate["id"]]
 
-        where, spares = assign_spares(gates, flops, places, old, slack, log)
+        where, spares = assign_spares(gates, flops, places, old, slack, log, upper)
 
         # Spare names and nets
         spare_of = {cell: spare[0] for cell, spare in where.items()}
