@@ -329,6 +329,22 @@ proc nets_by_source {block pin} {
   return $groups
 }
 
+# A net that gains or loses a pin is routed again whole, so one that has wire above Metal3 would change
+# those masks too. Such nets are passed over where another will do.
+proc upper_wire {net} {
+  foreach layer [dict keys [wire_use $net]] {
+    if {$layer in {Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc low_nets {nets} {
+  set low [lmap net $nets {expr {[upper_wire $net] ? [continue] : $net}}]
+  return [expr {[llength $low] ? $low : $nets}]
+}
+
 proc with_room {nets limit} {
   return [lmap net $nets {expr {[load_count $net] < $limit ? $net : [continue]}}]
 }
@@ -484,7 +500,7 @@ if {$step eq "connect"} {
         lappend leaves $net
       }
     }
-    set leaves [with_room $leaves $fanout_limit]
+    set leaves [low_nets [with_room $leaves $fanout_limit]]
     set leaf [nearest_net $leaves $point]
     if {$leaf eq "NULL"} {
       error "no leaf of the clock tree of $reference_name has room for $name"
@@ -514,7 +530,7 @@ if {$step eq "connect"} {
     } else {
       set resets [dict get $reset_groups [[buffered_source $reference_reset] getName]]
     }
-    set resets [with_room $resets $fanout_limit]
+    set resets [low_nets [with_room $resets $fanout_limit]]
     set reset [expr {$reference_reset in $resets ? $reference_reset : [nearest_net $resets $point]}]
     if {$reset eq "NULL"} {
       error "no net of the reset of $reference_name has room for $name"
@@ -524,7 +540,7 @@ if {$step eq "connect"} {
     # Scan enable: the nearest net of the tree that feeds the reference's SCE pin.
     set reference_enable [[$reference findITerm SCE] getNet]
     set enables [dict get $enable_groups [[buffered_source $reference_enable] getName]]
-    set enables [with_room $enables $fanout_limit]
+    set enables [low_nets [with_room $enables $fanout_limit]]
     set enable [nearest_net $enables $point]
     if {$enable eq "NULL"} {
       error "no scan enable net has room for $name"
@@ -552,7 +568,8 @@ if {$step eq "connect"} {
     set best_cost {}
     foreach link $links {
       lassign $link from to
-      if {[clock_of $from] ne $clock || [clock_of $to] ne $clock || [first_stage $from] || [first_stage $to]} {
+      if {[clock_of $from] ne $clock || [clock_of $to] ne $clock || [first_stage $from] || [first_stage $to]
+          || [upper_wire [[$to findITerm SCD] getNet]]} {
         continue
       }
       set cost [expr {[pin_distance [$from findITerm Q] $point] + [pin_distance [$to findITerm SCD] $point]
