@@ -14,16 +14,17 @@ gds = "$layout_gds"
 # ECO
 # Release 1.2 is a metal-only change on the routed layout of release 1.1, which eco_start names: no cell
 # is added, removed, moved or resized, and the fillers stay (base_layers). The router lays every changed
-# net again whole, on Metal2 and Metal3 with vias down to the pins on Metal1, so Metal1 to Metal5 and
-# their vias change (flow/eco/compare_def.py lists the nets in frozen_except.toml beside the results,
-# and make mask-xor the masks); the top layers stay. The spare flop is the clock tree's one new sink.
+# net again whole, on Metal2 and Metal3 with vias down to the pins on Metal1, and three of the cut nets
+# had wire on Metal4, so Metal1 to Metal4 and Via1 to Via3 change (flow/eco/compare_def.py lists the nets
+# in frozen_except.toml beside the results, and make mask-xor the masks). Metal5 and everything above
+# stay. The spare flop is the clock tree's one new sink.
 [frozen]
 start = "$eco_start"
 keep = ["ports", "base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = [
     # the spare flop, the one new sink of the core clock tree
-    "spare_16_sdfrbpq_1_0",
+    "spare_13_sdfrbpq_1_0",
 ]
 reason = "a metal-only patch on release 1.1's spare cells: the used spares' nets, the cut tie nets, the spare flop's clock, reset, scan enable and chain, and the two rewired release pins change; nothing else"
 
