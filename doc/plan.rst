@@ -490,9 +490,12 @@ held as fixed metal. The stage times the layout as sign-off does, with the
 LEF's cut resistances, one mode and corner at a time.
 
 The change took one flop and five gates (nor2, inv, o21ai and two mux2) from
-groups 8 and 16, next to the register file, and left 332 of the 338 spare
-cells. A group holds one mux2, so the second came from the neighbouring
-group, 190 um away, with 1.7 ns of setup slack to spare on the patch's paths.
+groups 8, 13 and 16, and left 332 of the 338 spare cells. A group holds one
+mux2, so the two came from two groups, and the patch's paths still have
+1.9 ns of setup slack. Spares whose tie nets have wire above Metal3 are passed
+over, and so are cut nets, clock leaves and chain nets with such wire where
+another serves, since a net whose pins change is routed again whole and its
+upper layers would change with it.
 
 Spare cells
 -----------

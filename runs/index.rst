@@ -38,6 +38,9 @@ R14     metal ECO, clean       +0.195          0         +0.069     --         0
                                                                                                       (commit 7039e37); recorded
 R15     release bars, views    +0.195          0         +0.069     --         0         675,490      SIGNOFF PASS at --release, 3 of 3
                                                                                                       faults caught; views read back
+R16     metal ECO, clean       +0.195          0         +0.069     --         0         675,490      release 1.2: SIGNOFF PASS, Metal5
+        signoff                                                                                       and Via4 kept too (commit 56a8bdb);
+                                                                                                      recorded
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
@@ -67,10 +70,11 @@ build and built the hand-off views from it. D02
 (``d02_extra_drc.rst``) ran the kit's extra DRC rules and density rules on
 R11's GDS.
 
-R13 and R14 (``r14_metal_eco.rst``) are release 1.2: TOTALS_STABLE made in
-metal alone on release 1.1's spare cells, each from a clean checkout with
-``make signoff``. R14 has the spare assignment's fix and its figures are
-recorded in ``signoff.csv``. R15 (``r15_release.rst``) ran the release bars on
-R14's build and built the hand-off views from it. ``r13_stage_timing_notes.txt`` finds why release
+R13, R14 and R16 (``r16_metal_eco.rst``) are release 1.2: TOTALS_STABLE
+made in metal alone on release 1.1's spare cells, each from a clean checkout
+with ``make signoff``. R14 has the spare assignment's fix, R16 also keeps
+Metal5 and Via4, and R16's figures are recorded in ``signoff.csv``. R15
+(``r15_release.rst``) ran the release bars on R14's build and built the
+hand-off views from it. ``r13_stage_timing_notes.txt`` finds why release
 1.1's ECO stage read timing 0.2 ns better than sign-off, and shows the new
 stage procs equal to sign-off on release 1.1's layout.
