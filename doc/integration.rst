@@ -11,7 +11,7 @@ Hand-off views
 
 ``make -j2 views`` builds the set into ``build/views`` from the layout of the
 last ``make signoff`` and from the outputs of that sign-off run. Every file
-below comes from that target. Release 1.2's set was built from run R14,
+below comes from that target. Release 1.2's set was built from run R16,
 whose layout is release 1.1's (run R11) with the TOTALS_STABLE change made in
 metal on six of its spare cells. Release 1.1 was release 1.0's layout (run
 R08) with the ``frame_pred_frame_dct`` ECO and 26 groups of spare cells
@@ -227,7 +227,7 @@ VDD and VSS each enter at five TopMetal1 pads, 4 x 10 um, three on the north
 edge and two on the south edge. The chip's TopMetal2 taps must land on them.
 The block's grid reaches no higher than TopMetal1, and sign-off's static IR
 analysis feeds the grid at these pads alone, at the power of the testbench's
-workload run (89.07 mW at the typical corner in run R14, the peak workload). The grid is
+workload run (89.08 mW at the typical corner in run R16, the peak workload). The grid is
 linear, so every drop and current at 1.25 times that power is 1.25 times the
 figure at peak.
 

@@ -41,6 +41,8 @@ R15     release bars, views    +0.195          0         +0.069     --         0
 R16     metal ECO, clean       +0.195          0         +0.069     --         0         675,490      release 1.2: SIGNOFF PASS, Metal5
         signoff                                                                                       and Via4 kept too (commit 56a8bdb);
                                                                                                       recorded
+R17     release bars, views    +0.195          0         +0.069     --         0         675,490      SIGNOFF PASS at --release, 3 of 3
+                                                                                                      faults caught; views read back
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
@@ -75,6 +77,6 @@ made in metal alone on release 1.1's spare cells, each from a clean checkout
 with ``make signoff``. R14 has the spare assignment's fix, R16 also keeps
 Metal5 and Via4, and R16's figures are recorded in ``signoff.csv``. R15
 (``r15_release.rst``) ran the release bars on R14's build and built the
-hand-off views from it. ``r13_stage_timing_notes.txt`` finds why release
+hand-off views from it, and R17 (``r17_release.rst``) did the same for R16's. ``r13_stage_timing_notes.txt`` finds why release
 1.1's ECO stage read timing 0.2 ns better than sign-off, and shows the new
 stage procs equal to sign-off on release 1.1's layout.

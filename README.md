@@ -10,7 +10,7 @@ about 33,000 cells and twelve SRAMs.
 
 ![Routed layout](doc/images/mauke_dct_routed.png)
 
-The picture is the routed layout of run R14, drawn by `make readme-image`:
+The picture is the routed layout of run R16, drawn by `make readme-image`:
 the spare cells in yellow, the six that release 1.2 uses in red, the patch's
 nets in cyan, SRAMs in green, the keep-out square empty.
 
@@ -26,17 +26,17 @@ on release 1.1's routed layout, on its spare cells: no cell was added,
 removed, moved or resized, the fillers stayed, and only metal and via masks
 changed.
 
-A clean checkout of commit 7039e37, with an empty build folder, was taken
-through `make signoff SIGNOFF_FLAGS=--record` (run R14, 30 minutes). It
+A clean checkout of commit 56a8bdb, with an empty build folder, was taken
+through `make signoff SIGNOFF_FLAGS=--record` (run R16, 29 minutes). It
 rebuilt release 1.1 from its commit (and release 1.0 inside it), both DEFs
 equal to R11's and R08's, synthesized the new RTL, cut the patch onto spare
 cells, ran the metal-only stage and the whole sign-off command, which ended in
 `SIGNOFF PASS mauke_dct: 31 passed` with the frozen check passing (base
-layers, placement, clock tree with its one new sink, ports, pins, outline and
-the top layers kept), the lock and the outline goal in. The scan shift,
+layers, placement, clock tree with its one new sink, ports, pins, outline,
+Via4, Metal5 and the top layers kept), the lock and the outline goal in. The scan shift,
 four-state reset, electromigration, routed-netlist equivalence and mask
 checks passed on the same layout, and the planted mask and guard tests failed
-as they must. `make release` on that build (run R15) ran the command's
+as they must. `make release` on that build (run R17) ran the command's
 release bars and ended in `SIGNOFF PASS mauke_dct: 32 passed`, the record
 compared and all three planted faults caught, and `make -j2 views` built the
 hand-off set from it and read its timing back within 2 ps of sign-off.
@@ -45,35 +45,35 @@ project's own (below).
 
 | target (requirements) | measured | run |
 |---|---|---|
-| core clock 142 MHz, setup uncertainty 0.21 ns, slow corner, 5% OCV | +0.195 ns setup slack (func and bist), as before the ECO; +1.748 ns through the patch | R14 |
-| hold 50 ps uncertainty, slow and fast | +0.069 ns (fast), +0.235 ns (slow); +0.240 ns through the patch | R14 |
-| scan shift 20 MHz, ring clock 20 MHz | shift mode +25.96 ns setup, +0.069 ns hold, `scan_en` timed | R14 |
-| modes functional, scan shift, memory BIST | all three timed at slow, typical and fast | R14 |
-| throughput at least 277,000 macroblocks/s | 512 cycles a macroblock, 277,344 macroblocks/s | R14 |
-| port budgets pp_ 2.8 ns, lvl_ 3.5 ns, ring 20 ns | met; written into the hand-off SDC | R14 |
-| outline rectangle 1.3:1, 53% starting utilization, frozen | 1,970.40 x 1,515.78 um, unchanged (frozen check) | R14 |
+| core clock 142 MHz, setup uncertainty 0.21 ns, slow corner, 5% OCV | +0.195 ns setup slack (func and bist), as before the ECO; +1.855 ns through the patch | R16 |
+| hold 50 ps uncertainty, slow and fast | +0.069 ns (fast), +0.235 ns (slow); +0.111 ns through the patch | R16 |
+| scan shift 20 MHz, ring clock 20 MHz | shift mode +25.96 ns setup, +0.069 ns hold, `scan_en` timed | R16 |
+| modes functional, scan shift, memory BIST | all three timed at slow, typical and fast | R16 |
+| throughput at least 277,000 macroblocks/s | 512 cycles a macroblock, 277,344 macroblocks/s | R16 |
+| port budgets pp_ 2.8 ns, lvl_ 3.5 ns, ring 20 ns | met; written into the hand-off SDC | R16 |
+| outline rectangle 1.3:1, 53% starting utilization, frozen | 1,970.40 x 1,515.78 um, unchanged (frozen check) | R16 |
 | keep-out 8%, a third in from the west, 40% up, no strap across | 488.81 um square, 8.00%, no supply shape inside | floorplan check, CI |
-| signals Metal1 to Metal5, grid on TopMetal1, TopMetal2 free | signal wires on Metal2 to Metal5 only; TopMetal1 and its vias unchanged by the ECO | R14 |
-| static IR drop 2% per rail at 1.25 times peak power | VSS 1.42%, VDD 0.87% (1.13% and 0.69% at 89.1 mW) | R14 |
-| electromigration 70% of DC limit at 1.25 times peak power | worst 62.5% (VSS Metal1; 50.0% at peak) | R14 |
-| level read-out at most 4 cycles | 3 cycles; at most 4 beats after ready falls (assertion) | R14 bench |
-| BIST passes on the final netlist | passes, and fails naming the macro for each planted fault | R14 gatesim |
-| cells about 32,000 (ceiling 64,000) | 32,927 logic cells in the new synthesis; the layout is release 1.1's cell for cell | R14 |
-| DRC (main rules), LVS, antenna | clean | R14 |
+| signals Metal1 to Metal5, grid on TopMetal1, TopMetal2 free | signal wires on Metal2 to Metal5 only; Metal5, TopMetal1 and their vias unchanged by the ECO | R16 |
+| static IR drop 2% per rail at 1.25 times peak power | VSS 1.42%, VDD 0.87% (1.13% and 0.69% at 89.1 mW) | R16 |
+| electromigration 70% of DC limit at 1.25 times peak power | worst 62.5% (VSS Metal1; 50.0% at peak) | R16 |
+| level read-out at most 4 cycles | 3 cycles; at most 4 beats after ready falls (assertion) | R16 bench |
+| BIST passes on the final netlist | passes, and fails naming the macro for each planted fault | R16 gatesim |
+| cells about 32,000 (ceiling 64,000) | 32,927 logic cells in the new synthesis; the layout is release 1.1's cell for cell | R16 |
+| DRC (main rules), LVS, antenna | clean | R16 |
 | DRC, the kit's extra rules | no marker, run on 20 overlapping tiles of release 1.1's GDS; not run on release 1.2's | D02 |
-| coverage 90% lines and branches; mutants 26 of 30, 14 of 20 | 99.5%, 98.6%; 29 of 30, 18 of 20 | R14 |
-| every scan chain shifts; no control output unknown after reset | 8 chains pass (chain 5 one flop longer); none unknown | R14 own checks |
+| coverage 90% lines and branches; mutants 26 of 30, 14 of 20 | 99.5%, 98.6%; 29 of 30, 18 of 20 | R16 |
+| every scan chain shifts; no control output unknown after reset | 8 chains pass (chain 3 one flop longer); none unknown | R16 own checks |
 
-The ECO's own figures (frozen check and stage report of R14): cells added,
-removed, resized and moved all 0; 21 nets rerouted; six spare cells used
-(nor2, inv, o21ai and mux2 of group 8, mux2 and flop of group 16) and 332 of
-338 left, 24 groups whole; wire length 2,364,100 um before and 2,367,791 um
-after. The masks that changed are Metal2 to Metal5 and Via1 to Via4; the
-front end, the contacts, Metal1, TopVia1 and TopMetal1 are unchanged (`make
-mask-xor`). The stage times its result as sign-off does, and its figures for
+The ECO's own figures (frozen check and stage report of R16): cells added,
+removed, resized and moved all 0; 22 nets rerouted; six spare cells used
+(inv, o21ai, mux2 and flop of group 13, mux2 of group 8, nor2 of group 16)
+and 332 of 338 left, 23 groups whole; wire length 2,364,100 um before and
+2,367,878 um after. The masks that changed are Metal2 to Metal4 and Via1 to
+Via3; the front end, the contacts, Metal1, Via4, Metal5, TopVia1 and
+TopMetal1 are unchanged (`make mask-xor`). The stage times its result as sign-off does, and its figures for
 the worst path of every mode and corner equal sign-off's (0.0 ps apart).
-The record is `runs/r14_metal_eco.rst`; sign-off's report lines are in
-`runs/excerpts/r14_signoff.txt`.
+The record is `runs/r16_metal_eco.rst`; sign-off's report lines are in
+`runs/excerpts/r16_signoff.txt`.
 
 **RTL freeze.** The RTL freeze was lifted for this change: commits 10c0a53
 and 899f6d0 change `rtl/core_ctrl.sv`, `rtl/decision.sv` and
@@ -100,11 +100,11 @@ Open points, none of which the sign-off counts as a miss:
   GDS (run D02), since the whole die did not finish in two hours, and were not
   run on release 1.2's. A fault reaching over 8.5 um across a seam would not
   be seen. The row stands in `signoff/pending`.
-* Metal4, Metal5, Via3 and Via4 changed although the patch's new wiring is on
-  Metal2 and Metal3: the router lays every net whose pins changed again whole,
-  and seven such nets (two cut nets, `u_ring.hs_wdata[5]`, a scan chain net
-  and three tie nets) had segments up there. Keeping their wires was tried,
-  and the router replaced them all the same.
+* Metal4 and Via3 changed although the patch's new wiring is on Metal2 and
+  Metal3: the router lays every net whose pins changed again whole, and three
+  cut nets (`_02339_`, `_02351_`, `u_ring.hs_wdata[5]`) had 313 um on Metal4,
+  with no cut without such wire among the candidates. Keeping their wires was
+  tried, and the router replaced them all the same.
 * Release 1.1's ECO cost setup margin: the worst path runs through its copied
   logic, +0.195 ns against +0.581 ns in release 1.0. Release 1.2 left the
   worst slack of every mode and corner as it was.
