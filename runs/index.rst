@@ -43,6 +43,7 @@ R16     metal ECO, clean       +0.195          0         +0.069     --         0
                                                                                                       recorded
 R17     release bars, views    +0.195          0         +0.069     --         0         675,490      SIGNOFF PASS at --release, 3 of 3
                                                                                                       faults caught; views read back
+D03     kit's extra DRC rules  --              --        --         --         0 extra   --           release 1.2's GDS: 20 tiles pass
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
@@ -80,3 +81,4 @@ Metal5 and Via4, and R16's figures are recorded in ``signoff.csv``. R15
 hand-off views from it, and R17 (``r17_release.rst``) did the same for R16's. ``r13_stage_timing_notes.txt`` finds why release
 1.1's ECO stage read timing 0.2 ns better than sign-off, and shows the new
 stage procs equal to sign-off on release 1.1's layout.
+D03 (``d03_extra_drc.rst``) ran the kit's extra DRC rules on R16's GDS.

@@ -13,4 +13,4 @@ minutes, from sign-off's extraction at all three corners, and read its
 timing back within 2 ps of sign-off at every mode and corner
 (``excerpts/r17_views.txt``). R15 did the same for R14's layout.
 
-The kit's extra DRC rules ran on R16's GDS as run D03.
+The kit's extra DRC rules ran on R16's GDS as run D03 (``d03_extra_drc.rst``).

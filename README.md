@@ -41,7 +41,8 @@ release bars and ended in `SIGNOFF PASS mauke_dct: 32 passed`, the record
 compared and all three planted faults caught, and `make -j2 views` built the
 hand-off set from it and read its timing back within 2 ps of sign-off.
 `signoff/pending` holds no row of the command's checks; its rows are the
-project's own (below).
+project's own (below). Later commits change only documents, run records,
+those own rows and tool log excerpts.
 
 | target (requirements) | measured | run |
 |---|---|---|
@@ -60,7 +61,7 @@ project's own (below).
 | BIST passes on the final netlist | passes, and fails naming the macro for each planted fault | R16 gatesim |
 | cells about 32,000 (ceiling 64,000) | 32,927 logic cells in the new synthesis; the layout is release 1.1's cell for cell | R16 |
 | DRC (main rules), LVS, antenna | clean | R16 |
-| DRC, the kit's extra rules | no marker, run on 20 overlapping tiles of release 1.1's GDS; not run on release 1.2's | D02 |
+| DRC, the kit's extra rules | no marker, run on 20 overlapping tiles of R16's GDS | D03 |
 | coverage 90% lines and branches; mutants 26 of 30, 14 of 20 | 99.5%, 98.6%; 29 of 30, 18 of 20 | R16 |
 | every scan chain shifts; no control output unknown after reset | 8 chains pass (chain 3 one flop longer); none unknown | R16 own checks |
 
@@ -96,10 +97,10 @@ Open points, none of which the sign-off counts as a miss:
   fail on every metal layer and on Activ (run D02, Metal2 14.2% against 35%).
   Fill is left to the chip's fill step, and the block was timed without it.
   The row stands in `signoff/pending`.
-* The kit's extra DRC rules ran in twenty overlapping tiles of release 1.1's
-  GDS (run D02), since the whole die did not finish in two hours, and were not
-  run on release 1.2's. A fault reaching over 8.5 um across a seam would not
-  be seen. The row stands in `signoff/pending`.
+* The kit's extra DRC rules ran in twenty overlapping tiles of R16's GDS
+  (run D03), since the whole die did not finish in two hours. A fault
+  reaching over 8.5 um across a seam would not be seen. The row stands in
+  `signoff/pending`.
 * Metal4 and Via3 changed although the patch's new wiring is on Metal2 and
   Metal3: the router lays every net whose pins changed again whole, and three
   cut nets (`_02339_`, `_02351_`, `u_ring.hs_wdata[5]`) had 313 um on Metal4,
@@ -145,7 +146,7 @@ Open points, none of which the sign-off counts as a miss:
 | `make cases` | regenerates the testbench cases from the reference model |
 
 The test command is `make ci` (CI runs `.ci/run`, which calls it). It passed
-on a clean clone of commit c985953 with an empty HOME in 12 minutes, which
+on a clean clone of commit 1ead0c9 with an empty HOME in 14 minutes, which
 include the rebuild of release 1.1 for the patch proof.
 `build/` may be a link to a cache folder.
 
