@@ -8,24 +8,16 @@ JOBS ?= 8
 
 all: synth place
 
-# RELEASE 1.2 LAYOUT
-# Release 1.2 is release 1.1's routed layout with the TOTALS_STABLE patch made in metal on its spare
-# cells, so the signed-off layout, its netlist and its GDS are the metal-only ECO's results. Release
-# 1.1's own ECO (from release 1.0) is still described below; make release-1.1 runs it from its commit.
-ECO_BASE = $(START_RESULTS)
-ECO_PATCH = $(ECO_PATCH_DIR)/patch.tcl
-FINAL_RESULTS = $(METAL_ECO_RESULTS)
+# LAYOUT
+# Release 2.0 is a new layout from the RTL, so the signed-off layout, its netlist and its GDS are the
+# flow's own results. Releases 1.0, 1.1 and 1.2 are rebuilt from their commits below.
+FINAL_RESULTS = $(FLOW_RESULTS)
 FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
-FINAL_SPEF = $(FINAL_RESULTS)/after/timing/nominal.spef
 
 # TOOL RULES
 include tools/tools.mk
 include tools/pnr.mk
-include tools/eco.mk
-include tools/metal_eco.mk
 include tools/views.mk
-include tools/stage_timing.mk
-include tools/guard.mk
 
 LAYOUT_LEFS = $(FLOORPLAN_LEFS)
 
@@ -40,10 +32,11 @@ check-cases:
 test-model:
 	$(PYTHON) model/test_model.py
 
-# RELEASE 1.0 LAYOUT
-# The ECO of release 1.1 starts from release 1.0's routed layout. That layout is rebuilt from release
-# 1.0's own commit, taken from the repository's history, by that commit's own Makefile, so that no
-# later change to the flow can alter it. The rebuilt DEF must equal run R08's byte for byte.
+# EARLIER RELEASES
+# Each earlier release's layout is rebuilt from its own commit, taken from the repository's history, by
+# that commit's own Makefile, so that no later change to the flow can alter it. Its DEF must equal that
+# of the run that signed it off, byte for byte. Release 1.1's Makefile rebuilds release 1.0 inside its
+# own build folder, and release 1.2's rebuilds release 1.1 in the same way.
 RELEASE_1_0 = aa49833
 RELEASE_1_0_DEF_SHA256 = 6b22a159be5458e7b7abde5f829e937b5497fa4d6c8f2042c3519e8530eccb87
 START_DIR = $(abspath $(BUILD))/release-1.0
@@ -59,10 +52,6 @@ release-1.0:
 	$(MAKE) -C $(START_DIR)/src BUILD=$(START_DIR)/build finish
 	echo "$(RELEASE_1_0_DEF_SHA256)  $(START_RESULTS)/6_final.def" | sha256sum --check
 
-# RELEASE 1.1 LAYOUT, REBUILT
-# Release 1.2 is a metal-only change on release 1.1's routed layout. That layout is rebuilt from release
-# 1.1's own commit by that commit's own Makefile (which rebuilds release 1.0 from its commit in turn,
-# from this clone's history), and its DEF must equal run R11's byte for byte.
 RELEASE_1_1 = 1071d6a
 RELEASE_1_1_DEF_SHA256 = 6bc1b05c809191cadd795e07ad14737a81a0c44667c8921cb50209c7b37f9cab
 R11_DIR = $(abspath $(BUILD))/release-1.1
@@ -80,68 +69,26 @@ release-1.1:
 	    GIT_DIR=$(abspath $(shell git rev-parse --git-common-dir)) $(MAKE) -C $(R11_DIR)/src BUILD=$(R11_DIR)/build layout; fi
 	echo "$(RELEASE_1_1_DEF_SHA256)  $(R11_RESULTS)/6_final.def" | sha256sum --check
 
-# RELEASE 1.2 METAL ECO
-# Release 1.2 is a metal-only change on release 1.1's rebuilt layout, made with its spare cells. The
-# comparison with the start DEF fails on any cell, filler, port or supply shape that changed, and lists
-# the nets whose wiring changed and the cells whose connections changed, for the frozen check.
-METAL_ECO_BASE = $(R11_RESULTS)
+RELEASE_1_2 = 60e1366
+RELEASE_1_2_DEF_SHA256 = 66d476c0f0b1ee5bf1639cc4c6f0789d3f87477aeb7dc6b073f2fd5b383cef11
+R16_DIR = $(abspath $(BUILD))/release-1.2
+R16_RESULTS = $(R16_DIR)/build/eco12/flow/results/ihp-sg13g2/mauke_dct/eco12
 
-.PHONY: metal-eco metal-eco-compare metal-eco-scan-shift
-.NOTPARALLEL: metal-eco
-metal-eco: metal-eco-stage metal-eco-gds metal-eco-compare
+.PHONY: release-1.2
+release-1.2:
+	@git cat-file -e $(RELEASE_1_2)^{commit} 2> /dev/null || { echo "release-1.2: commit $(RELEASE_1_2) is not in this clone's history"; exit 1; }
+	@if [ "$$(cat $(R16_DIR)/src/.commit 2> /dev/null)" != "$$(git rev-parse $(RELEASE_1_2))" ]; then \
+	    rm -rf $(R16_DIR)/src && mkdir -p $(R16_DIR)/src && \
+	    git archive $(RELEASE_1_2) | tar -x -C $(R16_DIR)/src && git rev-parse $(RELEASE_1_2) > $(R16_DIR)/src/.commit; \
+	fi
+	@if echo "$(RELEASE_1_2_DEF_SHA256)  $(R16_RESULTS)/6_final.def" | sha256sum --check --status 2> /dev/null \
+	    && [ -f $(R16_RESULTS)/6_final.gds ]; then echo "release-1.2: layout of $(RELEASE_1_2) already built"; else \
+	    GIT_DIR=$(abspath $(shell git rev-parse --git-common-dir)) $(MAKE) -C $(R16_DIR)/src BUILD=$(R16_DIR)/build layout; fi
+	echo "$(RELEASE_1_2_DEF_SHA256)  $(R16_RESULTS)/6_final.def" | sha256sum --check
 
-metal-eco-compare:
-	$(PYTHON) flow/eco/compare_def.py $(METAL_ECO_BASE)/6_final.def $(METAL_ECO_RESULTS)/6_final.def --metal-only \
-	    --summary $(METAL_ECO_RESULTS)/metal_eco_summary.txt --except-out $(METAL_ECO_RESULTS)/frozen_except.toml \
-	    > $(METAL_ECO_RESULTS)/metal_eco_report.txt; status=$$?; cat $(METAL_ECO_RESULTS)/metal_eco_report.txt; exit $$status
-
-metal-eco-scan-shift:
-	$(MAKE) scan-shift SCAN_NETLIST=$(METAL_ECO_RESULTS)/6_final.v CHECK_DIR=$(BUILD)/eco12/checks
-
-# RELEASE 1.2 LOGIC PATCH
-# The new synthesis is cut at nets of release 1.1's routed netlist that compute the same function, found
-# by simulation, and the logic between those nets and the changed register inputs is mapped onto the
-# spare cell types. Release 1.1 is timed first, as sign-off times it, for the arrival times at the cut
-# nets and the required times at the changed pins, which weigh the choice of spares.
-ECO12_PATCH_DIR = $(BUILD)/eco12/patch
-ECO12_START_TIMING = $(abspath $(BUILD)/eco12/start-timing)
-ECO12_SPARE_PATCH = $(PYTHON) flow/eco/spare_patch.py $(SYNTH_DIR)/$(TOP).v $(R11_RESULTS)/6_final.v \
-    --def $(R11_RESULTS)/6_final.def --out $(ECO12_PATCH_DIR)
-
-.PHONY: eco12-patch
-eco12-patch: synth release-1.1
-	$(ECO12_SPARE_PATCH) --cut-only
-	STAGE_TIMING_POINTS=$(abspath $(ECO12_PATCH_DIR)/cut_nets.txt) $(MAKE) stage-timing \
-	    STAGE_TIMING_START=$(R11_RESULTS)/6_final.odb STAGE_TIMING_OUT=$(ECO12_START_TIMING)
-	$(ECO12_SPARE_PATCH) --plan $(ECO12_PATCH_DIR)/plan.json \
-	    --slack $(ECO12_START_TIMING)/timing/func/slow_1p08V_125C/points.csv
-
-# RELEASE 1.1 LOGIC PATCH
-# The fan-in cones of the registers that the frame_pred_frame_dct change touches are copied from the
-# new synthesis into release 1.0's netlist. A synthesis of the new RTL restructures far more than the
-# change, so the patch is limited to these registers; the equivalence check proves the rest unchanged.
-# --reuse stops a cone at any gate of the routed database that already computes the same function.
-ECO_REGISTERS = u_ctrl.next_settings[5] u_ctrl.bank0[5] u_ctrl.bank1[5] u_ctrl.hs_rdata[5] u_decision.dec_field \
-                u_decision.lower_zigzag[*] u_decision.lower_alternate[*] u_decision.predictor[*]
-ECO_PATCH_DIR = $(BUILD)/eco/patch
-space := $(subst ,, )
-comma := ,
-ECO_PATCH = $(ECO_PATCH_DIR)/patch.tcl
-
-.PHONY: eco-patch equiv-patch
-eco-patch: synth release-1.0
-	$(PYTHON) flow/eco/cone_patch.py $(START_DIR)/build/synth/$(TOP).v $(SYNTH_DIR)/$(TOP).v \
-	    --database-netlist $(START_RESULTS)/6_final.v --registers '$(subst $(space),$(comma),$(strip $(ECO_REGISTERS)))' --reuse \
-	    --out $(ECO_PATCH_DIR) --patched-netlist $(ECO_PATCH_DIR)/patched.v
-
-# The spare patch applied to release 1.1's routed netlist, against the new RTL.
-equiv-patch: eco12-patch
-	$(MAKE) equiv EQ_NETLIST=$(ECO12_PATCH_DIR)/patched.v EQ_SCAN=1
-
-# The metal-only ECO on the rebuilt release 1.1 layout, then the routed netlist against the new RTL.
+# RELEASE 2.0 LAYOUT
 .PHONY: layout equiv-final
-layout: eco12-patch
-	$(MAKE) metal-eco
+layout: finish
 
 equiv-final:
 	$(MAKE) equiv EQ_NETLIST=$(FINAL_NETLIST) EQ_SCAN=1
@@ -213,7 +160,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	$(MAKE) scan-shift reset-x check-em equiv-final mask-xor mask-xor-planted guard-test metal-eco-timing-compare
+	$(MAKE) scan-shift reset-x check-em equiv-final power-breakdown
 
 # KIT'S EXTRA DRC RULES
 # The extra rules run on one core and did not finish on the whole die in two hours, so they run on
@@ -224,24 +171,6 @@ EXTRA_DRC_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg
 extra-drc:
 	$(PYTHON) signoff/extra_drc_tiles.py $(FINAL_RESULTS)/6_final.gds --deck $(EXTRA_DRC_DECK) \
 	    --tiles 5x4 --overlap 10 --jobs 7 --threads 2 --out $(BUILD)/checks/extra_drc
-
-# MASK COMPARISON
-# Release 1.2 may change metal and vias only. Every layer of the final GDS is compared with release 1.1's
-# by XOR, and any difference on a front-end layer or the contacts fails. The planted run compares the
-# final GDS with a copy that has one Activ square more, and passes only if that fails.
-MASK_BEFORE ?= $(R11_RESULTS)/6_final.gds
-MASK_AFTER ?= $(FINAL_RESULTS)/6_final.gds
-MASK_DIR = $(BUILD)/checks/masks
-
-.PHONY: mask-xor mask-xor-planted
-mask-xor:
-	$(PYTHON) flow/eco/mask_xor.py $(MASK_BEFORE) $(MASK_AFTER) --jobs 4 --out $(MASK_DIR)/mask_xor.txt
-
-mask-xor-planted:
-	$(PYTHON) flow/eco/mask_xor.py $(MASK_AFTER) $(MASK_AFTER) --jobs 4 --planted-base $(MASK_DIR)/planted.gds \
-	    --out $(MASK_DIR)/planted.txt; [ $$? -eq 1 ]
-	grep -E '^1/0 +Activ.drawing +base +1 .* differs$$' $(MASK_DIR)/planted.txt
-	grep -c ' differs$$' $(MASK_DIR)/planted.txt | grep -qx 1
 
 # RELEASE
 # The release bars, on the layout and the currents of the last make signoff.
@@ -293,24 +222,20 @@ clock-tree:
 	$(foreach corner,$(VIEW_CORNERS),$(call clock_tree_run,$(corner)))
 	cat $(TIMING_RECORD)/clock_tree.txt
 
-# STAGE TIMING AGAINST SIGN-OFF
-# The worst setup and hold path of each mode and corner as an ECO stage's procs time them, beside
-# sign-off's reports of the same layout.
-STAGE_TIMING_BOUND_PS ?= 20
+# POWER BREAKDOWN
+# The workload's power from the last sign-off run, by group and unit, beside release 1.2's (run R16).
+POWER_DIR = $(BUILD)/checks/power
+POWER_BEFORE = runs/r16_power_groups.csv
 
-# The metal-only stage's own timing of its result, beside sign-off's.
-.PHONY: metal-eco-timing-compare
-metal-eco-timing-compare:
-	$(PYTHON) flow/eco/timing_side_by_side.py $(METAL_ECO_RESULTS)/after/timing $(SIGNOFF_OUT) \
-	    --bound-ps $(STAGE_TIMING_BOUND_PS) > $(METAL_ECO_RESULTS)/timing_side_by_side.txt; status=$$?; \
-	    cat $(METAL_ECO_RESULTS)/timing_side_by_side.txt; exit $$status
-
-.PHONY: stage-timing-compare
-stage-timing-compare:
-	$(PYTHON) flow/eco/timing_side_by_side.py $(STAGE_TIMING_OUT)/timing $(SIGNOFF_OUT) --bound-ps $(STAGE_TIMING_BOUND_PS)
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(POWER_DIR)
+	$(PYTHON) flow/power_breakdown.py $(SIGNOFF_OUT) --title "Power at the workload" --csv $(POWER_DIR)/groups.csv \
+	    --before $(POWER_BEFORE) > $(POWER_DIR)/breakdown.rst
+	grep -A4 '^Summary' $(POWER_DIR)/breakdown.rst
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = check-cases test-model sim-unit bench mutants formal synth equiv-patch check-floorplan placed-checks equiv-placed early
+CI_STEPS = check-cases test-model sim-unit bench mutants formal synth check-floorplan placed-checks equiv-placed early
 
 ci:
 	@done=""; for step in $(CI_STEPS); do \
@@ -322,15 +247,7 @@ clean:
 	rm -rf $(BUILD)/*
 
 # README PICTURE
-# The metal-only ECO's layout with every spare in yellow, the used spares in red and the patch's nets in
-# cyan; a small copy is committed with the README.
-.PHONY: metal-eco-image
-metal-eco-image:
-	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(FLOORPLAN_LEFS)" LAYOUT_DEF=$(METAL_ECO_RESULTS)/6_final.def \
-	LAYOUT_USED="$$(awk '/^  spare_/ {print $$1}' $(METAL_ECO_RESULTS)/metal_eco_summary.txt)" \
-	LAYOUT_NETS="$$(sed -n 's/^changed nets [0-9]*: //p' $(METAL_ECO_RESULTS)/metal_eco_summary.txt)" \
-	LAYOUT_TARGETS="$$(sed -n 's|^  \(.*\)/[A-Z0-9]* -> .* (rewired)$$|\1|p' $(ECO12_PATCH_DIR)/patch.txt)" \
-	LAYOUT_IMAGE=$(METAL_ECO_WORK)/mauke_dct.eco12.png LAYOUT_ZOOM=$(METAL_ECO_WORK)/mauke_dct.eco12_patch.png openroad -gui -no_init -no_splash flow/eco/metal_eco_image.tcl
-
-readme-image: metal-eco-image
-	convert $(METAL_ECO_WORK)/mauke_dct.eco12.png -resize 480x -colors 64 PNG8:doc/images/mauke_dct_routed.png
+# The routed layout, drawn by OpenROAD from the final DEF; a small copy is committed with the README.
+.PHONY: readme-image
+readme-image: layout-images
+	convert $(FLOW_DIR)/mauke_dct.routed.png -resize 480x -colors 64 PNG8:doc/images/mauke_dct_routed.png

@@ -2,31 +2,16 @@ include = "signoff/mauke_dct.limits.toml"
 design = "design.json"
 
 [vars]
-layout = "build/eco12/flow/results/ihp-sg13g2/mauke_dct/eco12/6_final.def"
-layout_gds = "build/eco12/flow/results/ihp-sg13g2/mauke_dct/eco12/6_final.gds"
-eco_start = "build/release-1.1/build/eco/flow/results/ihp-sg13g2/mauke_dct/eco/6_final.def"
+layout = "build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.def"
+layout_gds = "build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.gds"
 
 [files]
 synth = "build/synth/mauke_dct.v"
 def = "$layout"
 gds = "$layout_gds"
 
-# ECO
-# Release 1.2 is a metal-only change on the routed layout of release 1.1, which eco_start names: no cell
-# is added, removed, moved or resized, and the fillers stay (base_layers). The router lays every changed
-# net again whole, on Metal2 and Metal3 with vias down to the pins on Metal1, and three of the cut nets
-# had wire on Metal4, so Metal1 to Metal4 and Via1 to Via3 change (flow/eco/compare_def.py lists the nets
-# in frozen_except.toml beside the results, and make mask-xor the masks). Metal5 and everything above
-# stay. The spare flop is the clock tree's one new sink.
-[frozen]
-start = "$eco_start"
-keep = ["ports", "base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = [
-    # the spare flop, the one new sink of the core clock tree
-    "spare_13_sdfrbpq_1_0",
-]
-reason = "a metal-only patch on release 1.1's spare cells: the used spares' nets, the cut tie nets, the spare flop's clock, reset, scan enable and chain, and the two rewired release pins change; nothing else"
+# Release 2.0 is a new layout from the RTL, not a change to an earlier one, so there is no start layout
+# to hold it to and no [frozen] table. The outline stays the frozen one (the limits' outline goal).
 
 # SUPPLY PADS
 # Centres of the ten TopMetal1 pads. The floorplan sets them from the die width, so they move with the
@@ -119,25 +104,25 @@ extra_rules = false
 # planted fault.
 [[fault]]
 name = "scan_enable_tied"
-build = "python3 tests/faults/plant.py scan-enable build/eco12/flow/results/ihp-sg13g2/mauke_dct/eco12/6_final.v"
+build = "python3 tests/faults/plant.py scan-enable build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.v"
 command = "make scan-shift"
 says = "SCAN SHIFT FAIL"
-needs = ["build/eco12/flow/results/ihp-sg13g2/mauke_dct/eco12/6_final.v"]
+needs = ["build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.v"]
 
 [[fault]]
 name = "reset_dropped"
-build = "python3 tests/faults/plant.py reset-pin build/eco12/flow/results/ihp-sg13g2/mauke_dct/eco12/6_final.v"
+build = "python3 tests/faults/plant.py reset-pin build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.v"
 command = "make reset-x"
 says = "RESET X FAIL"
-needs = ["build/eco12/flow/results/ihp-sg13g2/mauke_dct/eco12/6_final.v"]
+needs = ["build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.v"]
 
 # The grid fault needs the currents of a sign-off run on the same layout, which make check-em keeps in
 # the checks folder after the run, so it is planted only in the release run that follows.
 [[fault]]
 name = "strap_narrowed"
-build = "python3 tests/faults/plant.py narrow-strap build/eco12/flow/results/ihp-sg13g2/mauke_dct/eco12/6_final.def"
+build = "python3 tests/faults/plant.py narrow-strap build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.def"
 command = "make check-em EM_IR_DIR=build/checks/em"
 says = "EM FAIL"
-needs = ["build/eco12/flow/results/ihp-sg13g2/mauke_dct/eco12/6_final.def", "build/checks/em/VDD.current.csv",
+needs = ["build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.def", "build/checks/em/VDD.current.csv",
          "build/checks/em/VSS.current.csv"]
 release = true

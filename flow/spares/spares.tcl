@@ -2,7 +2,7 @@
 # Groups of the gates and flops that a small fix needs, for a later metal-only change. The count follows
 # the design: about one percent of its logic cells (without buffers, ties and physical cells), in groups
 # of the same mix, one group per tile of the standard-cell area at the centre of the tile's logic.
-set spare_share [setting ECO_SPARE_SHARE 0.01]
+set spare_share 0.01
 set spare_mix {
   sg13g2_inv_1 2
   sg13g2_nand2_1 2
@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   if {[$master getType] ne "CORE" || [string match sg13g2_buf_* $name] || [string match sg13g2_tie* $name]
-      || [string match sg13g2_dlygate* $name] || [string match eco_* [$inst getName]]} {
+      || [string match sg13g2_dlygate* $name] || [string match spare_* [$inst getName]]} {
     continue
   }
   lappend logic_cells [$inst getLocation]
@@ -81,10 +81,6 @@ foreach first $macros {
 # so that no repair takes them. Flops stay free, since the clock tree builder stops on a dont_touch
 # register.
 build_row_index $block
-if {$busy_file ne ""} {
-  source $busy_file
-  add_busy_spans $busy_spans
-}
 set tie_master [$db findMaster sg13g2_tielo]
 set group_index 0
 foreach centre $centres {
@@ -95,8 +91,8 @@ foreach centre $centres {
   dict for {master_name count} $spare_mix {
     for {set k 0} {$k < $count} {incr k} {
       set inst [odb::dbInst_create $block [$db findMaster $master_name] ${prefix}_[string range $master_name 7 end]_$k]
-      lappend eco(fillers_removed) {*}[place_near $inst $x $y $spare_avoid]
-      lappend eco(spares) [$inst getName]
+      place_near $inst $x $y $spare_avoid
+      lappend spare_cells [$inst getName]
       lappend members $inst
       lappend inputs {*}[signal_iterms $inst in]
     }
@@ -105,14 +101,13 @@ foreach centre $centres {
     set tie [odb::dbInst_create $block $tie_master ${prefix}_tie_[expr {$first / 8}]]
     set net [odb::dbNet_create $block [$tie getName]_L_LO]
     [$tie findITerm L_LO] connect $net
-    lappend eco(changed_nets) [$net getName]
     set points {}
     foreach iterm [lrange $inputs $first [expr {$first + 7}]] {
       $iterm connect $net
       lappend points [pin_point $iterm]
     }
-    lappend eco(fillers_removed) {*}[place_near $tie {*}[centroid $points] $spare_avoid]
-    lappend eco(spares) [$tie getName]
+    place_near $tie {*}[centroid $points] $spare_avoid
+    lappend spare_cells [$tie getName]
     lappend members $tie
   }
   foreach inst $members {
@@ -122,13 +117,11 @@ foreach centre $centres {
   }
   incr group_index
 }
-set eco(spare_groups) $group_index
-set eco(spare_pitch) [expr {$pitch / double($dbu)}]
 puts [format "Spares: %d groups of %d cells and their ties, %d cells in all, tile pitch %.0f um,\
-  %d logic cells" $group_index $group_size [llength $eco(spares)] $eco(spare_pitch) [llength $logic_cells]]
+  %d logic cells" $group_index $group_size [llength $spare_cells] [expr {$pitch / double($dbu)}] [llength $logic_cells]]
 
 set keep {}
-foreach name $eco(spares) {
+foreach name $spare_cells {
   dict set keep $name 1
 }
 set locked [lock_cells $block $keep]
