@@ -178,7 +178,7 @@ def main():
     print(args.title)
     print("=" * len(args.title))
     print()
-    print(f"Sign-off run {root}: {len(power)} instances, {cycles} cycles of clk at {period_ns} ns, {macroblocks} macroblocks.")
+    print(f"Written by flow/power_breakdown.py from sign-off run {root}: {len(power)} instances, {cycles} cycles of clk at {period_ns} ns, {macroblocks} macroblocks.")
     print()
 
     def table(header, body):
