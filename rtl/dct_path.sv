@@ -302,6 +302,9 @@ module dct_path
   logic [5:0]         mx_addr_q;
   logic               mx_comp_q;
   logic [15:0]        mx_data_q;
+  logic [1:0]         mx_lane;
+  logic [5:0]         mx_word;
+  logic [15:0]        mx_read_lane;
 
   quantizer u_quant (
     .clk(gclk),
@@ -314,7 +317,7 @@ module dct_path
     .coef_data(coef_data),
     .rc_ren(rc_ren),
     .rc_addr(rc_addr),
-    .rc_q(rc_q[31:0]),
+    .rc_q(rc_q),
     .lvl_valid(lvl_valid),
     .lvl_first(lvl_first),
     .lvl_ctx(lvl_ctx),
@@ -341,15 +344,19 @@ module dct_path
     end
   end
 
+  // Matrix address p of component c is lane p[4:3] of word {c, p[5], p[2:0]}
+  assign mx_lane = mx_addr_q[4:3];
+  assign mx_word = {1'b0, mx_comp_q, mx_addr_q[5], mx_addr_q[2:0]};
+
   sram_1p_64x64 u_rc (
     .clk(clk),
     .rst_n(rst_n),
     .a_men(rc_ren | mx_men_q),
     .a_wen(mx_wen_q),
     .a_ren(rc_ren | (mx_men_q & ~mx_wen_q)),
-    .a_addr(mx_men_q ? mx_addr_q : rc_addr),
-    .a_din({32'd0, mx_data_q, mx_data_q}),
-    .a_bm({32'd0, {16{mx_comp_q}}, {16{~mx_comp_q}}}),
+    .a_addr(mx_men_q ? mx_word : rc_addr),
+    .a_din({4{mx_data_q}}),
+    .a_bm({{16{mx_lane == 2'd3}}, {16{mx_lane == 2'd2}}, {16{mx_lane == 2'd1}}, {16{mx_lane == 2'd0}}}),
     .a_q(rc_q),
     .bist_en(bist_en),
     .bist_men(bist_men),
@@ -361,7 +368,9 @@ module dct_path
     .bist_fail(bist_fail[3])
   );
 
-  assign mx_q = rc_q[31:0];
+  // The lane goes out in both halves, since the ring side picks a half by component
+  assign mx_read_lane = rc_q[16 * mx_lane +: 16];
+  assign mx_q = {mx_read_lane, mx_read_lane};
 
   // LEVEL STORE AND BUFFERS
   logic [1:0]  lv_men;

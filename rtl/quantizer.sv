@@ -15,7 +15,7 @@ module quantizer
 
   output logic               rc_ren,
   output logic [5:0]         rc_addr,
-  input  logic [31:0]        rc_q,
+  input  logic [63:0]        rc_q,
 
   output logic               lvl_valid,
   output logic               lvl_first,
@@ -140,16 +140,25 @@ module quantizer
   end
 
   // RECIPROCAL READ
+  // Elements 4k to 4k + 3 of a block use the four lanes of one word, so the
+  // word is read with element 4k and the capture register holds it for the
+  // other three. The next word reaches the capture register when element
+  // 4k + 4 is in stage 3, one cycle after element 4k + 3 has used the old one.
+  logic group_start;
+
+  assign group_start = (element_index[1:0] == 2'd0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rc_ren <= 1'b0;
     end else begin
-      rc_ren <= coef_valid;
+      rc_ren <= coef_valid & group_start;
     end
   end
 
+  // Word {chroma, p[5], p[2:0]} of raster position p
   always_ff @(posedge clk) begin
-    rc_addr <= {element_index[2:0], element_index[5:3]};
+    rc_addr <= {1'b0, element_index[8], element_index[2], element_index[5:3]};
   end
 
   // PIPELINE CONTROL
@@ -168,39 +177,39 @@ module quantizer
 
   // STAGE 1
   logic signed [11:0] coef_1;
-  logic               chroma_1;
+  logic [1:0]         lane_1;
   logic               dc_1;
 
   always_ff @(posedge clk) begin
     coef_1 <= coef_data;
-    chroma_1 <= element_index[8];
+    lane_1 <= element_index[1:0];
     dc_1 <= (element_index[5:0] == 6'd0);
   end
 
   // STAGE 2, magnitude and sign
   logic [11:0] magnitude_2;
   logic        negative_2;
-  logic        chroma_2;
+  logic [1:0]  lane_2;
   logic        dc_2;
 
   always_ff @(posedge clk) begin
     magnitude_2 <= coef_1[11] ? 12'(-coef_1) : 12'(coef_1);
     negative_2 <= coef_1[11];
-    chroma_2 <= chroma_1;
+    lane_2 <= lane_1;
     dc_2 <= dc_1;
   end
 
   // STAGE 3, waits for the reciprocal
   logic [11:0] magnitude_3;
   logic        negative_3;
-  logic        chroma_3;
+  logic [1:0]  lane_3;
   logic        dc_3;
   logic [1:0]  dc_precision_3;
 
   always_ff @(posedge clk) begin
     magnitude_3 <= magnitude_2;
     negative_3 <= negative_2;
-    chroma_3 <= chroma_2;
+    lane_3 <= lane_2;
     dc_3 <= dc_2;
   end
 
@@ -218,7 +227,7 @@ module quantizer
   logic        dc_4;
   logic [16:0] scale_reciprocal_4;
 
-  assign weight_reciprocal = chroma_3 ? rc_q[31:16] : rc_q[15:0];
+  assign weight_reciprocal = rc_q[16 * lane_3 +: 16];
   assign weighted = magnitude_3 * weight_reciprocal;
 
   always_ff @(posedge clk) begin

@@ -74,13 +74,11 @@ module sram_1p_64x64 (
   end
 
   // BIST COMPARE
-  // Only the low half holds reciprocals (luma in [15:0], chroma in [31:16]),
-  // so the upper 32 bits are written but not compared.
   always_ff @(posedge clk) begin
     expected_stage <= {expected_stage[0], bist_data};
   end
 
-  assign mismatch = check_stage[1] & (a_q[31:0] != {32{expected_stage[1]}});
+  assign mismatch = check_stage[1] & (a_q != {64{expected_stage[1]}});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -580,7 +580,7 @@ module mbist_tb;
       reciprocal = (macro == 3) || (macro == 9);
       fault_macro = macro;
       fault_address = reciprocal ? int'($urandom_range(63)) : int'($urandom_range(255));
-      fault_bit = reciprocal ? int'($urandom_range(31)) : (macro == 2 || macro == 8) ? int'($urandom_range(15)) : int'($urandom_range(31));
+      fault_bit = reciprocal ? int'($urandom_range(63)) : (macro == 2 || macro == 8) ? int'($urandom_range(15)) : int'($urandom_range(31));
       fault_value = 1'($urandom_range(1));
       fault_on = 1'b1;
       run_bist($sformatf("fault macro %0d word %0d bit %0d stuck at %0d", macro, fault_address, fault_bit, fault_value), 12'(1 << macro));
@@ -603,13 +603,13 @@ module mbist_tb;
     fault_on = 1'b0;
     fault_port_b = 1'b0;
 
-    // The upper half of the reciprocal words is not compared
+    // Every lane of a reciprocal word is compared, the upper half included
     fault_macro = 9;
     fault_address = 17;
     fault_bit = 40;
     fault_value = 1'b1;
     fault_on = 1'b1;
-    run_bist("fault in reciprocal bit 40", 12'h000);
+    run_bist("fault in reciprocal bit 40", 12'h200);
     fault_on = 1'b0;
 
     // A start while running is ignored, and the next run passes again

@@ -27,7 +27,7 @@ module quantizer_tb;
   logic signed [11:0] coef_data = '0;
   logic               rc_ren;
   logic [5:0]         rc_addr;
-  logic [31:0]        rc_q;
+  logic [63:0]        rc_q;
   logic               lvl_valid;
   logic               lvl_first;
   mb_ctx_t            lvl_ctx;
@@ -73,8 +73,11 @@ module quantizer_tb;
 
   // RECIPROCAL MEMORY
   // A read with rc_ren high in cycle t is captured at the end of cycle t + 1,
-  // as the memory wrapper does.
+  // as the memory wrapper does. Position p of component c is lane p[4:3] of
+  // word {c, p[5], p[2:0]}, and words 32 to 63 hold a pattern that no read
+  // may return.
   logic [31:0] reciprocal [64];
+  logic [63:0] memory [64];
   logic        read_pending = 1'b0;
   logic [5:0]  read_address;
 
@@ -87,7 +90,42 @@ module quantizer_tb;
     read_pending <= rc_ren;
     read_address <= rc_addr;
     if (read_pending) begin
-      rc_q <= reciprocal[read_address];
+      rc_q <= memory[read_address];
+    end
+  end
+
+  task automatic fill_memory();
+    logic [5:0] word;
+    for (int address = 32; address < 64; address++) begin
+      memory[address] = {4{16'hDEAD}};
+    end
+    for (int position = 0; position < 64; position++) begin
+      for (int component = 0; component < 2; component++) begin
+        word = {1'b0, 1'(component), 1'(position >> 5), 3'(position)};
+        memory[word][16 * ((position >> 3) % 4) +: 16] = reciprocal[position][16 * component +: 16];
+      end
+    end
+  endtask
+
+  // ACCESSES PER MACROBLOCK
+  // A read or write belongs to the macroblock of the element one cycle before it.
+  int reads_in [int];
+  int writes_in [int];
+  int coef_macroblock = -1;
+  int lvl_macroblock = -1;
+
+  always @(posedge clk) begin
+    if (rst_n && rc_ren) begin
+      reads_in[coef_macroblock] = reads_in.exists(coef_macroblock) ? reads_in[coef_macroblock] + 1 : 1;
+    end
+    if (rst_n && lv_wen) begin
+      writes_in[lvl_macroblock] = writes_in.exists(lvl_macroblock) ? writes_in[lvl_macroblock] + 1 : 1;
+    end
+    if (coef_valid && coef_first) begin
+      coef_macroblock++;
+    end
+    if (lvl_valid && lvl_first) begin
+      lvl_macroblock++;
     end
   end
 
@@ -202,6 +240,7 @@ module quantizer_tb;
       end
       reciprocal[position] = {value[1], value[0]};
     end
+    fill_memory();
   endtask
 
   // One macroblock, with a new settings bank when the bank index changes.
@@ -369,8 +408,20 @@ module quantizer_tb;
     end
     drain();
 
-    if (reads != 512 * macroblocks_sent) begin
+    if (reads != 128 * macroblocks_sent) begin
       $error("%0d reciprocal reads for %0d macroblocks", reads, macroblocks_sent);
+      errors++;
+    end
+    for (int index = 0; index < macroblocks_sent; index++) begin
+      if (!reads_in.exists(index) || reads_in[index] != 128 || !writes_in.exists(index) || writes_in[index] != 512) begin
+        $error("macroblock %0d: %0d reciprocal reads and %0d level writes, expected 128 and 512", index,
+               reads_in.exists(index) ? reads_in[index] : 0, writes_in.exists(index) ? writes_in[index] : 0);
+        errors++;
+      end
+    end
+    if (reads_in.num() != macroblocks_sent || writes_in.num() != macroblocks_sent) begin
+      $error("reads in %0d and writes in %0d macroblocks, expected %0d", reads_in.num(), writes_in.num(),
+             macroblocks_sent);
       errors++;
     end
     if (expected.size() != 0 || expected_writes.size() != 0) begin
@@ -378,8 +429,9 @@ module quantizer_tb;
       errors++;
     end
     if (errors == 0) begin
-      $display("PASS quantizer_tb: %0d levels and %0d level writes in %0d of %0d macroblocks, latency %0d cycles",
-               levels_checked, writes_checked, macroblocks_checked, macroblocks_sent, LATENCY);
+      $display("PASS quantizer_tb: %0d levels, %0d reciprocal reads and %0d level writes in %0d of %0d macroblocks,",
+               levels_checked, reads, writes_checked, macroblocks_checked, macroblocks_sent);
+      $display("latency %0d cycles", LATENCY);
     end else begin
       $display("FAIL quantizer_tb: %0d errors", errors);
     end
