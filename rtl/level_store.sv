@@ -20,11 +20,9 @@ module level_store
   // POSITION
   logic [8:0] element_count;
   logic [8:0] element_index;
-  logic       buffer_hold;
   logic       buffer;
 
   assign element_index = lvl_first ? 9'd0 : element_count;
-  assign buffer = lvl_first ? lvl_ctx.lv_index : buffer_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -36,34 +34,54 @@ module level_store
 
   always_ff @(posedge clk) begin
     if (lvl_valid && lvl_first) begin
-      buffer_hold <= lvl_ctx.lv_index;
+      buffer <= lvl_ctx.lv_index;
+    end
+  end
+
+  // PAIRING
+  // Elements idx and idx + 8 share a word and arrive eight cycles apart, so
+  // the level with idx[3] at 0 is held and the word is written whole with its
+  // partner. The first element of a macroblock is never written, so the
+  // buffer index is taken from its register.
+  logic [11:0] held [8];
+  logic        pair_write;
+
+  assign pair_write = lvl_valid & element_index[3];
+
+  always_ff @(posedge clk) begin
+    if (lvl_valid && !element_index[3]) begin
+      held[element_index[2:0]] <= lvl_data;
     end
   end
 
   // WRITE PORT
-  logic [11:0] level;
-  logic        mask_high;
-  logic        mask_low;
+  logic [11:0] level_high;
+  logic [11:0] level_low;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lv_men <= 2'b00;
       lv_wen <= 1'b0;
     end else begin
-      lv_men <= {lvl_valid & buffer, lvl_valid & ~buffer};
-      lv_wen <= lvl_valid;
+      lv_men <= {pair_write & buffer, pair_write & ~buffer};
+      lv_wen <= pair_write;
     end
   end
 
-  // Word 32 b + p / 2 with p = 8 v + u, and u[0] picks the half
+  // Word 32 b + p / 2 with p = 8 v + u
   always_ff @(posedge clk) begin
-    lv_addr <= {element_index[8:6], element_index[2:0], element_index[5:4]};
-    level <= lvl_data;
-    mask_high <= element_index[3];
-    mask_low <= ~element_index[3];
+    if (pair_write) begin
+      lv_addr <= {element_index[8:6], element_index[2:0], element_index[5:4]};
+      level_high <= lvl_data;
+    end
   end
 
-  assign lv_din = {{4{level[11]}}, level, {4{level[11]}}, level};
-  assign lv_bm = {{16{mask_high}}, {16{mask_low}}};
+  // The lower level is read from its hold register in the write cycle instead
+  // of being copied, which saves twelve flops. Its entry is not reloaded until
+  // the next level with the same idx[2:0] and idx[3] at 0, eight levels later.
+  assign level_low = held[lv_addr[4:2]];
+
+  assign lv_din = {{4{level_high[11]}}, level_high, {4{level_low[11]}}, level_low};
+  assign lv_bm = {32{1'b1}};
 
 endmodule

@@ -182,6 +182,7 @@ module quantizer_tb;
     logic [7:0]  addr;
     logic [31:0] din;
     logic [31:0] bm;
+    longint      cycle;
   } write_t;
 
   write_t expected_writes [$];
@@ -251,7 +252,7 @@ module quantizer_tb;
     int coefficient;
     int position;
     int level;
-    logic [15:0] extended;
+    int block_level [64];
     repeat (gap_cycles) begin
       @(negedge clk);
       coef_valid = 1'b0;
@@ -290,13 +291,16 @@ module quantizer_tb;
       level = reference_level(coefficient, position, element >= 256, bank[set_index], int'(ctx.qscale_code),
                               reciprocal[position]);
       expected.push_back('{level: level, first: (element == 0), ctx: ctx, cycle: cycle});
-      extended = 16'(level);
-      expected_writes.push_back('{
-        men: ctx.lv_index ? 2'b10 : 2'b01,
-        addr: 8'(32 * (element / 64) + position / 2),
-        din: {extended, extended},
-        bm: (position % 2 == 1) ? 32'hFFFF_0000 : 32'h0000_FFFF
-      });
+      block_level[position] = level;
+      if (position % 2 == 1) begin
+        expected_writes.push_back('{
+          men: ctx.lv_index ? 2'b10 : 2'b01,
+          addr: 8'(32 * (element / 64) + position / 2),
+          din: {16'(level), 16'(block_level[position - 1])},
+          bm: 32'hFFFF_FFFF,
+          cycle: cycle
+        });
+      end
     end
     previous_set = set_index;
     macroblocks_sent++;
@@ -361,6 +365,11 @@ module quantizer_tb;
                  write.men, write.addr, write.din, write.bm);
           errors++;
         end
+        // A word is written in the cycle after its second level, as each half was before
+        if (cycle - write.cycle != longint'(LATENCY + 1)) begin
+          $error("level write %0d cycles after its element went in, expected %0d", cycle - write.cycle, LATENCY + 1);
+          errors++;
+        end
         writes_checked++;
       end
     end
@@ -413,8 +422,8 @@ module quantizer_tb;
       errors++;
     end
     for (int index = 0; index < macroblocks_sent; index++) begin
-      if (!reads_in.exists(index) || reads_in[index] != 128 || !writes_in.exists(index) || writes_in[index] != 512) begin
-        $error("macroblock %0d: %0d reciprocal reads and %0d level writes, expected 128 and 512", index,
+      if (!reads_in.exists(index) || reads_in[index] != 128 || !writes_in.exists(index) || writes_in[index] != 256) begin
+        $error("macroblock %0d: %0d reciprocal reads and %0d level writes, expected 128 and 256", index,
                reads_in.exists(index) ? reads_in[index] : 0, writes_in.exists(index) ? writes_in[index] : 0);
         errors++;
       end
