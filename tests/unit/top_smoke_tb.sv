@@ -277,6 +277,58 @@ module top_smoke_tb;
     end
   end
 
+  // MEMORY ACCESSES
+  // Reciprocal reads and level writes of each path at the wrappers' ports. An
+  // access belongs to the macroblock of the element one cycle before it. The
+  // count starts after the matrix load.
+  logic counting = 1'b0;
+  int   rc_reads [2][MB_COUNT];
+  int   lv_writes [2][MB_COUNT];
+  int   coef_mb [2] = '{-1, -1};
+  int   lvl_mb [2] = '{-1, -1};
+
+  function automatic void count_accesses(input int path, input logic rc_read, input logic lv_write,
+                                         input logic coef_start, input logic lvl_start);
+    if (rc_read) begin
+      if (coef_mb[path] < 0 || coef_mb[path] >= MB_COUNT) begin
+        $error("path %0d: reciprocal read outside a macroblock", path);
+        errors++;
+      end else begin
+        rc_reads[path][coef_mb[path]]++;
+      end
+    end
+    if (lv_write) begin
+      if (lvl_mb[path] < 0 || lvl_mb[path] >= MB_COUNT) begin
+        $error("path %0d: level write outside a macroblock", path);
+        errors++;
+      end else begin
+        lv_writes[path][lvl_mb[path]]++;
+      end
+    end
+    coef_mb[path] += coef_start;
+    lvl_mb[path] += lvl_start;
+  endfunction
+
+  always @(negedge clk) begin
+    if (counting) begin
+      count_accesses(0, dut.u_frame.u_rc.a_men & dut.u_frame.u_rc.a_ren,
+                     (dut.u_frame.u_lv0.a_men & dut.u_frame.u_lv0.a_wen) | (dut.u_frame.u_lv1.a_men & dut.u_frame.u_lv1.a_wen),
+                     dut.u_frame.coef_valid & dut.u_frame.coef_first, dut.u_frame.lvl_valid & dut.u_frame.lvl_first);
+      count_accesses(1, dut.u_field.u_rc.a_men & dut.u_field.u_rc.a_ren,
+                     (dut.u_field.u_lv0.a_men & dut.u_field.u_lv0.a_wen) | (dut.u_field.u_lv1.a_men & dut.u_field.u_lv1.a_wen),
+                     dut.u_field.coef_valid & dut.u_field.coef_first, dut.u_field.lvl_valid & dut.u_field.lvl_first);
+    end
+  end
+
+  // The reciprocal memories see REN and WEN only with MEN
+  always @(negedge clk) begin
+    if (rst_n && ((!dut.u_frame.u_rc.a_men && (dut.u_frame.u_rc.a_ren || dut.u_frame.u_rc.a_wen))
+                  || (!dut.u_field.u_rc.a_men && (dut.u_field.u_rc.a_ren || dut.u_field.u_rc.a_wen)))) begin
+      $error("reciprocal memory REN or WEN high with MEN low at cycle %0d", cycle);
+      errors++;
+    end
+  end
+
   // SEQUENCE
   logic [15:0] value;
   int          wait_count;
@@ -320,6 +372,7 @@ module top_smoke_tb;
       errors++;
     end
 
+    counting = 1'b1;
     ring_write(ADDR_NEXT_SETTINGS, 16'h0000);
     ring_write(ADDR_CONTROL, 16'h0008);
     ring_write(ADDR_CONTROL, 16'h0002);
@@ -390,6 +443,16 @@ module top_smoke_tb;
     end else begin
       $error("%0d admissions", start_cycle.size());
       errors++;
+    end
+    for (int path = 0; path < 2; path++) begin
+      for (int index = 0; index < MB_COUNT; index++) begin
+        $display("path %0d macroblock %0d: %0d reciprocal reads, %0d level writes", path, index,
+                 rc_reads[path][index], lv_writes[path][index]);
+        if (rc_reads[path][index] != 128 || lv_writes[path][index] != 256) begin
+          $error("path %0d macroblock %0d: expected 128 reciprocal reads and 256 level writes", path, index);
+          errors++;
+        end
+      end
     end
     $display("admission to first level write %0d cycles", first_write_cycle - start_cycle[0]);
     $display("admission to cost %0d cycles", cost_cycle - start_cycle[0]);
