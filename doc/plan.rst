@@ -106,6 +106,53 @@ word in raster order: level at raster position p of block b goes to word
 ``32 b + p / 2``, bits [15:0] for even p and [31:16] for odd p, sign-extended
 to 16 bits.
 
+Reciprocal and level memory accesses
+------------------------------------
+
+Both memories are used a whole word at a time, because the energy of a macro
+access depends on its enables and not on the bit mask. A path reads 128
+reciprocal words and writes 256 level words a macroblock.
+
+The reciprocal memory holds the reciprocals of one component at four raster
+positions in each word. Word ``{c, p[5], p[2:0]}`` (words 0 to 31) holds
+component c at the positions p that differ only in ``p[4:3]``, which selects
+the lane. Words 32 to 63 are not used. Word 9, for example, holds the luma
+reciprocals of positions 33, 41, 49 and 57.
+
+=========  ==========================================
+bits       reciprocal of component c at position p
+=========  ==========================================
+[15:0]     ``p[4:3] = 0``
+[31:16]    ``p[4:3] = 1``
+[47:32]    ``p[4:3] = 2``
+[63:48]    ``p[4:3] = 3``
+=========  ==========================================
+
+Element i of a block is at ``p = 8 i[2:0] + i[5:3]``, so ``p[4:3] = i[1:0]``
+and elements 4k to 4k + 3 share one word. The quantizer reads it when element
+4k arrives and takes lane ``i[1:0]`` in its stage 3. The capture register
+holds the word for elements 4k + 1 to 4k + 3, and the next word reaches it
+one cycle after element 4k + 3 has used the old one. A ring access to MATRIX
+address ``0x100 + 64 c + p`` writes lane ``p[4:3]`` of the same word through
+the bit mask, or reads that lane, so the host sees the reciprocals as before.
+BIST writes and compares all 64 bits of words 0 to 63.
+
+The level buffers keep their layout. Word ``32 b + p / 2`` holds the level at
+even p in [15:0] and at p + 1 in [31:16], and these are elements i and i + 8
+of block b, with ``i[3] = 0``. The level store holds the eight levels with
+``i[3] = 0`` of the current group and writes the word whole when element
+i + 8 leaves the quantizer, in the next cycle. Every word, the last of a
+macroblock included, is therefore written in the cycle in which its upper
+half was written alone before (release 1.2), and the read-out sees a buffer
+no later.
+
+==================  ==========================  ==========================
+memory              release 1.2, a macroblock   now, a macroblock
+==================  ==========================  ==========================
+reciprocal u_rc     512 reads, 32 bits used     128 reads, 64 bits used
+level u_lv0/u_lv1   512 half-word writes        256 full-word writes
+==================  ==========================  ==========================
+
 Bit counting
 ------------
 

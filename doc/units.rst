@@ -69,7 +69,7 @@ address bits N follow the macro)::
   uses ``bist_addr[5:0]``. Two cycles after each BIST read the captured word
   is compared with ``{W{bist_data}}`` as it was at the read, and a mismatch
   sets ``bist_fail``, which only ``bist_clear`` resets (``rst_n`` too).
-  The 64x64 wrapper compares only bits [31:0], the bits in use.
+  The 64x64 wrapper compares all 64 bits, since every lane is in use.
 
 Path units
 ----------
@@ -104,14 +104,19 @@ Path units
 ``quantizer``
   ``coef`` in, ``lvl`` out. Inputs ``bank0``, ``bank1`` (``pic_set_t``, the two
   settings banks, selected by ``ctx.set_index``). Reads the reciprocals
-  through ``rc_ren``, ``rc_addr[5:0]`` and ``rc_q[31:0]`` (bits [15:0] luma,
-  [31:16] chroma).
+  through ``rc_ren``, ``rc_addr[5:0]`` and ``rc_q[63:0]``, once for elements
+  4k to 4k + 3 of a block, at word ``{1'b0, i[8], i[2], i[5:3]}`` of element
+  4k. Element i takes lane ``i[1:0]`` (bits ``[16 i[1:0] + 15 : 16 i[1:0]]``)
+  from ``rc_q``, which must hold the word until element 4k + 3 has used it.
 
 ``level_store``
   ``lvl`` in. Writes port A of u_lv0 or u_lv1 (``ctx.lv_index``):
-  ``lv_men[1:0]``, ``lv_addr[7:0] = 32 b + p[5:1]``, ``lv_din[31:0]`` (the
-  16-bit sign-extended level in both halves), ``lv_bm[31:0]`` (low half for
-  even p, high half for odd p).
+  ``lv_men[1:0]``, ``lv_wen``, ``lv_addr[7:0] = 32 b + p[5:1]``,
+  ``lv_din[31:0]`` (the 16-bit sign-extended levels of odd p in [31:16] and of
+  p - 1 in [15:0]), ``lv_bm[31:0]`` (all ones). A word is written once, in
+  the cycle after the level of odd p (element i with ``i[3] = 1``), and the
+  level of element i - 8 is held until then. ``lv_wen`` is high only with a
+  bit of ``lv_men``.
 
 ``bit_counter``
   ``lvl`` in, ``bank0``, ``bank1``. Outputs ``cost_valid`` (pulse, once per
@@ -129,8 +134,9 @@ Path units
   macroblock writes (``mbw_en``, ``mbw_buf``, ``mbw_addr[6:0]``,
   ``mbw_data[31:0]``, registered once more inside); matrix access
   (``mx_en``, ``mx_write``, ``mx_addr[5:0]``, ``mx_comp``, ``mx_data[15:0]``,
-  ``mx_q[31:0]``); level read port (``lvr_en[1:0]``, ``lvr_addr[7:0]``,
-  ``lv_q0[31:0]``, ``lv_q1[31:0]``); the BIST bus, ``bist_fail[5:0]``
+  ``mx_q[31:0]`` with the addressed reciprocal in both halves); level read
+  port (``lvr_en[1:0]``, ``lvr_addr[7:0]``, ``lv_q0[31:0]``,
+  ``lv_q1[31:0]``); the BIST bus, ``bist_fail[5:0]``
   (u_mb0, u_mb1, u_tr, u_rc, u_lv0, u_lv1); outputs ``reader_idle``,
   ``release_buf``, ``release_index``, ``cost_valid``, ``cost``,
   ``cost_ctx``, ``busy``.
