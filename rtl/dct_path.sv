@@ -123,6 +123,7 @@ module dct_path
   sram_1p_256x32 u_mb0 (
     .clk(clk),
     .rst_n(rst_n),
+    .test_en(test_en),
     .a_men(mb_men[0]),
     .a_wen(mb_wen[0]),
     .a_ren(mb_ren[0]),
@@ -143,6 +144,7 @@ module dct_path
   sram_1p_256x32 u_mb1 (
     .clk(clk),
     .rst_n(rst_n),
+    .test_en(test_en),
     .a_men(mb_men[1]),
     .a_wen(mb_wen[1]),
     .a_ren(mb_ren[1]),
@@ -245,6 +247,7 @@ module dct_path
   sram_2p_256x16 u_tr (
     .clk(clk),
     .rst_n(rst_n),
+    .test_en(test_en),
     .a_men(tr_a_men),
     .a_wen(tr_a_wen),
     .a_ren(1'b0),
@@ -398,6 +401,7 @@ module dct_path
   sram_2p_256x32 u_lv0 (
     .clk(clk),
     .rst_n(rst_n),
+    .test_en(test_en),
     .a_men(lv_men[0]),
     .a_wen(lv_wen),
     .a_ren(1'b0),
@@ -426,6 +430,7 @@ module dct_path
   sram_2p_256x32 u_lv1 (
     .clk(clk),
     .rst_n(rst_n),
+    .test_en(test_en),
     .a_men(lv_men[1]),
     .a_wen(lv_wen),
     .a_ren(1'b0),

@@ -2,6 +2,7 @@
 module sram_1p_256x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
 
   input  logic        a_men,
   input  logic        a_wen,
@@ -62,7 +63,17 @@ module sram_1p_256x32 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // CAPTURE CLOCKS
+  logic a_gclk;
+
+  clock_gate u_cg_a (
+    .clk(clk),
+    .enable(a_capture),
+    .test_en(test_en),
+    .gclk(a_gclk)
+  );
+
+  always_ff @(posedge a_gclk) begin
     if (a_capture) begin
       a_q <= a_dout;
     end

@@ -2,6 +2,7 @@
 module sram_2p_256x16 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
 
   input  logic        a_men,
   input  logic        a_wen,
@@ -104,13 +105,31 @@ module sram_2p_256x16 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // CAPTURE CLOCKS
+  logic a_gclk;
+  logic b_gclk;
+
+  clock_gate u_cg_a (
+    .clk(clk),
+    .enable(a_capture),
+    .test_en(test_en),
+    .gclk(a_gclk)
+  );
+
+  clock_gate u_cg_b (
+    .clk(clk),
+    .enable(b_capture),
+    .test_en(test_en),
+    .gclk(b_gclk)
+  );
+
+  always_ff @(posedge a_gclk) begin
     if (a_capture) begin
       a_q <= a_dout;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge b_gclk) begin
     if (b_capture) begin
       b_q <= b_dout;
     end

@@ -110,6 +110,7 @@ module mbist_tb;
     sram_1p_256x32 u_sram (
       .clk(clk),
       .rst_n(rst_n),
+      .test_en(1'b0),
       .a_men(mb_men),
       .a_wen(mb_wen),
       .a_ren(mb_ren),
@@ -154,6 +155,7 @@ module mbist_tb;
     sram_2p_256x16 u_sram (
       .clk(clk),
       .rst_n(rst_n),
+      .test_en(1'b0),
       .a_men(tr_a_men),
       .a_wen(tr_a_wen),
       .a_ren(tr_a_ren),
@@ -184,6 +186,7 @@ module mbist_tb;
     sram_2p_256x32 u_sram (
       .clk(clk),
       .rst_n(rst_n),
+      .test_en(1'b0),
       .a_men(lv_a_men),
       .a_wen(lv_a_wen),
       .a_ren(lv_a_ren),
