@@ -89,13 +89,32 @@ module dct_path
   logic [31:0] mb_din;
   logic [31:0] mb_q [2];
 
+  logic        port_gclk;
+  logic        din_gclk;
+
   assign mb_write[0] = mbw_en & ~mbw_buf;
   assign mb_write[1] = mbw_en & mbw_buf;
+
+  // The port registers' clock also runs in the cycle after an access, so
+  // that the macro enables fall again.
+  clock_gate u_cg_port (
+    .clk(clk),
+    .enable(mbw_en | (|rd_en) | (|mb_men) | in_reset),
+    .test_en(test_en),
+    .gclk(port_gclk)
+  );
+
+  clock_gate u_cg_din (
+    .clk(clk),
+    .enable(mbw_en),
+    .test_en(test_en),
+    .gclk(din_gclk)
+  );
 
   // Enables and addresses are registered once more here, next to the macros,
   // for the macros' enable setup time. A buffer is never written while it is
   // read, but the write takes priority.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_gclk or negedge rst_n) begin
     if (!rst_n) begin
       mb_men <= 2'b00;
       mb_wen <= 2'b00;
@@ -107,7 +126,7 @@ module dct_path
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_gclk) begin
     for (int i = 0; i < 2; i++) begin
       if (mb_write[i]) begin
         mb_addr[i] <= {1'b0, mbw_addr};
@@ -115,6 +134,9 @@ module dct_path
         mb_addr[i] <= {1'b0, rd_addr};
       end
     end
+  end
+
+  always_ff @(posedge din_gclk) begin
     if (mbw_en) begin
       mb_din <= mbw_data;
     end
