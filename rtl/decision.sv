@@ -5,6 +5,7 @@ module decision
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
 
   input  logic        frame_cost_valid,
   input  mb_cost_t    frame_cost,
@@ -37,10 +38,11 @@ module decision
   logic [6:1] stage_valid;
   logic [5:1] total_valid;
   logic       in_valid;
+  logic       gclk;
 
   assign in_valid = frame_cost_valid & field_cost_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
       dec_valid <= 1'b0;
@@ -54,11 +56,31 @@ module decision
 
   assign idle = ~(|stage_valid) & ~dec_valid & ~(|total_valid);
 
+  // CLOCK GATE
+  // The clock also runs while the core is in reset, so that a two-state start
+  // with the reset already low clears the flops.
+  logic in_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
+  clock_gate u_cg (
+    .clk(clk),
+    .enable(in_valid | pic_close | ~idle | in_reset),
+    .test_en(test_en),
+    .gclk(gclk)
+  );
+
   // INPUT REGISTERS
   mb_cost_t cost_q [2];
   pic_set_t settings;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (in_valid) begin
       cost_q[0] <= frame_cost;
       cost_q[1] <= field_cost;
@@ -82,7 +104,7 @@ module decision
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (stage_valid[1]) begin
       for (int p = 0; p < 2; p++) begin
         difference[p][0] <= $signed({1'b0, cost_q[p].dc_first_y}) - $signed({1'b0, reference[0]});
@@ -95,7 +117,7 @@ module decision
   // STAGE 3, MAGNITUDES
   logic [10:0] magnitude [2][3];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (stage_valid[2]) begin
       for (int p = 0; p < 2; p++) begin
         for (int c = 0; c < 3; c++) begin
@@ -119,7 +141,7 @@ module decision
 
   logic [4:0] dc_cost [2][3];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (stage_valid[3]) begin
       for (int p = 0; p < 2; p++) begin
         dc_cost[p][0] <= dc_bits(1'b0, bit_length(magnitude[p][0]));
@@ -132,7 +154,7 @@ module decision
   // STAGE 5, DC SUM PER PATH
   logic [6:0] dc_sum [2];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (stage_valid[4]) begin
       for (int p = 0; p < 2; p++) begin
         dc_sum[p] <= 7'(dc_cost[p][0]) + 7'(dc_cost[p][1]) + 7'(dc_cost[p][2]);
@@ -144,7 +166,7 @@ module decision
   logic [16:0] full_zigzag [2];
   logic [16:0] full_alternate [2];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (stage_valid[5]) begin
       for (int p = 0; p < 2; p++) begin
         full_zigzag[p] <= 17'(cost_q[p].cost_zigzag) + 17'(dc_sum[p]);
@@ -167,7 +189,7 @@ module decision
   assign field_allowed = ~settings.frame_pred_frame_dct;
   assign field_better = field_allowed & (chosen_cost[1] < chosen_cost[0]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (stage_valid[6]) begin
       dec_field <= field_better;
       lower_zigzag <= (field_allowed && (full_zigzag[1] < full_zigzag[0])) ? full_zigzag[1] : full_zigzag[0];
@@ -177,7 +199,7 @@ module decision
   end
 
   // PREDICTORS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       predictor[0] <= 11'd128;
       predictor[1] <= 11'd128;
@@ -265,7 +287,7 @@ module decision
   // Picture end with at least one macroblock
   assign totals_loaded = (close_running & (running_mbs != 16'd0)) | (last_step & dec_ctx.pic_last);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       step <= 2'd0;
       carry_zigzag <= 1'b0;

@@ -309,6 +309,7 @@ module mauke_dct
   decision u_decision (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_en(test_en),
     .frame_cost_valid(frame_cost_valid),
     .frame_cost(frame_cost),
     .frame_cost_ctx(frame_cost_ctx),
