@@ -82,6 +82,7 @@ module mauke_dct
   mb_input u_input (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_en(test_en),
     .pp_valid(pp_valid),
     .pp_ready(pp_ready),
     .pp_data(pp_data),

@@ -4,6 +4,7 @@ module mb_input
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
 
   input  logic        pp_valid,
   output logic        pp_ready,
@@ -49,17 +50,42 @@ module mb_input
   logic       pop;
   beat_t      head;
   logic       head_valid;
+  beat_t      offered;
+  logic       entry0_gclk;
+  logic       entry1_gclk;
 
   assign push = pp_valid & pp_ready;
   assign head = entry[read_ptr];
   assign head_valid = (count != 2'd0);
   assign count_next = count + {1'b0, push} - {1'b0, pop};
+  assign offered = {pp_pic_last, pp_pic_first, pp_slice_first, pp_mb_first, pp_qscale, pp_data};
 
   // The free entry loads whenever pp_ready is high, beat or not, so pp_valid
-  // reaches only the pointers and the count.
-  always_ff @(posedge clk) begin
-    if (pp_ready) begin
-      entry[write_ptr] <= {pp_pic_last, pp_pic_first, pp_slice_first, pp_mb_first, pp_qscale, pp_data};
+  // reaches only the pointers and the count. Each entry has a clock gate of
+  // its own, open while it is the free one and pp_ready is high.
+  clock_gate u_cg_entry0 (
+    .clk(clk),
+    .enable(pp_ready & ~write_ptr),
+    .test_en(test_en),
+    .gclk(entry0_gclk)
+  );
+
+  clock_gate u_cg_entry1 (
+    .clk(clk),
+    .enable(pp_ready & write_ptr),
+    .test_en(test_en),
+    .gclk(entry1_gclk)
+  );
+
+  always_ff @(posedge entry0_gclk) begin
+    if (pp_ready && !write_ptr) begin
+      entry[0] <= offered;
+    end
+  end
+
+  always_ff @(posedge entry1_gclk) begin
+    if (pp_ready && write_ptr) begin
+      entry[1] <= offered;
     end
   end
 
@@ -144,8 +170,18 @@ module mb_input
     end
   end
 
+  // BUFFER WRITE CLOCK
+  logic write_gclk;
+
+  clock_gate u_cg_write (
+    .clk(clk),
+    .enable(take),
+    .test_en(test_en),
+    .gclk(write_gclk)
+  );
+
   // BUFFER CONTEXT
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_gclk) begin
     if (take_first && !write_buf) begin
       mb_ctx0 <= '{qscale_code: head.qscale, set_index: 1'b0, slice_first: head.slice_first,
                    pic_first: head.pic_first, pic_last: head.pic_last, lv_index: 1'b0};
@@ -165,7 +201,7 @@ module mb_input
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_gclk) begin
     if (take) begin
       mbw_buf <= write_buf;
       mbw_addr <= beat_count;
