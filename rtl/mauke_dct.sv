@@ -334,6 +334,8 @@ module mauke_dct
   readout u_readout (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_en(test_en),
+    .bist_en(bist_en),
     .dec_valid(dec_valid),
     .dec_field(dec_field),
     .dec_ctx(dec_ctx),

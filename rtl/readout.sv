@@ -4,6 +4,8 @@ module readout
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
+  input  logic        bist_en,
 
   input  logic        dec_valid,
   input  logic        dec_field,
@@ -49,6 +51,40 @@ module readout
     logic       pic_first;
   } tag_t;
 
+  // CLOCK GATES
+  // BIST reads of the level buffers change the capture registers that
+  // lvl_data copies, so the unit's clock also runs while bist_en is high and
+  // for one cycle after. It also runs while the core is in reset, so that a
+  // two-state start with the reset already low clears the flops.
+  logic queue_gclk;
+  logic gclk;
+  logic bist_seen;
+  logic in_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_seen <= 1'b0;
+      in_reset <= 1'b1;
+    end else begin
+      bist_seen <= bist_en;
+      in_reset <= 1'b0;
+    end
+  end
+
+  clock_gate u_cg_queue (
+    .clk(clk),
+    .enable(dec_valid),
+    .test_en(test_en),
+    .gclk(queue_gclk)
+  );
+
+  clock_gate u_cg (
+    .clk(clk),
+    .enable(dec_valid | ~idle | bist_en | bist_seen | in_reset),
+    .test_en(test_en),
+    .gclk(gclk)
+  );
+
   // DECISION QUEUE
   job_t       queue [2];
   logic [1:0] queue_count;
@@ -59,14 +95,14 @@ module readout
 
   assign queue_head = queue[queue_read];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_gclk) begin
     if (dec_valid) begin
       queue[queue_write] <= '{field: dec_field, lv_index: dec_ctx.lv_index, qscale: dec_ctx.qscale_code,
                               slice_first: dec_ctx.slice_first, pic_first: dec_ctx.pic_first};
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= 2'd0;
       queue_write <= 1'b0;
@@ -97,7 +133,7 @@ module readout
   assign queue_pop = (queue_count != 2'd0) & ~more;
   assign issued = (|frame_lvr_en) | (|field_lvr_en);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       next_word <= 9'd0;
@@ -123,7 +159,7 @@ module readout
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (queue_pop) begin
       job <= queue_head;
     end
@@ -137,7 +173,7 @@ module readout
   end
 
   // RELEASE
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       lv_release <= 1'b0;
     end else begin
@@ -145,7 +181,7 @@ module readout
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     lv_release_index <= tag[0].lv_index;
   end
 
@@ -162,7 +198,7 @@ module readout
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       tag_valid <= 2'b00;
       lvl_valid <= 1'b0;
@@ -184,7 +220,7 @@ module readout
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     lvl_data <= selected;
   end
 
