@@ -105,31 +105,26 @@ module sram_2p_256x32 (
     end
   end
 
-  // CAPTURE CLOCKS
-  logic a_gclk;
-  logic b_gclk;
+  // CAPTURE CLOCK
+  // One gate serves both capture registers. Port A is read only by BIST in
+  // this design, and with a gate for each port Verilator 5.046 stops with an
+  // internal error when it builds the block without the testbench.
+  logic capture_gclk;
 
-  clock_gate u_cg_a (
+  clock_gate u_cg (
     .clk(clk),
-    .enable(a_capture),
+    .enable(a_capture | b_capture),
     .test_en(test_en),
-    .gclk(a_gclk)
+    .gclk(capture_gclk)
   );
 
-  clock_gate u_cg_b (
-    .clk(clk),
-    .enable(b_capture),
-    .test_en(test_en),
-    .gclk(b_gclk)
-  );
-
-  always_ff @(posedge a_gclk) begin
+  always_ff @(posedge capture_gclk) begin
     if (a_capture) begin
       a_q <= a_dout;
     end
   end
 
-  always_ff @(posedge b_gclk) begin
+  always_ff @(posedge capture_gclk) begin
     if (b_capture) begin
       b_q <= b_dout;
     end
