@@ -4,6 +4,7 @@ module core_ctrl
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
 
   input  logic        hs_req,
   input  logic        hs_write,
@@ -117,6 +118,28 @@ module core_ctrl
   assign matrix_write = perform & hs_write & is_matrix;
   assign matrix_read = perform & ~hs_write & is_matrix;
 
+  // CLOCK GATE
+  // The status flags keep the free clock. The gated clock also runs while the
+  // core is in reset, so that a two-state start with the reset already low
+  // clears the flops.
+  logic gclk;
+  logic in_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
+  clock_gate u_cg (
+    .clk(clk),
+    .enable(req_sync | (hs_state != HS_IDLE) | start | lv_release | in_reset),
+    .test_en(test_en),
+    .gclk(gclk)
+  );
+
   // STATE FLAGS
   logic drained;
   logic stop_pending;
@@ -141,7 +164,7 @@ module core_ctrl
   assign bist_done_flag = bist_done & ~bist_active;
   assign bist_pass = bist_done_flag & ~(|bist_fail);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       hs_state <= HS_SETTLE;
       hs_count <= 2'd0;
@@ -192,7 +215,7 @@ module core_ctrl
 
   // A request already high after a core reset is answered with the abort
   // flag and not performed, since its held data may predate the reset.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if ((hs_state == HS_SETTLE) && (hs_count == 2'd3)) begin
       hs_abort <= 1'b1;
     end else if (perform) begin
@@ -204,7 +227,7 @@ module core_ctrl
   end
 
   // MATRIX ACCESS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       mx_en <= 1'b0;
     end else begin
@@ -212,7 +235,7 @@ module core_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (perform && is_matrix) begin
       mx_write <= hs_write;
       mx_addr <= hs_addr[5:0];
@@ -359,7 +382,7 @@ module core_ctrl
     start_ctx.lv_index = lv_next;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       admit_buf <= 1'b0;
       lv_next <= 1'b0;

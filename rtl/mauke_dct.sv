@@ -148,6 +148,7 @@ module mauke_dct
   core_ctrl u_ctrl (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_en(test_en),
     .hs_req(hs_req),
     .hs_write(hs_write),
     .hs_addr(hs_addr),
