@@ -105,33 +105,39 @@ module sram_2p_256x32 (
     end
   end
 
-  // CAPTURE CLOCK
-  // One gate serves both capture registers. Port A is read only by BIST in
-  // this design, and with a gate for each port Verilator 5.046 stops with an
-  // internal error when it builds the block without the testbench.
-  logic capture_gclk;
+  // CAPTURE AND COMPARE CLOCK
+  // A compare register can change only while BIST drives the macro or clears
+  // the fail flag, or while it is set itself. Taking the set registers into
+  // the enable also clears them after a two-state start with the reset low.
+  // One gate serves both ports, since with a gate for each Verilator 5.046
+  // stops with an internal error when it builds the block without the
+  // testbench.
+  logic gclk;
+  logic bist_busy;
+
+  assign bist_busy = bist_en | bist_clear | (|check_stage) | (|expected_stage) | (|port_b_stage) | bist_fail;
 
   clock_gate u_cg (
     .clk(clk),
-    .enable(a_capture | b_capture),
+    .enable(a_capture | b_capture | bist_busy),
     .test_en(test_en),
-    .gclk(capture_gclk)
+    .gclk(gclk)
   );
 
-  always_ff @(posedge capture_gclk) begin
+  always_ff @(posedge gclk) begin
     if (a_capture) begin
       a_q <= a_dout;
     end
   end
 
-  always_ff @(posedge capture_gclk) begin
+  always_ff @(posedge gclk) begin
     if (b_capture) begin
       b_q <= b_dout;
     end
   end
 
   // BIST COMPARE
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     expected_stage <= {expected_stage[0], bist_data};
     port_b_stage <= {port_b_stage[0], bist_port_b};
   end
@@ -139,7 +145,7 @@ module sram_2p_256x32 (
   assign checked_q = port_b_stage[1] ? b_q : a_q;
   assign mismatch = check_stage[1] & (checked_q != {32{expected_stage[1]}});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       check_stage <= 2'b00;
       bist_fail <= 1'b0;
