@@ -369,15 +369,139 @@ The macros' CLK and BIST_CLK pins are never gated, and hang on a branch of the
 write-side hold (0.85 to 1.03 ns at the slow corner, against about 0.35 ns of
 clock to Q) and adds the same margin to the DOUT capture registers, whose
 data arrive 5.3 to 5.5 ns after the macro clock. Each path's datapath flops
-sit behind a clock gate that is open while the path holds a macroblock, and
-the BIST engine's behind one that is open while it runs. The gates' test
-enable is ``scan_en`` or ``test_mode``.
+sit behind a clock gate that is open while the path holds a macroblock, the
+BIST engine's behind one that is open while it runs, and most other registers
+behind gates of their own (below).
 
 Every crossing between ``clk`` and ``ring_clk`` is a two-flop synchronizer
 (``hs_req``, ``hs_ack``, ``bist_done``) or a held register read only after
 its synchronized qualifier has risen (handshake address, data and read data,
 the BIST failure flag). The constraints bound every crossing by a maximum
 delay and no clock groups are used.
+
+Clock gating
+------------
+
+At the sustained workload most registers outside the paths' datapaths hold
+their value in most cycles, and an idle flop on a running clock still draws
+its clock pin's power, so they sit behind clock gates as well. Every gate is a
+``clock_gate``. Its enable is true in every cycle in which a register behind
+it can change, so each register keeps its own load condition and the gate
+removes only edges that would load nothing new. The enables are registers or
+a few gates from registers, because the enable must settle before the clock
+reaches the gate, 0.3 to 0.5 ns ahead of the flops behind it. The clock
+gating check of the timing covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 11 17 20 35
+
+   * - gate
+     - unit
+     - flops behind it
+     - enable
+     - why the enable covers every load
+   * - ``u_frame.u_cg``, ``u_field.u_cg``
+     - dct_path
+     - every flop of the reader, both DCTs, the transpose, the quantizer, the
+       level store and the counter
+     - ``busy``, ``start``, ``in_reset``
+     - A path's units change only from the admission of a macroblock until the
+       cost that ends it, which ``busy`` counts.
+   * - ``u_*.u_cg_port``
+     - dct_path
+     - 22: ``mb_men``, ``mb_wen``, ``mb_ren``, ``mb_addr``
+     - ``mbw_en``, ``rd_en``, ``mb_men``, ``in_reset``
+     - An address loads with a write or a read of its buffer. The enables
+       follow these and fall in the next cycle, while ``mb_men`` is still set.
+   * - ``u_*.u_cg_din``
+     - dct_path
+     - 32: ``mb_din``
+     - ``mbw_en``
+     - The write data loads only with ``mbw_en``.
+   * - ``u_*.u_mb0.u_cg``, ``u_*.u_mb1.u_cg``
+     - sram_1p_256x32
+     - 37: ``a_q`` and the compare registers
+     - ``a_capture``, ``bist_en``, ``bist_clear``, any compare register set
+     - ``a_q`` loads only with ``a_capture``. The expected-data stages and a
+       BIST read need ``bist_en``, ``bist_clear`` clears the fail flag, and
+       otherwise a compare register changes only while it is set itself.
+   * - ``u_*.u_tr.u_cg``
+     - sram_2p_256x16
+     - 23: ``a_q`` and the compare registers
+     - ``a_capture`` and the same BIST terms
+     - As above. ``b_q`` keeps the free clock, because the transpose reads in
+       every cycle of a macroblock.
+   * - ``u_*.u_lv0.u_cg``, ``u_*.u_lv1.u_cg``
+     - sram_2p_256x32
+     - 71: ``a_q``, ``b_q`` and the compare registers
+     - ``a_capture``, ``b_capture`` and the same BIST terms
+     - As above. Port A is read only by BIST, so one gate serves both ports.
+   * - ``u_input.u_cg_entry0``, ``u_input.u_cg_entry1``
+     - mb_input
+     - 41 each: one skid entry
+     - ``pp_ready`` with the write pointer at that entry
+     - The entry at the write pointer loads whenever ``pp_ready`` is high,
+       beat or not, and the other entry never loads.
+   * - ``u_input.u_cg_write``
+     - mb_input
+     - 60: ``mbw_buf``, ``mbw_addr``, ``mbw_data``, ``mb_ctx0``, ``mb_ctx1``
+     - ``take``
+     - All load only with a beat taken. A context loads with a first beat,
+       which is taken too.
+   * - ``u_decision.u_cg``
+     - decision
+     - 668: every flop but ``in_reset``
+     - ``in_valid``, ``pic_close``, not ``idle``, ``in_reset``
+     - Each stage loads with its valid bit, and the totals with a total valid
+       bit or a picture close. The valid bits shift only while one is set or
+       ``in_valid`` is high, and ``idle`` is low while any is set.
+   * - ``u_readout.u_cg_queue``
+     - readout
+     - 18: the decision queue
+     - ``dec_valid``
+     - The queue loads only with a decision.
+   * - ``u_readout.u_cg``
+     - readout
+     - 114: every other flop but ``bist_seen`` and ``in_reset``
+     - ``dec_valid``, not ``idle``, ``bist_en``, ``bist_seen``, ``in_reset``
+     - While the unit is idle no job waits or runs, no read is in the capture
+       pipeline and ``lvl_valid`` is low, so only a decision loads anything.
+       ``lvl_data`` copies a level capture register in every cycle, and BIST
+       reads change those, so the gate is also open while ``bist_en`` is high
+       and for one cycle after (``bist_seen``).
+   * - ``u_ctrl.u_cg``
+     - core_ctrl
+     - 70: the handshake, matrix port, next settings, banks and admission
+       state
+     - ``req_sync``, ``hs_state`` not idle, ``start``, ``lv_release``,
+       ``in_reset``
+     - The handshake, matrix port and next settings registers change only
+       with a synchronized request or outside the idle state, which every
+       performed access leaves. The banks and the admission state change only
+       at an admission or a level buffer release.
+   * - ``u_cg_mbist``
+     - mbist
+     - 26: the whole engine
+     - ``bist_running``, ``bist_start``, ``in_reset``
+     - The engine leaves its idle state only with a start, and ``running``
+       stays high until it is back.
+
+* A gate over flops with a reset is also open while the core reset holds.
+  ``in_reset`` is a flop of the free clock that reads 1 from the reset to the
+  first edge after its release, so that a two-state start with the reset
+  already low still clears the gated flops. The wrappers' gates take their
+  set compare registers instead, which clears them the same way. A fail flag
+  that a failing BIST run has set therefore keeps its wrapper's gate open
+  until the next BIST start clears it.
+* Flops whose changes the enable could not cover with a few gates keep the
+  free clock: the wrappers' capture flags, the transpose's port B capture
+  register, the input's framing state and stream handshake, the controller's
+  status flags and request synchronizer, the paths' matrix port registers and
+  macroblock counters, and the ``in_reset`` and ``bist_seen`` flops.
+* Every gate's test enable is ``scan_en`` or ``test_mode``. Every gate is
+  therefore open in shift and whenever ``test_mode`` is high, and a scan
+  capture clocks every flop.
 
 Test
 ----
