@@ -12,7 +12,10 @@ Conventions
 
 * Every unit has ``clk`` and ``rst_n`` (active low, asserted asynchronously,
   released synchronously by ``reset_sync``). Units inside a path run on the
-  path's gated clock. SRAM wrappers always take the free-running ``clk``.
+  path's gated clock. The SRAM wrappers, ``dct_path`` itself and the shared
+  units take the free-running ``clk`` and gate most of their registers behind
+  clock gates of their own, as the plan's section on clock gating lists. A
+  unit with such gates has a ``test_en`` input for their test enable.
 * Flops that hold only data (pipeline data, capture registers, held handshake
   data) have no reset. Control flops (valid bits, counters, state) have one.
 * One statement per line, one module per file, file named after the module.
@@ -51,7 +54,7 @@ One wrapper module per macro type: ``sram_1p_256x32``, ``sram_1p_64x64``,
 ``*_BIST_CLK`` from ``clk``. Ports (2P shown; 1P has port A only, widths W and
 address bits N follow the macro)::
 
-  clk, rst_n
+  clk, rst_n, test_en
   a_men, a_wen, a_ren, a_addr[N-1:0], a_din[W-1:0], a_bm[W-1:0], a_q[W-1:0]
   b_men, b_wen, b_ren, b_addr[N-1:0], b_din[W-1:0], b_bm[W-1:0], b_q[W-1:0]
   bist_en, bist_men, bist_wen, bist_ren, bist_port_b, bist_addr[7:0],
@@ -70,6 +73,11 @@ address bits N follow the macro)::
   is compared with ``{W{bist_data}}`` as it was at the read, and a mismatch
   sets ``bist_fail``, which only ``bist_clear`` resets (``rst_n`` too).
   The 64x64 wrapper compares all 64 bits, since every lane is in use.
+* Clock gate (all but the 64x64 wrapper): ``a_q``, the compare stages and
+  ``bist_fail`` clock through the wrapper's gate, which opens with a capture
+  flag, ``bist_en``, ``bist_clear`` or a set compare register. ``b_q`` of the
+  256x32 two-port shares that gate. ``b_q`` of the 256x16 two-port and the
+  capture flags take ``clk``.
 
 Path units
 ----------
@@ -139,26 +147,30 @@ Path units
   ``lv_q1[31:0]``); the BIST bus, ``bist_fail[5:0]``
   (u_mb0, u_mb1, u_tr, u_rc, u_lv0, u_lv1); outputs ``reader_idle``,
   ``release_buf``, ``release_index``, ``cost_valid``, ``cost``,
-  ``cost_ctx``, ``busy``.
+  ``cost_ctx``, ``busy``. Besides the path's clock gate it has two for its
+  own registers: one for the macroblock buffer enables and addresses, one for
+  the write data register.
 
 Shared units
 ------------
 
 ``mb_input``
-  ``pp_*`` ports. ``stop_pending`` in. Two-entry skid buffer on the input,
-  so ``pp_ready`` is a register. Writes every taken beat into buffer
+  ``pp_*`` ports, ``test_en``. ``stop_pending`` in. Two-entry skid buffer on
+  the input, so ``pp_ready`` is a register. Writes every taken beat into buffer
   ``wr_buf`` of both paths (``mbw_*``, registered). Outputs ``mb_full[1:0]``,
   ``mb_ctx0``, ``mb_ctx1`` (qscale code and flags of each full buffer;
   ``set_index`` and ``lv_index`` are filled in at admission), ``parked``,
   ``align_error`` (pulse). Input ``release_buf``/``release_index`` from the
-  frame path's reader clears ``mb_full``.
+  frame path's reader clears ``mb_full``. Each skid entry and the buffer
+  write registers are gated.
 
 ``core_ctrl``
   The core side of the ring handshake and every core-owned register: the
   next and active settings banks, stop and drain state, matrices-valid bit,
   sticky errors, TOTALS_STABLE (cleared by ``totals_loaded``), admission,
   matrix writes and reads, BIST start. See the plan's sections on admission,
-  the stop and the register map.
+  the stop and the register map. ``test_en`` in. The handshake, matrix port,
+  settings and admission registers are gated, the status flags are not.
 
 ``decision``
   Frame and field ``cost_valid``/``cost``/``cost_ctx`` (same cycle), ``bank0``,
@@ -168,7 +180,8 @@ Shared units
   ``total_mbs[15:0]``; ``totals_loaded``, high in each cycle whose edge loads
   them; ``idle``. With the macroblock's bank's
   ``frame_pred_frame_dct`` set, ``dec_field`` is 0 and the totals take the
-  frame path's costs.
+  frame path's costs. ``test_en`` in. All registers but ``in_reset`` are
+  gated.
 
 ``readout``
   ``dec_valid``/``dec_field``/``dec_ctx`` in (two-entry queue), ``lvl_ready``.
@@ -176,7 +189,9 @@ Shared units
   ``field_lvr_en[1:0]``, ``lvr_addr[7:0]``), reads their capture registers,
   and drives ``lvl_valid``, ``lvl_data``, ``lvl_dct_type``, ``lvl_mb_first``,
   ``lvl_qscale``, ``lvl_slice_first``, ``lvl_pic_first``. Outputs
-  ``lv_release`` (pulse) with ``lv_release_index``, and ``idle``.
+  ``lv_release`` (pulse) with ``lv_release_index``, and ``idle``. ``test_en``
+  and ``bist_en`` in. ``bist_en`` only holds the unit's gate open, since BIST
+  reads change the level capture registers that ``lvl_data`` copies.
 
 ``ring_node`` (``ring_clk`` domain)
   ``ring_in_valid``, ``ring_in_data[31:0]``, ``ring_out_valid``,
