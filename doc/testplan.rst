@@ -401,6 +401,48 @@ Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, after one ``CHECK`` line
 per step. A watchdog ends a run after 3 ms of simulated time, and every wait
 on the block has its own limit.
 
+Clock gates
+-----------
+
+The unit testbench ``tests/unit/clock_gates_tb.sv`` (part of ``make
+sim-unit``) runs two copies of ``mauke_dct`` on the same stimulus. The second
+has ``scan_en`` high, which in the RTL reaches only the gates' test enable,
+so every clock in it runs. Every output of the two copies is compared in
+every cycle, ``lvl_data`` included while ``lvl_valid`` is low, through:
+
+* a picture of eight macroblocks of noise at quantiser_scale_code 1, with the
+  input offered at full rate and ``lvl_ready`` high,
+* a picture of three macroblocks with random gaps on the input and random
+  stalls at the packer, in another settings bank, then a stop and the totals,
+* BIST on the drained block, a matrix load, and a core reset in the middle
+  of a macroblock.
+
+A monitor bound into every ``clock_gate`` counts the cycles in which its
+enable is high. Over the four macroblocks from the third admission to the
+seventh, all at full rate, the bench prints each gate's open share. It fails
+if a gate other than the paths' datapath gates never closes there, if a gate
+never opens in the whole run, or if any output differs. With seed 1 the
+shares are these (both paths alike):
+
+==================================  ==========
+gate                                open
+==================================  ==========
+``u_frame.u_cg``, ``u_field.u_cg``  100.0%
+``u_*.u_cg_port``                   62.7%
+``u_*.u_cg_din``                    25.0%
+``u_*.u_mb0.u_cg``, ``u_mb1.u_cg``  12.5%
+``u_*.u_tr.u_cg``                   0.0%
+``u_*.u_lv0.u_cg``, ``u_lv1.u_cg``  12.5%
+``u_input.u_cg_entry0``             12.7%
+``u_input.u_cg_entry1``             12.5%
+``u_input.u_cg_write``              25.0%
+``u_decision.u_cg``                 2.5%
+``u_readout.u_cg_queue``            0.2%
+``u_readout.u_cg``                  51.2%
+``u_ctrl.u_cg``                     0.4%
+``u_cg_mbist``                      0.0%
+==================================  ==========
+
 Interpretations
 ---------------
 
@@ -572,6 +614,23 @@ stuck at 0 and fails unless that proof fails. It does: the base case finds a
 difference of ``a_q`` at step 3. The proof holds only for a macro that keeps
 ``A_DOUT`` on a write without ``REN``, as the kit's model does.
 
+**Release 2.0 draw.** With the clock gates of release 2.0 the draw changes,
+and the check caught 26 of 30 (bar 26) and 15 of 20 (bar 14). It left these
+mutants:
+
+* 7, 14, 94 and 104 open a gate in more cycles: a level buffer wrapper's
+  ``bist_fail`` term inverted, the test enable inverted at a transpose
+  wrapper's gate and at the top, and the BIST engine's ``in_reset`` stuck at 1.
+  Every register behind a gate keeps its own load condition, so an extra
+  clock edge loads nothing new and no port changes.
+* 19 holds ``test_mode`` out of ``test_en``, which changes the gates only
+  while ``test_mode`` is high. No run drives it (see Not covered).
+* 11, 93 and 97 are mutants 9, 93 and 96 above.
+* 109 loads ``u_ctrl.mx_write`` with ``hs_write`` at every edge of the
+  controller's gated clock, not only when a matrix access is performed.
+  ``mx_write`` is read only in the cycle after such an access, and the access's
+  own edge loads the same value in both designs, so no port changes.
+
 Checks seen to fail
 -------------------
 
@@ -635,6 +694,11 @@ pictures run, totals sweep      no load that clears the flag; TOTALS_ARM        
                                 an unlisted address
 pictures run, totals loop       no load that clears the flag; TOTALS_ARM        RTL copies, below
                                 decoded to nothing
+clock gate bench, closing       the decision's gate held open                   ``+plant=open``
+clock gate bench, comparison    the BIST terms left out of the read-out's       ``+plant=bist`` (6,272 cycles
+                                enable                                          differ)
+bist run                        the BIST terms left out of the macroblock       RTL copy (BIST_FAIL 0x0001
+                                buffer wrapper's enable                         where 0x0002 was expected)
 ==============================  ==============================================  ==============================
 
 The SRAM model comparison failed on two temporary copies of the models, kept
