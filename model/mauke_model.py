@@ -267,6 +267,32 @@ def level_words(levels):
     return words
 
 
+# MEMORY ACCESSES
+# The column DCT gives the coefficients of a block in column order, element e at raster position
+# 8 * (e % 8) + e // 8. One reciprocal word holds the four positions that four elements in a row use.
+def coefficient_position(element):
+    return 8 * (element % 8) + element // 8
+
+
+def reciprocal_word(component, position):
+    """Word address and lane of a reciprocal in the reciprocal memory."""
+    return (component << 4) | ((position >> 5) & 1) << 3 | (position & 7), (position >> 3) & 3
+
+
+def memory_accesses():
+    """Accesses of one path's memories for one macroblock, and of the read-out for the chosen path."""
+    samples = 512
+    return {
+        "macroblock buffer writes": samples // 4,
+        "macroblock buffer reads": samples // 4,
+        "transpose writes": samples,
+        "transpose reads": samples,
+        "reciprocal reads": samples // 4,
+        "level writes": samples // 2,
+        "level reads": samples // 2,
+    }
+
+
 def run_path(words, field, settings, recips, code, row_bits=None):
     blocks = np.array(path_blocks(words, field))
     coefs = forward_dct(blocks, row_bits).reshape(8, 64)

@@ -641,5 +641,18 @@ def main():
     return 1 if failed else 0
 
 
+def test_reciprocal_words_serve_four_elements():
+    words = set()
+    for component in (0, 1):
+        for group in range(16):
+            places = [model.reciprocal_word(component, model.coefficient_position(4 * group + lane)) for lane in range(4)]
+            assert len({word for word, _ in places}) == 1
+            assert [lane for _, lane in places] == [0, 1, 2, 3]
+            words.add(places[0][0])
+    assert len(words) == 32
+    assert model.memory_accesses()["reciprocal reads"] == 128
+    assert model.memory_accesses()["level writes"] == 256
+
+
 if __name__ == "__main__":
     sys.exit(main())
