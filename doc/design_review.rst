@@ -429,3 +429,79 @@ load and by a core reset; T3 turned its sense round before any layout work.
        reset also clears the flag.
      - ``test=pictures`` (every accepted set equals one picture of the
        model)
+
+Release 2.0 review
+------------------
+
+The power changes of release 2.0 were reviewed with the requirements, the
+specification and a description of the change alone: the reciprocal memory
+read once for four coefficients, the level buffers written once for two
+levels, and clock gates in front of the units that ran on the free clock.
+The cases worked were back-pressure from the packer at each gated point,
+settings and matrices changing between pictures, BIST after a run and a run
+after BIST, a core reset in mid-macroblock, a ring reset alone, MATRIX reads
+and writes between pictures, the first macroblock after a reset, and the
+enable timing of a gate at 142 MHz at the slow corner. The memory changes
+passed every case: each group of four coefficients shares one word and the
+capture register holds it until the fourth has used it, and every level word
+is written whole no later than before. The four findings are all on the
+clock gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - high
+     - With the request synchronizer behind the control unit's gate, an idle
+       core never sees a ring request, since only the synchronizer's own
+       output could open the gate, and every access is retried for ever. A
+       ring reset alone while ``hs_ack`` is high leaves it high in the same
+       way, and a reset term taken from the raw ``rst_n`` stops the reset
+       synchronizer.
+     - Synchronizers, and every register that samples a port or the other
+       clock every cycle, stay on the free clock. The control gate opens with
+       the synchronized request, any handshake state but idle, a command
+       pulse and ``in_reset``, a flop set by the synchronized core reset.
+     - ``test=reset_ring``, ``reset_cdc``, ``reset_core``; gate unit bench
+       (all outputs against an all-open copy); second bench, ring reset
+       alone and ring accesses after long idle spans
+   * - P2
+     - medium
+     - A register that is assigned every cycle, such as ``lvl_valid``, also
+       changes when it clears. An enable built from the incoming beat alone
+       leaves ``lvl_valid`` high after ``lvl_ready`` falls, and the packer
+       sees more than four beats.
+     - A register's own clearing counts as a load condition (the read-out's
+       enable includes ``lvl_valid``). The plan's gate table gives every
+       gate's enable terms and why they cover each load.
+     - ``test=backpressure``; gate unit bench (outputs compared in every
+       cycle through stalls); second bench, stalls at every point of a
+       macroblock
+   * - P3
+     - medium
+     - Every register keeps its own load enable, so a gate enable stuck at 1
+       changes no output and no testbench run can fail on it. In scan capture
+       ``test_mode`` opens every gate, so a gate enable stuck at 0 is not
+       seen by scan either.
+     - Each gate's open share at full rate is given in the plan, and the gate
+       unit bench fails if a gate never closes. No observation flop was
+       added for the enables: the project has no ATPG of its own, and the
+       gap in scan coverage is listed in the integration notes.
+     - gate unit bench (open share of every gate); integration notes, section
+       Test
+   * - P4
+     - low
+     - The change note gave under 7% of cycles for all gated units; at full
+       rate the read-out and the level capture load in half of all cycles,
+       the input and the buffer ports in a quarter, and the transpose's read
+       capture in every cycle.
+     - The open shares are measured and listed per gate. The transpose
+       wrapper's read capture stays on the free clock, since its gate would
+       never close.
+     - gate unit bench (open share of every gate)
