@@ -124,7 +124,8 @@ RC_READ_LINE = (a_men & a_ren);
 formal:
 	rm -rf $(FORMAL_RC)
 	mkdir -p $(FORMAL_RC)
-	cp tests/formal/rc_capture.sby tests/formal/rc_capture_miter.sv $(FORMAL_RC)/
+	cp tests/formal/rc_capture.sby tests/formal/rc_capture_miter.sv rtl/clock_gate.sv $(FORMAL_RC)/
+	cp tests/unit/sg13g2_slgcp_1_model.v $(FORMAL_RC)/
 	cp $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(FORMAL_RC)/
 	$(PYTHON) tests/formal/copy_module.py rtl/sram_1p_64x64.sv sram_golden --out $(FORMAL_RC)/sram_golden.sv

@@ -376,6 +376,7 @@ module dct_path
   sram_1p_64x64 u_rc (
     .clk(clk),
     .rst_n(rst_n),
+    .test_en(test_en),
     .a_men(rc_ren | mx_men_q),
     .a_wen(mx_wen_q),
     .a_ren(rc_ren | (mx_men_q & ~mx_wen_q)),

@@ -2,6 +2,7 @@
 module sram_1p_64x64 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
 
   input  logic        a_men,
   input  logic        a_wen,
@@ -26,7 +27,7 @@ module sram_1p_64x64 (
   logic        bist_macro_men;
   logic        bist_read;
   logic        a_read;
-  logic        a_capture;
+  logic        a_capture;        // DOUT holds the word read in the last cycle
   logic [1:0]  check_stage;
   logic [1:0]  expected_stage;
   logic        mismatch;
@@ -67,20 +68,36 @@ module sram_1p_64x64 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // CAPTURE AND COMPARE CLOCK
+  // A compare register can change only while BIST drives the macro or clears
+  // the fail flag, or while it is set itself. Taking the set registers into
+  // the enable also clears them after a two-state start with the reset low.
+  logic gclk;
+  logic bist_busy;
+
+  assign bist_busy = bist_en | bist_clear | (|check_stage) | (|expected_stage) | bist_fail;
+
+  clock_gate u_cg (
+    .clk(clk),
+    .enable(a_capture | bist_busy),
+    .test_en(test_en),
+    .gclk(gclk)
+  );
+
+  always_ff @(posedge gclk) begin
     if (a_capture) begin
       a_q <= a_dout;
     end
   end
 
   // BIST COMPARE
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     expected_stage <= {expected_stage[0], bist_data};
   end
 
   assign mismatch = check_stage[1] & (a_q != {64{expected_stage[1]}});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       check_stage <= 2'b00;
       bist_fail <= 1'b0;

@@ -1,7 +1,7 @@
 // The reciprocal memory wrapper against a changed copy, both on one macro, compared where a_q is read.
 module rc_capture_miter (
-  input logic        clk,
   input logic        rst_n,
+  input logic        test_en,
   input logic        a_men,
   input logic        a_wen,
   input logic        a_ren,
@@ -35,6 +35,15 @@ module rc_capture_miter (
     logic [63:0] bist_bm;
   } pins_t;
 
+  // CLOCK
+  // The proof runs in two steps a cycle, so that the latch of each wrapper's
+  // clock gate and the flops behind it are modelled as built.
+  logic clk = 1'b0;
+
+  always @($global_clock) begin
+    clk <= !clk;
+  end
+
   pins_t       golden_pins;
   pins_t       changed_pins;
   logic        golden_clk;
@@ -50,7 +59,7 @@ module rc_capture_miter (
   // The proof script cuts u_macro out of both copies and turns its pins into ports, so that one
   // macro model serves both and its contents need no invariant of their own.
   sram_golden u_golden (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(rst_n), .test_en(test_en),
     .a_men(a_men), .a_wen(a_wen), .a_ren(a_ren), .a_addr(a_addr), .a_din(a_din), .a_bm(a_bm), .a_q(golden_q),
     .bist_en(bist_en), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren), .bist_addr(bist_addr),
     .bist_data(bist_data), .bist_clear(bist_clear), .bist_fail(golden_fail),
@@ -64,7 +73,7 @@ module rc_capture_miter (
   );
 
   sram_changed u_changed (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(rst_n), .test_en(test_en),
     .a_men(a_men), .a_wen(a_wen), .a_ren(a_ren), .a_addr(a_addr), .a_din(a_din), .a_bm(a_bm), .a_q(changed_q),
     .bist_en(bist_en), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren), .bist_addr(bist_addr),
     .bist_data(bist_data), .bist_clear(bist_clear), .bist_fail(changed_fail),

@@ -133,6 +133,7 @@ module mbist_tb;
     sram_1p_64x64 u_sram (
       .clk(clk),
       .rst_n(rst_n),
+      .test_en(1'b0),
       .a_men(rc_men),
       .a_wen(rc_wen),
       .a_ren(rc_ren),
