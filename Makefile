@@ -116,9 +116,11 @@ equiv-placed: placed-netlist
 
 # FORMAL CHECKS
 # The reciprocal memory wrapper with a_ren stuck at 1 in its capture enable, against the wrapper as written.
-# The same proof must fail on a copy that drops every functional capture.
+# The same proof must fail on a copy that drops every functional capture, and on one whose clock gate
+# misses the capture flag.
 FORMAL_RC = $(BUILD)/formal/rc_capture
 RC_READ_LINE = (a_men & a_ren);
+RC_GATE_LINE = .enable(a_capture | bist_busy),
 
 .PHONY: formal
 formal:
@@ -133,9 +135,13 @@ formal:
 	    --replace "(a_men & 1'b1);" --out $(FORMAL_RC)/sram_mutant.sv
 	$(PYTHON) tests/formal/copy_module.py rtl/sram_1p_64x64.sv sram_changed --find "$(RC_READ_LINE)" \
 	    --replace "(a_men & 1'b0);" --out $(FORMAL_RC)/sram_lost_read.sv
+	$(PYTHON) tests/formal/copy_module.py rtl/sram_1p_64x64.sv sram_changed --find "$(RC_GATE_LINE)" \
+	    --replace ".enable(bist_busy)," --out $(FORMAL_RC)/sram_lost_edge.sv
 	cd $(FORMAL_RC) && sby -f rc_capture.sby mutant
 	cd $(FORMAL_RC) && { sby -f rc_capture.sby lost_read || true; }
 	test "$$(cut -d' ' -f1 $(FORMAL_RC)/rc_capture_lost_read/status)" = FAIL
+	cd $(FORMAL_RC) && { sby -f rc_capture.sby lost_edge || true; }
+	test "$$(cut -d' ' -f1 $(FORMAL_RC)/rc_capture_lost_edge/status)" = FAIL
 
 # ELECTROMIGRATION
 # Each grid segment and via may carry 56% of its DC limit at the workload's power, which is 70% at 1.25

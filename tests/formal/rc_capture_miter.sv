@@ -1,4 +1,4 @@
-// The reciprocal memory wrapper against a changed copy, both on one macro, compared where a_q is read.
+// The reciprocal memory wrapper against a changed copy, both on one macro, compared once a read is captured.
 module rc_capture_miter (
   input logic        rst_n,
   input logic        test_en,
@@ -95,9 +95,10 @@ module rc_capture_miter (
   );
 
   // READS IN FLIGHT
-  // A read that the macro performs in cycle t is used from a_q in cycle t + 2 and in no other cycle.
-  logic macro_read;
+  // A read that the macro performs in cycle t is in a_q from cycle t + 2 until the next read is captured.
+  logic       macro_read;
   logic [1:0] read_stage;
+  logic       captured;
 
   assign macro_read = golden_pins.bist_en ? (golden_pins.bist_men & golden_pins.bist_ren)
                                           : (golden_pins.men & golden_pins.ren);
@@ -105,8 +106,10 @@ module rc_capture_miter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_stage <= 2'b00;
+      captured <= 1'b0;
     end else begin
       read_stage <= {read_stage[0], macro_read};
+      captured <= captured | read_stage[1];
     end
   end
 
@@ -117,8 +120,11 @@ module rc_capture_miter (
     assert (changed_pins == golden_pins);
     assert (changed_clk == clk && changed_bist_clk == clk);
     assert (changed_fail == golden_fail);
-    if (read_stage[1]) begin
+    if (read_stage[1] || captured) begin
       assert (changed_q == golden_q);
+      if (!read_stage[0]) begin
+        assert (golden_q == dout);
+      end
     end
   end
 
