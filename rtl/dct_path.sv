@@ -410,6 +410,7 @@ module dct_path
   level_store u_store (
     .clk(gclk),
     .rst_n(rst_n),
+    .test_en(test_en),
     .lvl_valid(lvl_valid),
     .lvl_first(lvl_first),
     .lvl_ctx(lvl_ctx),

@@ -4,6 +4,7 @@ module level_store
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_en,
 
   input  logic               lvl_valid,
   input  logic               lvl_first,
@@ -44,12 +45,22 @@ module level_store
   // partner. The first element of a macroblock is never written, so the
   // buffer index is taken from its register.
   logic [11:0] held [8];
+  logic        hold;
   logic        pair_write;
+  logic        held_gclk;
 
+  assign hold = lvl_valid & ~element_index[3];
   assign pair_write = lvl_valid & element_index[3];
 
-  always_ff @(posedge clk) begin
-    if (lvl_valid && !element_index[3]) begin
+  clock_gate u_cg_held (
+    .clk(clk),
+    .enable(hold),
+    .test_en(test_en),
+    .gclk(held_gclk)
+  );
+
+  always_ff @(posedge held_gclk) begin
+    if (hold) begin
       held[element_index[2:0]] <= lvl_data;
     end
   end

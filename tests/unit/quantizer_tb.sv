@@ -60,6 +60,7 @@ module quantizer_tb;
   level_store u_level_store (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_en   (1'b0),
     .lvl_valid (lvl_valid),
     .lvl_first (lvl_first),
     .lvl_ctx   (lvl_ctx),
