@@ -351,7 +351,18 @@ module dct_path
 
   // Matrix accesses come only in the drained state, when the quantizer reads
   // nothing, so its registered read port is merged without a further stage.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The matrix port clock also runs in the cycle after an access, so that the
+  // enables fall again.
+  logic mx_gclk;
+
+  clock_gate u_cg_mx (
+    .clk(clk),
+    .enable(mx_en | mx_men_q | in_reset),
+    .test_en(test_en),
+    .gclk(mx_gclk)
+  );
+
+  always_ff @(posedge mx_gclk or negedge rst_n) begin
     if (!rst_n) begin
       mx_men_q <= 1'b0;
       mx_wen_q <= 1'b0;
@@ -361,7 +372,7 @@ module dct_path
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge mx_gclk) begin
     if (mx_en) begin
       mx_addr_q <= mx_addr;
       mx_comp_q <= mx_comp;
