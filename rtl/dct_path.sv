@@ -411,7 +411,6 @@ module dct_path
 
   // LEVEL STORE AND BUFFERS
   logic [1:0]  lv_men;
-  logic        lv_wen;
   logic [7:0]  lv_addr;
   logic [31:0] lv_din;
   logic [31:0] lv_bm;
@@ -427,7 +426,6 @@ module dct_path
     .lvl_ctx(lvl_ctx),
     .lvl_data(lvl_data),
     .lv_men(lv_men),
-    .lv_wen(lv_wen),
     .lv_addr(lv_addr),
     .lv_din(lv_din),
     .lv_bm(lv_bm)
@@ -438,7 +436,7 @@ module dct_path
     .rst_n(rst_n),
     .test_en(test_en),
     .a_men(lv_men[0]),
-    .a_wen(lv_wen),
+    .a_wen(lv_men[0]),
     .a_ren(1'b0),
     .a_addr(lv_addr),
     .a_din(lv_din),
@@ -467,7 +465,7 @@ module dct_path
     .rst_n(rst_n),
     .test_en(test_en),
     .a_men(lv_men[1]),
-    .a_wen(lv_wen),
+    .a_wen(lv_men[1]),
     .a_ren(1'b0),
     .a_addr(lv_addr),
     .a_din(lv_din),

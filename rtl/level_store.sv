@@ -12,7 +12,6 @@ module level_store
   input  logic signed [11:0] lvl_data,
 
   output logic [1:0]         lv_men,
-  output logic               lv_wen,
   output logic [7:0]         lv_addr,
   output logic [31:0]        lv_din,
   output logic [31:0]        lv_bm
@@ -72,10 +71,8 @@ module level_store
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lv_men <= 2'b00;
-      lv_wen <= 1'b0;
     end else begin
       lv_men <= {pair_write & buffer, pair_write & ~buffer};
-      lv_wen <= pair_write;
     end
   end
 

@@ -52,7 +52,6 @@ module quantizer_tb;
   );
 
   logic [1:0]         lv_men;
-  logic               lv_wen;
   logic [7:0]         lv_addr;
   logic [31:0]        lv_din;
   logic [31:0]        lv_bm;
@@ -66,7 +65,6 @@ module quantizer_tb;
     .lvl_ctx   (lvl_ctx),
     .lvl_data  (lvl_data),
     .lv_men    (lv_men),
-    .lv_wen    (lv_wen),
     .lv_addr   (lv_addr),
     .lv_din    (lv_din),
     .lv_bm     (lv_bm)
@@ -119,7 +117,7 @@ module quantizer_tb;
     if (rst_n && rc_ren) begin
       reads_in[coef_macroblock] = reads_in.exists(coef_macroblock) ? reads_in[coef_macroblock] + 1 : 1;
     end
-    if (rst_n && lv_wen) begin
+    if (rst_n && (lv_men != 2'b00)) begin
       writes_in[lvl_macroblock] = writes_in.exists(lvl_macroblock) ? writes_in[lvl_macroblock] + 1 : 1;
     end
     if (coef_valid && coef_first) begin
@@ -355,14 +353,14 @@ module quantizer_tb;
 
   always @(posedge clk) begin
     write_t write;
-    if (rst_n && (lv_wen || lv_men != 2'b00)) begin
+    if (rst_n && (lv_men != 2'b00)) begin
       if (expected_writes.size() == 0) begin
         $error("level write with none expected at cycle %0d", cycle);
         errors++;
       end else begin
         write = expected_writes.pop_front();
-        if (!lv_wen || lv_men != write.men || lv_addr != write.addr || lv_din != write.din || lv_bm != write.bm) begin
-          $error("level write %b %b %h %h %h, expected 1 %b %h %h %h", lv_wen, lv_men, lv_addr, lv_din, lv_bm,
+        if (lv_men != write.men || lv_addr != write.addr || lv_din != write.din || lv_bm != write.bm) begin
+          $error("level write %b %h %h %h, expected %b %h %h %h", lv_men, lv_addr, lv_din, lv_bm,
                  write.men, write.addr, write.din, write.bm);
           errors++;
         end

@@ -329,6 +329,15 @@ module top_smoke_tb;
     end
   end
 
+  // The level buffers see port A WEN only with MEN
+  always @(negedge clk) begin
+    if (rst_n && ((!dut.u_frame.u_lv0.a_men && dut.u_frame.u_lv0.a_wen) || (!dut.u_frame.u_lv1.a_men && dut.u_frame.u_lv1.a_wen)
+                  || (!dut.u_field.u_lv0.a_men && dut.u_field.u_lv0.a_wen) || (!dut.u_field.u_lv1.a_men && dut.u_field.u_lv1.a_wen))) begin
+      $error("level buffer WEN high with MEN low at cycle %0d", cycle);
+      errors++;
+    end
+  end
+
   // SEQUENCE
   logic [15:0] value;
   int          wait_count;
