@@ -65,6 +65,16 @@ module clock_gates_tb;
   localparam int WINDOW_LAST = 7;
   localparam int STALLED_MBS = 3;
   localparam string PREFIX = "clock_gates_tb.copy[0].dut.";
+  localparam int PATH_GATES = 11;
+  localparam string PATH_GATE [PATH_GATES] = '{
+    "u_cg", "u_cg_port", "u_cg_din", "u_cg_mx", "u_mb0.u_cg", "u_mb1.u_cg", "u_tr.u_cg", "u_rc.u_cg",
+    "u_lv0.u_cg", "u_lv1.u_cg", "u_store.u_cg_held"
+  };
+  localparam int SHARED_GATES = 8;
+  localparam string SHARED_GATE [SHARED_GATES] = '{
+    "u_input.u_cg_entry0", "u_input.u_cg_entry1", "u_input.u_cg_write", "u_decision.u_cg",
+    "u_readout.u_cg_queue", "u_readout.u_cg", "u_ctrl.u_cg", "u_cg_mbist"
+  };
 
   // REGISTER ADDRESSES
   localparam logic [8:0] ADDR_CONTROL = 9'h001;
@@ -175,9 +185,9 @@ module clock_gates_tb;
   end
 
   // PLANTED FAULTS
-  // +plant=open holds the decision's gate open, which the closing check must
-  // catch. +plant=bist drops the BIST terms from the read-out's enable, which
-  // the comparison must catch.
+  // +plant=open holds the decision's gate open and +plant=held the frame level
+  // store's, which the closing check must catch. +plant=bist drops the BIST
+  // terms from the read-out's enable, which the comparison must catch.
   string plant;
 
   initial begin
@@ -185,6 +195,8 @@ module clock_gates_tb;
       $display("planted fault: %s", plant);
       if (plant == "open") begin
         force copy[0].dut.u_decision.u_cg.enable = 1'b1;
+      end else if (plant == "held") begin
+        force copy[0].dut.u_frame.u_store.u_cg_held.enable = 1'b1;
       end else if (plant == "bist") begin
         force copy[0].dut.u_readout.u_cg.enable = copy[0].dut.u_readout.dec_valid | ~copy[0].dut.u_readout.idle
                                                  | copy[0].dut.u_readout.in_reset;
@@ -417,6 +429,30 @@ module clock_gates_tb;
     if (gate_count_pkg::all_open_cycles.num() == 0) begin
       $error("no clock gate counted");
       errors++;
+    end
+
+    // The listed gates are all counted, and no other
+    begin
+      bit listed [string];
+      foreach (PATH_GATE[i]) begin
+        listed[{PREFIX, "u_frame.", PATH_GATE[i]}] = 1'b1;
+        listed[{PREFIX, "u_field.", PATH_GATE[i]}] = 1'b1;
+      end
+      foreach (SHARED_GATE[i]) begin
+        listed[{PREFIX, SHARED_GATE[i]}] = 1'b1;
+      end
+      foreach (listed[name]) begin
+        if (!gate_count_pkg::all_open_cycles.exists(name)) begin
+          $error("gate %s not found", name);
+          errors++;
+        end
+      end
+      foreach (gate_count_pkg::all_open_cycles[name]) begin
+        if (!listed.exists(name)) begin
+          $error("gate %s is not in the list", name);
+          errors++;
+        end
+      end
     end
 
     if (errors == 0 && mismatches == 0) begin
