@@ -144,7 +144,8 @@ of block b, with ``i[3] = 0``. The level store holds the eight levels with
 i + 8 leaves the quantizer, in the next cycle. Every word, the last of a
 macroblock included, is therefore written in the cycle in which its upper
 half was written alone before (release 1.2), and the read-out sees a buffer
-no later.
+no later. Port A of a level buffer only writes, so its ``A_WEN`` is its own
+``A_MEN`` and the buffer that is not written sees neither.
 
 ==================  ==========================  ==========================
 memory              release 1.2, a macroblock   now, a macroblock
@@ -404,7 +405,7 @@ gating check of the timing covers them.
    * - ``u_frame.u_cg``, ``u_field.u_cg``
      - dct_path
      - every flop of the reader, both DCTs, the transpose, the quantizer, the
-       level store and the counter
+       level store but its held levels, and the counter
      - ``busy``, ``start``, ``in_reset``
      - A path's units change only from the admission of a macroblock until the
        cost that ends it, which ``busy`` counts.
@@ -419,6 +420,20 @@ gating check of the timing covers them.
      - 32: ``mb_din``
      - ``mbw_en``
      - The write data loads only with ``mbw_en``.
+   * - ``u_*.u_cg_mx``
+     - dct_path
+     - 25: ``mx_men_q``, ``mx_wen_q``, ``mx_addr_q``, ``mx_comp_q``,
+       ``mx_data_q``
+     - ``mx_en``, ``mx_men_q``, ``in_reset``
+     - The address, component and data load only with ``mx_en``. The enables
+       follow it and fall in the next cycle, while ``mx_men_q`` is still set,
+       and ``mx_wen_q`` is never set without ``mx_men_q``.
+   * - ``u_*.u_store.u_cg_held``
+     - level_store
+     - 96: the eight held levels
+     - ``lvl_valid`` with ``idx[3]`` at 0
+     - A level is held only when it arrives with ``idx[3]`` at 0. The held
+       levels have no reset. The gate is fed by the path's gated clock.
    * - ``u_*.u_mb0.u_cg``, ``u_*.u_mb1.u_cg``
      - sram_1p_256x32
      - 37: ``a_q`` and the compare registers
@@ -432,6 +447,11 @@ gating check of the timing covers them.
      - ``a_capture`` and the same BIST terms
      - As above. ``b_q`` keeps the free clock, because the transpose reads in
        every cycle of a macroblock.
+   * - ``u_*.u_rc.u_cg``
+     - sram_1p_64x64
+     - 69: ``a_q`` and the compare registers
+     - ``a_capture`` and the same BIST terms
+     - As above.
    * - ``u_*.u_lv0.u_cg``, ``u_*.u_lv1.u_cg``
      - sram_2p_256x32
      - 71: ``a_q``, ``b_q`` and the compare registers
@@ -497,8 +517,8 @@ gating check of the timing covers them.
 * Flops whose changes the enable could not cover with a few gates keep the
   free clock: the wrappers' capture flags, the transpose's port B capture
   register, the input's framing state and stream handshake, the controller's
-  status flags and request synchronizer, the paths' matrix port registers and
-  macroblock counters, and the ``in_reset`` and ``bist_seen`` flops.
+  status flags and request synchronizer, the paths' macroblock counters, and
+  the ``in_reset`` and ``bist_seen`` flops.
 * Every gate's test enable is ``scan_en`` or ``test_mode``. Every gate is
   therefore open in shift and whenever ``test_mode`` is high, and a scan
   capture clocks every flop.
