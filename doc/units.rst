@@ -14,7 +14,8 @@ Conventions
   released synchronously by ``reset_sync``). Units inside a path run on the
   path's gated clock. The SRAM wrappers, ``dct_path`` itself and the shared
   units take the free-running ``clk`` and gate most of their registers behind
-  clock gates of their own, as the plan's section on clock gating lists. A
+  clock gates of their own, as the plan's section on clock gating lists. The
+  level store gates its held levels once more, behind the path's gate. A
   unit with such gates has a ``test_en`` input for their test enable.
 * Flops that hold only data (pipeline data, capture registers, held handshake
   data) have no reset. Control flops (valid bits, counters, state) have one.
@@ -73,11 +74,11 @@ address bits N follow the macro)::
   is compared with ``{W{bist_data}}`` as it was at the read, and a mismatch
   sets ``bist_fail``, which only ``bist_clear`` resets (``rst_n`` too).
   The 64x64 wrapper compares all 64 bits, since every lane is in use.
-* Clock gate (all but the 64x64 wrapper): ``a_q``, the compare stages and
-  ``bist_fail`` clock through the wrapper's gate, which opens with a capture
-  flag, ``bist_en``, ``bist_clear`` or a set compare register. ``b_q`` of the
-  256x32 two-port shares that gate. ``b_q`` of the 256x16 two-port and the
-  capture flags take ``clk``.
+* Clock gate: ``a_q``, the compare stages and ``bist_fail`` clock through
+  the wrapper's gate, which opens with a capture flag, ``bist_en``,
+  ``bist_clear`` or a set compare register. ``b_q`` of the 256x32 two-port
+  shares that gate. ``b_q`` of the 256x16 two-port and the capture flags take
+  ``clk``.
 
 Path units
 ----------
@@ -118,13 +119,14 @@ Path units
   from ``rc_q``, which must hold the word until element 4k + 3 has used it.
 
 ``level_store``
-  ``lvl`` in. Writes port A of u_lv0 or u_lv1 (``ctx.lv_index``):
-  ``lv_men[1:0]``, ``lv_wen``, ``lv_addr[7:0] = 32 b + p[5:1]``,
+  ``lvl`` in, ``test_en``. Writes port A of u_lv0 or u_lv1 (``ctx.lv_index``):
+  ``lv_men[1:0]``, ``lv_addr[7:0] = 32 b + p[5:1]``,
   ``lv_din[31:0]`` (the 16-bit sign-extended levels of odd p in [31:16] and of
   p - 1 in [15:0]), ``lv_bm[31:0]`` (all ones). A word is written once, in
   the cycle after the level of odd p (element i with ``i[3] = 1``), and the
-  level of element i - 8 is held until then. ``lv_wen`` is high only with a
-  bit of ``lv_men``.
+  level of element i - 8 is held until then. Each buffer takes its bit of
+  ``lv_men`` as ``A_WEN`` too. The eight held levels clock through a gate of
+  their own, which opens only with a level to hold.
 
 ``bit_counter``
   ``lvl`` in, ``bank0``, ``bank1``. Outputs ``cost_valid`` (pulse, once per
@@ -147,9 +149,9 @@ Path units
   ``lv_q1[31:0]``); the BIST bus, ``bist_fail[5:0]``
   (u_mb0, u_mb1, u_tr, u_rc, u_lv0, u_lv1); outputs ``reader_idle``,
   ``release_buf``, ``release_index``, ``cost_valid``, ``cost``,
-  ``cost_ctx``, ``busy``. Besides the path's clock gate it has two for its
+  ``cost_ctx``, ``busy``. Besides the path's clock gate it has three for its
   own registers: one for the macroblock buffer enables and addresses, one for
-  the write data register.
+  the write data register and one for the matrix port registers.
 
 Shared units
 ------------
