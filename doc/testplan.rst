@@ -421,8 +421,9 @@ A monitor bound into every ``clock_gate`` counts the cycles in which its
 enable is high. Over the four macroblocks from the third admission to the
 seventh, all at full rate, the bench prints each gate's open share. It fails
 if a gate other than the paths' datapath gates never closes there, if a gate
-never opens in the whole run, or if any output differs. With seed 1 the
-shares are these (both paths alike):
+never opens in the whole run, if any output differs, or if the gates it finds
+are not exactly the 30 that it lists. With seed 1 the shares are these (both
+paths alike):
 
 ==================================  ==========
 gate                                open
@@ -430,8 +431,11 @@ gate                                open
 ``u_frame.u_cg``, ``u_field.u_cg``  100.0%
 ``u_*.u_cg_port``                   62.7%
 ``u_*.u_cg_din``                    25.0%
+``u_*.u_cg_mx``                     0.0%
+``u_*.u_store.u_cg_held``           50.0%
 ``u_*.u_mb0.u_cg``, ``u_mb1.u_cg``  12.5%
 ``u_*.u_tr.u_cg``                   0.0%
+``u_*.u_rc.u_cg``                   25.0%
 ``u_*.u_lv0.u_cg``, ``u_lv1.u_cg``  12.5%
 ``u_input.u_cg_entry0``             12.7%
 ``u_input.u_cg_entry1``             12.5%
@@ -469,8 +473,10 @@ Where the documents leave room, we took the reading below.
   set, so the bench follows whichever picture the stop ended and still
   checks every beat.
 * The faults sit where the BIST compares: any word and bit of the macro
-  buffers, transposes and level buffers, and the low 32 bits of the first 64
-  words of a reciprocal memory, whose upper half is written but not compared.
+  buffers, transposes and level buffers, and any of the first 64 words of a
+  reciprocal memory. The bench picks the bit of a reciprocal word from the
+  low 32, although the BIST compares all 64. The unit bench of the BIST
+  engine (``tests/unit/mbist_tb.sv``) plants a stuck bit 40 as well.
 * ``matrix.hex`` can hold 0xFFFF (weight 1), which equals its end mark, so the
   reciprocal sets are read by the count in ``case.hex``.
 
@@ -598,38 +604,54 @@ port is captured, writes included. The kit's behavioural model changes
 extra capture after a write reloads ``a_q`` with the data of the last read.
 ``a_q`` then differs from the original only before the first read after power
 up, or after a core reset cut off a capture, and only until the next read is
-captured. The field ``a_q`` is read in exactly one cycle, two cycles after a
-read: by the quantizer's stage 3, whose result reaches the level store and the
-bit counter only with ``lvl_valid``, and by the BIST compare. The field
-``mx_q`` drives nothing.
+captured. Every reader of the field ``a_q`` reads it only after a read of its
+own has been captured: the quantizer's stage 3 takes it from two to five
+cycles after each read (elements 4k to 4k + 3), and its result reaches the
+level store and the bit counter only with ``lvl_valid``. The BIST compare
+takes it two cycles after each BIST read. The field ``mx_q`` drives nothing.
 
 ``make formal`` proves the wrapper part. It writes two copies of
 ``rtl/sram_1p_64x64.sv`` into ``build/formal/rc_capture``, the original and the
 mutant, cuts the macro out of both and drives both from one instance of the
 kit's model. SymbiYosys (smtbmc with Z3) then proves by induction, from a reset
-and for any inputs, that the macro pins and ``bist_fail`` of the two copies
-are equal in every cycle, and that ``a_q`` is equal two cycles after every read
-that the macro performs. The rule also runs the proof on a copy with ``a_ren``
-stuck at 0 and fails unless that proof fails. It does: the base case finds a
-difference of ``a_q`` at step 3. The proof holds only for a macro that keeps
-``A_DOUT`` on a write without ``REN``, as the kit's model does.
+and for any inputs, ``test_en`` included, that:
 
-**Release 2.0 draw.** With the clock gates of release 2.0 the draw changes,
-and the check caught 26 of 30 (bar 26) and 15 of 20 (bar 14). It left these
-mutants:
+* the macro pins and ``bist_fail`` of the two copies are equal in every cycle,
+* from the first read captured after a reset, ``a_q`` of the two copies is
+  equal in every cycle,
+* from then on, the original's ``a_q`` equals ``A_DOUT`` in every cycle that
+  does not directly follow a read, so it holds the word of the last read.
 
-* 7, 14, 94 and 104 open a gate in more cycles: a level buffer wrapper's
+The wrapper's capture and compare registers clock through its clock gate.
+The proof reads the gate with the cell model of the unit benches (a latch
+that is open while the clock is low) and takes two steps a clock cycle, so a
+gate that drops an edge fails it. The rule also runs the proof on a copy
+with ``a_ren`` stuck at 0 and on a copy whose gate enable lacks
+``a_capture``, and fails unless both proofs fail. Both do: the base case
+finds a difference of ``a_q`` at step 5, in the third cycle. The proof holds
+only for a macro that keeps ``A_DOUT`` on a write without ``REN``, as the
+kit's model does.
+
+**Release 2.0 draw.** With the clock gates of release 2.0 the draw changes.
+With the gates of the reciprocal wrappers, the level stores' held levels and
+the paths' matrix ports as well, the check caught 26 of 30 (bar 26) and 16 of
+20 (bar 14). It left these mutants:
+
+* 7, 14, 94 and 105 open a gate in more cycles: a level buffer wrapper's
   ``bist_fail`` term inverted, the test enable inverted at a transpose
   wrapper's gate and at the top, and the BIST engine's ``in_reset`` stuck at 1.
   Every register behind a gate keeps its own load condition, so an extra
   clock edge loads nothing new and no port changes.
-* 19 holds ``test_mode`` out of ``test_en``, which changes the gates only
+* 18 holds ``test_mode`` out of ``test_en``, which changes the gates only
   while ``test_mode`` is high. No run drives it (see Not covered).
 * 11, 93 and 97 are mutants 9, 93 and 96 above.
-* 109 loads ``u_ctrl.mx_write`` with ``hs_write`` at every edge of the
-  controller's gated clock, not only when a matrix access is performed.
-  ``mx_write`` is read only in the cycle after such an access, and the access's
-  own edge loads the same value in both designs, so no port changes.
+
+These are the changes that the draw before the last three gates left, some
+under new numbers (18 and 105 were 19 and 104). Its mutant 109, which loaded
+``u_ctrl.mx_write`` at every edge of the controller's gated clock, is no longer
+drawn. Mutant 21 (``idx[3]`` stuck at 1 in the level store's ``hold``, so no
+level is held) and mutant 102 (the matrix port gate open only while the core
+reset holds) fall in the new gates and are caught.
 
 Checks seen to fail
 -------------------
@@ -646,7 +668,10 @@ scan shift simulation           scan enable of ``u_ctrl.admit_buf`` tied low    
 four-state reset simulation     reset of ``u_input.count`` tied inactive        fault ``reset_dropped``
 electromigration script         south VSS Metal5 strap at half width            fault ``strap_narrowed``
                                                                                 (release runs)
-reciprocal capture proof        ``a_ren`` stuck at 0 instead of 1               every ``make formal``
+reciprocal capture proof        ``a_ren`` stuck at 0 instead of 1; the gate     every ``make formal``
+                                enable without ``a_capture``
+reciprocal capture proof,       ``a_q`` cleared by ``bist_clear``; the          copies outside the repository,
+every cycle                     original's gate enable without ``a_capture``    below
 SRAM model comparison           port B write-through and BIST mask broken       ``make sim-models`` record
                                                                                 below
 timing record scripts           a missing SPEF, a cut SPEF, a report without    ``runs/r07_paths_and_clock.rst``
@@ -695,15 +720,28 @@ pictures run, totals sweep      no load that clears the flag; TOTALS_ARM        
 pictures run, totals loop       no load that clears the flag; TOTALS_ARM        RTL copies, below
                                 decoded to nothing
 clock gate bench, closing       the decision's gate held open                   ``+plant=open``
+clock gate bench, closing       the frame level store's gate held open          ``+plant=held``
+clock gate bench, gate list     the reciprocal wrapper's gate renamed           RTL copy (two gates not found,
+                                                                                two not listed)
 clock gate bench, comparison    the BIST terms left out of the read-out's       ``+plant=bist`` (6,272 cycles
                                 enable                                          differ)
 bist run                        the BIST terms left out of the macroblock       RTL copy (BIST_FAIL 0x0001
                                 buffer wrapper's enable                         where 0x0002 was expected)
+smoke test, level buffer WEN    one ``A_WEN`` for both level buffers            the RTL before the change (512
+                                                                                cycles with WEN alone)
 ==============================  ==============================================  ==============================
 
 The SRAM model comparison failed on two temporary copies of the models, kept
 outside the repository, one whose port B write-through returned the old word
 and one whose BIST port ignored its bit mask.
+
+The reciprocal capture proof, now with ``a_q`` compared in every cycle, was
+also run on two copies of the wrapper kept outside the repository. A copy
+whose ``a_q`` is cleared by ``bist_clear`` between reads passed the earlier
+proof, which compared ``a_q`` only two cycles after a read, and fails the new
+one at step 7. With the capture flag left out of the original's gate enable
+as well as the copy's, the assertion that ``a_q`` equals ``A_DOUT`` fails at
+step 5.
 
 The checks of ``frame_pred_frame_dct`` failed in the same way, on copies kept
 outside the repository:
@@ -812,9 +850,9 @@ only the model test and the probe show the rule.
 Not covered
 -----------
 
-* Faults in two macros at once, faults of other kinds (such as transition
-  or read-disturb faults), and faults in the upper half of a reciprocal
-  memory, which the BIST does not compare.
+* Faults in two macros at once, and faults of other kinds (such as
+  transition or read-disturb faults). The bench plants no fault in the upper
+  half of a reciprocal word (above).
 * Scan shift and ``test_mode``. The inputs stay low, and the scan shift
   simulation flushes every chain.
 * ``ROW_BITS`` other than the built value. The cases are written for the
