@@ -130,7 +130,7 @@ Open points, none of which the sign-off counts as a miss:
 | command | does |
 |---|---|
 | `make ci` | the CI checks: cases, model, bench, mutants, formal proof, synthesis, release 1.1 rebuilt and the spare patch proved, flow to placement, floorplan, placement and grid checks, equivalence, early sign-off |
-| `make formal` | proof that a mutant of the reciprocal memory's capture enable changes nothing that is read, in `build/formal` |
+| `make formal` | proof that a mutant of the reciprocal memory's capture enable leaves `a_q` unchanged in every cycle once a read is captured, clock gate included, in `build/formal` |
 | `make synth` | synthesis into `build/synth` |
 | `make finish` | the flow from the new netlist to a fresh routed GDS with filler cells (no metal fill), in `build/flow`; release 1.2 itself is `make layout` |
 | `make release-1.0` | release 1.0's layout, rebuilt from its commit in `build/release-1.0` |
