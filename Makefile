@@ -229,6 +229,74 @@ clock-tree:
 	$(foreach corner,$(VIEW_CORNERS),$(call clock_tree_run,$(corner)))
 	cat $(TIMING_RECORD)/clock_tree.txt
 
+# EXCEPTION RECORD
+# Each exception of each mode with the endpoints it covers, at the slow corner on the same inputs as the
+# timing record, and in shift every SCE pin timed from scan_en against its own clock. EXCEPTION_SDC_DIR
+# takes another set of constraints, and SCAN_ENABLE_MODE=none leaves out the SCE check for a set in which
+# scan_en is held constant.
+EXCEPTION_RECORD ?= $(BUILD)/exception-record
+EXCEPTION_SDC_DIR ?= constraints
+EXCEPTION_CORNER = slow_1p08V_125C
+EXCEPTION_REPORT ?= $(SIGNOFF_OUT)/report.json
+SCAN_ENABLE_MODE ?= shift
+
+define exception_run
+	@echo "exceptions: $(1)"
+	@$(call timing_inputs,$(1),$(EXCEPTION_CORNER)) TIMING_SDC=$(EXCEPTION_SDC_DIR)/$(1).sdc \
+	    EXCEPTION_OUT=$(EXCEPTION_RECORD)/$(1) SCAN_ENABLE_MODE=$(SCAN_ENABLE_MODE) $(TIMING_SESSION) \
+	    flow/report_exceptions.tcl > $(EXCEPTION_RECORD)/$(1).log 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $(EXCEPTION_RECORD)/$(1).log || tail -20 $(EXCEPTION_RECORD)/$(1).log; exit 1; }
+	@grep -E '^(exception|case|scan enable)' $(EXCEPTION_RECORD)/$(1).log
+
+endef
+
+.PHONY: exception-record exception-record-1.0 exception-faults
+exception-record:
+	rm -rf $(EXCEPTION_RECORD)
+	mkdir -p $(EXCEPTION_RECORD)
+	$(foreach mode,$(TIMING_MODES),$(call exception_run,$(mode)))
+	$(PYTHON) flow/exception_table.py $(EXCEPTION_RECORD) --modes $(TIMING_MODES) --report $(EXCEPTION_REPORT) \
+	    > $(EXCEPTION_RECORD)/summary.rst
+	cat $(EXCEPTION_RECORD)/summary.rst
+
+# Release 1.0's constraints, in which shift holds scan_en at 1, on the inputs given.
+EXCEPTION_START_SDC = $(BUILD)/exception-sdc-1.0
+
+exception-record-1.0:
+	rm -rf $(EXCEPTION_START_SDC)
+	mkdir -p $(EXCEPTION_START_SDC)
+	git archive $(RELEASE_1_0) constraints | tar -x -C $(EXCEPTION_START_SDC)
+	$(MAKE) exception-record EXCEPTION_SDC_DIR=$(EXCEPTION_START_SDC)/constraints SCAN_ENABLE_MODE=none \
+	    EXCEPTION_RECORD=$(BUILD)/exception-record-1.0
+
+# Two planted faults in copies of the constraints, each of which must fail the record in shift. The first
+# drops scan_en from the budget against clk, so the clk flops' SCE pins keep only the crossing from
+# ring_clk. The second gives that crossing a tighter bound of its own, so the samples of the ring_clk to
+# clk bound no longer show its value.
+EXCEPTION_FAULTS = $(BUILD)/exception-faults
+
+define exception_fault
+	rm -rf $(EXCEPTION_FAULTS)/$(1)
+	mkdir -p $(EXCEPTION_FAULTS)/$(1)
+	cp constraints/*.sdc $(EXCEPTION_FAULTS)/$(1)/
+	$(2)
+	! $(MAKE) --no-print-directory exception-record TIMING_MODES=shift EXCEPTION_SDC_DIR=$(EXCEPTION_FAULTS)/$(1) \
+	    EXCEPTION_RECORD=$(EXCEPTION_FAULTS)/$(1)/record
+	grep -q '$(3)' $(EXCEPTION_FAULTS)/$(1)/record/shift.log
+
+endef
+
+exception-faults:
+	$(call exception_fault,no_clk_budget,\
+	    sed -i 's/{scan_en test_mode /{test_mode /' $(EXCEPTION_FAULTS)/no_clk_budget/common.sdc && \
+	    ! grep -q '{scan_en test_mode ' $(EXCEPTION_FAULTS)/no_clk_budget/common.sdc,\
+	    SCE pins of clk have no own-clock)
+	$(call exception_fault,tighter_bound,\
+	    printf '%s\n' '# Planted: a tighter bound on the scan enable crossing into clk.' \
+	    'set_max_delay -ignore_clock_latency 40.0 -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]' \
+	    >> $(EXCEPTION_FAULTS)/tighter_bound/shift.sdc,\
+	    common.sdc:28: sample .* does not show max_delay 50.0)
+
 # POWER BREAKDOWN
 # The workload's power from the last sign-off run, by group and unit, beside release 1.2's (run R16).
 POWER_DIR = $(BUILD)/checks/power
