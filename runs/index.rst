@@ -82,3 +82,6 @@ hand-off views from it, and R17 (``r17_release.rst``) did the same for R16's. ``
 1.1's ECO stage read timing 0.2 ns better than sign-off, and shows the new
 stage procs equal to sign-off on release 1.1's layout.
 D03 (``d03_extra_drc.rst``) ran the kit's extra DRC rules on R16's GDS.
+``exceptions.rst`` counts the endpoints that each timing exception covers on
+R16's layout, by mode, and explains why sign-off's figure rose from 514 to
+11,240 after release 1.0.
