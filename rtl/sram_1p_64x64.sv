@@ -95,7 +95,10 @@ module sram_1p_64x64 (
     expected_stage <= {expected_stage[0], bist_data};
   end
 
-  assign mismatch = check_stage[1] & (a_q != {64{expected_stage[1]}});
+  // BIST words are all ones or all zeros, so the word is reduced on its own
+  // and the expected bit only picks the reduction, which keeps the 64 compare
+  // gates off the expected bit's net.
+  assign mismatch = check_stage[1] & (expected_stage[1] ? ~(&a_q) : (|a_q));
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
