@@ -134,6 +134,40 @@ sim-bench: $(RTL_SOURCES) $(BENCH_SOURCES) $(FAULT_PACKAGE) $(SRAM_OWN_MODELS)
 	    else echo "FAIL $$args ($$log, exit $$status)"; failed=$$((failed + 1)); fi; \
 	  done; echo "$$failed of $$run runs failed"; [ $$failed -eq 0 ]; }
 
+# SECOND TESTBENCH
+# Its runs are the plus arguments that the sign-off configuration lists for it, each judged as a run of
+# the top testbench. Each line of tests/top/planted.txt is a run with a fault planted through plus
+# arguments, then the text of the error that it must print; such a run must fail with that error.
+MORE_TOP := mauke_dct_more_tb
+MORE_BENCH := tests/top/$(MORE_TOP).sv
+MORE_PLANTED := tests/top/planted.txt
+MORE_SIM = poppy sim $(FAULT_PACKAGE) $(SRAM_OWN_MODELS) $(RTL_SOURCES) $(BENCH_MODELS) $(MORE_BENCH) --top $(MORE_TOP) \
+           $(SIM_FLAGS)
+MORE_RUNS = python3 -c 'import tomllib; benches = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["extra_bench"]; \
+            print("\n".join(next(b for b in benches if b["top"] == "$(MORE_TOP)")["plusargs"]))'
+
+.PHONY: sim-more sim-more-planted
+sim-more: $(RTL_SOURCES) $(MORE_BENCH) $(FAULT_PACKAGE) $(SRAM_OWN_MODELS)
+	@mkdir -p $(SIM_DIR)/more
+	@$(MORE_RUNS) | { failed=0; run=0; while read -r args; do \
+	    run=$$((run + 1)); log=$(SIM_DIR)/more/run$$run.log; \
+	    $(MORE_SIM) $$args +period_ns=$(BENCH_PERIOD) < /dev/null > $$log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ] && [ $(call last_line,$$log,BENCH PASS) ] && ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "PASS $$args ($$log)"; \
+	    else echo "FAIL $$args ($$log, exit $$status)"; failed=$$((failed + 1)); fi; \
+	  done; echo "$$failed of $$run runs failed"; [ $$run -gt 0 ] && [ $$failed -eq 0 ]; }
+
+sim-more-planted: $(RTL_SOURCES) $(MORE_BENCH) $(MORE_PLANTED) $(FAULT_PACKAGE) $(SRAM_OWN_MODELS)
+	@mkdir -p $(SIM_DIR)/more
+	@{ missed=0; run=0; while read -r line; do \
+	    args="$${line%% | *}"; message="$${line#* | }"; \
+	    run=$$((run + 1)); log=$(SIM_DIR)/more/planted$$run.log; \
+	    $(MORE_SIM) $$args +period_ns=$(BENCH_PERIOD) < /dev/null > $$log 2>&1; status=$$?; \
+	    if [ $$status -ne 0 ] && grep -q 'BENCH FAIL' $$log && grep -qF -- "$$message" $$log; then \
+	        echo "CAUGHT $$args ($$log)"; \
+	    else echo "MISSED $$args ($$log, exit $$status)"; missed=$$((missed + 1)); fi; \
+	  done < $(MORE_PLANTED); echo "$$missed of $$run planted runs missed"; [ $$run -gt 0 ] && [ $$missed -eq 0 ]; }
+
 # TOOLS PRESENT
 .PHONY: check-tools
 check-tools:
