@@ -93,6 +93,12 @@ layout: finish
 equiv-final:
 	$(MAKE) equiv EQ_NETLIST=$(FINAL_NETLIST) EQ_SCAN=1
 
+# SECOND TESTBENCH
+# The runs of tests/top/mauke_dct_more_tb.sv in the simulator, then its planted runs, each of which must
+# fail with its own error.
+.PHONY: bench-more
+bench-more: sim-more sim-more-planted
+
 # SIGN-OFF CHECKS
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff-bench -j $(JOBS)
@@ -310,7 +316,7 @@ power-breakdown:
 	grep -A4 '^Summary' $(POWER_DIR)/breakdown.rst
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = check-cases test-model sim-unit bench mutants formal synth check-floorplan placed-checks equiv-placed early
+CI_STEPS = check-cases test-model sim-unit bench bench-more mutants formal synth check-floorplan placed-checks equiv-placed early
 
 ci:
 	@done=""; for step in $(CI_STEPS); do \
