@@ -371,6 +371,158 @@ request to 30 cycles past the answer, which takes in the return of the
 four-phase handshake. The ring reset is asserted 7 ns after each rising and
 each falling edge of ``ring_clk`` over the same span and three cycles more.
 
+Second testbench
+----------------
+
+``mauke_dct_more_tb`` (``tests/top/mauke_dct_more_tb.sv``) is a second bench
+of the same block, written from the plan and the interface note and working
+through the ports alone. It places at the ports two rules of the totals read
+that the first bench cannot, and it puts traffic where the clock gates of
+release 2.0 will close and open: at the decision, the input, the read-out,
+the control unit, each path's own registers and the SRAM wrappers, and at
+the new access patterns of the reciprocal memory and the level buffers.
+That release changes no port, register or timing at the ports, so the bench
+runs unchanged on today's RTL and on the new one. It reads the ``pictures``
+case and compares every level beat and every totals read with it.
+
+``make bench-more`` runs it in the simulator, in CI right after the bench,
+and then runs each line of ``tests/top/planted.txt``, which must fail with
+its own error. The sign-off configuration lists the bench under
+``[[extra_bench]]``, so that the coverage and mutant checks build it in
+Verilator and count its runs.
+
+Its ring host, preprocessor driver, packer monitor and port rules are those
+of the first bench (sections Testbench and Assertions), with two
+differences. ``lvl_ready`` follows a plan of points instead of random modes:
+from a chosen beat of a chosen macroblock on, a point holds it low, or
+toggles it in a fixed pattern, for a number of cycles. And the driver can
+hold the last beat of a macroblock back until one chosen ``clk`` edge, and
+the bench then checks that this edge took it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 30 18
+
+   * - run
+     - drives
+     - checks
+     - covers
+   * - arm_load
+     - Pictures 4 and 5 of one macroblock each, sent one at a time to the
+       idle, running core, with one ring access placed against the last
+       beat in each trial (below). 44 trials.
+     - A load wins over TOTALS_ARM in its cycle. The pass with the arm in
+       the load's cycle reads TOTALS_STABLE 0 and five words of the new
+       picture, and the pass one cycle later reads 1 and the same words.
+       Every accepted pass is one picture's set, and every trial repeats.
+     - interface sections Picture totals and Where requests meet
+   * - ring_reset
+     - Pictures 2, 3 and 2 at full rate. TOTALS_ARM and two TOTAL reads, a
+       ring reset, then the five words and STATUS. After the next load, a
+       ring reset with the flag clear. A ring reset 82 ns after the next
+       picture's settings write is driven. Then one-macroblock pictures
+       with the core idle between them, and a ring reset in each half of
+       each ring cycle of a TOTALS_ARM write, from the drive of its first
+       request on (14 points).
+     - TOTALS_STABLE still 1 after the first reset and still 0 after the
+       second, the totals unchanged. The settings write performed once, or
+       written again, and the pictures around it exact. An arm answered
+       before its reset is performed, the flag is never set without one,
+       and the sweep sees both outcomes. An access in the first ring cycle
+       after each reset completes.
+     - interface section Where requests meet, plan section Resets and
+       clock crossings
+   * - ready_points
+     - Pictures 2, 3 and 2 at full rate. ``lvl_ready`` low for 1 to 12
+       cycles after one chosen beat of each of the 36 macroblocks (beats 0
+       to 5, 31, 32, 63, 64, 127, 128, 200 and 251 to 255). Stalls of 3,000
+       cycles at beat 128, of 2,500 after the picture-end macroblock, of
+       3,000 after a first beat and of 1,200 after a last beat, in which the
+       paths finish and stand idle with both level buffers full. Over the
+       read-out of several macroblocks, ``lvl_ready`` toggled every cycle
+       for 600 cycles, 5 low and 3 high for 2,000 and 2 low and 5 high for
+       700.
+     - Every beat, the totals of each picture (two of them read while the
+       next runs), the four-beat rule after each of 480 falls, no gap while
+       ``lvl_ready`` is high, every point reached.
+     - plan section Read-out
+   * - settings_change
+     - Picture 1, then 2 and 3, then 0 and 1, then 3 and 2, with a drain
+       between the groups, where the reciprocal set changes (sets 0, 1, 0
+       and 1). The second picture's settings of each group are written while
+       the first runs. After one RELEASE the input stays idle for 3,000
+       cycles.
+     - Every beat, and the totals and ACTIVE_SETTINGS of every picture,
+       read while the next runs or in the drained state, where the first
+       pass must be accepted. Between neighbours alternate_scan,
+       q_scale_type, intra_dc_precision or the reciprocals change.
+     - R2, plan sections Quantization and Decision and totals
+   * - bist_between
+     - Pictures 2 and 3, drain, BIST. Picture 0 offered while a RELEASE
+       without reload is refused. Reload of set 0, pictures 0 and 1, drain,
+       BIST. Reload of set 1, picture 3.
+     - BIST_DONE, BIST_PASS, BIST_FAIL 0, ``bist_done`` and ``bist_fail``,
+       and a reciprocal word of 0 after each run. The refused RELEASE sets
+       ERR_MATRIX and admits nothing. Every beat and total after each run.
+     - R1, R7
+   * - reset_mid_mb
+     - Pictures 2 and 3 on set 1, 4 and 5 for the last cases. ``rst_n``
+       alone for 200 ns with the input 50 beats into macroblock 6 (the rest
+       of picture 2 is then offered and discarded), 100 beats into a
+       read-out, 3,000 cycles into a read-out stall with the paths idle,
+       506, 511 and 516 cycles after the first beat out of a macroblock
+       (around the next decision), and 1, 5 and 9 cycles after the last beat
+       in of a macroblock on an idle core (around its admission). The next
+       picture's first beat is offered from the first cycle after each
+       reset, and the host writes the settings, MATRIX_VALID and RELEASE
+       from the first ring cycle.
+     - Ports low during the reset and no beat taken in the first cycle
+       after it. In the case with the discard, STATUS 0x0201 (PARKED
+       aside) and NEXT_SETTINGS 0 before the release. TOTAL_MBS 0 before
+       the next load. The next picture
+       exact on the kept reciprocals, its first beat taken 163 to 204
+       cycles after the reset, and its totals.
+     - R3, plan section Resets and clock crossings
+
+The runs take 34,000 to 87,000 cycles each. In Verilator all six take
+2.9 s of processor time after a build of about 25 s, and ``make
+bench-more`` takes about ten seconds with the planted runs. With the bench
+listed, the coverage check passed with 99.5% of lines and 98.6% of
+branches, which the first bench reaches alone, and the mutant check gave the
+draw's verdicts of before: 29 of 30 and 18 of 20, with 9, 93 and 96 left.
+
+The ports do not show the cycle in which the core performs an access or
+loads the totals, but the interface note fixes the outcome wherever either
+meets another event in one cycle, so arm_load finds those cycles by their
+outcome. Each trial sends one macroblock to the idle core. Its first 127
+beats are taken early and its last beat at exactly one chosen ``clk`` edge,
+so that its admission and its load of the totals follow that edge at fixed
+distances. One ring access is started at a ring edge that lies 0.3 to 0.6 ns
+after a ``clk`` edge. The window is narrow, so every later ring edge of the
+access falls into the same ``clk`` cycle from trial to trial, and the access
+is performed a fixed number of cycles after that edge. The offset of the
+last beat from it then decides the outcome, which holds from one offset on,
+and bisection finds that offset:
+
+=====================  =============  ==========================================
+access                 against        outcome from the offset on
+=====================  =============  ==========================================
+ACTIVE_SETTINGS read   picture start  the settings from before the admission
+NEXT_SETTINGS write    picture start  the write applies to this picture
+TOTAL_ZIGZAG_LO read   load           the word from before the load
+TOTALS_ARM             load           TOTALS_STABLE 0
+=====================  =============  ==========================================
+
+If the first two outcomes start at offsets r and w, a write is performed
+w - 1 - r cycles after a read started at the same ring edge, since the
+interface note gives the read in the admission's cycle the old settings and
+the write in that cycle the next picture. With t the offset of the third row,
+an arm at t + w - 1 - r is performed in the load's cycle. If the load wins,
+TOTALS_STABLE reads 0 from that offset on, and if the arm wins, from the next
+one. Any other result fails the run. In simulation a read and a write were
+performed in the same cycle (r = 0, w = 1), and both the TOTAL read and the
+arm flipped at offset -643, so the load wins.
+
 Assertions
 ----------
 
@@ -479,6 +631,13 @@ Where the documents leave room, we took the reading below.
   engine (``tests/unit/mbist_tb.sv``) plants a stuck bit 40 as well.
 * ``matrix.hex`` can hold 0xFFFF (weight 1), which equals its end mark, so the
   reciprocal sets are read by the count in ``case.hex``.
+* The core performs every read at one point of the ring handshake,
+  whatever the register, and every write at one point, since the plan
+  carries them all the same way. arm_load measures the distance between a
+  read and a write at a picture start and applies it at the load.
+* An idle, running core admits a complete macroblock, decides it and loads
+  the totals at fixed distances from the edge that takes its last beat,
+  since nothing stalls inside a macroblock (plan, section Data flow).
 
 Mutants
 -------
@@ -845,7 +1004,42 @@ A ninth RTL copy, in which TOTALS_ARM wins over a load in its cycle, passed
 every run. The read with the load in the arm's cycle moved from class armed
 to class before (29 and 53 reads against 28 and 54), which the span check
 allows. That set is whole, so the host reads one picture either way, and
-only the model test and the probe show the rule.
+the first bench does not show the rule. The second bench's arm_load run
+fails on the same copy (below).
+
+The second bench's checks failed on planted inputs as well. The runs with
+plus arguments stand in ``tests/top/planted.txt`` and repeat in every ``make
+bench-more``. The RTL copies were kept outside the repository, and the first
+bench's twelve runs passed on the first two of them.
+
+==============================  ==============================================  ==================================
+check                           bad input                                       error
+==============================  ==============================================  ==================================
+arm_load, winner                RTL copy in which TOTALS_ARM wins over a load   the arm won (thresholds -642 and
+                                in its cycle                                    -643)
+arm_load, winner                ``+plant=winner``: the arm expected to win      the load won
+arm_load, set in the load's     ``+plant=set``: the other picture's words       arm in the load's cycle: STATUS
+cycle                           expected                                        0004, words ...
+ring_reset, flag kept           RTL copy whose TOTALS_STABLE is cleared while   STATUS 0004 after a ring reset
+                                ``ring_rst_n`` is low                           that followed TOTALS_ARM
+ring_reset, flag kept           ``+plant=stable``: the flag expected inverted   STATUS 0404 after a ring reset
+                                                                                that followed TOTALS_ARM
+ready_points, four-beat rule    ``+plant=skid``: three beats allowed            4 beats presented since lvl_ready
+                                                                                fell
+ready_points, beats             RTL copy whose read-out tags advance only       macroblock 41 beat 0: expected
+                                while ``lvl_ready`` is high                     ...
+ready_points, beats             ``+plant=beat``: one expected bit inverted      macroblock 35 beat 184: expected
+                                                                                ...
+settings_change, totals         ``+plant=total``: TOTAL_ZIGZAG_LO expected one  register 008 reads 1784, picture
+                                higher                                          1 has 1785
+bist_between, BIST              ``+plant=bist``: a stuck cell in the field      BIST_FAIL: register 010 reads
+                                reciprocal memory                               0200
+reset_mid_mb, beats after a     ``+plant=beat +plant_beat=4000``                macroblock 47 beat 160: expected
+reset                                                                           ...
+``make sim-more``               the arm-wins RTL copy; a configuration without  1 of 6 runs failed; the list
+                                the bench                                       could not be read
+``make sim-more-planted``       a planted line without a plant                  1 of 1 planted runs missed
+==============================  ==============================================  ==================================
 
 Not covered
 -----------
@@ -863,9 +1057,15 @@ Not covered
   load (ring resets fall inside single accesses).
 * The closing guard of release 1.1's ECO stage was never planted. The
   metal-only stage of release 1.2 uses the route guard below, which was.
-* TOTALS_ARM in the cycle of a load, at the ports (above).
-* ``TOTALS_STABLE`` across a ring reset. The interface note says that a
-  ring reset leaves it and the totals alone, and no run reads it around one.
+* The second bench places traffic where clock gates close and open, and
+  checks the ports. It does not look at a gate, so a gate that stays open
+  longer than it needs to goes unseen.
+* ``lvl_ready`` low in exactly the cycle of a decision is not placed from
+  the ports. The long stalls of ready_points cover decisions made while
+  ``lvl_ready`` is low.
+* A CONTROL write performed one cycle ahead of a NEXT_SETTINGS write would
+  hide an arm that wins over a load in arm_load, since the run takes the
+  distance between a read and a write from NEXT_SETTINGS.
 * In the totals sweep the high words and TOTAL_MBS of pictures 4 and 5 are
   equal, so the words cannot tell an end just before TOTAL_ZIGZAG_HI from
   one just after it, nor place an end among the last three reads. The spans
