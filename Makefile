@@ -173,7 +173,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	$(MAKE) scan-shift reset-x check-em equiv-final power-breakdown
+	$(MAKE) scan-shift reset-x check-em equiv-final power-breakdown exception-record
 
 # KIT'S EXTRA DRC RULES
 # The extra rules run on one core and did not finish on the whole die in two hours, so they run on

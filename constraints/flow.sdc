@@ -10,6 +10,11 @@ create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 
 source [file join [file dirname [info script]] common.sdc]
 
+# SLEW
+# Nets of a few hundred microns behind a small driver reached 1.7 ns of slew, which the Liberty limit
+# (2.5 ns) allows but which costs up to a nanosecond at sign-off. The layout buffers them below 0.8 ns.
+set_max_transition 0.8 [current_design]
+
 # STREAMS
 source [file join [file dirname [info script]] streams.sdc]
 

@@ -55,8 +55,12 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/hooks/post_cts.tcl
 # Timing is repaired in the hook, once the macro branch stands and the constraints are read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC ?= $(PROJECT_DIR)/constraints/flow.sdc
-# Hold into the SRAMs needs margin at every corner.
-export HOLD_SLACK_MARGIN = 0.1
+# Hold into the SRAMs needs margin at every corner. The flow's own extraction reads setup about 0.45 ns
+# better than sign-off's on long two-unit paths, and hold into the level buffers 0.05 ns better.
+export HOLD_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.3
+# Sign-off's slow corner extracts 12% more capacitance than the flow, and the SRAMs' outputs allow 64 fF.
+export CAP_MARGIN = 20
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

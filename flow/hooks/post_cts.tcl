@@ -1,5 +1,5 @@
 set block [ord::get_db_block]
-set lead_aim 0.8
+set lead_aim 1.0
 set lead_tolerance 0.05
 
 proc mean_arrival {pins} {
@@ -24,8 +24,10 @@ proc lead_of {register_pins macro_pins} {
 
 # MACRO CLOCK BRANCH
 # The macro clock pins hang on a tree of their own from the clock port. Its late arrival at the slow
-# corner must lead the registers' mean by 0.8 ns, which covers the macros' write-side hold and leaves
-# the same margin for DOUT capture. Buffers ahead of the shorter branch even out what the two trees miss.
+# corner must lead the registers' mean by 1.0 ns. The lead is setup time for DOUT capture and hold time
+# for the macros' inputs, and both were short at 0.8 ns once the capture and held level registers sat
+# behind gates, while DOUT capture kept 0.19 ns of hold at the fast corner. Buffers ahead of the shorter
+# branch even out what the two trees miss.
 set clock_names [lsort -unique [lmap record $::macro_clock_pins {lindex $record 1}]]
 if {[llength $clock_names] != 1} {
   error "macro clock pins come from [llength $clock_names] nets: $clock_names"
