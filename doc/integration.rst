@@ -299,6 +299,14 @@ on ``ring_clk``. The clock gates' test enable is ``scan_en`` or
 ``test_mode``, and ``test_mode`` stays high in test, so the gates stay open
 when ``scan_en`` falls for capture.
 
+Release 2.0 puts 30 clock gates in front of most registers (the plan, section
+Clock gating). Because ``test_mode`` opens every gate, a scan capture never
+sees a gate closed, and a functional enable stuck at 0 or 1 is not detected by
+scan patterns. A stuck-at-0 stops its unit in function; a stuck-at-1 only
+costs power. The project has no ATPG of its own, and the chip's pattern set
+should count these enables as not covered, or the chip's test program should
+add a functional check.
+
 Memory BIST is started over the ring with BIST_START in the drained state, and
 runs March C- on all twelve SRAMs in 2,824 ``clk`` cycles. The result is read
 over the ring (STATUS and BIST_FAIL) and is also given on ``bist_done`` and

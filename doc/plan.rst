@@ -366,13 +366,14 @@ paths at the tester's period and the scan enable net itself (port to every
 flop's scan enable, against both clocks) are all timed.
 
 The macros' CLK and BIST_CLK pins are never gated, and hang on a branch of the
-``clk`` tree about 0.8 ns ahead of the register sinks. This covers the macros'
-write-side hold (0.85 to 1.03 ns at the slow corner, against about 0.35 ns of
-clock to Q) and adds the same margin to the DOUT capture registers, whose
-data arrive 5.3 to 5.5 ns after the macro clock. Each path's datapath flops
-sit behind a clock gate that is open while the path holds a macroblock, the
-BIST engine's behind one that is open while it runs, and most other registers
-behind gates of their own (below).
+``clk`` tree about 1.0 ns ahead of the register sinks at the slow corner. The
+lead is the macros' input hold margin (0.85 to 1.03 ns of hold at the slow
+corner, against about 0.35 ns of clock to Q) and the setup margin of the DOUT
+capture registers, whose data arrive 5.3 to 5.6 ns after the macro clock.
+DOUT capture keeps about 0.12 ns of hold at the fast corner with this lead.
+Each path's datapath flops sit behind a clock gate that is open while the path
+holds a macroblock, the BIST engine's behind one that is open while it runs,
+and most other registers behind gates of their own (below).
 
 Every crossing between ``clk`` and ``ring_clk`` is a two-flop synchronizer
 (``hs_req``, ``hs_ack``, ``bist_done``) or a held register read only after
@@ -619,83 +620,16 @@ limit at 1.25 times peak power, is 56% at peak power. Peak power is that of
 the testbench's workload run (full-rate noise video at the finest quantiser
 step, both paths and the read-out busy).
 
-Release 1.1 ECO
----------------
-
-Release 1.1 adds ``frame_pred_frame_dct`` as a functional ECO on release
-1.0's routed layout. Release 1.0 (commit aa49833) is rebuilt by its own
-Makefile from that commit's sources, which ``make release-1.0`` takes from the
-repository's history, and its DEF must equal run R08's byte for byte. We keep
-no netlist or database of it in the repository, since the flow repeats it
-exactly from the sources.
-
-The logic patch is computed from two synthesis netlists. A synthesis of the
-new RTL restructures adders and multipliers far from the change (1,969 of
-18,918 cone endpoints differ structurally), so the patch copies only the
-fan-in cones of the registers that the change touches: ``next_settings[5]``,
-``bank0[5]`` and ``bank1[5]`` (new), the read data bit 5, ``dec_field``,
-``lower_zigzag``, ``lower_alternate`` and the DC predictors, which follow the
-choice. A cone stops at registers, macros, ports and at any gate of the routed
-layout that already computes the same function. The old cones' gates that
-lose every load are removed. The equivalence checker proves the patched
-netlist against the new RTL, and sign-off proves the routed one again.
-
-The ECO stage then works on the routed database. Every start cell stays where
-it is, locked while new cells are legalised. New cells take filler sites near
-their connections under which no Metal1 or Metal2 signal wire passes, so that
-no existing wire has to move. The three new flops are scan flops with reset,
-on their register neighbours' clock and reset nets, stitched into the nearest
-chain. Only the nets whose pins changed are routed again, with every other net
-held as fixed metal, and timing repair touches new cells only. TopMetal1 and
-the grid are not touched. Sign-off's frozen check compares the result with the
-start layout.
-
-Release 1.2 ECO
----------------
-
-Release 1.2 adds ``TOTALS_STABLE`` and ``TOTALS_ARM`` in metal alone, on
-release 1.1's routed layout and its spare cells. Release 1.1 (commit 1071d6a)
-is rebuilt by its own Makefile, which rebuilds release 1.0 in turn, and its
-DEF must equal run R11's byte for byte. Every base layer stays as it was: no
-cell is added, removed, moved or resized, and the fillers stay.
-
-The logic patch is cut from a synthesis of the new RTL at nets of release
-1.1's routed netlist that compute the same function. Both netlists are
-simulated over 262,144 random patterns with the same values on registers,
-ports and macro outputs, half of them in batches where every input leans the
-same way so that a full address compare still occurs. A register whose data
-function differs, or that is new, is a target. For each target we take the
-smallest set of release nets (and the new register's output) over which the
-new function is a function at all, and map it onto the spare types with the
-fewest gates. The equivalence checker then proves the patched netlist against
-the new RTL, so a wrong choice of nets cannot pass. Each patch cell takes the
-free spare of its type that is nearest its connections, each connection
-weighed by the slack of its path in release 1.1's timing.
-
-The ECO stage cuts the used spare inputs from their ties, connects them, and
-hangs the spare flop on the nearest leaf of the core clock tree, on the core
-reset and on ``scan_en``, and into the nearest scan chain of its clock. Only
-the patch's nets, the nets that gained or lost a pin and the cut tie nets are
-routed, on the lowest top layer that routes them clean, with every other net
-held as fixed metal. The stage times the layout as sign-off does, with the
-LEF's cut resistances, one mode and corner at a time.
-
-The change took one flop and five gates (nor2, inv, o21ai and two mux2) from
-groups 8, 13 and 16, and left 332 of the 338 spare cells. A group holds one
-mux2, so the two came from two groups, and the patch's paths still have
-1.9 ns of setup slack. Spares whose tie nets have wire above Metal3 are passed
-over, and so are cut nets, clock leaves and chain nets with such wire where
-another serves, since a net whose pins change is routed again whole and its
-upper layers would change with it.
-
 Spare cells
 -----------
 
-The ECO stage also seeds spare cells, so that the next change can be made in
-metal alone. We size them at about one percent of the 33,834 logic cells,
-which gives 26 groups of 13 cells. Each group holds the gates that a small fix
-uses most, which are also the most common gates of the netlist, and two
-registers.
+The layout seeds spare cells after detailed placement, so that a later change
+can be made in metal alone. We size them at about one percent of the logic
+cells (without buffers, ties and physical cells), in groups of 13 cells. Each
+group holds the gates that a small fix uses most, which are also the most
+common gates of the netlist, and two registers. Release 1.2's change used an
+inverter, an o21ai, two mux2, a nor2 and a flop from this mix, so the mix
+stands.
 
 ===============================================  =========  ==========================
 cell                                             per group  use in a fix
@@ -708,10 +642,9 @@ sg13g2_buf_2                                     1          a long or loaded net
 sg13g2_sdfrbpq_1                                 2          a register bit with reset
 ===============================================  =========  ==========================
 
-The rows are cut into tiles of equal row area, 263 um apart, and each of the
-26 tiles with the most logic cells gets one group at the centre of its logic.
-The groups therefore follow the data flow, and a fix finds one within about
-190 um. Groups stay out of the keep-out, the quantizer regions, the soft
+The rows are cut into tiles of equal row area, and each of the tiles with the
+most logic cells gets one group at the centre of its logic, so the groups
+follow the data flow. Groups stay out of the keep-out, the quantizer regions, the soft
 blockages over the routing channels and the channels between facing macros.
 Every input is tied low through tie cells of at most eight loads, five per
 group, and every output is left open. Gates and ties are dont_touch; the flops

@@ -1,0 +1,81 @@
+Release notes
+=============
+
+Each release of Mauke-DCT is one commit whose layout was signed off by a
+clean ``make signoff`` run, and each earlier release can be rebuilt from its
+commit (``make release-1.0``, ``release-1.1``, ``release-1.2``). The run
+records are in ``runs/``, and ``runs/index.rst`` lists every run.
+
+Release 2.0
+-----------
+
+RELEASE_2_0_TEXT
+
+Release 1.2
+-----------
+
+Release 1.2 (commit 60e1366, signed off in run R16 at commit 56a8bdb) lets the
+host read the picture totals while pictures run. TOTALS_ARM (CONTROL bit 5)
+sets TOTALS_STABLE (STATUS bit 10), and a load of the totals or a core reset
+clears it, so a host that arms, reads the five TOTAL words and then STATUS
+knows whether a picture end interrupted the reads. STATUS still reads 0x0201
+after a core reset.
+
+The change went in as a metal-only ECO on release 1.1's routed layout, on its
+spare cells. No cell was added, removed, moved or resized, and the fillers
+stayed. Six spare cells were used (inverter, o21ai, mux2 and flop of group 13,
+mux2 of group 8, nor2 of group 16), 22 nets were routed again, and the masks
+Metal2 to Metal4 and Via1 to Via3 changed. Timing was unchanged: +0.195 ns
+setup (func and bist, slow corner), +0.069 ns hold (fast corner). Sign-off
+gave 31 passes with the frozen check 14 of 14 (R16), the release bars 32
+(R17), and the kit's extra DRC rules passed on 20 tiles (D03). Power at the
+workload was 89.08 mW. The records are ``runs/r16_metal_eco.rst`` and
+``runs/r17_release.rst``.
+
+The logic patch was cut from a synthesis of the new RTL at nets of release
+1.1's routed netlist that compute the same function, found by simulating both
+netlists over 262,144 patterns, and mapped onto the spare types with the
+fewest gates. The equivalence checker proved the patched netlist against the
+new RTL. Each patch cell took the free spare of its type nearest its
+connections, weighed by the slack of its path. The metal-only stage cut the
+used spares' inputs from their ties, hung the spare flop on the nearest leaf
+of the core clock tree and into the nearest scan chain, and routed only the
+changed nets with every other net held as fixed metal. Sign-off's frozen check
+compared the result with release 1.1's layout.
+
+Release 1.1
+-----------
+
+Release 1.1 (commit 1071d6a, signed off in run R11 at commit 019333b) adds the
+picture setting ``frame_pred_frame_dct`` (NEXT_SETTINGS bit 5). In a picture
+whose two fields are one instant the host sets it, and the block then codes
+every macroblock with frame DCT, sends the frame path's levels with
+``lvl_dct_type`` at 0, and counts the frame path alone in the totals.
+
+The change went in as a functional ECO on release 1.0's routed layout, which
+kept its ports, pins, outline, placement and clock tree and every unchanged
+wire. The same ECO seeded 26 groups of spare cells, and the shift mode began to
+time ``scan_en`` itself. The ECO's copied compare logic took the worst setup
+slack from +0.581 ns to +0.195 ns. Sign-off gave 31 passes with the frozen
+check (R11), the release bars 32 (R12), and the kit's extra DRC rules passed on
+20 tiles (D02). The records are ``runs/r11_eco.rst`` and
+``runs/r12_release.rst``.
+
+The patch copied the fan-in cones of the registers that the change touched
+from a synthesis of the new RTL, stopping at registers, macros, ports and any
+gate of the routed layout that already computed the same function, and the
+equivalence checker proved the patched netlist. The ECO stage kept every start
+cell in place, put new cells on filler sites under which no Metal1 or Metal2
+signal wire passed, and routed only the nets whose pins changed.
+
+Release 1.0
+-----------
+
+Release 1.0 (commit aa49833, signed off in run R08) is the first layout of the
+block, from RTL to GDS: one flat level of about 33,000 cells and twelve SRAMs
+in the frozen outline of 1,970.40 x 1,515.78 um. Sign-off gave 31 passes
+(R08), the release bars passed with all three planted faults caught (R09,
+R10), and the kit's extra DRC rules passed on 20 tiles (D01). Worst setup
+slack was +0.581 ns (func and bist, slow corner) and hold +0.069 ns (fast
+corner). The records are ``runs/r08_closure_run.rst`` and
+``runs/r09_release.rst``.
