@@ -42,8 +42,9 @@ module level_store
   // Elements idx and idx + 8 share a word and arrive eight cycles apart, so
   // the level with idx[3] at 0 is held and the word is written whole with its
   // partner. The first element of a macroblock is never written, so the
-  // buffer index is taken from its register.
-  logic [11:0] held [8];
+  // buffer index is taken from its register. The held levels are a packed
+  // vector, so that they stay registers and no memory is inferred.
+  logic [7:0][11:0] held;
   logic        hold;
   logic        pair_write;
   logic        held_gclk;

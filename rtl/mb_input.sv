@@ -41,7 +41,7 @@ module mb_input
   } beat_t;
 
   // SKID BUFFER
-  beat_t      entry [2];
+  beat_t [1:0] entry;            // packed, so that no memory is inferred
   logic [1:0] count;
   logic [1:0] count_next;
   logic       write_ptr;
