@@ -1,5 +1,50 @@
 `timescale 1ns / 1ps
 
+// CLOCK GATE WATCH
+// The watch is bound into the kit's gate cell rather than reached by a path through the block,
+// because the mutant check builds a flattened copy in which each cell keeps its instance path as
+// one escaped name. The name is rebuilt from %m in either form.
+package gate_watch_pkg;
+
+  bit     counting = 1'b0;
+  longint edges [string];                // GCLK rising edges of each gate while counting
+
+endpackage
+
+module gate_watch (
+  input logic GCLK
+);
+
+  string name;
+
+  function automatic string gate_name(input string path);
+    string plain;
+    string tail;
+    int    start;
+    plain = "";
+    tail = ".u_cell.u_watch";
+    for (int index = 0; index < path.len(); index++)
+      if (path[index] != "\\" && path[index] != " ") plain = {plain, path.substr(index, index)};
+    start = 0;
+    for (int index = 0; index + 4 <= plain.len(); index++)
+      if (plain.substr(index, index + 3) == "dut.") begin
+        start = index + 4;
+        break;
+      end
+    return plain.substr(start, plain.len() - 1 - tail.len());
+  endfunction
+
+  initial begin
+    name = gate_name($sformatf("%m"));
+    gate_watch_pkg::edges[name] = 0;
+  end
+
+  always @(posedge GCLK) if (gate_watch_pkg::counting) gate_watch_pkg::edges[name]++;
+
+endmodule
+
+bind sg13g2_slgcp_1 gate_watch u_watch (.GCLK(GCLK));
+
 module mauke_dct_more_tb;
 
   // REGISTER MAP
@@ -1441,6 +1486,159 @@ module mauke_dct_more_tb;
     check_all_done();
   endtask
 
+  // RUN: CLOCK GATES
+  // Pictures 2 and 3 at full rate, with each gate's GCLK edges counted against clk over the read-out
+  // of macroblocks 3 to 10 of picture 2 and no ring access, then test_mode high, scan_en high and
+  // both low on the drained block. The bounds are the shares of the clock gate unit bench plus 15
+  // points, and 5% for gates that stay closed at full rate.
+  localparam int    PATH_GATES = 11;
+  localparam string PATH_GATE [PATH_GATES] = '{"u_cg", "u_cg_port", "u_cg_din", "u_cg_mx", "u_store.u_cg_held",
+                                               "u_mb0.u_cg", "u_mb1.u_cg", "u_tr.u_cg", "u_rc.u_cg", "u_lv0.u_cg",
+                                               "u_lv1.u_cg"};
+  localparam real   PATH_BOUND [PATH_GATES] = '{100.0, 77.7, 40.0, 5.0, 65.0, 27.5, 27.5, 5.0, 40.0, 27.5, 27.5};
+  localparam int    SHARED_GATES = 8;
+  localparam string SHARED_GATE [SHARED_GATES] = '{"u_input.u_cg_entry0", "u_input.u_cg_entry1",
+                                                   "u_input.u_cg_write", "u_decision.u_cg", "u_readout.u_cg_queue",
+                                                   "u_readout.u_cg", "u_ctrl.u_cg", "u_cg_mbist"};
+  localparam real   SHARED_BOUND [SHARED_GATES] = '{27.7, 27.5, 40.0, 17.5, 15.2, 66.2, 15.4, 5.0};
+  localparam real   CLOSED_BOUND = 5.0;
+  localparam int    GATE_COUNT = 2 * PATH_GATES + SHARED_GATES;
+  localparam int    WINDOW_FIRST = 3;    // output positions that open and close the workload window
+  localparam int    WINDOW_LAST = 11;
+  localparam int    PHASE_EDGES = 64;
+
+  real    gate_bound [string];
+  longint window_edges = 0;
+
+  always @(posedge clk) if (gate_watch_pkg::counting) window_edges++;
+
+  task automatic start_count();
+    @(negedge clk);
+    foreach (gate_watch_pkg::edges[name]) gate_watch_pkg::edges[name] = 0;
+    window_edges = 0;
+    gate_watch_pkg::counting = 1'b1;
+  endtask
+
+  task automatic stop_count();
+    @(negedge clk);
+    gate_watch_pkg::counting = 1'b0;
+  endtask
+
+  // The listed gates must be exactly those that the watch found.
+  task automatic list_gates();
+    int mark;
+    mark = errors;
+    for (int index = 0; index < PATH_GATES; index++) begin
+      gate_bound[{"u_frame.", PATH_GATE[index]}] = PATH_BOUND[index];
+      gate_bound[{"u_field.", PATH_GATE[index]}] = PATH_BOUND[index];
+    end
+    for (int index = 0; index < SHARED_GATES; index++) gate_bound[SHARED_GATE[index]] = SHARED_BOUND[index];
+    if (plant == "list") begin
+      gate_bound.delete("u_cg_mbist");
+      gate_bound["u_cg_bist"] = CLOSED_BOUND;
+    end
+    if (plant == "bound") gate_bound["u_readout.u_cg"] = CLOSED_BOUND;
+    if (plant == "opens") gate_bound["u_cg_mbist"] = 15.0;
+    foreach (gate_bound[name])
+      if (!gate_watch_pkg::edges.exists(name)) fail($sformatf("gate %s not found in the block", name));
+    foreach (gate_watch_pkg::edges[name])
+      if (!gate_bound.exists(name)) fail($sformatf("gate %s is not in the bench's list", name));
+    if (gate_watch_pkg::edges.num() != GATE_COUNT)
+      fail($sformatf("%0d gates found, %0d expected", gate_watch_pkg::edges.num(), GATE_COUNT));
+    step_end(mark, $sformatf("%0d clock gates found, each listed with its bound", gate_watch_pkg::edges.num()));
+  endtask
+
+  // Read-outs in the window from the level buffer of one path. Buffers are filled in turn from the
+  // first admission after reset, and lvl_dct_type names the path read.
+  function automatic int level_reads(input bit field, input int buffer);
+    int reads;
+    reads = 0;
+    for (int position = WINDOW_FIRST; position < WINDOW_LAST; position++)
+      if (position % 2 == buffer && out_mem[256 * expect_queue[position]][32] == field) reads++;
+    return reads;
+  endfunction
+
+  task automatic judge_workload();
+    int  mark;
+    real share;
+    bit  must_open;
+    mark = errors;
+    if (window_edges < 512 * (WINDOW_LAST - WINDOW_FIRST))
+      fail($sformatf("workload window of %0d cycles", window_edges));
+    foreach (gate_watch_pkg::edges[name]) begin
+      share = 100.0 * real'(gate_watch_pkg::edges[name]) / real'(window_edges);
+      $display("NOTE gate %s open %0.1f%% of %0d cycles", name, share, window_edges);
+      if (!gate_bound.exists(name)) continue;
+      if (share > gate_bound[name])
+        fail($sformatf("workload: gate %s open %0.1f%% of %0d cycles, bound %0.1f%%", name, share, window_edges,
+                       gate_bound[name]));
+      case (name)
+        "u_frame.u_lv0.u_cg": must_open = level_reads(1'b0, 0) > 0;
+        "u_frame.u_lv1.u_cg": must_open = level_reads(1'b0, 1) > 0;
+        "u_field.u_lv0.u_cg": must_open = level_reads(1'b1, 0) > 0;
+        "u_field.u_lv1.u_cg": must_open = level_reads(1'b1, 1) > 0;
+        default: must_open = gate_bound[name] > CLOSED_BOUND;
+      endcase
+      if (must_open && gate_watch_pkg::edges[name] == 0) fail($sformatf("workload: gate %s never opened", name));
+    end
+    for (int buffer = 0; buffer < 2; buffer++)
+      if (level_reads(1'b0, buffer) == 0 || level_reads(1'b1, buffer) == 0)
+        fail($sformatf("workload: level buffer %0d of a path is never read", buffer));
+    step_end(mark, $sformatf("full rate: every gate within its bound over %0d cycles", window_edges));
+  endtask
+
+  // With open set every gate passes every edge. With it clear only the skid entry at the input's
+  // write pointer does, since it loads whenever pp_ready is high; beats taken toggle the pointer.
+  task automatic gate_phase(input bit test, input bit scan, input bit open, input string what);
+    int     mark;
+    string  free_entry;
+    longint want;
+    mark = errors;
+    @(negedge clk);
+    test_mode = test;
+    scan_en = scan;
+    repeat (4) @(posedge clk);
+    start_count();
+    repeat (PHASE_EDGES) @(posedge clk);
+    stop_count();
+    if (window_edges != PHASE_EDGES) fail($sformatf("%s: %0d clk edges counted", what, window_edges));
+    free_entry = pp_ready === 1'b1 ? $sformatf("u_input.u_cg_entry%0d", beats_taken % 2) : "";
+    foreach (gate_watch_pkg::edges[name]) begin
+      want = open || name == free_entry ? window_edges : 0;
+      if (gate_watch_pkg::edges[name] != want)
+        fail($sformatf("%s: gate %s passed %0d of %0d clk edges", what, name, gate_watch_pkg::edges[name],
+                       window_edges));
+    end
+    if (open) step_end(mark, $sformatf("%s: every gate passes every clk edge", what));
+    else step_end(mark, $sformatf("%s: only the free skid entry's gate open", what));
+  endtask
+
+  task automatic test_gates();
+    load_case("pictures");
+    power_on();
+    list_gates();
+
+    // full rate
+    configure(2);
+    control(CMD_RELEASE);
+    push_picture(2);
+    follow_with(3);
+    wait_position_started(WINDOW_FIRST);
+    start_count();
+    wait_position_started(WINDOW_LAST);
+    stop_count();
+    judge_workload();
+    stop_in(1);
+    finish_entry(1);
+
+    // test enables on the drained block
+    gate_phase(plant != "test_mode", 1'b0, 1'b1, "test_mode high, scan_en low");
+    gate_phase(1'b0, plant != "scan_en", 1'b1, "scan_en high");
+    gate_phase(1'b0, plant == "idle", 1'b0, "test_mode and scan_en low");
+    reg_expect(REG_STATUS, ST_DRAINED, ST_DRAINED | ST_ERRORS, "after the test enables");
+    check_all_done();
+  endtask
+
   // ROUTINE PROCESS
   // The longer host sequences also run in a process of their own, for the same reason.
   localparam int DO_CONFIGURE = 0;
@@ -1571,6 +1769,7 @@ module mauke_dct_more_tb;
       "settings_change": test_settings_change();
       "bist_between": test_bist_between();
       "reset_mid_mb": test_reset_mid_mb();
+      "gates": test_gates();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
