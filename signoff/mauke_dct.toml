@@ -42,12 +42,13 @@ model = "tb/sram_models.sv"
 
 # SECOND TESTBENCH
 # Races of the totals read at the ports, and the points where idle units stop and start: back-pressure,
-# settings and matrices between pictures, BIST between pictures and both resets in mid-traffic.
+# settings and matrices between pictures, BIST between pictures and both resets in mid-traffic. The gates
+# run counts each clock gate's edges at full rate, with the test enables high and on the idle block.
 [[extra_bench]]
 top = "mauke_dct_more_tb"
 files = ["tb/sram_fault_pkg.sv", "tests/top/mauke_dct_more_tb.sv"]
 plusargs = ["+test=arm_load", "+test=ring_reset", "+test=ready_points", "+test=settings_change", "+test=bist_between",
-            "+test=reset_mid_mb"]
+            "+test=reset_mid_mb", "+test=gates"]
 
 # MODES
 [[mode]]
