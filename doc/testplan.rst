@@ -376,11 +376,13 @@ Second testbench
 
 ``mauke_dct_more_tb`` (``tests/top/mauke_dct_more_tb.sv``) is a second bench
 of the same block, written from the plan and the interface note and working
-through the ports alone. It places at the ports two rules of the totals read
-that the first bench cannot, and it puts traffic where the clock gates of
-release 2.0 will close and open: at the decision, the input, the read-out,
-the control unit, each path's own registers and the SRAM wrappers, and at
-the new access patterns of the reciprocal memory and the level buffers.
+through the ports, except in the gates run, which counts the edges of each
+clock gate (section Clock gates). It places at the ports two rules of the
+totals read that the first bench cannot, and it puts traffic where the clock
+gates of release 2.0 will close and open: at the decision, the input, the
+read-out, the control unit, each path's own registers and the SRAM wrappers,
+and at the new access patterns of the reciprocal memory and the level
+buffers.
 That release changes no port, register or timing at the ports, so the bench
 runs unchanged on today's RTL and on the new one. It reads the ``pictures``
 case and compares every level beat and every totals read with it.
@@ -483,13 +485,26 @@ the bench then checks that this edge took it.
        exact on the kept reciprocals, its first beat taken 163 to 204
        cycles after the reset, and its totals.
      - R3, plan section Resets and clock crossings
+   * - gates
+     - Pictures 2 and 3 at full rate, picture 3's settings written once
+       picture 2 has begun to come out, and no ring access from the first
+       beat out of picture 2's macroblock 3 to that of macroblock 11. Then,
+       on the drained block with no traffic, ``test_mode`` high, ``scan_en``
+       high, and both low, for 64 cycles each.
+     - The list of 30 gates, each gate's share of ``clk`` edges against its
+       bound, and every gate that traffic passes open at least once. Every
+       gate open at every edge with either test input high, and with both
+       low only the skid entry gate at the input's write pointer. Every beat,
+       and the totals of picture 3.
+     - plan section Clock gating
 
-The runs take 34,000 to 87,000 cycles each. In Verilator all six take
-2.9 s of processor time after a build of about 25 s, and ``make
-bench-more`` takes about ten seconds with the planted runs. With the bench
-listed, the coverage check passed with 99.5% of lines and 98.6% of
-branches, which the first bench reaches alone, and the mutant check gave the
-draw's verdicts of before: 29 of 30 and 18 of 20, with 9, 93 and 96 left.
+The runs take 19,000 to 87,000 cycles each. In the mutant check's Verilator
+build the seven take 4.0 s of processor time, 0.2 s of it the gates run, and
+``make bench-more`` takes about 40 s with the 14 planted runs. With the
+bench listed, the coverage check passed with 99.5% of lines and 98.6% of
+branches (99.5% and 97.5% for the first bench alone). When the bench was
+first listed, before the gates run, the mutant check gave the draw's
+verdicts of before: 29 of 30 and 18 of 20, with 9, 93 and 96 left.
 
 The ports do not show the cycle in which the core performs an access or
 loads the totals, but the interface note fixes the outcome wherever either
@@ -598,6 +613,66 @@ gate                                open
 ``u_ctrl.u_cg``                     0.4%
 ``u_cg_mbist``                      0.0%
 ==================================  ==========
+
+The gates run of the second testbench judges the same gates in the whole
+block, on case data, through the gates' own clocks. A watch module is bound
+into the kit's gate cell ``sg13g2_slgcp_1`` and counts the rising edges of
+its ``GCLK``. It is bound to the cell rather than reached by a path through
+the block, because the mutant check builds a flattened copy of the block in
+which each cell keeps its instance path as one escaped name. The watch takes
+the gate's name from ``%m`` in either form, and the run fails unless the
+gates found are exactly the 30 that the bench lists.
+
+The run codes pictures 2 and 3 at full rate and counts each gate's edges
+against the ``clk`` edges from the first beat out of picture 2's macroblock 3
+to that of its macroblock 11 (4,096 cycles), with no ring access in between.
+It fails if a gate's share is above its bound, or if a gate that traffic
+passes never opens. The bound is the unit bench's share plus 15 points, and
+5% for the gates that stay closed at full rate (matrix port, transpose
+wrapper and BIST engine). The full-rate gates of the paths have a bound of
+100%, so only their opening is judged. A level buffer's gate opens only when
+the read-out reads that buffer, so its share follows the decisions. The
+buffers are filled in turn from the first admission after the reset and
+``lvl_dct_type`` names the path read, so the bench knows which buffers the
+window reads. Each of the four is read at least once (the frame buffers once
+and the field buffers three times), which the run also checks, and each of
+their gates must open.
+
+======================================  ==========  =========  =======
+gate                                    unit bench  gates run  bound
+======================================  ==========  =========  =======
+``u_frame.u_cg``, ``u_field.u_cg``      100.0%      100.0%     100.0%
+``u_*.u_cg_port``                       62.7%       62.7%      77.7%
+``u_*.u_cg_din``                        25.0%       25.0%      40.0%
+``u_*.u_cg_mx``                         0.0%        0.0%       5.0%
+``u_*.u_store.u_cg_held``               50.0%       50.0%      65.0%
+``u_*.u_mb0.u_cg``, ``u_mb1.u_cg``      12.5%       12.5%      27.5%
+``u_*.u_tr.u_cg``                       0.0%        0.0%       5.0%
+``u_*.u_rc.u_cg``                       25.0%       25.0%      40.0%
+``u_frame.u_lv0.u_cg``, ``u_lv1.u_cg``  12.5%       6.2%       27.5%
+``u_field.u_lv0.u_cg``, ``u_lv1.u_cg``  12.5%       18.8%      27.5%
+``u_input.u_cg_entry0``                 12.7%       12.5%      27.7%
+``u_input.u_cg_entry1``                 12.5%       12.5%      27.5%
+``u_input.u_cg_write``                  25.0%       25.0%      40.0%
+``u_decision.u_cg``                     2.5%        2.5%       17.5%
+``u_readout.u_cg_queue``                0.2%        0.2%       15.2%
+``u_readout.u_cg``                      51.2%       51.2%      66.2%
+``u_ctrl.u_cg``                         0.4%        0.4%       15.4%
+``u_cg_mbist``                          0.0%        0.0%       5.0%
+======================================  ==========  =========  =======
+
+After the drain both resets stay inactive and no traffic is sent. The test
+inputs are changed at a falling edge of ``clk``, and four edges later 64
+edges are counted in each of three phases:
+
+* ``test_mode`` high and ``scan_en`` low, where every gate must pass every
+  edge,
+* ``scan_en`` high and ``test_mode`` low, with the same rule,
+* both low, where no gate may pass an edge but the skid entry gate at the
+  input's write pointer, which passes every edge while ``pp_ready`` is high.
+  The bench takes the pointer from the parity of the beats taken.
+
+A STATUS read after the phases must show DRAINED and no error.
 
 Interpretations
 ---------------
@@ -802,7 +877,7 @@ the paths' matrix ports as well, the check caught 26 of 30 (bar 26) and 16 of
   Every register behind a gate keeps its own load condition, so an extra
   clock edge loads nothing new and no port changes.
 * 18 holds ``test_mode`` out of ``test_en``, which changes the gates only
-  while ``test_mode`` is high. No run drives it (see Not covered).
+  while ``test_mode`` is high, and no run drove ``test_mode``.
 * 11, 93 and 97 are mutants 9, 93 and 96 above.
 
 These are the changes that the draw before the last three gates left, some
@@ -811,6 +886,20 @@ under new numbers (18 and 105 were 19 and 104). Its mutant 109, which loaded
 drawn. Mutant 21 (``idx[3]`` stuck at 1 in the level store's ``hold``, so no
 level is held) and mutant 102 (the matrix port gate open only while the core
 reset holds) fall in the new gates and are caught.
+
+**Gates run.** The second testbench's gates run catches the five gate
+mutants, so that on the same draw the check catches 29 of 30 and 18 of 20,
+with 11, 93 and 97 left. Each fails the run at its first check:
+
+=======  ==========================================================================
+mutant   first error
+=======  ==========================================================================
+7        ``u_field.u_lv1.u_cg`` open 100.0% of 4,096 cycles at full rate, bound 27.5%
+14       ``u_field.u_tr.u_cg`` open 100.0% at full rate, bound 5.0%
+18       with ``test_mode`` high, 29 gates pass no edge (all but the free skid entry's)
+94       every gate open at full rate, 28 of them above their bounds
+105      ``u_cg_mbist`` open 100.0% at full rate, bound 5.0%, and open on the idle block
+=======  ==========================================================================
 
 Checks seen to fail
 -------------------
@@ -1039,6 +1128,22 @@ reset                                                                           
 ``make sim-more``               the arm-wins RTL copy; a configuration without  1 of 6 runs failed; the list
                                 the bench                                       could not be read
 ``make sim-more-planted``       a planted line without a plant                  1 of 1 planted runs missed
+gates, gate list                ``+plant=list``: ``u_cg_mbist`` listed as       gate u_cg_bist not found in the
+                                ``u_cg_bist``                                   block
+gates, bounds                   ``+plant=bound``: the read-out's gate given     workload: gate u_readout.u_cg
+                                the closed bound                                open 51.2% of 4096 cycles, bound
+                                                                                5.0%
+gates, opening                  ``+plant=opens``: the BIST engine's gate        workload: gate u_cg_mbist never
+                                expected to open                                opened
+gates, ``test_mode``            ``+plant=test_mode``: ``test_mode`` left low    test_mode high, scan_en low: gate
+                                in its phase                                    u_cg_mbist passed 0 of 64 clk
+                                                                                edges
+gates, ``scan_en``              ``+plant=scan_en``: ``scan_en`` left low in     scan_en high: gate u_cg_mbist
+                                its phase                                       passed 0 of 64 clk edges
+gates, idle block               ``+plant=idle``: ``scan_en`` left high in the   test_mode and scan_en low: gate
+                                last phase                                      u_cg_mbist passed 64 of 64 clk
+                                                                                edges
+gates, all checks               mutants 7, 14, 18, 94 and 105                   section Mutants
 ==============================  ==============================================  ==================================
 
 Not covered
@@ -1047,8 +1152,9 @@ Not covered
 * Faults in two macros at once, and faults of other kinds (such as
   transition or read-disturb faults). The bench plants no fault in the upper
   half of a reciprocal word (above).
-* Scan shift and ``test_mode``. The inputs stay low, and the scan shift
-  simulation flushes every chain.
+* Scan shift. ``scan_in`` stays low, and the scan shift simulation flushes
+  every chain. ``test_mode`` and ``scan_en`` rise only in the gates run, on
+  the drained block, where the gates alone are judged.
 * ``ROW_BITS`` other than the built value. The cases are written for the
   package's value.
 * A ring of more than one node. Hop handling is checked on single frames.
@@ -1057,9 +1163,10 @@ Not covered
   load (ring resets fall inside single accesses).
 * The closing guard of release 1.1's ECO stage was never planted. The
   metal-only stage of release 1.2 uses the route guard below, which was.
-* The second bench places traffic where clock gates close and open, and
-  checks the ports. It does not look at a gate, so a gate that stays open
-  longer than it needs to goes unseen.
+* The gates run bounds each gate's share in one full-rate window and on the
+  idle block. A gate that opens more than it needs but stays within its
+  15-point margin, or only under back-pressure, BIST, a matrix load or a
+  reset, goes unseen.
 * ``lvl_ready`` low in exactly the cycle of a decision is not placed from
   the ports. The long stalls of ready_points cover decisions made while
   ``lvl_ready`` is low.
