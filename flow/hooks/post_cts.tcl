@@ -33,25 +33,35 @@ if {[llength $clock_names] != 1} {
   error "macro clock pins come from [llength $clock_names] nets: $clock_names"
 }
 set clock_net [$block findNet [lindex $clock_names 0]]
+# The macro branch's root copies the register tree's root buffer. Where the tree builder put an inverter
+# at the root, the branch takes the largest buffer, at the same place.
 set root_master {}
+set root_place {}
 foreach iterm [$clock_net getITerms] {
   set master [[$iterm getInst] getMaster]
-  if {[$iterm isInputSignal] && [get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer]} {
-    set root_master [$iterm getInst]
+  if {![$iterm isInputSignal] || [$master isBlock] || ![string match clkbuf_* [[$iterm getInst] getName]]} {
+    continue
+  }
+  set root_place [[$iterm getInst] getLocation]
+  if {[get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer]} {
+    set root_master $master
   }
 }
-if {$root_master eq ""} {
-  error "no buffer of the tree hangs on [$clock_net getName]"
+if {$root_place eq ""} {
+  error "no cell of the tree hangs on [$clock_net getName]"
 }
-set ::root_cell [[$root_master getMaster] getName]
+if {$root_master eq ""} {
+  set root_master [[ord::get_db] findMaster sg13g2_buf_16]
+}
+set ::root_cell [$root_master getName]
 set ::branch_delays {clk_macro 0 clk_register 0}
 
 set macro_net [odb::dbNet_create $block clk_macro]
 $macro_net setSigType CLOCK
-set macro_root [odb::dbInst_create $block [$root_master getMaster] clk_macro_root]
+set macro_root [odb::dbInst_create $block $root_master clk_macro_root]
 [$macro_root findITerm A] connect $clock_net
 [$macro_root findITerm X] connect $macro_net
-$macro_root setLocation {*}[$root_master getLocation]
+$macro_root setLocation {*}$root_place
 $macro_root setPlacementStatus PLACED
 foreach record $::macro_clock_pins {
   [lindex $record 0] connect $macro_net
