@@ -16,14 +16,16 @@ proc is_gate {inst} {
   return [expr {![$master isBlock] && [$inst findITerm CLK] eq "NULL" && [$inst findITerm GCLK] eq "NULL"}]
 }
 
-# Returns the registers whose names begin with the unit's path, and every gate whose loads all lie
+# Returns the registers whose names begin with one of the paths, and every gate whose loads all lie
 # among them. Only registers keep their names in the flat netlist, so the unit's logic is found by its
 # fan-in.
 proc unit_cells {block path} {
   set members {}
   foreach inst [$block getInsts] {
-    if {[string match "$path.*" [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
-      dict set members $inst 1
+    foreach prefix $path {
+      if {[string match "$prefix.*" [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+        dict set members $inst 1
+      }
     }
   }
 
@@ -69,7 +71,7 @@ proc unit_cells {block path} {
 # Holds the cells of the unit to a box. Other cells stay out of it.
 proc unit_region {block path box} {
   set dbu [$block getDbUnitsPerMicron]
-  set name [string map {. _} $path]
+  set name [string map {. _} [lindex $path 0]]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}$box
@@ -90,7 +92,9 @@ proc unit_region {block path box} {
 # Each quantizer reads its reciprocal macro. The two macros face each other across the region east of
 # the keep-out, and each quantizer is held to its own half of the gap, under the west half of its
 # macro's pin edge. It then neither spreads round the far side of its macro nor fills the region, and
-# the east half stays free for the decision and the read-out.
+# the east half stays free for the decision and the read-out. The reciprocal wrapper's registers join
+# their quantizer's region, since its capture register otherwise spread round the far side of the
+# macro and one DOUT net came out over the macro's 64 fF limit.
 set frame_rc [$block findInst u_frame.u_rc.u_macro]
 set field_rc [$block findInst u_field.u_rc.u_macro]
 if {$frame_rc eq "NULL" || $field_rc eq "NULL"} {
@@ -102,7 +106,7 @@ set middle_y [expr {([$frame_box yMin] + [$field_box yMax]) / 2}]
 set x0 [$frame_box xMin]
 set x1 [expr {[$frame_box xMin] + [$frame_box getDX] / 2}]
 
-foreach path {u_frame.u_quant u_field.u_quant} box [list \
+foreach path {{u_frame.u_quant u_frame.u_rc} {u_field.u_quant u_field.u_rc}} box [list \
     [list $x0 $middle_y $x1 [expr {[$frame_box yMin] - $halo}]] \
     [list $x0 [expr {[$field_box yMax] + $halo}] $x1 $middle_y]] {
   unit_region $block $path $box
