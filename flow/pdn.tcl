@@ -12,11 +12,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # No ring and nothing on TopMetal2: the chip's taps land on TopMetal1 pads at the north and south edges.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-# Metal5 straps lie midway between two rails, ten rows apart for each net, because a strap that covers
-# a rail blocks the via stacks from the rails to TopMetal1. At 2.6 um a strap takes two rows of TopVia1
-# cuts and leaves the rails less of the current between TopMetal1 straps. Any wider, it comes closer
-# than the Metal5 spacing to the via stacks of the other net's rails.
-add_pdn_stripe -grid core -layer Metal5 -width 2.6 -pitch 37.8 -spacing 16.3 -offset 1.89
+# Metal5 straps lie midway between two rails, eight rows apart for each net, because a strap that
+# covers a rail blocks the via stacks from the rails to TopMetal1. At 2.6 um a strap takes two rows of
+# TopVia1 cuts. Any wider, it comes closer than the Metal5 spacing to the via stacks of the other net's
+# rails. The straps carry most of the current between TopMetal1 straps and the rails the rest; at ten
+# rows apart a VSS rail beside the north VSS pad reached the electromigration target.
+add_pdn_stripe -grid core -layer Metal5 -width 2.6 -pitch 30.24 -spacing 12.52 -offset 1.89
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -spacing 26.0 -offset 28.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
