@@ -520,6 +520,12 @@ gating check of the timing covers them.
   register, the input's framing state and stream handshake, the controller's
   status flags and request synchronizer, the paths' macroblock counters, and
   the ``in_reset`` and ``bist_seen`` flops.
+* At the workload (run R22) the path gates are open in 88.5% of cycles, the
+  held-level and read-out gates in about half, the buffer ports' in 55%, the
+  input's, write data's and reciprocal wrappers' in 11 to 22%, the level and
+  macroblock buffer wrappers' and the controller's in 8 to 13%, the decision
+  unit's in 2.3%, and the matrix port, transpose wrapper, read-out queue and
+  BIST gates in under 1%. The second testbench's gates run bounds each share.
 * Every gate's test enable is ``scan_en`` or ``test_mode``. Every gate is
   therefore open in shift and whenever ``test_mode`` is high, and a scan
   capture clocks every flop.
@@ -581,6 +587,38 @@ north edge, between the frame transpose and the level buffers, carries the
 ring, test and BIST pins. Macros keep at least 20 um of halo where they do
 not touch the die edge.
 
+Power
+-----
+
+Power is that of the testbench's sustained workload (full-rate noise video
+at the finest quantiser step, both paths and the read-out busy) on the final
+netlist with extracted parasitics, at the typical corner, as sign-off measures
+it. Release 1.2 drew 89.08 mW there, and release 2.0 must draw at most
+80.2 mW, 10% less, without giving up timing margin. Almost all of it is
+dynamic (leakage is 0.01 mW).
+
+The reductions follow the data flow. A path needs one reciprocal for each
+coefficient, and four coefficients in a row share a word, so the reciprocal
+memory is read 128 times a macroblock. A level word holds two levels, so the
+level buffers are written 256 times a macroblock. The transpose memory and the
+macroblock buffers already move each value once. Registers outside the paths'
+datapaths change in a few percent of cycles, so they sit behind clock gates
+(section Clock gating), and the clock tree behind a closed gate stops too.
+
+=====================  ===========  ===========  ====================================
+group                  release 1.2  release 2.0  why
+=====================  ===========  ===========  ====================================
+SRAMs                  25.70 mW     10.52 mW     reciprocal and level accesses
+flops                  37.88 mW     30.09 mW     30 gates, 96% of flops behind one
+clock tree             13.53 mW     9.90 mW      buffers behind closed gates stop
+logic                  11.96 mW     12.71 mW     slew repair adds buffers
+total                  89.08 mW     63.22 mW
+=====================  ===========  ===========  ====================================
+
+The release 1.2 figures are those of run R16 and the release 2.0 ones those
+of run R22. The grid is checked at the
+workload's power, since static drop and current are linear in it.
+
 Power grid
 ----------
 
@@ -593,8 +631,8 @@ edge, and the block has no TopMetal2 or TopVia2 shape.
 
 The final grid keeps the TopMetal1 straps and widens the rest:
 
-* core Metal5 straps 2.6 um at 37.8 um per rail, midway between two rails,
-  so that each TopVia1 array has two rows of cuts,
+* core Metal5 straps 2.6 um at 30.24 um (eight rows) per rail, midway
+  between two rails, so that each TopVia1 array has two rows of cuts,
 * macro Metal5 straps 2.2 um, and 4.4 um within 50 um of an edge that a pad
   strap lands on (16 TopVia1 cuts where the pad current enters),
 * a 20 um TopMetal1 bus along the south edge that joins the south VDD pad at
@@ -605,7 +643,9 @@ The final grid keeps the TopMetal1 straps and widens the rest:
 
 Before these changes the current of the straps under the keep-out came
 sideways over Metal5 and the Metal1 rails, and 463 elements were over the
-electromigration target (run R05). The bus stays at 20 um because TopMetal1
+electromigration target (run R05). The Metal5 straps were ten rows apart
+until release 2.0, whose layout put a VSS rail below the frame transpose
+macro, west of the north VSS pad, at 56.04% of its limit at peak (run R21). The bus stays at 20 um because TopMetal1
 needs slits above 30 um.
 
 VDD and VSS each enter at five TopMetal1 pads under the chip's TopMetal2

@@ -183,6 +183,25 @@ expects the shift run to fail on each.
 A missing input, a corner mismatch or a loaded net without parasitics stops
 the session as in the timing record.
 
+Release 2.0
+-----------
+
+``make signoff`` runs the same record on its own build. On run R22 (commit
+8351e64) the constraints are unchanged and the counts follow the netlist:
+the shift mode's crossing bound and hold false path now reach the SCE pins of
+5,530 ``clk`` flops and 86 ``ring_clk`` flops, since release 2.0 has 5,616
+scan flops (the 56 spare flops have their SCE tied). The reached total equals
+sign-off's figure again, 11,758 against 11,240 for release 1.2::
+
+    common.sdc:24  shift  max      106      SE=86 D=20          ring_clk=106
+    common.sdc:28  shift  max      5591     SE=5530 D=61        clk=5591
+    endpoints covered, summed over exceptions and modes  11746  11758
+    endpoints reached on either side, summed likewise    11758  11758
+
+Every SCE pin keeps an own-clock path from ``scan_en`` with no exception on
+it: worst setup +26.737 ns and hold +0.499 ns on the 5,530 ``clk`` pins, and
++28.607 ns and +0.466 ns on the 86 ``ring_clk`` pins, at the slow corner.
+
 Not checked
 -----------
 

@@ -44,6 +44,17 @@ R16     metal ECO, clean       +0.195          0         +0.069     --         0
 R17     release bars, views    +0.195          0         +0.069     --         0         675,490      SIGNOFF PASS at --release, 3 of 3
                                                                                                       faults caught; views read back
 D03     kit's extra DRC rules  --              --        --         --         0 extra   --           release 1.2's GDS: 20 tiles pass
+R18     power breakdown        +0.195          0         +0.069     --         --        675,490      release 1.2 at 89.08 mW; plan of
+                                                                                                      reductions at their causes
+R19     layout steps           +0.802          0         +0.099     --         --        --           power 89.28 to 64.79 mW in six
+                                                                                                      steps; closure settings
+R20     clean signoff          +0.802          0         +0.099     --         0         728,080      29 pass; RTL check stopped on two
+                                                                                                      inferred memories
+R21     clean signoff          +0.620          0         +0.107     --         0         721,800      SIGNOFF PASS, 30 checks; own EM
+                                                                                                      check fails at 56.04% of 56%
+R22     clean signoff          +0.841          0         +0.087     --         0         719,814      release 2.0: SIGNOFF PASS, 30 checks,
+                                                                                                      own checks pass, 63.22 mW (commit
+                                                                                                      8351e64); recorded
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
@@ -85,3 +96,13 @@ D03 (``d03_extra_drc.rst``) ran the kit's extra DRC rules on R16's GDS.
 ``exceptions.rst`` counts the endpoints that each timing exception covers on
 R16's layout, by mode, and explains why sign-off's figure rose from 514 to
 11,240 after release 1.0.
+
+Release 2.0 is a new layout from the RTL, made for peak power. R18
+(``r18_power_before.rst``) splits release 1.2's power at the workload by group
+and unit, counts each SRAM's accesses and the flops behind clock gates, and
+sets the plan. R19 (``r19_power_steps.rst``) gives power and timing at each
+step of the respin and the closure settings that followed from the paths.
+R20 (``r20_rtl_check.rst``) and R21 (``r21_em.rst``) are clean sign-off runs
+that stopped on the RTL check and on the project's electromigration check.
+R22 (``r22_release_2_0.rst``) is the signed-off run of release 2.0.
+
