@@ -11,21 +11,17 @@ Hand-off views
 
 ``make -j2 views`` builds the set into ``build/views`` from the layout of the
 last ``make signoff`` and from the outputs of that sign-off run. Every file
-below comes from that target. Release 1.2's set was built from run R16,
-whose layout is release 1.1's (run R11) with the TOTALS_STABLE change made in
-metal on six of its spare cells. Release 1.1 was release 1.0's layout (run
-R08) with the ``frame_pred_frame_dct`` ECO and 26 groups of spare cells
-(cells ``spare_*``, unused inputs tied low, unused outputs open), of which 332
-cells are still free. The block's ports, pins and outline are those of
-release 1.0, and release 1.2 changed no cell, so the abstract and the pin
-order are those of release 1.1.
+below comes from that target. Release 2.0's set was built from run R22, a new
+layout from the RTL in the same outline, with the ports, pins, pin order,
+keep-out, pads and grid of the earlier releases and 28 groups of spare cells
+(cells ``spare_*``, unused inputs tied low, unused outputs open). The core
+Metal5 straps are eight rows apart for each net, from ten.
 
 ===============================  ===========================================================
 file                             contents and origin
 ===============================  ===========================================================
-``mauke_dct.gds``                layout with the kit's cells and SRAMs merged in; the
-                                 ECO's GDS, merged as the flow merges its own, checked
-                                 to hold every SRAM with shapes
+``mauke_dct.gds``                layout with the kit's cells and SRAMs merged in by the
+                                 flow, checked to hold every SRAM with shapes
 ``mauke_dct.def``                routed layout, the DEF that sign-off read
 ``mauke_dct.odb``                routed database, read in by OpenROAD from that DEF
 ``mauke_dct.v``                  netlist with the scan chains, the two antenna diodes and
@@ -227,7 +223,7 @@ VDD and VSS each enter at five TopMetal1 pads, 4 x 10 um, three on the north
 edge and two on the south edge. The chip's TopMetal2 taps must land on them.
 The block's grid reaches no higher than TopMetal1, and sign-off's static IR
 analysis feeds the grid at these pads alone, at the power of the testbench's
-workload run (89.08 mW at the typical corner in run R16, the peak workload). The grid is
+workload run (63.22 mW at the typical corner in run R22, the peak workload). The grid is
 linear, so every drop and current at 1.25 times that power is 1.25 times the
 figure at peak.
 
@@ -235,38 +231,40 @@ figure at peak.
 net    pad centre (um)    peak (mA)    1.25x peak (mA)   drop below
                                                          the pad (mV)
 =====  =================  ===========  ================  ===========
-VDD    328.96, 1510.78    10.69        13.36             3.05
-VDD    988.96, 1510.78    11.01        13.76             2.32
-VDD    1648.96, 1510.78   14.43        18.04             5.94
-VDD    328.96, 5.00       22.38        27.98             1.37
-VDD    1288.96, 5.00      15.59        19.49             7.31
-VSS    298.96, 1510.78    12.22        15.28             5.16
-VSS    958.96, 1510.78    15.16        18.95             2.40
-VSS    1618.96, 1510.78   16.56        20.70             7.77
-VSS    298.96, 5.00       12.12        15.15             4.94
-VSS    1318.96, 5.00      18.06        22.57             12.04
+VDD    328.96, 1510.78    8.62         10.78             2.46
+VDD    988.96, 1510.78    8.27         10.33             1.60
+VDD    1648.96, 1510.78   8.43         10.54             3.44
+VDD    328.96, 5.00       17.90        22.38             1.10
+VDD    1288.96, 5.00      9.64         12.05             5.08
+VSS    298.96, 1510.78    9.80         12.25             4.15
+VSS    958.96, 1510.78    11.14        13.92             2.18
+VSS    1618.96, 1510.78   10.01        12.51             4.65
+VSS    298.96, 5.00       9.72         12.15             3.96
+VSS    1318.96, 5.00      11.89        14.86             8.29
 =====  =================  ===========  ================  ===========
 
 The drop below a pad is that of the nearest cell terminal, at peak power.
 
-=====  ===================  ===================  =========================
+=====  ===================  ===================  ====================================
 net    worst drop, peak     worst drop, 1.25x    place
-=====  ===================  ===================  =========================
-VDD    8.30 mV (0.69%)      10.38 mV (0.87%)     ``_47813_`` (704.12, 982.40)
-VSS    13.58 mV (1.13%)     16.98 mV (1.42%)     ``_50503_`` (786.10, 207.62)
-=====  ===================  ===================  =========================
+=====  ===================  ===================  ====================================
+VDD    6.25 mV (0.52%)      7.81 mV (0.65%)      ``clkbuf_3_2_0__00593_`` (689.04, 1164.75)
+VSS    10.22 mV (0.85%)     12.77 mV (1.06%)     ``_52254_`` (713.91, 222.75)
+=====  ===================  ===================  ====================================
 
 The specification allows 2% (24 mV) per rail at 1.25 times peak power. These
 drops are the block's own, from ideal pads. The chip's drop from its supply to
 the pads adds to them. If the 2% is counted at the cells, the chip may take
-13.6 mV on VDD and 7.0 mV on VSS at 1.25 times peak power.
+16.2 mV on VDD and 11.2 mV on VSS at 1.25 times peak power.
 
-Electromigration is worst on a VSS Metal1 rail segment at (359.54, 170.10),
-50.0% of the technology LEF's DC limit at peak and 62.4% at 1.25 times peak,
-against 70%. ``ir_em/report.txt`` and ``ir_em/em_by_layer.csv`` give the
-worst element of every layer. The report is written by
-``signoff/ir_em_report.py`` from sign-off's grid analysis, with the DEF and the
-technology LEF read as ``make check-em`` reads them.
+Electromigration is worst on a VSS Metal1 rail segment at (865.98, 1341.90),
+below the frame transpose macro, 55.8% of the technology LEF's DC limit at
+peak and 69.7% at 1.25 times peak, against 70%. The rail carries current
+between TopMetal1 straps there, and the chip's own grid does not change it.
+``ir_em/report.txt`` and ``ir_em/em_by_layer.csv`` give the worst element of
+every layer. The report is written by ``signoff/ir_em_report.py`` from
+sign-off's grid analysis, with the DEF and the technology LEF read as ``make
+check-em`` reads them.
 
 Placement at the top level
 --------------------------

@@ -52,7 +52,7 @@ figure, at 1.25 times peak          release 1.2       release 2.0
 ==================================  ================  ================
 static IR drop, VDD                 0.87%             0.65%
 static IR drop, VSS                 1.42%             1.06%
-electromigration, worst element     62.5% (VSS        69.8% (VSS
+electromigration, worst element     62.5% (VSS        69.7% (VSS
                                     Metal1)           Metal1)
 ==================================  ================  ================
 
