@@ -38,14 +38,14 @@ def reset_pin(path):
 
 # LAYOUT FAULT
 def narrow_strap(path):
-    # Half the width of the south VSS strap beside the pad at 1318.96 um, so that it carries about
-    # twice its share of the DC limit.
+    # A quarter of the width of the south VSS strap beside the pad at 1318.96 um, so that it carries
+    # about four times its share of the DC limit (29% of it at release 2.0's peak).
     text = open(path).read()
     strap = "NEW Metal5 4400 + SHAPE STRIPE ( 1282555 41780 ) ( 1970400 41780 )"
     if text.count(strap) != 1:
         sys.exit("plant: south VSS strap not found")
-    open(path, "w").write(text.replace(strap, strap.replace("4400", "2200")))
-    print("plant: south VSS Metal5 strap narrowed to 2.2 um")
+    open(path, "w").write(text.replace(strap, strap.replace("4400", "1100")))
+    print("plant: south VSS Metal5 strap narrowed to 1.1 um")
 
 
 def main():
