@@ -9,7 +9,30 @@ records are in ``runs/``, and ``runs/index.rst`` lists every run.
 Release 2.0
 -----------
 
-RELEASE_2_0_TEXT
+Release 2.0 (signed off in run R22 at commit 8351e64) is the block's first
+respin: a new layout from the RTL, made for peak power. Ports, registers,
+function and the 512 cycles a macroblock are those of release 1.2. Power at
+the workload fell from 89.08 mW to 63.22 mW (29.0% less), against a target of
+80.2 mW:
+
+* The reciprocal memory of each path is read once for four coefficients
+  (128 reads a macroblock, from 512), since four coefficients in a row use
+  one word.
+* The level buffers are written once for two levels (256 writes a macroblock
+  a path, from 512), with eight held levels in each path.
+* 30 clock gates stop the registers of idle units; 96% of the flops now sit
+  behind a gate.
+
+The design review of the change (rows P1 to P4 of the review table) turned
+the synchronizers and the other registers that sample every cycle back onto
+the free clock, counted a register's own clearing as a load condition, and
+had each gate's open share bounded by a testbench run. A second testbench
+shows at the ports that a totals load wins over TOTALS_ARM in one cycle and
+what TOTALS_STABLE does around a ring reset. Closure moved the macro clock
+branch's lead to 1.0 ns, bounded slew in the layout at 0.8 ns, and placed the
+core Metal5 straps every eight rows. Setup slack is +0.841 ns (release 1.2:
++0.195 ns) and hold +0.087 ns. The records are ``runs/r18_power_before.rst``,
+``runs/r19_power_steps.rst`` and ``runs/r22_release_2_0.rst``.
 
 Release 1.2
 -----------

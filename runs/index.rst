@@ -55,6 +55,12 @@ R21     clean signoff          +0.620          0         +0.107     --         0
 R22     clean signoff          +0.841          0         +0.087     --         0         719,814      release 2.0: SIGNOFF PASS, 30 checks,
                                                                                                       own checks pass, 63.22 mW (commit
                                                                                                       8351e64); recorded
+R23     release bars           +0.841          0         +0.087     --         0         719,814      30 pass; planted grid fault not
+                                                                                                      caught at the new peak
+R24     release bars, views    +0.841          0         +0.087     --         0         719,814      SIGNOFF PASS at --release, 3 of 3
+                                                                                                      faults caught (commit ff9c436);
+                                                                                                      views read back
+D04     kit's extra DRC rules  --              --        --         --         running   --           release 2.0's GDS, 20 tiles
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
@@ -104,5 +110,7 @@ sets the plan. R19 (``r19_power_steps.rst``) gives power and timing at each
 step of the respin and the closure settings that followed from the paths.
 R20 (``r20_rtl_check.rst``) and R21 (``r21_em.rst``) are clean sign-off runs
 that stopped on the RTL check and on the project's electromigration check.
-R22 (``r22_release_2_0.rst``) is the signed-off run of release 2.0.
+R22 (``r22_release_2_0.rst``) is the signed-off run of release 2.0, R23 and
+R24 (``r23_release.rst``) ran the release bars on its build, and D04
+(``d04_extra_drc.rst``) ran the kit's extra DRC rules on its GDS.
 
