@@ -469,8 +469,9 @@ clock gates.
        the synchronized request, any handshake state but idle, a command
        pulse and ``in_reset``, a flop set by the synchronized core reset.
      - ``test=reset_ring``, ``reset_cdc``, ``reset_core``; gate unit bench
-       (all outputs against an all-open copy); second bench, ring reset
-       alone and ring accesses after long idle spans
+       (all outputs against an all-open copy); second bench, ``ring_reset``
+       (ring resets alone in mid-traffic) and ``gates`` (the idle block's
+       gates closed, then ring accesses)
    * - P2
      - medium
      - A register that is assigned every cycle, such as ``lvl_valid``, also
@@ -481,8 +482,8 @@ clock gates.
        enable includes ``lvl_valid``). The plan's gate table gives every
        gate's enable terms and why they cover each load.
      - ``test=backpressure``; gate unit bench (outputs compared in every
-       cycle through stalls); second bench, stalls at every point of a
-       macroblock
+       cycle through stalls); second bench, ``ready_points`` (stalls after
+       chosen beats of every macroblock)
    * - P3
      - medium
      - Every register keeps its own load enable, so a gate enable stuck at 1
@@ -493,8 +494,9 @@ clock gates.
        unit bench fails if a gate never closes. No observation flop was
        added for the enables: the project has no ATPG of its own, and the
        gap in scan coverage is listed in the integration notes.
-     - gate unit bench (open share of every gate); integration notes, section
-       Test
+     - gate unit bench and the second bench's ``gates`` run (open share of
+       every gate against its bound, all gates open with ``test_mode`` or
+       ``scan_en``); integration notes, section Test
    * - P4
      - low
      - The change note gave under 7% of cycles for all gated units; at full

@@ -912,9 +912,15 @@ check                           bad input                                       
 ==============================  ==============================================  ==============================
 floorplan check                 a misplaced pin, a flipped macro, a broken      run R02
                                 chain
+floorplan check, frozen         a floorplan copy with 6,000 more flops (68.09%  commit 3e884ca, copies outside
+outline and spare flops         utilization); a placed copy with one            the repository
+                                decision flop's SCD cut (chain 3 broken, 790
+                                flops on no chain)
+power breakdown                 a sign-off folder without its activity or       ``make power-breakdown``
+                                power table stops the script                    (exit 1)
 scan shift simulation           scan enable of ``u_ctrl.admit_buf`` tied low    fault ``scan_enable_tied``
 four-state reset simulation     reset of ``u_input.count`` tied inactive        fault ``reset_dropped``
-electromigration script         south VSS Metal5 strap at half width            fault ``strap_narrowed``
+electromigration script         south VSS Metal5 strap at a quarter width       fault ``strap_narrowed``
                                                                                 (release runs)
 reciprocal capture proof        ``a_ren`` stuck at 0 instead of 1; the gate     every ``make formal``
                                 enable without ``a_capture``
