@@ -470,8 +470,8 @@ clock gates.
        pulse and ``in_reset``, a flop set by the synchronized core reset.
      - ``test=reset_ring``, ``reset_cdc``, ``reset_core``; gate unit bench
        (all outputs against an all-open copy); second bench, ``ring_reset``
-       (ring resets alone in mid-traffic) and ``gates`` (the idle block's
-       gates closed, then ring accesses)
+       (ring resets alone in mid-traffic); every run's matrix loads in the
+       drained state, where the control gate is closed until a request
    * - P2
      - medium
      - A register that is assigned every cycle, such as ``lvl_valid``, also
