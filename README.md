@@ -27,8 +27,9 @@ R24, after R23 had shown the planted grid fault too weak for the new peak), and
 built the hand-off set from it, with the IR and electromigration report at the
 new peak and the tap and pin list, and read its timing back within 2 ps of
 sign-off. CI (`.ci/run` on a clean clone with an empty HOME) passed at
-commit 8351e64 in 5 minutes. Later commits change documents, run records,
-tool log excerpts, the project's pending rows and that planted fault only.
+commit 8351e64 and again at 32019a6, in 5 minutes each. Commits after 8351e64
+change documents, run records, tool log excerpts, the project's pending rows
+and that planted fault only.
 
 Release 2.0 is a new layout from the RTL, made for peak power. The reciprocal
 memories are read once for four coefficients and the level buffers written
