@@ -60,7 +60,7 @@ R23     release bars           +0.841          0         +0.087     --         0
 R24     release bars, views    +0.841          0         +0.087     --         0         719,814      SIGNOFF PASS at --release, 3 of 3
                                                                                                       faults caught (commit ff9c436);
                                                                                                       views read back
-D04     kit's extra DRC rules  --              --        --         --         running   --           release 2.0's GDS, 20 tiles
+D04     kit's extra DRC rules  --              --        --         --         0 extra   --           release 2.0's GDS: 20 tiles pass
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,

@@ -64,7 +64,7 @@ R22 unless the last column says otherwise.
 | BIST passes on the final netlist | every bench run passes on the final netlist, BIST included | R22 gatesim |
 | cells about 32,000 (ceiling 64,000) | 35,400 in synthesis, 34,229 logic cells in the layout | R22 |
 | DRC (main rules), LVS, antenna | clean | R22 |
-| DRC, the kit's extra rules | not yet read on release 2.0's GDS (release 1.2: no marker on 20 tiles, D03) | D04 |
+| DRC, the kit's extra rules | no marker, run on 20 overlapping tiles of R22's GDS | D04 |
 | coverage 90% lines and branches; mutants 26 of 30, 14 of 20 | 99.5%, 98.6%, 29 of 30, 18 of 20 with both benches (R22); 99.5%, 97.5%, 28 of 30, 17 of 20 with the main bench alone at the release bars (R24) | R22, R24 |
 | every scan chain shifts; no control output unknown after reset | 8 chains of 790 and 86 flops pass; none unknown | R22 own checks |
 
