@@ -21,15 +21,14 @@ ended in `SIGNOFF PASS mauke_dct: 30 passed`, with the lock (limits, bench and
 cases) and the outline goal in. The scan shift, four-state reset,
 electromigration and routed-netlist equivalence checks passed on the same
 layout. `make release` on that build ended in `SIGNOFF PASS mauke_dct: 31
-passed` with all three planted faults caught and the record compared (run
-R24, after R23 had shown the planted grid fault too weak for the new peak), and
-`make -j2 views`
-built the hand-off set from it, with the IR and electromigration report at the
-new peak and the tap and pin list, and read its timing back within 2 ps of
-sign-off. CI (`.ci/run` on a clean clone with an empty HOME) passed at
-commit 8351e64 and again at 32019a6, in 5 minutes each. Commits after 8351e64
-change documents, run records, tool log excerpts, the project's pending rows
-and that planted fault only.
+passed` with all three planted faults caught and the record compared (run R24,
+after R23 had shown the planted grid fault too weak for the new peak), and
+`make -j2 views` built the hand-off set from it, with the IR and
+electromigration report at the new peak and the tap and pin list, and read its
+timing back within 2 ps of sign-off. CI (`.ci/run` on a clean clone with an
+empty HOME) passed at commit 8351e64 and again at 32019a6, in 5 minutes each.
+Commits after 8351e64 change documents, run records, tool log excerpts, the
+project's pending rows and that planted fault only.
 
 Release 2.0 is a new layout from the RTL, made for peak power. The reciprocal
 memories are read once for four coefficients and the level buffers written
@@ -37,9 +36,10 @@ once for two levels, 30 clock gates stop the registers of idle units, and the
 layout was closed again with the macro clock branch 1.0 ns ahead of the
 registers. Ports, registers, function and the 512 cycles a macroblock are
 those of release 1.2. Power at the workload fell from 89.08 mW (release 1.2,
-run R16) to 63.22 mW, 29.0% less, with the same testbench run, corner and command. The
-breakdown before and after is in `runs/r18_power_before.rst` and
-`runs/r22_release_2_0.rst`, and each step's gain in `runs/r19_power_steps.rst`.
+run R16) to 63.22 mW, 29.0% less, with the same testbench run, corner and
+command. The breakdown before and after is in `runs/r18_power_before.rst` and
+`runs/r22_release_2_0.rst`, and each step's gain in
+`runs/r19_power_steps.rst`.
 
 The RTL freeze was lifted for this release and set again at commit 3b5461d,
 the last RTL change, before the release run. The figures below are from run
