@@ -86,6 +86,23 @@ release-1.2:
 	    GIT_DIR=$(abspath $(shell git rev-parse --git-common-dir)) $(MAKE) -C $(R16_DIR)/src BUILD=$(R16_DIR)/build layout; fi
 	echo "$(RELEASE_1_2_DEF_SHA256)  $(R16_RESULTS)/6_final.def" | sha256sum --check
 
+RELEASE_2_0 = 8351e64
+RELEASE_2_0_DEF_SHA256 = f1a6f990d656b16d3b58e7b7de5b943f52269e17d9207f6e3b066f4facad4c2a
+R20_DIR = $(abspath $(BUILD))/release-2.0
+R20_RESULTS = $(R20_DIR)/build/flow/results/ihp-sg13g2/mauke_dct/base
+
+.PHONY: release-2.0
+release-2.0:
+	@git cat-file -e $(RELEASE_2_0)^{commit} 2> /dev/null || { echo "release-2.0: commit $(RELEASE_2_0) is not in this clone's history"; exit 1; }
+	@if [ "$$(cat $(R20_DIR)/src/.commit 2> /dev/null)" != "$$(git rev-parse $(RELEASE_2_0))" ]; then \
+	    rm -rf $(R20_DIR)/src && mkdir -p $(R20_DIR)/src && \
+	    git archive $(RELEASE_2_0) | tar -x -C $(R20_DIR)/src && git rev-parse $(RELEASE_2_0) > $(R20_DIR)/src/.commit; \
+	fi
+	@if echo "$(RELEASE_2_0_DEF_SHA256)  $(R20_RESULTS)/6_final.def" | sha256sum --check --status 2> /dev/null \
+	    && [ -f $(R20_RESULTS)/6_final.gds ]; then echo "release-2.0: layout of $(RELEASE_2_0) already built"; else \
+	    $(MAKE) -C $(R20_DIR)/src BUILD=$(R20_DIR)/build layout; fi
+	echo "$(RELEASE_2_0_DEF_SHA256)  $(R20_RESULTS)/6_final.def" | sha256sum --check
+
 # RELEASE 2.0 LAYOUT
 .PHONY: layout equiv-final
 layout: finish
