@@ -200,3 +200,269 @@ set swire [lindex [$cut_net getSWires] 0]
 odb::dbSBox_create $swire $top_layer $bar_left $bar_bottom $bar_right $bar_top STRIPE
 puts [format "Supply bar VSS x %.2f to %.2f, y %.2f to %.2f" {*}[lmap v [list $bar_left $bar_right $bar_bottom $bar_top] \
   {expr {$v / double($dbu)}}]]
+
+# EDGE MACROS BETWEEN PADS
+# A macro on the north or south edge with no pad over it gets its current from the core rows beside it,
+# where the standard-cell rails carry it sideways between the TopMetal1 straps. The frame transpose
+# macro's VSS feed put 0.25 mA on such a rail, 56% of its limit at the workload's peak. Each such macro
+# is fed from the pads directly, by a TopMetal1 bar to the nearest pad beyond its ends and by Metal5
+# bridges to the macro under the pad next to it.
+set edge_tolerance [expr {$dbu / 100}]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set metal5_spacing [$metal5 getSpacing]
+set pad_boxes {}
+foreach net_name {VDD VSS} {
+  foreach bpin [[$block findBTerm $net_name] getBPins] {
+    foreach box [$bpin getBoxes] {
+      set edge [expr {[$box yMax] >= [$die yMax] - $edge_tolerance ? "north" : "south"}]
+      lappend pad_boxes [list $net_name $edge [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+set edge_macros {}
+set pad_macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMax] >= [$die yMax] - $edge_tolerance} {
+    set edge north
+  } elseif {[$box yMin] <= [$die yMin] + $edge_tolerance} {
+    set edge south
+  } else {
+    continue
+  }
+  set covered 0
+  foreach pad $pad_boxes {
+    lassign $pad net pad_edge left right
+    if {$pad_edge eq $edge && $left < [$box xMax] && $right > [$box xMin]} {
+      set covered 1
+    }
+  }
+  if {$covered} {
+    lappend pad_macros [list $inst $edge]
+  } else {
+    lappend edge_macros [list $inst $edge]
+  }
+}
+
+# Outermost Metal5 strap of a net over a macro, next to the die edge.
+proc outer_strap {net inst edge layer} {
+  set box [$inst getBBox]
+  set best {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $layer || [$wire xMin] < [$box xMin] || [$wire xMax] > [$box xMax]
+          || [$wire yMin] < [$box yMin] || [$wire yMax] > [$box yMax]} {
+        continue
+      }
+      if {$best eq {} || ($edge eq "north" && [$wire yMax] > [lindex $best 3])
+          || ($edge eq "south" && [$wire yMin] < [lindex $best 1])} {
+        set best [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+  return $best
+}
+
+# Removes a net's vias that reach TopMetal1 in an area, with the rest of their stacks: the cuts below
+# and the Metal2 to Metal5 pieces between them.
+proc remove_via_stacks {net layer left bottom right top} {
+  set spots {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] || [$wire xMax] <= $left || [$wire xMin] >= $right || [$wire yMax] <= $bottom
+          || [$wire yMin] >= $top} {
+        continue
+      }
+      set via [$wire getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$wire getTechVia]
+      }
+      if {[$via getTopLayer] eq $layer} {
+        lappend spots [$wire getViaXY]
+      }
+    }
+  }
+  set piece_limit [expr {6 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        if {[$wire getViaXY] in $spots} {
+          odb::dbSBox_destroy $wire
+        }
+        continue
+      }
+      if {[[$wire getTechLayer] getName] in {Metal1 TopMetal1} || [$wire getDX] > $piece_limit
+          || [$wire getDY] > $piece_limit} {
+        continue
+      }
+      foreach spot $spots {
+        lassign $spot x y
+        if {$x >= [$wire xMin] && $x <= [$wire xMax] && $y >= [$wire yMin] && $y <= [$wire yMax]} {
+          odb::dbSBox_destroy $wire
+          break
+        }
+      }
+    }
+  }
+  return [llength $spots]
+}
+
+# NORTH BAR
+# The bar runs from the macro's first TopMetal1 strap of the pad's net to the pad's strap, above the
+# other net's last via over the macro, whose straps in its way end below it. On the south edge the VDD
+# bus already runs under the field transpose macro, and the VDD pads stand between it and both VSS pads.
+foreach record $edge_macros {
+  lassign $record inst edge
+  if {$edge ne "north"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set best {}
+  foreach pad $pad_boxes {
+    lassign $pad net_name pad_edge left right
+    if {$pad_edge ne "north"} {
+      continue
+    }
+    if {$left >= [$box xMax]} {
+      lassign [list [expr {$left - [$box xMax]}] [$box xMax] $left] gap from to
+    } elseif {$right <= [$box xMin]} {
+      lassign [list [expr {[$box xMin] - $right}] $right [$box xMin]] gap from to
+    } else {
+      continue
+    }
+    set blocked 0
+    foreach other $pad_boxes {
+      lassign $other other_name other_edge other_left other_right
+      if {$other_name ne $net_name && $other_edge eq "north" && $other_right > $from && $other_left < $to} {
+        set blocked 1
+      }
+    }
+    if {!$blocked && ($best eq {} || $gap < [lindex $best 0])} {
+      set best [list $gap $net_name $left $right]
+    }
+  }
+  if {$best eq {}} {
+    error "no north pad can feed [$inst getName] without crossing the other net's pads"
+  }
+  lassign $best gap bar_name bar_left bar_right
+  set bar_net [$block findNet $bar_name]
+  set cut_net [$block findNet [expr {$bar_name eq "VDD" ? "VSS" : "VDD"}]]
+
+  set upper_straps [dict create]
+  foreach swire [$bar_net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $top_layer || [$wire xMin] < [$box xMin] || [$wire xMax] > [$box xMax]} {
+        continue
+      }
+      set bar_left [expr {min($bar_left, [$wire xMin])}]
+      set bar_right [expr {max($bar_right, [$wire xMax])}]
+      if {![dict exists $upper_straps [$wire xMin]] || [$wire yMax] > [lindex [dict get $upper_straps [$wire xMin]] 3]} {
+        dict set upper_straps [$wire xMin] [list $swire [$wire xMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+
+  # The bar stays under 30 um wide, beyond which TopMetal1 needs slits.
+  set highest_via [lindex [lsort -integer -index 1 [top_vias $cut_net $top_layer [$box xMin] [$box xMax]]] end 1]
+  set bar_top [expr {[$die yMax] - $dbu}]
+  set bar_bottom [expr {max($highest_via + 2 * $spacing, $bar_top - 30 * $dbu)}]
+  if {$bar_top - $bar_bottom < 4 * $dbu} {
+    error "no room for the $bar_name bar above the $bar_name vias of [$inst getName]"
+  }
+
+  set cut_top [expr {$bar_bottom - $spacing}]
+  foreach swire [$cut_net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $top_layer || [$wire yMax] <= $cut_top
+          || [$wire xMax] <= $bar_left - $spacing || [$wire xMin] >= $bar_right + $spacing} {
+        continue
+      }
+      set box_left [$wire xMin]
+      set box_bottom [$wire yMin]
+      set box_right [$wire xMax]
+      odb::dbSBox_destroy $wire
+      if {$box_bottom < $cut_top} {
+        odb::dbSBox_create $swire $top_layer $box_left $box_bottom $box_right $cut_top STRIPE
+      }
+    }
+  }
+  set removed [remove_via_stacks $cut_net $top_layer [expr {$bar_left - $spacing}] $cut_top \
+    [expr {$bar_right + $spacing}] [$die yMax]]
+
+  dict for {x strap} $upper_straps {
+    lassign $strap swire left right top
+    if {$top < $bar_bottom} {
+      odb::dbSBox_create $swire $top_layer $left $top $right $bar_bottom STRIPE
+    }
+  }
+  odb::dbSBox_create [lindex [$bar_net getSWires] 0] $top_layer $bar_left $bar_bottom $bar_right $bar_top STRIPE
+  puts [format "Supply bar %s over %s x %.2f to %.2f, y %.2f to %.2f, %d via stacks of %s removed" $bar_name \
+    [$inst getName] {*}[lmap v [list $bar_left $bar_right $bar_bottom $bar_top] {expr {$v / double($dbu)}}] \
+    $removed [$cut_net getName]]
+}
+
+# MACRO BRIDGES
+# Across a channel of up to 40 um, the outermost Metal5 straps of each net on the macro and on its
+# neighbour under a pad are joined by a Metal5 bridge that covers both.
+set channel_limit [expr {40 * $dbu}]
+set bridge_overlap [expr {2 * $dbu}]
+foreach record $edge_macros {
+  lassign $record inst edge
+  set box [$inst getBBox]
+  foreach neighbour_record $pad_macros {
+    lassign $neighbour_record neighbour neighbour_edge
+    set other [$neighbour getBBox]
+    if {$neighbour_edge ne $edge} {
+      continue
+    }
+    if {[$other xMax] <= [$box xMin] && [$box xMin] - [$other xMax] <= $channel_limit} {
+      set west 1
+    } elseif {[$other xMin] >= [$box xMax] && [$other xMin] - [$box xMax] <= $channel_limit} {
+      set west 0
+    } else {
+      continue
+    }
+    foreach net_name {VDD VSS} {
+      set net [$block findNet $net_name]
+      set own [outer_strap $net $inst $edge $metal5]
+      set far [outer_strap $net $neighbour $edge $metal5]
+      if {$own eq {} || $far eq {}} {
+        error "no Metal5 $net_name strap on [$inst getName] or [$neighbour getName]"
+      }
+      if {$west} {
+        set left [expr {[lindex $far 2] - $bridge_overlap}]
+        set right [expr {[lindex $own 0] + $bridge_overlap}]
+      } else {
+        set left [expr {[lindex $own 2] - $bridge_overlap}]
+        set right [expr {[lindex $far 0] + $bridge_overlap}]
+      }
+      set bottom [expr {min([lindex $own 1], [lindex $far 1])}]
+      set top [expr {max([lindex $own 3], [lindex $far 3])}]
+      if {$top - $bottom > 10 * $dbu} {
+        error "the $net_name straps of [$inst getName] and [$neighbour getName] are too far apart to bridge"
+      }
+
+      set other_net [$block findNet [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]]
+      foreach swire [$other_net getSWires] {
+        foreach wire [$swire getWires] {
+          set shapes [expr {[$wire isVia] ? [$wire getViaBoxes] : [list $wire]}]
+          foreach shape $shapes {
+            if {[$shape getTechLayer] eq $metal5 && [$shape xMax] > $left - $metal5_spacing
+                && [$shape xMin] < $right + $metal5_spacing && [$shape yMax] > $bottom - $metal5_spacing
+                && [$shape yMin] < $top + $metal5_spacing} {
+              error "the $net_name bridge of [$inst getName] would touch [$other_net getName] at\
+                [expr {[$shape xMin] / double($dbu)}], [expr {[$shape yMin] / double($dbu)}]"
+            }
+          }
+        }
+      }
+      odb::dbSBox_create [lindex [$net getSWires] 0] $metal5 $left $bottom $right $top STRIPE
+      puts [format "Supply bridge %s from %s to %s x %.2f to %.2f, y %.2f to %.2f" $net_name [$inst getName] \
+        [$neighbour getName] {*}[lmap v [list $left $right $bottom $top] {expr {$v / double($dbu)}}]]
+    }
+  }
+}
