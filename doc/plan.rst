@@ -639,7 +639,14 @@ The final grid keeps the TopMetal1 straps and widens the rest:
   1/6 of the width to the VDD straps under the keep-out, which end at its
   edge and had no pad of their own,
 * a 3 um TopMetal1 bar along the keep-out's south edge that joins the VSS
-  straps under the keep-out to the full-height VSS strap west of it.
+  straps under the keep-out to the full-height VSS strap west of it,
+* a 15.5 um TopMetal1 VSS bar along the north edge from the frame transpose
+  macro's VSS straps to the north VSS pad at 1/2 of the width, above the
+  macro's last VDD via, with the VDD straps in its way ending below it,
+* Metal5 bridges across the 20 um channel between each transpose macro and
+  the macroblock buffer beside it, which join the two macros' outermost
+  straps of each net, so that the transpose macros draw from the pad straps
+  of the buffers at 1/6 of the width.
 
 Before these changes the current of the straps under the keep-out came
 sideways over Metal5 and the Metal1 rails, and 463 elements were over the
@@ -647,6 +654,18 @@ electromigration target (run R05). The Metal5 straps were ten rows apart
 until release 2.0, whose layout put a VSS rail below the frame transpose
 macro, west of the north VSS pad, at 56.04% of its limit at peak (run R21). The bus stays at 20 um because TopMetal1
 needs slits above 30 um.
+
+The transpose macros are the only macros on a pad edge with no pad over them,
+and each draws 3.8 mA per rail at 1.25 times peak, ten times a level buffer.
+In release 2.0 their straps reached no pad, so their current crossed the core
+rows below them, and a third of it ran in the Metal1 rails beside the Metal5
+straps (run R25). The bar and the bridges give them pad paths that stay on
+TopMetal1 and Metal5. On the south edge the VDD bus already runs under the
+field transpose macro, and the south VDD pads stand between it and both VSS
+pads, so its VSS is fed by the bridge alone. The bar is TopMetal1 only and
+moves no signal wire; the bridges lie over the channels' ends. Halving the
+core Metal5 straps after the change would have kept electromigration under
+the target but raised VDD drop above release 2.0's, so every strap stays.
 
 VDD and VSS each enter at five TopMetal1 pads under the chip's TopMetal2
 taps, three on the north edge (at 1/6, 1/2 and 5/6 of the width) and two on
