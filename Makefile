@@ -183,6 +183,24 @@ check-em:
 	    --tech-lef $(PLATFORM_LEF)/sg13g2_tech.lef --cell-lef $(filter-out %_tech.lef,$(FLOORPLAN_LEFS)) \
 	    --fraction 0.56
 
+# GRID CURRENTS
+# Pad and macro currents, the straps that feed each macro, the worst element per layer and the sideways
+# current by layer at 1.25 times the workload's peak, from the last sign-off run's grid analysis. The
+# lines cross the core rows east of each transpose macro (x 868, before the first VSS strap east of it)
+# and in the channel west of it (x 426), from the macro to the keep-out.
+GRID_DIR = $(BUILD)/checks/grid
+GRID_CUTS = 868:857:1378 426:850:1378 868:0:362 426:0:330
+GRID_TITLE ?= Grid currents
+
+.PHONY: grid-paths
+grid-paths:
+	@mkdir -p $(GRID_DIR)
+	$(PYTHON) flow/grid_paths.py --ir-dir $(EM_IR_DIR) --def $(EM_DEF) --power-table $(SIGNOFF_OUT)/power/instances.tsv \
+	    --tech-lef $(PLATFORM_LEF)/sg13g2_tech.lef --cell-lef $(filter-out %_tech.lef,$(FLOORPLAN_LEFS)) \
+	    $(foreach cut,$(GRID_CUTS),--cut $(cut)) --title "$(GRID_TITLE)" > $(GRID_DIR)/currents.txt \
+	    || { cat $(GRID_DIR)/currents.txt; exit 1; }
+	sed -n '/^Layers/,/^Metal1 rail/p' $(GRID_DIR)/currents.txt
+
 # FULL SIGN-OFF
 # The layout is rebuilt from the committed sources first; the project's own netlist, equivalence and
 # grid checks follow the command. SIGNOFF_FLAGS=--record renews runs/signoff.csv.

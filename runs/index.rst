@@ -114,3 +114,6 @@ R22 (``r22_release_2_0.rst``) is the signed-off run of release 2.0, R23 and
 R24 (``r23_release.rst``) ran the release bars on its build, and D04
 (``d04_extra_drc.rst``) ran the kit's extra DRC rules on its GDS.
 
+Release 2.1 is a metal-only grid change on release 2.0's routed database. R25
+(``r25_grid_paths.rst``) follows the grid current into the macros on R22's
+layout and sets the plan.
