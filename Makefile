@@ -18,6 +18,7 @@ FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
 include tools/tools.mk
 include tools/pnr.mk
 include tools/views.mk
+include tools/grid_eco.mk
 
 LAYOUT_LEFS = $(FLOORPLAN_LEFS)
 
@@ -102,6 +103,64 @@ release-2.0:
 	    && [ -f $(R20_RESULTS)/6_final.gds ]; then echo "release-2.0: layout of $(RELEASE_2_0) already built"; else \
 	    $(MAKE) -C $(R20_DIR)/src BUILD=$(R20_DIR)/build layout; fi
 	echo "$(RELEASE_2_0_DEF_SHA256)  $(R20_RESULTS)/6_final.def" | sha256sum --check
+
+# RELEASE 2.1 GRID ECO
+# Release 2.1 changes only the power grid, as a metal-only ECO on release 2.0's routed layout (make
+# grid-eco, in tools/grid_eco.mk). The comparison of the DEF files fails unless every cell, filler, pin,
+# blockage and connection is as at the start. It lists the signal nets that were routed again, as the
+# frozen check's exceptions in frozen_except.toml, and the layers whose DEF shapes changed.
+GRID_ECO_SUMMARIES = $(foreach step,grid route finish,$(GRID_ECO_RESULTS)/summary_$(step).txt) $(GRID_ECO_RESULTS)/step_times.txt
+
+.PHONY: grid-eco-compare grid-eco-self-test grid-eco-planted
+grid-eco-compare:
+	cat $(GRID_ECO_SUMMARIES) > $(GRID_ECO_RESULTS)/grid_eco_summary.txt
+	$(PYTHON) flow/eco/compare_def.py $(GRID_ECO_BASE)/6_final.def $(GRID_ECO_RESULTS)/6_final.def --grid \
+	    --summary $(GRID_ECO_RESULTS)/grid_eco_summary.txt --except-out $(GRID_ECO_RESULTS)/frozen_except.toml \
+	    > $(GRID_ECO_RESULTS)/grid_eco_report.txt; status=$$?; cat $(GRID_ECO_RESULTS)/grid_eco_report.txt; exit $$status
+
+# Release 2.0's own grid scripts, built again on its routed layout, must give its DEF exactly, with no
+# signal net routed again.
+GRID_SAME_DIR = $(abspath $(BUILD))/eco21-same
+GRID_SAME_RESULTS = $(GRID_SAME_DIR)/flow/results/ihp-sg13g2/mauke_dct/eco21
+
+grid-eco-self-test: release-2.0
+	mkdir -p $(GRID_SAME_DIR)
+	git show $(RELEASE_2_0):flow/pdn.tcl > $(GRID_SAME_DIR)/pdn.tcl
+	git show $(RELEASE_2_0):flow/hooks/post_pdn.tcl > $(GRID_SAME_DIR)/post_pdn.tcl
+	$(MAKE) grid-eco-stage grid-eco-final GRID_ECO_WORK=$(GRID_SAME_DIR)/flow \
+	    GRID_SCRIPT=$(GRID_SAME_DIR)/pdn.tcl GRID_POST_SCRIPT=$(GRID_SAME_DIR)/post_pdn.tcl
+	$(PYTHON) flow/eco/compare_def.py $(GRID_ECO_BASE)/6_final.def $(GRID_SAME_RESULTS)/6_final.def --grid --expect-same
+
+# The comparison must fail on a copy of the ECO's DEF in which one cell is moved by one site.
+GRID_PLANTED_DEF = $(BUILD)/checks/grid_eco/moved_cell.def
+
+grid-eco-planted:
+	mkdir -p $(dir $(GRID_PLANTED_DEF))
+	awk '/^COMPONENTS /{inside=1} inside && !done && match($$0, /\+ PLACED \( [0-9]+ /) {\
+	    split(substr($$0, RSTART, RLENGTH), word, " "); done=1;\
+	    $$0 = substr($$0, 1, RSTART - 1) "+ PLACED ( " word[4] + 480 " " substr($$0, RSTART + RLENGTH)} {print}' \
+	    $(GRID_ECO_RESULTS)/6_final.def > $(GRID_PLANTED_DEF)
+	$(PYTHON) flow/eco/compare_def.py $(GRID_ECO_BASE)/6_final.def $(GRID_PLANTED_DEF) --grid \
+	    > $(dir $(GRID_PLANTED_DEF))/moved_cell.txt; [ $$? -eq 1 ]
+	grep -E '^GRID ECO FAIL: 1 cells moved' $(dir $(GRID_PLANTED_DEF))/moved_cell.txt
+
+# MASK COMPARISON
+# Release 2.1 may change metal and vias only. Every layer of its GDS is compared with release 2.0's by
+# XOR, and any difference on a front-end layer or the contacts fails. The planted run compares the ECO's
+# GDS with a copy that has one Activ square more, and passes only if that fails.
+MASK_BEFORE ?= $(R20_RESULTS)/6_final.gds
+MASK_AFTER ?= $(GRID_ECO_RESULTS)/6_final.gds
+MASK_DIR = $(BUILD)/checks/masks
+
+.PHONY: mask-xor mask-xor-planted
+mask-xor:
+	$(PYTHON) flow/eco/mask_xor.py $(MASK_BEFORE) $(MASK_AFTER) --jobs 4 --out $(MASK_DIR)/mask_xor.txt
+
+mask-xor-planted:
+	$(PYTHON) flow/eco/mask_xor.py $(MASK_AFTER) $(MASK_AFTER) --jobs 4 --planted-base $(MASK_DIR)/planted.gds \
+	    --out $(MASK_DIR)/planted.txt; [ $$? -eq 1 ]
+	grep -E '^1/0 +Activ.drawing +base +1 .* differs$$' $(MASK_DIR)/planted.txt
+	grep -c ' differs$$' $(MASK_DIR)/planted.txt | grep -qx 1
 
 # RELEASE 2.0 LAYOUT
 .PHONY: layout equiv-final
