@@ -64,12 +64,16 @@ placed-def: place
 cts grt route finish: $(FLOW_RESULTS)/1_2_yosys.v
 	$(ORFS) $@
 
-# Pictures of the placed and the routed layout, drawn by OpenROAD from the DEF files. The placed one
-# shows the quantizers, the decision, the read-out and the counters in colour.
+# Pictures of the flow's placed layout and of the final routed one, drawn by OpenROAD from the DEF files.
+# The placed one shows the quantizers, the decision, the read-out and the counters in colour.
 IMAGE_GROUPS = u_frame.u_quant* u_field.u_quant* u_decision* u_readout* u_frame.u_count* u_field.u_count*
 draw_layout = QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(FLOORPLAN_LEFS)" LAYOUT_DEF=$(1) LAYOUT_GROUPS="$(3)" \
               LAYOUT_IMAGE=$(FLOW_DIR)/mauke_dct.$(2).png openroad -gui -no_init -no_splash flow/save_image.tcl
 
-layout-images: placed-def
+.PHONY: routed-image
+layout-images: placed-def routed-image
 	$(call draw_layout,$(PLACED_DEF),placed,$(IMAGE_GROUPS))
-	$(call draw_layout,$(FLOW_RESULTS)/6_final.def,routed,)
+
+routed-image:
+	@mkdir -p $(FLOW_DIR)
+	$(call draw_layout,$(FINAL_RESULTS)/6_final.def,routed,)
