@@ -9,9 +9,10 @@ JOBS ?= 8
 all: synth place
 
 # LAYOUT
-# Release 2.0 is a new layout from the RTL, so the signed-off layout, its netlist and its GDS are the
-# flow's own results. Releases 1.0, 1.1 and 1.2 are rebuilt from their commits below.
-FINAL_RESULTS = $(FLOW_RESULTS)
+# Release 2.1 is release 2.0's routed layout with a changed power grid (make grid-eco, below), so the
+# signed-off layout, its netlist and its GDS are the grid ECO's results. The flow's own results are a
+# respin from the RTL with the same grid. Releases 1.0 to 2.0 are rebuilt from their commits below.
+FINAL_RESULTS = $(GRID_ECO_RESULTS)
 FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
 
 # TOOL RULES
@@ -162,9 +163,9 @@ mask-xor-planted:
 	grep -E '^1/0 +Activ.drawing +base +1 .* differs$$' $(MASK_DIR)/planted.txt
 	grep -c ' differs$$' $(MASK_DIR)/planted.txt | grep -qx 1
 
-# RELEASE 2.0 LAYOUT
+# RELEASE 2.1 LAYOUT
 .PHONY: layout equiv-final
-layout: finish
+layout: grid-eco
 
 equiv-final:
 	$(MAKE) equiv EQ_NETLIST=$(FINAL_NETLIST) EQ_SCAN=1
@@ -260,6 +261,18 @@ grid-paths:
 	    || { cat $(GRID_DIR)/currents.txt; exit 1; }
 	sed -n '/^Layers/,/^Metal1 rail/p' $(GRID_DIR)/currents.txt
 
+# GRID PICTURES
+# Supply shapes on Metal5 and above, with the macros' outlines, around the two transpose macros.
+GRID_AREAS = north "250 1280 1050 1515.78" south "250 0 1050 235.78"
+
+.PHONY: grid-images
+grid-images:
+	@mkdir -p $(GRID_DIR)
+	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(FLOORPLAN_LEFS)" LAYOUT_DEF=$(EM_DEF) GRID_AREAS='$(GRID_AREAS)' \
+	    GRID_IMAGE_DIR=$(abspath $(GRID_DIR)) timeout 600 openroad -gui -no_init -no_splash flow/save_grid_image.tcl \
+	    > $(GRID_DIR)/images.log 2>&1 || { tail $(GRID_DIR)/images.log; exit 1; }
+	ls $(GRID_DIR)/north.png $(GRID_DIR)/south.png
+
 # FULL SIGN-OFF
 # The layout is rebuilt from the committed sources first; the project's own netlist, equivalence and
 # grid checks follow the command. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
@@ -267,7 +280,8 @@ SIGNOFF_FLAGS ?=
 
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	$(MAKE) scan-shift reset-x check-em equiv-final power-breakdown exception-record
+	$(MAKE) scan-shift reset-x check-em equiv-final power-breakdown exception-record grid-paths \
+	    grid-eco-planted mask-xor mask-xor-planted
 
 # KIT'S EXTRA DRC RULES
 # The extra rules run on one core and did not finish on the whole die in two hours, so they run on
@@ -424,5 +438,5 @@ clean:
 # README PICTURE
 # The routed layout, drawn by OpenROAD from the final DEF; a small copy is committed with the README.
 .PHONY: readme-image
-readme-image: layout-images
+readme-image: routed-image
 	convert $(FLOW_DIR)/mauke_dct.routed.png -resize 480x -colors 64 PNG8:doc/images/mauke_dct_routed.png

@@ -652,7 +652,8 @@ Before these changes the current of the straps under the keep-out came
 sideways over Metal5 and the Metal1 rails, and 463 elements were over the
 electromigration target (run R05). The Metal5 straps were ten rows apart
 until release 2.0, whose layout put a VSS rail below the frame transpose
-macro, west of the north VSS pad, at 56.04% of its limit at peak (run R21). The bus stays at 20 um because TopMetal1
+macro, west of the north VSS pad, at 56.04% of its limit at peak (run R21).
+With eight rows release 2.0 signed off at 69.7% at 1.25 times peak (run R22). The bus stays at 20 um because TopMetal1
 needs slits above 30 um.
 
 The transpose macros are the only macros on a pad edge with no pad over them,
@@ -660,7 +661,9 @@ and each draws 3.8 mA per rail at 1.25 times peak, ten times a level buffer.
 In release 2.0 their straps reached no pad, so their current crossed the core
 rows below them, and a third of it ran in the Metal1 rails beside the Metal5
 straps (run R25). The bar and the bridges give them pad paths that stay on
-TopMetal1 and Metal5. On the south edge the VDD bus already runs under the
+TopMetal1 and Metal5. The frame macro's VDD is the exception: its bridge
+carries 2.2 of its 3.8 mA, and the rest still reaches it through the rows,
+where the nearest VDD rail reads 39.7%. On the south edge the VDD bus already runs under the
 field transpose macro, and the south VDD pads stand between it and both VSS
 pads, so its VSS is fed by the bridge alone. The bar is TopMetal1 only and
 moves no signal wire; the bridges lie over the channels' ends. Halving the

@@ -204,7 +204,8 @@ puts [format "Supply bar VSS x %.2f to %.2f, y %.2f to %.2f" {*}[lmap v [list $b
 # EDGE MACROS BETWEEN PADS
 # A macro on the north or south edge with no pad over it gets its current from the core rows beside it,
 # where the standard-cell rails carry it sideways between the TopMetal1 straps. The frame transpose
-# macro's VSS feed put 0.25 mA on such a rail, 56% of its limit at the workload's peak. Each such macro
+# macro's VSS feed put 0.31 mA on such a rail, 69.7% of its limit at 1.25 times the workload's peak
+# (release 2.0). Each such macro
 # is fed from the pads directly, by a TopMetal1 bar to the nearest pad beyond its ends and by Metal5
 # bridges to the macro under the pad next to it.
 set edge_tolerance [expr {$dbu / 100}]
