@@ -167,8 +167,9 @@ mask-xor-planted:
 .PHONY: layout equiv-final
 layout: grid-eco
 
+# Release 2.1's netlist is release 2.0's, so the hints come from that synthesis.
 equiv-final:
-	$(MAKE) equiv EQ_NETLIST=$(FINAL_NETLIST) EQ_SCAN=1
+	$(MAKE) equiv EQ_NETLIST=$(FINAL_NETLIST) EQ_SCAN=1 EQ_STAGES=$(R20_DIR)/build/synth/stages
 
 # SECOND TESTBENCH
 # The runs of tests/top/mauke_dct_more_tb.sv in the simulator, then its planted runs, each of which must

@@ -7,7 +7,7 @@ layout_gds = "build/eco21/flow/results/ihp-sg13g2/mauke_dct/eco21/6_final.gds"
 eco_start = "build/release-2.0/build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.def"
 
 [files]
-synth = "build/synth/mauke_dct.v"
+synth = "build/release-2.0/build/synth/mauke_dct.v"
 def = "$layout"
 gds = "$layout_gds"
 
@@ -125,25 +125,25 @@ extra_rules = false
 # planted fault.
 [[fault]]
 name = "scan_enable_tied"
-build = "python3 tests/faults/plant.py scan-enable build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.v"
+build = "python3 tests/faults/plant.py scan-enable build/eco21/flow/results/ihp-sg13g2/mauke_dct/eco21/6_final.v"
 command = "make scan-shift"
 says = "SCAN SHIFT FAIL"
-needs = ["build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.v"]
+needs = ["build/eco21/flow/results/ihp-sg13g2/mauke_dct/eco21/6_final.v"]
 
 [[fault]]
 name = "reset_dropped"
-build = "python3 tests/faults/plant.py reset-pin build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.v"
+build = "python3 tests/faults/plant.py reset-pin build/eco21/flow/results/ihp-sg13g2/mauke_dct/eco21/6_final.v"
 command = "make reset-x"
 says = "RESET X FAIL"
-needs = ["build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.v"]
+needs = ["build/eco21/flow/results/ihp-sg13g2/mauke_dct/eco21/6_final.v"]
 
 # The grid fault needs the currents of a sign-off run on the same layout, which make check-em keeps in
 # the checks folder after the run, so it is planted only in the release run that follows.
 [[fault]]
 name = "strap_narrowed"
-build = "python3 tests/faults/plant.py narrow-strap build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.def"
+build = "python3 tests/faults/plant.py narrow-strap build/eco21/flow/results/ihp-sg13g2/mauke_dct/eco21/6_final.def"
 command = "make check-em EM_IR_DIR=build/checks/em"
 says = "EM FAIL"
-needs = ["build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.def", "build/checks/em/VDD.current.csv",
+needs = ["build/eco21/flow/results/ihp-sg13g2/mauke_dct/eco21/6_final.def", "build/checks/em/VDD.current.csv",
          "build/checks/em/VSS.current.csv"]
 release = true
