@@ -507,3 +507,72 @@ clock gates.
        wrapper's read capture stays on the free clock, since its gate would
        never close.
      - gate unit bench (open share of every gate)
+
+Release 2.1 review
+------------------
+
+The grid change of release 2.1 (the north VSS bar and the Metal5 bridges of
+the transpose macros) was reviewed with the requirements, the plan and the
+change alone, with the grid current reports before and after it. The cases
+worked were both transpose macros net by net, the current around the keep-out,
+the south pads and the VDD bus, Metal5 tracks at the macros' pin edges, the
+layer rules (TopMetal2 untouched, TM2.bR, TopMetal1 width, spacing and slits,
+Metal5 spacing to the other net), the signal nets that the ECO would route
+again, and the report's figures. The bar and the bridges touch no other-net
+shape and no signal wire, leave nothing floating, and keep the keep-out free.
+The five findings are on what the change moves elsewhere and on the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - medium
+     - The bar also feeds every VSS strap north of the keep-out from the
+       north VSS pad at 1/2, whose current rises from 13.8 to 23.6 mA at 1.25
+       times peak, 36% of the rail (the largest pad before carried 23%). The
+       block's IR check feeds ideal pads, so the chip's tap and ring at that
+       pad see the rise and nothing tells the integrator.
+     - The integration notes give every pad's current after the change and
+       name that pad's share, for the chip's own IR and electromigration
+       check of its taps.
+     - integration notes, section Supply (pad table from run R28's grid
+       analysis, ``make views``)
+   * - G2
+     - medium
+     - The change came with electromigration figures only; static IR drop
+       per rail after the change, and at the cells near the removed via
+       stacks, was not shown.
+     - IR drop is measured by sign-off on the changed layout and given per
+       rail beside release 2.0's, which is the release's target.
+     - run R28 (sign-off's IR check); README targets table
+   * - G3
+     - low
+     - The four VDD rail via stacks removed under the bar were the nearest
+       feeds of the clock roots ``clkbuf_0_clk`` and ``clk_macro_root`` and
+       of ``input6950``, whose rail is now fed from one end over 122 um.
+     - None needed: the grid analysis gives these cells 2.2 mV of VDD drop
+       after the change against 3.0 to 3.4 mV before, since the bridge and
+       bar move current off the rows around them.
+     - run R25 (figures before and after on R22's database); run R28
+   * - G4
+     - low
+     - The change note said the transpose macros' supply no longer crosses
+       the core rows. The frame macro's VDD bridge carries 2.2 of its 3.8 mA;
+       the rest still comes through the rows, where the nearest VDD rail
+       reads 39.7% (from 49.6%).
+     - The plan says so. No second VDD bridge was added, since that rail is
+       well under the 60% aim.
+     - plan, section Power grid; run R28 (worst element per layer)
+   * - G5
+     - low
+     - The plan and the grid script's comment quoted run R21's 56.04% at
+       peak, while the database changed is R22's, at 69.7% at 1.25 times
+       peak.
+     - Both quote R22's figure.
+     - plan, section Power grid; ``flow/hooks/post_pdn.tcl``

@@ -675,6 +675,10 @@ taps, three on the north edge (at 1/6, 1/2 and 5/6 of the width) and two on
 the south edge (at 1/6 and 2/3). Sign-off's IR check is fed at these pads
 alone.
 
+Release 2.1 holds the worst grid element to 60% of the DC limit at 1.25 times
+peak, ten points inside the requirement, because sign-off's peak leaves glitch
+power out, and static drop per rail to release 2.0's figures.
+
 Static drop is linear in current, so the requirement of 2% at 1.25 times peak
 power is 1.6% at peak power, which is the IR limit, 19 mV at the typical
 corner's 1.2 V. The electromigration target, 70% of the technology LEF's DC
