@@ -424,6 +424,57 @@ power-breakdown:
 	    --before $(POWER_BEFORE) > $(POWER_DIR)/breakdown.rst
 	grep -A4 '^Summary' $(POWER_DIR)/breakdown.rst
 
+# GLITCH POWER
+# Power over a window of the workload from a run of the routed netlist with delays from sign-off's
+# typical extraction, against the same window without delays, each measured as sign-off measures power
+# (typical Liberty and parasitics, the same port loads and SRAM views). The window is 1024 cycles (two
+# macroblocks) from 60.0 us, when the first levels have left and both paths and the read-out run at
+# the same port activity as in mid-run. It must start on an edge of clk, so that both dumps cover whole
+# cycles. The delay-annotated run must simulate everything before the window's end, at about 2.9 us a
+# minute (23 minutes in all), so the target is not in CI.
+GLITCH_DIR = $(BUILD)/checks/glitch
+GLITCH_NETLIST ?= $(FINAL_NETLIST)
+GLITCH_SPEF ?= $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
+GLITCH_MACRO_LIBS ?= $(sort $(wildcard $(SIGNOFF_OUT)/power/macro*.lib))
+GLITCH_LIBS = $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(GLITCH_MACRO_LIBS)
+GLITCH_PORTS_SDC ?= $(SIGNOFF_OUT)/power/ports.sdc
+GLITCH_SIGNOFF_POWER ?= $(SIGNOFF_OUT)/power/instances.tsv
+GLITCH_SDF ?= $(GLITCH_DIR)/typ_1p20V_25C.sdf
+GLITCH_FROM_PS ?= 60004882
+GLITCH_CYCLES ?= 1024
+GLITCH_PERIOD_PS = 7042
+GLITCH_TO_PS = $(shell echo $$(( $(GLITCH_FROM_PS) + $(GLITCH_CYCLES) * $(GLITCH_PERIOD_PS) )))
+GLITCH_STOP_PS = $(shell echo $$(( $(GLITCH_TO_PS) + 1 )))
+GLITCH_SESSION = GLITCH_LEFS="$(FLOORPLAN_LEFS)" GLITCH_LIBS="$(GLITCH_LIBS)" GLITCH_NETLIST=$(GLITCH_NETLIST) \
+                 GLITCH_SPEF=$(GLITCH_SPEF) openroad -no_splash -no_init -threads 4 -exit
+
+include tools/glitch.mk
+
+$(GLITCH_SDF): $(GLITCH_NETLIST) $(GLITCH_SPEF) flow/write_sdf.tcl flow/glitch_design.tcl
+	@mkdir -p $(GLITCH_DIR)
+	@[ $(words $(GLITCH_MACRO_LIBS)) -eq 4 ] || { echo "glitch power: $(SIGNOFF_OUT)/power lacks sign-off's SRAM views"; exit 1; }
+	GLITCH_SDF=$@.part $(GLITCH_SESSION) flow/write_sdf.tcl > $(GLITCH_DIR)/sdf.log 2>&1 || { tail -20 $(GLITCH_DIR)/sdf.log; exit 1; }
+	grep 'unannotated drivers' $(GLITCH_DIR)/sdf.log
+	mv $@.part $@
+
+.PHONY: glitch-power
+glitch-power: glitch-sim-zero glitch-sim-delay
+	@[ $(words $(GLITCH_MACRO_LIBS)) -eq 4 ] || { echo "glitch power: $(SIGNOFF_OUT)/power lacks sign-off's SRAM views"; exit 1; }
+	rm -f $(GLITCH_DIR)/report.rst $(GLITCH_DIR)/groups.csv
+	for run in zero delay; do \
+	    $(PYTHON) flow/saif_nets.py $(GLITCH_DIR)/$$run.saif --scope $(TOP)_tb/dut --out $(GLITCH_DIR)/$$run.nets.tsv || exit 1; \
+	    GLITCH_ACTIVITY=$(GLITCH_DIR)/$$run.nets.tsv GLITCH_PORTS_SDC=$(GLITCH_PORTS_SDC) GLITCH_TABLE=$(GLITCH_DIR)/$$run.power.tsv \
+	        $(GLITCH_SESSION) flow/glitch_power.tcl > $(GLITCH_DIR)/$$run.power.log 2>&1 \
+	        || { tail -20 $(GLITCH_DIR)/$$run.power.log; exit 1; }; \
+	    grep '^pins' $(GLITCH_DIR)/$$run.power.log; \
+	done
+	$(PYTHON) flow/glitch_share.py --netlist $(GLITCH_NETLIST) --zero $(GLITCH_DIR)/zero.power.tsv \
+	    --delay $(GLITCH_DIR)/delay.power.tsv --signoff $(GLITCH_SIGNOFF_POWER) --csv $(GLITCH_DIR)/groups.csv \
+	    --title "Glitch power over $(GLITCH_CYCLES) cycles of the workload from $(GLITCH_FROM_PS) ps" \
+	    > $(GLITCH_DIR)/report.rst
+	test -s $(GLITCH_DIR)/groups.csv
+	sed -n '/^By group (mW)/,/^Against/p' $(GLITCH_DIR)/report.rst
+
 # CONTINUOUS INTEGRATION
 CI_STEPS = check-cases test-model sim-unit bench bench-more mutants formal synth check-floorplan placed-checks equiv-placed early
 

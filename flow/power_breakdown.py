@@ -50,6 +50,14 @@ def read_activity(path):
     return activity
 
 
+def read_instances(path):
+    rows = list(csv.DictReader(open(path), delimiter="\t"))
+    if not rows:
+        fail(f"{path} is empty")
+    return {plain(r["instance"]): (r["cell"], [float(r[k]) for k in ("internal_w", "switching_w", "leakage_w", "total_w")])
+            for r in rows}
+
+
 def is_register(master):
     return re.match(r"sg13g2_(s?dfr|dll|dlh|sdf)", master) is not None
 
@@ -77,36 +85,7 @@ def unit_of(name):
     return parts[0]
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("signoff_out", help="the sign-off run's output folder")
-    parser.add_argument("--title", default="Power breakdown")
-    parser.add_argument("--csv", help="write the group table as CSV too")
-    parser.add_argument("--before", help="group table of an earlier run (CSV of --csv), shown side by side")
-    args = parser.parse_args()
-    root = args.signoff_out.rstrip("/")
-
-    rows = list(csv.DictReader(open(f"{root}/power/instances.tsv"), delimiter="\t"))
-    if not rows:
-        fail("power/instances.tsv is empty")
-    power = {plain(r["instance"]): (r["cell"], [float(r[k]) for k in ("internal_w", "switching_w", "leakage_w", "total_w")])
-             for r in rows}
-    cells = read_netlist(f"{root}/layout/final.v")
-    activity = read_activity(f"{root}/activity/activity.tcl")
-    clocks = {}
-    macroblocks = None
-    for line in open(f"{root}/activity/run.log"):
-        match = CLOCK_LINE.match(line)
-        if match:
-            clocks[match.group(1)] = (float(match.group(2)), int(match.group(3)))
-        match = MACROBLOCKS.search(line)
-        if match:
-            macroblocks = int(match.group(1))
-    if "clk" not in clocks or macroblocks is None:
-        fail("activity/run.log gives no clock count or macroblock count")
-    period_ns, cycles = clocks["clk"]
-    clock_rate = 2.0 / (period_ns * 1e-9)
-
+def group_power(cells, power):
     # NETS
     drivers = {}
     loads = collections.defaultdict(list)
@@ -173,6 +152,36 @@ def main():
         for i in range(4):
             group[i] += values[i]
         group[4] += 1
+    return groups, loads, clock_cells
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("signoff_out", help="the sign-off run's output folder")
+    parser.add_argument("--title", default="Power breakdown")
+    parser.add_argument("--csv", help="write the group table as CSV too")
+    parser.add_argument("--before", help="group table of an earlier run (CSV of --csv), shown side by side")
+    args = parser.parse_args()
+    root = args.signoff_out.rstrip("/")
+
+    power = read_instances(f"{root}/power/instances.tsv")
+    cells = read_netlist(f"{root}/layout/final.v")
+    activity = read_activity(f"{root}/activity/activity.tcl")
+    clocks = {}
+    macroblocks = None
+    for line in open(f"{root}/activity/run.log"):
+        match = CLOCK_LINE.match(line)
+        if match:
+            clocks[match.group(1)] = (float(match.group(2)), int(match.group(3)))
+        match = MACROBLOCKS.search(line)
+        if match:
+            macroblocks = int(match.group(1))
+    if "clk" not in clocks or macroblocks is None:
+        fail("activity/run.log gives no clock count or macroblock count")
+    period_ns, cycles = clocks["clk"]
+    clock_rate = 2.0 / (period_ns * 1e-9)
+
+    groups, loads, clock_cells = group_power(cells, power)
     total = sum(g[3] for g in groups.values())
 
     print(args.title)
