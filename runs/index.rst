@@ -61,6 +61,8 @@ R24     release bars, views    +0.841          0         +0.087     --         0
                                                                                                       faults caught (commit ff9c436);
                                                                                                       views read back
 D04     kit's extra DRC rules  --              --        --         --         0 extra   --           release 2.0's GDS: 20 tiles pass
+R26     glitch power           --              --        --         --         --        719,814      +24.8% with delays over 1024
+                                                                                                      cycles, +15.66 mW on 63.22 mW
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
@@ -112,7 +114,10 @@ R20 (``r20_rtl_check.rst``) and R21 (``r21_em.rst``) are clean sign-off runs
 that stopped on the RTL check and on the project's electromigration check.
 R22 (``r22_release_2_0.rst``) is the signed-off run of release 2.0, R23 and
 R24 (``r23_release.rst``) ran the release bars on its build, and D04
-(``d04_extra_drc.rst``) ran the kit's extra DRC rules on its GDS.
+(``d04_extra_drc.rst``) ran the kit's extra DRC rules on its GDS. R26
+(``r26_glitch_power.rst``) measured the glitch power that sign-off's
+zero-delay figure leaves out, from a run of R22's routed netlist with delays
+from its typical extraction.
 
 Release 2.1 is a metal-only grid change on release 2.0's routed database. R25
 (``r25_grid_paths.rst``) follows the grid current into the macros on R22's
