@@ -61,8 +61,15 @@ R24     release bars, views    +0.841          0         +0.087     --         0
                                                                                                       faults caught (commit ff9c436);
                                                                                                       views read back
 D04     kit's extra DRC rules  --              --        --         --         0 extra   --           release 2.0's GDS: 20 tiles pass
+R25     grid current paths     +0.841          0         +0.087     --         --        719,814      transpose macros fed through the
+                                                                                                      core rows; bar and bridges planned
 R26     glitch power           --              --        --         --         --        719,814      +24.8% with delays over 1024
                                                                                                       cycles, +15.66 mW on 63.22 mW
+R27     grid ECO, clean        +0.841          0         +0.087     --         0         719,814      27 pass; four checks could not run
+        signoff                                                                                       on the configuration's old paths
+R28     grid ECO, clean        +0.841          0         +0.087     --         0         719,814      release 2.1: SIGNOFF PASS, 31 checks,
+        signoff                                                                                       frozen, own checks pass, EM 43.7%
+                                                                                                      (commit 2a7c78d); recorded
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
@@ -121,4 +128,6 @@ from its typical extraction.
 
 Release 2.1 is a metal-only grid change on release 2.0's routed database. R25
 (``r25_grid_paths.rst``) follows the grid current into the macros on R22's
-layout and sets the plan.
+layout and sets the plan. R27 was the first clean sign-off of the change and failed on the
+configuration; R28 (``r28_release_2_1.rst``) is the signed-off run of release
+2.1, with the grid before and after, the masks changed and the grid pictures.

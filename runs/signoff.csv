@@ -10,7 +10,7 @@ mauke_dct,macroblocks_per_s,277344
 mauke_dct,max_delays_ns,57.042
 mauke_dct,period_ns,7.042
 mauke_dct,power_mw,63.221
-mauke_dct,setup_slack_ns,0.841278
+mauke_dct,setup_slack_ns,0.841279
 mauke_dct,synth_cells,35400
 mauke_dct,timed_endpoints,44997
 mauke_dct,wire_length_um,2.39943e+06
