@@ -619,6 +619,13 @@ The release 1.2 figures are those of run R16 and the release 2.0 ones those
 of run R22. The grid is checked at the
 workload's power, since static drop and current are linear in it.
 
+Sign-off's figure comes from a run without cell delays and holds no glitch
+power. A run of release 2.0's routed netlist with delays from the typical
+extraction drew 24.8% more over two macroblocks of the workload (run R26,
+``make glitch-power``), almost all of it in the row and column transforms'
+and the quantizers' logic and registers. At sign-off's 63.22 mW that is about
+78.9 mW.
+
 Power grid
 ----------
 

@@ -3,8 +3,34 @@ Release notes
 
 Each release of Mauke-DCT is one commit whose layout was signed off by a
 clean ``make signoff`` run, and each earlier release can be rebuilt from its
-commit (``make release-1.0``, ``release-1.1``, ``release-1.2``). The run
-records are in ``runs/``, and ``runs/index.rst`` lists every run.
+commit (``make release-1.0`` to ``release-2.0``). The run records are in
+``runs/``, and ``runs/index.rst`` lists every run.
+
+Release 2.1
+-----------
+
+Release 2.1 (signed off in run R28 at commit 2a7c78d) changes only the power
+grid of release 2.0, as a metal-only ECO on its routed database. Release 2.0
+had signed off with a standard-cell rail below the frame transpose macro at
+69.7% of its DC limit at 1.25 times peak. The two transpose macros are the
+only macros on a pad edge with no pad over them, so their 3.8 mA a rail came
+through the core rows, a third of it in the rails (run R25). Release 2.1
+gives them pad paths on TopMetal1 and Metal5:
+
+* a TopMetal1 VSS bar along the north edge from the frame transpose macro's
+  VSS straps to the north VSS pad beside it, with two VDD straps ending below
+  it and four VDD rail via stacks under it removed,
+* Metal5 bridges across the channel between each transpose macro and the
+  macroblock buffer beside it, for both nets, to that buffer's pad straps.
+
+The worst grid element fell to 43.7% at 1.25 times peak, with no element over
+50%, and the drops to 0.62% (VDD) and 0.86% (VSS). No cell, placement, clock
+tree or signal wire changed, so timing and power are release 2.0's. The change
+is in the grid script, so a respin from the RTL builds it too. Its review
+(rows G1 to G5 of the review table) asked for the pad currents in the
+integration notes, since the north VSS pad at 1/2 now carries 36% of the
+rail. Run R26 measured the glitch power that sign-off's zero-delay figure
+leaves out: 24.8% at the workload.
 
 Release 2.0
 -----------

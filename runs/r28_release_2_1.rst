@@ -19,6 +19,10 @@ layout. Excerpts are in ``excerpts/r28_signoff.txt``.
 The ECO
 -------
 
+Release 2.1's DEF (``build/eco21/flow/results/ihp-sg13g2/mauke_dct/eco21/6_final.def``)
+has the SHA-256
+4be1c22869cc606a6a9c4812d628255f83bf7a376909c488f17c7aaddf003f36.
+
 The grid step rebuilt the grid from the grid scripts on release 2.0's routed
 database: 14 supply shapes new or moved and 26 gone out of 53,164. No signal
 net touches a new shape, so nothing was routed again; the router's nine DRC
