@@ -18,8 +18,8 @@ FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
 # TOOL RULES
 include tools/tools.mk
 include tools/pnr.mk
-include tools/views.mk
 include tools/grid_eco.mk
+include tools/views.mk
 
 LAYOUT_LEFS = $(FLOORPLAN_LEFS)
 
