@@ -534,7 +534,7 @@ The five findings are on what the change moves elsewhere and on the documents.
    * - G1
      - medium
      - The bar also feeds every VSS strap north of the keep-out from the
-       north VSS pad at 1/2, whose current rises from 13.8 to 23.6 mA at 1.25
+       north VSS pad at 1/2, whose current rises from 13.9 to 23.7 mA at 1.25
        times peak, 36% of the rail (the largest pad before carried 23%). The
        block's IR check feeds ideal pads, so the chip's tap and ring at that
        pad see the rise and nothing tells the integrator.

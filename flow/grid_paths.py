@@ -225,8 +225,7 @@ def main():
         total = 0.0
         for pad in sorted(pads):
             box = tuple(v / dbu for v in pad)
-            current = sum(r[6] for r in rows[net] if r[0] == r[3] == "TopMetal1"
-                          and in_box(box, r[1], r[2]) != in_box(box, r[4], r[5])) * scale
+            current = sum(r[6] for r in rows[net] if in_box(box, r[1], r[2]) != in_box(box, r[4], r[5])) * scale
             total += current
             edge = "north" if box[3] >= die[3] - 0.01 else "south"
             print(f"{net:4} {edge:6} {(box[0] + box[2]) / 2:8.2f} {current:8.2f}")

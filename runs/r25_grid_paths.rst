@@ -12,7 +12,7 @@ rail carries it, before any change. ``make grid-paths`` ran
 Pads and macros
 ---------------
 
-Each rail carries 65.6 mA. The north VSS pad at 1/2 of the width gives 13.8 mA
+Each rail carries about 65.8 mA. The north VSS pad at 1/2 of the width gives 13.9 mA
 and the south VSS pad at 2/3 gives 14.9 mA; no pad exceeds 22.4 mA (south VDD
 at 1/6, which also feeds the VDD bus under the keep-out).
 

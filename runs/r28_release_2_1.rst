@@ -69,8 +69,8 @@ figures rose where the field bridge joins the field transpose macro's VSS
 strap (3.0 mA over it). Across the core rows east of the frame transpose
 macro, VSS carries 0.34 mA in the rails and 0.67 mA in the straps, from 2.07
 and 4.07 mA; in the channel west of the field macro the rails carry 0.52 mA,
-from 0.71. The north VSS pad at 1/2 now gives 23.6 mA, 36% of the rail, from
-13.8 mA (review finding G1).
+from 0.71. The north VSS pad at 1/2 now gives 23.7 mA, 36% of the rail, from
+13.9 mA (review finding G1).
 
 Static drop at 1.25 times peak is VDD 0.62% (7.5 mV) and VSS 0.86% (10.3 mV),
 against release 2.0's 0.65% and 1.06%.

@@ -75,8 +75,8 @@ The figures below are from run R28 unless the last column says otherwise.
 
 ## Open
 
-* The bar makes the north VSS pad at 1/2 the block's busiest VSS pad: 23.6 mA
-  at 1.25 times peak, 36% of the rail, from 13.8 mA. Sign-off feeds ideal
+* The bar makes the north VSS pad at 1/2 the block's busiest VSS pad: 23.7 mA
+  at 1.25 times peak, 36% of the rail, from 13.9 mA. Sign-off feeds ideal
   pads, so the chip's tap and ring there must be checked at that current
   (`doc/integration.rst`, section Supply).
 * The frame transpose macro's VDD still takes 1.6 of its 3.8 mA through the
