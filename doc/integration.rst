@@ -11,11 +11,14 @@ Hand-off views
 
 ``make -j2 views`` builds the set into ``build/views`` from the layout of the
 last ``make signoff`` and from the outputs of that sign-off run. Every file
-below comes from that target. Release 2.0's set was built from run R22, a new
-layout from the RTL in the same outline, with the ports, pins, pin order,
-keep-out, pads and grid of the earlier releases and 28 groups of spare cells
-(cells ``spare_*``, unused inputs tied low, unused outputs open). The core
-Metal5 straps are eight rows apart for each net, from ten.
+below comes from that target. Release 2.1's set was built from run R28: release
+2.0's routed layout (run R22, a new layout from the RTL in the same outline,
+with the ports, pins, pin order, keep-out and pads of the earlier releases and
+28 groups of spare cells ``spare_*``, unused inputs tied low, unused outputs
+open) with a changed power grid. A TopMetal1 VSS bar runs along the north
+edge over the frame transpose macro to the north VSS pad at 1/2, and Metal5
+bridges join both transpose macros to the macroblock buffers beside them. No
+cell, placement, clock tree or signal wire changed.
 
 ===============================  ===========================================================
 file                             contents and origin
@@ -223,48 +226,60 @@ VDD and VSS each enter at five TopMetal1 pads, 4 x 10 um, three on the north
 edge and two on the south edge. The chip's TopMetal2 taps must land on them.
 The block's grid reaches no higher than TopMetal1, and sign-off's static IR
 analysis feeds the grid at these pads alone, at the power of the testbench's
-workload run (63.22 mW at the typical corner in run R22, the peak workload). The grid is
-linear, so every drop and current at 1.25 times that power is 1.25 times the
-figure at peak.
+workload run (63.22 mW at the typical corner in run R28, the peak workload).
+The grid is linear, so every drop and current at 1.25 times that power is
+1.25 times the figure at peak.
 
 =====  =================  ===========  ================  ===========
 net    pad centre (um)    peak (mA)    1.25x peak (mA)   drop below
                                                          the pad (mV)
 =====  =================  ===========  ================  ===========
-VDD    328.96, 1510.78    8.62         10.78             2.46
-VDD    988.96, 1510.78    8.27         10.33             1.60
-VDD    1648.96, 1510.78   8.43         10.54             3.44
-VDD    328.96, 5.00       17.90        22.38             1.10
-VDD    1288.96, 5.00      9.64         12.05             5.08
-VSS    298.96, 1510.78    9.80         12.25             4.15
-VSS    958.96, 1510.78    11.14        13.92             2.18
-VSS    1618.96, 1510.78   10.01        12.51             4.65
-VSS    298.96, 5.00       9.72         12.15             3.96
-VSS    1318.96, 5.00      11.89        14.86             8.29
+VDD    328.96, 1510.78    9.34         11.68             2.73
+VDD    988.96, 1510.78    7.75         9.69              0.95
+VDD    1648.96, 1510.78   8.26         10.32             3.37
+VDD    328.96, 5.00       17.85        22.31             1.16
+VDD    1288.96, 5.00      9.49         11.86             5.01
+VSS    298.96, 1510.78    7.02         8.78              2.97
+VSS    958.96, 1510.78    18.98        23.73             1.05
+VSS    1618.96, 1510.78   7.82         9.78              3.63
+VSS    298.96, 5.00       9.00         11.25             3.75
+VSS    1318.96, 5.00      9.83         12.29             6.90
 =====  =================  ===========  ================  ===========
 
 The drop below a pad is that of the nearest cell terminal, at peak power.
+Release 2.1's VSS bar feeds the frame transpose macro and the VSS straps
+north of the keep-out from the north VSS pad at 1/2, which now carries 36% of
+the rail (13.9 mA at 1.25 times peak in release 2.0). The chip's tap and ring
+at that pad must take 23.7 mA at 1.25 times peak, and its IR and
+electromigration check should use the pad currents above rather than an even
+share.
 
 =====  ===================  ===================  ====================================
 net    worst drop, peak     worst drop, 1.25x    place
 =====  ===================  ===================  ====================================
-VDD    6.25 mV (0.52%)      7.81 mV (0.65%)      ``clkbuf_3_2_0__00593_`` (689.04, 1164.75)
-VSS    10.22 mV (0.85%)     12.77 mV (1.06%)     ``_52254_`` (713.91, 222.75)
+VDD    5.98 mV (0.50%)      7.48 mV (0.62%)      ``_40415_`` (646.08, 1035.23)
+VSS    8.27 mV (0.69%)      10.33 mV (0.86%)     ``_52254_`` (713.91, 222.75)
 =====  ===================  ===================  ====================================
 
 The specification allows 2% (24 mV) per rail at 1.25 times peak power. These
 drops are the block's own, from ideal pads. The chip's drop from its supply to
 the pads adds to them. If the 2% is counted at the cells, the chip may take
-16.2 mV on VDD and 11.2 mV on VSS at 1.25 times peak power.
+16.5 mV on VDD and 13.7 mV on VSS at 1.25 times peak power.
 
-Electromigration is worst on a VSS Metal1 rail segment at (865.98, 1341.90),
-below the frame transpose macro, 55.8% of the technology LEF's DC limit at
-peak and 69.7% at 1.25 times peak, against 70%. The rail carries current
-between TopMetal1 straps there, and the chip's own grid does not change it.
+Electromigration is worst on a VDD Metal1 rail segment at (988.69, 1459.08),
+beside the via stack of the north VDD pad's strap, 35.0% of the technology
+LEF's DC limit at peak and 43.7% at 1.25 times peak, against 70%.
 ``ir_em/report.txt`` and ``ir_em/em_by_layer.csv`` give the worst element of
 every layer. The report is written by ``signoff/ir_em_report.py`` from
 sign-off's grid analysis, with the DEF and the technology LEF read as ``make
 check-em`` reads them.
+
+Sign-off's power comes from a run without cell delays. With delays from the
+typical extraction the workload drew 24.8% more (run R26), about 78.9 mW,
+almost all of it in the two paths' transform and quantizer logic. The chip's
+supply budget should allow for it. At 1.25 times peak plus that share the
+grid figures above scale to 54.6% of the DC limit and drops of 0.78% and
+1.07%, if the glitch current spreads as the rest does.
 
 Placement at the top level
 --------------------------

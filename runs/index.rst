@@ -70,6 +70,8 @@ R27     grid ECO, clean        +0.841          0         +0.087     --         0
 R28     grid ECO, clean        +0.841          0         +0.087     --         0         719,814      release 2.1: SIGNOFF PASS, 31 checks,
         signoff                                                                                       frozen, own checks pass, EM 43.7%
                                                                                                       (commit 2a7c78d); recorded
+R29     release bars, views    +0.841          0         +0.087     --         0         719,814      SIGNOFF PASS at --release, 32 checks,
+                                                                                                      3 of 3 faults caught; views read back
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
@@ -130,4 +132,6 @@ Release 2.1 is a metal-only grid change on release 2.0's routed database. R25
 (``r25_grid_paths.rst``) follows the grid current into the macros on R22's
 layout and sets the plan. R27 was the first clean sign-off of the change and failed on the
 configuration; R28 (``r28_release_2_1.rst``) is the signed-off run of release
-2.1, with the grid before and after, the masks changed and the grid pictures.
+2.1, with the grid before and after, the masks changed and the grid pictures,
+and R29 (``r29_release.rst``) ran the release bars and built the views on its
+build.

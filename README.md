@@ -21,7 +21,14 @@ ended in `SIGNOFF PASS mauke_dct: 31 passed`, with the lock (limits, bench and
 cases), the outline goal and the frozen check in. The scan shift, four-state
 reset, electromigration and routed-netlist equivalence checks passed on the
 same layout, with the grid current record, the mask comparison and their
-planted faults. RELEASE_LINE
+planted faults. `make release` on that build ended in `SIGNOFF PASS
+mauke_dct: 32 passed` with all three planted faults caught and the record
+compared, and `make -j2 views` built the hand-off set from it, with the IR
+and electromigration report at the peak and the tap and pin list, and read
+its timing back within 2 ps of sign-off (run R29). CI (`.ci/run` on a clean
+clone with an empty HOME) passed at commit 83b0890 in 6 minutes. Commits
+after 2a7c78d change documents, run records, the grid current report's pad
+sums, the order of two make includes and the project's pending rows.
 
 Release 2.1 changes only the power grid of release 2.0, as a metal-only ECO
 on its routed database (`make layout` rebuilds release 2.0 from commit
@@ -70,7 +77,7 @@ The figures below are from run R28 unless the last column says otherwise.
 | cells about 32,000 (ceiling 64,000) | 35,400 in synthesis, 34,229 logic cells in the layout | R28 |
 | DRC (main rules), LVS, antenna | clean | R28 |
 | DRC, the kit's extra rules | EXTRA_DRC_LINE | D05 |
-| coverage 90% lines and branches; mutants 26 of 30, 14 of 20 | 99.5%, 98.6%, 29 of 30, 18 of 20 with both benches; MUTANT_LINE | R28 |
+| coverage 90% lines and branches; mutants 26 of 30, 14 of 20 | 99.5%, 98.6%, 29 of 30, 18 of 20 with both benches; 99.5%, 97.5%, 28 of 30, 17 of 20 with the main bench alone at the release bars | R28, R29 |
 | every scan chain shifts; no control output unknown after reset | 8 chains of 790 and 86 flops pass; none unknown | R28 own checks |
 
 ## Open
