@@ -98,7 +98,8 @@ Pictures
 supply shapes on Metal5 and TopMetal1 around the frame and the field
 transpose macro, x 250 to 1050 um: the bar along the north edge, the bridges
 in the channels beside the macroblock buffers, and on the south edge release
-2.0's VDD bus. The README picture is the routed layout of this run.
+2.0's VDD bus. ``images/r28_routed.png`` is the routed layout of this run,
+and the README picture a small copy of it.
 
 Not checked here
 ----------------
