@@ -556,10 +556,10 @@ The five findings are on what the change moves elsewhere and on the documents.
      - The four VDD rail via stacks removed under the bar were the nearest
        feeds of the clock roots ``clkbuf_0_clk`` and ``clk_macro_root`` and
        of ``input6950``, whose rail is now fed from one end over 122 um.
-     - None needed: the grid analysis gives these cells 2.2 mV of VDD drop
-       after the change against 3.0 to 3.4 mV before, since the bridge and
-       bar move current off the rows around them.
-     - run R25 (figures before and after on R22's database); run R28
+     - None needed: sign-off's grid analysis gives these cells 2.2 mV of VDD
+       drop at peak after the change (run R28) against 3.0 to 3.4 mV in
+       release 2.0 (run R22).
+     - runs R22 and R28 (``ir/VDD.voltage.csv`` of sign-off)
    * - G4
      - low
      - The change note said the transpose macros' supply no longer crosses
