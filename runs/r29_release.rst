@@ -19,7 +19,11 @@ count the main bench alone: 28 of 30 and 17 of 20, with survivors 11, 18, 93,
 94 and 97 as in release 2.0. Coverage by the main bench alone is 99.51% of
 lines and 97.52% of branches.
 
-``make -j2 views`` built the hand-off set from the same build in 5 minutes,
+``make -j2 views`` first stopped at once on a missing ``/6_final.gds``: the
+view rules, read before the grid ECO's, named the final results before that
+folder was set. With the includes in the other order (commit 6fa308a, the
+tree then pulled to it) it built the hand-off set from the same build in 5
+minutes,
 one session a mode and corner for timing and one a corner for each timing
 model. Its timing read back within 2 ps of sign-off::
 
