@@ -72,6 +72,7 @@ R28     grid ECO, clean        +0.841          0         +0.087     --         0
                                                                                                       (commit 2a7c78d); recorded
 R29     release bars, views    +0.841          0         +0.087     --         0         719,814      SIGNOFF PASS at --release, 32 checks,
                                                                                                       3 of 3 faults caught; views read back
+D05     kit's extra DRC rules  --              --        --         --         0 extra   --           release 2.1's GDS: 20 tiles pass
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
@@ -134,4 +135,4 @@ layout and sets the plan. R27 was the first clean sign-off of the change and fai
 configuration; R28 (``r28_release_2_1.rst``) is the signed-off run of release
 2.1, with the grid before and after, the masks changed and the grid pictures,
 and R29 (``r29_release.rst``) ran the release bars and built the views on its
-build.
+build. D05 (``d05_extra_drc.rst``) ran the kit's extra DRC rules on its GDS.

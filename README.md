@@ -77,7 +77,7 @@ The figures below are from run R28 unless the last column says otherwise.
 | BIST passes on the final netlist | every bench run passes on the final netlist, BIST included | R28 gatesim |
 | cells about 32,000 (ceiling 64,000) | 35,400 in synthesis, 34,229 logic cells in the layout | R28 |
 | DRC (main rules), LVS, antenna | clean | R28 |
-| DRC, the kit's extra rules | EXTRA_DRC_LINE | D05 |
+| DRC, the kit's extra rules | no marker, run on 20 overlapping tiles of R28's GDS | D05 |
 | coverage 90% lines and branches; mutants 26 of 30, 14 of 20 | 99.5%, 98.6%, 29 of 30, 18 of 20 with both benches; 99.5%, 97.5%, 28 of 30, 17 of 20 with the main bench alone at the release bars | R28, R29 |
 | every scan chain shifts; no control output unknown after reset | 8 chains of 790 and 86 flops pass; none unknown | R28 own checks |
 
