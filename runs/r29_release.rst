@@ -37,5 +37,5 @@ and corner; the worst setup path, from ``u_frame.mx_addr_q[3]`` to
 ``u_ctrl.hs_rdata[10]``, and the clock tree are release 2.0's.
 
 CI (``.ci/run`` on a clean clone with an empty HOME) passed at commit 83b0890
-in 6 minutes, with the flow's own placement built through the new grid
+and at 505ca3f, in 6 minutes each, with the flow's own placement built through the new grid
 sections.

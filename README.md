@@ -27,7 +27,8 @@ compared, and `make -j2 views` built the hand-off set from it, with the IR
 and electromigration report at the peak and the tap and pin list, and read
 its timing back within 2 ps of sign-off (run R29, at commit 6fa308a, which
 puts the grid ECO's make rules ahead of the view rules). CI (`.ci/run` on a clean
-clone with an empty HOME) passed at commit 83b0890 in 6 minutes. Commits
+clone with an empty HOME) passed at commit 83b0890 and again at 505ca3f, in 6
+minutes each. Commits
 after 2a7c78d change documents, run records, the grid current report's pad
 sums, the order of two make includes and the project's pending rows.
 
