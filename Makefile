@@ -446,7 +446,8 @@ GLITCH_PERIOD_PS = 7042
 GLITCH_TO_PS = $(shell echo $$(( $(GLITCH_FROM_PS) + $(GLITCH_CYCLES) * $(GLITCH_PERIOD_PS) )))
 GLITCH_STOP_PS = $(shell echo $$(( $(GLITCH_TO_PS) + 1 )))
 GLITCH_SESSION = GLITCH_LEFS="$(FLOORPLAN_LEFS)" GLITCH_LIBS="$(GLITCH_LIBS)" GLITCH_NETLIST=$(GLITCH_NETLIST) \
-                 GLITCH_SPEF=$(GLITCH_SPEF) openroad -no_splash -no_init -threads 4 -exit
+                 GLITCH_SPEF=$(GLITCH_SPEF) openroad -no_splash -no_init -threads $(GLITCH_THREADS) -exit
+GLITCH_THREADS ?= 4
 
 include tools/glitch.mk
 
@@ -474,6 +475,36 @@ glitch-power: glitch-sim-zero glitch-sim-delay
 	    > $(GLITCH_DIR)/report.rst
 	test -s $(GLITCH_DIR)/groups.csv
 	sed -n '/^By group (mW)/,/^Against/p' $(GLITCH_DIR)/report.rst
+
+# Where the glitch power of the two runs above comes from: extra toggles and power by unit and by the
+# register group that each gate feeds, and the accumulator and weight product cones split by the
+# operands that reach each gate. GLITCH_RUNS may name another build's glitch folder.
+GLITCH_RUNS ?= $(GLITCH_DIR)
+GLITCH_SOURCES_DIR = $(BUILD)/checks/glitch-sources
+GLITCH_MODE_SDC ?= $(SIGNOFF_OUT)/power/mode.sdc
+
+.PHONY: glitch-sources
+glitch-sources:
+	@mkdir -p $(GLITCH_SOURCES_DIR)
+	$(PYTHON) flow/glitch_sources.py --netlist $(GLITCH_NETLIST) \
+	    --zero-nets $(GLITCH_RUNS)/zero.nets.tsv --delay-nets $(GLITCH_RUNS)/delay.nets.tsv \
+	    --zero-power $(GLITCH_RUNS)/zero.power.tsv --delay-power $(GLITCH_RUNS)/delay.power.tsv \
+	    --cycles $(GLITCH_CYCLES) --period-ps $(GLITCH_PERIOD_PS) \
+	    --title "Glitch sources over $(GLITCH_CYCLES) cycles of the workload from $(GLITCH_FROM_PS) ps" \
+	    --nets-out $(GLITCH_SOURCES_DIR)/nets.tsv --csv $(GLITCH_SOURCES_DIR)/structures.csv \
+	    --operands-out $(GLITCH_SOURCES_DIR)/operands.tsv > $(GLITCH_SOURCES_DIR)/report.rst
+	sed -n '/^By kind/,/^By structure/p' $(GLITCH_SOURCES_DIR)/report.rst
+
+# Arrival times at the operand pins found above and at the D pins of the accumulators, product
+# registers and weight products, from the typical extraction without OCV derating.
+.PHONY: glitch-timing
+glitch-timing: GLITCH_THREADS = 2
+glitch-timing: glitch-sources
+	@[ $(words $(GLITCH_MACRO_LIBS)) -eq 4 ] || { echo "glitch timing: $(SIGNOFF_OUT)/power lacks sign-off's SRAM views"; exit 1; }
+	GLITCH_MODE_SDC=$(GLITCH_MODE_SDC) GLITCH_OPERANDS=$(GLITCH_SOURCES_DIR)/operands.tsv GLITCH_TIMING_DIR=$(GLITCH_SOURCES_DIR) \
+	    $(GLITCH_SESSION) flow/glitch_timing.tcl > $(GLITCH_SOURCES_DIR)/timing.log 2>&1 \
+	    || { tail -20 $(GLITCH_SOURCES_DIR)/timing.log; exit 1; }
+	grep -E '^(D|O) u_frame\.u_(row|col|quant)\.[a-z0-9_]+( \(all\))? ' $(GLITCH_SOURCES_DIR)/timing.log
 
 # CONTINUOUS INTEGRATION
 CI_STEPS = check-cases test-model sim-unit bench bench-more mutants formal synth check-floorplan placed-checks equiv-placed early
