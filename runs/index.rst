@@ -73,6 +73,8 @@ R28     grid ECO, clean        +0.841          0         +0.087     --         0
 R29     release bars, views    +0.841          0         +0.087     --         0         719,814      SIGNOFF PASS at --release, 32 checks,
                                                                                                       3 of 3 faults caught; views read back
 D05     kit's extra DRC rules  --              --        --         --         0 extra   --           release 2.1's GDS: 20 tiles pass
+R30     glitch sources         --              --        --         --         --        719,814      accumulators +12.19 of +17.98 mW,
+                                                                                                      product operand 1 ns late at adders
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
@@ -136,3 +138,8 @@ configuration; R28 (``r28_release_2_1.rst``) is the signed-off run of release
 2.1, with the grid before and after, the masks changed and the grid pictures,
 and R29 (``r29_release.rst``) ran the release bars and built the views on its
 build. D05 (``d05_extra_drc.rst``) ran the kit's extra DRC rules on its GDS.
+
+R30 (``r30_glitch_sources.rst``) traces R26's glitch power to its
+structures in R22's routed netlist, splits the accumulator lanes into adder
+and operand select, and gives the arrival times behind them, as the basis for
+the next release's RTL changes.
