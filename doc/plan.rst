@@ -63,6 +63,12 @@ fraction bits of a row result. Rounding is half up, written ``rnd(a, s) =
 * Column DCT: ``F[v][u] = clip(rnd(sum_y C[v][y] G[y][u], 13 + ROW_FRAC),
   -2048, 2047)``.
 
+Since ``C[u][7-x] = C[u][x]`` for even u and ``-C[u][x]`` for odd u, each
+transform first forms ``s[x] + s[7-x]`` and ``s[x] - s[7-x]`` for x from 0 to
+3, and each of its eight accumulators adds four products of these a row or
+column. Every sum is exact in integers, so the results do not depend on the
+order of the terms.
+
 F is the standard DCT ``1/4 c(u) c(v) sum sum f cos cos`` with no level
 shift, so the DC term is eight times the block mean. The row results are
 written to the transpose memory by rows and read by columns, with two block
@@ -501,6 +507,35 @@ gating check of the timing covers them.
        with a synchronized request or outside the idle state, which every
        performed access leaves. The banks and the admission state change only
        at an admission or a level buffer release.
+   * - ``u_*.u_row.u_cg_buffer``, ``u_*.u_col.u_cg_buffer``
+     - dct_row, dct_col
+     - 32 and 52: the four waiting inputs
+     - a valid input with index 0 to 3
+     - Each waiting input loads only with its own index.
+   * - ``u_*.u_row.u_cg_pair``, ``u_*.u_col.u_cg_pair``
+     - dct_row, dct_col
+     - 22 and 30: pair sum, difference and ``pair_k``
+     - a valid input with index 4 to 7
+     - The pair registers are read only in the next cycle, and only when it
+       is a pair cycle. With the gate open they load in other cycles too, and
+       the operand registers then load zero.
+   * - ``u_*.u_row.u_cg_operand``, ``u_*.u_col.u_cg_operand``
+     - dct_row, dct_col
+     - 152 and 184: the seven operands, the shared sign and the row start
+     - ``pair_valid``
+     - Outside the pair cycles the operands would load zero, which the
+       accumulators never read while their gate is closed.
+   * - ``u_*.u_row.u_cg_sum``, ``u_*.u_col.u_cg_sum``
+     - dct_row, dct_col
+     - 192 and 224: the eight accumulators
+     - the pair stage holds a pair
+     - Outside the pair cycles an accumulator would add a zero operand to
+       itself.
+   * - ``u_*.u_row.u_cg_hold``, ``u_*.u_col.u_cg_hold``
+     - dct_row, dct_col
+     - 39 each: frequencies 5 to 7
+     - ``sums_ready``
+     - The hold registers load only with ``sums_ready``.
    * - ``u_cg_mbist``
      - mbist
      - 26: the whole engine
@@ -526,6 +561,10 @@ gating check of the timing covers them.
   macroblock buffer wrappers' and the controller's in 8 to 13%, the decision
   unit's in 2.3%, and the matrix port, transpose wrapper, read-out queue and
   BIST gates in under 1%. The second testbench's gates run bounds each share.
+* In the transforms the gates of the pair and operand registers also stop
+  loads whose value nothing reads, so those registers do not keep a load
+  condition of their own. The outputs equal those of the block with every
+  gate open, which the clock gate unit testbench compares in every cycle.
 * Every gate's test enable is ``scan_en`` or ``test_mode``. Every gate is
   therefore open in shift and whenever ``test_mode`` is high, and a scan
   capture clocks every flop.
@@ -619,12 +658,63 @@ The release 1.2 figures are those of run R16 and the release 2.0 ones those
 of run R22. The grid is checked at the
 workload's power, since static drop and current are linear in it.
 
+Glitch power
+~~~~~~~~~~~~
+
 Sign-off's figure comes from a run without cell delays and holds no glitch
 power. A run of release 2.0's routed netlist with delays from the typical
 extraction drew 24.8% more over two macroblocks of the workload (run R26,
-``make glitch-power``), almost all of it in the row and column transforms'
-and the quantizers' logic and registers. At sign-off's 63.22 mW that is about
-78.9 mW.
+``make glitch-power``, 72.76 mW without delays and 90.77 mW with them). At
+sign-off's 63.22 mW that is about 78.9 mW. Run R30 traced the 18.0 mW of
+difference to the nets and registers where it arises:
+
+* 12.2 mW in the transforms' accumulators. Each adder's operand came from a
+  product register through an eight-way select by index and the negation,
+  while the sum from its own register had already started the carry chain,
+  so every bit of the adder and every D pin of the sum register switched
+  several times a cycle, in every cycle.
+* 3.5 mW in the product banks, whose shift-add chains three adders deep
+  settle bit by bit into the product registers.
+* 0.9 mW in the quantizers' weight multipliers, whose weight comes through a
+  four-way select by lane, 0.4 mW in the bit counters and 1.0 mW elsewhere.
+
+Release 3.0 changes the transforms of both paths, in three steps, each
+measured in the same window before the next is judged (run R32):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - step
+     - change at the cause
+     - expected in the window
+     - cost
+   * - operands
+     - Each accumulator reads a register of its own, loaded with the selected
+       and negated product, so that both adder inputs change at the clock
+       edge. Frequencies 0 and 4 share one.
+     - about half of the accumulators' 12.2 mW of glitch
+     - seven operand registers for seven product registers, 35 flops more a
+       path
+   * - pairs
+     - Sums and differences of mirrored inputs halve the accumulators' adds
+       and the product banks' work. The operand and accumulator registers
+       hold in the other four cycles, behind clock gates.
+     - half of what remains in the accumulators and product banks, with and
+       without delays
+     - four waiting inputs and the pair registers, 16 clock gates, wider
+       operands
+   * - hold
+     - The accumulators keep their sums for four cycles after a row, so only
+       frequencies 5 to 7 wait in hold registers loaded once, where seven
+       registers shifted in every cycle.
+     - about 3 mW without delays
+     - 4 clock gates, 208 flops fewer
+
+The quantizer stays as it is. Its weight can reach a register of its own
+only one stage later, so the change would add a seventh stage and about 30
+flops a path, whose clock and data power is about what the multiplier's
+0.9 mW of glitch could give back.
 
 Power grid
 ----------
