@@ -73,9 +73,8 @@ module dct_row
   end
 
   // PRODUCT BANK
-  // Odd multiples of the sample are built from shared shift-add terms and
-  // registered at their exact widths. The seven constant magnitudes are these
-  // multiples shifted left.
+  // Odd multiples of the sample are built from shared shift-add terms. The seven
+  // constant magnitudes are these multiples shifted left.
   logic [PRODUCT_BITS-1:0] times1;
   logic [PRODUCT_BITS-1:0] times3;
   logic [PRODUCT_BITS-1:0] times7;
@@ -108,17 +107,20 @@ module dct_row
   assign times1703 = times1567 + (times17 << 3);
   assign times4017 = (times63 << 6) - times15;
 
+  logic [PRODUCT_BITS-1:0] product [7];
+  logic signed [ROW_BITS-1:0] scaled [8];
+
+  assign product[0] = {times181[15:0], 4'b0000};         // 2896
+  assign product[1] = times4017[19:0];
+  assign product[2] = {times1703[18:0], 1'b0};           // 3406
+  assign product[3] = {times569[17:0], 2'b00};           // 2276
+  assign product[4] = PRODUCT_BITS'(times799[17:0]);
+  assign product[5] = {times473[16:0], 3'b000};          // 3784
+  assign product[6] = PRODUCT_BITS'(times1567[18:0]);
+
   logic                    product_valid;
   logic                    product_first;
   logic [2:0]              product_index;
-  logic [15:0]             product181_q;
-  logic [19:0]             product4017_q;
-  logic [18:0]             product1703_q;
-  logic [17:0]             product569_q;
-  logic [17:0]             product799_q;
-  logic [16:0]             product473_q;
-  logic [18:0]             product1567_q;
-  logic [PRODUCT_BITS-1:0] product [7];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -132,54 +134,54 @@ module dct_row
     end
   end
 
+  // OPERAND REGISTERS
+  // Each accumulator takes its term straight from a register, so that both adder inputs change at the
+  // clock edge. A negative coefficient stores the ones' complement of its product, one less than its
+  // negation. Frequencies 0 and 4 share the register of 2896 times the input.
+  localparam int OPERAND_BITS = PRODUCT_BITS + 1;
+  logic signed [OPERAND_BITS-1:0] dc_operand;
+  logic                           dc_negate;
+  logic signed [SUM_BITS-1:0]     sum_q [8];
+
   always_ff @(posedge clk) begin
-    product181_q <= times181[15:0];
-    product4017_q <= times4017[19:0];
-    product1703_q <= times1703[18:0];
-    product569_q <= times569[17:0];
-    product799_q <= times799[17:0];
-    product473_q <= times473[16:0];
-    product1567_q <= times1567[18:0];
+    dc_operand <= OPERAND_BITS'(product[0]);
+    dc_negate <= (DCT_COEF[4][input_index] < 0);
   end
 
-  assign product[0] = {product181_q, 4'b0000};          // 2896
-  assign product[1] = product4017_q;
-  assign product[2] = {product1703_q, 1'b0};            // 3406
-  assign product[3] = {product569_q, 2'b00};            // 2276
-  assign product[4] = PRODUCT_BITS'(product799_q);
-  assign product[5] = {product473_q, 3'b000};           // 3784
-  assign product[6] = PRODUCT_BITS'(product1567_q);
-
-  // ACCUMULATION LANES
-  // A negative coefficient adds the ones' complement of its product, one less
-  // than its negation. Each lane starts a row from the rounding constant plus
-  // its count of negative coefficients, which restores the exact sum, and the
-  // result only needs an arithmetic shift. The sums run freely between rows
-  // because the first element restarts them.
-  logic signed [SUM_BITS-1:0] sum_q [8];
-  logic signed [ROW_BITS-1:0] scaled [8];
-
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-    logic [PRODUCT_BITS-1:0]    term;
-    logic                       negate;
     logic signed [SUM_BITS-1:0] base;
     logic signed [SUM_BITS-1:0] addend;
 
     localparam logic signed [SUM_BITS-1:0] START = ROUND + SUM_BITS'(negatives_of(lane));
 
-    always_comb begin
-      term = product[0];
-      negate = 1'b0;
-      for (int x = 0; x < 8; x++) begin
-        if (product_index == 3'(x)) begin
-          term = product[slot_of(int'(DCT_COEF[lane][x]))];
-          negate = DCT_COEF[lane][x] < 0;
+    if (lane == 0) begin : g_dc
+      assign addend = SUM_BITS'(dc_operand);
+    end else if (lane == 4) begin : g_shared
+      assign addend = SUM_BITS'(dc_operand) ^ {SUM_BITS{dc_negate}};
+    end else begin : g_other
+      logic [PRODUCT_BITS-1:0]        term;
+      logic                           negate;
+      logic signed [OPERAND_BITS-1:0] operand;
+
+      always_comb begin
+        term = product[0];
+        negate = 1'b0;
+        for (int x = 0; x < 8; x++) begin
+          if (input_index == 3'(x)) begin
+            term = product[slot_of(int'(DCT_COEF[lane][x]))];
+            negate = DCT_COEF[lane][x] < 0;
+          end
         end
       end
+
+      always_ff @(posedge clk) begin
+        operand <= {1'b0, term} ^ {OPERAND_BITS{negate}};
+      end
+
+      assign addend = SUM_BITS'(operand);
     end
 
     assign base = (product_index == 3'd0) ? START : sum_q[lane];
-    assign addend = SUM_BITS'(term) ^ {SUM_BITS{negate}};
 
     always_ff @(posedge clk) begin
       sum_q[lane] <= base + addend;
