@@ -220,6 +220,7 @@ module dct_path
   dct_row u_row (
     .clk(gclk),
     .rst_n(rst_n),
+    .test_en(test_en),
     .smp_valid(smp_valid),
     .smp_first(smp_first),
     .smp_ctx(smp_ctx),
@@ -304,6 +305,7 @@ module dct_path
   dct_col u_col (
     .clk(gclk),
     .rst_n(rst_n),
+    .test_en(test_en),
     .colin_valid(colin_valid),
     .colin_first(colin_first),
     .colin_ctx(colin_ctx),

@@ -1,9 +1,10 @@
-// Row DCT with one multiply-accumulate lane per horizontal frequency.
+// Row DCT on sums and differences of mirrored samples, one accumulator per horizontal frequency.
 module dct_row
   import mauke_pkg::*;
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_en,
 
   input  logic                       smp_valid,
   input  logic                       smp_first,
@@ -16,40 +17,43 @@ module dct_row
   output logic signed [ROW_BITS-1:0] rowc_data
 );
 
-  localparam int PRODUCT_BITS = 20;                // 255 * 4017 < 2^20
+  localparam int PAIR_BITS = 10;                   // x + x' <= 510, x - x' >= -255
+  localparam int EVEN_BITS = 22;                   // 3784 * 510 < 2^21
+  localparam int ODD_BITS = 21;                    // 4017 * 255 < 2^20
   localparam int SUM_BITS = 24;                    // 255 * 8 * 2896 < 2^23
   localparam int SHIFT = COEF_FRAC - ROW_FRAC;
   localparam logic signed [SUM_BITS-1:0] ROUND = SUM_BITS'(1) <<< (SHIFT - 1);
 
-  // Bank slot of each constant magnitude, in the order of the product registers
-  localparam int MAGNITUDE [7] = '{2896, 4017, 3406, 2276, 799, 3784, 1567};
-
-  function automatic int slot_of(int coef);
+  // Product slot of each constant magnitude
+  function automatic int even_slot(int coef);
     int magnitude;
     magnitude = (coef < 0) ? -coef : coef;
-    slot_of = 0;
-    for (int k = 0; k < 7; k++) begin
-      if (MAGNITUDE[k] == magnitude) begin
-        slot_of = k;
-      end
-    end
+    even_slot = (magnitude == 3784) ? 1 : (magnitude == 1567) ? 2 : 0;
+  endfunction
+
+  function automatic int odd_slot(int coef);
+    int magnitude;
+    magnitude = (coef < 0) ? -coef : coef;
+    odd_slot = (magnitude == 3406) ? 1 : (magnitude == 2276) ? 2 : (magnitude == 799) ? 3 : 0;
   endfunction
 
   function automatic int negatives_of(int lane);
     negatives_of = 0;
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < 4; k++) begin
       if (DCT_COEF[lane][k] < 0) begin
         negatives_of++;
       end
     end
   endfunction
 
-  // INPUT REGISTER
-  logic                       input_valid;
-  logic                       input_first;
-  logic [2:0]                 input_index;         // x of the registered element
-  logic [7:0]                 input_data;
-  mb_ctx_t                    ctx_q;
+  // INPUT CONTROL
+  logic       input_valid;
+  logic       input_first;
+  logic [2:0] input_index;                         // x of the element in the pair stage
+  logic [2:0] next_index;
+  mb_ctx_t    ctx_q;
+
+  assign next_index = smp_first ? 3'd0 : input_index + 3'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -60,67 +64,149 @@ module dct_row
       input_valid <= smp_valid;
       input_first <= smp_valid & smp_first;
       if (smp_valid) begin
-        input_index <= smp_first ? 3'd0 : input_index + 3'd1;
+        input_index <= next_index;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    input_data <= smp_data;
     if (smp_valid & smp_first) begin
       ctx_q <= smp_ctx;
     end
   end
 
-  // PRODUCT BANK
-  // Odd multiples of the sample are built from shared shift-add terms. The seven
-  // constant magnitudes are these multiples shifted left.
-  logic [PRODUCT_BITS-1:0] times1;
-  logic [PRODUCT_BITS-1:0] times3;
-  logic [PRODUCT_BITS-1:0] times7;
-  logic [PRODUCT_BITS-1:0] times15;
-  logic [PRODUCT_BITS-1:0] times17;
-  logic [PRODUCT_BITS-1:0] times31;
-  logic [PRODUCT_BITS-1:0] times45;
-  logic [PRODUCT_BITS-1:0] times63;
-  logic [PRODUCT_BITS-1:0] times181;
-  logic [PRODUCT_BITS-1:0] times473;
-  logic [PRODUCT_BITS-1:0] times569;
-  logic [PRODUCT_BITS-1:0] times799;
-  logic [PRODUCT_BITS-1:0] times1567;
-  logic [PRODUCT_BITS-1:0] times1703;
-  logic [PRODUCT_BITS-1:0] times4017;
+  // SAMPLE PAIRS
+  // x0 to x3 wait in the buffer. x7-k then forms the sum and difference with xk, because the even
+  // frequencies weigh both samples alike and the odd ones with opposite signs. Each accumulator thus
+  // adds four terms a row, and the stages below hold their values in the other four cycles.
+  logic             buffer_clk;
+  logic             pair_clk;
+  logic [7:0]       buffer [4];
+  logic [1:0]       mirror;
+  logic signed [PAIR_BITS-1:0] pair_sum;
+  logic signed [PAIR_BITS-1:0] pair_difference;
+  logic [1:0]       pair_k;                        // k of the pair xk, x7-k
 
-  assign times1 = PRODUCT_BITS'(input_data);
-  assign times3 = (times1 << 1) + times1;
-  assign times7 = (times1 << 3) - times1;
-  assign times15 = (times1 << 4) - times1;
-  assign times17 = (times1 << 4) + times1;
-  assign times31 = (times1 << 5) - times1;
-  assign times63 = (times1 << 6) - times1;
-  assign times45 = (times3 << 4) - times3;
-  assign times181 = (times45 << 2) + times1;
-  assign times473 = (times15 << 5) - times7;
-  assign times569 = times473 + (times3 << 5);
-  assign times799 = (times3 << 8) + times31;
-  assign times1567 = (times3 << 9) + times31;
-  assign times1703 = times1567 + (times17 << 3);
-  assign times4017 = (times63 << 6) - times15;
+  assign mirror = ~next_index[1:0];
 
-  logic [PRODUCT_BITS-1:0] product [7];
-  logic signed [ROW_BITS-1:0] scaled [8];
+  clock_gate u_cg_buffer (
+    .clk(clk),
+    .enable(smp_valid & ~next_index[2]),
+    .test_en(test_en),
+    .gclk(buffer_clk)
+  );
 
-  assign product[0] = {times181[15:0], 4'b0000};         // 2896
-  assign product[1] = times4017[19:0];
-  assign product[2] = {times1703[18:0], 1'b0};           // 3406
-  assign product[3] = {times569[17:0], 2'b00};           // 2276
-  assign product[4] = PRODUCT_BITS'(times799[17:0]);
-  assign product[5] = {times473[16:0], 3'b000};          // 3784
-  assign product[6] = PRODUCT_BITS'(times1567[18:0]);
+  clock_gate u_cg_pair (
+    .clk(clk),
+    .enable(smp_valid & next_index[2]),
+    .test_en(test_en),
+    .gclk(pair_clk)
+  );
 
-  logic                    product_valid;
-  logic                    product_first;
-  logic [2:0]              product_index;
+  always_ff @(posedge buffer_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (smp_valid & ~next_index[2] & (next_index[1:0] == 2'(k))) begin
+        buffer[k] <= smp_data;
+      end
+    end
+  end
+
+  always_ff @(posedge pair_clk) begin
+    pair_sum <= $signed({2'b00, buffer[mirror]}) + $signed({2'b00, smp_data});
+    pair_difference <= $signed({2'b00, buffer[mirror]}) - $signed({2'b00, smp_data});
+    pair_k <= mirror;
+  end
+
+  // PRODUCT BANKS
+  // Odd multiples are built from shared shift-add terms, in two's complement of the operand width.
+  logic signed [EVEN_BITS-1:0] sum1;
+  logic signed [EVEN_BITS-1:0] sum3;
+  logic signed [EVEN_BITS-1:0] sum7;
+  logic signed [EVEN_BITS-1:0] sum15;
+  logic signed [EVEN_BITS-1:0] sum31;
+  logic signed [EVEN_BITS-1:0] sum45;
+  logic signed [EVEN_BITS-1:0] sum181;
+  logic signed [EVEN_BITS-1:0] sum473;
+  logic signed [EVEN_BITS-1:0] sum1567;
+  logic signed [EVEN_BITS-1:0] even_product [3];   // 2896, 3784, 1567
+
+  assign sum1 = EVEN_BITS'(pair_sum);
+  assign sum3 = (sum1 <<< 1) + sum1;
+  assign sum7 = (sum1 <<< 3) - sum1;
+  assign sum15 = (sum1 <<< 4) - sum1;
+  assign sum31 = (sum1 <<< 5) - sum1;
+  assign sum45 = (sum3 <<< 4) - sum3;
+  assign sum181 = (sum45 <<< 2) + sum1;
+  assign sum473 = (sum15 <<< 5) - sum7;
+  assign sum1567 = (sum3 <<< 9) + sum31;
+  assign even_product[0] = sum181 <<< 4;
+  assign even_product[1] = sum473 <<< 3;
+  assign even_product[2] = sum1567;
+
+  logic signed [ODD_BITS-1:0] difference1;
+  logic signed [ODD_BITS-1:0] difference3;
+  logic signed [ODD_BITS-1:0] difference7;
+  logic signed [ODD_BITS-1:0] difference15;
+  logic signed [ODD_BITS-1:0] difference17;
+  logic signed [ODD_BITS-1:0] difference31;
+  logic signed [ODD_BITS-1:0] difference63;
+  logic signed [ODD_BITS-1:0] difference473;
+  logic signed [ODD_BITS-1:0] difference569;
+  logic signed [ODD_BITS-1:0] difference799;
+  logic signed [ODD_BITS-1:0] difference1567;
+  logic signed [ODD_BITS-1:0] difference1703;
+  logic signed [ODD_BITS-1:0] difference4017;
+  logic signed [ODD_BITS-1:0] odd_product [4];     // 4017, 3406, 2276, 799
+
+  assign difference1 = ODD_BITS'(pair_difference);
+  assign difference3 = (difference1 <<< 1) + difference1;
+  assign difference7 = (difference1 <<< 3) - difference1;
+  assign difference15 = (difference1 <<< 4) - difference1;
+  assign difference17 = (difference1 <<< 4) + difference1;
+  assign difference31 = (difference1 <<< 5) - difference1;
+  assign difference63 = (difference1 <<< 6) - difference1;
+  assign difference473 = (difference15 <<< 5) - difference7;
+  assign difference569 = difference473 + (difference3 <<< 5);
+  assign difference799 = (difference3 <<< 8) + difference31;
+  assign difference1567 = (difference3 <<< 9) + difference31;
+  assign difference1703 = difference1567 + (difference17 <<< 3);
+  assign difference4017 = (difference63 <<< 6) - difference15;
+  assign odd_product[0] = difference4017;
+  assign odd_product[1] = difference1703 <<< 1;
+  assign odd_product[2] = difference569 <<< 2;
+  assign odd_product[3] = difference799;
+
+  // OPERAND REGISTERS
+  // Each accumulator takes its term straight from a register, so that both adder inputs change at the
+  // clock edge. A negative coefficient stores the ones' complement of its product, one less than its
+  // negation. Frequencies 0 and 4 share the register of 2896 times the sum. Outside the four pair
+  // cycles the registers load zero, which only happens with the gate open in test, so that the
+  // accumulators then keep their sums.
+  logic                        pair_valid;
+  logic                        operand_clk;
+  logic                        operand_start;      // first pair of a row
+  logic                        dc_negate;
+  logic signed [EVEN_BITS-1:0] dc_operand;
+
+  assign pair_valid = input_valid & input_index[2];
+
+  clock_gate u_cg_operand (
+    .clk(clk),
+    .enable(pair_valid),
+    .test_en(test_en),
+    .gclk(operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    operand_start <= pair_valid & (pair_k == 2'd3);
+    dc_negate <= pair_valid & (DCT_COEF[4][pair_k] < 0);
+    dc_operand <= pair_valid ? even_product[0] : '0;
+  end
+
+  // PAIR STAGE CONTROL
+  logic       product_valid;
+  logic       product_first;
+  logic [2:0] product_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -134,19 +220,19 @@ module dct_row
     end
   end
 
-  // OPERAND REGISTERS
-  // Each accumulator takes its term straight from a register, so that both adder inputs change at the
-  // clock edge. A negative coefficient stores the ones' complement of its product, one less than its
-  // negation. Frequencies 0 and 4 share the register of 2896 times the input.
-  localparam int OPERAND_BITS = PRODUCT_BITS + 1;
-  logic signed [OPERAND_BITS-1:0] dc_operand;
-  logic                           dc_negate;
-  logic signed [SUM_BITS-1:0]     sum_q [8];
+  // ACCUMULATORS
+  // Each starts a row from the rounding constant plus its count of negative coefficients, which
+  // restores the exact sum, and the result only needs an arithmetic shift.
+  logic                       sum_clk;
+  logic signed [SUM_BITS-1:0] sum_q [8];
+  logic signed [ROW_BITS-1:0] scaled [8];
 
-  always_ff @(posedge clk) begin
-    dc_operand <= OPERAND_BITS'(product[0]);
-    dc_negate <= (DCT_COEF[4][input_index] < 0);
-  end
+  clock_gate u_cg_sum (
+    .clk(clk),
+    .enable(product_valid & product_index[2]),
+    .test_en(test_en),
+    .gclk(sum_clk)
+  );
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     logic signed [SUM_BITS-1:0] base;
@@ -158,32 +244,53 @@ module dct_row
       assign addend = SUM_BITS'(dc_operand);
     end else if (lane == 4) begin : g_shared
       assign addend = SUM_BITS'(dc_operand) ^ {SUM_BITS{dc_negate}};
-    end else begin : g_other
-      logic [PRODUCT_BITS-1:0]        term;
-      logic                           negate;
-      logic signed [OPERAND_BITS-1:0] operand;
+    end else if (lane % 2 == 0) begin : g_even
+      logic signed [EVEN_BITS-1:0] term;
+      logic                        negate;
+      logic signed [EVEN_BITS-1:0] operand;
 
       always_comb begin
-        term = product[0];
+        term = '0;
         negate = 1'b0;
-        for (int x = 0; x < 8; x++) begin
-          if (input_index == 3'(x)) begin
-            term = product[slot_of(int'(DCT_COEF[lane][x]))];
-            negate = DCT_COEF[lane][x] < 0;
+        for (int k = 0; k < 4; k++) begin
+          if (pair_valid & (pair_k == 2'(k))) begin
+            term = even_product[even_slot(int'(DCT_COEF[lane][k]))];
+            negate = DCT_COEF[lane][k] < 0;
           end
         end
       end
 
-      always_ff @(posedge clk) begin
-        operand <= {1'b0, term} ^ {OPERAND_BITS{negate}};
+      always_ff @(posedge operand_clk) begin
+        operand <= term ^ {EVEN_BITS{negate}};
+      end
+
+      assign addend = SUM_BITS'(operand);
+    end else begin : g_odd
+      logic signed [ODD_BITS-1:0] term;
+      logic                       negate;
+      logic signed [ODD_BITS-1:0] operand;
+
+      always_comb begin
+        term = '0;
+        negate = 1'b0;
+        for (int k = 0; k < 4; k++) begin
+          if (pair_valid & (pair_k == 2'(k))) begin
+            term = odd_product[odd_slot(int'(DCT_COEF[lane][k]))];
+            negate = DCT_COEF[lane][k] < 0;
+          end
+        end
+      end
+
+      always_ff @(posedge operand_clk) begin
+        operand <= term ^ {ODD_BITS{negate}};
       end
 
       assign addend = SUM_BITS'(operand);
     end
 
-    assign base = (product_index == 3'd0) ? START : sum_q[lane];
+    assign base = operand_start ? START : sum_q[lane];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sum_clk) begin
       sum_q[lane] <= base + addend;
     end
 

@@ -64,6 +64,7 @@ module dct_tb;
   dct_row u_row (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_en    (1'b0),
     .smp_valid  (smp_valid),
     .smp_first  (smp_first),
     .smp_ctx    (smp_ctx),
@@ -98,6 +99,7 @@ module dct_tb;
   dct_col u_col (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_en     (1'b0),
     .colin_valid (colin_valid),
     .colin_first (colin_first),
     .colin_ctx   (colin_ctx),
@@ -111,6 +113,7 @@ module dct_tb;
   dct_col u_col_direct (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_en     (1'b0),
     .colin_valid (direct_valid),
     .colin_first (direct_first),
     .colin_ctx   (direct_ctx),
