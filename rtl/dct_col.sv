@@ -323,18 +323,33 @@ module dct_col
     end
   end
 
-  // OUTPUT SERIALIZER
-  // hold[1..7] shift towards the clipped output register. hold[7] loads every
-  // cycle, because what it takes between loads never reaches the output.
-  logic signed [SCALED_BITS-1:0] hold [1:7];
-  logic [2:0]                    out_count;
+  // OUTPUT SELECT
+  // Frequencies 0 to 4 are sent from the accumulators, which the next column first loads four cycles
+  // after its last sum has left. Frequencies 5 to 7 wait in the hold registers.
+  logic                       hold_clk;
+  logic signed [SCALED_BITS-1:0] hold [5:7];
+  logic [2:0]                 out_count;
+  logic [2:0]                 out_select;
+
+  clock_gate u_cg_hold (
+    .clk(clk),
+    .enable(sums_ready),
+    .test_en(test_en),
+    .gclk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    if (sums_ready) begin
+      for (int u = 5; u < 8; u++) begin
+        hold[u] <= scaled[u];
+      end
+    end
+  end
+
+  assign out_select = sums_ready ? 3'd0 : out_count + 3'd1;
 
   always_ff @(posedge clk) begin
-    for (int v = 1; v < 7; v++) begin
-      hold[v] <= sums_ready ? scaled[v] : hold[v+1];
-    end
-    hold[7] <= scaled[7];
-    coef_data <= clip(sums_ready ? scaled[0] : hold[1]);
+    coef_data <= clip(out_select > 3'd4 ? hold[out_select] : scaled[out_select]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1491,14 +1491,15 @@ module mauke_dct_more_tb;
   // of macroblocks 3 to 10 of picture 2 and no ring access, then test_mode high, scan_en high and
   // both low on the drained block. The bounds are the shares of the clock gate unit bench plus 15
   // points, and 5% for gates that stay closed at full rate.
-  localparam int    PATH_GATES = 19;
+  localparam int    PATH_GATES = 21;
   localparam string PATH_GATE [PATH_GATES] = '{"u_cg", "u_cg_port", "u_cg_din", "u_cg_mx", "u_store.u_cg_held",
                                                "u_mb0.u_cg", "u_mb1.u_cg", "u_tr.u_cg", "u_rc.u_cg", "u_lv0.u_cg",
                                                "u_lv1.u_cg", "u_row.u_cg_buffer", "u_row.u_cg_pair",
-                                               "u_row.u_cg_operand", "u_row.u_cg_sum", "u_col.u_cg_buffer",
-                                               "u_col.u_cg_pair", "u_col.u_cg_operand", "u_col.u_cg_sum"};
+                                               "u_row.u_cg_operand", "u_row.u_cg_sum", "u_row.u_cg_hold",
+                                               "u_col.u_cg_buffer", "u_col.u_cg_pair", "u_col.u_cg_operand",
+                                               "u_col.u_cg_sum", "u_col.u_cg_hold"};
   localparam real   PATH_BOUND [PATH_GATES] = '{100.0, 77.7, 40.0, 5.0, 65.0, 27.5, 27.5, 5.0, 40.0, 27.5, 27.5,
-                                               65.0, 65.0, 65.0, 65.0, 65.0, 65.0, 65.0, 65.0};
+                                               65.0, 65.0, 65.0, 65.0, 27.5, 65.0, 65.0, 65.0, 65.0, 27.5};
   localparam int    SHARED_GATES = 8;
   localparam string SHARED_GATE [SHARED_GATES] = '{"u_input.u_cg_entry0", "u_input.u_cg_entry1",
                                                    "u_input.u_cg_write", "u_decision.u_cg", "u_readout.u_cg_queue",

@@ -65,12 +65,12 @@ module clock_gates_tb;
   localparam int WINDOW_LAST = 7;
   localparam int STALLED_MBS = 3;
   localparam string PREFIX = "clock_gates_tb.copy[0].dut.";
-  localparam int PATH_GATES = 19;
+  localparam int PATH_GATES = 21;
   localparam string PATH_GATE [PATH_GATES] = '{
     "u_cg", "u_cg_port", "u_cg_din", "u_cg_mx", "u_mb0.u_cg", "u_mb1.u_cg", "u_tr.u_cg", "u_rc.u_cg",
     "u_lv0.u_cg", "u_lv1.u_cg", "u_store.u_cg_held",
-    "u_row.u_cg_buffer", "u_row.u_cg_pair", "u_row.u_cg_operand", "u_row.u_cg_sum",
-    "u_col.u_cg_buffer", "u_col.u_cg_pair", "u_col.u_cg_operand", "u_col.u_cg_sum"
+    "u_row.u_cg_buffer", "u_row.u_cg_pair", "u_row.u_cg_operand", "u_row.u_cg_sum", "u_row.u_cg_hold",
+    "u_col.u_cg_buffer", "u_col.u_cg_pair", "u_col.u_cg_operand", "u_col.u_cg_sum", "u_col.u_cg_hold"
   };
   localparam int SHARED_GATES = 8;
   localparam string SHARED_GATE [SHARED_GATES] = '{
