@@ -521,7 +521,7 @@ gating check of the timing covers them.
        the operand registers then load zero.
    * - ``u_*.u_row.u_cg_operand``, ``u_*.u_col.u_cg_operand``
      - dct_row, dct_col
-     - 152 and 184: the seven operands, the shared sign and the row start
+     - 148 and 180: the seven operands, the shared sign and the row start
      - ``pair_valid``
      - Outside the pair cycles the operands would load zero, which the
        accumulators never read while their gate is closed.

@@ -29,7 +29,7 @@ module dct_col
   function automatic int even_slot(int coef);
     int magnitude;
     magnitude = (coef < 0) ? -coef : coef;
-    even_slot = (magnitude == 3784) ? 1 : (magnitude == 1567) ? 2 : 0;
+    even_slot = (magnitude == 1567) ? 1 : 0;
   endfunction
 
   function automatic int odd_slot(int coef);
@@ -139,7 +139,7 @@ module dct_col
   logic signed [EVEN_BITS-1:0] sum181;
   logic signed [EVEN_BITS-1:0] sum473;
   logic signed [EVEN_BITS-1:0] sum1567;
-  logic signed [EVEN_BITS-1:0] even_product [3];   // 2896, 3784, 1567
+  logic signed [EVEN_BITS-1:0] even_product [2];   // 3784, 1567
 
   assign sum1 = EVEN_BITS'(pair_sum);
   assign sum3 = (sum1 <<< 1) + sum1;
@@ -150,9 +150,8 @@ module dct_col
   assign sum181 = (sum45 <<< 2) + sum1;
   assign sum473 = (sum15 <<< 5) - sum7;
   assign sum1567 = (sum3 <<< 9) + sum31;
-  assign even_product[0] = sum181 <<< 4;
-  assign even_product[1] = sum473 <<< 3;
-  assign even_product[2] = sum1567;
+  assign even_product[0] = sum473 <<< 3;
+  assign even_product[1] = sum1567;
 
   logic signed [ODD_BITS-1:0] difference1;
   logic signed [ODD_BITS-1:0] difference3;
@@ -197,7 +196,7 @@ module dct_col
   logic                        operand_clk;
   logic                        operand_start;      // first pair of a column
   logic                        dc_negate;
-  logic signed [EVEN_BITS-1:0] dc_operand;
+  logic signed [EVEN_BITS-5:0] dc_operand;         // 181 times the sum, 2896 = 181 * 16
 
   assign pair_valid = input_valid & input_index[2];
 
@@ -211,7 +210,7 @@ module dct_col
   always_ff @(posedge operand_clk) begin
     operand_start <= pair_valid & (pair_k == 2'd3);
     dc_negate <= pair_valid & (DCT_COEF[4][pair_k] < 0);
-    dc_operand <= pair_valid ? even_product[0] : '0;
+    dc_operand <= pair_valid ? sum181[EVEN_BITS-5:0] : '0;
   end
 
   // PAIR STAGE CONTROL
@@ -252,9 +251,9 @@ module dct_col
     localparam logic signed [SUM_BITS-1:0] START = ROUND + SUM_BITS'(negatives_of(lane));
 
     if (lane == 0) begin : g_dc
-      assign addend = SUM_BITS'(dc_operand);
+      assign addend = SUM_BITS'($signed({dc_operand, 4'b0000}));
     end else if (lane == 4) begin : g_shared
-      assign addend = SUM_BITS'(dc_operand) ^ {SUM_BITS{dc_negate}};
+      assign addend = SUM_BITS'($signed({dc_operand, 4'b0000})) ^ {SUM_BITS{dc_negate}};
     end else if (lane % 2 == 0) begin : g_even
       logic signed [EVEN_BITS-1:0] term;
       logic                        negate;
