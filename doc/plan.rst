@@ -675,8 +675,9 @@ difference to the nets and registers where it arises:
   several times a cycle, in every cycle.
 * 3.5 mW in the product banks, whose shift-add chains three adders deep
   settle bit by bit into the product registers.
-* 0.9 mW in the quantizers' weight multipliers, whose weight comes through a
-  four-way select by lane, 0.4 mW in the bit counters and 1.0 mW elsewhere.
+* 0.9 mW in the quantizers' weight multipliers, whose operands arrive
+  together but whose own paths differ in depth, 0.4 mW in the bit counters
+  and 0.9 mW elsewhere.
 
 Release 3.0 changes the transforms of both paths, in three steps, each
 measured in the same window before the next is judged (run R32):
@@ -686,18 +687,18 @@ measured in the same window before the next is judged (run R32):
    :widths: 16 44 20 20
 
    * - step
-     - change at the cause
+     - change at the cause (row of R30)
      - expected in the window
      - cost
    * - operands
-     - Each accumulator reads a register of its own, loaded with the selected
+     - (transform accumulators, term select and negation) Each accumulator reads a register of its own, loaded with the selected
        and negated product, so that both adder inputs change at the clock
        edge. Frequencies 0 and 4 share one.
      - about half of the accumulators' 12.2 mW of glitch
      - seven operand registers for seven product registers, 35 flops more a
        path
    * - pairs
-     - Sums and differences of mirrored inputs halve the accumulators' adds
+     - (transform accumulators, adder; product banks) Sums and differences of mirrored inputs halve the accumulators' adds
        and the product banks' work. The operand and accumulator registers
        hold in the other four cycles, behind clock gates.
      - half of what remains in the accumulators and product banks, with and
@@ -705,16 +706,17 @@ measured in the same window before the next is judged (run R32):
      - four waiting inputs and the pair registers, 16 clock gates, wider
        operands
    * - hold
-     - The accumulators keep their sums for four cycles after a row, so only
+     - (transforms' input and output registers) The accumulators keep their sums for four cycles after a row, so only
        frequencies 5 to 7 wait in hold registers loaded once, where seven
        registers shifted in every cycle.
      - about 3 mW without delays
      - 4 clock gates, 208 flops fewer
 
-The quantizer stays as it is. Its weight can reach a register of its own
-only one stage later, so the change would add a seventh stage and about 30
-flops a path, whose clock and data power is about what the multiplier's
-0.9 mW of glitch could give back.
+The quantizer stays as it is. Its multiplier's operands already come from
+registers at the same time, so its glitches come from the unequal depths of
+its own partial product sums, and only registered partial products would stop
+them. A stage of those holds more than a hundred flops a path, whose clock
+and data power is more than the multiplier's 0.9 mW of glitch.
 
 Power grid
 ----------
