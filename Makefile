@@ -9,16 +9,15 @@ JOBS ?= 8
 all: synth place
 
 # LAYOUT
-# Release 2.1 is release 2.0's routed layout with a changed power grid (make grid-eco, below), so the
-# signed-off layout, its netlist and its GDS are the grid ECO's results. The flow's own results are a
-# respin from the RTL with the same grid. Releases 1.0 to 2.0 are rebuilt from their commits below.
-FINAL_RESULTS = $(GRID_ECO_RESULTS)
+# Release 3.0 is a respin from the RTL in the frozen outline, with release 2.1's grid, so the signed-off
+# layout, its netlist and its GDS are the flow's own results. Releases 1.0 to 2.1 are rebuilt from their
+# commits below.
+FINAL_RESULTS = $(FLOW_RESULTS)
 FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
 
 # TOOL RULES
 include tools/tools.mk
 include tools/pnr.mk
-include tools/grid_eco.mk
 include tools/views.mk
 
 LAYOUT_LEFS = $(FLOORPLAN_LEFS)
@@ -38,7 +37,8 @@ test-model:
 # Each earlier release's layout is rebuilt from its own commit, taken from the repository's history, by
 # that commit's own Makefile, so that no later change to the flow can alter it. Its DEF must equal that
 # of the run that signed it off, byte for byte. Release 1.1's Makefile rebuilds release 1.0 inside its
-# own build folder, and release 1.2's rebuilds release 1.1 in the same way.
+# own build folder, release 1.2's rebuilds release 1.1 and release 2.1's rebuilds release 2.0 in the
+# same way.
 RELEASE_1_0 = aa49833
 RELEASE_1_0_DEF_SHA256 = 6b22a159be5458e7b7abde5f829e937b5497fa4d6c8f2042c3519e8530eccb87
 START_DIR = $(abspath $(BUILD))/release-1.0
@@ -105,71 +105,29 @@ release-2.0:
 	    $(MAKE) -C $(R20_DIR)/src BUILD=$(R20_DIR)/build layout; fi
 	echo "$(RELEASE_2_0_DEF_SHA256)  $(R20_RESULTS)/6_final.def" | sha256sum --check
 
-# RELEASE 2.1 GRID ECO
-# Release 2.1 changes only the power grid, as a metal-only ECO on release 2.0's routed layout (make
-# grid-eco, in tools/grid_eco.mk). The comparison of the DEF files fails unless every cell, filler, pin,
-# blockage and connection is as at the start. It lists the signal nets that were routed again, as the
-# frozen check's exceptions in frozen_except.toml, and the layers whose DEF shapes changed.
-GRID_ECO_SUMMARIES = $(foreach step,grid route finish,$(GRID_ECO_RESULTS)/summary_$(step).txt) $(GRID_ECO_RESULTS)/step_times.txt
+RELEASE_2_1 = 2a7c78d
+RELEASE_2_1_DEF_SHA256 = 4be1c22869cc606a6a9c4812d628255f83bf7a376909c488f17c7aaddf003f36
+R21_DIR = $(abspath $(BUILD))/release-2.1
+R21_RESULTS = $(R21_DIR)/build/eco21/flow/results/ihp-sg13g2/mauke_dct/eco21
 
-.PHONY: grid-eco-compare grid-eco-self-test grid-eco-planted
-grid-eco-compare:
-	cat $(GRID_ECO_SUMMARIES) > $(GRID_ECO_RESULTS)/grid_eco_summary.txt
-	$(PYTHON) flow/eco/compare_def.py $(GRID_ECO_BASE)/6_final.def $(GRID_ECO_RESULTS)/6_final.def --grid \
-	    --summary $(GRID_ECO_RESULTS)/grid_eco_summary.txt --except-out $(GRID_ECO_RESULTS)/frozen_except.toml \
-	    > $(GRID_ECO_RESULTS)/grid_eco_report.txt; status=$$?; cat $(GRID_ECO_RESULTS)/grid_eco_report.txt; exit $$status
+.PHONY: release-2.1
+release-2.1:
+	@git cat-file -e $(RELEASE_2_1)^{commit} 2> /dev/null || { echo "release-2.1: commit $(RELEASE_2_1) is not in this clone's history"; exit 1; }
+	@if [ "$$(cat $(R21_DIR)/src/.commit 2> /dev/null)" != "$$(git rev-parse $(RELEASE_2_1))" ]; then \
+	    rm -rf $(R21_DIR)/src && mkdir -p $(R21_DIR)/src && \
+	    git archive $(RELEASE_2_1) | tar -x -C $(R21_DIR)/src && git rev-parse $(RELEASE_2_1) > $(R21_DIR)/src/.commit; \
+	fi
+	@if echo "$(RELEASE_2_1_DEF_SHA256)  $(R21_RESULTS)/6_final.def" | sha256sum --check --status 2> /dev/null \
+	    && [ -f $(R21_RESULTS)/6_final.gds ]; then echo "release-2.1: layout of $(RELEASE_2_1) already built"; else \
+	    GIT_DIR=$(abspath $(shell git rev-parse --git-common-dir)) $(MAKE) -C $(R21_DIR)/src BUILD=$(R21_DIR)/build layout; fi
+	echo "$(RELEASE_2_1_DEF_SHA256)  $(R21_RESULTS)/6_final.def" | sha256sum --check
 
-# Release 2.0's own grid scripts, built again on its routed layout, must give its DEF exactly, with no
-# signal net routed again.
-GRID_SAME_DIR = $(abspath $(BUILD))/eco21-same
-GRID_SAME_RESULTS = $(GRID_SAME_DIR)/flow/results/ihp-sg13g2/mauke_dct/eco21
-
-grid-eco-self-test: release-2.0
-	mkdir -p $(GRID_SAME_DIR)
-	git show $(RELEASE_2_0):flow/pdn.tcl > $(GRID_SAME_DIR)/pdn.tcl
-	git show $(RELEASE_2_0):flow/hooks/post_pdn.tcl > $(GRID_SAME_DIR)/post_pdn.tcl
-	$(MAKE) grid-eco-stage grid-eco-final GRID_ECO_WORK=$(GRID_SAME_DIR)/flow \
-	    GRID_SCRIPT=$(GRID_SAME_DIR)/pdn.tcl GRID_POST_SCRIPT=$(GRID_SAME_DIR)/post_pdn.tcl
-	$(PYTHON) flow/eco/compare_def.py $(GRID_ECO_BASE)/6_final.def $(GRID_SAME_RESULTS)/6_final.def --grid --expect-same
-
-# The comparison must fail on a copy of the ECO's DEF in which one cell is moved by one site.
-GRID_PLANTED_DEF = $(BUILD)/checks/grid_eco/moved_cell.def
-
-grid-eco-planted:
-	mkdir -p $(dir $(GRID_PLANTED_DEF))
-	awk '/^COMPONENTS /{inside=1} inside && !done && match($$0, /\+ PLACED \( [0-9]+ /) {\
-	    split(substr($$0, RSTART, RLENGTH), word, " "); done=1;\
-	    $$0 = substr($$0, 1, RSTART - 1) "+ PLACED ( " word[4] + 480 " " substr($$0, RSTART + RLENGTH)} {print}' \
-	    $(GRID_ECO_RESULTS)/6_final.def > $(GRID_PLANTED_DEF)
-	$(PYTHON) flow/eco/compare_def.py $(GRID_ECO_BASE)/6_final.def $(GRID_PLANTED_DEF) --grid \
-	    > $(dir $(GRID_PLANTED_DEF))/moved_cell.txt; [ $$? -eq 1 ]
-	grep -E '^GRID ECO FAIL: 1 cells moved' $(dir $(GRID_PLANTED_DEF))/moved_cell.txt
-
-# MASK COMPARISON
-# Release 2.1 may change metal and vias only. Every layer of its GDS is compared with release 2.0's by
-# XOR, and any difference on a front-end layer or the contacts fails. The planted run compares the ECO's
-# GDS with a copy that has one Activ square more, and passes only if that fails.
-MASK_BEFORE ?= $(R20_RESULTS)/6_final.gds
-MASK_AFTER ?= $(GRID_ECO_RESULTS)/6_final.gds
-MASK_DIR = $(BUILD)/checks/masks
-
-.PHONY: mask-xor mask-xor-planted
-mask-xor:
-	$(PYTHON) flow/eco/mask_xor.py $(MASK_BEFORE) $(MASK_AFTER) --jobs 4 --out $(MASK_DIR)/mask_xor.txt
-
-mask-xor-planted:
-	$(PYTHON) flow/eco/mask_xor.py $(MASK_AFTER) $(MASK_AFTER) --jobs 4 --planted-base $(MASK_DIR)/planted.gds \
-	    --out $(MASK_DIR)/planted.txt; [ $$? -eq 1 ]
-	grep -E '^1/0 +Activ.drawing +base +1 .* differs$$' $(MASK_DIR)/planted.txt
-	grep -c ' differs$$' $(MASK_DIR)/planted.txt | grep -qx 1
-
-# RELEASE 2.1 LAYOUT
+# RELEASE 3.0 LAYOUT
 .PHONY: layout equiv-final
-layout: grid-eco
+layout: finish
 
-# Release 2.1's netlist is release 2.0's, so the hints come from that synthesis.
 equiv-final:
-	$(MAKE) equiv EQ_NETLIST=$(FINAL_NETLIST) EQ_SCAN=1 EQ_STAGES=$(R20_DIR)/build/synth/stages
+	$(MAKE) equiv EQ_NETLIST=$(FINAL_NETLIST) EQ_SCAN=1
 
 # SECOND TESTBENCH
 # The runs of tests/top/mauke_dct_more_tb.sv in the simulator, then its planted runs, each of which must
@@ -281,8 +239,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	$(MAKE) scan-shift reset-x check-em equiv-final power-breakdown exception-record grid-paths \
-	    grid-eco-planted mask-xor mask-xor-planted
+	$(MAKE) scan-shift reset-x check-em equiv-final power-breakdown exception-record grid-paths
 
 # KIT'S EXTRA DRC RULES
 # The extra rules run on one core and did not finish on the whole die in two hours, so they run on

@@ -2,27 +2,16 @@ include = "signoff/mauke_dct.limits.toml"
 design = "design.json"
 
 [vars]
-layout = "build/eco21/flow/results/ihp-sg13g2/mauke_dct/eco21/6_final.def"
-layout_gds = "build/eco21/flow/results/ihp-sg13g2/mauke_dct/eco21/6_final.gds"
-eco_start = "build/release-2.0/build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.def"
+layout = "build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.def"
+layout_gds = "build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.gds"
 
 [files]
-synth = "build/release-2.0/build/synth/mauke_dct.v"
+synth = "build/synth/mauke_dct.v"
 def = "$layout"
 gds = "$layout_gds"
 
-# GRID ECO
-# Release 2.1 changes only the power grid of release 2.0's routed layout, which eco_start names: no cell is
-# added, removed, moved or resized, the fillers stay (base_layers), and no signal net touches a new supply
-# shape, so none is routed again. A TopMetal1 bar and four Metal5 bridges are added, seven VSS straps run
-# on into the bar, two VDD straps end below it and four VDD rail via stacks under it go, which changes
-# Metal1 to TopMetal1 and Via1 to TopVia1 (flow/eco/compare_def.py writes the changed layers beside the
-# results, and make mask-xor the masks). The block has no TopVia2 or TopMetal2 shape.
-[frozen]
-start = "$eco_start"
-keep = ["ports", "base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["TopVia2", "TopMetal2"]
-reason = "a metal-only change to the power grid of release 2.0: the transpose macros' supply bar and bridges; no signal net changes"
+# Release 3.0 is a new layout from the RTL, not a change to an earlier one, so there is no start layout
+# to hold it to and no [frozen] table. The outline stays the frozen one (the limits' outline goal).
 
 # SUPPLY PADS
 # Centres of the ten TopMetal1 pads. The floorplan sets them from the die width, so they move with the
@@ -125,25 +114,25 @@ extra_rules = false
 # planted fault.
 [[fault]]
 name = "scan_enable_tied"
-build = "python3 tests/faults/plant.py scan-enable build/eco21/flow/results/ihp-sg13g2/mauke_dct/eco21/6_final.v"
+build = "python3 tests/faults/plant.py scan-enable build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.v"
 command = "make scan-shift"
 says = "SCAN SHIFT FAIL"
-needs = ["build/eco21/flow/results/ihp-sg13g2/mauke_dct/eco21/6_final.v"]
+needs = ["build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.v"]
 
 [[fault]]
 name = "reset_dropped"
-build = "python3 tests/faults/plant.py reset-pin build/eco21/flow/results/ihp-sg13g2/mauke_dct/eco21/6_final.v"
+build = "python3 tests/faults/plant.py reset-pin build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.v"
 command = "make reset-x"
 says = "RESET X FAIL"
-needs = ["build/eco21/flow/results/ihp-sg13g2/mauke_dct/eco21/6_final.v"]
+needs = ["build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.v"]
 
 # The grid fault needs the currents of a sign-off run on the same layout, which make check-em keeps in
 # the checks folder after the run, so it is planted only in the release run that follows.
 [[fault]]
 name = "strap_narrowed"
-build = "python3 tests/faults/plant.py narrow-strap build/eco21/flow/results/ihp-sg13g2/mauke_dct/eco21/6_final.def"
+build = "python3 tests/faults/plant.py narrow-strap build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.def"
 command = "make check-em EM_IR_DIR=build/checks/em"
 says = "EM FAIL"
-needs = ["build/eco21/flow/results/ihp-sg13g2/mauke_dct/eco21/6_final.def", "build/checks/em/VDD.current.csv",
+needs = ["build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.def", "build/checks/em/VDD.current.csv",
          "build/checks/em/VSS.current.csv"]
 release = true

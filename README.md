@@ -123,8 +123,7 @@ The figures below are from run R28 unless the last column says otherwise.
 | command | does |
 |---|---|
 | `make ci` | the CI checks: cases, model, unit benches, bench, second bench, mutants, formal proof, synthesis, flow to placement, floorplan, placement and grid checks, equivalence, early sign-off |
-| `make layout` | release 2.0's layout rebuilt from its commit, then the grid ECO on it, in `build/eco21` |
-| `make finish` | synthesis and the flow to a routed GDS with filler cells (no metal fill), a respin with the same grid, in `build/flow` |
+| `make layout` | synthesis and the flow to a routed GDS with filler cells (no metal fill), a respin from the RTL, in `build/flow` |
 | `make signoff` | rebuilds the layout, runs the whole sign-off command and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make release` | the sign-off command's release bars on the last `make signoff` build |
 | `make -j2 views` | hand-off views into `build/views`, timed and read back (`doc/integration.rst` lists every file) |
@@ -134,7 +133,6 @@ The figures below are from run R28 unless the last column says otherwise.
 | `make exception-record` | every timing exception with the endpoints it covers, by mode |
 | `make extra-drc` | the kit's extra DRC rules on twenty overlapping tiles of the final GDS |
 | `make grid-paths`, `make grid-images` | grid currents by pad, macro and layer, and pictures of the grid around the transpose macros, from the last sign-off run |
-| `make mask-xor` | every GDS layer that differs from release 2.0's |
 | `make glitch-power` | power of a workload window with and without cell delays (about 25 minutes) |
 | `make release-1.0` to `release-2.0` | an earlier release's layout, rebuilt from its commit and checked against its signed-off DEF |
 
