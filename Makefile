@@ -185,10 +185,21 @@ formal:
 	cd $(FORMAL_RC) && { sby -f rc_capture.sby lost_edge || true; }
 	test "$$(cut -d' ' -f1 $(FORMAL_RC)/rc_capture_lost_edge/status)" = FAIL
 
+# GRID BASIS
+# Sign-off's power comes from a run without cell delays, so it leaves glitch power out. The grid is
+# therefore judged at 1.25 times sign-off's peak scaled by 1 + GLITCH_SHARE, the delay-annotated window's
+# power over the zero-delay window's, less one (make glitch-power). The share is run R26's, on release
+# 2.0, until release 3.0's own run replaces it. Currents and drops are linear in power.
+GLITCH_SHARE ?= 0.248
+GRID_SCALE = $(shell $(PYTHON) -c 'import sys; print(format(1.25 * (1 + float(sys.argv[1])), ".4g"))' "$(GLITCH_SHARE)")
+GRID_EM_LIMIT = 0.60
+GRID_DROP_LIMIT_PCT = 2.0
+GRID_PAD_LIMIT_MA = 29.6
+
 # ELECTROMIGRATION
-# Each grid segment and via may carry 56% of its DC limit at the workload's power, which is 70% at 1.25
-# times that power. The currents come from the sign-off run's IR check on the same DEF. They are kept
-# in the checks folder, since the planted grid fault of the release run reads them from there.
+# Each grid segment and via may carry 60% of its DC limit at the grid basis. The currents come from the
+# sign-off run's IR check on the same DEF. They are kept in the checks folder, since the planted grid
+# fault of the release run reads them from there.
 SIGNOFF_OUT ?= $(BUILD)/signoff/mauke_dct
 EM_IR_DIR ?= $(SIGNOFF_OUT)/ir
 EM_DIR = $(BUILD)/checks/em
@@ -200,13 +211,15 @@ check-em:
 	[ "$(EM_IR_DIR)" = "$(EM_DIR)" ] || cp $(EM_IR_DIR)/VDD.current.csv $(EM_IR_DIR)/VSS.current.csv $(EM_DIR)/
 	$(PYTHON) signoff/check_em.py $(EM_DIR)/VDD.current.csv $(EM_DIR)/VSS.current.csv --def $(EM_DEF) \
 	    --tech-lef $(PLATFORM_LEF)/sg13g2_tech.lef --cell-lef $(filter-out %_tech.lef,$(FLOORPLAN_LEFS)) \
-	    --fraction 0.56
+	    --scale $(GRID_SCALE) --fraction $(GRID_EM_LIMIT)
 
 # GRID CURRENTS
-# Pad and macro currents, the straps that feed each macro, the worst element per layer and the sideways
-# current by layer at 1.25 times the workload's peak, from the last sign-off run's grid analysis. The
-# lines cross the core rows east of each transpose macro (x 868, before the first VSS strap east of it)
-# and in the channel west of it (x 426), from the macro to the keep-out.
+# Pad and macro currents, the static drop per rail, the straps that feed each macro, the worst element
+# per layer and the sideways current by layer at the grid basis, from the last sign-off run's grid
+# analysis. It fails where a pad carries more than GRID_PAD_LIMIT_MA or a rail drops more than
+# GRID_DROP_LIMIT_PCT of the supply. The lines cross the core rows east of each transpose macro (x 868,
+# before the first VSS strap east of it) and in the channel west of it (x 426), from the macro to the
+# keep-out.
 GRID_DIR = $(BUILD)/checks/grid
 GRID_CUTS = 868:857:1378 426:850:1378 868:0:362 426:0:330
 GRID_TITLE ?= Grid currents
@@ -216,9 +229,10 @@ grid-paths:
 	@mkdir -p $(GRID_DIR)
 	$(PYTHON) flow/grid_paths.py --ir-dir $(EM_IR_DIR) --def $(EM_DEF) --power-table $(SIGNOFF_OUT)/power/instances.tsv \
 	    --tech-lef $(PLATFORM_LEF)/sg13g2_tech.lef --cell-lef $(filter-out %_tech.lef,$(FLOORPLAN_LEFS)) \
+	    --scale $(GRID_SCALE) --pad-limit $(GRID_PAD_LIMIT_MA) --drop-limit $(GRID_DROP_LIMIT_PCT) \
 	    $(foreach cut,$(GRID_CUTS),--cut $(cut)) --title "$(GRID_TITLE)" > $(GRID_DIR)/currents.txt \
 	    || { cat $(GRID_DIR)/currents.txt; exit 1; }
-	sed -n '/^Layers/,/^Metal1 rail/p' $(GRID_DIR)/currents.txt
+	sed -n -e '/^Pads/,/^Macros/p' -e '/^Layers/,/^Metal1 rail/p' -e '/^GRID PATHS/p' $(GRID_DIR)/currents.txt
 
 # GRID PICTURES
 # Supply shapes on Metal5 and above, with the macros' outlines, around the two transpose macros.

@@ -8,6 +8,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "signoff"))
 import check_em  # noqa: E402
+import ir_em_report  # noqa: E402
 
 MACRO_REACH_UM = 40.0       # rails this close to a macro's outline count as its neighbours
 
@@ -140,12 +141,18 @@ def main():
     parser.add_argument("--cell-lef", nargs="+", required=True)
     parser.add_argument("--power-table", required=True, help="sign-off's power by instance (instances.tsv)")
     parser.add_argument("--volts", type=float, default=1.2)
-    parser.add_argument("--scale", type=float, default=1.25, help="factor on the workload's peak currents")
+    parser.add_argument("--scale", type=float, required=True, help="factor on the workload's peak currents")
+    parser.add_argument("--pad-limit", type=float, required=True, help="largest current of a pad at the scale, mA")
+    parser.add_argument("--drop-limit", type=float, required=True,
+                        help="largest static drop of a rail at the scale, percent of the supply")
     parser.add_argument("--cut", action="append", default=[],
                         help="X:Y0:Y1, a vertical line across which the sideways current is summed by layer")
     parser.add_argument("--band", type=float, default=20.0, help="half height of a macro's pin edge band, um")
     parser.add_argument("--title", default="Grid currents")
     args = parser.parse_args()
+    if not args.scale > 0:
+        print(f"GRID PATHS FAIL: the scale {args.scale:g} is not positive")
+        return 1
 
     try:
         tech, tech_vias = check_em.read_tech(args.tech_lef)
@@ -184,6 +191,7 @@ def main():
         if missing:
             raise ReportError(f"{args.power_table}: no power for {missing[0]}")
         rows = {net: read_rows(Path(args.ir_dir) / f"{net}.current.csv") for net in ("VDD", "VSS")}
+        voltages = {net: ir_em_report.read_voltages(Path(args.ir_dir) / f"{net}.voltage.csv", net) for net in ("VDD", "VSS")}
         results = {}
         for net in ("VDD", "VSS"):
             net_results, _, unmatched, _, _ = check_em.check_net(
@@ -201,22 +209,29 @@ def main():
         core = re.search(r"^ROW\s+\S+\s+\S+\s+(\d+)\s+(\d+)", text, re.M)
         if not core:
             raise ReportError(f"{args.def_file}: no ROW")
-    except (OSError, check_em.ParseError, ReportError, KeyError, IndexError, ValueError) as error:
+    except (OSError, check_em.ParseError, ir_em_report.ReportError, ReportError, KeyError, IndexError,
+            ValueError) as error:
         print(f"GRID PATHS FAIL: {error}")
         return 1
 
     scale = args.scale
+    basis = f"{scale:g}x"
+    failures = []
     print(args.title)
     print("=" * len(args.title))
     print()
-    print(f"Currents at {scale:g} times the workload's peak, in mA. Shares are of the technology LEF's DC limit.")
+    print(f"Currents and drops at {scale:g} times the workload's peak ({basis}), in mA and mV. Shares are of the")
+    print("technology LEF's DC limit.")
     print()
 
     # PADS
     print("Pads")
     print("----")
     print()
-    print(f"{'net':4} {'edge':6} {'x um':>8} {'current':>8}")
+    print(f"Each pad may carry {args.pad_limit:g} mA at {basis}.")
+    print()
+    print(f"{'net':4} {'edge':6} {'x um':>8} {'mA ' + basis:>8}")
+    worst_pad = 0.0
     for net in ("VDD", "VSS"):
         pads = [rect for layer, rect in pins[net] if layer == "TopMetal1"]
         if not pads:
@@ -228,8 +243,33 @@ def main():
             current = sum(r[6] for r in rows[net] if in_box(box, r[1], r[2]) != in_box(box, r[4], r[5])) * scale
             total += current
             edge = "north" if box[3] >= die[3] - 0.01 else "south"
-            print(f"{net:4} {edge:6} {(box[0] + box[2]) / 2:8.2f} {current:8.2f}")
+            over = current > args.pad_limit
+            worst_pad = max(worst_pad, current)
+            if over:
+                failures.append(f"{net} pad at x {(box[0] + box[2]) / 2:.2f} carries {current:.2f} mA")
+            print(f"{net:4} {edge:6} {(box[0] + box[2]) / 2:8.2f} {current:8.2f}{'  over' if over else ''}")
         print(f"{net:4} {'all':6} {'':8} {total:8.2f}")
+    print()
+
+    # STATIC DROP
+    print("Static drop")
+    print("-----------")
+    print()
+    print(f"Worst drop of a cell terminal from the rail's ideal level, against {args.drop_limit:g}% of "
+          f"{args.volts:g} V at {basis}.")
+    print()
+    print(f"{'net':4} {'mV peak':>8} {'mV ' + basis:>8} {'% ' + basis:>8} {'x um':>8} {'y um':>8}  terminal")
+    worst_drop = {}
+    for net in ("VDD", "VSS"):
+        names, places, drops = voltages[net]
+        worst = int(drops.argmax())
+        share = drops[worst] * scale / args.volts * 100
+        worst_drop[net] = share
+        over = share > args.drop_limit
+        if over:
+            failures.append(f"{net} drops {share:.2f}% at {names[worst]}")
+        print(f"{net:4} {drops[worst] * 1e3:8.2f} {drops[worst] * scale * 1e3:8.2f} {share:8.2f} "
+              f"{places[worst][0]:8.2f} {places[worst][1]:8.2f}  {names[worst]}{'  over' if over else ''}")
     print()
 
     # MACROS
@@ -270,13 +310,13 @@ def main():
     print("------")
     print()
     order = [layer["name"] for layer in tech]
-    print(f"{'layer':10} {'worst':>7} {'net':4} {'at x um':>8} {'y um':>8} {'over 50%':>8}")
+    print(f"{'layer':10} {'worst ' + basis:>11} {'net':4} {'at x um':>8} {'y um':>8} {'over 50%':>8}")
     every = [(ratio * scale, layer, place, net) for net in results for ratio, layer, place, _, _, _ in results[net]]
     for layer in sorted({r[1] for r in every}, key=order.index):
         ones = [r for r in every if r[1] == layer]
         worst = max(ones)
         count = sum(1 for r in ones if r[0] > 0.5)
-        print(f"{layer:10} {worst[0]:7.1%} {worst[3]:4} {worst[2][0]:8.2f} {worst[2][1]:8.2f} {count:8}")
+        print(f"{layer:10} {worst[0]:11.1%} {worst[3]:4} {worst[2][0]:8.2f} {worst[2][1]:8.2f} {count:8}")
     print()
     hot = sorted((r for r in every if r[1] == "Metal1" and r[0] > 0.5), reverse=True)
     clusters = []
@@ -346,6 +386,14 @@ def main():
         band = (box[0], max(die[1], y - args.band), box[2], min(die[3], y + args.band))
         blocked, total = blocked_share(shapes, band, [], track_y0, track_step, reach)
         print(f"{name:24} {edge:>8} {f'{band[1]:.0f} to {band[3]:.0f}':>15} {blocked / total if total else 0.0:10.1%}")
+    print()
+
+    summary = (f"at {basis}, largest pad {worst_pad:.2f} mA against {args.pad_limit:g}, drop VDD "
+               f"{worst_drop['VDD']:.2f}% and VSS {worst_drop['VSS']:.2f}% against {args.drop_limit:g}%")
+    if failures:
+        print(f"GRID PATHS FAIL: {'; '.join(failures)}; {summary}")
+        return 1
+    print(f"GRID PATHS PASS: {summary}")
     return 0
 
 

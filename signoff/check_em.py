@@ -418,8 +418,12 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--cell-lef", nargs="+", required=True, help="LEF files with the sizes of every cell and macro")
-    parser.add_argument("--fraction", type=float, required=True, help="largest share of the DC limit")
+    parser.add_argument("--fraction", type=float, required=True, help="largest share of the DC limit at the scaled currents")
+    parser.add_argument("--scale", type=float, default=1.0, help="factor on the analysis currents, which are linear in power")
     args = parser.parse_args()
+    if not args.scale > 0 or not args.fraction > 0:
+        print(f"EM FAIL: scale {args.scale:g} and fraction {args.fraction:g} must be positive")
+        return 1
 
     nets = {Path(path).name.split(".")[0]: path for path in args.currents}
     try:
@@ -443,7 +447,7 @@ def main():
                 raise ParseError(f"{args.def_file}: no special wiring for {net}")
             net_results, left_out, unmatched, unused, via_count = check_net(
                 net, path, tech, wires, placed, via_defs, outlines, dbu)
-            results.extend((ratio, layer, place, current, limit, kind, net)
+            results.extend((ratio * args.scale, layer, place, current * args.scale, limit, kind, net)
                            for ratio, layer, place, current, limit, kind in net_results)
             problems.extend(unmatched)
             segments = sum(1 for r in net_results if r[5].startswith("segment"))
@@ -460,10 +464,13 @@ def main():
     used = {result[1] for result in results}
     print("DC limits: " + ", ".join(f"{layer['name']} {layer['limit']:g} mA per {'cut' if layer['type'] == 'CUT' else 'um'}"
                                     for layer in tech if layer["name"] in used))
+    print(f"Currents at {args.scale:g} times the grid analysis's, against {args.fraction:.0%} of the DC limit "
+          f"({args.fraction / args.scale:.1%} at the analysis's own currents).")
     print()
-    print(f"{'net':4} {'layer':10} {'kind':18} {'x um':>9} {'y um':>9} {'current mA':>11} {'limit mA':>9} {'ratio':>7}")
+    basis = f"{args.scale:g}x"
+    print(f"{'net':4} {'layer':10} {'kind':18} {'x um':>9} {'y um':>9} {'mA ' + basis:>11} {'limit mA':>9} {'ratio ' + basis:>11}")
     for ratio, layer, place, current, limit, kind, net in results[:WORST_LISTED]:
-        print(f"{net:4} {layer:10} {kind:18} {place[0]:9.2f} {place[1]:9.2f} {current:11.4f} {limit:9.3f} {ratio:7.1%}")
+        print(f"{net:4} {layer:10} {kind:18} {place[0]:9.2f} {place[1]:9.2f} {current:11.4f} {limit:9.3f} {ratio:11.1%}")
     print()
     worst_by_layer = {}
     for result in results:
@@ -484,8 +491,8 @@ def main():
     if len(problems) > WORST_LISTED:
         print(f"error: {len(problems) - WORST_LISTED} more")
     worst = results[0] if results else None
-    summary = (f"worst {worst[0]:.1%} of the DC limit ({worst[6]} {worst[1]} at {worst[2][0]:.2f}, {worst[2][1]:.2f}),"
-               f" at most {args.fraction:.0%}" if worst else "nothing checked")
+    summary = (f"worst {worst[0]:.1%} of the DC limit at {basis} ({worst[6]} {worst[1]} at {worst[2][0]:.2f}, "
+               f"{worst[2][1]:.2f}), at most {args.fraction:.0%}" if worst else "nothing checked")
     if over or problems:
         print(f"EM FAIL: {len(over)} over the limit, {len(problems)} rows not matched; {summary}")
         return 1

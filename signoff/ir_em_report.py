@@ -16,9 +16,6 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import check_em  # noqa: E402
 
 SUPPLY_V = 1.2              # typical corner, at which sign-off's power and IR run
-SCALE = 1.25                # the specification's margin on peak power
-DROP_LIMIT_PCT = 2.0        # at SCALE times peak power
-EM_LIMIT = 0.70             # share of the DC limit at SCALE times peak power
 PIXEL_UM = 2.0
 WORST_LISTED = 12
 
@@ -129,8 +126,16 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--cell-lef", nargs="+", required=True)
+    parser.add_argument("--scale", type=float, required=True, help="factor on peak power for the second basis")
+    parser.add_argument("--em-limit", type=float, required=True, help="share of the DC limit at the scaled basis")
+    parser.add_argument("--drop-limit", type=float, required=True, help="drop per rail at the scaled basis, percent")
     parser.add_argument("-o", "--output", required=True, type=Path)
     args = parser.parse_args()
+    if not args.scale > 0:
+        sys.exit(f"ir_em_report: the scale {args.scale:g} is not positive")
+    scale = args.scale
+    basis = f"{scale:g}x"
+    tag = f"x{scale:g}"
     args.output.mkdir(parents=True, exist_ok=True)
 
     try:
@@ -152,11 +157,11 @@ def main():
         sys.exit(f"ir_em_report: cannot read the inputs: {error}")
 
     lines = [f"Power {power_w * 1e3:.2f} mW (sign-off's workload run, typical corner, {SUPPLY_V} V), "
-             f"{SCALE:g} times that is {power_w * SCALE * 1e3:.2f} mW.",
-             "The grid is linear, so drops and currents at 1.25x are those at peak times 1.25.", ""]
-    pad_rows = [["net", "pad", "layer", "x_um", "y_um", "current_ma", "current_ma_125", "drop_below_mv",
-                 "drop_below_mv_125"]]
-    layer_rows = [["net", "layer", "checked", "worst_pct", "worst_pct_125", "kind", "x_um", "y_um"]]
+             f"{scale:g} times that ({basis}) is {power_w * scale * 1e3:.2f} mW.",
+             f"The grid is linear, so drops and currents at {basis} are those at peak times {scale:g}.", ""]
+    pad_rows = [["net", "pad", "layer", "x_um", "y_um", "current_ma", f"current_ma_{tag}", "drop_below_mv",
+                 f"drop_below_mv_{tag}"]]
+    layer_rows = [["net", "layer", "checked", "worst_pct", f"worst_pct_{tag}", "kind", "x_um", "y_um"]]
     worst_elements = []
     expected_a = power_w / SUPPLY_V
 
@@ -166,10 +171,10 @@ def main():
             # Filler cells sit on the same rails, so the worst place is named by a cell that draws current.
             named = np.array([not name.startswith("FILLER") for name in names])
             worst = int(np.argmax(np.where(named, drops, -1.0)))
-            limit_v = DROP_LIMIT_PCT / 100 * SUPPLY_V
+            limit_v = args.drop_limit / 100 * SUPPLY_V
             lines.append(f"{net}: worst drop {drops[worst] * 1e3:.2f} mV ({drops[worst] / SUPPLY_V:.3%}) at peak, "
-                         f"{drops[worst] * SCALE * 1e3:.2f} mV ({drops[worst] * SCALE / SUPPLY_V:.3%}) at 1.25x "
-                         f"against {DROP_LIMIT_PCT:g}% ({limit_v * 1e3:.1f} mV), at {names[worst]} "
+                         f"{drops[worst] * scale * 1e3:.2f} mV ({drops[worst] * scale / SUPPLY_V:.3%}) at {basis} "
+                         f"against {args.drop_limit:g}% ({limit_v * 1e3:.1f} mV), at {names[worst]} "
                          f"({places[worst][0]:.2f}, {places[worst][1]:.2f}); mean drop {drops.mean() * 1e3:.2f} mV "
                          f"over {len(drops)} terminals")
 
@@ -188,10 +193,10 @@ def main():
             for index, ((layer, x, y), amps) in enumerate(zip(sources[net], currents)):
                 below = int(np.argmin(np.hypot(places[:, 0] - x, places[:, 1] - y)))
                 pad_rows.append([net, index, layer, f"{x:.2f}", f"{y:.2f}", f"{amps * 1e3:.2f}",
-                                 f"{amps * SCALE * 1e3:.2f}", f"{drops[below] * 1e3:.2f}",
-                                 f"{drops[below] * SCALE * 1e3:.2f}"])
+                                 f"{amps * scale * 1e3:.2f}", f"{drops[below] * 1e3:.2f}",
+                                 f"{drops[below] * scale * 1e3:.2f}"])
 
-            draw(args.output / f"{net}.png", die, places, drops, limit_v / SCALE, [(x, y) for _, x, y in sources[net]])
+            draw(args.output / f"{net}.png", die, places, drops, limit_v / scale, [(x, y) for _, x, y in sources[net]])
 
             # Electromigration
             results, left_out, unmatched, unused, via_count = check_em.check_net(
@@ -205,7 +210,7 @@ def main():
             for layer in sorted({result[1] for result in results}, key=order.index):
                 on_layer = [result for result in results if result[1] == layer]
                 ratio, _, where, _, _, kind = on_layer[0]
-                layer_rows.append([net, layer, len(on_layer), f"{ratio:.1%}"[:-1], f"{ratio * SCALE:.1%}"[:-1], kind,
+                layer_rows.append([net, layer, len(on_layer), f"{ratio:.1%}"[:-1], f"{ratio * scale:.1%}"[:-1], kind,
                                    f"{where[0]:.2f}", f"{where[1]:.2f}"])
     except (OSError, ReportError, check_em.ParseError) as error:
         sys.exit(f"ir_em_report: {error}")
@@ -217,21 +222,21 @@ def main():
         csv.writer(stream).writerows(layer_rows)
 
     lines += ["", "Pads: current into the grid, and the drop of the nearest cell terminal below the pad.",
-              f"{'net':4} {'x um':>8} {'y um':>8} {'mA':>7} {'mA 1.25x':>9} {'below mV':>9} {'1.25x':>6}"]
+              f"{'net':4} {'x um':>8} {'y um':>8} {'mA':>7} {'mA ' + basis:>9} {'below mV':>9} {basis:>6}"]
     lines += [f"{row[0]:4} {row[3]:>8} {row[4]:>8} {row[5]:>7} {row[6]:>9} {row[7]:>9} {row[8]:>6}" for row in pad_rows[1:]]
     lines += ["", f"Electromigration: worst share of the technology LEF's DC limit by layer, against "
-              f"{EM_LIMIT:.0%} at 1.25x.",
-              f"{'net':4} {'layer':10} {'checked':>8} {'peak %':>7} {'1.25x %':>8}  worst element"]
+              f"{args.em_limit:.0%} at {basis}.",
+              f"{'net':4} {'layer':10} {'checked':>8} {'peak %':>7} {basis + ' %':>8}  worst element"]
     lines += [f"{row[0]:4} {row[1]:10} {row[2]:>8} {row[3]:>7} {row[4]:>8}  {row[5]} at {row[6]}, {row[7]}"
               for row in layer_rows[1:]]
     worst_elements.sort(reverse=True)
     lines += ["", f"Worst {WORST_LISTED} elements of both rails:",
-              f"{'net':4} {'layer':10} {'kind':18} {'x um':>9} {'y um':>9} {'mA':>8} {'limit mA':>9} {'peak':>6} {'1.25x':>6}"]
+              f"{'net':4} {'layer':10} {'kind':18} {'x um':>9} {'y um':>9} {'mA':>8} {'limit mA':>9} {'peak':>6} {basis:>6}"]
     lines += [f"{net:4} {layer:10} {kind:18} {where[0]:9.2f} {where[1]:9.2f} {current:8.3f} {limit:9.3f} "
-              f"{ratio:6.1%} {ratio * SCALE:6.1%}"
+              f"{ratio:6.1%} {ratio * scale:6.1%}"
               for ratio, net, layer, where, current, limit, kind in worst_elements[:WORST_LISTED]]
     lines += ["", f"Pictures NET.png: worst drop per {PIXEL_UM:g} um pixel, blue at 0 to red at "
-              f"{DROP_LIMIT_PCT / SCALE:g}% of {SUPPLY_V} V at peak ({DROP_LIMIT_PCT:g}% at 1.25x), white above; "
+              f"{args.drop_limit / scale:.3g}% of {SUPPLY_V} V at peak ({args.drop_limit:g}% at {basis}), white above; "
               "grey where no cell is; pads as white squares; bar ticks at every fifth of the scale."]
     (args.output / "report.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
