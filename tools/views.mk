@@ -148,10 +148,11 @@ $(VIEWS_WORK)/models.txt: $(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_
 
 # IR DROP AND ELECTROMIGRATION
 # Sign-off's grid analysis at the workload's power, with the pads' currents, the pictures and the
-# worst elements by layer, each also at 1.25 times that power.
+# worst elements by layer, each also at the grid basis (GRID_SCALE times that power).
 $(VIEWS_DIR)/ir_em/report.txt: $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv \
                                $(SIGNOFF_OUT)/report.json $(FINAL_RESULTS)/6_final.def $(SIGNOFF_CONFIG) \
                                signoff/ir_em_report.py signoff/check_em.py
 	$(PYTHON) signoff/ir_em_report.py --ir $(SIGNOFF_OUT)/ir --report $(SIGNOFF_OUT)/report.json \
 	    --config $(SIGNOFF_CONFIG) --def $(FINAL_RESULTS)/6_final.def --tech-lef $(PLATFORM_LEF)/sg13g2_tech.lef \
-	    --cell-lef $(filter-out %_tech.lef,$(FLOORPLAN_LEFS)) -o $(@D) > /dev/null
+	    --cell-lef $(filter-out %_tech.lef,$(FLOORPLAN_LEFS)) --scale $(GRID_SCALE) --em-limit $(GRID_EM_LIMIT) \
+	    --drop-limit $(GRID_DROP_LIMIT_PCT) -o $(@D) > /dev/null
