@@ -33,8 +33,9 @@ after 2a7c78d change documents, run records, the grid current report's pad
 sums, the order of two make includes and the project's pending rows.
 
 Release 2.1 changes only the power grid of release 2.0, as a metal-only ECO
-on its routed database (`make layout` rebuilds release 2.0 from commit
-8351e64, checks its DEF against run R22's SHA-256, and runs the grid ECO). In
+on its routed database (`make release-2.1` runs the layout target of commit
+2a7c78d, which rebuilds release 2.0 from commit 8351e64, checks its DEF
+against run R22's SHA-256, and runs the grid ECO). In
 release 2.0 the two transpose macros, the only macros on a pad edge with no
 pad over them, drew 3.8 mA a rail through the core rows, a third of it in
 the standard-cell rails, and one rail reached 69.7% of its DC limit at 1.25
@@ -42,7 +43,8 @@ times peak (run R25). A TopMetal1 VSS bar now joins the frame transpose
 macro's straps to the north VSS pad beside it, and Metal5 bridges join both
 transpose macros to the pad-fed straps of the macroblock buffers next to
 them. No cell, placement, clock tree or signal wire changed; the masks that
-differ are Metal2 to TopMetal1 and their vias (`make mask-xor`).
+differ are Metal2 to TopMetal1 and their vias (`make mask-xor` at commit
+2a7c78d).
 
 | grid element, 1.25 times peak | release 2.0 (R22) | release 2.1 (R28) |
 |---|---|---|
