@@ -511,7 +511,8 @@ gating check of the timing covers them.
      - dct_row, dct_col
      - 32 and 52: the four waiting inputs
      - a valid input with index 0 to 3
-     - Each waiting input loads only with its own index.
+     - Each waiting input loads only with its own index. The transforms' gates
+       are fed by the path's gated clock.
    * - ``u_*.u_row.u_cg_pair``, ``u_*.u_col.u_cg_pair``
      - dct_row, dct_col
      - 22 and 30: pair sum, difference and ``pair_k``
@@ -528,9 +529,11 @@ gating check of the timing covers them.
    * - ``u_*.u_row.u_cg_sum``, ``u_*.u_col.u_cg_sum``
      - dct_row, dct_col
      - 192 and 224: the eight accumulators
-     - the pair stage holds a pair
-     - Outside the pair cycles an accumulator would add a zero operand to
-       itself.
+     - the operand registers hold a pair's operands
+     - Outside those cycles an accumulator would add its operand register
+       again, which holds zero there only while the operand gate is open too.
+       The gates open together in test, so this holds while ``test_en`` is
+       steady.
    * - ``u_*.u_row.u_cg_hold``, ``u_*.u_col.u_cg_hold``
      - dct_row, dct_col
      - 39 each: frequencies 5 to 7
@@ -561,10 +564,15 @@ gating check of the timing covers them.
   macroblock buffer wrappers' and the controller's in 8 to 13%, the decision
   unit's in 2.3%, and the matrix port, transpose wrapper, read-out queue and
   BIST gates in under 1%. The second testbench's gates run bounds each share.
-* In the transforms the gates of the pair and operand registers also stop
-  loads whose value nothing reads, so those registers do not keep a load
-  condition of their own. The outputs equal those of the block with every
-  gate open, which the clock gate unit testbench compares in every cycle.
+* In the transforms the gates of the pair, operand and accumulator registers
+  also stop loads whose value nothing reads, so those registers do not keep a
+  load condition of their own. The outputs equal those of the block with every
+  gate open as long as the test enables stay steady, which the clock gate unit
+  testbench compares in every cycle. A test enable that rises while a row or
+  column is being sent makes each accumulator add its held operand once more,
+  so up to eight values of that row or column come out wrong. ``test_mode`` and
+  ``scan_en`` change only on a drained block, and the next row restarts the
+  accumulators.
 * Every gate's test enable is ``scan_en`` or ``test_mode``. Every gate is
   therefore open in shift and whenever ``test_mode`` is high, and a scan
   capture clocks every flop.
@@ -703,14 +711,17 @@ measured in the same window before the next is judged (run R32):
        hold in the other four cycles, behind clock gates.
      - half of what remains in the accumulators and product banks, with and
        without delays
-     - four waiting inputs and the pair registers, 16 clock gates, wider
-       operands
+     - four waiting inputs, the pair registers and wider operands, 127 flops
+       and 8 clock gates more a path
    * - hold
      - (transforms' input and output registers) The accumulators keep their sums for four cycles after a row, so only
        frequencies 5 to 7 wait in hold registers loaded once, where seven
        registers shifted in every cycle.
      - about 3 mW without delays
-     - 4 clock gates, 208 flops fewer
+     - 104 flops fewer and 2 clock gates more a path
+
+With the trimmed operand of frequencies 0 and 4 (8 flops fewer a path) the
+change adds 50 flops and 10 clock gates a path.
 
 The quantizer stays as it is. Its multiplier's operands already come from
 registers at the same time, so its glitches come from the unequal depths of

@@ -15,10 +15,13 @@ Conventions
   path's gated clock. The SRAM wrappers, ``dct_path`` itself and the shared
   units take the free-running ``clk`` and gate most of their registers behind
   clock gates of their own, as the plan's section on clock gating lists. The
-  level store gates its held levels once more, behind the path's gate. A
-  unit with such gates has a ``test_en`` input for their test enable.
+  level store and both transforms gate some registers once more, behind the
+  path's gate. A unit with such gates has a ``test_en`` input for their test
+  enable.
 * Flops that hold only data (pipeline data, capture registers, held handshake
-  data) have no reset. Control flops (valid bits, counters, state) have one.
+  data) have no reset. Control flops (valid bits, counters, state) have one,
+  but for the transforms' pair index, row start and shared sign, which move
+  with the data behind their gates and are loaded again before any use.
 * One statement per line, one module per file, file named after the module.
 * A *macroblock stream* is a group of signals ``X_valid``, ``X_first``,
   ``X_ctx`` (``mb_ctx_t``) and ``X_data``. A macroblock is exactly 512
@@ -94,7 +97,8 @@ Path units
   whenever no macroblock is being read.
 
 ``dct_row``
-  ``smp`` in, ``rowc`` out. Latency 11 cycles.
+  ``smp`` in, ``rowc`` out, ``test_en``. Latency 11 cycles. The rows of a
+  macroblock arrive with no gap inside a row, as the stream defines.
 
 ``transpose``
   ``rowc`` in, ``colin`` out. Drives port A (write) and port B (read) of
@@ -107,7 +111,7 @@ Path units
   is 53 cycles.
 
 ``dct_col``
-  ``colin`` in, ``coef`` out. Latency 11 cycles. The sums are wide enough
+  ``colin`` in, ``coef`` out, ``test_en``. Latency 11 cycles. The sums are wide enough
   for the clip to be exact for any ROW_BITS input.
 
 ``quantizer``

@@ -177,14 +177,15 @@ module dct_row
 
   // OPERAND REGISTERS
   // Each accumulator takes its term straight from a register, so that both adder inputs change at the
-  // clock edge. A negative coefficient stores the ones' complement of its product, one less than its
-  // negation. Frequencies 0 and 4 share the register of 2896 times the sum. Outside the four pair
+  // clock edge, but for frequency 4's sign and the start select behind their buffers. A negative
+  // coefficient stores the ones' complement of its product, one less than its negation. Frequencies 0
+  // and 4 share the register of 181 times the sum, since 2896 is 181 times 16. Outside the four pair
   // cycles the registers load zero, which only happens with the gate open in test, so that the
   // accumulators then keep their sums.
   logic                        pair_valid;
   logic                        operand_clk;
   logic                        operand_start;      // first pair of a row
-  logic                        dc_negate;
+  logic                        shared_negate;
   logic signed [EVEN_BITS-5:0] dc_operand;         // 181 times the sum, 2896 = 181 * 16
 
   assign pair_valid = input_valid & input_index[2];
@@ -198,7 +199,7 @@ module dct_row
 
   always_ff @(posedge operand_clk) begin
     operand_start <= pair_valid & (pair_k == 2'd3);
-    dc_negate <= pair_valid & (DCT_COEF[4][pair_k] < 0);
+    shared_negate <= pair_valid & (DCT_COEF[4][pair_k] < 0);
     dc_operand <= pair_valid ? sum181[EVEN_BITS-5:0] : '0;
   end
 
@@ -242,7 +243,7 @@ module dct_row
     if (lane == 0) begin : g_dc
       assign addend = SUM_BITS'($signed({dc_operand, 4'b0000}));
     end else if (lane == 4) begin : g_shared
-      assign addend = SUM_BITS'($signed({dc_operand, 4'b0000})) ^ {SUM_BITS{dc_negate}};
+      assign addend = SUM_BITS'($signed({dc_operand, 4'b0000})) ^ {SUM_BITS{shared_negate}};
     end else if (lane % 2 == 0) begin : g_even
       logic signed [EVEN_BITS-1:0] term;
       logic                        negate;
@@ -312,8 +313,9 @@ module dct_row
   end
 
   // OUTPUT SELECT
-  // Frequencies 0 to 4 are sent from the accumulators, which the next row first loads four cycles
-  // after its last sum has left. Frequencies 5 to 7 wait in the hold registers.
+  // Frequencies 0 to 4 are sent from the accumulators. With rows back to back, frequency 4 is taken
+  // on the edge of the next row's first add, so no stage may be put between the accumulators and the
+  // output register. Frequencies 5 to 7 wait in the hold registers.
   logic                       hold_clk;
   logic signed [ROW_BITS-1:0] hold [5:7];
   logic [2:0]                 out_count;
