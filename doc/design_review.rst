@@ -576,3 +576,95 @@ The five findings are on what the change moves elsewhere and on the documents.
        peak.
      - Both quote R22's figure.
      - plan, section Power grid; ``flow/hooks/post_pdn.tcl``
+
+Release 3.0 review
+------------------
+
+The transforms' new structure (operand registers, mirrored-input pairs, clock
+gates and hold registers) was reviewed with the requirements, the plan and the
+change alone. The cases worked were an adder with one operand late, the first
+and last element of a row and of a column with rows back to back, the first
+row of a macroblock, negative coefficients and every width against the worst
+inputs (also at ``ROW_BITS`` 14 and 16), the reciprocal load and the
+quantizer, scan capture through the new registers with every gate open, and a
+core reset at 24 phases of a row. Levels, ``ROW_BITS``, the 512-cycle
+macroblock and the 11-cycle latency hold, and the unit, top and second
+testbenches passed on the change. The findings are on gate transparency, two
+late adder inputs and the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - medium
+     - The accumulators and operand registers keep no load condition of their
+       own. A probe raised ``test_en`` after a row's last add and before the
+       next row's operands loaded: each accumulator added its held operand
+       once more, and 2 to 8 values of that row were wrong in both
+       transforms. With ``test_en`` steady at 0 or 1 the outputs were exact.
+     - No RTL change: ``test_mode`` and ``scan_en`` change only on a drained
+       block, and the next row restarts every accumulator. The plan states
+       the condition, and the gate table's accumulator row no longer claims
+       a zero operand in every case. A load condition on the accumulators
+       would cost about 416 multiplexer bits a path.
+     - plan, section Clock gating; gate unit bench (test enables steady);
+       second testbench, gates run (test enables on the drained block)
+   * - P2
+     - low
+     - Two adder inputs can still arrive late: frequency 4's sign is applied
+       after its register through a buffer tree to 24 or 28 bits, and the
+       row start select drives the base multiplexers of all eight
+       accumulators and falls on the edge of a row's second add.
+     - Kept, since each touches one or two of four adds a row. The comment
+       says so, and run R32 compares frequency 4's adder with frequency 0's.
+     - run R32 (power by step)
+   * - P3
+     - low
+     - With rows back to back, frequency 4 leaves on exactly the edge where
+       the next row's first add overwrites the accumulators, while the
+       comment spoke of four spare cycles.
+     - The comment says that no stage may be put between the accumulators
+       and the output register.
+     - DCT unit bench (back-to-back rows, latency 11)
+   * - P4
+     - low
+     - The gate table gave the accumulator gate the pair stage's enable.
+     - The row names the operand stage.
+     - plan, section Clock gating
+   * - P5
+     - low
+     - A comment still spoke of 2896 times the sum after the shared operand
+       was trimmed to 181 times it, and ``dc_negate`` named frequency 4's
+       sign.
+     - Comment corrected, signal renamed ``shared_negate``.
+     - DCT unit bench
+   * - P6
+     - low
+     - The plan's step table mixed flops per path and for both paths and gave
+       no figure for the pairs step.
+     - Every step is given per path: +35, +127 and -104 flops, the trimmed
+       operand -8, in all +50 flops and 10 gates a path.
+     - plan, section Glitch power; synthesis (5,717 flops against 5,616)
+   * - P7
+     - low
+     - The unit note did not list the transforms' ``test_en`` or their
+       unreset control flops, and the gate table did not say that the new
+       gates sit behind the path's gate.
+     - Both documents say so.
+     - unit note, sections Conventions and the transforms; plan, section
+       Clock gating
+   * - P8
+     - low
+     - The RTL commits also changed the second testbench's gate list and
+       bounds, a bench that the requirements want from someone other than
+       the RTL's author.
+     - The review checked the bounds against the bench's own rule (the gate
+       unit bench's share plus 15 points, 50% and 12.5% measured) and found
+       them right. No other line of that bench changed.
+     - gate unit bench (shares); second testbench, gates run
