@@ -563,7 +563,10 @@ gating check of the timing covers them.
   input's, write data's and reciprocal wrappers' in 11 to 22%, the level and
   macroblock buffer wrappers' and the controller's in 8 to 13%, the decision
   unit's in 2.3%, and the matrix port, transpose wrapper, read-out queue and
-  BIST gates in under 1%. The second testbench's gates run bounds each share.
+  BIST gates in under 1%. In the gate unit bench at full rate the transforms'
+  buffer, pair, operand and accumulator gates are open in 50% of cycles and
+  their hold gates in 12.5%. The second testbench's gates run bounds each
+  share.
 * In the transforms the gates of the pair, operand and accumulator registers
   also stop loads whose value nothing reads, so those registers do not keep a
   load condition of their own. The outputs equal those of the block with every
