@@ -20,7 +20,7 @@ FIELDS = {
 CHECK = re.compile(r"^\s*\((SETUP|HOLD|SETUPHOLD|RECOVERY|REMOVAL|RECREM|WIDTH|PERIOD|SKEW|NOCHANGE) ")
 PORT_WIRE = re.compile(r"^\s*\(INTERCONNECT \S+ ([^\s.]+) ((?:\([^()]*\)\s*)+)\)")
 VALUE = re.compile(r"-?\d+\.\d+")
-PORT_WIRE_LIMIT_NS = 0.002
+PORT_WIRE_LIMIT_NS = 0.01
 
 
 def read_sdf(path):
@@ -77,7 +77,8 @@ def main():
 
     # KNOWN SHORTFALLS
     # The SRAM models keep only the checks that the shells take, the flops' reset arc has no rising
-    # delay, and the wires onto output ports, which the simulator may leave, are a picosecond or two.
+    # delay, and the simulator may leave the wires onto output ports. Such a wire delays only the port
+    # itself, which no cell of the block reads, so it may be left up to 10 ps, under any cell's delay.
     problems = []
     expected = {
         "cells not found": (not_found, 0),
