@@ -396,42 +396,84 @@ power-breakdown:
 	grep -A4 '^Summary' $(POWER_DIR)/breakdown.rst
 
 # GLITCH POWER
-# Power over a window of the workload from a run of the routed netlist with delays from sign-off's
-# typical extraction, against the same window without delays, each measured as sign-off measures power
-# (typical Liberty and parasitics, the same port loads and SRAM views). The window is 1024 cycles (two
-# macroblocks) from 60.0 us, when the first levels have left and both paths and the read-out run at
-# the same port activity as in mid-run. It must start on an edge of clk, so that both dumps cover whole
-# cycles. The delay-annotated run must simulate everything before the window's end, at about 2.9 us a
-# minute (23 minutes in all), so the target is not in CI.
-GLITCH_DIR = $(BUILD)/checks/glitch
+# Power over a window of the workload from a run of a netlist with cell delays, against the same window
+# without delays, each measured as sign-off measures power (typical Liberty, the same port loads and
+# SRAM views). GLITCH_STAGE=routed takes the routed netlist and sign-off's typical extraction.
+# GLITCH_STAGE=synth takes a synthesized netlist (GLITCH_NETLIST, this checkout's synthesis unless set)
+# with a wire load model and an ideal clock network, so that an RTL change can be judged before it has
+# a layout. Both take the SRAM views and port loads of the sign-off run in SIGNOFF_OUT.
+#
+# Each window is 1024 cycles (two macroblocks) and starts on a falling edge of clk, so that both dumps
+# cover whole cycles. Window 1 starts at 60.0 us, when the first levels have left and both paths and
+# the read-out run at the port activity of mid-run. Window 2 starts at 128.9 us with the first beat of
+# macroblock 26, in the picture's second slice, at the same port activity. The delay-annotated run must
+# simulate everything before the window's end, at about 2.9 us a minute (23 and 47 minutes on the
+# routed netlist), so the target is not in CI.
+GLITCH_STAGE ?= routed
+GLITCH_WINDOW ?= 1
+GLITCH_WINDOW_1_PS = 60004882
+GLITCH_WINDOW_2_PS = 128946062
+GLITCH_FROM_PS ?= $(GLITCH_WINDOW_$(GLITCH_WINDOW)_PS)
+GLITCH_CYCLES ?= 1024
+GLITCH_PERIOD_PS = 7042
+GLITCH_DIR ?= $(BUILD)/checks/glitch/$(GLITCH_STAGE)-window$(GLITCH_WINDOW)
+
+# Of the standard cell library's wire load models, 2k fits best: on release 2.1's routed netlist it
+# gives 0.80 times the typical extraction's wire capacitance of the signal nets, 1k (the library's
+# default) 0.68 and 5k 1.38 (run R31). The clock slew is the median at the flops of release 2.1's clock
+# tree at the typical corner.
+ifeq ($(GLITCH_STAGE),synth)
+GLITCH_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+GLITCH_SPEF =
+GLITCH_WIRE_LOAD ?= 2k
+GLITCH_CLOCK_SLEW ?= 0.05
+GLITCH_BEFORE ?= $(wildcard runs/r31_glitch_synth_window$(GLITCH_WINDOW).csv)
+else ifeq ($(GLITCH_STAGE),routed)
 GLITCH_NETLIST ?= $(FINAL_NETLIST)
 GLITCH_SPEF ?= $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
+GLITCH_SIGNOFF_POWER ?= $(SIGNOFF_OUT)/power/instances.tsv
+else
+$(error GLITCH_STAGE must be routed or synth)
+endif
+
 GLITCH_MACRO_LIBS ?= $(sort $(wildcard $(SIGNOFF_OUT)/power/macro*.lib))
 GLITCH_LIBS = $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(GLITCH_MACRO_LIBS)
 GLITCH_PORTS_SDC ?= $(SIGNOFF_OUT)/power/ports.sdc
-GLITCH_SIGNOFF_POWER ?= $(SIGNOFF_OUT)/power/instances.tsv
-GLITCH_SDF ?= $(GLITCH_DIR)/typ_1p20V_25C.sdf
-GLITCH_FROM_PS ?= 60004882
-GLITCH_CYCLES ?= 1024
-GLITCH_PERIOD_PS = 7042
-GLITCH_TO_PS = $(shell echo $$(( $(GLITCH_FROM_PS) + $(GLITCH_CYCLES) * $(GLITCH_PERIOD_PS) )))
+GLITCH_BASE_SDF = $(GLITCH_DIR)/typ_1p20V_25C.sdf
+
+# The simulator drops a pulse shorter than the delay of the cell path that it crosses, as the SDF
+# standard's default limits say. GLITCH_PULSE_LIMIT sets both limits of every cell path to that
+# percentage of its delay instead, so 0 passes every pulse. Wire delays keep the default.
+GLITCH_PULSE_LIMIT ?=
+GLITCH_SDF = $(if $(GLITCH_PULSE_LIMIT),$(GLITCH_DIR)/typ_1p20V_25C_pulse$(GLITCH_PULSE_LIMIT).sdf,$(GLITCH_BASE_SDF))
+GLITCH_TO_PS = $(shell echo $$(( $(or $(GLITCH_FROM_PS),0) + $(GLITCH_CYCLES) * $(GLITCH_PERIOD_PS) )))
 GLITCH_STOP_PS = $(shell echo $$(( $(GLITCH_TO_PS) + 1 )))
 GLITCH_SESSION = GLITCH_LEFS="$(FLOORPLAN_LEFS)" GLITCH_LIBS="$(GLITCH_LIBS)" GLITCH_NETLIST=$(GLITCH_NETLIST) \
-                 GLITCH_SPEF=$(GLITCH_SPEF) openroad -no_splash -no_init -threads $(GLITCH_THREADS) -exit
+                 GLITCH_SPEF="$(GLITCH_SPEF)" GLITCH_WIRE_LOAD=$(GLITCH_WIRE_LOAD) GLITCH_CLOCK_SLEW=$(GLITCH_CLOCK_SLEW) \
+                 openroad -no_splash -no_init -threads $(GLITCH_THREADS) -exit
 GLITCH_THREADS ?= 4
+glitch_inputs = @[ -n "$(GLITCH_FROM_PS)" ] || { echo "glitch power: no window $(GLITCH_WINDOW)"; exit 1; }; \
+                [ $(words $(GLITCH_MACRO_LIBS)) -eq 4 ] || { echo "glitch power: $(SIGNOFF_OUT)/power lacks sign-off's SRAM views"; exit 1; }
 
 include tools/glitch.mk
 
-$(GLITCH_SDF): $(GLITCH_NETLIST) $(GLITCH_SPEF) flow/write_sdf.tcl flow/glitch_design.tcl
+$(GLITCH_BASE_SDF): $(GLITCH_NETLIST) $(GLITCH_SPEF) flow/write_sdf.tcl flow/glitch_design.tcl
+	$(glitch_inputs)
 	@mkdir -p $(GLITCH_DIR)
-	@[ $(words $(GLITCH_MACRO_LIBS)) -eq 4 ] || { echo "glitch power: $(SIGNOFF_OUT)/power lacks sign-off's SRAM views"; exit 1; }
 	GLITCH_SDF=$@.part $(GLITCH_SESSION) flow/write_sdf.tcl > $(GLITCH_DIR)/sdf.log 2>&1 || { tail -20 $(GLITCH_DIR)/sdf.log; exit 1; }
-	grep 'unannotated drivers' $(GLITCH_DIR)/sdf.log
+	grep -E 'unannotated drivers|wire load model|ideal clock network' $(GLITCH_DIR)/sdf.log
 	mv $@.part $@
 
-.PHONY: glitch-power
-glitch-power: glitch-sim-zero glitch-sim-delay
-	@[ $(words $(GLITCH_MACRO_LIBS)) -eq 4 ] || { echo "glitch power: $(SIGNOFF_OUT)/power lacks sign-off's SRAM views"; exit 1; }
+ifneq ($(GLITCH_PULSE_LIMIT),)
+$(GLITCH_SDF): $(GLITCH_BASE_SDF) flow/sdf_pulse_limit.py
+	$(PYTHON) flow/sdf_pulse_limit.py $< --percent $(GLITCH_PULSE_LIMIT) --out $@
+endif
+
+# glitch-report measures the power of the last runs in GLITCH_DIR again. With GLITCH_BEFORE, the table
+# of an earlier run's groups.csv (the committed baseline for the synthesized netlist), it adds a
+# comparison with that run.
+define glitch_report
+	$(glitch_inputs)
 	rm -f $(GLITCH_DIR)/report.rst $(GLITCH_DIR)/groups.csv
 	for run in zero delay; do \
 	    $(PYTHON) flow/saif_nets.py $(GLITCH_DIR)/$$run.saif --scope $(TOP)_tb/dut --out $(GLITCH_DIR)/$$run.nets.tsv || exit 1; \
@@ -441,11 +483,20 @@ glitch-power: glitch-sim-zero glitch-sim-delay
 	    grep '^pins' $(GLITCH_DIR)/$$run.power.log; \
 	done
 	$(PYTHON) flow/glitch_share.py --netlist $(GLITCH_NETLIST) --zero $(GLITCH_DIR)/zero.power.tsv \
-	    --delay $(GLITCH_DIR)/delay.power.tsv --signoff $(GLITCH_SIGNOFF_POWER) --csv $(GLITCH_DIR)/groups.csv \
-	    --title "Glitch power over $(GLITCH_CYCLES) cycles of the workload from $(GLITCH_FROM_PS) ps" \
+	    --delay $(GLITCH_DIR)/delay.power.tsv $(if $(GLITCH_SIGNOFF_POWER),--signoff $(GLITCH_SIGNOFF_POWER)) \
+	    $(if $(GLITCH_BEFORE),--before $(GLITCH_BEFORE)) --csv $(GLITCH_DIR)/groups.csv \
+	    --title "Glitch power of the $(GLITCH_STAGE) netlist over $(GLITCH_CYCLES) cycles of the workload from $(GLITCH_FROM_PS) ps" \
 	    > $(GLITCH_DIR)/report.rst
 	test -s $(GLITCH_DIR)/groups.csv
-	sed -n '/^By group (mW)/,/^Against/p' $(GLITCH_DIR)/report.rst
+	sed -n '/^By group (mW)/,$$p' $(GLITCH_DIR)/report.rst
+endef
+
+.PHONY: glitch-power glitch-report
+glitch-power: glitch-sim-zero glitch-sim-delay
+	$(glitch_report)
+
+glitch-report:
+	$(glitch_report)
 
 # Where the glitch power of the two runs above comes from: extra toggles and power by unit and by the
 # register group that each gate feeds, and the accumulator and weight product cones split by the

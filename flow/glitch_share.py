@@ -51,6 +51,7 @@ def main():
     parser.add_argument("--signoff", help="sign-off's per-instance power at the workload (TSV), for the figure in mW")
     parser.add_argument("--title", default="Glitch power")
     parser.add_argument("--csv", help="write the group and unit table as CSV too")
+    parser.add_argument("--before", help="group and unit table (CSV of --csv) of an earlier run, to compare with")
     args = parser.parse_args()
 
     cells = read_netlist(args.netlist)
@@ -71,6 +72,7 @@ def main():
     header = ["group", "unit or instance", "zero-delay", "with delays", "difference", "share"]
     body = compare("By group and unit (mW)", zero, delay, lambda k: ORDER[k[0]])
     table(header, body)
+    group_rows = body
     if args.csv:
         with open(args.csv, "w", newline="") as handle:
             writer = csv.writer(handle)
@@ -113,6 +115,32 @@ def main():
         print(f"Against sign-off's {signoff_total:.2f} mW at the workload, the same share is {fraction * signoff_total:+.2f} mW "
               f"({signoff_total * (1 + fraction):.2f} mW).")
     print()
+
+    # AGAINST AN EARLIER RUN
+    if args.before:
+        before = {}
+        for row in csv.DictReader(open(args.before)):
+            before[(row["group"], row["unit"])] = (float(row["zero_delay_mw"]), float(row["delay_mw"]))
+        if not before:
+            fail(f"no group read from {args.before}")
+        after = {tuple(row[:2]): (float(row[2]), float(row[3])) for row in group_rows}
+        keys = sorted(set(before) | set(after), key=lambda k: (ORDER[k[0]], -after.get(k, before.get(k))[1]))
+        rows = []
+        for key in keys:
+            old_zero, old_delay = before.get(key, (0.0, 0.0))
+            new_zero, new_delay = after.get(key, (0.0, 0.0))
+            rows.append([*key, f"{old_zero:.3f}", f"{new_zero:.3f}", f"{old_delay:.3f}", f"{new_delay:.3f}",
+                         f"{new_delay - old_delay:+.3f}", share(old_zero, old_delay), share(new_zero, new_delay)])
+        old_zero = sum(v[0] for v in before.values())
+        old_delay = sum(v[1] for v in before.values())
+        rows.append(["total", "", f"{old_zero:.3f}", f"{zero_total:.3f}", f"{old_delay:.3f}", f"{delay_total:.3f}",
+                     f"{delay_total - old_delay:+.3f}", share(old_zero, old_delay), share(zero_total, delay_total)])
+        title = f"Against {args.before} (mW)"
+        print(title)
+        print("-" * len(title))
+        print()
+        table(["group", "unit or instance", "zero-delay before", "zero-delay now", "with delays before",
+               "with delays now", "change with delays", "share before", "share now"], rows)
 
 
 if __name__ == "__main__":
