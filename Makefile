@@ -407,8 +407,8 @@ power-breakdown:
 # cover whole cycles. Window 1 starts at 60.0 us, when the first levels have left and both paths and
 # the read-out run at the port activity of mid-run. Window 2 starts at 128.9 us with the first beat of
 # macroblock 26, in the picture's second slice, at the same port activity. The delay-annotated run must
-# simulate everything before the window's end, at about 2.9 us a minute (23 and 47 minutes on the
-# routed netlist), so the target is not in CI.
+# simulate everything before the window's end, at about 2.9 us a minute on the routed netlist (23
+# minutes for window 1) and about five times as fast on a synthesized one, so the target is not in CI.
 GLITCH_STAGE ?= routed
 GLITCH_WINDOW ?= 1
 GLITCH_WINDOW_1_PS = 60004882
