@@ -75,6 +75,9 @@ R29     release bars, views    +0.841          0         +0.087     --         0
 D05     kit's extra DRC rules  --              --        --         --         0 extra   --           release 2.1's GDS: 20 tiles pass
 R30     glitch sources         --              --        --         --         --        719,814      accumulators +12.19 of +17.98 mW,
                                                                                                       product operand 1 ns late at adders
+R31     glitch method          --              --        --         --         --        719,814      release 2.1 +24.8% in both windows;
+                                                                                                      before layout +18.5%, up to +40.4%
+                                                                                                      with every short pulse passed
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
@@ -143,3 +146,10 @@ R30 (``r30_glitch_sources.rst``) traces R26's glitch power to its
 structures in R22's routed netlist, splits the accumulator lanes into adder
 and operand select, and gives the arrival times behind them, as the basis for
 the next release's RTL changes.
+
+Release 3.0 changes the RTL to take out glitch power. R31
+(``r31_glitch_method.rst``) adds a measurement of a synthesized netlist, with
+a wire load model and an ideal clock network, and a second window, gives
+release 2.1's glitch power in both windows as the release's starting point
+and the synthesized baseline that each RTL change is compared with, and
+bounds what the simulator's rejection of short pulses leaves out.
