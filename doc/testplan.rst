@@ -901,6 +901,13 @@ mutant   first error
 105      ``u_cg_mbist`` open 100.0% at full rate, bound 5.0%, and open on the idle block
 =======  ==========================================================================
 
+**Release 3.0 draw.** On the RTL with the transforms' pairs, operand
+registers and gates, the release bars caught 30 of 30 and 18 of 20 with the
+main bench alone (run R35), and only 93 and 96 are left, the mutants 93 and 96
+above, whose proofs still hold since neither unit changed. The ten new gates
+follow the path's gate and open in half the cycles or fewer (one in eight for
+the hold registers), so the second testbench's gates run bounds them too.
+
 Checks seen to fail
 -------------------
 
@@ -983,6 +990,17 @@ bist run                        the BIST terms left out of the macroblock       
                                 buffer wrapper's enable                         where 0x0002 was expected)
 smoke test, level buffer WEN    one ``A_WEN`` for both level buffers            the RTL before the change (512
                                                                                 cycles with WEN alone)
+clock gate bench, transforms    the transforms' first version, whose pair and   RTL before commit 0927ac0
+                                operand registers loaded with the gates open    (8,759 cycles differ)
+                                in every cycle
+clock gate bench, test enable   ``test_en`` raised after a row's last add       probe bench outside the
+                                                                                repository (2 to 8 values
+                                                                                wrong, review finding P1)
+SDF annotation check            an output port wire of 20 ps in the SDF         run R32
+glitch sources                  one net removed from the delay run's table      run R30
+grid checks at the glitch       a share of 0.4 (EM 61.2%), a narrowed strap,    run R33 and ``make release``
+basis                           an empty share; the pad limit on release 2.1    (fault ``strap_narrowed``)
+                                (29.61 mA at 1.56 times peak)
 ==============================  ==============================================  ==============================
 
 The SRAM model comparison failed on two temporary copies of the models, kept
