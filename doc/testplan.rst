@@ -990,17 +990,16 @@ bist run                        the BIST terms left out of the macroblock       
                                 buffer wrapper's enable                         where 0x0002 was expected)
 smoke test, level buffer WEN    one ``A_WEN`` for both level buffers            the RTL before the change (512
                                                                                 cycles with WEN alone)
-clock gate bench, transforms    the transforms' first version, whose pair and   RTL before commit 0927ac0
-                                operand registers loaded with the gates open    (8,759 cycles differ)
-                                in every cycle
+clock gate bench, transforms    pair and operand registers that load real      RTL copy (8,759 cycles
+                                values in every cycle with the gates open       differ)
 clock gate bench, test enable   ``test_en`` raised after a row's last add       probe bench outside the
                                                                                 repository (2 to 8 values
                                                                                 wrong, review finding P1)
 SDF annotation check            an output port wire of 20 ps in the SDF         run R32
 glitch sources                  one net removed from the delay run's table      run R30
-grid checks at the glitch       a share of 0.4 (EM 61.2%), a narrowed strap,    run R33 and ``make release``
-basis                           an empty share; the pad limit on release 2.1    (fault ``strap_narrowed``)
-                                (29.61 mA at 1.56 times peak)
+grid checks at the glitch       a share of 0.4 (EM 61.2%), a narrowed strap,    run R28's grid analysis; fault
+basis                           an empty share; the pad limit on release 2.1    ``strap_narrowed`` in every
+                                (29.61 mA at 1.56 times peak)                   release run
 ==============================  ==============================================  ==============================
 
 The SRAM model comparison failed on two temporary copies of the models, kept
