@@ -78,6 +78,12 @@ R30     glitch sources         --              --        --         --         -
 R31     glitch method          --              --        --         --         --        719,814      release 2.1 +24.8% in both windows;
                                                                                                       before layout +18.5%, up to +40.4%
                                                                                                       with every short pulse passed
+R32     glitch steps           --              --        --         --         --        --           window 1: 90.77 to 69.69 mW with
+                                                                                                      delays; share 16.0 to 16.6% in three
+                                                                                                      attempts, 12% missed
+R33     clean make signoff     +0.949          0         +0.093     --         0         745,762      release 3.0: SIGNOFF PASS, 30 checks,
+                                                                                                      own checks pass (commit b7c1160);
+                                                                                                      52.93 mW; recorded
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
@@ -153,3 +159,7 @@ a wire load model and an ideal clock network, and a second window, gives
 release 2.1's glitch power in both windows as the release's starting point
 and the synthesized baseline that each RTL change is compared with, and
 bounds what the simulator's rejection of short pulses leaves out.
+
+R32 (``r32_glitch_steps.rst``) measures each step of the transforms' change
+in R26's window, on its own layout, and two further attempts at the 12% glitch
+share. R33 (``r33_release_3_0.rst``) is the signed-off run of release 3.0.
