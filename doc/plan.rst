@@ -655,19 +655,23 @@ macroblock buffers already move each value once. Registers outside the paths'
 datapaths change in a few percent of cycles, so they sit behind clock gates
 (section Clock gating), and the clock tree behind a closed gate stops too.
 
-=====================  ===========  ===========  ====================================
-group                  release 1.2  release 2.0  why
-=====================  ===========  ===========  ====================================
-SRAMs                  25.70 mW     10.52 mW     reciprocal and level accesses
-flops                  37.88 mW     30.09 mW     30 gates, 96% of flops behind one
-clock tree             13.53 mW     9.90 mW      buffers behind closed gates stop
-logic                  11.96 mW     12.71 mW     slew repair adds buffers
-total                  89.08 mW     63.22 mW
-=====================  ===========  ===========  ====================================
+=====================  ===========  ===========  ===========  ====================================
+group                  release 1.2  release 2.0  release 3.0  why
+=====================  ===========  ===========  ===========  ====================================
+SRAMs                  25.70 mW     10.52 mW     10.52 mW     reciprocal and level accesses
+flops                  37.88 mW     30.09 mW     22.54 mW     30 gates, 96% of flops behind one;
+                                                              then half the transforms' adds
+clock tree             13.53 mW     9.90 mW      9.61 mW      buffers behind closed gates stop
+logic                  11.96 mW     12.71 mW     10.25 mW     slew repair adds buffers; then
+                                                              half the transforms' adds
+total                  89.08 mW     63.22 mW     52.93 mW
+=====================  ===========  ===========  ===========  ====================================
 
-The release 1.2 figures are those of run R16 and the release 2.0 ones those
-of run R22. The grid is checked at the
-workload's power, since static drop and current are linear in it.
+The release 1.2 figures are those of run R16, the release 2.0 ones those of
+run R22 and the release 3.0 ones those of run R33. Release 2.1 changed only
+the grid and kept release 2.0's power. The grid is checked at the workload's
+power scaled as section Power grid says, since static drop and current are
+linear in it.
 
 Glitch power
 ~~~~~~~~~~~~

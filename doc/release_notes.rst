@@ -3,8 +3,34 @@ Release notes
 
 Each release of Mauke-DCT is one commit whose layout was signed off by a
 clean ``make signoff`` run, and each earlier release can be rebuilt from its
-commit (``make release-1.0`` to ``release-2.0``). The run records are in
+commit (``make release-1.0`` to ``release-2.1``). The run records are in
 ``runs/``, and ``runs/index.rst`` lists every run.
+
+Release 3.0
+-----------
+
+Release 3.0 (signed off in run R33 at commit b7c1160) is the block's second
+respin from the RTL, against the glitch power that sign-off's zero-delay
+figure leaves out. Run R26 had found 24.8% more power with delays than without,
+and run R30 traced most of it to the transforms' accumulators, whose operand
+reached the adder through a select about a nanosecond after the sum. Both
+transforms of both paths now
+
+* form the sum and difference of mirrored inputs, so each accumulator adds
+  four terms a row or column instead of eight,
+* take each accumulator's operand from a register of its own, so that both
+  adder inputs change at the clock edge,
+* hold the operand and accumulator registers behind clock gates in the other
+  four cycles, and keep frequencies 5 to 7 in hold registers loaded once a row
+  instead of shifting seven registers every cycle.
+
+Levels, ports, registers, the 512 cycles a macroblock and every latency are
+release 2.1's. Sign-off's power at the workload fell from 63.22 mW to
+52.93 mW. With delays, over R26's window, the block draws 71.14 mW against
+release 2.1's 90.78 mW (run R34). The glitch share fell from 24.8% to 16.3%,
+short of the 12% aimed at, after three attempts (run R32). The grid is checked
+at 1.25 times peak scaled by the measured share. The plan review's findings
+are rows P1 to P8 of the review table.
 
 Release 2.1
 -----------
