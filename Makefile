@@ -188,9 +188,10 @@ formal:
 # GRID BASIS
 # Sign-off's power comes from a run without cell delays, so it leaves glitch power out. The grid is
 # therefore judged at 1.25 times sign-off's peak scaled by 1 + GLITCH_SHARE, the delay-annotated window's
-# power over the zero-delay window's, less one (make glitch-power). The share is run R26's, on release
-# 2.0, until release 3.0's own run replaces it. Currents and drops are linear in power.
-GLITCH_SHARE ?= 0.248
+# power over the zero-delay window's, less one (make glitch-power). The share is that of release 3.0's
+# routed netlist in the larger of its two windows (run R34: 16.30% in window 1, 16.23% in window 2).
+# Currents and drops are linear in power.
+GLITCH_SHARE ?= 0.163
 GRID_SCALE = $(shell $(PYTHON) -c 'import sys; print(format(1.25 * (1 + float(sys.argv[1])), ".4g"))' "$(GLITCH_SHARE)")
 GRID_EM_LIMIT = 0.60
 GRID_DROP_LIMIT_PCT = 2.0

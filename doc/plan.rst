@@ -799,10 +799,12 @@ power out, and static drop per rail to release 2.0's figures.
 Release 3.0 judges the grid at the power the silicon draws instead, which is
 1.25 times sign-off's peak scaled by 1 + g. The glitch share g is the
 delay-annotated power of a workload window over its zero-delay power, less
-one, and was 0.248 in run R26, which puts the basis at 1.56 times peak. At
-that basis every grid element must stay within 60% of the DC limit, static
-drop within 2% per rail, and every pad within 29.6 mA. R26's figure for g
-stands until release 3.0's own glitch run replaces it.
+one, in the larger of the two windows. It was 0.248 on release 2.1 (runs R26
+and R31) and is 0.163 on release 3.0 (run R34), which puts the basis at 1.454
+times peak. At that basis every grid element must stay within 60% of the DC
+limit, static drop within 2% per rail, and every pad within 29.6 mA. The
+scaling assumes that the glitch current spreads as the rest does, while it
+lies mostly in the transforms' cells.
 
 Static drop is linear in current, so the requirement of 2% at 1.25 times peak
 power is 1.6% at peak power, which is the IR limit, 19 mV at the typical
