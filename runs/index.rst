@@ -84,6 +84,10 @@ R32     glitch steps           --              --        --         --         -
 R33     clean make signoff     +0.949          0         +0.093     --         0         745,762      release 3.0: SIGNOFF PASS, 30 checks,
                                                                                                       own checks pass (commit b7c1160);
                                                                                                       52.93 mW; recorded
+R34     glitch, both windows   --              --        --         --         --        745,762      with delays -21.6% and -21.5%; share
+                                                                                                      16.3% and 16.2%; grid at 1.454x peak:
+                                                                                                      EM 43.9%, pad 22.98 mA
+D06     kit's extra DRC rules  --              --        --         --         0 extra   --           release 3.0's GDS: 20 tiles pass
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
@@ -162,4 +166,7 @@ bounds what the simulator's rejection of short pulses leaves out.
 
 R32 (``r32_glitch_steps.rst``) measures each step of the transforms' change
 in R26's window, on its own layout, and two further attempts at the 12% glitch
-share. R33 (``r33_release_3_0.rst``) is the signed-off run of release 3.0.
+share. R33 (``r33_release_3_0.rst``) is the signed-off run of release 3.0. R34
+(``r34_glitch_release_3_0.rst``) measures its glitch power in both windows
+beside release 2.1's and checks the grid at the power with delays, and D06
+(``d06_extra_drc.rst``) runs the kit's extra DRC rules on its GDS.
