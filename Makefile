@@ -385,9 +385,10 @@ exception-faults:
 	    common.sdc:28: sample .* does not show max_delay 50.0)
 
 # POWER BREAKDOWN
-# The workload's power from the last sign-off run, by group and unit, beside release 1.2's (run R16).
+# The workload's power from the last sign-off run, by group and unit, beside release 2.1's (run R28,
+# runs/r28_power_groups.csv written by flow/power_breakdown.py --csv from that run's folder).
 POWER_DIR = $(BUILD)/checks/power
-POWER_BEFORE = runs/r16_power_groups.csv
+POWER_BEFORE = runs/r28_power_groups.csv
 
 .PHONY: power-breakdown
 power-breakdown:
