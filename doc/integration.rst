@@ -226,60 +226,61 @@ VDD and VSS each enter at five TopMetal1 pads, 4 x 10 um, three on the north
 edge and two on the south edge. The chip's TopMetal2 taps must land on them.
 The block's grid reaches no higher than TopMetal1, and sign-off's static IR
 analysis feeds the grid at these pads alone, at the power of the testbench's
-workload run (63.22 mW at the typical corner in run R28, the peak workload).
-The grid is linear, so every drop and current at 1.25 times that power is
-1.25 times the figure at peak.
+workload run (52.93 mW at the typical corner in run R33, the peak workload).
+That run has no cell delays. With delays the block draws 16.3% more (run
+R34, the larger of two windows), so the grid is judged at 1.25 times peak
+times 1.163, 1.454 times peak. The grid is linear, so every drop and current
+at that power is 1.454 times the figure at peak.
 
 =====  =================  ===========  ================  ===========
-net    pad centre (um)    peak (mA)    1.25x peak (mA)   drop below
+net    pad centre (um)    peak (mA)    1.454x peak (mA)  drop below
                                                          the pad (mV)
 =====  =================  ===========  ================  ===========
-VDD    328.96, 1510.78    9.34         11.68             2.73
-VDD    988.96, 1510.78    7.75         9.69              0.95
-VDD    1648.96, 1510.78   8.26         10.32             3.37
-VDD    328.96, 5.00       17.85        22.31             1.16
-VDD    1288.96, 5.00      9.49         11.86             5.01
-VSS    298.96, 1510.78    7.02         8.78              2.97
-VSS    958.96, 1510.78    18.98        23.73             1.05
-VSS    1618.96, 1510.78   7.82         9.78              3.63
-VSS    298.96, 5.00       9.00         11.25             3.75
-VSS    1318.96, 5.00      9.83         12.29             6.90
+VDD    328.96, 1510.78    7.46         10.84             2.18
+VDD    988.96, 1510.78    6.53         9.50              0.85
+VDD    1648.96, 1510.78   7.34         10.68             2.99
+VDD    328.96, 5.00       14.40        20.94             0.94
+VDD    1288.96, 5.00      8.38         12.19             3.94
+VSS    298.96, 1510.78    5.46         7.94              2.32
+VSS    958.96, 1510.78    15.81        22.98             0.77
+VSS    1618.96, 1510.78   7.00         10.18             3.25
+VSS    298.96, 5.00       7.22         10.49             3.01
+VSS    1318.96, 5.00      8.63         12.54             5.53
 =====  =================  ===========  ================  ===========
 
 The drop below a pad is that of the nearest cell terminal, at peak power.
-Release 2.1's VSS bar feeds the frame transpose macro and the VSS straps
-north of the keep-out from the north VSS pad at 1/2, which now carries 36% of
-the rail (13.9 mA at 1.25 times peak in release 2.0). The chip's tap and ring
-at that pad must take 23.7 mA at 1.25 times peak, and its IR and
-electromigration check should use the pad currents above rather than an even
-share.
+The VSS bar of release 2.1, which release 3.0 keeps, feeds the frame
+transpose macro and the VSS straps north of the keep-out from the north VSS
+pad at 1/2, which carries 36% of the rail. The chip's tap and ring at that
+pad must take 22.98 mA at 1.454 times peak, and its IR and electromigration
+check should use the pad currents above rather than an even share.
 
 =====  ===================  ===================  ====================================
-net    worst drop, peak     worst drop, 1.25x    place
+net    worst drop, peak     worst drop, 1.454x   place
 =====  ===================  ===================  ====================================
-VDD    5.98 mV (0.50%)      7.48 mV (0.62%)      ``_40415_`` (646.08, 1035.23)
-VSS    8.27 mV (0.69%)      10.33 mV (0.86%)     ``_52254_`` (713.91, 222.75)
+VDD    5.10 mV (0.42%)      7.41 mV (0.62%)      ``clkbuf_0__00603_`` (1191.60, 513.57)
+VSS    6.53 mV (0.54%)      9.50 mV (0.79%)      ``_48248_`` (868.32, 124.45)
 =====  ===================  ===================  ====================================
 
-The specification allows 2% (24 mV) per rail at 1.25 times peak power. These
-drops are the block's own, from ideal pads. The chip's drop from its supply to
-the pads adds to them. If the 2% is counted at the cells, the chip may take
-16.5 mV on VDD and 13.7 mV on VSS at 1.25 times peak power.
+The specification allows 2% (24 mV) per rail at 1.25 times peak power, and
+release 3.0 holds it at 1.454 times. These drops are the block's own, from
+ideal pads. The chip's drop from its supply to the pads adds to them. If the
+2% is counted at the cells at 1.454 times peak, the chip may take 16.6 mV on
+VDD and 14.5 mV on VSS.
 
-Electromigration is worst on a VDD Metal1 rail segment at (988.69, 1459.08),
-beside the via stack of the north VDD pad's strap, 35.0% of the technology
-LEF's DC limit at peak and 43.7% at 1.25 times peak, against 70%.
+Electromigration is worst on a VSS Metal1 rail segment at (1020.44 to
+1028.19, 1455.30), 60 um east of the north VSS pad at 1/2, 30.2% of the technology
+LEF's DC limit at peak and 43.9% at 1.454 times peak, against 60%.
 ``ir_em/report.txt`` and ``ir_em/em_by_layer.csv`` give the worst element of
-every layer. The report is written by ``signoff/ir_em_report.py`` from
-sign-off's grid analysis, with the DEF and the technology LEF read as ``make
-check-em`` reads them.
+every layer at peak and at 1.454 times peak. The report is written by
+``signoff/ir_em_report.py`` from sign-off's grid analysis, with the DEF and
+the technology LEF read as ``make check-em`` reads them.
 
-Sign-off's power comes from a run without cell delays. With delays from the
-typical extraction the workload drew 24.8% more (run R26), about 78.9 mW,
-almost all of it in the two paths' transform and quantizer logic. The chip's
-supply budget should allow for it. At 1.25 times peak plus that share the
-grid figures above scale to 54.6% of the DC limit and drops of 0.78% and
-1.07%, if the glitch current spreads as the rest does.
+The glitch current lies mostly in the two paths' transform cells, west and
+east of the keep-out, so their rails carry more than the scaled figures say.
+The chip's supply budget should allow about 61.6 mW at the workload (sign-off's
+52.93 mW plus 16.3%), and more if short pulses that the simulation drops do
+switch (the record of run R31 bounds them).
 
 Placement at the top level
 --------------------------
