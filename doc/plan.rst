@@ -730,6 +730,16 @@ measured in the same window before the next is judged (run R32):
 With the trimmed operand of frequencies 0 and 4 (8 flops fewer a path) the
 change adds 50 flops and 10 clock gates a path.
 
+Measured in the window on each step's own layout (run R32), the operand
+registers took the glitch from 18.0 to 13.7 mW, the pairs to 9.8 mW and the
+zero-delay power from 74.0 to 63.8 mW, and the hold registers took 4.0 mW
+more off the zero-delay power. Release 3.0 draws 71.14 mW with delays in
+window 1 and 71.18 mW in window 2 (run R34), 21.6% and 21.5% below release
+2.1, and its glitch share is 16.3% and 16.2%, from 24.8%. The 12% aimed at
+was missed after three attempts (run R32). What remains is mostly the carry
+ripple of the accumulators and product trees, whose operands now arrive
+together, and the flops whose D pins see it.
+
 The quantizer stays as it is. Its multiplier's operands already come from
 registers at the same time, so its glitches come from the unequal depths of
 its own partial product sums, and only registered partial products would stop
