@@ -88,6 +88,9 @@ R34     glitch, both windows   --              --        --         --         -
                                                                                                       16.3% and 16.2%; grid at 1.454x peak:
                                                                                                       EM 43.9%, pad 22.98 mA
 D06     kit's extra DRC rules  --              --        --         --         0 extra   --           release 3.0's GDS: 20 tiles pass
+R35     clean signoff, release +0.949          0         +0.093     --         0         745,762      release 3.0 at the 1.454x grid basis:
+        bars, views                                                                                   SIGNOFF PASS (commit d1df4b5), DEF as
+                                                                                                      R33's; release bars pass; views read back
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
@@ -169,4 +172,6 @@ in R26's window, on its own layout, and two further attempts at the 12% glitch
 share. R33 (``r33_release_3_0.rst``) is the signed-off run of release 3.0. R34
 (``r34_glitch_release_3_0.rst``) measures its glitch power in both windows
 beside release 2.1's and checks the grid at the power with delays, and D06
-(``d06_extra_drc.rst``) runs the kit's extra DRC rules on its GDS.
+(``d06_extra_drc.rst``) runs the kit's extra DRC rules on its GDS. R35
+(``r35_release.rst``) signs it off again at the grid basis of its own glitch
+share, with the release bars and the views on the same build.
