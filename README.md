@@ -93,7 +93,7 @@ The figures below are from run R33 unless the last column says otherwise.
 | DRC (main rules), LVS, antenna | clean | R33 |
 | DRC, the kit's extra rules | no marker, run on 20 overlapping tiles of R33's GDS | D06 |
 | coverage 90% lines and branches; mutants 26 of 30, 14 of 20 | 99.5%, 97.0%, 30 of 30, 18 of 20 with the main bench alone at the release bars | R35 |
-| every scan chain shifts; no control output unknown after reset | 8 chains pass; none unknown | R33 own checks |
+| every scan chain shifts; no control output unknown after reset | 8 chains of 804 to 805 and 86 flops pass; none unknown | R33, R35 own checks |
 
 ## Open
 
