@@ -31,8 +31,9 @@ ended in `SIGNOFF PASS mauke_dct: 31 passed` with the three planted faults
 caught and the record compared, and `make -j2 views` built the hand-off set,
 with the IR and electromigration report at 1.454 times peak and the tap and
 pin list, and read its timing back within 2 ps of sign-off (run R35). CI
-(`.ci/run` on a clean clone with an empty HOME) passed at commit 260d58a, in 8
-minutes. Commits after d1df4b5 change documents, run records and the power
+(`.ci/run` on a clean clone with an empty HOME) passed at commit 260d58a and
+again at ac1359c, in 8 minutes each, and `make release-2.1` on the latter
+matched run R28's DEF. Commits after d1df4b5 change documents, run records and the power
 breakdown's baseline.
 
 Release 3.0 is a respin from the RTL against the glitch power that sign-off's
