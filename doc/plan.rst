@@ -706,24 +706,27 @@ measured in the same window before the next is judged (run R32):
      - expected in the window
      - cost
    * - operands
-     - (transform accumulators, term select and negation) Each accumulator reads a register of its own, loaded with the selected
-       and negated product, so that both adder inputs change at the clock
-       edge. Frequencies 0 and 4 share one.
+     - (transform accumulators, term select and negation) Each accumulator
+       reads a register of its own, loaded with the selected and negated
+       product, so that both adder inputs change at the clock edge.
+       Frequencies 0 and 4 share one.
      - about half of the accumulators' 12.2 mW of glitch
      - seven operand registers for seven product registers, 35 flops more a
        path
    * - pairs
-     - (transform accumulators, adder; product banks) Sums and differences of mirrored inputs halve the accumulators' adds
-       and the product banks' work. The operand and accumulator registers
-       hold in the other four cycles, behind clock gates.
+     - (transform accumulators, adder; product banks) Sums and differences
+       of mirrored inputs halve the accumulators' adds and the product banks'
+       work. The operand and accumulator registers hold in the other four
+       cycles, behind clock gates.
      - half of what remains in the accumulators and product banks, with and
        without delays
      - four waiting inputs, the pair registers and wider operands, 127 flops
        and 8 clock gates more a path
    * - hold
-     - (transforms' input and output registers) The accumulators keep their sums for four cycles after a row, so only
-       frequencies 5 to 7 wait in hold registers loaded once, where seven
-       registers shifted in every cycle.
+     - (transforms' input and output registers) The accumulators keep their
+       sums for four cycles after a row, so only frequencies 5 to 7 wait in
+       hold registers loaded once, where seven registers shifted in every
+       cycle.
      - about 3 mW without delays
      - 104 flops fewer and 2 clock gates more a path
 

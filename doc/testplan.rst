@@ -990,7 +990,7 @@ bist run                        the BIST terms left out of the macroblock       
                                 buffer wrapper's enable                         where 0x0002 was expected)
 smoke test, level buffer WEN    one ``A_WEN`` for both level buffers            the RTL before the change (512
                                                                                 cycles with WEN alone)
-clock gate bench, transforms    pair and operand registers that load real      RTL copy (8,759 cycles
+clock gate bench, transforms    pair and operand registers that load real       RTL copy (8,759 cycles
                                 values in every cycle with the gates open       differ)
 clock gate bench, test enable   ``test_en`` raised after a row's last add       probe bench outside the
                                                                                 repository (2 to 8 values

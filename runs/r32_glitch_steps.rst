@@ -49,15 +49,15 @@ Where the rest comes from
 ``make glitch-sources`` on the last step's runs (window 1, both paths) puts
 the 9.9 mW that remain here:
 
-==================================================  ========
-structure                                           extra
-==================================================  ========
-operand registers and the product trees before them 3.9 mW
-accumulators (adders and sum registers)             2.7 mW
-quantizers' weight multipliers                      0.9 mW
-pair registers, waiting inputs, shared operand      1.3 mW
-everything else                                     1.1 mW
-==================================================  ========
+====================================================  ========
+structure                                             extra
+====================================================  ========
+operand registers and the product trees before them   3.9 mW
+accumulators (adders and sum registers)               2.7 mW
+quantizers' weight multipliers                        0.9 mW
+pair registers, waiting inputs, shared operand        1.3 mW
+everything else                                       1.1 mW
+====================================================  ========
 
 Half of it (4.9 mW) is the internal power of flops whose D pin sees the
 glitches, mostly the operand and accumulator registers. In the accumulators,
