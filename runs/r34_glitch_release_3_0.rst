@@ -1,5 +1,5 @@
 R34: release 3.0's glitch power in both windows, and the grid at that power
-==========================================================================
+===========================================================================
 
 We ran R33's routed netlist through ``make glitch-power`` in both windows, by
 the method of run R31 (routed netlist, delays from sign-off's typical
@@ -58,16 +58,16 @@ The grid is judged at 1.25 times sign-off's peak times 1 + 0.163, the larger
 window's share, so 1.454 times peak, on R33's grid analysis (``make check-em
 grid-paths``, ``r34_grid_currents.txt``):
 
-============================  ==================  ===========
-check                         1.454 times peak    limit
-============================  ==================  ===========
-electromigration, worst       43.9%, VSS Metal1   60%
+============================  =====================  ===========
+check                         1.454 times peak       limit
+============================  =====================  ===========
+electromigration, worst       43.9%, VSS Metal1      60%
                               at 1028.19, 1455.30
-static drop, VDD              7.41 mV, 0.62%      2%
-static drop, VSS              9.50 mV, 0.79%      2%
-largest pad                   22.98 mA, north     29.6 mA
+static drop, VDD              7.41 mV, 0.62%         2%
+static drop, VSS              9.50 mV, 0.79%         2%
+largest pad                   22.98 mA, north        29.6 mA
                               VSS pad at 1/2
-============================  ==================  ===========
+============================  =====================  ===========
 
 At 1.25 times peak the worst element is 37.7%, against the requirement's 70%.
 No element of any layer is over 50% at 1.454 times peak. The north VSS pad at
