@@ -88,9 +88,9 @@ R34     glitch, both windows   --              --        --         --         -
                                                                                                       16.3% and 16.2%; grid at 1.454x peak:
                                                                                                       EM 43.9%, pad 22.98 mA
 D06     kit's extra DRC rules  --              --        --         --         0 extra   --           release 3.0's GDS: 20 tiles pass
-R35     clean signoff, release +0.949          0         +0.093     --         0         745,762      release 3.0 at the 1.454x grid basis:
-        bars, views                                                                                   SIGNOFF PASS (commit d1df4b5), DEF as
-                                                                                                      R33's; release bars pass; views read back
+R35     clean signoff,         +0.949          0         +0.093     --         0         745,762      release 3.0 at the 1.454x grid basis:
+        release bars, views                                                                           SIGNOFF PASS (commit d1df4b5), DEF as
+                                                                                                      R33's; release bars pass; views read
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
