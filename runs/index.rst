@@ -90,7 +90,8 @@ R34     glitch, both windows   --              --        --         --         -
 D06     kit's extra DRC rules  --              --        --         --         0 extra   --           release 3.0's GDS: 20 tiles pass
 R35     clean signoff,         +0.949          0         +0.093     --         0         745,762      release 3.0 at the 1.454x grid basis:
         release bars, views                                                                           SIGNOFF PASS (commit d1df4b5), DEF as
-                                                                                                      R33's; release bars pass; views read
+                                                                                                      R33's; release bars pass; views
+                                                                                                      read back
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
