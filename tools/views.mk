@@ -24,8 +24,9 @@ views: $(addprefix $(VIEWS_DIR)/,mauke_dct.gds mauke_dct.lef mauke_dct.def taps.
            $(foreach mode,$(MODEL_MODES),$(VIEWS_DIR)/mauke_dct_$(mode)_$(corner).lib))
 
 # LAYOUT AND NETLIST
-# Every SRAM must be in the GDS with shapes of its own, since the flow may leave a cell empty.
-$(VIEWS_DIR)/mauke_dct.gds: $(FINAL_RESULTS)/6_final.gds
+# The filled GDS. Every SRAM must be in it with shapes of its own, since the flow may leave a cell empty.
+FILLED_GDS ?= $(FINAL_RESULTS)/6_final.gds
+$(VIEWS_DIR)/mauke_dct.gds: $(FILLED_GDS)
 	@mkdir -p $(@D)
 	$(PYTHON) -c 'import sys, klayout.db as db; \
 	    layout = db.Layout(); layout.read(sys.argv[1]); \
