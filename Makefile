@@ -14,6 +14,8 @@ all: synth place
 # commits below.
 FINAL_RESULTS = $(FLOW_RESULTS)
 FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
+FILL_DIR = $(abspath $(BUILD))/fill
+FILLED_GDS = $(FILL_DIR)/mauke_dct.gds
 
 # TOOL RULES
 include tools/tools.mk
@@ -122,9 +124,66 @@ release-2.1:
 	    GIT_DIR=$(abspath $(shell git rev-parse --git-common-dir)) $(MAKE) -C $(R21_DIR)/src BUILD=$(R21_DIR)/build layout; fi
 	echo "$(RELEASE_2_1_DEF_SHA256)  $(R21_RESULTS)/6_final.def" | sha256sum --check
 
-# RELEASE 3.0 LAYOUT
-.PHONY: layout equiv-final
-layout: finish
+# RELEASE 3.0
+# Release 3.1 is release 3.0's routed database with fill added to its GDS alone, so the database and its
+# DEF must stay byte for byte those of run R33. release-3.0 rebuilds the release from its own commit.
+RELEASE_3_0 = 0d618f1
+RELEASE_3_0_DEF_SHA256 = e37c495932cb132ff9c75f731cc94a886b31d60522593fd89c9a299b9e0914aa
+R30_DIR = $(abspath $(BUILD))/release-3.0
+R30_RESULTS = $(R30_DIR)/build/flow/results/ihp-sg13g2/mauke_dct/base
+
+.PHONY: release-3.0
+release-3.0:
+	@git cat-file -e $(RELEASE_3_0)^{commit} 2> /dev/null || { echo "release-3.0: commit $(RELEASE_3_0) is not in this clone's history"; exit 1; }
+	@if [ "$$(cat $(R30_DIR)/src/.commit 2> /dev/null)" != "$$(git rev-parse $(RELEASE_3_0))" ]; then \
+	    rm -rf $(R30_DIR)/src && mkdir -p $(R30_DIR)/src && \
+	    git archive $(RELEASE_3_0) | tar -x -C $(R30_DIR)/src && git rev-parse $(RELEASE_3_0) > $(R30_DIR)/src/.commit; \
+	fi
+	@if echo "$(RELEASE_3_0_DEF_SHA256)  $(R30_RESULTS)/6_final.def" | sha256sum --check --status 2> /dev/null \
+	    && [ -f $(R30_RESULTS)/6_final.gds ]; then echo "release-3.0: layout of $(RELEASE_3_0) already built"; else \
+	    $(MAKE) -C $(R30_DIR)/src BUILD=$(R30_DIR)/build layout; fi
+	echo "$(RELEASE_3_0_DEF_SHA256)  $(R30_RESULTS)/6_final.def" | sha256sum --check
+
+# FILL
+# The kit's fill generators run on a scratch copy of the routed GDS that marks where fill may not go,
+# one generator per process, each with its own temporary folder because the kit's cell library writes
+# fixed file names there on start. The gap pass then fills, in the kit's fill rules, between the wires
+# that the generators keep their distance from. Only the fill shapes go into the block's GDS.
+FILL_GAP_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5
+FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_FILLER = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py
+kit_filler = mkdir -p $(FILL_DIR)/tmp_$(1) && PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+             TMPDIR=$(FILL_DIR)/tmp_$(1) klayout -n sg13g2 -zz -r $(KIT_FILLER) -rd output_file=$(FILL_DIR)/kit_$(1).gds \
+             $(2) $(FILL_DIR)/scratch.gds > $(FILL_DIR)/kit_$(1).log 2>&1
+fill_step = $(FILL_PYTHON) flow/fill.py $(1) --gds $(FINAL_RESULTS)/6_final.gds --objects $(FILL_DIR)/objects.txt
+
+.PHONY: layout fill equiv-final
+layout: finish fill
+
+fill: $(FILLED_GDS)
+	echo "$(RELEASE_3_0_DEF_SHA256)  $(FINAL_RESULTS)/6_final.def" | sha256sum --check
+
+$(FILL_DIR)/objects.txt: $(FINAL_RESULTS)/6_final.def flow/fill_objects.tcl
+	mkdir -p $(FILL_DIR)
+	LAYOUT_LEFS="$(FLOORPLAN_LEFS)" LAYOUT_DEF=$< FILL_OBJECTS=$@ openroad -no_splash -no_init -exit flow/fill_objects.tcl \
+	    > $(FILL_DIR)/objects.log 2>&1 || { tail -5 $(FILL_DIR)/objects.log; exit 1; }
+
+$(FILLED_GDS): $(FINAL_RESULTS)/6_final.gds $(FILL_DIR)/objects.txt flow/fill.py
+	rm -rf $(FILL_DIR)/tmp_* $(FILL_DIR)/kit_* $(FILL_DIR)/gap_* $@
+	$(call fill_step,prepare) --out $(FILL_DIR)/scratch.gds
+	$(call kit_filler,activ,-rd no_metal -rd no_topmetal) & activ=$$!; \
+	$(call kit_filler,metal,-rd no_activ -rd no_topmetal) & metal=$$!; \
+	$(call kit_filler,topmetal,-rd no_activ -rd no_metal) & topmetal=$$!; \
+	status=0; for pid in $$activ $$metal $$topmetal; do wait $$pid || status=1; done; \
+	grep -h -i 'error' $(FILL_DIR)/kit_*.log && status=1; exit $$status
+	for layer in $(FILL_GAP_LAYERS); do \
+	  $(call fill_step,gap) --layer $$layer --generated $(FILL_DIR)/kit_metal.gds --out $(FILL_DIR)/gap_$$layer.gds \
+	      > $(FILL_DIR)/gap_$$layer.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; cat $(FILL_DIR)/gap_*.log; exit $$status
+	$(call fill_step,merge) --generated $(FILL_DIR)/kit_activ.gds $(FILL_DIR)/kit_metal.gds $(FILL_DIR)/kit_topmetal.gds \
+	    $(foreach layer,$(FILL_GAP_LAYERS),$(FILL_DIR)/gap_$(layer).gds) --record $(FILL_DIR)/fill.json --out $(FILL_DIR)/merged.gds
+	mv $(FILL_DIR)/merged.gds $@
 
 equiv-final:
 	$(MAKE) equiv EQ_NETLIST=$(FINAL_NETLIST) EQ_SCAN=1

@@ -856,3 +856,74 @@ Every input is tied low through tie cells of at most eight loads, five per
 group, and every output is left open. Gates and ties are dont_touch; the flops
 are not, because the clock tree builder stops on a dont_touch register. Spare
 flops are on no scan chain, so a fix that uses one also stitches it in.
+
+Fill
+----
+
+Release 3.1 hands the block to the chip filled, so that it meets the kit's
+density rules on its own. Fill is drawn after routing by the fill stage
+(``make fill``, part of ``make layout``) and goes into the GDS alone. The
+routed database and its DEF stay release 3.0's, byte for byte, and the stage
+checks the DEF's SHA-256 against run R33's. Fill floats: tying it would need
+vias to the grid and so new supply wires, and floating fill couples to a
+signal wire only in series with its other neighbours.
+
+The block fills Activ, GatPoly, Metal1 to Metal5 and TopMetal1, in two
+passes:
+
+* The kit's own fill generators (its filler script, which runs the kit's
+  Activ and GatPoly, metal and top-metal fill macros) run unchanged on a
+  scratch copy of the GDS. They fill the hole of an EdgeSeal ring and leave
+  out what carries a no-fill marker. They draw Activ squares of 3.4 um,
+  GatPoly bars of 5 x 1.4 um, metal squares of 3.5 and 1 um at 1.5 um
+  (Metal1, Metal2) or 2 um (Metal3 to Metal5) from any metal, and TopMetal1
+  blocks of 5 x 10 um at 3 um from TopMetal1.
+* The generators' distances leave every metal layer far below the kit's
+  global minimum of 35% (run D07). The gap pass then fills between the
+  wires, on Metal1 to Metal5, in the kit's own fill rules: pieces 1 to 4.58 um
+  wide (fill width 1 to 5 um), at least 0.42 um from any metal and from other
+  fill (the minimum fill-to-metal and fill-to-fill spaces), cut on a 5 um
+  grid.
+
+Fill stays out of these areas:
+
+============================  ======================  ===================================
+area                          layers                  why
+============================  ======================  ===================================
+keep-out and 2 um round it    Activ to TopMetal1      the chip's monitor goes there
+whole die                     TopMetal2               the chip's layer
+each macro and 2 um round it  Activ to Metal4         the macro's own layout, which its
+                                                      LEF obstructs on Metal1 to Metal4
+each block pin and 3 um       the pin's layer         the chip's wire reaches the pin
+round it                                              from the edge
+2 um inside the die edge      every layer             half of TopMetal1's 3 um fill
+                                                      space to what the chip draws beside
+============================  ======================  ===================================
+
+Metal5 and TopMetal1 above the macros are filled like the rest, since the
+macros draw nothing there. The supply pads need no area of their own, since
+TopMetal1 fill keeps 3 um from any TopMetal1 shape.
+
+The stage finds the die, the keep-out (the hard placement blockage), the
+macros and the pins by query in the routed database. It empties the macros'
+cells in the scratch copy, because their outlines stay empty below Metal5 and
+their GDS has nothing on Metal5 or above, and draws the EdgeSeal ring and the
+kit's no-fill markers (datatype 23) there. The three generators run side by
+side, and the gap pass runs once per layer. The stage then copies only the
+fill shapes (datatype 22) into the block's top cell, in a copy of the flow's
+GDS, and fails if any lies outside its area. The result,
+``build/fill/mauke_dct.gds``, is the GDS that sign-off's DRC and LVS and the
+hand-off views read.
+
+Sign-off extracts parasitics from the DEF, which has no fill, so its timing
+and power leave the fill out. The fill's effect is measured beside them (run
+R36) on an extraction of a copy of the layout that carries the fill as wires
+of unconnected nets.
+
+After a metal-only change the stage runs again on the new routed GDS, since
+it reads every object from the database. A change is never routed around old
+fill.
+
+Activ fill can only go where there are no rows, because the cells and the
+library's filler cells cover every row, and the filler cells carry no Activ.
+So the block's global Activ density stays below the kit's 35% (run D07).

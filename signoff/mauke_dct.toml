@@ -1,138 +1,8 @@
-include = "signoff/mauke_dct.limits.toml"
-design = "design.json"
-
-[vars]
-layout = "build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.def"
-layout_gds = "build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.gds"
-
-[files]
-synth = "build/synth/mauke_dct.v"
-def = "$layout"
-gds = "$layout_gds"
-
-# Release 3.0 is a new layout from the RTL, not a change to an earlier one, so there is no start layout
-# to hold it to and no [frozen] table. The outline stays the frozen one (the limits' outline goal).
-
-# SUPPLY PADS
-# Centres of the ten TopMetal1 pads. The floorplan sets them from the die width, so they move with the
-# die until the outline is frozen.
-[power]
-sources.VDD = [["TopMetal1", 328.96, 1510.78], ["TopMetal1", 988.96, 1510.78], ["TopMetal1", 1648.96, 1510.78],
-               ["TopMetal1", 328.96, 5.0], ["TopMetal1", 1288.96, 5.0]]
-sources.VSS = [["TopMetal1", 298.96, 1510.78], ["TopMetal1", 958.96, 1510.78], ["TopMetal1", 1618.96, 1510.78],
-               ["TopMetal1", 298.96, 5.0], ["TopMetal1", 1318.96, 5.0]]
-
-# MACROS
-# Our own SRAM models behave as the kit's at the pins and take faults from the testbench's package.
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-model = "tb/sram_models.sv"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-model = "tb/sram_models.sv"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
-model = "tb/sram_models.sv"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-model = "tb/sram_models.sv"
-
-# SECOND TESTBENCH
-# Races of the totals read at the ports, and the points where idle units stop and start: back-pressure,
-# settings and matrices between pictures, BIST between pictures and both resets in mid-traffic. The gates
-# run counts each clock gate's edges at full rate, with the test enables high and on the idle block.
-[[extra_bench]]
-top = "mauke_dct_more_tb"
-files = ["tb/sram_fault_pkg.sv", "tests/top/mauke_dct_more_tb.sv"]
-plusargs = ["+test=arm_load", "+test=ring_reset", "+test=ready_points", "+test=settings_change", "+test=bist_between",
-            "+test=reset_mid_mb", "+test=gates"]
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/bist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "flops are swapped for scan flops and stitched into chains by the layout flow"
-
-# CLOCK CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ctrl.core_bist_done", "u_ctrl.hs_ack", "u_ring.hs_req"]
-reason = "handshake request and acknowledge, and the BIST done level, each enter the other domain through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["ring_rst_n"]
-to = ["u_rst_ring.stage1", "u_rst_ring.stage2"]
-reason = "the ring reset is asserted asynchronously and released through its own synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_rst_core.stage1", "u_rst_core.stage2"]
-reason = "the core reset is asserted asynchronously and released through its own synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.hs_addr", "u_ring.hs_wdata", "u_ring.hs_write"]
-reason = "held by the ring node while hs_req is high, and read by the core only after the synchronized request rises"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ctrl.hs_rdata", "u_ctrl.hs_abort"]
-reason = "held by the core while hs_ack is high, and read by the ring node only after the synchronized acknowledge rises"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ctrl.core_bist_fail"]
-reason = "changes only when BIST done rises and is held while it is high; the ring node copies it only while the synchronized done is high"
+include = "signoff/mauke_dct.design.toml"
 
 # DECKS
-# The kit's extra rules run on one core and took over an hour on this 3 mm2 die; a release of a
-# design over 10,000 cells leaves them out as well.
+# The kit's extra rules and its density rules run in configurations of their own beside this one
+# (mauke_dct_whole_die and mauke_dct_density). The extra rules took hours on this 3 mm2 die, and a
+# release of a design over 10,000 cells leaves them out as well.
 [decks]
 extra_rules = false
-
-# FAULTS
-# Each of the project's own netlist and grid checks is shown failing on a copy of the layout with one
-# planted fault.
-[[fault]]
-name = "scan_enable_tied"
-build = "python3 tests/faults/plant.py scan-enable build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.v"
-command = "make scan-shift"
-says = "SCAN SHIFT FAIL"
-needs = ["build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.v"]
-
-[[fault]]
-name = "reset_dropped"
-build = "python3 tests/faults/plant.py reset-pin build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.v"
-command = "make reset-x"
-says = "RESET X FAIL"
-needs = ["build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.v"]
-
-# The grid fault needs the currents of a sign-off run on the same layout, which make check-em keeps in
-# the checks folder after the run, so it is planted only in the release run that follows.
-[[fault]]
-name = "strap_narrowed"
-build = "python3 tests/faults/plant.py narrow-strap build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.def"
-command = "make check-em EM_IR_DIR=build/checks/em"
-says = "EM FAIL"
-needs = ["build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.def", "build/checks/em/VDD.current.csv",
-         "build/checks/em/VSS.current.csv"]
-release = true
