@@ -338,10 +338,11 @@ TIMING_RECORD ?= $(BUILD)/timing-record
 TIMING_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
 TIMING_MODES = func bist shift
 TIMING_THREADS = 4
+TIMING_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 TIMING_SESSION = openroad -no_splash -no_init -threads $(TIMING_THREADS) -exit
 timing_inputs = TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_SDC=constraints/$(1).sdc TIMING_LEFS="$(FLOORPLAN_LEFS)" \
                 TIMING_LIBS="$(call corner_libs,$(2))" TIMING_NETLIST=$(TIMING_NETLIST) \
-                TIMING_SPEF=$(SIGNOFF_OUT)/parasitics/$(2).spef SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json
+                TIMING_SPEF=$(TIMING_SPEF_DIR)/$(2).spef SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json
 
 define paths_run
 	@echo "paths: $(1) at $(2)"

@@ -37,7 +37,7 @@ if {![llength $macro_pins]} {
 # Register sinks are the edge-triggered flops of each clock. Clock gates and the SRAMs are left out,
 # and the SRAM clock pins are measured on their own.
 set csv [open $::env(CLOCK_TREE_CSV) w]
-puts $csv "clock,sinks,pin,cell,early_ns,late_ns"
+puts $csv "clock,sinks,pin,cell,early_ns,late_ns,slew_ns"
 set signoff_text [read_text $::env(SIGNOFF_REPORT)]
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   set groups [dict create registers {} macros {}]
@@ -61,11 +61,17 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     set counts {}
     set times {}
     set middle {}
+    set slews {}
     foreach pin $pins {
       set cell [get_property [get_cells -of_objects $pin] ref_name]
       set early_time [arrival $pin min]
       set late_time [arrival $pin max]
-      puts $csv "$clock,$kind,[get_full_name $pin],$cell,[format %.4f $early_time],[format %.4f $late_time]"
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew] || $slew <= 0 || $slew > 1e6} {
+        error "[get_full_name $pin] has no clock slew"
+      }
+      puts $csv "$clock,$kind,[get_full_name $pin],$cell,[format %.4f $early_time],[format %.4f $late_time],[format %.4f $slew]"
+      lappend slews [list $slew [get_full_name $pin]]
       lappend times [list $late_time [get_full_name $pin]]
       lappend middle [expr {($early_time + $late_time) / 2}]
       dict incr counts [expr {$kind eq "macros" ? [get_property $pin lib_pin_name] : $cell}]
@@ -81,6 +87,8 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
             [expr {$last - $first}] $middle_mean [expr {[tcl::mathfunc::max {*}$middle] - [tcl::mathfunc::min {*}$middle]}]]
     puts "  counted: [join [lmap {name count} $counts {string cat "$count $name"}] {, }]"
     puts "  earliest $first_pin, latest $last_pin"
+    lassign [lindex [lsort -real -index 0 $slews] end] worst_slew worst_slew_pin
+    puts [format "  worst slew %.1f ps at %s" [expr {$worst_slew * 1000}] $worst_slew_pin]
 
     # Sign-off's clock arrival is the registers' mean, midway between early and late.
     if {$kind eq "registers"} {
