@@ -376,6 +376,49 @@ clock-tree:
 	$(foreach corner,$(VIEW_CORNERS),$(call clock_tree_run,$(corner)))
 	cat $(TIMING_RECORD)/clock_tree.txt
 
+# FILL RECORD
+# The timing record and the workload's power with the metal fill of FILLED_GDS in, beside the same
+# measures on sign-off's extraction. Sign-off extracts from the DEF, which holds no fill, so the fill
+# boxes are added to a copy of sign-off's database as the shapes of one unconnected ground net per
+# layer and extracted with sign-off's rules and cut resistances. All the fill's capacitance is then
+# grounded, which bounds the floating fill from above. The extraction fails where the fill adds no
+# capacitance to the signal nets.
+FILLED_GDS ?= $(BUILD)/fill/mauke_dct.gds
+FILL_RECORD ?= $(BUILD)/fill-record
+FILL_FORM ?= ground
+FILL_SPEF_DIR = $(FILL_RECORD)/parasitics
+SIGNOFF_EXTRACTION = $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.tcl
+
+.PHONY: fill-parasitics fill-timing
+fill-parasitics:
+	@test -f $(FILLED_GDS) || { echo "fill-parasitics: no filled GDS $(FILLED_GDS)"; exit 1; }
+	rm -rf $(FILL_SPEF_DIR)
+	mkdir -p $(FILL_SPEF_DIR)
+	$(PYTHON) flow/fill_boxes.py $(FILLED_GDS) --out $(FILL_SPEF_DIR)/boxes.txt
+	FILL_ODB=$(SIGNOFF_OUT)/layout/final.odb FILL_BOXES=$(FILL_SPEF_DIR)/boxes.txt FILL_FORM=$(FILL_FORM) \
+	    SIGNOFF_EXTRACTION=$(SIGNOFF_EXTRACTION) FILL_LAYOUT=$(FILL_SPEF_DIR)/layout.odb \
+	    FILL_SPEF=$(FILL_SPEF_DIR)/raw.spef openroad -no_splash -no_init -threads 1 -exit flow/fill_parasitics.tcl \
+	    > $(FILL_SPEF_DIR)/extract.log 2>&1 || { tail -20 $(FILL_SPEF_DIR)/extract.log; exit 1; }
+	$(PYTHON) flow/fill_spef.py $(FILL_SPEF_DIR)/raw.spef --signoff $(SIGNOFF_OUT) --corners $(VIEW_CORNERS) \
+	    --out $(FILL_SPEF_DIR) > $(FILL_SPEF_DIR)/capacitance.txt || { cat $(FILL_SPEF_DIR)/capacitance.txt; exit 1; }
+	cat $(FILL_SPEF_DIR)/capacitance.txt
+
+define fill_power_run
+	SIGNOFF_POWER=$(SIGNOFF_OUT)/power/power.tcl POWER_SPEF_DIR=$(2) $(TIMING_SESSION) flow/fill_power.tcl \
+	    > $(FILL_RECORD)/power_$(1).log 2>&1 || { tail -20 $(FILL_RECORD)/power_$(1).log; exit 1; }
+
+endef
+
+fill-timing: fill-parasitics
+	rm -rf $(FILL_RECORD)/without $(FILL_RECORD)/with $(FILL_RECORD)/power_*.log
+	$(MAKE) --no-print-directory timing-record TIMING_RECORD=$(FILL_RECORD)/without TIMING_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
+	$(MAKE) --no-print-directory timing-record TIMING_RECORD=$(FILL_RECORD)/with TIMING_SPEF_DIR=$(FILL_SPEF_DIR)
+	$(call fill_power_run,without,$(SIGNOFF_OUT)/parasitics)
+	$(call fill_power_run,with,$(FILL_SPEF_DIR))
+	$(PYTHON) flow/fill_table.py $(FILL_RECORD) --modes $(TIMING_MODES) --corners $(VIEW_CORNERS) \
+	    > $(FILL_RECORD)/summary.txt || { cat $(FILL_RECORD)/summary.txt; exit 1; }
+	cat $(FILL_SPEF_DIR)/capacitance.txt $(FILL_RECORD)/summary.txt
+
 # EXCEPTION RECORD
 # Each exception of each mode with the endpoints it covers, at the slow corner on the same inputs as the
 # timing record, and in shift every SCE pin timed from scan_en against its own clock. EXCEPTION_SDC_DIR

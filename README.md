@@ -149,7 +149,8 @@ The figures below are from run R33 unless the last column says otherwise.
 | `make -j2 views` | hand-off views into `build/views`, timed and read back (`doc/integration.rst` lists every file) |
 | `make bench-more` | the second testbench, with its planted runs |
 | `make power-breakdown` | the workload's power by group and unit, beside release 2.1's |
-| `make timing-record` | worst paths of each mode and corner, and the clock arrival at every sink |
+| `make timing-record` | worst paths of each mode and corner, and the clock arrival and slew at every sink |
+| `make fill-timing` | the timing record and the workload's power with the metal fill of a filled GDS (`FILLED_GDS`) extracted in, beside the same on sign-off's extraction; `make fill-parasitics` extracts alone |
 | `make exception-record` | every timing exception with the endpoints it covers, by mode |
 | `make extra-drc` | the kit's extra DRC rules on twenty overlapping tiles of the final GDS |
 | `make grid-paths`, `make grid-images` | grid currents by pad, macro and layer, and pictures of the grid around the transpose macros, from the last sign-off run |
