@@ -20,7 +20,32 @@ if {[info exists ::env(ABSTRACT_LEF)]} {
     }
   }
 
-  write_abstract_lef $::env(ABSTRACT_LEF)
+  # FILLED LAYERS
+  # A chip wire must never run into the block's fill, so each filled layer is blocked over the whole die
+  # but the keep-out and each pin's margin on its layer (the fill stage's 3 um).
+  set die [$block getDieArea]
+  set pin_margin [ord::microns_to_dbu 3.0]
+  foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set open [odb::newSetFromRect [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]]
+    foreach bterm [$block getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[$box getTechLayer] ne $layer} continue
+          set open [odb::orSet $open [odb::newSetFromRect \
+            [expr {[$box xMin] - $pin_margin}] [expr {[$box yMin] - $pin_margin}] \
+            [expr {[$box xMax] + $pin_margin}] [expr {[$box yMax] + $pin_margin}]]]
+        }
+      }
+    }
+    set filled [odb::newSetFromRect [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    foreach rect [odb::getRectangles [odb::subtractSet $filled $open]] {
+      odb::dbObstruction_create $block $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+    }
+  }
+
+  # Grown shapes would close the pins' margins, so the drawn metal goes in as drawn.
+  write_abstract_lef -bloat_factor 0 $::env(ABSTRACT_LEF)
   exit
 }
 
