@@ -112,11 +112,17 @@ $(VIEWS_DIR)/timing.txt: $(TIMING_RESULTS) flow/timing_table.py
 	    --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) -o $@
 
 # ABSTRACT AND TIMING MODELS
-# laypnr reads its own database, not the hand-off one.
-$(VIEWS_DIR)/mauke_dct.lef: $(FINAL_RESULTS)/6_final.odb flow/write_views.tcl
+# laypnr reads its own database, not the hand-off one. The abstract is checked against the die, keep-out
+# and pins that the fill stage lists, and read once in OpenROAD.
+$(VIEWS_DIR)/mauke_dct.lef: $(FINAL_RESULTS)/6_final.odb $(FILL_DIR)/objects.txt flow/write_views.tcl \
+                            flow/check_abstract.py flow/read_abstract.tcl
 	@mkdir -p $(@D) $(VIEWS_WORK)
 	LAYOUT_ODB=$< ABSTRACT_LEF=$@ $(LAYPNR) -exit -no_init -threads $(VIEW_THREADS) flow/write_views.tcl \
 	    > $(VIEWS_WORK)/abstract.log 2>&1 || { tail -20 $(VIEWS_WORK)/abstract.log; rm -f $@; exit 1; }
+	$(PYTHON) flow/check_abstract.py $@ --objects $(FILL_DIR)/objects.txt || { rm -f $@; exit 1; }
+	TECH_LEF=$(PLATFORM_LEF)/sg13g2_tech.lef ABSTRACT_LEF=$@ $(OPENROAD) -no_splash -no_init -exit flow/read_abstract.tcl \
+	    > $(VIEWS_WORK)/abstract_read.log 2>&1 || { tail -5 $(VIEWS_WORK)/abstract_read.log; rm -f $@; exit 1; }
+	@tail -1 $(VIEWS_WORK)/abstract_read.log
 
 # Each call writes one corner's timing model for one mode. A session with several corners loaded gives
 # every model the slow corner's clock-to-output, so each corner gets a session of its own. The models
