@@ -34,7 +34,8 @@ file                             contents and origin
 ``mauke_dct_MODE_CORNER.sdc``    constraints of ``func``, ``bist`` and ``shift`` at each
                                  corner, with no file sourced (see below)
 ``mauke_dct_MODE_CORNER.lib``    timing model of ``func`` and of ``shift`` at each corner
-``mauke_dct.lef``                abstract: outline, pins, supply pads and obstructions
+``mauke_dct.lef``                abstract: outline, pins and supply pads, with Metal1 to
+                                 TopMetal1 blocked outside the keep-out and pin margins
 ``taps.csv``                     supply pads and signal pins: net, direction, layer, edge
                                  and box in um
 ``timing.txt``                   worst slacks of the written constraints beside sign-off's
@@ -291,11 +292,14 @@ Placement at the top level
 * The monitor goes into the keep-out, a 488.81 um square at x 412.40 to
   901.21 and y 361.91 to 850.72. The layout keeps it free from Metal1 to
   TopMetal1, and the abstract has no obstruction there on any layer.
-* Elsewhere the abstract's obstructions follow the block's metal, layer by
-  layer from Metal1 to TopMetal1, and leave gaps between shapes. Routing
-  through those gaps has not been checked, so chip routing over the block
-  should keep to TopMetal2, which belongs to the chip and may cross the whole
-  block.
+* The block's fill covers Metal1 to TopMetal1, so the abstract blocks each of
+  these layers over the whole die. Only the keep-out and a margin of 3 um round
+  each pin, on the pin's own layer, stay open. Inside a margin the block's own
+  wires are obstructed as drawn. They cover part of every signal pin and the
+  whole of every supply pad, as in the earlier abstracts, so the chip's wires
+  should meet the pins at the die edge.
+* Chip routing over the block uses TopMetal2, which belongs to the chip and
+  may cross the whole block.
 
 Test
 ----
@@ -336,7 +340,6 @@ What the views leave out
 * Dynamic IR drop, and the drop of the chip's own grid and package.
 * Separate extractions per corner. Sign-off's slow and fast SPEF files are
   the nominal extraction with its capacitance scaled by 1.12 and 0.88.
-* Fill. The GDS has no Activ, GatPoly or metal fill, and the kit's density
-  rules fail on the block alone (run D01). The chip's fill step must cover the
-  block outside the keep-out, and the block's timing was signed off without
-  fill.
+* Fill in the abstract. The abstract draws none of the GDS's fill shapes. It
+  blocks the filled layers instead, as Placement at the top level describes.
+  The block's timing was signed off without fill.
