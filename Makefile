@@ -155,20 +155,25 @@ KIT_FILLER = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py
 kit_filler = mkdir -p $(FILL_DIR)/tmp_$(1) && PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
              TMPDIR=$(FILL_DIR)/tmp_$(1) klayout -n sg13g2 -zz -r $(KIT_FILLER) -rd output_file=$(FILL_DIR)/kit_$(1).gds \
              $(2) $(FILL_DIR)/scratch.gds > $(FILL_DIR)/kit_$(1).log 2>&1
-fill_step = $(FILL_PYTHON) flow/fill.py $(1) --gds $(FINAL_RESULTS)/6_final.gds --objects $(FILL_DIR)/objects.txt
+FILL_SOURCE_DEF ?= $(FINAL_RESULTS)/6_final.def
+FILL_SOURCE_GDS ?= $(FINAL_RESULTS)/6_final.gds
+fill_step = $(FILL_PYTHON) flow/fill.py $(1) --gds $(FILL_SOURCE_GDS) --objects $(FILL_DIR)/objects.txt
 
+# Release 3.1's layout is release 3.0's, held by its DEF's SHA-256 before any fill is drawn. A later
+# metal-only change names its own routed DEF and GDS as FILL_SOURCE_DEF and FILL_SOURCE_GDS.
 .PHONY: layout fill equiv-final
-layout: finish fill
+layout: finish
+	echo "$(RELEASE_3_0_DEF_SHA256)  $(FINAL_RESULTS)/6_final.def" | sha256sum --check
+	$(MAKE) fill
 
 fill: $(FILLED_GDS)
-	echo "$(RELEASE_3_0_DEF_SHA256)  $(FINAL_RESULTS)/6_final.def" | sha256sum --check
 
-$(FILL_DIR)/objects.txt: $(FINAL_RESULTS)/6_final.def flow/fill_objects.tcl
+$(FILL_DIR)/objects.txt: $(FILL_SOURCE_DEF) flow/fill_objects.tcl
 	mkdir -p $(FILL_DIR)
 	LAYOUT_LEFS="$(FLOORPLAN_LEFS)" LAYOUT_DEF=$< FILL_OBJECTS=$@ openroad -no_splash -no_init -exit flow/fill_objects.tcl \
 	    > $(FILL_DIR)/objects.log 2>&1 || { tail -5 $(FILL_DIR)/objects.log; exit 1; }
 
-$(FILLED_GDS): $(FINAL_RESULTS)/6_final.gds $(FILL_DIR)/objects.txt flow/fill.py
+$(FILLED_GDS): $(FILL_SOURCE_GDS) $(FILL_DIR)/objects.txt flow/fill.py
 	rm -rf $(FILL_DIR)/tmp_* $(FILL_DIR)/kit_* $(FILL_DIR)/gap_* $@
 	$(call fill_step,prepare) --out $(FILL_DIR)/scratch.gds
 	$(call kit_filler,activ,-rd no_metal -rd no_topmetal) & activ=$$!; \
@@ -249,9 +254,13 @@ formal:
 # therefore judged at 1.25 times sign-off's peak scaled by 1 + GLITCH_SHARE, the delay-annotated window's
 # power over the zero-delay window's, less one (make glitch-power). The share is that of release 3.0's
 # routed netlist in the larger of its two windows (run R34: 16.30% in window 1, 16.23% in window 2).
-# Currents and drops are linear in power.
+# Release 3.1's fill adds FILL_SHARE to the workload's power (run R36, with the fill's capacitance taken
+# as grounded, which bounds it from above), so the basis is raised by 1 + FILL_SHARE as well. Currents
+# and drops are linear in power.
 GLITCH_SHARE ?= 0.163
-GRID_SCALE = $(shell $(PYTHON) -c 'import sys; print(format(1.25 * (1 + float(sys.argv[1])), ".4g"))' "$(GLITCH_SHARE)")
+FILL_SHARE ?= 0.025
+GRID_SCALE = $(shell $(PYTHON) -c 'import sys; print(format(1.25 * (1 + float(sys.argv[1])) * (1 + float(sys.argv[2])), ".4g"))' \
+                 "$(GLITCH_SHARE)" "$(FILL_SHARE)")
 GRID_EM_LIMIT = 0.60
 GRID_DROP_LIMIT_PCT = 2.0
 GRID_PAD_LIMIT_MA = 29.6

@@ -283,6 +283,38 @@ The chip's supply budget should allow about 61.6 mW at the workload (sign-off's
 52.93 mW plus 16.3%), and more if short pulses that the simulation drops do
 switch (the record of run R31 bounds them).
 
+Fill
+----
+
+The block is delivered filled. Its GDS carries floating fill on Activ,
+GatPoly, Metal1 to Metal5 and TopMetal1, as shapes of the fill datatype (22)
+in the top cell ``mauke_dct``, drawn by the kit's own generators and a gap
+pass in the kit's fill rules (the plan, section Fill). The keep-out and 2 um
+round it, every macro and 2 um round it below Metal5, 3 um round every signal
+pin on its layer and the outer 2 um of the die carry no fill. TopMetal2 holds
+no shape of the block at all.
+
+The chip's fill step should:
+
+* add no fill inside the block's outline below TopMetal2, apart from the
+  keep-out, which is the chip's once the monitor is placed,
+* fill TopMetal2 over the block as over the rest of the chip, since the
+  block holds 0% there against the kit's global 25%,
+* count the block's Activ (30.2% of its area, run D07) into the chip's global
+  Activ figure, which the block alone cannot bring to 35%, because its rows
+  are covered by cells and filler cells without Activ.
+
+With the fill, every metal layer and TopMetal1 of the block meets the kit's
+global and 800 um window rules on its own (run D07). Four Activ windows that
+take in part of the keep-out are below 25% only because the keep-out is empty.
+
+The block's own drawn shapes reach the keep-out's edge (cells and Metal1 to
+within 0.1 um, the TopMetal1 straps to 0.37 um), so the monitor's layout must
+keep the kit's spacing from that edge on every layer.
+
+Fill is redrawn after any metal-only change to the block (``make fill`` with
+the change's routed DEF and GDS), never left in place around new wires.
+
 Placement at the top level
 --------------------------
 

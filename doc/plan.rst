@@ -861,10 +861,10 @@ Fill
 ----
 
 Release 3.1 hands the block to the chip filled, so that it meets the kit's
-density rules on its own. Fill is drawn after routing by the fill stage
+metal density rules on its own. Fill is drawn after routing by the fill stage
 (``make fill``, part of ``make layout``) and goes into the GDS alone. The
-routed database and its DEF stay release 3.0's, byte for byte, and the stage
-checks the DEF's SHA-256 against run R33's. Fill floats: tying it would need
+routed database and its DEF stay release 3.0's, byte for byte, and ``make
+layout`` checks the DEF's SHA-256 against run R33's before any fill is drawn. Fill floats: tying it would need
 vias to the grid and so new supply wires, and floating fill couples to a
 signal wire only in series with its other neighbours.
 
@@ -875,15 +875,17 @@ passes:
   Activ and GatPoly, metal and top-metal fill macros) run unchanged on a
   scratch copy of the GDS. They fill the hole of an EdgeSeal ring and leave
   out what carries a no-fill marker. They draw Activ squares of 3.4 um,
-  GatPoly bars of 5 x 1.4 um, metal squares of 3.5 and 1 um at 1.5 um
-  (Metal1, Metal2) or 2 um (Metal3 to Metal5) from any metal, and TopMetal1
-  blocks of 5 x 10 um at 3 um from TopMetal1.
+  GatPoly bars of 5 x 1.4 um, metal squares of 1 um and of 3.5 um at 1.5 um
+  from any metal (Metal1, Metal2) or of 4 um at 2 um (Metal3 to Metal5), and
+  TopMetal1 blocks of 5 x 10 um at 3 um from TopMetal1.
 * The generators' distances leave every metal layer far below the kit's
   global minimum of 35% (run D07). The gap pass then fills between the
   wires, on Metal1 to Metal5, in the kit's own fill rules: pieces 1 to 4.58 um
   wide (fill width 1 to 5 um), at least 0.42 um from any metal and from other
   fill (the minimum fill-to-metal and fill-to-fill spaces), cut on a 5 um
-  grid.
+  grid. A piece that the cut and the minimum width leave with a neck under
+  1 um (two corners that touch) or closer than 0.42 um to another is
+  dropped, and the pass fails if any piece still breaks one of these rules.
 
 Fill stays out of these areas:
 
@@ -911,7 +913,8 @@ their GDS has nothing on Metal5 or above, and draws the EdgeSeal ring and the
 kit's no-fill markers (datatype 23) there. The three generators run side by
 side, and the gap pass runs once per layer. The stage then copies only the
 fill shapes (datatype 22) into the block's top cell, in a copy of the flow's
-GDS, and fails if any lies outside its area. The result,
+GDS. It fails if any lies outside its area, and if the written GDS without
+its fill differs from the flow's. The result,
 ``build/fill/mauke_dct.gds``, is the GDS that sign-off's DRC and LVS and the
 hand-off views read.
 
@@ -920,10 +923,21 @@ and power leave the fill out. The fill's effect is measured beside them (run
 R36) on an extraction of a copy of the layout that carries the fill as wires
 of unconnected nets.
 
-After a metal-only change the stage runs again on the new routed GDS, since
-it reads every object from the database. A change is never routed around old
-fill.
+After a metal-only change the stage runs again on the change's routed DEF
+and GDS (``FILL_SOURCE_DEF`` and ``FILL_SOURCE_GDS``), since it reads every
+object from the database. A change is never routed around old fill, and the
+spare cells stay reachable because fill is redrawn after their wires.
 
-Activ fill can only go where there are no rows, because the cells and the
-library's filler cells cover every row, and the filler cells carry no Activ.
-So the block's global Activ density stays below the kit's 35% (run D07).
+The block alone does not meet three of the kit's density rules (run D07):
+
+* Global Activ density is 30.2% against 35%. Activ fill can only go where
+  there are no rows, because the cells and the library's filler cells cover
+  every row, and the filler cells carry no Activ. Filler cells with Activ
+  would need a new routed database.
+* Four 800 um windows that take in part of the keep-out hold 21.0 to 22.8%
+  Activ against 25%. Outside the keep-out they hold more than 25%.
+* TopMetal2 holds nothing, against a global 25%. It is the chip's layer.
+
+Each stands in ``signoff/pending`` with its figure. The chip's fill step
+and the chip's own global figures settle them (integration notes, section
+Fill).

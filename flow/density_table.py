@@ -32,6 +32,7 @@ def main():
     parser.add_argument("--keepout", nargs=4, type=float, metavar=("X1", "Y1", "X2", "Y2"),
                         help="also give each window's density outside this box, in um")
     parser.add_argument("--layers", nargs="*", default=list(LAYERS))
+    parser.add_argument("--below", type=float, default=0.0, help="also list each window under this density, in %%")
     args = parser.parse_args()
 
     layout = db.Layout()
@@ -68,6 +69,9 @@ def main():
         high = max(ratios, key=lambda item: item[0])
         print(f"{name:10s} {total:6.2f}%  {low[0]:6.2f}% at ({low[2].left * dbu:.0f}, {low[2].bottom * dbu:.0f})"
               f"  {low[1]:6.2f}%  {high[0]:6.2f}%")
+        for ratio, outside, window in ratios:
+            if ratio < args.below:
+                print(f"  window ({window.left * dbu:.0f}, {window.bottom * dbu:.0f}): {ratio:6.2f}%, {outside:6.2f}% outside the keep-out")
 
 
 if __name__ == "__main__":

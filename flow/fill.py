@@ -146,10 +146,23 @@ def gap(args):
         cuts.insert(db.Box(x, 0, x + space, height))
     for y in range(0, height, pitch):
         cuts.insert(db.Box(0, y, width, y + space))
-    half = int(round(args.gap_min_width / dbu / 2))
-    pieces = (free - cuts).sized(-half).sized(half)
-    close = pieces.space_check(space)
-    pieces = pieces - pieces.interacting(close.polygons(1))
+    # Pieces are then dropped where an opening left a neck narrower than the minimum (two corners that
+    # touch) or two pieces too close together.
+    minimum = int(round(args.gap_min_width / dbu))
+    pieces = (free - cuts).sized(-(minimum // 2)).sized(minimum // 2)
+    pieces = pieces - pieces.interacting(pieces.width_check(minimum).polygons(1))
+    pieces = pieces - pieces.interacting(pieces.space_check(space).polygons(1))
+
+    faults = {
+        "narrower than the minimum": pieces.width_check(minimum).count(),
+        "closer together than the minimum": pieces.space_check(space).count(),
+        "closer to metal than the minimum": pieces.separation_check(metal, space).count(),
+        "closer to the generators' fill than the minimum": pieces.separation_check(kit_fill, space).count(),
+        "wider than the maximum": pieces.with_bbox_max(pitch - space + 1, None).count(),
+    }
+    for fault, count in faults.items():
+        if count:
+            sys.exit(f"fill gap {args.layer}: {count} pieces {fault}")
 
     output = db.Layout()
     output.dbu = dbu
@@ -209,6 +222,17 @@ def merge(args):
     if not record["layers"]:
         sys.exit("fill: the generators drew no fill")
     layout.write(args.out)
+
+    # The written GDS, less its fill, must be the routed GDS that it started from.
+    written = db.Layout()
+    written.read(args.out)
+    for index in list(written.layer_indexes()):
+        if written.get_info(index).datatype == FILL_DATATYPE:
+            written.delete_layer(index)
+    original = db.Layout()
+    original.read(args.gds)
+    if not db.LayoutDiff().compare(original, written, db.LayoutDiff.SmartCellMapping):
+        sys.exit(f"fill: {args.out} differs from {args.gds} in more than its fill")
     die_area = die.area()
     for name in FILL_LAYERS:
         entry = record["layers"].get(name, {"shapes": 0, "area_um2": 0.0})

@@ -41,11 +41,14 @@ def main():
             shapes = top.begin_shapes_rec(index)
             while not shapes.at_end():
                 polygon = shapes.shape().polygon.transformed(shapes.trans())
-                if not polygon.is_box():
-                    fail(f"{name} fill holds a shape that is not a box at {polygon.bbox()}")
-                box = polygon.bbox().to_dtype(layout.dbu)
-                out.write(f"{name} {box.left:.4f} {box.bottom:.4f} {box.right:.4f} {box.top:.4f}\n")
-                counts[name] += 1
+                # The gap pass draws some L- and T-shaped pieces, which are cut into rectangles here.
+                pieces = [polygon] if polygon.is_box() else polygon.decompose_trapezoids(db.Polygon.TD_htrapezoids)
+                for piece in pieces:
+                    if not piece.is_box():
+                        fail(f"{name} fill holds a shape that is not Manhattan at {polygon.bbox()}")
+                    box = piece.bbox().to_dtype(layout.dbu)
+                    out.write(f"{name} {box.left:.4f} {box.bottom:.4f} {box.right:.4f} {box.top:.4f}\n")
+                    counts[name] += 1
                 shapes.next()
     for name, count in counts.items():
         print(f"fill {name:<9} {count:7d} boxes")

@@ -93,9 +93,10 @@ three attempts in all, so the target stands open in ``signoff/pending`` with
 the best figure. The rest of the glitch is the carry ripple of the
 accumulators and product trees themselves, and the flops that see it. The
 only further step at that cause is to register partial sums (carry-save
-accumulators, or product trees cut in two), which costs more flop and clock
-power than the glitch it removes: a carry-save accumulator alone doubles 416
-sum flops a path.
+accumulators, or product trees cut in two). It was not built or measured. A
+carry-save accumulator alone doubles 416 sum flops a path, and the README
+(section Open) gives the estimate of what that costs against what it could
+save.
 
 Not checked
 -----------

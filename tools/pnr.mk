@@ -35,7 +35,7 @@ VIEW_SOURCES = flow/write_views.tcl flow/tap_list.py flow/write_sdc.py flow/view
                flow/timing_table.py flow/model_check.tcl flow/timing_session.tcl flow/report_paths.tcl \
                flow/report_clock_tree.tcl flow/check_abstract.py flow/read_abstract.tcl
 FILL_SOURCES = flow/fill.py flow/fill_objects.tcl flow/density_table.py flow/fill_boxes.py flow/fill_parasitics.tcl \
-               flow/fill_spef.py flow/fill_power.tcl flow/fill_table.py
+               flow/fill_spef.py flow/fill_power.tcl flow/fill_table.py flow/fill_image.py
 FLOW_SOURCES = $(filter-out $(VIEW_SOURCES) $(FILL_SOURCES),$(wildcard flow/*.mk flow/*.py flow/*.tcl flow/hooks/*.tcl constraints/*.sdc))
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FLOW_SOURCES)
