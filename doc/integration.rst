@@ -374,4 +374,6 @@ What the views leave out
   the nominal extraction with its capacitance scaled by 1.12 and 0.88.
 * Fill in the abstract. The abstract draws none of the GDS's fill shapes. It
   blocks the filled layers instead, as Placement at the top level describes.
-  The block's timing was signed off without fill.
+* The fill's capacitance. The SPEF files are sign-off's extraction of the
+  DEF, which carries no fill, and the timing models come from them. Run R36
+  gives the fill's effect beside them, as an upper bound.
