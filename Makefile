@@ -325,13 +325,14 @@ signoff: layout
 	$(MAKE) scan-shift reset-x check-em equiv-final power-breakdown exception-record grid-paths
 
 # KIT'S EXTRA DRC RULES
-# The extra rules run on one core and did not finish on the whole die in two hours, so they run on
-# twenty overlapping tiles of the final GDS. Markers next to a cut come from the cut and are left out.
+# The whole die runs through sign-off's own configuration (signoff/mauke_dct_whole_die.toml, --only drc).
+# This target runs the same deck on twenty overlapping tiles of the filled GDS instead, which is quicker
+# and leaves out faults across a seam. Markers next to a cut come from the cut and are left out.
 EXTRA_DRC_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc
 
 .PHONY: extra-drc
 extra-drc:
-	$(PYTHON) signoff/extra_drc_tiles.py $(FINAL_RESULTS)/6_final.gds --deck $(EXTRA_DRC_DECK) \
+	$(PYTHON) signoff/extra_drc_tiles.py $(FILLED_GDS) --deck $(EXTRA_DRC_DECK) \
 	    --tiles 5x4 --overlap 10 --jobs 7 --threads 2 --out $(BUILD)/checks/extra_drc
 
 # RELEASE

@@ -668,3 +668,103 @@ late adder inputs and the documents.
        unit bench's share plus 15 points, 50% and 12.5% measured) and found
        them right. No other line of that bench changed.
      - gate unit bench (shares); second testbench, gates run
+
+Release 3.1 review
+------------------
+
+The fill stage was reviewed once, by a reviewer who had only the
+requirements, the plan with its new Fill section, the stage's scripts and the
+kit's fill generators and rules, and who worked each case on a trial output of
+the stage with its own measurements and the kit's decks: fill beside a
+TopMetal1 strap and a via stack over a macro, at an edge pin and at the pads,
+a density window half over the keep-out, on Metal5 beside a transpose macro's
+pin fanout, a long TopMetal1 fill line, the chip's TopMetal2 across the block
+and the spare cells of a later metal-only change. The TopMetal1 fill keeps
+3 um from straps and pads (the nearest pad is 7.9 um away), no fill touches a
+via, the nearest Metal2 fill to an edge pin is 3.0 um away and no TopMetal1
+fill line is longer than 10 um. The findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - high
+     - The plan said that the block meets the kit's density rules on its own.
+       The kit's deck flags global Activ (30.2% against 35%), four Activ
+       windows that take in part of the keep-out (21.0 to 22.8% against 25%)
+       and TopMetal2 (0% against 25%).
+     - The plan says which rules the block alone does not meet and why; each
+       stands in ``signoff/pending`` with its figure, and the integration
+       notes tell the chip's fill step what to do.
+     - run D07 (the density configuration)
+   * - F2
+     - high
+     - The gap pass drew pieces whose corners touched after the opening, with
+       necks under the kit's 1 um fill width (3,337 M2Fil.a1 markers on
+       Metal2, 894, 655 and 142 on Metal3 to Metal5).
+     - Such pieces are dropped, and the pass fails if any piece breaks the
+       fill width, the fill space or the space to metal.
+     - run D08 (the kit's extra rules on the whole die); the stage's own
+       checks in every run
+   * - F3
+     - medium
+     - Nothing in the flow checked the fill against the kit's fill rules
+       other than sign-off's main deck, and the tiled extra rules read the
+       unfilled GDS.
+     - The gap pass checks its own pieces; the kit's extra rules, which check
+       the fill rules, run on the whole filled die through sign-off, and the
+       tiled run reads the filled GDS.
+     - run D08
+   * - F4
+     - high
+     - Fill is in neither sign-off's timing nor the hand-off SPEF, and the gap
+       pass puts fill 0.42 um from signal and clock wires.
+     - Run R36 extracts the layout with its fill, taken as grounded, and
+       times every mode and corner, the clock tree and the power against the
+       release's targets. The grid basis is raised by the fill's power.
+     - run R36
+   * - F5
+     - medium
+     - The stage read only the flow's results and required release 3.0's DEF,
+       so it could not run after a metal-only change, as the plan said.
+     - ``make layout`` checks release 3.0's DEF before the stage runs; the
+       stage takes any routed DEF and GDS.
+     - ``make fill`` with ``FILL_SOURCE_DEF`` and ``FILL_SOURCE_GDS``
+   * - F6
+     - low
+     - Nothing showed that only fill shapes were added to the GDS.
+     - The merge reads its GDS back and fails if, without the fill, it
+       differs from the routed GDS.
+     - every run of the stage
+   * - F7
+     - low
+     - Metal2 has little margin in windows near the keep-out.
+     - The density table of run D07 gives each layer's lowest window.
+     - run D07
+   * - F8
+     - low
+     - The plan gave 3.5 um metal squares for all layers; Metal3 to Metal5
+       get 4 um squares.
+     - Plan corrected.
+     - plan, section Fill
+   * - F9
+     - low
+     - The block's drawn shapes reach the keep-out's edge (cells to 0.08 um,
+       TopMetal1 straps to 0.37 um), so the 2 um fill margin is not what
+       protects the monitor.
+     - The integration notes ask the monitor's layout to keep the kit's
+       spacing from the keep-out's edge.
+     - integration notes, section Fill
+   * - F10
+     - low
+     - The abstract's obstructions followed the drawn metal with gaps that the
+       GDS now fills, so a chip router could route into fill.
+     - The abstract blocks Metal1 to TopMetal1 over the whole die except the
+       keep-out and 3 um round each pin, and its rule checks that.
+     - ``make views``
