@@ -1,31 +1,36 @@
-R36: timing and power of release 3.0's layout with metal fill
-=============================================================
+R36: timing and power of release 3.0's layout with its fill
+===========================================================
 
-Release 3.1 adds floating metal fill to the block's GDS only. The routed
-database and its DEF do not change, and sign-off extracts its parasitics from
-the DEF, so its timing and power never see the fill. We measured the fill's
-effect beside sign-off: the fill boxes of a filled GDS were added to a copy of
+Release 3.1 adds floating fill to the block's GDS only. The routed database
+and its DEF do not change, and sign-off extracts its parasitics from the DEF,
+so its timing and power never see the fill. We measured the fill's effect
+beside sign-off: the metal fill boxes of a filled GDS were added to a copy of
 the signed-off layout, extracted with sign-off's rules and cut resistances,
 and the timing record and the workload's power were run on that extraction
 and on sign-off's own.
 
-The inputs were run R35's layout (release 3.0, final DEF SHA-256
-e37c495932cb132ff9c75f731cc94a886b31d60522593fd89c9a299b9e0914aa, with
-sign-off's database, netlist, SPEFs and power inputs of that run) and the GDS
-of the first fill run, with metal and TopMetal1 fill (SHA-256
-af1a4d1f593549e5ec08c8f00427f7bfa7d7cccd8cfb3d8b2f9a748e5a3712be)::
+The measurement ran twice on the same layout (release 3.0's, DEF SHA-256
+e37c495932cb132ff9c75f731cc94a886b31d60522593fd89c9a299b9e0914aa):
 
-    make fill-timing SIGNOFF_OUT=/var/cache/mauke/r35/signoff/mauke_dct FILLED_GDS=<first fill run's GDS>
+* on the first fill run's GDS, with the kit's generators alone (SHA-256
+  af1a4d1f593549e5ec08c8f00427f7bfa7d7cccd8cfb3d8b2f9a748e5a3712be, 201,248
+  metal and TopMetal1 squares), against run R35's sign-off output,
+* on the release's GDS, with the generators and the gap pass (commit 141ecc6,
+  SHA-256 f86012b45016565d00e63bff9eee9c232ae6b8ef9a0d1d7635e1ef942655084c,
+  851,957 boxes once L-shaped pieces are cut), against run R37's sign-off
+  output, which read the same DEF::
 
-The extraction (``make fill-parasitics``, also the first step of
-``fill-timing``) took 44 seconds, and the whole measurement 16 minutes.
+    make fill-timing SIGNOFF_OUT=<R37 build>/signoff/mauke_dct
+
+The release's figures come first below; the first run's are in the column
+"generators". Each measurement took 16 minutes.
 
 Extraction
 ----------
 
-The GDS holds 201,248 fill squares on datatype 22: 6,830 on Metal1, 53,778 on
-Metal2, 28,793 on Metal3, 48,277 on Metal4, 53,701 on Metal5 and 9,869 on
-TopMetal1, of 1, 3.5, 4 and 5 um. ``flow/fill_boxes.py`` lists them and
+The release's GDS holds 78,320 fill boxes on Metal1, 206,216 on Metal2,
+158,807 on Metal3, 199,590 on Metal4, 199,155 on Metal5 and 9,869 on
+TopMetal1 (datatype 22). ``flow/fill_boxes.py`` lists them and
 ``flow/fill_parasitics.tcl`` adds them to a copy of sign-off's database as one
 net per layer with no terminal. It then extracts exactly as sign-off does,
 with the rules file and cut resistances read from sign-off's own extraction
@@ -35,7 +40,7 @@ typical and fast corners). The same script on the layout without fill wrote
 sign-off's typical SPEF byte for byte but for its date.
 
 OpenRCX sees only some forms of the fill. Wire capacitance of the 45,956
-signal nets at the typical corner, each form on the same boxes:
+signal nets at the typical corner, each form on the first run's boxes:
 
 =========================================  ==========  =========
 fill form                                  wire pF     added
@@ -65,16 +70,18 @@ signal wires and fill lands in the signal nets' ground capacitance. Real fill
 floats and sits in series between its neighbours, so it adds less. The
 figures below bound the fill's effect from above.
 
-===============  ===========  ============  ========  =======  ============
-corner           sign-off pF  with fill pF  added pF  added    coupling pF
-===============  ===========  ============  ========  =======  ============
-slow_1p08V_125C  425.58       435.50        +9.91     +2.33%   128.49
-typ_1p20V_25C    379.99       388.84        +8.85     +2.33%   114.72
-fast_1p32V_m40C  334.39       342.18        +7.79     +2.33%   100.95
-===============  ===========  ============  ========  =======  ============
+===============  ===========  ==========  =======  ==========  ============
+corner           sign-off pF  with fill   added    generators  coupling pF
+===============  ===========  ==========  =======  ==========  ============
+slow_1p08V_125C  425.58       498.15      +17.05%  +2.33%      127.14
+typ_1p20V_25C    379.99       444.78      +17.05%  +2.33%      113.52
+fast_1p32V_m40C  334.39       391.40      +17.05%  +2.33%      99.90
+===============  ===========  ==========  =======  ==========  ============
 
-The coupling column is the signal nets' coupling to each other with fill,
-against 128.29, 114.54 and 100.80 pF in sign-off's SPEFs. The sign-off
+The gap pass puts fill 0.42 um from the wires, so it adds seven times the
+generators' capacitance. The coupling column is the signal nets' coupling to each other with fill,
+against 128.29, 114.54 and 100.80 pF in sign-off's SPEFs, since fill between
+two wires shields one from the other. The sign-off
 column equals the wire capacitance of sign-off's report.
 
 Timing
@@ -83,29 +90,29 @@ Timing
 The timing record (``flow/report_paths.tcl``) ran on sign-off's SPEFs and on
 the SPEFs with fill. Without fill, every worst slack equals sign-off's.
 
-=====  ===============  =======  =========  ======  ======  =========  ======
-mode   corner           setup    with fill  change  hold    with fill  change
-=====  ===============  =======  =========  ======  ======  =========  ======
-func   slow_1p08V_125C  0.9494   0.9216     -27.8   0.3318  0.3354     +3.6
-bist   slow_1p08V_125C  0.9494   0.9216     -27.8   0.3318  0.3354     +3.6
-shift  slow_1p08V_125C  26.3989  26.3755    -23.4   0.3318  0.3354     +3.6
-func   typ_1p20V_25C    2.0758   2.0687     -7.1    0.1895  0.1905     +1.0
-bist   typ_1p20V_25C    2.0758   2.0687     -7.1    0.1895  0.1905     +1.0
-shift  typ_1p20V_25C    27.7137  27.6796    -34.1   0.1895  0.1905     +1.0
-func   fast_1p32V_m40C  2.4996   2.4949     -4.7    0.0929  0.0930     +0.1
-bist   fast_1p32V_m40C  2.4996   2.4949     -4.7    0.0929  0.0930     +0.1
-shift  fast_1p32V_m40C  28.4133  28.4034    -9.9    0.0928  0.0930     +0.2
-=====  ===============  =======  =========  ======  ======  =========  ======
+=====  ===============  =======  =========  ======  ==========  ======  =========  ======
+mode   corner           setup    with fill  change  generators  hold    with fill  change
+=====  ===============  =======  =========  ======  ==========  ======  =========  ======
+func   slow_1p08V_125C  0.9494   0.7114     -238.0  -27.8       0.3318  0.3551     +23.3
+bist   slow_1p08V_125C  0.9494   0.7114     -238.0  -27.8       0.3318  0.3551     +23.3
+shift  slow_1p08V_125C  26.3989  26.1634    -235.5  -23.4       0.3318  0.3551     +23.3
+func   typ_1p20V_25C    2.0758   2.0402     -35.6   -7.1        0.1895  0.1971     +7.6
+bist   typ_1p20V_25C    2.0758   2.0402     -35.6   -7.1        0.1895  0.1971     +7.6
+shift  typ_1p20V_25C    27.7137  27.5524    -161.3  -34.1       0.1895  0.1970     +7.5
+func   fast_1p32V_m40C  2.4996   2.4773     -22.3   -4.7        0.0929  0.0785     -14.4
+bist   fast_1p32V_m40C  2.4996   2.4773     -22.3   -4.7        0.0929  0.0785     -14.4
+shift  fast_1p32V_m40C  28.4133  28.3602    -53.1   -9.9        0.0928  0.0785     -14.3
+=====  ===============  =======  =========  ======  ==========  ======  =========  ======
 
 Slacks are in ns and changes in ps. Every requirement holds with fill: setup
-at the slow corner is +0.922 ns in func and bist (at least +0.352), hold at
-the fast corner +0.093 ns (at least +0.069), and shift keeps +26.38 ns setup
-and +0.093 ns hold. The worst setup path at the slow corner is now
-``u_frame.u_quant.scale_reciprocal_4[3]`` to ``scaled_5[7]`` (R35's second,
-0.963 ns before). R35's worst, ``u_field.u_col.operand_start`` to
-``sum_q[6][27]``, drops to 0.939 ns. The worst hold path at the fast corner is
-still ``u_field.u_lv0.a_capture`` to ``b_q[3]``. Hold slack rises slightly at
-every corner.
+at the slow corner is +0.711 ns in func and bist (at least +0.352), hold at
+the fast corner +0.0785 ns (at least +0.069), and shift keeps +26.16 ns setup.
+Hold has 9.5 ps left at the fast corner. The worst setup path at the slow
+corner is now ``u_field.u_count.walk_step[5]`` to ``read_zigzag[1]``, and the
+worst hold path at the fast corner ``u_field.u_count.dc_last_y[2]`` to
+``u_decision.cost_q[1][23]``, whose capture clock now arrives later than its
+launch clock. With the generators alone the worst paths were R35's, 28 ps
+less on setup and unchanged on hold.
 
 Clock tree
 ----------
@@ -117,20 +124,22 @@ sign-off's 58.1 ps at the typical corner, on the same pin.
 =========  =========  ===============  =====  =========  ======  =========  =====  =========
 clock      sinks      corner           skew   with fill  mean    with fill  slew   with fill
 =========  =========  ===============  =====  =========  ======  =========  =====  =========
-clk        registers  slow_1p08V_125C  0.308  0.318      2.088   2.120      90.8   90.9
-clk        macros     slow_1p08V_125C  0.047  0.032      1.025   1.038      50.5   50.7
-ring_clk   registers  slow_1p08V_125C  0.008  0.009      0.409   0.418      38.0   38.2
-clk        registers  typ_1p20V_25C    0.223  0.231      1.347   1.367      58.1   58.4
-clk        macros     typ_1p20V_25C    0.044  0.040      0.667   0.675      31.9   32.1
-ring_clk   registers  typ_1p20V_25C    0.007  0.008      0.260   0.266      24.8   24.9
-clk        registers  fast_1p32V_m40C  0.168  0.174      0.919   0.931      39.4   39.7
-clk        macros     fast_1p32V_m40C  0.052  0.051      0.466   0.471      21.4   21.5
-ring_clk   registers  fast_1p32V_m40C  0.007  0.007      0.174   0.176      17.1   17.2
+clk        registers  slow_1p08V_125C  0.308  0.289      2.088   2.274      90.8   95.0
+clk        macros     slow_1p08V_125C  0.047  0.036      1.025   1.126      50.5   52.1
+ring_clk   registers  slow_1p08V_125C  0.008  0.014      0.409   0.455      38.0   39.6
+clk        registers  typ_1p20V_25C    0.223  0.225      1.347   1.462      58.1   60.0
+clk        macros     typ_1p20V_25C    0.044  0.052      0.667   0.732      31.9   32.9
+ring_clk   registers  typ_1p20V_25C    0.007  0.011      0.260   0.288      24.8   25.8
+clk        registers  fast_1p32V_m40C  0.168  0.192      0.919   0.990      39.4   40.5
+clk        macros     fast_1p32V_m40C  0.052  0.062      0.466   0.507      21.4   22.0
+ring_clk   registers  fast_1p32V_m40C  0.007  0.009      0.174   0.188      17.1   17.7
 =========  =========  ===============  =====  =========  ======  =========  =====  =========
 
 Skew is the spread of late arrivals and mean the mean late arrival, both in
-ns, and slew is in ps. The registers' midway skew goes from 0.294 to 0.303 ns
-at the slow corner.
+ns, and slew is in ps. The fill delays the tree by 71 to 186 ps and raises
+the register skew at the fast corner by 24 ps, which is where the hold margin
+went. The worst clock-pin slew, 95.0 ps at the slow corner, stays far below the
+constraints' 0.8 ns transition limit.
 
 Power
 -----
@@ -143,10 +152,12 @@ sign-off's SPEF it gives sign-off's 52.93 mW.
 mW           total     internal  switching  leakage
 ===========  ========  ========  =========  =======
 without      52.931    39.255    13.666     0.0109
-with fill    53.116    39.255    13.850     0.0109
+with fill    54.245    39.254    14.980     0.0109
+generators   53.116    39.255    13.850     0.0109
 ===========  ========  ========  =========  =======
 
-The fill adds 0.185 mW (+0.35%), all of it switching power.
+The release's fill adds 1.314 mW (+2.48%), all of it switching power, so the
+grid basis is raised by 2.5% (1.25 x 1.163 x 1.025 = 1.49 times peak).
 
 Failed inputs
 -------------
@@ -163,8 +174,8 @@ Not measured
 * The fill's floating potential. The figures are an upper bound, and a
   floating-aware extraction would give less.
 * Crosstalk. The timer grounds coupling capacitance, as in sign-off.
-* The final fill stage's GDS, which did not exist yet, and any Activ or
-  GatPoly fill, which this GDS does not hold.
+* Activ and GatPoly fill, which the box list leaves out (front-end fill
+  adds no wire capacitance).
 * Sign-off's own checks (slew, capacitance and fanout limits, port skew) on
   the extraction with fill. This is a measurement, not a sign-off.
 * Timing of the wiring form, whose SPEF the timer rejects.
