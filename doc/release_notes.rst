@@ -32,6 +32,25 @@ short of the 12% aimed at, after three attempts (run R32). The grid is checked
 at 1.25 times peak scaled by the measured share. The plan review's findings
 are rows P1 to P8 of the review table.
 
+=============================================  ===========  ===========
+power, window of 1,024 cycles                  release 2.1  release 3.0
+=============================================  ===========  ===========
+window 1 (from 60.0 us), without delays        72.76 mW     61.17 mW
+window 1, with delays                          90.78 mW     71.14 mW
+window 1, glitch share                         24.8%        16.3%
+window 2 (from 128.9 us), without delays       72.73 mW     61.24 mW
+window 2, with delays                          90.72 mW     71.18 mW
+window 2, glitch share                         24.7%        16.2%
+sign-off, the whole workload, without delays   63.22 mW     52.93 mW
+=============================================  ===========  ===========
+
+Release 2.1's windows are run R31 and release 3.0's run R34, both on the
+routed netlists with delays from sign-off's typical extraction. Run R35 signed
+release 3.0 off again at the grid basis of its own glitch share (commit
+d1df4b5, same DEF), with the release bars and the views on that build.
+``make release-3.0`` rebuilds it from commit 0d618f1 and checks run R33's DEF
+(SHA-256 e37c4959...0914aa).
+
 Release 2.1
 -----------
 
