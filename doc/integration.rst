@@ -11,20 +11,19 @@ Hand-off views
 
 ``make -j2 views`` builds the set into ``build/views`` from the layout of the
 last ``make signoff`` and from the outputs of that sign-off run. Every file
-below comes from that target. Release 2.1's set was built from run R28: release
-2.0's routed layout (run R22, a new layout from the RTL in the same outline,
-with the ports, pins, pin order, keep-out and pads of the earlier releases and
-28 groups of spare cells ``spare_*``, unused inputs tied low, unused outputs
-open) with a changed power grid. A TopMetal1 VSS bar runs along the north
-edge over the frame transpose macro to the north VSS pad at 1/2, and Metal5
-bridges join both transpose macros to the macroblock buffers beside them. No
-cell, placement, clock tree or signal wire changed.
+below comes from that target. Release 3.1's set was built from run R38:
+release 3.0's routed layout (run R33, a respin from the RTL in the same
+outline, with the ports, pins, pin order, keep-out and pads of the earlier
+releases and groups of spare cells ``spare_*``, unused inputs tied low, unused
+outputs open) with fill added to its GDS alone (section Fill). No cell,
+placement, clock tree, signal wire or supply wire changed.
 
 ===============================  ===========================================================
 file                             contents and origin
 ===============================  ===========================================================
 ``mauke_dct.gds``                layout with the kit's cells and SRAMs merged in by the
-                                 flow, checked to hold every SRAM with shapes
+                                 flow and the fill stage's fill, checked to hold every
+                                 SRAM with shapes
 ``mauke_dct.def``                routed layout, the DEF that sign-off read
 ``mauke_dct.odb``                routed database, read in by OpenROAD from that DEF
 ``mauke_dct.v``                  netlist with the scan chains, the two antenna diodes and
@@ -229,58 +228,59 @@ The block's grid reaches no higher than TopMetal1, and sign-off's static IR
 analysis feeds the grid at these pads alone, at the power of the testbench's
 workload run (52.93 mW at the typical corner in run R33, the peak workload).
 That run has no cell delays. With delays the block draws 16.3% more (run
-R34, the larger of two windows), so the grid is judged at 1.25 times peak
-times 1.163, 1.454 times peak. The grid is linear, so every drop and current
-at that power is 1.454 times the figure at peak.
+R34, the larger of two windows), and release 3.1's fill adds up to 2.5% (run
+R36), so the grid is judged at 1.25 times peak times 1.163 times 1.025, 1.49
+times peak (run R38). The grid is linear, so every drop and current at that
+power is 1.49 times the figure at peak.
 
 =====  =================  ===========  ================  ===========
-net    pad centre (um)    peak (mA)    1.454x peak (mA)  drop below
+net    pad centre (um)    peak (mA)    1.49x peak (mA)   drop below
                                                          the pad (mV)
 =====  =================  ===========  ================  ===========
-VDD    328.96, 1510.78    7.46         10.84             2.18
-VDD    988.96, 1510.78    6.53         9.50              0.85
-VDD    1648.96, 1510.78   7.34         10.68             2.99
-VDD    328.96, 5.00       14.40        20.94             0.94
-VDD    1288.96, 5.00      8.38         12.19             3.94
-VSS    298.96, 1510.78    5.46         7.94              2.32
-VSS    958.96, 1510.78    15.81        22.98             0.77
-VSS    1618.96, 1510.78   7.00         10.18             3.25
-VSS    298.96, 5.00       7.22         10.49             3.01
-VSS    1318.96, 5.00      8.63         12.54             5.53
+VDD    328.96, 1510.78    7.46         11.11             2.18
+VDD    988.96, 1510.78    6.53         9.73              0.85
+VDD    1648.96, 1510.78   7.34         10.94             2.99
+VDD    328.96, 5.00       14.40        21.46             0.94
+VDD    1288.96, 5.00      8.38         12.49             3.94
+VSS    298.96, 1510.78    5.46         8.14              2.32
+VSS    958.96, 1510.78    15.81        23.55             0.77
+VSS    1618.96, 1510.78   7.00         10.43             3.25
+VSS    298.96, 5.00       7.22         10.75             3.01
+VSS    1318.96, 5.00      8.63         12.85             5.53
 =====  =================  ===========  ================  ===========
 
 The drop below a pad is that of the nearest cell terminal, at peak power.
 The VSS bar of release 2.1, which release 3.0 keeps, feeds the frame
 transpose macro and the VSS straps north of the keep-out from the north VSS
 pad at 1/2, which carries 36% of the rail. The chip's tap and ring at that
-pad must take 22.98 mA at 1.454 times peak, and its IR and electromigration
+pad must take 23.55 mA at 1.49 times peak, and its IR and electromigration
 check should use the pad currents above rather than an even share.
 
 =====  ===================  ===================  ====================================
-net    worst drop, peak     worst drop, 1.454x   place
+net    worst drop, peak     worst drop, 1.49x    place
 =====  ===================  ===================  ====================================
-VDD    5.10 mV (0.42%)      7.41 mV (0.62%)      ``clkbuf_0__00603_`` (1191.60, 513.57)
-VSS    6.53 mV (0.54%)      9.50 mV (0.79%)      ``_48248_`` (868.32, 124.45)
+VDD    5.10 mV (0.42%)      7.60 mV (0.63%)      ``clkbuf_0__00603_`` (1191.60, 513.57)
+VSS    6.53 mV (0.54%)      9.74 mV (0.81%)      ``FILLER_31_1810`` (870.24, 124.74)
 =====  ===================  ===================  ====================================
 
 The specification allows 2% (24 mV) per rail at 1.25 times peak power, and
-release 3.0 holds it at 1.454 times. These drops are the block's own, from
+release 3.1 holds it at 1.49 times. These drops are the block's own, from
 ideal pads. The chip's drop from its supply to the pads adds to them. If the
-2% is counted at the cells at 1.454 times peak, the chip may take 16.6 mV on
-VDD and 14.5 mV on VSS.
+2% is counted at the cells at 1.49 times peak, the chip may take 16.4 mV on
+VDD and 14.3 mV on VSS.
 
 Electromigration is worst on a VSS Metal1 rail segment at (1020.44 to
 1028.19, 1455.30), 60 um east of the north VSS pad at 1/2, 30.2% of the technology
-LEF's DC limit at peak and 43.9% at 1.454 times peak, against 60%.
+LEF's DC limit at peak and 45.0% at 1.49 times peak, against 60%.
 ``ir_em/report.txt`` and ``ir_em/em_by_layer.csv`` give the worst element of
-every layer at peak and at 1.454 times peak. The report is written by
+every layer at peak and at 1.49 times peak. The report is written by
 ``signoff/ir_em_report.py`` from sign-off's grid analysis, with the DEF and
 the technology LEF read as ``make check-em`` reads them.
 
 The glitch current lies mostly in the two paths' transform cells, west and
 east of the keep-out, so their rails carry more than the scaled figures say.
-The chip's supply budget should allow about 61.6 mW at the workload (sign-off's
-52.93 mW plus 16.3%), and more if short pulses that the simulation drops do
+The chip's supply budget should allow about 63.1 mW at the workload (sign-off's
+52.93 mW plus 16.3% and the fill's 2.5%), and more if short pulses that the simulation drops do
 switch (the record of run R31 bounds them).
 
 Fill

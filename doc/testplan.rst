@@ -1000,6 +1000,16 @@ glitch sources                  one net removed from the delay run's table      
 grid checks at the glitch       a share of 0.4 (EM 61.2%), a narrowed strap,    run R28's grid analysis; fault
 basis                           an empty share; the pad limit on release 2.1    ``strap_narrowed`` in every
                                 (29.61 mA at 1.56 times peak)                   release run
+fill stage, areas               a Metal2 fill square in the keep-out; a         run D07
+                                TopMetal2 fill shape
+fill stage, the GDS held to     a drawn Metal2 box written with the fill        run D07 (script copy outside
+the routed one                                                                  the repository)
+fill stage, gap pass rules      the pass without its width rule (142 pieces     run D07 (script copy outside
+                                on Metal5)                                      the repository)
+fill record                     a GDS without fill (no capacitance added)       run R36
+abstract check                  an obstruction deleted, one in the keep-out,    ``make views`` rule, on copies
+                                an unreadable line, a pin's box changed         of the LEF outside the
+                                                                                repository
 ==============================  ==============================================  ==============================
 
 The SRAM model comparison failed on two temporary copies of the models, kept
