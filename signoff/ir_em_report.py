@@ -118,6 +118,20 @@ def draw(path, die, places, drops, full_scale, pads):
     write_png(path, np.concatenate([image, bar], axis=1))
 
 
+def power_sources(path):
+    """[power] sources of a sign-off configuration, from the file itself or the files it includes."""
+    config = tomllib.loads(path.read_text())
+    if "power" in config:
+        return config["power"]["sources"]
+    includes = config.get("include", [])
+    for name in [includes] if isinstance(includes, str) else includes:
+        try:
+            return power_sources(Path(name))
+        except KeyError:
+            continue
+    raise KeyError("power")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--ir", required=True, help="folder of sign-off's NET.voltage.csv and NET.current.csv")
@@ -141,7 +155,7 @@ def main():
     try:
         figures = json.loads(Path(args.report).read_text())["figures"]
         power_w = figures["power_mw"] / 1e3
-        sources = tomllib.loads(Path(args.config).read_text())["power"]["sources"]
+        sources = power_sources(Path(args.config))
         text = Path(args.def_file).read_text()
         dbu = int(re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M).group(1))
         die = [int(value) / dbu for value in re.search(
