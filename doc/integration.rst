@@ -260,7 +260,7 @@ check should use the pad currents above rather than an even share.
 net    worst drop, peak     worst drop, 1.49x    place
 =====  ===================  ===================  ====================================
 VDD    5.10 mV (0.42%)      7.60 mV (0.63%)      ``clkbuf_0__00603_`` (1191.60, 513.57)
-VSS    6.53 mV (0.54%)      9.74 mV (0.81%)      ``FILLER_31_1810`` (870.24, 124.74)
+VSS    6.53 mV (0.54%)      9.74 mV (0.81%)      ``_48248_`` (868.32, 124.45)
 =====  ===================  ===================  ====================================
 
 The specification allows 2% (24 mV) per rail at 1.25 times peak power, and
