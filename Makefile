@@ -1,6 +1,7 @@
 BUILD ?= build
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/mauke_dct.toml
+SIGNOFF_DESIGN := signoff/mauke_dct.design.toml
 JOBS ?= 8
 
 .PHONY: all ci release cases check-cases test-model bench mutants early check-floorplan placed-checks \
