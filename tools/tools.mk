@@ -135,7 +135,7 @@ sim-bench: $(RTL_SOURCES) $(BENCH_SOURCES) $(FAULT_PACKAGE) $(SRAM_OWN_MODELS)
 	  done; echo "$$failed of $$run runs failed"; [ $$failed -eq 0 ]; }
 
 # SECOND TESTBENCH
-# Its runs are the plus arguments that the sign-off configuration lists for it, each judged as a run of
+# Its runs are the plus arguments that the design's sign-off configuration lists for it, each judged as a run of
 # the top testbench. Each line of tests/top/planted.txt is a run with a fault planted through plus
 # arguments, then the text of the error that it must print; such a run must fail with that error.
 MORE_TOP := mauke_dct_more_tb
@@ -143,7 +143,7 @@ MORE_BENCH := tests/top/$(MORE_TOP).sv
 MORE_PLANTED := tests/top/planted.txt
 MORE_SIM = poppy sim $(FAULT_PACKAGE) $(SRAM_OWN_MODELS) $(RTL_SOURCES) $(BENCH_MODELS) $(MORE_BENCH) --top $(MORE_TOP) \
            $(SIM_FLAGS)
-MORE_RUNS = python3 -c 'import tomllib; benches = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["extra_bench"]; \
+MORE_RUNS = python3 -c 'import tomllib; benches = tomllib.load(open("$(SIGNOFF_DESIGN)", "rb"))["extra_bench"]; \
             print("\n".join(next(b for b in benches if b["top"] == "$(MORE_TOP)")["plusargs"]))'
 
 .PHONY: sim-more sim-more-planted
