@@ -3,8 +3,26 @@ Release notes
 
 Each release of Mauke-DCT is one commit whose layout was signed off by a
 clean ``make signoff`` run, and each earlier release can be rebuilt from its
-commit (``make release-1.0`` to ``release-2.1``). The run records are in
+commit (``make release-1.0`` to ``release-3.0``). The run records are in
 ``runs/``, and ``runs/index.rst`` lists every run.
+
+Release 3.1
+-----------
+
+Release 3.1 (signed off in run R38 at commit c331f34) finishes release 3.0's
+layout for tapeout. Its routed database and DEF are release 3.0's, byte for
+byte, and its GDS carries fill on Activ, GatPoly, Metal1 to Metal5 and
+TopMetal1, drawn by the kit's fill generators and a gap pass in the kit's fill
+rules (plan, section Fill). The metal and TopMetal1 layers meet the kit's
+density rules on the block alone; global Activ, four Activ windows at the
+keep-out and TopMetal2 (the chip's layer) do not (run D07). The kit's extra
+rules ran on the whole filled die (run D08). With the fill extracted as
+grounded metal, setup at the slow corner is +0.711 ns, hold at the fast corner
++0.0785 ns and the workload's power 54.25 mW (run R36), so the grid is judged
+at 1.49 times peak. The hand-off abstract now blocks Metal1 to TopMetal1 over
+the die but the keep-out and the pins' margins. The plan review's findings are
+rows F1 to F10 of the review table. ``make release-3.0`` rebuilds release 3.0
+from commit 0d618f1.
 
 Release 3.0
 -----------

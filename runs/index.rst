@@ -92,6 +92,21 @@ R35     clean signoff,         +0.949          0         +0.093     --         0
         release bars, views                                                                           SIGNOFF PASS (commit d1df4b5), DEF as
                                                                                                       R33's; release bars pass; views
                                                                                                       read back
+R36     fill timing            +0.711          0         +0.0785    --         --        745,762      fill extracted as grounded: setup
+                                                                                                      -238 ps, hold -14 ps, power +2.48%;
+                                                                                                      every target held
+R37     clean make signoff     +0.949          0         +0.093     --         0         745,762      release 3.1 candidate (commit
+                                                                                                      a33a97c): SIGNOFF PASS; gap fill
+                                                                                                      later found too narrow (F2)
+D07     density                --              --        --         --         0 main    --           metal and TopMetal1 density met;
+                                                                                                      Activ global and windows, TopMetal2
+                                                                                                      open (pending)
+R38     clean signoff,         +0.949          0         +0.093     --         0         745,762      release 3.1: SIGNOFF PASS (commit
+        release bars, views                                                                           c331f34) on the filled GDS, DEF as
+                                                                                                      R33's; release bars pass; views
+D08     kit's extra DRC rules  --              --        --         --         0 extra   --           the whole filled die in 84 minutes:
+                                                                                                      no marker (the first attempt found
+                                                                                                      F2's fill width markers)
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
@@ -176,3 +191,14 @@ beside release 2.1's and checks the grid at the power with delays, and D06
 (``d06_extra_drc.rst``) runs the kit's extra DRC rules on its GDS. R35
 (``r35_release.rst``) signs it off again at the grid basis of its own glitch
 share, with the release bars and the views on the same build.
+
+Release 3.1 adds fill to release 3.0's GDS. R36 (``r36_fill_timing.rst``)
+measures timing, the clock tree and power with the fill extracted in, beside
+sign-off's. R37 was a first clean sign-off of the fill stage, whose gap fill
+the review and D08's first attempt then found too narrow in places, so it has
+a row here and no record of its own. D07 (``d07_density.rst``) records the
+fill and runs the kit's density rules through sign-off's density
+configuration. R38 (``r38_release_3_1.rst``) is the signed-off run of release
+3.1, with the release bars and the views on the same build, and D08
+(``d08_extra_drc_whole_die.rst``) runs the kit's extra rules on the whole
+filled die.
