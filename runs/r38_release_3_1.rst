@@ -79,5 +79,9 @@ Not checked
 * Timing and power with the fill are run R36, on an extraction beside
   sign-off's; the kit's density rules are run D07 and its extra rules on the
   whole die run D08.
+* Sign-off's routing trace reads the DEF, which has no fill, so it did not
+  look for shorts to fill. LVS, which extracts the filled GDS, found no
+  short, and the kit's main rules, which hold every fill shape 0.42 um from
+  metal (M1Fil.c to M5Fil.c), found nothing.
 * The filled GDS of this run and that of the working build are the same
   layout but differ in their bytes, since the GDS writer stamps the time.

@@ -70,9 +70,11 @@ R33's DEF, which it matched at commit 13bad5a (2 minutes).
   every row; four Activ windows under 25% only because the keep-out is empty;
   and TopMetal2 at 0%, the chip's layer. They stand in `signoff/pending`, and
   the integration notes (section Fill) tell the chip's fill step what to do.
-* Sign-off's timing and power and the hand-off SPEF leave the fill out. Run
-  R36 measures it with the fill as grounded metal, an upper bound (no
-  floating-fill extraction was run); hold keeps 9.5 ps at the fast corner.
+* Sign-off's timing, power and routing trace and the hand-off SPEF read the
+  DEF and leave the fill out. Run R36 measures timing and power with the fill
+  as grounded metal, an upper bound (no floating-fill extraction was run);
+  hold keeps 9.5 ps at the fast corner. Shorts to fill are left to LVS and
+  the kit's fill-to-metal rules, which found none.
 * The glitch share is 16.3% and 16.2% against the 12% aimed at (run R34), and
   the simulator drops pulses shorter than a cell path, so the true share is
   higher (run R31). The row stands in `signoff/pending`. Registered partial
