@@ -864,9 +864,10 @@ Release 3.1 hands the block to the chip filled, so that it meets the kit's
 metal density rules on its own. Fill is drawn after routing by the fill stage
 (``make fill``, part of ``make layout``) and goes into the GDS alone. The
 routed database and its DEF stay release 3.0's, byte for byte, and ``make
-layout`` checks the DEF's SHA-256 against run R33's before any fill is drawn. Fill floats: tying it would need
-vias to the grid and so new supply wires, and floating fill couples to a
-signal wire only in series with its other neighbours.
+layout`` checks the DEF's SHA-256 against run R33's before any fill is drawn.
+Fill floats: tying it would need vias to the grid and so new supply wires,
+and floating fill couples to a signal wire only in series with its other
+neighbours.
 
 The block fills Activ, GatPoly, Metal1 to Metal5 and TopMetal1, in two
 passes:
@@ -920,8 +921,14 @@ hand-off views read.
 
 Sign-off extracts parasitics from the DEF, which has no fill, so its timing
 and power leave the fill out. The fill's effect is measured beside them (run
-R36) on an extraction of a copy of the layout that carries the fill as wires
-of unconnected nets.
+R36) on an extraction of a copy of the layout that carries the fill as the
+shapes of an unconnected net typed ground, the one form that the extractor
+reads. Its capacitance then counts as grounded, which bounds the floating
+fill's effect from above.
+
+The hand-off abstract blocks Metal1 to TopMetal1 over the whole die but the
+keep-out and 3 um round each pin, since the fill takes the gaps between the
+block's own wires.
 
 After a metal-only change the stage runs again on the change's routed DEF
 and GDS (``FILL_SOURCE_DEF`` and ``FILL_SOURCE_GDS``), since it reads every
