@@ -35,10 +35,10 @@ filled die through a configuration of their own (run D08). The extra rules
 found nothing on the whole die, in 84 minutes. Sign-off extracts from the DEF,
 which has no fill, so run R36 measures the fill's effect on timing and power
 beside it, with the fill taken as grounded, an upper bound. CI (`.ci/run` on a
-clean clone with an empty HOME) passed on the tree of commit 13bad5a in 8
-minutes; later commits change documents, run records and the project's own
-pending rows only. `make release-3.0` rebuilds release 3.0 from commit 0d618f1
-and checks run R33's DEF, which it matched at commit 13bad5a (2 minutes).
+clean clone with an empty HOME) passed on the tree of commit 13bad5a and again
+at 24b5d68, in 8 minutes each; later commits change documents only. `make
+release-3.0` rebuilds release 3.0 from commit 0d618f1 and checks run R33's
+DEF, which it matched at commit 13bad5a (2 minutes).
 
 | target (requirements, and release 3.1) | measured | run |
 |---|---|---|
