@@ -25,6 +25,22 @@ def starts(length):
     return values
 
 
+def layer_region(layout, top, name):
+    number, datatypes = LAYERS[name]
+    material = db.Region()
+    for datatype in datatypes:
+        index = layout.find_layer(number, datatype)
+        if index is not None:
+            material += db.Region(top.begin_shapes_rec(index))
+    material.merge()
+    return material
+
+
+def window_boxes(die, dbu):
+    return [db.DBox(x, y, x + WINDOW, y + WINDOW).to_itype(dbu) & die
+            for x in starts(die.width() * dbu) for y in starts(die.height() * dbu)]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("gds")
@@ -44,19 +60,12 @@ def main():
     die = top.bbox()
     die_region = db.Region(die)
     keepout = db.Region(db.DBox(*args.keepout).to_itype(dbu)) if args.keepout else db.Region()
-    windows = [db.DBox(x, y, x + WINDOW, y + WINDOW).to_itype(dbu) & die
-               for x in starts(die.width() * dbu) for y in starts(die.height() * dbu)]
+    windows = window_boxes(die, dbu)
 
     print(f"die {die.width() * dbu:.2f} x {die.height() * dbu:.2f} um, {len(windows)} windows of {WINDOW:.0f} um")
     print("layer       global  lowest window  (outside keep-out)  highest window")
     for name in args.layers:
-        number, datatypes = LAYERS[name]
-        material = db.Region()
-        for datatype in datatypes:
-            index = layout.find_layer(number, datatype)
-            if index is not None:
-                material += db.Region(top.begin_shapes_rec(index))
-        material.merge()
+        material = layer_region(layout, top, name)
         total = 100.0 * (material & die_region).area() / die.area()
         ratios = []
         for window in windows:
