@@ -194,6 +194,24 @@ $(FILLED_GDS): $(FILL_SOURCE_GDS) $(FILL_DIR)/objects.txt flow/fill.py
 equiv-final:
 	$(MAKE) equiv EQ_NETLIST=$(FINAL_NETLIST) EQ_SCAN=1
 
+# FILLER RECORD
+# Activ and GatPoly of the library's fill and decap cells, and what the filled GDS's density would be
+# with other cells in the filler sites of a routed DEF. ROW_FILLER_AFTER adds a DEF whose fillers were
+# swapped; it must hold the same other components.
+ROW_FILLER_DEF ?= $(FINAL_RESULTS)/6_final.def
+ROW_FILLER_GDS ?= $(FILLED_GDS)
+ROW_FILLER_AFTER ?=
+ROW_FILLER_DIR = $(abspath $(BUILD))/row-filler
+CELL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+.PHONY: row-filler-record
+row-filler-record:
+	mkdir -p $(ROW_FILLER_DIR)
+	$(FILL_PYTHON) flow/cell_layers.py --gds $(CELL_GDS) --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	    --out $(ROW_FILLER_DIR)/cell_layers.tsv
+	$(FILL_PYTHON) flow/filler_density.py $(ROW_FILLER_DEF) --cells $(ROW_FILLER_DIR)/cell_layers.tsv \
+	    --gds $(ROW_FILLER_GDS) $(if $(ROW_FILLER_AFTER),--after $(ROW_FILLER_AFTER)) --out $(ROW_FILLER_DIR)/report.txt
+
 # SECOND TESTBENCH
 # The runs of tests/top/mauke_dct_more_tb.sv in the simulator, then its planted runs, each of which must
 # fail with its own error.
