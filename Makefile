@@ -10,10 +10,10 @@ JOBS ?= 8
 all: synth place
 
 # LAYOUT
-# Release 3.0 is a respin from the RTL in the frozen outline, with release 2.1's grid, so the signed-off
-# layout, its netlist and its GDS are the flow's own results. Releases 1.0 to 2.1 are rebuilt from their
-# commits below.
-FINAL_RESULTS = $(FLOW_RESULTS)
+# The flow's own results are release 3.0's respin from the RTL. Release 3.2 refills the rows of that
+# routed database (make rows, in tools/rows.mk), so the signed-off layout, its netlist and its GDS are
+# the row filler ECO's results. Releases 1.0 to 3.1 are rebuilt from their commits below.
+FINAL_RESULTS = $(ROWS_RESULTS)
 FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
 FILL_DIR = $(abspath $(BUILD))/fill
 FILLED_GDS = $(FILL_DIR)/mauke_dct.gds
@@ -21,6 +21,7 @@ FILLED_GDS = $(FILL_DIR)/mauke_dct.gds
 # TOOL RULES
 include tools/tools.mk
 include tools/pnr.mk
+include tools/rows.mk
 include tools/views.mk
 
 LAYOUT_LEFS = $(FLOORPLAN_LEFS)
@@ -145,6 +146,30 @@ release-3.0:
 	    $(MAKE) -C $(R30_DIR)/src BUILD=$(R30_DIR)/build layout; fi
 	echo "$(RELEASE_3_0_DEF_SHA256)  $(R30_RESULTS)/6_final.def" | sha256sum --check
 
+# RELEASE 3.1
+# Release 3.1 is release 3.0's layout with fill in its GDS. Its filled GDS carries the time it was
+# written, so it is held to run R38's by a SHA-256 taken with those times set to zero.
+RELEASE_3_1 = c331f34
+RELEASE_3_1_GDS_DIGEST = 0caf705daab603f181f6cb8334625ae948c755983c9006ed7798204b7a4c78ef
+R31_DIR = $(abspath $(BUILD))/release-3.1
+R31_RESULTS = $(R31_DIR)/build/flow/results/ihp-sg13g2/mauke_dct/base
+R31_GDS = $(R31_DIR)/build/fill/mauke_dct.gds
+
+.PHONY: release-3.1
+release-3.1:
+	@git cat-file -e $(RELEASE_3_1)^{commit} 2> /dev/null || { echo "release-3.1: commit $(RELEASE_3_1) is not in this clone's history"; exit 1; }
+	@if [ "$$(cat $(R31_DIR)/src/.commit 2> /dev/null)" != "$$(git rev-parse $(RELEASE_3_1))" ]; then \
+	    rm -rf $(R31_DIR)/src && mkdir -p $(R31_DIR)/src && \
+	    git archive $(RELEASE_3_1) | tar -x -C $(R31_DIR)/src && git rev-parse $(RELEASE_3_1) > $(R31_DIR)/src/.commit; \
+	fi
+	@if echo "$(RELEASE_3_0_DEF_SHA256)  $(R31_RESULTS)/6_final.def" | sha256sum --check --status 2> /dev/null \
+	    && [ -f $(R31_GDS) ]; then echo "release-3.1: layout of $(RELEASE_3_1) already built"; else \
+	    $(MAKE) -C $(R31_DIR)/src BUILD=$(R31_DIR)/build layout; fi
+	echo "$(RELEASE_3_0_DEF_SHA256)  $(R31_RESULTS)/6_final.def" | sha256sum --check
+	$(PYTHON) flow/gds_digest.py $(R31_GDS) | tee $(R31_DIR)/gds_digest.txt
+	[ "$$(cut -d' ' -f1 $(R31_DIR)/gds_digest.txt)" = "$(RELEASE_3_1_GDS_DIGEST)" ] \
+	    || { echo "release-3.1: filled GDS differs from run R38's"; exit 1; }
+
 # FILL
 # The kit's fill generators run on a scratch copy of the routed GDS that marks where fill may not go,
 # one generator per process, each with its own temporary folder because the kit's cell library writes
@@ -160,21 +185,25 @@ FILL_SOURCE_DEF ?= $(FINAL_RESULTS)/6_final.def
 FILL_SOURCE_GDS ?= $(FINAL_RESULTS)/6_final.gds
 fill_step = $(FILL_PYTHON) flow/fill.py $(1) --gds $(FILL_SOURCE_GDS) --objects $(FILL_DIR)/objects.txt
 
-# Release 3.1's layout is release 3.0's, held by its DEF's SHA-256 before any fill is drawn. A later
-# metal-only change names its own routed DEF and GDS as FILL_SOURCE_DEF and FILL_SOURCE_GDS.
+# The flow's routed layout is release 3.0's, held by its DEF's SHA-256 before the rows are refilled and
+# fill is drawn.
 .PHONY: layout fill equiv-final
 layout: finish
-	echo "$(RELEASE_3_0_DEF_SHA256)  $(FINAL_RESULTS)/6_final.def" | sha256sum --check
+	echo "$(RELEASE_3_0_DEF_SHA256)  $(FLOW_RESULTS)/6_final.def" | sha256sum --check
+	$(MAKE) rows
 	$(MAKE) fill
 
 fill: $(FILLED_GDS)
 
-$(FILL_DIR)/objects.txt: $(FILL_SOURCE_DEF) flow/fill_objects.tcl
+STAMP_INPUTS_fill = $(FILL_SOURCE_DEF) $(FILL_SOURCE_GDS) flow/fill_objects.tcl flow/fill.py
+$(call content_stamp,fill): $(FILL_SOURCE_DEF) $(FILL_SOURCE_GDS)
+
+$(FILL_DIR)/objects.txt: $(call content_stamp,fill)
 	mkdir -p $(FILL_DIR)
-	LAYOUT_LEFS="$(FLOORPLAN_LEFS)" LAYOUT_DEF=$< FILL_OBJECTS=$@ openroad -no_splash -no_init -exit flow/fill_objects.tcl \
+	LAYOUT_LEFS="$(FLOORPLAN_LEFS)" LAYOUT_DEF=$(FILL_SOURCE_DEF) FILL_OBJECTS=$@ openroad -no_splash -no_init -exit flow/fill_objects.tcl \
 	    > $(FILL_DIR)/objects.log 2>&1 || { tail -5 $(FILL_DIR)/objects.log; exit 1; }
 
-$(FILLED_GDS): $(FILL_SOURCE_GDS) $(FILL_DIR)/objects.txt flow/fill.py
+$(FILLED_GDS): $(FILL_DIR)/objects.txt
 	rm -rf $(FILL_DIR)/tmp_* $(FILL_DIR)/kit_* $(FILL_DIR)/gap_* $@
 	$(call fill_step,prepare) --out $(FILL_DIR)/scratch.gds
 	$(call kit_filler,activ,-rd no_metal -rd no_topmetal) & activ=$$!; \

@@ -2,17 +2,27 @@ include = "signoff/mauke_dct.limits.toml"
 design = "design.json"
 
 [vars]
-layout = "build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.def"
+layout = "build/rows/flow/results/ihp-sg13g2/mauke_dct/rows/6_final.def"
 layout_gds = "build/fill/mauke_dct.gds"
+release_3_1 = "build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.def"
 
 [files]
 synth = "build/synth/mauke_dct.v"
 def = "$layout"
 gds = "$layout_gds"
 
-# Release 3.1 is release 3.0's routed database with fill in its GDS alone. The database and its DEF are
-# held to run R33's by their SHA-256 in the layout step, so there is no [frozen] table. The outline stays
-# the frozen one (the limits' outline goal).
+# ROW FILLER ECO
+# Release 3.2 is release 3.1's routed database (run R33's DEF, held by its SHA-256 in the layout step)
+# with the rows' filler cells swapped for decap and wider fill cells in the same sites. Every other cell,
+# net, wire, via and pin stays. The frozen check leaves fill and decap cells out of its placement and
+# netlist comparisons, and fails on except names that match no change, so the swapped cells need no
+# except entry.
+[frozen]
+start = "$release_3_1"
+keep = ["ports", "netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1",
+          "TopVia2", "TopMetal2"]
+reason = "a placement ECO on the rows' filler cells alone: the fillers go, and decap and fill cells take their sites"
 
 # SUPPLY PADS
 # Centres of the ten TopMetal1 pads. The floorplan sets them from the die width, so they move with the
@@ -110,25 +120,25 @@ reason = "changes only when BIST done rises and is held while it is high; the ri
 # planted fault.
 [[fault]]
 name = "scan_enable_tied"
-build = "python3 tests/faults/plant.py scan-enable build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.v"
+build = "python3 tests/faults/plant.py scan-enable build/rows/flow/results/ihp-sg13g2/mauke_dct/rows/6_final.v"
 command = "make scan-shift"
 says = "SCAN SHIFT FAIL"
-needs = ["build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.v"]
+needs = ["build/rows/flow/results/ihp-sg13g2/mauke_dct/rows/6_final.v"]
 
 [[fault]]
 name = "reset_dropped"
-build = "python3 tests/faults/plant.py reset-pin build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.v"
+build = "python3 tests/faults/plant.py reset-pin build/rows/flow/results/ihp-sg13g2/mauke_dct/rows/6_final.v"
 command = "make reset-x"
 says = "RESET X FAIL"
-needs = ["build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.v"]
+needs = ["build/rows/flow/results/ihp-sg13g2/mauke_dct/rows/6_final.v"]
 
 # The grid fault needs the currents of a sign-off run on the same layout, which make check-em keeps in
 # the checks folder after the run, so it is planted only in the release run that follows.
 [[fault]]
 name = "strap_narrowed"
-build = "python3 tests/faults/plant.py narrow-strap build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.def"
+build = "python3 tests/faults/plant.py narrow-strap build/rows/flow/results/ihp-sg13g2/mauke_dct/rows/6_final.def"
 command = "make check-em EM_IR_DIR=build/checks/em"
 says = "EM FAIL"
-needs = ["build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.def", "build/checks/em/VDD.current.csv",
+needs = ["build/rows/flow/results/ihp-sg13g2/mauke_dct/rows/6_final.def", "build/checks/em/VDD.current.csv",
          "build/checks/em/VSS.current.csv"]
 release = true
