@@ -36,16 +36,20 @@ VIEW_SOURCES = flow/write_views.tcl flow/tap_list.py flow/write_sdc.py flow/view
                flow/report_clock_tree.tcl flow/check_abstract.py flow/read_abstract.tcl
 FILL_SOURCES = flow/fill.py flow/fill_objects.tcl flow/density_table.py flow/fill_boxes.py flow/fill_parasitics.tcl \
                flow/fill_spef.py flow/fill_power.tcl flow/fill_table.py flow/fill_image.py
-FLOW_SOURCES = $(filter-out $(VIEW_SOURCES) $(FILL_SOURCES),$(wildcard flow/*.mk flow/*.py flow/*.tcl flow/hooks/*.tcl constraints/*.sdc))
+ROW_SOURCES = flow/row_fill.tcl flow/cell_layers.py flow/filler_density.py flow/decap_trial.py flow/gds_digest.py
+FLOW_SOURCES = $(filter-out $(VIEW_SOURCES) $(FILL_SOURCES) $(ROW_SOURCES),$(wildcard flow/*.mk flow/*.py flow/*.tcl flow/hooks/*.tcl constraints/*.sdc))
 
-$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FLOW_SOURCES)
+STAMP_INPUTS_flow = $(SYNTH_NETLIST) $(FLOW_SOURCES)
+$(call content_stamp,flow): $(SYNTH_NETLIST)
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(call content_stamp,flow)
 	rm -rf $(FLOW_DIR)
 	mkdir -p $(FLOW_RESULTS) $(FLOW_FLOORPLAN)
-	python3 flow/floorplan.py --lef $(FLOORPLAN_LEFS) --netlist $< $(FLOORPLAN_ARGS) \
+	python3 flow/floorplan.py --lef $(FLOORPLAN_LEFS) --netlist $(SYNTH_NETLIST) $(FLOORPLAN_ARGS) \
 	  --tcl $(FLOW_FLOORPLAN)/floorplan.tcl --make $(FLOW_FLOORPLAN)/floorplan.mk \
 	  > $(FLOW_FLOORPLAN)/floorplan.log 2>&1; status=$$?; cat $(FLOW_FLOORPLAN)/floorplan.log; exit $$status
 	echo "source $(abspath $(FLOW_SDC))" > $(FLOW_RESULTS)/1_2_yosys.sdc
-	cp $< $@
+	cp $(SYNTH_NETLIST) $@
 
 floorplan: $(FLOW_RESULTS)/1_2_yosys.v
 	$(ORFS) floorplan

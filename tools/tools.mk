@@ -13,6 +13,21 @@ MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist \
           RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 MACRO_LIBS := $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
+# CONTENT STAMPS
+# A stage depends on a stamp of its inputs' content, written again only when that content changes, so
+# a new checkout or a rewritten but equal file does not redo the stage.
+STAMP_DIR = $(BUILD)/stamps
+content_stamp = $(STAMP_DIR)/$(1).sha256
+
+$(STAMP_DIR)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	$(if $(STAMP_INPUTS_$*),,$(error no inputs listed for the stamp $*))
+	@sha256sum $(STAMP_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+
+.PHONY: FORCE
+FORCE:
+
 # SYNTHESIS
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_SDC ?= constraints/func.sdc
@@ -20,7 +35,8 @@ SYNTH_SDC ?= constraints/func.sdc
 .PHONY: synth
 synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/$(TOP).v: tools/synth.tcl $(RTL_SOURCES) $(SYNTH_SDC) constraints/common.sdc
+STAMP_INPUTS_synth = tools/synth.tcl $(RTL_SOURCES) $(SYNTH_SDC) constraints/common.sdc
+$(SYNTH_DIR)/$(TOP).v: $(call content_stamp,synth)
 	@mkdir -p $(SYNTH_DIR)
 	gatesyn --run-record $(SYNTH_DIR)/record.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_SOURCES) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }

@@ -1,0 +1,46 @@
+# ROW FILLER ECO
+# laypnr runs flow/row_fill.tcl on the flow's routed database (release 3.1's, held by its DEF's SHA-256),
+# which swaps the rows' filler cells and saves the result as the routed database of the flow variant
+# rows. The flow's last stages then write that variant's final database, DEF, netlist, parasitics and
+# GDS, and the fill stage takes its DEF and GDS.
+ROWS_WORK = $(abspath $(BUILD)/rows/flow)
+ROWS_RESULTS = $(ROWS_WORK)/results/ihp-sg13g2/mauke_dct/rows
+ROWS_THREADS = 4
+ROW_FILL_SPACE = 0.22
+ROW_FILL_FILLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+ROW_FILL_DECAPS = sg13g2_decap_8 sg13g2_decap_4
+ROW_CELLS = $(abspath $(BUILD))/rows/cell_layers.tsv
+
+ROWS_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ROWS_WORK) \
+    FLOW_VARIANT=rows FLOORPLAN_DIR=$(FLOW_FLOORPLAN) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(ROWS_THREADS) \
+    PDK_ROOT=$(PDK_ROOT)
+
+STAMP_INPUTS_cells = flow/cell_layers.py
+$(ROW_CELLS): $(call content_stamp,cells)
+	@mkdir -p $(@D)
+	$(FILL_PYTHON) flow/cell_layers.py --gds $(CELL_GDS) --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --out $@ \
+	    $(ROW_FILL_FILLS) $(ROW_FILL_DECAPS) > /dev/null
+
+STAMP_INPUTS_rows = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc flow/row_fill.tcl $(ROW_CELLS)
+$(call content_stamp,rows): $(FLOW_RESULTS)/6_final.odb $(ROW_CELLS)
+
+$(ROWS_RESULTS)/5_route.odb: $(call content_stamp,rows)
+	rm -rf $(ROWS_WORK)
+	mkdir -p $(ROWS_RESULTS) $(ROWS_WORK)/logs/ihp-sg13g2/mauke_dct/rows
+	ROW_FILL_START=$(FLOW_RESULTS)/6_final.odb ROW_FILL_OUT=$(ROWS_RESULTS)/row_fill.odb \
+	ROW_FILL_REPORT=$(ROWS_RESULTS)/row_fill.tsv ROW_FILL_CELLS=$(ROW_CELLS) ROW_FILL_SPACE=$(ROW_FILL_SPACE) \
+	ROW_FILL_FILLS="$(ROW_FILL_FILLS)" ROW_FILL_DECAPS="$(ROW_FILL_DECAPS)" \
+	    $(LAYPNR) -exit -no_init -threads $(ROWS_THREADS) flow/row_fill.tcl > $(ROWS_RESULTS)/row_fill.log 2>&1 \
+	    || { tail -20 $(ROWS_RESULTS)/row_fill.log; exit 1; }
+	grep '^row fill' $(ROWS_RESULTS)/row_fill.log
+	cp $(FLOW_RESULTS)/6_final.sdc $(ROWS_RESULTS)/5_route.sdc
+	mv $(ROWS_RESULTS)/row_fill.odb $@
+
+$(ROWS_RESULTS)/6_final.gds: $(ROWS_RESULTS)/5_route.odb
+	$(ROWS_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $(ROWS_RESULTS)/final.log 2>&1 \
+	    || { tail -20 $(ROWS_RESULTS)/final.log; exit 1; }
+
+.PHONY: rows
+rows: $(ROWS_RESULTS)/6_final.gds
+
+$(ROWS_RESULTS)/6_final.def $(ROWS_RESULTS)/6_final.odb $(ROWS_RESULTS)/6_final.v: $(ROWS_RESULTS)/6_final.gds ;
