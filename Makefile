@@ -691,6 +691,18 @@ glitch-timing: glitch-sources
 	    || { tail -20 $(GLITCH_SOURCES_DIR)/timing.log; exit 1; }
 	grep -E '^(D|O) u_frame\.u_(row|col|quant)\.[a-z0-9_]+( \(all\))? ' $(GLITCH_SOURCES_DIR)/timing.log
 
+# DECAP CAPACITANCE
+# Capacitance, leakage and series resistance of the decap cells at the three corners, and the rows' totals
+# for DECAP4 sg13g2_decap_4 and DECAP8 sg13g2_decap_8 cells.
+DECAP_DIR = $(BUILD)/decap-cap
+DECAP4 ?= 0
+DECAP8 ?= 0
+
+.PHONY: decap-cap
+decap-cap:
+	@mkdir -p $(DECAP_DIR)
+	$(PYTHON) flow/decap_cap.py --out $(DECAP_DIR) --decap4 $(DECAP4) --decap8 $(DECAP8)
+
 # CONTINUOUS INTEGRATION
 CI_STEPS = check-cases test-model sim-unit bench bench-more mutants formal synth check-floorplan placed-checks equiv-placed early
 
