@@ -860,11 +860,10 @@ flops are on no scan chain, so a fix that uses one also stitches it in.
 Fill
 ----
 
-Release 3.1 hands the block to the chip filled, so that it meets the kit's
-metal density rules on its own. Fill is drawn after routing by the fill stage
-(``make fill``, part of ``make layout``) and goes into the GDS alone. The
-routed database and its DEF stay release 3.0's, byte for byte, and ``make
-layout`` checks the DEF's SHA-256 against run R33's before any fill is drawn.
+Since release 3.1 the block goes to the chip filled, so that it meets the
+kit's density rules on its own. Fill is drawn by the fill stage (``make
+fill``, the last step of ``make layout``) on the routed layout that the row
+filler ECO leaves (section Row filler cells), and goes into the GDS alone.
 Fill floats: tying it would need vias to the grid and so new supply wires,
 and floating fill couples to a signal wire only in series with its other
 neighbours.
@@ -935,16 +934,69 @@ and GDS (``FILL_SOURCE_DEF`` and ``FILL_SOURCE_GDS``), since it reads every
 object from the database. A change is never routed around old fill, and the
 spare cells stay reachable because fill is redrawn after their wires.
 
-The block alone does not meet three of the kit's density rules (run D07):
+Release 3.1 alone missed three of the kit's density rules (run D07): global
+Activ at 30.2% against 35%, four 800 um windows at the keep-out at 21.0 to
+22.8% Activ against 25%, and TopMetal2 at 0% against 25%. Activ fill can
+only go where there are no rows, so the rows' own cells decide Activ. Run
+D07 put this down to filler cells without Activ, which is wrong: the rows'
+fill_1 and fill_2 cells hold 15.7% and 21.5% Activ and carry 7.5 of the 30.2
+points (run D09). Release 3.2 changes the rows' filler cells for that reason
+(section Row filler cells). TopMetal2 stays the chip's layer, in
+``signoff/pending``.
 
-* Global Activ density is 30.2% against 35%. Activ fill can only go where
-  there are no rows, because the cells and the library's filler cells cover
-  every row, and the filler cells carry no Activ. Filler cells with Activ
-  would need a new routed database.
-* Four 800 um windows that take in part of the keep-out hold 21.0 to 22.8%
-  Activ against 25%. Outside the keep-out they hold more than 25%.
-* TopMetal2 holds nothing, against a global 25%. It is the chip's layer.
+Row filler cells
+----------------
 
-Each stands in ``signoff/pending`` with its figure. The chip's fill step
-and the chip's own global figures settle them (integration notes, section
-Fill).
+Release 3.2 refills the rows of release 3.1's routed database, so that the
+block meets the kit's Activ density rules on its own. The chip's fill step
+cannot draw Activ over the block's rows, so a miss there would come back to
+the block. The library's decap cells hold about twice the Activ of the fill
+cells that the flow placed (run D09):
+
+==============  =====  ======  =======
+cell            sites  Activ   GatPoly
+==============  =====  ======  =======
+sg13g2_fill_1   1      15.7%   13.4%
+sg13g2_fill_2   2      21.5%   23.5%
+sg13g2_fill_4   4      26.4%   31.8%
+sg13g2_fill_8   8      28.8%   36.0%
+sg13g2_decap_4  4      40.8%   35.4%
+sg13g2_decap_8  7      42.2%   40.0%
+==============  =====  ======  =======
+
+The fill cells alone would lift global Activ to 32.6% and leave three
+keep-out windows under 25%. Decap cells in every filler site would give
+37.1%, and 26.9% in the lowest keep-out window (run D09).
+
+The row filler ECO (``make rows``, part of ``make layout``) runs on the
+flow's routed database after its DEF has been checked against run R33's
+SHA-256. It finds every filler cell by query, removes them all, and fills
+each run of their sites again, by dynamic programming over the run, with the
+arrangement that holds the most Activ. A decap cell may take a place only
+where every piece of its Metal1 between the rails keeps 0.22 um from the
+neighbours' Metal1 (their LEF pins and obstructions) and from the Metal1 pad
+of every via. That is M1.e's space for wide lines, above M1.b's 0.18 um, and
+the decap's fingers are wide. Either mirror image of the decap may be used.
+The rails are left out of the check, since the decap's rails join the row's.
+Elsewhere the widest fill cells that fit are placed. The new cells are
+connected to VDD and VSS. The stage fails unless the rows hold exactly the
+area they held before and the placement is legal. The flow's last stages then
+write the final database, DEF, netlist, parasitics and GDS of the flow
+variant ``rows``, and the fill stage runs on that DEF and GDS.
+
+Nothing else changes. The routed netlist is the same file, byte for byte,
+and every logic cell, spare, clock cell, pin, wire and via stays. Sign-off
+holds the result to release 3.1's DEF by its ``[frozen]`` table (ports,
+netlist, placement, clock tree, pins and their order, outline, and the wires
+and vias of every layer). The table lists no exception, because the check
+leaves fill and decap cells out of its comparison.
+
+The decap cells' Metal1 takes much of the room that Metal1 fill had over the
+old filler cells, so the fill stage draws less Metal1 fill, and the cells'
+own Metal1 keeps the layer above its minimum. The decaps add leakage (about
+0.06 mW at the typical corner, from Liberty) and about 2.8 nF between VDD
+and VSS (integration notes, section Decoupling in the rows).
+
+A later metal-only change keeps the decap cells. A spare cell's pins are
+reached by vias from Metal2, and the decaps keep 0.22 um from every
+neighbour's Metal1, so their fingers take no pin access away.
