@@ -383,6 +383,29 @@ extra-drc:
 	$(PYTHON) signoff/extra_drc_tiles.py $(FILLED_GDS) --deck $(EXTRA_DRC_DECK) \
 	    --tiles 5x4 --overlap 10 --jobs 7 --threads 2 --out $(BUILD)/checks/extra_drc
 
+# DECAP TRIAL
+# The kit's decap cells beside every row cell of the routed DEF and at row ends, in a trial GDS of their
+# own, through the kit's main DRC rules without density, and the markers mapped back to each pair.
+# The runner exits with 1 on any marker, so the recipe goes on and the table step judges its log.
+# --density_thr sets the threads of every table, not only of density, so it is held at one.
+DECAP_TRIAL_DEF ?= $(FINAL_RESULTS)/6_final.def
+DECAP_TRIAL_DIR = $(abspath $(BUILD))/decap-trial
+KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+
+.PHONY: decap-trial
+decap-trial:
+	rm -rf $(DECAP_TRIAL_DIR) && mkdir -p $(DECAP_TRIAL_DIR)
+	$(FILL_PYTHON) flow/decap_trial.py build --def $(DECAP_TRIAL_DEF) --lef $(FLOORPLAN_LEFS) \
+	    --stdcell-gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	    --sram-gds-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds \
+	    --gds $(DECAP_TRIAL_DIR)/decap_trial.gds --tests $(DECAP_TRIAL_DIR)/decap_trial_tests.json
+	cd $(DECAP_TRIAL_DIR) && $(FILL_PYTHON) $(KIT_DRC) --path=decap_trial.gds --topcell=decap_trial \
+	    --run_mode=flat --disable_extra_rules --no_density --mp=6 --density_thr=1 --run_dir=drc > drc.log 2>&1; \
+	    test $$? -le 1
+	$(FILL_PYTHON) flow/decap_trial.py table --tests $(DECAP_TRIAL_DIR)/decap_trial_tests.json \
+	    --report $(DECAP_TRIAL_DIR)/drc/decap_trial_decap_trial_full.lyrdb --drc-log $(DECAP_TRIAL_DIR)/drc.log \
+	    --result $(DECAP_TRIAL_DIR)/decap_trial_result.tsv --summary $(DECAP_TRIAL_DIR)/decap_trial_summary.txt
+
 # RELEASE
 # The release bars, on the layout and the currents of the last make signoff.
 release:
