@@ -67,6 +67,6 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # FINISH
-# Rows are filled with plain fill. Decap cells beside every row cell of the block and at row ends pass the
-# kit's main DRC rules, Metal1 spacing (M1.b) included (run D09).
+# The flow fills the rows with plain fill, which the row filler ECO replaces. Decap cells beside every row
+# cell of the block and at row ends pass the kit's main DRC rules, Metal1 spacing (M1.b) included (run D09).
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
