@@ -226,10 +226,11 @@ equiv-final:
 # FILLER RECORD
 # Activ and GatPoly of the library's fill and decap cells, and what the filled GDS's density would be
 # with other cells in the filler sites of a routed DEF. ROW_FILLER_AFTER adds a DEF whose fillers were
-# swapped; it must hold the same other components.
-ROW_FILLER_DEF ?= $(FINAL_RESULTS)/6_final.def
-ROW_FILLER_GDS ?= $(FILLED_GDS)
-ROW_FILLER_AFTER ?=
+# swapped; it must hold the same other components. By default the start is release 3.1 (make
+# release-3.1 builds its filled GDS) and the swap is the row filler ECO's.
+ROW_FILLER_DEF ?= $(FLOW_RESULTS)/6_final.def
+ROW_FILLER_GDS ?= $(R31_GDS)
+ROW_FILLER_AFTER ?= $(ROWS_RESULTS)/6_final.def
 ROW_FILLER_DIR = $(abspath $(BUILD))/row-filler
 CELL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
@@ -388,7 +389,7 @@ extra-drc:
 # own, through the kit's main DRC rules without density, and the markers mapped back to each pair.
 # The runner exits with 1 on any marker, so the recipe goes on and the table step judges its log.
 # --density_thr sets the threads of every table, not only of density, so it is held at one.
-DECAP_TRIAL_DEF ?= $(FINAL_RESULTS)/6_final.def
+DECAP_TRIAL_DEF ?= $(FLOW_RESULTS)/6_final.def
 DECAP_TRIAL_DIR = $(abspath $(BUILD))/decap-trial
 KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 
@@ -713,6 +714,16 @@ glitch-timing: glitch-sources
 	    $(GLITCH_SESSION) flow/glitch_timing.tcl > $(GLITCH_SOURCES_DIR)/timing.log 2>&1 \
 	    || { tail -20 $(GLITCH_SOURCES_DIR)/timing.log; exit 1; }
 	grep -E '^(D|O) u_frame\.u_(row|col|quant)\.[a-z0-9_]+( \(all\))? ' $(GLITCH_SOURCES_DIR)/timing.log
+
+# ROW PICTURE
+# The same stretch of rows in release 3.1's routed GDS and in the row filler ECO's, one above the other.
+ROW_IMAGE = runs/images/r39_rows.png
+
+.PHONY: row-image
+row-image:
+	$(FILL_PYTHON) flow/row_image.py --before $(FLOW_RESULTS)/6_final.gds --after $(ROWS_RESULTS)/6_final.gds \
+	    --out $(ROW_IMAGE)
+	rm -f $(ROW_IMAGE).before.png $(ROW_IMAGE).after.png
 
 # DECAP CAPACITANCE
 # Capacitance, leakage and series resistance of the decap cells at the three corners, and the rows' totals
