@@ -328,6 +328,10 @@ dict for {row_y row} $row_index {
         set choice($i) [list $name $cell_orient $start]
       }
     }
+    if {$best($count) < 0} {
+      puts "Error: row fill: no arrangement of the given cells fills the run $x0 to $x1 in row $row_y"
+      exit 1
+    }
     for {set i $count} {$i > 0} {set i [lindex $choice($i) 2]} {
       lassign $choice($i) name cell_orient start
       lappend plan [list $name $cell_orient [expr {$x0 + $start * $site_width}] $row_y]
