@@ -44,3 +44,18 @@ $(ROWS_RESULTS)/6_final.gds: $(ROWS_RESULTS)/5_route.odb
 rows: $(ROWS_RESULTS)/6_final.gds
 
 $(ROWS_RESULTS)/6_final.def $(ROWS_RESULTS)/6_final.odb $(ROWS_RESULTS)/6_final.v: $(ROWS_RESULTS)/6_final.gds ;
+
+# GRID MODEL ROWS
+# The same rows refilled with fill cells alone, for the grid model of the electromigration check.
+EM_MODEL_DIR = $(abspath $(BUILD))/checks/em-model
+
+$(EM_MODEL_DIR)/rows.def: $(FLOW_RESULTS)/6_final.odb flow/row_fill.tcl $(ROW_CELLS)
+	mkdir -p $(EM_MODEL_DIR)
+	ROW_FILL_START=$(FLOW_RESULTS)/6_final.odb ROW_FILL_OUT=$(EM_MODEL_DIR)/rows.odb \
+	ROW_FILL_REPORT=$(EM_MODEL_DIR)/rows.tsv ROW_FILL_CELLS=$(ROW_CELLS) ROW_FILL_SPACE=$(ROW_FILL_SPACE) \
+	ROW_FILL_FILLS="$(ROW_FILL_FILLS)" ROW_FILL_DECAPS="" \
+	    $(LAYPNR) -exit -no_init -threads $(ROWS_THREADS) flow/row_fill.tcl > $(EM_MODEL_DIR)/rows.log 2>&1 \
+	    || { tail -20 $(EM_MODEL_DIR)/rows.log; exit 1; }
+	echo "read_db $(EM_MODEL_DIR)/rows.odb; write_def $@" > $(EM_MODEL_DIR)/write_def.tcl
+	$(LAYPNR) -exit -no_init -threads $(ROWS_THREADS) $(EM_MODEL_DIR)/write_def.tcl > $(EM_MODEL_DIR)/write_def.log 2>&1 \
+	    || { tail -20 $(EM_MODEL_DIR)/write_def.log; exit 1; }
