@@ -320,7 +320,7 @@ GRID_PAD_LIMIT_MA = 29.6
 # fault of the release run reads them from there.
 SIGNOFF_OUT ?= $(BUILD)/signoff/mauke_dct
 EM_IR_DIR ?= $(SIGNOFF_OUT)/ir
-EM_DIR = $(BUILD)/checks/em
+EM_DIR ?= $(BUILD)/checks/em
 EM_DEF ?= $(FINAL_RESULTS)/6_final.def
 
 .PHONY: check-em
@@ -330,6 +330,20 @@ check-em:
 	$(PYTHON) signoff/check_em.py $(EM_DIR)/VDD.current.csv $(EM_DIR)/VSS.current.csv --def $(EM_DEF) \
 	    --tech-lef $(PLATFORM_LEF)/sg13g2_tech.lef --cell-lef $(filter-out %_tech.lef,$(FLOORPLAN_LEFS)) \
 	    --scale $(GRID_SCALE) --fraction $(GRID_EM_LIMIT)
+
+# GRID MODEL WITHOUT DECAP FINGERS
+# The grid solver behind sign-off's IR check meshes each rectangle of a decap cell's supply pins as a
+# conductor of its own where it overlaps the rail, so the rail under a decap counts twice and current
+# crowds where the two meshes join. This model runs sign-off's IR group on a copy of the layout whose rows
+# hold fill cells alone, whose supply pins are the rails' own shapes, and the electromigration check on
+# its currents. The decaps' leakage is left out of that copy.
+EM_MODEL_OUT = $(EM_MODEL_DIR)/signoff
+
+.PHONY: em-model
+em-model: $(EM_MODEL_DIR)/rows.def
+	signoff run $(SIGNOFF_CONFIG) --only ir -j $(JOBS) -D layout=$(EM_MODEL_DIR)/rows.def --out $(EM_MODEL_OUT) \
+	    > $(EM_MODEL_DIR)/signoff.log 2>&1; status=$$?; tail -3 $(EM_MODEL_DIR)/signoff.log; exit $$status
+	$(MAKE) --no-print-directory check-em EM_DIR=$(EM_MODEL_DIR)/em EM_IR_DIR=$(EM_MODEL_OUT)/ir EM_DEF=$(EM_MODEL_DIR)/rows.def
 
 # GRID CURRENTS
 # Pad and macro currents, the static drop per rail, the straps that feed each macro, the worst element
@@ -371,7 +385,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	$(MAKE) scan-shift reset-x check-em equiv-final power-breakdown exception-record grid-paths
+	$(MAKE) -k scan-shift reset-x check-em em-model equiv-final power-breakdown exception-record grid-paths
 
 # KIT'S EXTRA DRC RULES
 # The whole die runs through sign-off's own configuration (signoff/mauke_dct_whole_die.toml, --only drc).

@@ -132,13 +132,15 @@ command = "make reset-x"
 says = "RESET X FAIL"
 needs = ["build/rows/flow/results/ihp-sg13g2/mauke_dct/rows/6_final.v"]
 
-# The grid fault needs the currents of a sign-off run on the same layout, which make check-em keeps in
-# the checks folder after the run, so it is planted only in the release run that follows.
+# The grid fault needs the currents of a sign-off run on the same layout, so it is planted only in the
+# release run that follows make signoff. It narrows a strap in the grid model of make em-model, whose
+# currents pass the electromigration check, since the signed-off layout's own currents fail it (README,
+# Open), and a fault planted there would be caught whether the check worked or not.
 [[fault]]
 name = "strap_narrowed"
-build = "python3 tests/faults/plant.py narrow-strap build/rows/flow/results/ihp-sg13g2/mauke_dct/rows/6_final.def"
-command = "make check-em EM_IR_DIR=build/checks/em"
+build = "python3 tests/faults/plant.py narrow-strap build/checks/em-model/rows.def"
+command = "make check-em EM_DIR=build/checks/em-model/em EM_IR_DIR=build/checks/em-model/em EM_DEF=build/checks/em-model/rows.def"
 says = "EM FAIL"
-needs = ["build/rows/flow/results/ihp-sg13g2/mauke_dct/rows/6_final.def", "build/checks/em/VDD.current.csv",
-         "build/checks/em/VSS.current.csv"]
+needs = ["build/checks/em-model/rows.def", "build/checks/em-model/em/VDD.current.csv",
+         "build/checks/em-model/em/VSS.current.csv"]
 release = true
