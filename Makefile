@@ -185,12 +185,15 @@ FILL_SOURCE_DEF ?= $(FINAL_RESULTS)/6_final.def
 FILL_SOURCE_GDS ?= $(FINAL_RESULTS)/6_final.gds
 fill_step = $(FILL_PYTHON) flow/fill.py $(1) --gds $(FILL_SOURCE_GDS) --objects $(FILL_DIR)/objects.txt
 
-# The flow's routed layout is release 3.0's, held by its DEF's SHA-256 before the rows are refilled and
-# fill is drawn.
+# The flow's routed layout is release 3.0's, held by its DEF's SHA-256 before the rows are refilled, and
+# the row filler ECO's DEF is release 3.2's (run R39) before fill is drawn.
+ROWS_DEF_SHA256 = cdf91907c0c58cc9cc5f62b8deb30b5c88236ce796435a427c8afb34f7b50429
+
 .PHONY: layout fill equiv-final
 layout: finish
 	echo "$(RELEASE_3_0_DEF_SHA256)  $(FLOW_RESULTS)/6_final.def" | sha256sum --check
 	$(MAKE) rows
+	echo "$(ROWS_DEF_SHA256)  $(ROWS_RESULTS)/6_final.def" | sha256sum --check
 	$(MAKE) fill
 
 fill: $(FILLED_GDS)
