@@ -300,13 +300,17 @@ The chip's fill step should:
   keep-out, which is the chip's once the monitor is placed,
 * fill TopMetal2 over the block as over the rest of the chip, since the
   block holds 0% there against the kit's global 25%,
-* count the block's Activ (30.2% of its area, run D07) into the chip's global
-  Activ figure, which the block alone cannot bring to 35%, because its rows
-  are covered by cells and filler cells without Activ.
+* count the block's Activ (37.2% of its area, run D10) and GatPoly (23.3%)
+  into the chip's global figures as they stand.
 
-With the fill, every metal layer and TopMetal1 of the block meets the kit's
-global and 800 um window rules on its own (run D07). Four Activ windows that
-take in part of the keep-out are below 25% only because the keep-out is empty.
+Since release 3.2 the block's rows hold decap cells wherever their Metal1
+keeps its distance from the neighbours, and fill_1 and fill_2 in the one to
+three sites left over (plan, section Row filler cells). With them and the
+fill, Activ and every metal layer and TopMetal1 of the block meet the kit's
+global and 800 um window rules on their own (run D10). The lowest Activ window
+is 27.0% at (400, 400), which takes in a third of the empty keep-out. A
+monitor without Activ in the keep-out leaves it there; the chip's fill step
+may add Activ fill inside the keep-out around the monitor.
 
 The block's own drawn shapes reach the keep-out's edge (cells and Metal1 to
 within 0.1 um, the TopMetal1 straps to 0.37 um), so the monitor's layout must
@@ -314,6 +318,44 @@ keep the kit's spacing from that edge on every layer.
 
 Fill is redrawn after any metal-only change to the block (``make fill`` with
 the change's routed DEF and GDS), never left in place around new wires.
+
+Decoupling in the rows
+----------------------
+
+The rows hold 32,425 ``sg13g2_decap_4`` and 61,653 ``sg13g2_decap_8`` cells
+(run R39), spread over every row stretch of four sites or more, so the
+block's own decoupling sits next to the logic that draws the current.
+
+Each ``sg13g2_decap_4`` holds an ``sg13_lv_nmos`` of W = 0.42 um and an
+``sg13_lv_pmos`` of W = 1 um, both of L = 1 um, with the gate on one rail and
+source, drain and bulk on the other. ``sg13g2_decap_8`` holds two fingers of
+each. These are the kit's KLayout LVS extraction of its cell layouts, and
+agree with its CDL. The fill cells hold no device. ``make decap-cap
+DECAP4=32425 DECAP8=61653`` simulates the extracted cells in ngspice with the
+kit's PSP models (sections ``mos_ss``, ``mos_tt`` and ``mos_ff``) at each
+corner's supply and temperature, and takes C from the supply current at
+1 MHz.
+
+=====================================  ===============  =============  ===============
+per cell or for the rows               slow_1p08V_125C  typ_1p20V_25C  fast_1p32V_m40C
+=====================================  ===============  =============  ===============
+``sg13g2_decap_4``, C                  17.07 fF         17.92 fF       18.62 fF
+``sg13g2_decap_4``, leakage            0.09 nA          0.33 nA        1.11 nA
+``sg13g2_decap_8``, C                  34.13 fF         35.84 fF       37.24 fF
+``sg13g2_decap_8``, leakage            0.18 nA          0.66 nA        2.23 nA
+rows, C                                2.66 nF          2.79 nF        2.90 nF
+rows, leakage                          14.2 uA          51.3 uA        173 uA
+=====================================  ===============  =============  ===============
+
+The series resistance, from the impedance at 100 MHz less the leakage
+conductance, is 3.4 ohm per ``sg13g2_decap_4`` and 1.7 ohm per
+``sg13g2_decap_8``. Liberty gives the decaps 0.062 mW of leakage at the
+typical corner, which sign-off's power counts (52.99 mW, run R39).
+
+This is a device-level simulation without layout parasitics. It leaves out
+the n-well junction, the other cells and the wiring of the rails and the
+grid, which all add capacitance, and the resistance of the rails, vias and
+well taps in series. The leakage is gate tunnelling alone.
 
 Placement at the top level
 --------------------------
