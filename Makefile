@@ -187,7 +187,7 @@ fill_step = $(FILL_PYTHON) flow/fill.py $(1) --gds $(FILL_SOURCE_GDS) --objects 
 
 # The flow's routed layout is release 3.0's, held by its DEF's SHA-256 before the rows are refilled, and
 # the row filler ECO's DEF is release 3.2's (run R39) before fill is drawn.
-ROWS_DEF_SHA256 = cdf91907c0c58cc9cc5f62b8deb30b5c88236ce796435a427c8afb34f7b50429
+ROWS_DEF_SHA256 = 236913aaf673b1a447b96656ffaa88e7493165cedcf2249e23024589b8499005
 
 .PHONY: layout fill equiv-final
 layout: finish

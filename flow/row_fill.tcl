@@ -41,9 +41,13 @@ foreach name [concat $fills $decaps] {
 # ROWS
 set site_width 0
 set row_index {}
+set first_site ""
 foreach row [$block getRows] {
   set box [$row getBBox]
   dict set row_index [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  if {$first_site eq "" || [$box xMin] < $first_site} {
+    set first_site [$box xMin]
+  }
   set site_width [[$row getSite] getWidth]
   set row_height [[$row getSite] getHeight]
 }
@@ -342,6 +346,8 @@ dict for {row_y row} $row_index {
 }
 
 # SWAP
+# New cells are named by row and site, counted from the lowest row and the rows' left edge, as the flow
+# names its fillers.
 foreach inst $removed {
   odb::dbInst_destroy $inst
 }
@@ -351,7 +357,9 @@ array set added_count {}
 foreach item $plan {
   lassign $item name cell_orient x y
   set prefix [expr {$name in $decaps ? "ROWDECAP" : "ROWFILL"}]
-  set inst [odb::dbInst_create $block $master_of($name) "${prefix}_[expr {$y / $row_height}]_[expr {$x / $site_width}]"]
+  set row_number [expr {($y - $first_row) / $row_height}]
+  set site_number [expr {($x - $first_site) / $site_width}]
+  set inst [odb::dbInst_create $block $master_of($name) "${prefix}_${row_number}_${site_number}"]
   if {$inst eq "NULL"} {
     puts "Error: row fill: could not create $name at $x $y"
     exit 1
