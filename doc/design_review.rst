@@ -768,3 +768,196 @@ fill line is longer than 10 um. The findings are below.
      - The abstract blocks Metal1 to TopMetal1 over the whole die except the
        keep-out and 3 um round each pin, and its rule checks that.
      - ``make views``
+
+Release 3.2 review
+------------------
+
+The row filler ECO was reviewed once, by a fresh reviewer who had only the
+requirements, the plan's sections Fill and Row filler cells, the stage's
+script and make rules, and the kit's rules, LEF and Liberty. Each case was
+worked on the built result of the ECO (the rows variant's final DEF, netlist
+and GDS, its report, and the filled GDS) against release 3.1's final DEF and
+GDS. Spacing was measured with KLayout on the filled GDS, with the Metal1 of
+both sides cut 0.22 um away from every row boundary as the stage does, and
+crops of 14 to 18 um were run through the kit's main deck (without its extra
+rules and density). On every crop the markers lie at the cut edges only; a
+Metal1 box drawn 0.1 um from a decap finger in one crop gave two M1.b
+markers, so the crops do catch a fault. The stage's report was reproduced
+exactly by a copy of the stage run on release 3.1's DEF.
+
+The result reviewed is the stage's first run, with the row numbers that R5
+corrected. It holds 32,425 ``sg13g2_decap_4`` and 61,653 ``sg13g2_decap_8``,
+all in the row's orientation (R0 or MX), and 6,186 ``sg13g2_fill_1`` and
+4,530 ``sg13g2_fill_2``. Global Activ is 37.16%, Metal1 with its fill
+38.76% and GatPoly with its fill 23.29%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - LVS with decaps. Each ``sg13g2_decap_4`` holds one NMOS (0.42/1.0 um,
+       gate on VDD, source, drain and bulk on VSS) and one PMOS (1.0/1.0 um,
+       gate on VSS), and ``sg13g2_decap_8`` holds two fingers of each. The
+       layout thus gains 188,156 MOS devices. The routed netlist is the same
+       file as release 3.1's (same MD5) and names no decap, so an LVS whose
+       schematic comes from it will find 94,078 cells with no counterpart.
+       In release 3.1 the omission did no harm, because fill cells hold no
+       device. In the DEF every decap and fill cell has its VDD and VSS pins
+       on the nets VDD and VSS (all 104,794 checked after reading the DEF,
+       for example ``ROWDECAP_322_2057``), but only through the special
+       nets' ``( * VDD )`` and ``( * VSS )`` wildcards.
+     - Sign-off's LVS compares each instance's pins with the DEF, which
+       holds every decap, and takes the kit's cells as right. The hand-off
+       netlists ``mauke_dct.v`` and ``mauke_dct.pg.v`` are written from the
+       DEF with every cell, and the second with the supply pins, so they hold
+       the decaps. The plan and the integration notes now say which netlist
+       is for LVS and which for timing and equivalence.
+     - sign-off's LVS and the views of run R41
+   * - R2
+     - low
+     - Leakage by corner. From the row filler report and the kit's Liberty,
+       the decaps add 0.0616 mW at typical (1.2 V, 25 C), as the plan says,
+       but 0.0154 mW at slow (1.08 V, 125 C) and 0.229 mW at fast (1.32 V,
+       -40 C). The decaps' Liberty leakage rises with voltage and not with
+       temperature (98.6, 395.6 and 1,468.6 pW for ``sg13g2_decap_4``), so
+       the slow corner is not their worst case.
+     - The integration notes give the leakage at all three corners, the fast
+       one as the worst.
+     - Liberty sums above
+   * - R3
+     - low
+     - The stage's checks. The run refused no decap place, so its spacing
+       check was never seen to refuse one. The area check cannot fail,
+       because each run is refilled to its exact width. A copy of the stage
+       on release 3.1's DEF gave the same report at 0.22 um, and at 0.24 um
+       it refused 187 places and placed 104,793 cells, so the check works.
+       Nothing measures the placed decaps afterwards.
+     - No change to the stage, whose spacing test is the one that chose the
+       places. Run R39 records the stage at 0.5 um (43,546 places refused)
+       beside this review's 0.24 um run. The placed decaps are measured by
+       sign-off's routing check and the kit's main DRC rules on the whole
+       filled die.
+     - runs R39 and R41
+   * - R4
+     - low
+     - The start database. The plan says that the stage runs after the DEF
+       is checked against run R33's SHA-256. The make rules of the ECO hold
+       no such check. They key the stage's stamp on the final database and
+       SDC only.
+     - The plan says that ``make layout`` makes the check before it runs
+       ``make rows``, and that ``make rows`` alone takes the flow's database
+       as it stands. ``make layout`` also checks the ECO's own DEF against
+       release 3.2's SHA-256.
+     - ``make layout`` in run R41
+   * - R5
+     - low
+     - Names and a start that holds decaps. The new cells are named
+       ``ROWDECAP_k_s`` and ``ROWFILL_k_s``, with k the row's y over the row
+       height. That is one more than the DEF row's number and the flow's own
+       filler names (``ROWDECAP_113_852`` sits in ``ROW_112`` where
+       ``FILLER_112_852`` was). The plan does not name the new cells. Decaps
+       are CORE SPACER cells in the kit's LEF, so a start that holds decaps
+       has them removed and placed again, and a spacer without an Activ
+       figure stops the stage.
+     - Fixed in the stage (commit f9edc6b): rows and sites count from the
+       lowest row and the rows' left edge, as the flow names its fillers
+       (``ROWDECAP_0_1804`` now takes the place of ``FILLER_0_1804``). The
+       plan names the new cells and says that a start's decaps are replaced.
+     - run R41
+   * - R6
+     - low
+     - Row ends at the keep-out. ``ROWDECAP_113_852`` (``sg13g2_decap_8``,
+       R0, x 408.96 to 412.32 um, y 427.14 um) ends its row 0.08 um west of
+       the hard placement blockage at x 412.40 um. Its NWell, drawn 0.24 um
+       beyond the cell, reaches 0.16 um into the keep-out, as the fill cell
+       there did in release 3.1. Both releases' GDS hold 237 NWell pieces
+       (0.16 um deep) and 3 pSD pieces (0.08 um deep) inside the keep-out.
+       Rows east of it start 0.23 um away. Crop DRC is clean.
+     - No change to the ECO. The integration notes give the 0.16 um by
+       which NWell, and the 0.08 um by which pSD, enter the keep-out.
+     - layer query of both GDS files inside the blockage
+   * - R7
+     - low
+     - Activ window margin. On the kit's 400 um grid the lowest 800 um window
+       is 26.98% at (400, 400) um, as the plan says. Over every position on
+       a 20 um step the lowest is 25.43% at (120, 60) um. The chip's density
+       windows are not aligned with the block.
+     - Run D10 gives the lowest window over every position (25.43%) beside
+       the deck's grid.
+     - the window scan above
+   * - R8
+     - low
+     - Spare cells in a metal-only change. 169 spare cells abut a decap, with
+       516 signal pins. For every Via1 pad position on each pin (cut centre
+       on the pin, 5 nm steps, both pad orientations, clear of the cell's
+       own other Metal1 by 0.18 um), every pin keeps positions. The nearest
+       spare pin is 0.326 um from decap Metal1. One pin, A2 of
+       ``spare_19_a22oi_1_0`` (x 1804.32 um, y 627.48 um, beside
+       ``ROWDECAP_166_3765``), loses 2 of 15,854 positions, at 0.176 um
+       against M1.b. Over all 72,060 pins of the 20,880 logic cells beside a
+       decap, 879 lose some positions (at most 12.5%) and none loses all.
+       The plan's reason does not hold as written, because a pad stands out
+       of a 0.16 um pin by up to 0.065 um, so 0.22 um from the pin leaves
+       0.155 um to the pad.
+     - The plan's reason is corrected with these figures.
+     - the pad position scan above
+   * - R9
+     - none
+     - Logic cell Metal1 beside decap fingers. The smallest distance between
+       decap Metal1 and any other Metal1 off the rails is 0.235 um, between
+       ``ROWDECAP_356_2815`` (``sg13g2_decap_4``, MX, x 1351.20 um,
+       y 1345.68 um) and the pin of ``_34012_`` (``sg13g2_and2_1``), over a
+       run of 0.53 um. The nearest routed via pad is 0.26 um away (beside
+       ``ROWDECAP_353_2098`` at x 1007.04 um, y 1334.34 um, on a pin of
+       ``_41379_``). Both keep M1.b (0.18 um) and M1.e (0.22 um). Decaps
+       keep 0.22 um from each other. The only space under 0.22 um is the
+       kit's own 0.21 um inside every ``sg13g2_decap_4``, over a 0.335 um
+       run, where M1.b applies.
+     - no change
+     - crop DRC of both places
+   * - R10
+     - none
+     - Metal1 fill beside decaps. The nearest Metal1 fill (datatype 22) to
+       any decap Metal1 is 0.42 um, exactly MFil.c, and no fill is nearer
+       than 0.42 um to any other Metal1.
+     - no change
+     - separation check on the filled GDS
+   * - R11
+     - none
+     - Supply via stacks on the rails. 6,819 of the 7,920 Via1 arrays on the
+       rails sit over a decap. Their Metal1 pads are 4.00 by 0.44 um, the
+       rail itself, so they merge with it. ``ROWDECAP_322_2057``
+       (``sg13g2_decap_8``, MX, x 987.36 um, y 1217.16 um) lies under the
+       array at x 986.97 to 990.95 um with its Metal5 to TopMetal1 vias and
+       the TopMetal1 strap. The crop x 980 to 998 um, y 1208 to 1226 um is
+       clean.
+     - no change
+     - crop DRC
+   * - R12
+     - none
+     - Row ends at macros. Rows end 10.08 to 10.45 um from the macros.
+       ``ROWDECAP_2_2612`` (``sg13g2_decap_8``, MX, x 1253.76 to
+       1257.12 um, y 7.56 um) ends its row 10.45 um from the field path's
+       level buffer. Crop DRC is clean.
+     - no change
+     - crop DRC
+   * - R13
+     - none
+     - One-site gaps. 2,233 runs are one site long, and each keeps an
+       ``sg13g2_fill_1`` (15.7% Activ), for example ``ROWFILL_101_2025`` at
+       x 972.00 um, y 381.78 um. Runs of two and three sites take
+       ``sg13g2_fill_2`` and ``sg13g2_fill_1`` with ``sg13g2_fill_2``, and
+       every run of four sites or more holds a decap. Crop DRC is clean.
+     - no change
+     - crop DRC
+
+Not checked: the 2.8 nF figure, which netlist sign-off's LVS reads, the
+whole die through the kit's deck, and the rows variant's database itself,
+which was read here through its DEF.

@@ -313,8 +313,10 @@ monitor without Activ in the keep-out leaves it there; the chip's fill step
 may add Activ fill inside the keep-out around the monitor.
 
 The block's own drawn shapes reach the keep-out's edge (cells and Metal1 to
-within 0.1 um, the TopMetal1 straps to 0.37 um), so the monitor's layout must
-keep the kit's spacing from that edge on every layer.
+within 0.1 um, the TopMetal1 straps to 0.37 um), and the cells at the rows'
+ends draw NWell 0.16 um and pSD 0.08 um into it (237 and 3 pieces, in
+release 3.1 as in 3.2; design review, R6). The monitor's layout must keep the
+kit's spacing from those shapes on every layer.
 
 Fill is redrawn after any metal-only change to the block (``make fill`` with
 the change's routed DEF and GDS), never left in place around new wires.
@@ -349,8 +351,15 @@ rows, leakage                          14.2 uA          51.3 uA        173 uA
 
 The series resistance, from the impedance at 100 MHz less the leakage
 conductance, is 3.4 ohm per ``sg13g2_decap_4`` and 1.7 ohm per
-``sg13g2_decap_8``. Liberty gives the decaps 0.062 mW of leakage at the
-typical corner, which sign-off's power counts (52.99 mW, run R39).
+``sg13g2_decap_8``. Liberty gives the decaps 0.015 mW of leakage at the slow
+corner, 0.062 mW at the typical one, which sign-off's power counts (52.99 mW,
+run R39), and 0.229 mW at the fast one, their worst, since their leakage
+follows the supply and not the temperature.
+
+For LVS at the top, take ``mauke_dct.pg.v`` (or ``mauke_dct.v``) from the
+views, which are written from the DEF and hold every decap and fill cell,
+the first with its supply pins. Each decap holds real transistors, so a
+netlist without them, such as the router's own, does not match the GDS.
 
 This is a device-level simulation without layout parasitics. It leaves out
 the n-well junction, the other cells and the wiring of the rails and the

@@ -968,9 +968,12 @@ The fill cells alone would lift global Activ to 32.6% and leave three
 keep-out windows under 25%. Decap cells in every filler site would give
 37.1%, and 26.9% in the lowest keep-out window (run D09).
 
-The row filler ECO (``make rows``, part of ``make layout``) runs on the
-flow's routed database after its DEF has been checked against run R33's
-SHA-256. It finds every filler cell by query, removes them all, and fills
+The row filler ECO (``make rows``) runs on the flow's routed database.
+``make layout`` first checks that database's DEF against run R33's SHA-256,
+and afterwards the ECO's DEF against release 3.2's; ``make rows`` alone takes
+the database as it stands. The ECO finds every filler cell (every CORE
+SPACER cell, so a start that already holds decaps has them replaced) by
+query, removes them all, and fills
 each run of their sites again, by dynamic programming over the run, with the
 arrangement that holds the most Activ. A decap cell may take a place only
 where every piece of its Metal1 between the rails keeps 0.22 um from the
@@ -979,7 +982,8 @@ of every via. That is M1.e's space for wide lines, above M1.b's 0.18 um, and
 the decap's fingers are wide. Either mirror image of the decap may be used.
 The rails are left out of the check, since the decap's rails join the row's.
 Elsewhere the widest fill cells that fit are placed. The new cells are
-connected to VDD and VSS. The stage fails unless the rows hold exactly the
+named ``ROWDECAP_row_site`` and ``ROWFILL_row_site``, with rows and sites
+counted as in the flow's own filler names, and connected to VDD and VSS. The stage fails unless the rows hold exactly the
 area they held before and the placement is legal. The flow's last stages then
 write the final database, DEF, netlist, parasitics and GDS of the flow
 variant ``rows``, and the fill stage runs on that DEF and GDS.
@@ -998,5 +1002,12 @@ own Metal1 keeps the layer above its minimum. The decaps add leakage (about
 and VSS (integration notes, section Decoupling in the rows).
 
 A later metal-only change keeps the decap cells. A spare cell's pins are
-reached by vias from Metal2, and the decaps keep 0.22 um from every
-neighbour's Metal1, so their fingers take no pin access away.
+reached by vias from Metal2, and a via pad may stand out of a 0.16 um pin by
+0.065 um, so 0.22 um from the pin alone would not keep a pad clear. In the
+result the nearest spare pin lies 0.33 um from decap Metal1, and every pin of
+every logic cell beside a decap keeps via positions (design review, R8).
+
+The routed netlist, which timing and equivalence read, leaves physical cells
+out, as before. Sign-off's LVS compares each instance's pins with the DEF,
+which holds the decaps, and the hand-off netlists written from the DEF hold
+every decap, the power-and-ground one with its supply pins.

@@ -3,8 +3,35 @@ Release notes
 
 Each release of Mauke-DCT is one commit whose layout was signed off by a
 clean ``make signoff`` run, and each earlier release can be rebuilt from its
-commit (``make release-1.0`` to ``release-3.0``). The run records are in
+commit (``make release-1.0`` to ``release-3.1``). The run records are in
 ``runs/``, and ``runs/index.rst`` lists every run.
+
+Release 3.2
+-----------
+
+Release 3.2 (signed off in run R41 at commit 8a80a59) refills the rows of
+release 3.1's routed database. Run D09 found that the rows' filler cells,
+which the plan and run D07 had said carry no Activ, hold 15.7% (fill_1) and
+21.5% (fill_2) of it, and that the library's decap cells hold 40.8% and
+42.2%. It also ran the kit's main DRC rules on every decap beside every row
+cell of the block and found nothing, against the old settings comment that
+decaps break M1.b. The row filler ECO (``make rows``) removes the 293,757
+fillers and places 32,425 decap_4, 61,653 decap_8, 6,186 fill_1 and 4,530
+fill_2 cells in their sites (run R39). The netlist is the same file, and
+sign-off's frozen check holds every cell, pin, wire and via to release 3.1's
+DEF. The fill stage runs on the result, and draws less Metal1 fill where the
+decaps' fingers now stand.
+
+Global Activ rose from 30.2% to 37.2% and the lowest keep-out window from
+21.0% to 27.0%, so AFil.g and AFil.g2 pass and their pending rows are gone
+(run D10). Timing is unchanged to the picosecond, and power rises by the
+decaps' 0.062 mW of leakage. The rows carry about 2.8 nF of decoupling
+(integration notes). The electromigration check on sign-off's grid currents
+fails at 77.6% of the DC limit, an effect of how the grid solver meshes the
+decaps' pin shapes; a grid model without them reads 43.6% (run R39).
+``make release-3.1`` rebuilds release 3.1 from commit c331f34 and checks its
+DEF and, with the write times set to zero, its filled GDS against run R38's.
+The plan review's findings are rows R1 onwards of the review table.
 
 Release 3.1
 -----------

@@ -40,7 +40,10 @@ TopMetal1  28.90%       28.90%        25 to 70%    20.32%       20.32%       30.
 TopMetal2  0.00%        0.00%         25 to 70%    0.00%        0.00%        0.00%
 =========  ===========  ============  ===========  ===========  ===========  ==========
 
-The highest Activ window is 40.42%, under the window maximum of 65%. The four
+The highest Activ window is 40.42%, under the window maximum of 65%. The
+chip's windows need not fall on the block's grid: over every position of an
+800 um window at a 20 um step the lowest Activ is 25.43%, at (120, 60) um
+(design review, R7). The four
 keep-out windows now hold 27.0 to 30.4% Activ:
 
 =============  ===========  ===========  ===================
