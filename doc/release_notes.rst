@@ -9,7 +9,7 @@ commit (``make release-1.0`` to ``release-3.1``). The run records are in
 Release 3.2
 -----------
 
-Release 3.2 (signed off in run R41 at commit 8a80a59) refills the rows of
+Release 3.2 (signed off in run R41 at commit f9edc6b) refills the rows of
 release 3.1's routed database. Run D09 found that the rows' filler cells,
 which the plan and run D07 had said carry no Activ, hold 15.7% (fill_1) and
 21.5% (fill_2) of it, and that the library's decap cells hold 40.8% and

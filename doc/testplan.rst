@@ -1010,6 +1010,16 @@ fill record                     a GDS without fill (no capacitance added)       
 abstract check                  an obstruction deleted, one in the keep-out,    ``make views`` rule, on copies
                                 an unreadable line, a pin's box changed         of the LEF outside the
                                                                                 repository
+row filler ECO                  a cell table without ``sg13g2_decap_4``; no     run R39
+                                ``sg13g2_fill_1`` for one-site runs; a 0.5 um
+                                rule (43,546 places refused)
+filler record                   a missing cell, a LEF origin or pin moved, a    run D09
+                                DEF without components, fillers without Activ
+decap trial                     a decap moved 0.10 um into ``sg13g2_and2_1``    run D09 (trial copy outside
+                                (M1.b at 0.135 um)                              the repository)
+release 3.1 rebuild             release 3.2's filled GDS in place of 3.1's      run R41
+grid model                      the strap fault in the model (``EM FAIL``)      fault ``strap_narrowed``
+decap capacitance               a cell name that the netlist lacks              ``flow/decap_cap.py`` (exit 1)
 ==============================  ==============================================  ==============================
 
 The SRAM model comparison failed on two temporary copies of the models, kept

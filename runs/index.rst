@@ -107,6 +107,21 @@ R38     clean signoff,         +0.949          0         +0.093     --         0
 D08     kit's extra DRC rules  --              --        --         --         0 extra   --           the whole filled die in 84 minutes:
                                                                                                       no marker (the first attempt found
                                                                                                       F2's fill width markers)
+D09     filler record, decap   --              --        --         --         0 main    --           filler cells hold Activ; decaps would
+        trial                                                                                         meet AFil.g and AFil.g2; decaps pass
+                                                                                                      the main rules beside every cell
+R39     row filler ECO,        +0.949          0         +0.093     --         0         745,762      94,078 decaps placed; SIGNOFF PASS on
+        working sign-off                                                                              the working build; EM 77.6% on
+                                                                                                      sign-off's currents, 43.6% on the model
+D10     density                --              --        --         --         0 main    --           Activ 37.16%, lowest window 26.98%;
+                                                                                                      AFil.g and AFil.g2 pass; TM2.c open
+R40     fill timing            +0.7225         0         +0.0781    --         --        745,762      release 3.2's fill extracted as
+                                                                                                      grounded: targets hold; 54.26 mW
+R41     clean signoff,         +0.949          0         +0.093     --         0         745,762      release 3.2: SIGNOFF PASS (commit
+        release bars, views                                                                           f9edc6b); EM on sign-off's currents
+                                                                                                      fails, on the model passes
+D11     kit's extra DRC rules  --              --        --         --         0 extra   --           the whole filled die of release 3.2
+                                                                                                      in 30 minutes: no marker
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
@@ -201,4 +216,15 @@ fill and runs the kit's density rules through sign-off's density
 configuration. R38 (``r38_release_3_1.rst``) is the signed-off run of release
 3.1, with the release bars and the views on the same build, and D08
 (``d08_extra_drc_whole_die.rst``) runs the kit's extra rules on the whole
+filled die.
+
+Release 3.2 refills the rows. D09 (``d09_row_filler.rst``) measures the
+library's fill and decap cells from the kit's GDS, works out what each choice
+of filler would give, and runs the kit's main DRC rules on every decap beside
+every row cell. R39 (``r39_row_filler_eco.rst``) records the row filler ECO,
+a sign-off run of the working build and the electromigration finding, D10
+(``d10_density.rst``) the kit's density rules on the result, and R40
+(``r40_fill_timing.rst``) its timing and power with the fill. R41
+(``r41_release_3_2.rst``) is the signed-off run of release 3.2, and D11
+(``d11_extra_drc_whole_die.rst``) runs the kit's extra rules on its whole
 filled die.

@@ -94,9 +94,13 @@ the best figure. The rest of the glitch is the carry ripple of the
 accumulators and product trees themselves, and the flops that see it. The
 only further step at that cause is to register partial sums (carry-save
 accumulators, or product trees cut in two). It was not built or measured. A
-carry-save accumulator alone doubles 416 sum flops a path, and the README
-(section Open) gives the estimate of what that costs against what it could
-save.
+carry-save accumulator alone doubles 416 sum flops a path. An estimate, not
+measured: carry-save accumulators double the 416 sum flops of each path, 832
+flops in all, about 3.3 mW at release 3.0's 3.9 uW a flop (22.54 mW over
+5,717 flops, run R33), against at most the accumulators' part of the 9.97 mW
+of glitch in window 1, about 6.8 mW at release 2.1's two thirds (12.19 of
+17.98 mW, run R30), less the glitch of the adder each accumulator still
+needs. The step could save a few mW or nothing; only a layout would tell.
 
 Not checked
 -----------

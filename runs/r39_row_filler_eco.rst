@@ -40,10 +40,17 @@ that lacks sg13g2_decap_4 it stops with ``no master or no Activ figure for
 sg13g2_decap_4``, and without sg13g2_fill_1 with ``no arrangement of the given
 cells fills the run 1212960 to 1214400 in row 56700``.
 
-The DEF of the variant has the SHA-256
+The DEF of the variant had the SHA-256
 cdf91907c0c58cc9cc5f62b8deb30b5c88236ce796435a427c8afb34f7b50429, and a second
-run wrote it byte for byte. ``make layout`` now checks it. The routed netlist
-``6_final.v`` is the flow's, byte for byte (SHA-256 cc155e00...bfdfd in both).
+run wrote it byte for byte. The review then found the new cells' row numbers
+one higher than the flow's (design review, R5). The stage now counts rows and
+sites as the flow names its fillers, so ``ROWDECAP_0_1804`` stands where
+``FILLER_0_1804`` stood, and release 3.2's DEF has the SHA-256
+236913aaf673b1a447b96656ffaa88e7493165cedcf2249e23024589b8499005, which
+``make layout`` checks. Only the names changed: the filled GDS of run R41 and
+this run's are the same layout by KLayout's comparison with properties left
+out, where the GDS keeps the instance names. The routed netlist ``6_final.v``
+is the flow's, byte for byte (SHA-256 cc155e00...bfdfd in both).
 
 .. image:: images/r39_rows.png
 

@@ -9,7 +9,7 @@ mauke_dct,hold_slack_ns,0.09284
 mauke_dct,macroblocks_per_s,277344
 mauke_dct,max_delays_ns,57.042
 mauke_dct,period_ns,7.042
-mauke_dct,power_mw,52.9316
+mauke_dct,power_mw,52.9932
 mauke_dct,setup_slack_ns,0.949413
 mauke_dct,synth_cells,36582
 mauke_dct,timed_endpoints,45758
