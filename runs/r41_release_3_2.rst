@@ -26,7 +26,7 @@ Sign-off and the project's checks
     RESET X PASS
     EM FAIL: 36 over the limit, 0 rows not matched; worst 77.6% of the DC limit at 1.49x (VSS Metal1 at 1095.09, 1455.30), at most 60%
     EM PASS: worst 43.6% of the DC limit at 1.49x (VSS Metal1 at 1023.42, 1372.14), at most 60%
-    [eqcheck] Verdict: EQUIVALENT (exit 0)
+    Verdict: EQUIVALENT (exit 0)
     GRID PATHS PASS: at 1.49x, largest pad 23.81 mA against 29.6, drop VDD 0.63% and VSS 0.80% against 2%
 
 The frozen check held the layout to release 3.1's DEF: ports, netlist,
