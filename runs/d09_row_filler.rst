@@ -278,7 +278,8 @@ Not checked
 -----------
 
 * The figures are arithmetic on the filled GDS. No swapped layout was built
-  and the kit's deck ran on none.
+  for this record and the kit's deck ran on none; the swap itself is run R39
+  and its density run D10.
 * The placer's filler step may choose other cells for a run than the greedy
   order above, so a real swap should be read with ``ROW_FILLER_AFTER``.
 * The Activ fill outside the rows is taken as unchanged. A new fill run on a
