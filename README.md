@@ -33,8 +33,8 @@ grid model passed (Open). BIST passed on the final netlist. On the same build
 `make release` ended in `SIGNOFF PASS mauke_dct: 32 passed`, and `make -j2
 views` read back the hand-off set. The kit's density rules passed but for TopMetal2 (run D10),
 and its extra rules found nothing on the whole filled die (run D11). CI
-(`.ci/run`, clean clone, empty HOME) passed at commit 003aaad in 9 minutes;
-later commits change records and documents only. `make release-3.1` rebuilds
+(`.ci/run`, clean clone, empty HOME) passed at 003aaad and again at 9863c84,
+9 minutes each; later commits change documents only. `make release-3.1` rebuilds
 release 3.1 and matched run R38's DEF and filled GDS.
 
 | target (requirements, and release 3.2) | measured | run |
