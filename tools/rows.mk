@@ -46,12 +46,15 @@ rows: $(ROWS_RESULTS)/6_final.gds
 $(ROWS_RESULTS)/6_final.def $(ROWS_RESULTS)/6_final.odb $(ROWS_RESULTS)/6_final.v: $(ROWS_RESULTS)/6_final.gds ;
 
 # GRID MODEL ROWS
-# The same rows refilled with fill cells alone, for the grid model of the electromigration check.
+# The same rows refilled with fill cells alone, for the grid model of the electromigration check. The
+# start is the signed-off routed database unless EM_MODEL_START names another; its decap cells are
+# spacers too, so they go with the fill cells.
 EM_MODEL_DIR = $(abspath $(BUILD))/checks/em-model
+EM_MODEL_START ?= $(FLOW_RESULTS)/6_final.odb
 
-$(EM_MODEL_DIR)/rows.def: $(FLOW_RESULTS)/6_final.odb flow/row_fill.tcl $(ROW_CELLS)
+$(EM_MODEL_DIR)/rows.def: $(EM_MODEL_START) flow/row_fill.tcl $(ROW_CELLS)
 	mkdir -p $(EM_MODEL_DIR)
-	ROW_FILL_START=$(FLOW_RESULTS)/6_final.odb ROW_FILL_OUT=$(EM_MODEL_DIR)/rows.odb \
+	ROW_FILL_START=$(EM_MODEL_START) ROW_FILL_OUT=$(EM_MODEL_DIR)/rows.odb \
 	ROW_FILL_REPORT=$(EM_MODEL_DIR)/rows.tsv ROW_FILL_CELLS=$(ROW_CELLS) ROW_FILL_SPACE=$(ROW_FILL_SPACE) \
 	ROW_FILL_FILLS="$(ROW_FILL_FILLS)" ROW_FILL_DECAPS="" \
 	    $(LAYPNR) -exit -no_init -threads $(ROWS_THREADS) flow/row_fill.tcl > $(EM_MODEL_DIR)/rows.log 2>&1 \
