@@ -10,10 +10,16 @@ JOBS ?= 8
 all: synth place
 
 # LAYOUT
-# The flow's own results are release 3.0's respin from the RTL. Release 3.2 refills the rows of that
-# routed database (make rows, in tools/rows.mk), so the signed-off layout, its netlist and its GDS are
-# the row filler ECO's results. Releases 1.0 to 3.1 are rebuilt from their commits below.
-FINAL_RESULTS = $(ROWS_RESULTS)
+# Release 3.3 is release 3.2's routed database, rebuilt from its commit (make release-3.2), with the clock
+# gates' test enable moved from scan_en or test_mode to scan_en in metal (make test-enable, in
+# tools/eco.mk). The signed-off layout, its netlist and its GDS are that ECO's results. The flow of this
+# checkout runs on the new RTL's synthesis and serves the placed checks of CI. Releases 1.0 to 3.2 are
+# rebuilt from their commits below.
+FINAL_RESULTS = $(TEST_ENABLE_RESULTS)
+R32_DIR = $(abspath $(BUILD))/release-3.2
+R32_BASE = $(R32_DIR)/build/flow/results/ihp-sg13g2/mauke_dct/base
+R32_RESULTS = $(R32_DIR)/build/rows/flow/results/ihp-sg13g2/mauke_dct/rows
+EM_MODEL_START = $(TEST_ENABLE_RESULTS)/6_final.odb
 FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
 FILL_DIR = $(abspath $(BUILD))/fill
 FILLED_GDS = $(FILL_DIR)/mauke_dct.gds
@@ -21,6 +27,7 @@ FILLED_GDS = $(FILL_DIR)/mauke_dct.gds
 # TOOL RULES
 include tools/tools.mk
 include tools/pnr.mk
+include tools/eco.mk
 include tools/rows.mk
 include tools/views.mk
 
@@ -170,6 +177,27 @@ release-3.1:
 	[ "$$(cut -d' ' -f1 $(R31_DIR)/gds_digest.txt)" = "$(RELEASE_3_1_GDS_DIGEST)" ] \
 	    || { echo "release-3.1: filled GDS differs from run R38's"; exit 1; }
 
+# RELEASE 3.2
+# Release 3.2 is release 3.0's routed database with its rows refilled. Its own Makefile rebuilds release
+# 3.0 from the RTL and runs the row filler ECO, and both DEFs are held by their SHA-256. The fill is not
+# needed here, since release 3.3 draws its own on the ECO's GDS.
+RELEASE_3_2 = d66ad5b
+ROWS_DEF_SHA256 = 236913aaf673b1a447b96656ffaa88e7493165cedcf2249e23024589b8499005
+
+.PHONY: release-3.2
+release-3.2:
+	@git cat-file -e $(RELEASE_3_2)^{commit} 2> /dev/null || { echo "release-3.2: commit $(RELEASE_3_2) is not in this clone's history"; exit 1; }
+	@if [ "$$(cat $(R32_DIR)/src/.commit 2> /dev/null)" != "$$(git rev-parse $(RELEASE_3_2))" ]; then \
+	    rm -rf $(R32_DIR)/src && mkdir -p $(R32_DIR)/src && \
+	    git archive $(RELEASE_3_2) | tar -x -C $(R32_DIR)/src && git rev-parse $(RELEASE_3_2) > $(R32_DIR)/src/.commit; \
+	fi
+	@if echo "$(ROWS_DEF_SHA256)  $(R32_RESULTS)/6_final.def" | sha256sum --check --status 2> /dev/null \
+	    && [ -f $(R32_RESULTS)/6_final.odb ]; then echo "release-3.2: layout of $(RELEASE_3_2) already built"; else \
+	    $(MAKE) -C $(R32_DIR)/src BUILD=$(R32_DIR)/build finish && \
+	    echo "$(RELEASE_3_0_DEF_SHA256)  $(R32_BASE)/6_final.def" | sha256sum --check && \
+	    $(MAKE) -C $(R32_DIR)/src BUILD=$(R32_DIR)/build rows; fi
+	echo "$(ROWS_DEF_SHA256)  $(R32_RESULTS)/6_final.def" | sha256sum --check
+
 # FILL
 # The kit's fill generators run on a scratch copy of the routed GDS that marks where fill may not go,
 # one generator per process, each with its own temporary folder because the kit's cell library writes
@@ -185,15 +213,10 @@ FILL_SOURCE_DEF ?= $(FINAL_RESULTS)/6_final.def
 FILL_SOURCE_GDS ?= $(FINAL_RESULTS)/6_final.gds
 fill_step = $(FILL_PYTHON) flow/fill.py $(1) --gds $(FILL_SOURCE_GDS) --objects $(FILL_DIR)/objects.txt
 
-# The flow's routed layout is release 3.0's, held by its DEF's SHA-256 before the rows are refilled, and
-# the row filler ECO's DEF is release 3.2's (run R39) before fill is drawn.
-ROWS_DEF_SHA256 = 236913aaf673b1a447b96656ffaa88e7493165cedcf2249e23024589b8499005
-
+# The test enable ECO starts from release 3.2's routed database, held by its DEF's SHA-256.
 .PHONY: layout fill equiv-final
-layout: finish
-	echo "$(RELEASE_3_0_DEF_SHA256)  $(FLOW_RESULTS)/6_final.def" | sha256sum --check
-	$(MAKE) rows
-	echo "$(ROWS_DEF_SHA256)  $(ROWS_RESULTS)/6_final.def" | sha256sum --check
+layout: release-3.2
+	$(MAKE) test-enable
 	$(MAKE) fill
 
 fill: $(FILLED_GDS)
@@ -231,9 +254,9 @@ equiv-final:
 # with other cells in the filler sites of a routed DEF. ROW_FILLER_AFTER adds a DEF whose fillers were
 # swapped; it must hold the same other components. By default the start is release 3.1 (make
 # release-3.1 builds its filled GDS) and the swap is the row filler ECO's.
-ROW_FILLER_DEF ?= $(FLOW_RESULTS)/6_final.def
+ROW_FILLER_DEF ?= $(R32_BASE)/6_final.def
 ROW_FILLER_GDS ?= $(R31_GDS)
-ROW_FILLER_AFTER ?= $(ROWS_RESULTS)/6_final.def
+ROW_FILLER_AFTER ?= $(R32_RESULTS)/6_final.def
 ROW_FILLER_DIR = $(abspath $(BUILD))/row-filler
 CELL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
@@ -406,7 +429,7 @@ extra-drc:
 # own, through the kit's main DRC rules without density, and the markers mapped back to each pair.
 # The runner exits with 1 on any marker, so the recipe goes on and the table step judges its log.
 # --density_thr sets the threads of every table, not only of density, so it is held at one.
-DECAP_TRIAL_DEF ?= $(FLOW_RESULTS)/6_final.def
+DECAP_TRIAL_DEF ?= $(R32_BASE)/6_final.def
 DECAP_TRIAL_DIR = $(abspath $(BUILD))/decap-trial
 KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 
@@ -738,7 +761,7 @@ ROW_IMAGE = runs/images/r39_rows.png
 
 .PHONY: row-image
 row-image:
-	$(FILL_PYTHON) flow/row_image.py --before $(FLOW_RESULTS)/6_final.gds --after $(ROWS_RESULTS)/6_final.gds \
+	$(FILL_PYTHON) flow/row_image.py --before $(R32_BASE)/6_final.gds --after $(R32_RESULTS)/6_final.gds \
 	    --out $(ROW_IMAGE)
 	rm -f $(ROW_IMAGE).before.png $(ROW_IMAGE).after.png
 

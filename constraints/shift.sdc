@@ -6,7 +6,7 @@ create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 # MODE
 # scan_en is left free, so that its own paths to the SCE pin of every scan flop are timed at the
 # tester's period, together with the capture (D) and shift (SCD) paths.
-# Clock gates are open, and the resets come straight from their ports.
+# The resets come straight from their ports.
 set_case_analysis 1 [get_ports test_mode]
 # The chip's test controller holds the core reset off during shift.
 set_case_analysis 1 [get_ports rst_n]
@@ -19,7 +19,7 @@ source [file join [file dirname [info script]] common.sdc]
 # The SCAN AND TEST budget counts scan_en from clk alone, which makes its paths to the ring_clk flops of
 # chain 7 a bounded crossing without a hold check. The same budget against ring_clk times them for setup
 # and hold. Each budget also reaches the other clock's flops, as a crossing within the one-period bound.
-# The clock gates' test enable is scan_en or test_mode, so it is held high here and scan_en reaches no gate.
+# The clock gates' test enable is scan_en alone, so the same budgets time it to every gate's SCE pin.
 set_input_delay {*}$ring_outside -max 20.0 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_outside -min 0.0 -add_delay [get_ports scan_en]
 

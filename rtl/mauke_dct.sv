@@ -58,7 +58,9 @@ module mauke_dct
     .rst_n(ring_domain_rst_n)
   );
 
-  assign test_en = scan_en | test_mode;
+  // The clock gates open for shift alone, so that in capture each follows its own enable and the
+  // enable logic is tested through the registers it gates.
+  assign test_en = scan_en;
 
   // Scan chains are stitched into the netlist later.
   assign scan_out = 8'd0;

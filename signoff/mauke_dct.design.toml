@@ -2,27 +2,24 @@ include = "signoff/mauke_dct.limits.toml"
 design = "design.json"
 
 [vars]
-layout = "build/rows/flow/results/ihp-sg13g2/mauke_dct/rows/6_final.def"
+layout = "build/test-enable/flow/results/ihp-sg13g2/mauke_dct/test_enable/6_final.def"
 layout_gds = "build/fill/mauke_dct.gds"
-release_3_1 = "build/flow/results/ihp-sg13g2/mauke_dct/base/6_final.def"
+release_3_2 = "build/release-3.2/build/rows/flow/results/ihp-sg13g2/mauke_dct/rows/6_final.def"
 
 [files]
 synth = "build/synth/mauke_dct.v"
 def = "$layout"
 gds = "$layout_gds"
 
-# ROW FILLER ECO
-# Release 3.2 is release 3.1's routed database (run R33's DEF, held by its SHA-256 in the layout step)
-# with the rows' filler cells swapped for decap and wider fill cells in the same sites. Every other cell,
-# net, wire, via and pin stays. The frozen check leaves fill and decap cells out of its placement and
-# netlist comparisons, and fails on except names that match no change, so the swapped cells need no
-# except entry.
+# TEST ENABLE ECO
+# Release 3.3 is release 3.2's routed database with one input of the clock gates' test enable OR moved
+# from test_mode to the scan_en net of its other input, and the two nets routed again on Metal2 and
+# Metal3. Every cell keeps its master, place and orientation. The layers above Metal4 stay as they were.
 [frozen]
-start = "$release_3_1"
-keep = ["ports", "netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1",
-          "TopVia2", "TopMetal2"]
-reason = "a placement ECO on the rows' filler cells alone: the fillers go, and decap and fill cells take their sites"
+start = "$release_3_2"
+keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only ECO that gives the clock gates scan_en alone as their test enable"
 
 # SUPPLY PADS
 # Centres of the ten TopMetal1 pads. The floorplan sets them from the die width, so they move with the
@@ -74,6 +71,18 @@ sdc = ["constraints/bist.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# AT-SPEED CAPTURE
+# The launch and capture pulses come one core period apart, with the function's uncertainty.
+[[timing.clock]]
+name = ["clk"]
+modes = ["capture"]
+period_ns = 7.042
+uncertainty_ns = [0.05, 0.21]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -120,17 +129,17 @@ reason = "changes only when BIST done rises and is held while it is high; the ri
 # planted fault.
 [[fault]]
 name = "scan_enable_tied"
-build = "python3 tests/faults/plant.py scan-enable build/rows/flow/results/ihp-sg13g2/mauke_dct/rows/6_final.v"
+build = "python3 tests/faults/plant.py scan-enable build/test-enable/flow/results/ihp-sg13g2/mauke_dct/test_enable/6_final.v"
 command = "make scan-shift"
 says = "SCAN SHIFT FAIL"
-needs = ["build/rows/flow/results/ihp-sg13g2/mauke_dct/rows/6_final.v"]
+needs = ["build/test-enable/flow/results/ihp-sg13g2/mauke_dct/test_enable/6_final.v"]
 
 [[fault]]
 name = "reset_dropped"
-build = "python3 tests/faults/plant.py reset-pin build/rows/flow/results/ihp-sg13g2/mauke_dct/rows/6_final.v"
+build = "python3 tests/faults/plant.py reset-pin build/test-enable/flow/results/ihp-sg13g2/mauke_dct/test_enable/6_final.v"
 command = "make reset-x"
 says = "RESET X FAIL"
-needs = ["build/rows/flow/results/ihp-sg13g2/mauke_dct/rows/6_final.v"]
+needs = ["build/test-enable/flow/results/ihp-sg13g2/mauke_dct/test_enable/6_final.v"]
 
 # The grid fault needs the currents of a sign-off run on the same layout, so it is planted only in the
 # release run that follows make signoff. It narrows a strap in the grid model of make em-model, whose
