@@ -213,9 +213,10 @@ FILL_SOURCE_DEF ?= $(FINAL_RESULTS)/6_final.def
 FILL_SOURCE_GDS ?= $(FINAL_RESULTS)/6_final.gds
 fill_step = $(FILL_PYTHON) flow/fill.py $(1) --gds $(FILL_SOURCE_GDS) --objects $(FILL_DIR)/objects.txt
 
-# The test enable ECO starts from release 3.2's routed database, held by its DEF's SHA-256.
+# The test enable ECO starts from release 3.2's routed database, held by its DEF's SHA-256. Sign-off's
+# equivalence check takes this checkout's synthesis of the new RTL.
 .PHONY: layout fill equiv-final
-layout: release-3.2
+layout: release-3.2 synth
 	$(MAKE) test-enable
 	$(MAKE) fill
 
