@@ -459,7 +459,7 @@ release:
 # measured in func.
 TIMING_RECORD ?= $(BUILD)/timing-record
 TIMING_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
-TIMING_MODES = func bist shift
+TIMING_MODES = func bist shift capture
 TIMING_THREADS = 4
 TIMING_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 TIMING_SESSION = openroad -no_splash -no_init -threads $(TIMING_THREADS) -exit
