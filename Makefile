@@ -412,7 +412,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	$(MAKE) -k scan-shift reset-x check-em em-model equiv-final power-breakdown exception-record grid-paths
+	$(MAKE) -k scan-shift reset-x check-em em-model equiv-final mask-xor power-breakdown exception-record grid-paths
 
 # KIT'S EXTRA DRC RULES
 # The whole die runs through sign-off's own configuration (signoff/mauke_dct_whole_die.toml, --only drc).
@@ -447,6 +447,24 @@ decap-trial:
 	$(FILL_PYTHON) flow/decap_trial.py table --tests $(DECAP_TRIAL_DIR)/decap_trial_tests.json \
 	    --report $(DECAP_TRIAL_DIR)/drc/decap_trial_decap_trial_full.lyrdb --drc-log $(DECAP_TRIAL_DIR)/drc.log \
 	    --result $(DECAP_TRIAL_DIR)/decap_trial_result.tsv --summary $(DECAP_TRIAL_DIR)/decap_trial_summary.txt
+
+# MASK COMPARISON
+# Release 3.3 may change metal and vias only. Every layer of the ECO's GDS is compared with release 3.2's
+# by XOR, and any difference on a front-end layer or the contacts fails. The planted run compares the
+# ECO's GDS with a copy that has one Activ square more, and passes only if that fails.
+MASK_BEFORE ?= $(R32_RESULTS)/6_final.gds
+MASK_AFTER ?= $(FINAL_RESULTS)/6_final.gds
+MASK_DIR = $(BUILD)/checks/masks
+
+.PHONY: mask-xor mask-xor-planted
+mask-xor:
+	$(FILL_PYTHON) flow/mask_xor.py $(MASK_BEFORE) $(MASK_AFTER) --jobs 4 --out $(MASK_DIR)/mask_xor.txt
+
+mask-xor-planted:
+	$(FILL_PYTHON) flow/mask_xor.py $(MASK_AFTER) $(MASK_AFTER) --jobs 4 --planted-base $(MASK_DIR)/planted.gds \
+	    --out $(MASK_DIR)/planted.txt; [ $$? -eq 1 ]
+	grep -E '^1/0 +Activ.drawing +base +1 .* differs$$' $(MASK_DIR)/planted.txt
+	grep -c ' differs$$' $(MASK_DIR)/planted.txt | grep -qx 1
 
 # RELEASE
 # The release bars, on the layout and the currents of the last make signoff.
