@@ -213,11 +213,14 @@ FILL_SOURCE_DEF ?= $(FINAL_RESULTS)/6_final.def
 FILL_SOURCE_GDS ?= $(FINAL_RESULTS)/6_final.gds
 fill_step = $(FILL_PYTHON) flow/fill.py $(1) --gds $(FILL_SOURCE_GDS) --objects $(FILL_DIR)/objects.txt
 
-# The test enable ECO starts from release 3.2's routed database, held by its DEF's SHA-256. Sign-off's
-# equivalence check takes this checkout's synthesis of the new RTL.
+# The test enable ECO starts from release 3.2's routed database, held by its DEF's SHA-256, and its own
+# DEF is held to the first run's (R46). Sign-off's equivalence check takes this checkout's synthesis of
+# the new RTL.
+TEST_ENABLE_DEF_SHA256 = ec212e452891d762934ec306b70f73bd3412762abe95e8ab56c74f287012c6ce
 .PHONY: layout fill equiv-final
 layout: release-3.2 synth
 	$(MAKE) test-enable
+	echo "$(TEST_ENABLE_DEF_SHA256)  $(TEST_ENABLE_RESULTS)/6_final.def" | sha256sum --check
 	$(MAKE) fill
 
 fill: $(FILLED_GDS)
