@@ -631,6 +631,52 @@ exception-faults:
 	    >> $(EXCEPTION_FAULTS)/tighter_bound/shift.sdc,\
 	    common.sdc:28: sample .* does not show max_delay 50.0)
 
+# TEST ENABLE RECORD
+# The clock gates' test enable on the routed layout: the cell that makes it from scan_en and test_mode, its
+# tree to the SCE pins, every gate's sinks and enable cone, the other loads of test_mode, and the
+# connection that gives the gates scan_en alone. OpenROAD cannot read the router's own database (a newer
+# schema), so the routed DEF beside it is read, with the LEFs and the slow corner's Liberty. A database
+# that OpenROAD wrote, such as the hand-off view, can be given instead.
+TEST_ENABLE_LAYOUT ?= $(ROWS_RESULTS)/6_final.def
+TEST_ENABLE_RECORD ?= $(BUILD)/test-enable-record
+TEST_ENABLE_CORNER = slow_1p08V_125C
+TEST_ENABLE_THREADS = 4
+
+.PHONY: test-enable-record test-enable-faults
+test-enable-record:
+	@test -f $(TEST_ENABLE_LAYOUT) || { echo "test-enable-record: no layout $(TEST_ENABLE_LAYOUT)"; exit 1; }
+	rm -rf $(TEST_ENABLE_RECORD)
+	mkdir -p $(TEST_ENABLE_RECORD)
+	TEST_ENABLE_LEFS="$(FLOORPLAN_LEFS)" TEST_ENABLE_LIBS="$(call corner_libs,$(TEST_ENABLE_CORNER))" \
+	    TEST_ENABLE_LAYOUT=$(TEST_ENABLE_LAYOUT) TEST_ENABLE_OUT=$(TEST_ENABLE_RECORD) \
+	    openroad -no_splash -no_init -threads $(TEST_ENABLE_THREADS) -exit flow/test_enable_record.tcl \
+	    > $(TEST_ENABLE_RECORD)/record.log 2>&1 \
+	    || { grep -E '^(Error|test enable)' $(TEST_ENABLE_RECORD)/record.log || tail -20 $(TEST_ENABLE_RECORD)/record.log; exit 1; }
+	grep '^test enable' $(TEST_ENABLE_RECORD)/record.log
+	$(PYTHON) flow/test_enable_table.py $(TEST_ENABLE_RECORD) --layout $(TEST_ENABLE_LAYOUT) > $(TEST_ENABLE_RECORD)/report.txt
+
+# Two planted faults in copies of the routed DEF, each of which must stop the record with its own message.
+# The first cuts one gate's SCE from its net, the second moves it to the first tie-low net.
+TEST_ENABLE_FAULTS = $(BUILD)/test-enable-faults
+TEST_ENABLE_FAULT_GATE = u_frame.u_cg.u_cell
+TEST_ENABLE_CUT = 's/ ( $(TEST_ENABLE_FAULT_GATE) SCE )//'
+TEST_ENABLE_TIE = '0,/^\( *- [^ ]*tielo[^ ]*\) (/s//\1 ( $(TEST_ENABLE_FAULT_GATE) SCE ) (/'
+
+define test_enable_fault
+	rm -rf $(TEST_ENABLE_FAULTS)/$(1)
+	mkdir -p $(TEST_ENABLE_FAULTS)/$(1)
+	sed $(2) $(TEST_ENABLE_LAYOUT) > $(TEST_ENABLE_FAULTS)/$(1)/layout.def
+	! cmp -s $(TEST_ENABLE_LAYOUT) $(TEST_ENABLE_FAULTS)/$(1)/layout.def
+	! $(MAKE) --no-print-directory test-enable-record TEST_ENABLE_LAYOUT=$(TEST_ENABLE_FAULTS)/$(1)/layout.def \
+	    TEST_ENABLE_RECORD=$(TEST_ENABLE_FAULTS)/$(1)/record
+	grep -q '$(3)' $(TEST_ENABLE_FAULTS)/$(1)/record/record.log
+
+endef
+
+test-enable-faults:
+	$(call test_enable_fault,cut,-e $(TEST_ENABLE_CUT),$(TEST_ENABLE_FAULT_GATE): SCE is not connected)
+	$(call test_enable_fault,tie,-e $(TEST_ENABLE_CUT) -e $(TEST_ENABLE_TIE),$(TEST_ENABLE_FAULT_GATE) SCE from .*tielo)
+
 # POWER BREAKDOWN
 # The workload's power from the last sign-off run, by group and unit, beside release 2.1's (run R28,
 # runs/r28_power_groups.csv written by flow/power_breakdown.py --csv from that run's folder).
