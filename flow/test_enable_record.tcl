@@ -280,6 +280,22 @@ foreach gate $gates {
     error "clock gate [$gate getName] is reached from neither clock port"
   }
 }
+foreach clock {clk ring_clk} {
+  set free 0
+  set gated 0
+  set clock_gates 0
+  foreach {inst root} [array get clock_of] {
+    if {$root ne $clock || [string match *dbITerm* $inst]} continue
+    if {[kind $inst] eq "gate"} {
+      incr clock_gates
+    } elseif {$gate_above($inst) eq ""} {
+      incr free
+    } else {
+      incr gated
+    }
+  }
+  puts "test enable: $clock clocks [expr {$free + $gated}] registers and $clock_gates clock gates, $gated registers behind the gates"
+}
 
 proc sink_list {gate kind} {
   return [expr {[info exists ::sinks($gate,$kind)] ? $::sinks($gate,$kind) : {}}]
