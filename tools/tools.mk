@@ -46,42 +46,49 @@ $(SYNTH_DIR)/$(TOP).v: $(call content_stamp,synth)
 # EQUIVALENCE
 # The checker refuses inputs in its working folder and paths through links, so it runs in the real
 # folder with every input one level below. Set EQ_SCAN=1 for a netlist with stitched chains: scan_en
-# is then held low and scan_out is taken off both designs.
+# is then held low and scan_out is taken off both designs. EQ_CONSTANTS replaces the held inputs, as the
+# checker's map (empty holds none). EQ_REF names a netlist to prove against in place of the RTL, and
+# both then keep their scan ports. The RTL's reference is written all the same, for its list of boxes.
 EQ_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
-EQ_STAGES ?= $(SYNTH_DIR)/stages
+EQ_REF ?=
+EQ_STAGES ?= $(if $(EQ_REF),,$(SYNTH_DIR)/stages)
 EQ_SCAN ?= 0
-EQ_DIR := $(BUILD)/eqcheck
-EQ_REMOVE := $(if $(filter 1,$(EQ_SCAN)),--remove-port scan_out)
+EQ_CONSTANTS ?= $(if $(filter 1,$(EQ_SCAN)),{scan_en: 0})
+EQ_DIR ?= $(BUILD)/eqcheck
+EQ_STRIP_SCAN := $(if $(EQ_REF),,$(filter 1,$(EQ_SCAN)))
+EQ_REMOVE := $(if $(EQ_STRIP_SCAN),--remove-port scan_out)
+EQ_GOLDEN := $(if $(EQ_REF),in/golden.v,in/ref.v)
 EQ_LIBS := $(CELL_LIB) $(MACRO_LIBS)
 comma := ,
 EQ_LIB_LIST := $(subst ' ','$(comma) ',$(patsubst %,'%',$(EQ_LIBS)))
 
 .PHONY: equiv
-equiv: $(EQ_NETLIST)
+equiv: $(EQ_NETLIST) $(EQ_REF)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) $(EQ_REMOVE) \
 	    -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt $(RTL_SOURCES)
-ifeq ($(EQ_SCAN),1)
+ifneq ($(EQ_STRIP_SCAN),)
 	perl -0pe 's/(module\s+$(TOP)\s*\([^;]*?)\s*,\s*scan_out\b/$$1/; s/\boutput\s+\[7:0\]\s+scan_out\s*;/wire [7:0] scan_out;/' \
 	    $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
 else
 	cp $(EQ_NETLIST) $(EQ_DIR)/in/net.v
 endif
-	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
+	$(if $(EQ_REF),cp $(EQ_REF) $(EQ_DIR)/$(EQ_GOLDEN))
+	$(if $(EQ_STAGES),cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages)
 	{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['$(EQ_GOLDEN)', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(TOP)'"; \
 	  echo "verilog_design2_top: '$(TOP)'"; \
 	  echo "liberty_files: [$(EQ_LIB_LIST)]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
-	  echo "coarse_cells: true"; \
+	  $(if $(EQ_REF),,echo "coarse_cells: true";) \
 	  echo "clock: ['clk', 'ring_clk']"; \
 	  echo "control_rule: off"; \
-	  $(if $(filter 1,$(EQ_SCAN)),echo "constants: {scan_en: 0}";) \
-	  echo "hints: ['in/stages']"; \
+	  $(if $(EQ_CONSTANTS),echo "constants: $(EQ_CONSTANTS)";) \
+	  $(if $(EQ_STAGES),echo "hints: ['in/stages']";) \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 3600"; \
 	  echo "report_json: eqcheck.json"; \
