@@ -250,8 +250,32 @@ $(FILLED_GDS): $(FILL_DIR)/objects.txt
 	    $(foreach layer,$(FILL_GAP_LAYERS),$(FILL_DIR)/gap_$(layer).gds) --record $(FILL_DIR)/fill.json --out $(FILL_DIR)/merged.gds
 	mv $(FILL_DIR)/merged.gds $@
 
-equiv-final:
-	$(MAKE) equiv EQ_NETLIST=$(FINAL_NETLIST) EQ_SCAN=1
+# ROUTED NETLIST EQUIVALENCE
+# The routed netlist against the new RTL in function and in capture (test_mode high, scan_en low). scan_en
+# is held low in both, because the RTL has no scan muxes and with scan_en free every register would differ
+# by construction. Its reach into the gates is covered by equiv-release-3.2 and by scan-shift.
+EQ_FINAL_DIR = $(BUILD)/equiv-final
+
+.PHONY: equiv-final-function equiv-final-capture equiv-release-3.2
+equiv-final: equiv-final-function equiv-final-capture
+
+equiv-final-function:
+	$(MAKE) equiv EQ_NETLIST=$(FINAL_NETLIST) EQ_SCAN=1 EQ_CONSTANTS='{scan_en: 0, test_mode: 0}' \
+	    EQ_DIR=$(EQ_FINAL_DIR)/function
+
+equiv-final-capture:
+	$(MAKE) equiv EQ_NETLIST=$(FINAL_NETLIST) EQ_SCAN=1 EQ_CONSTANTS='{scan_en: 0, test_mode: 1}' \
+	    EQ_DIR=$(EQ_FINAL_DIR)/capture
+
+# The routed netlist against release 3.2's (make release-3.2 builds it), with the chains, scan_in and
+# scan_out compared and scan_en free. test_mode is held low, since with it high release 3.2's clock gates
+# stay open whatever scan_en does, and the checker must then report a difference at the gates:
+#   make equiv EQ_NETLIST=$(FINAL_NETLIST) EQ_REF=$(R32_NETLIST) EQ_CONSTANTS='{test_mode: 1}'
+R32_NETLIST ?= $(R32_RESULTS)/6_final.v
+
+equiv-release-3.2:
+	$(MAKE) equiv EQ_NETLIST=$(FINAL_NETLIST) EQ_REF=$(R32_NETLIST) EQ_CONSTANTS='{test_mode: 0}' \
+	    EQ_DIR=$(EQ_FINAL_DIR)/release-3.2
 
 # FILLER RECORD
 # Activ and GatPoly of the library's fill and decap cells, and what the filled GDS's density would be
