@@ -399,6 +399,25 @@ em-model: $(EM_MODEL_DIR)/rows.def
 	    > $(EM_MODEL_DIR)/signoff.log 2>&1; status=$$?; tail -3 $(EM_MODEL_DIR)/signoff.log; exit $$status
 	$(MAKE) --no-print-directory check-em EM_DIR=$(EM_MODEL_DIR)/em EM_IR_DIR=$(EM_MODEL_OUT)/ir EM_DEF=$(EM_MODEL_DIR)/rows.def
 
+# ELECTROMIGRATION EVIDENCE
+# The worst segment of the check on sign-off's currents, every resistor of sign-off's network within 5 um
+# of it along the rail, the cells and decap pin rectangles there, and the same place in the grid model's
+# network. It reads the outputs of a sign-off run and of make em-model and changes neither.
+EVIDENCE_IR_DIR ?= $(EM_IR_DIR)
+EVIDENCE_DEF ?= $(EM_DEF)
+EVIDENCE_MODEL_DIR ?= $(EM_MODEL_DIR)
+EVIDENCE_POWER ?= $(SIGNOFF_OUT)/power/instances.tsv
+EVIDENCE_DIR = $(BUILD)/checks/em-evidence
+
+.PHONY: em-evidence
+em-evidence:
+	@mkdir -p $(EVIDENCE_DIR)
+	$(PYTHON) flow/em_network.py --ir $(EVIDENCE_IR_DIR) --def $(EVIDENCE_DEF) --model $(EVIDENCE_MODEL_DIR) \
+	    --power $(EVIDENCE_POWER) --tech-lef $(PLATFORM_LEF)/sg13g2_tech.lef \
+	    --cell-lef $(filter-out %_tech.lef,$(FLOORPLAN_LEFS)) --scale $(GRID_SCALE) --fraction $(GRID_EM_LIMIT) \
+	    > $(EVIDENCE_DIR)/network.txt || { cat $(EVIDENCE_DIR)/network.txt; exit 1; }
+	cat $(EVIDENCE_DIR)/network.txt
+
 # GRID CURRENTS
 # Pad and macro currents, the static drop per rail, the straps that feed each macro, the worst element
 # per layer and the sideways current by layer at the grid basis, from the last sign-off run's grid

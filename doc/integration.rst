@@ -226,61 +226,94 @@ VDD and VSS each enter at five TopMetal1 pads, 4 x 10 um, three on the north
 edge and two on the south edge. The chip's TopMetal2 taps must land on them.
 The block's grid reaches no higher than TopMetal1, and sign-off's static IR
 analysis feeds the grid at these pads alone, at the power of the testbench's
-workload run (52.93 mW at the typical corner in run R33, the peak workload).
-That run has no cell delays. With delays the block draws 16.3% more (run
-R34, the larger of two windows), and release 3.1's fill adds up to 2.5% (run
-R36), so the grid is judged at 1.25 times peak times 1.163 times 1.025, 1.49
-times peak (run R38). The grid is linear, so every drop and current at that
-power is 1.49 times the figure at peak.
+workload run (52.99 mW at the typical corner in run R41, the peak workload of
+release 3.2, of which 0.062 mW is the decaps' leakage). That run has no cell
+delays. With delays the block draws 16.3% more (run R34, the larger of two
+windows), and the fill adds up to 2.5% (run R36), so the grid is judged at
+1.25 times peak times 1.163 times 1.025, 1.49 times peak (run R38). The grid
+is linear, so every drop and current at that power is 1.49 times the figure
+at peak. The figures below are those of run R41, release 3.2's sign-off
+build.
 
 =====  =================  ===========  ================  ===========
 net    pad centre (um)    peak (mA)    1.49x peak (mA)   drop below
                                                          the pad (mV)
 =====  =================  ===========  ================  ===========
-VDD    328.96, 1510.78    7.46         11.11             2.18
-VDD    988.96, 1510.78    6.53         9.73              0.85
-VDD    1648.96, 1510.78   7.34         10.94             2.99
+VDD    328.96, 1510.78    7.39         11.01             2.16
+VDD    988.96, 1510.78    6.70         9.99              1.11
+VDD    1648.96, 1510.78   7.30         10.88             2.98
 VDD    328.96, 5.00       14.40        21.46             0.94
-VDD    1288.96, 5.00      8.38         12.49             3.94
-VSS    298.96, 1510.78    5.46         8.14              2.32
-VSS    958.96, 1510.78    15.81        23.55             0.77
-VSS    1618.96, 1510.78   7.00         10.43             3.25
-VSS    298.96, 5.00       7.22         10.75             3.01
-VSS    1318.96, 5.00      8.63         12.85             5.53
+VDD    1288.96, 5.00      8.31         12.38             3.78
+VSS    298.96, 1510.78    5.46         8.13              2.31
+VSS    958.96, 1510.78    15.98        23.81             0.67
+VSS    1618.96, 1510.78   6.84         10.19             3.17
+VSS    298.96, 5.00       7.26         10.82             3.02
+VSS    1318.96, 5.00      8.50         12.67             5.57
 =====  =================  ===========  ================  ===========
 
 The drop below a pad is that of the nearest cell terminal, at peak power.
-The VSS bar of release 2.1, which release 3.0 keeps, feeds the frame
+The VSS bar of release 2.1, which later releases keep, feeds the frame
 transpose macro and the VSS straps north of the keep-out from the north VSS
 pad at 1/2, which carries 36% of the rail. The chip's tap and ring at that
-pad must take 23.55 mA at 1.49 times peak, and its IR and electromigration
+pad must take 23.81 mA at 1.49 times peak, and its IR and electromigration
 check should use the pad currents above rather than an even share.
 
-=====  ===================  ===================  ====================================
+=====  ===================  ===================  ========================================
 net    worst drop, peak     worst drop, 1.49x    place
-=====  ===================  ===================  ====================================
-VDD    5.10 mV (0.42%)      7.60 mV (0.63%)      ``clkbuf_0__00603_`` (1191.60, 513.57)
-VSS    6.53 mV (0.54%)      9.74 mV (0.81%)      ``_48248_`` (868.32, 124.45)
-=====  ===================  ===================  ====================================
+=====  ===================  ===================  ========================================
+VDD    5.10 mV (0.42%)      7.59 mV (0.63%)      ``rebuffer16402`` (1193.39, 514.41)
+VSS    6.44 mV (0.54%)      9.60 mV (0.80%)      ``ROWDECAP_61_1653`` (795.35, 237.76)
+=====  ===================  ===================  ========================================
 
 The specification allows 2% (24 mV) per rail at 1.25 times peak power, and
-release 3.1 holds it at 1.49 times. These drops are the block's own, from
+release 3.2 holds it at 1.49 times. These drops are the block's own, from
 ideal pads. The chip's drop from its supply to the pads adds to them. If the
 2% is counted at the cells at 1.49 times peak, the chip may take 16.4 mV on
-VDD and 14.3 mV on VSS.
+VDD and 14.4 mV on VSS.
 
-Electromigration is worst on a VSS Metal1 rail segment at (1020.44 to
-1028.19, 1455.30), 60 um east of the north VSS pad at 1/2, 30.2% of the technology
-LEF's DC limit at peak and 45.0% at 1.49 times peak, against 60%.
-``ir_em/report.txt`` and ``ir_em/em_by_layer.csv`` give the worst element of
-every layer at peak and at 1.49 times peak. The report is written by
-``signoff/ir_em_report.py`` from sign-off's grid analysis, with the DEF and
-the technology LEF read as ``make check-em`` reads them.
+The specification allows every grid segment and via 70% of the technology
+LEF's DC limit at 1.25 times peak power. The block holds itself to 60% at
+1.49 times peak, which covers that.
+
+=========================================  ===============  ==================  ======
+figure, at 1.49 times peak                 worst            over 60%            run
+=========================================  ===============  ==================  ======
+grid model (``make em-model``), the        43.6%            none                R41
+block's figure
+sign-off's own currents on the delivered   77.6%            36 (9 over 70%)     R41
+layout
+=========================================  ===============  ==================  ======
+
+The grid model is the delivered layout with the rows refilled with fill
+cells alone, analysed by sign-off's own solver. Its worst element is a VSS
+Metal1 rail segment at (1023.42, 1372.14), 29.3% at peak. Sign-off's own
+currents on the delivered layout put 36 Metal1 rail segments over 60%, 35 of
+them on VSS rails near the north pads (y 1455.30 and 1500.66) and near the
+south ones (y 162.54), and one on VDD at (988.88, 1496.88) at 60.3%. Their
+worst is a VSS segment at (1095.09, 1455.30).
+
+These two differ in how the solver meshes the decaps' supply pins. Run R43
+lists sign-off's network at the worst segment: a 0.28 um rail resistor from
+the edge of a decap finger to the edge of a flop's finger carries 0.229 mA,
+while the rail resistors beside it carry 1.1 and 6.1 uA and the cells on the
+whole 120 um of rail between its vias draw 79 uA. The current enters and
+leaves that piece through connections that the solver's current file does
+not list. In the layout the rail and the decap's fingers are one piece of
+Metal1, and the fingers end free. The grid model shows the same pattern at
+half the current (0.115 mA), so its figure is the lower of two that one
+solver gives, not a measured bound.
+
+``ir_em/report.txt`` gives both, with the worst element of every layer at
+peak and at 1.49 times peak, and ``ir_em/em_by_layer.csv`` has a row per
+network, net and layer. The report is written by ``signoff/ir_em_report.py``
+from sign-off's grid analysis and the grid model's currents, with the DEFs
+and the technology LEF read as ``make check-em`` reads them. ``make
+em-evidence`` lists the worst place in both networks.
 
 The glitch current lies mostly in the two paths' transform cells, west and
 east of the keep-out, so their rails carry more than the scaled figures say.
-The chip's supply budget should allow about 63.1 mW at the workload (sign-off's
-52.93 mW plus 16.3% and the fill's 2.5%), and more if short pulses that the simulation drops do
+The chip's supply budget should allow about 63.2 mW at the workload (sign-off's
+52.99 mW plus 16.3% and the fill's 2.5%), and more if short pulses that the simulation drops do
 switch (the record of run R31 bounds them).
 
 Fill

@@ -118,6 +118,29 @@ def draw(path, die, places, drops, full_scale, pads):
     write_png(path, np.concatenate([image, bar], axis=1))
 
 
+def read_grid(def_file, nets, tech_vias, cell_lefs):
+    """Supply wires, vias, pins and cell outlines of a DEF, as the electromigration check reads them."""
+    text = Path(def_file).read_text()
+    dbu = int(re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M).group(1))
+    pins = check_em.read_pins(text, nets)
+    via_defs = check_em.read_def_vias(text, tech_vias, dbu)
+    wires, placed = check_em.read_special_nets(text, nets, via_defs)
+    for net, shapes in pins.items():
+        wires[net].extend(shapes)
+    outlines = check_em.read_instances(text, check_em.read_cell_sizes(cell_lefs), dbu)
+    return text, dbu, pins, wires, placed, via_defs, outlines
+
+
+def em_results(ir_dir, net, tech, grid):
+    """Every checked segment and via group of one net, worst first."""
+    _, dbu, _, wires, placed, via_defs, outlines = grid
+    results, _, unmatched, _, _ = check_em.check_net(net, str(Path(ir_dir) / f"{net}.current.csv"), tech, wires,
+                                                     placed, via_defs, outlines, dbu)
+    if unmatched or not results:
+        raise ReportError(f"{ir_dir}: {net}: {len(unmatched)} rows of the currents match no grid shape")
+    return sorted(results, key=lambda result: result[0], reverse=True)
+
+
 def power_sources(path):
     """[power] sources of a sign-off configuration, from the file itself or the files it includes."""
     config = tomllib.loads(path.read_text())
@@ -138,10 +161,16 @@ def main():
     parser.add_argument("--report", required=True, help="sign-off's report.json, for the power")
     parser.add_argument("--config", required=True, help="sign-off configuration with [power] sources")
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--model-ir", required=True,
+                        help="folder of the grid model's NET.current.csv (make em-model), the block's electromigration figures")
+    parser.add_argument("--model-def", required=True, help="the grid model's DEF, whose rows hold fill cells alone")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--cell-lef", nargs="+", required=True)
     parser.add_argument("--scale", type=float, required=True, help="factor on peak power for the second basis")
     parser.add_argument("--em-limit", type=float, required=True, help="share of the DC limit at the scaled basis")
+    parser.add_argument("--em-required", type=float, required=True, help="the specification's share of the DC limit")
+    parser.add_argument("--em-required-scale", type=float, required=True,
+                        help="the specification's factor on peak power, which the scaled basis covers")
     parser.add_argument("--drop-limit", type=float, required=True, help="drop per rail at the scaled basis, percent")
     parser.add_argument("-o", "--output", required=True, type=Path)
     args = parser.parse_args()
@@ -156,17 +185,12 @@ def main():
         figures = json.loads(Path(args.report).read_text())["figures"]
         power_w = figures["power_mw"] / 1e3
         sources = power_sources(Path(args.config))
-        text = Path(args.def_file).read_text()
-        dbu = int(re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M).group(1))
+        tech, tech_vias = check_em.read_tech(args.tech_lef)
+        grid = read_grid(args.def_file, set(sources), tech_vias, args.cell_lef)
+        model_grid = read_grid(args.model_def, set(sources), tech_vias, args.cell_lef)
+        text, dbu, pins = grid[:3]
         die = [int(value) / dbu for value in re.search(
             r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
-        pins = check_em.read_pins(text, set(sources))
-        tech, tech_vias = check_em.read_tech(args.tech_lef)
-        via_defs = check_em.read_def_vias(text, tech_vias, dbu)
-        wires, placed = check_em.read_special_nets(text, set(sources), via_defs)
-        for net, shapes in pins.items():
-            wires[net].extend(shapes)
-        outlines = check_em.read_instances(text, check_em.read_cell_sizes(args.cell_lef), dbu)
     except (OSError, KeyError, AttributeError, ValueError, tomllib.TOMLDecodeError, check_em.ParseError) as error:
         sys.exit(f"ir_em_report: cannot read the inputs: {error}")
 
@@ -175,8 +199,9 @@ def main():
              f"The grid is linear, so drops and currents at {basis} are those at peak times {scale:g}.", ""]
     pad_rows = [["net", "pad", "layer", "x_um", "y_um", "current_ma", f"current_ma_{tag}", "drop_below_mv",
                  f"drop_below_mv_{tag}"]]
-    layer_rows = [["net", "layer", "checked", "worst_pct", f"worst_pct_{tag}", "kind", "x_um", "y_um"]]
-    worst_elements = []
+    layer_rows = [["network", "net", "layer", "checked", "worst_pct", f"worst_pct_{tag}", "kind", "x_um", "y_um"]]
+    worst_elements = {"model": [], "signoff": []}
+    over = {"model": [0, 0], "signoff": [0, 0]}
     expected_a = power_w / SUPPLY_V
 
     try:
@@ -212,20 +237,19 @@ def main():
 
             draw(args.output / f"{net}.png", die, places, drops, limit_v / scale, [(x, y) for _, x, y in sources[net]])
 
-            # Electromigration
-            results, left_out, unmatched, unused, via_count = check_em.check_net(
-                net, str(Path(args.ir) / f"{net}.current.csv"), tech, wires, placed, via_defs, outlines, dbu)
-            if unmatched or not results:
-                raise ReportError(f"{net}: {len(unmatched)} rows of the currents match no grid shape")
-            results.sort(key=lambda result: result[0], reverse=True)
-            worst_elements.extend((ratio, net, layer, where, current, limit, kind)
-                                  for ratio, layer, where, current, limit, kind in results[:WORST_LISTED])
+            # Electromigration, the grid model's as the block's and sign-off's own beside it
             order = [layer["name"] for layer in tech]
-            for layer in sorted({result[1] for result in results}, key=order.index):
-                on_layer = [result for result in results if result[1] == layer]
-                ratio, _, where, _, _, kind = on_layer[0]
-                layer_rows.append([net, layer, len(on_layer), f"{ratio:.1%}"[:-1], f"{ratio * scale:.1%}"[:-1], kind,
-                                   f"{where[0]:.2f}", f"{where[1]:.2f}"])
+            for network, ir_dir, network_grid in (("model", args.model_ir, model_grid), ("signoff", args.ir, grid)):
+                results = em_results(ir_dir, net, tech, network_grid)
+                over[network][0] += sum(1 for result in results if result[0] * scale > args.em_limit)
+                over[network][1] += sum(1 for result in results if result[0] * scale > args.em_required)
+                worst_elements[network].extend((ratio, net, layer, where, current, limit, kind)
+                                               for ratio, layer, where, current, limit, kind in results[:WORST_LISTED])
+                for layer in sorted({result[1] for result in results}, key=order.index):
+                    on_layer = [result for result in results if result[1] == layer]
+                    ratio, _, where, _, _, kind = on_layer[0]
+                    layer_rows.append([network, net, layer, len(on_layer), f"{ratio:.1%}"[:-1], f"{ratio * scale:.1%}"[:-1],
+                                       kind, f"{where[0]:.2f}", f"{where[1]:.2f}"])
     except (OSError, ReportError, check_em.ParseError) as error:
         sys.exit(f"ir_em_report: {error}")
 
@@ -238,17 +262,38 @@ def main():
     lines += ["", "Pads: current into the grid, and the drop of the nearest cell terminal below the pad.",
               f"{'net':4} {'x um':>8} {'y um':>8} {'mA':>7} {'mA ' + basis:>9} {'below mV':>9} {basis:>6}"]
     lines += [f"{row[0]:4} {row[3]:>8} {row[4]:>8} {row[5]:>7} {row[6]:>9} {row[7]:>9} {row[8]:>6}" for row in pad_rows[1:]]
-    lines += ["", f"Electromigration: worst share of the technology LEF's DC limit by layer, against "
-              f"{args.em_limit:.0%} at {basis}.",
-              f"{'net':4} {'layer':10} {'checked':>8} {'peak %':>7} {basis + ' %':>8}  worst element"]
-    lines += [f"{row[0]:4} {row[1]:10} {row[2]:>8} {row[3]:>7} {row[4]:>8}  {row[5]} at {row[6]}, {row[7]}"
-              for row in layer_rows[1:]]
-    worst_elements.sort(reverse=True)
-    lines += ["", f"Worst {WORST_LISTED} elements of both rails:",
-              f"{'net':4} {'layer':10} {'kind':18} {'x um':>9} {'y um':>9} {'mA':>8} {'limit mA':>9} {'peak':>6} {basis:>6}"]
-    lines += [f"{net:4} {layer:10} {kind:18} {where[0]:9.2f} {where[1]:9.2f} {current:8.3f} {limit:9.3f} "
-              f"{ratio:6.1%} {ratio * scale:6.1%}"
-              for ratio, net, layer, where, current, limit, kind in worst_elements[:WORST_LISTED]]
+    worst = {network: max(elements, key=lambda element: element[0]) for network, elements in worst_elements.items()}
+    lines += ["", f"Electromigration, as shares of the technology LEF's DC limit. The specification allows "
+              f"{args.em_required:.0%} at {args.em_required_scale:g} times peak power, which the grid basis ({basis}) "
+              f"covers, and the block's own limit is {args.em_limit:.0%} at {basis}.",
+              "",
+              f"The block's figures come from the grid model (make em-model): the same layout with the rows "
+              f"refilled with fill cells alone, analysed by sign-off's solver. Its worst element is "
+              f"{worst['model'][0] * scale:.1%} at {basis} ({worst['model'][1]} {worst['model'][2]} at "
+              f"{worst['model'][3][0]:.2f}, {worst['model'][3][1]:.2f}); {over['model'][0]} elements exceed "
+              f"{args.em_limit:.0%}.",
+              "",
+              f"Sign-off's own currents on the delivered layout read {worst['signoff'][0] * scale:.1%} at {basis} "
+              f"({worst['signoff'][1]} {worst['signoff'][2]} at {worst['signoff'][3][0]:.2f}, "
+              f"{worst['signoff'][3][1]:.2f}), with {over['signoff'][0]} elements over {args.em_limit:.0%} and "
+              f"{over['signoff'][1]} over {args.em_required:.0%}. Its worst segments are rail pieces between the edges "
+              "of decap and logic cell pin rectangles, at whose ends the listed resistors do not balance: current "
+              "enters and leaves them through connections that the solver's current file does not list. The "
+              "decaps' pin rectangles add such pieces along the rails. In the layout the rail and a decap's "
+              "fingers are one piece of Metal1, and the fingers end free. make em-evidence lists the worst place "
+              "in both networks."]
+    for network, title in (("model", "grid model, the block's figures"), ("signoff", "sign-off's own currents")):
+        lines += ["", f"Worst element by layer, {title}.",
+                  f"{'net':4} {'layer':10} {'checked':>8} {'peak %':>7} {basis + ' %':>8}  worst element"]
+        lines += [f"{row[1]:4} {row[2]:10} {row[3]:>8} {row[4]:>7} {row[5]:>8}  {row[6]} at {row[7]}, {row[8]}"
+                  for row in layer_rows[1:] if row[0] == network]
+        elements = sorted(worst_elements[network], key=lambda element: element[0], reverse=True)
+        lines += ["", f"Worst {WORST_LISTED} elements of both rails, {title}:",
+                  f"{'net':4} {'layer':10} {'kind':18} {'x um':>9} {'y um':>9} {'mA':>8} {'limit mA':>9} {'peak':>6} "
+                  f"{basis:>6}"]
+        lines += [f"{net:4} {layer:10} {kind:18} {where[0]:9.2f} {where[1]:9.2f} {current:8.3f} {limit:9.3f} "
+                  f"{ratio:6.1%} {ratio * scale:6.1%}"
+                  for ratio, net, layer, where, current, limit, kind in elements[:WORST_LISTED]]
     lines += ["", f"Pictures NET.png: worst drop per {PIXEL_UM:g} um pixel, blue at 0 to red at "
               f"{args.drop_limit / scale:.3g}% of {SUPPLY_V} V at peak ({args.drop_limit:g}% at {basis}), white above; "
               "grey where no cell is; pads as white squares; bar ticks at every fifth of the scale."]
