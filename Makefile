@@ -458,7 +458,8 @@ SIGNOFF_FLAGS ?=
 
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	$(MAKE) -k scan-shift reset-x check-em em-model equiv-final mask-xor power-breakdown exception-record grid-paths
+	$(MAKE) -k scan-shift reset-x check-em em-model equiv-final equiv-release-3.2 mask-xor power-breakdown exception-record \
+	    grid-paths
 
 # KIT'S EXTRA DRC RULES
 # The whole die runs through sign-off's own configuration (signoff/mauke_dct_whole_die.toml, --only drc).
@@ -680,7 +681,7 @@ exception-faults:
 # connection that gives the gates scan_en alone. OpenROAD cannot read the router's own database (a newer
 # schema), so the routed DEF beside it is read, with the LEFs and the slow corner's Liberty. A database
 # that OpenROAD wrote, such as the hand-off view, can be given instead.
-TEST_ENABLE_LAYOUT ?= $(ROWS_RESULTS)/6_final.def
+TEST_ENABLE_LAYOUT ?= $(R32_RESULTS)/6_final.def
 TEST_ENABLE_RECORD ?= $(BUILD)/test-enable-record
 TEST_ENABLE_CORNER = slow_1p08V_125C
 TEST_ENABLE_THREADS = 4
