@@ -1636,7 +1636,8 @@ module mauke_dct_more_tb;
     finish_entry(1);
 
     // test enables on the drained block
-    gate_phase(plant != "test_mode", 1'b0, 1'b1, "test_mode high, scan_en low");
+    // Only scan_en opens the gates, so with test_mode high they still follow their own enables.
+    gate_phase(1'b1, plant == "test_mode", 1'b0, "test_mode high, scan_en low");
     gate_phase(1'b0, plant != "scan_en", 1'b1, "scan_en high");
     gate_phase(1'b0, plant == "idle", 1'b0, "test_mode and scan_en low");
     reg_expect(REG_STATUS, ST_DRAINED, ST_DRAINED | ST_ERRORS, "after the test enables");
