@@ -38,10 +38,37 @@ ring_out_data       out   32     ring_clk  frame
 bist_done           out   1      ring_clk  the last BIST run has finished
 bist_fail           out   1      ring_clk  with bist_done, some macro failed
 scan_en             in    1                scan shift enable
-test_mode           in    1                test mode: reset bypass, clock gates open
+test_mode           in    1                test mode: reset bypass, chain outputs on
 scan_in             in    8                scan chain inputs (chain 7 is the ring domain)
 scan_out            out   8                scan chain outputs, low unless test_mode is high
 ==================  ====  =====  ========  ===============================================
+
+Test ports
+----------
+
+``scan_en`` and ``test_mode`` are static in function and change only on a
+drained block or under the chip's test controller. From release 3.3 the
+clock gates' test enable is ``scan_en`` alone (up to release 3.2 it was
+``scan_en`` or ``test_mode``).
+
+=========  ========  ==========  ==========================================================
+mode       scan_en   test_mode   what the block does
+=========  ========  ==========  ==========================================================
+function   0         0           resets through their synchronizers, gates on their own
+                                 enables, ``scan_out`` low
+shift      1         1           every flop shifts its chain, every gate open, resets from
+                                 ``rst_n`` and ``ring_rst_n`` (held high), chain outputs on
+capture    0         1           flops take their functional inputs, every gate on its own
+                                 enable, resets from the ports (held high), chain outputs on
+=========  ========  ==========  ==========================================================
+
+``scan_en`` high with ``test_mode`` low opens every gate and shifts the
+chains, but the resets then come through their synchronizers and
+``scan_out`` stays low, so it is no test mode. In capture the tester gives a
+launch and a capture pulse of ``clk`` 7.042 ns apart, holds every other input
+from at least one of its 50 ns cycles before the launch pulse until after the
+capture pulse, and strobes no output between them. Chain 7 captures on its
+own ``ring_clk`` pulses.
 
 Preprocessor stream
 -------------------

@@ -365,11 +365,17 @@ mode      clk       ring_clk  case analysis
 func      7.042 ns  50 ns     ``scan_en`` 0, ``test_mode`` 0, BIST enable 0
 bist      7.042 ns  50 ns     ``scan_en`` 0, ``test_mode`` 0, BIST enable 1
 shift     50 ns     50 ns     ``test_mode`` 1, ``rst_n`` 1, ``ring_rst_n`` 1; ``scan_en`` free
+capture   7.042 ns  50 ns     ``scan_en`` 0, ``test_mode`` 1, ``rst_n`` 1, ``ring_rst_n`` 1
 ========  ========  ========  =================================================================
 
 In the shift mode ``scan_en`` is left free, so the shift paths, the capture
 paths at the tester's period and the scan enable net itself (port to every
-flop's scan enable, against both clocks) are all timed.
+flop's and every clock gate's scan enable, against both clocks) are all
+timed. The capture mode times the launch and capture pulses of an at-speed
+capture one core period apart. Its port budgets are the tester's 20 ns, and
+because the tester changes the inputs and strobes the outputs only on its own
+50 ns cycle, the stream ports and the ``clk`` chain outputs get seven core
+periods for setup.
 
 The macros' CLK and BIST_CLK pins are never gated, and hang on a branch of the
 ``clk`` tree about 1.0 ns ahead of the register sinks at the slow corner. The
@@ -576,9 +582,10 @@ gating check of the timing covers them.
   so up to eight values of that row or column come out wrong. ``test_mode`` and
   ``scan_en`` change only on a drained block, and the next row restarts the
   accumulators.
-* Every gate's test enable is ``scan_en`` or ``test_mode``. Every gate is
-  therefore open in shift and whenever ``test_mode`` is high, and a scan
-  capture clocks every flop.
+* Every gate's test enable is ``scan_en`` (``scan_en`` or ``test_mode`` up to
+  release 3.2). Every gate is therefore open in shift, and in a scan capture
+  each gate follows its own enable, so that the enable logic is tested
+  through the registers behind the gate.
 
 Test
 ----
@@ -591,6 +598,13 @@ lockup latch. No chain ends on a synchronizer's first stage. In ``func`` and
 20 MHz from the chip's test controller, so every port is held to the 20 ns
 budget of the ring in the ``shift`` mode. A shift simulation flushes every
 chain of the final netlist.
+
+In capture ``test_mode`` stays high, so the resets come from their ports, and
+``scan_en`` is low, so the clock gates follow their own enables. The tester
+gives a launch and a capture pulse of ``clk`` one core period apart (launch on
+capture), timed in the ``capture`` mode. A gate-level capture test loads the
+chains, captures, unloads and compares against the fault-free netlist with
+each gate's enable stuck at 0 and at 1.
 
 Floorplan
 ---------

@@ -493,9 +493,9 @@ the bench then checks that this edge took it.
        high, and both low, for 64 cycles each.
      - The list of 30 gates, each gate's share of ``clk`` edges against its
        bound, and every gate that traffic passes open at least once. Every
-       gate open at every edge with either test input high, and with both
-       low only the skid entry gate at the input's write pointer. Every beat,
-       and the totals of picture 3.
+       gate open at every edge with ``scan_en`` high, and with ``scan_en`` low
+       (``test_mode`` high or low) only the skid entry gate at the input's
+       write pointer. Every beat, and the totals of picture 3.
      - plan section Clock gating
 
 The runs take 19,000 to 87,000 cycles each. In the mutant check's Verilator
@@ -665,12 +665,15 @@ After the drain both resets stay inactive and no traffic is sent. The test
 inputs are changed at a falling edge of ``clk``, and four edges later 64
 edges are counted in each of three phases:
 
-* ``test_mode`` high and ``scan_en`` low, where every gate must pass every
+* ``test_mode`` high and ``scan_en`` low, where the gates follow their own
+  enables as in function (from release 3.3, whose test enable is ``scan_en``
+  alone),
+* ``scan_en`` high and ``test_mode`` low, where every gate must pass every
   edge,
-* ``scan_en`` high and ``test_mode`` low, with the same rule,
 * both low, where no gate may pass an edge but the skid entry gate at the
   input's write pointer, which passes every edge while ``pp_ready`` is high.
-  The bench takes the pointer from the parity of the beats taken.
+  The bench takes the pointer from the parity of the beats taken. The first
+  phase has the same rule.
 
 A STATUS read after the phases must show DRAINED and no error.
 
