@@ -237,3 +237,33 @@ reset-x:
 	    > $(CHECK_DIR)/reset/sim.log 2>&1; status=$$?; \
 	grep -iE '(control|data)\)|reset x|error' $(CHECK_DIR)/reset/sim.log; \
 	[ $$status -eq 0 ] && [ $(call last_line,$(CHECK_DIR)/reset/sim.log,RESET X PASS) ]
+
+# CAPTURE TEST
+# Each clock gate's GATE pin stuck at 0 and at 1, in a scan load, a launch and capture pulse of clk and an
+# unload, against the fault-free netlist. The runs go side by side on one thread each. CAPTURE_SHORT=1
+# takes four gates and 24 patterns, for CI's placed netlist.
+CAPTURE_NETLIST ?= $(FINAL_NETLIST)
+CAPTURE_DIR ?= $(CHECK_DIR)/capture
+CAPTURE_SHORT ?= 0
+CAPTURE_PATTERNS ?= $(if $(filter 1,$(CAPTURE_SHORT)),24,96)
+CAPTURE_SELECT ?= $(if $(filter 1,$(CAPTURE_SHORT)),^u_(frame|field)\.u_cg\.|^u_readout\.u_cg\.|^u_frame\.u_col\.u_cg_sum\.)
+CAPTURE_SEED ?= 1
+CAPTURE_JOBS ?= 6
+CAPTURE_SIM = poppy sim $(CELL_MODELS) $(SRAM_MODELS) -DFUNCTIONAL -nospecify --timescale 1ns/1ps --seed $(SEED) --threads 1
+CAPTURE_RUN = python3 signoff/capture_test.py $(CAPTURE_NETLIST) --models $(CELL_MODELS) $(SRAM_MODELS) \
+              --simulate "$(CAPTURE_SIM)" --seed $(CAPTURE_SEED)
+
+.PHONY: capture-test capture-window-check
+capture-test:
+	@rm -rf $(CAPTURE_DIR) && mkdir -p $(CAPTURE_DIR)
+	@$(CAPTURE_RUN) --out $(CAPTURE_DIR) --patterns $(CAPTURE_PATTERNS) --jobs $(CAPTURE_JOBS) \
+	    $(if $(CAPTURE_SELECT),--select '$(CAPTURE_SELECT)') --waivers signoff/capture_waivers.txt > $(CAPTURE_DIR).log 2>&1; status=$$?; \
+	grep -E '^(capture|run time|[0-9]+ of|error|not detected|waiver)' $(CAPTURE_DIR).log; \
+	tail -n 1 $(CAPTURE_DIR).log; echo "table: $(CAPTURE_DIR)/capture_table.txt"; \
+	[ $$status -eq 0 ] && [ $(call last_line,$(CAPTURE_DIR).log,CAPTURE TEST PASS) ]
+
+# The bench's capture window check, seen to fail with an input change between the launch and capture
+# pulses and with scan_out read too soon after the capture pulse.
+capture-window-check:
+	@for fault in late_input early_compare; do \
+	    $(CAPTURE_RUN) --out $(CAPTURE_DIR)-window --planted $$fault || exit 1; done
