@@ -5,7 +5,7 @@ SIGNOFF_DESIGN := signoff/mauke_dct.design.toml
 JOBS ?= 8
 
 .PHONY: all ci release cases check-cases test-model bench mutants early check-floorplan placed-checks \
-        equiv-placed signoff clean readme-image
+        equiv-placed capture-placed signoff clean readme-image
 
 all: synth place
 
@@ -322,6 +322,10 @@ check-floorplan: placed-def
 
 equiv-placed: placed-netlist
 	$(MAKE) equiv EQ_NETLIST=$(PLACED_NETLIST) EQ_SCAN=1
+
+# The capture test's short form on the placed netlist, whose chains are already stitched
+capture-placed: placed-netlist
+	$(MAKE) capture-test CAPTURE_SHORT=1 CAPTURE_NETLIST=$(PLACED_NETLIST) CAPTURE_DIR=$(BUILD)/checks/capture-placed
 
 # FORMAL CHECKS
 # The reciprocal memory wrapper with a_ren stuck at 1 in its capture enable, against the wrapper as written.
