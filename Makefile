@@ -894,7 +894,7 @@ decap-cap:
 	$(PYTHON) flow/decap_cap.py --out $(DECAP_DIR) --decap4 $(DECAP4) --decap8 $(DECAP8)
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = check-cases test-model sim-unit bench bench-more mutants formal synth check-floorplan placed-checks equiv-placed early
+CI_STEPS = check-cases test-model sim-unit bench bench-more mutants formal synth check-floorplan placed-checks equiv-placed capture-placed early
 
 ci:
 	@done=""; for step in $(CI_STEPS); do \
