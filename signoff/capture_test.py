@@ -335,7 +335,8 @@ def main():
     stale = sorted(key for key in waivers if key in tested and key not in missed)
 
     longest = max(len(members) for members, _, _ in chains.values())
-    header = [f"netlist {os.path.abspath(args.netlist)}",
+    header = ["Capture test of the clock gates' enables, written by signoff/capture_test.py (make capture-test)",
+              f"netlist {os.path.abspath(args.netlist)}",
               f"{len(gates)} clock gates ({args.gate_cell}), {len(tested)} faults on their GATE pins, "
               f"{args.patterns} patterns, seed {args.seed}",
               f"{len(chains)} chains, {longest} shift cycles a pattern; one launch and one capture pulse of clk "
