@@ -248,7 +248,7 @@ CAPTURE_SHORT ?= 0
 CAPTURE_PATTERNS ?= $(if $(filter 1,$(CAPTURE_SHORT)),24,96)
 CAPTURE_SELECT ?= $(if $(filter 1,$(CAPTURE_SHORT)),^u_(frame|field)\.u_cg\.|^u_readout\.u_cg\.|^u_frame\.u_col\.u_cg_sum\.)
 CAPTURE_SEED ?= 1
-CAPTURE_JOBS ?= 6
+CAPTURE_JOBS ?= $(THREADS)
 CAPTURE_SIM = poppy sim $(CELL_MODELS) $(SRAM_MODELS) -DFUNCTIONAL -nospecify --timescale 1ns/1ps --seed $(SEED) --threads 1
 CAPTURE_RUN = python3 signoff/capture_test.py $(CAPTURE_NETLIST) --models $(CELL_MODELS) $(SRAM_MODELS) \
               --simulate "$(CAPTURE_SIM)" --seed $(CAPTURE_SEED)
