@@ -911,6 +911,47 @@ above, whose proofs still hold since neither unit changed. The ten new gates
 follow the path's gate and open in half the cycles or fewer (one in eight for
 the hold registers), so the second testbench's gates run bounds them too.
 
+Capture test
+------------
+
+``make capture-test`` (``signoff/capture_test.py`` and
+``signoff/capture_tb.sv``) tests the clock gates' functional enables in scan
+capture on the final netlist, with the kit's cell and SRAM models. The script
+finds every ``sg13g2_slgcp_1`` by its master, traces the chains as the scan
+shift simulation does, and runs the bench once without a fault and once for
+each gate's GATE pin stuck at 0 and at 1 (100 faults). Each pattern is:
+
+1. a load of the eight chains at 20 MHz, with ``scan_en`` and ``test_mode``
+   high, both resets held off at their ports and new values on the other
+   inputs,
+2. ``scan_en`` low, and 90 ns later a launch and a capture pulse of ``clk``
+   7.042 ns apart,
+3. ``scan_en`` high and an unload, which overlaps the next load.
+
+No clock gate is on ``ring_clk``, so ``ring_clk`` stays low in capture and
+chain 7 gives back its load. The script stops if it finds a gate on another
+clock. The 96 patterns come from seed 1. Their bits are 1 with probability
+1/2, 1/8 and 1/32 in turn, because most enables are an OR of valid and busy
+flags and would hardly ever be 0 with even bits. A pattern detects a fault
+when a bit of the unload is 0 or 1 in both runs and differs. Unknown bits of
+the fault-free unload (SRAM outputs not yet written) are masked. The fault is
+forced on the cell's own copy of the pin (``delayed_GATE`` in the kit's
+model), since a force on the port reaches every load of the net.
+
+The test passes when every fault is detected or is listed in
+``signoff/capture_waivers.txt`` with its reason, and no listed fault is
+detected. The 17 listed faults are stuck-at-1 faults of gates whose flops
+load only under their own enable, which implies the gate's. A gate stuck open
+then changes no flop and costs only power, so no test can see it.
+
+The bench also holds the window that the capture mode's timing exceptions
+rest on. No input other than the clocks may change from 56.3 ns (8 core
+periods) before the launch pulse to the end of the capture pulse, and
+``scan_out`` is read only in shift, 56.3 ns or more after the capture pulse.
+A breach is an error that fails the run. CI runs a short form on the placed
+netlist (``make capture-placed``: the two path gates, ``u_readout.u_cg`` and
+``u_frame.u_col.u_cg_sum``, 24 patterns). Run R44 has the tables.
+
 Checks seen to fail
 -------------------
 
@@ -1023,6 +1064,12 @@ decap trial                     a decap moved 0.10 um into ``sg13g2_and2_1``    
 release 3.1 rebuild             release 3.2's filled GDS in place of 3.1's      run R41
 grid model                      the strap fault in the model (``EM FAIL``)      fault ``strap_narrowed``
 decap capacitance               a cell name that the netlist lacks              ``flow/decap_cap.py`` (exit 1)
+capture test                    release 3.2's netlist, whose gates stay open    run R44 (0 of 100 detected)
+                                in capture (test enable ``scan_en`` or
+                                ``test_mode``); a missing netlist
+capture window assertion        an input change between the launch and          ``make capture-window-check``,
+                                capture pulses; ``scan_out`` read 40 ns after   run R44
+                                the capture pulse
 ==============================  ==============================================  ==============================
 
 The SRAM model comparison failed on two temporary copies of the models, kept
