@@ -30,8 +30,9 @@ file                             contents and origin
                                  the spare cells, written from the same database
 ``mauke_dct.pg.v``               the same netlist with VDD and VSS connections
 ``mauke_dct_CORNER.spef``        sign-off's extraction at each corner
-``mauke_dct_MODE_CORNER.sdc``    constraints of ``func``, ``bist`` and ``shift`` at each
-                                 corner, with no file sourced (see below)
+``mauke_dct_MODE_CORNER.sdc``    constraints of ``func``, ``bist``, ``shift`` and
+                                 ``capture`` at each corner, with no file sourced (see
+                                 below)
 ``mauke_dct_MODE_CORNER.lib``    timing model of ``func`` and of ``shift`` at each corner
 ``mauke_dct.lef``                abstract: outline, pins and supply pads, with Metal1 to
                                  TopMetal1 blocked outside the keep-out and pin margins
@@ -78,7 +79,7 @@ chooses its own register, and so does ours:
      - ``u_field.u_col.product1567_q[16]$_DFF_P_``
      - ``u_ring.hs_wdata[0]$_DFFE_PP_``
 
-Each corner therefore has a file of its own. The three modes choose the same
+Each corner therefore has a file of its own. The four modes choose the same
 registers. The mean clock arrival of the ``clk`` registers is 1.715, 1.101 and
 0.745 ns at slow, typical and fast, and that of ``ring_clk`` 0.384, 0.246 and
 0.165 ns.
@@ -426,20 +427,42 @@ shifts on ``ring_clk`` and the others on ``clk``. Shift needs ``scan_en`` and
 ``test_mode`` low the chain outputs are held low.
 
 The ``shift`` constraints leave ``scan_en`` free, so its own paths to the
-5,353 scan flops are timed at 50 ns, beside the shift (SCD) and capture (D)
-paths. The tester must change ``scan_en`` between 0 and 20 ns after a rising
-edge, counted against ``clk`` and ``ring_clk`` alike, because chain 7 takes it
-on ``ring_clk``. The clock gates' test enable is ``scan_en`` or
-``test_mode``, and ``test_mode`` stays high in test, so the gates stay open
-when ``scan_en`` falls for capture.
+5,353 scan flops and to the SCE pin of every clock gate are timed at 50 ns,
+beside the shift (SCD) and capture (D) paths. The tester must change
+``scan_en`` between 0 and 20 ns after a rising edge, counted against ``clk``
+and ``ring_clk`` alike, because chain 7 takes it on ``ring_clk``.
 
-Release 2.0 puts 30 clock gates in front of most registers (the plan, section
-Clock gating). Because ``test_mode`` opens every gate, a scan capture never
-sees a gate closed, and a functional enable stuck at 0 or 1 is not detected by
-scan patterns. A stuck-at-0 stops its unit in function; a stuck-at-1 only
-costs power. The project has no ATPG of its own, and the chip's pattern set
-should count these enables as not covered, or the chip's test program should
-add a functional check.
+From release 3.3 the 50 clock gates take ``scan_en`` alone as their test
+enable (``scan_en`` or ``test_mode`` before). They are open in shift and
+follow their own enables in capture, so each enable and its cone are tested
+through the registers behind the gate, and a functional enable stuck at 0 or
+1 is detected by scan patterns. All 50 gates are in the ``clk`` domain and
+gate 5,533 of its 5,631 registers. ``test_mode`` still selects the resets'
+bypass (``rst_n`` and ``ring_rst_n`` straight to the registers) and turns the
+chain outputs on (run R42).
+
+The chip's ATPG takes the chains, the test ports by mode (interface, section
+Test ports) and the capture mode. The ``capture`` constraints time an
+at-speed capture, launch on capture, with the launch and capture pulses of
+``clk`` 7.042 ns apart, ``scan_en`` low, ``test_mode`` high and both resets
+held off. Chain 7's registers capture on their own ``ring_clk`` pulses at
+50 ns. The tester must force the inputs at least one of its 50 ns cycles
+before the launch pulse, hold them through the capture pulse, and strobe no
+output between the two pulses or sooner than one cycle after the capture
+pulse; the stream ports and the ``clk`` chain outputs get seven core periods
+on that account. A gate-level capture test detects every gate's enable stuck
+at 0 and at 1 on the final netlist (run R44).
+
+What the chip's patterns do not cover from this block:
+
+* The macros' inside, which BIST covers, and their outputs in capture. An
+  SRAM output reaches no gate's enable.
+* The gate ``u_ctrl.u_cg``, whose enable cone starts at the handshake
+  request synchronizer's output stage. Scan loads that stage, but its first
+  stage samples a ``ring_clk`` register, so a pattern that relies on it
+  changing in capture must be masked by the chip's ATPG as any crossing is.
+* Delay faults on the crossings between ``clk`` and ``ring_clk`` and on the
+  ports, which the at-speed capture does not launch.
 
 Memory BIST is started over the ring with BIST_START in the drained state, and
 runs March C- on all twelve SRAMs in 2,824 ``clk`` cycles. The result is read
@@ -450,8 +473,8 @@ What the views leave out
 ------------------------
 
 * No model of the ``bist`` mode and no power data in the timing models.
-* No constraints of an at-speed capture mode. Capture at the tester's 50 ns
-  is timed in ``shift``, where ``scan_en`` is free.
+* No timing model of the ``capture`` mode. Its constraints are in the set
+  (``mauke_dct_capture_CORNER.sdc``).
 * The router's own database (schema 0.139, which OpenROAD 26Q2 cannot read).
 * Dynamic IR drop, and the drop of the chip's own grid and package.
 * Separate extractions per corner. Sign-off's slow and fast SPEF files are
