@@ -5,9 +5,10 @@ create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 
 # MODE
 # At-speed capture after a shift at the tester's 50 ns cycle: with scan_en low, the tester gives a launch
-# and a capture pulse of clk one core period apart, and chain 7's registers take their own pulses of
-# ring_clk at 50 ns. The scan muxes stay on their functional inputs and every clock gate follows its own
-# enable.
+# and a capture pulse of clk one core period apart while ring_clk stays low. Chain 7's registers capture
+# in a procedure of their own on ring_clk pulses at 50 ns, with clk stopped, so the two clocks never
+# launch and capture across each other here. The scan muxes stay on their functional inputs and every
+# clock gate follows its own enable.
 set_case_analysis 0 [get_ports scan_en]
 # Reset bypass on, so the resets come straight from their ports.
 set_case_analysis 1 [get_ports test_mode]
@@ -19,9 +20,7 @@ set_case_analysis 1 [get_ports ring_rst_n]
 source [file join [file dirname [info script]] common.sdc]
 
 # PREPROCESSOR AND PACKER STREAMS
-# The tester forces the inputs at least one of its 50 ns cycles before the launch pulse and holds them
-# through the capture pulse, and strobes the outputs no sooner than one cycle after it, so these ports
-# get the tester's budget.
+# The tester drives and strobes these ports on its own cycle, so they get the tester's budget.
 set stream_inputs [get_ports -filter "direction == input" {pp_* lvl_*}]
 set stream_outputs [get_ports -filter "direction == output" {pp_* lvl_*}]
 set_input_delay {*}$core_outside -max 20.0 $stream_inputs
@@ -30,17 +29,17 @@ set_output_delay {*}$core_outside -max 20.0 $stream_outputs
 set_output_delay {*}$core_outside -min 0.0 $stream_outputs
 
 # TESTER CYCLE
-# Inputs change and outputs are strobed only on the tester's cycle, so their paths get seven core periods
-# (49.3 ns, within the 50 ns cycle) for setup and keep the hold check of the launching edge. The capture
-# testbench asserts that no input other than the clocks changes within eight core periods before the
-# launch pulse or before the capture pulse, and that no output is compared sooner than eight core
-# periods after the capture pulse.
+# The tester changes the inputs at most 20 ns after the last shift edge and gives the launch pulse 100 ns
+# after that edge, and strobes no output sooner than 90 ns after the capture pulse. These paths therefore
+# get seven core periods (49.3 ns) for setup and keep the hold check of the launching edge. The capture
+# testbench asserts eight core periods (56.3 ns) of quiet inputs before the launch and capture pulses,
+# and of no output compare after the capture pulse.
 set_multicycle_path 7 -setup -from $stream_inputs
 set_multicycle_path 6 -hold -from $stream_inputs
 set_multicycle_path 7 -setup -to $stream_outputs
 set_multicycle_path 6 -hold -to $stream_outputs
 # The chain outputs of the clk chains pass their last flop through with test_mode high, and the tester
-# strobes them in shift alone, no sooner than one of its cycles after the capture pulse.
+# strobes them in shift alone, on the same terms.
 set_multicycle_path 7 -setup -to [get_ports {scan_out[6:0]}]
 set_multicycle_path 6 -hold -to [get_ports {scan_out[6:0]}]
 

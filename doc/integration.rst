@@ -445,12 +445,15 @@ The chip's ATPG takes the chains, the test ports by mode (interface, section
 Test ports) and the capture mode. The ``capture`` constraints time an
 at-speed capture, launch on capture, with the launch and capture pulses of
 ``clk`` 7.042 ns apart, ``scan_en`` low, ``test_mode`` high and both resets
-held off. Chain 7's registers capture on their own ``ring_clk`` pulses at
-50 ns. The tester must force the inputs at least one of its 50 ns cycles
-before the launch pulse, hold them through the capture pulse, and strobe no
-output between the two pulses or sooner than one cycle after the capture
-pulse; the stream ports and the ``clk`` chain outputs get seven core periods
-on that account. A gate-level capture test detects every gate's enable stuck
+held off. The plan (section Test) gives the sequence that the constraints
+and the capture testbench take: the inputs and ``scan_en`` settle within
+20 ns of the last shift edge, the launch pulse follows 100 ns after that edge,
+and no output is strobed sooner than 90 ns after the capture pulse.
+``ring_clk`` must stay low through a capture of ``clk``, and chain 7's
+registers capture in a procedure of their own with ``clk`` stopped, because
+the ring's synchronizer and held registers feed enables of the core. Both
+resets stay high through shift and capture and change only with both clocks
+stopped, since the bypass releases them with no timing check. A gate-level capture test detects every gate's enable stuck
 at 0 and at 1 on the final netlist (run R44).
 
 What the chip's patterns do not cover from this block:

@@ -65,10 +65,12 @@ capture    0         1           flops take their functional inputs, every gate 
 ``scan_en`` high with ``test_mode`` low opens every gate and shifts the
 chains, but the resets then come through their synchronizers and
 ``scan_out`` stays low, so it is no test mode. In capture the tester gives a
-launch and a capture pulse of ``clk`` 7.042 ns apart, holds every other input
-from at least one of its 50 ns cycles before the launch pulse until after the
-capture pulse, and strobes no output between them. Chain 7 captures on its
-own ``ring_clk`` pulses.
+launch and a capture pulse of ``clk`` 7.042 ns apart, the launch 100 ns after
+the last shift edge. Every other input settles within 20 ns of that edge and
+holds until after the capture pulse, ``ring_clk`` stays low, and no output is
+strobed sooner than 90 ns after the capture pulse. Chain 7 captures in a
+procedure of its own, on ``ring_clk`` pulses with ``clk`` stopped. Both resets
+stay high through shift and capture.
 
 Preprocessor stream
 -------------------

@@ -372,10 +372,9 @@ In the shift mode ``scan_en`` is left free, so the shift paths, the capture
 paths at the tester's period and the scan enable net itself (port to every
 flop's and every clock gate's scan enable, against both clocks) are all
 timed. The capture mode times the launch and capture pulses of an at-speed
-capture one core period apart. Its port budgets are the tester's 20 ns, and
-because the tester changes the inputs and strobes the outputs only on its own
-50 ns cycle, the stream ports and the ``clk`` chain outputs get seven core
-periods for setup.
+capture one core period apart (section Test gives the sequence). Its port
+budgets are the tester's 20 ns, and the stream ports and the ``clk`` chain
+outputs get seven core periods for setup.
 
 The macros' CLK and BIST_CLK pins are never gated, and hang on a branch of the
 ``clk`` tree about 1.0 ns ahead of the register sinks at the slow corner. The
@@ -600,11 +599,36 @@ budget of the ring in the ``shift`` mode. A shift simulation flushes every
 chain of the final netlist.
 
 In capture ``test_mode`` stays high, so the resets come from their ports, and
-``scan_en`` is low, so the clock gates follow their own enables. The tester
-gives a launch and a capture pulse of ``clk`` one core period apart (launch on
-capture), timed in the ``capture`` mode. A gate-level capture test loads the
-chains, captures, unloads and compares against the fault-free netlist with
-each gate's enable stuck at 0 and at 1.
+``scan_en`` is low, so the clock gates follow their own enables. A capture of
+``clk`` (launch on capture) runs as follows, counted from the last shift edge
+at 0 ns:
+
+==========================  ==============================================
+time                        tester
+==========================  ==============================================
+0 to 20 ns                  ``scan_en`` falls, the inputs take their values
+100 ns                      launch pulse of ``clk``
+107.042 ns                  capture pulse of ``clk``
+capture + 0 to 20 ns        ``scan_en`` rises
+capture + 90 ns             first strobe of ``scan_out``
+capture + 100 ns            first shift edge
+==========================  ==============================================
+
+``ring_clk`` stays low from the last shift edge to the first one after the
+capture, because the ring's synchronizer and held registers feed enables of
+the core with no phase relation to ``clk``. Chain 7's registers capture in a
+procedure of their own, on ``ring_clk`` pulses with ``clk`` stopped. Both
+resets stay high through shift and capture and change only with both clocks
+stopped, since the bypass releases them straight from the ports and no mode
+times that release. The ``shift`` mode times ``scan_en`` against the launch and
+first shift edges, the ``capture`` mode the two pulses, and its exceptions take
+the inputs and strobes of this table with seven core periods (49.3 ns) for
+setup. The capture testbench asserts eight (56.3 ns) of quiet inputs before
+each pulse, no output compare sooner after the capture pulse, and no
+``ring_clk`` edge while ``scan_en`` is low.
+
+A gate-level capture test loads the chains, captures, unloads and compares
+against the fault-free netlist with each gate's enable stuck at 0 and at 1.
 
 Floorplan
 ---------

@@ -91,6 +91,7 @@ module capture_tb;
   int    fault_gate = 0;
   bit    late_input;
   bit    early_compare;
+  bit    ring_pulse;
   string response_path;
   int    response_file;
 
@@ -111,6 +112,7 @@ module capture_tb;
     if ($value$plusargs("stuck=%d", value)) stuck_value = value != 0;
     late_input = $test$plusargs("late_input");
     early_compare = $test$plusargs("early_compare");
+    ring_pulse = $test$plusargs("ring_pulse");
   end
 
   // CAPTURE WINDOW
@@ -125,6 +127,15 @@ module capture_tb;
   always @(scan_en, test_mode, pp_valid, pp_data, pp_qscale, pp_mb_first, pp_slice_first, pp_pic_first,
            pp_pic_last, lvl_ready, ring_in_valid, ring_in_data, scan_in)
     last_input_change = $realtime;
+
+  // ring_clk stays low through a capture of clk, since the ring's registers feed enables of the core
+  // through its synchronizer and held registers with no phase relation to clk.
+  always @(posedge ring_clk)
+    assert (scan_en === 1'b1)
+    else begin
+      window_errors++;
+      $error("capture window: ring_clk rose at %0.3f ns with scan_en low", $realtime);
+    end
 
   task automatic check_quiet(input string edge_name);
     assert (last_input_change + QUIET_NS <= launch_time + EPSILON_NS)
@@ -222,8 +233,10 @@ module capture_tb;
     check_quiet("launch");
     launch_enables = gate_enables();
     clk = 1'b1;
+    if (ring_pulse) ring_clk = 1'b1;
     #(CORE_NS / 2);
     clk = 1'b0;
+    ring_clk = 1'b0;
     if (late_input) pp_data[0] = ~pp_data[0];
     #(CORE_NS / 2);
     capture_time = $realtime;

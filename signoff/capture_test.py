@@ -259,7 +259,7 @@ def main():
     parser.add_argument("--select", help="test only the gates whose instance name this expression finds")
     parser.add_argument("--waivers")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds a simulation")
-    parser.add_argument("--planted", choices=["late_input", "early_compare"])
+    parser.add_argument("--planted", choices=["late_input", "early_compare", "ring_pulse"])
     parser.add_argument("--gate-cell", default=GATE_CELL)
     args = parser.parse_args()
 
