@@ -263,7 +263,7 @@ capture-test:
 	[ $$status -eq 0 ] && [ $(call last_line,$(CAPTURE_DIR).log,CAPTURE TEST PASS) ]
 
 # The bench's capture window check, seen to fail with an input change between the launch and capture
-# pulses and with scan_out read too soon after the capture pulse.
+# pulses, with scan_out read too soon after the capture pulse and with a ring_clk pulse at launch.
 capture-window-check:
-	@for fault in late_input early_compare; do \
+	@for fault in late_input early_compare ring_pulse; do \
 	    $(CAPTURE_RUN) --out $(CAPTURE_DIR)-window --planted $$fault || exit 1; done
