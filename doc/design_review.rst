@@ -961,3 +961,93 @@ all in the row's orientation (R0 or MX), and 6,186 ``sg13g2_fill_1`` and
 Not checked: the 2.8 nF figure, which netlist sign-off's LVS reads, the
 whole die through the kit's deck, and the rows variant's database itself,
 which was read here through its DEF.
+
+Release 3.3 review
+------------------
+
+The test enable change and the capture mode were reviewed once, by a fresh
+reviewer who had only the requirements, the plan (sections Clocks, Clock
+gating and Test), the constraints, the ECO stage, the RTL and the capture
+test. Each case was worked on the ECO's routed netlist and the working
+build's sign-off timing reports (run R46), and one shortened capture test
+(24 patterns, five ``u_frame`` gates, 35 s) was run for cases 1 and 7.
+
+Cases worked with no finding:
+
+* An enable from SRAM read data or a synchronizer. Every GATE cone ends on
+  ``clk`` scan flops, and no SRAM output lies within two stages of an enable.
+  In the shortened run 313 of 137,208 unload bits were X, all in the SRAM
+  read registers and the stage after them, and no enable was X at any pulse.
+  The one synchronizer behind an enable (the second stage of ``req_sync``, in
+  ``u_ctrl.u_cg``'s cone) is set by the scan load for both pulses.
+* ``scan_en`` falling 0 to 20 ns after a shift edge. The gate's latch is
+  opaque while CLK is high and keeps the 1 taken in shift, turns transparent
+  when CLK falls and closes at the launch edge with the enable. The shift mode
+  times both pins against the next edge: SCE setup 26.46 ns (slow), SCE hold
+  0.552 ns (fast), enable setup 44.56 ns.
+* BIST with ``test_mode`` low is release 3.2's. With ``test_mode`` high by
+  mistake the gates now follow their enables instead of being forced open.
+* The 7-period multicycles keep the hold check at the launching edge and hide
+  no clock gating check. X in the fault-free response is masked, so the test
+  can miss a detection but never claim a false one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - Q1
+     - medium
+     - ``capture.sdc`` said chain 7 takes ring_clk pulses in the capture, and
+       an ATPG that follows it pulses ``ring_clk`` inside the ``clk`` window.
+       The ring's ``hs_req`` and held registers reach eight gate enables
+       (``u_cg_mbist``, ``u_ctrl.u_cg``, ``u_decision.u_cg`` and others)
+       through the synchronizer with no phase relation, so captures are
+       unstable on a tester.
+     - ``ring_clk`` stays low through a capture of ``clk``, and chain 7
+       captures in a procedure of its own with ``clk`` stopped (plan, section
+       Test; ``capture.sdc``; integration notes). The capture bench asserts no
+       ``ring_clk`` edge while ``scan_en`` is low.
+     - ``make capture-window-check`` (planted ``ring_clk`` pulse at launch
+       caught)
+   * - Q2
+     - low
+     - Four figures for the shift-to-launch interval (50 ns in shift timing,
+       49.3 ns in the multicycles, "one 50 ns cycle" in a comment, 56.3 ns
+       asserted and 100 ns used by the bench), so the integrator has no single
+       rule.
+     - The plan gives the sequence once (inputs within 20 ns of the last
+       shift edge, launch at 100 ns, first strobe 90 ns after capture), and
+       the constraints' comments and the bench follow it, the SDC assuming
+       less than the bench asserts and the bench less than the sequence gives.
+     - ``make capture-window-check``
+   * - Q3
+     - low
+     - ``rst_n`` released with ``clk`` running and ``test_mode`` high reaches
+       about 5,700 reset pins straight from the port, with no recovery
+       check in any mode. Not new in this release.
+     - Both resets stay high through shift and capture and change only with
+       both clocks stopped (plan, section Test; integration notes).
+     - none (a rule for the chip's test program)
+   * - Q4
+     - low
+     - The capture table's enable counts include pulses in which an outer
+       path gate was closed, so an inner gate (22 sit behind a path gate)
+       looks exercised more often than it was. In the shortened run
+       ``u_frame.u_col.u_cg_operand`` and ``u_cg_pair`` were never effectively
+       open, so their stuck-at-0 faults could not be detected at 24 patterns.
+     - No change to the test. The full run's 96 patterns detect every
+       stuck-at-0 fault (run R44), and the short form in CI is a smoke test.
+       The weakness is listed in the test plan.
+     - run R44
+   * - Q5
+     - low
+     - The 17 stuck-at-1 waivers rested on a written argument, so a later RTL
+       edit could leave a real fault waived.
+     - Each waiver is proved with the equivalence checker: the netlist with
+       that gate's enable tied to 1 against the netlist as built, in capture.
+     - ``make capture-waiver-proof`` (run R48)

@@ -924,8 +924,9 @@ each gate's GATE pin stuck at 0 and at 1 (100 faults). Each pattern is:
 1. a load of the eight chains at 20 MHz, with ``scan_en`` and ``test_mode``
    high, both resets held off at their ports and new values on the other
    inputs,
-2. ``scan_en`` low, and 90 ns later a launch and a capture pulse of ``clk``
-   7.042 ns apart,
+2. ``scan_en`` low 10 ns after the last shift edge, and a launch and a
+   capture pulse of ``clk`` 100 ns and 107.042 ns after that edge (the
+   sequence of the plan, section Test),
 3. ``scan_en`` high and an unload, which overlaps the next load.
 
 No clock gate is on ``ring_clk``, so ``ring_clk`` stays low in capture and
@@ -944,11 +945,18 @@ detected. The 17 listed faults are stuck-at-1 faults of gates whose flops
 load only under their own enable, which implies the gate's. A gate stuck open
 then changes no flop and costs only power, so no test can see it.
 
+The table counts a gate's enable at every pulse, also where a path gate in
+front of it was closed, so 22 inner gates look exercised more often than
+they were (design review, Q4). The full 96 patterns detect every stuck-at-0
+fault, but the short form in CI, with 24 patterns, is a smoke test and not a
+measure of coverage.
+
 The bench also holds the window that the capture mode's timing exceptions
 rest on. No input other than the clocks may change from 56.3 ns (8 core
 periods) before the launch pulse to the end of the capture pulse, and
 ``scan_out`` is read only in shift, 56.3 ns or more after the capture pulse.
-A breach is an error that fails the run. CI runs a short form on the placed
+``ring_clk`` may not rise while ``scan_en`` is low. A breach is an error that
+fails the run, and ``make capture-window-check`` plants each of the three. CI runs a short form on the placed
 netlist (``make capture-placed``: the two path gates, ``u_readout.u_cg`` and
 ``u_frame.u_col.u_cg_sum``, 24 patterns). Run R44 has the tables.
 
