@@ -49,12 +49,20 @@ $(SYNTH_DIR)/$(TOP).v: $(call content_stamp,synth)
 # is then held low and scan_out is taken off both designs. EQ_CONSTANTS replaces the held inputs, as the
 # checker's map (empty holds none). EQ_REF names a netlist to prove against in place of the RTL, and
 # both then keep their scan ports. The RTL's reference is written all the same, for its list of boxes.
+# EQ_PAIRED=1 compares the designs register by register from the first tick, with library clock gates
+# read as enables, which a netlist against its own copy with one pin changed needs: the default one-way
+# mode lets the golden start in whatever state serves, so a difference that only an unreachable state
+# shows is no answer there. Each run leaves verdict.txt (equivalent, not-equivalent or undecided, the
+# seconds and the number of points that differ) and differences.txt (the first of those points, one a
+# line) in EQ_DIR.
 EQ_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 EQ_REF ?=
 EQ_STAGES ?= $(if $(EQ_REF),,$(SYNTH_DIR)/stages)
 EQ_SCAN ?= 0
 EQ_CONSTANTS ?= $(if $(filter 1,$(EQ_SCAN)),{scan_en: 0})
 EQ_DIR ?= $(BUILD)/eqcheck
+EQ_PAIRED ?= 0
+EQ_BUDGET ?= 3600
 EQ_STRIP_SCAN := $(if $(EQ_REF),,$(filter 1,$(EQ_SCAN)))
 EQ_REMOVE := $(if $(EQ_STRIP_SCAN),--remove-port scan_out)
 EQ_GOLDEN := $(if $(EQ_REF),in/golden.v,in/ref.v)
@@ -82,7 +90,8 @@ endif
 	  echo "verilog_design1_top: '$(TOP)'"; \
 	  echo "verilog_design2_top: '$(TOP)'"; \
 	  echo "liberty_files: [$(EQ_LIB_LIST)]"; \
-	  echo "mode: replace"; \
+	  $(if $(filter 1,$(EQ_PAIRED)),echo "mode: strict"; echo "registers: paired"; echo "clock_gates: as_enables";, \
+	    echo "mode: replace";) \
 	  echo "golden_x: free"; \
 	  $(if $(EQ_REF),,echo "coarse_cells: true";) \
 	  echo "clock: ['clk', 'ring_clk']"; \
@@ -90,11 +99,17 @@ endif
 	  $(if $(EQ_CONSTANTS),echo "constants: $(EQ_CONSTANTS)";) \
 	  $(if $(EQ_STAGES),echo "hints: ['in/stages']";) \
 	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: 3600"; \
+	  echo "budget_wall_s: $(EQ_BUDGET)"; \
 	  echo "report_json: eqcheck.json"; \
 	  echo "log_file: eqcheck.log"; } > $(EQ_DIR)/job.yaml
-	cd "$$(realpath $(EQ_DIR))" && start=$$(date +%s) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; } && \
-	    grep 'Verdict' run.log; echo "eqcheck took $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+	folder="$$(realpath $(EQ_DIR))"; status=5; start=$$(date +%s); \
+	cd "$$folder" && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; }; \
+	seconds=$$(( $$(date +%s) - start )); grep 'Verdict' "$$folder/run.log"; echo "eqcheck took $$seconds s, exit $$status"; \
+	case $$status in 0) verdict=equivalent;; 1) verdict=not-equivalent;; *) verdict=undecided;; esac; \
+	sed -n 's/.*Found difference for PO: \(.*\) (index [0-9]*)$$/\1/p' "$$folder/run.log" > "$$folder/differences.txt"; \
+	points=$$(sed -n 's/.*points that differ[^(]*(\([0-9]*\)).*/\1/p' "$$folder/run.log" | head -n 1); \
+	echo "$$verdict $$seconds $${points:-$$(wc -l < "$$folder/differences.txt")}" > "$$folder/verdict.txt"; \
+	exit $$status
 
 # SIMULATION
 # A model of the clock gate cell in the bench's own folder takes the place of the kit's cell models.
