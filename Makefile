@@ -327,6 +327,30 @@ equiv-placed: placed-netlist
 capture-placed: placed-netlist
 	$(MAKE) capture-test CAPTURE_SHORT=1 CAPTURE_NETLIST=$(PLACED_NETLIST) CAPTURE_DIR=$(BUILD)/checks/capture-placed
 
+# CAPTURE WAIVER PROOF
+# Each waived fault of the capture test as a copy of the final netlist with that GATE pin tied to its stuck
+# value, proved against the netlist as written in capture (scan_en low, test_mode high), register by
+# register. Equal next states for every loaded state mean that no pattern can detect the fault. The proof
+# must fail on a fault that the capture test detects:
+#   make capture-waiver-proof CAPTURE_WAIVERS=tests/cases/capture_waiver_detected.txt
+CAPTURE_WAIVERS ?= signoff/capture_waivers.txt
+CAPTURE_PROOF_NETLIST ?= $(FINAL_NETLIST)
+CAPTURE_PROOF_DIR ?= $(BUILD)/capture-waiver-proof
+CAPTURE_PROOF_JOBS ?= 2
+CAPTURE_PROOF_TIMEOUT ?= 1200
+CAPTURE_PROOF = $(MAKE) --no-print-directory equiv EQ_PAIRED=1 EQ_BUDGET=900 EQ_CONSTANTS='{scan_en: 0, test_mode: 1}' \
+                EQ_REF={golden} EQ_NETLIST={revised} EQ_DIR={folder}
+
+.PHONY: capture-waiver-proof
+capture-waiver-proof:
+	@rm -rf $(CAPTURE_PROOF_DIR) && mkdir -p $(CAPTURE_PROOF_DIR)
+	@$(PYTHON) signoff/capture_waiver_proof.py $(CAPTURE_PROOF_NETLIST) --waivers $(CAPTURE_WAIVERS) \
+	    --out $(CAPTURE_PROOF_DIR) --prove "$(CAPTURE_PROOF)" --jobs $(CAPTURE_PROOF_JOBS) \
+	    --timeout $(CAPTURE_PROOF_TIMEOUT) > $(CAPTURE_PROOF_DIR).log 2>&1; status=$$?; \
+	{ grep -q '^gate ' $(CAPTURE_PROOF_DIR).log && sed -n '/^gate /,$$p' $(CAPTURE_PROOF_DIR).log; } || tail -n 3 $(CAPTURE_PROOF_DIR).log; \
+	if [ -f $(CAPTURE_PROOF_DIR)/capture_waiver_proof.txt ]; then echo "table: $(CAPTURE_PROOF_DIR)/capture_waiver_proof.txt"; fi; \
+	[ $$status -eq 0 ] && [ $(call last_line,$(CAPTURE_PROOF_DIR).log,CAPTURE WAIVERS PROVED) ]
+
 # FORMAL CHECKS
 # The reciprocal memory wrapper with a_ren stuck at 1 in its capture enable, against the wrapper as written.
 # The same proof must fail on a copy that drops every functional capture, and on one whose clock gate
