@@ -944,6 +944,10 @@ The test passes when every fault is detected or is listed in
 detected. The 17 listed faults are stuck-at-1 faults of gates whose flops
 load only under their own enable, which implies the gate's. A gate stuck open
 then changes no flop and costs only power, so no test can see it.
+``make capture-waiver-proof`` proves this for each listed fault: a copy of the
+final netlist with that GATE pin tied to the stuck value equals the netlist as
+written, register by register, with ``scan_en`` low and ``test_mode`` high
+(run R48, all 17 equivalent).
 
 The table counts a gate's enable at every pulse, also where a path gate in
 front of it was closed, so 22 inner gates look exercised more often than
@@ -1078,6 +1082,9 @@ capture test                    release 3.2's netlist, whose gates stay open    
 capture window assertion        an input change between the launch and          ``make capture-window-check``,
                                 capture pulses; ``scan_out`` read 40 ns after   run R44
                                 the capture pulse
+capture waiver proof            ``u_frame.u_cg_port`` stuck at 1, which the     run R48
+                                capture test detects; a time-out; a gate that
+                                the netlist lacks
 ==============================  ==============================================  ==============================
 
 The SRAM model comparison failed on two temporary copies of the models, kept
