@@ -332,7 +332,7 @@ capture-placed: placed-netlist
 # value, proved against the netlist as written in capture (scan_en low, test_mode high), register by
 # register. Equal next states for every loaded state mean that no pattern can detect the fault. The proof
 # must fail on a fault that the capture test detects:
-#   make capture-waiver-proof CAPTURE_WAIVERS=tests/cases/capture_waiver_detected.txt
+#   make capture-waiver-proof CAPTURE_WAIVERS=signoff/capture_waiver_detected.txt
 CAPTURE_WAIVERS ?= signoff/capture_waivers.txt
 CAPTURE_PROOF_NETLIST ?= $(FINAL_NETLIST)
 CAPTURE_PROOF_DIR ?= $(BUILD)/capture-waiver-proof
@@ -486,7 +486,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	$(MAKE) -k scan-shift capture-test reset-x check-em em-model equiv-final equiv-release-3.2 mask-xor power-breakdown \
+	$(MAKE) -k scan-shift capture-test capture-waiver-proof reset-x check-em em-model equiv-final equiv-release-3.2 mask-xor power-breakdown \
 	    exception-record grid-paths
 
 # KIT'S EXTRA DRC RULES

@@ -83,7 +83,7 @@ The verdict lines are in ``tools/excerpts/r48_capture_waiver_proof.txt``.
 Seen to fail
 ------------
 
-``tests/cases/capture_waiver_detected.txt`` lists ``u_frame.u_cg_port``
+``signoff/capture_waiver_detected.txt`` lists ``u_frame.u_cg_port``
 stuck at 1, the latest of R44's detections (pattern 88, one pattern of 96).
 The proof fails on it in 2 s and names the four flops that differ, the
 ``mb_ren`` and ``mb_wen`` bits of the frame path's buffer port. R44 saw the
@@ -130,7 +130,7 @@ Commands
 
     make capture-waiver-proof CAPTURE_PROOF_NETLIST=build/final/6_final.v
     make capture-waiver-proof CAPTURE_PROOF_NETLIST=build/final/6_final.v \
-        CAPTURE_WAIVERS=tests/cases/capture_waiver_detected.txt CAPTURE_PROOF_DIR=build/capture-waiver-proof-detected
+        CAPTURE_WAIVERS=signoff/capture_waiver_detected.txt CAPTURE_PROOF_DIR=build/capture-waiver-proof-detected
     make capture-waiver-proof CAPTURE_PROOF_NETLIST=build/final/6_final.v \
         CAPTURE_WAIVERS=build/crosscheck/all_faults.txt CAPTURE_PROOF_DIR=build/crosscheck/proof
 
