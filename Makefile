@@ -592,6 +592,18 @@ clock-tree:
 	$(foreach corner,$(VIEW_CORNERS),$(call clock_tree_run,$(corner)))
 	cat $(TIMING_RECORD)/clock_tree.txt
 
+# CAPTURE PATHS
+# The worst setup and hold path of each kind that only the capture mode has, at each corner, on the same
+# inputs as the timing record, and every reset pin held at 1 there.
+.PHONY: capture-paths
+capture-paths:
+	@mkdir -p $(TIMING_RECORD)
+	rm -f $(TIMING_RECORD)/capture_paths.txt
+	$(foreach corner,$(VIEW_CORNERS),$(call timing_inputs,capture,$(corner)) $(TIMING_SESSION) flow/capture_paths.tcl \
+	    > $(TIMING_RECORD)/capture_paths_$(corner).log 2>&1 || { tail -5 $(TIMING_RECORD)/capture_paths_$(corner).log; exit 1; }; \
+	    grep '^capture' $(TIMING_RECORD)/capture_paths_$(corner).log >> $(TIMING_RECORD)/capture_paths.txt;)
+	cat $(TIMING_RECORD)/capture_paths.txt
+
 # FILL RECORD
 # The timing record and the workload's power with the metal fill of FILLED_GDS in, beside the same
 # measures on sign-off's extraction. Sign-off extracts from the DEF, which holds no fill, so the fill
