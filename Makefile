@@ -604,6 +604,16 @@ capture-paths:
 	    grep '^capture' $(TIMING_RECORD)/capture_paths_$(corner).log >> $(TIMING_RECORD)/capture_paths.txt;)
 	cat $(TIMING_RECORD)/capture_paths.txt
 
+# The capture mode's worst paths at each corner with and without the fill, after make fill-timing, and
+# the paths above.
+CAPTURE_RECORD ?= $(BUILD)/capture-record.txt
+
+.PHONY: capture-record
+capture-record: capture-paths
+	{ $(PYTHON) flow/worst_paths.py without=$(FILL_RECORD)/without with=$(FILL_RECORD)/with --mode capture \
+	      --corners $(VIEW_CORNERS) && echo && cat $(TIMING_RECORD)/capture_paths.txt; } > $(CAPTURE_RECORD)
+	cat $(CAPTURE_RECORD)
+
 # FILL RECORD
 # The timing record and the workload's power with the metal fill of FILLED_GDS in, beside the same
 # measures on sign-off's extraction. Sign-off extracts from the DEF, which holds no fill, so the fill
