@@ -33,7 +33,8 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 # The scripts that write the hand-off views and the timing record are no part of the layout.
 VIEW_SOURCES = flow/write_views.tcl flow/tap_list.py flow/write_sdc.py flow/view_timing.tcl flow/write_database.tcl \
                flow/timing_table.py flow/model_check.tcl flow/timing_session.tcl flow/report_paths.tcl \
-               flow/report_clock_tree.tcl flow/check_abstract.py flow/read_abstract.tcl flow/capture_paths.tcl
+               flow/report_clock_tree.tcl flow/check_abstract.py flow/read_abstract.tcl flow/capture_paths.tcl \
+               flow/worst_paths.py
 FILL_SOURCES = flow/fill.py flow/fill_objects.tcl flow/density_table.py flow/fill_boxes.py flow/fill_parasitics.tcl \
                flow/fill_spef.py flow/fill_power.tcl flow/fill_table.py flow/fill_image.py
 ROW_SOURCES = flow/row_fill.tcl flow/cell_layers.py flow/filler_density.py flow/decap_trial.py flow/gds_digest.py \
