@@ -3,8 +3,38 @@ Release notes
 
 Each release of Mauke-DCT is one commit whose layout was signed off by a
 clean ``make signoff`` run, and each earlier release can be rebuilt from its
-commit (``make release-1.0`` to ``release-3.1``). The run records are in
+commit (``make release-1.0`` to ``release-3.2``). The run records are in
 ``runs/``, and ``runs/index.rst`` lists every run.
+
+Release 3.3
+-----------
+
+Release 3.3 (signed off in run R47) makes the clock gates testable by scan.
+Up to release 3.2 every gate took ``scan_en`` or ``test_mode`` as its test
+enable, so all 50 were open in capture and an enable stuck at 0 or 1 was
+invisible to scan patterns. The RTL now gives the gates ``scan_en`` alone, and
+the same change is made in metal on release 3.2's routed database: run R42
+found by query that one OR makes the test enable, and the ECO stage
+(``make test-enable``, run R46) moves its ``test_mode`` input onto the
+``scan_en`` net of its other input and routes the two nets again on Metal2 and
+Metal3. Every cell keeps its place, and Metal2, Via2, Metal3, Via3 and Metal4
+change (``make mask-xor``). ``test_mode`` still selects the resets' bypass and
+turns the chain outputs on.
+
+A ``capture`` mode times an at-speed capture (launch on capture, pulses
+7.042 ns apart) at every corner, with the tester's sequence given once in the
+plan; its worst paths are the function's (+0.949 ns setup, +0.093 ns hold;
++0.7225 and +0.0781 ns with the fill). The gate-level capture test
+(``make capture-test``, run R44) detects all 50 stuck-at-0 faults of the
+enables and 33 of 50 stuck-at-1; the other 17 are proved redundant with the
+equivalence checker (run R48), and on release 3.2's netlist it detects none.
+The routed netlist equals the new RTL in function and in capture and equals
+release 3.2's netlist with ``test_mode`` low and ``scan_en`` free (run R45).
+The hand-off EM report and the integration notes now give the grid model's
+figure as the block's, beside sign-off's own, and run R43 shows from the
+solver's network why they differ. ``make release-3.2`` rebuilds release 3.2
+from commit d66ad5b. The plan review's findings are rows Q1 to Q5 of the
+review table.
 
 Release 3.2
 -----------

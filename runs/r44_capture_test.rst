@@ -188,15 +188,14 @@ Not covered
 * Faults in the enable logic other than the GATE pin, on the SCE and CLK
   pins, and at the stem of the 25 enable nets with more than one load.
 * Delay faults. The simulation has no delays, so the 7.042 ns between launch
-  and capture is stimulus only, and the views still have no at-speed capture
-  mode (integration notes, section What the views leave out).
+  and capture is stimulus only. The ``capture`` mode of the constraints times
+  those paths.
 * The ``ring_clk`` domain in capture, and every output but ``scan_out``.
-* The 17 waived faults are shown redundant by reading the RTL, not by a
-  proof. An equivalence check of the netlist with those GATE pins tied high
-  against the RTL would prove it.
+* The 17 waived faults were shown redundant here by reading the RTL. Run R48
+  later proved each with the equivalence checker.
 * Three detectable faults are first detected after pattern 70 and by at most
   three patterns. Another seed may need more than 96 patterns.
-* The ECO's real netlist. The after case is a development copy, and the test
-  must run again on the ECO's final netlist, ``make capture-test`` with its
-  default ``CAPTURE_NETLIST``. CI's short form passes only once CI's placed
-  netlist has the test enable from ``scan_en`` alone.
+* The ECO's real netlist. The after case ran on a development copy. The
+  ECO's routed netlist of run R46 turned out to be that copy byte for byte
+  (SHA-256 6571e63e...), and ``make capture-test`` on it in R46's working
+  build gave the same table (83 detected, 17 waived, 570 s on four jobs).
