@@ -3,14 +3,15 @@ mauke_dct,bench_cycles_per_mb,512
 mauke_dct,cell_area_um2,745762
 mauke_dct,core_area_um2,2.9689e+06
 mauke_dct,die_area_um2,2.98669e+06
-mauke_dct,excepted_endpoints,11960
-mauke_dct,exceptions,19
-mauke_dct,hold_slack_ns,0.09284
+mauke_dct,excepted_endpoints,12528
+mauke_dct,exceptions,30
+mauke_dct,hold_slack_ns,0.092841
 mauke_dct,macroblocks_per_s,277344
 mauke_dct,max_delays_ns,57.042
+mauke_dct,multicycles,13
 mauke_dct,period_ns,7.042
 mauke_dct,power_mw,52.9932
 mauke_dct,setup_slack_ns,0.949413
-mauke_dct,synth_cells,36582
-mauke_dct,timed_endpoints,45758
+mauke_dct,synth_cells,36553
+mauke_dct,timed_endpoints,58682
 mauke_dct,wire_length_um,2.56708e+06
