@@ -911,6 +911,14 @@ above, whose proofs still hold since neither unit changed. The ten new gates
 follow the path's gate and open in half the cycles or fewer (one in eight for
 the hold registers), so the second testbench's gates run bounds them too.
 
+**Release 3.3 draw.** With the test enable from ``scan_en`` alone the release
+bars caught 29 of 30 and 18 of 20 with both benches, and 27 of 30 and 17 of
+20 with the main bench alone (run R47). The survivors are 11, 93 and 96.
+Mutant 11 is the change of mutant 9 above (``mb_write[1]`` stuck at 0 in the
+frame path's ``mb_ren``), whose proof holds, since ``dct_path`` did not change.
+Run R41 set it aside as a change of a RAM's pins while idle; this draw left it
+a survivor. 93 and 96 are the mutants of the same numbers above.
+
 Capture test
 ------------
 

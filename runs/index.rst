@@ -122,6 +122,30 @@ R41     clean signoff,         +0.949          0         +0.093     --         0
                                                                                                       fails, on the model passes
 D11     kit's extra DRC rules  --              --        --         --         0 extra   --           the whole filled die of release 3.2
                                                                                                       in 30 minutes: no marker
+R42     test enable record     --              --        --         --         --        745,762      one OR feeds all 50 SCE pins;
+                                                                                                      test_mode also holds the reset
+                                                                                                      bypass and chain outputs
+R43     EM network evidence    --              --        --         --         --        745,762      worst EM segment: 0.229 mA between
+                                                                                                      two pin edges, fed by connections
+                                                                                                      the current file omits; model 0.115
+R44     capture test           --              --        --         --         --        --           release 3.2: 0 of 100 enable
+                                                                                                      faults; ECO copy: 83 detected, 17
+                                                                                                      waived
+R45     equivalence            --              --        --         --         --        --           ECO netlist equal to the new RTL in
+                                                                                                      function and capture, and to 3.2
+                                                                                                      with scan_en free
+R46     test enable ECO,       +0.949          0         +0.093     --         0         745,762      two nets rerouted; frozen 13 of 13;
+        working signoff                                                                               capture mode met; record and
+                                                                                                      bench fail (known causes)
+R47     clean signoff,         +0.949          0         +0.093     --         0         745,762      release 3.3: SIGNOFF PASS (commit
+        release bars, views                                                                           4599441); release bars pass; EM on
+                                                                                                      sign-off's currents fails as in R41
+R48     capture waiver proof   --              --        --         --         --        --           17 of 17 waived faults proved
+                                                                                                      redundant; fails on a detected one
+D12     density                --              --        --         --         0 main    --           release 3.3: every rule but TM2.c
+                                                                                                      (the chip's); figures as D10
+D13     kit's extra DRC rules  --              --        --         --         0 extra   --           the whole filled die of release 3.3
+                                                                                                      in 32 minutes: no marker
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
@@ -228,3 +252,16 @@ a sign-off run of the working build and the electromigration finding, D10
 (``r41_release_3_2.rst``) is the signed-off run of release 3.2, and D11
 (``d11_extra_drc_whole_die.rst``) runs the kit's extra rules on its whole
 filled die.
+
+Release 3.3 gives the clock gates ``scan_en`` alone as test enable, in metal.
+R42 (``r42_test_enable_record.rst``) finds by query what makes the test enable
+and what ``test_mode`` still does. R43 (``r43_em_network.rst``) lists the grid
+solver's network at the worst electromigration segment. R44
+(``r44_capture_test.rst``) is the capture test before and after, R45
+(``r45_equivalence.rst``) the equivalence of the routed netlist, and R48
+(``r48_capture_waiver_proof.rst``) the proof of the capture test's waivers.
+R46 (``r46_test_enable_eco.rst``) records the ECO stage, its masks and a
+working sign-off, with the capture mode's paths in ``r46_capture_paths.txt``.
+R47 (``r47_release_3_3.rst``) is the signed-off run of release 3.3, and D12
+(``d12_density.rst``) and D13 (``d13_extra_drc_whole_die.rst``) run the kit's
+density and extra rules on its filled GDS.
