@@ -72,7 +72,7 @@ and the capture path report.
 * The glitch share is 16.3% against the 12% aimed at (run R34); it stands in
   `signoff/pending`, as does TopMetal2 (0%, the chip's layer).
 * Sign-off's timing, power and SPEF leave the fill out. Run R46 measures it
-  as grounded metal, an upper bound; hold keeps 9.2 ps at the fast corner.
+  as grounded metal, an upper bound; hold keeps 9.1 ps at the fast corner.
 * The grid basis assumes glitch current spreads as the rest does. The north
   VSS pad at 1/2 carries 36% of its rail (integration notes, section Supply).
 * The netlist fills the outline to 54.87% against the 53% it was sized for.
