@@ -10,8 +10,7 @@ level of about 36,600 cells and twelve SRAMs.
 ![Routed layout](doc/images/mauke_dct_routed.png)
 
 The routed layout of run R33 (`make readme-image`), whose wires later releases
-keep but for two nets of release 3.3: SRAMs in green, the keep-out square empty. Release 3.2's rows
-are pictured in `runs/images/r39_rows.png`.
+keep but for two nets of release 3.3: SRAMs in green, the keep-out square empty.
 
 ## Release 3.3
 
@@ -35,8 +34,8 @@ sign-off's currents failed as in release 3.2 (Open). BIST passed on the
 final netlist. On the same build `make release` ended in `SIGNOFF PASS
 mauke_dct: 32 passed`, and `make -j2 views` read back the hand-off set with
 the capture constraints at each corner. CI (`.ci/run`, clean clone, empty
-HOME) passed at 4599441 in 9 minutes; later commits add records, documents
-and the capture path report.
+HOME) passed at 4599441 and at 654fd5f, 9 and 10 minutes; commits after
+4599441 add records, documents and the capture path report.
 
 | target (requirements, and release 3.3) | measured | run |
 |---|---|---|
