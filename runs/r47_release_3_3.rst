@@ -94,7 +94,8 @@ the grid model's 43.6% as the block's figure and sign-off's own 77.6% beside
 it.
 
 CI (``.ci/run`` in a clean clone with an empty HOME) passed at 4599441 in 9
-minutes, its short capture test included.
+minutes, its short capture test included, and again at 654fd5f, after the
+records and the capture path report, in 10 minutes.
 
 Not checked
 -----------
