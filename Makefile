@@ -446,6 +446,53 @@ em-evidence:
 	    > $(EVIDENCE_DIR)/network.txt || { cat $(EVIDENCE_DIR)/network.txt; exit 1; }
 	cat $(EVIDENCE_DIR)/network.txt
 
+# ELECTROMIGRATION FROM BALANCED CURRENTS
+# Every supply shape and via of the final DEF gets a share of its DC limit at the grid basis, from a network
+# of the merged shapes that the project solves itself (sparse LU, double precision), fed at sign-off's
+# source boxes and loaded with sign-off's power by instance. Every node must balance to 1 nA. The solver
+# runs on one thread, in under two minutes and 0.6 GB (the comparison in three minutes and 1.3 GB).
+EM_BALANCED_DIR ?= $(BUILD)/checks/em-balanced
+EM_BALANCED_RUN = OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 MKL_NUM_THREADS=1 timeout 900 \
+    $(PYTHON) signoff/check_em_balanced.py --def $(EM_DEF) --ir $(SIGNOFF_OUT)/ir \
+    --power $(SIGNOFF_OUT)/power/instances.tsv --tech-lef $(PLATFORM_LEF)/sg13g2_tech.lef \
+    --cell-lef $(filter-out %_tech.lef,$(FLOORPLAN_LEFS)) --scale $(GRID_SCALE) --fraction $(GRID_EM_LIMIT)
+EM_BALANCED_PLANTS = over:'^error: .* elements over ' unbalanced:'^error: VSS: .* nodes unbalanced ' \
+                     no-figure:'^error: VSS: .* has no figure' missing:'^EM BALANCED FAIL: missing or empty input'
+# Run R43's worst segment on sign-off's currents
+EM_COMPARE_PLACES = VSS:Metal1:1095.09:1455.30
+
+.PHONY: check-em-balanced check-em-balanced-planted em-compare
+check-em-balanced:
+	@mkdir -p $(EM_BALANCED_DIR)
+	$(EM_BALANCED_RUN) --elements $(EM_BALANCED_DIR)/elements.csv > $(EM_BALANCED_DIR)/report.txt \
+	    || { cat $(EM_BALANCED_DIR)/report.txt; exit 1; }
+	cat $(EM_BALANCED_DIR)/report.txt
+
+# Each planted run must fail with its own error, which the unplanted report must not hold.
+check-em-balanced-planted:
+	@mkdir -p $(EM_BALANCED_DIR)
+	@test -s $(EM_BALANCED_DIR)/report.txt || { echo "EM PLANTED FAIL: run make check-em-balanced first"; exit 1; }
+	@failed=0; for entry in $(EM_BALANCED_PLANTS); do \
+	    plant=$${entry%%:*}; pattern=$${entry#*:}; out=$(EM_BALANCED_DIR)/planted-$$plant.txt; \
+	    if $(EM_BALANCED_RUN) --plant $$plant > $$out 2>&1; then \
+	        echo "$$plant: passed, not caught"; failed=1; \
+	    elif ! grep -q -E "$$pattern" $$out; then \
+	        echo "$$plant: failed without its own error"; failed=1; \
+	    elif grep -q -E "$$pattern" $(EM_BALANCED_DIR)/report.txt; then \
+	        echo "$$plant: the unplanted report holds the same error"; failed=1; \
+	    else \
+	        echo "$$plant: caught: $$(grep -m1 -E "$$pattern" $$out)"; \
+	    fi; done; \
+	if [ $$failed = 0 ]; then echo "EM PLANTED PASS"; else echo "EM PLANTED FAIL"; exit 1; fi
+
+# Balanced rail currents beside sign-off's and the grid model's at run R43's place and at the worst
+# segments on sign-off's currents, and straps, via stacks and pads beside sign-off's.
+em-compare:
+	@mkdir -p $(EM_BALANCED_DIR)
+	$(EM_BALANCED_RUN) --compare --signoff-ir $(EM_IR_DIR) --model $(EM_MODEL_DIR) --place $(EM_COMPARE_PLACES) \
+	    > $(EM_BALANCED_DIR)/compare.txt || { cat $(EM_BALANCED_DIR)/compare.txt; exit 1; }
+	sed -n '/^Rail currents/,$$p' $(EM_BALANCED_DIR)/compare.txt
+
 # GRID CURRENTS
 # Pad and macro currents, the static drop per rail, the straps that feed each macro, the worst element
 # per layer and the sideways current by layer at the grid basis, from the last sign-off run's grid
@@ -486,7 +533,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	$(MAKE) -k scan-shift capture-test capture-waiver-proof reset-x check-em em-model equiv-final equiv-release-3.2 mask-xor power-breakdown \
+	$(MAKE) -k scan-shift capture-test capture-waiver-proof reset-x check-em em-model check-em-balanced equiv-final equiv-release-3.2 mask-xor power-breakdown \
 	    exception-record grid-paths
 
 # KIT'S EXTRA DRC RULES

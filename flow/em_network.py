@@ -67,7 +67,7 @@ def lef_pins(paths, nets):
             if not size:
                 continue
             pins = defaultdict(list)
-            for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\b", body, re.M | re.S):
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1(?!\S)", body, re.M | re.S):
                 if pin.group(1) not in nets:
                     continue
                 layer = None
