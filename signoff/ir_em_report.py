@@ -141,6 +141,27 @@ def em_results(ir_dir, net, tech, grid):
     return sorted(results, key=lambda result: result[0], reverse=True)
 
 
+def read_balanced(path, scale):
+    """Every element's share from the balanced check, worst first, as (ratio at peak, net, layer, place, mA,
+    limit, kind)."""
+    elements = []
+    with open(path, newline="") as stream:
+        reader = csv.reader(stream)
+        header = next(reader, None)
+        expected = ["net", "layer", "kind", "x_um", "y_um", "current_ma", "limit_ma", f"share_x{scale:g}"]
+        if header != expected:
+            raise ReportError(f"{path}: the header is not {','.join(expected)}")
+        for line, row in enumerate(reader, start=2):
+            try:
+                elements.append((float(row[7]) / scale, row[0], row[1], (float(row[3]), float(row[4])),
+                                 float(row[5]), float(row[6]), row[2]))
+            except (IndexError, ValueError):
+                raise ReportError(f"{path}:{line}: cannot read {','.join(row)}")
+    if not elements:
+        raise ReportError(f"{path}: no elements")
+    return sorted(elements, key=lambda element: element[0], reverse=True)
+
+
 def power_sources(path):
     """[power] sources of a sign-off configuration, from the file itself or the files it includes."""
     config = tomllib.loads(path.read_text())
@@ -161,9 +182,10 @@ def main():
     parser.add_argument("--report", required=True, help="sign-off's report.json, for the power")
     parser.add_argument("--config", required=True, help="sign-off configuration with [power] sources")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--model-ir", required=True,
-                        help="folder of the grid model's NET.current.csv (make em-model), the block's electromigration figures")
+    parser.add_argument("--model-ir", required=True, help="folder of the grid model's NET.current.csv (make em-model)")
     parser.add_argument("--model-def", required=True, help="the grid model's DEF, whose rows hold fill cells alone")
+    parser.add_argument("--balanced", required=True, type=Path,
+                        help="every grid element's share from balanced currents (make check-em-balanced), the block's")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--cell-lef", nargs="+", required=True)
     parser.add_argument("--scale", type=float, required=True, help="factor on peak power for the second basis")
@@ -188,10 +210,12 @@ def main():
         tech, tech_vias = check_em.read_tech(args.tech_lef)
         grid = read_grid(args.def_file, set(sources), tech_vias, args.cell_lef)
         model_grid = read_grid(args.model_def, set(sources), tech_vias, args.cell_lef)
+        balanced = read_balanced(args.balanced, scale)
         text, dbu, pins = grid[:3]
         die = [int(value) / dbu for value in re.search(
             r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
-    except (OSError, KeyError, AttributeError, ValueError, tomllib.TOMLDecodeError, check_em.ParseError) as error:
+    except (OSError, KeyError, AttributeError, ValueError, tomllib.TOMLDecodeError, check_em.ParseError,
+            ReportError) as error:
         sys.exit(f"ir_em_report: cannot read the inputs: {error}")
 
     lines = [f"Power {power_w * 1e3:.2f} mW (sign-off's workload run, typical corner, {SUPPLY_V} V), "
@@ -200,8 +224,10 @@ def main():
     pad_rows = [["net", "pad", "layer", "x_um", "y_um", "current_ma", f"current_ma_{tag}", "drop_below_mv",
                  f"drop_below_mv_{tag}"]]
     layer_rows = [["network", "net", "layer", "checked", "worst_pct", f"worst_pct_{tag}", "kind", "x_um", "y_um"]]
-    worst_elements = {"model": [], "signoff": []}
-    over = {"model": [0, 0], "signoff": [0, 0]}
+    worst_elements = {"balanced": balanced[:WORST_LISTED], "model": [], "signoff": []}
+    over = {network: [0, 0] for network in worst_elements}
+    over["balanced"] = [sum(1 for element in balanced if element[0] * scale > limit)
+                        for limit in (args.em_limit, args.em_required)]
     expected_a = power_w / SUPPLY_V
 
     try:
@@ -237,8 +263,15 @@ def main():
 
             draw(args.output / f"{net}.png", die, places, drops, limit_v / scale, [(x, y) for _, x, y in sources[net]])
 
-            # Electromigration, the grid model's as the block's and sign-off's own beside it
+            # Electromigration: balanced currents as the block's, the grid model's and sign-off's own beside them
             order = [layer["name"] for layer in tech]
+            for layer in sorted({element[2] for element in balanced if element[1] == net}, key=order.index):
+                ratio, _, _, where, _, _, kind = next(element for element in balanced
+                                                      if element[1] == net and element[2] == layer)
+                layer_rows.append(["balanced", net, layer, sum(1 for element in balanced if element[1] == net
+                                                               and element[2] == layer),
+                                   f"{ratio:.1%}"[:-1], f"{ratio * scale:.1%}"[:-1], kind, f"{where[0]:.2f}",
+                                   f"{where[1]:.2f}"])
             for network, ir_dir, network_grid in (("model", args.model_ir, model_grid), ("signoff", args.ir, grid)):
                 results = em_results(ir_dir, net, tech, network_grid)
                 over[network][0] += sum(1 for result in results if result[0] * scale > args.em_limit)
@@ -267,22 +300,29 @@ def main():
               f"{args.em_required:.0%} at {args.em_required_scale:g} times peak power, which the grid basis ({basis}) "
               f"covers, and the block's own limit is {args.em_limit:.0%} at {basis}.",
               "",
-              f"The block's figures come from the grid model (make em-model): the same layout with the rows "
-              f"refilled with fill cells alone, analysed by sign-off's solver. Its worst element is "
-              f"{worst['model'][0] * scale:.1%} at {basis} ({worst['model'][1]} {worst['model'][2]} at "
-              f"{worst['model'][3][0]:.2f}, {worst['model'][3][1]:.2f}); {over['model'][0]} elements exceed "
-              f"{args.em_limit:.0%}.",
+              f"The block's figures come from currents that balance at every node to 1 nA (make "
+              f"check-em-balanced). The project solves a network of the merged supply shapes of the delivered "
+              f"layout, fed at sign-off's pads and loaded with sign-off's power by instance, each cell on its rail "
+              f"and each SRAM along its own supply pins. Its worst element is {worst['balanced'][0] * scale:.1%} at "
+              f"{basis} ({worst['balanced'][1]} {worst['balanced'][2]} at {worst['balanced'][3][0]:.2f}, "
+              f"{worst['balanced'][3][1]:.2f}), and {over['balanced'][0]} elements exceed {args.em_limit:.0%}.",
               "",
-              f"Sign-off's own currents on the delivered layout read {worst['signoff'][0] * scale:.1%} at {basis} "
+              f"Two figures from sign-off's grid solver stand beside it. The grid model (make em-model), the same "
+              f"layout with the rows refilled with fill cells alone, reads {worst['model'][0] * scale:.1%} at "
+              f"{basis} ({worst['model'][1]} {worst['model'][2]} at {worst['model'][3][0]:.2f}, "
+              f"{worst['model'][3][1]:.2f}), with {over['model'][0]} elements over {args.em_limit:.0%}. Sign-off's "
+              f"own currents on the delivered layout read {worst['signoff'][0] * scale:.1%} at {basis} "
               f"({worst['signoff'][1]} {worst['signoff'][2]} at {worst['signoff'][3][0]:.2f}, "
               f"{worst['signoff'][3][1]:.2f}), with {over['signoff'][0]} elements over {args.em_limit:.0%} and "
-              f"{over['signoff'][1]} over {args.em_required:.0%}. Its worst segments are rail pieces between the edges "
-              "of decap and logic cell pin rectangles, at whose ends the listed resistors do not balance: current "
-              "enters and leaves them through connections that the solver's current file does not list. The "
-              "decaps' pin rectangles add such pieces along the rails. In the layout the rail and a decap's "
-              "fingers are one piece of Metal1, and the fingers end free. make em-evidence lists the worst place "
-              "in both networks."]
-    for network, title in (("model", "grid model, the block's figures"), ("signoff", "sign-off's own currents")):
+              f"{over['signoff'][1]} over {args.em_required:.0%}. Sign-off's worst "
+              "segments are short rail pieces between the edges of cell pin rectangles, at whose ends the listed "
+              "currents do not balance: current enters and leaves them through connections that the solver's "
+              "current file does not list, and no cell or via feeds it. The decaps' pin rectangles add such pieces "
+              "along sign-off's rails, and the model shows the same pattern at about half the current (run R43, "
+              "make em-evidence). make em-compare sets the balanced rail currents beside both at their worst "
+              "places."]
+    for network, title in (("balanced", "balanced currents, the block's figures"),
+                           ("model", "grid model on sign-off's solver"), ("signoff", "sign-off's own currents")):
         lines += ["", f"Worst element by layer, {title}.",
                   f"{'net':4} {'layer':10} {'checked':>8} {'peak %':>7} {basis + ' %':>8}  worst element"]
         lines += [f"{row[1]:4} {row[2]:10} {row[3]:>8} {row[4]:>7} {row[5]:>8}  {row[6]} at {row[7]}, {row[8]}"
