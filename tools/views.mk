@@ -156,18 +156,21 @@ $(VIEWS_WORK)/models.txt: $(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_
 # IR DROP AND ELECTROMIGRATION
 # Sign-off's grid analysis at the workload's power, with the pads' currents, the pictures and the
 # worst elements by layer, each also at the grid basis (GRID_SCALE times that power). The block's
-# electromigration figures are the grid model's (make em-model), with sign-off's own beside them.
-# The specification's limit is 70% at 1.25 times peak, which the grid basis covers.
+# electromigration figures come from balanced currents (make check-em-balanced), with the grid model's
+# (make em-model) and sign-off's own beside them. The specification's limit is 70% at 1.25 times peak,
+# which the grid basis covers.
 EM_REQUIRED = 0.70
 EM_REQUIRED_SCALE = 1.25
+EM_BALANCED_DIR ?= $(BUILD)/checks/em-balanced
 
 $(VIEWS_DIR)/ir_em/report.txt: $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv \
                                $(SIGNOFF_OUT)/report.json $(FINAL_RESULTS)/6_final.def $(SIGNOFF_CONFIG) \
                                $(EM_MODEL_DIR)/em/VDD.current.csv $(EM_MODEL_DIR)/em/VSS.current.csv \
-                               $(EM_MODEL_DIR)/rows.def signoff/ir_em_report.py signoff/check_em.py
+                               $(EM_MODEL_DIR)/rows.def $(EM_BALANCED_DIR)/elements.csv signoff/ir_em_report.py \
+                               signoff/check_em.py
 	$(PYTHON) signoff/ir_em_report.py --ir $(SIGNOFF_OUT)/ir --report $(SIGNOFF_OUT)/report.json \
 	    --config $(SIGNOFF_CONFIG) --def $(FINAL_RESULTS)/6_final.def --model-ir $(EM_MODEL_DIR)/em \
-	    --model-def $(EM_MODEL_DIR)/rows.def --tech-lef $(PLATFORM_LEF)/sg13g2_tech.lef \
-	    --cell-lef $(filter-out %_tech.lef,$(FLOORPLAN_LEFS)) --scale $(GRID_SCALE) --em-limit $(GRID_EM_LIMIT) \
-	    --em-required $(EM_REQUIRED) --em-required-scale $(EM_REQUIRED_SCALE) \
-	    --drop-limit $(GRID_DROP_LIMIT_PCT) -o $(@D) > /dev/null
+	    --model-def $(EM_MODEL_DIR)/rows.def --balanced $(EM_BALANCED_DIR)/elements.csv \
+	    --tech-lef $(PLATFORM_LEF)/sg13g2_tech.lef --cell-lef $(filter-out %_tech.lef,$(FLOORPLAN_LEFS)) \
+	    --scale $(GRID_SCALE) --em-limit $(GRID_EM_LIMIT) --em-required $(EM_REQUIRED) \
+	    --em-required-scale $(EM_REQUIRED_SCALE) --drop-limit $(GRID_DROP_LIMIT_PCT) -o $(@D) > /dev/null
