@@ -446,6 +446,41 @@ em-evidence:
 	    > $(EVIDENCE_DIR)/network.txt || { cat $(EVIDENCE_DIR)/network.txt; exit 1; }
 	cat $(EVIDENCE_DIR)/network.txt
 
+# ELECTROMIGRATION CAUSE
+# The grid solver's network of each supply net, rebuilt from the settings (set ::so:: lines) of the
+# sign-off run's script for that net and written out as a deck, for sign-off's run and for the grid
+# model. flow/em_cause.py solves each deck exactly, sets the current and voltage files against it node
+# by node, and solves it again with every cell's current spread over its pin shapes in place of its
+# terminal connections. The sign-off run and the model are only read.
+EM_CAUSE_DIR = $(BUILD)/checks/em-cause
+EM_CAUSE_IR_DIR ?= $(SIGNOFF_OUT)/ir
+EM_CAUSE_MODEL_IR_DIR ?= $(EM_MODEL_DIR)/signoff/ir
+EM_CAUSE_RUNS = signoff:$(EM_CAUSE_IR_DIR) model:$(EM_CAUSE_MODEL_IR_DIR)
+EM_CAUSE_PLACE = VSS Metal1 1095.09 1455.30
+EM_CAUSE_THREADS = 4
+
+.PHONY: em-cause
+em-cause:
+	@mkdir -p $(EM_CAUSE_DIR)
+	@for run in $(EM_CAUSE_RUNS); do for net in VDD VSS; do for end in tcl current.csv voltage.csv; do \
+	    input=$${run#*:}/$$net.$$end; \
+	    [ -s $$input ] || { echo "EM CAUSE FAIL: missing or empty input $$input"; exit 1; }; \
+	done; done; done
+	for run in $(EM_CAUSE_RUNS); do for net in VDD VSS; do \
+	    folder=$(EM_CAUSE_DIR)/$${run%%:*}; mkdir -p $$folder; \
+	    grep '^set ::so::' $${run#*:}/$$net.tcl > $$folder/$$net.settings.tcl \
+	        || { echo "EM CAUSE FAIL: no settings in $${run#*:}/$$net.tcl"; exit 1; }; \
+	    GRID_SETTINGS=$$folder/$$net.settings.tcl GRID_STEM=$$folder/$$net \
+	        openroad -no_splash -no_init -threads $(EM_CAUSE_THREADS) -exit flow/write_grid_network.tcl \
+	        > $$folder/$$net.log 2>&1 || { echo "EM CAUSE FAIL: see $$folder/$$net.log"; tail -5 $$folder/$$net.log; exit 1; }; \
+	done; done
+	OMP_NUM_THREADS=$(EM_CAUSE_THREADS) $(PYTHON) flow/em_cause.py \
+	    $(foreach run,$(EM_CAUSE_RUNS),$(foreach net,VDD VSS,--network $(firstword $(subst :, ,$(run)))-$(net) \
+	        $(EM_CAUSE_DIR)/$(firstword $(subst :, ,$(run))) $(lastword $(subst :, ,$(run))) $(net))) \
+	    $(foreach run,signoff model,--place $(run)-$(word 1,$(EM_CAUSE_PLACE)) "run R43's place" $(wordlist 2,4,$(EM_CAUSE_PLACE))) \
+	    > $(EM_CAUSE_DIR)/cause.txt || { cat $(EM_CAUSE_DIR)/cause.txt; exit 1; }
+	cat $(EM_CAUSE_DIR)/cause.txt
+
 # ELECTROMIGRATION FROM BALANCED CURRENTS
 # Every supply shape and via of the final DEF gets a share of its DC limit at the grid basis, from a network
 # of the merged shapes that the project solves itself (sparse LU, double precision), fed at sign-off's
