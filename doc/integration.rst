@@ -276,40 +276,61 @@ The specification allows every grid segment and via 70% of the technology
 LEF's DC limit at 1.25 times peak power. The block holds itself to 60% at
 1.49 times peak, which covers that.
 
-=========================================  ===============  ==================  ======
-figure, at 1.49 times peak                 worst            over 60%            run
-=========================================  ===============  ==================  ======
-grid model (``make em-model``), the        43.6%            none                R41
-block's figure
-sign-off's own currents on the delivered   77.6%            36 (9 over 70%)     R41
-layout
-=========================================  ===============  ==================  ======
+The block's figure comes from ``make check-em-balanced`` (run R50). It
+solves a network of the merged VDD and VSS shapes of the final DEF (Metal1
+rails, Via1 to TopVia1, the Metal5 and TopMetal1 straps, the bars, the bus,
+the macro bridges and the SRAMs' Metal4 supply pins), loaded with sign-off's
+power by instance and fed at the ten pads, and every node balances to 1 nA.
+Every one of its 54,554 elements stays under 60% at 1.49 times peak.
 
-The grid model is the delivered layout with the rows refilled with fill
-cells alone, analysed by sign-off's own solver. Its worst element is a VSS
-Metal1 rail segment at (1023.42, 1372.14), 29.3% at peak. Sign-off's own
-currents on the delivered layout put 36 Metal1 rail segments over 60%, 35 of
-them on VSS rails near the north pads (y 1455.30 and 1500.66) and near the
-south ones (y 162.54), and one on VDD at (988.88, 1496.88) at 60.3%. Their
-worst is a VSS segment at (1095.09, 1455.30).
+==========  ==========================  ===================
+layer       worst at 1.49 times peak    place (um)
+==========  ==========================  ===================
+Metal1      40.4%, VDD rail             990.08, 1512.00
+Via1 to 3   6.0%, VDD stack, 10 cuts    988.96, 1496.88
+Metal4      6.4%, VDD SRAM pin          1652.46, 1474.00
+Via4        6.0%, VDD, 10 cuts          988.96, 1496.88
+Metal5      35.9%, VSS 4.4 um strap     1319.54, 41.78
+TopVia1     21.6%, VDD, 16 cuts         1648.96, 1494.89
+TopMetal1   21.1%, VDD 4 um strap       988.96, 1506.54
+==========  ==========================  ===================
 
-These two differ in how the solver meshes the decaps' supply pins. Run R43
-lists sign-off's network at the worst segment: a 0.28 um rail resistor from
-the edge of a decap finger to the edge of a flop's finger carries 0.229 mA,
-while the rail resistors beside it carry 1.1 and 6.1 uA and the cells on the
-whole 120 um of rail between its vias draw 79 uA. The current enters and
-leaves that piece through connections that the solver's current file does
-not list. In the layout the rail and the decap's fingers are one piece of
-Metal1, and the fingers end free. The grid model shows the same pattern at
-half the current (0.115 mA), so its figure is the lower of two that one
-solver gives, not a measured bound.
+The worst rails lie beside the north pads at half the width, where a rail
+carries current along from the via stack under the pad's strap to the next
+strap. The balanced network sends more of the rail's current through the
+north pads at half the width than sign-off's: the VSS pad at (958.96,
+1510.78) carries 17.51 mA at peak and 26.09 mA at 1.49 times (sign-off
+15.98 and 23.81 mA), still under the pad's 29.6 mA. The chip's tap at that
+pad should be sized for the larger figure.
 
-``ir_em/report.txt`` gives both, with the worst element of every layer at
-peak and at 1.49 times peak, and ``ir_em/em_by_layer.csv`` has a row per
+================================================  =======  ===============  ======
+figure, at 1.49 times peak                        worst    over 60%         run
+================================================  =======  ===============  ======
+balanced currents (``make check-em-balanced``),   40.4%    none             R50
+the block's figure
+grid model (``make em-model``)                    43.6%    none             R47
+sign-off's own currents                           77.6%    36 (9 over 70%)  R47
+================================================  =======  ===============  ======
+
+The other two figures come from sign-off's grid solver, and run R49 finds
+why they are too high. The solver makes each cell's supply terminal a node
+of its own and joins it at 1 mOhm to one node in each of the cell's pin
+rectangles, so every cell bridges the rail along its whole pin at about
+2 mOhm, where the rail has 0.3 Ohm per um. The rows then conduct far better
+than their metal, and the solver's current file, which leaves the bridges
+out, shows a row's whole current in the short rail pieces between two
+cells. At the worst place, VSS Metal1 at (1095.09, 1455.30), sign-off lists
+0.229 mA, the grid model (fill cells alone in the rows) 0.115 mA, and the
+balanced network 0.043 mA, less than the 0.050 mA that the cells on that
+span draw. Sign-off's currents are exact for the network that it builds
+(run R49), so the error is in the network, not in the solve.
+
+``ir_em/report.txt`` gives the balanced figure with the worst element of
+every layer at peak and at 1.49 times peak, and the model's and sign-off's
+figures beside it with their cause. ``ir_em/em_by_layer.csv`` has a row per
 network, net and layer. The report is written by ``signoff/ir_em_report.py``
-from sign-off's grid analysis and the grid model's currents, with the DEFs
-and the technology LEF read as ``make check-em`` reads them. ``make
-em-evidence`` lists the worst place in both networks.
+from the balanced check's element table, sign-off's grid analysis and the
+grid model's currents.
 
 The glitch current lies mostly in the two paths' transform cells, west and
 east of the keep-out, so their rails carry more than the scaled figures say.

@@ -864,6 +864,20 @@ limit at 1.25 times peak power, is 56% at peak power. Peak power is that of
 the testbench's workload run (full-rate noise video at the finest quantiser
 step, both paths and the read-out busy).
 
+From release 3.4 the grid's electromigration figure comes from currents that
+balance at every node. Sign-off's grid solver joins each cell's supply
+terminal to its pin rectangles at 1 mOhm, so every cell bridges its rail and
+the current file puts a row's whole current into the rail pieces between two
+cells (run R49). Its figure, 77.6% at 1.49 times peak, and the grid model's
+43.6% come from that network. ``make check-em-balanced`` solves a network of
+the merged supply shapes of the final DEF instead, with sign-off's power by
+instance at each cell's supply pin and sign-off's pads as sources, and fails
+on any node unbalanced by more than 1 nA, on an element over 60% and on an
+element without a figure. It puts the worst element at 40.4%, a VDD Metal1
+rail beside the north VDD pad at half the width, with Metal5 at 35.9%,
+TopVia1 at 21.6%, TopMetal1 at 21.1% and every via stack under 7% (run R50).
+The grid therefore needs no change for electromigration.
+
 Spare cells
 -----------
 

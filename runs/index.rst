@@ -146,6 +146,12 @@ D12     density                --              --        --         --         0
                                                                                                       (the chip's); figures as D10
 D13     kit's extra DRC rules  --              --        --         --         0 extra   --           the whole filled die of release 3.3
                                                                                                       in 32 minutes: no marker
+R49     EM solver network      --              --        --         --         --        745,762      solver joins each terminal at 1 mOhm
+                                                                                                      to its pin rectangles; listed
+                                                                                                      currents exact for that network
+R50     EM balanced currents   --              --        --         --         --        745,762      every element under 60% at 1.49x,
+                                                                                                      worst 40.4% (VDD Metal1); 4 of 4
+                                                                                                      planted failures caught
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
@@ -265,3 +271,12 @@ working sign-off, with the capture mode's paths in ``r46_capture_paths.txt``.
 R47 (``r47_release_3_3.rst``) is the signed-off run of release 3.3, and D12
 (``d12_density.rst``) and D13 (``d13_extra_drc_whole_die.rst``) run the kit's
 density and extra rules on its filled GDS.
+
+Release 3.4 gives the grid's electromigration a figure from currents that
+balance, and tests chain 7's capture. R49 (``r49_em_solver_network.rst``)
+rebuilds the grid solver's network from sign-off's own settings and finds
+why its currents do not balance. R50 (``r50_em_balanced.rst``) is the first
+run of the balanced check on release 3.3's layout, with its comparison
+against sign-off's currents and the grid model's. R51
+(``r51_ring_capture_test.rst``) is the gate-level test of chain 7's capture,
+and R52 (``r52_release_3_4.rst``) the signed-off run of release 3.4.
