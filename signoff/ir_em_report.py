@@ -315,12 +315,12 @@ def main():
               f"({worst['signoff'][1]} {worst['signoff'][2]} at {worst['signoff'][3][0]:.2f}, "
               f"{worst['signoff'][3][1]:.2f}), with {over['signoff'][0]} elements over {args.em_limit:.0%} and "
               f"{over['signoff'][1]} over {args.em_required:.0%}. Sign-off's worst "
-              "segments are short rail pieces between the edges of cell pin rectangles, at whose ends the listed "
-              "currents do not balance: current enters and leaves them through connections that the solver's "
-              "current file does not list, and no cell or via feeds it. The decaps' pin rectangles add such pieces "
-              "along sign-off's rails, and the model shows the same pattern at about half the current (run R43, "
-              "make em-evidence). make em-compare sets the balanced rail currents beside both at their worst "
-              "places."]
+              "segments are short rail pieces between the edges of cell pin rectangles. The solver joins each cell's "
+              "supply terminal at 1 mOhm to one node in each of its pin rectangles, so every cell bridges its rail, "
+              "the rows conduct far better than their metal, and the current file, which leaves the bridges out, "
+              "puts a row's whole current into the rail pieces between two cells. The listed currents are exact "
+              "for that network, and the model's come from the same bridges (run R49, make em-cause). make "
+              "em-compare sets the balanced rail currents beside both at their worst places (run R50)."]
     for network, title in (("balanced", "balanced currents, the block's figures"),
                            ("model", "grid model on sign-off's solver"), ("signoff", "sign-off's own currents")):
         lines += ["", f"Worst element by layer, {title}.",
