@@ -5,7 +5,7 @@ SIGNOFF_DESIGN := signoff/mauke_dct.design.toml
 JOBS ?= 8
 
 .PHONY: all ci release cases check-cases test-model bench mutants early check-floorplan placed-checks \
-        equiv-placed capture-placed signoff clean readme-image
+        equiv-placed capture-placed ring-capture-placed signoff clean readme-image
 
 all: synth place
 
@@ -327,6 +327,11 @@ equiv-placed: placed-netlist
 capture-placed: placed-netlist
 	$(MAKE) capture-test CAPTURE_SHORT=1 CAPTURE_NETLIST=$(PLACED_NETLIST) CAPTURE_DIR=$(BUILD)/checks/capture-placed
 
+# The ring capture test's short form on the placed netlist
+ring-capture-placed: placed-netlist
+	$(MAKE) ring-capture-test RING_CAPTURE_SHORT=1 RING_CAPTURE_NETLIST=$(PLACED_NETLIST) \
+	    RING_CAPTURE_DIR=$(BUILD)/checks/ring-capture-placed
+
 # CAPTURE WAIVER PROOF
 # Each waived fault of the capture test as a copy of the final netlist with that GATE pin tied to its stuck
 # value, proved against the netlist as written in capture (scan_en low, test_mode high), register by
@@ -568,7 +573,8 @@ SIGNOFF_FLAGS ?=
 
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	$(MAKE) -k scan-shift capture-test capture-waiver-proof reset-x check-em em-model check-em-balanced equiv-final equiv-release-3.2 mask-xor power-breakdown \
+	$(MAKE) -k scan-shift capture-test ring-capture-test capture-waiver-proof reset-x check-em em-model check-em-balanced equiv-final equiv-release-3.2 \
+	    mask-xor power-breakdown \
 	    exception-record grid-paths
 
 # KIT'S EXTRA DRC RULES
@@ -1022,7 +1028,7 @@ decap-cap:
 	$(PYTHON) flow/decap_cap.py --out $(DECAP_DIR) --decap4 $(DECAP4) --decap8 $(DECAP8)
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = check-cases test-model sim-unit bench bench-more mutants formal synth check-floorplan placed-checks equiv-placed capture-placed early
+CI_STEPS = check-cases test-model sim-unit bench bench-more mutants formal synth check-floorplan placed-checks equiv-placed capture-placed ring-capture-placed early
 
 ci:
 	@done=""; for step in $(CI_STEPS); do \

@@ -972,6 +972,72 @@ fails the run, and ``make capture-window-check`` plants each of the three. CI ru
 netlist (``make capture-placed``: the two path gates, ``u_readout.u_cg`` and
 ``u_frame.u_col.u_cg_sum``, 24 patterns). Run R44 has the tables.
 
+Chain 7 capture test
+--------------------
+
+Chain 7 holds the 86 registers of the ``ring_clk`` domain: the ring node, the
+two synchronizers that bring ``hs_ack`` and the BIST done flag across, the
+BIST status outputs and the ring reset synchronizer. It captures in a
+procedure of its own with ``clk`` stopped (integration notes, section Test).
+``make ring-capture-test`` (``signoff/ring_capture_test.py`` and
+``signoff/ring_capture_tb.sv``) runs that procedure on the final netlist with
+the kit's cell and SRAM models. The script traces the chains as the scan
+shift simulation does, and stops unless chain 7 is clocked by ``ring_clk``
+alone and no other chain holds a ``ring_clk`` flop. Each pattern is:
+
+1. a load of chain 7 on ``ring_clk`` at 20 MHz with ``scan_en`` and
+   ``test_mode`` high, both resets held off at their ports and ``clk``
+   stopped,
+2. ``scan_en`` low 10 ns after the last shift edge, and one ``ring_clk``
+   capture pulse 50 ns after that edge, with ``clk`` stopped,
+3. ``scan_en`` high 10 ns after the capture pulse, and an unload of chain 7
+   that overlaps the next load.
+
+The notes give no time for the capture pulse, so the test takes the 50 ns
+tester cycle, at which the ``shift`` mode times ``scan_en``, the ring ports
+and chain 7's capture paths. Twenty registers of the core chains feed the
+ring's logic (``hs_ack``, ``hs_abort``, ``hs_rdata`` and the two BIST flags),
+so the core chains are loaded on ``clk``, with ``ring_clk`` stopped, before
+every fourth pattern. They hold through the next four captures.
+
+A random frame almost never addresses the node or matches its held request,
+so the patterns come in groups of eight:
+
+* a request that matches the loaded held request, with an answer waiting,
+* four that differ from it in one bit (bits 0 to 25 in turn),
+* two requests for later nodes (hop 1 to 15 in turn),
+* one that is, group by group, a request that differs from the loaded one in
+  every bit with the handshake idle, a response frame, the same request with
+  ``ring_in_valid`` low, and a response frame with a random hop.
+
+The script finds the held request's flops and those of ``hs_req``, the
+acknowledge synchronizer's output stage, ``result_valid``, ``result_abort``
+and ``hs_write`` in the chain by name, and the bench sets them in the load
+where a request needs them.
+
+The fault list is stuck-at 0 and 1 on every D pin of chain 7 and on the
+output of every cell between those D pins and the flops and ports that feed
+them. A D pin fault is forced on the flop's own copy of the pin
+(``delayed_D`` in the kit's model), an output fault on the output pin, which
+reaches every load of its net. A fault at the value that a tie cell drives
+anyway changes nothing and is left out. A pattern detects a fault when a bit
+of chain 7's unload differs from the fault-free run's, and the fault-free
+unload may have no unknown bit. The test passes when every drawn fault is
+detected. The full form draws 400 faults with seed 1 and runs 64 patterns.
+CI runs a short form on the placed netlist (``make ring-capture-placed``: 32
+faults drawn among the D pins, 64 patterns), since the names of the cone's
+cells change with every placement. ``RING_CAPTURE_PLANT=N`` expects drawn
+fault N to go undetected, so the test must fail once it is detected.
+
+The bench also checks the procedure. ``clk`` may not change from the first
+shift edge of a chain 7 load to its capture pulse, both resets stay high,
+``ring_clk`` rises with ``scan_en`` low at the capture pulse alone,
+``scan_out`` is read only in shift, and every input changes within 20 ns of a
+rising edge of either clock. A breach fails the run, and
+``make ring-procedure-check`` plants four: a ``clk`` pulse with the capture
+pulse, ``scan_en`` left high, ``ring_rst_n`` low and a late input. Run R51 has
+the table.
+
 Checks seen to fail
 -------------------
 
@@ -1093,6 +1159,12 @@ capture window assertion        an input change between the launch and          
 capture waiver proof            ``u_frame.u_cg_port`` stuck at 1, which the     run R48
                                 capture test detects; a time-out; a gate that
                                 the netlist lacks
+chain 7 capture test            a detected fault expected undetected            run R51
+                                (``RING_CAPTURE_PLANT=1``)
+chain 7 capture procedure       a ``clk`` pulse with the capture pulse,         ``make ring-procedure-check``,
+                                ``scan_en`` left high, ``ring_rst_n`` low       run R51
+                                before the pulse, ``ring_in_data[0]`` changed
+                                25 ns after the last shift edge
 ==============================  ==============================================  ==============================
 
 The SRAM model comparison failed on two temporary copies of the models, kept

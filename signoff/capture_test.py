@@ -108,12 +108,12 @@ def write_inputs(folder, chains, gates):
 
 
 # SIMULATION
-def simulate(command, netlist, folder, name, plusargs, timeout):
+def simulate(command, netlist, folder, name, plusargs, timeout, bench=BENCH, top=BENCH_TOP, done_line=DONE_LINE):
     run_folder = os.path.join(folder, "runs", name)
     os.makedirs(run_folder, exist_ok=True)
     responses = os.path.join(run_folder, "responses.txt")
     log = os.path.join(run_folder, "sim.log")
-    arguments = shlex.split(command) + [netlist, BENCH, f"+incdir+{folder}", "--top", BENCH_TOP,
+    arguments = shlex.split(command) + [netlist, bench, f"+incdir+{folder}", "--top", top,
                                         "-f", os.path.join(folder, "chains.f"),
                                         f"+responses={responses}"] + plusargs
     start = time.monotonic()
@@ -124,7 +124,7 @@ def simulate(command, netlist, folder, name, plusargs, timeout):
     except subprocess.TimeoutExpired:
         status = "time-out"
     lines = [line.strip() for line in open(log) if line.strip()]
-    finished = status == 0 and lines and lines[-1] == DONE_LINE
+    finished = status == 0 and lines and lines[-1] == done_line
     return {"name": name, "log": log, "responses": responses, "status": status, "finished": finished,
             "lines": lines, "seconds": time.monotonic() - start}
 
