@@ -282,3 +282,37 @@ capture-test:
 capture-window-check:
 	@for fault in late_input early_compare ring_pulse; do \
 	    $(CAPTURE_RUN) --out $(CAPTURE_DIR)-window --planted $$fault || exit 1; done
+
+# RING CAPTURE TEST
+# Chain 7 in its own capture on the final netlist, against the fault-free run: a load of chain 7 on ring_clk
+# with clk stopped, one ring_clk capture pulse with scan_en low, an unload, and the core chains loaded on
+# clk before every fourth pattern. The faults are stuck-at 0 and 1 on chain 7's D pins and on the outputs
+# of the cells in their cone, drawn with the seed, each a run of its own on one thread. The full form draws
+# 400 faults. RING_CAPTURE_SHORT=1 draws 32 among the D pins, whose names survive placement, for CI's placed
+# netlist. RING_CAPTURE_PLANT=N expects drawn fault N undetected, so that the test fails once it is detected.
+RING_CAPTURE_NETLIST ?= $(CAPTURE_NETLIST)
+RING_CAPTURE_DIR ?= $(CHECK_DIR)/ring-capture
+RING_CAPTURE_SHORT ?= 0
+RING_CAPTURE_PATTERNS ?= 64
+RING_CAPTURE_FAULTS ?= $(if $(filter 1,$(RING_CAPTURE_SHORT)),32,400)
+RING_CAPTURE_KINDS ?= $(if $(filter 1,$(RING_CAPTURE_SHORT)),D,all)
+RING_CAPTURE_SEED ?= 1
+RING_CAPTURE_PLANT ?= 0
+RING_CAPTURE_RUN = python3 signoff/ring_capture_test.py $(RING_CAPTURE_NETLIST) --models $(CELL_MODELS) $(SRAM_MODELS) \
+                   --simulate "$(CAPTURE_SIM)" --seed $(RING_CAPTURE_SEED)
+
+.PHONY: ring-capture-test ring-procedure-check
+ring-capture-test:
+	@rm -rf $(RING_CAPTURE_DIR) && mkdir -p $(RING_CAPTURE_DIR)
+	@$(RING_CAPTURE_RUN) --out $(RING_CAPTURE_DIR) --patterns $(RING_CAPTURE_PATTERNS) --faults $(RING_CAPTURE_FAULTS) \
+	    --kinds $(RING_CAPTURE_KINDS) --jobs $(CAPTURE_JOBS) --plant $(RING_CAPTURE_PLANT) \
+	    > $(RING_CAPTURE_DIR).log 2>&1; status=$$?; \
+	grep -E '^(ring capture|planted|run time|[0-9]+ of|error|not detected|expected)' $(RING_CAPTURE_DIR).log; \
+	tail -n 1 $(RING_CAPTURE_DIR).log; echo "table: $(RING_CAPTURE_DIR)/ring_capture_table.txt"; \
+	[ $$status -eq 0 ] && [ $(call last_line,$(RING_CAPTURE_DIR).log,RING CAPTURE TEST PASS) ]
+
+# The bench's ring procedure checks, each seen to fail: a clk pulse with the capture pulse, scan_en left
+# high, ring_rst_n low before the capture pulse, and ring_in_data[0] changed 25 ns after the last shift edge.
+ring-procedure-check:
+	@for fault in clk_pulse scan_en_high reset_pulse late_input; do \
+	    $(RING_CAPTURE_RUN) --out $(RING_CAPTURE_DIR)-procedure --planted $$fault || exit 1; done
