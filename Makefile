@@ -573,9 +573,8 @@ SIGNOFF_FLAGS ?=
 
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	$(MAKE) -k scan-shift capture-test ring-capture-test capture-waiver-proof reset-x check-em em-model check-em-balanced equiv-final equiv-release-3.2 \
-	    mask-xor power-breakdown \
-	    exception-record grid-paths
+	$(MAKE) -k scan-shift capture-test ring-capture-test capture-waiver-proof reset-x check-em em-model check-em-balanced \
+	    equiv-final equiv-release-3.2 mask-xor power-breakdown exception-record grid-paths
 
 # KIT'S EXTRA DRC RULES
 # The whole die runs through sign-off's own configuration (signoff/mauke_dct_whole_die.toml, --only drc).
