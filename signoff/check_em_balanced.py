@@ -100,6 +100,7 @@ class Network:
         self.macros = []            # (instance, nodes at vias, amperes)
         self.macro_conductors = defaultdict(list)
         self.pads = []
+        self.covered = 0
 
     def new_node(self):
         self.parent.append(len(self.parent))
@@ -148,13 +149,44 @@ class Network:
         return [number for number in sorted(found) if overlap(self.conductors[number]["rect"], rect)]
 
 
+def covered(rect, others):
+    """Whether other rectangles that each span the rectangle's whole width cover all of its length."""
+    for along, across in ((0, 1), (1, 0)):
+        spans = sorted((max(other[along], rect[along]), min(other[along + 2], rect[along + 2])) for other in others
+                       if other[across] <= rect[across] and other[across + 2] >= rect[across + 2]
+                       and other[along] < rect[along + 2] and other[along + 2] > rect[along])
+        reach = rect[along]
+        for low, high in spans:
+            if low > reach:
+                break
+            reach = max(reach, high)
+        if reach >= rect[along + 2]:
+            return True
+    return False
+
+
 def build(net, wires, pins, macro_pins, placed, via_defs, tech, ohms):
     network = Network(net)
     by_name = {layer["name"]: layer for layer in tech}
     order = [layer["name"] for layer in tech]
 
-    # Wires, block pins and the SRAMs' own supply pins
-    shapes = [("wire", layer, rect, None) for layer, rect in wires] + [("pin", layer, rect, None) for layer, rect in pins]
+    # Wires, block pins and the SRAMs' own supply pins. A block pin or wire that lies wholly on other metal of
+    # its layer is left out, because as a conductor of its own it would add its width to that metal's.
+    items = [("pin", layer, rect) for layer, rect in pins] + [("wire", layer, rect) for layer, rect in wires]
+    bins = defaultdict(list)
+    for number, (_, layer, rect) in enumerate(items):
+        for bx in range(rect[0] // BIN, rect[2] // BIN + 1):
+            for by in range(rect[1] // BIN, rect[3] // BIN + 1):
+                bins[layer, bx, by].append(number)
+    dropped = set()
+    for number, (_, layer, rect) in enumerate(items):
+        near = {other for bx in range(rect[0] // BIN, rect[2] // BIN + 1)
+                for by in range(rect[1] // BIN, rect[3] // BIN + 1) for other in bins[layer, bx, by]}
+        others = [items[other][2] for other in near - dropped - {number} if overlap(items[other][2], rect)]
+        if covered(rect, others):
+            dropped.add(number)
+    network.covered = len(dropped)
+    shapes = [(kind, layer, rect, None) for number, (kind, layer, rect) in enumerate(items) if number not in dropped]
     shapes += [("SRAM pin", layer, rect, instance) for instance, layer, rect in macro_pins]
     for kind, layer, rect, instance in shapes:
         if layer not in ohms or by_name.get(layer, {}).get("limit") is None:
@@ -807,6 +839,9 @@ def main():
     merged = sum(1 for network in networks.values() for element in network.elements if element.get("merged"))
     print(f"{merged} shapes lie wholly inside a pad box or a wider shape and take the figure of the worst piece "
           "or via that leaves them.")
+    covered_shapes = sum(network.covered for network in networks.values())
+    print(f"{covered_shapes} block pins or wires lie wholly on other metal of their layer and are no conductors of "
+          "their own.")
     print()
     print(f"Worst {WORST_LISTED} elements (mA at the workload):")
     print(f"{'net':4} {'layer':10} {'kind':16} {'x um':>9} {'y um':>9} {'mA':>8} {'limit mA':>9} {'share':>7}")
