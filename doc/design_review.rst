@@ -1051,3 +1051,151 @@ Cases worked with no finding:
      - Each waiver is proved with the equivalence checker: the netlist with
        that gate's enable tied to 1 against the netlist as built, in capture.
      - ``make capture-waiver-proof`` (run R48)
+
+Release 3.4 review
+------------------
+
+The electromigration check of release 3.4 was reviewed by a fresh reviewer
+who had only the requirements, the plan (section Power grid above all), the
+record of run R49 and the new check with its run R50. Each case was looked
+for in the final DEF of the release 3.3 build by query, and the check was run
+on that build as in run R50 (68 s, worst 40.4%, the same report). For case 3
+the check's network was solved three more times with every SRAM's current
+moved to one part of its pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - none
+     - A rail fed from one side, where a via stack is missing under a macro's
+       edge or at the keep-out's edge. No rail crosses a TopMetal1 strap of
+       its net without a stack (0 of 280 rails on either net). One-sided
+       spans end at every macro halo and at the keep-out, for example VSS at
+       y 548.10 from the stack at x 358.96 to the keep-out at 412.18 (53.2 um,
+       13.2%) and VSS at y 419.58 from 958.96 back to 901.44 (57.5 um, 13.9%).
+       The piece next to the last stack carries exactly what the cells beyond
+       it draw (checked at three ends to 0.1 uA), and a rail with no stack at
+       all fails the check as a node that reaches no pad.
+     - None needed.
+     - ``make check-em-balanced`` (``elements.csv``)
+   * - E2
+     - none
+     - A decap over a via stack. 8,754 decaps have their rail rectangle over
+       a stack, for example ROWDECAP_396_1990 (x 956.16 to 959.52) and
+       ROWDECAP_395_1995 (958.56 to 961.92) on both sides of the VSS rail at
+       y 1500.66 over the stack at x 958.96, where run R50's places 3 to 7
+       start. A decap's rail rectangle is the rail's own 0.44 um band and its
+       fingers run into the cell and end there, so it adds no path. The check gives the decap its leakage at its own span and reads
+       31.8% (0.094 mA) in the rail beside the stack, the current from the
+       pad strap's stack to the next one.
+     - None needed.
+     - ``make check-em-balanced``
+   * - E3
+     - low
+     - An SRAM that draws its current at one end of its pins. Each transpose
+       macro draws 3.07 mA (4.57 mA at 1.49 times) through 16 VDD! pins of
+       4.42 by 47 um at its pin edge, 8 VDD! pins of 2.81 um over its full
+       height in the centre, 16 VDDARRAY! pins of 4.42 by 83.6 um and 24 VSS!
+       pins, and the check shares it by pin length. With all of every SRAM's
+       current in the 47 um at its pin edge, in the 47 um at the far edge, or
+       on the 2.81 um pins alone, no layer's worst element moved by more than
+       0.4 points (Metal4 6.3 to 6.5%, Metal5 35.7 to 36.0%, TopVia1 21.6 to
+       22.0%). A single 2.81 um pin would need 74% of a transpose macro's current to
+       reach 60%.
+     - The plan states the share by length and this bound.
+     - plan, section Power grid (the three patterns were run by hand and are
+       no target)
+   * - E4
+     - none
+     - A pad's TopMetal1 to strap junction. Every pad box is as wide as its
+       4 um strap, so away from the bar (E5) and the bus (E9) the pad current
+       leaves through the strap piece just beyond the box. At the north VDD pad at 5/6 the strap carries
+       7.50 mA (18.6%) and the 16-cut TopVia1 array at (1648.96, 1494.89)
+       3.27 mA (21.7%). The whole pad current in that array would be 49.9%.
+       The south VDD pad at 1/6 is case E9.
+     - None needed.
+     - ``make check-em-balanced``
+   * - E5
+     - none
+     - The north VSS bar and the keep-out bar as centre lines, which cannot
+       show current crowding where a 4 um strap meets them. The 15.5 um bar
+       carries at most 11.0 mA at (928.96, 1507.03), 7.0% of its limit, and
+       the 3 um bar 1.67 mA at (388.96, 359.10), 5.5%. The north VSS pad at
+       1/2, whose box lies on the bar's east end, carries 26.1 mA at 1.49
+       times, and all of it in 4 um of TopMetal1 would be 43.5%. The check
+       joins the bar to that pad through the strap node inside the box, so no
+       bar current is lost.
+     - None needed.
+     - ``make check-em-balanced``
+   * - E6
+     - none
+     - A rail's end beyond its last stack. Of the 1,120 rail ends the worst is
+       VSS at y 1432.62 from the stack at x 898.96 to the frame transpose
+       macro's halo at 866.88 (32.1 um, 16 cells, 0.0849 mA, 28.7%). The
+       longest are the two top VDD rails (y 1504.44 and 1512.00), fed over
+       122 um from the stack at 988.96 because the VDD straps end below the
+       VSS bar, and they carry 0.6 uA. Cells draw at the middle of their own
+       span, so the end piece is exact.
+     - None needed.
+     - ``make check-em-balanced``
+   * - E7
+     - none
+     - VDD and VSS handled alike. Both nets are built by the same code with
+       the same loads, currents are compared as magnitudes against LEF limits
+       that do not depend on direction, and VDD! and VDDARRAY! are both VDD in
+       the DEF and in the check. All 12 SRAMs are attached on both nets and the
+       pads of each net give 44.161 mA. A VDDARRAY! pin without a Via4 array
+       would fail the check with nodes that reach no pad.
+     - None needed.
+     - ``make check-em-balanced``
+   * - E8
+     - none
+     - Three cells' pin rectangles meeting, for example on the VDD rail at
+       y 997.92 and x 850.56, where ``_41543_`` and ``_41534_`` (o21ai_1)
+       abut and ``u_frame.u_col.hold[7][10]`` spans the point from the next
+       row (27,733 such points between logic cells). Every cell's rail
+       rectangle is the rail's band and its fingers end inside the cell, so
+       the rail is the only conductor there and leaving the rectangles out is
+       right. Joining them as conductors is what gives sign-off's figure its
+       row current (run R49).
+     - None needed.
+     - run R49; ``make check-em-balanced``
+   * - E9
+     - medium
+     - The ten TopMetal1 block pins (4 by 10 um at the die edges) lie on the
+       ends of the pad straps, and the check made each a conductor of its
+       own beside the strap, so 4 um of metal counted as 8 um. At the south
+       VDD pad at 1/6 the strap between the pad box and the bus carries the
+       whole 14.37 mA (35.7% at 1.49 times), and the check read 20.4% in the
+       pin and 15.3% in the strap. At the other nine pads every branch leaves
+       the doubled stretch through single metal, so nothing else was hidden.
+     - The check leaves out a block pin or wire that lies wholly on other
+       metal of its layer (the ten pins here). It now reads 35.2% there
+       (14.18 mA at (328.96, 9.00)), the worst element 40.6% and not 40.4%,
+       and VDD's other pads take 0.03 to 0.07 mA more. The figure bounds the
+       place from above, because the pad box lies inside the 20 um bus,
+       whose metal beside the strap the centre lines leave out.
+     - ``make check-em-balanced`` and ``make check-em-balanced-planted``
+       (all four plants caught)
+   * - E10
+     - low
+     - The plan put the grid basis at 1.454 times peak (release 3.0) while
+       the check runs at 1.49 times, which adds release 3.1's fill, and it
+       did not say which electromigration figure is the block's.
+     - The plan gives the 1.49 basis with its fill share, names the balanced
+       check's figure as the block's and sign-off's as the one listed beside
+       it, with its cause.
+     - plan, section Power grid
+
+Not checked: the pad currents still differ from sign-off's by up to 1.9 mA
+(VDD at 1/2 north and 2/3 south) and the balanced drop is higher than
+sign-off's (6.88 and 8.72 mV against 5.10 and 6.44 mV), both without a traced
+cause. Current crowding in the bus, the bars and the via arrays was bounded
+and not solved, no second solver was run, and ``make signoff`` was not run.

@@ -852,10 +852,23 @@ Release 3.0 judges the grid at the power the silicon draws instead, which is
 delay-annotated power of a workload window over its zero-delay power, less
 one, in the larger of the two windows. It was 0.248 on release 2.1 (runs R26
 and R31) and is 0.163 on release 3.0 (run R34), which puts the basis at 1.454
-times peak. At that basis every grid element must stay within 60% of the DC
-limit, static drop within 2% per rail, and every pad within 29.6 mA. The
-scaling assumes that the glitch current spreads as the rest does, while it
-lies mostly in the transforms' cells.
+times peak. Release 3.1's fill adds 2.5% to the workload's power (run R36), so
+the basis is 1.25 times 1.163 times 1.025, 1.49 times peak. At that basis
+every grid element must stay within 60% of the DC limit, static drop within 2%
+per rail, and every pad within 29.6 mA. The scaling assumes that the glitch current
+spreads as the rest does, while it lies mostly in the transforms' cells.
+
+From release 3.4 the block's electromigration figure comes from currents that
+balance at every node (``make check-em-balanced``, run R50). The check solves
+the final DEF's supply shapes, vias and SRAM supply pins itself, loaded with
+sign-off's power by instance. Sign-off's own figure is listed beside it but
+is not the block's, because its network joins every cell terminal across its
+pin rectangles at 1 mOhm and so moves row current into short rail pieces
+(run R49). Each SRAM's
+current is shared over its own supply pins by length, since its spread inside
+the macro is not known. Moving all of it to either 47 um edge of every macro,
+or onto the 2.81 um centre pins, changes no layer's worst element by more
+than 0.4 points.
 
 Static drop is linear in current, so the requirement of 2% at 1.25 times peak
 power is 1.6% at peak power, which is the IR limit, 19 mV at the typical
