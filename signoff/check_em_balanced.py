@@ -186,15 +186,26 @@ def build(net, wires, pins, macro_pins, placed, via_defs, tech, ohms):
         if covered(rect, others):
             dropped.add(number)
     network.covered = len(dropped)
-    shapes = [(kind, layer, rect, None) for number, (kind, layer, rect) in enumerate(items) if number not in dropped]
-    shapes += [("SRAM pin", layer, rect, instance) for instance, layer, rect in macro_pins]
-    for kind, layer, rect, instance in shapes:
+    shapes = [(kind, layer, rect, None, number) for number, (kind, layer, rect) in enumerate(items)
+              if number not in dropped]
+    shapes += [("SRAM pin", layer, rect, instance, None) for instance, layer, rect in macro_pins]
+    element_of = {}
+    for kind, layer, rect, instance, item in shapes:
         if layer not in ohms or by_name.get(layer, {}).get("limit") is None:
             raise CheckError(f"{net}: {layer} has no sheet resistance or DC limit")
         network.elements.append({"kind": kind, "layer": layer, "rect": rect, "worst": None})
+        element_of[item] = len(network.elements) - 1
         number = network.add_conductor(layer, rect, len(network.elements) - 1)
         if instance:
             network.macro_conductors[instance].append(number)
+
+    # A left-out pin or wire takes the worst figure of the metal that it lies on
+    for number in sorted(dropped):
+        kind, layer, rect = items[number]
+        near = {other for bx in range(rect[0] // BIN, rect[2] // BIN + 1)
+                for by in range(rect[1] // BIN, rect[3] // BIN + 1) for other in bins[layer, bx, by]}
+        under = sorted(element_of[other] for other in near - dropped if overlap(items[other][2], rect))
+        network.elements.append({"kind": kind, "layer": layer, "rect": rect, "worst": None, "on": under})
 
     # Shapes of one layer that meet are one piece of metal. Crossing shapes join where their centre lines
     # cross, and parallel ones in the middle of their common stretch.
@@ -456,6 +467,14 @@ def figures(network, solution, limits, scale, dbu):
         element["worst"] = (share[piece], current_ma[piece], limit_ma[piece],
                             ((rect[0] + rect[2]) / 2 / dbu, (rect[1] + rect[3]) / 2 / dbu))
         element["merged"] = True
+
+    for element in network.elements:
+        found = [network.elements[other]["worst"] for other in element.get("on", [])
+                 if network.elements[other]["worst"] is not None]
+        if found:
+            worst = max(found, key=lambda figure: figure[0])
+            rect = element["rect"]
+            element["worst"] = (*worst[:3], ((rect[0] + rect[2]) / 2 / dbu, (rect[1] + rect[3]) / 2 / dbu))
 
 
 def piece_at(network, solution, layer, x, y, dbu):
@@ -840,8 +859,8 @@ def main():
     print(f"{merged} shapes lie wholly inside a pad box or a wider shape and take the figure of the worst piece "
           "or via that leaves them.")
     covered_shapes = sum(network.covered for network in networks.values())
-    print(f"{covered_shapes} block pins or wires lie wholly on other metal of their layer and are no conductors of "
-          "their own.")
+    print(f"{covered_shapes} block pins or wires lie wholly on other metal of their layer, are no conductors of "
+          "their own and take the worst figure of the metal under them.")
     print()
     print(f"Worst {WORST_LISTED} elements (mA at the workload):")
     print(f"{'net':4} {'layer':10} {'kind':16} {'x um':>9} {'y um':>9} {'mA':>8} {'limit mA':>9} {'share':>7}")
