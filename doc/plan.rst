@@ -858,18 +858,6 @@ every grid element must stay within 60% of the DC limit, static drop within 2%
 per rail, and every pad within 29.6 mA. The scaling assumes that the glitch current
 spreads as the rest does, while it lies mostly in the transforms' cells.
 
-From release 3.4 the block's electromigration figure comes from currents that
-balance at every node (``make check-em-balanced``, run R50). The check solves
-the final DEF's supply shapes, vias and SRAM supply pins itself, loaded with
-sign-off's power by instance. Sign-off's own figure is listed beside it but
-is not the block's, because its network joins every cell terminal across its
-pin rectangles at 1 mOhm and so moves row current into short rail pieces
-(run R49). Each SRAM's
-current is shared over its own supply pins by length, since its spread inside
-the macro is not known. Moving all of it to either 47 um edge of every macro,
-or onto the 2.81 um centre pins, changes no layer's worst element by more
-than 0.4 points.
-
 Static drop is linear in current, so the requirement of 2% at 1.25 times peak
 power is 1.6% at peak power, which is the IR limit, 19 mV at the typical
 corner's 1.2 V. The electromigration target, 70% of the technology LEF's DC
@@ -877,19 +865,26 @@ limit at 1.25 times peak power, is 56% at peak power. Peak power is that of
 the testbench's workload run (full-rate noise video at the finest quantiser
 step, both paths and the read-out busy).
 
-From release 3.4 the grid's electromigration figure comes from currents that
+From release 3.4 the block's electromigration figure comes from currents that
 balance at every node. Sign-off's grid solver joins each cell's supply
 terminal to its pin rectangles at 1 mOhm, so every cell bridges its rail and
 the current file puts a row's whole current into the rail pieces between two
 cells (run R49). Its figure, 77.6% at 1.49 times peak, and the grid model's
-43.6% come from that network. ``make check-em-balanced`` solves a network of
-the merged supply shapes of the final DEF instead, with sign-off's power by
-instance at each cell's supply pin and sign-off's pads as sources, and fails
-on any node unbalanced by more than 1 nA, on an element over 60% and on an
-element without a figure. It puts the worst element at 40.4%, a VDD Metal1
-rail beside the north VDD pad at half the width, with Metal5 at 35.9%,
-TopVia1 at 21.6%, TopMetal1 at 21.1% and every via stack under 7% (run R50).
-The grid therefore needs no change for electromigration.
+43.6% come from that network, so they are listed beside the block's figure
+but are not it. ``make check-em-balanced`` solves a network of the merged
+supply shapes, vias and SRAM supply pins of the final DEF instead, with
+sign-off's power by instance at each cell's supply pin and sign-off's pads as
+sources, and fails on any node unbalanced by more than 1 nA, on an element
+over 60% and on an element without a figure. It puts the worst element at
+40.6%, a VDD Metal1 rail beside the north VDD pad at half the width, with
+Metal5 at 35.9%, TopMetal1 at 35.2% (the strap under the south VDD pad at
+1/6), TopVia1 at 21.7% and every via stack under 7% (run R52). The grid
+therefore needs no change for electromigration.
+
+Each SRAM's current is shared over its own supply pins by length, since its
+spread inside the macro is not known. Moving all of it to either 47 um edge
+of every macro, or onto the 2.81 um centre pins, changes no layer's worst
+element by more than 0.4 points (design review, E3).
 
 Spare cells
 -----------
