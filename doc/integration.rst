@@ -448,7 +448,7 @@ shifts on ``ring_clk`` and the others on ``clk``. Shift needs ``scan_en`` and
 ``test_mode`` low the chain outputs are held low.
 
 The ``shift`` constraints leave ``scan_en`` free, so its own paths to the
-5,353 scan flops and to the SCE pin of every clock gate are timed at 50 ns,
+5,717 scan flops (5,631 on ``clk``, 86 on ``ring_clk``) and to the SCE pin of every clock gate are timed at 50 ns,
 beside the shift (SCD) and capture (D) paths. The tester must change
 ``scan_en`` between 0 and 20 ns after a rising edge, counted against ``clk``
 and ``ring_clk`` alike, because chain 7 takes it on ``ring_clk``.
@@ -474,8 +474,21 @@ and no output is strobed sooner than 90 ns after the capture pulse.
 registers capture in a procedure of their own with ``clk`` stopped, because
 the ring's synchronizer and held registers feed enables of the core. Both
 resets stay high through shift and capture and change only with both clocks
-stopped, since the bypass releases them with no timing check. A gate-level capture test detects every gate's enable stuck
-at 0 and at 1 on the final netlist (run R44).
+stopped, since the bypass releases them with no timing check. A gate-level
+capture test detects every gate's enable stuck at 0 and at 1 on the final
+netlist (run R44).
+
+Chain 7's procedure is a load of chain 7 on ``ring_clk`` at 20 MHz with
+``clk`` stopped, ``scan_en`` low within 20 ns of the last shift edge, one
+``ring_clk`` capture pulse one tester cycle (50 ns) after that edge, and
+``scan_en`` high again before the unload. The ``shift`` mode times this
+pulse, since it is a 20 MHz ``ring_clk`` edge. The core chains must be
+loaded first with ``ring_clk`` stopped, because 20 core registers
+(``u_ctrl.hs_ack``, ``hs_abort``, ``hs_rdata[15:0]``, ``core_bist_done`` and
+``core_bist_fail``) feed the ring's logic. A gate-level test of this
+procedure on the final netlist (``make ring-capture-test``, run R51) detects
+every stuck-at fault drawn on the ring's D pins and cell outputs, 400 of 400
+in 64 patterns (668 of 668 in a run of all).
 
 What the chip's patterns do not cover from this block:
 

@@ -1165,6 +1165,12 @@ chain 7 capture procedure       a ``clk`` pulse with the capture pulse,         
                                 ``scan_en`` left high, ``ring_rst_n`` low       run R51
                                 before the pulse, ``ring_in_data[0]`` changed
                                 25 ns after the last shift edge
+grid solver network record      an empty voltage file; a current printed as     run R49
+                                ``1.2x3e-05``
+balanced electromigration       one cell at 10 mW (21 elements over 60%); one   the planted target of the
+check                           cell 2 nA off its solution (a VSS node          check, runs R50 and R52
+                                unbalanced); a Metal5 wire that meets nothing
+                                (no figure); an empty power table
 ==============================  ==============================================  ==============================
 
 The SRAM model comparison failed on two temporary copies of the models, kept
