@@ -276,23 +276,24 @@ The specification allows every grid segment and via 70% of the technology
 LEF's DC limit at 1.25 times peak power. The block holds itself to 60% at
 1.49 times peak, which covers that.
 
-The block's figure comes from ``make check-em-balanced`` (run R50). It
+The block's figure comes from ``make check-em-balanced`` (run R52). It
 solves a network of the merged VDD and VSS shapes of the final DEF (Metal1
 rails, Via1 to TopVia1, the Metal5 and TopMetal1 straps, the bars, the bus,
 the macro bridges and the SRAMs' Metal4 supply pins), loaded with sign-off's
 power by instance and fed at the ten pads, and every node balances to 1 nA.
-Every one of its 54,554 elements stays under 60% at 1.49 times peak.
+Every one of its 54,554 elements, the ten pad pins included, stays under 60%
+at 1.49 times peak.
 
 ==========  ==========================  ===================
 layer       worst at 1.49 times peak    place (um)
 ==========  ==========================  ===================
-Metal1      40.4%, VDD rail             990.08, 1512.00
+Metal1      40.6%, VDD rail             990.08, 1512.00
 Via1 to 3   6.0%, VDD stack, 10 cuts    988.96, 1496.88
 Metal4      6.4%, VDD SRAM pin          1652.46, 1474.00
 Via4        6.0%, VDD, 10 cuts          988.96, 1496.88
 Metal5      35.9%, VSS 4.4 um strap     1319.54, 41.78
-TopVia1     21.6%, VDD, 16 cuts         1648.96, 1494.89
-TopMetal1   21.1%, VDD 4 um strap       988.96, 1506.54
+TopVia1     21.7%, VDD, 16 cuts         1648.96, 1494.89
+TopMetal1   35.2%, VDD 4 um strap       328.96, 9.00
 ==========  ==========================  ===================
 
 The worst rails lie beside the north pads at half the width, where a rail
@@ -306,7 +307,7 @@ pad should be sized for the larger figure.
 ================================================  =======  ===============  ======
 figure, at 1.49 times peak                        worst    over 60%         run
 ================================================  =======  ===============  ======
-balanced currents (``make check-em-balanced``),   40.4%    none             R50
+balanced currents (``make check-em-balanced``),   40.6%    none             R52
 the block's figure
 grid model (``make em-model``)                    43.6%    none             R47
 sign-off's own currents                           77.6%    36 (9 over 70%)  R47
