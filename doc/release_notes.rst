@@ -6,6 +6,33 @@ clean ``make signoff`` run, and each earlier release can be rebuilt from its
 commit (``make release-1.0`` to ``release-3.2``). The run records are in
 ``runs/``, and ``runs/index.rst`` lists every run.
 
+Release 3.4
+-----------
+
+Release 3.4 (signed off in run R52) keeps release 3.3's layout and gives its
+grid an electromigration figure from currents that balance. Run R49 rebuilt
+sign-off's grid network from its own settings and solved it exactly: the
+listed currents are exact for that network, but the network joins each cell's
+supply terminal at 1 mOhm to its pin rectangles, so every cell bridges its
+rail and a row's whole current shows up in the rail pieces between two cells.
+That is why sign-off's currents read 77.6% at 1.49 times peak and the grid
+model 43.6%. ``make check-em-balanced`` (run R50) solves a network of the
+merged supply shapes of the final DEF, loaded with sign-off's power by
+instance, and requires every node to balance to 1 nA. Every element stays
+under 60%, the worst a VDD Metal1 rail at 40.6%, so the grid needs no change
+and no metal moves. The check runs among ``make signoff``'s own checks, and
+the check on sign-off's currents stays there as a listed miss, with a
+``tool:`` row in ``signoff/pending``. The hand-off EM report gives the
+balanced figure as the block's.
+
+Chain 7's capture procedure now has a gate-level test on the final netlist
+(``make ring-capture-test``, run R51): 400 of 400 drawn stuck-at faults on the
+ring's D pins and cell outputs are detected in 64 patterns, and CI runs a
+short form on the placed netlist. The plan review's findings are rows E1 to
+E10 of the review table. One of them (E9) made the check take each pad pin as
+part of the strap under it rather than as metal beside it, which raised the
+TopMetal1 figure from 21.1% to 35.2%.
+
 Release 3.3
 -----------
 
