@@ -1181,9 +1181,11 @@ moved to one part of its pins.
        (14.18 mA at (328.96, 9.00)), the worst element 40.6% and not 40.4%,
        and VDD's other pads take 0.03 to 0.07 mA more. The figure bounds the
        place from above, because the pad box lies inside the 20 um bus,
-       whose metal beside the strap the centre lines leave out.
+       whose metal beside the strap the centre lines leave out. A pin so left
+       out takes the worst figure of the metal under it, so each of the ten
+       pads keeps a figure of its own.
      - ``make check-em-balanced`` and ``make check-em-balanced-planted``
-       (all four plants caught)
+       (all four plants caught), run R52
    * - E10
      - low
      - The plan put the grid basis at 1.454 times peak (release 3.0) while
