@@ -309,8 +309,8 @@ figure, at 1.49 times peak                        worst    over 60%         run
 ================================================  =======  ===============  ======
 balanced currents (``make check-em-balanced``),   40.6%    none             R52
 the block's figure
-grid model (``make em-model``)                    43.6%    none             R47
-sign-off's own currents                           77.6%    36 (9 over 70%)  R47
+grid model (``make em-model``)                    43.6%    none             R52
+sign-off's own currents                           77.6%    36 (9 over 70%)  R52
 ================================================  =======  ===============  ======
 
 The other two figures come from sign-off's grid solver, and run R49 finds

@@ -152,6 +152,12 @@ R49     EM solver network      --              --        --         --         -
 R50     EM balanced currents   --              --        --         --         --        745,762      every element under 60% at 1.49x,
                                                                                                       worst 40.4% (VDD Metal1); 4 of 4
                                                                                                       planted failures caught
+R51     chain 7 capture test   --              --        --         --         --        --           400 of 400 drawn stuck-at faults
+                                                                                                      detected (668 of 668 in a run of
+                                                                                                      all); fails on a planted fault
+R52     clean signoff,         +0.949          0         +0.0928    --         0         745,762      release 3.4: SIGNOFF PASS (commit
+        release bars, views                                                                           79d38ec); balanced EM 40.6%; EM on
+                                                                                                      sign-off's currents fails (tool)
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,

@@ -23,17 +23,17 @@ a row's whole current shows up in the rail pieces between cells (run R49).
 itself, and chain 7's capture procedure has a gate-level test (run R51).
 
 **Signed off, with the electromigration check on sign-off's own currents
-open as a tool item.** A clean clone of commit @COMMIT@ with an empty build
+open as a tool item.** A clean clone of commit 79d38ec with an empty build
 folder went through `make signoff SIGNOFF_FLAGS=--record` (run R52,
-@MIN@ minutes) to `@VERDICT@`, with the lock, the outline goal, the
+67 minutes) to `SIGNOFF PASS mauke_dct: 31 passed`, with the lock, the outline goal, the
 frozen hold on release 3.2's DEF and four modes at three corners. The layout
 step rebuilt release 3.2 from its commit and the ECO, and matched both DEFs.
 The own checks passed but the check on sign-off's currents (listed): scan
 shift, capture test, chain 7 capture test, capture waiver proof, reset,
 grid model, balanced electromigration, equivalence, mask comparison, grid
 paths. BIST passed on the final netlist. On the same build `make release`
-ended in `@RELEASE@`, and `make -j2 views` read back the hand-off set with the
-new EM report. CI (`.ci/run`, clean clone, empty HOME) passed at @CICOMMIT@.
+ended in `SIGNOFF PASS mauke_dct: 32 passed`, and `make -j2 views` read back the hand-off set with the
+new EM report. CI (`.ci/run`, clean clone, empty HOME) passed at 79d38ec (11 minutes).
 
 | target (requirements, and release 3.4) | measured | run |
 |---|---|---|
@@ -42,10 +42,10 @@ new EM report. CI (`.ci/run`, clean clone, empty HOME) passed at @CICOMMIT@.
 | 3.3: every clock gate's enable tested by capture | 50 of 50 stuck-at-0, 33 of 50 stuck-at-1, 17 proved redundant | R44, R48 |
 | DRC (main rules), LVS, antenna, on the filled GDS | clean | R52 |
 | density rules; the kit's extra rules on the whole filled die | every rule but TopMetal2 (the chip's); no marker | D12, D13 |
-| setup at least +0.352 ns, slow corner, func, bist and capture | @SETUP@ ns; +0.7225 ns with the fill | R52, R46 |
-| hold at least +0.069 ns, fast corner, every mode | @HOLD@ ns; +0.0781 ns with the fill | R52, R46 |
+| setup at least +0.352 ns, slow corner, func, bist and capture | +0.949 ns; +0.7225 ns with the fill | R52, R46 |
+| hold at least +0.069 ns, fast corner, every mode | +0.0928 ns; +0.0781 ns with the fill | R52, R46 |
 | core clock 142 MHz, shift and ring clock 20 MHz | met in four modes at three corners | R52 |
-| sign-off power | @POWER@ mW | R52 |
+| sign-off power | 52.99 mW | R52 |
 | static drop 2% per rail at 1.49 times peak; every pad at most 29.6 mA | VDD 0.63%, VSS 0.80%; largest pad 26.09 mA balanced, 23.81 on sign-off's currents | R52 |
 | 3.0: glitch share at most 12% in each window | **open**: 16.3% and 16.2% | R34 |
 | throughput 277,000 macroblocks/s; read-out at most 4 cycles | 277,344 macroblocks/s; 3 cycles | R52 |
