@@ -22,18 +22,19 @@ a row's whole current shows up in the rail pieces between cells (run R49).
 `make check-em-balanced` solves the merged supply shapes of the final DEF
 itself, and chain 7's capture procedure has a gate-level test (run R51).
 
-**Signed off, with the electromigration check on sign-off's own currents
-open as a tool item.** A clean clone of commit 79d38ec with an empty build
-folder went through `make signoff SIGNOFF_FLAGS=--record` (run R52,
-67 minutes) to `SIGNOFF PASS mauke_dct: 31 passed`, with the lock, the outline goal, the
+**Signed off, with the electromigration check on sign-off's own currents open
+as a tool item.** A clean clone of commit 79d38ec with an empty build folder
+went through `make signoff SIGNOFF_FLAGS=--record` (run R52, 67 minutes) to
+`SIGNOFF PASS mauke_dct: 31 passed`, with the lock, the outline goal, the
 frozen hold on release 3.2's DEF and four modes at three corners. The layout
 step rebuilt release 3.2 from its commit and the ECO, and matched both DEFs.
 The own checks passed but the check on sign-off's currents (listed): scan
-shift, capture test, chain 7 capture test, capture waiver proof, reset,
-grid model, balanced electromigration, equivalence, mask comparison, grid
-paths. BIST passed on the final netlist. On the same build `make release`
-ended in `SIGNOFF PASS mauke_dct: 32 passed`, and `make -j2 views` read back the hand-off set with the
-new EM report. CI (`.ci/run`, clean clone, empty HOME) passed at 79d38ec (11 minutes); later commits add records and documents only.
+shift, capture test, chain 7 capture test, capture waiver proof, reset, grid
+model, balanced electromigration, equivalence, mask comparison, grid paths.
+BIST passed on the final netlist. On the same build `make release` ended in
+`SIGNOFF PASS mauke_dct: 32 passed`, and `make -j2 views` read back the
+hand-off set with the new EM report. CI (`.ci/run`, clean clone, empty HOME)
+passed at 79d38ec (11 minutes); later commits add records and documents only.
 
 | target (requirements, and release 3.4) | measured | run |
 |---|---|---|
