@@ -34,7 +34,8 @@ model, balanced electromigration, equivalence, mask comparison, grid paths.
 BIST passed on the final netlist. On the same build `make release` ended in
 `SIGNOFF PASS mauke_dct: 32 passed`, and `make -j2 views` read back the
 hand-off set with the new EM report. CI (`.ci/run`, clean clone, empty HOME)
-passed at 79d38ec (11 minutes); later commits add records and documents only.
+passed at 79d38ec and at 839b541 (11 minutes each); commits after 79d38ec add
+records and documents only.
 
 | target (requirements, and release 3.4) | measured | run |
 |---|---|---|
