@@ -42,14 +42,21 @@ ROW_SOURCES = flow/row_fill.tcl flow/cell_layers.py flow/filler_density.py flow/
 RECORD_SOURCES = flow/test_enable_record.tcl flow/test_enable_table.py flow/em_network.py
 FLOW_SOURCES = $(filter-out $(VIEW_SOURCES) $(FILL_SOURCES) $(ROW_SOURCES) $(RECORD_SOURCES),$(wildcard flow/*.mk flow/*.py flow/*.tcl flow/hooks/*.tcl constraints/*.sdc))
 
-STAMP_INPUTS_flow = $(SYNTH_NETLIST) $(FLOW_SOURCES)
-$(call content_stamp,flow): $(SYNTH_NETLIST)
+# The floorplan's arguments count as an input, since the derivative's differ.
+FLOW_ARGS = $(STAMP_DIR)/flow-args.txt
+$(FLOW_ARGS): FORCE
+	@mkdir -p $(@D)
+	@echo "$(FLOORPLAN_ARGS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+STAMP_INPUTS_flow = $(SYNTH_NETLIST) $(FLOW_SOURCES) $(FLOW_ARGS)
+$(call content_stamp,flow): $(SYNTH_NETLIST) $(FLOW_ARGS)
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(call content_stamp,flow)
 	rm -rf $(FLOW_DIR)
 	mkdir -p $(FLOW_RESULTS) $(FLOW_FLOORPLAN)
 	python3 flow/floorplan.py --lef $(FLOORPLAN_LEFS) --netlist $(SYNTH_NETLIST) $(FLOORPLAN_ARGS) \
-	  --tcl $(FLOW_FLOORPLAN)/floorplan.tcl --make $(FLOW_FLOORPLAN)/floorplan.mk \
+	  --tcl $(FLOW_FLOORPLAN)/floorplan.tcl --make $(FLOW_FLOORPLAN)/floorplan.mk --grid-make $(FLOW_FLOORPLAN)/grid.mk \
 	  > $(FLOW_FLOORPLAN)/floorplan.log 2>&1; status=$$?; cat $(FLOW_FLOORPLAN)/floorplan.log; exit $$status
 	echo "source $(abspath $(FLOW_SDC))" > $(FLOW_RESULTS)/1_2_yosys.sdc
 	cp $(SYNTH_NETLIST) $@
