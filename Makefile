@@ -24,6 +24,21 @@ FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
 FILL_DIR = $(abspath $(BUILD))/fill
 FILLED_GDS = $(FILL_DIR)/mauke_dct.gds
 
+# COMPACT DERIVATIVE
+# Release 4.0 lays the same synthesized netlist out in an outline 15% smaller, with this checkout's flow,
+# under build/compact. Every target below serves it as compact-TARGET, which runs make again with
+# OUTLINE=compact: the flow's routed database takes the rows' decaps and fillers (make rows), the fill
+# follows, and sign-off reads signoff/mauke_dct_compact.toml.
+OUTLINE ?= frozen
+COMPACT_ARRANGEMENT = --arrangement stack --reciprocal east
+ifeq ($(OUTLINE),compact)
+SIGNOFF_CONFIG := signoff/mauke_dct_compact.toml
+SIGNOFF_OUT = $(BUILD)/signoff/mauke_dct_compact
+FLOORPLAN_ARGS = --outline compact $(COMPACT_ARRANGEMENT)
+FINAL_RESULTS = $(ROWS_RESULTS)
+EM_MODEL_START = $(ROWS_RESULTS)/6_final.odb
+endif
+
 # TOOL RULES
 include tools/tools.mk
 include tools/pnr.mk
@@ -218,10 +233,17 @@ fill_step = $(FILL_PYTHON) flow/fill.py $(1) --gds $(FILL_SOURCE_GDS) --objects 
 # the new RTL.
 TEST_ENABLE_DEF_SHA256 = ec212e452891d762934ec306b70f73bd3412762abe95e8ab56c74f287012c6ce
 .PHONY: layout fill equiv-final
+ifeq ($(OUTLINE),compact)
+layout:
+	$(MAKE) finish
+	$(MAKE) rows
+	$(MAKE) fill
+else
 layout: release-3.2 synth
 	$(MAKE) test-enable
 	echo "$(TEST_ENABLE_DEF_SHA256)  $(TEST_ENABLE_RESULTS)/6_final.def" | sha256sum --check
 	$(MAKE) fill
+endif
 
 fill: $(FILLED_GDS)
 
@@ -546,6 +568,7 @@ GRID_TITLE ?= Grid currents
 
 .PHONY: grid-paths
 grid-paths:
+	$(grid_floorplan)
 	@mkdir -p $(GRID_DIR)
 	$(PYTHON) flow/grid_paths.py --ir-dir $(EM_IR_DIR) --def $(EM_DEF) --power-table $(SIGNOFF_OUT)/power/instances.tsv \
 	    --tech-lef $(PLATFORM_LEF)/sg13g2_tech.lef --cell-lef $(filter-out %_tech.lef,$(FLOORPLAN_LEFS)) \
@@ -558,8 +581,16 @@ grid-paths:
 # Supply shapes on Metal5 and above, with the macros' outlines, around the two transpose macros.
 GRID_AREAS = north "250 1280 1050 1515.78" south "250 0 1050 235.78"
 
+# The derivative's lines and areas come from its floorplan.
+GRID_FLOORPLAN = $(if $(filter compact,$(OUTLINE)),$(FLOW_FLOORPLAN)/grid.mk)
+ifneq ($(GRID_FLOORPLAN),)
+-include $(GRID_FLOORPLAN)
+endif
+grid_floorplan = $(if $(GRID_FLOORPLAN),@test -s $(GRID_FLOORPLAN) || { echo "no grid lines in $(GRID_FLOORPLAN)"; exit 1; })
+
 .PHONY: grid-images
 grid-images:
+	$(grid_floorplan)
 	@mkdir -p $(GRID_DIR)
 	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(FLOORPLAN_LEFS)" LAYOUT_DEF=$(EM_DEF) GRID_AREAS='$(GRID_AREAS)' \
 	    GRID_IMAGE_DIR=$(abspath $(GRID_DIR)) timeout 600 openroad -gui -no_init -no_splash flow/save_grid_image.tcl \
@@ -571,10 +602,16 @@ grid-images:
 # grid checks follow the command. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
+OWN_CHECKS = scan-shift capture-test ring-capture-test capture-waiver-proof reset-x check-em em-model check-em-balanced \
+             equiv-final equiv-release-3.2 mask-xor power-breakdown exception-record grid-paths
+ifeq ($(OUTLINE),compact)
+OWN_CHECKS = scan-shift capture-test ring-capture-test reset-x check-em em-model check-em-balanced equiv-final power-breakdown \
+             exception-record grid-paths
+endif
+
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	$(MAKE) -k scan-shift capture-test ring-capture-test capture-waiver-proof reset-x check-em em-model check-em-balanced \
-	    equiv-final equiv-release-3.2 mask-xor power-breakdown exception-record grid-paths
+	$(MAKE) -k $(OWN_CHECKS)
 
 # KIT'S EXTRA DRC RULES
 # The whole die runs through sign-off's own configuration (signoff/mauke_dct_whole_die.toml, --only drc).
@@ -1025,6 +1062,12 @@ DECAP8 ?= 0
 decap-cap:
 	@mkdir -p $(DECAP_DIR)
 	$(PYTHON) flow/decap_cap.py --out $(DECAP_DIR) --decap4 $(DECAP4) --decap8 $(DECAP8)
+
+# COMPACT TARGETS
+# make compact-TARGET runs TARGET for the derivative, on this checkout's synthesis.
+compact-%: synth
+	$(MAKE) --no-print-directory OUTLINE=compact BUILD=$(BUILD)/compact SYNTH_NETLIST=$(abspath $(SYNTH_DIR)/$(TOP).v) \
+	    EQ_STAGES=$(abspath $(SYNTH_DIR))/stages $*
 
 # CONTINUOUS INTEGRATION
 CI_STEPS = check-cases test-model sim-unit bench bench-more mutants formal synth check-floorplan placed-checks equiv-placed capture-placed ring-capture-placed early

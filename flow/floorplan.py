@@ -16,10 +16,12 @@ MB_CHANNEL = 72.0
 LV_CHANNEL = 140.0
 QUANTIZER_HEIGHT = 200.0            # least room between the two reciprocal macros
 SIDE_PIN_PITCH = 5.04
-NORTH_PIN_PITCH = 2.88              # least; the stretch sets the real one
+NORTH_PIN_PITCH = 1.92              # least, four Metal2 tracks; the stretch sets the real one
 PAD_FRACTIONS = {"north": (1 / 6, 1 / 2, 5 / 6), "south": (1 / 6, 2 / 3)}
 FROZEN_DIE = (1970.40, 1515.78)      # outline at RTL freeze, um
+COMPACT_AREA = 2540000.0            # um2 at most, the compact derivative's outline
 CORE_MARGIN = (0.96, 3.78)          # keeps the outer rails inside the die
+ROW_HALO = 10.0                     # rows stop this far from every macro (flow setting ROW_HALO)
 
 MB = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 TR = "RM_IHPSG13_2P_256x16_c2_bm_bist"
@@ -98,39 +100,72 @@ def name_pattern(path):
     return re.compile(r"(^|[./])" + r"[./](?:.*[./])?".join(parts) + r"$")
 
 
-def macro_plan(width, height, keepout, sizes):
+def macro_plan(width, height, keepout, sizes, arrangement, reciprocal):
     mb_w, mb_h = sizes[MB]
-    tr_h = sizes[TR][1]
+    tr_w, tr_h = sizes[TR]
     rc_h = sizes[RC][1]
     lv_w, lv_h = sizes[LV]
 
-    # Pins are on the south edge of every macro, so R0 faces south and MX north.
-    region_x = keepout[2] + RC_CHANNEL
-    region_bottom = 2 * lv_h + LV_CHANNEL + HALO
-    region_top = height - 2 * lv_h - LV_CHANNEL - HALO
+    # Pins are on the south edge of every macro, so R0 faces south and MX north. A buffer pair in the
+    # south-west corner that reaches under the keep-out gets the channel that the room below it leaves.
+    mb_channel = MB_CHANNEL
+    if arrangement == "stack" and mb_w + HALO > keepout[0]:
+        mb_channel = min(MB_CHANNEL, math.floor((keepout[1] - HALO - 2 * mb_h) * 100) / 100)
     places = [
         ("u_frame", "u_mb0", MB, 0.0, height - mb_h, "R0"),
-        ("u_frame", "u_mb1", MB, 0.0, height - 2 * mb_h - MB_CHANNEL, "MX"),
-        ("u_field", "u_mb1", MB, 0.0, mb_h + MB_CHANNEL, "R0"),
-        ("u_field", "u_mb0", MB, 0.0, 0.0, "MX"),
+        ("u_frame", "u_mb1", MB, 0.0, height - 2 * mb_h - mb_channel, "MX"),
         ("u_frame", "u_tr", TR, mb_w + HALO, height - tr_h, "R0"),
-        ("u_field", "u_tr", TR, mb_w + HALO, 0.0, "MX"),
         ("u_frame", "u_lv0", LV, width - lv_w, height - lv_h, "R0"),
         ("u_frame", "u_lv1", LV, width - lv_w, height - 2 * lv_h - LV_CHANNEL, "MX"),
-        ("u_field", "u_lv1", LV, width - lv_w, lv_h + LV_CHANNEL, "R0"),
-        ("u_field", "u_lv0", LV, width - lv_w, 0.0, "MX"),
+    ]
+
+    # The field path mirrors the frame path about the middle, or, where the keep-out leaves no room for a
+    # buffer pair under it, lines its buffers and transpose up along the south edge with every pin edge
+    # facing north, and lifts its level pair clear of the transpose.
+    if arrangement == "stack":
+        field_lv0_y = 0.0
+        places += [
+            ("u_field", "u_mb1", MB, 0.0, mb_h + mb_channel, "R0"),
+            ("u_field", "u_mb0", MB, 0.0, 0.0, "MX"),
+            ("u_field", "u_tr", TR, mb_w + HALO, 0.0, "MX"),
+        ]
+    else:
+        tr_x = 2 * (mb_w + HALO)
+        field_lv0_y = tr_h + HALO if tr_x + tr_w + HALO > width - lv_w else 0.0
+        places += [
+            ("u_field", "u_mb0", MB, 0.0, 0.0, "MX"),
+            ("u_field", "u_mb1", MB, mb_w + HALO, 0.0, "MX"),
+            ("u_field", "u_tr", TR, tr_x, 0.0, "MX"),
+        ]
+    places += [
+        ("u_field", "u_lv0", LV, width - lv_w, field_lv0_y, "MX"),
+        ("u_field", "u_lv1", LV, width - lv_w, field_lv0_y + lv_h + LV_CHANNEL, "R0"),
+    ]
+
+    # The reciprocal macros stand a channel east of the keep-out, or flush with the east edge, which
+    # widens the channel that carries both bands' wires to the region. A lane between them and the edge
+    # left strap pieces there without a connection.
+    region_x = keepout[2] + RC_CHANNEL if reciprocal == "channel" else width - sizes[RC][0]
+    region_bottom = field_lv0_y + 2 * lv_h + LV_CHANNEL + HALO
+    region_top = height - 2 * lv_h - LV_CHANNEL - HALO
+    places += [
         ("u_frame", "u_rc", RC, region_x, region_top - rc_h, "R0"),
         ("u_field", "u_rc", RC, region_x, region_bottom, "MX"),
     ]
+    order = [("u_frame", "u_mb0"), ("u_frame", "u_mb1"), ("u_field", "u_mb1"), ("u_field", "u_mb0"),
+             ("u_frame", "u_tr"), ("u_field", "u_tr"), ("u_frame", "u_lv0"), ("u_frame", "u_lv1"),
+             ("u_field", "u_lv1"), ("u_field", "u_lv0"), ("u_frame", "u_rc"), ("u_field", "u_rc")]
+    places.sort(key=lambda place: order.index(place[:2]))
     placed = []
     for path, unit, master, x, y, orient in places:
         w, h = sizes[master]
         placed.append({"path": (path, unit, "u_macro"), "master": master, "orient": orient,
                        "box": (snap(x, 0.01), snap(y, 0.01), snap(x + w, 0.01), snap(y + h, 0.01))})
-    return placed, (region_x, region_bottom, width, region_top)
+    channel = (keepout[2], region_bottom, min(region_x, keepout[2] + RC_CHANNEL), region_top)
+    return placed, (region_x, region_bottom, width, region_top), mb_channel, channel
 
 
-def check_fit(width, height, keepout, macros, region, north_pins, sizes):
+def check_fit(width, height, keepout, macros, region, north_pins, sizes, arrangement):
     errors = []
     mb_w = sizes[MB][0]
     tr_w = sizes[TR][0]
@@ -140,8 +175,11 @@ def check_fit(width, height, keepout, macros, region, north_pins, sizes):
     # edge rows
     row = mb_w + HALO + tr_w + HALO + north_pins * NORTH_PIN_PITCH + HALO + lv_w
     if row > width:
-        errors.append(f"north and south rows need {row:.0f} um (buffers, transpose, "
+        errors.append(f"north row needs {row:.0f} um (buffers, transpose, "
                       f"{north_pins} pins, level buffers) of a {width:.0f} um edge")
+    if arrangement == "row" and 2 * (mb_w + HALO) + tr_w > width:
+        errors.append(f"south row needs {2 * (mb_w + HALO) + tr_w:.0f} um (two buffers, transpose) "
+                      f"of a {width:.0f} um edge")
 
     # reciprocal region east of the keep-out
     rx0, ry0, rx1, ry1 = region
@@ -200,11 +238,15 @@ def pin_plan(ports, width, height, macros):
     def box(path):
         return next(m["box"] for m in macros if m["path"][:2] == path)
 
-    # West and east pins centre on the free stretch between the macro pairs.
-    west_low = box(("u_field", "u_mb1"))[3] + HALO
-    west_high = box(("u_frame", "u_mb1"))[1] - HALO
-    east_low = box(("u_field", "u_lv1"))[3] + HALO
-    east_high = box(("u_frame", "u_lv1"))[1] - HALO
+    # West and east pins centre on the free stretch between the macros on that edge.
+    def stretch(edge_x):
+        edge = [m["box"] for m in macros if abs((m["box"][0] if edge_x == 0.0 else m["box"][2]) - edge_x) < 1e-6]
+        low = max(b[3] for b in edge if b[3] < height / 2) + HALO
+        high = min(b[1] for b in edge if b[1] > height / 2) - HALO
+        return low, high
+
+    west_low, west_high = stretch(0.0)
+    east_low, east_high = stretch(width)
     north_low = box(("u_frame", "u_tr"))[2] + HALO
     north_high = box(("u_frame", "u_lv0"))[0] - HALO
 
@@ -244,8 +286,10 @@ def tcl_list(values):
     return "{" + " ".join(str(v) for v in values) + "}"
 
 
-def write_tcl(path, keepout, macros, pins, pads):
+def write_tcl(path, keepout, macros, pins, pads, channel, west_band):
     lines = [f"set keepout {tcl_list(keepout)}",
+             f"set channel {tcl_list(round(v, 3) for v in channel)}",
+             f"set west_band_blocked {int(west_band)}",
              "",
              "# MACROS",
              "# master, name parts, lower left x y, orientation",
@@ -262,6 +306,32 @@ def write_tcl(path, keepout, macros, pins, pads):
     Path(path).write_text("\n".join(lines))
 
 
+def write_grid_make(path, width, height, keepout, macros):
+    # The grid check's lines cross the core rows east of each transpose macro, just clear of its row
+    # halo, and in the gap between it and the buffers west of it, from the macro to the keep-out or to
+    # the buffer pair's halo. The pictures cover both transposes and the buffers' east ends.
+    def box(path):
+        return next(m["box"] for m in macros if m["path"][:2] == path)
+
+    frame_tr = box(("u_frame", "u_tr"))
+    field_tr = box(("u_field", "u_tr"))
+    frame_mb = box(("u_frame", "u_mb1"))
+    field_mb = box(("u_field", "u_mb1"))
+    east = round(frame_tr[2] + ROW_HALO + 1.0)
+    west = round((frame_mb[2] + frame_tr[0]) / 2)
+    cuts = [(east, math.ceil(keepout[3]), math.floor(frame_tr[1])),
+            (west, math.floor(keepout[3]), math.floor(frame_tr[1])),
+            (east, 0, math.floor(keepout[1])),
+            (west, 0, math.floor(min(keepout[1], field_mb[3] + HALO)))]
+    depth = round(frame_tr[3] - frame_tr[1] + 100.0, 2)
+    left = math.floor((frame_tr[0] - 200.0) / 50) * 50
+    right = math.ceil((frame_tr[2] + 200.0) / 50) * 50
+    Path(path).write_text(
+        "GRID_CUTS = " + " ".join(f"{x}:{y0}:{y1}" for x, y0, y1 in cuts) + "\n"
+        f"GRID_AREAS = north \"{left} {round(height - depth, 2)} {right} {height}\" "
+        f"south \"{left} 0 {right} {depth}\"\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Derive the die, keep-out, macro places, pins and supply pads of mauke_dct.")
     parser.add_argument("--lef", nargs="+", required=True, help="standard-cell and macro LEF files")
@@ -270,6 +340,13 @@ def main():
     parser.add_argument("--cell-area", type=float, help="planned standard-cell area in um2, instead of the netlist's")
     parser.add_argument("--tcl", help="floorplan file for the flow's hooks")
     parser.add_argument("--make", help="make fragment with the die and core areas")
+    parser.add_argument("--grid-make", help="make fragment with the grid check's cut lines and picture areas")
+    parser.add_argument("--outline", choices=("frozen", "compact"), default="frozen",
+                        help="release 3.4's outline, or the compact derivative's")
+    parser.add_argument("--reciprocal", choices=("channel", "east"), default="channel",
+                        help="reciprocal macros a channel east of the keep-out, or flush with the east edge")
+    parser.add_argument("--arrangement", choices=("stack", "row"), default="stack",
+                        help="field buffers stacked in the south-west corner, or in a row along the south edge")
     args = parser.parse_args()
 
     sizes, site = read_lef_sizes(args.lef)
@@ -302,27 +379,24 @@ def main():
     macro_area = sum(sizes[m][0] * sizes[m][1] * n for m, n in macro_counts.items())
 
     # DIE AND KEEP-OUT
-    # Utilization counts against the core (the rows' outline) less the keep-out, which is a share of the
-    # die, so the height is found by a short search on whole rows.
+    # Utilization counts against the core (the rows' outline) less the keep-out.
     margin_x, margin_y = CORE_MARGIN
 
-    def core_less_keepout(width, height):
-        return (width - 2 * margin_x) * (height - 2 * margin_y) - KEEPOUT_SHARE * width * height
-
-    if FROZEN_DIE:
+    if args.outline == "frozen":
         width, height = FROZEN_DIE
     else:
-        needed = (cell_area + macro_area) / UTILIZATION
-        rows = 1
-        while core_less_keepout(ASPECT * (rows * row_height + 2 * margin_y), rows * row_height + 2 * margin_y) < needed:
-            rows += 1
-        candidates = []
-        for count in (rows - 1, rows):
-            h = round(count * row_height + 2 * margin_y, 3)
-            w = snap(ASPECT * h, site_width)
-            candidates.append((abs((cell_area + macro_area) / core_less_keepout(w, h) - UTILIZATION), w, h))
-        _, width, height = min(candidates)
-    side = snap(math.sqrt(KEEPOUT_SHARE * width * height), 0.01)
+        # Whole rows, as tall as the area allows at the aspect ratio
+        rows = int((math.sqrt(COMPACT_AREA / ASPECT) - 2 * margin_y) / row_height)
+        while True:
+            height = round(rows * row_height + 2 * margin_y, 3)
+            width = math.floor(ASPECT * height / site_width) * site_width
+            width = round(width, 3)
+            if width * height <= COMPACT_AREA:
+                break
+            rows -= 1
+
+    # The keep-out holds the chip's monitor, so its side stays that of the frozen outline.
+    side = snap(math.sqrt(KEEPOUT_SHARE * FROZEN_DIE[0] * FROZEN_DIE[1]), 0.01)
     kx0 = snap(KEEPOUT_CENTRE[0] * width - side / 2, 0.01)
     ky0 = snap(KEEPOUT_CENTRE[1] * height - side / 2, 0.01)
     keepout = (kx0, ky0, round(kx0 + side, 3), round(ky0 + side, 3))
@@ -330,9 +404,9 @@ def main():
     utilization = (cell_area + macro_area) / usable
 
     # MACROS AND PINS
-    macros, region = macro_plan(width, height, keepout, sizes)
+    macros, region, mb_channel, channel = macro_plan(width, height, keepout, sizes, args.arrangement, args.reciprocal)
     north_pins = sum(1 for p in ports if not p.startswith(("pp_", "lvl_"))) or 90
-    errors = check_fit(width, height, keepout, macros, region, north_pins, sizes)
+    errors = check_fit(width, height, keepout, macros, region, north_pins, sizes, args.arrangement)
     if instances:
         errors += find_macros(macros, instances)
     if errors:
@@ -352,6 +426,7 @@ def main():
           f"y {keepout[1]:.2f} to {keepout[3]:.2f}, {100 * side * side / (width * height):.2f}% of the die")
     print(f"core       {(width - 2 * margin_x) * (height - 2 * margin_y):12,.0f} um2, less the keep-out "
           f"{usable:,.0f} um2, utilization {100 * utilization:.2f}%")
+    print(f"buffer channel {mb_channel:.2f} um, {args.arrangement} arrangement")
     print(f"reciprocal region x {region[0]:.1f} to {region[2]:.1f}, y {region[1]:.1f} to {region[3]:.1f}")
     for m in macros:
         x0, y0, x1, y1 = m["box"]
@@ -367,7 +442,9 @@ def main():
     print("supply pads " + ", ".join(f"{edge} {x:.1f}" for edge, x in pads))
 
     if args.tcl:
-        write_tcl(args.tcl, keepout, macros, pins, pads)
+        write_tcl(args.tcl, keepout, macros, pins, pads, channel, args.arrangement == "stack")
+    if args.grid_make:
+        write_grid_make(args.grid_make, width, height, keepout, macros)
     if args.make:
         Path(args.make).write_text(f"export DIE_AREA = 0 0 {width} {height}\n"
                                    f"export CORE_AREA = {margin_x} {margin_y} "

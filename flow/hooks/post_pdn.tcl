@@ -135,6 +135,50 @@ odb::dbSBox_create $swire $top_layer $bus_left $bus_bottom $bus_right $bus_top S
 puts [format "Supply bus VDD x %.2f to %.2f, y %.2f to %.2f" {*}[lmap v [list $bus_left $bus_right $bus_bottom $bus_top] \
   {expr {$v / double($dbu)}}]]
 
+# Removes a net's vias that reach TopMetal1 in an area, with the rest of their stacks: the cuts below
+# and the Metal2 to Metal5 pieces between them.
+proc remove_via_stacks {net layer left bottom right top} {
+  set spots {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] || [$wire xMax] <= $left || [$wire xMin] >= $right || [$wire yMax] <= $bottom
+          || [$wire yMin] >= $top} {
+        continue
+      }
+      set via [$wire getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$wire getTechVia]
+      }
+      if {[$via getTopLayer] eq $layer} {
+        lappend spots [$wire getViaXY]
+      }
+    }
+  }
+  set piece_limit [expr {6 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        if {[$wire getViaXY] in $spots} {
+          odb::dbSBox_destroy $wire
+        }
+        continue
+      }
+      if {[[$wire getTechLayer] getName] in {Metal1 TopMetal1} || [$wire getDX] > $piece_limit
+          || [$wire getDY] > $piece_limit} {
+        continue
+      }
+      foreach spot $spots {
+        lassign $spot x y
+        if {$x >= [$wire xMin] && $x <= [$wire xMax] && $y >= [$wire yMin] && $y <= [$wire yMax]} {
+          odb::dbSBox_destroy $wire
+          break
+        }
+      }
+    }
+  }
+  return [llength $spots]
+}
+
 # KEEP-OUT BAR
 # The VSS straps under the keep-out are joined to the VSS strap west of it by a TopMetal1 bar along the
 # keep-out's south edge. The bar fits between the last VDD vias below the keep-out and the next ones on
@@ -161,23 +205,36 @@ foreach swire [$cut_net getSWires] {
   }
 }
 
-set below {}
-set above {}
-set bar_vias [top_vias $bus_net $top_layer $bar_left $bar_right]
-foreach via $bar_vias {
-  lassign $via ymin ymax
-  if {$ymax <= $keepout_bottom && ($below eq {} || $ymax > $below)} {
-    set below $ymax
+# The bar needs the 3 um of release 3.4's. Where the last VDD vias below the keep-out come closer than
+# that, those in the bar's span go with their stacks, up to two rows of them, and the VDD straps there
+# end below the bar.
+set bar_room [expr {3 * $dbu}]
+set removed 0
+set rounds 0
+while 1 {
+  set below {}
+  set above {}
+  set bar_vias [top_vias $bus_net $top_layer $bar_left $bar_right]
+  foreach via $bar_vias {
+    lassign $via ymin ymax
+    if {$ymax <= $keepout_bottom && ($below eq {} || $ymax > $below)} {
+      set below $ymax
+    }
   }
-}
-foreach via $bar_vias {
-  lassign $via ymin ymax
-  if {$ymin >= $below && ($above eq {} || $ymin < $above)} {
-    set above $ymin
+  foreach via $bar_vias {
+    lassign $via ymin ymax
+    if {$ymin >= $below && ($above eq {} || $ymin < $above)} {
+      set above $ymin
+    }
   }
+  set bar_bottom [expr {$below + $spacing}]
+  set bar_top [expr {min($above - $spacing, $keepout_bottom)}]
+  if {$bar_top - $bar_bottom >= $bar_room || $rounds == 2} {
+    break
+  }
+  incr removed [remove_via_stacks $bus_net $top_layer $bar_left [expr {$below - 1}] $bar_right $below]
+  incr rounds
 }
-set bar_bottom [expr {$below + $spacing}]
-set bar_top [expr {min($above - $spacing, $keepout_bottom)}]
 if {$bar_top - $bar_bottom < 2 * $dbu} {
   error "no room for the VSS bar below the keep-out"
 }
@@ -191,15 +248,19 @@ foreach swire [$bus_net getSWires] {
     set box [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
     odb::dbSBox_destroy $wire
     lassign $box xmin ymin xmax ymax
-    odb::dbSBox_create $swire $top_layer $xmin $ymin $xmax [expr {$bar_bottom - $spacing}] STRIPE
-    odb::dbSBox_create $swire $top_layer $xmin [expr {$bar_top + $spacing}] $xmax $ymax STRIPE
+    if {$ymin < $bar_bottom - $spacing} {
+      odb::dbSBox_create $swire $top_layer $xmin $ymin $xmax [expr {$bar_bottom - $spacing}] STRIPE
+    }
+    if {$ymax > $bar_top + $spacing} {
+      odb::dbSBox_create $swire $top_layer $xmin [expr {$bar_top + $spacing}] $xmax $ymax STRIPE
+    }
   }
 }
 
 set swire [lindex [$cut_net getSWires] 0]
 odb::dbSBox_create $swire $top_layer $bar_left $bar_bottom $bar_right $bar_top STRIPE
-puts [format "Supply bar VSS x %.2f to %.2f, y %.2f to %.2f" {*}[lmap v [list $bar_left $bar_right $bar_bottom $bar_top] \
-  {expr {$v / double($dbu)}}]]
+puts [format "Supply bar VSS x %.2f to %.2f, y %.2f to %.2f, %d via stacks of VDD removed" \
+  {*}[lmap v [list $bar_left $bar_right $bar_bottom $bar_top] {expr {$v / double($dbu)}}] $removed]
 
 # EDGE MACROS BETWEEN PADS
 # A macro on the north or south edge with no pad over it gets its current from the core rows beside it,
@@ -266,50 +327,6 @@ proc outer_strap {net inst edge layer} {
     }
   }
   return $best
-}
-
-# Removes a net's vias that reach TopMetal1 in an area, with the rest of their stacks: the cuts below
-# and the Metal2 to Metal5 pieces between them.
-proc remove_via_stacks {net layer left bottom right top} {
-  set spots {}
-  foreach swire [$net getSWires] {
-    foreach wire [$swire getWires] {
-      if {![$wire isVia] || [$wire xMax] <= $left || [$wire xMin] >= $right || [$wire yMax] <= $bottom
-          || [$wire yMin] >= $top} {
-        continue
-      }
-      set via [$wire getBlockVia]
-      if {$via eq "NULL"} {
-        set via [$wire getTechVia]
-      }
-      if {[$via getTopLayer] eq $layer} {
-        lappend spots [$wire getViaXY]
-      }
-    }
-  }
-  set piece_limit [expr {6 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  foreach swire [$net getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire isVia]} {
-        if {[$wire getViaXY] in $spots} {
-          odb::dbSBox_destroy $wire
-        }
-        continue
-      }
-      if {[[$wire getTechLayer] getName] in {Metal1 TopMetal1} || [$wire getDX] > $piece_limit
-          || [$wire getDY] > $piece_limit} {
-        continue
-      }
-      foreach spot $spots {
-        lassign $spot x y
-        if {$x >= [$wire xMin] && $x <= [$wire xMax] && $y >= [$wire yMin] && $y <= [$wire yMax]} {
-          odb::dbSBox_destroy $wire
-          break
-        }
-      }
-    }
-  }
-  return [llength $spots]
 }
 
 # NORTH BAR

@@ -68,24 +68,30 @@ proc unit_cells {block path} {
   return [dict keys $members]
 }
 
-# Holds the cells of the unit to a box. Other cells stay out of it.
-proc unit_region {block path box} {
+# Holds the cells of the unit to a box that starts at the west end of its macro's pin edge. The box
+# takes half the macro's width, or more where the unit would fill it beyond the density given. Other
+# cells stay out of it.
+proc unit_region {block path x0 y0 y1 half full density} {
   set dbu [$block getDbUnitsPerMicron]
   set name [string map {. _} [lindex $path 0]]
+  set cells [unit_cells $block $path]
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  set width [expr {min($full, max($half, round($area / $density / (($y1 - $y0) / double($dbu)) * $dbu)))}]
+  set box [list $x0 $y0 [expr {$x0 + $width}] $y1]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}$box
   set group [odb::dbGroup_create $region $name]
-  set cells [unit_cells $block $path]
-  set area 0.0
   foreach inst $cells {
     $group addInst $inst
-    set master [$inst getMaster]
-    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
-  lassign [lmap value $box {expr {$value / double($dbu)}}] x0 y0 x1 y1
-  puts [format "Region %s: %d cells, %.0f um2, x %.1f to %.1f, y %.1f to %.1f" $name [llength $cells] $area \
-    $x0 $x1 $y0 $y1]
+  lassign [lmap value $box {expr {$value / double($dbu)}}] bx0 by0 bx1 by1
+  puts [format "Region %s: %d cells, %.0f um2, x %.1f to %.1f, y %.1f to %.1f, %.0f%% full" $name [llength $cells] $area \
+    $bx0 $bx1 $by0 $by1 [expr {100.0 * $area / (($bx1 - $bx0) * ($by1 - $by0))}]]
 }
 
 # QUANTIZER REGIONS
@@ -104,35 +110,34 @@ set frame_box [$frame_rc getBBox]
 set field_box [$field_rc getBBox]
 set middle_y [expr {([$frame_box yMin] + [$field_box yMax]) / 2}]
 set x0 [$frame_box xMin]
-set x1 [expr {[$frame_box xMin] + [$frame_box getDX] / 2}]
+set half [expr {[$frame_box getDX] / 2}]
+set full [$frame_box getDX]
+set quantizer_density 0.5
 
-foreach path {{u_frame.u_quant u_frame.u_rc} {u_field.u_quant u_field.u_rc}} box [list \
-    [list $x0 $middle_y $x1 [expr {[$frame_box yMin] - $halo}]] \
-    [list $x0 [expr {[$field_box yMax] + $halo}] $x1 $middle_y]] {
-  unit_region $block $path $box
-}
+unit_region $block {u_frame.u_quant u_frame.u_rc} $x0 $middle_y [expr {[$frame_box yMin] - $halo}] $half $full \
+  $quantizer_density
+unit_region $block {u_field.u_quant u_field.u_rc} $x0 [expr {[$field_box yMax] + $halo}] $middle_y $half $full \
+  $quantizer_density
 
 # ROUTING CHANNELS
-# The field band below the keep-out is too small for the whole field path, and the placer spreads the
-# field row transform into the west band. Its halves then talk through the narrow window between the
-# field buffer pair and the keep-out, which overflows in global routing. A soft blockage over the west
-# band, from the buffer pair up to the middle of the keep-out, keeps the row transform in its own band.
-# A second one keeps cells out of the channel between the keep-out and the reciprocal macros, which
-# carries the wires between the bands and the region.
-set field_mb [$block findInst u_field.u_mb1.u_macro]
-set keepout {}
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    set keepout [$blockage getBBox]
+# Where the field buffer pair stands in the south-west corner, the field band below the keep-out is too
+# small for the whole field path, and the placer spreads the field row transform into the west band. Its
+# halves then talk through the narrow window between the field buffer pair and the keep-out, which
+# overflows in global routing. A soft blockage over the west band, from the buffer pair up to the middle
+# of the keep-out, keeps the row transform in its own band. A second one keeps cells out of the channel
+# east of the keep-out, which carries the wires between the bands and the region.
+source $::env(FLOORPLAN_TCL)
+lassign [lmap value $keepout {expr {round($value * $dbu)}}] keepout_x0 keepout_y0 keepout_x1 keepout_y1
+set boxes [list [lmap value $channel {expr {round($value * $dbu)}}]]
+if {$west_band_blocked} {
+  set field_mb [$block findInst u_field.u_mb1.u_macro]
+  if {$field_mb eq "NULL"} {
+    error "the field buffer u_field.u_mb1.u_macro is missing"
   }
+  lappend boxes [list [[$block getCoreArea] xMin] [expr {[[$field_mb getBBox] yMax] + $halo}] \
+    $keepout_x0 [expr {($keepout_y0 + $keepout_y1) / 2}]]
 }
-if {$field_mb eq "NULL" || $keepout eq ""} {
-  error "the field buffer u_field.u_mb1.u_macro or the keep-out is missing"
-}
-foreach box [list \
-    [list [[$block getCoreArea] xMin] [expr {[[$field_mb getBBox] yMax] + $halo}] \
-      [$keepout xMin] [expr {([$keepout yMin] + [$keepout yMax]) / 2}]] \
-    [list [$keepout xMax] [$field_box yMin] [$frame_box xMin] [$frame_box yMax]]] {
+foreach box $boxes {
   set blockage [odb::dbBlockage_create $block {*}$box]
   $blockage setSoft
 }
