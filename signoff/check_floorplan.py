@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
@@ -10,6 +11,11 @@ FROZEN_DIE = (1970.40, 1515.78)     # um, fixed at the first RTL freeze with 53.
 FROZEN_UTILIZATION = 60.0           # percent at most in the frozen outline, the placement density
 ASPECT = (1.3, 0.01)
 KEEPOUT_SHARE = (8.0, 0.5)          # percent of the die
+KEEPOUT_SIDE = math.sqrt(KEEPOUT_SHARE[0] / 100 * FROZEN_DIE[0] * FROZEN_DIE[1])
+COMPACT_AREA = 2540000.0            # um2 at most, the compact derivative's die
+# The compact outline is set by its area rather than by utilization, and the netlist fills it to
+# about 66%, so only a ceiling is held.
+COMPACT_UTILIZATION = 70.0
 KEEPOUT_CENTRE = (1 / 3, 0.40)      # of the width from the west, of the height from the south
 CENTRE_TOLERANCE = 1.0              # um
 SQUARE_TOLERANCE = 0.5              # um
@@ -152,8 +158,13 @@ def read_def(path):
             "blockages": blockages, "special_shapes": special_shapes, "nets": nets}
 
 
+# Boxes that only abut are clear. Sums of DEF coordinates in microns carry rounding error, so the
+# test allows half a database unit.
+ABUT = 0.0005
+
+
 def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+    return a[0] < b[2] - ABUT and b[0] < a[2] - ABUT and a[1] < b[3] - ABUT and b[1] < a[3] - ABUT
 
 
 def placed_box(component, masters):
@@ -209,7 +220,7 @@ def keepout_of(layout):
     return max(hard, key=lambda b: (b["box"][2] - b["box"][0]) * (b["box"][3] - b["box"][1]))["box"] if hard else None
 
 
-def check_utilization(report, floorplan, masters, row_height):
+def check_utilization(report, floorplan, masters, row_height, outline):
     keepout = keepout_of(floorplan)
     core = (min(r[0] for r in floorplan["rows"]), min(r[1] for r in floorplan["rows"]),
             max(r[2] for r in floorplan["rows"]), max(r[1] for r in floorplan["rows"]) + row_height)
@@ -226,6 +237,10 @@ def check_utilization(report, floorplan, masters, row_height):
     percent = 100 * (cells + macros) / (core_area - keepout_area)
     figures = (f"{percent:.2f}% (cells {cells:,.0f} um2, macros {macros:,.0f} um2, "
                f"core less keep-out {core_area - keepout_area:,.0f} um2)")
+    if outline == "compact":
+        report.check("utilization", percent <= COMPACT_UTILIZATION,
+                     f"{figures}, in the compact outline, at most {COMPACT_UTILIZATION:.0f}%")
+        return
     die = floorplan["die"]
     frozen = all(abs(size - target) < 0.01 for size, target in zip((die[2] - die[0], die[3] - die[1]), FROZEN_DIE))
     if frozen:
@@ -237,13 +252,16 @@ def check_utilization(report, floorplan, masters, row_height):
         report.check("utilization", abs(percent - UTILIZATION[0]) <= UTILIZATION[1], figures)
 
 
-def check_outline(report, layout):
+def check_outline(report, layout, outline):
     x0, y0, x1, y1 = layout["die"]
     aspect = (x1 - x0) / (y1 - y0)
     report.check("aspect", abs(aspect - ASPECT[0]) <= ASPECT[1], f"{x1 - x0:.2f} x {y1 - y0:.2f} um, {aspect:.3f}")
+    if outline == "compact":
+        area = (x1 - x0) * (y1 - y0)
+        report.check("die area", area <= COMPACT_AREA, f"{area:,.0f} um2, at most {COMPACT_AREA:,.0f} um2")
 
 
-def check_keepout(report, layout, masters):
+def check_keepout(report, layout, masters, outline):
     x0, y0, x1, y1 = layout["die"]
     keepout = keepout_of(layout)
     if not keepout:
@@ -252,9 +270,16 @@ def check_keepout(report, layout, masters):
     kx0, ky0, kx1, ky1 = keepout
     width, height = kx1 - kx0, ky1 - ky0
     share = 100 * width * height / ((x1 - x0) * (y1 - y0))
-    report.check("keep-out size", abs(share - KEEPOUT_SHARE[0]) <= KEEPOUT_SHARE[1]
-                 and abs(width - height) <= SQUARE_TOLERANCE,
-                 f"{width:.2f} x {height:.2f} um, {share:.2f}% of the die")
+    if outline == "compact":
+        # The keep-out holds the chip's monitor, whose size does not shrink with the outline.
+        report.check("keep-out size", abs(width - KEEPOUT_SIDE) <= SQUARE_TOLERANCE
+                     and abs(height - KEEPOUT_SIDE) <= SQUARE_TOLERANCE,
+                     f"{width:.2f} x {height:.2f} um, {share:.2f}% of the die, "
+                     f"the frozen outline's {KEEPOUT_SIDE:.2f} um square")
+    else:
+        report.check("keep-out size", abs(share - KEEPOUT_SHARE[0]) <= KEEPOUT_SHARE[1]
+                     and abs(width - height) <= SQUARE_TOLERANCE,
+                     f"{width:.2f} x {height:.2f} um, {share:.2f}% of the die")
     centre = ((kx0 + kx1) / 2, (ky0 + ky1) / 2)
     target = (x0 + KEEPOUT_CENTRE[0] * (x1 - x0), y0 + KEEPOUT_CENTRE[1] * (y1 - y0))
     report.check("keep-out place", abs(centre[0] - target[0]) <= CENTRE_TOLERANCE
@@ -446,6 +471,8 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF after global placement and scan stitching")
     parser.add_argument("--config", required=True, help="flow settings (config.mk)")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
+    parser.add_argument("--outline", choices=("frozen", "compact"), default="frozen",
+                        help="release 3.4's frozen outline, or the compact derivative's")
     args = parser.parse_args()
 
     masters, chip_vias, row_height = read_lef(args.lef)
@@ -457,9 +484,9 @@ def main():
         sys.exit(f"check_floorplan: no LEF for {' '.join(unknown[:5])}")
 
     report = Report()
-    check_utilization(report, floorplan, masters, row_height)
-    check_outline(report, placed)
-    check_keepout(report, placed, masters)
+    check_utilization(report, floorplan, masters, row_height, args.outline)
+    check_outline(report, placed, args.outline)
+    check_keepout(report, placed, masters, args.outline)
     check_pins(report, placed)
     check_macros(report, placed, masters)
     check_scan(report, placed, masters)
