@@ -5,7 +5,7 @@ SIGNOFF_DESIGN := signoff/mauke_dct.design.toml
 JOBS ?= 8
 
 .PHONY: all ci release cases check-cases test-model bench mutants early check-floorplan placed-checks \
-        equiv-placed capture-placed ring-capture-placed signoff clean readme-image
+        equiv-placed capture-placed ring-capture-placed signoff clean readme-image region-density
 
 all: synth place
 
@@ -339,8 +339,12 @@ placed-checks: placed-def
 	    --out $(BUILD)/signoff-placed -j $(JOBS)
 
 check-floorplan: placed-def
-	$(PYTHON) signoff/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \
+	$(PYTHON) signoff/check_floorplan.py --outline $(OUTLINE) --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \
 	    --config flow/config.mk --lef $(LAYOUT_LEFS)
+
+# Standard-cell density of each floorplan region of the placed layout
+region-density: placed-def
+	$(PYTHON) flow/region_density.py --def $(PLACED_DEF) --lef $(LAYOUT_LEFS)
 
 equiv-placed: placed-netlist
 	$(MAKE) equiv EQ_NETLIST=$(PLACED_NETLIST) EQ_SCAN=1
@@ -1070,7 +1074,8 @@ compact-%: synth
 	    EQ_STAGES=$(abspath $(SYNTH_DIR))/stages $*
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = check-cases test-model sim-unit bench bench-more mutants formal synth check-floorplan placed-checks equiv-placed capture-placed ring-capture-placed early
+CI_STEPS = check-cases test-model sim-unit bench bench-more mutants formal synth check-floorplan placed-checks equiv-placed capture-placed ring-capture-placed early \
+           compact-check-floorplan compact-region-density compact-placed-checks compact-early
 
 ci:
 	@done=""; for step in $(CI_STEPS); do \
