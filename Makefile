@@ -461,7 +461,9 @@ em-model: $(EM_MODEL_DIR)/rows.def
 # ELECTROMIGRATION EVIDENCE
 # The worst segment of the check on sign-off's currents, every resistor of sign-off's network within 5 um
 # of it along the rail, the cells and decap pin rectangles there, and the same place in the grid model's
-# network. It reads the outputs of a sign-off run and of make em-model and changes neither.
+# network. The rail's vias are the DEF's vias whose cuts overlap the rail, each of which must have its
+# resistors in sign-off's network. It reads the outputs of a sign-off run and of make em-model and changes
+# neither.
 EVIDENCE_IR_DIR ?= $(EM_IR_DIR)
 EVIDENCE_DEF ?= $(EM_DEF)
 EVIDENCE_MODEL_DIR ?= $(EM_MODEL_DIR)

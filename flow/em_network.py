@@ -154,7 +154,7 @@ def worst_segment(ir_dir, def_path, tech_lef, cell_lefs, scale):
         raise EvidenceError("no segment was checked")
     segments.sort(key=lambda segment: segment[0], reverse=True)
     limits = {layer["name"]: layer["limit"] for layer in tech}
-    return segments, text, dbu, wires, limits
+    return segments, text, dbu, wires, limits, (tech, placed, via_defs)
 
 
 def rail_shape(wires, net, layer, x, y, dbu):
@@ -167,12 +167,57 @@ def rail_shape(wires, net, layer, x, y, dbu):
     return tuple(value / dbu for value in rect)
 
 
+def rail_vias(grid, net, layer, rail, dbu):
+    """Vias of the net from the layer to the one above whose cut shapes overlap the rail, in um."""
+    tech, placed, via_defs = grid
+    order = [entry["name"] for entry in tech]
+    if order.index(layer) + 2 >= len(order):
+        raise EvidenceError(f"no via layer above {layer}")
+    cut, upper = order[order.index(layer) + 1], order[order.index(layer) + 2]
+    box = tuple(round(value * dbu) for value in rail)
+    found = []
+    for name, x, y in placed[net]:
+        rects = via_defs[name]
+        cuts = [(x + r[0], y + r[1], x + r[2], y + r[3]) for r in rects.get(cut, [])]
+        if not any(c[0] < box[2] and box[0] < c[2] and c[1] < box[3] and box[1] < c[3] for c in cuts):
+            continue
+        outline = check_em.rect_union([(x + r[0], y + r[1], x + r[2], y + r[3]) for shapes in rects.values() for r in shapes])
+        found.append({"name": name, "x": x / dbu, "y": y / dbu, "cuts": len(cuts),
+                      "outline": tuple(value / dbu for value in outline), "rows": []})
+    return cut, upper, sorted(found, key=lambda via: via["x"])
+
+
+def node_reach(tech, layer):
+    """Half the grid analysis's node pitch on the layer, the distance at which it joins a via to the layer."""
+    pitch = next(entry["pitch"] for entry in tech if entry["name"] == layer)
+    return min(check_em.NODE_PITCH_UM, check_em.NODE_PITCH_TRACKS * pitch) / 2
+
+
+def join_vias(vias, rows, layer, reaches):
+    """Sign-off's via resistors onto the DEF's vias whose outline holds both ends, within the node reach."""
+    unmatched = []
+    for row in rows:
+        ends = ((row[0], row[1], row[2]), (row[3], row[4], row[5]))
+        owners = [via for via in vias if all(inside(grow(via["outline"], reaches[end[0]]), end[1], end[2]) for end in ends)]
+        if owners:
+            owners[0]["rows"].append(row)
+        else:
+            unmatched.append(row)
+    return unmatched
+
+
+def grow(rect, margin):
+    return (rect[0] - margin, rect[1] - margin, rect[2] + margin, rect[3] + margin)
+
+
 # NETWORK
-def read_network(path, area, rail, layer):
-    """Resistors with an end in the area, and those with an end on the rail's centre line on any layer."""
-    near, on_rail = [], []
+def read_network(path, area, rail, layer, via_layers=None, reach=0.0):
+    """Resistors with an end in the area, those with an end on the rail's centre line on any layer, and the
+    via resistors between the given layers with their lower end within the reach of the rail."""
+    near, on_rail, via_rows = [], [], []
     incident = defaultdict(list)
     centre = (rail[1] + rail[3]) / 2
+    band = grow(rail, reach)
     with open(need(path), newline="") as stream:
         reader = csv.reader(stream)
         if next(reader, None) != check_em.HEADER:
@@ -190,10 +235,14 @@ def read_network(path, area, rail, layer):
             if (row[0] == layer and abs(y0 - centre) < SAME_UM) or (row[3] == layer and abs(y1 - centre) < SAME_UM):
                 if rail[0] <= x0 <= rail[2] or rail[0] <= x1 <= rail[2]:
                     on_rail.append(resistor)
+            if via_layers and {row[0], row[3]} == set(via_layers):
+                low = (x0, y0) if row[0] == layer else (x1, y1)
+                if inside(band, *low):
+                    via_rows.append(resistor)
     if not near:
         raise EvidenceError(f"{path}: no resistor near ({area[0]:.2f}, {area[1]:.2f})")
     balance = sorted(max(0.0, 2 * max(currents) - sum(currents)) for node, currents in incident.items() if node[0] == layer)
-    return near, on_rail, (line - 1, balance)
+    return near, on_rail, (line - 1, balance), via_rows
 
 
 def inside(rect, x, y):
@@ -325,7 +374,8 @@ def main():
             need(path)
 
         # Worst segment
-        segments, text, dbu, wires, limits = worst_segment(args.ir, args.def_file, args.tech_lef, args.cell_lef, args.scale)
+        segments, text, dbu, wires, limits, grid = worst_segment(args.ir, args.def_file, args.tech_lef, args.cell_lef,
+                                                                 args.scale)
         ratio, net, layer, (x, y), current, limit, kind = segments[0]
         over = sum(1 for segment in segments if segment[0] > args.fraction)
         rail = rail_shape(wires, net, layer, x, y, dbu)
@@ -345,18 +395,32 @@ def main():
         ohms = sheet_ohms(args.ir / f"{net}.tcl")
         volts = supply_volts(args.ir / f"{net}.tcl")
         watts = instance_power(args.power)
-        signoff_near, signoff_rail, signoff_balance = read_network(args.ir / f"{net}.current.csv", window, rail, layer)
-        model_near, model_rail, model_balance = read_network(args.model / "em" / f"{net}.current.csv", window, rail, layer)
+        cut, upper, vias = rail_vias(grid, net, layer, rail, dbu)
+        reaches = {name: node_reach(grid[0], name) for name in (layer, upper)}
+        signoff_near, signoff_rail, signoff_balance, via_rows = read_network(
+            args.ir / f"{net}.current.csv", window, rail, layer, (layer, upper), reaches[layer])
+        model_near, model_rail, model_balance, _ = read_network(args.model / "em" / f"{net}.current.csv", window, rail, layer)
         model_ohms = sheet_ohms(args.model / "signoff" / "ir" / f"{net}.tcl")
 
-        # The rail's vias on either side of the window bound the span that feeds it.
-        vias = sorted({(x0 if layer0 == layer else x1, current_ma) for layer0, x0, y0, layer1, x1, y1, current_ma
-                       in signoff_rail if layer0 != layer1})
-        left = [via for via in vias if via[0] < window[0]]
-        right = [via for via in vias if via[0] > window[2]]
+        # The rail's vias are those of the DEF whose cuts overlap the rail. Sign-off's network may join a
+        # via's lower end to a node off the rail's centre line, so its resistors are matched to the vias by
+        # outline and node reach, and each must find its via.
+        unmatched = join_vias(vias, via_rows, layer, reaches)
+        if unmatched:
+            row = unmatched[0]
+            raise EvidenceError(f"{len(unmatched)} {cut} resistors of sign-off's network at the rail belong to no "
+                                f"{cut} via of the DEF on it, first ({row[1]:.3f}, {row[2]:.3f}) to "
+                                f"({row[4]:.3f}, {row[5]:.3f})")
+        lost = [via for via in vias if not via["rows"]]
+        if lost:
+            raise EvidenceError(f"{len(lost)} {cut} vias of the DEF on the rail have no resistor in sign-off's "
+                                f"network, first at ({lost[0]['x']:.3f}, {lost[0]['y']:.3f})")
+        left = [via for via in vias if via["x"] <= x]
+        right = [via for via in vias if via["x"] >= x]
         if not left or not right:
             raise EvidenceError(f"no via of the rail on both sides of ({x:.2f}, {y:.2f})")
-        span = (left[-1][0], centre - reach, right[0][0], centre + reach)
+        left, right = left[-1], right[0]
+        span = (left["x"], centre - reach, right["x"], centre + reach)
 
         signoff_cells = cells_in(text, dbu, masters, net, span)
         model_text = (args.model / "rows.def").read_text()
@@ -434,8 +498,19 @@ def main():
     signoff_rail_max = max((r[6] for r in signoff_rail if r[0] == r[3] == layer and span[0] <= min(r[1], r[4])
                             and max(r[1], r[4]) <= span[2]), default=0.0)
     print()
-    print(f"The rail's vias nearest the place, at x {span[0]:.2f} and {span[2]:.2f} um, carry {left[-1][1]:.4f} and "
-          f"{right[0][1]:.4f} mA in sign-off's network. The cells on the rail between them draw {span_ma:.4f} mA "
+    print(f"The rail's {cut} vias (DEF vias whose cuts overlap the rail), with sign-off's resistors to {upper} and "
+          f"the {layer} node that each resistor joins:")
+    print(f"  {'x um':>9} {'y um':>9} {'via':34} {'cuts':>4} {'mA':>8}  {layer} nodes")
+    for via in vias:
+        joined = ", ".join(f"({end[1]:.3f}, {end[2]:.3f})" for end in
+                           sorted({(r[0], r[1], r[2]) if r[0] == layer else (r[3], r[4], r[5]) for r in via["rows"]}))
+        mark = "  <" if via is left or via is right else ""
+        print(f"  {via['x']:9.2f} {via['y']:9.2f} {via['name']:34} {via['cuts']:4} "
+              f"{sum(r[6] for r in via['rows']):8.4f}  {joined}{mark}")
+    print()
+    print(f"The rail's vias nearest the place, at x {span[0]:.2f} and {span[2]:.2f} um, carry "
+          f"{sum(r[6] for r in left['rows']):.4f} and {sum(r[6] for r in right['rows']):.4f} mA in sign-off's "
+          f"network. The cells on the rail between them draw {span_ma:.4f} mA "
           f"in all ({len(signoff_cells)} cells, sign-off's power at {volts:g} V). The largest rail resistor "
           f"current over that span is {signoff_rail_max:.4f} mA in sign-off's network and {model_rail_max:.4f} mA "
           "in the model's.")
