@@ -158,6 +158,10 @@ R51     chain 7 capture test   --              --        --         --         -
 R52     clean signoff,         +0.949          0         +0.0928    --         0         745,762      release 3.4: SIGNOFF PASS (commit
         release bars, views                                                                           79d38ec); balanced EM 40.6%; EM on
                                                                                                       sign-off's currents fails (tool)
+R53     EM evidence rerun      --              --        --         --         --        745,762      R43's span fixed: vias from the
+                                                                                                      DEF's cuts, 1078.96 to 1138.96,
+                                                                                                      cells 0.050 mA; fails on a planted
+                                                                                                      missing via
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
@@ -286,3 +290,7 @@ run of the balanced check on release 3.3's layout, with its comparison
 against sign-off's currents and the grid model's. R51
 (``r51_ring_capture_test.rst``) is the gate-level test of chain 7's capture,
 and R52 (``r52_release_3_4.rst``) the signed-off run of release 3.4.
+
+Release 4.0 takes up findings of the release 3.4 review. R53
+(``r53_em_evidence_rerun.txt``, with a dated note at the end of R43's record)
+reruns R43's evidence with the rail's vias taken from the DEF.

@@ -114,3 +114,48 @@ Not checked
   figure for the rail's physical current stands beside the two.
 * The grid model leaves out the decaps' leakage (0.062 mW at the typical
   corner).
+
+Note of 2026-12-27 (run R53)
+----------------------------
+
+The span named above is wrong on its west end. ``flow/em_network.py`` took
+as the rail's vias the via resistors of sign-off's network with an end on the
+rail's centre line, and sign-off's network joins the Metal1 end of the stack
+at x 1078.96 to a node at (1078.935, 1454.967), 0.33 um below it. That stack
+was missed, so the span ran from 1018.96 to 1138.80 (the Metal1 node of the
+next stack) where the stacks at 1078.96 and 1138.96 bound it, as run R50
+noted. The script now takes the DEF's vias whose cut shapes overlap the rail,
+matches each via resistor of sign-off's network to them by the via's outline
+and half the solver's node pitch, and fails if a via of the DEF has no
+resistor or a via resistor at the rail has no via.
+
+Run R41's build of release 3.2 is no longer on the machine, so the rerun used
+release 3.4's signed-off build (run R52), whose grid is release 3.2's::
+
+    make em-evidence SIGNOFF_OUT=/var/cache/mauke/build/signoff/mauke_dct \
+        EM_DEF=/var/cache/mauke/build/test-enable/flow/results/ihp-sg13g2/mauke_dct/test_enable/6_final.def \
+        EVIDENCE_MODEL_DIR=/var/cache/mauke/build/checks/em-model
+
+Before the fix this build gave the figures of this record, the worst segment
+at VSS Metal1 (1095.09, 1455.30) with 0.2292 mA and 77.6% among them. After
+it the span is 1078.96 to 1138.96::
+
+    1078.96   1455.30 via1_2_4000_440_1_10_410_410   10   0.0220  (1078.935, 1454.967)  <
+    1138.96   1455.30 via1_2_4000_440_1_10_410_410   10   0.0345  (1138.800, 1455.300)  <
+
+=============================================  ===================  ===================
+span of the rail at the place                  as recorded above    run R53
+=============================================  ===================  ===================
+nearest vias (x um)                            1018.96, 1138.80     1078.96, 1138.96
+their currents in sign-off's network (mA)      0.0177, 0.0345       0.0220, 0.0345
+cells on the span, their draw (mA)             37, 0.0791           13, 0.0499
+largest rail current, sign-off / model (mA)    0.2292 / 0.1284      0.2292 / 0.1147
+=============================================  ===================  ===================
+
+The 0.229 mA at the place is therefore 4.6 times what the cells of its span
+draw, not three times, and the conclusion stands. The 0.0499 mA is run R50's
+figure for the span. With the Via1 resistor at 1078.96 taken out of a copy of
+sign-off's VSS current file the script failed with ``EM EVIDENCE FAIL: 1 Via1
+vias of the DEF on the rail have no resistor in sign-off's network, first at
+(1078.960, 1455.300)``, and with a missing model folder it failed on the
+missing input. ``runs/r53_em_evidence_rerun.txt`` is an excerpt of the rerun.
