@@ -561,6 +561,34 @@ em-compare:
 	    > $(EM_BALANCED_DIR)/compare.txt || { cat $(EM_BALANCED_DIR)/compare.txt; exit 1; }
 	sed -n '/^Rail currents/,$$p' $(EM_BALANCED_DIR)/compare.txt
 
+# STATIC DROP TRACE
+# The worst static drop of each supply net in sign-off's grid network (rebuilt as make em-cause rebuilds it)
+# and in the balanced network of make check-em-balanced, with the path from each worst node to a pad in
+# both, by layer and via, and sign-off's network again without the terminal connections of the SRAMs and
+# then of every cell. The sign-off run is only read.
+DROP_TRACE_DIR ?= $(BUILD)/checks/drop-trace
+DROP_TRACE_THREADS = 4
+
+.PHONY: drop-trace
+drop-trace:
+	@mkdir -p $(DROP_TRACE_DIR)
+	@for input in $(EM_DEF) $(SIGNOFF_OUT)/power/instances.tsv \
+	    $(foreach net,VDD VSS,$(SIGNOFF_OUT)/ir/$(net).tcl $(SIGNOFF_OUT)/ir/$(net).voltage.csv); do \
+	    [ -s $$input ] || { echo "DROP TRACE FAIL: missing or empty input $$input"; exit 1; }; done
+	for net in VDD VSS; do \
+	    grep '^set ::so::' $(SIGNOFF_OUT)/ir/$$net.tcl > $(DROP_TRACE_DIR)/$$net.settings.tcl \
+	        || { echo "DROP TRACE FAIL: no settings in $(SIGNOFF_OUT)/ir/$$net.tcl"; exit 1; }; \
+	    GRID_SETTINGS=$(DROP_TRACE_DIR)/$$net.settings.tcl GRID_STEM=$(DROP_TRACE_DIR)/$$net \
+	        openroad -no_splash -no_init -threads $(DROP_TRACE_THREADS) -exit flow/write_grid_network.tcl \
+	        > $(DROP_TRACE_DIR)/$$net.log 2>&1 || { echo "DROP TRACE FAIL: see $(DROP_TRACE_DIR)/$$net.log"; \
+	        tail -5 $(DROP_TRACE_DIR)/$$net.log; exit 1; }; \
+	done
+	OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 $(PYTHON) flow/drop_trace.py --deck $(DROP_TRACE_DIR) --ir $(SIGNOFF_OUT)/ir \
+	    --def $(EM_DEF) --power $(SIGNOFF_OUT)/power/instances.tsv --tech-lef $(PLATFORM_LEF)/sg13g2_tech.lef \
+	    --cell-lef $(filter-out %_tech.lef,$(FLOORPLAN_LEFS)) > $(DROP_TRACE_DIR)/trace.txt \
+	    || { cat $(DROP_TRACE_DIR)/trace.txt; exit 1; }
+	cat $(DROP_TRACE_DIR)/trace.txt
+
 # GRID CURRENTS
 # Pad and macro currents, the static drop per rail, the straps that feed each macro, the worst element
 # per layer and the sideways current by layer at the grid basis, from the last sign-off run's grid
