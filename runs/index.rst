@@ -162,6 +162,10 @@ R53     EM evidence rerun      --              --        --         --         -
                                                                                                       DEF's cuts, 1078.96 to 1138.96,
                                                                                                       cells 0.050 mA; fails on a planted
                                                                                                       missing via
+R54     static drop trace      --              --        --         --         --        745,762      balanced drop above sign-off's by
+                                                                                                      its 1 mOhm terminal joins: SRAMs
+                                                                                                      1.2 to 2.5 mV, cells 0.6 to 1.4;
+                                                                                                      same sheet and cut values
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
@@ -293,4 +297,6 @@ and R52 (``r52_release_3_4.rst``) the signed-off run of release 3.4.
 
 Release 4.0 takes up findings of the release 3.4 review. R53
 (``r53_em_evidence_rerun.txt``, with a dated note at the end of R43's record)
-reruns R43's evidence with the rail's vias taken from the DEF.
+reruns R43's evidence with the rail's vias taken from the DEF. R54
+(``r54_drop_trace.rst``) traces the balanced network's higher static drop
+to the terminal connections of sign-off's network.
