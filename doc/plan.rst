@@ -675,6 +675,57 @@ north edge, between the frame transpose and the level buffers, carries the
 ring, test and BIST pins. Macros keep at least 20 um of halo where they do
 not touch the die edge.
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+Release 4.0 is a second configuration of the same RTL and synthesized
+netlist for the encoder's cost-down chip, in at most 2,540,000 um2 (release
+3.4's outline less 15%) at 1.3:1. The chip's monitor is the same, so the
+keep-out keeps its 488.81 um side and its place, a third of the width in and
+40% up. ``flow/floorplan.py --outline compact`` takes the tallest whole-row
+die within the area, 1,812.96 x 1,394.82 um (2,528,753 um2). The keep-out is
+then 9.45% of the die, at x 359.91 to 848.72 and y 313.52 to 802.33, and
+utilization by the formula above is 65.92%.
+
+The data flow and the macros' sides stay those of the table above. Three
+sizes change, each derived by the floorplan script from the die, the
+keep-out and the LEF (run R55):
+
+* The field buffer pair stands under the keep-out's west end, so its channel
+  is what the room below the keep-out leaves after the 20 um halo, 55.95 um.
+  The frame pair takes the same channel. About 190 signal nets leave each
+  channel on Metal3 and the Metal5 tracks between the core straps, and a
+  48 um channel overflowed at its mouth.
+* The north row holds the buffers, the transpose, the 90 ring, test and BIST
+  pins and the level buffers only with the pins at 2.35 um, so their least
+  pitch is four Metal2 tracks.
+* The reciprocal macros stand flush with the east edge instead of 60 um east
+  of the keep-out. The channel beside the keep-out, which both bands' wires
+  to the quantizers, the decision and the read-out cross, is then 180 um wide.
+  Its 60 um next to the keep-out stay free of cells. The ``lvl_*`` pins lie
+  on the east edge between the two reciprocal macros, where the read-out
+  and its output registers sit, one select stage from the four level
+  buffers.
+
+The quantizer regions start at the west end of their macro's pin edge as
+before and grow until the quantizer fills at most half of its region. The
+window between the field buffer pair and the keep-out is 20 um, so the west
+band keeps the soft blockage that holds the field row transform to the south
+band, and only the input stage's writes and the trees cross the window.
+
+The grid is release 3.4's recipe on the new outline. The pads stand on the
+TopMetal1 straps nearest to 1/6, 1/2 and 5/6 of the width on the north edge
+and 1/6 and 2/3 on the south edge (VDD at x 328.96, 928.96, 1,528.96 and
+328.96, 1,228.96; VSS 30 um west of each). The south VDD bus (x 326.96 to
+810.96, 20 um) feeds the VDD straps under the keep-out from the south pad at
+1/6. The keep-out's south edge comes within 3.56 um of the last VDD rail
+below it, so the VSS bar there takes the top two rows of VDD via stacks
+below the keep-out away under its span (18 stacks) and is 8.85 um tall, which
+joins the VSS straps under the keep-out to the VSS strap at x 296.96 west of
+it. The north VSS bar over the frame transpose and the Metal5 bridges between
+each transpose and its buffers are derived as in release 3.4. The figures of
+the grid are in section Power grid.
+
 Power
 -----
 
