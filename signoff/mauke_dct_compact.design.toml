@@ -122,13 +122,13 @@ reason = "changes only when BIST done rises and is held while it is high; the ri
 [[fault]]
 name = "scan_enable_tied"
 build = "python3 tests/faults/plant.py scan-enable build/compact/rows/flow/results/ihp-sg13g2/mauke_dct/rows/6_final.v"
-command = "make compact-scan-shift"
+command = "make scan-shift OUTLINE=compact BUILD=build/compact"
 says = "SCAN SHIFT FAIL"
 needs = ["build/compact/rows/flow/results/ihp-sg13g2/mauke_dct/rows/6_final.v"]
 
 [[fault]]
 name = "reset_dropped"
 build = "python3 tests/faults/plant.py reset-pin build/compact/rows/flow/results/ihp-sg13g2/mauke_dct/rows/6_final.v"
-command = "make compact-reset-x"
+command = "make reset-x OUTLINE=compact BUILD=build/compact"
 says = "RESET X FAIL"
 needs = ["build/compact/rows/flow/results/ihp-sg13g2/mauke_dct/rows/6_final.v"]
