@@ -1201,3 +1201,151 @@ Not checked: the pad currents still differ from sign-off's by up to 1.9 mA
 sign-off's (6.88 and 8.72 mV against 5.10 and 6.44 mV), both without a traced
 cause. Current crowding in the bus, the bars and the via arrays was bounded
 and not solved, no second solver was run, and ``make signoff`` was not run.
+
+Release 4.0 review
+------------------
+
+The compact derivative of release 4.0 was reviewed with the requirements, the
+plan (section Floorplan with its subsection Compact derivative, and section
+Power grid) and the record of run R55 with its picture, beside the kit's LEF
+and SRAM Liberty files. Each finding, and the figures of the cases without a
+fault, were then checked against the placed DEF of the derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - low
+     - The field pair against the keep-out. The pair's top (y 293.51) plus
+       the 20 um halo ends at y 313.51, 0.01 um under the keep-out, so the
+       window is the halo itself, x 359.91 to 416.64. It holds 48 Metal3
+       tracks and 37 Metal5 tracks, since the core VDD strap at y 308.07
+       takes 8 and the edge of the VSS strap at y 292.95 takes 3. The plan
+       says that only the input stage's writes and the trees cross it,
+       because the soft blockage holds the field row transform to the south
+       band. That blockage ends at y 557.93, the keep-out's centre, and in
+       the placed DEF 174 ``u_field`` instances sit in the west band, among
+       them the row transform's ``pair_sum``, ``pair_difference``,
+       ``pair_k`` and ``buffer`` flops at x 298 to 358, y 559 to 627, the
+       path's port registers (``mb_din``, ``mb_addr``) and flags of the
+       ``u_mb0`` wrapper. 53 nets join the west band to the south band or
+       the field channel, 62% of the window's 85 tracks, so the window
+       holds them, but not for the reason given.
+     - proposed: extend the soft blockage to the keep-out's top (y 802.33),
+       or hold the field row transform south of the keep-out by a region,
+       and have the plan name what crosses the window and how many nets.
+     - run R56 (timing and DRC in the window). A count of the nets through
+       the window is to be run.
+   * - F2
+     - none
+     - The north row and its pins. 416.64 + 20 + 419.95 + 20 + 213.54 + 20 +
+       702.83 um fills the 1,812.96 um edge exactly. The 90 pins are on
+       Metal2 (0.2 by 0.72 um) at x 878.88 to 1,087.68, 79 gaps of 2.40 um
+       and 10 of 1.92 um (four Metal2 tracks), between the frame transpose's
+       halo edge (876.59) and the level buffer's (1,090.13). The 253.54 um
+       between the two macros holds 528 Metal2 and 528 Metal4 tracks. The
+       north VSS bar (TopMetal1, y 1,378.31 to 1,393.82, to x 900.96) and the
+       pads at x 898.96 and 928.96 share no layer with the pins. No fault.
+     - None needed.
+     - run R55, ``make compact-check-floorplan``
+   * - F3
+     - medium
+     - The keep-out bar lies at y 304.67 to 313.52, so its top edge is the
+       keep-out's south edge along x 359.91 to 840.96. The keep-out is left
+       open to the chip's monitor, and a TopMetal1 shape that the monitor
+       draws at its own edge would stand 0 um from the bar, against
+       TopMetal1's 1.64 um spacing. The plan keeps fill 2 um from the
+       keep-out for this reason, the VSS straps above the keep-out start
+       2.18 um from it (y 804.51), and release 3.4's 3 um bar left 1.31 um.
+     - proposed: the bar at y 304.67 to 311.88 (7.21 um, still overlapping
+       the VSS straps, which end at 306.81), or a clearance inside the
+       keep-out agreed with the chip and written in the integration notes.
+     - to be run (no check measures clearance to the keep-out)
+   * - F4
+     - medium
+     - Tap paths past the keep-out. The eight VDD straps under the keep-out
+       (x 388.96 to 808.96) reach a pad below it only through the bus, since
+       the bar cuts the south VDD pad's strap at 1/6 from y 303.03 to
+       315.16. Above the keep-out the same eight straps reach no pad and draw
+       over Metal5 from x 328.96 and 868.96, 540 um apart. The nine VSS
+       straps below (358.96 to 838.96) reach the south VSS pad at 1/6 only
+       through the bar and the strap at x 298.96, and the seven over the
+       frame transpose reach the north VSS pad at 1/2 through the north bar.
+       The derivative puts the same power into 85% of the area (core row
+       density 52.82% against 40.06%, run R55), so the rails of release
+       3.4's worst element (40.6%, run R52) would reach about 54% at the
+       same basis. The plan refers the reader to section Power grid for the
+       figures, which holds only release 3.4's, so the derivative has no IR
+       or electromigration figure.
+     - proposed: the plan gives the derivative's drop per rail, worst
+       element per layer and pad currents from run R56, and names the
+       derivative's worst places (the bus, both bars, the north pad at 1/2).
+     - run R56, ``make compact-grid-paths``, ``make
+       compact-check-em-balanced``
+   * - F5
+     - none
+     - A level word from the farthest buffer. B_DOUT[31] of frame ``u_lv0``
+       leaves at (1,810.77, 1,257.85), and the route runs west along the
+       level channel to x 1,020, clear of ``u_lv1`` and ``u_rc``, down to
+       the lowest ``lvl_*`` pin (y 518.3) and east to the edge, 2.32 mm. At
+       0.45 ns/mm for Metal3 and Metal5 with repeaters at the slow corner,
+       with 0.45 ns of clock to Q, 0.5 ns of select and 0.15 ns of setup,
+       the path takes 2.14 ns, 2.25 ns with 5% OCV, against 6.83 ns (4.4 ns
+       of slack with 0.15 ns of skew). The macro's clock to out is 5.25 to
+       5.57 ns (Liberty, slow), so the capture at the macro keeps about
+       1.8 ns of its 7.83 ns with the 1.0 ns clock lead. No fault.
+     - None needed.
+     - run R56 (sign-off timing with 5% OCV)
+   * - F6
+     - none
+     - The reciprocal macros face each other across 398.22 um, frame
+       ``u_rc`` with its pins at y 896.52 and field ``u_rc`` at y 498.30.
+       The quantizer regions (x 1,028.48 to 1,526.44, y 697.41 to 876.52 and
+       x 1,028.48 to 1,515.62, y 518.30 to 697.41) start 20 um from the pin
+       edges and cover the address and control pins (x 1,413 to 1,437).
+       DOUT[63:39] of the frame macro and DOUT[63:38] of the field one leave
+       east of their region, up to 276 um beyond it (about 296 um of wire,
+       near the macro's 0.064 pF limit, so a buffer may be added). With
+       5.15 to 5.47 ns of clock to out and 0.3 ns for the wire and a buffer,
+       the capture keeps at least 1.6 ns with 5% OCV. No fault.
+     - None needed.
+     - run R56, ``make compact-region-density``
+   * - F7
+     - none
+     - The 84 ``u_ring`` flops lie at x 928.32 to 1,074.72, y 1,122.66 to
+       1,383.48, under the north pins (at most 272 um from the edge). With
+       20 ns of port delay at 50 ns, a port path of 0.4 mm (0.2 ns) keeps
+       about 30 ns. Chain 7, the ring node's chain, stays inside that 146 by
+       261 um box. A ``clk``
+       chain in the field pair's channel runs about 2.3 mm to its north pins
+       through the window (1.2 ns) against the same 30 ns. No fault.
+     - None needed.
+     - run R56 (shift and capture modes)
+   * - F8
+     - none
+     - Metal5 at the buffer pairs' pin edges, the busiest exits (about 190
+       nets a pair through a 55.95 um mouth). Each 30.24 um holds 72 Metal5
+       tracks and its two 2.6 um straps take 8 each, which leaves 56. The
+       field channel holds four core straps (y 126.63, 141.75, 156.87,
+       171.99) and the frame channel three, which leaves 101 and 109 Metal5
+       tracks beside 133 Metal3 tracks, so 234 and 242 tracks carry 190 nets
+       (81% and 79%). At a TopMetal1 column the via stacks on the seven
+       rails of its net take about 37 more, which leaves 197 tracks, 96%. The
+       routed layout of run R55 is clean, so no fault.
+     - None needed.
+     - run R55 (global route), run R56 (detailed route and DRC)
+   * - F9
+     - low
+     - The requirements' 53% starting utilization cannot hold in the
+       derivative's area. It needs (699,546 + 799,040) / 0.53 + 238,935 =
+       3,066,456 um2 against 2,540,000 um2. The plan gives 65.92% but does
+       not say that the requirement is unmet or which limit applies instead.
+     - proposed: the plan states the departure and its cause, and the limit
+       (at most 70%) that the floorplan check holds.
+     - ``make compact-check-floorplan`` (utilization at most 70%)
