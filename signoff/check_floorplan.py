@@ -85,6 +85,29 @@ def read_lef(paths):
     return masters, chip_vias, row_height
 
 
+def read_spacings(paths):
+    # Spacing rows of each routing layer, as (least width, largest spacing at any run length), from its
+    # SPACING statement or its table
+    spacings = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for name, body in re.findall(r"^LAYER\s+(\S+)(.*?)^END\s+\1\b", text, re.S | re.M):
+            if not re.search(r"TYPE\s+ROUTING", body):
+                continue
+            plain = re.search(r"^\s*SPACING\s+([\d.]+)\s*;", body, re.M)
+            rows = re.findall(r"^\s*WIDTH\s+([\d.]+)((?:\s+[\d.]+)+)\s*;?\s*$", body, re.M)
+            if plain:
+                spacings[name] = [(0.0, float(plain.group(1)))]
+            elif rows:
+                spacings[name] = [(float(width), max(float(v) for v in values.split())) for width, values in rows]
+    return spacings
+
+
+def spacing_for(rows, box):
+    width = min(box[2] - box[0], box[3] - box[1])
+    return max(spacing for least, spacing in rows if least <= width + 1e-9)
+
+
 # DEF
 def section(text, name):
     found = re.search(r"^" + name + r"\b.*?;(.*?)^END " + name, text, re.S | re.M)
@@ -261,7 +284,7 @@ def check_outline(report, layout, outline):
         report.check("die area", area <= COMPACT_AREA, f"{area:,.0f} um2, at most {COMPACT_AREA:,.0f} um2")
 
 
-def check_keepout(report, layout, masters, outline):
+def check_keepout(report, layout, masters, outline, spacings):
     x0, y0, x1, y1 = layout["die"]
     keepout = keepout_of(layout)
     if not keepout:
@@ -298,6 +321,26 @@ def check_keepout(report, layout, masters, outline):
     straps = [shape for shape in layout["special_shapes"] if overlaps(shape[1], keepout)]
     report.check("keep-out grid", not straps, f"{len(straps)} supply shapes inside" +
                  (f", first on {straps[0][0]} at {tuple(round(v, 2) for v in straps[0][1])}" if straps else ""))
+
+    # Supply shapes keep half their layer's spacing from the keep-out, as at a block's edge, since the
+    # chip's monitor may draw up to its own.
+    close = []
+    for layer, box in layout["special_shapes"]:
+        if layer not in spacings:
+            close.append((layer, box, None))
+            continue
+        gap = max(kx0 - box[2], box[0] - kx1, ky0 - box[3], box[1] - ky1)
+        if -1e-6 <= gap < spacing_for(spacings[layer], box) / 2 - 1e-3:
+            close.append((layer, box, max(gap, 0.0)))
+    figure = (f"{len(close)} supply shapes nearer than half their spacing" +
+              (f", first on {close[0][0]} at {tuple(round(v, 2) for v in close[0][1])}, "
+               f"{'no spacing in the LEF' if close[0][2] is None else f'{close[0][2]:.2f} um'}" if close else
+               ", every one at least half its layer's spacing away"))
+    if outline == "compact":
+        report.check("keep-out clearance", not close, figure)
+    else:
+        # Release 3.4's grid is frozen with its straps as they are, so its clearance is only reported.
+        print(f"NOTE  keep-out clearance {figure}, not held in the frozen outline")
 
 
 def check_pins(report, layout):
@@ -486,7 +529,7 @@ def main():
     report = Report()
     check_utilization(report, floorplan, masters, row_height, args.outline)
     check_outline(report, placed, args.outline)
-    check_keepout(report, placed, masters, args.outline)
+    check_keepout(report, placed, masters, args.outline, read_spacings(args.lef))
     check_pins(report, placed)
     check_macros(report, placed, masters)
     check_scan(report, placed, masters)

@@ -207,7 +207,8 @@ foreach swire [$cut_net getSWires] {
 
 # The bar needs the 3 um of release 3.4's. Where the last VDD vias below the keep-out come closer than
 # that, those in the bar's span go with their stacks, up to two rows of them, and the VDD straps there
-# end below the bar.
+# end below the bar. The bar keeps half the TopMetal1 spacing from the keep-out, as at a block's edge,
+# since the chip's monitor may draw TopMetal1 up to its own.
 set bar_room [expr {3 * $dbu}]
 set removed 0
 set rounds 0
@@ -228,7 +229,7 @@ while 1 {
     }
   }
   set bar_bottom [expr {$below + $spacing}]
-  set bar_top [expr {min($above - $spacing, $keepout_bottom)}]
+  set bar_top [expr {min($above - $spacing, $keepout_bottom - $spacing / 2)}]
   if {$bar_top - $bar_bottom >= $bar_room || $rounds == 2} {
     break
   }
