@@ -1237,11 +1237,12 @@ fault, were then checked against the placed DEF of the derivative.
        ``u_mb0`` wrapper. 53 nets join the west band to the south band or
        the field channel, 62% of the window's 85 tracks, so the window
        holds them, but not for the reason given.
-     - proposed: extend the soft blockage to the keep-out's top (y 802.33),
-       or hold the field row transform south of the keep-out by a region,
-       and have the plan name what crosses the window and how many nets.
-     - run R56 (timing and DRC in the window). A count of the nets through
-       the window is to be run.
+     - The plan now names what crosses the window: 174 field-path cells
+       above the blockage and 53 nets, 62% of its tracks. The blockage
+       stays where it is, since the window routed without a violation and
+       the field path met timing.
+     - run R56 (timing and DRC in the window). The net count is this
+       review's, from the placed DEF, and no script repeats it.
    * - F2
      - none
      - The north row and its pins. 416.64 + 20 + 419.95 + 20 + 213.54 + 20 +
@@ -1263,10 +1264,14 @@ fault, were then checked against the placed DEF of the derivative.
        TopMetal1's 1.64 um spacing. The plan keeps fill 2 um from the
        keep-out for this reason, the VSS straps above the keep-out start
        2.18 um from it (y 804.51), and release 3.4's 3 um bar left 1.31 um.
-     - proposed: the bar at y 304.67 to 311.88 (7.21 um, still overlapping
-       the VSS straps, which end at 306.81), or a clearance inside the
-       keep-out agreed with the chip and written in the integration notes.
-     - to be run (no check measures clearance to the keep-out)
+     - The bar stops half the TopMetal1 spacing (0.82 um) short of the
+       keep-out, as at a block's edge (y 304.67 to 312.70, 8.03 um). The
+       floorplan check fails any supply shape of the derivative nearer to
+       the keep-out than half its layer's spacing, and failed on the layout
+       with the bar at the edge. Release 3.4's frozen grid has eight
+       TopMetal1 strap ends 0.37 um above the keep-out, which the check
+       reports and the integration notes give the chip.
+     - ``make compact-check-floorplan`` (keep-out clearance), run R56
    * - F4
      - medium
      - Tap paths past the keep-out. The eight VDD straps under the keep-out
@@ -1346,6 +1351,6 @@ fault, were then checked against the placed DEF of the derivative.
        derivative's area. It needs (699,546 + 799,040) / 0.53 + 238,935 =
        3,066,456 um2 against 2,540,000 um2. The plan gives 65.92% but does
        not say that the requirement is unmet or which limit applies instead.
-     - proposed: the plan states the departure and its cause, and the limit
-       (at most 70%) that the floorplan check holds.
+     - The plan states the departure, its cause and the floorplan check's
+       limit of 70%. The README lists it as open against the requirement.
      - ``make compact-check-floorplan`` (utilization at most 70%)

@@ -709,9 +709,18 @@ keep-out and the LEF (run R55):
 
 The quantizer regions start at the west end of their macro's pin edge as
 before and grow until the quantizer fills at most half of its region. The
-window between the field buffer pair and the keep-out is 20 um, so the west
-band keeps the soft blockage that holds the field row transform to the south
-band, and only the input stage's writes and the trees cross the window.
+window between the field buffer pair and the keep-out is the 20 um halo, with
+48 Metal3 and 37 Metal5 tracks. The west band keeps the soft blockage from the
+buffer pair up to the keep-out's centre, which keeps most of the field row
+transform in the south band. Above it the placer still puts 174 field-path
+cells (some of the row transform's pair registers and the buffers' port
+registers), and 53 nets cross the window, 62% of its tracks (design review,
+F1). It routed without a violation.
+
+The requirements' 53% starting utilization cannot hold in this area: the
+cells and macros would need 3,066,456 um2 at 53%. The derivative is therefore
+at 65.92%, and its floorplan check holds utilization to at most 70% instead,
+with the standard-cell density of each region reported beside it (run R55).
 
 The grid is release 3.4's recipe on the new outline. The pads stand on the
 TopMetal1 straps nearest to 1/6, 1/2 and 5/6 of the width on the north edge
@@ -720,9 +729,11 @@ and 1/6 and 2/3 on the south edge (VDD at x 328.96, 928.96, 1,528.96 and
 810.96, 20 um) feeds the VDD straps under the keep-out from the south pad at
 1/6. The keep-out's south edge comes within 3.56 um of the last VDD rail
 below it, so the VSS bar there takes the top two rows of VDD via stacks
-below the keep-out away under its span (18 stacks) and is 8.85 um tall, which
-joins the VSS straps under the keep-out to the VSS strap at x 296.96 west of
-it. The north VSS bar over the frame transpose and the Metal5 bridges between
+below the keep-out away under its span (18 stacks). It stops half the
+TopMetal1 spacing (0.82 um) short of the keep-out, as at a block's edge, since
+the chip's monitor may draw TopMetal1 up to its own edge, and is 8.03 um tall
+(y 304.67 to 312.70). It joins the VSS straps under the keep-out to the VSS
+strap at x 296.96 west of it. The north VSS bar over the frame transpose and the Metal5 bridges between
 each transpose and its buffers are derived as in release 3.4. The figures of
 the grid are in section Power grid.
 

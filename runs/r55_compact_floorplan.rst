@@ -92,7 +92,9 @@ changes that each answer one break:
 The quantizer regions grow from half the macro's width until they are at most
 half full (497.9 and 487.1 um wide, 50%). The keep-out bar takes two rows of
 VDD via stacks away below the keep-out (18 stacks), which leaves it 8.85 um
-tall (y 304.67 to 313.52); release 3.4's was 3.02 um.
+tall (y 304.67 to 313.52); release 3.4's was 3.02 um. After the review's
+finding F3 the bar stops half the TopMetal1 spacing short of the keep-out
+(y 304.67 to 312.70), from run R56 on.
 
 The derivative's floorplan
 --------------------------
