@@ -639,8 +639,8 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS = scan-shift capture-test ring-capture-test capture-waiver-proof reset-x check-em em-model check-em-balanced \
              equiv-final equiv-release-3.2 mask-xor power-breakdown exception-record grid-paths
 ifeq ($(OUTLINE),compact)
-OWN_CHECKS = scan-shift capture-test ring-capture-test reset-x check-em em-model check-em-balanced equiv-final power-breakdown \
-             exception-record grid-paths
+OWN_CHECKS = scan-shift capture-test ring-capture-test capture-waiver-proof reset-x check-em em-model check-em-balanced \
+             equiv-final power-breakdown exception-record grid-paths
 endif
 
 signoff: layout

@@ -1171,6 +1171,20 @@ balanced electromigration       one cell at 10 mW (21 elements over 60%); one   
 check                           cell 2 nA off its solution (a VSS node          check, runs R50 and R52
                                 unbalanced); a Metal5 wire that meets nothing
                                 (no figure); an empty power table
+electromigration evidence       one via resistor removed from a copy of the     run R53
+                                current file; a missing model folder
+drop trace                      sign-off's deck paired with the grid model's    run R54
+                                voltage file; a missing pin table; a missing
+                                DEF
+floorplan check, compact        a die 1,840 x 1,415.4 um; the keep-out moved    copies outside the repository,
+outline                         20 um east; the VSS bar one unit inside the     R55; the layout of run R55
+                                keep-out; the frozen outline's DEFs; the bar    with the bar at the edge
+                                at the keep-out's edge (keep-out clearance)
+region density                  a DEF without components; a DEF without the     copies outside the repository,
+                                keep-out; a missing DEF                         R55
+scan shift and reset, on the    the faults ``scan_enable_tied`` and             the derivative's sign-off
+derivative                      ``reset_dropped`` planted in the derivative's   configuration, run R56
+                                netlist
 ==============================  ==============================================  ==============================
 
 The SRAM model comparison failed on two temporary copies of the models, kept
