@@ -1118,6 +1118,9 @@ clean:
 
 # README PICTURE
 # The routed layout, drawn by OpenROAD from the final DEF; a small copy is committed with the README.
+# The derivative's picture goes beside it (make compact-readme-image).
+README_IMAGE = doc/images/$(if $(filter compact,$(OUTLINE)),mauke_dct_compact_routed.png,mauke_dct_routed.png)
+
 .PHONY: readme-image
 readme-image: routed-image
-	convert $(FLOW_DIR)/mauke_dct.routed.png -resize 480x -colors 64 PNG8:doc/images/mauke_dct_routed.png
+	convert $(FLOW_DIR)/mauke_dct.routed.png -resize 480x -colors 64 PNG8:$(README_IMAGE)

@@ -5,6 +5,9 @@ Mauke-DCT is delivered as a hard block for the encoder's top level, 1,970.40 x
 1,515.78 um with twelve SRAMs, a keep-out square for the chip's monitor, and
 ten TopMetal1 supply pads. These notes say what the chip integrator receives,
 how each file was made, and what the block expects from its surroundings.
+The compact derivative of release 4.0, for the encoder's cost-down chip, is
+the same netlist in a smaller outline; section Compact derivative gives what
+differs.
 
 Hand-off views
 --------------
@@ -430,7 +433,11 @@ Placement at the top level
   edge, and the ring, test and BIST status pins are on the north edge.
 * The monitor goes into the keep-out, a 488.81 um square at x 412.40 to
   901.21 and y 361.91 to 850.72. The layout keeps it free from Metal1 to
-  TopMetal1, and the abstract has no obstruction there on any layer.
+  TopMetal1, and the abstract has no obstruction there on any layer. Eight
+  TopMetal1 VSS straps above it start 0.37 um from its north edge, so the
+  monitor must keep its own TopMetal1 1.27 um inside that edge between x
+  446.96 and 870.96. Every other supply shape keeps at least half its layer's
+  spacing from the keep-out.
 * The block's fill covers Metal1 to TopMetal1, so the abstract blocks each of
   these layers over the whole die. Only the keep-out and a margin of 3 um round
   each pin, on the pin's own layer, stay open. Inside a margin the block's own
@@ -506,6 +513,52 @@ Memory BIST is started over the ring with BIST_START in the drained state, and
 runs March C- on all twelve SRAMs in 2,824 ``clk`` cycles. The result is read
 over the ring (STATUS and BIST_FAIL) and is also given on ``bist_done`` and
 ``bist_fail``, which are synchronized to ``ring_clk``.
+
+Compact derivative
+------------------
+
+The derivative has the same ports, pin order, clocks, modes, port budgets,
+test procedure and register interface as release 3.4, and its netlist is
+the same synthesis laid out again. ``make -j2 compact-views`` builds its
+set into ``build/compact/views``, with the same files and names as the list
+above. Its sign-off configuration is ``signoff/mauke_dct_compact.toml``. What
+differs for the chip is the outline, the pins' places and the pads.
+
+* The outline is 1,812.96 x 1,394.82 um (2,528,753 um2), 1.3:1.
+* The keep-out is the same 488.81 um square, at x 359.91 to 848.72 and
+  y 313.52 to 802.33, free from Metal1 to TopMetal1. Every supply shape of
+  the derivative keeps at least half its layer's spacing from it (0.82 um on
+  TopMetal1), as ``make compact-check-floorplan`` checks.
+* The 43 ``pp_*`` pins are on the west edge in y 313.5 to 1,081.3 and the
+  43 ``lvl_*`` pins on the east edge in y 518.3 to 876.5, each 5.04 um apart
+  on Metal3. The 90 ring, test and BIST pins are on the north edge in
+  x 878.9 to 1,087.7 on Metal2, about 2.35 um apart. ``taps.csv`` of the
+  derivative's set gives each pin's box.
+* The pads, 4 x 10 um on TopMetal1, and their currents at the workload from
+  the balanced network (run R56):
+
+=====  =================  ===========  ================
+net    pad centre (um)    peak (mA)    1.49x peak (mA)
+=====  =================  ===========  ================
+VDD    328.96, 1389.82    8.10         12.07
+VDD    928.96, 1389.82    8.58         12.78
+VDD    1528.96, 1389.82   6.99         10.42
+VDD    328.96, 5.00       12.28        18.29
+VDD    1228.96, 5.00      7.48         11.15
+VSS    298.96, 1389.82    5.72         8.52
+VSS    898.96, 1389.82    16.87        25.14
+VSS    1498.96, 1389.82   6.55         9.76
+VSS    298.96, 5.00       6.99         10.41
+VSS    1198.96, 5.00      7.31         10.90
+=====  =================  ===========  ================
+
+The derivative draws 52.12 mW at the workload. At 1.49 times peak its worst
+static drop is 0.68% on VDD and 0.75% on VSS in sign-off's analysis, and its
+worst grid element is at 37.7% of the DC limit (balanced currents, a VDD
+rail beside the north VDD pad at half the width). Its timing at the ports
+is that of its own constraints and models, whose reference registers the
+written SDC files name; setup keeps +0.662 ns and hold +0.102 ns inside the
+block.
 
 What the views leave out
 ------------------------

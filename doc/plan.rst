@@ -943,6 +943,17 @@ Metal5 at 35.9%, TopMetal1 at 35.2% (the strap under the south VDD pad at
 1/6), TopVia1 at 21.7% and every via stack under 7% (run R52). The grid
 therefore needs no change for electromigration.
 
+The compact derivative (section Floorplan) puts the same power into 85% of
+the area. At 1.49 times peak its worst static drop is 0.68% on VDD and 0.75%
+on VSS, its largest pad carries 23.52 mA on sign-off's currents and 25.14 mA
+on balanced ones (the north VSS pad at half the width), and its worst grid
+element is 37.7% of the DC limit, a VDD rail beside the north VDD pad at
+half the width, with Metal5 at 36.0%, TopMetal1 at 30.5% and TopVia1 at 22.5%
+(run R56), so the grid needs no change from release 3.4's recipe. Why the
+denser rows do not raise the worst rail was not traced. Sign-off's own
+currents read 58.6% there,
+under 60%, but come from the same bridged network (run R49).
+
 Each SRAM's current is shared over its own supply pins by length, since its
 spread inside the macro is not known. Moving all of it to either 47 um edge
 of every macro, or onto the 2.81 um centre pins, changes no layer's worst

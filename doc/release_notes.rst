@@ -6,6 +6,35 @@ clean ``make signoff`` run, and each earlier release can be rebuilt from its
 commit (``make release-1.0`` to ``release-3.2``). The run records are in
 ``runs/``, and ``runs/index.rst`` lists every run.
 
+Release 4.0
+-----------
+
+Release 4.0 adds a compact derivative for the encoder's cost-down chip: the
+same RTL and synthesized netlist as release 3.4, laid out by this checkout's
+flow in 1,812.96 x 1,394.82 um (2,528,753 um2, 15.3% under release 3.4's
+outline), with the chip's monitor in the same 488.81 um keep-out. It has its
+own configuration (``signoff/mauke_dct_compact.toml``, with the locked limits
+and the derivative's outline goal), its own build folder (``build/compact``)
+and its own view set, and every make target serves it as
+``make compact-TARGET``. Release 3.4 stays the block at its frozen outline,
+and its layout and figures are those of run R52.
+
+The derivative keeps release 3.4's arrangement with three sizes derived
+again from the new outline (run R55): the buffer pairs' channel is what the
+room under the keep-out leaves (55.95 um), the north pins sit at 2.35 um,
+and the reciprocal macros stand flush with the east edge, which widens the
+channel beside the keep-out from 60 to 180 um. Eight arrangements were
+judged at placement and global route. The grid is release 3.4's recipe; the
+keep-out bar now stops half the TopMetal1 spacing short of the keep-out
+(review finding F3). Utilization by the plan's formula is 65.92%, so the
+requirements' 53% is not met in this area.
+
+The release also takes up three findings of the release 3.4 review: the
+pending row of the balanced check gives release 3.4's 40.6% (run R52), the
+evidence script of run R43 finds a rail's vias by their cuts (run R53), and
+the balanced network's higher static drop is traced to the 1 mOhm terminal
+joins of sign-off's network (run R54).
+
 Release 3.4
 -----------
 
