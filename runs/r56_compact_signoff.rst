@@ -118,6 +118,18 @@ to 1 nA and reads 6.86 and 7.57 mV at peak. It puts the most current on the
 north VSS pad at half the width, 25.14 mA at 1.49 times (release 3.4:
 26.09 mA), under the pad's 29.6 mA.
 
+``make compact-drop-trace`` (run R54's trace, ``runs/r56_drop_trace.txt``)
+finds the same cause on the derivative. Taking sign-off's SRAM terminal
+joins out of its network adds 1.08 and 1.20 mV on VDD and 0.85 and 1.40 mV
+on VSS at the two worst places, the cells' joins 1.06 and 0.40 to 0.50 mV
+more, and what remains to the balanced drop is -1.27 to -0.07 mV. The
+balanced worst VSS node is an SRAM pin of the field transpose (Metal4 at
+751.00, 136.97), where sign-off's network holds the macro's own metal at
+1 mOhm and the balanced network leaves it out. As for release 3.4, the
+README's IR row gives sign-off's ``ir`` check, which is the signed-off
+figure, and the balanced drop (0.85% and 0.94% at 1.49 times) beside it as a
+bound from above.
+
 Electromigration at 1.49 times peak, against 60% of the DC limit:
 
 =========  =======================  ==========================  ===========
@@ -165,12 +177,15 @@ grid paths                  GRID PATHS PASS
 The chain 7 capture test draws its 400 faults by name from the derivative's
 own netlist, and its 64 patterns missed one: fault 379, the output of the
 inverter ``_40106_`` stuck at 0. The inverter feeds the B1 input of an
-a21oi in the node's hop and address decode, whose output reaches chain 7
-only through a four-input NAND that the address match must open, so the
-fault needs a request that both matches and sets the decoded hop bit. The
-same logic exists in release 3.4, where a run of all 668 faults detected
-every one; the derivative's chain 7 is stitched by location in another
-order, so the same seed loads other values. The test stays in ``make
-compact-signoff`` as it is and fails there. A run of the same 400 faults with
-128 patterns (``RING_CAPTURE_PATTERNS=128``) is given below as evidence of
-testability only.
+a21oi whose other inputs are ``ring_in_data`` bits and a decode, and the
+a21oi reaches chain 7 only through a four-input NAND that opens when a
+request is addressed to the node. The fault shows only where five
+``ring_in_data`` bits (those behind ``_40102_`` to ``_40105_``) are not all
+zero while that NAND is open. Release 3.4's netlist comes from release 3.0's
+synthesis and has no cell of that name in that place, so its 400 of 400
+(run R52) say nothing about this one. A run of the same 400 faults with 128
+patterns (``make compact-ring-capture-test RING_CAPTURE_PATTERNS=128``, 661 s
+on 4 jobs) missed the same fault and detected the rest. Whether the fault is
+redundant in chain 7's capture, that is whether the address match needs
+those five bits at zero, was not proved. The test stays in ``make
+compact-signoff`` as it is, fails there, and is listed open.
