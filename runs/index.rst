@@ -166,6 +166,16 @@ R54     static drop trace      --              --        --         --         -
                                                                                                       its 1 mOhm terminal joins: SRAMs
                                                                                                       1.2 to 2.5 mV, cells 0.6 to 1.4;
                                                                                                       same sheet and cut values
+R55     global route, eight    +0.19 (flow)    0         --         339        0         709,367      compact derivative: stacked buffers,
+        arrangements                                                tracks                            55.95 um channel, reciprocal macros
+                                                                                                      flush east; 60 um channel 2,165
+                                                                                                      tracks
+R56     derivative signoff     +0.662          0         +0.1023    --         0         742,648      SIGNOFF PASS mauke_dct_compact, 30
+                                                                                                      (working checkout, commit 85e9ffd);
+                                                                                                      EM 37.7%; chain 7 test 399 of 400
+D14     derivative density     --              --        --         --         0 main    --           every rule but TopMetal2 (pending)
+D15     derivative extra       --              --        --         --         0 extra   --           whole filled die, no marker
+        rules, whole die
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
@@ -300,3 +310,8 @@ Release 4.0 takes up findings of the release 3.4 review. R53
 reruns R43's evidence with the rail's vias taken from the DEF. R54
 (``r54_drop_trace.rst``) traces the balanced network's higher static drop
 to the terminal connections of sign-off's network.
+
+R55 (``r55_compact_floorplan.rst``) judges eight arrangements of the compact
+derivative at placement and global route, R56 (``r56_compact_signoff.rst``)
+is its grid, closure and sign-off in the working checkout, and D14 and D15
+its density and whole-die runs.

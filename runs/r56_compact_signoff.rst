@@ -82,6 +82,28 @@ worst register clock pin slew          90.8 ps                 89.4 ps
 ``ring_clk`` registers (86): skew      0.008 ns                0.010 ns
 =====================================  ======================  ======================
 
+Timing with the fill
+--------------------
+
+Sign-off extracts the DEF, which holds no fill. ``make compact-fill-timing``
+adds the fill boxes of the derivative's GDS to a copy of sign-off's database
+as grounded metal, extracts it with sign-off's rules and times every mode
+and corner again, as run R46 did for release 3.3. The fill adds 13.67% to
+the signal nets' capacitance at each corner:
+
+=========  ==========================  ==========================  ===============
+corner     setup, func and capture     hold, every mode            release 3.4
+           (without, with fill)        (without, with fill)        with fill (R46)
+=========  ==========================  ==========================  ===============
+slow       +0.6619, +0.4583 ns         +0.3441, +0.3058 ns         +0.7225 setup
+typical    +1.9767, +1.9621 ns         +0.2048, +0.1825 ns
+fast       +2.4327, +2.4273 ns         +0.1023, +0.0953 ns         +0.0781 hold
+=========  ==========================  ==========================  ===============
+
+Both stay above the issue's +0.352 and +0.069 ns. The workload's power rises
+from 52.120 to 53.203 mW (+2.08%), inside the 2.5% that the grid basis
+allows for the fill. The clock skew at the slow corner stays at 0.400 ns.
+
 Worst paths
 -----------
 
