@@ -1288,9 +1288,13 @@ fault, were then checked against the placed DEF of the derivative.
        same basis. The plan refers the reader to section Power grid for the
        figures, which holds only release 3.4's, so the derivative has no IR
        or electromigration figure.
-     - proposed: the plan gives the derivative's drop per rail, worst
-       element per layer and pad currents from run R56, and names the
-       derivative's worst places (the bus, both bars, the north pad at 1/2).
+     - The plan's section Power grid now gives the derivative's figures
+       (run R56): drops of 0.68% and 0.75% at 1.49 times peak, the north
+       VSS pad at 1/2 with 23.52 mA (25.14 mA balanced), and the worst
+       element at 37.7%, a VDD rail beside the north VDD pad at 1/2, with
+       Metal5 36.0% and TopMetal1 30.5%. The estimate of about 54% did not
+       hold, and why the denser rows do not raise the worst rail was not
+       traced.
      - run R56, ``make compact-grid-paths``, ``make
        compact-check-em-balanced``
    * - F5
