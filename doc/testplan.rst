@@ -1038,6 +1038,14 @@ rising edge of either clock. A breach fails the run, and
 pulse, ``scan_en`` left high, ``ring_rst_n`` low and a late input. Run R51 has
 the table.
 
+The compact derivative runs the same own checks on its netlist (``make
+compact-signoff``), with the capture waiver proof but without the
+comparisons against release 3.2. Its chain 7 capture test detects 399 of the
+400 faults that it draws from the derivative's netlist, at 64 and at 128
+patterns: the output of ``_40106_`` stuck at 0, in the node's request
+decode, stays undetected (run R56). The test stays as it is and is listed
+open; whether that fault is redundant in chain 7's capture was not proved.
+
 Checks seen to fail
 -------------------
 
