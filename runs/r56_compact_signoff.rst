@@ -62,6 +62,25 @@ clock pin slew, typical           58.1 ps         57.5 ps
 port skew                         0.153 ns        0.259 ns
 ================================  ==============  ==============
 
+What the smaller outline changed
+--------------------------------
+
+* Wire: 5.8% less (Metal3 9% and Metal5 13% less, Metal2 and Metal4 about
+  the same), since the bands and the channels between the macros are
+  shorter. The signal nets' capacitance falls 3.9% at the slow corner.
+* Power: 0.87 mW less (1.6%), from switching (0.36 mW) and the clock tree
+  (0.61 mW), which follow the shorter wires. The SRAMs and the flops draw
+  the same.
+* Timing: setup loses 0.29 ns on the same accumulator path (below), and
+  hold gains 9.5 ps. The clock tree reaches the registers about as early but
+  spreads them wider (0.400 against 0.308 ns of skew at the slow corner).
+  Both trees come from the same clock tree settings, so the spread comes
+  with the placement; its cause was not traced.
+* Grid: the drops and the largest pad current stay within 0.1 points and
+  1 mA of release 3.4's, and the worst element falls from 40.6% to 37.7%.
+  The pads and the straps keep their pitch, and the rows hold 1.32 times
+  the cell area per row area.
+
 Clock tree
 ----------
 
