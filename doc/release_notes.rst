@@ -29,6 +29,15 @@ keep-out bar now stops half the TopMetal1 spacing short of the keep-out
 (review finding F3). Utilization by the plan's formula is 65.92%, so the
 requirements' 53% is not met in this area.
 
+Both configurations were signed off from clean clones of commit 3de366d
+(run R57): release 3.4 with run R52's DEF and figures, and the derivative
+with setup +0.662 ns, hold +0.102 ns, 52.12 mW and a worst grid element of
+37.7% (run R56). Each has one listed miss among its own checks: release 3.4's
+electromigration check on sign-off's currents (the ``tool:`` row) and the
+derivative's chain 7 capture test, which leaves one of 400 drawn faults
+undetected. The plan review of the derivative is rows F1 to F9 of the review
+table; F3 moved the keep-out bar 0.82 um off the keep-out.
+
 The release also takes up three findings of the release 3.4 review: the
 pending row of the balanced check gives release 3.4's 40.6% (run R52), the
 evidence script of run R43 finds a rail's vias by their cuts (run R53), and

@@ -176,6 +176,9 @@ R56     derivative signoff     +0.662          0         +0.1023    --         0
 D14     derivative density     --              --        --         --         0 main    --           every rule but TopMetal2 (pending)
 D15     derivative extra       --              --        --         --         0 extra   --           whole filled die, no marker
         rules, whole die
+R57     clean signoff of       +0.949,         0         +0.0928,   --         0         745,762,     release 4.0 (commit 3de366d): SIGNOFF
+        both, release bars,    +0.662                    +0.1023                         742,648      PASS 31 and 30, records unchanged;
+        views                                                                                         release bars pass; views read back
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
@@ -315,3 +318,4 @@ R55 (``r55_compact_floorplan.rst``) judges eight arrangements of the compact
 derivative at placement and global route, R56 (``r56_compact_signoff.rst``)
 is its grid, closure and sign-off in the working checkout, and D14 and D15
 its density and whole-die runs.
+R57 (``r57_release_4_0.rst``) signs off both configurations from clean clones.
