@@ -53,7 +53,7 @@ cdbeef7 in 12 minutes; later commits hold records and documents only.
 | chain 7 capture test | 400 of 400 | **399 of 400** (open) | R51, R56 |
 | BIST, scan shift, reset X, equivalence | pass | pass | R52, R56 |
 | glitch share at most 12% | **16.3%** (open) | not measured | R34 |
-| throughput 277,000 MB/s; read-out 4 cycles | 277,344; 3 cycles | same | R52, R56 |
+| throughput 277,000 macroblocks/s; read-out 4 cycles | 277,344 macroblocks/s; 3 cycles | same | R52, R56 |
 | cells about 32,000 (ceiling 64,000) | 36,553 in synthesis | same netlist | R52 |
 | coverage 90%; mutants 26 of 30, 14 of 20 | 99.5%, 97.0%; 29 of 30, 18 of 20 | same RTL | R52 |
 
