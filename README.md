@@ -35,7 +35,8 @@ sign-off's currents (tool) and the derivative's chain 7 capture test. BIST
 passed on both final netlists. `make release` and `make compact-release`
 ended in SIGNOFF PASS (32 and 31 passed), and both view sets were built,
 timed and read back. CI (`.ci/run`, clean clone, empty HOME) passed at
-cdbeef7 in 12 minutes; later commits hold records and documents only.
+cdbeef7 and at c7a44a7 (12 minutes each); commits after 3de366d hold records
+and documents only.
 
 | target (requirements and issue) | release 3.4 | derivative | runs |
 |---|---|---|---|
