@@ -750,6 +750,52 @@ clock-tree:
 	$(foreach corner,$(VIEW_CORNERS),$(call clock_tree_run,$(corner)))
 	cat $(TIMING_RECORD)/clock_tree.txt
 
+# CLOCK TRACE
+# The late arrival of every clock sink at the slow corner in func, grouped by the clock gate each register
+# sits behind, and the tree's path to the earliest and latest registers and to the latest of each group,
+# on sign-off's netlist, extraction and layout. The flow's own database is in a newer schema than OpenROAD
+# reads, so the layout is sign-off's database of the same DEF. Regions and row density are those of the
+# region density check, on the routed DEF. The derivative's trace is compared group by group with
+# release 3.4's where that trace stands in $(BUILD)/../clock-trace. runs/images/clock_trace.png is the
+# picture of make compact-clock-trace CLOCK_TRACE_IMAGE=runs/images/clock_trace.png.
+CLOCK_TRACE_DIR = $(BUILD)/clock-trace
+CLOCK_TRACE_CORNER = slow_1p08V_125C
+CLOCK_TRACE_LAYOUT ?= $(SIGNOFF_OUT)/layout/final.odb
+CLOCK_TRACE_DEF ?= $(FINAL_RESULTS)/6_final.def
+CLOCK_TRACE_NAME ?= $(if $(filter compact,$(OUTLINE)),derivative,release 3.4)
+CLOCK_TRACE_BESIDE ?= $(if $(filter compact,$(OUTLINE)),$(patsubst %/sinks.csv,%,$(wildcard $(BUILD)/../clock-trace/sinks.csv)))
+CLOCK_TRACE_BESIDE_NAME ?= $(if $(filter compact,$(OUTLINE)),release 3.4,derivative)
+CLOCK_TRACE_IMAGE ?= $(CLOCK_TRACE_DIR)/sinks.png
+CLOCK_TRACE_NOTE ?= Release 3.4 is run R52's layout, the derivative run R56's.
+clock_trace_session = $(call timing_inputs,func,$(CLOCK_TRACE_CORNER)) CLOCK_TRACE_LAYOUT=$(1) \
+    CLOCK_TRACE_OUT=$(2) $(TIMING_SESSION) flow/clock_trace.tcl > $(2)/session.log 2>&1
+
+.PHONY: clock-trace clock-trace-faults
+clock-trace:
+	rm -rf $(CLOCK_TRACE_DIR)
+	mkdir -p $(CLOCK_TRACE_DIR)
+	$(call clock_trace_session,$(CLOCK_TRACE_LAYOUT),$(CLOCK_TRACE_DIR)) || { tail -20 $(CLOCK_TRACE_DIR)/session.log; exit 1; }
+	$(PYTHON) flow/clock_trace.py --trace $(CLOCK_TRACE_DIR) --def $(CLOCK_TRACE_DEF) --lef $(LAYOUT_LEFS) \
+	    --name "$(CLOCK_TRACE_NAME)" $(if $(CLOCK_TRACE_BESIDE),--beside $(CLOCK_TRACE_BESIDE) --beside-name "$(CLOCK_TRACE_BESIDE_NAME)") \
+	    --image $(CLOCK_TRACE_IMAGE) --note "$(CLOCK_TRACE_NOTE)" > $(CLOCK_TRACE_DIR)/clock_trace.txt \
+	    || { cat $(CLOCK_TRACE_DIR)/clock_trace.txt; exit 1; }
+	cat $(CLOCK_TRACE_DIR)/clock_trace.txt
+
+# The trace must stop on a missing layout and on a trace without the macro branch (after make clock-trace).
+CLOCK_TRACE_FAULTS = $(BUILD)/clock-trace-faults
+
+clock-trace-faults:
+	rm -rf $(CLOCK_TRACE_FAULTS)
+	mkdir -p $(CLOCK_TRACE_FAULTS)/layout $(CLOCK_TRACE_FAULTS)/group
+	! $(call clock_trace_session,$(CLOCK_TRACE_FAULTS)/missing.odb,$(CLOCK_TRACE_FAULTS)/layout)
+	grep -q 'missing input: .*missing.odb' $(CLOCK_TRACE_FAULTS)/layout/session.log
+	cp $(CLOCK_TRACE_DIR)/nodes.csv $(CLOCK_TRACE_DIR)/shapes.csv $(CLOCK_TRACE_FAULTS)/group
+	grep -v ',macro,' $(CLOCK_TRACE_DIR)/sinks.csv > $(CLOCK_TRACE_FAULTS)/group/sinks.csv
+	! $(PYTHON) flow/clock_trace.py --trace $(CLOCK_TRACE_FAULTS)/group --def $(CLOCK_TRACE_DEF) --lef $(LAYOUT_LEFS) \
+	    --name fault 2> $(CLOCK_TRACE_FAULTS)/group/error.txt
+	grep -q 'no macro branch' $(CLOCK_TRACE_FAULTS)/group/error.txt
+	@echo "clock trace faults: both stopped the trace"
+
 # CAPTURE PATHS
 # The worst setup and hold path of each kind that only the capture mode has, at each corner, on the same
 # inputs as the timing record, and every reset pin held at 1 there.
