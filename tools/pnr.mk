@@ -39,7 +39,8 @@ FILL_SOURCES = flow/fill.py flow/fill_objects.tcl flow/density_table.py flow/fil
                flow/fill_spef.py flow/fill_power.tcl flow/fill_table.py flow/fill_image.py
 ROW_SOURCES = flow/row_fill.tcl flow/cell_layers.py flow/filler_density.py flow/decap_trial.py flow/gds_digest.py \
               flow/decap_cap.py flow/row_image.py flow/test_enable_eco.tcl flow/mask_xor.py
-RECORD_SOURCES = flow/test_enable_record.tcl flow/test_enable_table.py flow/em_network.py flow/region_density.py flow/drop_trace.py
+RECORD_SOURCES = flow/test_enable_record.tcl flow/test_enable_table.py flow/em_network.py flow/region_density.py flow/drop_trace.py \
+                 flow/path_compare.tcl flow/path_compare.py
 FLOW_SOURCES = $(filter-out $(VIEW_SOURCES) $(FILL_SOURCES) $(ROW_SOURCES) $(RECORD_SOURCES),$(wildcard flow/*.mk flow/*.py flow/*.tcl flow/hooks/*.tcl constraints/*.sdc))
 
 # The floorplan's arguments count as an input, since the derivative's differ.
@@ -93,3 +94,19 @@ layout-images: placed-def routed-image
 routed-image:
 	@mkdir -p $(FLOW_DIR)
 	$(call draw_layout,$(FINAL_RESULTS)/6_final.def,routed,)
+
+# Stage databases as DEF, for timing sessions that cannot read the router's database (make path-stages).
+STAGE_RESULTS ?= $(FLOW_RESULTS)
+STAGE_DEF_DIR ?= $(FLOW_DIR)/stage-defs
+STAGE_NAMES ?= 3_place 4_cts
+
+.PHONY: stage-defs
+stage-defs:
+	@mkdir -p $(STAGE_DEF_DIR)
+	for stage in $(STAGE_NAMES); do \
+	  test -f $(STAGE_RESULTS)/$$stage.odb || { echo "stage-defs: no $(STAGE_RESULTS)/$$stage.odb"; exit 1; }; \
+	  echo "read_db $(abspath $(STAGE_RESULTS))/$$stage.odb; write_def $(abspath $(STAGE_DEF_DIR))/$$stage.def" \
+	    > $(STAGE_DEF_DIR)/write_def.tcl; \
+	  $(LAYPNR) -exit -no_init -threads 1 $(STAGE_DEF_DIR)/write_def.tcl > $(STAGE_DEF_DIR)/$$stage.log 2>&1 \
+	    || { tail -5 $(STAGE_DEF_DIR)/$$stage.log; exit 1; }; \
+	done
