@@ -818,6 +818,61 @@ capture-record: capture-paths
 	      --corners $(VIEW_CORNERS) && echo && cat $(TIMING_RECORD)/capture_paths.txt; } > $(CAPTURE_RECORD)
 	cat $(CAPTURE_RECORD)
 
+# PATH COMPARISON
+# One endpoint's worst setup path in two layouts, stage by stage, with the region density of each cell's
+# place. The endpoint is a pin, and since make expands a dollar sign, a register's suffix is given as a
+# star (u_frame.u_col.sum_q[5][27]*/D). A layout without an extraction (PATH_BASE_SPEF or PATH_NEW_SPEF
+# empty) is timed on wires estimated from the placement. make path-stages compares the placed and the
+# clock tree databases of two flow runs in that way.
+PATH_RECORD ?= $(BUILD)/path-compare
+PATH_ENDPOINT ?=
+PATH_MODE ?= func
+PATH_CORNER ?= slow_1p08V_125C
+PATH_THREADS = 3
+PATH_RC = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+PATH_BASE_NAME ?= release 3.4
+PATH_NEW_NAME ?= derivative
+PATH_BASE_SIGNOFF ?= $(BUILD)/signoff/mauke_dct
+PATH_NEW_SIGNOFF ?= $(BUILD)/compact/signoff/mauke_dct_compact
+PATH_BASE_LAYOUT ?= $(PATH_BASE_SIGNOFF)/layout/final.odb
+PATH_NEW_LAYOUT ?= $(PATH_NEW_SIGNOFF)/layout/final.odb
+PATH_BASE_SPEF ?= $(PATH_BASE_SIGNOFF)/parasitics/$(PATH_CORNER).spef
+PATH_NEW_SPEF ?= $(PATH_NEW_SIGNOFF)/parasitics/$(PATH_CORNER).spef
+PATH_BASE_DEF ?= $(PATH_BASE_SIGNOFF)/layout/final.def
+PATH_NEW_DEF ?= $(PATH_NEW_SIGNOFF)/layout/final.def
+PATH_BASE_RESULTS ?= $(R32_BASE)
+PATH_NEW_RESULTS ?= $(abspath $(BUILD))/compact/flow/results/ihp-sg13g2/mauke_dct/base
+PATH_STAGES = 3_place 4_cts
+
+define path_session
+	TIMING_MODE=$(PATH_MODE) TIMING_CORNER=$(PATH_CORNER) TIMING_SDC=constraints/$(PATH_MODE).sdc \
+	    TIMING_LEFS="$(FLOORPLAN_LEFS)" TIMING_LIBS="$(call corner_libs,$(PATH_CORNER))" PATH_RC=$(PATH_RC) \
+	    PATH_ENDPOINT='$(PATH_ENDPOINT)' PATH_LAYOUT=$(1) TIMING_SPEF=$(2) PATH_OUT=$(PATH_RECORD)/$(3).tsv \
+	    openroad -no_splash -no_init -threads $(PATH_THREADS) -exit flow/path_compare.tcl \
+	    > $(PATH_RECORD)/$(3).log 2>&1 || { tail -20 $(PATH_RECORD)/$(3).log; exit 1; }
+	grep '^path ' $(PATH_RECORD)/$(3).log
+endef
+
+.PHONY: path-compare path-stages
+path-compare:
+	@test -n "$(PATH_ENDPOINT)" || { echo "path-compare: PATH_ENDPOINT is not set"; exit 1; }
+	mkdir -p $(PATH_RECORD)
+	$(call path_session,$(PATH_BASE_LAYOUT),$(PATH_BASE_SPEF),base)
+	$(call path_session,$(PATH_NEW_LAYOUT),$(PATH_NEW_SPEF),new)
+	$(PYTHON) flow/path_compare.py --base $(PATH_RECORD)/base.tsv --new $(PATH_RECORD)/new.tsv \
+	    --base-def $(PATH_BASE_DEF) --new-def $(PATH_NEW_DEF) --base-name "$(PATH_BASE_NAME)" \
+	    --new-name "$(PATH_NEW_NAME)" --lef $(FLOORPLAN_LEFS) > $(PATH_RECORD)/compare.txt
+	cat $(PATH_RECORD)/compare.txt
+
+path-stages:
+	$(MAKE) --no-print-directory stage-defs STAGE_RESULTS=$(PATH_BASE_RESULTS) STAGE_DEF_DIR=$(PATH_RECORD)/stages/base
+	$(MAKE) --no-print-directory stage-defs STAGE_RESULTS=$(PATH_NEW_RESULTS) STAGE_DEF_DIR=$(PATH_RECORD)/stages/new
+	$(foreach stage,$(PATH_STAGES),$(MAKE) --no-print-directory path-compare PATH_RECORD=$(PATH_RECORD)/$(stage) \
+	    PATH_BASE_LAYOUT=$(PATH_RECORD)/stages/base/$(stage).def PATH_BASE_SPEF= \
+	    PATH_BASE_DEF=$(PATH_RECORD)/stages/base/$(stage).def \
+	    PATH_NEW_LAYOUT=$(PATH_RECORD)/stages/new/$(stage).def PATH_NEW_SPEF= \
+	    PATH_NEW_DEF=$(PATH_RECORD)/stages/new/$(stage).def || exit 1;)
+
 # FILL RECORD
 # The timing record and the workload's power with the metal fill of FILLED_GDS in, beside the same
 # measures on sign-off's extraction. Sign-off extracts from the DEF, which holds no fill, so the fill
