@@ -60,6 +60,10 @@ set check [lindex $checks 0]
 set points [dict get $check source_path]
 set clock_pin [lindex [dict get $check source_clock_path] end]
 if {[dict exists $clock_pin instance] && [dict get $clock_pin instance] eq [dict get [lindex $points 0] instance]} {
+  # An ideal clock launches at 0, although the report carries the unbuffered gated clock's delay to the pin.
+  if {!$clock_tree} {
+    dict set clock_pin arrival 0.0
+  }
   set points [linsert $points 0 $clock_pin]
 }
 set slack [expr {[dict get $check slack] * 1e9}]
