@@ -98,7 +98,7 @@ routed-image:
 # Stage databases as DEF, for timing sessions that cannot read the router's database (make path-stages).
 STAGE_RESULTS ?= $(FLOW_RESULTS)
 STAGE_DEF_DIR ?= $(FLOW_DIR)/stage-defs
-STAGE_NAMES ?= 3_place 4_cts
+STAGE_NAMES ?= 3_place 4_cts 5_1_grt
 
 .PHONY: stage-defs
 stage-defs:
