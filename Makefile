@@ -822,8 +822,8 @@ capture-record: capture-paths
 # One endpoint's worst setup path in two layouts, stage by stage, with the region density of each cell's
 # place. The endpoint is a pin, and since make expands a dollar sign, a register's suffix is given as a
 # star (u_frame.u_col.sum_q[5][27]*/D). A layout without an extraction (PATH_BASE_SPEF or PATH_NEW_SPEF
-# empty) is timed on wires estimated from the placement. make path-stages compares the placed and the
-# clock tree databases of two flow runs in that way.
+# empty) is timed on wires estimated from the placement. make path-stages compares the placed, clock tree
+# and global route databases of two flow runs in that way.
 PATH_RECORD ?= $(BUILD)/path-compare
 PATH_ENDPOINT ?=
 PATH_MODE ?= func
@@ -842,7 +842,7 @@ PATH_BASE_DEF ?= $(PATH_BASE_SIGNOFF)/layout/final.def
 PATH_NEW_DEF ?= $(PATH_NEW_SIGNOFF)/layout/final.def
 PATH_BASE_RESULTS ?= $(R32_BASE)
 PATH_NEW_RESULTS ?= $(abspath $(BUILD))/compact/flow/results/ihp-sg13g2/mauke_dct/base
-PATH_STAGES = 3_place 4_cts
+PATH_STAGES = 3_place 4_cts 5_1_grt
 
 define path_session
 	TIMING_MODE=$(PATH_MODE) TIMING_CORNER=$(PATH_CORNER) TIMING_SDC=constraints/$(PATH_MODE).sdc \
