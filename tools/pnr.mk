@@ -7,6 +7,11 @@ FLOW_SDC ?= constraints/flow.sdc
 FLOORPLAN_ARGS ?=
 PNR_THREADS = 8
 
+# The tree is built from placement alone (laypnr's builder otherwise weighs the data paths), and laypnr's
+# repair_clock_tree evens it out by skew in the clock tree hook.
+TREE_ARGS = -no_timing
+TREE_BALANCE_TCL = tools/hooks/tree_balance.tcl
+
 FLOW_DIR = $(abspath $(BUILD)/flow)
 FLOW_CONFIG = $(abspath flow/config.mk)
 FLOW_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/mauke_dct/base
@@ -25,6 +30,7 @@ FLOORPLAN_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_DIR) FLOORPLAN_DIR=$(FLOW_FLOORPLAN) \
        OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS) PDK_ROOT=$(PDK_ROOT) \
+       TREE_ARGS="$(TREE_ARGS)" TREE_BALANCE_TCL=$(abspath $(TREE_BALANCE_TCL)) \
        SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) LAYOUT_SDC=$(abspath $(FLOW_SDC)) \
        -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -47,10 +53,10 @@ FLOW_SOURCES = $(filter-out $(VIEW_SOURCES) $(FILL_SOURCES) $(ROW_SOURCES) $(REC
 FLOW_ARGS = $(STAMP_DIR)/flow-args.txt
 $(FLOW_ARGS): FORCE
 	@mkdir -p $(@D)
-	@echo "$(FLOORPLAN_ARGS)" > $@.new
+	@echo "$(FLOORPLAN_ARGS) | $(TREE_ARGS)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-STAMP_INPUTS_flow = $(SYNTH_NETLIST) $(FLOW_SOURCES) $(FLOW_ARGS)
+STAMP_INPUTS_flow = $(SYNTH_NETLIST) $(FLOW_SOURCES) $(FLOW_ARGS) $(TREE_BALANCE_TCL)
 $(call content_stamp,flow): $(SYNTH_NETLIST) $(FLOW_ARGS)
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(call content_stamp,flow)

@@ -1,0 +1,3 @@
+estimate_parasitics -placement
+repair_clock_tree -no_timing
+estimate_parasitics -placement
