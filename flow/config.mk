@@ -50,6 +50,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/hooks/post_detail_place.tcl
 # Liberty allows a fanout of 8, on clock nets too. A buffer distance made the register tree 0.36 ns
 # longer than the builder's own spacing, so none is given.
 export CTS_CLUSTER_SIZE = 8
+# The router's own tree options (tools/pnr.mk) follow the cluster size. Built against the data paths, the
+# derivative's tree fed the frame reciprocal gate from a size 1 leaf and took that branch 240 um out of
+# the way (run R59).
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) $(TREE_ARGS)
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/hooks/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/hooks/post_cts.tcl
 # Timing is repaired in the hook, once the macro branch stands and the constraints are read again.

@@ -22,6 +22,13 @@ proc lead_of {register_pins macro_pins} {
   return [expr {[mean_arrival $register_pins] - [mean_arrival $macro_pins]}]
 }
 
+# TREE BALANCE
+# The builder balances the branches behind clock gates against the free tree only roughly. Where the
+# router has a step for it, the tree is evened out by skew before the macro branch joins it.
+if {[info exists ::env(TREE_BALANCE_TCL)] && $::env(TREE_BALANCE_TCL) ne ""} {
+  source $::env(TREE_BALANCE_TCL)
+}
+
 # MACRO CLOCK BRANCH
 # The macro clock pins hang on a tree of their own from the clock port. Its late arrival at the slow
 # corner must lead the registers' mean by 1.0 ns. The lead is setup time for DOUT capture and hold time
