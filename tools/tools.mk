@@ -54,7 +54,8 @@ $(SYNTH_DIR)/$(TOP).v: $(call content_stamp,synth)
 # mode lets the golden start in whatever state serves, so a difference that only an unreachable state
 # shows is no answer there. Each run leaves verdict.txt (equivalent, not-equivalent or undecided, the
 # seconds and the number of points that differ) and differences.txt (the first of those points, one a
-# line) in EQ_DIR.
+# line) in EQ_DIR, and on a difference witness.txt: the first point, its values in the golden and the
+# revised design, and the input and register values of the checker's witness, one 'leaf NAME VALUE' a line.
 EQ_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 EQ_REF ?=
 EQ_STAGES ?= $(if $(EQ_REF),,$(SYNTH_DIR)/stages)
@@ -109,6 +110,7 @@ endif
 	sed -n 's/.*Found difference for PO: \(.*\) (index [0-9]*)$$/\1/p' "$$folder/run.log" > "$$folder/differences.txt"; \
 	points=$$(sed -n 's/.*points that differ[^(]*(\([0-9]*\)).*/\1/p' "$$folder/run.log" | head -n 1); \
 	echo "$$verdict $$seconds $${points:-$$(wc -l < "$$folder/differences.txt")}" > "$$folder/verdict.txt"; \
+	if [ $$status -eq 1 ]; then python3 $(CURDIR)/tools/eq_witness.py "$$folder/eqcheck.json" > "$$folder/witness.txt"; fi; \
 	exit $$status
 
 # SIMULATION
