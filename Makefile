@@ -382,6 +382,35 @@ capture-waiver-proof:
 	if [ -f $(CAPTURE_PROOF_DIR)/capture_waiver_proof.txt ]; then echo "table: $(CAPTURE_PROOF_DIR)/capture_waiver_proof.txt"; fi; \
 	[ $$status -eq 0 ] && [ $(call last_line,$(CAPTURE_PROOF_DIR).log,CAPTURE WAIVERS PROVED) ]
 
+# CHAIN 7 FAULT PROOF
+# Chain 7's flops and every cell in front of them are cut out of the final netlist, with the outputs of
+# other flops, macros and clock gates as free inputs, since clk is stopped in chain 7's procedure. Each
+# fault is a copy of that design with the fault tied, proved against it register by register with the
+# procedure's inputs held. Equivalent means that no load and no input lets the capture pulse see the
+# fault; otherwise the report gives the counterexample. Without RING_PROOF_FAULTS the faults are those
+# that the ring capture test leaves out at their tie cell's value. The proof must fail on a fault that
+# the test detects:
+#   make ring-fault-proof RING_PROOF_FAULTS=signoff/ring_fault_detected.txt
+RING_PROOF_NETLIST ?= $(RING_CAPTURE_NETLIST)
+RING_PROOF_FAULTS ?=
+RING_PROOF_DIR ?= $(BUILD)/ring-fault-proof
+RING_PROOF_JOBS ?= 2
+RING_PROOF_TIMEOUT ?= 1200
+RING_PROOF_HELD = {scan_en: 0, test_mode: 1, rst_n: 1, ring_rst_n: 1}
+RING_PROOF = $(MAKE) --no-print-directory equiv EQ_PAIRED=1 EQ_BUDGET=900 EQ_STAGES= THREADS=2 \
+             EQ_CONSTANTS='$(RING_PROOF_HELD)' EQ_REF={golden} EQ_NETLIST={revised} EQ_DIR={folder}
+
+.PHONY: ring-fault-proof
+ring-fault-proof:
+	@rm -rf $(RING_PROOF_DIR) && mkdir -p $(RING_PROOF_DIR)
+	@$(PYTHON) signoff/ring_fault_proof.py $(RING_PROOF_NETLIST) --models $(CELL_MODELS) $(SRAM_MODELS) \
+	    $(if $(RING_PROOF_FAULTS),--faults $(RING_PROOF_FAULTS)) --out $(RING_PROOF_DIR) --prove "$(RING_PROOF)" \
+	    --held "$(RING_PROOF_HELD)" --jobs $(RING_PROOF_JOBS) --timeout $(RING_PROOF_TIMEOUT) \
+	    > $(RING_PROOF_DIR).log 2>&1; status=$$?; \
+	{ grep -q '^fault ' $(RING_PROOF_DIR).log && sed -n '/^fault /,$$p' $(RING_PROOF_DIR).log; } || tail -n 3 $(RING_PROOF_DIR).log; \
+	if [ -f $(RING_PROOF_DIR)/ring_fault_proof.txt ]; then echo "table: $(RING_PROOF_DIR)/ring_fault_proof.txt"; fi; \
+	[ $$status -eq 0 ] && [ $(call last_line,$(RING_PROOF_DIR).log,RING FAULTS PROVED) ]
+
 # FORMAL CHECKS
 # The reciprocal memory wrapper with a_ren stuck at 1 in its capture enable, against the wrapper as written.
 # The same proof must fail on a copy that drops every functional capture, and on one whose clock gate
