@@ -257,8 +257,9 @@ reset-x:
 
 # CAPTURE TEST
 # Each clock gate's GATE pin stuck at 0 and at 1, in a scan load, a launch and capture pulse of clk and an
-# unload, against the fault-free netlist. The runs go side by side on one thread each. CAPTURE_SHORT=1
-# takes four gates and 24 patterns, for CI's placed netlist.
+# unload, against the fault-free netlist. The runs go side by side on one thread each. Poppy's build is held
+# to one core too (--build-threads 1 -j 1), because by default each run's build took three to four cores.
+# CAPTURE_SHORT=1 takes four gates and 24 patterns, for CI's placed netlist.
 CAPTURE_NETLIST ?= $(FINAL_NETLIST)
 CAPTURE_DIR ?= $(CHECK_DIR)/capture
 CAPTURE_SHORT ?= 0
@@ -266,7 +267,8 @@ CAPTURE_PATTERNS ?= $(if $(filter 1,$(CAPTURE_SHORT)),24,96)
 CAPTURE_SELECT ?= $(if $(filter 1,$(CAPTURE_SHORT)),^u_(frame|field)\.u_cg\.|^u_readout\.u_cg\.|^u_frame\.u_col\.u_cg_sum\.)
 CAPTURE_SEED ?= 1
 CAPTURE_JOBS ?= $(THREADS)
-CAPTURE_SIM = poppy sim $(CELL_MODELS) $(SRAM_MODELS) -DFUNCTIONAL -nospecify --timescale 1ns/1ps --seed $(SEED) --threads 1
+CAPTURE_SIM = poppy sim $(CELL_MODELS) $(SRAM_MODELS) -DFUNCTIONAL -nospecify --timescale 1ns/1ps --seed $(SEED) --threads 1 \
+              --build-threads 1 -j 1
 CAPTURE_RUN = python3 signoff/capture_test.py $(CAPTURE_NETLIST) --models $(CELL_MODELS) $(SRAM_MODELS) \
               --simulate "$(CAPTURE_SIM)" --seed $(CAPTURE_SEED)
 
