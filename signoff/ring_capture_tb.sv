@@ -172,12 +172,28 @@ module ring_capture_tb;
   //            loaded 1 in every fourth group
   //   odd      a request that differs from the loaded one in one bit (bits 0 to 25 in turn), with
   //            result_valid 1, result_abort 0 and, for a data bit or the write bit, hs_write 1 loaded
-  //   2 and 6  a request for a later node (hop 1 to 15 in turn)
+  //   2        the loaded request sent on to a later node (hop 1 to 15 in turn, counted with 6), with
+  //            result_valid loaded 1 and result_abort 0
+  //   6        a request for a later node
   //   4        in turn by group: a request that differs from the loaded one in every bit, with hs_req
-  //            and the acknowledge synchronizer loaded 0; a response frame with hop 0; the same request
-  //            with ring_in_valid low; a response frame with a random hop
+  //            and the acknowledge synchronizer loaded 0; the loaded request as a response frame with
+  //            hop 0; the same request as the first with ring_in_valid low; the loaded request as a
+  //            response frame with a random hop. Both response frames load result_valid 1 and
+  //            result_abort 0.
+  // A frame for another node must leave a waiting answer alone even where its other fields match the
+  // held request, so 2 and the response frames carry the loaded request.
   int mismatches = 0;
   int passes = 0;
+
+  // The loaded request as the frame's fields with an answer waiting, a read with random data
+  task automatic waiting_request(inout logic [MAX_LENGTH-1:0] load);
+    logic [25:0] held;
+    load = with_state(load, "result_valid", 1'b1);
+    load = with_state(load, "result_abort", 1'b0);
+    held = held_request(load);
+    ring_in_data[25:0] = held;
+    if (!held[25]) ring_in_data[15:0] = 16'($urandom);
+  endtask
 
   task automatic ring_inputs(input int pattern, inout logic [MAX_LENGTH-1:0] load);
     logic [25:0] held;
@@ -194,6 +210,10 @@ module ring_capture_tb;
     if (kind == 2 || kind == 6) begin
       ring_in_data[29:26] = 4'(passes % 15 + 1);
       passes++;
+      if (kind == 2) begin
+        ring_in_valid = 1'b1;
+        waiting_request(load);
+      end
     end else if (kind == 4) begin
       ring_in_valid = group % 4 != 2;
       ring_in_data[31] = group % 2;
@@ -202,6 +222,8 @@ module ring_capture_tb;
         load = with_state(load, "hs_req", 1'b0);
         load = with_state(load, "ack_sync", 1'b0);
         ring_in_data[25:0] = ~held_request(load);
+      end else begin
+        waiting_request(load);
       end
     end else begin
       ring_in_valid = 1'b1;
