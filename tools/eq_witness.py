@@ -9,7 +9,7 @@ def main():
     failing = {entry.get("golden"): entry for entry in report.get("diagnosis", {}).get("failing") or []}
     for difference in differences:
         witness = difference.get("witness")
-        if not witness:
+        if witness is None:
             continue
         point = difference["golden"]
         print(f"point {point}")
