@@ -211,10 +211,10 @@ def prove(template, golden, revised, folder, timeout):
         result["differences"] = [line.strip() for line in open(differences) if line.strip()]
     witness = os.path.join(proof_folder, "witness.txt")
     if fields[0] == "not-equivalent":
-        if not os.path.exists(witness):
+        lines = [line.split() for line in open(witness) if line.strip()] if os.path.exists(witness) else []
+        if not any(line[0] == "point" for line in lines):
             result.update(verdict="not run", note="a difference without a witness")
-        else:
-            result["witness"] = [line.split() for line in open(witness) if line.strip()]
+        result["witness"] = lines
     return result
 
 
@@ -255,6 +255,8 @@ def describe_witness(witness, ports):
                 entries.append(f"{base}[{high}:{low}] " + "".join(bits.get(b, "-") for b in range(high, low - 1, -1)))
         if entries:
             lines.append(f"  {kind}: " + ", ".join(entries))
+    if not groups:
+        lines.append("  for every load and input")
     return lines
 
 
