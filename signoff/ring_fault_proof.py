@@ -279,7 +279,8 @@ def write_table(path, header, faults, results, summary, ports):
         if result["verdict"] == "not-equivalent":
             listed = result["differences"]
             shown = "all" if len(listed) == result["points"] else f"first {len(listed)}"
-            notes.append(f"detectable: {name} changes {result['points']} D pins of chain 7, {shown}: "
+            pins = "D pin" if result["points"] == 1 else "D pins"
+            notes.append(f"detectable: {name} changes {result['points']} {pins} of chain 7, {shown}: "
                          + ", ".join(listed))
             notes.append("counterexample:")
             notes += describe_witness(result["witness"], ports)
