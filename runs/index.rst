@@ -179,6 +179,9 @@ D15     derivative extra       --              --        --         --         0
 R57     clean signoff of       +0.949,         0         +0.0928,   --         0         745,762,     release 4.0 (commit 3de366d): SIGNOFF
         both, release bars,    +0.662                    +0.1023                         742,648      PASS 31 and 30, records unchanged;
         views                                                                                         release bars pass; views read back
+R58     chain 7 fault proof    --              --        --         --         --        --           derivative's fault 379 detectable;
+                                                                                                      bench sends the held request on:
+                                                                                                      400 of 400 on both, 668 of 668
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
@@ -319,3 +322,5 @@ derivative at placement and global route, R56 (``r56_compact_signoff.rst``)
 is its grid, closure and sign-off in the working checkout, and D14 and D15
 its density and whole-die runs.
 R57 (``r57_release_4_0.rst``) signs off both configurations from clean clones.
+R58 (``r58_chain7_proof.rst``) proves the derivative's chain 7 miss
+detectable, and the bench gains the frame that shows it.
