@@ -1005,10 +1005,16 @@ so the patterns come in groups of eight:
 
 * a request that matches the loaded held request, with an answer waiting,
 * four that differ from it in one bit (bits 0 to 25 in turn),
-* two requests for later nodes (hop 1 to 15 in turn),
+* the loaded request sent on to a later node, with an answer waiting, and a
+  random request for a later node (hop 1 to 15 in turn),
 * one that is, group by group, a request that differs from the loaded one in
-  every bit with the handshake idle, a response frame, the same request with
-  ``ring_in_valid`` low, and a response frame with a random hop.
+  every bit with the handshake idle, the loaded request as a response frame
+  with an answer waiting, the first request with ``ring_in_valid`` low, and
+  the loaded request as a response frame with a random hop.
+
+A frame for another node must leave a waiting answer alone even where its
+other fields match the held request, which is why the loaded request is also
+sent with a hop and as a response.
 
 The script finds the held request's flops and those of ``hs_req``, the
 acknowledge synchronizer's output stage, ``result_valid``, ``result_abort``
@@ -1038,13 +1044,28 @@ rising edge of either clock. A breach fails the run, and
 pulse, ``scan_en`` left high, ``ring_rst_n`` low and a late input. Run R51 has
 the table.
 
+``make ring-fault-proof`` decides a chain 7 fault by proof. It cuts chain
+7's flops and every cell in front of them out of the final netlist, with the
+outputs of other flops, macros and clock gates as free inputs, since ``clk``
+is stopped in the procedure. The equivalence checker proves a copy with the
+fault tied against the cut-out, register by register, with ``scan_en`` 0,
+``test_mode`` 1 and both resets 1. Equivalent means that no pattern can
+detect the fault, and otherwise the report gives a counterexample of input
+and state values. Without a list it proves the faults that the test leaves
+out at their tie value (two in either netlist), and it must fail on
+``signoff/ring_fault_detected.txt``.
+
 The compact derivative runs the same own checks on its netlist (``make
 compact-signoff``), with the capture waiver proof but without the
-comparisons against release 3.2. Its chain 7 capture test detects 399 of the
-400 faults that it draws from the derivative's netlist, at 64 and at 128
-patterns: the output of ``_40106_`` stuck at 0, in the node's request
-decode, stays undetected (run R56). The test stays as it is and is listed
-open; whether that fault is redundant in chain 7's capture was not proved.
+comparisons against release 3.2. With the first groups its chain 7 test
+missed fault 379, the output of ``_40106_`` stuck at 0 in the node's request
+decode, at 64 and 128 patterns (run R56). The proof found it detectable: a
+frame for a later node or a response whose write bit and address match the
+held request, with an answer waiting, clears ``result_valid`` and for a read
+replaces the data. No group sent such a frame, since every matching frame had
+the hop and the response bit at zero. With the loaded request sent on and as
+a response, the test detects 400 of 400 on the derivative and on release
+3.4, and all 668 of the derivative's faults (run R58).
 
 Checks seen to fail
 -------------------
@@ -1173,6 +1194,9 @@ chain 7 capture procedure       a ``clk`` pulse with the capture pulse,         
                                 ``scan_en`` left high, ``ring_rst_n`` low       run R51
                                 before the pulse, ``ring_in_data[0]`` changed
                                 25 ns after the last shift edge
+chain 7 fault proof             ``_40106_`` stuck at 0, which the test          run R58
+                                detects; a missing netlist; a cell that the
+                                netlist lacks; a time-out
 grid solver network record      an empty voltage file; a current printed as     run R49
                                 ``1.2x3e-05``
 balanced electromigration       one cell at 10 mW (21 elements over 60%); one   the planted target of the
