@@ -785,8 +785,9 @@ clock-tree:
 # on sign-off's netlist, extraction and layout. The flow's own database is in a newer schema than OpenROAD
 # reads, so the layout is sign-off's database of the same DEF. Regions and row density are those of the
 # region density check, on the routed DEF. The derivative's trace is compared group by group with
-# release 3.4's where that trace stands in $(BUILD)/../clock-trace. runs/images/clock_trace.png is the
-# picture of make compact-clock-trace CLOCK_TRACE_IMAGE=runs/images/clock_trace.png.
+# release 3.4's where that trace stands in $(BUILD)/../clock-trace. runs/images/r59_clock_trace_r56.png
+# is the picture of make compact-clock-trace on run R56's layout, and runs/images/r59_clock_trace.png
+# that of run R59's tree beside it (CLOCK_TRACE_BESIDE set to run R56's trace).
 CLOCK_TRACE_DIR = $(BUILD)/clock-trace
 CLOCK_TRACE_CORNER = slow_1p08V_125C
 CLOCK_TRACE_LAYOUT ?= $(SIGNOFF_OUT)/layout/final.odb

@@ -322,5 +322,10 @@ derivative at placement and global route, R56 (``r56_compact_signoff.rst``)
 is its grid, closure and sign-off in the working checkout, and D14 and D15
 its density and whole-die runs.
 R57 (``r57_release_4_0.rst``) signs off both configurations from clean clones.
-R58 (``r58_chain7_proof.rst``) proves the derivative's chain 7 miss
-detectable, and the bench gains the frame that shows it.
+
+Release 4.1 closes two open items of the derivative. R58
+(``r58_chain7_proof.rst``) proves the derivative's chain 7 miss
+detectable, and the bench gains the frame that shows it. R59
+(``r59_clock_tree.rst``) traces the derivative's clock spread and setup
+loss to the tree builder's timing-driven choices and the global route
+repair, and builds the tree from placement, evened out by skew.
