@@ -328,4 +328,7 @@ Release 4.1 closes two open items of the derivative. R58
 detectable, and the bench gains the frame that shows it. R59
 (``r59_clock_tree.rst``) traces the derivative's clock spread and setup
 loss to the tree builder's timing-driven choices and the global route
-repair, and builds the tree from placement, evened out by skew.
+repair, and builds the tree from placement, evened out by skew. D16
+(``d16_compact_density.rst``) and D17 (``d17_compact_whole_die.rst``) run
+the kit's density and extra rules on the new filled GDS, and R60
+(``r60_release_4_1.rst``) signs off both configurations from clean clones.

@@ -16,18 +16,18 @@ mauke_dct,synth_cells,36553
 mauke_dct,timed_endpoints,58682
 mauke_dct,wire_length_um,2.56708e+06
 mauke_dct_compact,bench_cycles_per_mb,512
-mauke_dct_compact,cell_area_um2,742648
+mauke_dct_compact,cell_area_um2,741190
 mauke_dct_compact,core_area_um2,2.51238e+06
 mauke_dct_compact,die_area_um2,2.52875e+06
 mauke_dct_compact,excepted_endpoints,12528
 mauke_dct_compact,exceptions,30
-mauke_dct_compact,hold_slack_ns,0.102273
+mauke_dct_compact,hold_slack_ns,0.092686
 mauke_dct_compact,macroblocks_per_s,277344
 mauke_dct_compact,max_delays_ns,57.042
 mauke_dct_compact,multicycles,13
 mauke_dct_compact,period_ns,7.042
-mauke_dct_compact,power_mw,52.1206
-mauke_dct_compact,setup_slack_ns,0.661938
+mauke_dct_compact,power_mw,51.3574
+mauke_dct_compact,setup_slack_ns,0.746522
 mauke_dct_compact,synth_cells,36553
 mauke_dct_compact,timed_endpoints,58682
-mauke_dct_compact,wire_length_um,2.41884e+06
+mauke_dct_compact,wire_length_um,2.43202e+06
