@@ -535,30 +535,33 @@ differs for the chip is the outline, the pins' places and the pads.
   x 878.9 to 1,087.7 on Metal2, about 2.35 um apart. ``taps.csv`` of the
   derivative's set gives each pin's box.
 * The pads, 4 x 10 um on TopMetal1, and their currents at the workload from
-  the balanced network (run R56):
+  the balanced network (run R60):
 
 =====  =================  ===========  ================
 net    pad centre (um)    peak (mA)    1.49x peak (mA)
 =====  =================  ===========  ================
-VDD    328.96, 1389.82    8.10         12.07
-VDD    928.96, 1389.82    8.58         12.78
-VDD    1528.96, 1389.82   6.99         10.42
-VDD    328.96, 5.00       12.28        18.29
-VDD    1228.96, 5.00      7.48         11.15
-VSS    298.96, 1389.82    5.72         8.52
-VSS    898.96, 1389.82    16.87        25.14
-VSS    1498.96, 1389.82   6.55         9.76
-VSS    298.96, 5.00       6.99         10.41
-VSS    1198.96, 5.00      7.31         10.90
+VDD    328.96, 1389.82    7.98         11.89
+VDD    928.96, 1389.82    8.42         12.55
+VDD    1528.96, 1389.82   6.87         10.24
+VDD    328.96, 5.00       12.15        18.10
+VDD    1228.96, 5.00      7.37         10.99
+VSS    298.96, 1389.82    5.63         8.39
+VSS    898.96, 1389.82    16.61        24.76
+VSS    1498.96, 1389.82   6.43         9.58
+VSS    298.96, 5.00       6.92         10.31
+VSS    1198.96, 5.00      7.20         10.73
 =====  =================  ===========  ================
 
-The derivative draws 52.12 mW at the workload. At 1.49 times peak its worst
-static drop is 0.68% on VDD and 0.75% on VSS in sign-off's analysis, and its
-worst grid element is at 37.7% of the DC limit (balanced currents, a VDD
+The derivative draws 51.36 mW at the workload. At 1.49 times peak its worst
+static drop is 0.67% on VDD and 0.73% on VSS in sign-off's analysis, and its
+worst grid element is at 37.9% of the DC limit (balanced currents, a VDD
 rail beside the north VDD pad at half the width). Its timing at the ports
 is that of its own constraints and models, whose reference registers the
-written SDC files name; setup keeps +0.662 ns and hold +0.102 ns inside the
-block.
+written SDC files name; setup keeps +0.747 ns and hold +0.093 ns inside the
+block. Release 4.1 built its clock tree again (run R59). The registers'
+clock arrives 1.921 ns after the port at the slow corner, as sign-off
+counts it (1.953 ns in release 4.0), and the port budgets follow it, so a
+chip that timed release 4.0's views must take release 4.1's.
 
 What the views leave out
 ------------------------

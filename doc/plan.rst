@@ -737,6 +737,15 @@ strap at x 296.96 west of it. The north VSS bar over the frame transpose and the
 each transpose and its buffers are derived as in release 3.4. The figures of
 the grid are in section Power grid.
 
+The derivative's clock tree is built from placement alone and then evened
+out by skew, before the macro branch joins it (run R59). Built against the
+data paths, as release 3.4's was, it fed the frame reciprocal gate from a
+size 1 leaf and took that branch 240 um out of the way, and the registers
+spread 0.400 ns at the slow corner. Now they arrive 1.907 to 2.210 ns there
+(0.303 ns), the latest still behind the frame reciprocal gate and its four
+inverter levels. The macro branch leads the registers' mean by 1.0 ns as
+before. The tree takes inverters as well as buffers.
+
 Power
 -----
 
@@ -944,15 +953,16 @@ Metal5 at 35.9%, TopMetal1 at 35.2% (the strap under the south VDD pad at
 therefore needs no change for electromigration.
 
 The compact derivative (section Floorplan) puts the same power into 85% of
-the area. At 1.49 times peak its worst static drop is 0.68% on VDD and 0.75%
-on VSS, its largest pad carries 23.52 mA on sign-off's currents and 25.14 mA
-on balanced ones (the north VSS pad at half the width), and its worst grid
-element is 37.7% of the DC limit, a VDD rail beside the north VDD pad at
-half the width, with Metal5 at 36.0%, TopMetal1 at 30.5% and TopVia1 at 22.5%
-(run R56), so the grid needs no change from release 3.4's recipe. Why the
-denser rows do not raise the worst rail was not traced. Sign-off's own
-currents read 58.6% there,
-under 60%, but come from the same bridged network (run R49).
+the area. With release 4.1's clock tree it draws 51.36 mW. At 1.49 times
+peak its worst static drop is 0.67% on VDD and 0.73% on VSS, its largest pad
+carries 23.13 mA on sign-off's currents and 24.76 mA on balanced ones (the
+north VSS pad at half the width), and its worst grid element is 37.9% of the
+DC limit, a VDD rail beside the north VDD pad at half the width, with Metal5
+at 35.5%, TopMetal1 at 30.2% and TopVia1 at 22.2% (run R60), so the grid
+needs no change from release 3.4's recipe. Release 4.0's tree gave 37.7% and
+25.14 mA (run R56). Why the denser rows do not raise the worst rail was not
+traced. Sign-off's own currents read 58.9% there, under 60%, but come from
+the same bridged network (run R49).
 
 Each SRAM's current is shared over its own supply pins by length, since its
 spread inside the macro is not known. Moving all of it to either 47 um edge

@@ -6,6 +6,42 @@ clean ``make signoff`` run, and each earlier release can be rebuilt from its
 commit (``make release-1.0`` to ``release-3.2``). The run records are in
 ``runs/``, and ``runs/index.rst`` lists every run.
 
+Release 4.1
+-----------
+
+Release 4.1 closes two open items of the compact derivative and keeps
+release 3.4 as it was, with run R52's DEF and figures.
+
+Chain 7's capture test had missed one of its 400 drawn faults on the
+derivative, the output of ``_40106_`` stuck at 0 in the ring node's request
+decode. ``make ring-fault-proof`` (run R58) cuts chain 7 and the cells in
+front of it out of the final netlist and proves each fault register by
+register under the chain 7 procedure. It found the fault detectable: a frame
+for another node that matches the held request, with an answer waiting,
+clears ``result_valid``. No pattern group sent such a frame, so the bench now
+sends the loaded request on to a later node and as a response. The test
+detects 400 of 400 on both netlists and all 668 of the derivative's faults.
+
+The derivative's registers had spread 0.400 ns at the slow corner against
+release 3.4's 0.308 ns. ``make clock-trace`` (run R59) traced 0.058 ns of it
+to one branch, the frame reciprocal gate's, which the tree builder fed from a
+size 1 leaf and took 240 um out of the way while it weighed the data paths.
+``make path-compare`` traced the accumulator's 0.29 ns of setup to the
+repair after global route, which took back the carry chain's upsizing. The
+tree is now built from placement alone and evened out by skew before the
+macro branch joins it. The registers spread 0.303 ns, setup is +0.747 ns and
+hold +0.093 ns, and the accumulator keeps its upsized cells. The two
+settings are the router's own and stand in ``tools/``.
+
+Both configurations were signed off from clean clones of commit a8ae748
+(run R60): release 3.4 with run R52's DEF, GDS and figures, and the
+derivative with setup +0.747 ns (+0.572 ns with the fill), hold +0.093 ns,
+51.36 mW and a worst grid element of 37.9%. Every own check of the
+derivative passes. Release 3.4 keeps its one listed miss, the check on
+sign-off's currents (the ``tool:`` row). The derivative's clock latency at
+the slow corner fell from 1.953 to 1.921 ns, so its views are new, and the
+density and whole-die runs D16 and D17 cover its new GDS.
+
 Release 4.0
 -----------
 
