@@ -99,7 +99,7 @@ capture  +0.949 (typ +3.174, fast     +0.0929 (slow +0.332, typ
 
 The function's figures equal run R41's to the picosecond, since neither
 changed net is timed in function (``scan_en`` is held low). The capture mode's
-worst setup and hold paths are the function's, so it meets the issue's
+worst setup and hold paths are the function's, so it meets the limits'
 +0.352 ns and +0.069 ns with the same margins.
 
 Not checked here

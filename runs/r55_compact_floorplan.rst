@@ -17,7 +17,7 @@ Where release 3.4's arrangement breaks
 * The field buffer pair (two 118.78 um macros and the 72 um channel) reaches
   y 309.56 at x 0 to 416.64, and the keep-out starts at x 359.91, so the pair
   stands under the keep-out's west end 3.96 um below it, against a 20 um
-  halo. The issue's case, a die of 1,817.14 x 1,397.80 um, gives 5.16 um.
+  halo. A die of 1,817.14 x 1,397.80 um, the full area at 1.3:1, gives 5.16 um.
 * The north edge must hold the frame buffers (416.64 um), the frame
   transpose (419.95 um), the 90 ring, test and BIST pins at the old least
   pitch of 2.88 um, the level buffers (702.83 um) and three 20 um halos:

@@ -119,7 +119,7 @@ typical    +1.9767, +1.9621 ns         +0.2048, +0.1825 ns
 fast       +2.4327, +2.4273 ns         +0.1023, +0.0953 ns         +0.0781 hold
 =========  ==========================  ==========================  ===============
 
-Both stay above the issue's +0.352 and +0.069 ns. The workload's power rises
+Both stay above the limits' +0.352 and +0.069 ns. The workload's power rises
 from 52.120 to 53.203 mW (+2.08%), inside the 2.5% that the grid basis
 allows for the fill. The clock skew at the slow corner stays at 0.400 ns.
 
