@@ -743,8 +743,9 @@ data paths, as release 3.4's was, it fed the frame reciprocal gate from a
 size 1 leaf and took that branch 240 um out of the way, and the registers
 spread 0.400 ns at the slow corner. Now they arrive 1.907 to 2.210 ns there
 (0.303 ns), the latest still behind the frame reciprocal gate and its four
-inverter levels. The macro branch leads the registers' mean by 1.0 ns as
-before. The tree takes inverters as well as buffers.
+inverter levels. The macro branch still leads the registers' mean by 1.0 ns
+on the flow's estimate, and by 1.14 ns on sign-off's extraction (least 1.005
+ns, run R60). The tree takes inverters as well as buffers.
 
 Power
 -----
