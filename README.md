@@ -47,8 +47,9 @@ unchanged). Every own check of the derivative passed; release 3.4's passed
 but its listed check on sign-off's currents (tool). BIST passed on both
 final netlists. `make release` and `make compact-release` ended in SIGNOFF
 PASS (32 and 31 passed), and the derivative's views were built, timed and
-read back. CI (`.ci/run`, clean clone, empty HOME) passed at 625fc67 in 14
-minutes; commits after a8ae748 hold records and documents only.
+read back. CI (`.ci/run`, clean clone, empty HOME) passed at 625fc67 and
+8355432 (14 and 10 minutes); commits after a8ae748 hold records and
+documents only.
 
 | target (requirements and limits) | release 3.4 | derivative | runs |
 |---|---|---|---|
