@@ -48,7 +48,7 @@ but its listed check on sign-off's currents (tool). BIST passed on both
 final netlists. `make release` and `make compact-release` ended in SIGNOFF
 PASS (32 and 31 passed), and the derivative's views were built, timed and
 read back. CI (`.ci/run`, clean clone, empty HOME) passed at 625fc67 and
-8355432 (14 and 10 minutes); commits after a8ae748 hold records and
+8355432 (14 and 9 minutes); commits after a8ae748 hold records and
 documents only.
 
 | target (requirements and limits) | release 3.4 | derivative | runs |
