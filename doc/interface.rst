@@ -128,6 +128,10 @@ retry and not started until the access in progress has completed; a completed
 access whose response is never collected is dropped when a different request
 arrives.
 
+An access ends with its response without retry, so an identical request after
+that is a new access. The host sends a request again only after the response
+to its previous copy has come back.
+
 Registers
 ---------
 
@@ -158,6 +162,10 @@ address  name              mode  bits
 0x100    MATRIX            rw    0x100 + 64 c + p: reciprocal r of component c (0 luma,
                                  1 chroma) at raster position p; drained state only
 =======  ================  ====  ============================================================
+
+STOP_PENDING reads 1 from STOP until DRAINED rises or RELEASE cancels the
+stop. PARKED reads 1 while a stop or the drained state holds the input at a
+picture boundary.
 
 Reads of unlisted addresses return 0, and writes to them do nothing. Unlisted
 bits of a listed register read 0 and must be written 0, and writes to
@@ -209,14 +217,16 @@ Where requests meet
 * A matrix write, MATRIX_VALID or BIST_START outside the drained state is
   dropped and sets ERR_MATRIX (matrix write, MATRIX_VALID) or ERR_BIST
   (BIST_START). A MATRIX read outside the drained state returns 0 and sets
-  ERR_MATRIX. While BIST runs, the state is not drained for these purposes.
+  ERR_MATRIX. While BIST runs, DRAINED reads 1, but the state is not drained for
+  these purposes.
 * CLEAR_ERRORS in the same cycle as an event that sets an error leaves that
   error set: the event wins.
 * RELEASE in the drained state with MATRICES_VALID at 0 is dropped and sets
   ERR_MATRIX, since the macroblocks taken then could never be admitted or
   drained.
 * STOP while stopped or already pending does nothing. RELEASE while running
-  with no stop pending does nothing. RELEASE with a stop pending cancels it.
+  with no stop pending does nothing. RELEASE with a stop pending cancels it,
+  also after the input has parked.
   STOP and RELEASE in one write: RELEASE wins (bit 1 is applied after bit 0).
 * A STOP in the middle of a picture takes effect at the input's next picture
   boundary; the picture in progress is coded to its end.

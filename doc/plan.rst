@@ -77,7 +77,7 @@ slots used in turn. Words 128 to 255 of the transpose are never used.
 The accuracy requirement is a peak error of one unit of F against a
 double-precision DCT rounded to the nearest integer, and an overall mean
 squared error below 0.07, over random and extreme blocks. Every ``ROW_BITS``
-from 13 to 16 meets it. The IEEE 1180 figures below are given for comparison
+from 13 to 16 meets it. The block is built with ``ROW_BITS`` 13. The IEEE 1180 figures below are given for comparison
 only, since they bind a decoder's inverse DCT and not an encoder's forward
 one; the DC constant's rounding puts the DC term over their per-position
 limits at every ``ROW_BITS``. The tables come from the reference model's
@@ -266,14 +266,17 @@ Level buffers and macroblock buffers are used in turn, 0 then 1. At admission
 of a macroblock that carries the picture-start flag, the next-picture settings
 are copied to the bank not in use and the bank index toggles; every macroblock
 carries its bank index to the quantizer, counter and decision. With no stall
-at the packer the admission adds no bubble, so macroblocks of one picture are
-admitted every 512 cycles.
+at the packer the admission adds no bubble, so macroblocks are admitted every
+512 cycles, across picture boundaries too.
 
 The host stops the core with the STOP command. The stop takes effect at the
 input's next picture boundary: with a stop pending, the input stage takes no
 first beat that carries the picture-start flag, and after it has taken a
 macroblock that carries the picture-end flag it takes no further first beat.
-It is then parked. The macroblocks already taken are admitted and coded as
+It is then parked. With no picture open at the input (after a picture-end
+macroblock, or with none taken since a core reset), the input parks at once.
+A picture whose last macroblock lacks ``pp_pic_last`` stays open, and a pending
+stop then waits for the next picture-start first beat. The macroblocks already taken are admitted and coded as
 usual. When the input is parked, both macroblock buffers are empty, and the
 paths, the decision and the read-out are idle, the core enters the drained
 state: the picture's totals are final and DRAINED reads 1. RELEASE leaves the
@@ -297,8 +300,7 @@ Beat 0 of a macroblock carries ``pp_mb_first`` together with the quantiser
 scale code and the slice-start, picture-start and picture-end flags. A beat
 without ``pp_mb_first`` where beat 0 is expected is taken and discarded, and a
 beat with ``pp_mb_first`` in the middle of a macroblock abandons the partial
-macroblock, is not taken in that cycle, and starts a new macroblock in the
-next. Both set the sticky ALIGN error (not during the discard after a reset).
+macroblock and is beat 0 of a new one. Both set the sticky ALIGN error (not during the discard after a reset).
 
 Resets and clock crossings
 --------------------------

@@ -683,15 +683,14 @@ Interpretations
 Where the documents leave room, we took the reading below.
 
 * The handshake at the port decides whether a beat is taken. A first beat in
-  the middle of a macroblock is sent once, and the bench expects it to start
-  the next macroblock, whatever the input stage does inside.
+  the middle of a macroblock is sent once and handled as the plan's section
+  on input framing says.
 * A reset lasts exactly 200 ns, the stated minimum, which spans 28 or 29
   rising edges of ``clk``.
 * STATUS is compared whole after a reset (0x0201, with DRAINED and PARKED
   set), since the register table gives every bit's reset value.
-* An access ends with its answer without retry, so an identical request after
-  it starts a new access and is first answered with retry. STATUS polling
-  relies on this.
+* STATUS polling relies on the rule for identical requests after a response
+  in the interface note (section Register ring).
 * A frame in the first ``ring_clk`` cycle after a ring reset is one whose
   request is sampled by the first rising edge after ``ring_rst_n`` rises. The
   node is still held by its release synchronizer then and drops it, as the
