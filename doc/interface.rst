@@ -226,8 +226,10 @@ Where requests meet
   drained.
 * STOP while stopped or already pending does nothing. RELEASE while running
   with no stop pending does nothing. RELEASE with a stop pending cancels it,
-  also after the input has parked.
-  STOP and RELEASE in one write: RELEASE wins (bit 1 is applied after bit 0).
+  also after the input has parked. The bits of one CONTROL write are judged
+  against the state before the write. RELEASE wins over STOP, and BIST_START
+  wins over MATRIX_VALID and over RELEASE, which is then dropped and sets
+  ERR_MATRIX.
 * A STOP in the middle of a picture takes effect at the input's next picture
   boundary; the picture in progress is coded to its end.
 * NEXT_SETTINGS written in any state applies from the next macroblock with the

@@ -331,9 +331,11 @@ a retry in the second case.
   RELEASE. The ring node keeps its state.
 * A ring reset alone clears the ring node and the BIST status outputs. The
   core keeps coding; a transfer in flight is performed once or not at all.
-* The BIST status pins follow ``bist_done`` through a synchronizer; the
-  failure flag is copied only while the synchronized done flag is high, since
-  the core holds it steady then.
+* The BIST status pins follow ``bist_done`` through a synchronizer. The
+  failure flag is copied once, as the synchronized done flag rises, and held
+  until that flag falls, so both pins fall on the same ``ring_clk`` edge. The
+  core sets its failure flag with its done flag and holds both until the next
+  BIST_START or a core reset.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``pp_ready`` and ``lvl_valid`` are low during a core reset, and the ring node
@@ -471,12 +473,6 @@ gating check of the timing covers them.
      - 71: ``a_q``, ``b_q`` and the compare registers
      - ``a_capture``, ``b_capture`` and the same BIST terms
      - As above. Port A is read only by BIST, so one gate serves both ports.
-   * - ``u_input.u_cg_entry0``, ``u_input.u_cg_entry1``
-     - mb_input
-     - 41 each: one skid entry
-     - ``pp_ready`` with the write pointer at that entry
-     - The entry at the write pointer loads whenever ``pp_ready`` is high,
-       beat or not, and the other entry never loads.
    * - ``u_input.u_cg_write``
      - mb_input
      - 60: ``mbw_buf``, ``mbw_addr``, ``mbw_data``, ``mb_ctx0``, ``mb_ctx1``

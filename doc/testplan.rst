@@ -491,11 +491,11 @@ the bench then checks that this edge took it.
        beat out of picture 2's macroblock 3 to that of macroblock 11. Then,
        on the drained block with no traffic, ``test_mode`` high, ``scan_en``
        high, and both low, for 64 cycles each.
-     - The list of 30 gates, each gate's share of ``clk`` edges against its
+     - The list of 48 gates, each gate's share of ``clk`` edges against its
        bound, and every gate that traffic passes open at least once. Every
-       gate open at every edge with ``scan_en`` high, and with ``scan_en`` low
-       (``test_mode`` high or low) only the skid entry gate at the input's
-       write pointer. Every beat, and the totals of picture 3.
+       gate open at every edge with ``scan_en`` high, and none with
+       ``scan_en`` low (``test_mode`` high or low). Every beat, and the totals
+       of picture 3.
      - plan section Clock gating
 
 The runs take 19,000 to 87,000 cycles each. In the mutant check's Verilator
@@ -589,7 +589,7 @@ enable is high. Over the four macroblocks from the third admission to the
 seventh, all at full rate, the bench prints each gate's open share. It fails
 if a gate other than the paths' datapath gates never closes there, if a gate
 never opens in the whole run, if any output differs, or if the gates it finds
-are not exactly the 30 that it lists. With seed 1 the shares are these (both
+are not exactly the 48 that it lists. With seed 1 the shares are these (both
 paths alike):
 
 ==================================  ==========
@@ -604,8 +604,6 @@ gate                                open
 ``u_*.u_tr.u_cg``                   0.0%
 ``u_*.u_rc.u_cg``                   25.0%
 ``u_*.u_lv0.u_cg``, ``u_lv1.u_cg``  12.5%
-``u_input.u_cg_entry0``             12.7%
-``u_input.u_cg_entry1``             12.5%
 ``u_input.u_cg_write``              25.0%
 ``u_decision.u_cg``                 2.5%
 ``u_readout.u_cg_queue``            0.2%
@@ -621,7 +619,7 @@ its ``GCLK``. It is bound to the cell rather than reached by a path through
 the block, because the mutant check builds a flattened copy of the block in
 which each cell keeps its instance path as one escaped name. The watch takes
 the gate's name from ``%m`` in either form, and the run fails unless the
-gates found are exactly the 30 that the bench lists.
+gates found are exactly the 48 that the bench lists.
 
 The run codes pictures 2 and 3 at full rate and counts each gate's edges
 against the ``clk`` edges from the first beat out of picture 2's macroblock 3
@@ -651,8 +649,6 @@ gate                                    unit bench  gates run  bound
 ``u_*.u_rc.u_cg``                       25.0%       25.0%      40.0%
 ``u_frame.u_lv0.u_cg``, ``u_lv1.u_cg``  12.5%       6.2%       27.5%
 ``u_field.u_lv0.u_cg``, ``u_lv1.u_cg``  12.5%       18.8%      27.5%
-``u_input.u_cg_entry0``                 12.7%       12.5%      27.7%
-``u_input.u_cg_entry1``                 12.5%       12.5%      27.5%
 ``u_input.u_cg_write``                  25.0%       25.0%      40.0%
 ``u_decision.u_cg``                     2.5%        2.5%       17.5%
 ``u_readout.u_cg_queue``                0.2%        0.2%       15.2%
@@ -670,10 +666,8 @@ edges are counted in each of three phases:
   alone),
 * ``scan_en`` high and ``test_mode`` low, where every gate must pass every
   edge,
-* both low, where no gate may pass an edge but the skid entry gate at the
-  input's write pointer, which passes every edge while ``pp_ready`` is high.
-  The bench takes the pointer from the parity of the beats taken. The first
-  phase has the same rule.
+* both low, where no gate may pass an edge. The first phase has the same
+  rule.
 
 A STATUS read after the phases must show DRAINED and no error.
 
@@ -1084,7 +1078,7 @@ outline and spare flops         utilization); a placed copy with one            
 power breakdown                 a sign-off folder without its activity or       ``make power-breakdown``
                                 power table stops the script                    (exit 1)
 scan shift simulation           scan enable of ``u_ctrl.admit_buf`` tied low    fault ``scan_enable_tied``
-four-state reset simulation     reset of ``u_input.count`` tied inactive        fault ``reset_dropped``
+four-state reset simulation     reset of ``u_input.pp_ready`` tied inactive     fault ``reset_dropped``
 electromigration script         south VSS Metal5 strap at a quarter width       fault ``strap_narrowed``
                                                                                 (release runs)
 reciprocal capture proof        ``a_ren`` stuck at 0 instead of 1; the gate     every ``make formal``

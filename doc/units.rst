@@ -161,14 +161,16 @@ Shared units
 ------------
 
 ``mb_input``
-  ``pp_*`` ports, ``test_en``. ``stop_pending`` in. Two-entry skid buffer on
-  the input, so ``pp_ready`` is a register. Writes every taken beat into buffer
+  ``pp_*`` ports, ``test_en``. ``hold`` and ``hold_ahead`` in. Frames each beat
+  in the cycle in which it moves. ``pp_ready`` is a register, which at a
+  macroblock boundary with the input held or the next buffer full rises only
+  for a waiting beat that may be taken or discarded. Writes every taken beat into buffer
   ``wr_buf`` of both paths (``mbw_*``, registered). Outputs ``mb_full[1:0]``,
   ``mb_ctx0``, ``mb_ctx1`` (qscale code and flags of each full buffer;
   ``set_index`` and ``lv_index`` are filled in at admission), ``parked``,
   ``align_error`` (pulse). Input ``release_buf``/``release_index`` from the
-  frame path's reader clears ``mb_full``. Each skid entry and the buffer
-  write registers are gated.
+  frame path's reader clears ``mb_full``. The buffer write registers are
+  gated.
 
 ``core_ctrl``
   The core side of the ring handshake and every core-owned register: the

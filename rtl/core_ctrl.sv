@@ -20,6 +20,7 @@ module core_ctrl
   input  logic        parked,
   input  logic        align_error,
   output logic        input_hold,
+  output logic        input_hold_ahead,
 
   input  logic        frame_reader_idle,
   input  logic        field_reader_idle,
@@ -87,7 +88,9 @@ module core_ctrl
   logic       control_write;
   logic       stop_cmd;
   logic       release_cmd;
+  logic       release_taken;
   logic       bist_cmd;
+  logic       bist_taken;
   logic       valid_cmd;
   logic       clear_cmd;
   logic       arm_cmd;
@@ -158,7 +161,12 @@ module core_ctrl
   assign access_ok = drained & ~bist_active;
   // A release with no valid matrices would fill both buffers with macroblocks that can never be
   // admitted or drained, so it is refused like a matrix access.
-  assign release_refused = release_cmd & drained & ~matrices_valid;
+  // Every bit of one CONTROL write is judged on the state before the write, so
+  // a RELEASE beside an accepted BIST_START, which clears the matrices-valid
+  // bit, is refused too.
+  assign bist_taken = bist_cmd & access_ok;
+  assign release_refused = release_cmd & drained & (~matrices_valid | bist_taken);
+  assign release_taken = release_cmd & ~release_refused;
   assign matrix_refused = ((matrix_write | matrix_read | valid_cmd) & ~access_ok) | release_refused;
   assign bist_refused = bist_cmd & ~access_ok;
   assign bist_done_flag = bist_done & ~bist_active;
@@ -286,7 +294,7 @@ module core_ctrl
     end else begin
       pic_close <= 1'b0;
       if (drained) begin
-        if (release_cmd && matrices_valid) begin
+        if (release_taken) begin
           drained <= 1'b0;
         end
       end else if (stop_pending) begin
@@ -306,6 +314,7 @@ module core_ctrl
   // The input also stays parked while BIST runs, since BIST owns the
   // macroblock buffers then.
   assign input_hold = drained | stop_pending | bist_active;
+  assign input_hold_ahead = input_hold | stop_cmd;
 
   // ERRORS AND MATRICES VALID
   always_ff @(posedge clk or negedge rst_n) begin
@@ -318,7 +327,7 @@ module core_ctrl
       err_matrix <= (err_matrix & ~clear_cmd) | matrix_refused;
       err_bist <= (err_bist & ~clear_cmd) | bist_refused;
       err_align <= (err_align & ~clear_cmd) | align_error;
-      if (bist_cmd && access_ok) begin
+      if (bist_taken) begin
         matrices_valid <= 1'b0;
       end else if (valid_cmd && access_ok) begin
         matrices_valid <= 1'b1;
@@ -345,8 +354,8 @@ module core_ctrl
       core_bist_done <= 1'b0;
       core_bist_fail <= 1'b0;
     end else begin
-      bist_start <= bist_cmd & access_ok;
-      if (bist_cmd && access_ok) begin
+      bist_start <= bist_taken;
+      if (bist_taken) begin
         bist_active <= 1'b1;
         bist_seen_running <= 1'b0;
       end else if (bist_running) begin

@@ -67,6 +67,7 @@ module mauke_dct
 
   // INPUT STAGE
   logic        input_hold;
+  logic        input_hold_ahead;
   logic        mbw_en;
   logic        mbw_buf;
   logic [6:0]  mbw_addr;
@@ -93,7 +94,8 @@ module mauke_dct
     .pp_slice_first(pp_slice_first),
     .pp_pic_first(pp_pic_first),
     .pp_pic_last(pp_pic_last),
-    .stop_pending(input_hold),
+    .hold(input_hold),
+    .hold_ahead(input_hold_ahead),
     .release_buf(frame_release_buf),
     .release_index(frame_release_index),
     .mbw_en(mbw_en),
@@ -164,6 +166,7 @@ module mauke_dct
     .parked(parked),
     .align_error(align_error),
     .input_hold(input_hold),
+    .input_hold_ahead(input_hold_ahead),
     .frame_reader_idle(frame_reader_idle),
     .field_reader_idle(field_reader_idle),
     .start(start),

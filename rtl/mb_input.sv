@@ -15,7 +15,8 @@ module mb_input
   input  logic        pp_pic_first,
   input  logic        pp_pic_last,
 
-  input  logic        stop_pending,
+  input  logic        hold,
+  input  logic        hold_ahead,       // high in each cycle before one with hold high
   input  logic        release_buf,
   input  logic        release_index,
 
@@ -31,105 +32,88 @@ module mb_input
   output logic        align_error
 );
 
-  typedef struct packed {
-    logic        pic_last;
-    logic        pic_first;
-    logic        slice_first;
-    logic        mb_first;
-    logic [4:0]  qscale;
-    logic [31:0] data;
-  } beat_t;
-
-  // SKID BUFFER
-  beat_t [1:0] entry;            // packed, so that no memory is inferred
-  logic [1:0] count;
-  logic [1:0] count_next;
-  logic       write_ptr;
-  logic       read_ptr;
-  logic       push;
-  logic       pop;
-  beat_t      head;
-  logic       head_valid;
-  beat_t      offered;
-  logic       entry0_gclk;
-  logic       entry1_gclk;
-
-  assign push = pp_valid & pp_ready;
-  assign head = entry[read_ptr];
-  assign head_valid = (count != 2'd0);
-  assign count_next = count + {1'b0, push} - {1'b0, pop};
-  assign offered = {pp_pic_last, pp_pic_first, pp_slice_first, pp_mb_first, pp_qscale, pp_data};
-
-  // The free entry loads whenever pp_ready is high, beat or not, so pp_valid
-  // reaches only the pointers and the count. Each entry has a clock gate of
-  // its own, open while it is the free one and pp_ready is high.
-  clock_gate u_cg_entry0 (
-    .clk(clk),
-    .enable(pp_ready & ~write_ptr),
-    .test_en(test_en),
-    .gclk(entry0_gclk)
-  );
-
-  clock_gate u_cg_entry1 (
-    .clk(clk),
-    .enable(pp_ready & write_ptr),
-    .test_en(test_en),
-    .gclk(entry1_gclk)
-  );
-
-  always_ff @(posedge entry0_gclk) begin
-    if (pp_ready && !write_ptr) begin
-      entry[0] <= offered;
-    end
-  end
-
-  always_ff @(posedge entry1_gclk) begin
-    if (pp_ready && write_ptr) begin
-      entry[1] <= offered;
-    end
-  end
-
-  // pp_ready is a register, so it falls only once the second entry may fill.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      count <= 2'd0;
-      write_ptr <= 1'b0;
-      read_ptr <= 1'b0;
-      pp_ready <= 1'b0;
-    end else begin
-      count <= count_next;
-      write_ptr <= write_ptr ^ push;
-      read_ptr <= read_ptr ^ pop;
-      pp_ready <= (count_next != 2'd2);
-    end
-  end
-
   // FRAMING
+  // Each beat is framed in the cycle in which it moves, so every beat that
+  // moves is taken or discarded at once.
   logic       resync;               // discarding until a picture start after reset
   logic [6:0] beat_count;
   logic       write_buf;
   logic       last_pic_last;        // the last macroblock completed ended a picture
+  logic       move;
   logic       at_boundary;
-  logic       first_wanted;
-  logic       first_held;
-  logic       discard;
-  logic       abandon;
+  logic       first_beat;
   logic       take_first;
   logic       take_next;
   logic       take;
+  logic       discard;
+  logic       abandon;
   logic       complete;
 
+  assign move = pp_valid & pp_ready;
   assign at_boundary = (beat_count == 7'd0);
-  assign first_wanted = head.mb_first & (~resync | head.pic_first);
-  assign first_held = stop_pending & (head.pic_first | last_pic_last);
+  assign first_beat = pp_mb_first & (~at_boundary | ~resync | pp_pic_first);
 
-  assign discard = head_valid & at_boundary & ~first_wanted;
-  assign take_first = head_valid & at_boundary & first_wanted & ~first_held & ~mb_full[write_buf];
-  assign take_next = head_valid & ~at_boundary & ~head.mb_first;
-  assign abandon = head_valid & ~at_boundary & head.mb_first;
+  assign take_first = move & first_beat;
+  assign take_next = move & ~at_boundary & ~pp_mb_first;
   assign take = take_first | take_next;
+  assign discard = move & at_boundary & ~first_beat;
+  assign abandon = move & ~at_boundary & pp_mb_first;
   assign complete = take_next & (beat_count == 7'd127);
-  assign pop = discard | take;
+
+  // NEXT STATE
+  logic [6:0] beat_count_next;
+  logic       write_buf_next;
+  logic       last_pic_last_next;
+  logic [1:0] mb_full_next;
+
+  always_comb begin
+    beat_count_next = beat_count;
+    if (take_first) begin
+      beat_count_next = 7'd1;
+    end else if (take_next) begin
+      beat_count_next = beat_count + 7'd1;
+    end
+
+    write_buf_next = write_buf ^ complete;
+
+    last_pic_last_next = last_pic_last;
+    if (take_first) begin
+      last_pic_last_next = 1'b0;
+    end else if (complete) begin
+      last_pic_last_next = write_buf ? mb_ctx1.pic_last : mb_ctx0.pic_last;
+    end
+
+    for (int i = 0; i < 2; i++) begin
+      mb_full_next[i] = mb_full[i];
+      if (complete && (write_buf == 1'(i))) begin
+        mb_full_next[i] = 1'b1;
+      end else if (release_buf && (release_index == 1'(i))) begin
+        mb_full_next[i] = 1'b0;
+      end
+    end
+  end
+
+  // READY
+  // pp_ready is a register, so at a macroblock boundary with the input held or
+  // the next buffer full it is raised only for a beat already waiting on the
+  // port that may be taken or discarded. The preprocessor holds that beat.
+  logic boundary_next;
+  logic full_next;
+  logic waiting;
+  logic waiting_passes;
+
+  assign boundary_next = (beat_count_next == 7'd0);
+  assign full_next = mb_full_next[write_buf_next];
+  assign waiting = pp_valid & ~pp_ready;
+  assign waiting_passes = ~pp_mb_first | (resync & ~pp_pic_first) | ~(pp_pic_first | last_pic_last);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pp_ready <= 1'b0;
+    end else begin
+      pp_ready <= ~boundary_next | (~full_next & (~hold_ahead | (waiting & waiting_passes)));
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -143,30 +127,13 @@ module mb_input
     end else begin
       if (take_first) begin
         resync <= 1'b0;
-        last_pic_last <= 1'b0;
       end
-
-      if (abandon) begin
-        beat_count <= 7'd0;
-      end else if (take) begin
-        beat_count <= beat_count + 7'd1;
-      end
-
-      if (complete) begin
-        write_buf <= ~write_buf;
-        last_pic_last <= (write_buf ? mb_ctx1.pic_last : mb_ctx0.pic_last);
-      end
-
-      for (int i = 0; i < 2; i++) begin
-        if (complete && (write_buf == 1'(i))) begin
-          mb_full[i] <= 1'b1;
-        end else if (release_buf && (release_index == 1'(i))) begin
-          mb_full[i] <= 1'b0;
-        end
-      end
-
+      beat_count <= beat_count_next;
+      write_buf <= write_buf_next;
+      last_pic_last <= last_pic_last_next;
+      mb_full <= mb_full_next;
       align_error <= abandon | (discard & ~resync);
-      parked <= stop_pending & at_boundary & (resync | last_pic_last | (head_valid & head.mb_first & head.pic_first));
+      parked <= hold & at_boundary & (resync | last_pic_last | (pp_valid & pp_mb_first & pp_pic_first));
     end
   end
 
@@ -183,12 +150,12 @@ module mb_input
   // BUFFER CONTEXT
   always_ff @(posedge write_gclk) begin
     if (take_first && !write_buf) begin
-      mb_ctx0 <= '{qscale_code: head.qscale, set_index: 1'b0, slice_first: head.slice_first,
-                   pic_first: head.pic_first, pic_last: head.pic_last, lv_index: 1'b0};
+      mb_ctx0 <= '{qscale_code: pp_qscale, set_index: 1'b0, slice_first: pp_slice_first,
+                   pic_first: pp_pic_first, pic_last: pp_pic_last, lv_index: 1'b0};
     end
     if (take_first && write_buf) begin
-      mb_ctx1 <= '{qscale_code: head.qscale, set_index: 1'b0, slice_first: head.slice_first,
-                   pic_first: head.pic_first, pic_last: head.pic_last, lv_index: 1'b0};
+      mb_ctx1 <= '{qscale_code: pp_qscale, set_index: 1'b0, slice_first: pp_slice_first,
+                   pic_first: pp_pic_first, pic_last: pp_pic_last, lv_index: 1'b0};
     end
   end
 
@@ -204,8 +171,8 @@ module mb_input
   always_ff @(posedge write_gclk) begin
     if (take) begin
       mbw_buf <= write_buf;
-      mbw_addr <= beat_count;
-      mbw_data <= head.data;
+      mbw_addr <= take_first ? 7'd0 : beat_count;
+      mbw_data <= pp_data;
     end
   end
 

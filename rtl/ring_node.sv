@@ -132,15 +132,20 @@ module ring_node (
     .q(done_sync)
   );
 
-  // The core holds its fail flag steady while done is high, so it is copied
-  // only then.
+  // The fail flag is copied once, as the synchronized done flag rises, and held
+  // until it falls. A core reset clears the core's flags at once, while done
+  // reaches this node two edges later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_done <= 1'b0;
       bist_fail <= 1'b0;
     end else begin
       bist_done <= done_sync;
-      bist_fail <= done_sync & core_bist_fail;
+      if (!done_sync) begin
+        bist_fail <= 1'b0;
+      end else if (!bist_done) begin
+        bist_fail <= core_bist_fail;
+      end
     end
   end
 

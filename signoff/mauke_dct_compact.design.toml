@@ -113,7 +113,7 @@ reason = "held by the core while hs_ack is high, and read by the ring node only 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ctrl.core_bist_fail"]
-reason = "changes only when BIST done rises and is held while it is high; the ring node copies it only while the synchronized done is high"
+reason = "set with BIST done and held with it until BIST_START or a core reset; the ring node copies it once, as the synchronized done rises two ring cycles after done, and holds the copy until the synchronized done falls"
 
 
 # FAULTS

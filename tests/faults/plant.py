@@ -28,12 +28,11 @@ def scan_enable(path):
 
 
 def reset_pin(path):
-    # The input buffer's fill count loses its reset, so pp_ready has no defined value after reset.
+    # The input's ready register loses its reset, so pp_ready has no defined value after reset.
     text = open(path).read()
-    for bit in (0, 1):
-        text = tie_pin(text, rf"\u_input.count[{bit}]$_DFF_PP0_", "RESET_B", "1'b1")
+    text = tie_pin(text, r"\u_input.pp_ready$_DFF_PP0_", "RESET_B", "1'b1")
     open(path, "w").write(text)
-    print("plant: reset of u_input.count tied inactive")
+    print("plant: reset of u_input.pp_ready tied inactive")
 
 
 # LAYOUT FAULT

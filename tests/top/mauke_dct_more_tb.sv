@@ -1500,11 +1500,10 @@ module mauke_dct_more_tb;
                                                "u_col.u_cg_sum", "u_col.u_cg_hold"};
   localparam real   PATH_BOUND [PATH_GATES] = '{100.0, 77.7, 40.0, 5.0, 65.0, 27.5, 27.5, 5.0, 40.0, 27.5, 27.5,
                                                65.0, 65.0, 65.0, 65.0, 27.5, 65.0, 65.0, 65.0, 65.0, 27.5};
-  localparam int    SHARED_GATES = 8;
-  localparam string SHARED_GATE [SHARED_GATES] = '{"u_input.u_cg_entry0", "u_input.u_cg_entry1",
-                                                   "u_input.u_cg_write", "u_decision.u_cg", "u_readout.u_cg_queue",
+  localparam int    SHARED_GATES = 6;
+  localparam string SHARED_GATE [SHARED_GATES] = '{"u_input.u_cg_write", "u_decision.u_cg", "u_readout.u_cg_queue",
                                                    "u_readout.u_cg", "u_ctrl.u_cg", "u_cg_mbist"};
-  localparam real   SHARED_BOUND [SHARED_GATES] = '{27.7, 27.5, 40.0, 17.5, 15.2, 66.2, 15.4, 5.0};
+  localparam real   SHARED_BOUND [SHARED_GATES] = '{40.0, 17.5, 15.2, 66.2, 15.4, 5.0};
   localparam real   CLOSED_BOUND = 5.0;
   localparam int    GATE_COUNT = 2 * PATH_GATES + SHARED_GATES;
   localparam int    WINDOW_FIRST = 3;    // output positions that open and close the workload window
@@ -1591,11 +1590,9 @@ module mauke_dct_more_tb;
     step_end(mark, $sformatf("full rate: every gate within its bound over %0d cycles", window_edges));
   endtask
 
-  // With open set every gate passes every edge. With it clear only the skid entry at the input's
-  // write pointer does, since it loads whenever pp_ready is high; beats taken toggle the pointer.
+  // With open set every gate passes every edge, and with it clear none does.
   task automatic gate_phase(input bit test, input bit scan, input bit open, input string what);
     int     mark;
-    string  free_entry;
     longint want;
     mark = errors;
     @(negedge clk);
@@ -1606,15 +1603,14 @@ module mauke_dct_more_tb;
     repeat (PHASE_EDGES) @(posedge clk);
     stop_count();
     if (window_edges != PHASE_EDGES) fail($sformatf("%s: %0d clk edges counted", what, window_edges));
-    free_entry = pp_ready === 1'b1 ? $sformatf("u_input.u_cg_entry%0d", beats_taken % 2) : "";
     foreach (gate_watch_pkg::edges[name]) begin
-      want = open || name == free_entry ? window_edges : 0;
+      want = open ? window_edges : 0;
       if (gate_watch_pkg::edges[name] != want)
         fail($sformatf("%s: gate %s passed %0d of %0d clk edges", what, name, gate_watch_pkg::edges[name],
                        window_edges));
     end
     if (open) step_end(mark, $sformatf("%s: every gate passes every clk edge", what));
-    else step_end(mark, $sformatf("%s: only the free skid entry's gate open", what));
+    else step_end(mark, $sformatf("%s: every gate closed", what));
   endtask
 
   task automatic test_gates();

@@ -72,9 +72,9 @@ module clock_gates_tb;
     "u_row.u_cg_buffer", "u_row.u_cg_pair", "u_row.u_cg_operand", "u_row.u_cg_sum", "u_row.u_cg_hold",
     "u_col.u_cg_buffer", "u_col.u_cg_pair", "u_col.u_cg_operand", "u_col.u_cg_sum", "u_col.u_cg_hold"
   };
-  localparam int SHARED_GATES = 8;
+  localparam int SHARED_GATES = 6;
   localparam string SHARED_GATE [SHARED_GATES] = '{
-    "u_input.u_cg_entry0", "u_input.u_cg_entry1", "u_input.u_cg_write", "u_decision.u_cg",
+    "u_input.u_cg_write", "u_decision.u_cg",
     "u_readout.u_cg_queue", "u_readout.u_cg", "u_ctrl.u_cg", "u_cg_mbist"
   };
 
