@@ -10,33 +10,30 @@ JOBS ?= 8
 all: synth place
 
 # LAYOUT
-# Release 3.3 is release 3.2's routed database, rebuilt from its commit (make release-3.2), with the clock
-# gates' test enable moved from scan_en or test_mode to scan_en in metal (make test-enable, in
-# tools/eco.mk). The signed-off layout, its netlist and its GDS are that ECO's results. The flow of this
-# checkout runs on the new RTL's synthesis and serves the placed checks of CI. Releases 1.0 to 3.2 are
-# rebuilt from their commits below.
-FINAL_RESULTS = $(TEST_ENABLE_RESULTS)
+# Release 3.5 is a new layout from the RTL in the outline frozen at RTL freeze, by this checkout's flow:
+# the flow's routed database takes the rows' decaps and fillers (make rows), and the fill follows.
+# Releases 1.0 to 3.2 are rebuilt from their commits below. The metal ECO of releases 3.3 and 3.4 (make
+# test-enable, in tools/eco.mk) and its checks against release 3.2 (equiv-release-3.2, mask-xor,
+# test-enable-record) start from release 3.2's routed database and no longer take part in the build.
+FINAL_RESULTS = $(ROWS_RESULTS)
 R32_DIR = $(abspath $(BUILD))/release-3.2
 R32_BASE = $(R32_DIR)/build/flow/results/ihp-sg13g2/mauke_dct/base
 R32_RESULTS = $(R32_DIR)/build/rows/flow/results/ihp-sg13g2/mauke_dct/rows
-EM_MODEL_START = $(TEST_ENABLE_RESULTS)/6_final.odb
+EM_MODEL_START = $(ROWS_RESULTS)/6_final.odb
 FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
 FILL_DIR = $(abspath $(BUILD))/fill
 FILLED_GDS = $(FILL_DIR)/mauke_dct.gds
 
 # COMPACT DERIVATIVE
-# Release 4.0 lays the same synthesized netlist out in an outline 15% smaller, with this checkout's flow,
+# The derivative lays the same synthesized netlist out in an outline 15% smaller, with the same flow,
 # under build/compact. Every target below serves it as compact-TARGET, which runs make again with
-# OUTLINE=compact: the flow's routed database takes the rows' decaps and fillers (make rows), the fill
-# follows, and sign-off reads signoff/mauke_dct_compact.toml.
+# OUTLINE=compact, and sign-off reads signoff/mauke_dct_compact.toml.
 OUTLINE ?= frozen
 COMPACT_ARRANGEMENT = --arrangement stack --reciprocal east
 ifeq ($(OUTLINE),compact)
 SIGNOFF_CONFIG := signoff/mauke_dct_compact.toml
 SIGNOFF_OUT = $(BUILD)/signoff/mauke_dct_compact
 FLOORPLAN_ARGS = --outline compact $(COMPACT_ARRANGEMENT)
-FINAL_RESULTS = $(ROWS_RESULTS)
-EM_MODEL_START = $(ROWS_RESULTS)/6_final.odb
 endif
 
 # TOOL RULES
@@ -228,22 +225,15 @@ FILL_SOURCE_DEF ?= $(FINAL_RESULTS)/6_final.def
 FILL_SOURCE_GDS ?= $(FINAL_RESULTS)/6_final.gds
 fill_step = $(FILL_PYTHON) flow/fill.py $(1) --gds $(FILL_SOURCE_GDS) --objects $(FILL_DIR)/objects.txt
 
-# The test enable ECO starts from release 3.2's routed database, held by its DEF's SHA-256, and its own
-# DEF is held to the first run's (R46). Sign-off's equivalence check takes this checkout's synthesis of
-# the new RTL.
+# The test enable ECO of release 3.4 starts from release 3.2's routed database, held by its DEF's SHA-256,
+# and its own DEF is held to the first run's (R46):
+#   make release-3.2 synth && make test-enable
 TEST_ENABLE_DEF_SHA256 = ec212e452891d762934ec306b70f73bd3412762abe95e8ab56c74f287012c6ce
 .PHONY: layout fill equiv-final
-ifeq ($(OUTLINE),compact)
 layout:
 	$(MAKE) finish
 	$(MAKE) rows
 	$(MAKE) fill
-else
-layout: release-3.2 synth
-	$(MAKE) test-enable
-	echo "$(TEST_ENABLE_DEF_SHA256)  $(TEST_ENABLE_RESULTS)/6_final.def" | sha256sum --check
-	$(MAKE) fill
-endif
 
 fill: $(FILLED_GDS)
 
@@ -666,11 +656,7 @@ grid-images:
 SIGNOFF_FLAGS ?=
 
 OWN_CHECKS = scan-shift capture-test ring-capture-test capture-waiver-proof reset-x check-em em-model check-em-balanced \
-             equiv-final equiv-release-3.2 mask-xor power-breakdown exception-record grid-paths
-ifeq ($(OUTLINE),compact)
-OWN_CHECKS = scan-shift capture-test ring-capture-test capture-waiver-proof reset-x check-em em-model check-em-balanced \
              equiv-final power-breakdown exception-record grid-paths
-endif
 
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)

@@ -2,28 +2,19 @@ include = "signoff/mauke_dct.limits.toml"
 design = "design.json"
 
 [vars]
-layout = "build/test-enable/flow/results/ihp-sg13g2/mauke_dct/test_enable/6_final.def"
+layout = "build/rows/flow/results/ihp-sg13g2/mauke_dct/rows/6_final.def"
 layout_gds = "build/fill/mauke_dct.gds"
-release_3_2 = "build/release-3.2/build/rows/flow/results/ihp-sg13g2/mauke_dct/rows/6_final.def"
 
 [files]
 synth = "build/synth/mauke_dct.v"
 def = "$layout"
 gds = "$layout_gds"
 
-# TEST ENABLE ECO
-# Release 3.3 is release 3.2's routed database with one input of the clock gates' test enable OR moved
-# from test_mode to the scan_en net of its other input, and the two nets routed again on Metal2 and
-# Metal3. Every cell keeps its master, place and orientation. The layers above Metal4 stay as they were.
-[frozen]
-start = "$release_3_2"
-keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only ECO that gives the clock gates scan_en alone as their test enable"
+# Release 3.5 is a new layout from the RTL, not a change to an earlier one, so there is no start layout to
+# hold it to and no [frozen] table. The outline stays the frozen one (the limits' outline goal).
 
 # SUPPLY PADS
-# Centres of the ten TopMetal1 pads. The floorplan sets them from the die width, so they move with the
-# die until the outline is frozen.
+# Centres of the ten TopMetal1 pads, which the floorplan sets from the frozen die width.
 [power]
 sources.VDD = [["TopMetal1", 328.96, 1510.78], ["TopMetal1", 988.96, 1510.78], ["TopMetal1", 1648.96, 1510.78],
                ["TopMetal1", 328.96, 5.0], ["TopMetal1", 1288.96, 5.0]]
@@ -129,17 +120,17 @@ reason = "set with BIST done and held with it until BIST_START or a core reset; 
 # planted fault.
 [[fault]]
 name = "scan_enable_tied"
-build = "python3 tests/faults/plant.py scan-enable build/test-enable/flow/results/ihp-sg13g2/mauke_dct/test_enable/6_final.v"
+build = "python3 tests/faults/plant.py scan-enable build/rows/flow/results/ihp-sg13g2/mauke_dct/rows/6_final.v"
 command = "make scan-shift"
 says = "SCAN SHIFT FAIL"
-needs = ["build/test-enable/flow/results/ihp-sg13g2/mauke_dct/test_enable/6_final.v"]
+needs = ["build/rows/flow/results/ihp-sg13g2/mauke_dct/rows/6_final.v"]
 
 [[fault]]
 name = "reset_dropped"
-build = "python3 tests/faults/plant.py reset-pin build/test-enable/flow/results/ihp-sg13g2/mauke_dct/test_enable/6_final.v"
+build = "python3 tests/faults/plant.py reset-pin build/rows/flow/results/ihp-sg13g2/mauke_dct/rows/6_final.v"
 command = "make reset-x"
 says = "RESET X FAIL"
-needs = ["build/test-enable/flow/results/ihp-sg13g2/mauke_dct/test_enable/6_final.v"]
+needs = ["build/rows/flow/results/ihp-sg13g2/mauke_dct/rows/6_final.v"]
 
 # The grid fault needs the currents of a sign-off run on the same layout, so it is planted only in the
 # release run that follows make signoff. It narrows a strap in the grid model of make em-model, whose
