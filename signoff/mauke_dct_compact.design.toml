@@ -44,11 +44,14 @@ model = "tb/sram_models.sv"
 # Races of the totals read at the ports, and the points where idle units stop and start: back-pressure,
 # settings and matrices between pictures, BIST between pictures and both resets in mid-traffic. The gates
 # run counts each clock gate's edges at full rate, with the test enables high and on the idle block.
+# The last three hold beats at the input behind full buffers, the stop and a core reset, write RELEASE
+# with BIST_START, and watch the BIST pins through a core reset after a failing run.
 [[extra_bench]]
 top = "mauke_dct_more_tb"
 files = ["tb/sram_fault_pkg.sv", "tests/top/mauke_dct_more_tb.sv"]
 plusargs = ["+test=arm_load", "+test=ring_reset", "+test=ready_points", "+test=settings_change", "+test=bist_between",
-            "+test=reset_mid_mb", "+test=gates"]
+            "+test=reset_mid_mb", "+test=gates", "+test=input_hold", "+test=combined_write",
+            "+test=bist_pins"]
 
 # MODES
 [[mode]]

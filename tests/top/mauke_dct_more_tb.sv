@@ -463,6 +463,7 @@ module mauke_dct_more_tb;
     clk_edge_ns = $realtime;
     watch_ports();
     watch_output();
+    watch_hold();
     drive_input();
     drive_ready();
   end
@@ -1640,6 +1641,387 @@ module mauke_dct_more_tb;
     check_all_done();
   endtask
 
+  // RUN: INPUT HOLDS
+  // Short pictures are the first macroblocks of a case picture, sent with that picture's settings, so
+  // the model's levels hold for them. Their lines are copied to the spare end of stim_mem with the
+  // picture-end flag set on the last macroblock's first beat.
+  localparam int SPARE_FIRST = 8192;
+  localparam int HOLD_CYCLES = 1500;     // a waiting beat is held at least this long before RELEASE
+
+  // From its admission a macroblock buffer is read one word every four cycles, so it is released no
+  // sooner than 508 cycles after its last beat moved, and the next one's no sooner than 512 cycles
+  // later. The windows close a little before that.
+  localparam int FIRST_RELEASE = 500;
+  localparam int SECOND_RELEASE = 1012;
+
+  int spare_next = SPARE_FIRST;
+
+  function automatic int push_short_picture(input int picture, input int count);
+    int first;
+    int entry;
+    if (spare_next + 128 * count >= MAX_BEATS) begin
+      fail("spare lines of stim_mem used up");
+      return 0;
+    end
+    first = 128 * picture_first_mb[picture];
+    entry = sched_picture.size();
+    sched_picture.push_back(picture);
+    sched_position.push_back(expect_queue.size());
+    sched_beat.push_back(beats_pushed);
+    for (int mb = 0; mb < count; mb++) expect_queue.push_back(picture_first_mb[picture] + mb);
+    for (int line = 0; line < 128 * count; line++) begin
+      stim_mem[spare_next + line] = stim_mem[first + line];
+      input_queue.push_back(spare_next + line);
+    end
+    stim_mem[spare_next + 128 * (count - 1)][40] = 1'b1;
+    spare_next += 128 * count;
+    beats_pushed += 128 * count;
+    return entry;
+  endfunction
+
+  // BEAT HOLDS
+  // While a hold is on, every cycle with a beat offered is judged, and pp_ready must be low in it.
+  // The edge at which beat mark_beat moves is kept as well.
+  bit     hold_on = 1'b0;
+  string  hold_what = "";
+  longint hold_base = 0;
+  longint hold_offered = 0;
+  int     hold_moves = 0;
+  longint mark_beat = -1;
+  longint mark_moved_at = -1;
+
+  task automatic watch_hold();
+    if (pp_valid === 1'b1 && pp_ready === 1'b1 && beats_taken == mark_beat) mark_moved_at = cycle;
+    if (!hold_on || pp_valid !== 1'b1) return;
+    hold_offered++;
+    if (pp_ready !== 1'b0) begin
+      hold_moves++;
+      if (hold_moves <= 3)
+        fail($sformatf("%s: beat %0d of the picture moved at edge %0d (pp_ready %b)", hold_what,
+                       beats_taken - hold_base, cycle, pp_ready));
+    end
+  endtask
+
+  task automatic hold_start(input string what, input longint base);
+    hold_what = what;
+    hold_base = base;
+    hold_offered = 0;
+    hold_moves = 0;
+    hold_on = 1'b1;
+  endtask
+
+  task automatic hold_end(input longint least);
+    hold_on = 1'b0;
+    if (hold_moves > 0) fail($sformatf("%s: %0d beats moved in the hold", hold_what, hold_moves));
+    if (hold_offered < least)
+      fail($sformatf("%s: a beat was offered in %0d cycles of the hold, at least %0d planned", hold_what,
+                     hold_offered, least));
+  endtask
+
+  task automatic wait_beats_taken(input longint count, input string what);
+    longint start;
+    start = cycle;
+    while (beats_taken < count && cycle - start < WAIT_CYCLES) @(negedge clk);
+    if (beats_taken < count) fail($sformatf("%s: %0d beats taken, %0d expected", what, beats_taken, count));
+  endtask
+
+  // The entry's macroblocks and those queued after it must all come out. Expectations never met are
+  // dropped, so that the cases after a failure are judged on their own.
+  task automatic wait_entry_output(input int entry, input string what);
+    longint start;
+    start = cycle;
+    while ((out_position < expect_queue.size() || out_beat != 0) && cycle - start < WAIT_CYCLES) @(negedge clk);
+    if (out_position < expect_queue.size() || out_beat != 0) begin
+      fail($sformatf("%s: %0d of %0d macroblocks out", what, out_position - sched_position[entry],
+                     expect_queue.size() - sched_position[entry]));
+      while (expect_queue.size() > out_position) void'(expect_queue.pop_back());
+      out_beat = 0;
+    end
+  endtask
+
+  // The waiting picture's output once more, after a core reset dropped it with its first beat held.
+  task automatic expect_short_again(input int entry, input int count);
+    sched_position[entry] = expect_queue.size();
+    for (int mb = 0; mb < count; mb++) expect_queue.push_back(picture_first_mb[sched_picture[entry]] + mb);
+  endtask
+
+  // Case a: four macroblocks at full rate to the idle running core. Macroblocks 2 and 3 each find
+  // both buffers occupied once the one before has moved in.
+  task automatic case_buffers_full();
+    int     mark;
+    int     entry;
+    longint base;
+    longint first_done;
+    longint second_done;
+    longint third_done;
+    longint waited;
+    mark = errors;
+    write_settings(picture_settings(2));
+    entry = push_short_picture(2, 4);
+    base = sched_beat[entry];
+    wait_beats_taken(base + 128, "case a");
+    first_done = last_taken_at;
+    if (plant == "window") hold_start("case a, macroblock 2 behind two full buffers", base);
+    wait_beats_taken(base + 256, "case a");
+    second_done = last_taken_at;
+    if (second_done - first_done != 128)
+      fail($sformatf("case a: macroblock 1 moved in over %0d cycles, 128 at full rate", second_done - first_done));
+    if (plant != "window") hold_start("case a, macroblock 2 behind two full buffers", base);
+    while (cycle < first_done + FIRST_RELEASE) @(negedge clk);
+    hold_end(FIRST_RELEASE - 128 - 8);
+    waited = hold_offered;
+
+    wait_beats_taken(base + 384, "case a");
+    third_done = last_taken_at;
+    hold_start("case a, macroblock 3 behind two full buffers", base);
+    while (cycle < first_done + SECOND_RELEASE) @(negedge clk);
+    hold_end(200);
+    wait_entry_output(entry, "case a");
+    step_end(mark, $sformatf("case a: macroblocks 2 and 3 held behind two full buffers (%0d and %0d cycles), 4 out",
+                             waited, hold_offered));
+  endtask
+
+  // A short picture taken whole, then STOP and the drain.
+  task automatic stopped_picture(input int count, input string what);
+    int entry;
+    write_settings(picture_settings(3));
+    entry = push_short_picture(3, count);
+    wait_input_idle();
+    control(CMD_STOP);
+    wait_status(ST_DRAINED, ST_DRAINED, {what, ": drain"});
+    wait_entry_output(entry, what);
+    reg_expect(REG_STATUS, ST_DRAINED | ST_MATRICES_VALID | ST_PARKED, 16'h07FF, {what, ": drained"});
+  endtask
+
+  // Case b: the next picture's first beat offered to the drained block waits for RELEASE. Case d:
+  // the same, with a core reset while it waits and the matrices reloaded after it.
+  task automatic case_stop_boundary(input bit reset_in_wait);
+    int    mark;
+    int    entry;
+    string what;
+    mark = errors;
+    what = reset_in_wait ? "case d" : "case b";
+    stopped_picture(3, what);
+    write_settings(picture_settings(2));
+    entry = push_short_picture(2, 2);
+    hold_start({what, ", the next picture's first beat at the stop"}, sched_beat[entry]);
+    repeat (HOLD_CYCLES) @(posedge clk);
+    reg_expect(REG_STATUS, ST_DRAINED | ST_MATRICES_VALID | ST_PARKED, 16'h07FF, {what, ": a first beat waiting"});
+    if (reset_in_wait) begin
+      #1.3;
+      core_reset(1'b1);
+      expect_short_again(entry, 2);
+      reg_expect(REG_STATUS, ST_AFTER_RESET, 16'h07FF, {what, ": after the core reset"});
+      load_matrix(picture_set(2));
+      write_settings(picture_settings(2));
+      control(CMD_MATRIX_VALID);
+      matrices_valid = 1'b1;
+      reg_expect(REG_STATUS, ST_DRAINED | ST_MATRICES_VALID | ST_PARKED, 16'h07FF, {what, ": matrices reloaded"});
+    end
+    hold_end(HOLD_CYCLES);
+    control(CMD_RELEASE);
+    wait_entry_output(entry - 1, what);
+    if (reset_in_wait)
+      step_end(mark, "case d: first beat held through a core reset in the drained state, 5 macroblocks out");
+    else step_end(mark, $sformatf("case b: first beat held %0d cycles at the stop, coded after RELEASE", hold_offered));
+  endtask
+
+  // Case c: a picture start offered during a core reset and from the first cycle after it waits for
+  // RELEASE. The discard plant clears its picture-start flag, so that it is taken and discarded.
+  task automatic case_after_reset();
+    int mark;
+    int entry;
+    mark = errors;
+    wait_output_done();
+    entry = sched_picture.size();
+    hold_start("case c, a picture start after a core reset", beats_pushed);
+    #1.7;
+    fork
+      core_reset(1'b0);
+      begin
+        #10.0;
+        void'(push_short_picture(4, 1));
+        if (plant == "discard") stim_mem[spare_next - 128][39] = 1'b0;
+      end
+    join
+    reg_expect(REG_STATUS, ST_AFTER_RESET, 16'h07FF, "case c: after the core reset");
+    write_settings(picture_settings(4));
+    control(CMD_MATRIX_VALID);
+    matrices_valid = 1'b1;
+    repeat (HOLD_CYCLES) @(posedge clk);
+    reg_expect(REG_STATUS, ST_DRAINED | ST_MATRICES_VALID | ST_PARKED, 16'h07FF, "case c: MATRIX_VALID written");
+    hold_end(HOLD_CYCLES);
+    control(CMD_RELEASE);
+    wait_entry_output(entry, "case c");
+    step_end(mark, $sformatf("case c: picture start held %0d cycles after a core reset, coded after RELEASE",
+                             hold_offered));
+  endtask
+
+  // Case e: two macroblocks, then at once a picture of three, with STOP written while the second
+  // picture's first beat finds both buffers occupied. A picture whose first beat moved before the
+  // stop was answered is coded to its end before DRAINED; otherwise the first picture alone is, and
+  // no beat of the second moves until RELEASE.
+  task automatic case_stop_behind_buffers();
+    int     mark;
+    int     first;
+    int     second;
+    int     out;
+    longint base;
+    longint answered;
+    bit     started;
+    mark = errors;
+    write_settings(picture_settings(3));
+    first = push_short_picture(3, 2);
+    second = push_short_picture(3, 3);
+    base = sched_beat[second];
+    mark_beat = base;
+    mark_moved_at = -1;
+    wait_beats_taken(base, "case e");
+    repeat (4) @(posedge clk);
+    control(CMD_STOP);
+    answered = cycle;
+    started = mark_moved_at >= 0;
+    if (!started) hold_start("case e, the second picture's first beat behind the stop", base);
+    wait_status(ST_DRAINED, ST_DRAINED, "case e: drain");
+    out = out_position - sched_position[first];
+    if (started && out != 5)
+      fail($sformatf({"case e: the second picture's first beat moved at edge %0d, before the stop was answered at ",
+                      "%0d, but DRAINED came with %0d of 5 macroblocks out"}, mark_moved_at, answered, out));
+    if (!started && out != 2)
+      fail($sformatf({"case e: the second picture's first beat had not moved when the stop was answered at edge ",
+                      "%0d, but DRAINED came with %0d macroblocks out, 2 expected"}, answered, out));
+    if (out_position < expect_queue.size()) begin
+      repeat (HOLD_CYCLES) @(posedge clk);
+      reg_expect(REG_STATUS, ST_DRAINED | ST_MATRICES_VALID | ST_PARKED, 16'h07FF,
+                 "case e: drained, a first beat waiting");
+      if (!started) hold_end(HOLD_CYCLES);
+      control(CMD_RELEASE);
+      wait_entry_output(first, "case e");
+      control(CMD_STOP);
+      wait_status(ST_DRAINED, ST_DRAINED, "case e: drain after RELEASE");
+    end
+    mark_beat = -1;
+    step_end(mark, started ? $sformatf("case e: second picture started at edge %0d, before the stop, 5 out at DRAINED",
+                                       mark_moved_at)
+                           : $sformatf("case e: second picture held at the stop, 2 out at DRAINED, 5 after RELEASE"));
+  endtask
+
+  task automatic test_input_hold();
+    load_case("pictures");
+    power_on();
+    configure(2);
+    control(CMD_RELEASE);
+    case_buffers_full();
+    case_stop_boundary(1'b0);
+    case_after_reset();
+    case_stop_boundary(1'b1);
+    case_stop_behind_buffers();
+    check_all_done();
+  endtask
+
+  // RUN: RELEASE WITH BIST_START
+  // The bits of one write are judged against the state before it: on the drained block BIST_START
+  // wins, and RELEASE is dropped with ERR_MATRIX. The block must stay drained through the run and
+  // code the next picture after the usual reload.
+  task automatic test_combined_write();
+    int mark;
+    load_case("pictures");
+    power_on();
+    configure(4);
+    mark = errors;
+    reg_expect(REG_STATUS, ST_DRAINED | ST_MATRICES_VALID | ST_PARKED, 16'h07FF, "case f: before the write");
+    control(CMD_RELEASE | CMD_BIST_START);
+    loaded_set = -1;
+    matrices_valid = 1'b0;
+    reg_expect(REG_STATUS, ST_BIST_RUNNING | ST_ERR_MATRIX,
+               ST_STOP_PENDING | ST_MATRICES_VALID | ST_BIST_RUNNING | ST_BIST_DONE | ST_ERR_MATRIX,
+               "case f: BIST running after RELEASE with BIST_START");
+    wait_status(ST_BIST_DONE, ST_BIST_DONE, "case f: BIST");
+    reg_expect(REG_STATUS, ST_DRAINED | ST_BIST_DONE | ST_BIST_PASS | ST_ERR_MATRIX | ST_PARKED, 16'h07FF,
+               "case f: after the BIST run");
+    reg_expect(REG_BIST_FAIL, 16'h0000, 16'hFFFF, "case f: BIST_FAIL");
+    repeat (5) @(posedge ring_clk);
+    if (bist_done !== 1'b1 || bist_fail !== 1'b0)
+      fail($sformatf("case f: BIST pins done %b fail %b after a passing run", bist_done, bist_fail));
+    step_end(mark, "case f: RELEASE with BIST_START on the drained block: BIST runs, RELEASE dropped, STATUS 0271");
+
+    mark = errors;
+    configure(4);
+    control(CMD_CLEAR_ERRORS);
+    reg_expect(REG_STATUS, ST_DRAINED | ST_MATRICES_VALID, ST_DRAINED | ST_MATRICES_VALID | ST_ERRORS,
+               "case f: reloaded");
+    control(CMD_RELEASE);
+    push_picture(4);
+    wait_entry_output(0, "case f");
+    control(CMD_STOP);
+    wait_status(ST_DRAINED, ST_DRAINED, "case f: drain");
+    step_end(mark, "case f: reload, MATRIX_VALID and RELEASE after the run: picture 4 codes as the model");
+    check_all_done();
+  endtask
+
+  // RUN: BIST PINS AT A CORE RESET
+  // After a failing run the pins read done 1 and fail 1. A core reset alone clears the core's
+  // results, and the pins, read at every ring cycle, must fall together and never show a pass.
+  bit pins_on = 1'b0;
+  int pins_cycles = 0;
+  int pins_fell_at = -1;
+  int pins_bad = 0;
+
+  always @(negedge ring_clk) if (pins_on) watch_pins();
+
+  task automatic watch_pins();
+    bit high;
+    pins_cycles++;
+    high = pins_fell_at < 0 && bist_done === 1'b1 && bist_fail === 1'b1;
+    if (!high && pins_fell_at < 0) pins_fell_at = pins_cycles;
+    if (high || (bist_done === 1'b0 && bist_fail === 1'b0)) return;
+    pins_bad++;
+    if (pins_bad <= 3)
+      fail($sformatf("case g: core reset after a failing BIST: pins read done %b, fail %b at ring cycle %0d", bist_done,
+                     bist_fail, pins_cycles));
+  endtask
+
+  task automatic test_bist_pins();
+    int mark;
+    load_case("pictures");
+    power_on();
+    mark = errors;
+    if (plant != "fault_free")
+      sram_fault_pkg::plant("u_field.u_rc.u_macro", sram_fault_pkg::FAULT_STUCK, 21, 6, 1'b1, 0);
+    control(CMD_BIST_START);
+    wait_status(ST_BIST_DONE, ST_BIST_DONE, "case g: BIST");
+    reg_expect(REG_STATUS, ST_DRAINED | ST_BIST_DONE, ST_DRAINED | ST_BIST_RUNNING | ST_BIST_DONE | ST_BIST_PASS,
+               "case g: BIST with a planted fault");
+    reg_expect(REG_BIST_FAIL, 16'h0200, 16'hFFFF, "case g: BIST_FAIL");
+    repeat (5) @(posedge ring_clk);
+    if (bist_done !== 1'b1 || bist_fail !== 1'b1)
+      fail($sformatf("case g: pins done %b fail %b after a failing run", bist_done, bist_fail));
+    step_end(mark, "case g: BIST with a fault in the field path's reciprocal memory fails, pins done 1 fail 1");
+
+    mark = errors;
+    @(negedge ring_clk);
+    pins_on = 1'b1;
+    #17.9;
+    core_reset(1'b1);
+    repeat (12) @(negedge ring_clk);
+    pins_on = 1'b0;
+    sram_fault_pkg::clear();
+    if (pins_fell_at < 0) fail("case g: pins still done 1 fail 1 after a core reset");
+    reg_expect(REG_STATUS, ST_AFTER_RESET, 16'h07FF, "case g: after the core reset");
+    step_end(mark, $sformatf("case g: core reset alone: pins left done 1 fail 1 at ring cycle %0d of %0d, together",
+                             pins_fell_at, pins_cycles));
+
+    // the pins still show a pass after the next run
+    mark = errors;
+    control(CMD_BIST_START);
+    wait_status(ST_BIST_DONE, ST_BIST_DONE, "case g: BIST after the reset");
+    repeat (5) @(posedge ring_clk);
+    if (bist_done !== 1'b1 || bist_fail !== 1'b0)
+      fail($sformatf("case g: pins done %b fail %b after a passing run", bist_done, bist_fail));
+    step_end(mark, "case g: the next run passes, pins done 1 fail 0");
+    check_all_done();
+  endtask
+
   // ROUTINE PROCESS
   // The longer host sequences also run in a process of their own, for the same reason.
   localparam int DO_CONFIGURE = 0;
@@ -1771,6 +2153,9 @@ module mauke_dct_more_tb;
       "bist_between": test_bist_between();
       "reset_mid_mb": test_reset_mid_mb();
       "gates": test_gates();
+      "input_hold": test_input_hold();
+      "combined_write": test_combined_write();
+      "bist_pins": test_bist_pins();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
