@@ -1767,12 +1767,17 @@ module mauke_dct_more_tb;
     if (second_done - first_done != 128)
       fail($sformatf("case a: macroblock 1 moved in over %0d cycles, 128 at full rate", second_done - first_done));
     if (plant != "window") hold_start("case a, macroblock 2 behind two full buffers", base);
+    mark_beat = base + 256;
+    mark_moved_at = -1;
     while (cycle < first_done + FIRST_RELEASE) @(negedge clk);
     hold_end(FIRST_RELEASE - 128 - 8);
     waited = hold_offered;
 
     wait_beats_taken(base + 384, "case a");
     third_done = last_taken_at;
+    $display("NOTE case a: macroblock 2's first beat moved %0d cycles after macroblock 0's last",
+             mark_moved_at - first_done);
+    mark_beat = -1;
     hold_start("case a, macroblock 3 behind two full buffers", base);
     while (cycle < first_done + SECOND_RELEASE) @(negedge clk);
     hold_end(200);
@@ -1933,8 +1938,8 @@ module mauke_dct_more_tb;
     control(CMD_RELEASE | CMD_BIST_START);
     loaded_set = -1;
     matrices_valid = 1'b0;
-    reg_expect(REG_STATUS, ST_BIST_RUNNING | ST_ERR_MATRIX,
-               ST_STOP_PENDING | ST_MATRICES_VALID | ST_BIST_RUNNING | ST_BIST_DONE | ST_ERR_MATRIX,
+    reg_expect(REG_STATUS, ST_DRAINED | ST_BIST_RUNNING | ST_ERR_MATRIX,
+               ST_DRAINED | ST_STOP_PENDING | ST_MATRICES_VALID | ST_BIST_RUNNING | ST_BIST_DONE | ST_ERR_MATRIX,
                "case f: BIST running after RELEASE with BIST_START");
     wait_status(ST_BIST_DONE, ST_BIST_DONE, "case f: BIST");
     reg_expect(REG_STATUS, ST_DRAINED | ST_BIST_DONE | ST_BIST_PASS | ST_ERR_MATRIX | ST_PARKED, 16'h07FF,
