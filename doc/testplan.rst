@@ -497,6 +497,46 @@ the bench then checks that this edge took it.
        ``scan_en`` low (``test_mode`` high or low). Every beat, and the totals
        of picture 3.
      - plan section Clock gating
+   * - input_hold
+     - On set 1, in turn: four macroblocks at full rate to the idle running
+       core; three macroblocks ending a picture, STOP and the drain, then the
+       next picture's first beat held for 1,500 cycles; a picture start
+       offered through a 200 ns core reset and for 1,500 cycles after
+       MATRIX_VALID; the stop case again with a core reset while the first
+       beat waits, then the reload; two macroblocks ending a picture and at
+       once a picture of three, with STOP written four cycles after the
+       second picture's first beat is offered.
+     - No beat moves from the cycle after macroblock 1's last beat until
+       about 500 cycles later (the earliest release by the read rate), nor
+       in the like window of macroblock 3, nor while a first beat waits at a
+       stop or after a core reset before RELEASE. Five macroblocks out after
+       the reset in the drained state. At DRAINED, every picture whose first
+       beat had moved is out in full; otherwise two are out and nothing
+       moves until RELEASE. STATUS in each state, every beat.
+     - interface note sections Preprocessor stream and Where requests meet,
+       plan section Admission, pictures and the stop
+   * - combined_write
+     - On the drained block with the matrices loaded and MATRIX_VALID
+       written, CONTROL written with RELEASE and BIST_START, then the reload,
+       CLEAR_ERRORS, MATRIX_VALID, RELEASE and picture 4.
+     - STATUS during the run (DRAINED, BIST_RUNNING, ERR_MATRIX) and 0x0271
+       after it, every beat of picture 4.
+     - interface note section Where requests meet
+   * - bist_pins
+     - BIST with a stuck cell planted in one macro until the pins read done
+       1 and fail 1, then ``rst_n`` alone for 200 ns; then a run with no
+       fault.
+     - At every ``ring_clk`` edge, never ``bist_done`` 1 with ``bist_fail``
+       0 after the failing run, and both pins falling on the same edge.
+     - interface note section Ports, plan section Resets and clock crossings
+   * - stop_gap
+     - Picture 2's first two macroblocks without the picture-end flag, then
+       4,500 cycles with no beat offered and ``pp_mb_first`` and
+       ``pp_pic_first`` high, in which STOP is written, then its third
+       macroblock with the flag.
+     - STATUS reads STOP_PENDING without PARKED or DRAINED in the gap, with
+       two macroblocks out. DRAINED after the third, with three out.
+     - plan section Admission, pictures and the stop
 
 The runs take 19,000 to 87,000 cycles each. In the mutant check's Verilator
 build the seven take 4.0 s of processor time, 0.2 s of it the gates run, and
@@ -1377,6 +1417,20 @@ gates, idle block               ``+plant=idle``: ``scan_en`` left high in the   
                                 last phase                                      u_cg_mbist passed 64 of 64 clk
                                                                                 edges
 gates, all checks               mutants 7, 14, 18, 94 and 105                   section Mutants
+input_hold, window              ``+plant=window``: case a's window opened one   case a, macroblock 2 behind two
+                                macroblock early                                full buffers: beat 128 of the
+                                                                                picture moved
+input_hold, discard             ``+plant=discard``: the held picture start's    case c, a picture start after a
+                                flag cleared, so it is taken and discarded      core reset: beat 0 of the picture
+                                                                                moved
+bist_pins, pins                 ``+plant=fault_free``: BIST with no fault       core reset after a failing BIST:
+                                                                                pins read done 1, fail 0
+stop_gap, open picture          ``+plant=closed``: the picture ended before     stop gap: picture open, input
+                                the gap, so the input parks at once             idle: register 002 reads 0205
+input_hold, combined_write,     the RTL before the design change (b9c1666)      each case's own error, listed in
+bist_pins                                                                       run R61
+stop_gap                        mutant 104 (``pp_valid`` dropped from the       stop gap: picture open, input
+                                parked flag's waiting-beat term)                idle: register 002 reads 0205
 ==============================  ==============================================  ==================================
 
 Not covered

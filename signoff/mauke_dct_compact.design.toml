@@ -51,7 +51,7 @@ top = "mauke_dct_more_tb"
 files = ["tb/sram_fault_pkg.sv", "tests/top/mauke_dct_more_tb.sv"]
 plusargs = ["+test=arm_load", "+test=ring_reset", "+test=ready_points", "+test=settings_change", "+test=bist_between",
             "+test=reset_mid_mb", "+test=gates", "+test=input_hold", "+test=combined_write",
-            "+test=bist_pins"]
+            "+test=bist_pins", "+test=stop_gap"]
 
 # MODES
 [[mode]]

@@ -285,6 +285,7 @@ module mauke_dct_more_tb;
   int     input_queue [$];
   bit     holding = 0;
   bit     drop_held = 0;
+  bit     idle_firsts = 0;     // with no beat offered, pp_mb_first and pp_pic_first high
   longint present_at = 0;
   longint last_taken_at = 0;
   longint beats_taken = 0;
@@ -319,6 +320,10 @@ module mauke_dct_more_tb;
       pp_slice_first <= junk[6];
       pp_pic_first <= junk[7];
       pp_pic_last <= junk[8];
+      if (idle_firsts) begin
+        pp_mb_first <= 1'b1;
+        pp_pic_first <= 1'b1;
+      end
     end
     pp_valid <= holding;
   endtask
@@ -1911,6 +1916,51 @@ module mauke_dct_more_tb;
                            : $sformatf("case e: second picture held at the stop, 2 out at DRAINED, 5 after RELEASE"));
   endtask
 
+  // RUN: STOP IN A PICTURE'S GAP
+  // A picture's first two macroblocks, then a gap with no beat offered, in which STOP is written.
+  // The picture stays open, so the stop waits however long the input idles, and pp_mb_first and
+  // pp_pic_first are held high in the gap, since they mean nothing without pp_valid. The third
+  // macroblock then ends the picture and the block drains with all three out. The closed plant
+  // ends the picture before the gap, so that the input parks at once.
+  task automatic push_continuation(input int picture, input int mb);
+    int first;
+    first = 128 * (picture_first_mb[picture] + mb);
+    expect_queue.push_back(picture_first_mb[picture] + mb);
+    for (int line = 0; line < 128; line++) begin
+      stim_mem[spare_next + line] = stim_mem[first + line];
+      input_queue.push_back(spare_next + line);
+    end
+    stim_mem[spare_next][40] = 1'b1;
+    spare_next += 128;
+    beats_pushed += 128;
+  endtask
+
+  task automatic test_stop_gap();
+    int mark;
+    int entry;
+    load_case("pictures");
+    power_on();
+    configure(2);
+    control(CMD_RELEASE);
+    mark = errors;
+    entry = push_short_picture(2, 2);
+    if (plant != "closed") stim_mem[spare_next - 128][40] = 1'b0;
+    wait_input_idle();
+    idle_firsts = 1'b1;
+    control(CMD_STOP);
+    repeat (3 * HOLD_CYCLES) @(posedge clk);
+    reg_expect(REG_STATUS, ST_STOP_PENDING | ST_MATRICES_VALID, 16'h07FF, "stop gap: picture open, input idle");
+    if (out_position - sched_position[entry] != 2)
+      fail($sformatf("stop gap: %0d of 2 macroblocks out in the gap", out_position - sched_position[entry]));
+    idle_firsts = 1'b0;
+    push_continuation(2, 2);
+    wait_status(ST_DRAINED, ST_DRAINED, "stop gap: drain");
+    wait_entry_output(entry, "stop gap");
+    reg_expect(REG_STATUS, ST_DRAINED | ST_MATRICES_VALID | ST_PARKED, 16'h07FF, "stop gap: drained");
+    step_end(mark, "stop gap: stop waited through the gap, drained after the picture's last macroblock, 3 out");
+    check_all_done();
+  endtask
+
   task automatic test_input_hold();
     load_case("pictures");
     power_on();
@@ -2161,6 +2211,7 @@ module mauke_dct_more_tb;
       "input_hold": test_input_hold();
       "combined_write": test_combined_write();
       "bist_pins": test_bist_pins();
+      "stop_gap": test_stop_gap();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
