@@ -44,9 +44,9 @@ VIEW_SOURCES = flow/write_views.tcl flow/tap_list.py flow/write_sdc.py flow/view
 FILL_SOURCES = flow/fill.py flow/fill_objects.tcl flow/density_table.py flow/fill_boxes.py flow/fill_parasitics.tcl \
                flow/fill_spef.py flow/fill_power.tcl flow/fill_table.py flow/fill_image.py
 ROW_SOURCES = flow/row_fill.tcl flow/cell_layers.py flow/filler_density.py flow/decap_trial.py flow/gds_digest.py \
-              flow/decap_cap.py flow/row_image.py flow/test_enable_eco.tcl flow/mask_xor.py
+              flow/decap_cap.py flow/row_image.py flow/test_enable_eco.tcl flow/mask_xor.py flow/hold_eco.tcl
 RECORD_SOURCES = flow/test_enable_record.tcl flow/test_enable_table.py flow/em_network.py flow/region_density.py flow/drop_trace.py \
-                 flow/path_compare.tcl flow/path_compare.py flow/clock_trace.tcl flow/clock_trace.py
+                 flow/path_compare.tcl flow/path_compare.py flow/clock_trace.tcl flow/clock_trace.py flow/hold_links.tcl
 FLOW_SOURCES = $(filter-out $(VIEW_SOURCES) $(FILL_SOURCES) $(ROW_SOURCES) $(RECORD_SOURCES),$(wildcard flow/*.mk flow/*.py flow/*.tcl flow/hooks/*.tcl constraints/*.sdc))
 
 # The floorplan's arguments count as an input, since the derivative's differ.

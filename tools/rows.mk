@@ -21,13 +21,40 @@ $(ROW_CELLS): $(call content_stamp,cells)
 	$(FILL_PYTHON) flow/cell_layers.py --gds $(CELL_GDS) --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --out $@ \
 	    $(ROW_FILL_FILLS) $(ROW_FILL_DECAPS) > /dev/null
 
-STAMP_INPUTS_rows = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc flow/row_fill.tcl $(ROW_CELLS)
-$(call content_stamp,rows): $(FLOW_RESULTS)/6_final.odb $(ROW_CELLS)
+# HOLD ECO
+# Where HOLD_LINKS names a list of short shift links, laypnr runs flow/hold_eco.tcl on the flow's routed
+# database, which puts a delay cell in front of each link's SCD pin, and the row filler ECO starts from
+# its result. Without a list it starts from the flow's database.
+HOLD_ECO_DIR = $(abspath $(BUILD))/hold-eco
+HOLD_ECO_OUT = $(HOLD_ECO_DIR)/hold_eco.odb
+HOLD_ECO_CELL = sg13g2_dlygate4sd1_1
+HOLD_ECO_WINDOW = 3
+ROWS_START = $(if $(HOLD_LINKS),$(HOLD_ECO_OUT),$(FLOW_RESULTS)/6_final.odb)
+
+STAMP_INPUTS_hold_eco = $(FLOW_RESULTS)/6_final.odb flow/hold_eco.tcl flow/hooks/fastroute.tcl $(HOLD_LINKS)
+$(call content_stamp,hold_eco): $(FLOW_RESULTS)/6_final.odb
+
+$(HOLD_ECO_OUT): $(call content_stamp,hold_eco)
+	rm -rf $(HOLD_ECO_DIR)
+	mkdir -p $(HOLD_ECO_DIR)
+	[ "$$(sed -n 's/^# base //p' $(HOLD_LINKS))" = "$$(sha256sum < $(FLOW_RESULTS)/6_final.def | cut -d' ' -f1)" ] \
+	    || { echo "hold ECO: $(HOLD_LINKS) was taken from another layout than $(FLOW_RESULTS)/6_final.def"; exit 1; }
+	HOLD_ECO_START=$(FLOW_RESULTS)/6_final.odb HOLD_ECO_OUT=$(HOLD_ECO_DIR)/new.odb HOLD_ECO_REPORT=$(HOLD_ECO_DIR)/drc.rpt \
+	HOLD_ECO_LIBS="$(call corner_libs,fast_1p32V_m40C)" HOLD_ECO_LINKS=$(abspath $(HOLD_LINKS)) \
+	HOLD_ECO_CELL=$(HOLD_ECO_CELL) HOLD_ECO_WINDOW=$(HOLD_ECO_WINDOW) HOLD_ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	    $(LAYPNR) -exit -no_init -threads $(ROWS_THREADS) flow/hold_eco.tcl > $(HOLD_ECO_DIR)/hold_eco.log 2>&1 \
+	    || { tail -20 $(HOLD_ECO_DIR)/hold_eco.log; exit 1; }
+	grep '^hold ECO' $(HOLD_ECO_DIR)/hold_eco.log
+	mv $(HOLD_ECO_DIR)/new.odb $@
+
+STAMP_INPUTS_rows = $(ROWS_START) $(FLOW_RESULTS)/6_final.sdc flow/row_fill.tcl $(ROW_CELLS)
+$(call content_stamp,rows): $(ROWS_START) $(ROW_CELLS)
 
 $(ROWS_RESULTS)/5_route.odb: $(call content_stamp,rows)
 	rm -rf $(ROWS_WORK)
 	mkdir -p $(ROWS_RESULTS) $(ROWS_WORK)/logs/ihp-sg13g2/mauke_dct/rows
-	ROW_FILL_START=$(FLOW_RESULTS)/6_final.odb ROW_FILL_OUT=$(ROWS_RESULTS)/row_fill.odb \
+	ROW_FILL_START=$(ROWS_START) ROW_FILL_OUT=$(ROWS_RESULTS)/row_fill.odb \
 	ROW_FILL_REPORT=$(ROWS_RESULTS)/row_fill.tsv ROW_FILL_CELLS=$(ROW_CELLS) ROW_FILL_SPACE=$(ROW_FILL_SPACE) \
 	ROW_FILL_FILLS="$(ROW_FILL_FILLS)" ROW_FILL_DECAPS="$(ROW_FILL_DECAPS)" \
 	    $(LAYPNR) -exit -no_init -threads $(ROWS_THREADS) flow/row_fill.tcl > $(ROWS_RESULTS)/row_fill.log 2>&1 \
