@@ -30,7 +30,11 @@ FILLED_GDS = $(FILL_DIR)/mauke_dct.gds
 # OUTLINE=compact, and sign-off reads signoff/mauke_dct_compact.toml.
 OUTLINE ?= frozen
 COMPACT_ARRANGEMENT = --arrangement stack --reciprocal east
+# The derivative's routed database gets delays on the shift links that its sign-off found short of hold
+# (make compact-hold-links writes the list, make compact-rows applies it).
+HOLD_LINKS =
 ifeq ($(OUTLINE),compact)
+HOLD_LINKS = flow/compact_hold_links.txt
 SIGNOFF_CONFIG := signoff/mauke_dct_compact.toml
 SIGNOFF_OUT = $(BUILD)/signoff/mauke_dct_compact
 FLOORPLAN_ARGS = --outline compact $(COMPACT_ARRANGEMENT)
@@ -718,6 +722,23 @@ mask-xor-planted:
 # The release bars, on the layout and the currents of the last make signoff.
 release:
 	signoff run $(SIGNOFF_CONFIG) --release -j $(JOBS) --out $(BUILD)/signoff/release
+
+# SHORT SHIFT LINKS
+# The SCD pins under HOLD_LINK_SLACK of hold at the fast corner in shift, on a signed-off layout without
+# the hold ECO, with sign-off's own extraction. The list names the flow's routed DEF by its SHA-256, and
+# the hold ECO stops unless the flow's DEF is that one:
+#   make compact-hold-links HOLD_LINKS= && cp build/compact/hold-links.txt flow/compact_hold_links.txt
+HOLD_LINK_SLACK = 0.09
+
+.PHONY: hold-links
+hold-links:
+	@test -z "$(HOLD_LINKS)" || { echo "hold-links: the layout must be one without the hold ECO (HOLD_LINKS=)"; exit 1; }
+	@mkdir -p $(BUILD)
+	$(call timing_inputs,shift,fast_1p32V_m40C) HOLD_LINK_SLACK=$(HOLD_LINK_SLACK) HOLD_LINK_OUT=$(BUILD)/hold-links.new \
+	    $(TIMING_SESSION) flow/hold_links.tcl > $(BUILD)/hold-links.log 2>&1 || { tail -20 $(BUILD)/hold-links.log; exit 1; }
+	{ echo "# base $$(sha256sum < $(FLOW_RESULTS)/6_final.def | cut -d' ' -f1)"; cat $(BUILD)/hold-links.new; } \
+	    > $(BUILD)/hold-links.txt
+	tail -n 1 $(BUILD)/hold-links.log
 
 # TIMING RECORD
 # Worst paths of each mode and corner, and the clock arrival at every sink, on the signed-off layout
