@@ -28,7 +28,7 @@ $(ROW_CELLS): $(call content_stamp,cells)
 HOLD_ECO_DIR = $(abspath $(BUILD))/hold-eco
 HOLD_ECO_OUT = $(HOLD_ECO_DIR)/hold_eco.odb
 HOLD_ECO_CELL = sg13g2_dlygate4sd1_1
-HOLD_ECO_WINDOW = 3
+HOLD_ECO_WINDOW = 1
 ROWS_START = $(if $(HOLD_LINKS),$(HOLD_ECO_OUT),$(FLOW_RESULTS)/6_final.odb)
 
 STAMP_INPUTS_hold_eco = $(FLOW_RESULTS)/6_final.odb flow/hold_eco.tcl flow/hooks/fastroute.tcl $(HOLD_LINKS)
