@@ -780,6 +780,13 @@ left. No mutant of the draw lies in the new flag or its load strobe, so the
 checks of the flag were shown to fail on the RTL copies under Checks seen to
 fail.
 
+On the RTL of the new input stage (run R61) the draw holds one mutant of
+``mb_input``, 104, and mutant 9 of the earlier draws is numbered 11. The
+first check left 104, which drops ``pp_valid`` from the parked flag's
+waiting-beat term. The stop_gap run catches it, and the check then caught 29
+of 30 and 18 of 20 (27 of 30 and 16 of 20 by the main bench alone, against
+bars of 26 and 14), with 11, 93 and 96 left.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 40 52
@@ -1118,7 +1125,7 @@ outline and spare flops         utilization); a placed copy with one            
 power breakdown                 a sign-off folder without its activity or       ``make power-breakdown``
                                 power table stops the script                    (exit 1)
 scan shift simulation           scan enable of ``u_ctrl.admit_buf`` tied low    fault ``scan_enable_tied``
-four-state reset simulation     reset of ``u_input.pp_ready`` tied inactive     fault ``reset_dropped``
+four-state reset simulation     reset of ``u_input.beat_count`` tied inactive   fault ``reset_dropped``
 electromigration script         south VSS Metal5 strap at a quarter width       fault ``strap_narrowed``
                                                                                 (release runs)
 reciprocal capture proof        ``a_ren`` stuck at 0 instead of 1; the gate     every ``make formal``

@@ -118,9 +118,10 @@ foreach inst $added {
 }
 
 # ROUTE
-# The changed nets, and every net with wire in a window round a new cell, are routed again whole, so
-# that the new pins can be reached. Every other net is held as fixed metal by being marked special for
-# the route, so that the router leaves it as it is.
+# The changed nets, and every signal net with Metal1, Via1 or Metal2 in a window round a new cell, are
+# routed again whole, so that the new pins can be reached. Clock nets stay as they are, since a new
+# route moves the arrivals that the links' slacks were taken at. Every other net is held as fixed metal
+# by being marked special for the route, so that the router leaves it as it is.
 set window [expr {round($::env(HOLD_ECO_WINDOW) * $dbu)}]
 set boxes {}
 foreach inst $added {
@@ -128,11 +129,34 @@ foreach inst $added {
   lappend boxes [list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
                       [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]]
 }
-proc in_window {wire boxes} {
-  set box [$wire getBBox]
+proc overlaps {box boxes} {
   foreach window $boxes {
     lassign $window x0 y0 x1 y1
-    if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc in_window {wire boxes} {
+  if {![overlaps [$wire getBBox] $boxes]} {
+    return 0
+  }
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set shape [odb::dbShape]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set layer [[$via getBottomLayer] getName]
+    } else {
+      set layer [[$shape getTechLayer] getName]
+    }
+    if {$layer in {Metal1 Metal2} && [overlaps [$shape getBox] $boxes]} {
       return 1
     }
   }
@@ -140,7 +164,8 @@ proc in_window {wire boxes} {
 }
 set neighbours 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL" && $net ni $changed && [in_window [$net getWire] $boxes]} {
+  if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL" && $net ni $changed
+      && [in_window [$net getWire] $boxes]} {
     lappend changed $net
     incr neighbours
   }

@@ -28,11 +28,12 @@ def scan_enable(path):
 
 
 def reset_pin(path):
-    # The input's ready register loses its reset, so pp_ready has no defined value after reset.
+    # The input's beat count loses its reset, so pp_ready has no defined value after reset.
     text = open(path).read()
-    text = tie_pin(text, r"\u_input.pp_ready$_DFF_PP0_", "RESET_B", "1'b1")
+    for bit in range(7):
+        text = tie_pin(text, rf"\u_input.beat_count[{bit}]$_DFF_PP0_", "RESET_B", "1'b1")
     open(path, "w").write(text)
-    print("plant: reset of u_input.pp_ready tied inactive")
+    print("plant: reset of u_input.beat_count tied inactive")
 
 
 # LAYOUT FAULT
