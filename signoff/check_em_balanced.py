@@ -714,6 +714,9 @@ def main():
         watts = em_network.instance_power(args.power)
         if not watts or not sum(watts.values()) > 0:
             raise CheckError(f"{args.power}: no power")
+        # An antenna diode's internal power can lie below its leakage, so its total is negative. The
+        # analysis loads such an instance with 0, and so does this check.
+        watts = {name: max(value, 0.0) for name, value in watts.items()}
 
         # The analysis's own list must agree with the power table wherever it names an instance.
         loaded = {net: analysis_watts(args.ir / f"{net}.tcl") for net in NETS}
