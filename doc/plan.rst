@@ -720,7 +720,7 @@ cells and macros would need 3,066,456 um2 at 53%. The derivative is therefore
 at 65.92%, and its floorplan check holds utilization to at most 70% instead,
 with the standard-cell density of each region reported beside it (run R55).
 
-The grid is release 3.4's recipe on the new outline. The pads stand on the
+The grid is the frozen outline's recipe on the new outline. The pads stand on the
 TopMetal1 straps nearest to 1/6, 1/2 and 5/6 of the width on the north edge
 and 1/6 and 2/3 on the south edge (VDD at x 328.96, 928.96, 1,528.96 and
 328.96, 1,228.96; VSS 30 um west of each). The south VDD bus (x 326.96 to
@@ -732,18 +732,19 @@ TopMetal1 spacing (0.82 um) short of the keep-out, as at a block's edge, since
 the chip's monitor may draw TopMetal1 up to its own edge, and is 8.03 um tall
 (y 304.67 to 312.70). It joins the VSS straps under the keep-out to the VSS
 strap at x 296.96 west of it. The north VSS bar over the frame transpose and the Metal5 bridges between
-each transpose and its buffers are derived as in release 3.4. The figures of
+each transpose and its buffers are derived as in the frozen outline. The figures of
 the grid are in section Power grid.
 
-The derivative's clock tree is built from placement alone and then evened
-out by skew, before the macro branch joins it (run R59). Built against the
-data paths, as release 3.4's was, it fed the frame reciprocal gate from a
-size 1 leaf and took that branch 240 um out of the way, and the registers
-spread 0.400 ns at the slow corner. Now they arrive 1.907 to 2.210 ns there
-(0.303 ns), the latest still behind the frame reciprocal gate and its four
-inverter levels. The macro branch still leads the registers' mean by 1.0 ns
-on the flow's estimate, and by 1.14 ns on sign-off's extraction (least 1.005
-ns, run R60). The tree takes inverters as well as buffers.
+The clock tree of both outlines is built from placement alone and then
+evened out by skew, before the macro branch joins it (run R59). Built
+against the data paths, as release 3.4's was, it fed the derivative's frame
+reciprocal gate from a size 1 leaf and took that branch 240 um out of the
+way. On release 4.2 the registers arrive 2.148 to 2.571 ns at the slow
+corner (0.423 ns), and on release 3.5 2.000 to 2.343 ns (0.343 ns). The
+derivative's latest sinks are the frame counter's DC registers in the
+north-east, which the frame path's gate reaches over 5.6 mm of route. The
+macro branch leads the registers' mean by 1.0 ns on both (least 0.76 and
+0.78 ns, run R62). The tree takes inverters as well as buffers.
 
 Power
 -----
@@ -939,28 +940,28 @@ From release 3.4 the block's electromigration figure comes from currents that
 balance at every node. Sign-off's grid solver joins each cell's supply
 terminal to its pin rectangles at 1 mOhm, so every cell bridges its rail and
 the current file puts a row's whole current into the rail pieces between two
-cells (run R49). Its figure, 77.6% at 1.49 times peak, and the grid model's
-43.6% come from that network, so they are listed beside the block's figure
-but are not it. ``make check-em-balanced`` solves a network of the merged
+cells (run R49). Its figure, 84.9% at 1.49 times peak on release 3.5, and the
+grid model's 51.0% come from that network, so they are listed beside the
+block's figure but are not it. ``make check-em-balanced`` solves a network of the merged
 supply shapes, vias and SRAM supply pins of the final DEF instead, with
 sign-off's power by instance at each cell's supply pin and sign-off's pads as
 sources, and fails on any node unbalanced by more than 1 nA, on an element
-over 60% and on an element without a figure. It puts the worst element at
-40.6%, a VDD Metal1 rail beside the north VDD pad at half the width, with
-Metal5 at 35.9%, TopMetal1 at 35.2% (the strap under the south VDD pad at
-1/6), TopVia1 at 21.7% and every via stack under 7% (run R52). The grid
-therefore needs no change for electromigration.
+over 60% and on an element without a figure. On release 3.5 it puts the worst
+element at 43.2%, a VSS Metal1 rail beside the north VSS pad at half the
+width, with Metal5 at 34.2%, TopMetal1 at 34.4% (the strap under the south
+VDD pad at 1/6), TopVia1 at 21.0% and every via stack under 7% (run R62).
+The grid therefore needs no change for electromigration.
 
 The compact derivative (section Floorplan) puts the same power into 85% of
-the area. With release 4.1's clock tree it draws 51.36 mW. At 1.49 times
-peak its worst static drop is 0.67% on VDD and 0.73% on VSS, its largest pad
-carries 23.13 mA on sign-off's currents and 24.76 mA on balanced ones (the
-north VSS pad at half the width), and its worst grid element is 37.9% of the
-DC limit, a VDD rail beside the north VDD pad at half the width, with Metal5
-at 35.5%, TopMetal1 at 30.2% and TopVia1 at 22.2% (run R60), so the grid
-needs no change from release 3.4's recipe. Release 4.0's tree gave 37.7% and
-25.14 mA (run R56). Why the denser rows do not raise the worst rail was not
-traced. Sign-off's own currents read 58.9% there, under 60%, but come from
+the area. Release 4.2 draws 51.25 mW. At 1.49 times peak its worst static
+drop is 0.63% on VDD and 0.72% on VSS, its largest pad carries 23.56 mA on
+sign-off's currents and 25.36 mA on balanced ones (the north VSS pad at half
+the width), and its worst grid element is 39.2% of the DC limit, a VDD rail
+beside the north VDD pad at half the width, with Metal5 at 35.7%, TopMetal1
+at 30.2% and TopVia1 at 22.6% (run R62), so the grid needs no change from
+the frozen outline's recipe. Why the denser rows do not raise the worst
+rail was not traced. Sign-off's own currents read 57.2% there, and the grid
+model 61.7% at a VSS rail where the balanced network gives 31.7%, both from
 the same bridged network (run R49).
 
 Each SRAM's current is shared over its own supply pins by length, since its

@@ -3,8 +3,49 @@ Release notes
 
 Each release of Mauke-DCT is one commit whose layout was signed off by a
 clean ``make signoff`` run, and each earlier release can be rebuilt from its
-commit (``make release-1.0`` to ``release-3.2``). The run records are in
+commit (``make release-1.0`` to ``release-3.2``, and releases 3.4 and 4.1 by
+``make signoff`` and ``make compact-signoff`` at commit b9c1666). The run records are in
 ``runs/``, and ``runs/index.rst`` lists every run.
+
+Releases 3.5 and 4.2
+--------------------
+
+Releases 3.5 (the frozen outline) and 4.2 (the compact derivative) mend
+three faults at the block's ports, found in the RTL of releases 3.4 and 4.1
+(run R61), and lay both outlines out again.
+
+* The input framed its beats behind a two-entry skid buffer whose
+  ``pp_ready`` followed only the skid's room, so two beats moved behind two
+  occupied buffers, at a stop and after a core reset, and a core reset in the
+  drained state lost them. A picture whose first beats had moved could also
+  be parked in front of. Each beat is now framed in the cycle in which it
+  moves, and ``pp_ready`` is low in every cycle in which the beat could not be
+  taken. A macroblock is admitted one cycle sooner after its last beat, and
+  the throughput and read-out are unchanged.
+* RELEASE in the same CONTROL write as BIST_START left the drained state on
+  the matrices-valid bit from before the write, and the core wedged once the
+  run had cleared it. It is now dropped and sets ERR_MATRIX.
+* After a failing BIST run a core reset alone made the pins read done 1 and
+  fail 0 for two ``ring_clk`` edges. The fail flag is copied once, as the
+  synchronized done rises, and both pins fall together.
+
+The second testbench has a run for each, which fails on the RTL before the
+change, and a stop_gap run for a mutant of the new parked flag that the first
+mutant check left. The interface note and the plan close ten gaps that a
+reader had to guess at, among them the rule for several bits of one CONTROL
+write.
+
+Release 3.4's layout was a metal ECO on release 3.2's, which the new netlist
+no longer fits. Release 3.5 is a new layout in the frozen outline by this
+checkout's flow, with the pins of release 3.0, and the derivative is laid
+out again by the same flow (run R62). A scripted ECO on the derivative's
+routed database puts delay cells in front of the 15 shift links that its
+first sign-off found under +0.09 ns of hold, and takes the fast corner's
+hold from +0.0627 to +0.0903 ns. Both were signed off from clean clones of
+commit 9306a67: release 3.5 with setup +0.479 ns, hold +0.0756 ns and 51.63
+mW, the derivative with +0.489 ns, +0.0903 ns and 51.25 mW. Setup is lower
+than release 3.4's +0.949 ns, on the core's register read path. The
+registers' clock spread is 0.343 and 0.423 ns, over the 0.34 ns aimed at.
 
 Release 4.1
 -----------

@@ -182,6 +182,20 @@ R57     clean signoff of       +0.949,         0         +0.0928,   --         0
 R58     chain 7 fault proof    --              --        --         --         --        --           derivative's fault 379 detectable;
                                                                                                       bench sends the held request on:
                                                                                                       400 of 400 on both, 668 of 668
+R59     derivative clock tree  +0.747          0         +0.0927    --         0         741,190      tree from placement, evened by skew:
+                                                                                                      skew 0.400 -> 0.303 ns
+D16     derivative density     --              --        --         --         0 main    --           every rule but TopMetal2 (pending)
+D17     derivative extra       --              --        --         --         0 extra   --           whole filled die, no marker
+        rules, whole die
+R60     clean signoff of       +0.949,         0         +0.0928,   --         0         745,762,     release 4.1 (commit a8ae748): SIGNOFF
+        both, release bars     +0.747                    +0.0927                         741,190      PASS 31 and 30; release bars pass
+R61     RTL: input holds,      --              --        --         --         --        --           three port faults mended; new runs
+        combined write, BIST                                                                          fail on the old RTL, pass on the new;
+        pins                                                                                          mutant 104 caught by stop_gap
+R62     new layouts of both,   +0.479,         0         +0.0756,   --         0         732,916,     releases 3.5 and 4.2 (commit
+        hold ECO, clean                                  +0.0903                         731,399      9306a67): SIGNOFF PASS 30 and 30;
+        signoff, release bars  +0.489                                                                 derivative's hold ECO +0.0627 ->
+                                                                                                      +0.0903 ns; RELEASE_ROW
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
@@ -332,3 +346,11 @@ repair, and builds the tree from placement, evened out by skew. D16
 (``d16_compact_density.rst``) and D17 (``d17_compact_whole_die.rst``) run
 the kit's density and extra rules on the new filled GDS, and R60
 (``r60_release_4_1.rst``) signs off both configurations from clean clones.
+
+Releases 3.5 and 4.2 mend three faults at the block's ports. R61
+(``r61_input_hold.rst``) records the causes, the fixes and the new runs of
+the second testbench, each shown failing on the RTL before the change. R62
+(``r62_release_3_5_4_2.rst``) lays both outlines out again, develops the
+derivative's hold ECO on the trial layout and signs off both configurations
+from clean clones, with their density, whole-die, fill timing, release bar
+and view runs.
