@@ -6,20 +6,21 @@ Mauke-DCT is delivered as a hard block for the encoder's top level, 1,970.40 x
 ten TopMetal1 supply pads. These notes say what the chip integrator receives,
 how each file was made, and what the block expects from its surroundings.
 The compact derivative of release 4.0, for the encoder's cost-down chip, is
-the same netlist in a smaller outline; section Compact derivative gives what
-differs.
+the same synthesized netlist in a smaller outline, and section Compact
+derivative gives what differs.
 
 Hand-off views
 --------------
 
 ``make -j2 views`` builds the set into ``build/views`` from the layout of the
 last ``make signoff`` and from the outputs of that sign-off run. Every file
-below comes from that target. Release 3.1's set was built from run R38:
-release 3.0's routed layout (run R33, a respin from the RTL in the same
-outline, with the ports, pins, pin order, keep-out and pads of the earlier
-releases and groups of spare cells ``spare_*``, unused inputs tied low, unused
-outputs open) with fill added to its GDS alone (section Fill). No cell,
-placement, clock tree, signal wire or supply wire changed.
+below comes from that target. Release 3.5's set was built from run R62:
+release 3.5's own routed layout, laid out again from the RTL by this
+checkout's flow in the frozen outline, with the ports, pins, pin order,
+keep-out and pads of the earlier releases and groups of spare cells
+``spare_*`` (unused inputs tied low, unused outputs open), and with the fill
+stage's fill in its GDS (section Fill). Releases 3.1 to 3.4 were changes to
+release 3.0's layout, which the netlist of release 3.5 no longer fits.
 
 ===============================  ===========================================================
 file                             contents and origin
@@ -29,7 +30,7 @@ file                             contents and origin
                                  SRAM with shapes
 ``mauke_dct.def``                routed layout, the DEF that sign-off read
 ``mauke_dct.odb``                routed database, read in by OpenROAD from that DEF
-``mauke_dct.v``                  netlist with the scan chains, the two antenna diodes and
+``mauke_dct.v``                  netlist with the scan chains, the five antenna diodes and
                                  the spare cells, written from the same database
 ``mauke_dct.pg.v``               the same netlist with VDD and VSS connections
 ``mauke_dct_CORNER.spef``        sign-off's extraction at each corner
@@ -73,27 +74,27 @@ chooses its own register, and so does ours:
      - ``clk`` reference register
      - ``ring_clk`` reference register
    * - slow_1p08V_125C
-     - ``u_frame.u_lv0.b_q[11]$_DFFE_PP_``
-     - ``u_ring.hs_wdata[0]$_DFFE_PP_``
+     - ``u_field.u_col.g_lane[3].g_odd.operand[4]$_SDFF_PP0_``
+     - ``u_ring.hs_wdata[6]$_DFFE_PP_``
    * - typ_1p20V_25C
-     - ``u_frame.u_count.dc_last_y[2]$_DFFE_PP_``
-     - ``u_rst_ring.stage2$_DFF_PN0_``
+     - ``u_field.u_col.g_lane[5].g_odd.operand[9]$_SDFF_PP0_``
+     - ``u_ring.hs_wdata[5]$_DFFE_PP_``
    * - fast_1p32V_m40C
-     - ``u_field.u_col.product1567_q[16]$_DFF_P_``
-     - ``u_ring.hs_wdata[0]$_DFFE_PP_``
+     - ``u_ctrl.mx_data[12]$_DFFE_PP_``
+     - ``u_ring.ring_out_data[29]$_DFF_P_``
 
 Each corner therefore has a file of its own. The four modes choose the same
-registers. The mean clock arrival of the ``clk`` registers is 1.715, 1.101 and
-0.745 ns at slow, typical and fast, and that of ``ring_clk`` 0.384, 0.246 and
-0.165 ns.
+registers. In release 3.5 (run R62) the mean clock arrival of the ``clk``
+registers is 2.083, 1.317 and 0.878 ns at slow, typical and fast, and that of
+``ring_clk`` 0.354, 0.225 and 0.153 ns.
 
 Each written file was timed on the routed database and then read back with
 only the netlist, the Liberty files of the cells and SRAMs, and the SPEF. At
 every mode and corner the worst setup and hold slacks equal those of the
 original constraints and sign-off's in every printed digit, down to 1 fs
 (``timing.txt``). A file used at another corner than its own is close but not
-equal: the slow corner's file at the typical corner gives 2.091 ns of setup
-slack against 2.081 ns.
+equal. In run R07 the slow corner's file at the typical corner gave 2.091 ns
+of setup slack against 2.081 ns.
 
 Timing models
 -------------
@@ -230,56 +231,56 @@ VDD and VSS each enter at five TopMetal1 pads, 4 x 10 um, three on the north
 edge and two on the south edge. The chip's TopMetal2 taps must land on them.
 The block's grid reaches no higher than TopMetal1, and sign-off's static IR
 analysis feeds the grid at these pads alone, at the power of the testbench's
-workload run (52.99 mW at the typical corner in run R41, the peak workload of
-release 3.2, of which 0.062 mW is the decaps' leakage). That run has no cell
+workload run (51.63 mW at the typical corner in run R62, the peak workload of
+release 3.5, of which 0.062 mW is the decaps' leakage). That run has no cell
 delays. With delays the block draws 16.3% more (run R34, the larger of two
 windows), and the fill adds up to 2.5% (run R36), so the grid is judged at
 1.25 times peak times 1.163 times 1.025, 1.49 times peak (run R38). The grid
 is linear, so every drop and current at that power is 1.49 times the figure
-at peak. The figures below are those of run R41, release 3.2's sign-off
+at peak. The figures below are those of run R62, release 3.5's sign-off
 build.
 
 =====  =================  ===========  ================  ===========
 net    pad centre (um)    peak (mA)    1.49x peak (mA)   drop below
                                                          the pad (mV)
 =====  =================  ===========  ================  ===========
-VDD    328.96, 1510.78    7.39         11.01             2.16
-VDD    988.96, 1510.78    6.70         9.99              1.11
-VDD    1648.96, 1510.78   7.30         10.88             2.98
-VDD    328.96, 5.00       14.40        21.46             0.94
-VDD    1288.96, 5.00      8.31         12.38             3.78
-VSS    298.96, 1510.78    5.46         8.13              2.31
-VSS    958.96, 1510.78    15.98        23.81             0.67
-VSS    1618.96, 1510.78   6.84         10.19             3.17
-VSS    298.96, 5.00       7.26         10.82             3.02
-VSS    1318.96, 5.00      8.50         12.67             5.57
+VDD    328.96, 1510.78    7.25         10.80             2.12
+VDD    988.96, 1510.78    6.52         9.71              1.15
+VDD    1648.96, 1510.78   7.15         10.66             2.92
+VDD    328.96, 5.00       14.07        20.96             0.91
+VDD    1288.96, 5.00      7.87         11.73             3.74
+VSS    298.96, 1510.78    5.38         8.01              2.28
+VSS    958.96, 1510.78    15.70        23.40             0.72
+VSS    1618.96, 1510.78   6.68         9.96              3.10
+VSS    298.96, 5.00       7.08         10.55             2.95
+VSS    1318.96, 5.00      8.06         12.02             5.45
 =====  =================  ===========  ================  ===========
 
 The drop below a pad is that of the nearest cell terminal, at peak power.
 The VSS bar of release 2.1, which later releases keep, feeds the frame
 transpose macro and the VSS straps north of the keep-out from the north VSS
-pad at 1/2, which carries 36% of the rail. The chip's tap and ring at that
-pad must take 23.81 mA at 1.49 times peak, and its IR and electromigration
+pad at 1/2, which carries 37% of the rail. The chip's tap and ring at that
+pad must take 23.40 mA at 1.49 times peak, and its IR and electromigration
 check should use the pad currents above rather than an even share.
 
 =====  ===================  ===================  ========================================
 net    worst drop, peak     worst drop, 1.49x    place
 =====  ===================  ===================  ========================================
-VDD    5.10 mV (0.42%)      7.59 mV (0.63%)      ``rebuffer16402`` (1193.39, 514.41)
-VSS    6.44 mV (0.54%)      9.60 mV (0.80%)      ``ROWDECAP_61_1653`` (795.35, 237.76)
+VDD    4.76 mV (0.40%)      7.09 mV (0.59%)      ``load_slew15147`` (1253.80, 408.69)
+VSS    6.35 mV (0.53%)      9.46 mV (0.79%)      ``ROWDECAP_61_1815`` (873.11, 237.76)
 =====  ===================  ===================  ========================================
 
 The specification allows 2% (24 mV) per rail at 1.25 times peak power, and
-release 3.2 holds it at 1.49 times. These drops are the block's own, from
+release 3.5 holds it at 1.49 times. These drops are the block's own, from
 ideal pads. The chip's drop from its supply to the pads adds to them. If the
-2% is counted at the cells at 1.49 times peak, the chip may take 16.4 mV on
-VDD and 14.4 mV on VSS.
+2% is counted at the cells at 1.49 times peak, the chip may take 16.9 mV on
+VDD and 14.5 mV on VSS.
 
 The specification allows every grid segment and via 70% of the technology
 LEF's DC limit at 1.25 times peak power. The block holds itself to 60% at
 1.49 times peak, which covers that.
 
-The block's figure comes from ``make check-em-balanced`` (run R52). It
+The block's figure comes from ``make check-em-balanced`` (run R62). It
 solves a network of the merged VDD and VSS shapes of the final DEF (Metal1
 rails, Via1 to TopVia1, the Metal5 and TopMetal1 straps, the bars, the bus,
 the macro bridges and the SRAMs' Metal4 supply pins), loaded with sign-off's
@@ -290,43 +291,44 @@ at 1.49 times peak.
 ==========  ==========================  ===================
 layer       worst at 1.49 times peak    place (um)
 ==========  ==========================  ===================
-Metal1      40.6%, VDD rail             990.08, 1512.00
-Via1 to 3   6.0%, VDD stack, 10 cuts    988.96, 1496.88
-Metal4      6.4%, VDD SRAM pin          1652.46, 1474.00
-Via4        6.0%, VDD, 10 cuts          988.96, 1496.88
-Metal5      35.9%, VSS 4.4 um strap     1319.54, 41.78
-TopVia1     21.7%, VDD, 16 cuts         1648.96, 1494.89
-TopMetal1   35.2%, VDD 4 um strap       328.96, 9.00
+Metal1      43.2%, VSS rail             959.60, 1508.22
+Via1 to 3   6.2%, VDD stack, 10 cuts    988.96, 1504.44
+Metal4      6.2%, VDD SRAM pin          1652.46, 1474.00
+Via4        6.2%, VDD, 10 cuts          988.96, 1504.44
+Metal5      34.2%, VSS 4.4 um strap     1319.54, 41.78
+TopVia1     21.0%, VDD, 16 cuts         1648.96, 1494.89
+TopMetal1   34.4%, VDD 4 um strap       328.96, 9.00
 ==========  ==========================  ===================
 
 The worst rails lie beside the north pads at half the width, where a rail
 carries current along from the via stack under the pad's strap to the next
 strap. The balanced network sends more of the rail's current through the
 north pads at half the width than sign-off's: the VSS pad at (958.96,
-1510.78) carries 17.51 mA at peak and 26.09 mA at 1.49 times (sign-off
-15.98 and 23.81 mA), still under the pad's 29.6 mA. The chip's tap at that
+1510.78) carries 17.11 mA at peak and 25.49 mA at 1.49 times (sign-off
+15.70 and 23.40 mA), still under the pad's 29.6 mA. The chip's tap at that
 pad should be sized for the larger figure.
 
 ================================================  =======  ===============  ======
 figure, at 1.49 times peak                        worst    over 60%         run
 ================================================  =======  ===============  ======
-balanced currents (``make check-em-balanced``),   40.6%    none             R52
+balanced currents (``make check-em-balanced``),   43.2%    none             R62
 the block's figure
-grid model (``make em-model``)                    43.6%    none             R52
-sign-off's own currents                           77.6%    36 (9 over 70%)  R52
+grid model (``make em-model``)                    51.0%    none             R62
+sign-off's own currents                           84.9%    3 (1 over 70%)   R62
 ================================================  =======  ===============  ======
 
-The other two figures come from sign-off's grid solver, and run R49 finds
-why they are too high. The solver makes each cell's supply terminal a node
-of its own and joins it at 1 mOhm to one node in each of the cell's pin
-rectangles, so every cell bridges the rail along its whole pin at about
-2 mOhm, where the rail has 0.3 Ohm per um. The rows then conduct far better
-than their metal, and the solver's current file, which leaves the bridges
-out, shows a row's whole current in the short rail pieces between two
-cells. At the worst place, VSS Metal1 at (1095.09, 1455.30), sign-off lists
+The other two figures come from sign-off's grid solver, and run R49 finds why
+they are too high. The solver makes each cell's supply terminal a node of its
+own and joins it at 1 mOhm to one node in each of the cell's pin rectangles,
+so every cell bridges the rail along its whole pin at about 2 mOhm, where the
+rail has 0.3 Ohm per um. The rows then conduct far better than their metal,
+and the solver's current file, which leaves the bridges out, shows a row's
+whole current in the short rail pieces between two cells. On release 3.5
+sign-off's worst segment is VSS Metal1 at (1082.40, 1470.42) with 0.251 mA. At
+release 3.4's worst place, VSS Metal1 at (1095.09, 1455.30), sign-off listed
 0.229 mA, the grid model (fill cells alone in the rows) 0.115 mA, and the
-balanced network 0.043 mA, less than the 0.050 mA that the cells on that
-span draw. Sign-off's currents are exact for the network that it builds
+balanced network 0.043 mA, less than the 0.050 mA that the cells on that span
+draw (run R50). Sign-off's currents are exact for the network that it builds
 (run R49), so the error is in the network, not in the solve.
 
 ``ir_em/report.txt`` gives the balanced figure with the worst element of
@@ -338,9 +340,9 @@ grid model's currents.
 
 The glitch current lies mostly in the two paths' transform cells, west and
 east of the keep-out, so their rails carry more than the scaled figures say.
-The chip's supply budget should allow about 63.2 mW at the workload (sign-off's
-52.99 mW plus 16.3% and the fill's 2.5%), and more if short pulses that the simulation drops do
-switch (the record of run R31 bounds them).
+The chip's supply budget should allow about 61.5 mW at the workload
+(sign-off's 51.63 mW plus 16.3% and the fill's 2.5%), and more if short pulses
+that the simulation drops do switch (the record of run R31 bounds them).
 
 Fill
 ----
@@ -359,23 +361,26 @@ The chip's fill step should:
   keep-out, which is the chip's once the monitor is placed,
 * fill TopMetal2 over the block as over the rest of the chip, since the
   block holds 0% there against the kit's global 25%,
-* count the block's Activ (37.2% of its area, run D10) and GatPoly (23.3%)
-  into the chip's global figures as they stand.
+* count the block's Activ and GatPoly into the chip's global figures as they
+  stand (37.2% and 23.3% of the area in release 3.2's GDS, run D10).
 
 Since release 3.2 the block's rows hold decap cells wherever their Metal1
 keeps its distance from the neighbours, and fill_1 and fill_2 in the one to
 three sites left over (plan, section Row filler cells). With them and the
 fill, Activ and every metal layer and TopMetal1 of the block meet the kit's
-global and 800 um window rules on their own (run D10). The lowest Activ window
-is 27.0% at (400, 400), which takes in a third of the empty keep-out. A
-monitor without Activ in the keep-out leaves it there; the chip's fill step
-may add Activ fill inside the keep-out around the monitor.
+global and 800 um window rules on their own (run D10, and runs D18 and D19 on
+the GDS of releases 3.5 and 4.2, which found TopMetal2 alone open). In
+release 3.2's GDS the lowest Activ window was 27.0% at (400, 400), which
+takes in a third of the empty keep-out. A monitor without Activ in the
+keep-out leaves it there; the chip's fill step may add Activ fill inside the
+keep-out around the monitor.
 
 The block's own drawn shapes reach the keep-out's edge (cells and Metal1 to
 within 0.1 um, the TopMetal1 straps to 0.37 um), and the cells at the rows'
 ends draw NWell 0.16 um and pSD 0.08 um into it (237 and 3 pieces, in
-release 3.1 as in 3.2; design review, R6). The monitor's layout must keep the
-kit's spacing from those shapes on every layer.
+release 3.1 as in 3.2; design review, R6). The pieces were not counted again
+on the layout of release 3.5. The monitor's layout must keep the kit's
+spacing from those shapes on every layer.
 
 Fill is redrawn after any metal-only change to the block (``make fill`` with
 the change's routed DEF and GDS), never left in place around new wires.
@@ -383,9 +388,10 @@ the change's routed DEF and GDS), never left in place around new wires.
 Decoupling in the rows
 ----------------------
 
-The rows hold 32,425 ``sg13g2_decap_4`` and 61,653 ``sg13g2_decap_8`` cells
-(run R39), spread over every row stretch of four sites or more, so the
-block's own decoupling sits next to the logic that draws the current.
+The rows of release 3.5 hold 32,684 ``sg13g2_decap_4`` and 62,579
+``sg13g2_decap_8`` cells (run R62), spread over every row stretch of four
+sites or more, so the block's own decoupling sits next to the logic that
+draws the current.
 
 Each ``sg13g2_decap_4`` holds an ``sg13_lv_nmos`` of W = 0.42 um and an
 ``sg13_lv_pmos`` of W = 1 um, both of L = 1 um, with the gate on one rail and
@@ -395,7 +401,9 @@ agree with its CDL. The fill cells hold no device. ``make decap-cap
 DECAP4=32425 DECAP8=61653`` simulates the extracted cells in ngspice with the
 kit's PSP models (sections ``mos_ss``, ``mos_tt`` and ``mos_ff``) at each
 corner's supply and temperature, and takes C from the supply current at
-1 MHz.
+1 MHz. Those are the counts of releases 3.2 to 3.4 (run R39), so the rows'
+figures below are theirs. The simulation was not run with release 3.5's
+counts.
 
 =====================================  ===============  =============  ===============
 per cell or for the rows               slow_1p08V_125C  typ_1p20V_25C  fast_1p32V_m40C
@@ -410,10 +418,12 @@ rows, leakage                          14.2 uA          51.3 uA        173 uA
 
 The series resistance, from the impedance at 100 MHz less the leakage
 conductance, is 3.4 ohm per ``sg13g2_decap_4`` and 1.7 ohm per
-``sg13g2_decap_8``. Liberty gives the decaps 0.015 mW of leakage at the slow
-corner, 0.062 mW at the typical one, which sign-off's power counts (52.99 mW,
-run R39), and 0.229 mW at the fast one, their worst, since their leakage
-follows the supply and not the temperature.
+``sg13g2_decap_8``. For the counts of run R39 Liberty gives the decaps
+0.015 mW of leakage at the slow corner, 0.062 mW at the typical one, and
+0.229 mW at the fast one, their worst, since their leakage follows the supply
+and not the temperature. In release 3.5 sign-off's power counts 0.062 mW at
+the typical corner for the decap, fill, tap and antenna cells together
+(51.63 mW in all, run R62).
 
 For LVS at the top, take ``mauke_dct.pg.v`` (or ``mauke_dct.v``) from the
 views, which are written from the DEF and hold every decap and fill cell,
@@ -456,17 +466,19 @@ shifts on ``ring_clk`` and the others on ``clk``. Shift needs ``scan_en`` and
 ``test_mode`` low the chain outputs are held low.
 
 The ``shift`` constraints leave ``scan_en`` free, so its own paths to the
-5,717 scan flops (5,631 on ``clk``, 86 on ``ring_clk``) and to the SCE pin of every clock gate are timed at 50 ns,
-beside the shift (SCD) and capture (D) paths. The tester must change
-``scan_en`` between 0 and 20 ns after a rising edge, counted against ``clk``
-and ``ring_clk`` alike, because chain 7 takes it on ``ring_clk``.
+5,631 scan flops (5,545 on ``clk``, 86 on ``ring_clk``) and to the SCE pin of
+every clock gate are timed at 50 ns, beside the shift (SCD) and capture (D)
+paths. The tester must change ``scan_en`` between 0 and 20 ns after a rising
+edge, counted against ``clk`` and ``ring_clk`` alike, because chain 7 takes it
+on ``ring_clk``.
 
-From release 3.3 the 50 clock gates take ``scan_en`` alone as their test
-enable (``scan_en`` or ``test_mode`` before). They are open in shift and
-follow their own enables in capture, so each enable and its cone are tested
-through the registers behind the gate, and a functional enable stuck at 0 or
-1 is detected by scan patterns. All 50 gates are in the ``clk`` domain and
-gate 5,533 of its 5,631 registers. ``test_mode`` still selects the resets'
+From release 3.3 the clock gates take ``scan_en`` alone as their test enable
+(``scan_en`` or ``test_mode`` before). Release 3.5 has 48 of them, since the
+input's skid buffer and its two gates are gone (run R61). They are open in
+shift and follow their own enables in capture, so each enable and its cone are
+tested through the registers behind the gate, and a functional enable stuck at
+0 or 1 is detected by scan patterns. All 48 gates are in the ``clk`` domain
+and gate 5,451 of its 5,545 registers. ``test_mode`` still selects the resets'
 bypass (``rst_n`` and ``ring_rst_n`` straight to the registers) and turns the
 chain outputs on (run R42).
 
@@ -483,8 +495,9 @@ registers capture in a procedure of their own with ``clk`` stopped, because
 the ring's synchronizer and held registers feed enables of the core. Both
 resets stay high through shift and capture and change only with both clocks
 stopped, since the bypass releases them with no timing check. A gate-level
-capture test detects every gate's enable stuck at 0 and at 1 on the final
-netlist (run R44).
+capture test on the final netlist draws each gate's enable stuck at 0 and
+at 1, 96 faults, and detects 81 (run R62). The other 15 are stuck-at-1
+faults that change no register, and each is waived with a proof.
 
 Chain 7's procedure is a load of chain 7 on ``ring_clk`` at 20 MHz with
 ``clk`` stopped, ``scan_en`` low within 20 ns of the last shift edge, one
@@ -494,9 +507,10 @@ pulse, since it is a 20 MHz ``ring_clk`` edge. The core chains must be
 loaded first with ``ring_clk`` stopped, because 20 core registers
 (``u_ctrl.hs_ack``, ``hs_abort``, ``hs_rdata[15:0]``, ``core_bist_done`` and
 ``core_bist_fail``) feed the ring's logic. A gate-level test of this
-procedure on the final netlist (``make ring-capture-test``, run R51) detects
+procedure on the final netlist (``make ring-capture-test``, run R62) detects
 every stuck-at fault drawn on the ring's D pins and cell outputs, 400 of 400
-in 64 patterns (668 of 668 in a run of all).
+in 64 patterns, drawn from 684 faults. A run of all was made on release
+3.4's netlist (668 of 668, run R51), not on release 3.5's.
 
 What the chip's patterns do not cover from this block:
 
@@ -518,11 +532,14 @@ Compact derivative
 ------------------
 
 The derivative has the same ports, pin order, clocks, modes, port budgets,
-test procedure and register interface as release 3.4, and its netlist is
-the same synthesis laid out again. ``make -j2 compact-views`` builds its
-set into ``build/compact/views``, with the same files and names as the list
-above. Its sign-off configuration is ``signoff/mauke_dct_compact.toml``. What
-differs for the chip is the outline, the pins' places and the pads.
+test procedure and register interface as release 3.5, and its netlist is the
+same synthesis laid out again. Release 4.2 also holds 15 delay cells
+(``sg13g2_dlygate4sd1_1``) that a hold ECO on its routed database puts in
+front of scan shift links (``flow/hold_eco.tcl``, run R62).
+``make -j2 compact-views`` builds its set into ``build/compact/views``, with
+the same files and names as the list above. Its sign-off configuration is
+``signoff/mauke_dct_compact.toml``. What differs for the chip is the outline,
+the pins' places and the pads.
 
 * The outline is 1,812.96 x 1,394.82 um (2,528,753 um2), 1.3:1.
 * The keep-out is the same 488.81 um square, at x 359.91 to 848.72 and
@@ -535,33 +552,39 @@ differs for the chip is the outline, the pins' places and the pads.
   x 878.9 to 1,087.7 on Metal2, about 2.35 um apart. ``taps.csv`` of the
   derivative's set gives each pin's box.
 * The pads, 4 x 10 um on TopMetal1, and their currents at the workload from
-  the balanced network (run R60):
+  the balanced network (run R62):
 
 =====  =================  ===========  ================
 net    pad centre (um)    peak (mA)    1.49x peak (mA)
 =====  =================  ===========  ================
-VDD    328.96, 1389.82    7.98         11.89
-VDD    928.96, 1389.82    8.42         12.55
-VDD    1528.96, 1389.82   6.87         10.24
-VDD    328.96, 5.00       12.15        18.10
-VDD    1228.96, 5.00      7.37         10.99
-VSS    298.96, 1389.82    5.63         8.39
-VSS    898.96, 1389.82    16.61        24.76
-VSS    1498.96, 1389.82   6.43         9.58
-VSS    298.96, 5.00       6.92         10.31
-VSS    1198.96, 5.00      7.20         10.73
+VDD    328.96, 1389.82    8.13         12.11
+VDD    928.96, 1389.82    8.71         12.98
+VDD    1528.96, 1389.82   6.62         9.87
+VDD    328.96, 5.00       12.16        18.12
+VDD    1228.96, 5.00      7.08         10.55
+VSS    298.96, 1389.82    5.72         8.52
+VSS    898.96, 1389.82    17.02        25.36
+VSS    1498.96, 1389.82   6.13         9.13
+VSS    298.96, 5.00       6.92         10.32
+VSS    1198.96, 5.00      6.92         10.31
 =====  =================  ===========  ================
 
-The derivative draws 51.36 mW at the workload. At 1.49 times peak its worst
-static drop is 0.67% on VDD and 0.73% on VSS in sign-off's analysis, and its
-worst grid element is at 37.9% of the DC limit (balanced currents, a VDD
-rail beside the north VDD pad at half the width). Its timing at the ports
-is that of its own constraints and models, whose reference registers the
-written SDC files name; setup keeps +0.747 ns and hold +0.093 ns inside the
-block. Release 4.1 built its clock tree again (run R59). The registers'
-clock arrives 1.921 ns after the port at the slow corner, as sign-off
-counts it (1.953 ns in release 4.0), and the port budgets follow it, so a
-chip that timed release 4.0's views must take release 4.1's.
+The derivative draws 51.25 mW at the workload (run R62). At 1.49 times peak
+its worst static drop is 0.63% on VDD and 0.72% on VSS in sign-off's
+analysis, and its worst grid element is at 39.2% of the DC limit (balanced
+currents, a VDD rail beside the north VDD pad at half the width). Sign-off's
+own currents read 57.2%. The grid model reads 61.7% at VSS Metal1 (898.09,
+1364.58), over the block's 60%, where the balanced network puts 31.7%. It is
+listed as a miss of sign-off's solver, whose network section Supply
+describes.
+
+The derivative's timing at the ports is that of its own constraints and
+models, whose reference registers the written SDC files name. Setup keeps
++0.489 ns and hold +0.090 ns inside the block. Release 4.2 is laid out again,
+clock tree included. The registers' clock arrives 2.244 ns after the port at
+the slow corner, as sign-off counts it (1.921 ns in release 4.1), and the
+port budgets follow it, so a chip that timed release 4.1's views must take
+release 4.2's.
 
 What the views leave out
 ------------------------
@@ -577,4 +600,5 @@ What the views leave out
   blocks the filled layers instead, as Placement at the top level describes.
 * The fill's capacitance. The SPEF files are sign-off's extraction of the
   DEF, which carries no fill, and the timing models come from them. Run R36
-  gives the fill's effect beside them, as an upper bound.
+  gives the fill's effect beside them, as an upper bound, and run R62 gives
+  it for releases 3.5 and 4.2.
