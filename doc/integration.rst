@@ -232,7 +232,7 @@ edge and two on the south edge. The chip's TopMetal2 taps must land on them.
 The block's grid reaches no higher than TopMetal1, and sign-off's static IR
 analysis feeds the grid at these pads alone, at the power of the testbench's
 workload run (51.63 mW at the typical corner in run R62, the peak workload of
-release 3.5, of which 0.062 mW is the decaps' leakage). That run has no cell
+release 3.5, of which 0.062 mW is the leakage of the fill, decap, tap and antenna cells). That run has no cell
 delays. With delays the block draws 16.3% more (run R34, the larger of two
 windows), and the fill adds up to 2.5% (run R36), so the grid is judged at
 1.25 times peak times 1.163 times 1.025, 1.49 times peak (run R38). The grid

@@ -967,7 +967,7 @@ Capture test
 capture on the final netlist, with the kit's cell and SRAM models. The script
 finds every ``sg13g2_slgcp_1`` by its master, traces the chains as the scan
 shift simulation does, and runs the bench once without a fault and once for
-each gate's GATE pin stuck at 0 and at 1 (100 faults). Each pattern is:
+each gate's GATE pin stuck at 0 and at 1 (96 faults for the 48 gates). Each pattern is:
 
 1. a load of the eight chains at 20 MHz, with ``scan_en`` and ``test_mode``
    high, both resets held off at their ports and new values on the other
@@ -989,13 +989,14 @@ model), since a force on the port reaches every load of the net.
 
 The test passes when every fault is detected or is listed in
 ``signoff/capture_waivers.txt`` with its reason, and no listed fault is
-detected. The 17 listed faults are stuck-at-1 faults of gates whose flops
+detected. The 15 listed faults are stuck-at-1 faults of gates whose flops
 load only under their own enable, which implies the gate's. A gate stuck open
 then changes no flop and costs only power, so no test can see it.
 ``make capture-waiver-proof`` proves this for each listed fault: a copy of the
 final netlist with that GATE pin tied to the stuck value equals the netlist as
 written, register by register, with ``scan_en`` low and ``test_mode`` high
-(run R48, all 17 equivalent).
+(run R62, all 15 equivalent on both layouts; run R48 proved the two skid
+entry gates' faults as well while the gates stood).
 
 The table counts a gate's enable at every pulse, also where a path gate in
 front of it was closed, so 22 inner gates look exercised more often than
