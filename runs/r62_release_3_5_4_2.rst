@@ -150,9 +150,11 @@ and the check took that for a mismatch. It now loads it as 0 too (commit
 Density
 -------
 
-The density configurations (runs D18 and D19 below) ran on the clones'
-filled GDS files (digests d3014000...9ede212 and 811f00a2...9c182c772) and
-found TopMetal2 alone open, as on every earlier GDS::
+``signoff run signoff/mauke_dct_density.toml --only drc -j 3`` and its
+derivative's twin ran on the clones' filled GDS files (digests with the times
+set to zero d301400b...f9ede212 and 811f00a2...e182c772, 30 and 22 minutes
+beside the other runs) and found TopMetal2 alone open, as on every earlier
+GDS::
 
     OPEN  drc          3 of 4 items passed, 1765 s
             fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (985.20, 757.89)
