@@ -158,3 +158,103 @@ GDS::
 
     OPEN  drc          3 of 4 items passed, 1765 s
             fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (985.20, 757.89)
+
+Timing with the fill and the clock tree
+---------------------------------------
+
+``make fill-timing`` and ``make compact-fill-timing`` (run R56's method: the
+fill boxes of the GDS as grounded metal on sign-off's extraction, every mode
+and corner in a session of its own) on the clones' builds. The fill adds
+16.82% (release 3.5) and 13.36% (release 4.2) to the signal nets' capacitance at the slow corner:
+
+=========  ======================  ======================  ======================  ======================
+corner     release 3.5 setup       release 3.5 hold        release 4.2 setup       release 4.2 hold
+           (without, with fill)    (without, with fill)    (without, with fill)    (without, with fill)
+=========  ======================  ======================  ======================  ======================
+slow       +0.4785, +0.2302 ns     +0.3005, +0.2988 ns     +0.4889, +0.3787 ns     +0.3355, +0.3113 ns
+typical    +1.9718, +1.9147 ns     +0.2233, +0.2074 ns     +1.8332, +1.7743 ns     +0.2051, +0.1988 ns
+fast       +2.4363, +2.4069 ns     +0.0756, +0.1315 ns     +2.5111, +2.4879 ns     +0.0903, +0.0769 ns
+=========  ======================  ======================  ======================  ======================
+
+Setup is the worst of func, bist and capture, and hold the worst of every
+mode. The derivative stays above the project's +0.352 and +0.069 ns with the
+fill. Release 3.5's setup falls to +0.230 ns with it, under the +0.352 ns
+aimed at though positive, on the same register read path, whose long wires
+take most of the fill's coupling (README, Open). Its hold rises to +0.1315 ns,
+since the fill slows the level buffer's data input path. The workload's
+power rises from 51.627 to 52.957 mW with the fill on release 3.5 (+2.58%)
+and from 51.253 to 52.327 mW on the derivative (+2.10%).
+
+The clock tree by ``flow/report_clock_tree.tcl`` in the same sessions, at
+the slow corner, and by ``make clock-trace`` (sign-off's netlist and SPEF):
+
+=====================================  ==================  ==================
+``clk``                                release 3.5         release 4.2
+=====================================  ==================  ==================
+registers: arrival (clock trace)       2.000 to 2.343 ns   2.148 to 2.571 ns
+registers: skew                        0.343 ns          0.422 ns
+registers: skew with fill              0.287 ns         0.447 ns
+registers: mean arrival                2.187 ns          2.356 ns
+macro pins: arrival (clock trace)      1.172 to 1.218 ns   1.303 to 1.384 ns
+lead over the macros: least            0.782 ns            0.764 ns
+worst register clock pin slew          99.7 ps          112.6 ps
+worst macro clock pin slew             56.5 ps         96.3 ps
+``ring_clk`` registers: skew           0.009 ns          0.018 ns
+=====================================  ==================  ==================
+
+The derivative's registers spread 0.423 ns (0.303 ns in release 4.1). Its
+latest sinks are the frame counter's DC registers at about 1,800, 1,210 um,
+which the frame path's gate at 663, 1,000 um reaches over nine levels and
+5.6 mm of route, the tree's branches running north and south again on the
+way. The same registers took the short shift links. Release 3.5's latest
+register is ``u_field.mx_data_q[12]`` behind the field matrix port's gate.
+The tree was not changed in this release, so both stay over the 0.34 ns
+aimed at (README, Open).
+
+Release bars and views
+----------------------
+
+::
+
+    SIGNOFF PASS mauke_dct: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS mauke_dct_compact: 31 passed; not applicable: frozen, rebuilt, levels
+
+Each release run judged the layout and the currents of its clone's ``make
+signoff``, caught its planted faults (three for release 3.5, among them the
+narrowed strap in the grid model, and the two netlist faults for the
+derivative) and compared its figures with ``runs/signoff.csv`` (record 18 of
+18). ``make -j2 views`` and ``make -j2 compact-views`` wrote both sets and
+read them back: ``TIMING PASS: 24 slacks, written equal to original,
+read-back within 2 ps of sign-off`` on each.
+
+Kit's extra rules on the whole die
+----------------------------------
+
+WHOLE_DIE
+
+The times on the wall clock, with both clones side by side and up to 27
+threads on 15 cores while the release bars, views, density and whole-die
+runs overlapped:
+
+=====================  ===========  ===========
+step                   release 3.5  release 4.2
+=====================  ===========  ===========
+``make signoff``       86 minutes   75 minutes
+density                30 minutes   22 minutes
+release bars           66 minutes   56 minutes
+views                  22 minutes     21 minutes
+fill timing            24 minutes        35 minutes
+=====================  ===========  ===========
+
+Not checked
+-----------
+
+* The glitch share was not measured on this RTL, and the drop trace was not
+  run on these layouts.
+* Release 4.2's base flow folder in its clone was rebuilt up to placement
+  by a check run from another checkout with another spelling of the build
+  path, after sign-off, views and release bars had read it; the results the
+  records use come from the rows, fill and sign-off folders, which that run
+  did not touch.
+* The clones shared 15 cores with each other's later steps, so their times
+  are not those of a run alone.

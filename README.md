@@ -35,7 +35,9 @@ The second testbench has a run for each (`input_hold`, `combined_write`,
 `bist_pins`, and `stop_gap` for a mutant that the first check left), each
 failing on the RTL before the change. Release 3.4's layout was a metal ECO
 on release 3.2's, so release 3.5 is a new layout by this checkout's flow,
-the derivative's since release 4.0. The derivative's shift links that
+which has laid out the derivative since release 4.0. The interface note and
+the plan close ten gaps that a reader had to guess at, among them the rule
+for several bits of one CONTROL write. The derivative's shift links that
 sign-off found under +0.09 ns of hold get delay cells by a scripted ECO on
 its routed database (`flow/hold_eco.tcl`, list from `make
 compact-hold-links`).
@@ -50,21 +52,25 @@ on both final netlists. Every own check passed but three listed ones: the
 check on sign-off's currents for release 3.5 and the grid model for the
 derivative (both `tool:`), and the balanced check on release 3.5, which
 stopped on an antenna diode's negative power and passed once that was
-mended (commit 31ddf15, rerun on the same build). RELEASE_LINE
+mended (commit 31ddf15, rerun on the same build). `make release` and `make
+compact-release` ended in SIGNOFF PASS (31 and 31 passed), both view sets were built, timed and read back, and CI (`.ci/run`,
+clean clone, empty HOME) passed at 5e04e90 (16 minutes). Commits after
+9306a67 hold records, documents, the pending list's text and the balanced
+check's fix.
 
 | target (requirements and limits) | release 3.5 | release 4.2 (derivative) | runs |
 |---|---|---|---|
 | outline 1.3:1; frozen, or at most 2,540,000 um2 | 1,970.40 x 1,515.78 um | 1,812.96 x 1,394.82 um | R62 |
 | keep-out 488.81 um, a third in, 40% up, no strap across | yes | yes, supply shapes 0.82 um clear | R62 |
 | 53% starting utilization | 54.54% | **65.49%** (open) | R62 |
-| setup at least +0.352 ns, slow, func, bist, capture | +0.479 ns; FILL_SETUP_35 | +0.489 ns; FILL_SETUP_42 | R62 |
-| hold at least +0.069 ns, fast, every mode | +0.0756 ns; FILL_HOLD_35 | +0.0903 ns; FILL_HOLD_42 | R62 |
+| setup at least +0.352 ns, slow, func, bist, capture | +0.479 ns; **+0.230 with fill** (open) | +0.489 ns; +0.379 with fill | R62 |
+| hold at least +0.069 ns, fast, every mode | +0.0756 ns; +0.1315 with fill | +0.0903 ns; +0.0769 with fill | R62 |
 | registers' clock skew, slow corner, aim at most 0.34 ns | **0.343 ns** (open) | **0.423 ns** (open) | R62 |
 | 142 MHz core clock, 20 MHz shift and ring clock | four modes, three corners | same | R62 |
 | power at the workload | 51.63 mW | 51.25 mW | R62 |
 | static drop 2% per rail at 1.49x (sign-off's `ir`; balanced bound); largest pad, 29.6 mA | 0.59%, 0.79% (0.81%, 1.06%); 25.49 mA | 0.63%, 0.72% (0.85%, 0.92%); 25.36 mA | R62 |
 | electromigration 60% at 1.49x (70% at 1.25x) | 43.2% balanced; sign-off's 84.9% (**open**, tool) | 39.2% balanced; sign-off's 57.2%; grid model 61.7% (**open**, tool) | R62 |
-| DRC, LVS, antenna; density; extra rules | clean; TopMetal2 only; WHOLE_DIE_35 | same; WHOLE_DIE_42 | R62 |
+| DRC, LVS, antenna; density; extra rules | clean; TopMetal2 only; WHOLE_DIE_35 | same; no marker | R62 |
 | clock gates tested by capture | 48 of 48 at 0, 33 of 48 at 1, 15 proved | same | R62 |
 | chain 7 capture test | 400 of 400 | 400 of 400 | R62 |
 | BIST, scan shift, reset X, equivalence | pass | pass | R62 |
@@ -93,15 +99,23 @@ layout, the own checks and CI, and run at that commit.
   release 3.5 and 0.423 ns on the derivative, whose latest sinks are the
   frame counter's DC registers in the north-east, 5.6 mm of route from the
   clock port behind the frame path's gate (run R62). The same registers
-  held the derivative's short shift links. The tree was not changed in this
-  release.
+  held the derivative's short shift links, and its worst register clock pin
+  slew is 112.6 ps at the slow corner (97.9 ps in release 4.1). The tree was
+  not changed in this release.
+* Release 3.5's setup with the fill is +0.230 ns, under the +0.352 ns aimed
+  at though positive, on the core's register read path from
+  `u_ctrl.hs_state[1]` through the read multiplexer, whose long wires take
+  most of the fill's coupling (16.8% more capacitance). Sign-off's timing
+  leaves the fill out and gives +0.479 ns (run R62). The path was not
+  reworked in this release.
 * Derivative: 65.49% utilization against the requirements' 53%, which its
   area cannot hold (design review, F9).
 * The glitch share is 16.3% against 12% (run R34, release 3.0's RTL), and
   TopMetal2 holds 0% (the chip's layer, both configurations); both are in
   `signoff/pending`. The glitch share was not measured on this RTL.
-* Sign-off's timing leaves the fill out (run R62 gives it). The grid basis
-  assumes glitch current spreads as the rest does.
+* Sign-off's timing leaves the fill out (run R62 gives it, and the
+  derivative stays above the targets with it). The grid basis assumes glitch
+  current spreads as the rest does.
 * The balanced network's drops exceed sign-off's by its 1 mOhm terminal
   joins (runs R54, R56); the IR row gives sign-off's, and the balanced
   network models shapes as centre lines and via arrays as points. The drop
