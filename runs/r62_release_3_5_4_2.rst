@@ -192,14 +192,14 @@ the slow corner, and by ``make clock-trace`` (sign-off's netlist and SPEF):
 ``clk``                                release 3.5         release 4.2
 =====================================  ==================  ==================
 registers: arrival (clock trace)       2.000 to 2.343 ns   2.148 to 2.571 ns
-registers: skew                        0.343 ns          0.422 ns
-registers: skew with fill              0.287 ns         0.447 ns
-registers: mean arrival                2.187 ns          2.356 ns
+registers: skew                        0.343 ns            0.422 ns
+registers: skew with fill              0.287 ns            0.447 ns
+registers: mean arrival                2.187 ns            2.356 ns
 macro pins: arrival (clock trace)      1.172 to 1.218 ns   1.303 to 1.384 ns
 lead over the macros: least            0.782 ns            0.764 ns
-worst register clock pin slew          99.7 ps          112.6 ps
-worst macro clock pin slew             56.5 ps         96.3 ps
-``ring_clk`` registers: skew           0.009 ns          0.018 ns
+worst register clock pin slew          99.7 ps             112.6 ps
+worst macro clock pin slew             56.5 ps             96.3 ps
+``ring_clk`` registers: skew           0.009 ns            0.018 ns
 =====================================  ==================  ==================
 
 The derivative's registers spread 0.423 ns (0.303 ns in release 4.1). Its
@@ -230,7 +230,16 @@ read-back within 2 ps of sign-off`` on each.
 Kit's extra rules on the whole die
 ----------------------------------
 
-WHOLE_DIE
+``signoff run signoff/mauke_dct_whole_die.toml --only drc -j 3`` and the
+derivative's twin ran the kit's main and extra rules on the same filled GDS
+files. Neither found a marker::
+
+    PASS  drc          3 of 3 items passed, 5083 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, ... (the kit's)
+            note: density was not checked
+
+The derivative's took 4,510 s. The kit's SRAMs are black boxes, as in every
+run.
 
 The times on the wall clock, with both clones side by side and up to 27
 threads on 15 cores while the release bars, views, density and whole-die
@@ -241,6 +250,7 @@ step                   release 3.5  release 4.2
 =====================  ===========  ===========
 ``make signoff``       86 minutes   75 minutes
 density                30 minutes   22 minutes
+whole die              85 minutes   75 minutes
 release bars           66 minutes   56 minutes
 views                  22 minutes     21 minutes
 fill timing            24 minutes        35 minutes

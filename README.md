@@ -70,7 +70,7 @@ check's fix.
 | power at the workload | 51.63 mW | 51.25 mW | R62 |
 | static drop 2% per rail at 1.49x (sign-off's `ir`; balanced bound); largest pad, 29.6 mA | 0.59%, 0.79% (0.81%, 1.06%); 25.49 mA | 0.63%, 0.72% (0.85%, 0.92%); 25.36 mA | R62 |
 | electromigration 60% at 1.49x (70% at 1.25x) | 43.2% balanced; sign-off's 84.9% (**open**, tool) | 39.2% balanced; sign-off's 57.2%; grid model 61.7% (**open**, tool) | R62 |
-| DRC, LVS, antenna; density; extra rules | clean; TopMetal2 only; WHOLE_DIE_35 | same; no marker | R62 |
+| DRC, LVS, antenna; density; extra rules | clean; TopMetal2 only; no marker | same; no marker | R62 |
 | clock gates tested by capture | 48 of 48 at 0, 33 of 48 at 1, 15 proved | same | R62 |
 | chain 7 capture test | 400 of 400 | 400 of 400 | R62 |
 | BIST, scan shift, reset X, equivalence | pass | pass | R62 |
