@@ -83,9 +83,12 @@ words is given in the plan (block-planar, luma then Cb then Cr).
 
 ``pp_ready`` is low while both macroblock buffers are occupied, while a first
 beat waits for the stop to be released (see the plan's section on the stop),
-and during and after a core reset until the reset has been released. After a
-core reset, beats are taken and discarded until a first beat with
-``pp_pic_first``.
+and during and after a core reset until the reset has been released. While
+the input holds at a macroblock boundary (a stop pending, the drained state,
+BIST), ``pp_ready`` rises only in the cycle after a beat is offered, and only
+for a beat that is taken or discarded there, so beats discarded after a core
+reset move at most every other cycle. After a core reset, beats are taken and
+discarded until a first beat with ``pp_pic_first``.
 
 Packer stream
 -------------

@@ -273,6 +273,9 @@ The host stops the core with the STOP command. The stop takes effect at the
 input's next picture boundary: with a stop pending, the input stage takes no
 first beat that carries the picture-start flag, and after it has taken a
 macroblock that carries the picture-end flag it takes no further first beat.
+A picture-start first beat in the middle of a macroblock moves before the
+input can hold it, so it is beat 0 of a new picture even with a stop pending,
+and the stop then waits for that picture's end.
 It is then parked. With no picture open at the input (after a picture-end
 macroblock, or with none taken since a core reset), the input parks at once.
 A picture whose last macroblock lacks ``pp_pic_last`` stays open, and a pending
