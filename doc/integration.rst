@@ -505,8 +505,8 @@ Chain 7's procedure is a load of chain 7 on ``ring_clk`` at 20 MHz with
 ``scan_en`` high again before the unload. The ``shift`` mode times this
 pulse, since it is a 20 MHz ``ring_clk`` edge. The core chains must be
 loaded first with ``ring_clk`` stopped, because 20 core registers
-(``u_ctrl.hs_ack``, ``hs_abort``, ``hs_rdata[15:0]``, ``core_bist_done`` and
-``core_bist_fail``) feed the ring's logic. A gate-level test of this
+(``u_ctrl.hs_ack``, ``hs_abort``, ``hs_rdata[15:0]``, ``core_bist_passed`` and
+``core_bist_failed``) feed the ring's logic. A gate-level test of this
 procedure on the final netlist (``make ring-capture-test``, run R62) detects
 every stuck-at fault drawn on the ring's D pins and cell outputs, 400 of 400
 in 64 patterns, drawn from 684 faults. A run of all was made on release

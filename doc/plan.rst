@@ -334,11 +334,19 @@ a retry in the second case.
   RELEASE. The ring node keeps its state.
 * A ring reset alone clears the ring node and the BIST status outputs. The
   core keeps coding; a transfer in flight is performed once or not at all.
-* The BIST status pins follow ``bist_done`` through a synchronizer. The
-  failure flag is copied once, as the synchronized done flag rises, and held
-  until that flag falls, so both pins fall on the same ``ring_clk`` edge. The
-  core sets its failure flag with its done flag and holds both until the next
-  BIST_START or a core reset.
+* The core keeps a BIST run's result as two flags, passed and failed. One of
+  them rises as the run ends, and both fall at the next BIST_START or a core
+  reset, so no event changes both. Each crosses to ``ring_clk`` through a
+  two-flop synchronizer of its own, and the pins are registered from the two
+  synchronized flags: ``bist_done`` is their OR and ``bist_fail`` the
+  synchronized failed flag. Whatever moment a core reset picks, the pins read
+  0,0 or done 1 with the run's result, and no flop in the ring node samples a
+  flag that a reset may be changing.
+* The ring node reads ``hs_rdata`` and ``hs_abort`` as the synchronized
+  ``hs_ack`` rises. They have no reset; a core reset drops ``hs_ack`` at once,
+  and they change at the earliest four ``clk`` cycles after a reset of at
+  least 200 ns ends, while the node reads them at most two ``ring_clk`` cycles
+  (100 ns) after the edge at which it saw the acknowledge.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``pp_ready`` and ``lvl_valid`` are low during a core reset, and the ring node

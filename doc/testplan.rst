@@ -524,10 +524,15 @@ the bench then checks that this edge took it.
      - interface note section Where requests meet
    * - bist_pins
      - BIST with a stuck cell planted in one macro until the pins read done
-       1 and fail 1, then ``rst_n`` alone for 200 ns; then a run with no
-       fault.
-     - At every ``ring_clk`` edge, never ``bist_done`` 1 with ``bist_fail``
-       0 after the failing run, and both pins falling on the same edge.
+       1 and fail 1, then ``rst_n`` alone for 200 ns. Then 94 failing runs,
+       each with ``rst_n`` alone for 200 ns at an offset from the
+       BIST_START write that steps by 3.3 ns, from 250 ns before the pins
+       would rise (before the core raises its flags) to 60 ns after, so at
+       many phases against ``ring_clk``; then a run with no fault.
+     - After every ``ring_clk`` edge the pins read 0,0 or 1,1, rise at most
+       once and stay low once fallen, and read 0,0 six ``ring_clk`` cycles
+       after each reset; the sweep has resets both before and after the
+       pins rose. Done 1, fail 0 after the run with no fault.
      - interface note section Ports, plan section Resets and clock crossings
    * - stop_gap
      - Picture 2's first two macroblocks without the picture-end flag, then

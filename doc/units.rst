@@ -206,8 +206,9 @@ Shared units
   ``ring_out_data[31:0]``; handshake ``hs_req``, ``hs_write``,
   ``hs_addr[8:0]``, ``hs_wdata[15:0]`` out, ``hs_ack`` (core register,
   synchronized inside), ``hs_rdata[15:0]`` and ``hs_abort`` in (core
-  registers, read when the synchronized ``hs_ack`` rises); ``core_bist_done``,
-  ``core_bist_fail`` in (core registers); ``bist_done``, ``bist_fail`` out.
+  registers, read when the synchronized ``hs_ack`` rises); ``core_bist_passed``,
+  ``core_bist_failed`` in (core registers, each synchronized inside);
+  ``bist_done``, ``bist_fail`` out.
 
 ``mbist``
   ``start`` (pulse), ``fail[11:0]`` in; ``running``, ``done``, ``fail_any``

@@ -54,8 +54,8 @@ module core_ctrl
   input  logic        bist_running,
   input  logic        bist_done,
   input  logic [11:0] bist_fail,
-  output logic        core_bist_done,
-  output logic        core_bist_fail
+  output logic        core_bist_passed,
+  output logic        core_bist_failed
 );
 
   // REGISTER ADDRESSES
@@ -351,8 +351,8 @@ module core_ctrl
       bist_start <= 1'b0;
       bist_active <= 1'b0;
       bist_seen_running <= 1'b0;
-      core_bist_done <= 1'b0;
-      core_bist_fail <= 1'b0;
+      core_bist_passed <= 1'b0;
+      core_bist_failed <= 1'b0;
     end else begin
       bist_start <= bist_taken;
       if (bist_taken) begin
@@ -365,11 +365,16 @@ module core_ctrl
         bist_seen_running <= 1'b0;
       end
 
-      // The fail flag changes only as done rises, so the ring node can copy
-      // it at any time while it sees done high.
-      core_bist_done <= bist_done_flag;
-      if (bist_done_flag && !core_bist_done) begin
-        core_bist_fail <= |bist_fail;
+      // The run's result as two flags, each of which the ring node
+      // synchronizes on its own: one of them rises as the run ends, and both
+      // fall at BIST_START or a core reset. Every event changes one flag, so
+      // the ring node never sees a passed run where one failed.
+      if (!bist_done_flag) begin
+        core_bist_passed <= 1'b0;
+        core_bist_failed <= 1'b0;
+      end else if (!core_bist_passed && !core_bist_failed) begin
+        core_bist_passed <= ~(|bist_fail);
+        core_bist_failed <= |bist_fail;
       end
     end
   end

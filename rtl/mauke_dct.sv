@@ -146,8 +146,8 @@ module mauke_dct
   logic        bist_running;
   logic        bist_finished;
   logic [11:0] bist_fail_bits;
-  logic        core_bist_done;
-  logic        core_bist_fail;
+  logic        core_bist_passed;
+  logic        core_bist_failed;
 
   core_ctrl u_ctrl (
     .clk(clk),
@@ -195,8 +195,8 @@ module mauke_dct
     .bist_running(bist_running),
     .bist_done(bist_finished),
     .bist_fail(bist_fail_bits),
-    .core_bist_done(core_bist_done),
-    .core_bist_fail(core_bist_fail)
+    .core_bist_passed(core_bist_passed),
+    .core_bist_failed(core_bist_failed)
   );
 
   // PATHS
@@ -380,8 +380,8 @@ module mauke_dct
     .hs_ack(hs_ack),
     .hs_rdata(hs_rdata),
     .hs_abort(hs_abort),
-    .core_bist_done(core_bist_done),
-    .core_bist_fail(core_bist_fail),
+    .core_bist_passed(core_bist_passed),
+    .core_bist_failed(core_bist_failed),
     .bist_done(bist_done),
     .bist_fail(bist_fail)
   );

@@ -16,8 +16,8 @@ module ring_node (
   input  logic [15:0] hs_rdata,
   input  logic        hs_abort,
 
-  input  logic        core_bist_done,
-  input  logic        core_bist_fail,
+  input  logic        core_bist_passed,
+  input  logic        core_bist_failed,
   output logic        bist_done,
   output logic        bist_fail
 );
@@ -37,7 +37,8 @@ module ring_node (
   logic        collect;
   logic        start;
   logic [31:0] out_frame;
-  logic        done_sync;
+  logic        passed_sync;
+  logic        failed_sync;
 
   // FRAME FIELDS
   assign in_response = ring_in_data[31];
@@ -125,27 +126,31 @@ module ring_node (
   end
 
   // BIST STATUS
-  sync_2ff u_done_sync (
+  // The core's passed and failed flags each cross on their own synchronizer,
+  // and the pins are registered from the two synchronized flags. Only one of
+  // the flags changes at a time, so the pins read 0,0 or done 1 with the run's
+  // result, whenever a core reset clears them.
+  sync_2ff u_passed_sync (
     .clk(clk),
     .rst_n(rst_n),
-    .d(core_bist_done),
-    .q(done_sync)
+    .d(core_bist_passed),
+    .q(passed_sync)
   );
 
-  // The fail flag is copied once, as the synchronized done flag rises, and held
-  // until it falls. A core reset clears the core's flags at once, while done
-  // reaches this node two edges later.
+  sync_2ff u_failed_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(core_bist_failed),
+    .q(failed_sync)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_done <= 1'b0;
       bist_fail <= 1'b0;
     end else begin
-      bist_done <= done_sync;
-      if (!done_sync) begin
-        bist_fail <= 1'b0;
-      end else if (!bist_done) begin
-        bist_fail <= core_bist_fail;
-      end
+      bist_done <= passed_sync | failed_sync;
+      bist_fail <= failed_sync;
     end
   end
 

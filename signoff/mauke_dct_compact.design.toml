@@ -88,8 +88,8 @@ reason = "flops are swapped for scan flops and stitched into chains by the layou
 # CLOCK CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ctrl.core_bist_done", "u_ctrl.hs_ack", "u_ring.hs_req"]
-reason = "handshake request and acknowledge, and the BIST done level, each enter the other domain through a two-flop synchronizer"
+from = ["u_ctrl.core_bist_passed", "u_ctrl.core_bist_failed", "u_ctrl.hs_ack", "u_ring.hs_req"]
+reason = "handshake request and acknowledge, and the BIST result flags passed and failed, each enter the other domain through a two-flop synchronizer; one result flag rises as a run ends and both fall at BIST_START or a core reset, so no event changes both"
 
 [[crossing]]
 scheme = "reset"
@@ -111,12 +111,7 @@ reason = "held by the ring node while hs_req is high, and read by the core only 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ctrl.hs_rdata", "u_ctrl.hs_abort"]
-reason = "held by the core while hs_ack is high, and read by the ring node only after the synchronized acknowledge rises"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ctrl.core_bist_fail"]
-reason = "set with BIST done and held with it until BIST_START or a core reset; the ring node copies it once, as the synchronized done rises two ring cycles after done, and holds the copy until the synchronized done falls"
+reason = "held by the core while hs_ack is high, and read by the ring node only after the synchronized acknowledge rises; they have no reset, and after a core reset, which drops hs_ack at once, they change at the earliest four clk cycles after a reset of at least 200 ns ends, while the node reads them at most two ring_clk cycles (100 ns) after the edge at which it saw the acknowledge"
 
 
 # FAULTS

@@ -2016,20 +2016,37 @@ module mauke_dct_more_tb;
 
   // RUN: BIST PINS AT A CORE RESET
   // After a failing run the pins read done 1 and fail 1. A core reset alone clears the core's
-  // results, and the pins, read at every ring cycle, must fall together and never show a pass.
+  // results, and the pins, read after every ring_clk edge, must read 0,0 or 1,1 and never a pass:
+  // they rise together at most once and, once fallen, stay low until the next run. The sweep pulses
+  // the core reset at moments that step across the results' crossing to ring_clk, from before the
+  // core raises its flags until after the pins have risen.
+  localparam realtime SWEEP_STEP_NS = 3.3;     // shorter than a ring_clk period, in step with neither clock
+  localparam realtime SWEEP_LEAD_NS = 250.0;   // first reset this long before the pins would rise
+  localparam realtime SWEEP_LAG_NS  = 60.0;    // last reset this long after
   bit pins_on = 1'b0;
   int pins_cycles = 0;
+  int pins_rose_at = -1;
   int pins_fell_at = -1;
   int pins_bad = 0;
 
   always @(negedge ring_clk) if (pins_on) watch_pins();
 
+  task automatic pins_start(input bit high);
+    pins_cycles = 0;
+    pins_rose_at = high ? 0 : -1;
+    pins_fell_at = -1;
+    pins_on = 1'b1;
+  endtask
+
   task automatic watch_pins();
     bit high;
+    bit low;
     pins_cycles++;
-    high = pins_fell_at < 0 && bist_done === 1'b1 && bist_fail === 1'b1;
-    if (!high && pins_fell_at < 0) pins_fell_at = pins_cycles;
-    if (high || (bist_done === 1'b0 && bist_fail === 1'b0)) return;
+    high = bist_done === 1'b1 && bist_fail === 1'b1;
+    low = bist_done === 1'b0 && bist_fail === 1'b0;
+    if (high && pins_rose_at < 0) pins_rose_at = pins_cycles;
+    if (low && pins_rose_at >= 0 && pins_fell_at < 0) pins_fell_at = pins_cycles;
+    if (low || (high && pins_fell_at < 0)) return;
     pins_bad++;
     if (pins_bad <= 3)
       fail($sformatf("case g: core reset after a failing BIST: pins read done %b, fail %b at ring cycle %0d", bist_done,
@@ -2038,6 +2055,13 @@ module mauke_dct_more_tb;
 
   task automatic test_bist_pins();
     int mark;
+    realtime start;
+    realtime rise_ns;
+    int trials;
+    int rose_before;
+    int never_rose;
+    int read_pass;
+    int bad_before;
     load_case("pictures");
     power_on();
     mark = errors;
@@ -2055,21 +2079,66 @@ module mauke_dct_more_tb;
 
     mark = errors;
     @(negedge ring_clk);
-    pins_on = 1'b1;
+    pins_start(1'b1);
     #17.9;
     core_reset(1'b1);
     repeat (12) @(negedge ring_clk);
     pins_on = 1'b0;
-    sram_fault_pkg::clear();
     if (pins_fell_at < 0) fail("case g: pins still done 1 fail 1 after a core reset");
     reg_expect(REG_STATUS, ST_AFTER_RESET, 16'h07FF, "case g: after the core reset");
     step_end(mark, $sformatf("case g: core reset alone: pins left done 1 fail 1 at ring cycle %0d of %0d, together",
                              pins_fell_at, pins_cycles));
 
+    // The time from the end of the BIST_START write to the pins' rise, on a run without a reset.
+    mark = errors;
+    control(CMD_BIST_START);
+    start = $realtime;
+    pins_start(1'b0);
+    while (pins_rose_at < 0 && $realtime - start < 1.0e5) @(negedge ring_clk);
+    rise_ns = $realtime - start;
+    pins_on = 1'b0;
+    if (pins_rose_at < 0) fail("case g: the pins did not rise after a failing run");
+    core_reset(1'b1);
+    repeat (6) @(negedge ring_clk);
+    step_end(mark, $sformatf("case g: pins rise %0.1f ns after the BIST_START write", rise_ns));
+
+    // The sweep: one failing run a trial, and a core reset of the minimum length at its offset.
+    mark = errors;
+    trials = 0;
+    rose_before = 0;
+    never_rose = 0;
+    read_pass = 0;
+    for (realtime offset = rise_ns - SWEEP_LEAD_NS; offset <= rise_ns + SWEEP_LAG_NS; offset += SWEEP_STEP_NS) begin
+      control(CMD_BIST_START);
+      start = $realtime;
+      pins_start(1'b0);
+      bad_before = pins_bad;
+      #(offset);
+      if (pins_rose_at >= 0) rose_before++;
+      else never_rose++;
+      core_reset(1'b1);
+      repeat (6) @(negedge ring_clk);
+      pins_on = 1'b0;
+      if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+        fail($sformatf("case g: pins done %b fail %b six ring cycles after a core reset %0.1f ns after the write",
+                       bist_done, bist_fail, offset));
+      if (pins_bad != bad_before) read_pass++;
+      trials++;
+    end
+    if (read_pass != 0) fail($sformatf("case g: %0d of %0d core resets left the pins reading a pass", read_pass, trials));
+    if (rose_before == 0 || never_rose == 0)
+      fail($sformatf("case g: sweep of %0d resets: %0d after the pins rose, %0d before", trials, rose_before,
+                     never_rose));
+    reg_expect(REG_STATUS, ST_AFTER_RESET, 16'h07FF, "case g: after the sweep");
+    step_end(mark, $sformatf({"case g: %0d core resets %0.1f ns apart across the crossing (%0d before the pins ",
+                              "rose, %0d after): pins 0,0 or 1,1 at every ring cycle"}, trials, SWEEP_STEP_NS,
+                             never_rose, rose_before));
+    sram_fault_pkg::clear();
+
     // the pins still show a pass after the next run
     mark = errors;
     control(CMD_BIST_START);
-    wait_status(ST_BIST_DONE, ST_BIST_DONE, "case g: BIST after the reset");
+    wait_status(ST_BIST_DONE, ST_BIST_DONE, "case g: BIST after the resets");
     repeat (5) @(posedge ring_clk);
     if (bist_done !== 1'b1 || bist_fail !== 1'b0)
       fail($sformatf("case g: pins done %b fail %b after a passing run", bist_done, bist_fail));

@@ -53,8 +53,8 @@ module ring_node_tb;
   logic        hs_ack;
   logic [15:0] hs_rdata;
   logic        hs_abort;
-  logic        core_bist_done;
-  logic        core_bist_fail;
+  logic        core_bist_passed;
+  logic        core_bist_failed;
   logic        bist_done;
   logic        bist_fail;
 
@@ -72,8 +72,8 @@ module ring_node_tb;
     .hs_ack(hs_ack),
     .hs_rdata(hs_rdata),
     .hs_abort(hs_abort),
-    .core_bist_done(core_bist_done),
-    .core_bist_fail(core_bist_fail),
+    .core_bist_passed(core_bist_passed),
+    .core_bist_failed(core_bist_failed),
     .bist_done(bist_done),
     .bist_fail(bist_fail)
   );
@@ -199,17 +199,21 @@ module ring_node_tb;
     end
   end
 
-  // Core BIST status registers
+  // Core BIST status registers: the run's result as a passed and a failed
+  // flag, one of which rises as done rises; both fall as done falls.
   logic bist_done_next = 1'b0;
   logic bist_fail_next = 1'b0;
 
   always @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      core_bist_done <= 1'b0;
-      core_bist_fail <= 1'b0;
-    end else begin
-      core_bist_done <= bist_done_next;
-      core_bist_fail <= bist_fail_next;
+      core_bist_passed <= 1'b0;
+      core_bist_failed <= 1'b0;
+    end else if (!bist_done_next) begin
+      core_bist_passed <= 1'b0;
+      core_bist_failed <= 1'b0;
+    end else if (!core_bist_passed && !core_bist_failed) begin
+      core_bist_passed <= ~bist_fail_next;
+      core_bist_failed <= bist_fail_next;
     end
   end
 
