@@ -195,7 +195,11 @@ R61     RTL: input holds,      --              --        --         --         -
 R62     new layouts of both,   +0.479,         0         +0.0756,   --         0         732,916,     releases 3.5 and 4.2 (commit
         hold ECO, clean                                  +0.0903                         731,399      9306a67): SIGNOFF PASS 30 and 30;
         signoff, release bars  +0.489                                                                 derivative's hold ECO +0.0627 ->
-                                                                                                      +0.0903 ns; RELEASE_ROW
+                                                                                                      +0.0903 ns; release bars pass 31
+                                                                                                      and 31
+R63     RTL: BIST result       --              --        --         --         --        --           passed and failed flags, each
+        flags                                                                                         synchronized; reset sweep fails 31
+                                                                                                      of 94 on the old RTL, 0 on the new
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
@@ -354,3 +358,8 @@ the second testbench, each shown failing on the RTL before the change. R62
 derivative's hold ECO on the trial layout and signs off both configurations
 from clean clones, with their density, whole-die, fill timing, release bar
 and view runs.
+
+R63 (``r63_bist_result_flags.rst``) gives the core's BIST result to the
+ring node as two flags, each on its own synchronizer, so that no core reset
+makes a failing run read as passed, and sweeps a core reset across their
+crossing in the second testbench.
