@@ -30,11 +30,12 @@ FILLED_GDS = $(FILL_DIR)/mauke_dct.gds
 # OUTLINE=compact, and sign-off reads signoff/mauke_dct_compact.toml.
 OUTLINE ?= frozen
 COMPACT_ARRANGEMENT = --arrangement stack --reciprocal east
-# The derivative's routed database gets delays on the shift links that its sign-off found short of hold
-# (make compact-hold-links writes the list, make compact-rows applies it).
+# HOLD_LINKS may name a list of shift links that sign-off found short of hold, to which make compact-rows
+# adds delays on the routed database (make compact-hold-links HOLD_LINKS= writes the list). Release 4.2
+# needed it (flow/compact_hold_links.txt, applied at commit 015851f); the derivative's present layout has
+# no shift link under +0.09 ns, so the ECO is not run.
 HOLD_LINKS =
 ifeq ($(OUTLINE),compact)
-HOLD_LINKS = flow/compact_hold_links.txt
 SIGNOFF_CONFIG := signoff/mauke_dct_compact.toml
 SIGNOFF_OUT = $(BUILD)/signoff/mauke_dct_compact
 FLOORPLAN_ARGS = --outline compact $(COMPACT_ARRANGEMENT)
