@@ -1,6 +1,8 @@
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
+# The synthesis script and the flow read both from the environment, which a bare shell may not set.
+export FLOW_HOME PDK_ROOT
 LAYPNR ?= /usr/local/bin/laypnr
 SYNTH_NETLIST ?= $(BUILD)/synth/mauke_dct.v
 FLOW_SDC ?= constraints/flow.sdc
