@@ -466,7 +466,7 @@ shifts on ``ring_clk`` and the others on ``clk``. Shift needs ``scan_en`` and
 ``test_mode`` low the chain outputs are held low.
 
 The ``shift`` constraints leave ``scan_en`` free, so its own paths to the
-5,631 scan flops (5,545 on ``clk``, 86 on ``ring_clk``) and to the SCE pin of
+5,633 scan flops (5,545 on ``clk``, 88 on ``ring_clk``) and to the SCE pin of
 every clock gate are timed at 50 ns, beside the shift (SCD) and capture (D)
 paths. The tester must change ``scan_en`` between 0 and 20 ns after a rising
 edge, counted against ``clk`` and ``ring_clk`` alike, because chain 7 takes it

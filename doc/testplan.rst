@@ -792,6 +792,15 @@ waiting-beat term. The stop_gap run catches it, and the check then caught 29
 of 30 and 18 of 20 (27 of 30 and 16 of 20 by the main bench alone, against
 bars of 26 and 14), with 11, 93 and 96 left.
 
+On the RTL with the BIST result flags (run R64) the draw holds two new
+mutants, ``u_ring.u_failed_sync.stage1`` inverted and
+``u_ctrl.core_bist_failed`` inverted in the flags' set condition, both caught
+by the main bench's bist run, in place of ``u_ctrl.u_req_sync.q`` stuck at 1
+and a bit of the field row transform's output count. Mutants 93 and 96 are
+numbered 94 and 97, and 104 is 105, which stop_gap catches. The check caught
+29 of 30 and 18 of 20 (27 of 30 and 16 of 20 by the main bench alone), with
+11, 94 and 97 left, the changes of mutants 9, 93 and 96 below.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 40 52
@@ -1021,9 +1030,9 @@ netlist (``make capture-placed``: the two path gates, ``u_readout.u_cg`` and
 Chain 7 capture test
 --------------------
 
-Chain 7 holds the 86 registers of the ``ring_clk`` domain: the ring node, the
-two synchronizers that bring ``hs_ack`` and the BIST done flag across, the
-BIST status outputs and the ring reset synchronizer. It captures in a
+Chain 7 holds the 88 registers of the ``ring_clk`` domain: the ring node, the
+three synchronizers that bring ``hs_ack`` and the BIST passed and failed flags
+across, the BIST status outputs and the ring reset synchronizer. It captures in a
 procedure of its own with ``clk`` stopped (integration notes, section Test).
 ``make ring-capture-test`` (``signoff/ring_capture_test.py`` and
 ``signoff/ring_capture_tb.sv``) runs that procedure on the final netlist with
@@ -1049,7 +1058,9 @@ every fourth pattern. They hold through the next four captures.
 A random frame almost never addresses the node or matches its held request,
 so the patterns come in groups of eight:
 
-* a request that matches the loaded held request, with an answer waiting,
+* a request that matches the loaded held request, with an answer waiting
+  (the answers of the reads without abort are loaded random and then
+  inverted, so that every answer bit goes out as 0 and as 1),
 * four that differ from it in one bit (bits 0 to 25 in turn),
 * the loaded request sent on to a later node, with an answer waiting, and a
   random request for a later node (hop 1 to 15 in turn),
@@ -1063,8 +1074,8 @@ other fields match the held request, which is why the loaded request is also
 sent with a hop and as a response.
 
 The script finds the held request's flops and those of ``hs_req``, the
-acknowledge synchronizer's output stage, ``result_valid``, ``result_abort``
-and ``hs_write`` in the chain by name, and the bench sets them in the load
+acknowledge synchronizer's output stage, ``result_valid``, ``result_abort``,
+``result_data`` and ``hs_write`` in the chain by name, and the bench sets them in the load
 where a request needs them.
 
 The fault list is stuck-at 0 and 1 on every D pin of chain 7 and on the

@@ -169,7 +169,8 @@ module ring_capture_tb;
   // groups of eight:
   //   0        a request that matches the loaded hs_write, hs_addr and hs_wdata, with result_valid loaded
   //            1; a write in even groups and a read with random data in odd ones, and result_abort
-  //            loaded 1 in every fourth group
+  //            loaded 1 in every fourth group. The answers of the reads without abort are loaded random
+  //            and then inverted, so that every bit of the answer goes out as 0 and as 1.
   //   odd      a request that differs from the loaded one in one bit (bits 0 to 25 in turn), with
   //            result_valid 1, result_abort 0 and, for a data bit or the write bit, hs_write 1 loaded
   //   2        the loaded request sent on to a later node (hop 1 to 15 in turn, counted with 6), with
@@ -184,6 +185,8 @@ module ring_capture_tb;
   // held request, so 2 and the response frames carry the loaded request.
   int mismatches = 0;
   int passes = 0;
+  int answers = 0;
+  logic [15:0] answer = '0;
 
   // The loaded request as the frame's fields with an answer waiting, a read with random data
   task automatic waiting_request(inout logic [MAX_LENGTH-1:0] load);
@@ -231,6 +234,12 @@ module ring_capture_tb;
       if (kind == 0) begin
         load = with_state(load, "hs_write", group % 2 == 0);
         load = with_state(load, "result_abort", group % 4 == 3);
+        if (group % 4 == 1) begin
+          answer = answers % 2 == 0 ? 16'($urandom) : ~answer;
+          answers++;
+          for (int bit_index = 0; bit_index < 16; bit_index++)
+            load = with_state(load, $sformatf("result_data[%0d]", bit_index), answer[bit_index]);
+        end
       end else begin
         flip = mismatches % 26;
         mismatches++;

@@ -141,8 +141,14 @@ def load_map(members, parity):
         for name, prefix in STATE_FLOPS.items():
             if flop.startswith(prefix + "$"):
                 state[name] = bit
+        match = re.match(r"u_ring\.result_data\[(\d+)\]\$", flop)
+        if match:
+            state[f"result_data[{match.group(1)}]"] = bit
     if sorted(held) != list(range(26)):
         raise CaptureError(f"chain {RING_CHAIN} holds {len(held)} of the 26 held request bits")
+    answer = sorted(int(name[12:-1]) for name in state if name.startswith("result_data["))
+    if answer != list(range(16)):
+        raise CaptureError(f"chain {RING_CHAIN} holds {len(answer)} of the 16 answer bits")
     missing = sorted(set(STATE_FLOPS) - set(state))
     if missing:
         raise CaptureError(f"chain {RING_CHAIN} has no flop for {', '.join(missing)}")
