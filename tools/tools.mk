@@ -263,7 +263,7 @@ reset-x:
 CAPTURE_NETLIST ?= $(FINAL_NETLIST)
 CAPTURE_DIR ?= $(CHECK_DIR)/capture
 CAPTURE_SHORT ?= 0
-CAPTURE_PATTERNS ?= $(if $(filter 1,$(CAPTURE_SHORT)),24,96)
+CAPTURE_PATTERNS ?= $(if $(filter 1,$(CAPTURE_SHORT)),24,192)
 CAPTURE_SELECT ?= $(if $(filter 1,$(CAPTURE_SHORT)),^u_(frame|field)\.u_cg\.|^u_readout\.u_cg\.|^u_frame\.u_col\.u_cg_sum\.)
 CAPTURE_SEED ?= 1
 CAPTURE_JOBS ?= $(THREADS)
