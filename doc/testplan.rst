@@ -993,7 +993,7 @@ each gate's GATE pin stuck at 0 and at 1 (96 faults for the 48 gates). Each patt
 
 No clock gate is on ``ring_clk``, so ``ring_clk`` stays low in capture and
 chain 7 gives back its load. The script stops if it finds a gate on another
-clock. The 96 patterns come from seed 1. Their bits are 1 with probability
+clock. The 192 patterns come from seed 1. Their bits are 1 with probability
 1/2, 1/8 and 1/32 in turn, because most enables are an OR of valid and busy
 flags and would hardly ever be 0 with even bits. A pattern detects a fault
 when a bit of the unload is 0 or 1 in both runs and differs. Unknown bits of
@@ -1012,9 +1012,18 @@ written, register by register, with ``scan_en`` low and ``test_mode`` high
 (run R62, all 15 equivalent on both layouts; run R48 proved the two skid
 entry gates' faults as well while the gates stood).
 
+The patterns are random, so a stuck-at-1 fault is seen only where a pattern
+closes the gate and loads a flop behind it with a value that one more clock
+edge would change. On release 3.6 and release 4.3 the first 96 patterns left
+one such fault each (``u_ctrl.u_cg``, whose enable was 0 at 3 of 192 pulses,
+and ``u_frame.u_cg_mx``), both detected on the layouts before, so the full
+form runs 192 patterns, of which the first 96 are the same (run R64). Faults
+of this kind are detected by one to four patterns, and a new layout's chain
+order can leave one again.
+
 The table counts a gate's enable at every pulse, also where a path gate in
 front of it was closed, so 22 inner gates look exercised more often than
-they were (design review, Q4). The full 96 patterns detect every stuck-at-0
+they were (design review, Q4). The full 192 patterns detect every stuck-at-0
 fault, but the short form in CI, with 24 patterns, is a smoke test and not a
 measure of coverage.
 
