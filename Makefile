@@ -800,11 +800,11 @@ CLOCK_TRACE_DIR = $(BUILD)/clock-trace
 CLOCK_TRACE_CORNER = slow_1p08V_125C
 CLOCK_TRACE_LAYOUT ?= $(SIGNOFF_OUT)/layout/final.odb
 CLOCK_TRACE_DEF ?= $(FINAL_RESULTS)/6_final.def
-CLOCK_TRACE_NAME ?= $(if $(filter compact,$(OUTLINE)),derivative,release 3.4)
+CLOCK_TRACE_NAME ?= $(if $(filter compact,$(OUTLINE)),derivative,frozen outline)
 CLOCK_TRACE_BESIDE ?= $(if $(filter compact,$(OUTLINE)),$(patsubst %/sinks.csv,%,$(wildcard $(BUILD)/../clock-trace/sinks.csv)))
-CLOCK_TRACE_BESIDE_NAME ?= $(if $(filter compact,$(OUTLINE)),release 3.4,derivative)
+CLOCK_TRACE_BESIDE_NAME ?= $(if $(filter compact,$(OUTLINE)),frozen outline,derivative)
 CLOCK_TRACE_IMAGE ?= $(CLOCK_TRACE_DIR)/sinks.png
-CLOCK_TRACE_NOTE ?= Release 3.4 is run R52's layout, the derivative run R56's.
+CLOCK_TRACE_NOTE ?= Both are the layouts of the checkout's last make signoff and make compact-signoff.
 clock_trace_session = $(call timing_inputs,func,$(CLOCK_TRACE_CORNER)) CLOCK_TRACE_LAYOUT=$(1) \
     CLOCK_TRACE_OUT=$(2) $(TIMING_SESSION) flow/clock_trace.tcl > $(2)/session.log 2>&1
 
