@@ -200,6 +200,10 @@ R62     new layouts of both,   +0.479,         0         +0.0756,   --         0
 R63     RTL: BIST result       --              --        --         --         --        --           passed and failed flags, each
         flags                                                                                         synchronized; reset sweep fails 31
                                                                                                       of 94 on the old RTL, 0 on the new
+R64     new layouts of both,   +0.826,         0         +0.0850,   --         0         734,407,     releases 3.6 (commit db7a922) and
+        clean signoff,         +0.391                    +0.1045                         737,281      4.3 (commit b2411f4): SIGNOFF PASS
+        release bars                                                                                  30 and 30; no hold ECO needed;
+                                                                                                      release bars pass 31 and 31
 ======  =====================  ==============  ========  =========  =========  ========  ===========  ===================================
 
 Records: R01 first synthesis, R02 first placement, R03 first routed layout,
@@ -362,4 +366,7 @@ and view runs.
 R63 (``r63_bist_result_flags.rst``) gives the core's BIST result to the
 ring node as two flags, each on its own synchronizer, so that no core reset
 makes a failing run read as passed, and sweeps a core reset across their
-crossing in the second testbench.
+crossing in the second testbench. R64 (``r64_release_3_6_4_3.rst``) lays
+both outlines out again, finds that the derivative needs no hold ECO, and
+signs off both configurations from clean clones, with their capture test
+reruns, density, whole-die, fill timing, release bar and view runs.
