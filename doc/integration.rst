@@ -14,13 +14,14 @@ Hand-off views
 
 ``make -j2 views`` builds the set into ``build/views`` from the layout of the
 last ``make signoff`` and from the outputs of that sign-off run. Every file
-below comes from that target. Release 3.5's set was built from run R62:
-release 3.5's own routed layout, laid out again from the RTL by this
+below comes from that target. Release 3.6's set was built from run R64:
+release 3.6's own routed layout, laid out again from the RTL by this
 checkout's flow in the frozen outline, with the ports, pins, pin order,
 keep-out and pads of the earlier releases and groups of spare cells
 ``spare_*`` (unused inputs tied low, unused outputs open), and with the fill
 stage's fill in its GDS (section Fill). Releases 3.1 to 3.4 were changes to
-release 3.0's layout, which the netlist of release 3.5 no longer fits.
+release 3.0's layout, which the netlists of releases 3.5 and 3.6 no longer
+fit.
 
 ===============================  ===========================================================
 file                             contents and origin
@@ -74,19 +75,19 @@ chooses its own register, and so does ours:
      - ``clk`` reference register
      - ``ring_clk`` reference register
    * - slow_1p08V_125C
-     - ``u_field.u_col.g_lane[3].g_odd.operand[4]$_SDFF_PP0_``
-     - ``u_ring.hs_wdata[6]$_DFFE_PP_``
+     - ``u_field.u_row.g_lane[5].g_odd.operand[8]$_SDFF_PP0_``
+     - ``u_ring.hs_addr[8]$_DFFE_PP_``
    * - typ_1p20V_25C
-     - ``u_field.u_col.g_lane[5].g_odd.operand[9]$_SDFF_PP0_``
-     - ``u_ring.hs_wdata[5]$_DFFE_PP_``
+     - ``u_field.u_row.sum_q[0][16]$_DFF_P_``
+     - ``u_ring.ring_out_valid$_DFF_PP0_``
    * - fast_1p32V_m40C
-     - ``u_ctrl.mx_data[12]$_DFFE_PP_``
-     - ``u_ring.ring_out_data[29]$_DFF_P_``
+     - ``u_field.u_row.sum_q[3][4]$_DFF_P_``
+     - ``u_ring.result_data[5]$_DFFE_PP_``
 
 Each corner therefore has a file of its own. The four modes choose the same
-registers. In release 3.5 (run R62) the mean clock arrival of the ``clk``
-registers is 2.083, 1.317 and 0.878 ns at slow, typical and fast, and that of
-``ring_clk`` 0.354, 0.225 and 0.153 ns.
+registers. In release 3.6 (run R64) the mean clock arrival of the ``clk``
+registers is 2.042, 1.294 and 0.871 ns at slow, typical and fast, and that of
+``ring_clk`` 0.420, 0.268 and 0.183 ns.
 
 Each written file was timed on the routed database and then read back with
 only the netlist, the Liberty files of the cells and SRAMs, and the SPEF. At
@@ -231,56 +232,56 @@ VDD and VSS each enter at five TopMetal1 pads, 4 x 10 um, three on the north
 edge and two on the south edge. The chip's TopMetal2 taps must land on them.
 The block's grid reaches no higher than TopMetal1, and sign-off's static IR
 analysis feeds the grid at these pads alone, at the power of the testbench's
-workload run (51.63 mW at the typical corner in run R62, the peak workload of
-release 3.5, of which 0.062 mW is the leakage of the fill, decap, tap and antenna cells). That run has no cell
-delays. With delays the block draws 16.3% more (run R34, the larger of two
-windows), and the fill adds up to 2.5% (run R36), so the grid is judged at
-1.25 times peak times 1.163 times 1.025, 1.49 times peak (run R38). The grid
-is linear, so every drop and current at that power is 1.49 times the figure
-at peak. The figures below are those of run R62, release 3.5's sign-off
-build.
+workload run (51.60 mW at the typical corner in run R64, the peak workload of
+release 3.6, of which 0.062 mW is the leakage of the fill, decap, tap and
+antenna cells). That run has no cell delays. With delays the block draws
+16.3% more (run R34, the larger of two windows), and the fill adds up to 2.5%
+(run R36), so the grid is judged at 1.25 times peak times 1.163 times 1.025,
+1.49 times peak (run R38). The grid is linear, so every drop and current at
+that power is 1.49 times the figure at peak. The figures below are those of
+run R64, release 3.6's sign-off build.
 
 =====  =================  ===========  ================  ===========
 net    pad centre (um)    peak (mA)    1.49x peak (mA)   drop below
                                                          the pad (mV)
 =====  =================  ===========  ================  ===========
-VDD    328.96, 1510.78    7.25         10.80             2.12
-VDD    988.96, 1510.78    6.52         9.71              1.15
-VDD    1648.96, 1510.78   7.15         10.66             2.92
-VDD    328.96, 5.00       14.07        20.96             0.91
-VDD    1288.96, 5.00      7.87         11.73             3.74
-VSS    298.96, 1510.78    5.38         8.01              2.28
-VSS    958.96, 1510.78    15.70        23.40             0.72
-VSS    1618.96, 1510.78   6.68         9.96              3.10
-VSS    298.96, 5.00       7.08         10.55             2.95
-VSS    1318.96, 5.00      8.06         12.02             5.45
+VDD    328.96, 1510.78    7.30         10.88             2.14
+VDD    988.96, 1510.78    6.54         9.74              1.12
+VDD    1648.96, 1510.78   7.17         10.68             2.92
+VDD    328.96, 5.00       13.95        20.79             0.90
+VDD    1288.96, 5.00      7.87         11.72             3.71
+VSS    298.96, 1510.78    5.38         8.02              2.28
+VSS    958.96, 1510.78    15.76        23.49             0.79
+VSS    1618.96, 1510.78   6.69         9.97              3.10
+VSS    298.96, 5.00       7.00         10.44             2.92
+VSS    1318.96, 5.00      8.02         11.95             5.44
 =====  =================  ===========  ================  ===========
 
 The drop below a pad is that of the nearest cell terminal, at peak power.
 The VSS bar of release 2.1, which later releases keep, feeds the frame
 transpose macro and the VSS straps north of the keep-out from the north VSS
 pad at 1/2, which carries 37% of the rail. The chip's tap and ring at that
-pad must take 23.40 mA at 1.49 times peak, and its IR and electromigration
+pad must take 23.49 mA at 1.49 times peak, and its IR and electromigration
 check should use the pad currents above rather than an even share.
 
 =====  ===================  ===================  ========================================
 net    worst drop, peak     worst drop, 1.49x    place
 =====  ===================  ===================  ========================================
-VDD    4.76 mV (0.40%)      7.09 mV (0.59%)      ``load_slew15147`` (1253.80, 408.69)
-VSS    6.35 mV (0.53%)      9.46 mV (0.79%)      ``ROWDECAP_61_1815`` (873.11, 237.76)
+VDD    4.74 mV (0.40%)      7.06 mV (0.59%)      ``ROWDECAP_249_1403`` (675.37, 945.60)
+VSS    6.30 mV (0.53%)      9.39 mV (0.78%)      ``rebuffer10345`` (745.88, 192.99)
 =====  ===================  ===================  ========================================
 
 The specification allows 2% (24 mV) per rail at 1.25 times peak power, and
-release 3.5 holds it at 1.49 times. These drops are the block's own, from
+release 3.6 holds it at 1.49 times. These drops are the block's own, from
 ideal pads. The chip's drop from its supply to the pads adds to them. If the
 2% is counted at the cells at 1.49 times peak, the chip may take 16.9 mV on
-VDD and 14.5 mV on VSS.
+VDD and 14.6 mV on VSS.
 
 The specification allows every grid segment and via 70% of the technology
 LEF's DC limit at 1.25 times peak power. The block holds itself to 60% at
 1.49 times peak, which covers that.
 
-The block's figure comes from ``make check-em-balanced`` (run R62). It
+The block's figure comes from ``make check-em-balanced`` (run R64). It
 solves a network of the merged VDD and VSS shapes of the final DEF (Metal1
 rails, Via1 to TopVia1, the Metal5 and TopMetal1 straps, the bars, the bus,
 the macro bridges and the SRAMs' Metal4 supply pins), loaded with sign-off's
@@ -291,40 +292,41 @@ at 1.49 times peak.
 ==========  ==========================  ===================
 layer       worst at 1.49 times peak    place (um)
 ==========  ==========================  ===================
-Metal1      43.2%, VSS rail             959.60, 1508.22
-Via1 to 3   6.2%, VDD stack, 10 cuts    988.96, 1504.44
+Metal1      38.4%, VDD rail             989.36, 1512.00
+Via1 to 3   5.9%, VDD stack, 10 cuts    988.96, 1496.88
 Metal4      6.2%, VDD SRAM pin          1652.46, 1474.00
-Via4        6.2%, VDD, 10 cuts          988.96, 1504.44
-Metal5      34.2%, VSS 4.4 um strap     1319.54, 41.78
-TopVia1     21.0%, VDD, 16 cuts         1648.96, 1494.89
-TopMetal1   34.4%, VDD 4 um strap       328.96, 9.00
+Via4        5.9%, VDD, 10 cuts          988.96, 1496.88
+Metal5      34.3%, VSS 4.4 um strap     1319.54, 41.78
+TopVia1     20.8%, VDD, 16 cuts         1648.96, 1494.89
+TopMetal1   34.2%, VDD 4 um strap       328.96, 9.00
 ==========  ==========================  ===================
 
 The worst rails lie beside the north pads at half the width, where a rail
 carries current along from the via stack under the pad's strap to the next
 strap. The balanced network sends more of the rail's current through the
 north pads at half the width than sign-off's: the VSS pad at (958.96,
-1510.78) carries 17.11 mA at peak and 25.49 mA at 1.49 times (sign-off
-15.70 and 23.40 mA), still under the pad's 29.6 mA. The chip's tap at that
+1510.78) carries 17.33 mA at peak and 25.82 mA at 1.49 times (sign-off
+15.76 and 23.49 mA), still under the pad's 29.6 mA. The chip's tap at that
 pad should be sized for the larger figure.
 
 ================================================  =======  ===============  ======
 figure, at 1.49 times peak                        worst    over 60%         run
 ================================================  =======  ===============  ======
-balanced currents (``make check-em-balanced``),   43.2%    none             R62
+balanced currents (``make check-em-balanced``),   38.4%    none             R64
 the block's figure
-grid model (``make em-model``)                    51.0%    none             R62
-sign-off's own currents                           84.9%    3 (1 over 70%)   R62
+grid model (``make em-model``)                    40.0%    none             R64
+sign-off's own currents                           57.2%    none             R64
 ================================================  =======  ===============  ======
 
 The other two figures come from sign-off's grid solver, and run R49 finds why
-they are too high. The solver makes each cell's supply terminal a node of its
-own and joins it at 1 mOhm to one node in each of the cell's pin rectangles,
-so every cell bridges the rail along its whole pin at about 2 mOhm, where the
-rail has 0.3 Ohm per um. The rows then conduct far better than their metal,
+they read high. On release 3.6 both stay under 60%, but the cause stands, so
+the balanced figure remains the block's. The solver makes each cell's supply
+terminal a node of its own and joins it at 1 mOhm to one node in each of the
+cell's pin rectangles, so every cell bridges the rail along its whole pin at
+about 2 mOhm, where the rail has 0.3 Ohm per um. The rows then conduct far better than their metal,
 and the solver's current file, which leaves the bridges out, shows a row's
-whole current in the short rail pieces between two cells. On release 3.5
-sign-off's worst segment is VSS Metal1 at (1082.40, 1470.42) with 0.251 mA. At
+whole current in the short rail pieces between two cells. On release 3.6
+sign-off's worst segment is VSS Metal1 at (961.58, 1500.66) with 0.169 mA. At
 release 3.4's worst place, VSS Metal1 at (1095.09, 1455.30), sign-off listed
 0.229 mA, the grid model (fill cells alone in the rows) 0.115 mA, and the
 balanced network 0.043 mA, less than the 0.050 mA that the cells on that span
@@ -341,7 +343,7 @@ grid model's currents.
 The glitch current lies mostly in the two paths' transform cells, west and
 east of the keep-out, so their rails carry more than the scaled figures say.
 The chip's supply budget should allow about 61.5 mW at the workload
-(sign-off's 51.63 mW plus 16.3% and the fill's 2.5%), and more if short pulses
+(sign-off's 51.60 mW plus 16.3% and the fill's 2.5%), and more if short pulses
 that the simulation drops do switch (the record of run R31 bounds them).
 
 Fill
@@ -368,8 +370,8 @@ Since release 3.2 the block's rows hold decap cells wherever their Metal1
 keeps its distance from the neighbours, and fill_1 and fill_2 in the one to
 three sites left over (plan, section Row filler cells). With them and the
 fill, Activ and every metal layer and TopMetal1 of the block meet the kit's
-global and 800 um window rules on their own (run D10, and runs D18 and D19 on
-the GDS of releases 3.5 and 4.2, which found TopMetal2 alone open). In
+global and 800 um window rules on their own (run D10, and run R64 on the
+GDS of releases 3.6 and 4.3, which found TopMetal2 alone open). In
 release 3.2's GDS the lowest Activ window was 27.0% at (400, 400), which
 takes in a third of the empty keep-out. A monitor without Activ in the
 keep-out leaves it there; the chip's fill step may add Activ fill inside the
@@ -379,7 +381,7 @@ The block's own drawn shapes reach the keep-out's edge (cells and Metal1 to
 within 0.1 um, the TopMetal1 straps to 0.37 um), and the cells at the rows'
 ends draw NWell 0.16 um and pSD 0.08 um into it (237 and 3 pieces, in
 release 3.1 as in 3.2; design review, R6). The pieces were not counted again
-on the layout of release 3.5. The monitor's layout must keep the kit's
+on the layout of release 3.6. The monitor's layout must keep the kit's
 spacing from those shapes on every layer.
 
 Fill is redrawn after any metal-only change to the block (``make fill`` with
@@ -388,8 +390,8 @@ the change's routed DEF and GDS), never left in place around new wires.
 Decoupling in the rows
 ----------------------
 
-The rows of release 3.5 hold 32,684 ``sg13g2_decap_4`` and 62,579
-``sg13g2_decap_8`` cells (run R62), spread over every row stretch of four
+The rows of release 3.6 hold 32,631 ``sg13g2_decap_4`` and 62,506
+``sg13g2_decap_8`` cells (run R64), spread over every row stretch of four
 sites or more, so the block's own decoupling sits next to the logic that
 draws the current.
 
@@ -402,7 +404,7 @@ DECAP4=32425 DECAP8=61653`` simulates the extracted cells in ngspice with the
 kit's PSP models (sections ``mos_ss``, ``mos_tt`` and ``mos_ff``) at each
 corner's supply and temperature, and takes C from the supply current at
 1 MHz. Those are the counts of releases 3.2 to 3.4 (run R39), so the rows'
-figures below are theirs. The simulation was not run with release 3.5's
+figures below are theirs. The simulation was not run with release 3.6's
 counts.
 
 =====================================  ===============  =============  ===============
@@ -421,9 +423,9 @@ conductance, is 3.4 ohm per ``sg13g2_decap_4`` and 1.7 ohm per
 ``sg13g2_decap_8``. For the counts of run R39 Liberty gives the decaps
 0.015 mW of leakage at the slow corner, 0.062 mW at the typical one, and
 0.229 mW at the fast one, their worst, since their leakage follows the supply
-and not the temperature. In release 3.5 sign-off's power counts 0.062 mW at
+and not the temperature. In release 3.6 sign-off's power counts 0.062 mW at
 the typical corner for the decap, fill, tap and antenna cells together
-(51.63 mW in all, run R62).
+(51.60 mW in all, run R64).
 
 For LVS at the top, take ``mauke_dct.pg.v`` (or ``mauke_dct.v``) from the
 views, which are written from the DEF and hold every decap and fill cell,
@@ -473,14 +475,14 @@ edge, counted against ``clk`` and ``ring_clk`` alike, because chain 7 takes it
 on ``ring_clk``.
 
 From release 3.3 the clock gates take ``scan_en`` alone as their test enable
-(``scan_en`` or ``test_mode`` before). Release 3.5 has 48 of them, since the
-input's skid buffer and its two gates are gone (run R61). They are open in
-shift and follow their own enables in capture, so each enable and its cone are
-tested through the registers behind the gate, and a functional enable stuck at
-0 or 1 is detected by scan patterns. All 48 gates are in the ``clk`` domain
-and gate 5,451 of its 5,545 registers. ``test_mode`` still selects the resets'
-bypass (``rst_n`` and ``ring_rst_n`` straight to the registers) and turns the
-chain outputs on (run R42).
+(``scan_en`` or ``test_mode`` before). Release 3.6 has 48 of them (run R64),
+since the input's skid buffer and its two gates are gone (run R61). They are
+open in shift and follow their own enables in capture, so each enable and its
+cone are tested through the registers behind the gate, and a functional enable
+stuck at 0 or 1 is detected by scan patterns. All 48 gates are in the ``clk``
+domain and gate 5,451 of its 5,545 registers. ``test_mode`` still selects the
+resets' bypass (``rst_n`` and ``ring_rst_n`` straight to the registers) and
+turns the chain outputs on (run R42).
 
 The chip's ATPG takes the chains, the test ports by mode (interface, section
 Test ports) and the capture mode. The ``capture`` constraints time an
@@ -496,8 +498,8 @@ the ring's synchronizer and held registers feed enables of the core. Both
 resets stay high through shift and capture and change only with both clocks
 stopped, since the bypass releases them with no timing check. A gate-level
 capture test on the final netlist draws each gate's enable stuck at 0 and
-at 1, 96 faults, and detects 81 (run R62). The other 15 are stuck-at-1
-faults that change no register, and each is waived with a proof.
+at 1, 96 faults, and detects 81 in 192 patterns (run R64). The other 15 are
+stuck-at-1 faults that change no register, and each is waived with a proof.
 
 Chain 7's procedure is a load of chain 7 on ``ring_clk`` at 20 MHz with
 ``clk`` stopped, ``scan_en`` low within 20 ns of the last shift edge, one
@@ -507,10 +509,10 @@ pulse, since it is a 20 MHz ``ring_clk`` edge. The core chains must be
 loaded first with ``ring_clk`` stopped, because 20 core registers
 (``u_ctrl.hs_ack``, ``hs_abort``, ``hs_rdata[15:0]``, ``core_bist_passed`` and
 ``core_bist_failed``) feed the ring's logic. A gate-level test of this
-procedure on the final netlist (``make ring-capture-test``, run R62) detects
+procedure on the final netlist (``make ring-capture-test``, run R64) detects
 every stuck-at fault drawn on the ring's D pins and cell outputs, 400 of 400
-in 64 patterns, drawn from 684 faults. A run of all was made on release
-3.4's netlist (668 of 668, run R51), not on release 3.5's.
+in 64 patterns, drawn from 708 faults. A run of all was made on release
+3.4's netlist (668 of 668, run R51), not on release 3.6's.
 
 What the chip's patterns do not cover from this block:
 
@@ -532,10 +534,10 @@ Compact derivative
 ------------------
 
 The derivative has the same ports, pin order, clocks, modes, port budgets,
-test procedure and register interface as release 3.5, and its netlist is the
-same synthesis laid out again. Release 4.2 also holds 15 delay cells
-(``sg13g2_dlygate4sd1_1``) that a hold ECO on its routed database puts in
-front of scan shift links (``flow/hold_eco.tcl``, run R62).
+test procedure and register interface as release 3.6, and its netlist is the
+same synthesis laid out again. Release 4.3's layout has no hold ECO. On
+sign-off's netlist and extraction of it no scan shift link has less than
++0.09 ns of hold at the fast corner (run R64), so the ECO is not run.
 ``make -j2 compact-views`` builds its set into ``build/compact/views``, with
 the same files and names as the list above. Its sign-off configuration is
 ``signoff/mauke_dct_compact.toml``. What differs for the chip is the outline,
@@ -546,45 +548,45 @@ the pins' places and the pads.
   y 313.52 to 802.33, free from Metal1 to TopMetal1. Every supply shape of
   the derivative keeps at least half its layer's spacing from it (0.82 um on
   TopMetal1), as ``make compact-check-floorplan`` checks.
-* The 43 ``pp_*`` pins are on the west edge in y 313.5 to 1,081.3 and the
-  43 ``lvl_*`` pins on the east edge in y 518.3 to 876.5, each 5.04 um apart
+* The 43 ``pp_*`` pins are on the west edge and the 43 ``lvl_*`` pins on
+  the east edge, both in y 591.4 to 803.0 (pin centres), each 5.04 um apart
   on Metal3. The 90 ring, test and BIST pins are on the north edge in
   x 878.9 to 1,087.7 on Metal2, about 2.35 um apart. ``taps.csv`` of the
   derivative's set gives each pin's box.
 * The pads, 4 x 10 um on TopMetal1, and their currents at the workload from
-  the balanced network (run R62):
+  the balanced network (run R64):
 
 =====  =================  ===========  ================
 net    pad centre (um)    peak (mA)    1.49x peak (mA)
 =====  =================  ===========  ================
-VDD    328.96, 1389.82    8.13         12.11
-VDD    928.96, 1389.82    8.71         12.98
-VDD    1528.96, 1389.82   6.62         9.87
-VDD    328.96, 5.00       12.16        18.12
-VDD    1228.96, 5.00      7.08         10.55
-VSS    298.96, 1389.82    5.72         8.52
-VSS    898.96, 1389.82    17.02        25.36
-VSS    1498.96, 1389.82   6.13         9.13
-VSS    298.96, 5.00       6.92         10.32
-VSS    1198.96, 5.00      6.92         10.31
+VDD    328.96, 1389.82    7.88         11.74
+VDD    928.96, 1389.82    8.51         12.68
+VDD    1528.96, 1389.82   7.02         10.46
+VDD    328.96, 5.00       12.36        18.41
+VDD    1228.96, 5.00      7.45         11.11
+VSS    298.96, 1389.82    5.61         8.35
+VSS    898.96, 1389.82    16.66        24.82
+VSS    1498.96, 1389.82   6.57         9.79
+VSS    298.96, 5.00       7.05         10.50
+VSS    1198.96, 5.00      7.34         10.93
 =====  =================  ===========  ================
 
-The derivative draws 51.25 mW at the workload (run R62). At 1.49 times peak
-its worst static drop is 0.63% on VDD and 0.72% on VSS in sign-off's
-analysis, and its worst grid element is at 39.2% of the DC limit (balanced
+The derivative draws 51.87 mW at the workload (run R64). At 1.49 times peak
+its worst static drop is 0.63% on VDD and 0.78% on VSS in sign-off's
+analysis, and its worst grid element is at 38.5% of the DC limit (balanced
 currents, a VDD rail beside the north VDD pad at half the width). Sign-off's
-own currents read 57.2%. The grid model reads 61.7% at VSS Metal1 (898.09,
-1364.58), over the block's 60%, where the balanced network puts 31.7%. It is
-listed as a miss of sign-off's solver, whose network section Supply
-describes.
+own currents read 56.0%. The grid model reads 60.0% at VSS Metal1 (898.57,
+1364.58), at the block's 60% but not over it, where the balanced network puts
+26.2%. Both rest on sign-off's network, which section Supply describes, so
+the balanced figure is the derivative's as well.
 
 The derivative's timing at the ports is that of its own constraints and
-models, whose reference registers the written SDC files name. Setup keeps
-+0.489 ns and hold +0.090 ns inside the block. Release 4.2 is laid out again,
-clock tree included. The registers' clock arrives 2.244 ns after the port at
-the slow corner, as sign-off counts it (1.921 ns in release 4.1), and the
-port budgets follow it, so a chip that timed release 4.1's views must take
-release 4.2's.
+models, whose reference registers the written SDC files name. Inside the
+block setup keeps +0.391 ns and hold +0.1045 ns (run R64). Release 4.3 is
+laid out again, clock tree included. The registers' clock arrives 2.093 ns after
+the port at the slow corner, as sign-off counts it (2.244 ns in release 4.2),
+and the port budgets follow it, so a chip that timed release 4.2's views must
+take release 4.3's.
 
 What the views leave out
 ------------------------
@@ -600,5 +602,5 @@ What the views leave out
   blocks the filled layers instead, as Placement at the top level describes.
 * The fill's capacitance. The SPEF files are sign-off's extraction of the
   DEF, which carries no fill, and the timing models come from them. Run R36
-  gives the fill's effect beside them, as an upper bound, and run R62 gives
-  it for releases 3.5 and 4.2.
+  gives the fill's effect beside them, as an upper bound, and run R64 gives
+  it for releases 3.6 and 4.3.

@@ -750,12 +750,12 @@ The clock tree of both outlines is built from placement alone and then
 evened out by skew, before the macro branch joins it (run R59). Built
 against the data paths, as release 3.4's was, it fed the derivative's frame
 reciprocal gate from a size 1 leaf and took that branch 240 um out of the
-way. On release 4.2 the registers arrive 2.148 to 2.571 ns at the slow
-corner (0.423 ns), and on release 3.5 2.000 to 2.343 ns (0.343 ns). The
-derivative's latest sinks are the frame counter's DC registers in the
-north-east, which the frame path's gate reaches over 5.6 mm of route. The
-macro branch leads the registers' mean by 1.0 ns on both (least 0.76 and
-0.78 ns, run R62). The tree takes inverters as well as buffers.
+way. On release 4.3 the registers arrive 2.055 to 2.499 ns at the slow
+corner (0.443 ns), and on release 3.6 2.013 to 2.311 ns (0.298 ns). The
+derivative's latest sink is the frame quantizer's element count behind the
+frame path's gate, whose registers alone spread 0.401 ns. The macro branch
+leads the registers' mean by 1.05 to 1.09 ns on both (least 0.89 and 0.92
+ns, run R64). The tree takes inverters as well as buffers.
 
 Power
 -----
@@ -951,28 +951,28 @@ From release 3.4 the block's electromigration figure comes from currents that
 balance at every node. Sign-off's grid solver joins each cell's supply
 terminal to its pin rectangles at 1 mOhm, so every cell bridges its rail and
 the current file puts a row's whole current into the rail pieces between two
-cells (run R49). Its figure, 84.9% at 1.49 times peak on release 3.5, and the
-grid model's 51.0% come from that network, so they are listed beside the
+cells (run R49). Its figure, 57.2% at 1.49 times peak on release 3.6, and the
+grid model's 40.0% come from that network, so they are listed beside the
 block's figure but are not it. ``make check-em-balanced`` solves a network of the merged
 supply shapes, vias and SRAM supply pins of the final DEF instead, with
 sign-off's power by instance at each cell's supply pin and sign-off's pads as
 sources, and fails on any node unbalanced by more than 1 nA, on an element
-over 60% and on an element without a figure. On release 3.5 it puts the worst
-element at 43.2%, a VSS Metal1 rail beside the north VSS pad at half the
-width, with Metal5 at 34.2%, TopMetal1 at 34.4% (the strap under the south
-VDD pad at 1/6), TopVia1 at 21.0% and every via stack under 7% (run R62).
+over 60% and on an element without a figure. On release 3.6 it puts the worst
+element at 38.4%, a VDD Metal1 rail beside the north VDD pad at half the
+width, with Metal5 at 34.3%, TopMetal1 at 34.2% (the strap under the south
+VDD pad at 1/6), TopVia1 at 20.8% and every via stack under 7% (run R64).
 The grid therefore needs no change for electromigration.
 
 The compact derivative (section Floorplan) puts the same power into 85% of
-the area. Release 4.2 draws 51.25 mW. At 1.49 times peak its worst static
-drop is 0.63% on VDD and 0.72% on VSS, its largest pad carries 23.56 mA on
-sign-off's currents and 25.36 mA on balanced ones (the north VSS pad at half
-the width), and its worst grid element is 39.2% of the DC limit, a VDD rail
-beside the north VDD pad at half the width, with Metal5 at 35.7%, TopMetal1
-at 30.2% and TopVia1 at 22.6% (run R62), so the grid needs no change from
+the area. Release 4.3 draws 51.87 mW. At 1.49 times peak its worst static
+drop is 0.63% on VDD and 0.78% on VSS, its largest pad carries 23.24 mA on
+sign-off's currents and 24.82 mA on balanced ones (the north VSS pad at half
+the width), and its worst grid element is 38.5% of the DC limit, a VDD rail
+beside the north VDD pad at half the width, with Metal5 at 34.7%, TopMetal1
+at 30.7% and TopVia1 at 21.9% (run R64), so the grid needs no change from
 the frozen outline's recipe. Why the denser rows do not raise the worst
-rail was not traced. Sign-off's own currents read 57.2% there, and the grid
-model 61.7% at a VSS rail where the balanced network gives 31.7%, both from
+rail was not traced. Sign-off's own currents read 56.0% there, and the grid
+model 60.0% at a VSS rail where the balanced network gives 26.2%, both from
 the same bridged network (run R49).
 
 Each SRAM's current is shared over its own supply pins by length, since its

@@ -4,8 +4,38 @@ Release notes
 Each release of Mauke-DCT is one commit whose layout was signed off by a
 clean ``make signoff`` run, and each earlier release can be rebuilt from its
 commit (``make release-1.0`` to ``release-3.2``, and releases 3.4 and 4.1 by
-``make signoff`` and ``make compact-signoff`` at commit b9c1666). The run records are in
+``make signoff`` and ``make compact-signoff`` at commit b9c1666, releases 3.5
+and 4.2 at commit 015851f). The run records are in
 ``runs/``, and ``runs/index.rst`` lists every run.
+
+Releases 3.6 and 4.3
+--------------------
+
+Releases 3.6 (the frozen outline) and 4.3 (the compact derivative) mend the
+BIST status pins and lay both outlines out again (runs R63 and R64).
+
+* After a failing BIST run, a core reset alone in the two ``ring_clk`` edges
+  before the ring node copied the core's fail flag made the pins read done 1
+  and fail 0, and a reset on the copy edge made the ``bist_fail`` flop sample
+  a changing flag. The core now keeps the run's result as a passed and a
+  failed flag, each synchronized to ``ring_clk`` on its own, and the pins
+  are registered from them, so the pins read 0,0 or the run's result
+  whenever a reset comes. Their latency is unchanged.
+* The interface note and the plan say how the input holds at a macroblock
+  boundary (a picture-start first beat in the middle of a macroblock, and
+  when ``pp_ready`` rises while the input holds).
+
+The second testbench's bist_pins run sweeps a core reset across the
+crossing in 94 failing runs and fails on the RTL before the change (31 of
+94). Release 3.6 was signed off from a clean clone of commit db7a922 with
+setup +0.826 ns, hold +0.0850 ns and 51.60 mW, and release 4.3 from one of
+b2411f4 with +0.391 ns, +0.1045 ns and 51.87 mW. The derivative's new layout
+has no shift link short of hold, so its hold ECO is no longer run; release
+4.2 is rebuilt with it at commit 015851f. The registers' clock spread is
+0.298 ns on release 3.6, within the 0.34 ns aimed at, and 0.443 ns on the
+derivative. The clock gates' capture test runs 192 patterns and the chain 7
+capture test sends every answer bit both ways, since the new chain orders
+left one fault to each with the patterns before.
 
 Releases 3.5 and 4.2
 --------------------

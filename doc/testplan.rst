@@ -1009,7 +1009,7 @@ then changes no flop and costs only power, so no test can see it.
 ``make capture-waiver-proof`` proves this for each listed fault: a copy of the
 final netlist with that GATE pin tied to the stuck value equals the netlist as
 written, register by register, with ``scan_en`` low and ``test_mode`` high
-(run R62, all 15 equivalent on both layouts; run R48 proved the two skid
+(run R64, all 15 equivalent on both layouts; run R48 proved the two skid
 entry gates' faults as well while the gates stood).
 
 The patterns are random, so a stuck-at-1 fault is seen only where a pattern
