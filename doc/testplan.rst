@@ -1464,6 +1464,10 @@ input_hold, combined_write,     the RTL before the design change (b9c1666)      
 bist_pins                                                                       run R61
 stop_gap                        mutant 104 (``pp_valid`` dropped from the       stop gap: picture open, input
                                 parked flag's waiting-beat term)                idle: register 002 reads 0205
+bist_pins, reset sweep          the RTL before the BIST result flags (commit    31 of 94 core resets left the
+                                015851f)                                        pins reading a pass (run R63)
+bist_pins, sweep range          a copy of the bench whose sweep ends 200 ns     sweep of 16 resets: 0 after the
+                                before the pins would rise                      pins rose, 16 before (run R63)
 ==============================  ==============================================  ==================================
 
 Not covered

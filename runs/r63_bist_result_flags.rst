@@ -69,6 +69,11 @@ On the new RTL::
     CHECK case g: 94 core resets 3.3 ns apart across the crossing (61 before the pins rose, 33 after): pins 0,0 or 1,1 at every ring cycle: ok
     CHECK case g: the next run passes, pins done 1 fail 0: ok
 
+The guard on the sweep's range was run on a copy of the bench whose sweep
+ends 200 ns before the pins would rise, and failed::
+
+    ERROR 370511.300 ns: case g: sweep of 16 resets: 0 after the pins rose, 16 before
+
 The bench reads no internal signal, so the offsets count from the end of
 the write on the ring, which moves by up to a ``ring_clk`` period against
 the core's flags from run to run; the 310 ns span covers the 150 ns window

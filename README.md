@@ -49,8 +49,9 @@ three corners (run R64). No later commit changes an input of either layout.
 own check passed but the two capture tests. The clock gates' test left one
 stuck-at-1 fault on each layout with its 96 random patterns; it now runs 192
 (the first 96 the same) and passes on both. The chain 7 test left one answer
-bit's fault on release 3.6; its bench now sends every answer bit as 0 and as
-1, and it passes on both (400 of 400). Both reruns used the scripts of the
+bit's fault on release 3.6 (the derivative's run inside `make` was stopped);
+its bench now sends every answer bit as 0 and as 1, and it passes on both
+(400 of 400). Both reruns used the scripts of the
 later commits on the same builds. The checks on sign-off's grid currents now
 pass on both layouts, so their `tool:` rows left the pending list (the
 network's fault stays, below). `make release` and `make compact-release`
